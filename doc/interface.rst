@@ -1,0 +1,559 @@
+Interface
+=========
+
+``rac_slice`` tags one eighth of a remote access cache whose 128 B lines live in
+a carve-out of local DRAM. It takes requests from the home agent and probes from
+the link layer, looks each one up in a 2,048-set, 8-way tag array, answers it,
+and sends the DRAM controller the reads and writes of cache frames that follow.
+Line data never passes through the slice. This page gives what is seen at the
+ports and registers, which is all that a testbench may rely on.
+
+Ports
+-----
+
+Every transfer is valid/ready. A transfer takes place on a rising clock edge at
+which both valid and ready are high. A sender holds valid and its data steady
+until the transfer takes place. The slice never makes valid wait for ready, and
+its ready outputs may fall at any edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.25 ns, shared with the home agent and the link layer
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low
+   * - ``ha_req_valid``, ``ha_req_ready``, ``ha_req_data``
+     - in, out, in
+     - 1, 1, 96
+     - ``clk``
+     - home-agent requests
+   * - ``ha_rsp_valid``, ``ha_rsp_ready``, ``ha_rsp_data``
+     - out, in, out
+     - 1, 1, 96
+     - ``clk``
+     - responses to the home agent
+   * - ``ll_prb_valid``, ``ll_prb_ready``, ``ll_prb_data``
+     - in, out, in
+     - 1, 1, 96
+     - ``clk``
+     - link-layer probes
+   * - ``ll_rsp_valid``, ``ll_rsp_ready``, ``ll_rsp_data``
+     - out, in, out
+     - 1, 1, 96
+     - ``clk``
+     - probe responses to the link layer
+   * - ``dfi_clk``
+     - in
+     - 1
+     -
+     - DRAM controller clock, 1.25 ns, asynchronous to ``clk``
+   * - ``dfi_rst_n``
+     - in
+     - 1
+     -
+     - DRAM-side reset, active low
+   * - ``dc_cmd_valid``, ``dc_cmd_ready``, ``dc_cmd_data``
+     - out, in, out
+     - 1, 1, 72
+     - ``dfi_clk``
+     - commands to the DRAM controller
+   * - ``dc_cpl_valid``, ``dc_cpl_ready``, ``dc_cpl_data``
+     - in, out, in
+     - 1, 1, 32
+     - ``dfi_clk``
+     - completions from the DRAM controller
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     -
+     - APB reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 1, 1, 1, 12, 32
+     - ``pclk``
+     - APB3 requester signals
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - ``pclk``
+     - APB3 completer signals
+   * - ``apb_irq``
+     - out
+     - 1
+     - ``pclk``
+     - interrupt, level, active high
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     -
+     - scan shift enable and test mode; both low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     -
+     - scan chain ends; chains 0 to 5 shift on ``clk``, 6 on ``dfi_clk``,
+       7 on ``pclk``
+
+Addresses
+---------
+
+A request names a line by its 42-bit line address, physical address bits 48 to
+7. Bits 2 to 0 of the line address (PA[9:7]) select the slice outside the block
+and are carried but never compared. The set index is line address bits 13 to 3
+(PA[20:10]) and the tag is line address bits 41 to 14 (PA[48:21]). A frame is a
+(set, way) pair. Its DRAM line address is ``{CARVE_BASE[25:0], set[10:0],
+way[2:0]}``, so the carve-out of one slice is 2 MB aligned to 2 MB.
+
+Requests and probes
+-------------------
+
+``ha_req_data`` and ``ll_prb_data`` share one layout. Bits that the table leaves
+out are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``op``
+     - home agent: 0 READ, 1 WRITEBACK, 2 FILL; link layer: 0 INVALIDATE, 1 SHARE
+   * - 11:4
+     - ``id``
+     - returned unchanged in the response
+   * - 53:12
+     - ``line``
+     - line address (PA[48:7])
+
+Any other ``op`` is answered ERROR with cause 2 and changes nothing.
+
+Responses
+---------
+
+``ha_rsp_data`` and ``ll_rsp_data`` share one layout. Fields that a status does
+not use are zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 3:0
+     - ``status``
+     - 0 HIT, 1 MISS, 2 WB_DONE, 3 FILL_DONE, 4 RETRY, 5 ERROR (home agent);
+       0 PRB_MISS, 1 PRB_CLEAN, 2 PRB_DIRTY, 5 ERROR (link layer)
+   * - 11:4
+     - ``id``
+     - the request's ``id``
+   * - 53:12
+     - ``line``
+     - the request's line address
+   * - 56:54
+     - ``way``
+     - way that hit, way chosen for the line, or way that failed its check
+   * - 57
+     - ``hit``
+     - WB_DONE only: the WRITEBACK hit
+   * - 58
+     - ``victim_valid``
+     - MISS and WB_DONE after a miss: the chosen frame held a valid line
+   * - 59
+     - ``victim_dirty``
+     - that line was DIRTY, and its frame has been read from DRAM
+   * - 87:60
+     - ``victim_tag``
+     - tag of that line (its set is the request's)
+   * - 93:88
+     - ``entry``
+     - MISS only: pending entry that waits for the line's FILL
+   * - 95:94
+     - ``cause``
+     - ERROR only: 0 uncorrectable tag error, 1 DRAM error or lost command,
+       2 protocol error (reserved ``op``, unexpected FILL)
+
+On the link layer, bits 60:57 of PRB_CLEAN and PRB_DIRTY give the line's state
+after the probe, and bits 87:58 are zero.
+
+Tag states
+----------
+
+Each tag entry holds a 28-bit tag, a 4-bit state and 7 check bits. The states are
+0 INVALID, 1 CLEAN and 2 DIRTY. The other codes are never written, and a lookup
+that reads one treats the way as INVALID.
+
+DRAM commands and completions
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bits
+     - Field
+     - Meaning
+   * - ``dc_cmd_data``
+     - 1:0
+     - ``op``
+     - 0 READ of a frame, 1 WRITE of a frame
+   * - ``dc_cmd_data``
+     - 7:2
+     - ``tag``
+     - pending entry that owns the command
+   * - ``dc_cmd_data``
+     - 47:8
+     - ``address``
+     - DRAM line address of the frame
+   * - ``dc_cmd_data``
+     - 71:48
+     -
+     - zero
+   * - ``dc_cpl_data``
+     - 5:0
+     - ``tag``
+     - the command's ``tag``
+   * - ``dc_cpl_data``
+     - 6
+     - ``error``
+     - the access failed
+
+The DRAM controller returns exactly one completion for each command, in any
+order. An entry has at most one command outstanding, so at most
+``PENDING_ENTRIES`` (48) commands are outstanding.
+
+Transactions
+------------
+
+A lookup enters the pipeline once per cycle at most. Every request and probe
+retires when its last response is sent, and at most one response is sent for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Tag array finds
+     - DRAM
+     - Tag write
+     - Response
+   * - READ
+     - line CLEAN or DIRTY
+     - READ of the frame
+     - none
+     - HIT after the completion
+   * - READ
+     - miss
+     - READ of the victim frame if the victim is DIRTY
+     - at FILL
+     - MISS at once, naming the victim and the entry
+   * - FILL
+     - entry of its line waiting for the fill
+     - WRITE of the reserved frame, after any read of that frame
+     - tag and CLEAN, after the completion
+     - FILL_DONE after the completion
+   * - WRITEBACK
+     - line CLEAN or DIRTY
+     - WRITE of the frame
+     - DIRTY after the completion, if it was CLEAN
+     - WB_DONE with ``hit`` after the completion
+   * - WRITEBACK
+     - miss
+     - READ of a DIRTY victim, then WRITE of the frame
+     - tag and DIRTY, after the completion
+     - WB_DONE with the victim after the completion
+   * - INVALIDATE
+     - line CLEAN
+     - none
+     - INVALID
+     - PRB_CLEAN at once
+   * - INVALIDATE
+     - line DIRTY
+     - READ of the frame
+     - INVALID
+     - PRB_DIRTY after the completion
+   * - SHARE
+     - line CLEAN
+     - none
+     - none
+     - PRB_CLEAN at once
+   * - SHARE
+     - line DIRTY
+     - READ of the frame
+     - CLEAN
+     - PRB_DIRTY after the completion
+   * - INVALIDATE, SHARE
+     - miss
+     - none
+     - none
+     - PRB_MISS at once
+
+A READ miss reserves its frame in its pending entry. The tag array keeps the old
+line until the FILL's tag write, and every lookup treats a reserved frame as
+neither a hit nor a victim. A frame with a DRAM read in flight is reserved by the
+entry that reads it. A DIRTY victim takes a pending entry of its own for its old
+line until its read completes, so requests and probes to that line wait for it.
+The home agent sends the FILL of a line after its MISS. The FILL proceeds as the
+owner of the waiting entry and is never deferred.
+
+Victim choice
+-------------
+
+The victim of a miss is the lowest-numbered INVALID way that is not reserved. If
+there is none, it is the way that the set's tree pseudo-LRU points at, unless that
+frame is reserved, in which case it is the lowest-numbered way that is not
+reserved. If every way of the set is reserved, the request is answered RETRY.
+
+The tree has seven bits per set: ``b0`` chooses between ways 0 to 3 (0) and 4 to
+7 (1), ``b1`` and ``b2`` choose the pair within each half, and ``b3`` to ``b6``
+the way within pairs (0,1), (2,3), (4,5) and (6,7). A READ or WRITEBACK that hits
+way ``w``, or that takes way ``w`` as its victim, sets every bit on the path to
+``w`` to point away from it: ``b0 = ~w[2]``, ``b[1 + w[2]] = ~w[1]``,
+``b[3 + w[2:1]] = ~w[0]``. Other lookups leave it. After reset every tree is
+zero, so it points at way 0. Each tree has a parity bit. A tree whose parity
+fails reads as zero.
+
+Order and hazards
+-----------------
+
+The home-agent queue and the probe queue are each served in order. The order
+between a request and a probe that arrive together is free. From the lookup
+stage on, these rules hold:
+
+- Requests and probes to one line are looked up, answered and given DRAM
+  commands in the order in which they reached the lookup stage. One that finds
+  the line pending waits in the deferred queue and is looked up again, in its
+  order, when the entry before it retires.
+- A probe to a line whose fill is pending is answered from the state that the
+  FILL leaves.
+- A DIRTY victim's frame is read from DRAM before any WRITE to that frame.
+- Two lookups to one set never overlap, so two misses never choose one frame.
+- A READ or WRITEBACK is answered RETRY, and changes nothing, when fewer than two
+  pending entries are free, when it must wait and the deferred queue is full,
+  when a response slot is lacking, or when every way of its set is reserved. A
+  probe in the same position waits in its queue instead. FILLs never get RETRY.
+
+.. list-table:: Requests that meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - READ A, READ A back to back
+     - the second waits for the first; both answered in order, the second sees
+       the first's outcome (a hit after a FILL, else its own lookup)
+   * - READ A miss, FILL A
+     - FILL owns the entry; FILL_DONE; waiters on A then look up and hit
+   * - FILL A with no entry of A waiting for a fill
+     - ERROR cause 2, nothing changes
+   * - two misses to one set in back-to-back cycles
+     - the second is held until the first has reserved its frame; different
+       victims
+   * - nine misses to one set with fills withheld
+     - eight reserve the eight frames; the ninth is answered RETRY
+   * - READ B evicts DIRTY A, then SHARE or INVALIDATE A
+     - the probe waits for A's victim read and is then answered PRB_MISS
+   * - probe to a line whose READ miss waits for its FILL
+     - the probe waits and is answered from the state the FILL leaves
+       (PRB_CLEAN)
+   * - WRITEBACK A during a READ A hit in flight
+     - the WRITEBACK waits; WB_DONE follows HIT
+   * - deferral and a replay in one cycle
+     - both proceed; the replay's lookup is one cycle later
+   * - tables full
+     - READ and WRITEBACK get RETRY; FILLs, probes and replays drain the tables
+
+Errors
+------
+
+Each tag way is protected by a SEC-DED code over its 32 bits of tag and state. A
+single-bit error is corrected, the lookup goes on with the corrected entry, the
+entry is written back corrected, and the event is counted. A double-bit error in
+any way of the set answers the request ERROR with cause 0 and ``way`` set, writes
+that way INVALID, logs the set and the way in ``ERR_LOG``, sets
+``ERR_STATUS.uncorrectable`` and raises ``apb_irq`` if enabled. If the stored
+state read DIRTY, ``ERR_STATUS.data_loss`` is set as well. A completion with
+``error`` set answers its request ERROR with cause 1.
+
+``INJECT`` inverts check bits of every tag written while ``INJECT.enable`` is set.
+One inverted bit gives a correctable error on the next lookup of that set, and
+two give an uncorrectable one.
+
+Resets
+------
+
+Each clock domain has its own reset. A reset is synchronized into its domain and
+acts on the clock edges, so the clock must run while it is asserted. No port
+accepts a transfer while the logic behind it is in reset, and a response or
+command is never sent out of reset logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - Core state is cleared. Requests in flight are dropped without a response.
+       A sweep then writes every tag INVALID and every tree zero (2,048 cycles).
+       ``ha_req_ready`` and ``ll_prb_ready`` stay low until the sweep ends and the
+       DRAM side reports no command outstanding. Both crossings are reset. The
+       DRAM side drops commands that it has not sent, keeps ``dc_cpl_ready`` high
+       for the completions of those it has sent, and discards them. The core's
+       copy of the configuration and the counters return to their defaults.
+   * - ``dfi_rst_n``
+     - Both crossings are reset, and each side holds its port idle until both
+       are out of reset. Commands sent before the reset are taken as lost. Every
+       entry waiting for a completion retires, answering its request ERROR with
+       cause 1. A lost read of a DIRTY victim sets ``ERR_STATUS.data_loss``.
+       Frames reserved for fills are written INVALID, and their entries go on
+       waiting for their FILLs. The request ports stay not ready until the DRAM
+       side is out of reset.
+   * - ``presetn``
+     - The APB registers return to their defaults and a transfer in progress is
+       dropped. The core keeps its copy of the configuration and its counters,
+       so traffic goes on undisturbed.
+
+A request presented in the first cycle after ``rst_n`` rises is held, because
+``ha_req_ready`` is low, and taken once the sweep ends. An APB transfer that
+starts before the APB reset has left its synchronizer waits with
+``apb_pready`` low.
+
+Registers
+---------
+
+APB3 at 32 bits. Addresses are byte addresses. An access to an address not in
+the table completes with ``apb_pslverr`` high, and reads return zero. Registers
+marked core are held in the core domain, and an access to them inserts wait
+states (``apb_pready`` low) until the core side answers, at most 16 ``pclk``
+cycles when ``clk`` runs and the core is out of reset. Configuration registers
+are written in the APB domain and copied to the core domain. The write completes
+when the copy has arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5241_4301
+     - identification
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``irq_enable``
+   * - 0x008
+     - ``CARVE_BASE``
+     - RW
+     - 0
+     - [25:0] DRAM line address bits 39 to 14 of the carve-out
+   * - 0x00C
+     - ``INJECT``
+     - RW
+     - 0
+     - [6:0] ``mask`` of check bits to invert, [31] ``enable``
+   * - 0x010
+     - ``STATUS``
+     - RO, core
+     - 0
+     - [0] ``sweep_done``, [1] ``dram_ready``, [13:8] pending entries in use,
+       [23:16] deferred-queue slots in use
+   * - 0x014
+     - ``ERR_STATUS``
+     - RW1C
+     - 0
+     - [0] ``corrected``, [1] ``uncorrectable``, [2] ``data_loss``,
+       [3] ``dram_error``
+   * - 0x018
+     - ``ERR_LOG``
+     - RO
+     - 0
+     - first uncorrectable error since ``uncorrectable`` was cleared:
+       [10:0] set, [14:12] way, [15] state read DIRTY, [31] valid
+   * - 0x020
+     - ``READ_HITS``
+     - RO, core
+     - 0
+     - READ hits
+   * - 0x024
+     - ``READ_MISSES``
+     - RO, core
+     - 0
+     - READ misses
+   * - 0x028
+     - ``WRITEBACKS``
+     - RO, core
+     - 0
+     - WRITEBACKs completed
+   * - 0x02C
+     - ``FILLS``
+     - RO, core
+     - 0
+     - FILLs completed
+   * - 0x030
+     - ``PROBES``
+     - RO, core
+     - 0
+     - probes answered
+   * - 0x034
+     - ``RETRIES``
+     - RO, core
+     - 0
+     - RETRY responses
+   * - 0x038
+     - ``DEFERRALS``
+     - RO, core
+     - 0
+     - lookups sent to the deferred queue
+   * - 0x03C
+     - ``CORRECTED``
+     - RO, core
+     - 0
+     - corrected tag errors
+   * - 0x040
+     - ``UNCORRECTABLE``
+     - RO, core
+     - 0
+     - uncorrectable tag errors
+
+Counters are 32 bits and wrap. ``apb_irq`` is ``CTRL.irq_enable`` and
+``ERR_STATUS.uncorrectable``. Events reach ``ERR_STATUS`` and ``ERR_LOG`` a few
+``pclk`` cycles after they happen in the core. After ``presetn`` alone the
+configuration registers read their defaults while the core goes on with its
+copy, so software writes the configuration again after either reset.
+
+Performance
+-----------
+
+The slice takes one lookup per cycle. On the workload below it retires at least
+600 requests per thousand ``clk`` cycles (``bench_retired_per_kcycle``), counting
+every response except RETRY. A READ hit that wins the lookup stage in the cycle
+after its handshake, and waits for no hazard, raises ``dc_cmd_valid`` for its
+command at most eight ``clk`` cycles after the handshake
+(``bench_hit_command_cycles``, measured in ``clk`` periods from the handshake edge
+to the first ``dfi_clk`` edge with ``dc_cmd_valid`` high for that command).
+
+The workload is READs of which 70% hit, FILLs sent 40 cycles after each MISS
+(the fill delay T), probes at 5% of requests, and a DRAM controller that
+completes every command 60 ``dfi_clk`` cycles after taking it, with
+``dc_cmd_ready``, ``ha_rsp_ready`` and ``ll_rsp_ready`` high.
