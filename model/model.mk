@@ -1,0 +1,55 @@
+MODEL_DIR := build/model
+MODEL_THREADS ?= 4
+MODEL_TIMEOUT ?= 300
+RUMUR_FLAGS := --deadlock-detection stuck --threads $(MODEL_THREADS)
+MODEL_CFLAGS := -O2 -mcx16
+
+# pipeline sizes beyond the file's own: three entries, and two sets of one way
+MODEL_RUNS := messages pipeline pipeline_three_entries pipeline_two_sets
+
+.PHONY: model
+model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_RUNS)))
+
+$(MODEL_DIR)/messages.m: model/messages.m
+	@mkdir -p $(MODEL_DIR)
+	cp $< $@
+
+$(MODEL_DIR)/pipeline.m: model/pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	cp $< $@
+
+$(MODEL_DIR)/pipeline_three_entries.m: model/pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	sed -e 's/^  ENTRIES: 2;/  ENTRIES: 3;/' -e 's/^  REQUESTS: 4;/  REQUESTS: 3;/' $< > $@
+	grep -q '^  ENTRIES: 3;' $@ && grep -q '^  REQUESTS: 3;' $@
+
+$(MODEL_DIR)/pipeline_two_sets.m: model/pipeline.m
+	@mkdir -p $(MODEL_DIR)
+	sed -e 's/^  SETS: 1;/  SETS: 2;/' -e 's/^  WAYS: 2;/  WAYS: 1;/' $< > $@
+	grep -q '^  SETS: 2;' $@ && grep -q '^  WAYS: 1;' $@
+
+$(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_DIR)/%.verifier: $(MODEL_DIR)/%.c
+	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# a run passes only when the verifier exits 0 within the time limit and reports no error
+$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier
+	@rm -f $@
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1 || { tail -40 $(MODEL_DIR)/$*.log; echo "model $*: FAIL"; exit 1; }
+	grep -q 'No error found' $(MODEL_DIR)/$*.log || { echo "model $*: FAIL"; exit 1; }
+	! grep -q 'not hit' $(MODEL_DIR)/$*.log || { echo "model $*: FAIL"; exit 1; }
+	grep 'rules fired in' $(MODEL_DIR)/$*.log | tail -1 | sed 's/^[[:space:]]*/model $*: PASS, /' | tee $@
+
+# the runner must reject a model that breaks a rule (here a FILL deferred behind its own miss)
+.PHONY: model-bad-case
+model-bad-case:
+	@mkdir -p $(MODEL_DIR)/bad
+	rumur $(RUMUR_FLAGS) --output $(MODEL_DIR)/bad/pipeline_fill_deferred.c tests/cases/model/pipeline_fill_deferred.m
+	$(CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/bad/pipeline_fill_deferred $(MODEL_DIR)/bad/pipeline_fill_deferred.c -lpthread
+	@if $(MAKE) --no-print-directory -f model/model.mk MODEL_DIR=$(MODEL_DIR)/bad $(MODEL_DIR)/bad/pipeline_fill_deferred.pass > $(MODEL_DIR)/bad/run.log 2>&1; then \
+	  echo "model-bad-case: FAIL, the bad model passed"; exit 1; \
+	else \
+	  grep 'FAIL' $(MODEL_DIR)/bad/run.log | tail -1; echo "model-bad-case: PASS, the bad model was rejected"; \
+	fi

@@ -1,0 +1,821 @@
+-- three lines in one set of two ways, so lookups meet on the set, the line and the frames
+const
+  SETS: 1;
+  WAYS: 2;
+  LINES: 3;
+  ENTRIES: 2;
+  SLOTS: 2;
+  REQUESTS: 4;
+  PROBES: 1;
+  SEQS: 8;
+
+type
+  Set: 0..SETS-1;
+  Way: 0..WAYS-1;
+  Frame: 0..SETS*WAYS-1;
+  Line: 0..LINES-1;
+  Entry: 0..ENTRIES-1;
+  Slot: 0..SLOTS-1;
+  Stage: 1..4;
+  Version: 0..REQUESTS;
+  Seq: 0..SEQS;
+  Op: enum {READ, WRITEBACK, FILL, INVALIDATE, SHARE};
+  TagState: enum {INVALID, CLEAN, DIRTY};
+  Source: enum {FROM_HA, FROM_LL, FROM_REPLAY};
+
+  -- HANDOVER waits for the replay read, QUEUED waits in the replay queue, LOOKUP is in P1 to P4
+  Job: enum {LOOKUP, HIT_READ, MISS_WAIT, FILL_WRITE, FILL_VICTIM, WB_WRITE, WB_VICTIM,
+             VICTIM_READ, PROBE_READ, HANDOVER, QUEUED};
+
+  Request: record
+    op: Op;
+    line: Line;
+    version: Version;
+    seq: Seq;
+  end;
+
+  Pending: record
+    line: Line;
+    job: Job;
+    frame: Frame;
+    owner: Request;
+    command: boolean;
+    done: boolean;
+    expect: Version;
+    victim: Entry;
+    head: Slot;
+    tail: Slot;
+    count: 0..SLOTS;
+  end;
+
+  Lookup: record
+    entry: Entry;
+    hit: boolean;
+    way: Way;
+    found: boolean;
+    dirty: boolean;
+    victim_line: Line;
+  end;
+
+var
+  tag_line: array[Frame] of Line;
+  tag_state: array[Frame] of TagState;
+  plru: array[Set] of Way;
+  dram_line: array[Frame] of Line;
+  dram_version: array[Frame] of Version;
+
+  used: array[Entry] of boolean;
+  pend: array[Entry] of Pending;
+
+  -- deferred queue: payloads in SRAM, links and free list in flops
+  payload: array[Slot] of Request;
+  link: array[Slot] of Slot;
+  free_head: Slot;
+  free_count: 0..SLOTS;
+
+  stage_valid: array[Stage] of boolean;
+  stage: array[Stage] of Lookup;
+
+  twq_valid: boolean;
+  twq_frame: Frame;
+  twq_line: Line;
+  twq_state: TagState;
+
+  ha_valid: boolean;
+  ha_req: Request;
+  ha_lost: boolean;
+  ll_valid: boolean;
+  ll_req: Request;
+  replay_valid: boolean;
+  replay_entry: Entry;
+  replay_held: boolean;
+
+  requests_sent: 0..REQUESTS;
+  probes_sent: 0..PROBES;
+  last_version: Version;
+  fill_owed: array[Line] of boolean;
+
+  current: array[Line] of Version;
+  home: array[Line] of Version;
+  next_seq: array[Line] of Seq;
+  done_seq: array[Line] of Seq;
+
+function set_of(l: Line): Set;
+begin
+  return l % SETS;
+end;
+
+function frame_of(s: Set; w: Way): Frame;
+begin
+  return s * WAYS + w;
+end;
+
+function free_entries(): 0..ENTRIES;
+var n: 0..ENTRIES;
+begin
+  n := 0;
+  for e: Entry do
+    if !used[e] then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function entry_of(l: Line): 0..ENTRIES;
+begin
+  for e: Entry do
+    if used[e] & pend[e].line = l then return e; endif;
+  endfor;
+  return ENTRIES;
+end;
+
+function reserved(f: Frame; self: Entry): boolean;
+begin
+  for e: Entry do
+    if e != self & used[e] & !isundefined(pend[e].frame) & pend[e].frame = f then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- set hazard against P1 to P4 and the tag write queue
+function set_busy(s: Set): boolean;
+begin
+  for i: Stage do
+    if stage_valid[i] then
+      if set_of(pend[stage[i].entry].line) = s then return true; endif;
+    endif;
+  endfor;
+  if twq_valid then
+    if twq_frame / WAYS = s then return true; endif;
+  endif;
+  return false;
+end;
+
+procedure allocate(var e: Entry; l: Line);
+begin
+  for i: Entry do
+    if !used[i] then
+      used[i] := true;
+      undefine pend[i];
+      pend[i].line := l;
+      pend[i].count := 0;
+      pend[i].command := false;
+      pend[i].done := false;
+      e := i;
+      return;
+    endif;
+  endfor;
+  error "allocation with a full pending table";
+end;
+
+procedure accept(var r: Request);
+begin
+  r.seq := next_seq[r.line];
+  next_seq[r.line] := next_seq[r.line] + 1;
+end;
+
+procedure answer(r: Request);
+begin
+  assert r.seq = done_seq[r.line] "response out of arrival order";
+  done_seq[r.line] := done_seq[r.line] + 1;
+end;
+
+procedure answer_probe(r: Request; with_data: boolean; data: Version);
+begin
+  if with_data then
+    assert data = current[r.line] "probe answered with stale data";
+    home[r.line] := data;
+  else
+    assert home[r.line] = current[r.line] "probe answered without data while the slice holds the newest copy";
+  endif;
+  answer(r);
+end;
+
+procedure miss_response(l: Line);
+begin
+  assert !fill_owed[l] "second miss response for one line";
+  fill_owed[l] := true;
+end;
+
+procedure push_tag_write(f: Frame; l: Line; t: TagState);
+begin
+  assert !twq_valid "tag write queue overflow";
+  twq_valid := true;
+  twq_frame := f;
+  twq_line := l;
+  twq_state := t;
+end;
+
+procedure send_command(e: Entry);
+begin
+  pend[e].command := true;
+  pend[e].done := false;
+end;
+
+-- entry retire: free it, or hand it to the head waiter
+procedure retire(e: Entry);
+var keep: boolean;
+begin
+  -- the next owner keeps the frame unless its line left it
+  keep := true;
+  if !isundefined(pend[e].job) then keep := pend[e].job != VICTIM_READ; endif;
+  if keep & !isundefined(pend[e].owner.op) then
+    keep := pend[e].owner.op != INVALIDATE;
+  endif;
+  if pend[e].count > 0 then
+    if !keep then undefine pend[e].frame; endif;
+    pend[e].job := HANDOVER;
+    undefine pend[e].owner;
+    undefine pend[e].expect;
+    undefine pend[e].victim;
+    pend[e].command := false;
+    pend[e].done := false;
+  else
+    used[e] := false;
+    undefine pend[e];
+  endif;
+end;
+
+-- tag lookup result, read in P1
+procedure read_tags(var x: Lookup);
+var
+  e: Entry;
+  s: Set;
+  f: Frame;
+begin
+  e := x.entry;
+  s := set_of(pend[e].line);
+  x.hit := false;
+  x.found := false;
+  undefine x.way;
+  for w: Way do
+    f := frame_of(s, w);
+    if tag_state[f] != INVALID & tag_line[f] = pend[e].line & !reserved(f, e) then
+      x.hit := true;
+      x.way := w;
+    endif;
+  endfor;
+  if x.hit then return; endif;
+
+  for w: Way do
+    f := frame_of(s, w);
+    if !x.found & !reserved(f, e) & tag_state[f] = INVALID then
+      x.found := true;
+      x.way := w;
+    endif;
+  endfor;
+  if !x.found then
+    f := frame_of(s, plru[s]);
+    if !reserved(f, e) then
+      x.found := true;
+      x.way := plru[s];
+    endif;
+  endif;
+  if !x.found then
+    for w: Way do
+      f := frame_of(s, w);
+      if !x.found & !reserved(f, e) then
+        x.found := true;
+        x.way := w;
+      endif;
+    endfor;
+  endif;
+
+  x.dirty := false;
+  if x.found then
+    f := frame_of(s, x.way);
+    if tag_state[f] = DIRTY then
+      x.dirty := true;
+      x.victim_line := tag_line[f];
+    endif;
+  endif;
+end;
+
+-- P3: a read hit's DRAM command goes out here
+procedure decide(x: Lookup);
+var e: Entry;
+begin
+  e := x.entry;
+  if pend[e].owner.op = READ & x.hit then
+    pend[e].job := HIT_READ;
+    pend[e].frame := frame_of(set_of(pend[e].line), x.way);
+    pend[e].expect := current[pend[e].line];
+    send_command(e);
+  endif;
+end;
+
+-- P4: the rest of the lookup's work
+procedure finish(x: Lookup);
+var
+  e: Entry;
+  v: Entry;
+  r: Request;
+  f: Frame;
+  s: Set;
+begin
+  e := x.entry;
+  r := pend[e].owner;
+  s := set_of(r.line);
+
+  switch r.op
+  case READ:
+    if x.hit then
+      plru[s] := (x.way + 1) % WAYS;
+      return;
+    endif;
+
+  case WRITEBACK:
+    if x.hit then
+      f := frame_of(s, x.way);
+      current[r.line] := r.version;
+      pend[e].job := WB_WRITE;
+      pend[e].frame := f;
+      plru[s] := (x.way + 1) % WAYS;
+      send_command(e);
+      return;
+    endif;
+
+  -- a FILL's write waits for the read of a DIRTY victim, because the DRAM controller may reorder them
+  case FILL:
+    if isundefined(pend[e].victim) then
+      pend[e].job := FILL_WRITE;
+      send_command(e);
+    else
+      pend[e].job := FILL_VICTIM;
+    endif;
+    return;
+
+  case INVALIDATE, SHARE:
+    if !x.hit then
+      answer_probe(r, false, 0);
+      retire(e);
+      return;
+    endif;
+    f := frame_of(s, x.way);
+    if tag_state[f] = DIRTY then
+      pend[e].job := PROBE_READ;
+      pend[e].frame := f;
+      pend[e].expect := current[r.line];
+      send_command(e);
+    else
+      if r.op = INVALIDATE then push_tag_write(f, r.line, INVALID); endif;
+      answer_probe(r, false, 0);
+      retire(e);
+    endif;
+    return;
+  endswitch;
+
+  -- miss of a READ or WRITEBACK, answered RETRY without a victim or a victim entry
+  if !x.found | (x.dirty & free_entries() = 0) then
+    answer(r);
+    retire(e);
+    return;
+  endif;
+
+  f := frame_of(s, x.way);
+  pend[e].frame := f;
+  plru[s] := (x.way + 1) % WAYS;
+  if x.dirty then
+    allocate(v, x.victim_line);
+    pend[v].job := VICTIM_READ;
+    pend[v].frame := f;
+    pend[v].expect := current[x.victim_line];
+    send_command(v);
+    pend[e].victim := v;
+  endif;
+
+  if r.op = READ then
+    pend[e].job := MISS_WAIT;
+    miss_response(r.line);
+  else
+    current[r.line] := r.version;
+    if x.dirty then
+      pend[e].job := WB_VICTIM;
+    else
+      pend[e].job := WB_WRITE;
+      send_command(e);
+    endif;
+  endif;
+end;
+
+-- DRAM completion, one per cycle
+procedure complete(e: Entry);
+var
+  f: Frame;
+  r: Request;
+  l: Line;
+begin
+  f := pend[e].frame;
+  r := pend[e].owner;
+  l := pend[e].line;
+  pend[e].command := false;
+  pend[e].done := false;
+
+  switch pend[e].job
+  case HIT_READ:
+    assert dram_line[f] = l & dram_version[f] = pend[e].expect "READ hit returned stale data";
+    answer(r);
+    retire(e);
+
+  case VICTIM_READ:
+    assert dram_line[f] = l & dram_version[f] = pend[e].expect "dirty victim overwritten before its read";
+    home[l] := dram_version[f];
+    for m: Entry do
+      if used[m] & !isundefined(pend[m].victim) & pend[m].victim = e then
+        undefine pend[m].victim;
+        if pend[m].job = FILL_VICTIM then
+          pend[m].job := FILL_WRITE;
+          send_command(m);
+        endif;
+        if pend[m].job = WB_VICTIM then
+          pend[m].job := WB_WRITE;
+          send_command(m);
+        endif;
+      endif;
+    endfor;
+    retire(e);
+
+  case PROBE_READ:
+    if r.op = INVALIDATE then
+      push_tag_write(f, l, INVALID);
+    else
+      push_tag_write(f, l, CLEAN);
+    endif;
+    answer_probe(r, true, dram_version[f]);
+    retire(e);
+
+  case WB_WRITE:
+    push_tag_write(f, l, DIRTY);
+    answer(r);
+    retire(e);
+
+  case FILL_WRITE:
+    push_tag_write(f, l, CLEAN);
+    answer(r);
+    retire(e);
+
+  else
+    error "completion for an entry without a command";
+  endswitch;
+end;
+
+-- P0 for a new request; returns false when it stays in its queue
+function enter(var r: Request; var x: Lookup; var port: boolean): boolean;
+var
+  e: 0..ENTRIES;
+  n: Entry;
+  s: Slot;
+begin
+  e := entry_of(r.line);
+
+  if r.op = FILL then
+    if e = ENTRIES then error "FILL without a pending miss"; endif;
+    if pend[e].job != MISS_WAIT then error "FILL for an entry not waiting for it"; endif;
+    if r.version != current[r.line] then error "FILL carries stale data"; endif;
+    pend[e].owner.op := FILL;
+    pend[e].owner.version := r.version;
+    pend[e].job := LOOKUP;
+    x.entry := e;
+    return true;
+  endif;
+
+  -- line hazard: defer behind the entry, the write has the SRAM port
+  if e != ENTRIES then
+    if free_count = 0 then
+      return r.op = READ | r.op = WRITEBACK;
+    endif;
+    accept(r);
+    s := free_head;
+    free_count := free_count - 1;
+    if free_count > 0 then free_head := link[s]; else undefine free_head; endif;
+    payload[s] := r;
+    undefine link[s];
+    if pend[e].count = 0 then
+      pend[e].head := s;
+    else
+      link[pend[e].tail] := s;
+    endif;
+    pend[e].tail := s;
+    pend[e].count := pend[e].count + 1;
+    port := true;
+    undefine x.entry;
+    return true;
+  endif;
+
+  if r.op = READ | r.op = WRITEBACK then
+    if free_entries() < 2 then return true; endif;
+  elsif free_entries() < 1 then
+    return false;
+  endif;
+
+  accept(r);
+  allocate(n, r.line);
+  pend[n].owner := r;
+  pend[n].job := LOOKUP;
+  x.entry := n;
+  return true;
+end;
+
+procedure clear_lookup(var x: Lookup);
+begin
+  undefine x;
+end;
+
+startstate "reset"
+begin
+  for f: Frame do
+    undefine tag_line[f];
+    tag_state[f] := INVALID;
+    undefine dram_line[f];
+    undefine dram_version[f];
+  endfor;
+  for s: Set do plru[s] := 0; endfor;
+  for e: Entry do
+    used[e] := false;
+    undefine pend[e];
+  endfor;
+  undefine payload;
+  for s: Slot do
+    if s < SLOTS - 1 then link[s] := s + 1; else undefine link[s]; endif;
+  endfor;
+  free_head := 0;
+  free_count := SLOTS;
+  for i: Stage do
+    stage_valid[i] := false;
+    undefine stage[i];
+  endfor;
+  twq_valid := false;
+  undefine twq_frame;
+  undefine twq_line;
+  undefine twq_state;
+  ha_valid := false;
+  undefine ha_req;
+  ha_lost := false;
+  ll_valid := false;
+  undefine ll_req;
+  replay_valid := false;
+  undefine replay_entry;
+  replay_held := false;
+  requests_sent := 0;
+  probes_sent := 0;
+  last_version := 0;
+  for l: Line do
+    fill_owed[l] := false;
+    current[l] := 0;
+    home[l] := 0;
+    next_seq[l] := 0;
+    done_seq[l] := 0;
+  endfor;
+end;
+
+-- home agent and link layer, between clock edges
+ruleset l: Line; op: Op do
+  rule "home agent offers READ or WRITEBACK"
+    (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & !ha_valid
+  ==>
+  begin
+    requests_sent := requests_sent + 1;
+    ha_valid := true;
+    undefine ha_req;
+    ha_req.op := op;
+    ha_req.line := l;
+    if op = WRITEBACK then
+      last_version := last_version + 1;
+      ha_req.version := last_version;
+    endif;
+  end;
+
+  rule "link layer offers a probe"
+    (op = INVALIDATE | op = SHARE) & probes_sent < PROBES & !ll_valid
+  ==>
+  begin
+    probes_sent := probes_sent + 1;
+    ll_valid := true;
+    undefine ll_req;
+    ll_req.op := op;
+    ll_req.line := l;
+  end;
+end;
+
+ruleset l: Line do
+  rule "home agent offers FILL"
+    fill_owed[l] & !ha_valid
+  ==>
+  begin
+    fill_owed[l] := false;
+    ha_valid := true;
+    undefine ha_req;
+    ha_req.op := FILL;
+    ha_req.line := l;
+    ha_req.version := home[l];
+  end;
+end;
+
+-- DRAM controller executes any outstanding command, in any order
+ruleset e: Entry do
+  rule "DRAM controller executes a command"
+    used[e] & pend[e].command & !pend[e].done
+  ==>
+  var f: Frame;
+  begin
+    f := pend[e].frame;
+    if pend[e].job = FILL_WRITE | pend[e].job = WB_WRITE then
+      dram_line[f] := pend[e].line;
+      dram_version[f] := pend[e].owner.version;
+    endif;
+    pend[e].done := true;
+  end;
+end;
+
+rule "clock"
+  true
+==>
+var
+  x: Lookup;
+  granted: boolean;
+  port: boolean;
+  moved: boolean;
+  r: Request;
+  e: Entry;
+  s: Slot;
+  ha_ok: boolean;
+  ll_ok: boolean;
+  rp_ok: boolean;
+begin
+  port := false;
+  granted := false;
+  clear_lookup(x);
+
+  -- P4 and P3 use state from before this edge
+  if stage_valid[4] then finish(stage[4]); endif;
+  if stage_valid[3] then decide(stage[3]); endif;
+
+  -- one completion per cycle, lowest entry first
+  moved := false;
+  for c: Entry do
+    if !moved & used[c] & pend[c].command & pend[c].done then
+      if pend[c].job = HIT_READ | pend[c].job = VICTIM_READ | !twq_valid then
+        complete(c);
+        moved := true;
+      endif;
+    endif;
+  endfor;
+
+  stage[4] := stage[3];
+  stage_valid[4] := stage_valid[3];
+  stage[3] := stage[2];
+  stage_valid[3] := stage_valid[2];
+  stage[2] := stage[1];
+  stage_valid[2] := stage_valid[1];
+  stage_valid[1] := false;
+  undefine stage[1];
+  if !stage_valid[4] then undefine stage[4]; endif;
+  if !stage_valid[3] then undefine stage[3]; endif;
+  if !stage_valid[2] then undefine stage[2]; endif;
+
+  -- P0 arbitration: tag write queue, replays, probes, home agent, except that a home-agent
+  -- request that lost once goes first; a request on a busy set is not a candidate
+  ha_ok := ha_valid;
+  if ha_ok then ha_ok := !set_busy(set_of(ha_req.line)); endif;
+  ll_ok := ll_valid;
+  if ll_ok then ll_ok := !set_busy(set_of(ll_req.line)); endif;
+  rp_ok := replay_valid;
+  if rp_ok then rp_ok := !set_busy(set_of(pend[replay_entry].line)); endif;
+
+  if ha_ok & ha_lost then
+    r := ha_req;
+    granted := enter(r, x, port);
+    if granted then
+      ha_valid := false;
+      undefine ha_req;
+      ha_lost := false;
+    endif;
+  elsif twq_valid then
+    tag_line[twq_frame] := twq_line;
+    tag_state[twq_frame] := twq_state;
+    twq_valid := false;
+    undefine twq_frame;
+    undefine twq_line;
+    undefine twq_state;
+    granted := true;
+  elsif rp_ok then
+    e := replay_entry;
+    pend[e].job := LOOKUP;
+    x.entry := e;
+    replay_valid := false;
+    undefine replay_entry;
+    granted := true;
+  elsif ll_ok then
+    r := ll_req;
+    if enter(r, x, port) then
+      ll_valid := false;
+      undefine ll_req;
+    endif;
+    granted := true;
+  elsif ha_ok then
+    r := ha_req;
+    granted := enter(r, x, port);
+    if granted then
+      ha_valid := false;
+      undefine ha_req;
+    endif;
+  endif;
+  if ha_valid & ha_ok & granted then ha_lost := true; endif;
+
+  if !isundefined(x.entry) then
+    stage_valid[1] := true;
+    stage[1] := x;
+    read_tags(stage[1]);
+  endif;
+
+  -- replay read for one handed-over entry, unless a deferral took the SRAM port
+  replay_held := port & !replay_valid & exists h: Entry do used[h] & pend[h].job = HANDOVER endexists;
+  if !port & !replay_valid then
+    moved := false;
+    for h: Entry do
+      if !moved & used[h] & pend[h].job = HANDOVER then
+        s := pend[h].head;
+        pend[h].owner := payload[s];
+        undefine payload[s];
+        pend[h].count := pend[h].count - 1;
+        if pend[h].count > 0 then pend[h].head := link[s]; else undefine pend[h].head; undefine pend[h].tail; endif;
+        if free_count > 0 then link[s] := free_head; else undefine link[s]; endif;
+        free_head := s;
+        free_count := free_count + 1;
+        pend[h].job := QUEUED;
+        replay_valid := true;
+        replay_entry := h;
+        moved := true;
+      endif;
+    endfor;
+  endif;
+end;
+
+-- ownership
+invariant "one pending entry per line"
+  forall a: Entry do forall b: Entry do
+    (a != b & used[a] & used[b]) -> pend[a].line != pend[b].line
+  endforall endforall;
+
+invariant "a frame held by at most one miss"
+  forall a: Entry do forall b: Entry do
+    (a != b & used[a] & used[b] & !isundefined(pend[a].frame) & !isundefined(pend[b].frame) &
+     pend[a].job != VICTIM_READ & pend[b].job != VICTIM_READ)
+      -> pend[a].frame != pend[b].frame
+  endforall endforall;
+
+-- a victim keeps its tag until the fill's tag write, hidden by the reservation and the set hazard
+function hidden(f: Frame): boolean;
+begin
+  if twq_valid then
+    if twq_frame = f then return true; endif;
+  endif;
+  for e: Entry do
+    if used[e] & !isundefined(pend[e].frame) then
+      if pend[e].frame = f & pend[e].line != tag_line[f] then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+invariant "a line hits in at most one frame"
+  forall a: Frame do forall b: Frame do
+    (a != b & tag_state[a] != INVALID & tag_state[b] != INVALID & !hidden(a) & !hidden(b))
+      -> tag_line[a] != tag_line[b]
+  endforall endforall;
+
+function listed(): 0..ENTRIES*SLOTS;
+var n: 0..ENTRIES*SLOTS;
+begin
+  n := 0;
+  for e: Entry do
+    if used[e] then n := n + pend[e].count; endif;
+  endfor;
+  return n;
+end;
+
+invariant "every deferred slot is free or on exactly one list"
+  listed() + free_count = SLOTS;
+
+-- deadlock
+function drained(): boolean;
+begin
+  return !ha_valid & !ll_valid & !replay_valid & !twq_valid & free_count = SLOTS &
+         (forall i: Stage do !stage_valid[i] endforall) &
+         (forall e: Entry do !used[e] endforall) &
+         (forall l: Line do !fill_owed[l] endforall);
+end;
+
+liveness "every table drains"
+  drained();
+
+-- review cases reached
+cover "FILL enters P0 with a READ deferred behind its miss"
+  exists e: Entry do used[e] & pend[e].job = LOOKUP & pend[e].count > 0 & pend[e].owner.op = FILL endexists;
+
+cover "SHARE deferred behind a dirty victim read"
+  exists e: Entry do used[e] & pend[e].job = VICTIM_READ & pend[e].count > 0 & payload[pend[e].head].op = SHARE endexists;
+
+cover "replay read waits for a deferral write"
+  replay_held;
