@@ -178,7 +178,8 @@ not use are zero.
      - MISS and WB_DONE after a miss: the chosen frame held a valid line
    * - 59
      - ``victim_dirty``
-     - that line was DIRTY, and its frame has been read from DRAM
+     - that line was DIRTY; its frame is read from DRAM under an entry of its
+       own before any write to the frame
    * - 87:60
      - ``victim_tag``
      - tag of that line (its set is the request's)
@@ -304,13 +305,16 @@ retires when its last response is sent, and at most one response is sent for it.
      - none
      - PRB_MISS at once
 
-A READ miss reserves its frame in its pending entry. The tag array keeps the old
-line until the FILL's tag write, and every lookup treats a reserved frame as
-neither a hit nor a victim. A frame with a DRAM read in flight is reserved by the
-entry that reads it. A DIRTY victim takes a pending entry of its own for its old
-line until its read completes, so requests and probes to that line wait for it.
-The home agent sends the FILL of a line after its MISS. The FILL proceeds as the
-owner of the waiting entry and is never deferred.
+Every READ, WRITEBACK and probe holds a pending entry from its lookup until it
+retires, hits included, and the entry reserves the frame that it uses (the hit
+frame or the chosen victim) until it is freed. An entry that passes to a waiter
+keeps its frame. A tag write that follows a completion keeps the entry until the
+write is done. The tag array keeps a victim's old line until the FILL's tag
+write, and every lookup treats a reserved frame as neither a hit nor a victim. A
+DIRTY victim takes a pending entry of its own for its old line until its read
+completes, so requests and probes to that line wait for it. The home agent sends
+exactly one FILL for each MISS. The FILL proceeds as the owner of the waiting
+entry and is never deferred.
 
 Victim choice
 -------------
@@ -345,9 +349,16 @@ stage on, these rules hold:
 - A DIRTY victim's frame is read from DRAM before any WRITE to that frame.
 - Two lookups to one set never overlap, so two misses never choose one frame.
 - A READ or WRITEBACK is answered RETRY, and changes nothing, when fewer than two
-  pending entries are free, when it must wait and the deferred queue is full,
-  when a response slot is lacking, or when every way of its set is reserved. A
-  probe in the same position waits in its queue instead. FILLs never get RETRY.
+  pending entries are free, when it must wait and the deferred queue is full, or
+  when every way of its set is reserved. A replayed READ or WRITEBACK whose miss
+  finds a DIRTY victim and no free entry for it is answered RETRY too. A probe
+  in the same position waits in its queue instead. FILLs never get RETRY, and a
+  RETRY has no place in the order of its line.
+- A lookup enters only when its response queue has room, so a home agent or
+  link layer that holds its ready low stops its own requests, and nothing else.
+- A probe that waited in the deferred queue is answered only after every
+  home-agent response queued before it, so the link-layer response can wait on
+  the home-agent port.
 
 .. list-table:: Requests that meet
    :header-rows: 1
@@ -383,12 +394,14 @@ Errors
 
 Each tag way is protected by a SEC-DED code over its 32 bits of tag and state. A
 single-bit error is corrected, the lookup goes on with the corrected entry, the
-entry is written back corrected, and the event is counted. A double-bit error in
+entry is written back corrected (the lowest corrected way, when no other tag
+write of that lookup comes first), and ``CORRECTED`` counts the lookup once. A double-bit error in
 any way of the set answers the request ERROR with cause 0 and ``way`` set, writes
-that way INVALID, logs the set and the way in ``ERR_LOG``, sets
+that way INVALID (one such write per lookup, the lowest failing way first), logs the set and the way in ``ERR_LOG``, sets
 ``ERR_STATUS.uncorrectable`` and raises ``apb_irq`` if enabled. If the stored
 state read DIRTY, ``ERR_STATUS.data_loss`` is set as well. A completion with
-``error`` set answers its request ERROR with cause 1.
+``error`` set answers its request ERROR with cause 1 and ``way`` 0. A failed
+WRITE leaves its frame INVALID, and a failed READ changes no tag.
 
 ``INJECT`` inverts check bits of every tag written while ``INJECT.enable`` is set.
 One inverted bit gives a correctable error on the next lookup of that set, and
@@ -412,7 +425,9 @@ command is never sent out of reset logic.
        A sweep then writes every tag INVALID and every tree zero (2,048 cycles).
        ``ha_req_ready`` and ``ll_prb_ready`` stay low until the sweep ends and the
        DRAM side reports no command outstanding. Both crossings are reset. The
-       DRAM side drops commands that it has not sent, keeps ``dc_cpl_ready`` high
+       DRAM side drops commands that it has not sent (one already in its port
+       register can still go out up to seven ``dfi_clk`` cycles after ``rst_n``
+       falls, and counts as sent), keeps ``dc_cpl_ready`` high
        for the completions of those it has sent, and discards them. The core's
        copy of the configuration and the counters return to their defaults.
    * - ``dfi_rst_n``
@@ -440,7 +455,8 @@ APB3 at 32 bits. Addresses are byte addresses. An access to an address not in
 the table completes with ``apb_pslverr`` high, and reads return zero. Registers
 marked core are held in the core domain, and an access to them inserts wait
 states (``apb_pready`` low) until the core side answers, at most 16 ``pclk``
-cycles when ``clk`` runs and the core is out of reset. Configuration registers
+cycles when ``clk`` runs and the core is out of reset. Writes to read-only
+registers are ignored without an error. The whole 12-bit address is decoded. Configuration registers
 are written in the APB domain and copied to the core domain. The write completes
 when the copy has arrived.
 
@@ -536,7 +552,8 @@ when the copy has arrived.
      - 0
      - uncorrectable tag errors
 
-Counters are 32 bits and wrap. ``apb_irq`` is ``CTRL.irq_enable`` and
+Counters are 32 bits and wrap. Clearing ``ERR_STATUS.uncorrectable`` clears
+``ERR_LOG``, and an event in the same cycle as a clear wins. ``apb_irq`` is ``CTRL.irq_enable`` and
 ``ERR_STATUS.uncorrectable``. Events reach ``ERR_STATUS`` and ``ERR_LOG`` a few
 ``pclk`` cycles after they happen in the core. After ``presetn`` alone the
 configuration registers read their defaults while the core goes on with its
