@@ -1,0 +1,90 @@
+{
+  "top": "rac_slice",
+  "files": [
+    "rtl/rac_pkg.sv",
+    "rtl/rac_apb_regs.sv",
+    "rtl/rac_async_fifo.sv",
+    "rtl/rac_clock_gate.sv",
+    "rtl/rac_defer.sv",
+    "rtl/rac_dfi_bridge.sv",
+    "rtl/rac_intake.sv",
+    "rtl/rac_merge.sv",
+    "rtl/rac_pending.sv",
+    "rtl/rac_plru.sv",
+    "rtl/rac_reset_sync.sv",
+    "rtl/rac_rf_plru.sv",
+    "rtl/rac_slice.sv",
+    "rtl/rac_sram_defer.sv",
+    "rtl/rac_sram_tag.sv",
+    "rtl/rac_sync.sv",
+    "rtl/rac_tag_pipe.sv",
+    "rtl/rac_tag_way.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "dfi_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "dfi_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "rac_slice_tb",
+    "files": [
+      "tb/rac_tb_pkg.sv",
+      "tb/rac_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rac_ref.py",
+  "macros": [
+    "fakeram7_2048x39",
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

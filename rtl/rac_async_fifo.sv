@@ -1,0 +1,106 @@
+module rac_async_fifo #(
+  parameter int WIDTH      = 8,
+  parameter int DEPTH_LOG2 = 3
+) (
+  input  logic             write_clk,
+  input  logic             write_rst,
+  input  logic             write_valid,
+  output logic             write_ready,
+  input  logic [WIDTH-1:0] write_data,
+
+  input  logic             read_clk,
+  input  logic             read_rst,
+  output logic             read_valid,
+  input  logic             read_ready,
+  output logic [WIDTH-1:0] read_data
+);
+
+  localparam int DEPTH = 1 << DEPTH_LOG2;
+  localparam int POINTER_WIDTH = DEPTH_LOG2 + 1;
+  localparam logic [POINTER_WIDTH-1:0] WRAP_BITS = {2'b11, {(POINTER_WIDTH - 2){1'b0}}};
+
+  function automatic logic [POINTER_WIDTH-1:0] gray_to_binary(input logic [POINTER_WIDTH-1:0] gray);
+    logic [POINTER_WIDTH-1:0] binary;
+    binary[POINTER_WIDTH-1] = gray[POINTER_WIDTH-1];
+    for (int i = POINTER_WIDTH - 2; i >= 0; i--)
+      binary[i] = binary[i+1] ^ gray[i];
+    return binary;
+  endfunction
+
+  logic [WIDTH-1:0] storage [DEPTH];
+
+  logic [POINTER_WIDTH-1:0] write_binary;
+  logic [POINTER_WIDTH-1:0] write_binary_next;
+  logic [POINTER_WIDTH-1:0] write_gray;
+  logic [POINTER_WIDTH-1:0] write_gray_synced;
+  logic                     write_push;
+
+  logic [POINTER_WIDTH-1:0] read_binary;
+  logic [POINTER_WIDTH-1:0] read_binary_next;
+  logic [POINTER_WIDTH-1:0] read_gray;
+  logic [POINTER_WIDTH-1:0] read_gray_synced;
+  logic                     read_pop;
+
+  // write side
+  assign write_ready = ~write_rst & (write_gray != (read_gray_synced ^ WRAP_BITS));
+  assign write_push = write_valid & write_ready;
+  assign write_binary_next = write_binary + 1'b1;
+
+  always_ff @(posedge write_clk) begin
+    if (write_rst) begin
+      write_binary <= '0;
+      write_gray <= '0;
+    end else if (write_push) begin
+      write_binary <= write_binary_next;
+      write_gray <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_push)
+      storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+  end
+
+  rac_sync #(
+    .WIDTH(POINTER_WIDTH)
+  ) u_read_pointer_sync (
+    .clk(write_clk),
+    .d  (read_gray),
+    .q  (read_gray_synced)
+  );
+
+  // read side
+  assign read_valid = ~read_rst & (read_gray != write_gray_synced);
+  assign read_pop = read_valid & read_ready;
+  assign read_binary_next = read_binary + 1'b1;
+  assign read_data = storage[read_binary[DEPTH_LOG2-1:0]];
+
+  always_ff @(posedge read_clk) begin
+    if (read_rst) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else if (read_pop) begin
+      read_binary <= read_binary_next;
+      read_gray <= read_binary_next ^ (read_binary_next >> 1);
+    end
+  end
+
+  rac_sync #(
+    .WIDTH(POINTER_WIDTH)
+  ) u_write_pointer_sync (
+    .clk(read_clk),
+    .d  (write_gray),
+    .q  (write_gray_synced)
+  );
+
+  // pointer checks
+  write_gray_one_bit: assert property (@(posedge write_clk) disable iff (write_rst)
+    $onehot0(write_gray ^ $past(write_gray)));
+  read_gray_one_bit: assert property (@(posedge read_clk) disable iff (read_rst)
+    $onehot0(read_gray ^ $past(read_gray)));
+  no_overflow: assert property (@(posedge write_clk) disable iff (write_rst)
+    (write_binary - gray_to_binary(read_gray_synced)) <= POINTER_WIDTH'(DEPTH));
+  no_underflow: assert property (@(posedge read_clk) disable iff (read_rst)
+    read_pop |-> (gray_to_binary(write_gray_synced) - read_binary) != '0);
+
+endmodule

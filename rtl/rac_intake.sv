@@ -1,0 +1,183 @@
+module rac_intake
+  import rac_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic                   accept_enable,
+
+  input  logic                   ha_req_valid,
+  output logic                   ha_req_ready,
+  // bits 95:54 of a request are ignored
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [95:0]            ha_req_data,
+  input  logic                   ll_prb_valid,
+  output logic                   ll_prb_ready,
+  input  logic [95:0]            ll_prb_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic                   replay_valid,
+  input  request_t               replay_request,
+  input  logic [ENTRY_WIDTH-1:0] replay_entry,
+  output logic [2:0]             replay_count,
+
+  output logic [SET_WIDTH-1:0]   home_set,
+  output logic [SET_WIDTH-1:0]   probe_set,
+  output logic [SET_WIDTH-1:0]   replay_set,
+  input  logic [2:0]             set_hazard,
+  input  logic                   write_queue_pending,
+  input  logic                   write_queue_credit,
+  input  logic                   home_credit,
+  input  logic                   link_credit,
+  input  logic                   probe_resources,
+
+  output logic                   grant_write,
+  output logic                   grant_lookup,
+  output logic                   grant_replay,
+  output logic [ENTRY_WIDTH-1:0] grant_owner,
+  output request_t               grant_request
+);
+
+  localparam int DEPTH = 4;
+  localparam int HOME = 0;
+  localparam int PROBE = 1;
+  localparam int REPLAY = 2;
+
+  logic                   push [3];
+  logic                   pop [3];
+  logic                   head_valid [3];
+  logic [2:0]             count [3];
+  logic [2:0]             tail [3];
+  request_t               incoming [3];
+  request_t               head [3];
+  logic [ENTRY_WIDTH-1:0] owner [DEPTH];
+  logic [2:0]             eligible;
+  logic                   home_lost;
+  logic                   storage_clk [3];
+  logic                   home_ready;
+  logic                   probe_ready;
+
+  // port handshakes, none before the sweep ends and the DRAM side is ready
+  assign ha_req_ready = home_ready;
+  assign ll_prb_ready = probe_ready;
+  assign push[HOME] = ha_req_valid & ha_req_ready;
+  assign push[PROBE] = ll_prb_valid & ll_prb_ready;
+  assign push[REPLAY] = replay_valid;
+
+  assign incoming[HOME] = '{port: PORT_HOME, op: ha_req_data[3:0], id: ha_req_data[11:4], line: ha_req_data[53:12]};
+  assign incoming[PROBE] = '{port: PORT_LINK, op: ll_prb_data[3:0], id: ll_prb_data[11:4], line: ll_prb_data[53:12]};
+  assign incoming[REPLAY] = replay_request;
+  assign replay_count = count[REPLAY];
+
+  // Ready comes from a register, so it follows the enable a cycle late. A
+  // request taken in that cycle waits in its queue.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      home_ready <= 1'b0;
+      probe_ready <= 1'b0;
+    end else begin
+      home_ready <= accept_enable & (count[HOME] + 3'(push[HOME]) - 3'(pop[HOME]) != 3'(DEPTH));
+      probe_ready <= accept_enable & (count[PROBE] + 3'(push[PROBE]) - 3'(pop[PROBE]) != 3'(DEPTH));
+    end
+  end
+
+  // queues shift towards slot 0, which feeds the arbiter straight from flops
+  for (genvar q = 0; q < 3; q++) begin : g_queue
+    request_t slot [DEPTH];
+
+    assign head_valid[q] = (count[q] != 3'd0);
+    assign head[q] = slot[0];
+    assign tail[q] = count[q] - 3'(pop[q]);
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        count[q] <= '0;
+      else
+        count[q] <= count[q] + 3'(push[q]) - 3'(pop[q]);
+    end
+
+    rac_clock_gate u_storage_gate (
+      .clk        (clk),
+      .enable     (push[q] | pop[q]),
+      .test_enable(scan_en),
+      .gated_clk  (storage_clk[q])
+    );
+
+    always_ff @(posedge storage_clk[q]) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push[q] && tail[q] == 3'(i))
+          slot[i] <= incoming[q];
+        else if (pop[q] && i < DEPTH - 1)
+          slot[i] <= slot[i+1];
+      end
+    end
+
+    queue_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      count[q] <= 3'(DEPTH));
+  end
+
+  always_ff @(posedge storage_clk[REPLAY]) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (push[REPLAY] && tail[REPLAY] == 3'(i))
+        owner[i] <= replay_entry;
+      else if (pop[REPLAY] && i < DEPTH - 1)
+        owner[i] <= owner[i+1];
+    end
+  end
+
+  replay_never_overflows: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    replay_valid |-> count[REPLAY] != 3'(DEPTH));
+
+  // lookup arbiter
+  assign home_set = set_of(head[HOME].line);
+  assign probe_set = set_of(head[PROBE].line);
+  assign replay_set = set_of(head[REPLAY].line);
+
+  assign eligible[HOME] = head_valid[HOME] & ~set_hazard[HOME] & home_credit & write_queue_credit;
+  assign eligible[PROBE] = head_valid[PROBE] & ~set_hazard[PROBE] & link_credit & write_queue_credit & probe_resources;
+  assign eligible[REPLAY] = head_valid[REPLAY] & ~set_hazard[REPLAY] & write_queue_credit
+                          & (head[REPLAY].port == PORT_LINK ? link_credit : home_credit);
+
+  // Tag writes go first, but a home-agent request that lost once wins the
+  // next cycle in which it is eligible, so the write queue cannot hold it off.
+  always_comb begin
+    pop[HOME] = 1'b0;
+    pop[PROBE] = 1'b0;
+    pop[REPLAY] = 1'b0;
+    grant_write = 1'b0;
+    if (home_lost && eligible[HOME])
+      pop[HOME] = 1'b1;
+    else if (write_queue_pending)
+      grant_write = 1'b1;
+    else if (eligible[REPLAY])
+      pop[REPLAY] = 1'b1;
+    else if (eligible[PROBE])
+      pop[PROBE] = 1'b1;
+    else if (eligible[HOME])
+      pop[HOME] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      home_lost <= 1'b0;
+    else
+      home_lost <= (home_lost | eligible[HOME]) & ~pop[HOME];
+  end
+
+  assign grant_lookup = pop[HOME] | pop[PROBE] | pop[REPLAY];
+  assign grant_replay = pop[REPLAY];
+  assign grant_owner = owner[0];
+
+  always_comb begin
+    if (pop[REPLAY])
+      grant_request = head[REPLAY];
+    else if (pop[PROBE])
+      grant_request = head[PROBE];
+    else
+      grant_request = head[HOME];
+  end
+
+  one_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $onehot0({grant_write, pop[HOME], pop[PROBE], pop[REPLAY]}));
+
+endmodule

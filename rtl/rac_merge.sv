@@ -1,0 +1,290 @@
+module rac_merge
+  import rac_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic [25:0]            carve_base,
+  input  logic                   dram_ready,
+  input  logic                   dram_lost,
+
+  // read hit commands from P3
+  input  logic                   hit_command_valid,
+  input  logic                   hit_command_op,
+  input  logic [ENTRY_WIDTH-1:0] hit_command_entry,
+  input  logic [SET_WIDTH-1:0]   hit_command_set,
+  input  logic [2:0]             hit_command_way,
+  output logic                   hit_command_taken,
+
+  // commands from the pending table
+  input  logic                   issue_valid,
+  output logic                   issue_ready,
+  input  logic                   issue_op,
+  input  logic [ENTRY_WIDTH-1:0] issue_entry,
+  input  logic [SET_WIDTH-1:0]   issue_set,
+  input  logic [2:0]             issue_way,
+
+  // command crossing
+  output logic                   cmd_valid,
+  input  logic                   cmd_ready,
+  output logic [71:0]            cmd_data,
+
+  // responses
+  input  logic                   p4_response_valid,
+  input  logic                   p4_response_port,
+  input  logic                   p4_response_barrier,
+  input  logic [95:0]            p4_response,
+  input  logic                   completion_response_valid,
+  input  logic                   completion_response_port,
+  input  logic                   completion_response_barrier,
+  input  logic [95:0]            completion_response,
+
+  // response slots
+  input  logic                   home_inflight_first,
+  input  logic                   link_inflight_first,
+  input  logic [1:0]             home_inflight_later,
+  input  logic [1:0]             link_inflight_later,
+  input  logic [1:0]             completion_inflight_next,
+  output logic                   home_credit,
+  output logic                   link_credit,
+  output logic                   response_room,
+
+  output logic                   ha_rsp_valid,
+  input  logic                   ha_rsp_ready,
+  output logic [95:0]            ha_rsp_data,
+  output logic                   ll_rsp_valid,
+  input  logic                   ll_rsp_ready,
+  output logic [95:0]            ll_rsp_data,
+
+  output logic                   event_probe
+);
+
+  localparam int COMMAND_DEPTH = 2;
+  localparam int RESPONSE_DEPTH = 8;
+  localparam int HOME = 0;
+  localparam int LINK = 1;
+
+  typedef struct packed {
+    logic                   op;
+    logic [ENTRY_WIDTH-1:0] entry;
+    logic [SET_WIDTH-1:0]   set;
+    logic [2:0]             way;
+  } command_t;
+
+  // command queue
+  command_t   command_queue [COMMAND_DEPTH];
+  command_t   command_head;
+  command_t   command_selected;
+  logic       command_read_pointer;
+  logic       command_write_pointer;
+  logic [1:0] command_count;
+  logic       command_push;
+  logic       command_pop;
+  logic       command_lost;
+  logic       command_open;
+  logic       select_queue;
+  logic       command_queue_clk;
+
+  // response queues
+  logic [3:0]  response_count [2];
+  logic [3:0]  response_tail [2];
+  logic [3:0]  response_count_next [2];
+  logic        push_first [2];
+  logic        push_second [2];
+  logic [95:0] first_word [2];
+  logic [1:0]  push_count [2];
+  logic        response_pop [2];
+  logic [4:0]  space_next [2];
+  logic [3:2]  space_at_least [2];
+  logic        response_clk [2];
+  logic [95:0] head_word [2];
+  logic        home_valid;
+  logic        link_valid;
+
+  // probe answers held behind older home-agent responses
+  logic [RESPONSE_DEPTH-1:0] barrier;
+  logic [RESPONSE_DEPTH-1:0] barrier_next;
+  logic [3:0]                ahead [RESPONSE_DEPTH];
+  logic [3:0]                ahead_next [RESPONSE_DEPTH];
+  logic [3:0]                home_after;
+  logic                      barrier_first;
+
+  // DRAM commands: a read hit goes first, unless the queue lost last cycle
+  assign command_open = dram_ready & ~dram_lost;
+  assign command_head = command_queue[command_read_pointer];
+  assign select_queue = (command_count != 2'd0) & (command_lost | ~hit_command_valid);
+  assign command_selected = select_queue ? command_head
+                          : '{op: hit_command_op, entry: hit_command_entry, set: hit_command_set, way: hit_command_way};
+
+  assign cmd_valid = command_open & (hit_command_valid | (command_count != 2'd0));
+  assign cmd_data = {24'd0, carve_base, command_selected.set, command_selected.way,
+                     command_selected.entry, 1'b0, command_selected.op};
+  assign hit_command_taken = hit_command_valid & ~select_queue & command_open & cmd_ready;
+  assign command_pop = select_queue & command_open & cmd_ready;
+  assign issue_ready = command_open & (command_count != 2'(COMMAND_DEPTH));
+  assign command_push = issue_valid & issue_ready;
+
+  rac_clock_gate u_command_gate (
+    .clk        (clk),
+    .enable     (command_push),
+    .test_enable(scan_en),
+    .gated_clk  (command_queue_clk)
+  );
+
+  always_ff @(posedge command_queue_clk) begin
+    if (command_push)
+      command_queue[command_write_pointer] <= '{op: issue_op, entry: issue_entry, set: issue_set, way: issue_way};
+  end
+
+  // commands not yet in the crossing are lost with the DRAM side
+  always_ff @(posedge clk) begin
+    if (rst || dram_lost) begin
+      command_count <= '0;
+      command_read_pointer <= 1'b0;
+      command_write_pointer <= 1'b0;
+      command_lost <= 1'b0;
+    end else begin
+      command_count <= command_count + 2'(command_push) - 2'(command_pop);
+      if (command_push)
+        command_write_pointer <= ~command_write_pointer;
+      if (command_pop)
+        command_read_pointer <= ~command_read_pointer;
+      command_lost <= (command_count != 2'd0) & ~command_pop & hit_command_valid;
+    end
+  end
+
+  // response queues, P4 first and the completion second in one cycle
+  assign push_first[HOME] = (p4_response_valid & (p4_response_port == PORT_HOME))
+                          | (completion_response_valid & (completion_response_port == PORT_HOME));
+  assign push_second[HOME] = p4_response_valid & (p4_response_port == PORT_HOME)
+                           & completion_response_valid & (completion_response_port == PORT_HOME);
+  assign push_first[LINK] = (p4_response_valid & (p4_response_port == PORT_LINK))
+                          | (completion_response_valid & (completion_response_port == PORT_LINK));
+  assign push_second[LINK] = p4_response_valid & (p4_response_port == PORT_LINK)
+                           & completion_response_valid & (completion_response_port == PORT_LINK);
+  assign first_word[HOME] = (p4_response_valid & (p4_response_port == PORT_HOME)) ? p4_response : completion_response;
+  assign first_word[LINK] = (p4_response_valid & (p4_response_port == PORT_LINK)) ? p4_response : completion_response;
+
+  assign response_pop[HOME] = ha_rsp_valid & ha_rsp_ready;
+  assign response_pop[LINK] = ll_rsp_valid & ll_rsp_ready;
+
+  // queues shift towards slot 0, so the port outputs come straight from flops
+  for (genvar q = 0; q < 2; q++) begin : g_response
+    logic [95:0] slot [RESPONSE_DEPTH];
+
+    assign push_count[q] = 2'(push_first[q]) + 2'(push_second[q]);
+    assign response_tail[q] = response_count[q] - 4'(response_pop[q]);
+    assign response_count_next[q] = response_tail[q] + 4'(push_count[q]);
+    assign head_word[q] = slot[0];
+
+    rac_clock_gate u_response_gate (
+      .clk        (clk),
+      .enable     (push_first[q] | response_pop[q]),
+      .test_enable(scan_en),
+      .gated_clk  (response_clk[q])
+    );
+
+    always_ff @(posedge response_clk[q]) begin
+      for (int i = 0; i < RESPONSE_DEPTH; i++) begin
+        if (push_first[q] && response_tail[q] == 4'(i))
+          slot[i] <= first_word[q];
+        else if (push_second[q] && response_tail[q] + 4'd1 == 4'(i))
+          slot[i] <= completion_response;
+        else if (response_pop[q] && i < RESPONSE_DEPTH - 1)
+          slot[i] <= slot[i+1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst)
+        response_count[q] <= '0;
+      else
+        response_count[q] <= response_count_next[q];
+    end
+
+    response_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      response_count[q] <= 4'(RESPONSE_DEPTH));
+  end
+
+  // Each lookup in P1 to P4 and each completion in flight holds a slot, so the
+  // P4 and completion pushes never find a queue full. The space is compared
+  // a cycle ahead, less the lookup that is in P1 by then.
+  assign space_next[HOME] = 5'(RESPONSE_DEPTH) - 5'(response_count_next[HOME]) - 5'(home_inflight_later)
+                          - 5'(completion_inflight_next);
+  assign space_next[LINK] = 5'(RESPONSE_DEPTH) - 5'(response_count_next[LINK]) - 5'(link_inflight_later)
+                          - 5'(completion_inflight_next);
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 2; q++) begin
+      if (rst) begin
+        space_at_least[q] <= '1;
+      end else begin
+        space_at_least[q][2] <= ~space_next[q][4] & (space_next[q] >= 5'd2);
+        space_at_least[q][3] <= ~space_next[q][4] & (space_next[q] >= 5'd3);
+      end
+    end
+  end
+
+  assign home_credit = home_inflight_first ? space_at_least[HOME][3] : space_at_least[HOME][2];
+  assign link_credit = link_inflight_first ? space_at_least[LINK][3] : space_at_least[LINK][2];
+  assign response_room = home_credit & link_credit;
+
+  // A probe that waited behind another request on its line leaves only after
+  // every home-agent response queued before it, so it never overtakes the
+  // FILL_DONE of the fill it waited for.
+  assign home_after = response_count_next[HOME];
+  assign barrier_first = (p4_response_valid & (p4_response_port == PORT_LINK)) ? p4_response_barrier
+                       : completion_response_barrier;
+
+  always_comb begin
+    for (int i = 0; i < RESPONSE_DEPTH; i++) begin
+      if (push_first[LINK] && response_tail[LINK] == 4'(i)) begin
+        barrier_next[i] = barrier_first;
+        ahead_next[i] = home_after;
+      end else if (push_second[LINK] && response_tail[LINK] + 4'd1 == 4'(i)) begin
+        barrier_next[i] = completion_response_barrier;
+        ahead_next[i] = home_after;
+      end else begin
+        barrier_next[i] = barrier[i];
+        ahead_next[i] = ahead[i];
+        if (response_pop[LINK] && i < RESPONSE_DEPTH - 1) begin
+          barrier_next[i] = barrier[i+1];
+          ahead_next[i] = ahead[i+1];
+        end
+        if (response_pop[HOME] && ahead_next[i] != 4'd0)
+          ahead_next[i] = ahead_next[i] - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      barrier <= '0;
+      for (int i = 0; i < RESPONSE_DEPTH; i++)
+        ahead[i] <= '0;
+      home_valid <= 1'b0;
+      link_valid <= 1'b0;
+    end else begin
+      barrier <= barrier_next;
+      for (int i = 0; i < RESPONSE_DEPTH; i++)
+        ahead[i] <= ahead_next[i];
+      home_valid <= (response_count_next[HOME] != 4'd0);
+      link_valid <= (response_count_next[LINK] != 4'd0) & (~barrier_next[0] | (ahead_next[0] == 4'd0));
+    end
+  end
+
+  // ports
+  assign ha_rsp_valid = home_valid;
+  assign ha_rsp_data = head_word[HOME];
+  assign ll_rsp_valid = link_valid;
+  assign ll_rsp_data = head_word[LINK];
+  assign event_probe = response_pop[LINK];
+
+  probe_after_fill: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    response_pop[LINK] && barrier[0] |-> ahead[0] == 4'd0);
+  valid_with_data: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (!home_valid || response_count[HOME] != 4'd0) && (!link_valid || response_count[LINK] != 4'd0));
+  command_queue_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    command_count <= 2'(COMMAND_DEPTH));
+
+endmodule
