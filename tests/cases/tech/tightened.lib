@@ -1,0 +1,21 @@
+library (case_tightened) {
+  time_unit : "1ps";
+  capacitive_load_unit (1,ff);
+  default_max_transition : 100;
+  cell (DFFCASE) {
+    area : 0.29;
+    pin (CLK) {
+      direction : input;
+      clock : true;
+      max_transition : 60;
+    }
+    pin (D) {
+      direction : input;
+      max_transition : 100;
+    }
+    pin (QN) {
+      direction : output;
+      function : "IQN";
+    }
+  }
+}
