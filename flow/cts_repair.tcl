@@ -1,0 +1,24 @@
+# port budgets follow the tree, so the constraints are read again behind it
+set ::clock_tree_built 1
+set_wire_rc -clock -layer M5
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+
+# shift paths from QN to SI are held at 0 in func, so their hold is repaired
+# under the shift constraints, and func is restored for the steps that follow
+source $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+set ::env(TIMING_STAGE) cts
+source $::env(PROJECT_FLOW_DIR)/timing_report.tcl
+report_clock_skew > $::env(REPORTS_DIR)/clock_skew_cts.rpt
