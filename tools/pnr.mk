@@ -22,15 +22,24 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
 
 SYNTH_INPUTS = $(NETLIST) $(SDC) $(PNR_PROJECT)/flow/config.mk $(PNR_PROJECT)/tools/pnr.mk
-FLOORPLAN_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,floorplan.py scan_swap.tcl channel_taps.tcl pdn.tcl supply_check.tcl)
-PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,scan_stitch.tcl place_checks.tcl)
+FLOORPLAN_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,floorplan.py scan_swap.tcl channel_taps.tcl pdn.tcl supply_check.tcl fastroute.tcl) \
+	$(PNR_PROJECT)/build/tech/clock_routing.tcl
+PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,scan_stitch.tcl place_checks.tcl endpoint_check.tcl timing_report.tcl)
+CTS_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,cts.mk cts_setup.tcl cts_repair.tcl) $(PNR_PROJECT)/constraints/shift.sdc
+GRT_INPUTS = $(PNR_PROJECT)/flow/route.mk
+ROUTE_INPUTS = $(GRT_INPUTS)
+FINAL_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,final_setup.tcl layout_picture.tcl)
 
 # a message that a constraint matched nothing, or that a list came out empty
 SDC_MISSES = STA-036[0-9]|STA-0471|STA-0457
 
-.PHONY: floorplan place FORCE
+.PHONY: floorplan place cts grt route final layout-picture floorplan-cases FORCE
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
 
 # stamps change only when the content of a stage's inputs changes
 $(STAMPS)/%.hash: FORCE
@@ -62,4 +71,60 @@ $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.hash
 	@! grep -E '$(SDC_MISSES)' $(PNR_LOGS)/3_*.log || { echo 'constraints name objects that do not exist'; exit 1; }
 	touch $@
 
-# room for the later stages: cts, route, final
+$(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
+	/usr/bin/time -f 'cts %e s' $(ORFS) do-cts
+	touch $@
+
+# global routing alone, to judge a change before detailed routing
+$(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/grt.hash
+	/usr/bin/time -f 'grt %e s' $(ORFS) do-5_1_grt
+	@grep -E 'GRT-0018|overflow' $(PNR_LOGS)/5_1_grt.log | tail -3
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.hash
+	/usr/bin/time -f 'route %e s' $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# the final DEF is written before extraction, and the GDS merged from it
+$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash
+	/usr/bin/time -f 'final %e s' $(ORFS) do-finish do-gds
+	cp $(PNR_RESULTS)/6_final.def $(FLOW_BUILD)/results/final.def
+	cp $(PNR_RESULTS)/6_final.gds $(FLOW_BUILD)/results/final.gds
+	cp $(PNR_RESULTS)/6_final.v $(FLOW_BUILD)/results/final.v
+	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) layout-picture
+	touch $@
+
+# a small picture of the layout; openroad draws it, since the router has no viewer
+layout-picture:
+	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/results/final.def \
+	  LAYOUT_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(addprefix $(PLATFORM_LEF)/,fakeram7_2048x39.lef fakeram7_128x64.lef fakeregfile_128x64.lef)" \
+	  LAYOUT_PNG=$(FLOW_BUILD)/results/layout.png \
+	  openroad -no_init -exit $(PNR_PROJECT)/flow/layout_picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/layout_picture.log; exit 1; }
+
+# the floorplan check and the constraint checks must refuse each bad input
+FLOORPLAN_CHECK_LEFS = $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(addprefix $(PLATFORM_LEF)/,fakeram7_2048x39.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
+CASES := $(PNR_PROJECT)/tests/cases/floorplan
+CASE_DIR := $(FLOW_BUILD)/cases
+
+floorplan-cases: $(STAMPS)/place.done
+	@mkdir -p $(CASE_DIR)
+	@for config in $(CASES)/*.mk; do \
+		if $(PYTHON) $(PNR_PROJECT)/checks/floorplan_check.py --def $(FLOW_BUILD)/results/place.def \
+			--netlist $(NETLIST) --config $$config --lef $(FLOORPLAN_CHECK_LEFS) > $(CASE_DIR)/$$(basename $$config).log; then \
+			echo "floorplan-cases: $$config was accepted"; exit 1; \
+		else \
+			echo "floorplan-cases: $$config refused as expected"; \
+		fi; \
+	done
+	@for sdc in $(CASES)/*.sdc; do \
+		log=$(CASE_DIR)/$$(basename $$sdc).log; \
+		CASE_LIBS="$(TECH_SS_LIBS) $(TECH_MACRO_LIBS)" CASE_ODB=$(PNR_RESULTS)/3_place.odb CASE_SDC=$$sdc \
+		REPORTS_DIR=$(CASE_DIR) $(LAYPNR) -exit $(PNR_PROJECT)/flow/constraint_case.tcl > $$log 2>&1; \
+		if [ $$? -eq 0 ] && ! grep -qE '$(SDC_MISSES)' $$log; then \
+			echo "floorplan-cases: $$sdc was accepted"; exit 1; \
+		else \
+			echo "floorplan-cases: $$sdc refused as expected"; \
+		fi; \
+	done
