@@ -65,8 +65,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +dfi_phase_ps=600",
+      "+test=collisions",
+      "+test=tables_full",
+      "+test=dirty_victim",
+      "+test=defer_replay",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_dram",
+      "+test=reset_apb",
+      "+test=latency"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rac_ref.py",

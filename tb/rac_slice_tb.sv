@@ -1,0 +1,2006 @@
+`timescale 1ns/1ps
+
+module rac_slice_tb;
+  import rac_tb_pkg::*;
+
+  // clocks and resets
+  logic clk;
+  logic dfi_clk;
+  logic pclk;
+  logic rst_n;
+  logic dfi_rst_n;
+  logic presetn;
+
+  realtime clk_period;
+  realtime dfi_period;
+  realtime pclk_period;
+  realtime dfi_phase;
+  realtime dfi_phase_now;
+
+  // ports
+  logic ha_req_valid;
+  wire ha_req_ready;
+  logic [95:0] ha_req_data;
+  wire ha_rsp_valid;
+  logic ha_rsp_ready;
+  wire [95:0] ha_rsp_data;
+  logic ll_prb_valid;
+  wire ll_prb_ready;
+  logic [95:0] ll_prb_data;
+  wire ll_rsp_valid;
+  logic ll_rsp_ready;
+  wire [95:0] ll_rsp_data;
+  wire dc_cmd_valid;
+  logic dc_cmd_ready;
+  wire [71:0] dc_cmd_data;
+  logic dc_cpl_valid;
+  wire dc_cpl_ready;
+  logic [31:0] dc_cpl_data;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire apb_irq;
+  logic scan_en;
+  logic test_mode;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  rac_slice dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ha_req_valid(ha_req_valid),
+    .ha_req_ready(ha_req_ready),
+    .ha_req_data(ha_req_data),
+    .ha_rsp_valid(ha_rsp_valid),
+    .ha_rsp_ready(ha_rsp_ready),
+    .ha_rsp_data(ha_rsp_data),
+    .ll_prb_valid(ll_prb_valid),
+    .ll_prb_ready(ll_prb_ready),
+    .ll_prb_data(ll_prb_data),
+    .ll_rsp_valid(ll_rsp_valid),
+    .ll_rsp_ready(ll_rsp_ready),
+    .ll_rsp_data(ll_rsp_data),
+    .dfi_clk(dfi_clk),
+    .dfi_rst_n(dfi_rst_n),
+    .dc_cmd_valid(dc_cmd_valid),
+    .dc_cmd_ready(dc_cmd_ready),
+    .dc_cmd_data(dc_cmd_data),
+    .dc_cpl_valid(dc_cpl_valid),
+    .dc_cpl_ready(dc_cpl_ready),
+    .dc_cpl_data(dc_cpl_data),
+    .pclk(pclk),
+    .presetn(presetn),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  scoreboard_t sb;
+  bench_t bt;
+  rng_t rng;
+  string test;
+  int seed;
+  int trace_set;
+  longint cycle;
+  longint dcycle;
+
+  // traffic settings
+  int ha_rsp_pct;
+  int ll_rsp_pct;
+  int cmd_ready_pct;
+  bit cmd_ready_low;
+  int dram_lat_min;
+  int dram_lat_max;
+  bit dram_shuffle;
+  bit dram_hold;
+  bit dram_hold_set [int];
+
+  int cpl_gap_pct;
+  int dram_fail_hits;
+
+  // reset windows
+  bit dfi_in_reset;
+  bit apb_in_reset;
+  longint core_reset_at;
+  longint core_release_at;
+  longint dfi_reset_at;
+  longint dfi_reset_dat;
+  bit expect_silence;
+  bit flush_requests;
+
+  // hit latency
+  real lat_max;
+  real lat_sum;
+  int lat_count;
+
+  // plusargs
+  initial begin
+    real period_arg;
+    int phase_ps;
+    clk_period = 1.25;
+    dfi_period = 1.25;
+    pclk_period = 10.0;
+    dfi_phase = 0.3;
+    if ($value$plusargs("period_ns=%f", period_arg))
+      clk_period = period_arg;
+    if ($value$plusargs("dfi_phase_ps=%d", phase_ps))
+      dfi_phase = phase_ps / 1000.0;
+    dfi_phase_now = dfi_phase;
+    if (!$value$plusargs("test=%s", test))
+      test = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("trace_set=%d", trace_set))
+      trace_set = -1;
+  end
+
+  initial begin
+    clk = 0;
+    #0.001;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // dfi_clk follows clk by dfi_phase; a change of phase stretches one low phase
+  initial begin
+    realtime shift;
+    dfi_clk = 0;
+    #0.001;
+    #(dfi_period / 2.0 + dfi_phase_now);
+    forever begin
+      dfi_clk = 1;
+      #(dfi_period / 2.0);
+      dfi_clk = 0;
+      #(dfi_period / 2.0);
+      if (dfi_phase != dfi_phase_now) begin
+        shift = dfi_phase - dfi_phase_now;
+        while (shift < 0)
+          shift = shift + dfi_period;
+        dfi_phase_now = dfi_phase;
+        #(shift);
+      end
+    end
+  end
+
+  initial begin
+    pclk = 0;
+    #0.37;
+    forever begin
+      #(pclk_period / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // watchdog
+  initial begin
+    #200_000;
+    sb.fail("watchdog: run did not finish within 200 us of simulated time");
+    finish_run();
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (bt != null) begin
+      sb.cycle = cycle + 1;
+      bt.cycle = cycle + 1;
+      if (cycle[5:0] == 0)
+        sb.sweep_suspects(0);
+    end
+  end
+
+  always @(posedge dfi_clk)
+    dcycle <= dcycle + 1;
+
+  function automatic void fail(string text);
+    sb.fail(text);
+  endfunction
+
+  // request and probe drivers
+  always @(posedge clk) begin
+    op_t op;
+    if (flush_requests) begin
+      ha_req_valid <= 0;
+    end else if (ha_req_valid === 1'b1 && ha_req_ready === 1'b1) begin
+      op = bt.ha_fifo.pop_front();
+      bt.queued_set[op.set]--;
+      sb.taken(op, $realtime);
+      expect_silence = 0;
+    end
+    if (!flush_requests && (ha_req_valid !== 1'b1 || ha_req_ready === 1'b1)) begin
+      if (bt.ha_fifo.size() != 0 && bt.ha_fifo[0].not_before <= cycle) begin
+        ha_req_valid <= 1;
+        ha_req_data <= bt.pack(bt.ha_fifo[0]);
+      end else begin
+        ha_req_valid <= 0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    op_t op;
+    if (flush_requests) begin
+      ll_prb_valid <= 0;
+    end else if (ll_prb_valid === 1'b1 && ll_prb_ready === 1'b1) begin
+      op = bt.prb_fifo.pop_front();
+      if (bt.fill_pending.exists(line_key(op.line)) && op.label == "" && !op.bad_code())
+        op.label = "behind fill";
+      bt.queued_set[op.set]--;
+      sb.taken(op, $realtime);
+      expect_silence = 0;
+    end
+    if (!flush_requests && (ll_prb_valid !== 1'b1 || ll_prb_ready === 1'b1)) begin
+      if (bt.prb_fifo.size() != 0 && bt.prb_fifo[0].not_before <= cycle) begin
+        ll_prb_valid <= 1;
+        ll_prb_data <= bt.pack(bt.prb_fifo[0]);
+      end else begin
+        ll_prb_valid <= 0;
+      end
+    end
+  end
+
+  // responses
+  bit ha_rsp_stalled;
+  bit [95:0] ha_rsp_last;
+  bit ll_rsp_stalled;
+  bit [95:0] ll_rsp_last;
+
+  always @(posedge clk) begin
+    op_t op;
+    int id;
+    real lat;
+    if (ha_rsp_stalled && !bt.core_in_reset && (ha_rsp_valid !== 1'b1 || ha_rsp_data !== ha_rsp_last))
+      fail("ha_rsp_valid or ha_rsp_data changed before the transfer");
+    if (ha_rsp_valid === 1'b1 && bt.core_in_reset && cycle > core_reset_at + 6)
+      fail("ha_rsp_valid during the core reset");
+    if (ha_rsp_valid !== 1'b0 && ha_rsp_valid !== 1'b1 && !bt.core_in_reset && cycle > 4)
+      fail("ha_rsp_valid unknown");
+    ha_rsp_stalled = ha_rsp_valid === 1'b1 && ha_rsp_ready !== 1'b1;
+    ha_rsp_last = ha_rsp_data;
+    if (ha_rsp_valid === 1'b1 && ha_rsp_ready === 1'b1) begin
+      id = int'(ha_rsp_data[11:4]);
+      op = sb.ha_by_id.exists(id) ? sb.ha_by_id[id] : null;
+      if (expect_silence)
+        fail($sformatf("home-agent response before any new request after the core reset: %s",
+                       describe_rsp(0, ha_rsp_data)));
+      sb.response(0, ha_rsp_data, $realtime);
+      if (op != null) begin
+        bt.ha_id_busy[id] = 0;
+        if (ha_rsp_data[3:0] == S_MISS && op.code == OP_READ) begin
+          bt.fill_pending[line_key(op.line)] = 1;
+          if (bt.auto_fill) begin
+            bt.due_fill_line.push_back(line_key(op.line));
+            bt.due_fill_at.push_back(cycle + rng.range(bt.fill_delay_min, bt.fill_delay_max));
+          end
+        end
+        if (ha_rsp_data[3:0] == S_FILL_DONE) begin
+          bt.fill_pending.delete(line_key(op.line));
+          bt.resident.push_back(op.line);
+        end
+        if (ha_rsp_data[3:0] == S_WB_DONE && !ha_rsp_data[57])
+          bt.resident.push_back(op.line);
+        if (ha_rsp_data[3:0] == S_RETRY && bt.auto_retry) begin
+          bt.due_retry.push_back(op);
+          bt.due_retry_at.push_back(cycle + rng.range(1, 40));
+        end
+        if (ha_rsp_data[3:0] == S_HIT && op.m_cmds.size() != 0) begin
+          lat = (op.m_cmds[0].t_valid - op.t_taken) / clk_period;
+          lat_count++;
+          lat_sum += lat;
+          if (lat > lat_max)
+            lat_max = lat;
+        end
+      end
+    end
+    ha_rsp_ready <= rng == null ? 1'b1 : (ha_rsp_pct >= 100 || rng.chance(ha_rsp_pct));
+  end
+
+  always @(posedge clk) begin
+    op_t op;
+    int id;
+    if (ll_rsp_stalled && !bt.core_in_reset && (ll_rsp_valid !== 1'b1 || ll_rsp_data !== ll_rsp_last))
+      fail("ll_rsp_valid or ll_rsp_data changed before the transfer");
+    if (ll_rsp_valid === 1'b1 && bt.core_in_reset && cycle > core_reset_at + 6)
+      fail("ll_rsp_valid during the core reset");
+    if (ll_rsp_valid !== 1'b0 && ll_rsp_valid !== 1'b1 && !bt.core_in_reset && cycle > 4)
+      fail("ll_rsp_valid unknown");
+    ll_rsp_stalled = ll_rsp_valid === 1'b1 && ll_rsp_ready !== 1'b1;
+    ll_rsp_last = ll_rsp_data;
+    if (ll_rsp_valid === 1'b1 && ll_rsp_ready === 1'b1) begin
+      id = int'(ll_rsp_data[11:4]);
+      op = sb.prb_by_id.exists(id) ? sb.prb_by_id[id] : null;
+      if (expect_silence)
+        fail($sformatf("link-layer response before any new request after the core reset: %s",
+                       describe_rsp(1, ll_rsp_data)));
+      // a probe that found its line waiting for a fill is answered after FILL_DONE
+      if (op != null && op.label == "behind fill" && bt.fill_pending.exists(line_key(op.line)) &&
+          !(ha_rsp_valid === 1'b1 && ha_rsp_data[3:0] == S_FILL_DONE && line_key(ha_rsp_data[53:12]) == line_key(op.line)))
+        fail($sformatf("%s answered before the FILL_DONE of its line", op.text()));
+      sb.response(1, ll_rsp_data, $realtime);
+      if (op != null)
+        bt.prb_id_busy[id] = 0;
+    end
+    ll_rsp_ready <= rng == null ? 1'b1 : (ll_rsp_pct >= 100 || rng.chance(ll_rsp_pct));
+  end
+
+  // DRAM controller model
+  cmd_t dram_q [$];
+  longint dram_due [$];
+  bit dram_err [$];
+  bit cmd_stalled;
+  bit [71:0] cmd_last;
+  realtime cmd_first;
+  bit cpl_busy;
+  int cpl_in_reset;
+
+  int cpl_tag;
+  bit cpl_error;
+  int cpl_wait;
+  int reads_out [bit [39:0]];
+
+  always @(posedge dfi_clk) begin
+    cmd_t c;
+    bit error;
+    int pick;
+    int lat;
+    if (cmd_stalled && !dfi_in_reset && !bt.core_in_reset && (dc_cmd_valid !== 1'b1 || dc_cmd_data !== cmd_last))
+      fail("dc_cmd_valid or dc_cmd_data changed before the transfer");
+    if (dc_cmd_valid === 1'b1 && dfi_in_reset && dcycle > dfi_reset_dat + 6)
+      fail("dc_cmd_valid while the DRAM side is in reset");
+    if (dc_cmd_valid === 1'b1 && bt.core_in_reset && cycle > core_reset_at + 12)
+      fail("dc_cmd_valid held through the core reset: commands not sent must be dropped");
+    if (dc_cpl_ready === 1'b1 && dfi_in_reset && dcycle > dfi_reset_dat + 6)
+      fail("dc_cpl_ready while the DRAM side is in reset");
+    if (dc_cmd_valid !== 1'b0 && dc_cmd_valid !== 1'b1 && !dfi_in_reset && !bt.core_in_reset && dcycle > 4)
+      fail("dc_cmd_valid unknown");
+
+    if (dc_cmd_valid === 1'b1 && !cmd_stalled)
+      cmd_first = $realtime;
+    if (dc_cmd_valid === 1'b1 && dc_cmd_ready === 1'b1) begin
+      if (expect_silence)
+        fail($sformatf("DRAM command before any new request after the core reset: %h", dc_cmd_data));
+      if (dc_cmd_data[0] && reads_out.exists(dc_cmd_data[47:8]) && reads_out[dc_cmd_data[47:8]] > 0)
+        fail($sformatf("WRITE to frame %h while a READ of that frame is outstanding", dc_cmd_data[47:8]));
+      c = sb.command(dc_cmd_data, cmd_first, $realtime);
+      if (!c.write) begin
+        if (!reads_out.exists(c.address))
+          reads_out[c.address] = 0;
+        reads_out[c.address]++;
+      end
+      error = 0;
+      if (dram_fail_hits > 0 && !c.write && c.owner != null && c.owner.e_kind == K_HIT) begin
+        error = 1;
+        dram_fail_hits--;
+      end
+      lat = rng.range(dram_lat_min, dram_lat_max);
+      dram_q.push_back(c);
+      dram_due.push_back(dcycle + lat);
+      dram_err.push_back(error);
+    end
+    cmd_stalled = dc_cmd_valid === 1'b1 && dc_cmd_ready !== 1'b1;
+    cmd_last = dc_cmd_data;
+    dc_cmd_ready <= !cmd_ready_low && (cmd_ready_pct >= 100 || rng.chance(cmd_ready_pct));
+
+    if (cpl_busy && dc_cpl_ready === 1'b1) begin
+      if (bt.core_in_reset)
+        cpl_in_reset++;
+      cpl_busy = 0;
+      sb.completion(cpl_tag, cpl_error, $realtime);
+    end
+    if (cpl_busy) begin
+      cpl_wait++;
+      if (cpl_wait == 64 && !dfi_in_reset)
+        fail("dc_cpl_ready held low for 64 dfi_clk cycles");
+      if (cpl_wait == 4 && bt.core_in_reset && cycle > core_reset_at + 8)
+        fail("dc_cpl_ready low during the core reset with a completion of an earlier command waiting");
+    end
+    if (dfi_rst_n !== 1'b1) begin
+      dram_q.delete();
+      dram_due.delete();
+      dram_err.delete();
+      reads_out.delete();
+      cpl_busy = 0;
+    end
+    if (!cpl_busy) begin
+      pick = -1;
+      if (!dram_hold && !(cpl_gap_pct > 0 && rng.chance(cpl_gap_pct)))
+        foreach (dram_q[i])
+          if (dram_due[i] <= dcycle && !dram_hold_set.exists(dram_q[i].set) &&
+              (pick < 0 || (dram_shuffle && rng.chance(40))))
+            pick = i;
+      if (pick >= 0) begin
+        c = dram_q[pick];
+        cpl_busy = 1;
+        cpl_wait = 0;
+        cpl_tag = c.tag;
+        cpl_error = dram_err[pick];
+        if (!c.write && reads_out.exists(c.address))
+          reads_out[c.address]--;
+        dram_q.delete(pick);
+        dram_due.delete(pick);
+        dram_err.delete(pick);
+      end
+    end
+    dc_cpl_valid <= cpl_busy;
+    dc_cpl_data <= {25'd0, cpl_error, cpl_tag[5:0]};
+  end
+
+  // reset checks on the request ports
+  always @(posedge clk) begin
+    if (bt.core_in_reset && cycle > core_reset_at + 6 && (ha_req_ready === 1'b1 || ll_prb_ready === 1'b1))
+      fail("request port ready during the core reset");
+    if (!bt.core_in_reset && core_release_at > 0 && cycle < core_release_at + 2040 &&
+        (ha_req_ready === 1'b1 || ll_prb_ready === 1'b1))
+      fail($sformatf("request port ready %0d cycles after the core reset, before the 2,048-cycle sweep could end",
+                     cycle - core_release_at));
+    if (dfi_in_reset && cycle > dfi_reset_at + 12 && (ha_req_ready === 1'b1 || ll_prb_ready === 1'b1))
+      fail("request port ready while the DRAM side is in reset");
+  end
+
+  // APB requester: one process serves a queue of transfers
+  apb_req_t apb_cur;
+  int apb_phase;
+
+  always @(posedge pclk) begin
+    if (apb_in_reset) begin
+      if (apb_cur != null) begin
+        apb_cur.dropped = 1;
+        apb_cur.done = 1;
+        apb_cur = null;
+      end
+      apb_psel <= 0;
+      apb_penable <= 0;
+      apb_phase = 0;
+    end else if (apb_phase == 2) begin
+      if (apb_pready === 1'b1) begin
+        apb_cur.rdata = apb_prdata;
+        apb_cur.slverr = apb_pslverr === 1'b1;
+        apb_cur.done = 1;
+        apb_cur = null;
+        apb_psel <= 0;
+        apb_penable <= 0;
+        apb_phase = 0;
+      end else begin
+        apb_cur.waits++;
+        if (apb_cur.waits == 300) begin
+          fail($sformatf("APB access to %h got no apb_pready in 300 pclk cycles", apb_cur.addr));
+          apb_cur.done = 1;
+          apb_cur = null;
+          apb_psel <= 0;
+          apb_penable <= 0;
+          apb_phase = 0;
+        end
+      end
+    end else if (apb_phase == 1) begin
+      apb_penable <= 1;
+      apb_phase = 2;
+    end else if (bt.apb_q.size() == 0) begin
+      if (rng != null) begin
+        apb_paddr <= 12'(rng.next());
+        apb_pwrite <= rng.next() % 2;
+        apb_pwdata <= rng.next();
+      end
+    end else begin
+      apb_cur = bt.apb_q.pop_front();
+      apb_psel <= 1;
+      apb_penable <= 0;
+      apb_pwrite <= apb_cur.write;
+      apb_paddr <= apb_cur.addr;
+      apb_pwdata <= apb_cur.wdata;
+      apb_phase = 1;
+    end
+  end
+
+  // helpers for sequences
+  task automatic wait_clk(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // fills and resends that come due, one per cycle at most
+  bit service_on;
+
+  always @(posedge clk)
+    if (service_on)
+      bt.service_due();
+
+  // APB traffic beside requests
+  bit apb_background;
+
+  task automatic apb_chatter();
+    bit [31:0] data;
+    while (apb_background) begin
+      case (rng.below(6))
+        0: bt.apb_expect(A_ID, ID_VALUE, '1, "ID during traffic");
+        1: bt.apb_read(A_STATUS, data);
+        2: bt.apb_read(A_READ_HITS, data);
+        3: bt.apb_expect(A_CARVE_BASE, {6'd0, sb.carve_core}, '1, "CARVE_BASE during traffic");
+        4: bt.apb_unmapped(12'h01C);
+        default: bt.apb_read(A_PROBES, data);
+      endcase
+      repeat (rng.range(2, 30))
+        @(posedge pclk);
+    end
+  endtask
+
+  // end-of-run checks
+  task automatic finish_run();
+    apb_background = 0;
+    sb.sweep_suspects(1);
+    if (sb.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", sb.errors);
+      $error("rac_slice_tb: %0d checks failed", sb.errors);
+    end
+    $finish;
+  endtask
+
+  // resets
+  task automatic reset_all();
+    rst_n = 0;
+    dfi_rst_n = 0;
+    presetn = 0;
+    bt.core_in_reset = 1;
+    dfi_in_reset = 1;
+    apb_in_reset = 1;
+    core_reset_at = 0;
+    dfi_reset_at = 0;
+    dfi_reset_dat = 0;
+    repeat (12)
+      @(posedge pclk);
+    @(posedge dfi_clk);
+    dfi_rst_n <= 1;
+    dfi_in_reset = 0;
+    @(posedge pclk);
+    presetn <= 1;
+    apb_in_reset = 0;
+    @(posedge clk);
+    rst_n <= 1;
+    bt.core_in_reset = 0;
+    core_release_at = cycle;
+  endtask
+
+  task automatic wait_ready_after_reset();
+    bit [31:0] status;
+    int n;
+    n = 0;
+    do begin
+      repeat (20)
+        @(posedge pclk);
+      bt.apb_read(A_STATUS, status);
+      n++;
+    end while ((status[0] !== 1'b1 || status[1] !== 1'b1) && n < 100);
+    if (status[0] !== 1'b1 || status[1] !== 1'b1)
+      fail($sformatf("STATUS %h: sweep_done or dram_ready not set after the reset", status));
+  endtask
+
+  task automatic start_run();
+    bit [25:0] base;
+    reset_all();
+    wait_ready_after_reset();
+    bt.apb_expect(A_ID, ID_VALUE, '1, "ID after reset");
+    bt.apb_expect(A_CARVE_BASE, 0, '1, "CARVE_BASE reset value");
+    base = 26'(rng.next());
+    bt.set_carve(base);
+    bt.apb_expect(A_CARVE_BASE, {6'd0, base}, '1, "CARVE_BASE written");
+  endtask
+
+  task automatic fill_lines(input bit [41:0] lines [$], input bit dirty);
+    op_t ops [$];
+    foreach (lines[i])
+      ops.push_back(bt.ha(dirty ? OP_WRITEBACK : OP_READ, lines[i], "setup"));
+    foreach (ops[i]) begin
+      bt.wait_rsp(ops[i]);
+      if (!dirty && ops[i].rsp[3:0] == S_MISS)
+        void'(bt.ha(OP_FILL, lines[i], "setup"));
+    end
+    bt.wait_quiet();
+  endtask
+
+  function automatic void case_name(string name);
+    $display("%0.3f ns case %s", $realtime, name);
+  endfunction
+
+  // sustained workload
+  task automatic test_workload();
+    int window;
+    longint retired0;
+    longint start;
+    int next_tag;
+    int to_probe;
+    bit [31:0] hits0;
+    bit [31:0] misses0;
+    bit [31:0] fills0;
+    bit [31:0] probes0;
+    bit [31:0] retries0;
+    bit [31:0] defers0;
+    bit [31:0] hits1;
+    bit [31:0] misses1;
+    bit [31:0] fills1;
+    bit [31:0] probes1;
+    bit [31:0] retries1;
+    bit [31:0] defers1;
+    int status_max;
+    int defer_max;
+    longint status_sum;
+    int status_n;
+    bit sampling;
+    real rate;
+    case_name("r7_workload");
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 40;
+    bt.fill_delay_max = 40;
+    bt.auto_retry = 1;
+    sb.retry_free = 1;
+    next_tag = 'h20000;
+    to_probe = 0;
+    status_max = 0;
+    defer_max = 0;
+    status_sum = 0;
+    status_n = 0;
+
+    // warm-up with misses alone
+    while (bt.resident.size() < 400) begin
+      @(posedge clk);
+      if (bt.ha_fifo.size() < 2) begin
+        bit [41:0] line;
+        line = bt.line_at(rng.below(2048), next_tag++);
+        if (bt.may_send(0, OP_READ, line))
+          void'(bt.ha(OP_READ, line));
+      end
+    end
+
+    window = 4000;
+    sampling = 1;
+    fork
+      begin
+        bit [31:0] status;
+        while (sampling) begin
+          bt.apb_read(A_STATUS, status);
+          if (status[13:8] > status_max)
+            status_max = status[13:8];
+          if (status[23:16] > defer_max)
+            defer_max = status[23:16];
+          status_sum += status[13:8];
+          status_n++;
+          repeat (10)
+            @(posedge pclk);
+        end
+      end
+    join_none
+
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1) begin
+        retired0 = sb.n_retired;
+        start = cycle;
+        lat_max = 0;
+        lat_sum = 0;
+        lat_count = 0;
+      end
+      repeat (phase == 0 ? 800 : window) begin
+        @(posedge clk);
+        while (bt.ha_fifo.size() < 2) begin
+          bit [41:0] line;
+          bit sent;
+          sent = 0;
+          if (rng.chance(70)) begin
+            for (int attempt = 0; attempt < 12 && !sent; attempt++) begin
+              int k;
+              k = rng.below(bt.resident.size());
+              line = bt.resident[k];
+              if (!sb.present(line)) begin
+                bt.resident.delete(k);
+                continue;
+              end
+              if (!sb.line_busy(line) && bt.may_send(0, OP_READ, line)) begin
+                void'(bt.ha(OP_READ, line));
+                sent = 1;
+              end
+            end
+          end
+          for (int attempt = 0; attempt < 12 && !sent; attempt++) begin
+            line = bt.line_at(rng.below(2048), next_tag++);
+            if (bt.may_send(0, OP_READ, line)) begin
+              void'(bt.ha(OP_READ, line));
+              sent = 1;
+            end
+          end
+          to_probe++;
+          if (to_probe >= 19 && bt.prb_fifo.size() < 2) begin
+            for (int attempt = 0; attempt < 12; attempt++) begin
+              int k;
+              k = rng.below(bt.resident.size());
+              line = bt.resident[k];
+              if (sb.present(line) && !sb.line_busy(line) && bt.may_send(1, OP_SHARE, line)) begin
+                void'(bt.prb(rng.chance(50) ? OP_SHARE : OP_INVALIDATE, line));
+                to_probe = 0;
+                break;
+              end
+            end
+          end
+          if (!sent)
+            break;
+        end
+      end
+      if (phase == 0) begin
+        bt.apb_read(A_READ_HITS, hits0);
+        bt.apb_read(A_READ_MISSES, misses0);
+        bt.apb_read(A_FILLS, fills0);
+        bt.apb_read(A_PROBES, probes0);
+        bt.apb_read(A_RETRIES, retries0);
+        bt.apb_read(A_DEFERRALS, defers0);
+      end
+    end
+    rate = (sb.n_retired - retired0) * 1000.0 / real'(cycle - start);
+    bt.apb_read(A_READ_HITS, hits1);
+    bt.apb_read(A_READ_MISSES, misses1);
+    bt.apb_read(A_FILLS, fills1);
+    bt.apb_read(A_PROBES, probes1);
+    bt.apb_read(A_RETRIES, retries1);
+    bt.apb_read(A_DEFERRALS, defers1);
+    sampling = 0;
+    $display("workload window %0d cycles: %0d answers retired, %0.1f per kcycle", cycle - start,
+             sb.n_retired - retired0, rate);
+    $display("workload counters over the window: hits %0d misses %0d fills %0d probes %0d retries %0d deferrals %0d",
+             hits1 - hits0, misses1 - misses0, fills1 - fills0, probes1 - probes0, retries1 - retries0,
+             defers1 - defers0);
+    $display("workload lookup slots: %0d lookups and %0d tag writes, about %0d per kcycle",
+             (hits1 - hits0) + (misses1 - misses0) + (fills1 - fills0) + (probes1 - probes0) + (retries1 - retries0) +
+             (defers1 - defers0), fills1 - fills0,
+             ((hits1 - hits0) + (misses1 - misses0) + 2 * (fills1 - fills0) + (probes1 - probes0) +
+              (retries1 - retries0) + (defers1 - defers0)) * 1000 / (cycle - start));
+    $display("workload table occupancy: pending entries mean %0d, max %0d of %0d; deferred slots max %0d",
+             status_n == 0 ? 0 : status_sum / status_n, status_max, ENTRIES, defer_max);
+    $display("workload loaded hit latency: mean %0.2f, max %0.2f clk cycles over %0d hits (not the idle figure)",
+             lat_count == 0 ? 0.0 : lat_sum / lat_count, lat_max, lat_count);
+    $display("FIGURE retired_per_kcycle %0d", int'(rate));
+    bt.wait_quiet();
+    bt.check_counters("workload");
+  endtask
+
+  // random mixes with back-pressure
+  task automatic test_random();
+    int cycles;
+    case_name($sformatf("random_mix_seed%0d", seed));
+    ha_rsp_pct = seed % 2 == 0 ? 45 : 70;
+    ll_rsp_pct = seed % 2 == 0 ? 40 : 65;
+    cmd_ready_pct = seed % 2 == 0 ? 50 : 75;
+    dram_lat_min = 1;
+    dram_lat_max = seed % 2 == 0 ? 180 : 90;
+    dram_shuffle = 1;
+    cpl_gap_pct = 20;
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 0;
+    bt.fill_delay_max = 120;
+    bt.auto_retry = 1;
+    sb.retry_free = 1;
+    bt.mix_read = 60;
+    bt.mix_wb = 30;
+    bt.mix_bad = 2;
+    bt.mix_probe = 12;
+    bt.mix_chain = 25;
+    bt.pool_tags = 14;
+    for (int i = 0; i < 6; i++)
+      bt.pool_sets.push_back(rng.below(2048));
+    for (int i = 0; i < 40; i++)
+      bt.pool_sets.push_back(rng.below(2048));
+    apb_background = 1;
+    fork
+      apb_chatter();
+    join_none
+    cycles = 14000;
+    for (int c = 0; c < cycles; c++) begin
+      @(posedge clk);
+
+      bt.pool_tags = (rng.chance(60)) ? 14 : 3;
+      if (c % 800 == 400)
+        dram_fail_hits = 1;
+      bt.random_step(85);
+    end
+    apb_background = 0;
+    bt.wait_quiet();
+    $display("random mix: %0d answers, %0d RETRY, %0d ERROR (%0d tag, %0d DRAM, %0d protocol)", sb.n_retired, sb.n_retry,
+             sb.n_err_ha, sb.n_err0, sb.n_err1, sb.n_err2);
+    ha_rsp_pct = 100;
+    ll_rsp_pct = 100;
+    cmd_ready_pct = 100;
+    bt.check_counters("random");
+  endtask
+
+  // collisions on one line and one set
+  task automatic test_collisions();
+    op_t a;
+    op_t b;
+    op_t c;
+    op_t d;
+    op_t f;
+    op_t nine [$];
+    op_t fills [$];
+    bit [41:0] lines [$];
+    bit [41:0] line;
+
+    case_name("r1_read_miss_fill_hit");
+    line = bt.line_at(10, 'h100);
+    a = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_MISS, "r1 first READ");
+    f = bt.ha(OP_FILL, line);
+    b = bt.ha(OP_READ, line);
+    bt.wait_rsp(f);
+    bt.wait_rsp(b);
+    bt.expect_status(f, S_FILL_DONE, "r1 FILL");
+    bt.expect_status(b, S_HIT, "r1 READ after FILL");
+
+    case_name("r1_read_read_then_fill");
+    line = bt.line_at(11, 'h200);
+    a = bt.ha(OP_READ, line);
+    b = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    wait_clk(100);
+    if (b.rsp_seen)
+      fail("r1: second READ answered before the FILL of its line");
+    f = bt.ha(OP_FILL, line);
+    bt.wait_rsp(b);
+    bt.expect_status(b, S_HIT, "r1 second READ");
+
+    case_name("r1_read_fill_read_burst");
+    line = bt.line_at(12, 'h300);
+    a = bt.ha(OP_READ, line);
+    bt.wait_taken(a);
+    while (!a.rsp_seen)
+      @(posedge clk);
+    f = bt.ha(OP_FILL, line);
+    b = bt.ha(OP_READ, line);
+    c = bt.ha(OP_WRITEBACK, line);
+    d = bt.ha(OP_READ, line);
+    bt.wait_rsp(d);
+    bt.expect_status(b, S_HIT, "r1 READ behind FILL");
+    bt.expect_status(c, S_WB_DONE, "r1 WRITEBACK behind FILL");
+    bt.expect_status(d, S_HIT, "r1 READ after WRITEBACK");
+    bt.wait_quiet();
+
+    case_name("r7_two_misses_one_set");
+    a = bt.ha(OP_READ, bt.line_at(20, 'h400));
+    b = bt.ha(OP_READ, bt.line_at(20, 'h401));
+    bt.wait_rsp(a);
+    bt.wait_rsp(b);
+    if (a.rsp_seen && b.rsp_seen && a.rsp[56:54] == b.rsp[56:54])
+      fail("r7: two misses to one set chose one way");
+    void'(bt.ha(OP_FILL, bt.line_at(20, 'h400)));
+    void'(bt.ha(OP_FILL, bt.line_at(20, 'h401)));
+    bt.wait_quiet();
+
+    case_name("r3_nine_misses_reverse_fills");
+    for (int i = 0; i < 9; i++)
+      nine.push_back(bt.ha(OP_READ, bt.line_at(30, 'h500 + i)));
+    foreach (nine[i])
+      bt.wait_rsp(nine[i]);
+    for (int i = 0; i < 8; i++)
+      bt.expect_status(nine[i], S_MISS, "r3 misses");
+    bt.expect_status(nine[8], S_RETRY, "r3 ninth miss");
+    for (int i = 7; i >= 0; i--) begin
+      fills.push_back(bt.ha(OP_FILL, bt.line_at(30, 'h500 + i)));
+      wait_clk(7);
+    end
+    bt.wait_quiet();
+    for (int i = 0; i < 8; i++)
+      void'(bt.ha(OP_READ, bt.line_at(30, 'h500 + i)));
+    bt.wait_quiet();
+    a = bt.ha(OP_READ, bt.line_at(30, 'h508));
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_MISS, "r3 ninth line after the fills");
+    void'(bt.ha(OP_FILL, bt.line_at(30, 'h508)));
+    bt.wait_quiet();
+    nine.delete();
+    for (int i = 0; i <= 8; i++)
+      nine.push_back(bt.ha(OP_READ, bt.line_at(30, 'h500 + i)));
+    foreach (nine[i]) begin
+      bt.wait_rsp(nine[i]);
+      if (nine[i].rsp[3:0] == S_MISS)
+        void'(bt.ha(OP_FILL, nine[i].line));
+    end
+    bt.wait_quiet();
+
+    // a READ of the next PLRU victim keeps that frame busy
+    case_name("read_in_flight_reserves_frame");
+    begin
+      set_t st;
+      bit [7:0] allowed;
+      int next;
+      st = sb.tail_of(30);
+      allowed = st.victims();
+      next = -1;
+      for (int w = 7; w >= 0; w--)
+        if (allowed[w])
+          next = w;
+      a = bt.ha(OP_READ, bt.line_at(30, st.tag[next]));
+      b = bt.ha(OP_READ, bt.line_at(30, 'h509));
+      bt.wait_rsp(a);
+      bt.wait_rsp(b);
+      bt.expect_status(a, S_HIT, "READ of the PLRU victim's line");
+      if (b.rsp_seen && b.rsp[3:0] == S_MISS && b.rsp[56:54] == next)
+        fail($sformatf("miss chose way %0d, whose READ was in flight", next));
+      if (b.rsp_seen && b.rsp[3:0] == S_MISS)
+        void'(bt.ha(OP_FILL, b.line));
+      bt.wait_quiet();
+    end
+
+    // the probe may look up before or after the miss that evicts its line, never in between
+    case_name("probe_races_eviction");
+    for (int k = 0; k < 6; k++) begin
+      set_t st;
+      bit [7:0] allowed;
+      int next;
+      lines.delete();
+      for (int w = 0; w < 8; w++)
+        lines.push_back(bt.line_at(70 + k, 'h900 + w));
+      fill_lines(lines, 0);
+      st = sb.tail_of(70 + k);
+      allowed = st.victims();
+      next = -1;
+      for (int w = 7; w >= 0; w--)
+        if (allowed[w])
+          next = w;
+      a = bt.ha(OP_READ, bt.line_at(70 + k, 'h9F0));
+      wait_clk(k);
+      b = bt.prb(OP_INVALIDATE, bt.line_at(70 + k, st.tag[next]));
+      b.floating = 1;
+      bt.wait_rsp(a);
+      bt.wait_rsp(b);
+      if (a.rsp_seen && a.rsp[3:0] == S_MISS)
+        void'(bt.ha(OP_FILL, a.line));
+      bt.wait_quiet();
+    end
+
+    case_name("writeback_during_read_hit");
+    line = bt.line_at(10, 'h100, 5);
+    a = bt.ha(OP_READ, line);
+    b = bt.ha(OP_WRITEBACK, line);
+    bt.wait_rsp(b);
+    bt.expect_status(a, S_HIT, "READ hit with slice bits that differ");
+    bt.expect_status(b, S_WB_DONE, "WRITEBACK behind READ hit");
+    if (a.rsp_seen && b.rsp_seen && a.t_rsp > b.t_rsp)
+      fail("WB_DONE before the HIT of the READ ahead of it");
+    bt.wait_quiet();
+
+    case_name("probe_behind_pending_fill");
+    line = bt.line_at(40, 'h600);
+    a = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    b = bt.prb(OP_SHARE, line);
+    c = bt.prb(OP_INVALIDATE, line);
+    d = bt.prb(OP_SHARE, line);
+    wait_clk(60);
+    if (b.rsp_seen)
+      fail("probe answered while the fill of its line was pending");
+    f = bt.ha(OP_FILL, line);
+    bt.wait_rsp(d);
+    bt.expect_status(b, S_PRB_CLEAN, "SHARE behind fill");
+    bt.expect_status(c, S_PRB_CLEAN, "INVALIDATE behind fill");
+    bt.expect_status(d, S_PRB_MISS, "SHARE after INVALIDATE");
+    bt.wait_quiet();
+
+    case_name("request_and_probe_together");
+    line = bt.line_at(10, 'h100);
+    a = bt.ha(OP_READ, line);
+    b = bt.prb(OP_INVALIDATE, line);
+    b.floating = 1;
+    bt.wait_rsp(a);
+    bt.wait_rsp(b);
+    if (a.rsp_seen && a.rsp[3:0] == S_MISS)
+      void'(bt.ha(OP_FILL, line));
+    bt.wait_quiet();
+    line = bt.line_at(12, 'h300);
+    a = bt.ha(OP_WRITEBACK, line);
+    b = bt.prb(OP_SHARE, line);
+    b.floating = 1;
+    bt.wait_quiet();
+
+    case_name("dirty_probe_hits");
+    line = bt.line_at(12, 'h300);
+    c = bt.ha(OP_WRITEBACK, line);
+    bt.wait_rsp(c);
+    a = bt.prb(OP_SHARE, line);
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_PRB_DIRTY, "SHARE of a DIRTY line");
+    b = bt.prb(OP_SHARE, line);
+    bt.wait_rsp(b);
+    bt.expect_status(b, S_PRB_CLEAN, "SHARE after SHARE");
+    c = bt.ha(OP_WRITEBACK, line);
+    bt.wait_rsp(c);
+    d = bt.prb(OP_INVALIDATE, line);
+    bt.wait_rsp(d);
+    bt.expect_status(d, S_PRB_DIRTY, "INVALIDATE of a DIRTY line");
+    a = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_MISS, "READ after INVALIDATE");
+    void'(bt.ha(OP_FILL, line));
+    bt.wait_quiet();
+
+    case_name("writeback_miss_allocates");
+    a = bt.ha(OP_WRITEBACK, bt.line_at(50, 'h700));
+    b = bt.ha(OP_READ, bt.line_at(50, 'h700));
+    bt.wait_rsp(b);
+    bt.expect_status(a, S_WB_DONE, "WRITEBACK miss");
+    bt.expect_status(b, S_HIT, "READ after WRITEBACK miss");
+    bt.wait_quiet();
+
+    case_name("intake_and_response_queues_full");
+    lines.delete();
+    for (int i = 0; i < 8; i++)
+      lines.push_back(bt.line_at(130 + i, 'hA70));
+    fill_lines(lines, 1);
+    lines.delete();
+    for (int i = 0; i < 8; i++)
+      lines.push_back(bt.line_at(138 + i, 'hA70));
+    fill_lines(lines, 0);
+    sb.retry_free = 1;
+    bt.auto_retry = 1;
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 10;
+    bt.fill_delay_max = 50;
+    ha_rsp_pct = 0;
+    ll_rsp_pct = 0;
+    for (int i = 0; i < 24; i++)
+      void'(bt.ha(OP_READ, bt.line_at(80 + i, 'hA80)));
+    for (int i = 0; i < 24; i++) begin
+      void'(bt.prb(OP_INVALIDATE, bt.line_at(120 + i, 'hA90)));
+      if (i < 8) begin
+        void'(bt.prb(OP_SHARE, bt.line_at(130 + i, 'hA70)));
+        void'(bt.ha(OP_READ, bt.line_at(138 + i, 'hA70)));
+      end
+    end
+    wait_clk(300);
+    if (bt.ha_fifo.size() == 0 || bt.prb_fifo.size() == 0)
+      fail("queues full case: every request was taken while no response could leave");
+    ha_rsp_pct = 100;
+    ll_rsp_pct = 100;
+    bt.wait_quiet();
+
+    case_name("probe_answers_wait_for_fill_done");
+    nine.delete();
+    for (int i = 0; i < 6; i++)
+      nine.push_back(bt.ha(OP_READ, bt.line_at(150 + i, 'hAA0)));
+    bt.auto_fill = 0;
+    foreach (nine[i])
+      bt.wait_rsp(nine[i]);
+    for (int i = 0; i < 6; i++) begin
+      void'(bt.prb(OP_SHARE, nine[i].line));
+      void'(bt.prb(OP_INVALIDATE, bt.line_at(160 + i, 'hAB0)));
+    end
+    wait_clk(20);
+    ha_rsp_pct = 0;
+    ll_rsp_pct = 50;
+    for (int i = 0; i < 6; i++)
+      if (nine[i].rsp[3:0] == S_MISS)
+        void'(bt.ha(OP_FILL, nine[i].line));
+    // other probe answers keep the link-layer queue moving while the FILL_DONEs wait
+    for (int i = 0; i < 50; i++) begin
+      void'(bt.prb(OP_INVALIDATE, bt.line_at(170 + i, 'hAC0)));
+      wait_clk(4);
+      if (i == 25)
+        ha_rsp_pct = 20;
+    end
+    ha_rsp_pct = 100;
+    ll_rsp_pct = 100;
+    bt.wait_quiet();
+
+    // probe answers that waited for fills sit behind others in the link-layer queue, which drains
+    // while every FILL_DONE is still held
+    case_name("probe_answers_queue_behind_fill_done");
+    nine.delete();
+    for (int i = 0; i < 4; i++)
+      nine.push_back(bt.ha(OP_READ, bt.line_at(230 + i, 'hAD0)));
+    foreach (nine[i])
+      bt.wait_rsp(nine[i]);
+    ha_rsp_pct = 0;
+    ll_rsp_pct = 0;
+    for (int i = 0; i < 4; i++) begin
+      void'(bt.prb(OP_INVALIDATE, bt.line_at(240 + i, 'hAE0)));
+      void'(bt.prb(OP_SHARE, nine[i].line));
+    end
+    wait_clk(30);
+    for (int i = 0; i < 4; i++)
+      if (nine[i].rsp[3:0] == S_MISS)
+        void'(bt.ha(OP_FILL, nine[i].line));
+    wait_clk(250);
+    ll_rsp_pct = 100;
+    for (int i = 0; i < 6; i++) begin
+      void'(bt.prb(OP_INVALIDATE, bt.line_at(250 + i, 'hAE0)));
+      wait_clk(10);
+    end
+    wait_clk(100);
+    ha_rsp_pct = 100;
+    bt.wait_quiet();
+    sb.retry_free = 0;
+    bt.auto_retry = 0;
+
+    case_name("fill_without_waiting_entry");
+    a = bt.ha(OP_FILL, bt.line_at(60, 'h800));
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_ERROR, "FILL with no entry waiting");
+    b = bt.ha(OP_FILL, bt.line_at(10, 'h100));
+    bt.wait_rsp(b);
+    bt.expect_status(b, S_ERROR, "FILL of a resident line");
+
+    case_name("reserved_ops");
+    a = bt.ha(4'd3, bt.line_at(61, 'h801));
+    b = bt.ha(4'd15, bt.line_at(61, 'h801));
+    c = bt.prb(4'd2, bt.line_at(61, 'h801));
+    d = bt.prb(4'd9, bt.line_at(61, 'h801));
+    bt.wait_quiet();
+    bt.expect_status(a, S_ERROR, "reserved request op");
+    bt.expect_status(c, S_ERROR, "reserved probe op");
+    a = bt.ha(OP_READ, bt.line_at(61, 'h801));
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_MISS, "READ after reserved ops");
+    void'(bt.ha(OP_FILL, bt.line_at(61, 'h801)));
+    bt.wait_quiet();
+    bt.check_counters("collisions");
+  endtask
+
+  // 60 distinct READs into 48 entries, fills late, probe floods
+  task automatic test_tables_full();
+    op_t reads [$];
+    op_t extra [$];
+    bit [31:0] status;
+    int max_pending;
+    int max_defer;
+    int retries;
+    case_name("r2_tables_full_setup");
+    for (int k = 0; k < 16; k++) begin
+      bit [41:0] lines [$];
+      for (int w = 0; w < 8; w++)
+        lines.push_back(bt.line_at(400 + k, 'hC40 + w));
+      fill_lines(lines, 1);
+    end
+    case_name("r2_tables_full");
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 200;
+    bt.fill_delay_max = 200;
+    bt.auto_retry = 1;
+    sb.retry_free = 1;
+    for (int i = 0; i < 60; i++)
+      reads.push_back(bt.ha(OP_READ, bt.line_at(100 + i, 'h900 + i)));
+    max_pending = 0;
+    max_defer = 0;
+
+    // probe floods and deferred READs on lines that missed
+    fork
+      begin
+        for (int i = 0; i < 60; i++) begin
+          bt.wait_rsp(reads[i], 5000);
+          if (reads[i].rsp[3:0] == S_MISS) begin
+            if (i % 3 == 0) begin
+              extra.push_back(bt.ha(OP_READ, reads[i].line));
+              extra.push_back(bt.ha(OP_READ, reads[i].line));
+            end else begin
+              void'(bt.prb(OP_SHARE, reads[i].line));
+              void'(bt.prb(OP_SHARE, reads[i].line));
+              void'(bt.prb(OP_INVALIDATE, reads[i].line));
+              void'(bt.prb(OP_SHARE, reads[i].line));
+            end
+          end
+        end
+      end
+      // DIRTY victims evicted while the table is full, each raced by a probe to its old line
+      begin
+        for (int k = 0; k < 16; k++) begin
+          op_t miss;
+          wait_clk(25);
+          miss = bt.ha(OP_READ, bt.line_at(400 + k, 'hCF0));
+          bt.wait_rsp(miss, 5000);
+          if (miss.rsp[3:0] == S_MISS && miss.rsp[59])
+            void'(bt.prb(OP_INVALIDATE, bt.line_at(400 + k, miss.rsp[87:60])));
+        end
+      end
+      begin
+        repeat (40) begin
+          bt.apb_read(A_STATUS, status);
+          if (status[13:8] > max_pending)
+            max_pending = status[13:8];
+          if (status[23:16] > max_defer)
+            max_defer = status[23:16];
+          repeat (4)
+            @(posedge pclk);
+        end
+      end
+    join_none
+    wait_clk(300);
+    for (int i = 0; i < 20; i++)
+      extra.push_back(bt.ha(OP_WRITEBACK, bt.line_at(200 + i, 'hA00)));
+    bt.wait_quiet(100000);
+    retries = sb.n_retry;
+    $display("tables full: %0d RETRY answers, at most %0d entries and %0d deferred slots seen in use", retries,
+             max_pending, max_defer);
+    if (retries == 0)
+      fail("r2: no RETRY with 60 misses outstanding against 48 entries");
+    bt.check_counters("tables full");
+  endtask
+
+  // a DIRTY victim read raced by a probe to the victim line
+  task automatic test_dirty_victim();
+    int delays [12] = '{2, 7, 12, 17, 22, 27, 33, 38, 44, 50, 55, 60};
+    bit [41:0] lines [$];
+    op_t miss;
+    op_t probe;
+    op_t fill;
+    set_t st;
+    bit [7:0] allowed;
+    int victim;
+    bit [41:0] victim_line;
+    int set;
+    case_name("r4_dirty_victim_probe_setup");
+    for (int k = 0; k < 12; k++) begin
+      lines.delete();
+      for (int w = 0; w < 8; w++)
+        lines.push_back(bt.line_at(300 + k, 'hB00 + w));
+      fill_lines(lines, 1);
+    end
+    for (int k = 0; k < 12; k++) begin
+      set = 300 + k;
+      case_name($sformatf("r4_dirty_victim_probe_%0d_cycles_%s", delays[k], k % 2 == 0 ? "share" : "invalidate"));
+      st = sb.tail_of(set);
+      allowed = st.victims();
+      victim = -1;
+      for (int w = 7; w >= 0; w--)
+        if (allowed[w])
+          victim = w;
+      if ($countones(allowed) != 1 || st.state[victim] != DIRTY) begin
+        fail($sformatf("r4 setup: set %0d has no single DIRTY victim", set));
+        continue;
+      end
+      victim_line = bt.line_at(set, st.tag[victim]);
+      miss = bt.ha(OP_READ, bt.line_at(set, 'hBFF));
+      bt.wait_rsp(miss);
+      if (!miss.rsp_seen || miss.rsp[3:0] != S_MISS || !miss.rsp[59]) begin
+        fail($sformatf("r4: READ did not evict a DIRTY victim: %s", describe_rsp(0, miss.rsp)));
+        continue;
+      end
+      wait_clk(delays[k]);
+      probe = bt.prb(k % 2 == 0 ? OP_SHARE : OP_INVALIDATE, victim_line, "victim");
+      bt.wait_rsp(probe);
+      bt.expect_status(probe, S_PRB_MISS, "r4 probe to the evicted DIRTY line");
+      if (miss.m_cmds.size() == 0 || !miss.m_cmds[0].done)
+        fail("r4: probe answered before the victim READ completed");
+      else if (probe.t_rsp <= miss.m_cmds[0].t_done)
+        fail($sformatf("r4: probe answered at %0.3f ns, before the victim READ completed at %0.3f ns", probe.t_rsp,
+                       miss.m_cmds[0].t_done));
+      fill = bt.ha(OP_FILL, bt.line_at(set, 'hBFF));
+      bt.wait_rsp(fill);
+      bt.expect_status(fill, S_FILL_DONE, "r4 FILL after the victim read");
+    end
+    bt.wait_quiet();
+
+    // The table is filled with misses and held probe reads, then the fills of three chosen entries
+    // are sent, so the next DIRTY victim takes the highest of them.
+    sb.retry_free = 1;
+    for (int k = 0; k < 4; k++) begin
+      lines.delete();
+      for (int w = 0; w < 8; w++)
+        lines.push_back(bt.line_at(1490 + k, 'hB00 + w));
+      fill_lines(lines, 1);
+    end
+    for (int k = 0; k < 3; k++) begin
+      op_t misses [$];
+      op_t holder [int];
+      op_t held [$];
+      int target;
+      int chosen [$];
+      target = 14 + 12 * k;
+      case_name($sformatf("r4_dirty_victim_entry_%0d", target));
+      for (int i = 0; i < 52; i++)
+        misses.push_back(bt.ha(OP_READ, bt.line_at(1500 + 60 * k + i, 'hB80)));
+      foreach (misses[i])
+        bt.wait_rsp(misses[i]);
+      wait_clk(100);
+
+      // two free entries admit a READ
+      if (k == 0 && ENTRIES - bt.fill_pending.num() >= 2) begin
+        case_name($sformatf("r2_two_free_entries_admit_a_read_%0d_in_use", bt.fill_pending.num()));
+        miss = bt.ha(OP_READ, bt.line_at(1500 + 60 * k + 52, 'hB80));
+        bt.wait_rsp(miss);
+        if (miss.rsp_seen && miss.rsp[3:0] == S_RETRY)
+          fail($sformatf("READ answered RETRY with %0d of %0d entries free and nothing else outstanding",
+                         ENTRIES - bt.fill_pending.num() + 1, ENTRIES));
+        misses.push_back(miss);
+        wait_clk(20);
+      end
+      foreach (misses[i])
+        if (misses[i].rsp[3:0] == S_MISS)
+          holder[int'(misses[i].rsp[93:88])] = misses[i];
+
+      // the remaining entries go to probe reads that the DRAM model holds
+      dram_hold_set[1493] = 1;
+      for (int i = 0; i < ENTRIES - holder.num() && i < 8; i++)
+        held.push_back(bt.prb(OP_SHARE, bt.line_at(1493, 'hB00 + 2 * k + i)));
+      wait_clk(40);
+      foreach (holder[x])
+        if (chosen.size() < 2 && x < target)
+          chosen.push_back(x);
+      if (holder.exists(target) && chosen.size() == 2) begin
+        chosen.push_back(target);
+        foreach (chosen[i]) begin
+          void'(bt.ha(OP_FILL, holder[chosen[i]].line));
+          holder.delete(chosen[i]);
+        end
+        wait_clk(150);
+        miss = bt.ha(OP_READ, bt.line_at(1490 + k, 'hBFF));
+        bt.wait_rsp(miss);
+        if (miss.rsp_seen && miss.rsp[3:0] == S_MISS && miss.rsp[59]) begin
+          probe = bt.prb(OP_INVALIDATE, bt.line_at(1490 + k, miss.rsp[87:60]));
+          bt.wait_rsp(probe);
+          bt.expect_status(probe, S_PRB_MISS, "probe to a DIRTY victim's line");
+          if (miss.m_cmds.size() != 0)
+            $display("case r4_dirty_victim_entry_%0d: victim READ carried entry %0d", target, miss.m_cmds[0].tag);
+          void'(bt.ha(OP_FILL, miss.line));
+        end else if (miss.rsp_seen) begin
+          fail($sformatf("r4 entry %0d: READ into a set of DIRTY lines answered %s", target, describe_rsp(0, miss.rsp)));
+        end
+      end else begin
+        $display("case r4_dirty_victim_entry_%0d: entry not held by a miss, case skipped", target);
+      end
+      dram_hold_set.delete();
+      foreach (holder[x])
+        void'(bt.ha(OP_FILL, holder[x].line));
+      bt.wait_quiet();
+    end
+    sb.retry_free = 0;
+    bt.check_counters("dirty victim");
+  endtask
+
+  // deferral and replay in the same cycle
+  task automatic test_defer_replay();
+    op_t hit;
+    op_t waiter;
+    op_t miss;
+    op_t late;
+    op_t fill;
+    bit [41:0] lines [$];
+    case_name("r8_defer_replay_setup");
+    dram_lat_min = 1;
+    dram_lat_max = 1;
+    for (int k = 0; k < 16; k++)
+      lines.push_back(bt.line_at(500 + k, 'hC00));
+    fill_lines(lines, 0);
+    for (int k = 0; k < 16; k++) begin
+      case_name($sformatf("r8_defer_and_replay_offset_%0d", k));
+      miss = bt.ha(OP_READ, bt.line_at(600 + k, 'hC80));
+      bt.wait_rsp(miss);
+      dram_hold = 1;
+      hit = bt.ha(OP_READ, bt.line_at(500 + k, 'hC00));
+      waiter = bt.ha(OP_READ, bt.line_at(500 + k, 'hC00));
+      bt.wait_taken(waiter);
+      while (dram_q.size() == 0)
+        @(posedge clk);
+      wait_clk(10);
+      dram_hold = 0;
+      wait_clk(k);
+      late = bt.ha(OP_READ, bt.line_at(600 + k, 'hC80));
+      bt.wait_rsp(waiter);
+      bt.wait_taken(late);
+      bt.expect_status(hit, S_HIT, "r8 READ hit");
+      bt.expect_status(waiter, S_HIT, "r8 replayed READ");
+      fill = bt.ha(OP_FILL, bt.line_at(600 + k, 'hC80));
+      bt.wait_rsp(late);
+      bt.expect_status(late, S_HIT, "r8 deferred READ after FILL");
+      bt.wait_quiet();
+    end
+    bt.check_counters("defer replay");
+  endtask
+
+  // tag check errors and DRAM errors
+  task automatic test_errors();
+    op_t a;
+    op_t b;
+    bit [31:0] corrected0;
+    bit [31:0] uncorrectable0;
+    int way;
+    bit [41:0] line;
+
+    bt.apb_write(A_CTRL, 1);
+    bt.apb_expect(A_CTRL, 1, '1, "CTRL irq_enable");
+    bt.apb_read(A_CORRECTED, corrected0);
+    bt.apb_read(A_UNCORRECTABLE, uncorrectable0);
+
+    case_name("ecc_single_bit_corrected");
+    line = bt.line_at(700, 'hD00);
+    a = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    bt.set_inject(1, 7'b0000100);
+    bt.apb_expect(A_INJECT, 32'h8000_0004, '1, "INJECT written");
+    a = bt.ha(OP_FILL, line);
+    bt.wait_rsp(a);
+    wait_clk(50);
+    bt.set_inject(0, 0);
+    a = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_HIT, "READ of a line with one inverted check bit");
+    a = bt.ha(OP_READ, bt.line_at(700, 'hD01));
+    bt.wait_rsp(a);
+    void'(bt.ha(OP_FILL, bt.line_at(700, 'hD01)));
+    bt.wait_quiet();
+    repeat (30)
+      @(posedge pclk);
+    bt.apb_expect(A_CORRECTED, corrected0 + 1, '1, "CORRECTED after one single-bit error");
+    bt.apb_expect(A_ERR_STATUS, 32'h1, 32'hF, "ERR_STATUS after a corrected error");
+    if (apb_irq !== 1'b0)
+      fail("apb_irq raised by a corrected error");
+
+    case_name("ecc_double_bit_clean");
+    line = bt.line_at(701, 'hD10);
+    a = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    bt.set_inject(1, 7'b0010010);
+    a = bt.ha(OP_FILL, line);
+    bt.wait_rsp(a);
+    way = a.rsp[56:54];
+    wait_clk(50);
+    bt.set_inject(0, 0);
+    b = bt.ha(OP_READ, bt.line_at(701, 'hD11));
+    bt.wait_rsp(b);
+    if (b.rsp_seen && (b.rsp[3:0] != S_ERROR || b.rsp[95:94] != 0 || b.rsp[56:54] != way))
+      fail($sformatf("double-bit error in way %0d: READ of another line answered %s", way, describe_rsp(0, b.rsp)));
+    repeat (30)
+      @(posedge pclk);
+    bt.apb_expect(A_ERR_STATUS, 32'h3, 32'hF, "ERR_STATUS after an uncorrectable error");
+    bt.apb_expect(A_ERR_LOG, {1'b1, 15'd0, 1'b0, 3'(way), 1'b0, 11'd701}, 32'h8000_FFFF, "ERR_LOG of a CLEAN line");
+    bt.apb_expect(A_UNCORRECTABLE, uncorrectable0 + 1, '1, "UNCORRECTABLE");
+    if (apb_irq !== 1'b1)
+      fail("apb_irq low after an uncorrectable error with irq_enable set");
+    bt.apb_write(A_CTRL, 0);
+    repeat (4)
+      @(posedge pclk);
+    if (apb_irq !== 1'b0)
+      fail("apb_irq high with CTRL.irq_enable clear");
+    bt.apb_write(A_CTRL, 1);
+    repeat (4)
+      @(posedge pclk);
+    if (apb_irq !== 1'b1)
+      fail("apb_irq low after CTRL.irq_enable was set again");
+
+    // a second uncorrectable error leaves the first in ERR_LOG
+    case_name("ecc_second_error_keeps_log");
+    a = bt.ha(OP_READ, bt.line_at(704, 'hD40));
+    bt.wait_rsp(a);
+    bt.set_inject(1, 7'b0000011);
+    a = bt.ha(OP_FILL, bt.line_at(704, 'hD40));
+    bt.wait_rsp(a);
+    wait_clk(50);
+    bt.set_inject(0, 0);
+    b = bt.ha(OP_READ, bt.line_at(704, 'hD41));
+    bt.wait_rsp(b);
+    bt.expect_status(b, S_ERROR, "READ of a set with a second double-bit error");
+    repeat (30)
+      @(posedge pclk);
+    bt.apb_expect(A_ERR_LOG, {1'b1, 15'd0, 1'b0, 3'(way), 1'b0, 11'd701}, 32'h8000_FFFF, "ERR_LOG keeps the first error");
+    bt.apb_expect(A_UNCORRECTABLE, uncorrectable0 + 2, '1, "UNCORRECTABLE after two errors");
+    a = bt.ha(OP_READ, bt.line_at(704, 'hD40));
+    bt.wait_rsp(a);
+    void'(bt.ha(OP_FILL, bt.line_at(704, 'hD40)));
+    bt.wait_quiet();
+    bt.apb_write(A_ERR_STATUS, 32'h3);
+    repeat (8)
+      @(posedge pclk);
+    bt.apb_expect(A_ERR_STATUS, 0, 32'h3, "ERR_STATUS after write-one-to-clear");
+    if (apb_irq !== 1'b0)
+      fail("apb_irq still high after ERR_STATUS.uncorrectable was cleared");
+    a = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_MISS, "READ of the line whose way was written INVALID");
+    void'(bt.ha(OP_FILL, line));
+    bt.wait_quiet();
+
+    case_name("ecc_every_way");
+    begin
+      bit [41:0] lines [$];
+      bit [31:0] corrected1;
+      bit [31:0] uncorrectable1;
+      for (int k = 0; k < 8; k++) begin
+        lines.delete();
+        for (int w = 0; w < 8; w++)
+          lines.push_back(bt.line_at(720 + k, 'hE00 + w));
+        fill_lines(lines, 0);
+      end
+      bt.apb_read(A_CORRECTED, corrected1);
+      bt.apb_read(A_UNCORRECTABLE, uncorrectable1);
+      for (int k = 0; k < 8; k++) begin
+        bt.set_inject(1, 7'(1 << (k % 7)));
+        a = bt.ha(OP_WRITEBACK, bt.line_at(720 + k, 'hE00 + k));
+        bt.wait_rsp(a);
+        wait_clk(50);
+        bt.set_inject(0, 0);
+        b = bt.ha(OP_READ, bt.line_at(720 + k, 'hE00 + (k + 1) % 8));
+        bt.wait_rsp(b);
+        bt.expect_status(b, S_HIT, "READ beside a way with one inverted check bit");
+        bt.set_inject(1, 7'(3 << (k % 6)));
+        a = bt.ha(OP_WRITEBACK, bt.line_at(720 + k, 'hE00 + (k + 4) % 8));
+        bt.wait_rsp(a);
+        wait_clk(50);
+        bt.set_inject(0, 0);
+        b = bt.ha(OP_READ, bt.line_at(720 + k, 'hE00 + (k + 2) % 8));
+        bt.wait_rsp(b);
+        if (b.rsp_seen && (b.rsp[3:0] != S_ERROR || b.rsp[95:94] != 0 || b.rsp[56:54] != a.rsp[56:54]))
+          fail($sformatf("double-bit error in way %0d: READ answered %s", a.rsp[56:54], describe_rsp(0, b.rsp)));
+      end
+      repeat (30)
+        @(posedge pclk);
+      bt.apb_expect(A_CORRECTED, corrected1 + 8, '1, "CORRECTED after a single-bit error in every way");
+      bt.apb_expect(A_UNCORRECTABLE, uncorrectable1 + 8, '1, "UNCORRECTABLE after a double-bit error in every way");
+      bt.apb_write(A_ERR_STATUS, 32'hF);
+      bt.wait_quiet();
+    end
+
+    case_name("ecc_double_bit_dirty");
+    line = bt.line_at(702, 'hD20);
+    bt.set_inject(1, 7'b1000001);
+    a = bt.ha(OP_WRITEBACK, line);
+    bt.wait_rsp(a);
+    way = a.rsp[56:54];
+    wait_clk(50);
+    bt.set_inject(0, 0);
+    b = bt.prb(OP_SHARE, line);
+    bt.wait_rsp(b);
+    if (b.rsp_seen && (b.rsp[3:0] != S_ERROR || b.rsp[95:94] != 0 || b.rsp[56:54] != way))
+      fail($sformatf("double-bit error on a DIRTY line: SHARE answered %s", describe_rsp(1, b.rsp)));
+    repeat (30)
+      @(posedge pclk);
+    bt.apb_expect(A_ERR_STATUS, 32'h6, 32'h6, "ERR_STATUS data_loss after a DIRTY line was lost");
+    bt.apb_expect(A_ERR_LOG, {1'b1, 15'd0, 1'b1, 3'(way), 1'b0, 11'd702}, 32'h8000_FFFF, "ERR_LOG of a DIRTY line");
+    bt.apb_write(A_ERR_STATUS, 32'hF);
+    bt.wait_quiet();
+
+    case_name("dram_completion_error");
+    line = bt.line_at(703, 'hD30);
+    a = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    void'(bt.ha(OP_FILL, line));
+    bt.wait_quiet();
+    dram_fail_hits = 1;
+    a = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    if (a.rsp_seen && (a.rsp[3:0] != S_ERROR || a.rsp[95:94] != 1))
+      fail($sformatf("READ hit whose completion failed answered %s", describe_rsp(0, a.rsp)));
+    b = bt.ha(OP_READ, line);
+    bt.wait_rsp(b);
+    bt.expect_status(b, S_HIT, "READ after a failed completion");
+    repeat (30)
+      @(posedge pclk);
+    bt.apb_expect(A_ERR_STATUS, 32'h8, 32'h8, "ERR_STATUS dram_error");
+    bt.apb_write(A_ERR_STATUS, 32'hF);
+    bt.apb_write(A_CTRL, 0);
+    bt.wait_quiet();
+    bt.check_counters("errors");
+  endtask
+
+  // requests in flight are dropped without a response
+  task automatic enter_core_reset();
+    @(posedge clk);
+    rst_n <= 0;
+    bt.core_in_reset = 1;
+    core_reset_at = cycle;
+    bt.auto_fill = 0;
+    flush_requests = 1;
+    bt.drop_all();
+    wait_clk(4);
+    flush_requests = 0;
+    sb.core_reset();
+    sb.quiet_after_reset = 1;
+    expect_silence = 1;
+  endtask
+
+  task automatic leave_core_reset(input int set);
+    op_t first;
+    op_t probe;
+    first = bt.ha(OP_READ, bt.line_at(set, 'hE10));
+    probe = bt.prb(OP_INVALIDATE, bt.line_at(set + 1, 'hE11));
+    first.not_before = cycle + 1;
+    probe.not_before = cycle + 1;
+    @(posedge clk);
+    rst_n <= 1;
+    bt.core_in_reset = 0;
+    core_release_at = cycle;
+    bt.wait_rsp(first, 6000);
+    bt.wait_rsp(probe, 6000);
+    bt.expect_status(first, S_MISS, "access in the first cycle after the core reset");
+    bt.expect_status(probe, S_PRB_MISS, "probe in the first cycle after the core reset");
+    if (first.taken && first.c_taken < core_release_at + 2048)
+      fail($sformatf("request taken %0d cycles after the core reset, before the sweep ended",
+                     first.c_taken - core_release_at));
+    sb.quiet_after_reset = 0;
+    bt.apb_expect(A_READ_MISSES, 1, '1, "READ_MISSES cleared by the core reset");
+    bt.set_carve(sb.carve_core ^ 26'h2AA_AAAA);
+    first = bt.ha(OP_FILL, bt.line_at(set, 'hE10));
+    bt.wait_rsp(first);
+    first = bt.ha(OP_READ, bt.line_at(set, 'hE10));
+    bt.wait_rsp(first);
+    bt.expect_status(first, S_HIT, "READ after the core reset");
+  endtask
+
+  // core reset alone, with three commands waiting at the DRAM port
+  task automatic test_reset_core();
+    bit [41:0] lines [$];
+    op_t hits [$];
+    for (int k = 0; k < 6; k++)
+      lines.push_back(bt.line_at(800 + k, 'hE00));
+    fill_lines(lines, 0);
+    case_name("r5_core_reset_traffic");
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 10;
+    bt.fill_delay_max = 60;
+    bt.pool_sets = '{900, 901, 902, 903, 904, 905, 906, 907};
+    bt.pool_tags = 4;
+    bt.mix_read = 70;
+    bt.mix_wb = 20;
+    bt.mix_bad = 0;
+    bt.mix_probe = 0;
+    bt.mix_chain = 10;
+    cmd_ready_pct = 70;
+    repeat (400) begin
+      @(posedge clk);
+      bt.random_step(60);
+    end
+    case_name("r5_core_reset_with_three_commands_waiting");
+    dram_lat_min = 150;
+    dram_lat_max = 250;
+    repeat (100) begin
+      @(posedge clk);
+      bt.random_step(60);
+    end
+    cmd_ready_low = 1;
+    wait_clk(20);
+    for (int k = 0; k < 3; k++)
+      hits.push_back(bt.ha(OP_READ, lines[k]));
+    while (bt.ha_fifo.size() != 0)
+      @(posedge clk);
+    wait_clk(30);
+    if (dc_cmd_valid !== 1'b1)
+      fail("r5: no command waiting at the DRAM port before the reset");
+    enter_core_reset();
+    wait_clk(8);
+    cmd_ready_low = 0;
+    wait_clk(150);
+    if (cpl_in_reset == 0)
+      fail("r5: no completion of an earlier command arrived during the core reset");
+    leave_core_reset(810);
+    case_name("r5_core_reset_traffic_after");
+    bt.auto_fill = 1;
+    repeat (400) begin
+      @(posedge clk);
+      bt.random_step(60);
+    end
+
+    // a second reset while completions stream in
+    case_name("r5_core_reset_with_completions_streaming");
+    dram_lat_min = 5;
+    dram_lat_max = 25;
+    repeat (300) begin
+      @(posedge clk);
+      bt.random_step(80);
+    end
+    while (!cpl_busy)
+      @(posedge dfi_clk);
+    cpl_in_reset = 0;
+    enter_core_reset();
+    wait_clk(60);
+    leave_core_reset(820);
+    bt.auto_fill = 1;
+    repeat (300) begin
+      @(posedge clk);
+      bt.random_step(60);
+    end
+    bt.wait_quiet();
+    bt.check_counters("core reset");
+  endtask
+
+  // DRAM-side reset alone
+  task automatic test_reset_dram();
+    bit [41:0] lines [$];
+    op_t hit;
+    op_t evict;
+    op_t clean_miss;
+    op_t first;
+    op_t a;
+    for (int w = 0; w < 8; w++)
+      lines.push_back(bt.line_at(1000, 'hF00 + w));
+    fill_lines(lines, 1);
+    lines.delete();
+    lines.push_back(bt.line_at(1001, 'hF10));
+    lines.push_back(bt.line_at(1002, 'hF20));
+    fill_lines(lines, 0);
+    case_name("dram_reset_traffic");
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 10;
+    bt.fill_delay_max = 60;
+    bt.pool_sets = '{1100, 1101, 1102, 1103, 1104, 1105};
+    bt.pool_tags = 4;
+    bt.mix_read = 80;
+    bt.mix_wb = 0;
+    bt.mix_bad = 0;
+    bt.mix_probe = 0;
+    bt.mix_chain = 0;
+    repeat (300) begin
+      @(posedge clk);
+      bt.random_step(50);
+    end
+    bt.wait_quiet();
+    bt.auto_fill = 0;
+
+    case_name("dram_reset_with_reads_in_flight");
+    hit = bt.ha(OP_READ, bt.line_at(1001, 'hF10));
+    evict = bt.ha(OP_READ, bt.line_at(1000, 'hF80));
+    clean_miss = bt.ha(OP_READ, bt.line_at(1003, 'hF30));
+    bt.wait_rsp(evict);
+    bt.wait_rsp(clean_miss);
+    bt.expect_status(evict, S_MISS, "READ that evicts a DIRTY line");
+    if (evict.rsp_seen && !evict.rsp[59])
+      fail("dram reset case: the victim was not DIRTY");
+    wait_clk(20);
+    @(posedge dfi_clk);
+    dfi_rst_n <= 0;
+    dfi_in_reset = 1;
+    dfi_reset_at = cycle;
+    dfi_reset_dat = dcycle;
+    sb.dram_reset();
+    begin
+      bit [31:0] status;
+      repeat (3)
+        @(posedge pclk);
+      bt.apb_read(A_STATUS, status);
+      if (status[1] !== 1'b0)
+        fail($sformatf("STATUS %h: dram_ready set while the DRAM side is in reset", status));
+    end
+    repeat (20)
+      @(posedge dfi_clk);
+    first = bt.ha(OP_READ, bt.line_at(1002, 'hF20));
+    first.not_before = cycle + 1;
+    @(posedge dfi_clk);
+    dfi_rst_n <= 1;
+    dfi_in_reset = 0;
+    bt.wait_rsp(hit);
+    bt.wait_rsp(first);
+    if (hit.rsp_seen && !(hit.rsp[3:0] == S_ERROR && hit.rsp[95:94] == 1) && hit.rsp[3:0] != S_HIT)
+      fail($sformatf("READ hit in flight at the DRAM reset answered %s", describe_rsp(0, hit.rsp)));
+    if (hit.rsp_seen && hit.rsp[3:0] == S_HIT)
+      $display("note: the READ hit completed before the DRAM reset took effect");
+    bt.expect_status(first, S_HIT, "access in the first cycle after the DRAM reset");
+    repeat (30)
+      @(posedge pclk);
+    bt.apb_expect(A_ERR_STATUS, 32'h4, 32'h4, "ERR_STATUS data_loss after a lost victim read");
+    a = bt.ha(OP_FILL, bt.line_at(1000, 'hF80));
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_FILL_DONE, "FILL after the DRAM reset");
+    a = bt.ha(OP_FILL, bt.line_at(1003, 'hF30));
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_FILL_DONE, "FILL of a clean miss after the DRAM reset");
+    a = bt.ha(OP_READ, bt.line_at(1000, 'hF80));
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_HIT, "READ of the filled line");
+    bt.apb_write(A_ERR_STATUS, 32'hF);
+    case_name("dram_reset_traffic_after");
+    bt.auto_fill = 1;
+    repeat (300) begin
+      @(posedge clk);
+      bt.random_step(50);
+    end
+    bt.wait_quiet();
+    bt.check_counters("dram reset");
+  endtask
+
+  // APB reset alone, register map
+  task automatic test_reset_apb();
+    bit [31:0] hits0;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit slverr;
+    int waits;
+    case_name("apb_register_map");
+    bt.apb_expect(A_CTRL, 0, '1, "CTRL reset value");
+    bt.apb_expect(A_INJECT, 0, '1, "INJECT reset value");
+    bt.apb_expect(A_ERR_STATUS, 0, '1, "ERR_STATUS reset value");
+    bt.apb_expect(A_ERR_LOG, 0, '1, "ERR_LOG reset value");
+    bt.apb_write(A_CTRL, 32'hFFFF_FFFF);
+    bt.apb_expect(A_CTRL, 1, '1, "CTRL holds irq_enable alone");
+    bt.apb_write(A_CTRL, 0);
+    bt.apb_write(A_INJECT, 32'h7FFF_FF80);
+    bt.apb_expect(A_INJECT, 0, '1, "INJECT unused bits");
+    bt.apb_write(A_INJECT, 0);
+    bt.apb_access(1, A_ID, 0, data, slverr, waits);
+    bt.apb_expect(A_ID, ID_VALUE, '1, "ID is read-only");
+    bt.apb_unmapped(12'h01C);
+    bt.apb_unmapped(12'h044);
+    bt.apb_unmapped(12'h800);
+    bt.apb_unmapped(12'hFFC);
+    bt.apb_write(A_CARVE_BASE, 32'hFC00_0000 | {6'd0, sb.carve_core});
+    bt.apb_expect(A_CARVE_BASE, {6'd0, sb.carve_core}, '1, "CARVE_BASE bits 31:26");
+
+    case_name("apb_reset_during_traffic");
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 10;
+    bt.fill_delay_max = 60;
+    bt.pool_sets = '{1200, 1201, 1202, 1203, 1204, 1205};
+    bt.pool_tags = 5;
+    bt.mix_read = 70;
+    bt.mix_wb = 20;
+    bt.mix_bad = 0;
+    bt.mix_probe = 10;
+    bt.mix_chain = 10;
+    bt.apb_write(A_CTRL, 1);
+    fork
+      repeat (1500) begin
+        @(posedge clk);
+        bt.random_step(60);
+      end
+    join_none
+    wait_clk(500);
+    bt.apb_read(A_READ_HITS, hits0);
+
+    // a core register read is under way when the APB reset arrives
+    begin
+      apb_req_t r;
+      r = new();
+      r.addr = A_READ_MISSES;
+      bt.apb_q.push_back(r);
+      while (apb_phase != 2)
+        @(posedge pclk);
+      presetn <= 0;
+      apb_in_reset = 1;
+      repeat (4)
+        @(posedge pclk);
+      presetn <= 1;
+      apb_in_reset = 0;
+    end
+
+    // an access in the first pclk cycle after the reset
+    bt.apb_access(0, A_ID, 0, data, slverr, waits);
+    if (data != ID_VALUE || slverr)
+      fail($sformatf("APB read in the first cycle after the APB reset: data %h pslverr %0d", data, slverr));
+    bt.apb_expect(A_CTRL, 0, '1, "CTRL after the APB reset");
+    bt.apb_expect(A_CARVE_BASE, 0, '1, "CARVE_BASE after the APB reset");
+    bt.apb_expect(A_ERR_STATUS, 0, '1, "ERR_STATUS after the APB reset");
+    bt.apb_read(A_READ_HITS, value);
+    if (value < hits0)
+      fail($sformatf("READ_HITS fell from %0d to %0d over the APB reset", hits0, value));
+    wait_clk(1200);
+    bt.wait_quiet();
+    bt.check_counters("apb reset");
+  endtask
+
+  // idle READ hit to DRAM command latency over dfi_clk phases
+  task automatic test_latency();
+    bit [41:0] lines [$];
+    op_t a;
+    op_t m;
+    real lat;
+    real worst;
+    int worst_ps;
+    int k;
+    for (int i = 0; i < 30; i++)
+      lines.push_back(bt.line_at(1300 + i, 'h1100));
+    fill_lines(lines, 0);
+    worst = 0;
+    worst_ps = 0;
+    k = 0;
+    for (int ps = 0; ps <= 1250; ps += 50) begin
+      dfi_phase = ps / 1000.0;
+      wait_clk(30);
+      a = bt.ha(OP_READ, lines[k % 30]);
+      k++;
+      bt.wait_rsp(a);
+      bt.expect_status(a, S_HIT, "idle READ hit");
+      if (a.m_cmds.size() != 0) begin
+        lat = (a.m_cmds[0].t_valid - a.t_taken) / clk_period;
+        $display("case r6_idle_hit_latency phase %0d ps: %0.2f cycles", ps, lat);
+        if (lat > worst) begin
+          worst = lat;
+          worst_ps = ps;
+        end
+      end
+    end
+    case_name($sformatf("r6_miss_ahead_of_hit_phase_%0d_ps", worst_ps));
+    dfi_phase = worst_ps / 1000.0;
+    wait_clk(30);
+    m = bt.ha(OP_READ, bt.line_at(1400, 'h1200));
+    a = bt.ha(OP_READ, lines[3]);
+    bt.wait_rsp(a);
+    bt.wait_rsp(m);
+    bt.expect_status(a, S_HIT, "READ hit behind a miss");
+    if (a.m_cmds.size() != 0 && m.taken && a.c_taken == m.c_taken + 1) begin
+      lat = (a.m_cmds[0].t_valid - a.t_taken) / clk_period;
+      $display("case r6_miss_ahead_of_hit: %0.2f cycles", lat);
+      if (lat > worst)
+        worst = lat;
+    end else begin
+      fail("r6: the miss and the hit were not taken in consecutive cycles");
+    end
+    void'(bt.ha(OP_FILL, bt.line_at(1400, 'h1200)));
+    bt.wait_quiet();
+    $display("FIGURE hit_command_cycles %0.2f", worst);
+    bt.check_counters("latency");
+  endtask
+
+  initial begin
+    sb = new();
+    ha_req_valid = 0;
+    ha_req_data = 0;
+    ll_prb_valid = 0;
+    ll_prb_data = 0;
+    ha_rsp_ready = 1;
+    ll_rsp_ready = 1;
+    dc_cmd_ready = 0;
+    dc_cpl_valid = 0;
+    dc_cpl_data = 0;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    cycle = 0;
+    dcycle = 0;
+    ha_rsp_pct = 100;
+    ll_rsp_pct = 100;
+    cmd_ready_pct = 100;
+    cmd_ready_low = 0;
+    dram_lat_min = 60;
+    dram_lat_max = 60;
+    dram_shuffle = 0;
+    dram_hold = 0;
+    cpl_gap_pct = 0;
+    dram_fail_hits = 0;
+    cpl_in_reset = 0;
+    expect_silence = 0;
+    flush_requests = 0;
+    apb_phase = 0;
+    apb_background = 0;
+    lat_max = 0;
+    lat_sum = 0;
+    lat_count = 0;
+    service_on = 0;
+    #0.002;
+    rng = new(seed);
+    bt = new(sb, rng);
+    bt.clk_period = clk_period;
+    bt.pclk_period = pclk_period;
+    sb.clk_period = clk_period;
+    sb.trace_set = trace_set;
+    $display("rac_slice_tb test %s seed %0d clk %0.3f ns dfi_clk %0.3f ns phase %0.3f ns pclk %0.1f ns", test, seed,
+             clk_period, dfi_period, dfi_phase, pclk_period);
+    start_run();
+    service_on = 1;
+    case (test)
+      "workload": test_workload();
+      "random": test_random();
+      "collisions": test_collisions();
+      "tables_full": test_tables_full();
+      "dirty_victim": test_dirty_victim();
+      "defer_replay": test_defer_replay();
+      "errors": test_errors();
+      "reset_core": test_reset_core();
+      "reset_dram": test_reset_dram();
+      "reset_apb": test_reset_apb();
+      "latency": test_latency();
+      default: fail({"unknown test ", test});
+    endcase
+    finish_run();
+  end
+
+endmodule
