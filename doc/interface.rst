@@ -192,7 +192,8 @@ not use are zero.
        2 protocol error (reserved ``op``, unexpected FILL)
 
 On the link layer, bits 60:57 of PRB_CLEAN and PRB_DIRTY give the line's state
-after the probe, and bits 87:58 are zero.
+after the probe, and bits 87:61 are zero. ERROR cause 1 and cause 2 carry
+``way`` 0.
 
 Tag states
 ----------
@@ -401,7 +402,11 @@ that way INVALID (one such write per lookup, the lowest failing way first), logs
 ``ERR_STATUS.uncorrectable`` and raises ``apb_irq`` if enabled. If the stored
 state read DIRTY, ``ERR_STATUS.data_loss`` is set as well. A completion with
 ``error`` set answers its request ERROR with cause 1 and ``way`` 0. A failed
-WRITE leaves its frame INVALID, and a failed READ changes no tag.
+WRITE leaves its frame INVALID, and a failed READ changes no tag. This holds
+for every request: a FILL or WRITEBACK whose WRITE fails and a probe whose READ
+fails are answered ERROR with cause 1. A failed read of a DIRTY victim has no
+request to answer. It sets ``ERR_STATUS.dram_error`` and
+``ERR_STATUS.data_loss``.
 
 ``INJECT`` inverts check bits of every tag written while ``INJECT.enable`` is set.
 One inverted bit gives a correctable error on the next lookup of that set, and
@@ -456,7 +461,9 @@ the table completes with ``apb_pslverr`` high, and reads return zero. Registers
 marked core are held in the core domain, and an access to them inserts wait
 states (``apb_pready`` low) until the core side answers, at most 16 ``pclk``
 cycles when ``clk`` runs and the core is out of reset. Writes to read-only
-registers are ignored without an error. The whole 12-bit address is decoded. Configuration registers
+registers are ignored without an error. The whole 12-bit address is decoded.
+Registers held in the APB domain answer without wait states, and bits that the
+table leaves out read zero. Configuration registers
 are written in the APB domain and copied to the core domain. The write completes
 when the copy has arrived.
 
