@@ -477,12 +477,12 @@ module rac_apb_regs (
   end
 
   // handshake data held steady
-  request_held: assert property (@(posedge pclk) disable iff (apb_rst)
+  request_held: assert property (@(posedge pclk) disable iff (apb_rst !== 1'b0)
     core_request |=> ~core_request | ($stable(core_select) & $stable(core_read)
                                       & $stable(carve_base) & $stable(inject_mask) & $stable(inject_enable)));
-  snapshot_held: assert property (@(posedge clk) disable iff (core_rst)
+  snapshot_held: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     core_ack |=> ~core_ack | $stable(snapshot));
-  errors_held: assert property (@(posedge clk) disable iff (core_rst)
+  errors_held: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     error_request |=> ~error_request | ($stable(error_sent) & $stable(sent_set) & $stable(sent_way)
                                         & $stable(sent_dirty)));
 

@@ -94,13 +94,13 @@ module rac_async_fifo #(
   );
 
   // pointer checks
-  write_gray_one_bit: assert property (@(posedge write_clk) disable iff (write_rst)
+  write_gray_one_bit: assert property (@(posedge write_clk) disable iff (write_rst !== 1'b0)
     $onehot0(write_gray ^ $past(write_gray)));
-  read_gray_one_bit: assert property (@(posedge read_clk) disable iff (read_rst)
+  read_gray_one_bit: assert property (@(posedge read_clk) disable iff (read_rst !== 1'b0)
     $onehot0(read_gray ^ $past(read_gray)));
-  no_overflow: assert property (@(posedge write_clk) disable iff (write_rst)
+  no_overflow: assert property (@(posedge write_clk) disable iff (write_rst !== 1'b0)
     (write_binary - gray_to_binary(read_gray_synced)) <= POINTER_WIDTH'(DEPTH));
-  no_underflow: assert property (@(posedge read_clk) disable iff (read_rst)
+  no_underflow: assert property (@(posedge read_clk) disable iff (read_rst !== 1'b0)
     read_pop |-> (gray_to_binary(write_gray_synced) - read_binary) != '0);
 
 endmodule

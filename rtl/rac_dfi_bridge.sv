@@ -233,13 +233,13 @@ module rac_dfi_bridge (
   assign cpl_data = {{(32 - COMPLETION_BITS){1'b0}}, completion_head};
 
   // interface checks
-  reserved_command_bits_zero: assert property (@(posedge clk) disable iff (core_rst)
+  reserved_command_bits_zero: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     cmd_valid |-> cmd_data[71:COMMAND_BITS] == '0);
-  command_held: assert property (@(posedge dfi_clk) disable iff (~dfi_active)
+  command_held: assert property (@(posedge dfi_clk) disable iff (dfi_active !== 1'b1)
     dc_cmd_valid & ~dc_cmd_ready |=> dc_cmd_valid & $stable(dc_cmd_data));
-  completion_expected: assert property (@(posedge dfi_clk) disable iff (dfi_rst)
+  completion_expected: assert property (@(posedge dfi_clk) disable iff (dfi_rst !== 1'b0)
     completion_taken |-> outstanding != '0);
-  outstanding_bound: assert property (@(posedge dfi_clk) disable iff (dfi_rst)
+  outstanding_bound: assert property (@(posedge dfi_clk) disable iff (dfi_rst !== 1'b0)
     outstanding <= 7'd64);
 
 endmodule
