@@ -338,7 +338,10 @@ Order and hazards
 -----------------
 
 The home-agent queue and the probe queue are each served in order. The order
-between a request and a probe that arrive together is free. From the lookup
+between a request and a probe that arrive together is free, with one bound: a
+home-agent request that loses the lookup stage once, and is held by no hazard,
+wins it in the next cycle, so a stream of probes or replays delays it by one
+cycle at most. From the lookup
 stage on, these rules hold:
 
 - Requests and probes to one line are looked up, answered and given DRAM
@@ -447,6 +450,10 @@ command is never sent out of reset logic.
      - The APB registers return to their defaults and a transfer in progress is
        dropped. The core keeps its copy of the configuration and its counters,
        so traffic goes on undisturbed.
+
+With ``test_mode`` high each reset bypasses its synchronizer, so the tester
+controls it directly: the domain is in reset at every clock edge at which its
+pin is low.
 
 A request presented in the first cycle after ``rst_n`` rises is held, because
 ``ha_req_ready`` is low, and taken once the sweep ends. An APB transfer that
