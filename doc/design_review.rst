@@ -1,0 +1,116 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each finding below is one that
+they could show with a failing case. The fix is in the plan and in
+:doc:`specification`, and the last column names the bench run and case, model
+or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - READ A misses and its entry waits for the fill. FILL A matches that entry
+       at P0 and is deferred behind it, so the entry never retires and every
+       miss hangs.
+     - serious
+     - A FILL that matches an entry waiting for its fill proceeds as that
+       entry's owner. FILLs never wait.
+     - pipeline model, one line (READ miss, FILL, READ); bench run
+       ``test=collisions``, cases ``r1_read_miss_fill_hit``,
+       ``r1_read_read_then_fill`` and ``r1_read_fill_read_burst``
+   * - R2
+     - 48 READ misses hold every entry, or 128 waiters fill the deferred queue.
+       READ 49 stalls at the head of the home-agent queue, and the FILLs behind
+       it, which would free entries, never reach P0.
+     - serious
+     - No resource stall for home-agent requests. A READ or WRITEBACK that lacks
+       entries, a deferred slot or a response slot is answered RETRY. Probes
+       wait in their own queue. FILLs, tag writes and owner replays need no
+       entry or deferred slot.
+     - pipeline model with 2 entries, 2 deferred slots and a 1-entry queue;
+       bench run ``test=tables_full``, case ``r2_tables_full`` (60 READs back
+       to back, fills 200 cycles after each miss, probe floods on missed
+       lines, every table drained); bench run ``test=dirty_victim``, case
+       ``r2_two_free_entries_admit_a_read_N_in_use``
+   * - R3
+     - Nine READs to lines 2 MB apart share a set. With fills withheld, the ninth
+       finds all eight frames reserved and has no victim.
+     - serious
+     - A miss with no eligible victim is answered RETRY and frees its entry.
+     - pipeline model with one set of two ways and three lines; bench run
+       ``test=collisions``, case ``r3_nine_misses_reverse_fills``
+   * - R4
+     - READ B evicts DIRTY line A. A SHARE probe to A finds no entry and no tag
+       A, and is answered as a miss while A's only current data is still being
+       read from DRAM.
+     - serious
+     - A DIRTY victim takes its own pending entry for its line until its DRAM
+       read completes. P0 admits a lookup only with two free entries.
+     - messages model (dirty eviction racing a SHARE); bench run
+       ``test=dirty_victim``, cases ``r4_dirty_victim_probe_D_cycles_share``
+       and ``_invalidate`` for D from 2 to 60, and ``r4_dirty_victim_entry_N``
+   * - R5
+     - ``rst_n`` alone clears the core half of the command crossing while the
+       DFI half runs on. The DFI side then issues stale commands, and stale
+       completions reach the cleared pending table.
+     - serious
+     - A reset of either side resets both crossings as a whole. The DFI side
+       drops unissued commands, keeps its count of issued ones and discards
+       their completions. Requests are accepted only after it reports none
+       outstanding.
+     - bench run ``test=reset_core``, cases ``r5_core_reset_traffic``,
+       ``r5_core_reset_with_three_commands_waiting``,
+       ``r5_core_reset_with_completions_streaming`` and
+       ``r5_core_reset_traffic_after``; runs ``test=reset_dram`` and
+       ``test=reset_apb`` for the other two resets alone
+   * - R6
+     - With the DFI port register the hit path is 8 cycles at the best phase and
+       9 at the worst, and 10 to 14 behind tag writes or a set hold.
+     - serious
+     - A read hit's command is written into the crossing from P3, giving 6.3 to
+       7.3 cycles idle. A home-agent request that loses P0 once wins the next
+       cycle. The bound covers hits held by neither arbitration nor a hazard.
+     - bench run ``test=latency``, cases ``r6_idle_hit_latency`` (dfi_clk
+       phase 0 to 1,250 ps in 50 ps steps) and
+       ``r6_miss_ahead_of_hit_phase_N_ps``, which print
+       ``hit_command_cycles``; STA of the Gray pointer path under its
+       ``set_max_delay``
+   * - R7
+     - With tag writes on every hit and two per miss, ten READs at 70% hits need
+       26 lookup slots, at most 0.50 requests per cycle against 0.6.
+     - serious
+     - A hit writes no tag. A miss reserves its frame in the pending table and
+       writes the tag once, at fill completion. FILLs and probes count as
+       retired. The set hazard holds a lookup behind any older lookup to its
+       set, so a younger same-set miss cannot pick the same frame.
+     - reference model slot count (``model/rac_ref.py --workload``); bench
+       run ``test=workload``, case ``r7_workload`` (figure
+       ``retired_per_kcycle``); bench run ``test=collisions``, case
+       ``r7_two_misses_one_set``; pipeline model without the set hazard fails
+   * - R8
+     - The deferred-queue SRAMs have one port, yet a deferral write and a replay
+       read can fall in the same cycle, and appending to a list in SRAM rewrites
+       the old tail.
+     - serious
+     - Links and free list in flops, payloads only in SRAM. The deferral write
+       has the port and the replay read waits a cycle.
+     - pipeline model with the SRAM port as a resource; bench run
+       ``test=defer_replay``, cases ``r8_defer_and_replay_offset_N``
+   * - R9
+     - At 52% and 1.3:1 the width may leave channels under 14 um, where stock
+       tap insertion places no taps, and every channel cell then fails the tap
+       rule.
+     - minor
+     - Channel widths come from routing and repeater demand in the floorplan
+       script. Channel taps are placed by script as a fixed step. Spare width
+       goes to logic columns at the west and east edges.
+     - CI floorplan check (``checks/floorplan_check.py``) and
+       ``signoff run --early`` on the placed DEF

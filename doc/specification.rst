@@ -1,0 +1,318 @@
+Specification
+=============
+
+``rac_slice`` is one of eight address-interleaved slices of the remote access
+cache in the node controller of a scale-up server chipset. The cache keeps
+remote 128 B lines in a carve-out of local DRAM, and the eight slices together
+tag 16 MB. A slice holds tag, state and replacement for 2,048 sets of eight
+ways in SRAM, decides for each request whether its line is present and in which
+way, and issues the DRAM reads and writes that follow. Line data stays outside
+the block.
+
+The slice is one flat block on ASAP7 at 800 MHz, with 12 SRAM macros and about
+48,000 standard cells, signed off for a ten-year long-life grade. What is seen
+at its ports and registers is given in :doc:`interface`. This page gives its
+structure, its budgets and its physical plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``rac_slice``
+     - top level, wiring only
+   * - ``rac_intake``
+     - 4-entry queues for home-agent requests, probes and owner replays, and
+       the lookup arbiter
+   * - ``rac_pending``
+     - pending table: line-address CAM, check and allocation in one cycle,
+       owner hand-over, frame reservation
+   * - ``rac_defer``
+     - deferred queue: 128 entries of 128 bits in two 128x64 SRAMs, a linked
+       list per pending entry, free list in flops
+   * - ``rac_tag_pipe``
+     - stages P0 to P4, hazard checks, tag write queue, reset sweep
+   * - ``rac_tag_way``
+     - one per way: read capture, SEC-DED check and correction, tag compare,
+       check-bit encode
+   * - ``rac_plru``
+     - tree pseudo-LRU in two two-port 128x64 register files with write mask
+   * - ``rac_merge``
+     - DRAM command queue and the response queues
+   * - ``rac_dfi_bridge``
+     - command and completion crossings between ``clk`` and ``dfi_clk``,
+       DFI-side port registers, outstanding-command counter
+   * - ``rac_apb_regs``
+     - APB3 registers on ``pclk``, with the core-side configuration copy,
+       status and counters
+   * - wrappers
+     - ``rac_sram_tag``, ``rac_sram_defer``, ``rac_rf_plru``,
+       ``rac_clock_gate``, ``rac_sync``, ``rac_reset_sync``,
+       ``rac_async_fifo``
+
+The 12 macros are eight fakeram7_2048x39 (one per way: 28-bit tag, 4-bit state,
+7 check bits), two fakeram7_128x64 for the deferred queue and two
+fakeregfile_128x64 for replacement. The kit's models of the last two are not
+usable, so the project keeps its own under ``models/``. The replacement tree of
+set ``s`` is held in bank ``s[0]``, row ``s[10:4]``, byte ``s[3:1]``, as seven
+tree bits and a parity bit.
+
+The pending table has ``PENDING_ENTRIES`` entries (32 to 64). Its value is set
+once from the cell count of the first synthesis (see Size below).
+
+Pipeline
+--------
+
+One lookup enters P0 per cycle. DRAM completions do not take a lookup slot.
+They update the pending table directly and push any tag write into the tag
+write queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - port
+     - handshake; the request is written into its input queue
+   * - 1
+     - P0 check
+     - arbitration (tag write queue, owner replays, probes, home-agent
+       requests), pending CAM, hazard checks, entry allocation; tag and PLRU
+       read addresses reach the macros
+   * - 2
+     - P1 read
+     - tag SRAMs and PLRU read; read data captured in ``rac_tag_way`` flops;
+       reserved-frame mask of the set from the pending table
+   * - 3
+     - P2 compare
+     - syndrome and correction, 28-bit compare, state per way
+   * - 4
+     - P3 decide
+     - hit way, victim, dirty victim, uncorrectable error; a READ hit's
+       command is written into the command crossing
+   * - 5
+     - P4 retire
+     - other DRAM commands, tag write queued, PLRU write, response queued,
+       entry freed when no DRAM access follows
+   * - 6 to 8
+     - crossing
+     - Gray pointer, two ``dfi_clk`` synchronizer stages, DFI port register
+
+The pipeline has these stalls and bypasses and no others:
+
+#. Line hazard. P0 matches the line against every valid pending entry,
+   including the one allocated in the previous cycle. On a match the lookup is
+   written to the deferred queue behind that entry's list. A FILL that matches
+   an entry waiting for its fill proceeds as that entry's owner.
+#. Set hazard. P0 holds a lookup whose set equals that of an older lookup in P1
+   to P4 or of an entry in the tag write queue. Two misses never choose one
+   frame, and tag data is never forwarded.
+#. Tag port. Tag writes use the lookup slot, and the arbiter grants the tag
+   write queue when it is not empty. A home-agent request that has lost P0 once
+   wins it in the next cycle.
+#. Owner hand-over. An entry that retires with waiters passes to the head
+   waiter, which re-enters P0 as owner ahead of new requests. The entry is freed
+   when its list is empty.
+#. Deferred-queue port. Links and the free list are flops, and the SRAMs hold
+   only the waiting requests. A deferral write has the SRAM port, and a replay
+   read waits for the next cycle without one.
+#. Resources. A READ or WRITEBACK enters only with two free entries, a free
+   deferred slot if it must wait, and a response slot. Otherwise, or if P3 finds
+   every way of its set reserved, it is answered RETRY and frees what it took. A
+   probe that lacks an entry or a deferred slot waits in its queue. FILLs, tag
+   writes and owner replays need neither, so a full table never blocks the work
+   that drains it.
+
+Slot budget and entry count
+---------------------------
+
+On the workload of :doc:`interface` (READs with 70% hits), ten READs bring three
+FILLs, so 13 retired requests take 7 hit lookups, 3 miss lookups, 3 FILL
+lookups and 3 tag writes. That is 16 lookup slots for 13 requests, a ceiling of
+0.81 requests per cycle against the goal of 0.6, before probes and set holds.
+Probes at 5% add about one slot in twenty.
+
+A hit holds its entry from P0 to its response: 4 cycles to the crossing, 4 in
+the command crossing and DFI register, 60 in DRAM, 3 in the completion crossing
+and 2 to the response, about 73 cycles. A miss holds its entry 5 cycles to its
+MISS, then for the fill delay T, then through the FILL's lookup and DRAM write,
+about 81 + T cycles. At 0.6 requests per cycle, 13 requests arrive every 21.7
+cycles, so by Little's law the table needs
+(7 x 73 + 3 x (81 + T)) / 21.7 = 35 + 0.14 T entries. The workload's T of 40
+cycles needs 41 entries, which 48 entries cover with 17% to spare. At 48
+entries the fill delay may grow to 92 cycles before the table limits
+throughput.
+
+Hit latency
+-----------
+
+A READ hit that wins P0 in the cycle after its handshake writes its command into
+the crossing at P3, four cycles after the handshake. The Gray pointer crosses in
+two ``dfi_clk`` stages after it reaches the south strip (about 270 ps of wire and
+repeaters), and the DFI port register adds one more edge, so ``dc_cmd_valid``
+rises 6.3 to 7.3 cycles after the handshake over all phases of ``dfi_clk``. This
+meets the limit of eight cycles with room for one lost arbitration. The bench
+prints ``hit_command_cycles`` as the longest latency of hits held by neither
+arbitration nor a hazard, and the loaded maximum separately.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin edge
+     - Period
+     - Setup / hold uncertainty
+     - Relation
+   * - ``clk``
+     - north
+     - 1.25 ns
+     - 40 / 10 ps
+     - shared with the home agent and the link layer, no synchronizers
+   * - ``dfi_clk``
+     - south
+     - 1.25 ns (DDR5-6400 at 1:4)
+     - 40 / 10 ps
+     - asynchronous to ``clk``, crossed by ``rac_async_fifo``
+   * - ``pclk``
+     - north
+     - 10 ns
+     - 200 / 10 ps
+     - asynchronous
+
+Each domain has its own active-low reset pin, synchronized by a
+``rac_reset_sync`` and then used synchronously. What each reset alone does is
+given in :doc:`interface`.
+
+Clock gates are ``rac_clock_gate`` instances, an ICG with its test enable on
+``scan_en``. They gate the pending-entry storage, the queue storage, the
+deferred-list state and the APB registers.
+
+In mode ``func``, ``scan_en`` and ``test_mode`` are low. In mode ``shift`` the
+tester drives all three clock pins at 10 ns with both high. Full scan uses eight
+chains: 0 to 5 on ``clk``, 6 on ``dfi_clk`` and 7 on ``pclk``, so no chain
+changes clock and none ends on a synchronizer's first stage. Flops are swapped to
+scan flops after the floorplan and stitched by location after global placement.
+The scan ports stand in the RTL with ``scan_out`` tied low.
+
+Technology change
+-----------------
+
+The kit is tightened at build time by the scripts in ``tech/``, which work on a
+copy and never loosen a limit:
+
+- aging, as a further 5% late derate on cells and macros for setup at the slow
+  corner, with hold timed unaged;
+- a maximum transition of 100 ps on data nets and 60 ps on clock nets;
+- clock nets above the final buffer level routed on M5 to M7.
+
+Timing targets
+--------------
+
+Setup is timed at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only
+macros and the aging derate. Hold is timed at the slow and fast corners. Port
+budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input and output delay
+   * - home agent (``ha_*``)
+     - ``clk``
+     - 500 ps
+   * - link layer (``ll_*``)
+     - ``clk``
+     - 680 ps
+   * - DRAM controller (``dc_*``)
+     - ``dfi_clk``
+     - 560 ps
+   * - APB (``apb_*``)
+     - ``pclk``
+     - 5 ns
+
+The core clock's insertion delay is at most 350 ps at the slow corner with aging,
+with a target of 300 ps, so that it balances with the home agent and the link
+layer, which share the clock without synchronizers. SLVT cells are at most 25% of
+all cells. Signals use M1 to M7, and M8 and M9 carry power.
+
+Power
+-----
+
+Rails are on M1 and M2. Straps run on M5 to M7 in the logic region, M5 straps
+cross the tag SRAMs to reach their M4 pins, and an M8 and M9 mesh carries power
+only. The grid is fed at points on the M9 straps at a 50 um pitch for each rail,
+the assumed package bump pattern. Static drop is at most 2% of the supply on each
+rail, with 4 mW per 2048x39 macro and 1 mW per other macro. The slice is a single
+level, so the whole 2% is its own.
+
+Size
+----
+
+The first synthesis of the full RTL gave 53,061 cells (11,947 flops, 7,715 um2)
+at 48 pending entries. Each entry costs about 630 cells. Forty entries would come
+nearest the planned 48,000 cells, but the workload then retires only 530
+requests per thousand cycles, so the table keeps 48 entries
+(``runs/sizing.rst``).
+
+Floorplan
+---------
+
+The outline is derived by ``flow/floorplan.py`` from the synthesized cell area
+and the 28,380 um2 of macros at 52% utilization, 1.3 times as tall as wide. With
+7,810 um2 of cells this gives a core of 231.6 by 302.4 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Derivation
+   * - south strip
+     - 17.3 um tall
+     - the DFI side of both crossings and its port registers; eight rows of 2.16 um
+   * - tag SRAM band
+     - 166.6 um tall, full width
+     - eight 20.33 um macros as four facing pairs (left MY, right R0), pins
+       facing the pair channel, pinless edges of neighbouring pairs abutted
+       with a hard blockage
+   * - pair channel
+     - 8.21 um
+     - 184 nets of two ways need 3.86 um of vertical tracks on M3, M5 and M7,
+       and 62.5 um2 of hold buffers and repeaters need 0.75 um; with keep-outs
+       of 1.08 um and a margin of 1.5 for growth after scan, the tree and repair
+   * - spine channel
+     - 6.48 um
+     - 132 nets of the two crossings (command and completion data, Gray
+       pointers and reset handshakes) need 2.77 um
+   * - logic columns
+     - 13.0 um west, 13.4 um east
+     - the width that the band leaves over
+   * - core logic region
+     - 118.5 um tall
+     - home-agent queues and responses west, link-layer ones east, arbiter,
+       pending table, pipeline control and merge in the middle, the two
+       deferred-queue SRAMs beside the pending table and the two PLRU register
+       files above the spine against the band
+
+Pins follow the data flow: home agent west, link layer east, DRAM controller,
+``dfi_clk``, ``dfi_rst_n`` and scan chain 6 south, and APB, ``clk``, ``rst_n``,
+``pclk``, ``presetn`` and the other scan ports north. The tag SRAMs' clock pins lie
+at the top of the band, so the core clock tree covers the logic region and the
+channel tops and never crosses the band. ``dfi_clk`` has a local tree in the
+south strip and ``pclk`` one in the APB area.
+
+The 200 pins of each deferred-queue SRAM reach one 22 um edge. A placement
+clearance of 4.32 um beyond the keep-out on that edge leaves the router room to
+escape them.
+
+Channel rows shorter than the stock tap rule's reach get taps from
+``flow/channel_taps.tcl`` as a fixed step.
