@@ -1,0 +1,55 @@
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+SIGNOFF_CONFIG := signoff/rac_slice.toml
+SIGNOFF_OUT := build/signoff
+
+.DEFAULT_GOAL := help
+
+include tech/tech.mk
+include tools/synth.mk
+include tools/pnr.mk
+include tools/sim.mk
+include model/model.mk
+
+.PHONY: help ci ci-function ci-flow bench function early check-floorplan check-cases signoff
+
+help:
+	@echo "make ci          the checks that run on every landing"
+	@echo "make bench       the testbench under sign-off, with mutants"
+	@echo "make place       synthesis and the flow through placement"
+	@echo "make signoff     every level to GDS and the whole sign-off"
+	@echo "make model       the protocol models (outside CI)"
+
+# testbench, coverage and mutants, judged by sign-off
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# constraints and taps on the placed design
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early build/flow/results/place.def --out $(SIGNOFF_OUT)/early
+
+check-floorplan: place
+	python3 checks/floorplan_check.py --def build/flow/results/place.def --netlist build/synth/rac_slice.v \
+		--config flow/config.mk --lef $(FLOORPLAN_CHECK_LEFS)
+
+# every own check must refuse its bad inputs
+check-cases: tech-cases floorplan-cases
+
+# the flow starts from the synthesized netlist, and the placed netlist comes from the flow
+$(STAMPS)/synth.hash: $(SYNTH_NETLIST)
+eq-placed: place
+
+# the flow and the bench run side by side; each half stops at its first failure
+ci:
+	$(MAKE) --no-print-directory -j2 -O ci-function ci-flow
+
+ci-function: function
+
+ci-flow: check-cases
+	$(MAKE) --no-print-directory eq-placed
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
