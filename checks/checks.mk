@@ -1,0 +1,127 @@
+CHECKS_DIR := build/checks
+CHECKS_KIT ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+CHECKS_LEF_DIR := $(CHECKS_KIT)/lef
+CHECKS_CELL_LEFS := $(foreach vt,L R SL,$(CHECKS_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECKS_MACRO_LEFS := $(addprefix $(CHECKS_LEF_DIR)/,fakeram7_2048x39.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
+CHECKS_MODELS := models/ICGx1_ASAP7_75t_L.v models/fakeram7_2048x39.v models/fakeram7_128x64.v models/fakeregfile_128x64.v
+CHECKS_CELLS := $(CHECKS_DIR)/cells.v
+CHECKS_THREADS ?= 4
+
+# inputs, the flow's final outputs unless given
+CHECK_NETLIST ?= build/flow/results/final.v
+CHECK_DEF ?= build/flow/results/final.def
+SCAN_NETLIST ?= $(CHECK_NETLIST)
+XCHECK_NETLIST ?= $(CHECK_NETLIST)
+VT_NETLIST ?= $(CHECK_NETLIST)
+LAYERS_DEF ?= $(CHECK_DEF)
+INSERTION_DEF ?= $(CHECK_DEF)
+INSERTION_PARASITICS ?= extract
+TECH_REPORT ?= build/tech/report.txt
+
+.PHONY: checks checks-cases scan-flush scan-flush-cases xcheck xcheck-cases insertion-delay insertion-delay-cases \
+	clock-layers clock-layers-cases vt-mix vt-mix-cases utilization utilization-cases
+
+checks: scan-flush xcheck insertion-delay clock-layers vt-mix utilization
+
+checks-cases: scan-flush-cases xcheck-cases insertion-delay-cases clock-layers-cases vt-mix-cases utilization-cases
+
+# cell models for simulation
+# the clock gate has no function in Liberty, so its model comes from models/
+$(CHECKS_CELLS): $(call tech_corner,TT)
+	@mkdir -p $(@D)
+	yosys -q -l $(CHECKS_DIR)/cells.log -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new"
+	mv $@.new $@
+
+# scan shift through every chain
+SCAN_DIR := $(CHECKS_DIR)/scan_flush
+SCAN_CASES_NETLIST ?= build/flow/results/place.v
+SCAN_ENV = SCAN_CELLS=$(CHECKS_CELLS) SCAN_MODELS="$(CHECKS_MODELS)" SCAN_THREADS=$(CHECKS_THREADS)
+
+scan-flush: $(CHECKS_CELLS)
+	@$(SCAN_ENV) checks/scan_flush.sh $(SCAN_NETLIST) $(SCAN_DIR)
+
+scan-flush-cases: $(CHECKS_CELLS)
+	@mkdir -p $(SCAN_DIR)/cases
+	@python3 checks/refuse.py --check scan-flush --case chain_cut --reason 'chain 5 breaks' \
+		--log $(SCAN_DIR)/cases/chain_cut.log -- \
+		env $(SCAN_ENV) checks/scan_flush.sh $(SCAN_CASES_NETLIST) $(SCAN_DIR)/cases/chain_cut tests/cases/scan_flush/chain_cut.edit
+	@python3 checks/refuse.py --check scan-flush --case scan_enable_low --reason 'chain 3 mismatch' \
+		--log $(SCAN_DIR)/cases/scan_enable_low.log -- \
+		env $(SCAN_ENV) checks/scan_flush.sh $(SCAN_CASES_NETLIST) $(SCAN_DIR)/cases/scan_enable_low tests/cases/scan_flush/scan_enable_low.edit
+
+# four-state simulation after reset: xcheck and xcheck-cases stand in tools/checks_sim.mk
+include tools/checks_sim.mk
+
+# core clock insertion delay, slow corner with aging
+INSERTION_DIR := $(CHECKS_DIR)/insertion_delay
+INSERTION_ENV = INSERTION_LEFS="$(CHECKS_LEF_DIR)/asap7_tech_1x_201209.lef $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)" \
+	INSERTION_LIBS="$(TECH_SS_LIBS) $(TECH_MACRO_LIBS)" INSERTION_DEF=$(INSERTION_DEF) \
+	INSERTION_SDC=constraints/func.sdc INSERTION_RC=$(CHECKS_KIT)/setRC.tcl \
+	INSERTION_RC_RULES=$(CHECKS_KIT)/rcx_patterns.rules INSERTION_PARASITICS=$(INSERTION_PARASITICS) \
+	INSERTION_REPORT=$(INSERTION_DIR)/report.txt
+
+insertion-delay: $(TECH_DONE) $(filter $(CHECKS_DIR)/%,$(INSERTION_DEF))
+	@mkdir -p $(INSERTION_DIR)
+	@rm -f $(INSERTION_DIR)/report.txt
+	@$(INSERTION_ENV) timeout 1800 openroad -no_init -exit checks/insertion_delay.tcl > $(INSERTION_DIR)/openroad.log 2>&1 \
+		|| { echo "CHECK insertion-delay: FAIL timing stopped, see $(INSERTION_DIR)/openroad.log"; exit 1; }
+	@python3 checks/insertion_delay.py --report $(INSERTION_DIR)/report.txt
+
+insertion-delay-cases:
+	@mkdir -p $(INSERTION_DIR)/cases
+	@python3 checks/refuse.py --check insertion-delay --case over_cap --reason 'over the cap' \
+		--log $(INSERTION_DIR)/cases/over_cap.log -- python3 checks/insertion_delay.py --report tests/cases/insertion_delay/over_cap.txt
+	@python3 checks/refuse.py --check insertion-delay --case cut_short --reason 'cut short' \
+		--log $(INSERTION_DIR)/cases/cut_short.log -- python3 checks/insertion_delay.py --report tests/cases/insertion_delay/cut_short.txt
+	@python3 checks/refuse.py --check insertion-delay --case unclocked_sink --reason 'cannot read' \
+		--log $(INSERTION_DIR)/cases/unclocked_sink.log -- python3 checks/insertion_delay.py --report tests/cases/insertion_delay/unclocked_sink.txt
+	@python3 checks/refuse.py --check insertion-delay --case unrouted --reason 'have no wires to extract' \
+		--log $(INSERTION_DIR)/cases/unrouted.log -- python3 checks/insertion_delay.py --report tests/cases/insertion_delay/unrouted.txt
+
+# clock trunk layers and the generated limits
+LAYERS_DIR := $(CHECKS_DIR)/clock_layers
+LAYERS_LEFS = $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)
+
+clock-layers: $(TECH_DONE)
+	@mkdir -p $(LAYERS_DIR)
+	@python3 checks/clock_layers.py --def $(LAYERS_DEF) --lef $(LAYERS_LEFS) --tech-report $(TECH_REPORT) \
+		--out $(CHECKS_DIR)/clock_layers.txt
+
+clock-layers-cases: $(TECH_DONE)
+	@mkdir -p $(LAYERS_DIR)/cases
+	@python3 checks/refuse.py --check clock-layers --case trunk_on_m2 --reason 'trunk has .* on M2 outside pin access' \
+		--log $(LAYERS_DIR)/cases/trunk_on_m2.log -- python3 checks/clock_layers.py \
+		--def tests/cases/clock_layers/trunk_on_m2.def --lef $(LAYERS_LEFS) --tech-report $(TECH_REPORT) \
+		--out $(LAYERS_DIR)/cases/trunk_on_m2.txt
+	@python3 checks/refuse.py --check clock-layers --case looser_limit --reason 'ICGx1_ASAP7_75t_L/CLK .* generated 320' \
+		--log $(LAYERS_DIR)/cases/looser_limit.log -- python3 checks/clock_layers.py \
+		--def tests/cases/clock_layers/trunk_on_m5.def --lef $(LAYERS_LEFS) --tech-report tests/cases/clock_layers/looser_limit.txt \
+		--out $(LAYERS_DIR)/cases/looser_limit.txt
+
+# threshold voltage mix
+VT_DIR := $(CHECKS_DIR)/vt_mix
+
+vt-mix:
+	@python3 checks/vt_mix.py --netlist $(VT_NETLIST)
+
+vt-mix-cases:
+	@mkdir -p $(VT_DIR)/cases
+	@python3 checks/refuse.py --check vt-mix --case slvt_heavy --reason 'SLVT .* above 25%' \
+		--log $(VT_DIR)/cases/slvt_heavy.log -- python3 checks/vt_mix.py --netlist tests/cases/vt_mix/slvt_heavy.v
+	@python3 checks/refuse.py --check vt-mix --case rvt_clock_buffer --reason 'clock cells not LVT' \
+		--log $(VT_DIR)/cases/rvt_clock_buffer.log -- python3 checks/vt_mix.py --netlist tests/cases/vt_mix/rvt_clock_buffer.v
+
+# starting utilization and aspect, measured by the floorplan check
+UTILIZATION_DIR := $(CHECKS_DIR)/utilization
+UTILIZATION_DEF ?= build/flow/results/place.def
+UTILIZATION_NETLIST ?= build/synth/rac_slice.v
+
+utilization:
+	@mkdir -p $(UTILIZATION_DIR)
+	@checks/utilization.sh $(UTILIZATION_DEF) $(UTILIZATION_NETLIST) $(UTILIZATION_DIR)/floorplan.log $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)
+
+utilization-cases:
+	@mkdir -p $(UTILIZATION_DIR)/cases
+	@python3 checks/refuse.py --check utilization --case small_netlist --reason 'starting utilization .* is not 52' \
+		--log $(UTILIZATION_DIR)/cases/small_netlist.log -- checks/utilization.sh $(UTILIZATION_DEF) \
+		tests/cases/utilization/small_netlist.v $(UTILIZATION_DIR)/cases/floorplan.log $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)
