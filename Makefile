@@ -11,6 +11,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include model/model.mk
+include checks/checks.mk
 
 .PHONY: help ci ci-function ci-flow bench function early check-floorplan check-cases signoff
 
@@ -37,7 +38,10 @@ check-floorplan: place
 		--config flow/config.mk --lef $(FLOORPLAN_CHECK_LEFS)
 
 # every own check must refuse its bad inputs
-check-cases: tech-cases floorplan-cases
+check-cases: tech-cases floorplan-cases checks-cases
+
+# the scan cases break chains of the placed netlist
+scan-flush-cases: place
 
 # the flow starts from the synthesized netlist, and the placed netlist comes from the flow
 $(STAMPS)/synth.hash: $(SYNTH_NETLIST)
