@@ -1633,10 +1633,42 @@ module rac_slice_tb;
     bt.expect_status(first, S_HIT, "READ after the core reset");
   endtask
 
+  // With test_mode high the reset pin acts at the next edge without its synchronizer. The pin then
+  // stays low while test_mode falls, so the domain stays in reset and leaves it the usual way.
+  task automatic test_mode_core_reset();
+    case_name("r5_core_reset_test_mode");
+    wait_clk(20);
+    if (ha_req_ready !== 1'b1 || ll_prb_ready !== 1'b1)
+      fail("test-mode core reset: request ports not ready while idle");
+    @(posedge clk);
+    test_mode <= 1;
+    wait_clk(4);
+    rst_n <= 0;
+    bt.core_in_reset = 1;
+    core_reset_at = cycle;
+    bt.auto_fill = 0;
+    bt.drop_all();
+    sb.core_reset();
+    sb.quiet_after_reset = 1;
+    expect_silence = 1;
+    @(posedge clk);
+    for (int i = 0; i < 6; i++) begin
+      @(posedge clk);
+      if (ha_req_ready !== 1'b0 || ll_prb_ready !== 1'b0 || ha_rsp_valid !== 1'b0 || ll_rsp_valid !== 1'b0)
+        fail($sformatf("test-mode core reset: %0d cycles after the first edge with rst_n low, ha_req_ready %b ll_prb_ready %b ha_rsp_valid %b ll_rsp_valid %b",
+                       i + 1, ha_req_ready, ll_prb_ready, ha_rsp_valid, ll_rsp_valid));
+    end
+    test_mode <= 0;
+    wait_clk(8);
+    leave_core_reset(830);
+    bt.wait_quiet();
+  endtask
+
   // core reset alone, with three commands waiting at the DRAM port
   task automatic test_reset_core();
     bit [41:0] lines [$];
     op_t hits [$];
+    test_mode_core_reset();
     for (int k = 0; k < 6; k++)
       lines.push_back(bt.line_at(800 + k, 'hE00));
     fill_lines(lines, 0);
@@ -1700,6 +1732,52 @@ module rac_slice_tb;
     enter_core_reset();
     wait_clk(60);
     leave_core_reset(820);
+
+    // A reset that lasts one edge, placed a few cycles after a completion transfer, so that the core
+    // may be taking that completion at the edge. Response and command ready are held low around the
+    // edge to keep every transfer away from it.
+    for (int k = 0; k < 4; k++) begin
+      case_name($sformatf("r5_core_reset_one_edge_%0d_cycles_after_completion", 2 + k));
+      bt.auto_fill = 1;
+      dram_lat_min = 5;
+      dram_lat_max = 25;
+      repeat (200) begin
+        @(posedge clk);
+        bt.random_step(80);
+      end
+      do
+        @(posedge dfi_clk);
+      while (!(dc_cpl_valid === 1'b1 && dc_cpl_ready === 1'b1));
+      test_mode <= 1;
+      cmd_ready_low = 1;
+      ha_rsp_pct = 0;
+      ll_rsp_pct = 0;
+      flush_requests = 1;
+      wait_clk(1 + k);
+      rst_n <= 0;
+      #0.01;
+      bt.core_in_reset = 1;
+      core_reset_at = cycle;
+      bt.auto_fill = 0;
+      bt.drop_all();
+      sb.core_reset();
+      sb.quiet_after_reset = 1;
+      expect_silence = 1;
+      @(posedge clk);
+      rst_n <= 1;
+      wait_clk(12);
+      flush_requests = 0;
+      cmd_ready_low = 0;
+      ha_rsp_pct = 100;
+      ll_rsp_pct = 100;
+      wait_clk(40);
+      test_mode <= 0;
+      wait_clk(2);
+      enter_core_reset();
+      wait_clk(20);
+      leave_core_reset(840 + 2 * k);
+    end
+
     bt.auto_fill = 1;
     repeat (300) begin
       @(posedge clk);
@@ -1707,6 +1785,36 @@ module rac_slice_tb;
     end
     bt.wait_quiet();
     bt.check_counters("core reset");
+  endtask
+
+  task automatic test_mode_dram_reset();
+    case_name("dram_reset_test_mode");
+    repeat (20)
+      @(posedge dfi_clk);
+    if (dc_cpl_ready !== 1'b1)
+      fail("test-mode DRAM reset: dc_cpl_ready low while idle");
+    @(posedge dfi_clk);
+    test_mode <= 1;
+    repeat (4)
+      @(posedge dfi_clk);
+    dfi_rst_n <= 0;
+    dfi_in_reset = 1;
+    dfi_reset_at = cycle;
+    dfi_reset_dat = dcycle;
+    sb.dram_reset();
+    @(posedge dfi_clk);
+    for (int i = 0; i < 6; i++) begin
+      @(posedge dfi_clk);
+      if (dc_cpl_ready !== 1'b0 || dc_cmd_valid !== 1'b0)
+        fail($sformatf("test-mode DRAM reset: %0d dfi_clk cycles after the first edge with dfi_rst_n low, dc_cpl_ready %b dc_cmd_valid %b",
+                       i + 1, dc_cpl_ready, dc_cmd_valid));
+    end
+    test_mode <= 0;
+    repeat (8)
+      @(posedge dfi_clk);
+    dfi_rst_n <= 1;
+    dfi_in_reset = 0;
+    wait_ready_after_reset();
   endtask
 
   // DRAM-side reset alone
@@ -1717,6 +1825,7 @@ module rac_slice_tb;
     op_t clean_miss;
     op_t first;
     op_t a;
+    test_mode_dram_reset();
     for (int w = 0; w < 8; w++)
       lines.push_back(bt.line_at(1000, 'hF00 + w));
     fill_lines(lines, 1);
@@ -1830,6 +1939,46 @@ module rac_slice_tb;
     bt.apb_write(A_CARVE_BASE, 32'hFC00_0000 | {6'd0, sb.carve_core});
     bt.apb_expect(A_CARVE_BASE, {6'd0, sb.carve_core}, '1, "CARVE_BASE bits 31:26");
 
+    // the access phase of an ID read meets the first pclk edge with presetn low
+    case_name("apb_reset_test_mode");
+    begin
+      apb_req_t r;
+      bt.apb_write(A_CTRL, 1);
+      @(posedge pclk);
+      test_mode <= 1;
+      repeat (2)
+        @(posedge pclk);
+      r = new();
+      r.addr = A_ID;
+      bt.apb_q.push_back(r);
+      do begin
+        @(posedge pclk);
+        #0.1;
+      end while (apb_phase != 2);
+      presetn <= 0;
+      apb_in_reset = 1;
+      @(posedge pclk);
+      if (apb_pready !== 1'b0)
+        fail("test-mode APB reset: apb_pready high at the first pclk edge with presetn low");
+      repeat (3) begin
+        @(posedge pclk);
+        if (apb_pready !== 1'b0)
+          fail("test-mode APB reset: apb_pready high while presetn is low");
+      end
+      if (r.done && !r.dropped)
+        fail("test-mode APB reset: the ID read completed during the reset");
+      test_mode <= 0;
+      repeat (4)
+        @(posedge pclk);
+      presetn <= 1;
+      apb_in_reset = 0;
+      bt.apb_access(0, A_ID, 0, data, slverr, waits);
+      if (data != ID_VALUE || slverr)
+        fail($sformatf("APB read after the test-mode APB reset: data %h pslverr %0d", data, slverr));
+      bt.apb_expect(A_CTRL, 0, '1, "CTRL after the test-mode APB reset");
+      bt.apb_expect(A_CARVE_BASE, 0, '1, "CARVE_BASE after the test-mode APB reset");
+    end
+
     case_name("apb_reset_during_traffic");
     bt.auto_fill = 1;
     bt.fill_delay_min = 10;
@@ -1882,6 +2031,8 @@ module rac_slice_tb;
     bt.check_counters("apb reset");
   endtask
 
+  bit probe_stream;
+
   // idle READ hit to DRAM command latency over dfi_clk phases
   task automatic test_latency();
     bit [41:0] lines [$];
@@ -1932,6 +2083,53 @@ module rac_slice_tb;
     void'(bt.ha(OP_FILL, bt.line_at(1400, 'h1200)));
     bt.wait_quiet();
     $display("FIGURE hit_command_cycles %0.2f", worst);
+
+    // Probes that miss need no DRAM access and write no tag, so each one wins the lookup stage
+    // ahead of a home-agent request that has not lost yet. The hit may lose once and no more.
+    case_name("r6_hit_behind_probe_stream");
+    begin
+      real base;
+      int delayed;
+      int probes;
+      wait_clk(30);
+      a = bt.ha(OP_READ, lines[5]);
+      bt.wait_rsp(a);
+      bt.expect_status(a, S_HIT, "idle READ hit before the probe stream");
+      base = a.m_cmds.size() != 0 ? (a.m_cmds[0].t_valid - a.t_taken) / clk_period : 0.0;
+      delayed = 0;
+      probes = 0;
+      probe_stream = 1;
+      fork
+        while (probe_stream) begin
+          @(posedge clk);
+          while (bt.prb_fifo.size() < 3) begin
+            void'(bt.prb(probes % 2 == 0 ? OP_SHARE : OP_INVALIDATE, bt.line_at(1800 + probes % 40, 'h1300 + probes)));
+            probes++;
+          end
+        end
+      join_none
+      wait_clk(20);
+      for (int i = 0; i < 16; i++) begin
+        a = bt.ha(OP_READ, lines[6 + i]);
+        bt.wait_rsp(a);
+        bt.expect_status(a, S_HIT, "READ hit behind a probe stream");
+        if (a.m_cmds.size() == 0)
+          continue;
+        lat = (a.m_cmds[0].t_valid - a.t_taken) / clk_period;
+        if (lat > base + 0.5)
+          delayed++;
+        if (lat > base + 1.05)
+          fail($sformatf("r6: READ hit behind a probe stream raised dc_cmd_valid after %0.2f cycles, %0.2f idle: lost the lookup stage more than once",
+                         lat, base));
+        wait_clk(1 + i % 3);
+      end
+      probe_stream = 0;
+      $display("case r6_hit_behind_probe_stream: %0d probes, %0d of 16 hits delayed one cycle, idle %0.2f cycles",
+               probes, delayed, base);
+      if (probes < 100)
+        fail("r6: the probe stream stalled");
+    end
+    bt.wait_quiet();
     bt.check_counters("latency");
   endtask
 
