@@ -16,6 +16,7 @@ rtl/rac_sram_tag.sv
 rtl/rac_sync.sv
 rtl/rac_tag_pipe.sv
 rtl/rac_tag_way.sv
+models/AO22x1_ASAP7_75t_L.v
 models/ICGx1_ASAP7_75t_L.v
 models/fakeram7_128x64.v
 models/fakeram7_2048x39.v
