@@ -16,3 +16,8 @@ if {$common eq ""} {
     error "common.sdc was found neither beside [info script] nor in constraints/"
 }
 source $common
+
+# resets
+# the tester holds every reset pin inactive while it shifts, so the test-mode
+# bypass of each reset synchronizer carries no transition in this mode
+set_case_analysis 1 [get_ports {rst_n dfi_rst_n presetn}]
