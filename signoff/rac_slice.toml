@@ -156,3 +156,58 @@ reason = "APB access and configuration words, taken into the core only behind th
 scheme = "qualified"
 from = ["*u_apb_regs.snapshot", "*u_apb_regs.error_sent", "*u_apb_regs.sent_set", "*u_apb_regs.sent_way", "*u_apb_regs.sent_dirty"]
 reason = "counter snapshot and error log words, read on pclk only behind the synchronized acknowledge or request and held until it falls"
+
+# feed points of the grid, one for each bump of the package pattern, on the M9
+# strap of its rail; copied from build/flow/results/bumps.txt, which the power
+# grid step writes, and to be copied again whenever the outline moves
+[power]
+sources.VDD = [
+    ["M9", 16.660, 14.660], ["M9", 16.660, 64.660], ["M9", 16.660, 114.660],
+    ["M9", 16.660, 164.660], ["M9", 16.660, 214.660], ["M9", 16.660, 264.660],
+    ["M9", 66.660, 14.660], ["M9", 66.660, 64.660], ["M9", 66.660, 114.660],
+    ["M9", 66.660, 164.660], ["M9", 66.660, 214.660], ["M9", 66.660, 264.660],
+    ["M9", 116.660, 14.660], ["M9", 116.660, 64.660], ["M9", 116.660, 114.660],
+    ["M9", 116.660, 164.660], ["M9", 116.660, 214.660], ["M9", 116.660, 264.660],
+    ["M9", 166.660, 14.660], ["M9", 166.660, 64.660], ["M9", 166.660, 114.660],
+    ["M9", 166.660, 164.660], ["M9", 166.660, 214.660], ["M9", 166.660, 264.660],
+    ["M9", 216.660, 14.660], ["M9", 216.660, 64.660], ["M9", 216.660, 114.660],
+    ["M9", 216.660, 164.660], ["M9", 216.660, 214.660], ["M9", 216.660, 264.660],
+]
+sources.VSS = [
+    ["M9", 4.160, 39.660], ["M9", 4.160, 89.660], ["M9", 4.160, 139.660],
+    ["M9", 4.160, 189.660], ["M9", 4.160, 239.660], ["M9", 4.160, 289.660],
+    ["M9", 54.160, 39.660], ["M9", 54.160, 89.660], ["M9", 54.160, 139.660],
+    ["M9", 54.160, 189.660], ["M9", 54.160, 239.660], ["M9", 54.160, 289.660],
+    ["M9", 104.160, 39.660], ["M9", 104.160, 89.660], ["M9", 104.160, 139.660],
+    ["M9", 104.160, 189.660], ["M9", 104.160, 239.660], ["M9", 104.160, 289.660],
+    ["M9", 154.160, 39.660], ["M9", 154.160, 89.660], ["M9", 154.160, 139.660],
+    ["M9", 154.160, 189.660], ["M9", 154.160, 239.660], ["M9", 154.160, 289.660],
+    ["M9", 204.160, 39.660], ["M9", 204.160, 89.660], ["M9", 204.160, 139.660],
+    ["M9", 204.160, 189.660], ["M9", 204.160, 239.660], ["M9", 204.160, 289.660],
+]
+
+# ports whose bits the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["ha_req_data[54]", "ha_req_data[55]", "ha_req_data[56]", "ha_req_data[57]", "ha_req_data[58]", "ha_req_data[59]", "ha_req_data[60]", "ha_req_data[61]", "ha_req_data[62]", "ha_req_data[63]", "ha_req_data[64]", "ha_req_data[65]", "ha_req_data[66]", "ha_req_data[67]", "ha_req_data[68]", "ha_req_data[69]", "ha_req_data[70]", "ha_req_data[71]", "ha_req_data[72]", "ha_req_data[73]", "ha_req_data[74]", "ha_req_data[75]", "ha_req_data[76]", "ha_req_data[77]", "ha_req_data[78]", "ha_req_data[79]", "ha_req_data[80]", "ha_req_data[81]", "ha_req_data[82]", "ha_req_data[83]", "ha_req_data[84]", "ha_req_data[85]", "ha_req_data[86]", "ha_req_data[87]", "ha_req_data[88]", "ha_req_data[89]", "ha_req_data[90]", "ha_req_data[91]", "ha_req_data[92]", "ha_req_data[93]", "ha_req_data[94]", "ha_req_data[95]"]
+reason = "request bits 95 to 54 are ignored by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["ll_prb_data[54]", "ll_prb_data[55]", "ll_prb_data[56]", "ll_prb_data[57]", "ll_prb_data[58]", "ll_prb_data[59]", "ll_prb_data[60]", "ll_prb_data[61]", "ll_prb_data[62]", "ll_prb_data[63]", "ll_prb_data[64]", "ll_prb_data[65]", "ll_prb_data[66]", "ll_prb_data[67]", "ll_prb_data[68]", "ll_prb_data[69]", "ll_prb_data[70]", "ll_prb_data[71]", "ll_prb_data[72]", "ll_prb_data[73]", "ll_prb_data[74]", "ll_prb_data[75]", "ll_prb_data[76]", "ll_prb_data[77]", "ll_prb_data[78]", "ll_prb_data[79]", "ll_prb_data[80]", "ll_prb_data[81]", "ll_prb_data[82]", "ll_prb_data[83]", "ll_prb_data[84]", "ll_prb_data[85]", "ll_prb_data[86]", "ll_prb_data[87]", "ll_prb_data[88]", "ll_prb_data[89]", "ll_prb_data[90]", "ll_prb_data[91]", "ll_prb_data[92]", "ll_prb_data[93]", "ll_prb_data[94]", "ll_prb_data[95]"]
+reason = "probe bits 95 to 54 are ignored by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["dc_cpl_data[7]", "dc_cpl_data[8]", "dc_cpl_data[9]", "dc_cpl_data[10]", "dc_cpl_data[11]", "dc_cpl_data[12]", "dc_cpl_data[13]", "dc_cpl_data[14]", "dc_cpl_data[15]", "dc_cpl_data[16]", "dc_cpl_data[17]", "dc_cpl_data[18]", "dc_cpl_data[19]", "dc_cpl_data[20]", "dc_cpl_data[21]", "dc_cpl_data[22]", "dc_cpl_data[23]", "dc_cpl_data[24]", "dc_cpl_data[25]", "dc_cpl_data[26]", "dc_cpl_data[27]", "dc_cpl_data[28]", "dc_cpl_data[29]", "dc_cpl_data[30]", "dc_cpl_data[31]"]
+reason = "completion bits 31 to 7 are ignored by the interface specification"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]"]
+reason = "no register has a field in write-data bits 30 to 26"
+
+[[allow]]
+what = "constant_output"
+names = ["dc_cmd_data[48]", "dc_cmd_data[49]", "dc_cmd_data[50]", "dc_cmd_data[51]", "dc_cmd_data[52]", "dc_cmd_data[53]", "dc_cmd_data[54]", "dc_cmd_data[55]", "dc_cmd_data[56]", "dc_cmd_data[57]", "dc_cmd_data[58]", "dc_cmd_data[59]", "dc_cmd_data[60]", "dc_cmd_data[61]", "dc_cmd_data[62]", "dc_cmd_data[63]", "dc_cmd_data[64]", "dc_cmd_data[65]", "dc_cmd_data[66]", "dc_cmd_data[67]", "dc_cmd_data[68]", "dc_cmd_data[69]", "dc_cmd_data[70]", "dc_cmd_data[71]"]
+reason = "command bits 71 to 48 are zero by the interface specification"
