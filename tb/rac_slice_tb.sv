@@ -4,12 +4,12 @@ module rac_slice_tb;
   import rac_tb_pkg::*;
 
   // clocks and resets
-  logic clk;
-  logic dfi_clk;
-  logic pclk;
-  logic rst_n;
-  logic dfi_rst_n;
-  logic presetn;
+  logic clk = 1'b0;
+  logic dfi_clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic dfi_rst_n = 1'b0;
+  logic presetn = 1'b0;
 
   realtime clk_period;
   realtime dfi_period;
@@ -18,36 +18,36 @@ module rac_slice_tb;
   realtime dfi_phase_now;
 
   // ports
-  logic ha_req_valid;
+  logic ha_req_valid = 1'b0;
   wire ha_req_ready;
-  logic [95:0] ha_req_data;
+  logic [95:0] ha_req_data = '0;
   wire ha_rsp_valid;
-  logic ha_rsp_ready;
+  logic ha_rsp_ready = 1'b1;
   wire [95:0] ha_rsp_data;
-  logic ll_prb_valid;
+  logic ll_prb_valid = 1'b0;
   wire ll_prb_ready;
-  logic [95:0] ll_prb_data;
+  logic [95:0] ll_prb_data = '0;
   wire ll_rsp_valid;
-  logic ll_rsp_ready;
+  logic ll_rsp_ready = 1'b1;
   wire [95:0] ll_rsp_data;
   wire dc_cmd_valid;
-  logic dc_cmd_ready;
+  logic dc_cmd_ready = 1'b0;
   wire [71:0] dc_cmd_data;
-  logic dc_cpl_valid;
+  logic dc_cpl_valid = 1'b0;
   wire dc_cpl_ready;
-  logic [31:0] dc_cpl_data;
-  logic apb_psel;
-  logic apb_penable;
-  logic apb_pwrite;
-  logic [11:0] apb_paddr;
-  logic [31:0] apb_pwdata;
+  logic [31:0] dc_cpl_data = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
   wire [31:0] apb_prdata;
   wire apb_pready;
   wire apb_pslverr;
   wire apb_irq;
-  logic scan_en;
-  logic test_mode;
-  logic [7:0] scan_in;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
   rac_slice dut (
@@ -114,14 +114,41 @@ module rac_slice_tb;
   int dram_fail_hits;
 
   // reset windows
-  bit dfi_in_reset;
-  bit apb_in_reset;
-  longint core_reset_at;
-  longint core_release_at;
-  longint dfi_reset_at;
-  longint dfi_reset_dat;
-  bit expect_silence;
-  bit flush_requests;
+  bit dfi_in_reset = 1;
+  bit apb_in_reset = 1;
+  longint core_reset_at = 0;
+  longint core_release_at = 0;
+  longint dfi_reset_at = 0;
+  longint dfi_reset_dat = 0;
+  bit expect_silence = 0;
+  bit flush_requests = 0;
+
+  // A port group is judged only once its reset has been low for RESET_EDGES edges of its own clock,
+  // because the flops keep their power-up state until the reset has passed its synchronizer. The
+  // DRAM port also waits for rst_n, which clears the command crossing, and eight edges cover the
+  // seven dfi_clk cycles in which its port register can still send a command. Each reset is held
+  // for RESET_HOLD edges from time zero, so the checks also see the ports quiet in reset.
+  localparam int RESET_EDGES = 8;
+  localparam int RESET_HOLD = 16;
+
+  int core_reset_edges = 0;
+  int dfi_reset_edges = 0;
+  int apb_reset_edges = 0;
+  wire core_checks_on = core_reset_edges >= RESET_EDGES;
+  wire dfi_checks_on = dfi_reset_edges >= RESET_EDGES && core_checks_on;
+  wire apb_checks_on = apb_reset_edges >= RESET_EDGES;
+
+  always @(posedge clk)
+    if (rst_n === 1'b0 && core_reset_edges < RESET_EDGES)
+      core_reset_edges <= core_reset_edges + 1;
+
+  always @(posedge dfi_clk)
+    if (dfi_rst_n === 1'b0 && dfi_reset_edges < RESET_EDGES)
+      dfi_reset_edges <= dfi_reset_edges + 1;
+
+  always @(posedge pclk)
+    if (presetn === 1'b0 && apb_reset_edges < RESET_EDGES)
+      apb_reset_edges <= apb_reset_edges + 1;
 
   // hit latency
   real lat_max;
@@ -150,7 +177,6 @@ module rac_slice_tb;
   end
 
   initial begin
-    clk = 0;
     #0.001;
     forever begin
       #(clk_period / 2.0);
@@ -161,7 +187,6 @@ module rac_slice_tb;
   // dfi_clk follows clk by dfi_phase; a change of phase stretches one low phase
   initial begin
     realtime shift;
-    dfi_clk = 0;
     #0.001;
     #(dfi_period / 2.0 + dfi_phase_now);
     forever begin
@@ -180,7 +205,6 @@ module rac_slice_tb;
   end
 
   initial begin
-    pclk = 0;
     #0.37;
     forever begin
       #(pclk_period / 2.0);
@@ -265,46 +289,48 @@ module rac_slice_tb;
     op_t op;
     int id;
     real lat;
-    if (ha_rsp_stalled && !bt.core_in_reset && (ha_rsp_valid !== 1'b1 || ha_rsp_data !== ha_rsp_last))
-      fail("ha_rsp_valid or ha_rsp_data changed before the transfer");
-    if (ha_rsp_valid === 1'b1 && bt.core_in_reset && cycle > core_reset_at + 6)
-      fail("ha_rsp_valid during the core reset");
-    if (ha_rsp_valid !== 1'b0 && ha_rsp_valid !== 1'b1 && !bt.core_in_reset && cycle > 4)
-      fail("ha_rsp_valid unknown");
-    ha_rsp_stalled = ha_rsp_valid === 1'b1 && ha_rsp_ready !== 1'b1;
-    ha_rsp_last = ha_rsp_data;
-    if (ha_rsp_valid === 1'b1 && ha_rsp_ready === 1'b1) begin
-      id = int'(ha_rsp_data[11:4]);
-      op = sb.ha_by_id.exists(id) ? sb.ha_by_id[id] : null;
-      if (expect_silence)
-        fail($sformatf("home-agent response before any new request after the core reset: %s",
-                       describe_rsp(0, ha_rsp_data)));
-      sb.response(0, ha_rsp_data, $realtime);
-      if (op != null) begin
-        bt.ha_id_busy[id] = 0;
-        if (ha_rsp_data[3:0] == S_MISS && op.code == OP_READ) begin
-          bt.fill_pending[line_key(op.line)] = 1;
-          if (bt.auto_fill) begin
-            bt.due_fill_line.push_back(line_key(op.line));
-            bt.due_fill_at.push_back(cycle + rng.range(bt.fill_delay_min, bt.fill_delay_max));
+    if (core_checks_on) begin
+      if (ha_rsp_stalled && !bt.core_in_reset && (ha_rsp_valid !== 1'b1 || ha_rsp_data !== ha_rsp_last))
+        fail("ha_rsp_valid or ha_rsp_data changed before the transfer");
+      if (ha_rsp_valid === 1'b1 && bt.core_in_reset && cycle > core_reset_at + 6)
+        fail("ha_rsp_valid during the core reset");
+      if (ha_rsp_valid !== 1'b0 && ha_rsp_valid !== 1'b1 && !bt.core_in_reset && cycle > 4)
+        fail("ha_rsp_valid unknown");
+      ha_rsp_stalled = ha_rsp_valid === 1'b1 && ha_rsp_ready !== 1'b1;
+      ha_rsp_last = ha_rsp_data;
+      if (ha_rsp_valid === 1'b1 && ha_rsp_ready === 1'b1) begin
+        id = int'(ha_rsp_data[11:4]);
+        op = sb.ha_by_id.exists(id) ? sb.ha_by_id[id] : null;
+        if (expect_silence)
+          fail($sformatf("home-agent response before any new request after the core reset: %s",
+                         describe_rsp(0, ha_rsp_data)));
+        sb.response(0, ha_rsp_data, $realtime);
+        if (op != null) begin
+          bt.ha_id_busy[id] = 0;
+          if (ha_rsp_data[3:0] == S_MISS && op.code == OP_READ) begin
+            bt.fill_pending[line_key(op.line)] = 1;
+            if (bt.auto_fill) begin
+              bt.due_fill_line.push_back(line_key(op.line));
+              bt.due_fill_at.push_back(cycle + rng.range(bt.fill_delay_min, bt.fill_delay_max));
+            end
           end
-        end
-        if (ha_rsp_data[3:0] == S_FILL_DONE) begin
-          bt.fill_pending.delete(line_key(op.line));
-          bt.resident.push_back(op.line);
-        end
-        if (ha_rsp_data[3:0] == S_WB_DONE && !ha_rsp_data[57])
-          bt.resident.push_back(op.line);
-        if (ha_rsp_data[3:0] == S_RETRY && bt.auto_retry) begin
-          bt.due_retry.push_back(op);
-          bt.due_retry_at.push_back(cycle + rng.range(1, 40));
-        end
-        if (ha_rsp_data[3:0] == S_HIT && op.m_cmds.size() != 0) begin
-          lat = (op.m_cmds[0].t_valid - op.t_taken) / clk_period;
-          lat_count++;
-          lat_sum += lat;
-          if (lat > lat_max)
-            lat_max = lat;
+          if (ha_rsp_data[3:0] == S_FILL_DONE) begin
+            bt.fill_pending.delete(line_key(op.line));
+            bt.resident.push_back(op.line);
+          end
+          if (ha_rsp_data[3:0] == S_WB_DONE && !ha_rsp_data[57])
+            bt.resident.push_back(op.line);
+          if (ha_rsp_data[3:0] == S_RETRY && bt.auto_retry) begin
+            bt.due_retry.push_back(op);
+            bt.due_retry_at.push_back(cycle + rng.range(1, 40));
+          end
+          if (ha_rsp_data[3:0] == S_HIT && op.m_cmds.size() != 0) begin
+            lat = (op.m_cmds[0].t_valid - op.t_taken) / clk_period;
+            lat_count++;
+            lat_sum += lat;
+            if (lat > lat_max)
+              lat_max = lat;
+          end
         end
       end
     end
@@ -314,27 +340,29 @@ module rac_slice_tb;
   always @(posedge clk) begin
     op_t op;
     int id;
-    if (ll_rsp_stalled && !bt.core_in_reset && (ll_rsp_valid !== 1'b1 || ll_rsp_data !== ll_rsp_last))
-      fail("ll_rsp_valid or ll_rsp_data changed before the transfer");
-    if (ll_rsp_valid === 1'b1 && bt.core_in_reset && cycle > core_reset_at + 6)
-      fail("ll_rsp_valid during the core reset");
-    if (ll_rsp_valid !== 1'b0 && ll_rsp_valid !== 1'b1 && !bt.core_in_reset && cycle > 4)
-      fail("ll_rsp_valid unknown");
-    ll_rsp_stalled = ll_rsp_valid === 1'b1 && ll_rsp_ready !== 1'b1;
-    ll_rsp_last = ll_rsp_data;
-    if (ll_rsp_valid === 1'b1 && ll_rsp_ready === 1'b1) begin
-      id = int'(ll_rsp_data[11:4]);
-      op = sb.prb_by_id.exists(id) ? sb.prb_by_id[id] : null;
-      if (expect_silence)
-        fail($sformatf("link-layer response before any new request after the core reset: %s",
-                       describe_rsp(1, ll_rsp_data)));
-      // a probe that found its line waiting for a fill is answered after FILL_DONE
-      if (op != null && op.label == "behind fill" && bt.fill_pending.exists(line_key(op.line)) &&
-          !(ha_rsp_valid === 1'b1 && ha_rsp_data[3:0] == S_FILL_DONE && line_key(ha_rsp_data[53:12]) == line_key(op.line)))
-        fail($sformatf("%s answered before the FILL_DONE of its line", op.text()));
-      sb.response(1, ll_rsp_data, $realtime);
-      if (op != null)
-        bt.prb_id_busy[id] = 0;
+    if (core_checks_on) begin
+      if (ll_rsp_stalled && !bt.core_in_reset && (ll_rsp_valid !== 1'b1 || ll_rsp_data !== ll_rsp_last))
+        fail("ll_rsp_valid or ll_rsp_data changed before the transfer");
+      if (ll_rsp_valid === 1'b1 && bt.core_in_reset && cycle > core_reset_at + 6)
+        fail("ll_rsp_valid during the core reset");
+      if (ll_rsp_valid !== 1'b0 && ll_rsp_valid !== 1'b1 && !bt.core_in_reset && cycle > 4)
+        fail("ll_rsp_valid unknown");
+      ll_rsp_stalled = ll_rsp_valid === 1'b1 && ll_rsp_ready !== 1'b1;
+      ll_rsp_last = ll_rsp_data;
+      if (ll_rsp_valid === 1'b1 && ll_rsp_ready === 1'b1) begin
+        id = int'(ll_rsp_data[11:4]);
+        op = sb.prb_by_id.exists(id) ? sb.prb_by_id[id] : null;
+        if (expect_silence)
+          fail($sformatf("link-layer response before any new request after the core reset: %s",
+                         describe_rsp(1, ll_rsp_data)));
+        // a probe that found its line waiting for a fill is answered after FILL_DONE
+        if (op != null && op.label == "behind fill" && bt.fill_pending.exists(line_key(op.line)) &&
+            !(ha_rsp_valid === 1'b1 && ha_rsp_data[3:0] == S_FILL_DONE && line_key(ha_rsp_data[53:12]) == line_key(op.line)))
+          fail($sformatf("%s answered before the FILL_DONE of its line", op.text()));
+        sb.response(1, ll_rsp_data, $realtime);
+        if (op != null)
+          bt.prb_id_busy[id] = 0;
+      end
     end
     ll_rsp_ready <= rng == null ? 1'b1 : (ll_rsp_pct >= 100 || rng.chance(ll_rsp_pct));
   end
@@ -359,42 +387,44 @@ module rac_slice_tb;
     bit error;
     int pick;
     int lat;
-    if (cmd_stalled && !dfi_in_reset && !bt.core_in_reset && (dc_cmd_valid !== 1'b1 || dc_cmd_data !== cmd_last))
-      fail("dc_cmd_valid or dc_cmd_data changed before the transfer");
-    if (dc_cmd_valid === 1'b1 && dfi_in_reset && dcycle > dfi_reset_dat + 6)
-      fail("dc_cmd_valid while the DRAM side is in reset");
-    if (dc_cmd_valid === 1'b1 && bt.core_in_reset && cycle > core_reset_at + 12)
-      fail("dc_cmd_valid held through the core reset: commands not sent must be dropped");
-    if (dc_cpl_ready === 1'b1 && dfi_in_reset && dcycle > dfi_reset_dat + 6)
-      fail("dc_cpl_ready while the DRAM side is in reset");
-    if (dc_cmd_valid !== 1'b0 && dc_cmd_valid !== 1'b1 && !dfi_in_reset && !bt.core_in_reset && dcycle > 4)
-      fail("dc_cmd_valid unknown");
+    if (dfi_checks_on) begin
+      if (cmd_stalled && !dfi_in_reset && !bt.core_in_reset && (dc_cmd_valid !== 1'b1 || dc_cmd_data !== cmd_last))
+        fail("dc_cmd_valid or dc_cmd_data changed before the transfer");
+      if (dc_cmd_valid === 1'b1 && dfi_in_reset && dcycle > dfi_reset_dat + 6)
+        fail("dc_cmd_valid while the DRAM side is in reset");
+      if (dc_cmd_valid === 1'b1 && bt.core_in_reset && cycle > core_reset_at + 12)
+        fail("dc_cmd_valid held through the core reset: commands not sent must be dropped");
+      if (dc_cpl_ready === 1'b1 && dfi_in_reset && dcycle > dfi_reset_dat + 6)
+        fail("dc_cpl_ready while the DRAM side is in reset");
+      if (dc_cmd_valid !== 1'b0 && dc_cmd_valid !== 1'b1 && !dfi_in_reset && !bt.core_in_reset && dcycle > 4)
+        fail("dc_cmd_valid unknown");
 
-    if (dc_cmd_valid === 1'b1 && !cmd_stalled)
-      cmd_first = $realtime;
-    if (dc_cmd_valid === 1'b1 && dc_cmd_ready === 1'b1) begin
-      if (expect_silence)
-        fail($sformatf("DRAM command before any new request after the core reset: %h", dc_cmd_data));
-      if (dc_cmd_data[0] && reads_out.exists(dc_cmd_data[47:8]) && reads_out[dc_cmd_data[47:8]] > 0)
-        fail($sformatf("WRITE to frame %h while a READ of that frame is outstanding", dc_cmd_data[47:8]));
-      c = sb.command(dc_cmd_data, cmd_first, $realtime);
-      if (!c.write) begin
-        if (!reads_out.exists(c.address))
-          reads_out[c.address] = 0;
-        reads_out[c.address]++;
+      if (dc_cmd_valid === 1'b1 && !cmd_stalled)
+        cmd_first = $realtime;
+      if (dc_cmd_valid === 1'b1 && dc_cmd_ready === 1'b1) begin
+        if (expect_silence)
+          fail($sformatf("DRAM command before any new request after the core reset: %h", dc_cmd_data));
+        if (dc_cmd_data[0] && reads_out.exists(dc_cmd_data[47:8]) && reads_out[dc_cmd_data[47:8]] > 0)
+          fail($sformatf("WRITE to frame %h while a READ of that frame is outstanding", dc_cmd_data[47:8]));
+        c = sb.command(dc_cmd_data, cmd_first, $realtime);
+        if (!c.write) begin
+          if (!reads_out.exists(c.address))
+            reads_out[c.address] = 0;
+          reads_out[c.address]++;
+        end
+        error = 0;
+        if (dram_fail_hits > 0 && !c.write && c.owner != null && c.owner.e_kind == K_HIT) begin
+          error = 1;
+          dram_fail_hits--;
+        end
+        lat = rng.range(dram_lat_min, dram_lat_max);
+        dram_q.push_back(c);
+        dram_due.push_back(dcycle + lat);
+        dram_err.push_back(error);
       end
-      error = 0;
-      if (dram_fail_hits > 0 && !c.write && c.owner != null && c.owner.e_kind == K_HIT) begin
-        error = 1;
-        dram_fail_hits--;
-      end
-      lat = rng.range(dram_lat_min, dram_lat_max);
-      dram_q.push_back(c);
-      dram_due.push_back(dcycle + lat);
-      dram_err.push_back(error);
+      cmd_stalled = dc_cmd_valid === 1'b1 && dc_cmd_ready !== 1'b1;
+      cmd_last = dc_cmd_data;
     end
-    cmd_stalled = dc_cmd_valid === 1'b1 && dc_cmd_ready !== 1'b1;
-    cmd_last = dc_cmd_data;
     dc_cmd_ready <= !cmd_ready_low && (cmd_ready_pct >= 100 || rng.chance(cmd_ready_pct));
 
     if (cpl_busy && dc_cpl_ready === 1'b1) begin
@@ -443,14 +473,16 @@ module rac_slice_tb;
 
   // reset checks on the request ports
   always @(posedge clk) begin
-    if (bt.core_in_reset && cycle > core_reset_at + 6 && (ha_req_ready === 1'b1 || ll_prb_ready === 1'b1))
-      fail("request port ready during the core reset");
-    if (!bt.core_in_reset && core_release_at > 0 && cycle < core_release_at + 2040 &&
-        (ha_req_ready === 1'b1 || ll_prb_ready === 1'b1))
-      fail($sformatf("request port ready %0d cycles after the core reset, before the 2,048-cycle sweep could end",
-                     cycle - core_release_at));
-    if (dfi_in_reset && cycle > dfi_reset_at + 12 && (ha_req_ready === 1'b1 || ll_prb_ready === 1'b1))
-      fail("request port ready while the DRAM side is in reset");
+    if (core_checks_on) begin
+      if (bt.core_in_reset && cycle > core_reset_at + 6 && (ha_req_ready === 1'b1 || ll_prb_ready === 1'b1))
+        fail("request port ready during the core reset");
+      if (!bt.core_in_reset && core_release_at > 0 && cycle < core_release_at + 2040 &&
+          (ha_req_ready === 1'b1 || ll_prb_ready === 1'b1))
+        fail($sformatf("request port ready %0d cycles after the core reset, before the 2,048-cycle sweep could end",
+                       cycle - core_release_at));
+      if (dfi_in_reset && cycle > dfi_reset_at + 12 && (ha_req_ready === 1'b1 || ll_prb_ready === 1'b1))
+        fail("request port ready while the DRAM side is in reset");
+    end
   end
 
   // APB requester: one process serves a queue of transfers
@@ -458,7 +490,7 @@ module rac_slice_tb;
   int apb_phase;
 
   always @(posedge pclk) begin
-    if (apb_in_reset) begin
+    if (apb_in_reset || !apb_checks_on) begin
       if (apb_cur != null) begin
         apb_cur.dropped = 1;
         apb_cur.done = 1;
@@ -553,27 +585,33 @@ module rac_slice_tb;
 
   // resets
   task automatic reset_all();
-    rst_n = 0;
-    dfi_rst_n = 0;
-    presetn = 0;
     bt.core_in_reset = 1;
     dfi_in_reset = 1;
     apb_in_reset = 1;
     core_reset_at = 0;
     dfi_reset_at = 0;
     dfi_reset_dat = 0;
-    repeat (12)
-      @(posedge pclk);
-    @(posedge dfi_clk);
-    dfi_rst_n <= 1;
-    dfi_in_reset = 0;
-    @(posedge pclk);
-    presetn <= 1;
-    apb_in_reset = 0;
-    @(posedge clk);
-    rst_n <= 1;
-    bt.core_in_reset = 0;
-    core_release_at = cycle;
+    fork
+      begin
+        repeat (RESET_HOLD)
+          @(posedge dfi_clk);
+        dfi_rst_n <= 1;
+        dfi_in_reset = 0;
+      end
+      begin
+        repeat (RESET_HOLD)
+          @(posedge pclk);
+        presetn <= 1;
+        apb_in_reset = 0;
+      end
+      begin
+        repeat (RESET_HOLD)
+          @(posedge clk);
+        rst_n <= 1;
+        bt.core_in_reset = 0;
+        core_release_at = cycle;
+      end
+    join
   endtask
 
   task automatic wait_ready_after_reset();
@@ -2135,23 +2173,6 @@ module rac_slice_tb;
 
   initial begin
     sb = new();
-    ha_req_valid = 0;
-    ha_req_data = 0;
-    ll_prb_valid = 0;
-    ll_prb_data = 0;
-    ha_rsp_ready = 1;
-    ll_rsp_ready = 1;
-    dc_cmd_ready = 0;
-    dc_cpl_valid = 0;
-    dc_cpl_data = 0;
-    apb_psel = 0;
-    apb_penable = 0;
-    apb_pwrite = 0;
-    apb_paddr = 0;
-    apb_pwdata = 0;
-    scan_en = 0;
-    test_mode = 0;
-    scan_in = 0;
     cycle = 0;
     dcycle = 0;
     ha_rsp_pct = 100;
