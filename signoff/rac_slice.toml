@@ -122,12 +122,6 @@ modes = ["func"]
 reason = "each pin is asynchronous and enters only through its own rac_reset_sync"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "dfi_rst_n", "presetn"]
-modes = ["shift"]
-reason = "in test mode rac_reset_sync passes the pin straight to its domain, so the tester owns reset timing"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["*u_command_fifo.write_gray", "*u_command_fifo.read_gray", "*u_completion_fifo.write_gray", "*u_completion_fifo.read_gray"]
 reason = "Gray-coded pointers of the command and completion FIFOs between clk and dfi_clk, two stages in rac_sync"
