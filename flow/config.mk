@@ -40,13 +40,16 @@ export GDS_ALLOW_EMPTY = fake.*
 -include $(FLOW_BUILD)/floorplan/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_BUILD)/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_BUILD)/floorplan/pins.tcl
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_setup.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/channel_taps.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/supply_check.tcl
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/dfi_region.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/test_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 export PLACE_DENSITY = 0.60
 export OR_SEED = 1

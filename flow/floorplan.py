@@ -21,6 +21,15 @@ DEFER_MASTER = "fakeram7_128x64"
 PLRU_MASTER = "fakeregfile_128x64"
 TAG_WAYS = 8
 
+# The replacement register files face each other across the spine with a pin
+# on every third M4 track. The east one is set one M4 track higher, so that
+# no track ends in pins from both sides, and half an M5 pitch east, so that
+# its pins fall between M5 tracks as those of the west one do. With its pins
+# under one M5 track, the router stacked access vias on that track and left
+# 330 shorts and spacing faults there.
+M4_PITCH = 0.048
+M5_PITCH = 0.048
+
 # keep-out around every macro, and the stock tap rule's reach
 HALO_X = 1.080
 HALO_Y = 1.080
@@ -31,7 +40,8 @@ SOUTH_STRIP = 17.0
 DEFER_PIN_CLEARANCE = 4.320
 
 # routing supply in a channel: vertical layers, pitch in um and the share
-# left after the global router's 0.25 adjustment and the power straps
+# left after a quarter of the tracks is kept spare and the power straps take
+# theirs; the global router keeps less spare on M5 and M7, so this is a margin
 VERTICAL_LAYERS = {"M3": (0.036, 0.75), "M5": (0.048, 0.75 * (1 - 0.192 / 5.4)), "M7": (0.064, 0.75)}
 
 # cells a channel must hold
@@ -296,8 +306,10 @@ def main():
     lines.append("# replacement register files above the spine, pins facing it")
     lines.append(f"set plru [macros_of {PLRU_MASTER}]")
     for index, (xpos, orient) in enumerate(zip(plru_x, ("MY", "R0"))):
-        lines.append(f"place_fixed [lindex $plru {index}] {ox + xpos:.3f} {oy + plru_y:.3f} {orient}")
-        lines.append(f"keep_out {ox + xpos - HALO_X:.3f} {oy + plru_y - HALO_Y:.3f} {ox + xpos + plru['width'] + HALO_X:.3f} {oy + plru_y + plru['height'] + HALO_Y:.3f}")
+        xpos += index * M5_PITCH / 2
+        ypos = plru_y + index * M4_PITCH
+        lines.append(f"place_fixed [lindex $plru {index}] {ox + xpos:.3f} {oy + ypos:.3f} {orient}")
+        lines.append(f"keep_out {ox + xpos - HALO_X:.3f} {oy + ypos - HALO_Y:.3f} {ox + xpos + plru['width'] + HALO_X:.3f} {oy + ypos + plru['height'] + HALO_Y:.3f}")
     lines.append("")
     lines.append("# deferred-queue SRAMs either side of the pending table")
     lines.append(f"set defer [macros_of {DEFER_MASTER}]")

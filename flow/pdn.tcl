@@ -27,3 +27,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # macros join the M5 straps over their M4 supply rows
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} -halo {1.08 1.08 1.08 1.08} -default
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# the replacement register files draw about 5 mW each through M4 rows that the
+# core grid crosses with one or two straps of a rail, so they get M5 straps of
+# their own every 2.16 um
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells {fakeregfile_128x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}

@@ -22,23 +22,43 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
-# feed points on the M9 straps, 50 um apart for each rail
+# feed points on the M9 straps, 50 um apart for each rail, each on a crossing
+# with an M8 strap of its own rail; M9 is thin, and a point 10 um along the
+# strap from the nearest M8 via left VSS with four times the drop of VDD
 set core [$block getCoreArea]
+set pitch [expr {50 * $dbu}]
 set lines {}
 foreach net {VDD VSS} start {12.5 37.5} {
   set straps {}
+  set rows {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M9"} {
         lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      } elseif {$layer eq "M8"} {
+        lappend rows [expr {([$box yMin] + [$box yMax]) / 2}]
       }
     }
   }
   set straps [lsort -integer -unique -index 0 $straps]
-  if {[llength $straps] < 2} {
-    utl::error FLW 941 "$net has [llength $straps] M9 straps"
+  if {[llength $straps] < 2 || [llength $rows] < 2} {
+    utl::error FLW 941 "$net has [llength $straps] M9 and [llength $rows] M8 straps"
   }
-  set pitch [expr {50 * $dbu}]
+
+  # the M8 strap nearest to the rail's place in the pattern, then every 50 um
+  set target [expr {[$core yMin] + round($start * $dbu)}]
+  set first [lindex [lsort -integer -unique $rows] 0]
+  foreach row $rows {
+    if {abs($row - $target) < abs($first - $target)} {
+      set first $row
+    }
+  }
+  set first [expr {$first - $pitch * (($first - [$core yMin]) / $pitch)}]
+
   set last_x ""
   foreach strap $straps {
     lassign $strap x y1 y2
@@ -46,7 +66,7 @@ foreach net {VDD VSS} start {12.5 37.5} {
       continue
     }
     set last_x $x
-    for {set y [expr {[$core yMin] + round($start * $dbu)}]} {$y < [$core yMax]} {incr y $pitch} {
+    for {set y $first} {$y < [$core yMax]} {incr y $pitch} {
       if {$y > $y1 && $y < $y2} {
         lappend lines [format "%s M9 %.3f %.3f" $net [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       }

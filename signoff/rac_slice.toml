@@ -151,33 +151,34 @@ scheme = "qualified"
 from = ["*u_apb_regs.snapshot", "*u_apb_regs.error_sent", "*u_apb_regs.sent_set", "*u_apb_regs.sent_way", "*u_apb_regs.sent_dirty"]
 reason = "counter snapshot and error log words, read on pclk only behind the synchronized acknowledge or request and held until it falls"
 
-# feed points of the grid, one for each bump of the package pattern, on the M9
-# strap of its rail; copied from build/flow/results/bumps.txt, which the power
-# grid step writes, and to be copied again whenever the outline moves
+# feed points of the grid, one for each bump of the package pattern, where an
+# M9 strap of its rail crosses an M8 strap of the same rail; copied from
+# build/flow/results/bumps.txt, which the power grid step writes, and to be
+# copied again whenever the outline or the grid moves
 [power]
 sources.VDD = [
-    ["M9", 16.660, 14.660], ["M9", 16.660, 64.660], ["M9", 16.660, 114.660],
-    ["M9", 16.660, 164.660], ["M9", 16.660, 214.660], ["M9", 16.660, 264.660],
-    ["M9", 66.660, 14.660], ["M9", 66.660, 64.660], ["M9", 66.660, 114.660],
-    ["M9", 66.660, 164.660], ["M9", 66.660, 214.660], ["M9", 66.660, 264.660],
-    ["M9", 116.660, 14.660], ["M9", 116.660, 64.660], ["M9", 116.660, 114.660],
-    ["M9", 116.660, 164.660], ["M9", 116.660, 214.660], ["M9", 116.660, 264.660],
-    ["M9", 166.660, 14.660], ["M9", 166.660, 64.660], ["M9", 166.660, 114.660],
-    ["M9", 166.660, 164.660], ["M9", 166.660, 214.660], ["M9", 166.660, 264.660],
-    ["M9", 216.660, 14.660], ["M9", 216.660, 64.660], ["M9", 216.660, 114.660],
-    ["M9", 216.660, 164.660], ["M9", 216.660, 214.660], ["M9", 216.660, 264.660],
+    ["M9", 16.660, 16.660], ["M9", 16.660, 66.660], ["M9", 16.660, 116.660],
+    ["M9", 16.660, 166.660], ["M9", 16.660, 216.660], ["M9", 16.660, 266.660],
+    ["M9", 66.660, 16.660], ["M9", 66.660, 66.660], ["M9", 66.660, 116.660],
+    ["M9", 66.660, 166.660], ["M9", 66.660, 216.660], ["M9", 66.660, 266.660],
+    ["M9", 116.660, 16.660], ["M9", 116.660, 66.660], ["M9", 116.660, 116.660],
+    ["M9", 116.660, 166.660], ["M9", 116.660, 216.660], ["M9", 116.660, 266.660],
+    ["M9", 166.660, 16.660], ["M9", 166.660, 66.660], ["M9", 166.660, 116.660],
+    ["M9", 166.660, 166.660], ["M9", 166.660, 216.660], ["M9", 166.660, 266.660],
+    ["M9", 216.660, 16.660], ["M9", 216.660, 66.660], ["M9", 216.660, 116.660],
+    ["M9", 216.660, 166.660], ["M9", 216.660, 216.660], ["M9", 216.660, 266.660],
 ]
 sources.VSS = [
-    ["M9", 4.160, 39.660], ["M9", 4.160, 89.660], ["M9", 4.160, 139.660],
-    ["M9", 4.160, 189.660], ["M9", 4.160, 239.660], ["M9", 4.160, 289.660],
-    ["M9", 54.160, 39.660], ["M9", 54.160, 89.660], ["M9", 54.160, 139.660],
-    ["M9", 54.160, 189.660], ["M9", 54.160, 239.660], ["M9", 54.160, 289.660],
-    ["M9", 104.160, 39.660], ["M9", 104.160, 89.660], ["M9", 104.160, 139.660],
-    ["M9", 104.160, 189.660], ["M9", 104.160, 239.660], ["M9", 104.160, 289.660],
-    ["M9", 154.160, 39.660], ["M9", 154.160, 89.660], ["M9", 154.160, 139.660],
-    ["M9", 154.160, 189.660], ["M9", 154.160, 239.660], ["M9", 154.160, 289.660],
-    ["M9", 204.160, 39.660], ["M9", 204.160, 89.660], ["M9", 204.160, 139.660],
-    ["M9", 204.160, 189.660], ["M9", 204.160, 239.660], ["M9", 204.160, 289.660],
+    ["M9", 4.160, 29.160], ["M9", 4.160, 79.160], ["M9", 4.160, 129.160],
+    ["M9", 4.160, 179.160], ["M9", 4.160, 229.160], ["M9", 4.160, 279.160],
+    ["M9", 54.160, 29.160], ["M9", 54.160, 79.160], ["M9", 54.160, 129.160],
+    ["M9", 54.160, 179.160], ["M9", 54.160, 229.160], ["M9", 54.160, 279.160],
+    ["M9", 104.160, 29.160], ["M9", 104.160, 79.160], ["M9", 104.160, 129.160],
+    ["M9", 104.160, 179.160], ["M9", 104.160, 229.160], ["M9", 104.160, 279.160],
+    ["M9", 154.160, 29.160], ["M9", 154.160, 79.160], ["M9", 154.160, 129.160],
+    ["M9", 154.160, 179.160], ["M9", 154.160, 229.160], ["M9", 154.160, 279.160],
+    ["M9", 204.160, 29.160], ["M9", 204.160, 79.160], ["M9", 204.160, 129.160],
+    ["M9", 204.160, 179.160], ["M9", 204.160, 229.160], ["M9", 204.160, 279.160],
 ]
 
 # ports whose bits the interface leaves unused

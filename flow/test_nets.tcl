@@ -1,0 +1,28 @@
+# scan_en and test_mode are constant under case analysis in both modes, so
+# the repairs see no slew on them although they reach every scan flop and
+# clock gate; they are buffered here with the case analysis lifted, and the
+# next stage reads the constraints again
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+
+# later repairs see these trees as untimed and would size them down, so
+# their buffers and nets are kept as built
+set tree_nets {}
+set tree_cells {}
+set pending [list [[ord::get_db_block] findNet scan_en] [[ord::get_db_block] findNet test_mode]]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend tree_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+      lappend tree_cells [$inst getName]
+      lappend pending [[$inst findITerm Y] getNet]
+    }
+  }
+}
+set_dont_touch [get_nets $tree_nets]
+set_dont_touch [get_cells $tree_cells]
+utl::info FLW 950 "kept [llength $tree_cells] buffers of the scan_en and test_mode trees"
