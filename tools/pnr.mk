@@ -13,18 +13,19 @@ PNR_LOGS := $(FLOW_BUILD)/logs/asap7/rac_slice/base
 STAMPS := $(FLOW_BUILD)/stamps
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 
-# the platform overwrites DONT_USE_CELLS, so it is given here; DFFHQx4 has no scan twin
+# the platform overwrites DONT_USE_CELLS, so it is given here; DFFHQx4 has no scan
+# twin, and flops stay LVT, so the repairs may not swap them to RVT or SLVT
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_PROJECT)/flow/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL'
 
 SYNTH_INPUTS = $(NETLIST) $(SDC) $(PNR_PROJECT)/flow/config.mk $(PNR_PROJECT)/tools/pnr.mk
-FLOORPLAN_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,floorplan.py scan_swap.tcl channel_taps.tcl pdn.tcl supply_check.tcl fastroute.tcl) \
+FLOORPLAN_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,floorplan.py floorplan_setup.tcl scan_swap.tcl channel_taps.tcl pdn.tcl supply_check.tcl fastroute.tcl) \
 	$(PNR_PROJECT)/build/tech/clock_routing.tcl
-PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,scan_stitch.tcl place_checks.tcl endpoint_check.tcl timing_report.tcl)
+PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,dfi_region.tcl scan_stitch.tcl test_nets.tcl place_checks.tcl endpoint_check.tcl timing_report.tcl)
 CTS_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,cts.mk cts_setup.tcl cts_repair.tcl) $(PNR_PROJECT)/constraints/shift.sdc
 GRT_INPUTS = $(PNR_PROJECT)/flow/route.mk
 ROUTE_INPUTS = $(GRT_INPUTS)
@@ -91,7 +92,7 @@ $(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash
 	cp $(PNR_RESULTS)/6_final.def $(FLOW_BUILD)/results/final.def
 	cp $(PNR_RESULTS)/6_final.gds $(FLOW_BUILD)/results/final.gds
 	cp $(PNR_RESULTS)/6_final.v $(FLOW_BUILD)/results/final.v
-	$(MAKE) -f $(lastword $(MAKEFILE_LIST)) layout-picture
+	$(MAKE) --no-print-directory layout-picture
 	touch $@
 
 # a small picture of the layout; openroad draws it, since the router has no viewer
