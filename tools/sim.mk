@@ -3,9 +3,9 @@ POPPY_DIR := build/poppy
 POPPY_THREADS ?= 4
 POPPY_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: sim-poppy
+.PHONY: bench-four-state
 
-sim-poppy:
+bench-four-state:
 	@mkdir -p $(POPPY_DIR)
 	@failed=0; for run in $(POPPY_RUNS); do \
 		args="$$(echo $$run | tr ',' ' ')"; \
