@@ -37,6 +37,19 @@ check-floorplan: place
 	python3 checks/floorplan_check.py --def build/flow/results/place.def --netlist build/synth/rac_slice.v \
 		--config flow/config.mk --lef $(FLOORPLAN_CHECK_LEFS)
 
+# the whole sign-off on the final layout, then the own checks
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rac_slice || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# the picture in the README, reduced from the flow's
+doc/layout.png: layout-picture
+	convert build/flow/results/layout.png -resize 480x -colors 64 PNG8:$@
+
 # every own check must refuse its bad inputs
 check-cases: tech-cases floorplan-cases checks-cases
 
