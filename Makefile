@@ -1,4 +1,6 @@
 SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/rac_slice.toml
@@ -23,10 +25,10 @@ help:
 	@echo "make model       the protocol models (outside CI)"
 
 # testbench, coverage and mutants, judged by sign-off
-bench:
+bench: tech
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-function:
+function: tech
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
 
 # constraints and taps on the placed design
