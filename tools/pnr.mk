@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL'
 
-SYNTH_INPUTS = $(NETLIST) $(SDC) $(PNR_PROJECT)/flow/config.mk $(PNR_PROJECT)/tools/pnr.mk
+SYNTH_INPUTS = $(NETLIST) $(SDC) $(PNR_PROJECT)/constraints/common.sdc $(PNR_PROJECT)/flow/config.mk $(PNR_PROJECT)/tools/pnr.mk
 FLOORPLAN_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,floorplan.py floorplan_setup.tcl scan_swap.tcl channel_taps.tcl pdn.tcl supply_check.tcl fastroute.tcl) \
 	$(PNR_PROJECT)/build/tech/clock_routing.tcl
 PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,dfi_region.tcl scan_stitch.tcl test_nets.tcl place_checks.tcl endpoint_check.tcl timing_report.tcl)
