@@ -55,8 +55,8 @@ doc/layout.png: layout-picture
 # every own check must refuse its bad inputs
 check-cases: tech-cases floorplan-cases checks-cases
 
-# the scan cases break chains of the placed netlist
-scan-flush-cases: place
+# the scan and utilization cases start from the placed design
+scan-flush-cases utilization-cases: place
 
 # the flow starts from the synthesized netlist, and the placed netlist comes from the flow
 $(STAMPS)/synth.hash: $(SYNTH_NETLIST)
