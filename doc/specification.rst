@@ -316,3 +316,60 @@ escape them.
 
 Channel rows shorter than the stock tap rule's reach get taps from
 ``flow/channel_taps.tcl`` as a fixed step.
+
+Implementation choices
+----------------------
+
+The RTL settles these points, which the plan leaves open. The protocol models
+led to the first four (:doc:`models`).
+
+- Every READ, WRITEBACK and probe lookup holds a pending entry from P0 until it
+  retires. A FILL takes over the entry that waits for it. A DIRTY victim gets
+  the highest free entry and new requests get the lowest.
+- An entry reserves its frame (the hit or the victim) from P4 until it is
+  freed, through hand-over too, and a replaying owner does not see its own
+  reservation. A tag write after a completion keeps the entry until the write
+  leaves the tag write queue.
+- A new READ or WRITEBACK needs two free entries, counted after the P1
+  allocation and one victim per READ or WRITEBACK in P1 to P4. A replayed one
+  needs one, else it is answered RETRY and the entry passes on. A probe needs
+  one free entry and one free deferred slot. Freed entries are counted a cycle
+  late, which only makes admission more cautious.
+- A FILL or WRITEBACK-miss WRITE waits in its entry until its DIRTY victim's
+  read has completed.
+- A lookup is granted P0 only with room in its response queue. Completions
+  hold their ready low when a response queue or the tag write queue lacks
+  room.
+- Hit commands (READ hit, WRITEBACK hit write, DIRTY probe read) enter the
+  crossing from P3. All other commands come from a wanted bit per entry, lowest
+  entry first, through a two-entry queue that wins the crossing after losing to
+  a hit once.
+- At most one tag write per lookup, in this order: invalidate an uncorrectable
+  way, invalidate a CLEAN line hit by INVALIDATE, rewrite the lowest corrected
+  way. A FILL ignores its own tag read.
+- The SEC-DED code is Hsiao (39,32) over {state, tag}; a check-bit error counts
+  as corrected. A PLRU byte is {even parity, tree}.
+- The deferred record is 55 bits: the line in one SRAM, port, op and id in the
+  other.
+- Queue depths: intake three queues of 4, response queues 8 each, tag write
+  queue 8, command queue 2, both crossings 8 (no stall at one word per cycle
+  with the writer 1% slower; 4 stalled 20% of cycles).
+- Ready outputs are registered and follow the sweep and the DRAM side one cycle
+  late. Response valid and data come straight from flops. APB read data,
+  ready and error come from flops, because 5 ns in and 5 ns out leave no room
+  for a combinational path.
+- The reset synchronizer is two plain flops on the pin, so both edges of a
+  reset take two clock edges. Its test-mode bypass is one instantiated AO22, so
+  that test_mode low blocks the pin in every netlist.
+- A reset of either side of the DRAM crossing raises a request that holds both
+  halves in reset until the other side's echo falls. A port opens only when the
+  other side's hold is seen low. The outstanding-command counter (7 bits) is
+  cleared by ``dfi_rst_n`` alone.
+- Only command bits 47 to 0 and completion bits 6 to 0 cross the clock domains.
+- Counters, status and the configuration copy move between ``pclk`` and
+  ``clk`` under request and acknowledge levels through ``rac_sync``, with the
+  data held; a core access took 4 wait states in simulation. The snapshot and
+  error-transfer registers have no reset, so a core reset during a handshake
+  cannot change data that the APB side is sampling.
+- The register file's write enable, read enable and write mask are taken as
+  active high (mask 1 writes the bit); its Liberty file states no polarity.

@@ -1,0 +1,107 @@
+Verification
+============
+
+The design is verified by a self-checking testbench written from
+:doc:`interface`, by two Murphi models of the protocol (:doc:`models`), by
+equivalence proofs of the synthesized and placed netlists, and by the
+sign-off command's gate-level, coverage and mutant runs. The project's own
+scripts cover the scan chains, unknown control outputs after reset, the
+insertion delay, the clock layers and the Vt mix.
+
+Testbench
+---------
+
+``tb/rac_slice_tb.sv`` drives the home agent, the link layer and the APB port,
+models the DRAM controller with a settable ``dfi_clk`` phase and any completion
+order, and checks every response and command against its own model of tags,
+tree PLRU and reserved frames. Port assertions hold the access order: a DIRTY
+victim's READ comes before any WRITE to its frame, a probe to a line with a fill
+pending is answered only after that FILL_DONE, a HIT only after its READ's
+completion, and each request gets one response. Each port group is judged only
+after its domain's reset has been low for eight edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``test=workload``
+     - sustained workload of the performance section; prints
+       ``retired_per_kcycle``
+   * - ``test=random``, two seeds
+     - random mixes with back-pressure on every output, the second at a
+       ``dfi_clk`` phase of 600 ps
+   * - ``test=collisions``
+     - same line and same set, READ miss, FILL, READ hit, nine misses to one
+       set with fills released in reverse order, request and probe together,
+       full intake and response queues
+   * - ``test=tables_full``
+     - 60 READs back to back, fills 200 cycles after each miss, probe floods
+   * - ``test=dirty_victim``
+     - probes 2 to 60 cycles after a DIRTY eviction, victim entries
+   * - ``test=defer_replay``
+     - a deferral and a replay in one cycle at several offsets
+   * - ``test=errors``
+     - single and double check-bit errors by ``INJECT`` in every way, DRAM
+       completion errors
+   * - ``test=reset_core``, ``test=reset_dram``, ``test=reset_apb``
+     - each reset alone in mid-traffic, with an access in the first cycle
+       after it ends, and each reset in test mode
+   * - ``test=latency``
+     - idle hit latency over ``dfi_clk`` phases from 0 to 1,250 ps in 50 ps
+       steps, a miss one cycle ahead of a hit, hits behind a stream of probes;
+       prints ``hit_command_cycles``
+
+Results
+-------
+
+The figures below come from the sign-off run ``full2`` (``runs/``) and the
+bench runs of commit ``cc5b288``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - bench, RTL, twelve runs
+     - pass, about 7 s of simulation together
+   * - bench in the four-state simulator
+     - pass (``make bench-four-state``)
+   * - gate-level runs, synthesized and final netlists
+     - 24 of 24 pass, from three random starts and from all ones
+   * - ``retired_per_kcycle``
+     - 628 (goal at least 600)
+   * - ``hit_command_cycles``
+     - 8.00 (goal at most 8); the idle hit takes 7.04 to 7.96 cycles, and
+       8.00 at phases of 0 and 1,250 ps, where the edges coincide
+   * - coverage
+     - pass (99.6% of lines and 96.6% of branches in the bench author's run)
+   * - mutants
+     - 28 of 30 caught, 14 of 20 in control logic
+   * - equivalence, synthesized and placed netlists against the RTL
+     - proved (eqcheck, registers free, scan_en held at 0)
+
+Known weaknesses
+----------------
+
+These mutants survive, and no test found a port-visible effect that the
+specification fixes:
+
+- ``rac_intake``: bit 0 of the home-agent queue count stuck at 0 in the
+  ready logic, and ``home_lost`` set more often than needed. The second only
+  lets home-agent requests win earlier, which the specification leaves free.
+- ``rac_pending``: ``victim_vector[14]`` stuck at 0 for the victim tag field,
+  ``c0_valid`` clearing one cycle into reset, and the ``was_clean`` and
+  ``phase`` fields of an entry, which are written at allocation before any read.
+- ``rac_apb_regs``: ``core_select`` and ``core_read``, which are latched again
+  at the start of every access.
+
+The bench does not reach a PLRU parity error from the ports, the wrap of the
+32-bit counters, or DRAM errors on FILL, WRITEBACK, probe and victim reads
+(errors are injected on READ-hit completions only). From a random start in
+RTL simulation, two of the design's own assertions (``write_queue_bound`` in
+``rac_tag_pipe`` and ``replay_never_overflows`` in ``rac_intake``) fire before
+reset has acted; sign-off's gate-level runs carry no assertions and pass.
+
+The hit latency meets its goal with no margin at the worst ``dfi_clk`` phase,
+where the plan estimated 7.3 cycles.
