@@ -373,3 +373,11 @@ led to the first four (:doc:`models`).
   cannot change data that the APB side is sampling.
 - The register file's write enable, read enable and write mask are taken as
   active high (mask 1 writes the bit); its Liberty file states no polarity.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``1496b06``, the last change that a sign-off report
+asked for (the reset bypass cell, from the crossing check). From that commit on,
+CI also runs coverage, and an RTL change needs a reason from a report, a review
+or a failing test.
