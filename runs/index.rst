@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is one run of the flow or of the whole sign-off that decided
+something. Slack is the worst at SS with OCV, aging and uncertainty, in ps, on
+``clk`` unless noted; hold is the worst over the slow and fast corners.
+Overflow is in global-route gcell edges. Area is the standard-cell area without
+macros, in um2. Records of the runs that changed the design or the flow are
+beside this page.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Built from
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - sizing
+     - ``e3868c1``
+     - synthesis at 32 to 56 entries
+     -
+     -
+     -
+     -
+     -
+     - 7,715 at 48
+     - :doc:`sizing`
+   * - place-1
+     - ``e3868c1``, first real netlist
+     - global route
+     - -56.3
+     - -286.3
+     - -4.7
+     - 64
+     -
+     -
+     - :doc:`place`
+   * - place-2
+     - ``8abf75b``
+     - global route
+     - -17.3 (place), +46.8 (global route)
+     - -35.5 (place), 0
+     - repaired, 2,425 buffers
+     - 16
+     -
+     -
+     - :doc:`place`
+   * - full
+     - ``b6cea5e``, flow of ``29750a3`` before its commit
+     - sign-off, SIGNOFF FAIL
+     - +76 (func), -4,121 (shift)
+     - 0 (func)
+     - +8.3
+     - 0
+     - 0
+     - 11,013
+     - :doc:`signoff_full`, :doc:`route_signoff`
+   * - full2
+     - ``1496b06``, flow of ``29750a3`` before its commit
+     - sign-off, SIGNOFF FAIL
+     - +46.8
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 10,745
+     - :doc:`signoff_full`, :doc:`route_signoff`
