@@ -3,5 +3,8 @@
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export CLOCK_ROUTING_TCL = $(PROJECT_DIR)/build/tech/clock_routing.tcl
 
+# the test trees again, behind the global-route repairs
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/test_nets_route.tcl
+
 # M8 and M9 carry no resistance in the platform, which stops the final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl

@@ -8,21 +8,8 @@ repair_design
 
 # later repairs see these trees as untimed and would size them down, so
 # their buffers and nets are kept as built
-set tree_nets {}
-set tree_cells {}
-set pending [list [[ord::get_db_block] findNet scan_en] [[ord::get_db_block] findNet test_mode]]
-while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  lappend tree_nets [$net getName]
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-      lappend tree_cells [$inst getName]
-      lappend pending [[$inst findITerm Y] getNet]
-    }
-  }
-}
+source $::env(PROJECT_FLOW_DIR)/test_trees.tcl
+lassign [test_tree_objects] tree_nets tree_cells
 set_dont_touch [get_nets $tree_nets]
 set_dont_touch [get_cells $tree_cells]
 utl::info FLW 950 "kept [llength $tree_cells] buffers of the scan_en and test_mode trees"

@@ -157,28 +157,28 @@ reason = "counter snapshot and error log words, read on pclk only behind the syn
 # copied again whenever the outline or the grid moves
 [power]
 sources.VDD = [
-    ["M9", 16.660, 16.660], ["M9", 16.660, 66.660], ["M9", 16.660, 116.660],
-    ["M9", 16.660, 166.660], ["M9", 16.660, 216.660], ["M9", 16.660, 266.660],
-    ["M9", 66.660, 16.660], ["M9", 66.660, 66.660], ["M9", 66.660, 116.660],
-    ["M9", 66.660, 166.660], ["M9", 66.660, 216.660], ["M9", 66.660, 266.660],
-    ["M9", 116.660, 16.660], ["M9", 116.660, 66.660], ["M9", 116.660, 116.660],
-    ["M9", 116.660, 166.660], ["M9", 116.660, 216.660], ["M9", 116.660, 266.660],
-    ["M9", 166.660, 16.660], ["M9", 166.660, 66.660], ["M9", 166.660, 116.660],
-    ["M9", 166.660, 166.660], ["M9", 166.660, 216.660], ["M9", 166.660, 266.660],
-    ["M9", 216.660, 16.660], ["M9", 216.660, 66.660], ["M9", 216.660, 116.660],
-    ["M9", 216.660, 166.660], ["M9", 216.660, 216.660], ["M9", 216.660, 266.660],
+    ["M9", 10.410, 10.410], ["M9", 10.410, 60.410], ["M9", 10.410, 110.410],
+    ["M9", 10.410, 160.410], ["M9", 10.410, 210.410], ["M9", 10.410, 260.410],
+    ["M9", 60.410, 10.410], ["M9", 60.410, 60.410], ["M9", 60.410, 110.410],
+    ["M9", 60.410, 160.410], ["M9", 60.410, 210.410], ["M9", 60.410, 260.410],
+    ["M9", 110.410, 10.410], ["M9", 110.410, 60.410], ["M9", 110.410, 110.410],
+    ["M9", 110.410, 160.410], ["M9", 110.410, 210.410], ["M9", 110.410, 260.410],
+    ["M9", 160.410, 10.410], ["M9", 160.410, 60.410], ["M9", 160.410, 110.410],
+    ["M9", 160.410, 160.410], ["M9", 160.410, 210.410], ["M9", 160.410, 260.410],
+    ["M9", 210.410, 10.410], ["M9", 210.410, 60.410], ["M9", 210.410, 110.410],
+    ["M9", 210.410, 160.410], ["M9", 210.410, 210.410], ["M9", 210.410, 260.410],
 ]
 sources.VSS = [
-    ["M9", 4.160, 29.160], ["M9", 4.160, 79.160], ["M9", 4.160, 129.160],
-    ["M9", 4.160, 179.160], ["M9", 4.160, 229.160], ["M9", 4.160, 279.160],
-    ["M9", 54.160, 29.160], ["M9", 54.160, 79.160], ["M9", 54.160, 129.160],
-    ["M9", 54.160, 179.160], ["M9", 54.160, 229.160], ["M9", 54.160, 279.160],
-    ["M9", 104.160, 29.160], ["M9", 104.160, 79.160], ["M9", 104.160, 129.160],
-    ["M9", 104.160, 179.160], ["M9", 104.160, 229.160], ["M9", 104.160, 279.160],
-    ["M9", 154.160, 29.160], ["M9", 154.160, 79.160], ["M9", 154.160, 129.160],
-    ["M9", 154.160, 179.160], ["M9", 154.160, 229.160], ["M9", 154.160, 279.160],
-    ["M9", 204.160, 29.160], ["M9", 204.160, 79.160], ["M9", 204.160, 129.160],
-    ["M9", 204.160, 179.160], ["M9", 204.160, 229.160], ["M9", 204.160, 279.160],
+    ["M9", 4.160, 41.660], ["M9", 4.160, 91.660], ["M9", 4.160, 141.660],
+    ["M9", 4.160, 191.660], ["M9", 4.160, 241.660], ["M9", 4.160, 291.660],
+    ["M9", 54.160, 41.660], ["M9", 54.160, 91.660], ["M9", 54.160, 141.660],
+    ["M9", 54.160, 191.660], ["M9", 54.160, 241.660], ["M9", 54.160, 291.660],
+    ["M9", 104.160, 41.660], ["M9", 104.160, 91.660], ["M9", 104.160, 141.660],
+    ["M9", 104.160, 191.660], ["M9", 104.160, 241.660], ["M9", 104.160, 291.660],
+    ["M9", 154.160, 41.660], ["M9", 154.160, 91.660], ["M9", 154.160, 141.660],
+    ["M9", 154.160, 191.660], ["M9", 154.160, 241.660], ["M9", 154.160, 291.660],
+    ["M9", 204.160, 41.660], ["M9", 204.160, 91.660], ["M9", 204.160, 141.660],
+    ["M9", 204.160, 191.660], ["M9", 204.160, 241.660], ["M9", 204.160, 291.660],
 ]
 
 # ports whose bits the interface leaves unused
