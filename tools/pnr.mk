@@ -25,9 +25,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS = $(NETLIST) $(SDC) $(PNR_PROJECT)/constraints/common.sdc $(PNR_PROJECT)/flow/config.mk $(PNR_PROJECT)/tools/pnr.mk
 FLOORPLAN_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,floorplan.py floorplan_setup.tcl scan_swap.tcl channel_taps.tcl pdn.tcl supply_check.tcl fastroute.tcl) \
 	$(PNR_PROJECT)/build/tech/clock_routing.tcl
-PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,dfi_region.tcl scan_stitch.tcl test_nets.tcl place_checks.tcl endpoint_check.tcl timing_report.tcl)
+PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,dfi_region.tcl scan_stitch.tcl test_nets.tcl test_trees.tcl place_checks.tcl endpoint_check.tcl timing_report.tcl)
 CTS_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,cts.mk cts_setup.tcl cts_repair.tcl) $(PNR_PROJECT)/constraints/shift.sdc
-GRT_INPUTS = $(PNR_PROJECT)/flow/route.mk
+GRT_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,route.mk test_nets_route.tcl test_trees.tcl)
 ROUTE_INPUTS = $(GRT_INPUTS)
 FINAL_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,final_setup.tcl layout_picture.tcl)
 
