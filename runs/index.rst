@@ -71,3 +71,13 @@ beside this page.
      - 0
      - 10,745
      - :doc:`signoff_full`, :doc:`route_signoff`
+   * - place-3
+     - ``5434154``
+     - sign-off (see full3)
+     - -175.0 (place), +39.8 (tree)
+     - -1,662 (place)
+     - +10.0 after the tree
+     - 0
+     - 0
+     -
+     - :doc:`place`

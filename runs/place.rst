@@ -59,3 +59,27 @@ Placed setup is within the 62 ps (5% of the period) allowed at this stage on
 both clocks, so the RTL's long paths were left for the flow's repair, which
 closed them after the clock tree. The remaining 16 edges of overflow, one
 track over on M6 at the same SRAM edge, were left to the next run.
+
+place-3
+-------
+
+The reset bypass became one instantiated AO22 in ``1496b06``, and the flow
+barred RVT and SLVT flops in ``5434154``. The placed figure then regressed to
+-175 ps on ``clk`` (TNS -1,662 ps, 141 endpoints), past the 62 ps allowed at
+this stage, although the layout closes after the tree (+39.8 ps) and at
+sign-off.
+
+::
+
+   clock       setup_wns  setup_tns  failing  hold_slow  hold_fast
+   clk            -175.0    -1662.0      141       23.8      -15.1
+   -175.0  33 levels  u_core_reset.rst_n_second -> u_merge.space_at_least[0][2]
+   -151.0  33 levels  u_core_reset.rst_n_second -> u_merge.space_at_least[0][3]
+
+Every failing path starts at the core reset synchronizer. Synthesis had
+merged the bypass into the logic of each register before, and now the reset
+reaches 5,000 registers through one cell and a tree that placement only
+estimates, and enters the response-queue room logic at the top of a
+33-level cone. Putting the reset's gate at each register's data pin
+(synthesis's reset-gate setting, as written in the RTL) should shorten these
+paths to one gate; it was not tried in this run.
