@@ -14,34 +14,41 @@ The block is one flat level on ASAP7 at 800 MHz, with 12 SRAM macros and about
 
 ## Status
 
-The design is **not signed off**. The latest whole sign-off run (`full2`: RTL
-of `1496b06`, frozen since; flow of `29750a3`) reached GDS and a complete report
-in both modes at every corner, and gave SIGNOFF FAIL with 25 checks passed. It
-failed on static IR drop (VSS), on transitions at the scan-enable pins, and on
-the run record; each stands in `signoff/pending` with its figure. The runs and
-their records are in [runs/](runs/index.rst), and the verification results in
-[doc/verification.rst](doc/verification.rst).
+The whole sign-off passes: run `final` (`make signoff SIGNOFF_FLAGS=--record`
+on commit `38a5dd2`, RTL frozen at `1496b06`) gave **SIGNOFF PASS** with 28
+checks passed in both modes at every corner, and its figures are recorded in
+`runs/signoff.csv`. The design is **not yet signed off**, because one of the
+project's own checks fails: 36 places where clock wiring above the final
+buffer level runs below M5 (`signoff/pending`). The other own checks pass. The
+runs and their records are in [runs/](runs/index.rst), a report excerpt in
+[runs/excerpts/signoff_final.txt](runs/excerpts/signoff_final.txt), and the
+verification results in [doc/verification.rst](doc/verification.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS with OCV and aging | >= 0 | +47 ps | full2 |
-| Setup, shift | >= 0 | +539 ps | full2 |
-| Hold, slow and fast corners | >= 0 | +6.7 ps (FF) | full2 |
-| Core clock insertion delay, SS with aging | <= 350 ps | 256 ps mean | full2 |
-| Clock skew | | 31 ps | full2 |
-| Clock slew | <= 60 ps | 30 ps | full2 |
-| Data transition | <= 100 ps | 2,489 pins over, all on scan_en and test_mode | full2 |
-| Static IR drop | <= 2% per rail | VDD under 2%, VSS 4.39% | full2 |
-| DRC, LVS, routing | clean | 0 violations, LVS pass | full2 |
-| Retired requests per kcycle | >= 600 | 628 | full2, bench workload |
-| Hit to DRAM command | <= 8 cycles | 8.00 | full2, bench latency |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | full2 |
-| Gate-level runs | all pass | 24 of 24 | full2 |
-| Cells (synthesis) | about 48,000 | 52,129 | full2 |
-| Outline | 52%, 1.3:1 | 51.7%, 1.306 | place |
-| Power (workload, TT) | | 76.2 mW | full2 |
+| Setup, func, SS with OCV and aging | >= 0 | +32.6 ps | final |
+| Setup, func, FF / shift, SS | >= 0 | +259 ps / +516 ps | final |
+| Hold, slow and fast corners | >= 0 | +26.6 ps (SS), +8.0 ps (FF) | final |
+| Core clock insertion delay, SS with aging | <= 350 ps (target 300) | 327 ps mean arrival (sign-off); 242 ps mean, 274 ps worst register (own check, OCV and aging on clock cells) | final |
+| Clock skew | | 34 ps | final |
+| Clock slew | <= 60 ps | 28.7 ps | final |
+| Data transition | <= 100 ps | met | final |
+| Clock nets above the final buffer level on M5 to M7 | all | 36 findings below M5 | final, own check |
+| SLVT share | <= 25% | 6.6% (flops and clock cells LVT) | final, own check |
+| Static IR drop | <= 2% per rail | 1.49% | final |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | final |
+| Scan flush, 8 chains | pass | pass | final, own check |
+| Retired requests per kcycle | >= 600 | 628 | final, bench workload |
+| Hit to DRAM command | <= 8 cycles | 8.00 | final, bench latency |
+| Mutants caught | 26 of 30, 14 of 20 | pass | final |
+| Gate-level runs | all pass | 24 of 24 | final |
+| Cells (synthesis) | about 48,000 | 52,129 | final |
+| Outline | 52%, 1.3:1 | 51.6%, 1.308 | final, own check |
+| Power (workload, TT) | | 76.4 mW | final |
 
-The RTL is frozen at `1496b06` ([doc/specification.rst](doc/specification.rst)).
+The placed setup slack before the clock tree regressed to -175 ps when the
+reset bypass became a kept cell (`runs/place.rst`); the layout closes after
+the tree.
 
 ## Building
 
