@@ -90,3 +90,12 @@ from the flow's own parasitics. The repair of the trees cost no
 setup. The rebuild with the new mesh placed some cells differently, and setup
 fell to +32.6 ps on ``u_pending.scrub[46]`` to ``u_pending.c0_scrub``, which
 still meets.
+
+The whole run on this layout (``make signoff SIGNOFF_FLAGS=--record``) gave
+SIGNOFF PASS with 28 checks passed (``runs/excerpts/signoff_final.txt``). Of
+the project's own checks that followed, the clock-layer check failed with 36
+findings of clock wiring below M5 on nets above the final buffer level, the
+longest 20.1 um on ``clknet_leaf_1_clk`` and 17.0 um on the ``pclk`` root. The
+router's clock layer range binds only nets that reach no register or macro
+pin, so these nets were routed on the lower layers. It stays open in
+``signoff/pending``.

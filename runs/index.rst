@@ -73,11 +73,21 @@ beside this page.
      - :doc:`signoff_full`, :doc:`route_signoff`
    * - place-3
      - ``5434154``
-     - sign-off (see full3)
+     - sign-off (see final)
      - -175.0 (place), +39.8 (tree)
      - -1,662 (place)
      - +10.0 after the tree
-     - 0
+     - 2 to 3
      - 0
      -
      - :doc:`place`
+   * - final
+     - ``38a5dd2``
+     - sign-off, SIGNOFF PASS (own clock-layer check fails)
+     - +32.6
+     - 0
+     - +8.0
+     - 2 to 3 edges, one track over; detailed routing clean
+     - 0
+     - 10,878
+     - :doc:`closure`
