@@ -79,7 +79,7 @@ bench runs of commit ``cc5b288``.
    * - mutants
      - 28 of 30 caught, 14 of 20 in control logic
    * - equivalence, synthesized and placed netlists against the RTL
-     - proved (eqcheck, registers free, scan_en held at 0)
+     - proved by the equivalence checker (registers free, scan_en held at 0)
 
 Known weaknesses
 ----------------
