@@ -142,6 +142,10 @@ out are ignored.
    * - 53:12
      - ``line``
      - line address (PA[48:7])
+   * - 54
+     - ``resend``
+     - home agent only: the first READ or WRITEBACK sent again after a RETRY
+       (see RETRY and resend below)
 
 Any other ``op`` is answered ERROR with cause 2 and changes nothing.
 
@@ -354,15 +358,38 @@ stage on, these rules hold:
 - Two lookups to one set never overlap, so two misses never choose one frame.
 - A READ or WRITEBACK is answered RETRY, and changes nothing, when fewer than two
   pending entries are free, when it must wait and the deferred queue is full, or
-  when every way of its set is reserved. A replayed READ or WRITEBACK whose miss
-  finds a DIRTY victim and no free entry for it is answered RETRY too. A probe
-  in the same position waits in its queue instead. FILLs never get RETRY, and a
-  RETRY has no place in the order of its line.
+  when every way of its set is reserved. One that waited in the deferred queue
+  is answered RETRY if no pending entry is free when it is looked up again,
+  because its miss could need one for a DIRTY victim, and the line passes to
+  the next waiter. A probe in the same position
+  waits in its queue instead. FILLs never get RETRY. After a RETRY, READs and
+  WRITEBACKs are refused until the home agent sends again, as given below.
 - A lookup enters only when its response queue has room, so a home agent or
   link layer that holds its ready low stops its own requests, and nothing else.
 - A probe that waited in the deferred queue is answered only after every
   home-agent response queued before it, so the link-layer response can wait on
   the home-agent port.
+- A lookup ignores the frames that other entries reserve: such a frame is
+  never a hit or a victim, and its check bits are neither corrected nor
+  reported (see Errors).
+
+RETRY and resend
+----------------
+
+A RETRY keeps the order of every line. After the slice answers RETRY to a READ
+or WRITEBACK, it answers RETRY to every READ and WRITEBACK that reaches the
+lookup stage, including those that wait in the deferred queue, until a request
+with ``resend`` set arrives from the port. That request is looked up as usual
+and ends the refusal. If it is answered RETRY itself, a new refusal starts.
+FILLs and probes are never refused.
+
+After a RETRY the home agent sends no more READs or WRITEBACKs until every READ
+and WRITEBACK that it has sent is answered. FILLs go on meanwhile, because the
+entries that they free may be needed. It then sends every request that was
+answered RETRY again, unchanged and in the order in which it first sent them,
+with ``resend`` set on the first one only. Requests to one line therefore take
+effect in the order in which the home agent first sent them, whatever the
+slice refused. ``resend`` is ignored on a FILL and when no refusal is in force.
 
 .. list-table:: Requests that meet
    :header-rows: 1
@@ -392,11 +419,29 @@ stage on, these rules hold:
      - both proceed; the replay's lookup is one cycle later
    * - tables full
      - READ and WRITEBACK get RETRY; FILLs, probes and replays drain the tables
+   * - WRITEBACK A answered RETRY, READ A sent in the next cycle
+     - READ A is answered RETRY as well; after the resend, WRITEBACK A and then
+       READ A, which sees the WRITEBACK's data (a hit)
+   * - READ A answered RETRY at the victim choice, READ A waiting behind it
+     - the waiting READ is answered RETRY when it is looked up again; both are
+       sent again, in order
+   * - READ V hit in flight on DIRTY V, then hits to the other ways turn the
+       tree back to V's way, then a miss in V's set
+     - V's frame is reserved by the hit's entry, so the miss takes another way
+       (or RETRY when every way is reserved); V stays present and DIRTY
+   * - fill's tag write queued while a lookup of the same set is in the
+       pipeline, the old tag of the filled frame with a single-bit error
+     - the lookup leaves the reserved frame alone, so the fill's tag stands
+   * - replayed READ whose miss needs a DIRTY victim, every entry in use
+     - RETRY at the lookup stage, since a replay is looked up only with one
+       entry free for a victim; the next waiter then owns the line
 
 Errors
 ------
 
-Each tag way is protected by a SEC-DED code over its 32 bits of tag and state. A
+Each tag way is protected by a SEC-DED code over its 32 bits of tag and state.
+A lookup checks the ways of its set that no other entry reserves. A
+
 single-bit error is corrected, the lookup goes on with the corrected entry, the
 entry is written back corrected (the lowest corrected way, when no other tag
 write of that lookup comes first), and ``CORRECTED`` counts the lookup once. A double-bit error in
@@ -410,6 +455,13 @@ for every request: a FILL or WRITEBACK whose WRITE fails and a probe whose READ
 fails are answered ERROR with cause 1. A failed read of a DIRTY victim has no
 request to answer. It sets ``ERR_STATUS.dram_error`` and
 ``ERR_STATUS.data_loss``.
+
+An error in a reserved frame is left alone by every lookup but the owner's:
+it is neither corrected nor answered, counted or logged, and no tag write goes
+to the frame. The frame's entry may write its tag at any time (a FILL, a
+WRITEBACK miss or a probe), and a correction or invalidation queued from an
+older read would overwrite it. The error is found by the first lookup of the
+set after the entry is freed, unless the entry's own tag write replaced it.
 
 ``INJECT`` inverts check bits of every tag written while ``INJECT.enable`` is set.
 One inverted bit gives a correctable error on the next lookup of that set, and
@@ -433,11 +485,13 @@ command is never sent out of reset logic.
        A sweep then writes every tag INVALID and every tree zero (2,048 cycles).
        ``ha_req_ready`` and ``ll_prb_ready`` stay low until the sweep ends and the
        DRAM side reports no command outstanding. Both crossings are reset. The
-       DRAM side drops commands that it has not sent (one already in its port
-       register can still go out up to seven ``dfi_clk`` cycles after ``rst_n``
-       falls, and counts as sent), keeps ``dc_cpl_ready`` high
-       for the completions of those it has sent, and discards them. The core's
-       copy of the configuration and the counters return to their defaults.
+       DRAM side drops commands that it has not sent (one already offered on
+       ``dc_cmd_valid`` can still be taken up to seven ``dfi_clk`` cycles after
+       ``rst_n`` falls, and counts as sent), keeps ``dc_cpl_ready`` high
+       for the completions of those it has sent, and discards them. The
+       counters return to zero, and the core's copy of the configuration is
+       loaded again from the APB registers. The request ports also wait for
+       that copy, which needs ``pclk`` running and ``presetn`` high.
    * - ``dfi_rst_n``
      - Both crossings are reset, and each side holds its port idle until both
        are out of reset. Commands sent before the reset are taken as lost. Every
@@ -571,18 +625,22 @@ Counters are 32 bits and wrap. Clearing ``ERR_STATUS.uncorrectable`` clears
 ``ERR_STATUS.uncorrectable``. Events reach ``ERR_STATUS`` and ``ERR_LOG`` a few
 ``pclk`` cycles after they happen in the core. After ``presetn`` alone the
 configuration registers read their defaults while the core goes on with its
-copy, so software writes the configuration again after either reset.
+copy, so software writes the configuration again after an APB reset. After
+``rst_n`` alone the core takes the configuration again from the APB
+registers before its request ports open, so the two agree.
 
 Performance
 -----------
 
 The slice takes one lookup per cycle. On the workload below it retires at least
 600 requests per thousand ``clk`` cycles (``bench_retired_per_kcycle``), counting
-every response except RETRY. A READ hit that wins the lookup stage in the cycle
-after its handshake, and waits for no hazard, raises ``dc_cmd_valid`` for its
-command at most eight ``clk`` cycles after the handshake
-(``bench_hit_command_cycles``, measured in ``clk`` periods from the handshake edge
-to the first ``dfi_clk`` edge with ``dc_cmd_valid`` high for that command).
+every response except RETRY. A READ hit that waits for no hazard raises
+``dc_cmd_valid`` for its command at most eight ``clk`` cycles after the
+handshake, whether it wins the lookup stage at once or loses it once to a tag
+write, a replay or a probe (``bench_hit_command_cycles``, the longest over both
+kinds of hit and every phase of ``dfi_clk``, measured in ``clk`` periods from
+the handshake edge to the first ``dfi_clk`` edge with ``dc_cmd_valid`` high for
+that command).
 
 The workload is READs of which 70% hit, FILLs sent 40 cycles after each MISS
 (the fill delay T), probes at 5% of requests, and a DRAM controller that
