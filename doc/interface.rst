@@ -142,10 +142,6 @@ out are ignored.
    * - 53:12
      - ``line``
      - line address (PA[48:7])
-   * - 54
-     - ``resend``
-     - home agent only: the first READ or WRITEBACK sent again after a RETRY
-       (see RETRY and resend below)
 
 Any other ``op`` is answered ERROR with cause 2 and changes nothing.
 
@@ -362,8 +358,8 @@ stage on, these rules hold:
   is answered RETRY if no pending entry is free when it is looked up again,
   because its miss could need one for a DIRTY victim, and the line passes to
   the next waiter. A probe in the same position
-  waits in its queue instead. FILLs never get RETRY. After a RETRY, READs and
-  WRITEBACKs are refused until the home agent sends again, as given below.
+  waits in its queue instead. FILLs never get RETRY. A RETRY keeps the order of
+  its line, as given below.
 - A lookup enters only when its response queue has room, so a home agent or
   link layer that holds its ready low stops its own requests, and nothing else.
 - A probe that waited in the deferred queue is answered only after every
@@ -373,23 +369,24 @@ stage on, these rules hold:
   never a hit or a victim, and its check bits are neither corrected nor
   reported (see Errors).
 
-RETRY and resend
-----------------
+RETRY and order
+---------------
 
-A RETRY keeps the order of every line. After the slice answers RETRY to a READ
-or WRITEBACK, it answers RETRY to every READ and WRITEBACK that reaches the
-lookup stage, including those that wait in the deferred queue, until a request
-with ``resend`` set arrives from the port. That request is looked up as usual
-and ends the refusal. If it is answered RETRY itself, a new refusal starts.
-FILLs and probes are never refused.
+Requests to one line take effect in the order in which the home agent first
+sent them, RETRY or not. The slice and the home agent share this duty.
 
-After a RETRY the home agent sends no more READs or WRITEBACKs until every READ
-and WRITEBACK that it has sent is answered. FILLs go on meanwhile, because the
-entries that they free may be needed. It then sends every request that was
-answered RETRY again, unchanged and in the order in which it first sent them,
-with ``resend`` set on the first one only. Requests to one line therefore take
-effect in the order in which the home agent first sent them, whatever the
-slice refused. ``resend`` is ignored on a FILL and when no refusal is in force.
+The slice answers RETRY to a READ or WRITEBACK, besides the cases above, when
+an earlier READ or WRITEBACK to the same line was answered RETRY and the home
+agent had not yet taken that RETRY when it sent this one. It also answers RETRY
+to every READ and WRITEBACK that waits in the deferred queue behind a request
+that was answered RETRY after its lookup had begun (a victim choice with every
+way reserved, or a waiting request looked up again without a free entry),
+because those were sent after it. Probes and FILLs are never refused.
+
+Once the home agent takes a RETRY for a line, it sends no more READs or
+WRITEBACKs to that line until every READ and WRITEBACK to the line that it has
+sent is answered. It then sends the refused ones again, unchanged and in the
+order in which it first sent them. Other lines are not held up.
 
 .. list-table:: Requests that meet
    :header-rows: 1
@@ -420,8 +417,8 @@ slice refused. ``resend`` is ignored on a FILL and when no refusal is in force.
    * - tables full
      - READ and WRITEBACK get RETRY; FILLs, probes and replays drain the tables
    * - WRITEBACK A answered RETRY, READ A sent in the next cycle
-     - READ A is answered RETRY as well; after the resend, WRITEBACK A and then
-       READ A, which sees the WRITEBACK's data (a hit)
+     - READ A is answered RETRY as well; both are sent again, WRITEBACK A
+       first, and READ A hits after it
    * - READ A answered RETRY at the victim choice, READ A waiting behind it
      - the waiting READ is answered RETRY when it is looked up again; both are
        sent again, in order
