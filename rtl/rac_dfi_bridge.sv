@@ -128,10 +128,7 @@ module rac_dfi_bridge (
   logic                    command_space;
   logic                    command_available;
   logic [COMMAND_BITS-1:0] command_head;
-  logic                    command_load;
-  logic                    command_valid;
-  logic [COMMAND_BITS-1:0] command_data;
-  logic                    command_clk;
+  logic                    command_take;
 
   assign cmd_ready = dram_ready & command_space;
 
@@ -147,38 +144,17 @@ module rac_dfi_bridge (
     .read_clk   (dfi_clk),
     .read_rst   (dfi_half_rst),
     .read_valid (command_available),
-    .read_ready (command_load),
+    .read_ready (command_take),
     .read_data  (command_head)
   );
 
-  // dfi command port register
-  assign command_load = dfi_active & ~draining & command_available & (~command_valid | dc_cmd_ready);
-
-  always_ff @(posedge dfi_clk) begin
-    if (~dfi_active)
-      command_valid <= 1'b0;
-    else if (command_load)
-      command_valid <= 1'b1;
-    else if (dc_cmd_ready)
-      command_valid <= 1'b0;
-  end
-
-  rac_clock_gate u_command_gate (
-    .clk        (dfi_clk),
-    .enable     (command_load | dfi_rst),
-    .test_enable(scan_en),
-    .gated_clk  (command_clk)
-  );
-
-  always_ff @(posedge command_clk) begin
-    if (dfi_rst)
-      command_data <= '0;
-    else
-      command_data <= command_head;
-  end
-
-  assign dc_cmd_valid = command_valid & dfi_active;
-  assign dc_cmd_data = {{(72 - COMMAND_BITS){1'b0}}, command_data};
+  // The head of the crossing drives the port with no register, which saves a
+  // dfi_clk cycle on every hit. Valid comes from the second synchronizer stage
+  // through the pointer compare, and the word has been held since before its
+  // pointer was sent.
+  assign dc_cmd_valid = command_available & dfi_active & ~draining;
+  assign dc_cmd_data = {{(72 - COMMAND_BITS){1'b0}}, command_head};
+  assign command_take = dc_cmd_valid & dc_cmd_ready;
 
   // dfi completion capture
   logic                       capture_take;
