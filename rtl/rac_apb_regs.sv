@@ -18,6 +18,7 @@ module rac_apb_regs (
   output logic [25:0] cfg_carve_base,
   output logic        cfg_inject_enable,
   output logic [6:0]  cfg_inject_mask,
+  output logic        cfg_loaded,
   input  logic        status_sweep_done,
   input  logic        status_dram_ready,
   input  logic [5:0]  status_entries_used,
@@ -99,6 +100,9 @@ module rac_apb_regs (
   // access sequence
   access_state_t state;
   logic          access_start;
+  logic          reload_start;
+  logic          reloading;
+  logic          reload_seen;
   logic          core_request;
   logic          core_ack_seen;
   logic          core_read;
@@ -111,6 +115,8 @@ module rac_apb_regs (
   logic          prdata_clk;
 
   assign access_start = apb_psel & (state == IDLE);
+  // a core reset asks for the configuration again; an APB access goes first
+  assign reload_start = ~apb_psel & (state == IDLE) & reload_seen;
 
   always_ff @(posedge pclk) begin
     if (apb_rst) begin
@@ -120,9 +126,16 @@ module rac_apb_regs (
       core_select <= '0;
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
+      reloading <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
+          if (reload_start) begin
+            core_read <= 1'b0;
+            reloading <= 1'b1;
+            core_request <= ~core_ack_seen;
+            state <= core_ack_seen ? CORE_WAIT : CORE_REQUEST;
+          end
           if (access_start) begin
             core_read <= ~apb_pwrite;
             core_select <= core_index;
@@ -145,8 +158,9 @@ module rac_apb_regs (
         CORE_REQUEST: begin
           if (core_ack_seen) begin
             core_request <= 1'b0;
-            pready_q <= 1'b1;
-            state <= DONE;
+            reloading <= 1'b0;
+            pready_q <= ~reloading;
+            state <= reloading ? IDLE : DONE;
           end
         end
         DONE: begin
@@ -319,13 +333,14 @@ module rac_apb_regs (
   logic core_ack;
   logic error_request;
   logic error_ack_seen;
+  logic reload_request;
 
   rac_sync #(
-    .WIDTH(2)
+    .WIDTH(3)
   ) u_sync_to_apb (
     .clk(pclk),
-    .d  ({core_ack, error_request}),
-    .q  ({core_ack_seen, error_request_seen})
+    .d  ({core_ack, error_request, reload_request}),
+    .q  ({core_ack_seen, error_request_seen, reload_seen})
   );
 
   rac_sync #(
@@ -378,7 +393,16 @@ module rac_apb_regs (
     snapshot <= core_read_data;
   end
 
-  // configuration copy
+  // configuration copy, asked for again after every core reset
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      reload_request <= 1'b1;
+    else if (core_take && !core_read)
+      reload_request <= 1'b0;
+  end
+
+  assign cfg_loaded = ~reload_request;
+
   rac_clock_gate u_shadow_gate (
     .clk        (clk),
     .enable     ((core_take & ~core_read) | core_rst),

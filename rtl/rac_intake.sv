@@ -21,6 +21,10 @@ module rac_intake
   input  logic [ENTRY_WIDTH-1:0] replay_entry,
   output logic [2:0]             replay_count,
 
+  output logic [LINE_WIDTH-1:3]  home_line,
+  output logic                   home_refused,
+  input  logic                   retry_delivered,
+  input  logic [LINE_WIDTH-1:3]  retry_line,
   output logic [SET_WIDTH-1:0]   home_set,
   output logic [SET_WIDTH-1:0]   probe_set,
   output logic [SET_WIDTH-1:0]   replay_set,
@@ -56,6 +60,10 @@ module rac_intake
   logic                   storage_clk [3];
   logic                   home_ready;
   logic                   probe_ready;
+  request_t               home_slot [DEPTH];
+  logic [DEPTH-1:0]       home_slot_refused;
+  logic [DEPTH-1:0]       retry_line_match;
+  logic                   retry_line_incoming;
 
   // port handshakes, none before the sweep ends and the DRAM side is ready
   assign ha_req_ready = home_ready;
@@ -114,7 +122,38 @@ module rac_intake
 
     queue_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       count[q] <= 3'(DEPTH));
+
+    if (q == HOME) begin : g_home_slots
+      assign home_slot = slot;
+    end
   end
+
+  // A request already queued when the home agent takes a RETRY for its line
+  // was sent before the home agent knew of the refusal, so it is refused as
+  // well. The mark moves with the request.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_retry_match
+    assign retry_line_match[i] = retry_delivered & (home_slot[i].line[LINE_WIDTH-1:3] == retry_line);
+  end
+
+  assign retry_line_incoming = retry_delivered & (incoming[HOME].line[LINE_WIDTH-1:3] == retry_line);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      home_slot_refused <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (push[HOME] && tail[HOME] == 3'(i))
+          home_slot_refused[i] <= retry_line_incoming;
+        else if (pop[HOME] && i < DEPTH - 1)
+          home_slot_refused[i] <= home_slot_refused[i+1] | retry_line_match[i+1];
+        else
+          home_slot_refused[i] <= home_slot_refused[i] | retry_line_match[i];
+      end
+    end
+  end
+
+  assign home_refused = home_slot_refused[0];
+  assign home_line = head[HOME].line[LINE_WIDTH-1:3];
 
   always_ff @(posedge storage_clk[REPLAY]) begin
     for (int i = 0; i < DEPTH; i++) begin

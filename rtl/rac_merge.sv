@@ -56,6 +56,12 @@ module rac_merge
   input  logic                   ll_rsp_ready,
   output logic [95:0]            ll_rsp_data,
 
+  // RETRY answers not yet taken by the home agent
+  input  logic [LINE_WIDTH-1:3]  home_line,
+  output logic                   home_line_refused,
+  output logic                   retry_delivered,
+  output logic [LINE_WIDTH-1:3]  retry_line,
+
   output logic                   event_probe
 );
 
@@ -98,6 +104,7 @@ module rac_merge
   logic [3:2]  space_at_least [2];
   logic        response_clk [2];
   logic [95:0] head_word [2];
+  logic [RESPONSE_DEPTH-1:0] retry_match;
   logic        home_valid;
   logic        link_valid;
 
@@ -204,7 +211,20 @@ module rac_merge
 
     response_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
       response_count[q] <= 4'(RESPONSE_DEPTH));
+
+    if (q == HOME) begin : g_retry
+      for (genvar i = 0; i < RESPONSE_DEPTH; i++) begin : g_slot
+        assign retry_match[i] = (4'(i) < response_count[q]) & (slot[i][3:0] == STATUS_RETRY)
+                              & (slot[i][53:15] == home_line);
+      end
+    end
   end
+
+  // A RETRY that the home agent has not yet taken refuses later requests to
+  // its line, which the home agent sent before it knew of the refusal.
+  assign home_line_refused = |retry_match;
+  assign retry_delivered = response_pop[HOME] & (head_word[HOME][3:0] == STATUS_RETRY);
+  assign retry_line = head_word[HOME][53:15];
 
   // Each lookup in P1 to P4 and each completion in flight holds a slot, so the
   // P4 and completion pushes never find a queue full. The space is compared

@@ -22,6 +22,10 @@ module rac_pending
   output logic                   p0_victim_reserve,
   output logic [ENTRY_WIDTH-1:0] p0_entry,
   output logic                   probe_resources,
+  input  logic                   home_line_refused,
+  input  logic                   home_refused,
+  input  logic                   victim_refused,
+  input  logic [ENTRY_WIDTH-1:0] victim_refused_entry,
 
   // p1: entry write, deferral, reserved frames of the set
   input  logic                   p1_hold_entry,
@@ -125,6 +129,7 @@ module rac_pending
   logic [ENTRIES-1:0]     handover_wanted;
   logic [ENTRIES-1:0]     lost;
   logic [ENTRIES-1:0]     scrub;
+  logic [ENTRIES-1:0]     refuse_waiters;
 
   // entry request fields
   logic [LINE_WIDTH-1:0]  line [ENTRIES];
@@ -191,6 +196,8 @@ module rac_pending
   logic                   is_read_or_writeback;
   logic                   is_fill;
   logic                   is_probe;
+  logic                   line_refused;
+  logic [ENTRIES-1:0]     owner_refused_vector;
 
   // issue and pop picks
   logic [ENTRIES-1:0]     issue_candidates;
@@ -332,6 +339,11 @@ module rac_pending
   assign is_fill = is_home & (p0_request.op == OP_FILL);
   assign is_probe = ~is_home & ((p0_request.op == OP_INVALIDATE) | (p0_request.op == OP_SHARE));
 
+  // A READ or WRITEBACK to a line whose earlier request was refused, and that
+  // the home agent sent before it took that RETRY, is refused as well, so that
+  // requests to one line keep their order across a RETRY.
+  assign line_refused = home_line_refused | home_refused;
+
   always_comb begin
     p0_hold_entry = 1'b0;
     p0_allocate = 1'b0;
@@ -343,13 +355,13 @@ module rac_pending
       if (p0_replay) begin
         p0_hold_entry = 1'b1;
         p0_entry = p0_owner;
-        p0_retry = is_read_or_writeback & ~replay_room;
+        p0_retry = is_read_or_writeback & (~replay_room | refuse_waiters[bounded(p0_owner)]);
       end else if (is_fill) begin
         p0_hold_entry = fill_match;
         p0_protocol_error = ~fill_match;
         p0_entry = match_entry;
       end else if (is_read_or_writeback) begin
-        if (!new_request_room || (any_match && !defer_available)) begin
+        if (line_refused || !new_request_room || (any_match && !defer_available)) begin
           p0_retry = 1'b1;
         end else if (any_match) begin
           p0_defer = 1'b1;
@@ -373,6 +385,18 @@ module rac_pending
   end
 
   assign p0_victim_reserve = p0_hold_entry & ~p0_retry & is_read_or_writeback;
+
+  // The waiters behind a refused owner came after it, so they are refused in
+  // turn until the list is empty.
+  assign owner_refused_vector = decode(p0_lookup & p0_replay & p0_retry & is_read_or_writeback, p0_owner)
+                              | decode(victim_refused, victim_refused_entry);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      refuse_waiters <= '0;
+    else
+      refuse_waiters <= (refuse_waiters | owner_refused_vector) & ~free_now;
+  end
 
   // p1: reserved frames of the set being read
   always_comb begin
@@ -779,6 +803,8 @@ module rac_pending
     p0_lookup && is_fill && p0_hold_entry |-> waiting_fill[index_t'(p0_entry)]);
   one_lookup_per_entry: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(p1_hold_entry && p4_update && p1_entry == p4_entry));
+  refused_line_stays_refused: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    p0_lookup && !p0_replay && is_read_or_writeback && line_refused |-> p0_retry);
 
   function automatic logic [ENTRIES-1:0] entry_line_match(input logic [LINE_WIDTH-4:0] address);
     for (int i = 0; i < ENTRIES; i++)

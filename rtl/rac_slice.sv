@@ -61,6 +61,7 @@ module rac_slice
   logic        dram_ready;
   logic        dram_lost;
   logic        sweep_done;
+  logic        config_loaded;
 
   // intake to pipeline
   logic                   replay_valid;
@@ -102,6 +103,13 @@ module rac_slice
   request_t               p1_request;
   logic [WAYS-1:0]        p1_reserved;
   logic [2:0]             later_victim_reserve;
+  logic                   victim_refused;
+  logic [ENTRY_WIDTH-1:0] victim_refused_entry;
+  logic [LINE_WIDTH-1:3]  home_line;
+  logic                   home_line_refused;
+  logic                   home_refused;
+  logic                   retry_delivered;
+  logic [LINE_WIDTH-1:3]  retry_line;
 
   // replacement
   logic                   plru_read_enable;
@@ -229,7 +237,7 @@ module rac_slice
     .clk                (clk),
     .rst                (core_rst),
     .scan_en            (scan_en),
-    .accept_enable      (sweep_done & dram_ready),
+    .accept_enable      (sweep_done & dram_ready & config_loaded),
     .ha_req_valid       (ha_req_valid),
     .ha_req_ready       (ha_req_ready),
     .ha_req_data        (ha_req_data),
@@ -240,6 +248,10 @@ module rac_slice
     .replay_request     (replay_request),
     .replay_entry       (replay_entry),
     .replay_count       (replay_count),
+    .home_line          (home_line),
+    .home_refused       (home_refused),
+    .retry_delivered    (retry_delivered),
+    .retry_line         (retry_line),
     .home_set           (home_set),
     .probe_set          (probe_set),
     .replay_set         (replay_set),
@@ -274,6 +286,10 @@ module rac_slice
     .p0_victim_reserve          (p0_victim_reserve),
     .p0_entry                   (p0_entry),
     .probe_resources            (probe_resources),
+    .home_line_refused          (home_line_refused),
+    .home_refused               (home_refused),
+    .victim_refused             (victim_refused),
+    .victim_refused_entry       (victim_refused_entry),
     .p1_hold_entry              (p1_hold_entry),
     .p1_allocate                (p1_allocate),
     .p1_defer                   (p1_defer),
@@ -394,6 +410,8 @@ module rac_slice
     .p1_request              (p1_request),
     .p1_reserved             (p1_reserved),
     .later_victim_reserve    (later_victim_reserve),
+    .victim_refused          (victim_refused),
+    .victim_refused_entry    (victim_refused_entry),
     .plru_read_enable        (plru_read_enable),
     .plru_read_set           (plru_read_set),
     .plru_tree               (plru_tree),
@@ -506,6 +524,10 @@ module rac_slice
     .ll_rsp_valid               (ll_rsp_valid),
     .ll_rsp_ready               (ll_rsp_ready),
     .ll_rsp_data                (ll_rsp_data),
+    .home_line                  (home_line),
+    .home_line_refused          (home_line_refused),
+    .retry_delivered            (retry_delivered),
+    .retry_line                 (retry_line),
     .event_probe                (event_probe)
   );
 
@@ -548,6 +570,7 @@ module rac_slice
     .cfg_carve_base       (carve_base),
     .cfg_inject_enable    (inject_enable),
     .cfg_inject_mask      (inject_mask),
+    .cfg_loaded           (config_loaded),
     .status_sweep_done    (sweep_done),
     .status_dram_ready    (dram_ready),
     .status_entries_used  (entries_used),

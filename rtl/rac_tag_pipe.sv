@@ -42,6 +42,8 @@ module rac_tag_pipe
   output request_t               p1_request,
   input  logic [WAYS-1:0]        p1_reserved,
   output logic [2:0]             later_victim_reserve,
+  output logic                   victim_refused,
+  output logic [ENTRY_WIDTH-1:0] victim_refused_entry,
 
   // replacement state
   output logic                   plru_read_enable,
@@ -166,6 +168,8 @@ module rac_tag_pipe
   logic [WAYS-1:0]        way_corrected;
   logic [WAYS-1:0]        way_uncorrectable;
   logic [31:0]            way_word [WAYS];
+  logic [WAYS-1:0]        checked_corrected;
+  logic [WAYS-1:0]        checked_uncorrectable;
 
   // p3 decision
   logic                   p3_lookup;
@@ -275,8 +279,9 @@ module rac_tag_pipe
       write_queued[i] = write_count[3] | (3'(i - 32'(write_read_pointer)) < write_count[2:0]);
     for (int h = 0; h < 3; h++) begin
       set_hazard[h] = 1'b0;
+      // a refused lookup holds its set too, until its RETRY is queued
       for (int k = 1; k <= 4; k++)
-        if (stage_hold[k] && set_of(stage_request[k].line) == head_sets[h])
+        if ((stage_hold[k] || stage_retry[k]) && set_of(stage_request[k].line) == head_sets[h])
           set_hazard[h] = 1'b1;
       for (int i = 0; i < WRITE_DEPTH; i++)
         if (write_queued[i] && write_queue[i].set == head_sets[h])
@@ -366,11 +371,19 @@ module rac_tag_pipe
   end
 
   assign invalidate_probe = p3_probe & hit & ~hit_dirty & ~p3_share;
-  assign uncorrectable = |way_uncorrectable;
-  assign uncorrectable_way = lowest(way_uncorrectable);
-  assign corrected = |way_corrected;
-  assign corrected_way = lowest(way_corrected);
-  assign retry = stage_retry[3] | (p3_check & ~uncorrectable & ~hit & ~p3_probe & no_victim);
+
+  // A reserved frame belongs to its entry, whose tag write may already be
+  // queued behind this lookup, so its check bits are neither corrected nor
+  // reported here and no tag write of this lookup goes to it.
+  assign checked_uncorrectable = way_uncorrectable & ~p3_reserved;
+  assign checked_corrected = way_corrected & ~p3_reserved;
+  assign uncorrectable = |checked_uncorrectable;
+  assign uncorrectable_way = lowest(checked_uncorrectable);
+  assign corrected = |checked_corrected;
+  assign corrected_way = lowest(checked_corrected);
+  assign victim_refused = p3_check & ~uncorrectable & ~hit & ~p3_probe & no_victim;
+  assign victim_refused_entry = stage_entry[3];
+  assign retry = stage_retry[3] | victim_refused;
 
   // A read hit's command goes to the crossing from here, a cycle ahead of
   // the other commands, to keep the hit within its latency budget.
@@ -623,6 +636,9 @@ module rac_tag_pipe
     p3_check && !uncorrectable |-> $onehot0(hit_vector));
   victim_not_reserved: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     p3_check && !uncorrectable && !hit && !p3_probe && !no_victim |-> !p3_reserved[victim_way]);
+  no_write_to_reserved: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    p3_check && (uncorrectable || corrected || invalidate_probe)
+    |-> !p3_reserved[uncorrectable ? uncorrectable_way : invalidate_probe ? hit_way : corrected_way]);
   set_exclusive: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     stage_hold[1] |-> !(stage_hold[2] && set_of(stage_request[2].line) == set_of(stage_request[1].line))
                    && !(stage_hold[3] && set_of(stage_request[3].line) == set_of(stage_request[1].line))
