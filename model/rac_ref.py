@@ -30,6 +30,7 @@ class Entry:
         self.frame = None
         self.victim = None
         self.waiters = collections.deque()
+        self.refuse_waiters = False
 
 
 class Slice:
@@ -49,6 +50,21 @@ class Slice:
         self.pending = {}
         self.deferred_used = 0
         self.replays = collections.deque()
+        self.untaken = []
+
+    # A core reset clears the tables and takes the configuration again from
+    # the APB registers, which keep what software wrote.
+    def reset_core(self, apb_carve_base):
+        self.__init__(self.entry_count, self.deferred_count, self.sets, apb_carve_base)
+
+    # A RETRY stays untaken until the caller hands the answers to the home
+    # agent; requests to its line sent before that are refused too.
+    def refuse(self, request):
+        self.untaken.append(request["line"])
+        return [self.response(HA, request, RETRY)]
+
+    def take_retries(self):
+        self.untaken = []
 
     # addresses
     def split(self, line):
@@ -115,8 +131,9 @@ class Slice:
     def command(self, op, number, frame):
         return ("command", op, number, self.frame_address(*frame))
 
-    def retire(self, number):
+    def retire(self, number, refused=False):
         entry = self.pending[number]
+        entry.refuse_waiters = entry.refuse_waiters or refused
         if entry.waiters:
             entry.owner = entry.waiters.popleft()
             self.deferred_used -= 1
@@ -131,9 +148,13 @@ class Slice:
             del self.pending[number]
 
     # arrival at the lookup stage; returns None when a probe must wait in its queue
-    def request(self, op, line, ident=0, port=HA):
+    # (sent_early: sent before the home agent took a RETRY that is now taken)
+    def request(self, op, line, ident=0, port=HA, sent_early=False):
         request = {"op": op, "line": line, "id": ident, "port": port}
         number = self.entry_of(line)
+
+        if port == HA and op in (READ, WRITEBACK) and (line in self.untaken or sent_early):
+            return self.refuse(request)
 
         if port == HA and op == FILL:
             if number is None or self.pending[number].job != "fill_wait":
@@ -153,13 +174,13 @@ class Slice:
 
         if number is not None:
             if self.deferred_used == self.deferred_count:
-                return [self.response(HA, request, RETRY)] if port == HA else None
+                return self.refuse(request) if port == HA else None
             self.pending[number].waiters.append(request)
             self.deferred_used += 1
             return []
 
         if port == HA and self.free_entries() < 2:
-            return [self.response(HA, request, RETRY)]
+            return self.refuse(request)
         if port == LL and self.free_entries() < 1:
             return None
 
@@ -170,7 +191,17 @@ class Slice:
     def replay(self):
         if not self.replays:
             return []
-        return self.lookup(self.replays.popleft())
+        number = self.replays.popleft()
+        entry = self.pending[number]
+        request = entry.owner
+        # a waiting READ or WRITEBACK needs a free entry for a possible DIRTY
+        # victim, and waiters behind a refused owner are refused in turn
+        if request["port"] == HA and (entry.refuse_waiters or self.free_entries() == 0):
+            events = self.refuse(request)
+            entry.frame = None
+            self.retire(number, refused=True)
+            return events
+        return self.lookup(number)
 
     def lookup(self, number):
         entry = self.pending[number]
@@ -198,9 +229,9 @@ class Slice:
         way = self.choose_victim(set_index, number)
         victim_tag, victim_state = row[way] if way is not None else (0, INVALID)
         if way is None or (victim_state == DIRTY and self.free_entries() == 0):
-            events = [self.response(HA, request, RETRY)]
+            events = self.refuse(request)
             entry.frame = None
-            self.retire(number)
+            self.retire(number, refused=True)
             return events
 
         self.plru_touch(set_index, way)
@@ -374,6 +405,49 @@ def selftest():
     check("full deferred queue gives RETRY",
           responses(model.request(READ, (0x1 << SET_BITS) | 1, 5))[0]["status"] == RETRY)
     check("probe waits on a full deferred queue", model.request(SHARE, (0x1 << SET_BITS) | 1, 6, LL) is None)
+
+    # a RETRY keeps the order of its line: WRITEBACK A refused for want of
+    # entries, READ A sent before the RETRY was taken is refused too, other
+    # lines go on, and both are sent again in order
+    model = Slice(entries=2, sets=8)
+    line_a = (0x40 << SET_BITS) | 4
+    line_x = (0x41 << SET_BITS) | 1
+    line_y = (0x42 << SET_BITS) | 5
+    model.tags[4][2] = (0x40, CLEAN)
+    model.request(READ, line_x, 1)
+    check("WRITEBACK refused with one free entry",
+          responses(model.request(WRITEBACK, line_a, 2))[0]["status"] == RETRY)
+    model.request(FILL, line_x, 3)
+    model.complete(0)
+    check("READ to the refused line refused", responses(model.request(READ, line_a, 4))[0]["status"] == RETRY)
+    check("other lines go on", responses(model.request(READ, line_y, 5))[0]["status"] == MISS)
+    model.request(FILL, line_y, 6)
+    model.complete(0)
+    model.take_retries()
+    check("resent WRITEBACK writes the frame", commands(model.request(WRITEBACK, line_a, 2))[0][0] == DRAM_WRITE)
+    check("READ after the resend waits", model.request(READ, line_a, 4) == [])
+    check("WB_DONE first", [r["status"] for r in responses(model.complete(0))] == [WB_DONE])
+    check("READ then hits the written line", commands(model.replay())[0][0] == DRAM_READ)
+
+    # a replayed owner refused at the victim choice, and the waiter behind it
+    model = Slice(sets=8)
+    line_z = (0x300 << SET_BITS) | 6
+    model.tags[6][0] = (0x300, DIRTY)
+    for n in range(WAYS):
+        events = model.request(READ, ((0x200 + n) << SET_BITS) | 6, n)
+    victim = [c for c in commands(events) if c[0] == DRAM_READ][0][1]
+    check("READ Z waits for the victim read", model.request(READ, line_z, 20) == [])
+    check("second READ Z waits too", model.request(READ, line_z, 21) == [])
+    model.complete(victim)
+    check("replayed READ Z refused with every way reserved", responses(model.replay())[0]["status"] == RETRY)
+    check("the READ behind it is refused in turn", responses(model.replay())[0]["status"] == RETRY)
+    check("line Z freed", model.entry_of(line_z) is None)
+
+    # a core reset keeps the carve-out base that software wrote
+    model = Slice(sets=8, carve_base=0x155)
+    model.reset_core(apb_carve_base=0x155)
+    events = model.request(WRITEBACK, (0x7 << SET_BITS) | 2, 1)
+    check("carve-out base after a core reset", commands(events) == [(DRAM_WRITE, 0, (0x155 << 14) | (2 << 3))])
 
     # tree pseudo-LRU
     model = Slice(sets=8)
