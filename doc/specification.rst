@@ -44,7 +44,7 @@ Units
      - DRAM command queue and the response queues
    * - ``rac_dfi_bridge``
      - command and completion crossings between ``clk`` and ``dfi_clk``,
-       DFI-side port registers, outstanding-command counter
+       DFI-side completion register, outstanding-command counter
    * - ``rac_apb_regs``
      - APB3 registers on ``pclk``, with the core-side configuration copy,
        status and counters
@@ -101,7 +101,8 @@ write queue.
        entry freed when no DRAM access follows
    * - 6 to 8
      - crossing
-     - Gray pointer, two ``dfi_clk`` synchronizer stages, DFI port register
+     - Gray pointer, two ``dfi_clk`` synchronizer stages; the head of the
+       crossing drives the DFI port
 
 The pipeline has these stalls and bypasses and no others:
 
@@ -110,7 +111,7 @@ The pipeline has these stalls and bypasses and no others:
    written to the deferred queue behind that entry's list. A FILL that matches
    an entry waiting for its fill proceeds as that entry's owner.
 #. Set hazard. P0 holds a lookup whose set equals that of an older lookup in P1
-   to P4 or of an entry in the tag write queue. Two misses never choose one
+   to P4, one answered RETRY included, or of an entry in the tag write queue. Two misses never choose one
    frame, and tag data is never forwarded.
 #. Tag port. Tag writes use the lookup slot, and the arbiter grants the tag
    write queue when it is not empty. A home-agent request that has lost P0 once
@@ -127,6 +128,12 @@ The pipeline has these stalls and bypasses and no others:
    probe that lacks an entry or a deferred slot waits in its queue. FILLs, tag
    writes and owner replays need neither, so a full table never blocks the work
    that drains it.
+#. Line refusal. A RETRY keeps the order of its line. P0 refuses a new READ or
+   WRITEBACK whose line has a RETRY in the home-agent response queue, or that
+   was already in the intake queue when the home agent took a RETRY for its
+   line. An owner refused after its lookup began (at P3, or a replay without a
+   free entry) marks its entry, and the READs and WRITEBACKs waiting behind it
+   are refused as they replay, until the entry is freed.
 
 Slot budget and entry count
 ---------------------------
@@ -152,13 +159,20 @@ Hit latency
 -----------
 
 A READ hit that wins P0 in the cycle after its handshake writes its command into
-the crossing at P3, four cycles after the handshake. The Gray pointer crosses in
-two ``dfi_clk`` stages after it reaches the south strip (about 270 ps of wire and
-repeaters), and the DFI port register adds one more edge, so ``dc_cmd_valid``
-rises 6.3 to 7.3 cycles after the handshake over all phases of ``dfi_clk``. This
-meets the limit of eight cycles with room for one lost arbitration. The bench
-prints ``hit_command_cycles`` as the longest latency of hits held by neither
-arbitration nor a hazard, and the loaded maximum separately.
+the crossing at the end of P3, four cycles after the handshake, together with
+the Gray write pointer. The first ``dfi_clk`` synchronizer stage takes the
+pointer at the next ``dfi_clk`` edge after it arrives, and the second stage one
+edge later. ``dc_cmd_valid`` follows the second stage through the pointer
+compare, with no port register, and the DRAM controller samples it at the edge
+after that. Over all phases of ``dfi_clk`` the command is seen 6.0 to 7.0 cycles
+after the handshake, plus the pointer's flight time from its flop in the spine
+to the first stage in the south strip. A home-agent request that has lost P0
+once wins it in the next cycle, which adds one cycle, so such a hit is seen 7.0
+to 8.0 cycles after the handshake plus the flight time. The bound of eight
+cycles is therefore met at every phase in simulation, and in silicon at every
+phase but those within the flight time of the worst one, for a hit that lost
+P0 once. The bench prints ``hit_command_cycles`` as the longest latency of
+idle hits and of hits that lost P0 once, over ``dfi_clk`` phases.
 
 Clocks, resets and modes
 ------------------------
@@ -278,7 +292,7 @@ and the 28,380 um2 of macros at 52% utilization, 1.3 times as tall as wide. With
      - Derivation
    * - south strip
      - 17.3 um tall
-     - the DFI side of both crossings and its port registers; eight rows of 2.16 um
+     - the DFI side of both crossings and its completion register; eight rows of 2.16 um
    * - tag SRAM band
      - 166.6 um tall, full width
      - eight 20.33 um macros as four facing pairs (left MY, right R0), pins
@@ -344,6 +358,10 @@ led to the first four (:doc:`models`).
   crossing from P3. All other commands come from a wanted bit per entry, lowest
   entry first, through a two-entry queue that wins the crossing after losing to
   a hit once.
+- A lookup leaves out the ways that other entries reserve when it checks for
+  errors, because the owner's tag write may already be queued behind it. A
+  completion's tag write always goes to its own entry's reserved frame, so the
+  two never meet.
 - At most one tag write per lookup, in this order: invalidate an uncorrectable
   way, invalidate a CLEAN line hit by INVALIDATE, rewrite the lowest corrected
   way. A FILL ignores its own tag read.
@@ -371,13 +389,18 @@ led to the first four (:doc:`models`).
   data held; a core access took 4 wait states in simulation. The snapshot and
   error-transfer registers have no reset, so a core reset during a handshake
   cannot change data that the APB side is sampling.
+- A core reset raises a request level for the configuration. The APB side
+  answers it between accesses with an internal copy that uses the same
+  handshake as a configuration write, and the request ports stay closed until
+  the copy has arrived.
 - The register file's write enable, read enable and write mask are taken as
   active high (mask 1 writes the bit); its Liberty file states no polarity.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``1496b06``, the last change that a sign-off report
+The RTL was frozen at commit ``1496b06``, the last change that a sign-off report
 asked for (the reset bypass cell, from the crossing check). From that commit on,
 CI also runs coverage, and an RTL change needs a reason from a report, a review
-or a failing test.
+or a failing test. The second review of the plan (R10 to R15 in
+:doc:`design_review`) changed it at ``057334b`` and ``35b36bf``.

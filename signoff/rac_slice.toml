@@ -138,8 +138,8 @@ reason = "reset handshake of the two crossing halves: levels that stay up until 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_apb_regs.core_request", "*u_apb_regs.core_ack", "*u_apb_regs.error_request", "*u_apb_regs.error_ack"]
-reason = "APB request and acknowledge levels between pclk and clk, two stages in rac_sync"
+from = ["*u_apb_regs.core_request", "*u_apb_regs.core_ack", "*u_apb_regs.error_request", "*u_apb_regs.error_ack", "*u_apb_regs.reload_request"]
+reason = "APB request and acknowledge levels between pclk and clk, and the core's request for the configuration after its reset, two stages in rac_sync"
 
 [[crossing]]
 scheme = "qualified"
