@@ -12,7 +12,8 @@ module rac_async_fifo #(
   input  logic             read_rst,
   output logic             read_valid,
   input  logic             read_ready,
-  output logic [WIDTH-1:0] read_data
+  output logic [WIDTH-1:0] read_data,
+  output logic [WIDTH-1:0] read_data_next
 );
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
@@ -74,6 +75,7 @@ module rac_async_fifo #(
   assign read_pop = read_valid & read_ready;
   assign read_binary_next = read_binary + 1'b1;
   assign read_data = storage[read_binary[DEPTH_LOG2-1:0]];
+  assign read_data_next = read_pop ? storage[read_binary_next[DEPTH_LOG2-1:0]] : read_data;
 
   always_ff @(posedge read_clk) begin
     if (read_rst) begin

@@ -127,7 +127,8 @@ module rac_dfi_bridge (
   // command crossing
   logic                    command_space;
   logic                    command_available;
-  logic [COMMAND_BITS-1:0] command_head;
+  logic [COMMAND_BITS-1:0] command_next;
+  logic [COMMAND_BITS-1:0] command_data;
   logic                    command_take;
 
   assign cmd_ready = dram_ready & command_space;
@@ -143,18 +144,29 @@ module rac_dfi_bridge (
     .write_data (cmd_data[COMMAND_BITS-1:0]),
     .read_clk   (dfi_clk),
     .read_rst   (dfi_half_rst),
-    .read_valid (command_available),
-    .read_ready (command_take),
-    .read_data  (command_head)
+    .read_valid    (command_available),
+    .read_ready    (command_take),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .read_data     (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .read_data_next(command_next)
   );
 
-  // The head of the crossing drives the port with no register, which saves a
-  // dfi_clk cycle on every hit. Valid comes from the second synchronizer stage
-  // through the pointer compare, and the word has been held since before its
-  // pointer was sent.
+  // The head of the crossing drives the port without a valid register, which
+  // saves a dfi_clk cycle on every hit: dc_cmd_valid comes from the second
+  // synchronizer stage through the pointer compare. The word register loads
+  // the head at every edge but while a command waits for ready, so it holds the
+  // word from the edge at which its pointer shows, a cycle after the first
+  // stage took it. Loads while the crossing is empty are never used.
   assign dc_cmd_valid = command_available & dfi_active & ~draining;
-  assign dc_cmd_data = {{(72 - COMMAND_BITS){1'b0}}, command_head};
   assign command_take = dc_cmd_valid & dc_cmd_ready;
+
+  always_ff @(posedge dfi_clk) begin
+    if (!(dc_cmd_valid && !dc_cmd_ready))
+      command_data <= command_next;
+  end
+
+  assign dc_cmd_data = {{(72 - COMMAND_BITS){1'b0}}, command_data};
 
   // dfi completion capture
   logic                       capture_take;
@@ -200,9 +212,12 @@ module rac_dfi_bridge (
     .write_data (capture_data),
     .read_clk   (clk),
     .read_rst   (core_half_rst),
-    .read_valid (completion_available),
-    .read_ready (cpl_ready),
-    .read_data  (completion_head)
+    .read_valid    (completion_available),
+    .read_ready    (cpl_ready),
+    .read_data     (completion_head),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .read_data_next()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   assign cpl_valid = completion_available;
