@@ -44,7 +44,7 @@ Units
      - DRAM command queue and the response queues
    * - ``rac_dfi_bridge``
      - command and completion crossings between ``clk`` and ``dfi_clk``,
-       DFI-side completion register, outstanding-command counter
+       DFI-side port registers, outstanding-command counter
    * - ``rac_apb_regs``
      - APB3 registers on ``pclk``, with the core-side configuration copy,
        status and counters
@@ -101,8 +101,8 @@ write queue.
        entry freed when no DRAM access follows
    * - 6 to 8
      - crossing
-     - Gray pointer, two ``dfi_clk`` synchronizer stages; the head of the
-       crossing drives the DFI port
+     - Gray pointer, two ``dfi_clk`` synchronizer stages; ``dc_cmd_valid``
+       follows the second stage
 
 The pipeline has these stalls and bypasses and no others:
 
@@ -163,8 +163,10 @@ the crossing at the end of P3, four cycles after the handshake, together with
 the Gray write pointer. The first ``dfi_clk`` synchronizer stage takes the
 pointer at the next ``dfi_clk`` edge after it arrives, and the second stage one
 edge later. ``dc_cmd_valid`` follows the second stage through the pointer
-compare, with no port register, and the DRAM controller samples it at the edge
-after that. Over all phases of ``dfi_clk`` the command is seen 6.0 to 7.0 cycles
+compare, with no register of its own, and the DRAM controller samples it at the
+edge after that. The command word comes from a register that loads the head of
+the crossing at every edge but while a command waits for ready, so it holds the
+word from the edge at which its pointer shows. Over all phases of ``dfi_clk`` the command is seen 6.0 to 7.0 cycles
 after the handshake, plus the pointer's flight time from its flop in the spine
 to the first stage in the south strip. A home-agent request that has lost P0
 once wins it in the next cycle, which adds one cycle, so such a hit is seen 7.0
@@ -292,7 +294,7 @@ and the 28,380 um2 of macros at 52% utilization, 1.3 times as tall as wide. With
      - Derivation
    * - south strip
      - 17.3 um tall
-     - the DFI side of both crossings and its completion register; eight rows of 2.16 um
+     - the DFI side of both crossings and its port registers; eight rows of 2.16 um
    * - tag SRAM band
      - 166.6 um tall, full width
      - eight 20.33 um macros as four facing pairs (left MY, right R0), pins
