@@ -109,6 +109,8 @@ module rac_slice_tb;
   bit dram_shuffle;
   bit dram_hold;
   bit dram_hold_set [int];
+  bit dram_hold_frame [int];
+  int frame_writes [int];
 
   int cpl_gap_pct;
   int dram_fail_hits;
@@ -204,11 +206,15 @@ module rac_slice_tb;
     end
   end
 
+  // pclk stops low while pclk_run is clear
+  bit pclk_run = 1;
+
   initial begin
     #0.37;
     forever begin
       #(pclk_period / 2.0);
-      pclk = ~pclk;
+      if (pclk_run || pclk)
+        pclk = ~pclk;
     end
   end
 
@@ -241,18 +247,27 @@ module rac_slice_tb;
     op_t op;
     if (flush_requests) begin
       ha_req_valid <= 0;
-    end else if (ha_req_valid === 1'b1 && ha_req_ready === 1'b1) begin
-      op = bt.ha_fifo.pop_front();
-      bt.queued_set[op.set]--;
-      sb.taken(op, $realtime);
-      expect_silence = 0;
-    end
-    if (!flush_requests && (ha_req_valid !== 1'b1 || ha_req_ready === 1'b1)) begin
-      if (bt.ha_fifo.size() != 0 && bt.ha_fifo[0].not_before <= cycle) begin
-        ha_req_valid <= 1;
-        ha_req_data <= bt.pack(bt.ha_fifo[0]);
-      end else begin
-        ha_req_valid <= 0;
+      bt.presented = null;
+    end else begin
+      if (ha_req_valid === 1'b1 && ha_req_ready === 1'b1 && bt.presented != null) begin
+        op = bt.presented;
+        bt.presented = null;
+        sb.taken(op, $realtime);
+        bt.ha_taken(op);
+        expect_silence = 0;
+      end
+
+      // a RETRY taken at this edge holds its line from the next offer on
+      if (core_checks_on && ha_rsp_valid === 1'b1 && ha_rsp_ready === 1'b1)
+        bt.ha_answered(ha_rsp_data);
+
+      if (bt.presented == null) begin
+        bt.release_lines();
+        op = bt.next_request(cycle);
+        bt.presented = op;
+        ha_req_valid <= op != null;
+        if (op != null)
+          ha_req_data <= bt.pack(op);
       end
     end
   end
@@ -306,7 +321,9 @@ module rac_slice_tb;
                          describe_rsp(0, ha_rsp_data)));
         sb.response(0, ha_rsp_data, $realtime);
         if (op != null) begin
-          bt.ha_id_busy[id] = 0;
+          // a refused request goes again under its own id
+          if (!(ha_rsp_data[3:0] == S_RETRY && bt.auto_retry && bt.read_or_writeback(op)))
+            bt.ha_id_busy[id] = 0;
           if (ha_rsp_data[3:0] == S_MISS && op.code == OP_READ) begin
             bt.fill_pending[line_key(op.line)] = 1;
             if (bt.auto_fill) begin
@@ -320,10 +337,6 @@ module rac_slice_tb;
           end
           if (ha_rsp_data[3:0] == S_WB_DONE && !ha_rsp_data[57])
             bt.resident.push_back(op.line);
-          if (ha_rsp_data[3:0] == S_RETRY && bt.auto_retry) begin
-            bt.due_retry.push_back(op);
-            bt.due_retry_at.push_back(cycle + rng.range(1, 40));
-          end
           if (ha_rsp_data[3:0] == S_HIT && op.m_cmds.size() != 0) begin
             lat = (op.m_cmds[0].t_valid - op.t_taken) / clk_period;
             lat_count++;
@@ -407,6 +420,8 @@ module rac_slice_tb;
         if (dc_cmd_data[0] && reads_out.exists(dc_cmd_data[47:8]) && reads_out[dc_cmd_data[47:8]] > 0)
           fail($sformatf("WRITE to frame %h while a READ of that frame is outstanding", dc_cmd_data[47:8]));
         c = sb.command(dc_cmd_data, cmd_first, $realtime);
+        if (c.write)
+          frame_writes[8 * c.set + c.way] = frame_writes.exists(8 * c.set + c.way) ? frame_writes[8 * c.set + c.way] + 1 : 1;
         if (!c.write) begin
           if (!reads_out.exists(c.address))
             reads_out[c.address] = 0;
@@ -452,6 +467,7 @@ module rac_slice_tb;
       if (!dram_hold && !(cpl_gap_pct > 0 && rng.chance(cpl_gap_pct)))
         foreach (dram_q[i])
           if (dram_due[i] <= dcycle && !dram_hold_set.exists(dram_q[i].set) &&
+              !dram_hold_frame.exists(8 * dram_q[i].set + dram_q[i].way) &&
               (pick < 0 || (dram_shuffle && rng.chance(40))))
             pick = i;
       if (pick >= 0) begin
@@ -539,7 +555,7 @@ module rac_slice_tb;
     end
   end
 
-  // helpers for sequences
+  // sequence tasks
   task automatic wait_clk(input int n);
     repeat (n) @(posedge clk);
   endtask
@@ -561,7 +577,7 @@ module rac_slice_tb;
         0: bt.apb_expect(A_ID, ID_VALUE, '1, "ID during traffic");
         1: bt.apb_read(A_STATUS, data);
         2: bt.apb_read(A_READ_HITS, data);
-        3: bt.apb_expect(A_CARVE_BASE, {6'd0, sb.carve_core}, '1, "CARVE_BASE during traffic");
+        3: bt.apb_expect(A_CARVE_BASE, {6'd0, sb.carve_apb}, '1, "CARVE_BASE during traffic");
         4: bt.apb_unmapped(12'h01C);
         default: bt.apb_read(A_PROBES, data);
       endcase
@@ -654,6 +670,48 @@ module rac_slice_tb;
   function automatic void case_name(string name);
     $display("%0.3f ns case %s", $realtime, name);
   endfunction
+
+  function automatic int writes_to(int set, int way);
+    return frame_writes.exists(8 * set + way) ? frame_writes[8 * set + way] : 0;
+  endfunction
+
+  function automatic bit [41:0] line_in_way(int set, int way);
+    set_t st;
+    st = sb.tail_of(set);
+    return bt.line_at(set, st.tag[way]);
+  endfunction
+
+  // a DRAM command of the frame taken by the controller model and not yet completed
+  function automatic cmd_t queued_command(int set, int way, bit write);
+    foreach (dram_q[i])
+      if (dram_q[i].set == set && dram_q[i].way == way && dram_q[i].write == write)
+        return dram_q[i];
+    return null;
+  endfunction
+
+  task automatic wait_command(input int set, input int way, input bit write, output cmd_t c);
+    int n;
+    n = 0;
+    c = queued_command(set, way, write);
+    while (c == null && n < 2000) begin
+      @(posedge clk);
+      c = queued_command(set, way, write);
+      n++;
+    end
+    if (c == null)
+      fail($sformatf("no DRAM %s of set %0d way %0d reached the controller", write ? "WRITE" : "READ", set, way));
+  endtask
+
+  task automatic wait_status_entries(input int entries, output int seen);
+    bit [31:0] status;
+    int n;
+    n = 0;
+    do begin
+      bt.apb_read(A_STATUS, status);
+      seen = status[13:8];
+      n++;
+    end while (seen != entries && n < 40);
+  endtask
 
   // sustained workload
   task automatic test_workload();
@@ -853,8 +911,8 @@ module rac_slice_tb;
     end
     apb_background = 0;
     bt.wait_quiet();
-    $display("random mix: %0d answers, %0d RETRY, %0d ERROR (%0d tag, %0d DRAM, %0d protocol)", sb.n_retired, sb.n_retry,
-             sb.n_err_ha, sb.n_err0, sb.n_err1, sb.n_err2);
+    $display("random mix: %0d answers, %0d RETRY (%0d behind a refused request of the line, %0d requests offered before a RETRY of their line and taken after it), %0d ERROR (%0d tag, %0d DRAM, %0d protocol)",
+             sb.n_retired, sb.n_retry, sb.n_line_refused, bt.forced, sb.n_err_ha, sb.n_err0, sb.n_err1, sb.n_err2);
     ha_rsp_pct = 100;
     ll_rsp_pct = 100;
     cmd_ready_pct = 100;
@@ -1265,11 +1323,274 @@ module rac_slice_tb;
       extra.push_back(bt.ha(OP_WRITEBACK, bt.line_at(200 + i, 'hA00)));
     bt.wait_quiet(100000);
     retries = sb.n_retry;
-    $display("tables full: %0d RETRY answers, at most %0d entries and %0d deferred slots seen in use", retries,
-             max_pending, max_defer);
+    $display("tables full: %0d RETRY answers (%0d behind a refused request of the line), at most %0d entries and %0d deferred slots seen in use",
+             retries, sb.n_line_refused, max_pending, max_defer);
     if (retries == 0)
       fail("r2: no RETRY with 60 misses outstanding against 48 entries");
+    sb.retry_free = 0;
+    bt.auto_fill = 0;
+    for (int k = 0; k < 16; k++)
+      retry_at_victim_choice(1760 + k, k - 3);
+    retry_keeps_line_order();
+    replay_with_table_full(0);
+    replay_with_table_full(1);
+    bt.auto_retry = 0;
     bt.check_counters("tables full");
+  endtask
+
+  // READ misses to empty sets hold entries until their FILLs. Those refused near the end are not
+  // sent again.
+  task automatic hold_entries(input int first_set, input int count, input int tag, ref op_t misses [$]);
+    bit resend;
+    resend = bt.auto_retry;
+    bt.auto_retry = 0;
+    for (int i = 0; i < count; i++)
+      misses.push_back(bt.ha(OP_READ, bt.line_at(first_set + i, tag)));
+    foreach (misses[i])
+      bt.wait_rsp(misses[i]);
+    wait_clk(20);
+    bt.auto_retry = resend;
+  endtask
+
+  // one miss at a time until STATUS shows target entries in use
+  task automatic top_up_entries(input int target, input int first_set, input int tag, ref op_t misses [$]);
+    bit [31:0] status;
+    bit resend;
+    op_t a;
+    resend = bt.auto_retry;
+    bt.auto_retry = 0;
+    bt.apb_read(A_STATUS, status);
+    for (int n = 0; n < 12 && status[13:8] < target; n++) begin
+      a = bt.ha(OP_READ, bt.line_at(first_set + n, tag));
+      bt.wait_rsp(a);
+      misses.push_back(a);
+      wait_clk(10);
+      bt.apb_read(A_STATUS, status);
+    end
+    bt.auto_retry = resend;
+  endtask
+
+  task automatic release_entries(ref op_t misses [$]);
+    foreach (misses[i])
+      if (misses[i].rsp_seen && misses[i].rsp[3:0] == S_MISS)
+        void'(bt.ha(OP_FILL, misses[i].line));
+    misses.delete();
+  endtask
+
+  // Every way of the set is reserved, and the FILL that frees way 0 completes around the victim
+  // choice of READ X, with a second READ X right behind it. When X is refused, so is the second.
+  task automatic retry_at_victim_choice(input int set, input int offset);
+    op_t misses [$];
+    op_t fill;
+    op_t first;
+    op_t second;
+    cmd_t c;
+    string name;
+    name = $sformatf("retry_at_victim_choice_refuses_waiter_offset_%0d", offset);
+    bt.auto_retry = 1;
+    case_name(name);
+    for (int i = 0; i < 8; i++)
+      misses.push_back(bt.ha(OP_READ, bt.line_at(set, 'h1E00 + i)));
+    foreach (misses[i])
+      bt.wait_rsp(misses[i]);
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 20;
+    bt.fill_delay_max = 20;
+    dram_hold_frame[8 * set] = 1;
+    fill = bt.ha(OP_FILL, misses[0].line);
+    wait_command(set, 0, 1, c);
+    wait_clk(dram_lat_max + 10);
+    @(posedge clk);
+    first = bt.ha(OP_READ, bt.line_at(set, 'h1E10));
+    second = bt.ha(OP_READ, bt.line_at(set, 'h1E10));
+    first.not_before = cycle + (offset > 0 ? offset : 0);
+    if (offset < 0)
+      wait_clk(-offset);
+    dram_hold_frame.delete(8 * set);
+    bt.wait_rsp(first);
+    for (int i = 1; i < 8; i++)
+      void'(bt.ha(OP_FILL, misses[i].line));
+    bt.wait_rsp(second);
+    if (first.rsp_seen && second.rsp_seen)
+      $display("case %s: first READ %s, second READ %s", name, status_name(0, first.rsp[3:0]),
+               status_name(0, second.rsp[3:0]));
+    if (first.rsp_seen && first.rsp[3:0] == S_RETRY && second.rsp_seen && second.rsp[3:0] != S_RETRY)
+      fail($sformatf("%s: READ behind a READ refused at its victim choice answered %s", name,
+                     describe_rsp(0, second.rsp)));
+    bt.wait_quiet();
+    bt.auto_fill = 0;
+  endtask
+
+  // With 47 entries in use, WRITEBACK A is refused and READ A follows one cycle later, while the
+  // READ hit that holds the 47th entry completes at a swept time.
+  task automatic retry_keeps_line_order();
+    op_t holders [$];
+    bit [41:0] lines [$];
+    bit [41:0] hit_line;
+    int hit_way;
+    int seen;
+    int refused;
+    cmd_t c;
+    case_name("retry_keeps_line_order_setup");
+    for (int k = 0; k < 10; k++)
+      lines.push_back(bt.line_at(1700 + k, 'h1A00));
+    hit_line = bt.line_at(1712, 'h1A10);
+    lines.push_back(hit_line);
+    fill_lines(lines, 0);
+    hit_way = sb.tail_of(1712).hit_way(line_tag(hit_line));
+    bt.auto_retry = 1;
+    hold_entries(1720, 40, 'h1A20, holders);
+    top_up_entries(46, 1776, 'h1A20, holders);
+    wait_status_entries(46, seen);
+    if (seen != 46)
+      fail($sformatf("retry_keeps_line_order setup: STATUS shows %0d entries in use, 46 expected", seen));
+    refused = 0;
+    for (int k = 0; k < 10; k++) begin
+      op_t hit;
+      op_t wb;
+      op_t rd;
+      bit [38:0] key;
+      string name;
+      name = $sformatf("retry_keeps_line_order_release_%0d_cycles_ahead", k);
+      case_name(name);
+      dram_hold_frame[8 * 1712 + hit_way] = 1;
+      hit = bt.ha(OP_READ, hit_line);
+      wait_command(1712, hit_way, 0, c);
+      wait_clk(dram_lat_max + 10);
+      @(posedge clk);
+      wb = bt.ha(OP_WRITEBACK, lines[k]);
+      rd = bt.ha(OP_READ, lines[k]);
+      wb.not_before = cycle + k;
+      dram_hold_frame.delete(8 * 1712 + hit_way);
+      bt.wait_rsp(wb);
+      bt.wait_rsp(rd);
+      bt.wait_rsp(hit);
+      if (wb.rsp_seen && rd.rsp_seen)
+        $display("case %s: WRITEBACK %s, READ %s, taken %0d cycles apart", name, status_name(0, wb.rsp[3:0]),
+                 status_name(0, rd.rsp[3:0]), rd.c_taken - wb.c_taken);
+      if (wb.rsp_seen && wb.rsp[3:0] == S_RETRY) begin
+        refused++;
+        if (rd.rsp_seen && rd.rsp[3:0] != S_RETRY)
+          fail($sformatf("%s: READ sent one cycle after a refused WRITEBACK of its line answered %s", name,
+                         describe_rsp(0, rd.rsp)));
+      end
+      bt.wait_quiet();
+
+      // the last two answers to the line that took effect: WB_DONE, then a HIT
+      key = line_key(lines[k]);
+      if (!sb.effective.exists(key) || sb.effective[key].size() < 2) begin
+        fail($sformatf("%s: the WRITEBACK and READ never took effect", name));
+      end else begin
+        op_t last;
+        op_t prior;
+        last = sb.effective[key][sb.effective[key].size() - 1];
+        prior = sb.effective[key][sb.effective[key].size() - 2];
+        if (prior.code != OP_WRITEBACK || prior.rsp[3:0] != S_WB_DONE || last.code != OP_READ ||
+            last.rsp[3:0] != S_HIT || last.t_rsp <= prior.t_rsp)
+          fail($sformatf("%s: the line ended with %s after %s", name, describe_rsp(0, last.rsp),
+                         describe_rsp(0, prior.rsp)));
+      end
+    end
+    $display("case retry_keeps_line_order: WRITEBACK refused at %0d of 10 release times", refused);
+    if (refused == 0)
+      fail("retry_keeps_line_order: the WRITEBACK was never refused, so the case did not run");
+    release_entries(holders);
+    bt.wait_quiet();
+  endtask
+
+  // An owner that waits in the deferred queue is looked up again with every entry in use: behind an
+  // INVALIDATE of a DIRTY line (dirty_victim clear) or behind the READ of a DIRTY victim (set). The
+  // replay must be refused, and the tables must drain once the held work completes.
+  task automatic replay_with_table_full(input bit dirty_victim);
+    op_t holders [$];
+    op_t owner;
+    op_t waiter;
+    op_t probe;
+    op_t a;
+    bit [41:0] line;
+    bit [41:0] lines [$];
+    bit [31:0] status;
+    int set;
+    int seen;
+    int used;
+    string name;
+    name = dirty_victim ? "replay_behind_dirty_victim_with_table_full" : "replay_behind_invalidate_with_table_full";
+    case_name(name);
+    set = dirty_victim ? 1792 : 1790;
+
+    // DIRTY lines: one for the owner (or a full set of them), and four whose probe reads take the
+    // last entries
+    if (dirty_victim) begin
+      for (int i = 0; i < 8; i++)
+        lines.push_back(bt.line_at(set, 'h1F00 + i));
+    end else begin
+      lines.push_back(bt.line_at(set, 'h1F00));
+    end
+    for (int i = 0; i < 4; i++)
+      lines.push_back(bt.line_at(1791, (dirty_victim ? 'h1F18 : 'h1F10) + i));
+    fill_lines(lines, 1);
+
+    dram_hold_set[set] = 1;
+    if (dirty_victim) begin
+      owner = bt.ha(OP_READ, bt.line_at(set, 'h1F20));
+      bt.wait_rsp(owner);
+      if (!owner.rsp_seen || owner.rsp[3:0] != S_MISS || !owner.rsp[59]) begin
+        fail($sformatf("%s setup: READ did not evict a DIRTY line: %s", name, describe_rsp(0, owner.rsp)));
+        dram_hold_set.delete();
+        return;
+      end
+      line = bt.line_at(set, owner.rsp[87:60]);
+      used = 2;
+    end else begin
+      line = lines[0];
+      owner = bt.prb(OP_INVALIDATE, line);
+      used = 1;
+    end
+    wait_clk(10);
+    waiter = bt.ha(OP_READ, line);
+    bt.wait_taken(waiter);
+    hold_entries(1800, 41 - used, dirty_victim ? 'h1F40 : 'h1F30, holders);
+    top_up_entries(47, 1850, dirty_victim ? 'h1F40 : 'h1F30, holders);
+    bt.apb_read(A_STATUS, status);
+    used = status[13:8];
+    dram_hold_set[1791] = 1;
+    for (int i = 0; i < 4 && used + i < ENTRIES; i++) begin
+      probe = bt.prb(OP_SHARE, lines[lines.size() - 4 + i]);
+      bt.wait_taken(probe);
+    end
+    wait_clk(20);
+    wait_status_entries(48, seen);
+    if (seen != 48)
+      fail($sformatf("%s setup: STATUS shows %0d entries in use, 48 expected", name, seen));
+    if (waiter.rsp_seen)
+      fail($sformatf("%s: READ answered %s before the entry it waits for was freed", name, describe_rsp(0, waiter.rsp)));
+
+    bt.auto_retry = 1;
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 20;
+    bt.fill_delay_max = 20;
+    dram_hold_set.delete(set);
+    bt.wait_rsp(waiter);
+    bt.expect_status(waiter, S_RETRY, "replayed READ with every entry in use");
+    bt.apb_read(A_STATUS, status);
+    if (status[13:8] > ENTRIES)
+      fail($sformatf("%s: STATUS shows %0d entries in use", name, status[13:8]));
+
+    // completions flow again
+    wait_clk(100);
+    release_entries(holders);
+    dram_hold_set.delete();
+    if (dirty_victim)
+      void'(bt.ha(OP_FILL, owner.line));
+    bt.wait_quiet();
+    bt.auto_fill = 0;
+    wait_clk(40);
+    bt.apb_expect(A_STATUS, 0, 32'h00FF_3F00, "STATUS entries and deferred slots after the tables drained");
+    a = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    if (a.rsp_seen && a.rsp[3:0] == S_MISS)
+      void'(bt.ha(OP_FILL, line));
+    bt.wait_quiet();
   endtask
 
   // a DIRTY victim read raced by a probe to the victim line
@@ -1400,7 +1721,90 @@ module rac_slice_tb;
       bt.wait_quiet();
     end
     sb.retry_free = 0;
+    dirty_line_kept_during_hit(1460, 0);
+    dirty_line_kept_during_hit(1461, 1);
     bt.check_counters("dirty victim");
+  endtask
+
+  // A READ hit in flight on DIRTY V reserves V's frame. Hits to the other three ways on the path
+  // turn the tree back to V's way before a miss in the set, which must then take another way. With
+  // hold_read set, V's READ completion is held while the other hits complete.
+  task automatic dirty_line_kept_during_hit(input int set, input bit hold_read);
+    bit [41:0] lines [$];
+    bit [41:0] victim;
+    bit [41:0] others [3];
+    op_t first;
+    op_t second;
+    op_t hits [3];
+    op_t miss;
+    op_t a;
+    int way;
+    int writes;
+    set_t st;
+    case_name(hold_read ? "dirty_line_kept_while_its_read_is_held" : "dirty_line_kept_while_hit_in_flight");
+    for (int i = 0; i < 8; i++)
+      lines.push_back(bt.line_at(set, 'h1C00 + i));
+    fill_lines(lines, 0);
+    way = 0;
+    victim = line_in_way(set, way);
+    a = bt.ha(OP_WRITEBACK, victim);
+    bt.wait_rsp(a);
+    bt.wait_quiet();
+    st = sb.tail_of(set);
+    if (st.state[way] != DIRTY) begin
+      fail($sformatf("setup: way %0d of set %0d is not DIRTY", way, set));
+      return;
+    end
+    others[0] = line_in_way(set, way ^ 1);
+    others[1] = line_in_way(set, way ^ 2);
+    others[2] = line_in_way(set, way ^ 4);
+    writes = writes_to(set, way);
+
+    if (hold_read)
+      dram_hold_frame[8 * set + way] = 1;
+    first = bt.ha(OP_READ, victim);
+    second = bt.ha(OP_READ, victim);
+    for (int i = 0; i < 3; i++)
+      hits[i] = bt.ha(OP_READ, others[i]);
+    if (hold_read) begin
+      for (int i = 0; i < 3; i++)
+        bt.wait_rsp(hits[i]);
+      wait_clk(10);
+    end
+    miss = bt.ha(OP_READ, bt.line_at(set, 'h1C10));
+    bt.wait_rsp(miss);
+    if (miss.rsp_seen && miss.rsp[3:0] == S_MISS && miss.rsp[56:54] == way)
+      fail($sformatf("miss took way %0d, whose DIRTY line has a READ hit in flight: %s", way, describe_rsp(0, miss.rsp)));
+    else if (miss.rsp_seen && miss.rsp[3:0] != S_MISS && miss.rsp[3:0] != S_RETRY)
+      fail($sformatf("miss in a set with a READ hit in flight answered %s", describe_rsp(0, miss.rsp)));
+    if (miss.rsp_seen)
+      $display("case %s: miss answered %s", hold_read ? "dirty_line_kept_while_its_read_is_held" :
+               "dirty_line_kept_while_hit_in_flight", describe_rsp(0, miss.rsp));
+    if (hold_read) begin
+      wait_clk(20);
+      if (first.rsp_seen)
+        fail("READ hit answered while its DRAM completion was held");
+      dram_hold_frame.delete(8 * set + way);
+    end
+    bt.wait_rsp(second);
+    bt.expect_status(first, S_HIT, "READ hit on the DIRTY line");
+    bt.expect_status(second, S_HIT, "second READ behind the hit");
+    if (miss.rsp_seen && miss.rsp[3:0] == S_MISS)
+      void'(bt.ha(OP_FILL, miss.line));
+    bt.wait_quiet();
+
+    a = bt.ha(OP_READ, victim);
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_HIT, "READ of the DIRTY line after the miss");
+    if (a.rsp_seen && a.rsp[3:0] == S_HIT && a.rsp[56:54] != way)
+      fail($sformatf("DIRTY line moved from way %0d: %s", way, describe_rsp(0, a.rsp)));
+    a = bt.prb(OP_SHARE, victim);
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_PRB_DIRTY, "SHARE of the line kept DIRTY");
+    bt.wait_quiet();
+    if (writes_to(set, way) != writes)
+      fail($sformatf("%0d WRITEs to set %0d way %0d, the DIRTY line's frame, while it was kept", writes_to(set, way) - writes,
+                     set, way));
   endtask
 
   // deferral and replay in the same cycle
@@ -1624,7 +2028,131 @@ module rac_slice_tb;
     bt.apb_write(A_ERR_STATUS, 32'hF);
     bt.apb_write(A_CTRL, 0);
     bt.wait_quiet();
+
+    begin
+      int covered;
+      covered = 0;
+      for (int k = 0; k < 12; k++)
+        fill_races_lookup(740 + k, 1, k - 3, covered);
+      covered = 0;
+      for (int k = 0; k < 12; k++)
+        fill_races_lookup(760 + k, 0, k - 6, covered);
+      if (covered == 0)
+        fail("fill race: no READ of the old line was taken within one cycle of the FILL's completion");
+    end
+    bt.apb_write(A_ERR_STATUS, 32'hF);
     bt.check_counters("errors");
+  endtask
+
+  // Way 3 of the set is reserved by the miss of line A while the tag array still holds the old
+  // CLEAN line V there, with one inverted check bit when with_error is set. The FILL's WRITE
+  // completion is held and released offset cycles before the next request of the set is offered:
+  // a READ of another line B with the error, a READ of V without it.
+  task automatic fill_races_lookup(input int set, input bit with_error, input int offset, inout int covered);
+    bit [41:0] lines [$];
+    op_t misses [$];
+    op_t a;
+    op_t miss;
+    op_t fill;
+    op_t race;
+    cmd_t c;
+    bit [31:0] corrected_before_fill;
+    bit [31:0] corrected_after_fill;
+    bit [31:0] corrected_end;
+    real gap;
+    string name;
+    name = $sformatf("%s_offset_%0d", with_error ? "fill_tag_write_races_lookup_with_error" :
+                     "fill_completion_races_read_of_old_line", offset);
+    case_name(name);
+
+    // eight misses reserve ways 0 to 7; hits to ways 2, 1 and 7 while way 3 is reserved turn the
+    // tree to way 3
+    for (int i = 0; i < 8; i++) begin
+      lines.push_back(bt.line_at(set, 'h1D00 + i));
+      misses.push_back(bt.ha(OP_READ, lines[i]));
+    end
+    foreach (misses[i])
+      bt.wait_rsp(misses[i]);
+    if (misses[3].rsp_seen && (misses[3].rsp[3:0] != S_MISS || misses[3].rsp[56:54] != 3)) begin
+      fail($sformatf("%s setup: fourth miss answered %s", name, describe_rsp(0, misses[3].rsp)));
+      return;
+    end
+    for (int i = 0; i < 8; i++)
+      if (i != 3)
+        void'(bt.ha(OP_FILL, lines[i]));
+    bt.wait_quiet();
+    a = bt.ha(OP_READ, lines[2]);
+    a = bt.ha(OP_READ, lines[1]);
+    a = bt.ha(OP_READ, lines[7]);
+    bt.wait_quiet();
+    if (with_error)
+      bt.set_inject(1, 7'b0000100);
+    a = bt.ha(OP_FILL, lines[3]);
+    bt.wait_rsp(a);
+    bt.wait_quiet();
+
+    // the miss corrects V and, with INJECT still on, writes it back with the same error
+    miss = bt.ha(OP_READ, bt.line_at(set, 'h1D10));
+    bt.wait_rsp(miss);
+    if (!miss.rsp_seen || miss.rsp[3:0] != S_MISS || miss.rsp[56:54] != 3 || miss.rsp[87:60] != line_tag(lines[3])) begin
+      fail($sformatf("%s setup: the miss did not take V's frame in way 3: %s", name, describe_rsp(0, miss.rsp)));
+      bt.set_inject(0, 0);
+      void'(bt.ha(OP_FILL, miss.line));
+      bt.wait_quiet();
+      return;
+    end
+    if (with_error)
+      bt.set_inject(0, 0);
+    bt.apb_read(A_CORRECTED, corrected_before_fill);
+
+    dram_hold_set[set] = 1;
+    fill = bt.ha(OP_FILL, miss.line);
+    wait_command(set, 3, 1, c);
+    bt.apb_read(A_CORRECTED, corrected_after_fill);
+    wait_clk(dram_lat_max + 10);
+    @(posedge clk);
+    race = bt.ha(OP_READ, with_error ? lines[5] : lines[3]);
+    race.not_before = cycle + (offset > 0 ? offset : 0);
+    if (offset < 0)
+      wait_clk(-offset);
+    dram_hold_set.delete(set);
+    bt.wait_rsp(fill);
+    bt.wait_rsp(race);
+    bt.expect_status(fill, S_FILL_DONE, "FILL whose completion races a lookup");
+    if (c != null && race.taken) begin
+      gap = (race.t_taken - c.t_done) / clk_period;
+      $display("case %s: READ taken %0.2f cycles after the FILL's completion, answered %s", name, gap,
+               race.rsp_seen ? status_name(0, race.rsp[3:0]) : "nothing");
+      if (gap > -1.0 && gap < 1.0)
+        covered++;
+    end
+    if (!with_error && race.rsp_seen && race.rsp[3:0] == S_HIT)
+      fail($sformatf("%s: READ of V hit after the FILL of A took its frame: %s", name, describe_rsp(0, race.rsp)));
+    if (race.rsp_seen && race.rsp[3:0] == S_MISS)
+      void'(bt.ha(OP_FILL, race.line));
+    bt.wait_quiet();
+
+    a = bt.ha(OP_READ, miss.line);
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_HIT, "READ of the filled line");
+    if (a.rsp_seen && a.rsp[3:0] == S_HIT && a.rsp[56:54] != 3)
+      fail($sformatf("%s: filled line found in way %0d, not 3", name, a.rsp[56:54]));
+    if (with_error) begin
+      a = bt.ha(OP_READ, lines[3]);
+      bt.wait_rsp(a);
+      bt.expect_status(a, S_MISS, "READ of the line that the FILL replaced");
+      if (a.rsp_seen && a.rsp[3:0] == S_MISS)
+        void'(bt.ha(OP_FILL, a.line));
+      bt.wait_quiet();
+      bt.apb_read(A_CORRECTED, corrected_end);
+      if (corrected_end != corrected_after_fill)
+        fail($sformatf("%s: CORRECTED rose from %0d to %0d while the erroneous frame was reserved or after its fill",
+                       name, corrected_after_fill, corrected_end));
+      if (corrected_after_fill != corrected_before_fill)
+        $display("case %s: CORRECTED rose by %0d at the FILL's own lookup", name,
+                 corrected_after_fill - corrected_before_fill);
+    end
+    bt.wait_quiet();
   endtask
 
   // requests in flight are dropped without a response
@@ -1816,6 +2344,10 @@ module rac_slice_tb;
       leave_core_reset(840 + 2 * k);
     end
 
+    core_reset_keeps_configuration(0);
+    core_reset_keeps_configuration(1);
+    core_reset_keeps_configuration(2);
+
     bt.auto_fill = 1;
     repeat (300) begin
       @(posedge clk);
@@ -1823,6 +2355,85 @@ module rac_slice_tb;
     end
     bt.wait_quiet();
     bt.check_counters("core reset");
+  endtask
+
+  // rst_n alone after CARVE_BASE was written: the core takes the register again, and its request
+  // ports open only once it has, so they stay shut while pclk is stopped (hold 1) or presetn is low
+  // (hold 2). An APB reset returns the register, and so the copy, to zero.
+  task automatic core_reset_keeps_configuration(input int hold);
+    bit [25:0] base;
+    bit [41:0] line;
+    op_t wb;
+    op_t rd;
+    string name;
+    name = hold == 0 ? "core_reset_keeps_carve_base" : hold == 1 ? "core_reset_ports_wait_for_pclk" :
+           "core_reset_ports_wait_for_presetn";
+    case_name(name);
+    base = 26'h1A5_5A00 + 26'(hold);
+    bt.set_carve(base);
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 10;
+    bt.fill_delay_max = 60;
+    repeat (200) begin
+      @(posedge clk);
+      bt.random_step(60);
+    end
+    bt.wait_quiet();
+
+    if (hold == 2) begin
+      @(posedge pclk);
+      presetn <= 0;
+      apb_in_reset = 1;
+      sb.carve_apb = 0;
+      sb.inject_apb = 0;
+      repeat (4)
+        @(posedge pclk);
+    end
+    if (hold == 1) begin
+      @(posedge pclk);
+      pclk_run = 0;
+    end
+    enter_core_reset();
+    wait_clk(20);
+    line = bt.line_at(850 + hold, 'hE20);
+    wb = bt.ha(OP_WRITEBACK, line);
+    rd = bt.ha(OP_READ, line);
+    wb.not_before = cycle + 1;
+    @(posedge clk);
+    rst_n <= 1;
+    bt.core_in_reset = 0;
+    core_release_at = cycle;
+    if (hold != 0) begin
+      for (int i = 0; i < 2600; i++) begin
+        @(posedge clk);
+        if (ha_req_ready === 1'b1 || ll_prb_ready === 1'b1) begin
+          fail($sformatf("%s: request port ready %0d cycles after the core reset while the configuration could not be copied",
+                         name, i + 1));
+          break;
+        end
+      end
+      if (wb.taken)
+        fail($sformatf("%s: WRITEBACK taken before the configuration could be copied", name));
+      if (hold == 1)
+        pclk_run = 1;
+      else begin
+        presetn <= 1;
+        apb_in_reset = 0;
+      end
+    end
+    bt.wait_rsp(wb, 6000);
+    bt.wait_rsp(rd, 6000);
+    sb.quiet_after_reset = 0;
+    bt.expect_status(wb, S_WB_DONE, "WRITEBACK miss, the first access after the core reset");
+    bt.expect_status(rd, S_HIT, "READ hit after the WRITEBACK");
+    if (wb.m_cmds.size() == 0 || wb.m_cmds[0].address[39:14] != sb.carve_apb)
+      fail($sformatf("%s: the WRITEBACK's WRITE did not use CARVE_BASE %h", name, sb.carve_apb));
+    if (rd.m_cmds.size() == 0 || rd.m_cmds[0].address[39:14] != sb.carve_apb)
+      fail($sformatf("%s: the READ hit's command did not use CARVE_BASE %h", name, sb.carve_apb));
+    bt.apb_expect(A_CARVE_BASE, {6'd0, sb.carve_apb}, '1, {name, ": CARVE_BASE after the core reset"});
+    bt.wait_quiet();
+    if (hold == 2)
+      bt.set_carve(base);
   endtask
 
   task automatic test_mode_dram_reset();
@@ -1995,6 +2606,8 @@ module rac_slice_tb;
       end while (apb_phase != 2);
       presetn <= 0;
       apb_in_reset = 1;
+      sb.carve_apb = 0;
+      sb.inject_apb = 0;
       @(posedge pclk);
       if (apb_pready !== 1'b0)
         fail("test-mode APB reset: apb_pready high at the first pclk edge with presetn low");
@@ -2048,6 +2661,8 @@ module rac_slice_tb;
         @(posedge pclk);
       presetn <= 0;
       apb_in_reset = 1;
+      sb.carve_apb = 0;
+      sb.inject_apb = 0;
       repeat (4)
         @(posedge pclk);
       presetn <= 1;
@@ -2070,38 +2685,174 @@ module rac_slice_tb;
   endtask
 
   bit probe_stream;
+  int probes_sent;
 
-  // idle READ hit to DRAM command latency over dfi_clk phases
+  task automatic probe_flood();
+    while (probe_stream) begin
+      @(posedge clk);
+      while (bt.prb_fifo.size() < 3) begin
+        void'(bt.prb(probes_sent % 2 == 0 ? OP_SHARE : OP_INVALIDATE,
+                     bt.line_at(1800 + probes_sent % 40, 'h1300 + probes_sent)));
+        probes_sent++;
+      end
+    end
+  endtask
+
+  function automatic real command_latency(op_t a);
+    if (a.m_cmds.size() == 0)
+      return 0.0;
+    return (a.m_cmds[0].t_valid - a.t_taken) / clk_period;
+  endfunction
+
+  // A READ hit offered offset cycles after the release of a held FILL or WRITEBACK completion,
+  // whose tag write may take the lookup stage ahead of it.
+  task automatic hit_behind_tag_write(input bit [41:0] line, input bit [41:0] hit_line, input bit writeback,
+                                      input int offset, output real lat);
+    op_t a;
+    op_t h;
+    cmd_t c;
+    int set;
+    int way;
+    lat = 0.0;
+    set = line_set(line);
+    if (writeback) begin
+      way = sb.tail_of(set).hit_way(line_tag(line));
+      if (way < 0) begin
+        fail($sformatf("hit behind a tag write: %h is not present for its WRITEBACK", line));
+        return;
+      end
+      dram_hold_frame[8 * set + way] = 1;
+      a = bt.ha(OP_WRITEBACK, line);
+    end else begin
+      a = bt.ha(OP_READ, line);
+      bt.wait_rsp(a);
+      if (!a.rsp_seen || a.rsp[3:0] != S_MISS) begin
+        fail($sformatf("hit behind a tag write: READ of %h answered %s, not MISS", line, describe_rsp(0, a.rsp)));
+        return;
+      end
+      way = a.rsp[56:54];
+      dram_hold_frame[8 * set + way] = 1;
+      a = bt.ha(OP_FILL, line);
+    end
+    wait_command(set, way, 1, c);
+    wait_clk(dram_lat_max + 4);
+    @(posedge clk);
+    h = bt.ha(OP_READ, hit_line);
+    h.not_before = cycle + offset;
+    dram_hold_frame.delete(8 * set + way);
+    bt.wait_rsp(h);
+    bt.wait_rsp(a);
+    bt.expect_status(h, S_HIT, "READ hit behind a tag write");
+    lat = command_latency(h);
+    bt.wait_quiet();
+  endtask
+
+  // READ hit to DRAM command latency over dfi_clk phases: idle, behind a probe stream and behind the
+  // tag write of a FILL or a WRITEBACK hit to a CLEAN line
   task automatic test_latency();
     bit [41:0] lines [$];
+    bit [41:0] filled [$];
     op_t a;
     op_t m;
     real lat;
+    real idle;
     real worst;
+    real worst_probe;
+    real worst_write;
     int worst_ps;
+    int delayed_probe;
+    int delayed_write;
     int k;
+    int index;
     for (int i = 0; i < 30; i++)
       lines.push_back(bt.line_at(1300 + i, 'h1100));
     fill_lines(lines, 0);
+    dram_lat_min = 8;
+    dram_lat_max = 8;
     worst = 0;
     worst_ps = 0;
+    delayed_probe = 0;
+    delayed_write = 0;
+    probes_sent = 0;
     k = 0;
+    index = 0;
     for (int ps = 0; ps <= 1250; ps += 50) begin
+      real phase_worst;
       dfi_phase = ps / 1000.0;
       wait_clk(30);
       a = bt.ha(OP_READ, lines[k % 30]);
       k++;
       bt.wait_rsp(a);
       bt.expect_status(a, S_HIT, "idle READ hit");
-      if (a.m_cmds.size() != 0) begin
-        lat = (a.m_cmds[0].t_valid - a.t_taken) / clk_period;
-        $display("case r6_idle_hit_latency phase %0d ps: %0.2f cycles", ps, lat);
-        if (lat > worst) begin
-          worst = lat;
-          worst_ps = ps;
+      idle = command_latency(a);
+      $display("case r6_idle_hit_latency phase %0d ps: %0.2f cycles", ps, idle);
+      if (idle > worst) begin
+        worst = idle;
+        worst_ps = ps;
+      end
+
+      // Probes that miss need no DRAM access and write no tag, so each one wins the lookup stage
+      // ahead of a home-agent request that has not lost yet. The hit may lose once and no more.
+      case_name($sformatf("r6_hit_behind_probe_stream_phase_%0d_ps", ps));
+      worst_probe = 0;
+      probe_stream = 1;
+      fork
+        probe_flood();
+      join_none
+      wait_clk(20);
+      for (int i = 0; i < 3; i++) begin
+        a = bt.ha(OP_READ, lines[k % 30]);
+        k++;
+        bt.wait_rsp(a);
+        bt.expect_status(a, S_HIT, "READ hit behind a probe stream");
+        lat = command_latency(a);
+        if (lat > idle + 0.5)
+          delayed_probe++;
+        if (lat > idle + 1.05)
+          fail($sformatf("r6: READ hit behind a probe stream at phase %0d ps raised dc_cmd_valid after %0.2f cycles, %0.2f idle: lost the lookup stage more than once",
+                         ps, lat, idle));
+        if (lat > worst_probe)
+          worst_probe = lat;
+        wait_clk(1 + i);
+      end
+      probe_stream = 0;
+      bt.wait_quiet();
+
+      // one new line per FILL, the same line again for a WRITEBACK hit while it is CLEAN
+      case_name($sformatf("r6_hit_behind_tag_write_phase_%0d_ps", ps));
+      worst_write = 0;
+      filled.delete();
+      for (int i = 0; i < 8; i++)
+        filled.push_back(bt.line_at(1900 + index, 'h1400 + i));
+      for (int kind = 0; kind < 2; kind++)
+        for (int offset = 2; offset < 10; offset++) begin
+          hit_behind_tag_write(filled[offset - 2], lines[k % 30], kind == 1, offset, lat);
+          k++;
+          if (lat > idle + 0.5) begin
+            delayed_write++;
+            $display("case r6_hit_behind_tag_write_phase_%0d_ps: %s completion, READ offered %0d cycles after its release, %0.2f cycles",
+                     ps, kind == 1 ? "WRITEBACK" : "FILL", offset, lat);
+          end
+          if (lat > idle + 1.05)
+            fail($sformatf("r6: READ hit behind the tag write of a %s at phase %0d ps raised dc_cmd_valid after %0.2f cycles, %0.2f idle: lost the lookup stage more than once",
+                           kind == 1 ? "WRITEBACK" : "FILL", ps, lat, idle));
+          if (lat > worst_write)
+            worst_write = lat;
         end
+      index++;
+      $display("case r6_hit_latency phase %0d ps: idle %0.2f, behind probes %0.2f, behind a tag write %0.2f cycles", ps,
+               idle, worst_probe, worst_write);
+      phase_worst = worst_probe > worst_write ? worst_probe : worst_write;
+      if (phase_worst > worst) begin
+        worst = phase_worst;
+        worst_ps = ps;
       end
     end
+    $display("case r6_hit_latency: %0d hits behind probes and %0d behind a tag write took one cycle more than idle",
+             delayed_probe, delayed_write);
+    if (probes_sent < 100)
+      fail("r6: the probe stream stalled");
+
     case_name($sformatf("r6_miss_ahead_of_hit_phase_%0d_ps", worst_ps));
     dfi_phase = worst_ps / 1000.0;
     wait_clk(30);
@@ -2111,7 +2862,7 @@ module rac_slice_tb;
     bt.wait_rsp(m);
     bt.expect_status(a, S_HIT, "READ hit behind a miss");
     if (a.m_cmds.size() != 0 && m.taken && a.c_taken == m.c_taken + 1) begin
-      lat = (a.m_cmds[0].t_valid - a.t_taken) / clk_period;
+      lat = command_latency(a);
       $display("case r6_miss_ahead_of_hit: %0.2f cycles", lat);
       if (lat > worst)
         worst = lat;
@@ -2121,53 +2872,6 @@ module rac_slice_tb;
     void'(bt.ha(OP_FILL, bt.line_at(1400, 'h1200)));
     bt.wait_quiet();
     $display("FIGURE hit_command_cycles %0.2f", worst);
-
-    // Probes that miss need no DRAM access and write no tag, so each one wins the lookup stage
-    // ahead of a home-agent request that has not lost yet. The hit may lose once and no more.
-    case_name("r6_hit_behind_probe_stream");
-    begin
-      real base;
-      int delayed;
-      int probes;
-      wait_clk(30);
-      a = bt.ha(OP_READ, lines[5]);
-      bt.wait_rsp(a);
-      bt.expect_status(a, S_HIT, "idle READ hit before the probe stream");
-      base = a.m_cmds.size() != 0 ? (a.m_cmds[0].t_valid - a.t_taken) / clk_period : 0.0;
-      delayed = 0;
-      probes = 0;
-      probe_stream = 1;
-      fork
-        while (probe_stream) begin
-          @(posedge clk);
-          while (bt.prb_fifo.size() < 3) begin
-            void'(bt.prb(probes % 2 == 0 ? OP_SHARE : OP_INVALIDATE, bt.line_at(1800 + probes % 40, 'h1300 + probes)));
-            probes++;
-          end
-        end
-      join_none
-      wait_clk(20);
-      for (int i = 0; i < 16; i++) begin
-        a = bt.ha(OP_READ, lines[6 + i]);
-        bt.wait_rsp(a);
-        bt.expect_status(a, S_HIT, "READ hit behind a probe stream");
-        if (a.m_cmds.size() == 0)
-          continue;
-        lat = (a.m_cmds[0].t_valid - a.t_taken) / clk_period;
-        if (lat > base + 0.5)
-          delayed++;
-        if (lat > base + 1.05)
-          fail($sformatf("r6: READ hit behind a probe stream raised dc_cmd_valid after %0.2f cycles, %0.2f idle: lost the lookup stage more than once",
-                         lat, base));
-        wait_clk(1 + i % 3);
-      end
-      probe_stream = 0;
-      $display("case r6_hit_behind_probe_stream: %0d probes, %0d of 16 hits delayed one cycle, idle %0.2f cycles",
-               probes, delayed, base);
-      if (probes < 100)
-        fail("r6: the probe stream stalled");
-    end
-    bt.wait_quiet();
     bt.check_counters("latency");
   endtask
 

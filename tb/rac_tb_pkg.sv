@@ -217,6 +217,9 @@ package rac_tb_pkg;
     bit marker;
     string label;
     longint not_before;
+    longint first_seq;
+    bit forced;
+    bit resent;
 
     bit taken;
     realtime t_taken;
@@ -290,6 +293,8 @@ package rac_tb_pkg;
     function string text();
       string t;
       t = $sformatf("%s id=%0d line=%h (set %0d tag %h)", op_name(probe, code), id, line, set, tag);
+      if (resent)
+        t = {t, " sent again"};
       if (taken)
         t = {t, $sformatf(" taken at %0.3f ns", t_taken)};
       if (label != "")
@@ -500,8 +505,12 @@ package rac_tb_pkg;
     op_t ev_waiting [$];
 
     bit [25:0] carve_core;
+    bit [25:0] carve_apb;
     int inject_bits;
+    int inject_apb;
     bit retry_free;
+    op_t refused [bit [38:0]][$];
+    op_t effective [bit [38:0]][$];
     longint cycle;
     int errors;
     int reports;
@@ -521,12 +530,15 @@ package rac_tb_pkg;
     int n_err1;
     int n_err2;
     int n_deferred;
+    int n_line_refused;
     longint n_retired;
     real clk_period;
 
     function new();
       carve_core = 0;
+      carve_apb = 0;
       inject_bits = 0;
+      inject_apb = 0;
       retry_free = 0;
       errors = 0;
       reports = 0;
@@ -549,6 +561,7 @@ package rac_tb_pkg;
       n_err1 = 0;
       n_err2 = 0;
       n_deferred = 0;
+      n_line_refused = 0;
     endfunction
 
     function void fail(string text);
@@ -612,6 +625,34 @@ package rac_tb_pkg;
       return retry_free || outstanding() >= ENTRIES - 4;
     endfunction
 
+    // an earlier request to the line answered RETRY that the home agent had not taken when it sent op
+    function op_t refusal_of(op_t op);
+      op_t earlier [$];
+      if (!refused.exists(line_key(op.line)))
+        return null;
+      earlier = refused[line_key(op.line)];
+      foreach (earlier[i])
+        if (earlier[i] != op && earlier[i].t_taken < op.t_taken && op.t_taken <= earlier[i].t_rsp)
+          return earlier[i];
+      return null;
+    endfunction
+
+    // A request that the home agent offered before it took a RETRY of its line, and that was taken
+    // after it (forced), may overtake the refused one. Ports cannot withdraw an offer.
+    function void check_line_order(op_t op);
+      bit [38:0] key;
+      op_t done [$];
+      key = line_key(op.line);
+      if (effective.exists(key))
+        done = effective[key];
+      foreach (done[i])
+        if (done[i].t_taken < op.t_taken && done[i].first_seq > op.first_seq && !done[i].forced)
+          fail($sformatf("%s took effect after %s, which the home agent first sent after it", op.text(), done[i].text()));
+      effective[key].push_back(op);
+      if (effective[key].size() > 6)
+        void'(effective[key].pop_front());
+    endfunction
+
     function void response(bit probe, bit [95:0] d, realtime t);
       op_t op;
       int id;
@@ -656,8 +697,25 @@ package rac_tb_pkg;
         if (d[95:94] == 1) n_err1++;
         if (d[95:94] == 2) n_err2++;
       end
-      if (!probe && d[3:0] == S_RETRY && (op.code == OP_READ || op.code == OP_WRITEBACK))
-        op.retried = retry_allowed();
+      if (!probe && (op.code == OP_READ || op.code == OP_WRITEBACK)) begin
+        op_t earlier;
+        bit [38:0] key;
+        key = line_key(op.line);
+        earlier = refusal_of(op);
+        if (d[3:0] == S_RETRY) begin
+          op.retried = retry_allowed() || earlier != null;
+          if (earlier != null)
+            n_line_refused++;
+          refused[key].push_back(op);
+          if (refused[key].size() > 8)
+            void'(refused[key].pop_front());
+        end else if (earlier != null && !op.err1_ok) begin
+          fail($sformatf("%s answered %s, not RETRY: the earlier %s was answered RETRY at %0.3f ns, after this one was sent",
+                         op.text(), describe_rsp(0, d), earlier.text(), earlier.t_rsp));
+        end else if (d[3:0] == S_HIT || d[3:0] == S_MISS || d[3:0] == S_WB_DONE) begin
+          check_line_order(op);
+        end
+      end
       if (!probe && d[3:0] == S_MISS) begin
         if (d[93:88] >= ENTRIES)
           fail($sformatf("MISS names entry %0d, beyond %0d entries: %s", d[93:88], ENTRIES, op.text()));
@@ -719,12 +777,13 @@ package rac_tb_pkg;
       end
     endfunction
 
-    // A READ in flight keeps its frame reserved. The answer is 2 when the read was surely in flight
-    // at the lookup of op, 1 when it perhaps was, and 0 when it was done.
+    // A READ in flight keeps its frame reserved, and so does a FILL until the tag write after its
+    // WRITE. The answer is 2 when the access was surely in flight at the lookup of op, 1 when it
+    // perhaps was, and 0 when it was done.
     function int read_in_flight(op_t reader, op_t op);
       cmd_t c;
       if (reader.m_cmds.size() == 0)
-        return reader.e_kind == K_HIT || reader.e_kind == K_PRB_DIRTY ? 2 : 0;
+        return reader.e_kind == K_HIT || reader.e_kind == K_PRB_DIRTY || reader.e_kind == K_FILL ? 2 : 0;
       c = reader.m_cmds[0];
       if (c.lost)
         return 0;
@@ -744,6 +803,8 @@ package rac_tb_pkg;
       bit [7:0] allowed;
       bit [7:0] sure;
       bit [7:0] maybe;
+      bit [7:0] busy;
+      int corrected;
       op.clear_eval();
       if (op.marker) begin
         op.e_kind = K_MARK;
@@ -775,6 +836,7 @@ package rac_tb_pkg;
         st.resv[v] = 0;
         st.resv_read[v] = null;
         st.resv_entry[v] = -1;
+        st.reader[v] = op;
         for (int i = 0; i < ev_waiting.size();) begin
           if (ev_waiting[i].tag == op.tag) begin
             op_t x;
@@ -802,9 +864,11 @@ package rac_tb_pkg;
         return;
       end
 
-      // check bits
+      // check bits of the frames that no other entry reserves
       for (int x = 0; x < 8; x++)
-        if (st.ecc[x] >= 2) begin
+        busy[x] = st.resv[x] || (st.reader[x] != null && st.reader[x] != op && read_in_flight(st.reader[x], op) == 2);
+      for (int x = 0; x < 8; x++)
+        if (st.ecc[x] >= 2 && !busy[x]) begin
           op.e_kind = K_ERR_TAG;
           op.e_way = x;
           op.e_loss = st.state[x] == DIRTY;
@@ -813,13 +877,19 @@ package rac_tb_pkg;
           ev_order.push_back(op);
           return;
         end
-      for (int x = 0; x < 8; x++)
-        if (st.ecc[x] == 1) begin
-          op.e_corrected++;
-          st.ecc[x] = 0;
-        end
-
       w = st.hit_way(op.tag);
+      corrected = -1;
+      for (int x = 7; x >= 0; x--)
+        if (st.ecc[x] == 1 && !busy[x])
+          corrected = x;
+      if (corrected >= 0) begin
+        op.e_corrected = 1;
+        // the lowest corrected way is written back, under INJECT as it stands, unless the lookup
+        // writes an invalidation first
+        if (!(op.probe && op.code == OP_INVALIDATE && w >= 0 && st.state[w] == CLEAN))
+          st.ecc[corrected] = op.inject;
+      end
+
       if (op.probe) begin
         if (w < 0) begin
           op.e_kind = K_PRB_MISS;
@@ -1335,8 +1405,10 @@ package rac_tb_pkg;
       prb_by_id.delete();
       fill_entries.delete();
       suspects.delete();
-      carve_core = 0;
-      inject_bits = 0;
+      refused.delete();
+      effective.delete();
+      carve_core = carve_apb;
+      inject_bits = inject_apb;
       clear_counts();
     endfunction
 
@@ -1380,14 +1452,23 @@ package rac_tb_pkg;
 
     bit [38:0] due_fill_line [$];
     longint due_fill_at [$];
-    op_t due_retry [$];
-    longint due_retry_at [$];
     bit [41:0] resident [$];
     int fill_pending [bit [38:0]];
     bit auto_fill;
     int fill_delay_min;
     int fill_delay_max;
     bit auto_retry;
+
+    // home agent: the request on the port, READs and WRITEBACKs awaiting an answer, and lines held
+    // after a RETRY with the refused requests that go again
+    longint send_seq;
+    op_t presented;
+    op_t rw_by_id [int];
+    int rw_open [bit [38:0]];
+    bit hold [bit [38:0]];
+    op_t refused [bit [38:0]][$];
+    op_t again [$];
+    int forced;
 
     int pool_sets [$];
     int pool_tags;
@@ -1417,6 +1498,9 @@ package rac_tb_pkg;
       end
       auto_fill = 0;
       auto_retry = 0;
+      send_seq = 0;
+      presented = null;
+      forced = 0;
       fill_delay_min = 40;
       fill_delay_max = 40;
     endfunction
@@ -1457,6 +1541,7 @@ package rac_tb_pkg;
       op = sb.new_op(probe, code, alloc_id(probe), line);
       op.label = label;
       op.not_before = 0;
+      op.first_seq = send_seq++;
       if (probe)
         prb_fifo.push_back(op);
       else
@@ -1484,7 +1569,116 @@ package rac_tb_pkg;
     endfunction
 
     function int open_work();
-      return ha_fifo.size() + prb_fifo.size() + due_fill_line.size() + due_retry.size();
+      return ha_fifo.size() + prb_fifo.size() + due_fill_line.size() + hold.num() + again.size();
+    endfunction
+
+    function bit read_or_writeback(op_t op);
+      return !op.probe && (op.code == OP_READ || op.code == OP_WRITEBACK);
+    endfunction
+
+    function void ha_taken(op_t op);
+      bit [38:0] key;
+      foreach (ha_fifo[i])
+        if (ha_fifo[i] == op) begin
+          ha_fifo.delete(i);
+          break;
+        end
+      queued_set[op.set]--;
+      if (!read_or_writeback(op))
+        return;
+      key = line_key(op.line);
+      if (hold.exists(key)) begin
+        op.forced = 1;
+        forced++;
+        $display("%0.3f ns note: %s was offered before the RETRY of its line and taken after it", $realtime, op.text());
+      end
+      rw_by_id[int'(op.id)] = op;
+      rw_open[key] = rw_open.exists(key) ? rw_open[key] + 1 : 1;
+    endfunction
+
+    function void ha_answered(bit [95:0] d);
+      op_t op;
+      int id;
+      bit [38:0] key;
+      id = int'(d[11:4]);
+      if (!rw_by_id.exists(id))
+        return;
+      op = rw_by_id[id];
+      rw_by_id.delete(id);
+      key = line_key(op.line);
+      rw_open[key]--;
+      if (rw_open[key] == 0)
+        rw_open.delete(key);
+      if (d[3:0] == S_RETRY) begin
+        hold[key] = 1;
+        if (auto_retry)
+          refused[key].push_back(op);
+      end
+    endfunction
+
+    // A held line is released once every READ and WRITEBACK sent to it is answered. Its refused
+    // requests go again after a short delay, unchanged, in the order in which they were first sent.
+    // They join the back of the queue, so FILLs are never starved by refusals.
+    function void release_lines();
+      bit [38:0] keys [$];
+      longint at;
+      foreach (hold[k])
+        if (!rw_open.exists(k) && !(presented != null && read_or_writeback(presented) && line_key(presented.line) == k))
+          keys.push_back(k);
+      foreach (keys[i]) begin
+        if (refused.exists(keys[i])) begin
+          op_t ops [$];
+          ops = refused[keys[i]];
+          ops.sort() with (item.first_seq);
+          at = cycle + rng.range(1, 40);
+          foreach (ops[j]) begin
+            op_t op;
+            op = sb.new_op(0, ops[j].code, ops[j].id, ops[j].line);
+            op.label = ops[j].label;
+            op.not_before = at;
+            op.first_seq = ops[j].first_seq;
+            op.resent = 1;
+            again.push_back(op);
+          end
+          refused.delete(keys[i]);
+        end
+        hold.delete(keys[i]);
+      end
+
+      foreach (again[i])
+        if (again[i].not_before <= cycle) begin
+          ha_fifo.push_back(again[i]);
+          if (!queued_set.exists(again[i].set))
+            queued_set[again[i].set] = 0;
+          queued_set[again[i].set]++;
+        end
+      for (int i = again.size() - 1; i >= 0; i--)
+        if (again[i].not_before <= cycle)
+          again.delete(i);
+    endfunction
+
+    // Other lines pass a held line. On one line, nothing passes a request that goes again.
+    function op_t next_request(longint now);
+      longint oldest [bit [38:0]];
+      foreach (again[i])
+        if (!oldest.exists(line_key(again[i].line)) || again[i].first_seq < oldest[line_key(again[i].line)])
+          oldest[line_key(again[i].line)] = again[i].first_seq;
+      foreach (ha_fifo[i])
+        if (ha_fifo[i].resent && (!oldest.exists(line_key(ha_fifo[i].line)) ||
+                                  ha_fifo[i].first_seq < oldest[line_key(ha_fifo[i].line)]))
+          oldest[line_key(ha_fifo[i].line)] = ha_fifo[i].first_seq;
+      foreach (ha_fifo[i]) begin
+        op_t op;
+        bit [38:0] key;
+        op = ha_fifo[i];
+        key = line_key(op.line);
+        if (op.not_before > now)
+          return null;
+        if (read_or_writeback(op) && (hold.exists(key) || (oldest.exists(key) && op.first_seq > oldest[key])))
+          continue;
+        return op;
+      end
+      return null;
     endfunction
 
     function void service_due();
@@ -1495,19 +1689,6 @@ package rac_tb_pkg;
           due_fill_at.delete(i);
           break;
         end
-      for (int i = 0; i < due_retry.size(); i++)
-        if (due_retry_at[i] <= cycle) begin
-          op_t old;
-          old = due_retry[i];
-          if (may_send(old.probe, old.code, old.line)) begin
-            void'(send(old.probe, old.code, old.line, old.label));
-            due_retry.delete(i);
-            due_retry_at.delete(i);
-          end else begin
-            due_retry_at[i] = cycle + 8;
-          end
-          break;
-        end
     endfunction
 
     function void drop_all();
@@ -1515,8 +1696,12 @@ package rac_tb_pkg;
       prb_fifo.delete();
       due_fill_line.delete();
       due_fill_at.delete();
-      due_retry.delete();
-      due_retry_at.delete();
+      presented = null;
+      rw_by_id.delete();
+      rw_open.delete();
+      hold.delete();
+      refused.delete();
+      again.delete();
       queued_set.delete();
       fill_pending.delete();
       resident.delete();
@@ -1563,6 +1748,16 @@ package rac_tb_pkg;
       foreach (prb_fifo[i])
         if (prb_fifo[i].set == s)
           open.push_back(prb_fifo[i]);
+      foreach (refused[k]) begin
+        op_t ops [$];
+        ops = refused[k];
+        foreach (ops[i])
+          if (ops[i].set == s)
+            open.push_back(ops[i]);
+      end
+      foreach (again[i])
+        if (again[i].set == s)
+          open.push_back(again[i]);
       same = 0;
       chained = 0;
       foreach (open[i]) begin
@@ -1730,11 +1925,13 @@ package rac_tb_pkg;
     task set_carve(input bit [25:0] base);
       apb_write(A_CARVE_BASE, {6'd0, base});
       sb.carve_core = base;
+      sb.carve_apb = base;
     endtask
 
     task set_inject(input bit enable, input bit [6:0] mask);
       apb_write(A_INJECT, {enable, 24'd0, mask});
       sb.inject_bits = enable ? $countones(mask) : 0;
+      sb.inject_apb = sb.inject_bits;
     endtask
 
     task wait_rsp(input op_t op, input int limit = 20000);
