@@ -64,6 +64,7 @@ module rac_intake
   logic [DEPTH-1:0]       home_slot_refused;
   logic [DEPTH-1:0]       retry_line_match;
   logic                   retry_line_incoming;
+  logic                   offered_refused;
 
   // port handshakes, none before the sweep ends and the DRAM side is ready
   assign ha_req_ready = home_ready;
@@ -137,13 +138,22 @@ module rac_intake
 
   assign retry_line_incoming = retry_delivered & (incoming[HOME].line[LINE_WIDTH-1:3] == retry_line);
 
+  // one offered on the port but not yet taken counts as sent, since its valid
+  // cannot be withdrawn
+  always_ff @(posedge clk) begin
+    if (rst || push[HOME])
+      offered_refused <= 1'b0;
+    else if (ha_req_valid && retry_line_incoming)
+      offered_refused <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       home_slot_refused <= '0;
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         if (push[HOME] && tail[HOME] == 3'(i))
-          home_slot_refused[i] <= retry_line_incoming;
+          home_slot_refused[i] <= retry_line_incoming | offered_refused;
         else if (pop[HOME] && i < DEPTH - 1)
           home_slot_refused[i] <= home_slot_refused[i+1] | retry_line_match[i+1];
         else
