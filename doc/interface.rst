@@ -377,7 +377,9 @@ sent them, RETRY or not. The slice and the home agent share this duty.
 
 The slice answers RETRY to a READ or WRITEBACK, besides the cases above, when
 an earlier READ or WRITEBACK to the same line was answered RETRY and the home
-agent had not yet taken that RETRY when it sent this one. It also answers RETRY
+agent had not yet taken that RETRY when it sent this one. A request counts as
+sent from the first edge at which its valid is high, so one taken at the edge
+at which the RETRY is taken, or offered then and taken later, is refused. It also answers RETRY
 to every READ and WRITEBACK that waits in the deferred queue behind a request
 that was answered RETRY after its lookup had begun (a victim choice with every
 way reserved, or a waiting request looked up again without a free entry),
@@ -453,7 +455,8 @@ fails are answered ERROR with cause 1. A failed read of a DIRTY victim has no
 request to answer. It sets ``ERR_STATUS.dram_error`` and
 ``ERR_STATUS.data_loss``.
 
-An error in a reserved frame is left alone by every lookup but the owner's:
+An error in a reserved frame is left alone by every lookup but the owner's
+replay, and a FILL's lookup checks no way at all:
 it is neither corrected nor answered, counted or logged, and no tag write goes
 to the frame. The frame's entry may write its tag at any time (a FILL, a
 WRITEBACK miss or a probe), and a correction or invalidation queued from an
