@@ -1,11 +1,12 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and
-were given only the requirements and the plan. Each finding below is one that
-they could show with a failing case. The fix is in the plan and in
-:doc:`specification`, and the last column names the bench run and case, model
-or flow run that covers it.
+The plan was checked before design work against the requirements alone, by
+working concrete cases through it. Each finding below could be shown with a
+failing case. Rows R1 to R9 come from the first check, before the RTL, and rows
+R10 to R15 from a second one, made on the plan after the first sign-off. The
+fix is in the plan and in :doc:`specification` or :doc:`interface`, and the
+last column names the bench run and case, model or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +115,80 @@ or flow run that covers it.
        goes to logic columns at the west and east edges.
      - CI floorplan check (``checks/floorplan_check.py``) and
        ``signoff run --early`` on the placed DEF
+   * - R10
+     - Way 0 of a full set holds DIRTY line V, and READ V hits and holds its
+       entry for its DRAM read, with a second READ V behind it. Hits to the
+       other ways turn the tree back to way 0, and a miss in the set evicts V
+       while the hit is in flight, so V has two entries and a later READ V
+       fetches stale data.
+     - serious
+     - None needed. Every READ, WRITEBACK and probe entry reserves the frame
+       that it hit from P4 until it is freed, not only fills, so the miss
+       never takes V's frame.
+     - bench run ``test=dirty_victim``, cases
+       ``dirty_line_kept_while_hit_in_flight`` and
+       ``dirty_line_kept_while_its_read_is_held``
+   * - R11
+     - Way 3 is reserved for a fill, and its old tag has a single-bit error. A
+       lookup of the same set reads it, the fill's tag write is queued while
+       the lookup is in P2, and the lookup then queues the corrected old tag for
+       way 3, which overwrites the fill's tag.
+     - serious
+     - A lookup leaves out reserved ways when it checks for errors: no
+       correction, invalidation, count or log for them. The entry keeps its
+       reservation until its tag write leaves the queue, which already covered
+       the variant without an error.
+     - bench run ``test=errors``, cases
+       ``fill_tag_write_races_lookup_with_error_offset_N`` (N from -3 to 8
+       cycles) and ``fill_completion_races_read_of_old_line_offset_N`` (N
+       from -6 to 5); RTL assertion ``no_write_to_reserved``
+   * - R12
+     - An owner replay admitted without a free entry misses with a DIRTY
+       victim when every entry is in use, and has no entry for the victim.
+     - serious
+     - None needed. A replayed READ or WRITEBACK is looked up only with one
+       entry free beyond the victims of the lookups in P1 to P4, else it is
+       answered RETRY and the line passes on; new requests need two.
+     - bench run ``test=tables_full``, cases
+       ``replay_behind_invalidate_with_table_full`` and
+       ``replay_behind_dirty_victim_with_table_full``; RTL assertion
+       ``victim_entry_free``
+   * - R13
+     - WRITEBACK A is answered RETRY for want of entries, READ A one cycle
+       later is admitted and hits the old data, and the WRITEBACK comes back
+       after it. A RETRY at the victim choice lets the waiters behind the
+       refused request go first in the same way.
+     - serious
+     - A RETRY keeps the order of its line: requests to the line sent before
+       the home agent took the RETRY are refused, and so are the waiters behind
+       a refused owner. The home agent then holds back that line alone and
+       sends the refused requests again in order.
+     - bench run ``test=tables_full``, cases
+       ``retry_keeps_line_order_release_N_cycles_ahead`` (N from 0 to 9) and
+       ``retry_at_victim_choice_refuses_waiter_offset_N`` (N from -3 to 12),
+       with the scoreboard's order check on every run; reference model
+       self-test; both Murphi models
+   * - R14
+     - ``rst_n`` alone returns the core's copy of the carve-out base to its
+       default while the APB register still shows the programmed base, and the
+       next WRITEBACK miss writes outside the carve-out.
+     - serious
+     - After a core reset the core asks the APB side for the configuration and
+       keeps its request ports closed until the copy arrives.
+     - bench run ``test=reset_core``, cases ``core_reset_keeps_carve_base``,
+       ``core_reset_ports_wait_for_pclk`` and
+       ``core_reset_ports_wait_for_presetn``
+   * - R15
+     - A hit that loses P0 once, which tag writes make common, takes one cycle
+       more than the plan's 6.3 to 7.3, and about 30% of ``dfi_clk`` phases
+       then exceed eight cycles, while ``hit_command_cycles`` left such hits
+       out.
+     - serious
+     - The DFI command port register is removed, so ``dc_cmd_valid`` follows
+       the second synchronizer stage, which saves a cycle. ``hit_command_cycles``
+       covers hits that lost P0 once.
+     - bench run ``test=latency``, cases ``r6_idle_hit_latency``,
+       ``r6_hit_behind_probe_stream_phase_N_ps`` and
+       ``r6_hit_behind_tag_write_phase_N_ps`` (N from 0 to 1,250 ps), which
+       give ``hit_command_cycles``
+
