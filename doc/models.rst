@@ -8,12 +8,20 @@ between the home agent, the link layer, the slice and the DRAM controller. The
 pipeline model steps the lookup stages P0 to P4 one clock at a time, with the
 tables that they read and write. ``make model`` generates, compiles (``-O2
 -mcx16``) and runs both on four threads, and fails when a run reports an error,
-leaves a cover point unreached or passes the five-minute limit. Rumur itself is
+leaves a cover point unreached or passes the five-minute limit. It also runs
+both models with the line refusal switched off (``LINE_REFUSAL`` false), and
+fails unless each of them stops on the order of first sending. Rumur itself is
 installed by the top level. ``model/rac_ref.py`` is the transaction-level
 reference model that the testbench scores against.
 
 Both models use the same environment. The home agent sends a bounded number of
-READs and WRITEBACKs and one FILL after each MISS. The link layer sends a bounded
+READs and WRITEBACKs and one FILL after each MISS. It takes each RETRY in a step
+of its own, so more requests can reach the line between a refusal and its take.
+From the take on it sends no READ or WRITEBACK to that line until every one it
+has sent there is answered. It then sends the refused ones again, unchanged and
+in the order in which it first sent them, ahead of any new request to the line.
+FILLs go on meanwhile. Answers other than RETRY reach the home agent at once.
+The link layer sends a bounded
 number of INVALIDATE and SHARE probes. The DRAM controller completes the
 outstanding commands in any order, and a command takes effect on the frame when
 it completes. Each WRITEBACK carries a new data version, so every copy of a line
@@ -33,9 +41,9 @@ every state, and the liveness property in every state reached.
      - Property
    * - Ownership
      - At most one pending entry per line. A frame is held by at most one miss.
-       The deferred slots on the lists and the free list add up to the queue size
-       (pipeline). A line hits
-       in at most one frame (pipeline).
+       A DIRTY victim always finds a free entry. The deferred slots on the lists
+       and the free list add up to the queue size (pipeline). A line hits in at
+       most one frame (pipeline).
    * - Data
      - A READ hit returns the newest version of its line. A probe that is
        answered with data carries the newest version, and one answered without
@@ -43,23 +51,39 @@ every state, and the liveness property in every state reached.
        victim's newest version, so no write reached the frame first. A FILL
        carries the newest version.
    * - Order
-     - Responses to one line leave in the order in which the requests reached
+     - READs and WRITEBACKs to one line take effect, and are answered other
+       than RETRY, in the order in which the home agent first sent them.
+       Responses to one line leave in the order in which the requests reached
        the lookup stage. A FILL arrives only for an entry waiting for it, and a
        second MISS for a line with a FILL owed is an error.
    * - Deadlock
      - From every state a state can be reached in which all queues, entries and
-       deferred slots are empty (Rumur ``liveness``). A state with no enabled
-       rule is an error.
+       deferred slots are empty and every READ and WRITEBACK, refused ones
+       included, has been answered other than RETRY (Rumur ``liveness``). A
+       state with no enabled rule is an error.
 
 Cover points confirm that the review cases are reached: a FILL that finds a READ
 deferred behind its miss (R1), a SHARE deferred behind a DIRTY victim read (R4)
-and, in the pipeline model, a replay read held by a deferral write (R8).
+and, in the pipeline model, a replay read held by a deferral write (R8). Three
+more cover the line refusal (R13):
+
+- A READ or WRITEBACK refused after an earlier RETRY to its line, while its
+  line has no entry and a new request would find enough free entries (WRITEBACK
+  A refused for want of entries, READ A sent next, an entry freed in between).
+- A READ or WRITEBACK refused because it was in the intake queue when the home
+  agent took the RETRY of its line.
+- A waiter refused behind a refused owner.
+
+These three are cover statements inside the rules, so they add no states.
 
 Messages model
 --------------
 
 ``model/messages.m`` has two lines that share one frame, so every miss evicts the
 other line. The slice takes one request, probe, replay or completion per step.
+With two lines at most two entries are in use, one per line, so the model has
+two entries. A READ or WRITEBACK then finds too few free entries whenever the
+other line has one, and a replay can find none.
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +93,7 @@ other line. The slice takes one request, probe, replay or completion per step.
    * - Lines, frames
      - 2, 1
    * - Pending entries, deferred slots
-     - 3, 2
+     - 2, 2
    * - Home-agent queue
      - 2
    * - READs and WRITEBACKs, probes
@@ -77,7 +101,8 @@ other line. The slice takes one request, probe, replay or completion per step.
 
 It holds the tag array, the DRAM contents, the pending entries with their
 deferred lists, the owner hand-over, the victim entry of a DIRTY eviction (R4),
-the FILL that proceeds as owner of its miss (R1), and the RETRY cases.
+the FILL that proceeds as owner of its miss (R1), the RETRY cases and the line
+refusal.
 
 Pipeline model
 --------------
@@ -86,7 +111,10 @@ Pipeline model
 that reached it, P3 sends a read hit's DRAM command, one DRAM completion is taken,
 the stages shift, P0 grants one source, P1 reads the tags and the reserved frames,
 and a handed-over entry reads its head waiter from the deferred queue if the
-port is free. Requests, probes and DRAM completions arrive between clock edges.
+port is free. Requests, probes, DRAM completions and the home agent's take of a
+RETRY happen between clock edges. Lines are a Rumur scalarset, so states that
+differ only in the naming of lines are explored once. This divides the states
+of the base size by about six.
 
 .. list-table::
    :header-rows: 1
@@ -111,26 +139,34 @@ bypasses are those of the specification and no others:
 
 #. Line hazard at P0 against every valid entry, including one allocated in the
    cycle before. A FILL that finds its miss waiting proceeds as owner.
-#. Set hazard against P1 to P4 and the tag write queue.
+#. Set hazard against P1 to P4 and the tag write queue. A lookup refused at P0
+   goes on to P4, where its RETRY is queued, and holds its set until then.
 #. Tag writes take the lookup slot and win it, except that a home-agent request
    that lost P0 once wins the next cycle.
 #. Owner hand-over through a replay read and the replay queue, ahead of probes
    and new requests.
 #. The deferral write has the deferred-queue port, and a replay read waits.
-#. RETRY for a READ or WRITEBACK without two free entries, without a deferred
-   slot when it must wait, or without an eligible victim. A probe in the same
-   position waits in its queue.
+#. RETRY for a READ or WRITEBACK without two spare entries, without a deferred
+   slot when it must wait, or without an eligible victim. A spare entry is a
+   free one that no READ or WRITEBACK in P1 to P4 may still take for a DIRTY
+   victim. A replayed READ or WRITEBACK needs one spare entry. A probe needs
+   one too, else it waits in its queue.
+#. Line refusal. P0 refuses a new READ or WRITEBACK whose line has a RETRY that
+   the home agent has not taken, or that was in the intake queue when the home
+   agent took a RETRY for its line. An owner refused at P3 or at its replay
+   marks its entry, and the READs and WRITEBACKs behind it are refused as they
+   replay, until the entry is freed.
 
 ``make model`` also runs two further sizes of the same file, generated by
-``sed``: three pending entries with three requests, and two sets of one way each,
-in which two lookups to different sets are in flight at once.
+``sed``: three pending entries, and two sets of one way each with three
+requests, in which two lookups to different sets are in flight at once.
 
 Runs
 ----
 
-Figures from ``make model`` on four threads. The time is Rumur's exploration
-time. The liveness proof that follows adds about as much again, and the four
-runs take 146 s in all.
+Figures from ``make model`` on four threads. Each time is the whole run of the
+verifier, of which the liveness proof takes most (the base pipeline size is
+explored in 19 s). ``make model`` took 7 min in all, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -141,30 +177,47 @@ runs take 146 s in all.
      - Time
      - Result
    * - messages
-     - 559,046
-     - 1,654,400
-     - 11 s
+     - 1,543,893
+     - 5,207,365
+     - 54 s
      - pass
    * - pipeline
-     - 1,975,261
-     - 3,533,248
-     - 33 s
+     - 2,667,131
+     - 6,364,605
+     - 98 s
      - pass
    * - pipeline, three entries
-     - 983,791
-     - 1,839,544
-     - 20 s
+     - 4,201,447
+     - 8,893,373
+     - 162 s
      - pass
    * - pipeline, two sets
-     - 2,082,935
-     - 3,752,450
-     - 38 s
+     - 502,077
+     - 1,050,214
+     - 16 s
      - pass
+   * - messages, no line refusal
+     - 3,128
+     - 6,259
+     - 0 s
+     - order error, as required
+   * - pipeline, no line refusal
+     - 30,368
+     - 61,175
+     - 0 s
+     - order error, as required
 
-The pipeline model with three entries and four requests explored 16 million
-states and did not finish its liveness proof within five minutes, so it was cut
-to three requests. The messages model with three lines in two frames passed once
-in 54 s (2.9 million states) and is not part of ``make model``.
+The runs without the line refusal stop at the first error, and the number of
+states explored before it varies with the threads from one run to the next.
+
+With three entries, three requests never reach the line refusal, because a READ
+or WRITEBACK refused for want of entries needs two other entries in use. That
+size therefore runs with four requests. The two-set size is cut to three
+requests. With four it explored 11.5 million states in 88 s before its liveness
+proof, which takes four to five times the exploration at the other sizes. The
+cut leaves out the two-set cases that need four READs and WRITEBACKs, such as a
+refused request with two more to its line behind it while a lookup of the other
+set is in flight. Every cover point is still reached at that size.
 
 ``make model-bad-case`` runs ``tests/cases/model/pipeline_fill_deferred.m``, a
 copy of the pipeline model in which a FILL is deferred behind its own miss. The
@@ -176,7 +229,15 @@ What the models leave out
 - Tag check bits, correctable and uncorrectable errors, and DRAM completions with
   an error.
 - Resets, the reset sweep, the DFI crossings and their latency, and APB.
-- Response back-pressure and response credits. Responses leave at once.
+- Response back-pressure and response credits. Responses leave at once, except
+  that a RETRY waits until the home agent takes it, and RETRYs may be taken in
+  any order rather than that of the response queue.
+- A request written into the intake queue in the cycle in which the home agent
+  takes a RETRY of its line. Steps are atomic, so a request is either queued
+  before the take or sent after it.
+- A READ or WRITEBACK that must wait behind a pending entry needs no free entry
+  in the models, where the slice asks for two. With two entries the models would
+  otherwise never defer one.
 - Queue depths of the RTL. Input queues hold one request, the tag write queue
   one write.
 - Eight-way tree pseudo-LRU. The pipeline model has one tree bit per set.
@@ -203,10 +264,14 @@ specification. Traces of the failing runs are kept under ``build/model/``.
    * - The DRAM write of a FILL is sent only after the read of a DIRTY victim of
        its frame completes. The MISS is still sent at once.
      - Counterexample 2.
-   * - A replayed READ or WRITEBACK that misses, has a DIRTY victim and finds no
-       free entry for it is answered RETRY and passes its entry on.
+   * - A replayed READ or WRITEBACK is looked up only with a spare entry for a
+       possible DIRTY victim, else it is answered RETRY and passes its entry on.
      - Counterexample 3. Replays take no entry of their own, so the two-entry
-       rule at P0 does not cover them.
+       rule at P0 does not cover them. With the check at P0 no lookup in either
+       model finds a DIRTY victim without a free entry.
+   * - A probe needs one free entry beyond the victims that READs and WRITEBACKs
+       in P1 to P4 may still take.
+     - Counterexample 8. The specification asks for one free entry only.
    * - Every frame held by a pending entry is reserved, whatever the entry's DRAM
        access (read or write). The next owner of a handed-over entry keeps its
        frame unless the line left it (a victim read or an INVALIDATE).
@@ -221,8 +286,23 @@ specification. Traces of the failing runs are kept under ``build/model/``.
        FILL_DONE may precede the answers of requests deferred behind the miss.
      - The FILL overtakes the requests deferred behind its miss (R1), so an
        order taken at its own arrival cannot hold.
-   * - A RETRY response has no place in the line order.
+   * - A RETRY of a request that was never accepted has no place in the arrival
+       order of its line. The order of first sending is kept by the line
+       refusal and the home agent.
      - A RETRY can leave before the answer to an older request to its line.
+   * - Line refusal, in all three parts: a RETRY not yet taken, the mark on
+       requests in the intake queue at the take, and the mark on a refused
+       owner's entry.
+     - Counterexample 9, and the R13 rows of the table below.
+   * - A lookup refused at P0 holds its set until its RETRY is in the response
+       queue.
+     - Without the hold, a second READ A wins P0 while the first one's refused
+       lookup is in P3, is admitted once an entry is freed, and takes effect
+       first.
+   * - The home agent sends the refused requests of a line again before any new
+       request to that line.
+     - Otherwise a new request is admitted ahead of an older refused one (both
+       models).
    * - The home agent sends exactly one FILL for each MISS.
      - An entry waiting for a FILL that never comes is never freed.
 
@@ -255,6 +335,15 @@ Counterexamples
 #. With a home-agent request that lost P0 once taking the slot even while held
    by the set hazard, the tag write queue stayed full, and a probe's tag write
    from P4 overflowed it.
+#. Two sets, with a probe counted against free entries alone: WRITEBACK C
+   leaves C DIRTY in set 0. READ A misses in set 0 with C as its DIRTY victim,
+   and while it is in P2 a probe of a line in set 1 takes the last free entry.
+   At P4 READ A has no entry for the victim read of C.
+#. Without the line refusal, in both models: WRITEBACK B misses and holds one of
+   the two entries while its write is in flight. READ A is answered RETRY for
+   want of two free entries, and the home agent sends another READ A before it
+   takes that RETRY. The write completes and frees the entry, and the second
+   READ A is admitted and takes effect while the first waits to be sent again.
 
 The design review cases were also checked by breaking the rule that each one
 added and seeing the model fail:
@@ -278,11 +367,41 @@ added and seeing the model fail:
      - no entry for a DIRTY victim
      - SHARE answered without data while the slice holds the newest copy
    * - R7
-     - no set hazard
-     - a FILL with stale data (two misses chose one frame)
+     - no set hazard for lookups that are not refused
+     - none with two entries, where the admission count keeps two lookups that
+       can miss apart. With three entries a WRITEBACK one cycle behind a SHARE
+       of DIRTY line C takes C's frame as its victim before the probe reserves
+       it, and C gets a second entry.
+   * - R13
+     - no line refusal
+     - counterexample 9 (both models)
+   * - R13
+     - a RETRY not yet taken refuses nothing
+     - a request sent before the take is admitted once an entry is freed (both
+       models)
+   * - R13
+     - no mark in the intake queue at the take
+     - a request that was in the intake queue when the home agent took the
+       RETRY of the one before it is admitted ahead of that one's resend (both
+       models)
+   * - R13
+     - no mark on a refused owner
+     - a request behind a replay refused for want of a free entry replays once
+       an entry is freed and takes effect first (both models)
+   * - R13
+     - a refused lookup does not hold its set
+     - a second READ A wins P0 before the first one's RETRY is queued, and
+       takes effect first (pipeline)
 
 R8 is held by construction: the deferred-queue port is one resource per cycle,
 and the cover point shows a replay read waiting for a deferral write.
+
+The home agent's hold of a line from the take until every request to the line
+is answered is not needed for order in either model. With the refused requests
+sent again as soon as each RETRY is taken, though still ahead of new requests
+to the line, both models pass. The slice alone then keeps the order, because a
+resent request either finds a RETRY of its line not yet taken, or waits behind
+the entry of an older request and is refused if that request is.
 
 Three faults of the models themselves were found on the way and fixed: the home
 agent sent a second FILL, a WRITEBACK that was then answered RETRY had already

@@ -2,12 +2,13 @@
 const
   LINES: 2;
   FRAMES: 1;
-  ENTRIES: 3;
+  ENTRIES: 2;
   SLOTS: 2;
   HA_DEPTH: 2;
   REQUESTS: 4;
   PROBES: 2;
-  SEQS: 8;
+  SEQS: 4;
+  LINE_REFUSAL: true;
 
 type
   Line: 0..LINES-1;
@@ -16,16 +17,28 @@ type
   Slot: 0..SLOTS-1;
   Version: 0..REQUESTS;
   Seq: 0..SEQS;
+  Index: 0..REQUESTS-1;
   Op: enum {READ, WRITEBACK, FILL, INVALIDATE, SHARE};
   TagState: enum {INVALID, CLEAN, DIRTY};
   Job: enum {HIT_READ, MISS_WAIT, FILL_WRITE, WB_WRITE, VICTIM_READ, PROBE_READ, REPLAY};
   Command: enum {NO_CMD, DRAM_RD, DRAM_WR};
+  Progress: enum {IN_FLIGHT, APPLIED, RETRY_QUEUED, TO_RESEND};
 
+  -- seq orders a request among the arrivals at its line, index among the home agent's first sendings
   Request: record
     op: Op;
     line: Line;
     version: Version;
     seq: Seq;
+    index: Index;
+    early: boolean;
+  end;
+
+  Sent: record
+    op: Op;
+    line: Line;
+    version: Version;
+    progress: Progress;
   end;
 
   Pending: record
@@ -37,6 +50,7 @@ type
     expect: Version;
     victim: Entry;
     missed: boolean;
+    refusing: boolean;
     count: 0..SLOTS;
     waiters: array[Slot] of Request;
   end;
@@ -61,12 +75,16 @@ var
   last_version: Version;
   fill_owed: array[Line] of boolean;
 
+  -- home agent: every READ and WRITEBACK until its answer, and the lines it holds back
+  ha_log: array[Index] of Sent;
+  held: array[Line] of boolean;
+
   -- newest data of each line in arrival order, and the copy at its home node
   current: array[Line] of Version;
   home: array[Line] of Version;
 
+  -- accepted requests of each line not yet answered
   next_seq: array[Line] of Seq;
-  done_seq: array[Line] of Seq;
 
 -- pending table
 function free_entries(): 0..ENTRIES;
@@ -107,6 +125,7 @@ begin
       pend[i].line := l;
       pend[i].count := 0;
       pend[i].missed := false;
+      pend[i].refusing := false;
       e := i;
       return;
     endif;
@@ -118,13 +137,78 @@ procedure accept(var r: Request);
 begin
   r.seq := next_seq[r.line];
   next_seq[r.line] := next_seq[r.line] + 1;
+  undefine r.early;
 end;
 
--- responses leave in arrival order per line
+-- responses leave in arrival order per line. The line's numbers then move down by one, which keeps
+-- them bounded while refused requests come back.
 procedure answer(r: Request);
+var l: Line;
 begin
-  assert r.seq = done_seq[r.line] "response out of arrival order";
-  done_seq[r.line] := done_seq[r.line] + 1;
+  l := r.line;
+  assert r.seq = 0 "response out of arrival order";
+  for e: Entry do
+    if used[e] & pend[e].line = l then
+      if !isundefined(pend[e].owner.seq) then
+        if pend[e].owner.seq > 0 then pend[e].owner.seq := pend[e].owner.seq - 1; endif;
+      endif;
+      for s: Slot do
+        if s < pend[e].count then pend[e].waiters[s].seq := pend[e].waiters[s].seq - 1; endif;
+      endfor;
+    endif;
+  endfor;
+  next_seq[l] := next_seq[l] - 1;
+end;
+
+-- home agent view
+function in_flight(l: Line): 0..REQUESTS;
+var n: 0..REQUESTS;
+begin
+  n := 0;
+  for i: Index do
+    if !isundefined(ha_log[i].progress) then
+      if ha_log[i].line = l & ha_log[i].progress != TO_RESEND then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function retry_untaken(l: Line): boolean;
+begin
+  for i: Index do
+    if !isundefined(ha_log[i].progress) then
+      if ha_log[i].line = l & ha_log[i].progress = RETRY_QUEUED then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- a READ or WRITEBACK takes effect, and is answered other than RETRY, after every one sent earlier to its line
+procedure apply(r: Request);
+begin
+  for i: Index do
+    if i < r.index & !isundefined(ha_log[i].progress) then
+      assert ha_log[i].line != r.line | ha_log[i].progress = APPLIED "request takes effect before one sent earlier to its line";
+    endif;
+  endfor;
+  ha_log[r.index].progress := APPLIED;
+end;
+
+procedure respond(r: Request);
+begin
+  for i: Index do
+    if i < r.index & !isundefined(ha_log[i].progress) then
+      assert ha_log[i].line != r.line "request answered before one sent earlier to its line";
+    endif;
+  endfor;
+  undefine ha_log[r.index];
+  if in_flight(r.line) = 0 then held[r.line] := false; endif;
+end;
+
+procedure refuse(r: Request);
+begin
+  assert ha_log[r.index].progress = IN_FLIGHT "RETRY for a request that took effect";
+  ha_log[r.index].progress := RETRY_QUEUED;
 end;
 
 procedure answer_probe(r: Request; with_data: boolean; data: Version);
@@ -220,6 +304,7 @@ begin
   switch r.op
   case READ:
     if f != FRAMES then
+      apply(r);
       pend[e].job := HIT_READ;
       pend[e].frame := f;
       pend[e].command := DRAM_RD;
@@ -229,6 +314,7 @@ begin
 
   case WRITEBACK:
     if f != FRAMES then
+      apply(r);
       current[r.line] := r.version;
       pend[e].job := WB_WRITE;
       pend[e].frame := f;
@@ -256,20 +342,18 @@ begin
     error "unexpected request at lookup";
   endswitch;
 
-  -- miss of a READ or WRITEBACK
-  -- RETRY without an eligible victim, or without an entry for a dirty one (possible only on a replay)
+  -- miss of a READ or WRITEBACK, answered RETRY without an eligible victim
   f := victim_frame(e);
   if f = FRAMES then
     answer(r);
+    refuse(r);
+    if LINE_REFUSAL then pend[e].refusing := true; endif;
     retire(e);
     return;
   endif;
-  if tag_state[f] = DIRTY & free_entries() = 0 then
-    answer(r);
-    retire(e);
-    return;
-  endif;
+  assert tag_state[f] != DIRTY | free_entries() > 0 "no entry for a dirty victim";
 
+  apply(r);
   pend[e].frame := f;
   pend[e].missed := true;
   if r.op = WRITEBACK then current[r.line] := r.version; endif;
@@ -285,6 +369,7 @@ begin
   if r.op = READ then
     pend[e].job := MISS_WAIT;
     miss_response(r.line);
+    respond(r);
   else
     -- the write waits for the victim read because the DRAM controller may reorder them
     pend[e].job := WB_WRITE;
@@ -296,7 +381,7 @@ begin
   endif;
 end;
 
--- arrival of a request or probe at the pipeline
+-- arrival of a request or probe at the pipeline; false when a probe must wait in its queue
 function arrive(var r: Request): boolean;
 var
   e: 0..ENTRIES;
@@ -322,8 +407,19 @@ begin
     return true;
   endif;
 
+  -- line refusal
+  if LINE_REFUSAL & (r.op = READ | r.op = WRITEBACK) & (r.early | retry_untaken(r.line)) then
+    cover "READ or WRITEBACK refused after a RETRY to its line, with entries free"
+      e = ENTRIES & free_entries() >= 2;
+    cover "READ or WRITEBACK refused after its line's RETRY was taken"
+      !retry_untaken(r.line);
+    refuse(r);
+    return true;
+  endif;
+
   if e != ENTRIES then
     if slots_used = SLOTS then
+      if r.op = READ | r.op = WRITEBACK then refuse(r); return true; endif;
       return false;
     endif;
     accept(r);
@@ -334,7 +430,7 @@ begin
   endif;
 
   if r.op = READ | r.op = WRITEBACK then
-    if free_entries() < 2 then return false; endif;
+    if free_entries() < 2 then refuse(r); return true; endif;
   else
     if free_entries() < 1 then return false; endif;
   endif;
@@ -362,6 +458,7 @@ begin
   case HIT_READ:
     assert dram_line[f] = l & dram_version[f] = pend[e].expect "READ hit returned stale data";
     answer(r);
+    respond(r);
     retire(e);
 
   case VICTIM_READ:
@@ -387,6 +484,7 @@ begin
     tag_line[f] := l;
     tag_state[f] := DIRTY;
     answer(r);
+    respond(r);
     retire(e);
 
   case FILL_WRITE:
@@ -422,30 +520,82 @@ begin
   requests_sent := 0;
   probes_sent := 0;
   last_version := 0;
+  undefine ha_log;
   for l: Line do
     fill_owed[l] := false;
+    held[l] := false;
     current[l] := 0;
     home[l] := 0;
     next_seq[l] := 0;
-    done_seq[l] := 0;
   endfor;
 end;
 
 -- home agent
+function to_resend(l: Line): 0..REQUESTS;
+begin
+  for i: Index do
+    if !isundefined(ha_log[i].progress) then
+      if ha_log[i].line = l & ha_log[i].progress = TO_RESEND then return i; endif;
+    endif;
+  endfor;
+  return REQUESTS;
+end;
+
+procedure send(i: Index);
+begin
+  undefine ha_queue[ha_count];
+  ha_queue[ha_count].op := ha_log[i].op;
+  ha_queue[ha_count].line := ha_log[i].line;
+  if ha_log[i].op = WRITEBACK then ha_queue[ha_count].version := ha_log[i].version; endif;
+  ha_queue[ha_count].index := i;
+  ha_queue[ha_count].early := false;
+  ha_count := ha_count + 1;
+  ha_log[i].progress := IN_FLIGHT;
+end;
+
 ruleset l: Line; op: Op do
   rule "home agent sends READ or WRITEBACK"
-    (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & ha_count < HA_DEPTH
+    (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & ha_count < HA_DEPTH &
+    !held[l] & to_resend(l) = REQUESTS
   ==>
   begin
-    requests_sent := requests_sent + 1;
-    undefine ha_queue[ha_count];
-    ha_queue[ha_count].op := op;
-    ha_queue[ha_count].line := l;
+    ha_log[requests_sent].op := op;
+    ha_log[requests_sent].line := l;
     if op = WRITEBACK then
       last_version := last_version + 1;
-      ha_queue[ha_count].version := last_version;
+      ha_log[requests_sent].version := last_version;
     endif;
-    ha_count := ha_count + 1;
+    send(requests_sent);
+    requests_sent := requests_sent + 1;
+  end;
+end;
+
+-- refused requests go again in the order first sent, once every request to the line is answered
+ruleset l: Line do
+  rule "home agent sends a refused request again"
+    !held[l] & to_resend(l) != REQUESTS & ha_count < HA_DEPTH
+  ==>
+  begin
+    send(to_resend(l));
+  end;
+end;
+
+ruleset i: Index do
+  rule "home agent takes a RETRY"
+    !isundefined(ha_log[i].progress) & ha_log[i].progress = RETRY_QUEUED
+  ==>
+  var l: Line;
+  begin
+    l := ha_log[i].line;
+    ha_log[i].progress := TO_RESEND;
+    held[l] := in_flight(l) > 0;
+    if LINE_REFUSAL then
+      for q: 0..HA_DEPTH-1 do
+        if q < ha_count then
+          if ha_queue[q].line = l & ha_queue[q].op != FILL then ha_queue[q].early := true; endif;
+        endif;
+      endfor;
+    endif;
   end;
 end;
 
@@ -485,7 +635,6 @@ var
   r: Request;
   accepted: boolean;
 begin
-  -- a request that is not accepted is answered RETRY and takes no place in the line order
   r := ha_queue[0];
   accepted := arrive(r);
   for i: 0..HA_DEPTH-1 do
@@ -508,11 +657,23 @@ begin
 end;
 
 ruleset e: Entry do
+  -- a replayed READ or WRITEBACK needs a free entry for a possible dirty victim, and is refused
+  -- behind a refused owner
   rule "owner replays"
     used[e] & pend[e].job = REPLAY
   ==>
+  var r: Request;
   begin
-    lookup(e);
+    r := pend[e].owner;
+    if (r.op = READ | r.op = WRITEBACK) & ((LINE_REFUSAL & pend[e].refusing) | free_entries() = 0) then
+      cover "waiter refused behind a refused owner" pend[e].refusing;
+      answer(r);
+      refuse(r);
+      if LINE_REFUSAL then pend[e].refusing := true; endif;
+      retire(e);
+    else
+      lookup(e);
+    endif;
   end;
 
   rule "DRAM controller completes a command"
@@ -541,7 +702,8 @@ invariant "deferred slot count matches the lists"
 -- deadlock
 function drained(): boolean;
 begin
-  return ha_count = 0 & !ll_full & slots_used = 0 & (forall e: Entry do !used[e] endforall);
+  return ha_count = 0 & !ll_full & slots_used = 0 & (forall e: Entry do !used[e] endforall) &
+         (forall i: Index do isundefined(ha_log[i].progress) endforall);
 end;
 
 rule "quiet"
@@ -560,5 +722,5 @@ cover "SHARE waits behind a dirty victim read"
 cover "FILL finds its miss with a READ deferred behind it"
   exists e: Entry do used[e] & pend[e].job = FILL_WRITE & pend[e].count > 0 & pend[e].waiters[0].op = READ endexists;
 
-cover "later READ to a line hits"
-  exists e: Entry do used[e] & pend[e].job = HIT_READ & pend[e].owner.seq > 0 endexists;
+cover "READ hits"
+  exists e: Entry do used[e] & pend[e].job = HIT_READ endexists;

@@ -4,11 +4,12 @@ MODEL_TIMEOUT ?= 300
 RUMUR_FLAGS := --deadlock-detection stuck --threads $(MODEL_THREADS)
 MODEL_CFLAGS := -O2 -mcx16
 
-# pipeline sizes beyond the file's own: three entries, and two sets of one way
+# pipeline sizes beyond the file's own: three entries, and two sets of one way with three requests
 MODEL_RUNS := messages pipeline pipeline_three_entries pipeline_two_sets
+MODEL_BAD_RUNS := messages_no_refusal pipeline_no_refusal
 
 .PHONY: model
-model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_RUNS)))
+model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_RUNS)) $(addsuffix .fail,$(MODEL_BAD_RUNS)))
 
 $(MODEL_DIR)/messages.m: model/messages.m
 	@mkdir -p $(MODEL_DIR)
@@ -20,13 +21,18 @@ $(MODEL_DIR)/pipeline.m: model/pipeline.m
 
 $(MODEL_DIR)/pipeline_three_entries.m: model/pipeline.m
 	@mkdir -p $(MODEL_DIR)
-	sed -e 's/^  ENTRIES: 2;/  ENTRIES: 3;/' -e 's/^  REQUESTS: 4;/  REQUESTS: 3;/' $< > $@
-	grep -q '^  ENTRIES: 3;' $@ && grep -q '^  REQUESTS: 3;' $@
+	sed -e 's/^  ENTRIES: 2;/  ENTRIES: 3;/' $< > $@
+	grep -q '^  ENTRIES: 3;' $@
 
 $(MODEL_DIR)/pipeline_two_sets.m: model/pipeline.m
 	@mkdir -p $(MODEL_DIR)
-	sed -e 's/^  SETS: 1;/  SETS: 2;/' -e 's/^  WAYS: 2;/  WAYS: 1;/' $< > $@
-	grep -q '^  SETS: 2;' $@ && grep -q '^  WAYS: 1;' $@
+	sed -e 's/^  SETS: 1;/  SETS: 2;/' -e 's/^  WAYS: 2;/  WAYS: 1;/' -e 's/^  REQUESTS: 4;/  REQUESTS: 3;/' $< > $@
+	grep -q '^  SETS: 2;' $@ && grep -q '^  WAYS: 1;' $@ && grep -q '^  REQUESTS: 3;' $@
+
+$(MODEL_DIR)/%_no_refusal.m: model/%.m
+	@mkdir -p $(MODEL_DIR)
+	sed -e 's/^  LINE_REFUSAL: true;/  LINE_REFUSAL: false;/' $< > $@
+	grep -q '^  LINE_REFUSAL: false;' $@
 
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
@@ -41,6 +47,13 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier
 	grep -q 'No error found' $(MODEL_DIR)/$*.log || { echo "model $*: FAIL"; exit 1; }
 	! grep -q 'not hit' $(MODEL_DIR)/$*.log || { echo "model $*: FAIL"; exit 1; }
 	grep 'rules fired in' $(MODEL_DIR)/$*.log | tail -1 | sed 's/^[[:space:]]*/model $*: PASS, /' | tee $@
+
+# without the line refusal the verifier must stop on the order of first sending
+$(MODEL_DIR)/%.fail: $(MODEL_DIR)/%.verifier
+	@rm -f $@
+	! timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1 || { echo "model $*: FAIL, no error found"; exit 1; }
+	grep -q 'sent earlier to its line' $(MODEL_DIR)/$*.log || { tail -40 $(MODEL_DIR)/$*.log; echo "model $*: FAIL, not an order error"; exit 1; }
+	grep 'rules fired in' $(MODEL_DIR)/$*.log | tail -1 | sed 's/^[[:space:]]*/model $*: order error found as expected, /' | tee $@
 
 # the runner must reject a model that breaks a rule (here a FILL deferred behind its own miss)
 .PHONY: model-bad-case

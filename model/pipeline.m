@@ -7,31 +7,43 @@ const
   SLOTS: 2;
   REQUESTS: 4;
   PROBES: 1;
-  SEQS: 8;
+  SEQS: 4;
+  LINE_REFUSAL: true;
 
 type
   Set: 0..SETS-1;
   Way: 0..WAYS-1;
   Frame: 0..SETS*WAYS-1;
-  Line: 0..LINES-1;
+  Line: scalarset(LINES);
   Entry: 0..ENTRIES-1;
   Slot: 0..SLOTS-1;
   Stage: 1..4;
   Version: 0..REQUESTS;
   Seq: 0..SEQS;
+  Index: 0..REQUESTS-1;
   Op: enum {READ, WRITEBACK, FILL, INVALIDATE, SHARE};
   TagState: enum {INVALID, CLEAN, DIRTY};
-  Source: enum {FROM_HA, FROM_LL, FROM_REPLAY};
+  Progress: enum {IN_FLIGHT, APPLIED, RETRY_QUEUED, TO_RESEND};
 
   -- HANDOVER waits for the replay read, QUEUED waits in the replay queue, LOOKUP is in P1 to P4
   Job: enum {LOOKUP, HIT_READ, MISS_WAIT, FILL_WRITE, FILL_VICTIM, WB_WRITE, WB_VICTIM,
              VICTIM_READ, PROBE_READ, HANDOVER, QUEUED};
 
+  -- seq orders a request among the arrivals at its line, index among the home agent's first sendings
   Request: record
     op: Op;
     line: Line;
     version: Version;
     seq: Seq;
+    index: Index;
+    early: boolean;
+  end;
+
+  Sent: record
+    op: Op;
+    line: Line;
+    version: Version;
+    progress: Progress;
   end;
 
   Pending: record
@@ -43,13 +55,18 @@ type
     done: boolean;
     expect: Version;
     victim: Entry;
+    refusing: boolean;
     head: Slot;
     tail: Slot;
     count: 0..SLOTS;
   end;
 
+  -- a refused lookup goes on to P4, where its RETRY is queued. A new request refused at P0 has no entry.
   Lookup: record
+    line: Line;
     entry: Entry;
+    refused: boolean;
+    request: Request;
     hit: boolean;
     way: Way;
     found: boolean;
@@ -58,6 +75,9 @@ type
   end;
 
 var
+  -- Line is a scalarset, so states that differ only in the naming of lines are explored once. The
+  -- set of each line is state too, which keeps the reduction sound when there are two sets.
+  line_set: array[Line] of Set;
   tag_line: array[Frame] of Line;
   tag_state: array[Frame] of TagState;
   plru: array[Set] of Way;
@@ -95,14 +115,17 @@ var
   last_version: Version;
   fill_owed: array[Line] of boolean;
 
+  -- home agent: every READ and WRITEBACK until its answer, and the lines it holds back
+  ha_log: array[Index] of Sent;
+  held: array[Line] of boolean;
+
   current: array[Line] of Version;
   home: array[Line] of Version;
   next_seq: array[Line] of Seq;
-  done_seq: array[Line] of Seq;
 
 function set_of(l: Line): Set;
 begin
-  return l % SETS;
+  return line_set[l];
 end;
 
 function frame_of(s: Set; w: Way): Frame;
@@ -143,7 +166,7 @@ function set_busy(s: Set): boolean;
 begin
   for i: Stage do
     if stage_valid[i] then
-      if set_of(pend[stage[i].entry].line) = s then return true; endif;
+      if set_of(stage[i].line) = s then return true; endif;
     endif;
   endfor;
   if twq_valid then
@@ -162,6 +185,7 @@ begin
       pend[i].count := 0;
       pend[i].command := false;
       pend[i].done := false;
+      pend[i].refusing := false;
       e := i;
       return;
     endif;
@@ -173,12 +197,78 @@ procedure accept(var r: Request);
 begin
   r.seq := next_seq[r.line];
   next_seq[r.line] := next_seq[r.line] + 1;
+  undefine r.early;
 end;
 
+-- responses leave in arrival order per line. The line's numbers then move down by one, which keeps
+-- them bounded while refused requests come back.
 procedure answer(r: Request);
+var l: Line;
 begin
-  assert r.seq = done_seq[r.line] "response out of arrival order";
-  done_seq[r.line] := done_seq[r.line] + 1;
+  l := r.line;
+  assert r.seq = 0 "response out of arrival order";
+  for e: Entry do
+    if used[e] & pend[e].line = l & !isundefined(pend[e].owner.seq) then
+      if pend[e].owner.seq > 0 then pend[e].owner.seq := pend[e].owner.seq - 1; endif;
+    endif;
+  endfor;
+  for s: Slot do
+    if !isundefined(payload[s].seq) then
+      if payload[s].line = l then payload[s].seq := payload[s].seq - 1; endif;
+    endif;
+  endfor;
+  next_seq[l] := next_seq[l] - 1;
+end;
+
+-- home agent view
+function in_flight(l: Line): 0..REQUESTS;
+var n: 0..REQUESTS;
+begin
+  n := 0;
+  for i: Index do
+    if !isundefined(ha_log[i].progress) then
+      if ha_log[i].line = l & ha_log[i].progress != TO_RESEND then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function retry_untaken(l: Line): boolean;
+begin
+  for i: Index do
+    if !isundefined(ha_log[i].progress) then
+      if ha_log[i].line = l & ha_log[i].progress = RETRY_QUEUED then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- a READ or WRITEBACK takes effect, and is answered other than RETRY, after every one sent earlier to its line
+procedure apply(r: Request);
+begin
+  for i: Index do
+    if i < r.index & !isundefined(ha_log[i].progress) then
+      assert ha_log[i].line != r.line | ha_log[i].progress = APPLIED "request takes effect before one sent earlier to its line";
+    endif;
+  endfor;
+  ha_log[r.index].progress := APPLIED;
+end;
+
+procedure respond(r: Request);
+begin
+  for i: Index do
+    if i < r.index & !isundefined(ha_log[i].progress) then
+      assert ha_log[i].line != r.line "request answered before one sent earlier to its line";
+    endif;
+  endfor;
+  undefine ha_log[r.index];
+  if in_flight(r.line) = 0 then held[r.line] := false; endif;
+end;
+
+procedure refuse(r: Request);
+begin
+  assert ha_log[r.index].progress = IN_FLIGHT "RETRY for a request that took effect";
+  ha_log[r.index].progress := RETRY_QUEUED;
 end;
 
 procedure answer_probe(r: Request; with_data: boolean; data: Version);
@@ -296,8 +386,10 @@ end;
 procedure decide(x: Lookup);
 var e: Entry;
 begin
+  if x.refused then return; endif;
   e := x.entry;
   if pend[e].owner.op = READ & x.hit then
+    apply(pend[e].owner);
     pend[e].job := HIT_READ;
     pend[e].frame := frame_of(set_of(pend[e].line), x.way);
     pend[e].expect := current[pend[e].line];
@@ -314,6 +406,21 @@ var
   f: Frame;
   s: Set;
 begin
+  -- RETRY queued. An owner refused after its lookup began marks its entry.
+  if x.refused then
+    if isundefined(x.entry) then
+      refuse(x.request);
+    else
+      e := x.entry;
+      r := pend[e].owner;
+      answer(r);
+      refuse(r);
+      if LINE_REFUSAL then pend[e].refusing := true; endif;
+      retire(e);
+    endif;
+    return;
+  endif;
+
   e := x.entry;
   r := pend[e].owner;
   s := set_of(r.line);
@@ -327,6 +434,7 @@ begin
 
   case WRITEBACK:
     if x.hit then
+      apply(r);
       f := frame_of(s, x.way);
       current[r.line] := r.version;
       pend[e].job := WB_WRITE;
@@ -366,13 +474,17 @@ begin
     return;
   endswitch;
 
-  -- miss of a READ or WRITEBACK, answered RETRY without a victim or a victim entry
-  if !x.found | (x.dirty & free_entries() = 0) then
+  -- miss of a READ or WRITEBACK, answered RETRY without an eligible victim
+  if !x.found then
     answer(r);
+    refuse(r);
+    if LINE_REFUSAL then pend[e].refusing := true; endif;
     retire(e);
     return;
   endif;
+  assert !x.dirty | free_entries() > 0 "no entry for a dirty victim";
 
+  apply(r);
   f := frame_of(s, x.way);
   pend[e].frame := f;
   plru[s] := (x.way + 1) % WAYS;
@@ -388,6 +500,7 @@ begin
   if r.op = READ then
     pend[e].job := MISS_WAIT;
     miss_response(r.line);
+    respond(r);
   else
     current[r.line] := r.version;
     if x.dirty then
@@ -416,6 +529,7 @@ begin
   case HIT_READ:
     assert dram_line[f] = l & dram_version[f] = pend[e].expect "READ hit returned stale data";
     answer(r);
+    respond(r);
     retire(e);
 
   case VICTIM_READ:
@@ -448,6 +562,7 @@ begin
   case WB_WRITE:
     push_tag_write(f, l, DIRTY);
     answer(r);
+    respond(r);
     retire(e);
 
   case FILL_WRITE:
@@ -458,6 +573,34 @@ begin
   else
     error "completion for an entry without a command";
   endswitch;
+end;
+
+-- entries that READs and WRITEBACKs in P1 to P4 may still take for a dirty victim
+function victim_claims(): 0..4;
+var n: 0..4;
+begin
+  n := 0;
+  for i: Stage do
+    if stage_valid[i] then
+      if !stage[i].refused then
+        if pend[stage[i].entry].owner.op = READ | pend[stage[i].entry].owner.op = WRITEBACK then n := n + 1; endif;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function spare_entries(): 0..ENTRIES;
+begin
+  if free_entries() < victim_claims() then return 0; endif;
+  return free_entries() - victim_claims();
+end;
+
+procedure refuse_at_p0(r: Request; var x: Lookup);
+begin
+  x.line := r.line;
+  x.refused := true;
+  x.request := r;
 end;
 
 -- P0 for a new request; returns false when it stays in its queue
@@ -476,14 +619,27 @@ begin
     pend[e].owner.op := FILL;
     pend[e].owner.version := r.version;
     pend[e].job := LOOKUP;
+    x.line := r.line;
     x.entry := e;
+    x.refused := false;
+    return true;
+  endif;
+
+  -- line refusal
+  if LINE_REFUSAL & (r.op = READ | r.op = WRITEBACK) & (r.early | retry_untaken(r.line)) then
+    cover "READ or WRITEBACK refused after a RETRY to its line, with entries free"
+      e = ENTRIES & spare_entries() >= 2;
+    cover "READ or WRITEBACK refused after its line's RETRY was taken"
+      !retry_untaken(r.line);
+    refuse_at_p0(r, x);
     return true;
   endif;
 
   -- line hazard: defer behind the entry, the write has the SRAM port
   if e != ENTRIES then
     if free_count = 0 then
-      return r.op = READ | r.op = WRITEBACK;
+      if r.op = READ | r.op = WRITEBACK then refuse_at_p0(r, x); return true; endif;
+      return false;
     endif;
     accept(r);
     s := free_head;
@@ -499,13 +655,13 @@ begin
     pend[e].tail := s;
     pend[e].count := pend[e].count + 1;
     port := true;
-    undefine x.entry;
     return true;
   endif;
 
+  -- a probe also leaves an entry for each victim that P1 to P4 may still take
   if r.op = READ | r.op = WRITEBACK then
-    if free_entries() < 2 then return true; endif;
-  elsif free_entries() < 1 then
+    if spare_entries() < 2 then refuse_at_p0(r, x); return true; endif;
+  elsif spare_entries() < 1 then
     return false;
   endif;
 
@@ -513,7 +669,9 @@ begin
   allocate(n, r.line);
   pend[n].owner := r;
   pend[n].job := LOOKUP;
+  x.line := r.line;
   x.entry := n;
+  x.refused := false;
   return true;
 end;
 
@@ -523,7 +681,13 @@ begin
 end;
 
 startstate "reset"
+var n: 0..LINES;
 begin
+  n := 0;
+  for l: Line do
+    line_set[l] := n % SETS;
+    n := n + 1;
+  endfor;
   for f: Frame do
     undefine tag_line[f];
     tag_state[f] := INVALID;
@@ -560,30 +724,53 @@ begin
   requests_sent := 0;
   probes_sent := 0;
   last_version := 0;
+  undefine ha_log;
   for l: Line do
     fill_owed[l] := false;
+    held[l] := false;
     current[l] := 0;
     home[l] := 0;
     next_seq[l] := 0;
-    done_seq[l] := 0;
   endfor;
 end;
 
 -- home agent and link layer, between clock edges
+function to_resend(l: Line): 0..REQUESTS;
+begin
+  for i: Index do
+    if !isundefined(ha_log[i].progress) then
+      if ha_log[i].line = l & ha_log[i].progress = TO_RESEND then return i; endif;
+    endif;
+  endfor;
+  return REQUESTS;
+end;
+
+procedure send(i: Index);
+begin
+  ha_valid := true;
+  undefine ha_req;
+  ha_req.op := ha_log[i].op;
+  ha_req.line := ha_log[i].line;
+  if ha_log[i].op = WRITEBACK then ha_req.version := ha_log[i].version; endif;
+  ha_req.index := i;
+  ha_req.early := false;
+  ha_log[i].progress := IN_FLIGHT;
+end;
+
 ruleset l: Line; op: Op do
   rule "home agent offers READ or WRITEBACK"
-    (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & !ha_valid
+    (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & !ha_valid &
+    !held[l] & to_resend(l) = REQUESTS
   ==>
   begin
-    requests_sent := requests_sent + 1;
-    ha_valid := true;
-    undefine ha_req;
-    ha_req.op := op;
-    ha_req.line := l;
+    ha_log[requests_sent].op := op;
+    ha_log[requests_sent].line := l;
     if op = WRITEBACK then
       last_version := last_version + 1;
-      ha_req.version := last_version;
+      ha_log[requests_sent].version := last_version;
     endif;
+    send(requests_sent);
+    requests_sent := requests_sent + 1;
   end;
 
   rule "link layer offers a probe"
@@ -598,7 +785,15 @@ ruleset l: Line; op: Op do
   end;
 end;
 
+-- refused requests go again in the order first sent, once every request to the line is answered
 ruleset l: Line do
+  rule "home agent offers a refused request again"
+    !held[l] & to_resend(l) != REQUESTS & !ha_valid
+  ==>
+  begin
+    send(to_resend(l));
+  end;
+
   rule "home agent offers FILL"
     fill_owed[l] & !ha_valid
   ==>
@@ -609,6 +804,21 @@ ruleset l: Line do
     ha_req.op := FILL;
     ha_req.line := l;
     ha_req.version := home[l];
+  end;
+end;
+
+ruleset i: Index do
+  rule "home agent takes a RETRY"
+    !isundefined(ha_log[i].progress) & ha_log[i].progress = RETRY_QUEUED
+  ==>
+  var l: Line;
+  begin
+    l := ha_log[i].line;
+    ha_log[i].progress := TO_RESEND;
+    held[l] := in_flight(l) > 0;
+    if LINE_REFUSAL & ha_valid then
+      if ha_req.line = l & ha_req.op != FILL then ha_req.early := true; endif;
+    endif;
   end;
 end;
 
@@ -702,7 +912,17 @@ begin
   elsif rp_ok then
     e := replay_entry;
     pend[e].job := LOOKUP;
+    x.line := pend[e].line;
     x.entry := e;
+    x.refused := false;
+    -- a replayed READ or WRITEBACK needs a spare entry for a possible dirty victim, and is refused
+    -- behind a refused owner
+    if pend[e].owner.op = READ | pend[e].owner.op = WRITEBACK then
+      if (LINE_REFUSAL & pend[e].refusing) | spare_entries() < 1 then
+        cover "waiter refused behind a refused owner" pend[e].refusing;
+        x.refused := true;
+      endif;
+    endif;
     replay_valid := false;
     undefine replay_entry;
     granted := true;
@@ -723,10 +943,10 @@ begin
   endif;
   if ha_valid & ha_ok & granted then ha_lost := true; endif;
 
-  if !isundefined(x.entry) then
+  if !isundefined(x.line) then
     stage_valid[1] := true;
     stage[1] := x;
-    read_tags(stage[1]);
+    if !x.refused then read_tags(stage[1]); endif;
   endif;
 
   -- replay read for one handed-over entry, unless a deferral took the SRAM port
@@ -804,7 +1024,8 @@ begin
   return !ha_valid & !ll_valid & !replay_valid & !twq_valid & free_count = SLOTS &
          (forall i: Stage do !stage_valid[i] endforall) &
          (forall e: Entry do !used[e] endforall) &
-         (forall l: Line do !fill_owed[l] endforall);
+         (forall l: Line do !fill_owed[l] endforall) &
+         (forall i: Index do isundefined(ha_log[i].progress) endforall);
 end;
 
 liveness "every table drains"
