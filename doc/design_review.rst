@@ -95,7 +95,8 @@ last column names the bench run and case, model or flow run that covers it.
      - reference model slot count (``model/rac_ref.py --workload``); bench
        run ``test=workload``, case ``r7_workload`` (figure
        ``retired_per_kcycle``); bench run ``test=collisions``, case
-       ``r7_two_misses_one_set``; pipeline model without the set hazard fails
+       ``r7_two_misses_one_set``; pipeline model with three entries without
+       the set hazard fails (a victim line gets a second entry)
    * - R8
      - The deferred-queue SRAMs have one port, yet a deferral write and a replay
        read can fall in the same cycle, and appending to a list in SRAM rewrites

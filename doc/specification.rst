@@ -125,9 +125,10 @@ The pipeline has these stalls and bypasses and no others:
 #. Resources. A READ or WRITEBACK enters only with two free entries, a free
    deferred slot if it must wait, and a response slot. Otherwise, or if P3 finds
    every way of its set reserved, it is answered RETRY and frees what it took. A
-   probe that lacks an entry or a deferred slot waits in its queue. FILLs, tag
-   writes and owner replays need neither, so a full table never blocks the work
-   that drains it.
+   probe that lacks a spare entry (a free one that no READ or WRITEBACK in P1 to
+   P4 may still take for a DIRTY victim) or a deferred slot waits in its queue.
+   FILLs, tag writes and owner replays need neither, so a full table never
+   blocks the work that drains it.
 #. Line refusal. A RETRY keeps the order of its line. P0 refuses a new READ or
    WRITEBACK whose line has a RETRY in the home-agent response queue, or that
    was already in the intake queue when the home agent took a RETRY for its
@@ -349,7 +350,8 @@ led to the first four (:doc:`models`).
 - A new READ or WRITEBACK needs two free entries, counted after the P1
   allocation and one victim per READ or WRITEBACK in P1 to P4. A replayed one
   needs one, else it is answered RETRY and the entry passes on. A probe needs
-  one free entry and one free deferred slot. Freed entries are counted a cycle
+  one free entry counted the same way, so that it never takes the entry of a
+  DIRTY victim still to come, and one free deferred slot. Freed entries are counted a cycle
   late, which only makes admission more cautious.
 - A FILL or WRITEBACK-miss WRITE waits in its entry until its DIRTY victim's
   read has completed.
