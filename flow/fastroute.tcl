@@ -11,5 +11,8 @@ set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7-$::env(MAX_ROUTING_LAYER) 0.15
 
-# clock trunks on M5 to M7, the technology change's rule; leaf nets stay on the signal layers
+# clock trunks on M5 to M7, the technology change's rule, and leaf nets on the
+# signal layers. The router takes the CLK pin of a clock gate for a register
+# clock pin, so the nets into clock gates miss this range and are given it net
+# by net before global routing.
 source $::env(CLOCK_ROUTING_TCL)
