@@ -20,6 +20,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
+  PRE_GLOBAL_ROUTE_TCL=$(PNR_PROJECT)/tools/clock_trunk_layers.tcl CLOCK_TRUNK_LAYERS=$(TECH_CLOCK_LAYERS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL'
 
 SYNTH_INPUTS = $(NETLIST) $(SDC) $(PNR_PROJECT)/constraints/common.sdc $(PNR_PROJECT)/flow/config.mk $(PNR_PROJECT)/tools/pnr.mk
@@ -27,7 +28,8 @@ FLOORPLAN_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,floorplan.py floorplan_setup
 	$(PNR_PROJECT)/build/tech/clock_routing.tcl
 PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,dfi_region.tcl scan_stitch.tcl test_nets.tcl test_trees.tcl place_checks.tcl endpoint_check.tcl timing_report.tcl)
 CTS_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,cts.mk cts_setup.tcl cts_repair.tcl) $(PNR_PROJECT)/constraints/shift.sdc
-GRT_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,route.mk test_nets_route.tcl test_trees.tcl)
+GRT_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,route.mk test_nets_route.tcl test_trees.tcl clock_trunks.tcl) \
+	$(PNR_PROJECT)/tools/clock_trunk_layers.tcl
 ROUTE_INPUTS = $(GRT_INPUTS)
 FINAL_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,final_setup.tcl layout_picture.tcl)
 
