@@ -249,6 +249,8 @@ module rac_slice_tb;
       ha_req_valid <= 0;
       bt.presented = null;
     end else begin
+      if (ha_req_valid === 1'b1 && bt.presented != null)
+        sb.offered(bt.presented, $realtime);
       if (ha_req_valid === 1'b1 && ha_req_ready === 1'b1 && bt.presented != null) begin
         op = bt.presented;
         bt.presented = null;
@@ -911,8 +913,8 @@ module rac_slice_tb;
     end
     apb_background = 0;
     bt.wait_quiet();
-    $display("random mix: %0d answers, %0d RETRY (%0d behind a refused request of the line, %0d requests offered before a RETRY of their line and taken after it), %0d ERROR (%0d tag, %0d DRAM, %0d protocol)",
-             sb.n_retired, sb.n_retry, sb.n_line_refused, bt.forced, sb.n_err_ha, sb.n_err0, sb.n_err1, sb.n_err2);
+    $display("random mix: %0d answers, %0d RETRY (%0d behind a refused request of the line, %0d of them taken after that RETRY), %0d ERROR (%0d tag, %0d DRAM, %0d protocol)",
+             sb.n_retired, sb.n_retry, sb.n_line_refused, sb.n_offered_refused, sb.n_err_ha, sb.n_err0, sb.n_err1, sb.n_err2);
     ha_rsp_pct = 100;
     ll_rsp_pct = 100;
     cmd_ready_pct = 100;
@@ -1334,6 +1336,7 @@ module rac_slice_tb;
     retry_keeps_line_order();
     replay_with_table_full(0);
     replay_with_table_full(1);
+    retry_offered_before_taken();
     bt.auto_retry = 0;
     bt.check_counters("tables full");
   endtask
@@ -1494,6 +1497,136 @@ module rac_slice_tb;
     $display("case retry_keeps_line_order: WRITEBACK refused at %0d of 10 release times", refused);
     if (refused == 0)
       fail("retry_keeps_line_order: the WRITEBACK was never refused, so the case did not run");
+    release_entries(holders);
+    bt.wait_quiet();
+  endtask
+
+  // requests with a reserved op until one waits on the port, counting those taken
+  task automatic fill_intake(input int set, input int tag, output int taken, ref op_t fillers [$]);
+    int stuck;
+    for (int i = 0; i < 64; i++)
+      fillers.push_back(bt.ha(4'd7, bt.line_at(set, tag + i)));
+    stuck = 0;
+    for (int n = 0; n < 2000 && stuck < 40; n++) begin
+      @(posedge clk);
+      if (bt.presented != null && bt.presented.offered && !bt.presented.taken)
+        stuck++;
+      else
+        stuck = 0;
+    end
+    taken = 0;
+    foreach (fillers[i])
+      taken += fillers[i].taken;
+  endtask
+
+  // WRITEBACK A is refused with 47 entries in use while no home-agent response can leave, and READ A
+  // waits on the port behind a full intake until the RETRY has been taken. The 47th entry belongs to
+  // a DIRTY victim whose read completes around the RETRY, so by READ A's lookup only the order of the
+  // line can refuse it.
+  task automatic retry_offered_before_taken();
+    op_t holders [$];
+    op_t fillers [$];
+    op_t miss;
+    op_t wb;
+    op_t rd;
+    bit [41:0] lines [$];
+    bit [41:0] line;
+    bit [38:0] key;
+    bit reached;
+    int capacity;
+    int seen;
+    int stuck;
+    int answered;
+    case_name("retry_offered_before_taken_setup");
+    line = bt.line_at(1900, 'h1B00);
+    lines.push_back(line);
+    fill_lines(lines, 0);
+    lines.delete();
+    for (int w = 0; w < 8; w++)
+      lines.push_back(bt.line_at(1901, 'h1B10 + w));
+    fill_lines(lines, 1);
+    hold_entries(1910, 40, 'h1B20, holders);
+    top_up_entries(45, 1950, 'h1B20, holders);
+
+    // a miss with a DIRTY victim takes the last two entries
+    dram_hold_set[1901] = 1;
+    miss = bt.ha(OP_READ, bt.line_at(1901, 'h1B18));
+    bt.wait_rsp(miss);
+    holders.push_back(miss);
+    if (!miss.rsp_seen || miss.rsp[3:0] != S_MISS || !miss.rsp[59])
+      fail($sformatf("retry_offered_before_taken setup: READ did not evict a DIRTY line: %s", describe_rsp(0, miss.rsp)));
+    wait_status_entries(47, seen);
+    if (seen != 47)
+      fail($sformatf("retry_offered_before_taken setup: STATUS shows %0d entries in use, 47 expected", seen));
+
+    // how many requests the slice takes while no response leaves
+    ha_rsp_pct = 0;
+    wait_clk(2);
+    fill_intake(1970, 'h1B40, capacity, fillers);
+    ha_rsp_pct = 100;
+    foreach (fillers[i])
+      bt.wait_rsp(fillers[i]);
+    fillers.delete();
+    $display("case retry_offered_before_taken_setup: %0d requests taken with ha_rsp_ready low", capacity);
+
+    case_name("retry_offered_before_taken");
+    ha_rsp_pct = 0;
+    wait_clk(2);
+    wb = bt.ha(OP_WRITEBACK, line);
+    for (int i = 0; i < capacity - 1; i++)
+      fillers.push_back(bt.ha(4'd7, bt.line_at(1971, 'h1B40 + i)));
+    rd = bt.ha(OP_READ, line);
+    stuck = 0;
+    for (int n = 0; n < 2000 && !rd.taken && stuck < 40; n++) begin
+      @(posedge clk);
+      if (rd.offered)
+        stuck++;
+    end
+
+    // The victim's read completes and ha_rsp_ready is raised for one edge, so the RETRY alone
+    // leaves. One response frees room for one lookup at most, and READ A is still behind fillers, so
+    // STATUS read now gives the entries in use before its lookup.
+    dram_hold_set.delete(1901);
+    wait_clk(200);
+    @(negedge clk);
+    ha_rsp_pct = 100;
+    @(negedge clk);
+    ha_rsp_pct = 0;
+    wait_clk(100);
+    wait_status_entries(46, seen);
+    answered = 0;
+    foreach (fillers[i])
+      answered += fillers[i].rsp_seen;
+    ha_rsp_pct = 100;
+    bt.wait_rsp(wb);
+    bt.wait_rsp(rd);
+    reached = wb.rsp_seen && wb.rsp[3:0] == S_RETRY && rd.offered && rd.taken && rd.t_offered <= wb.t_rsp &&
+              rd.t_taken > wb.t_rsp && seen == 46 && answered == 0;
+    if (wb.rsp_seen && rd.rsp_seen)
+      $display("case retry_offered_before_taken: WRITEBACK %s taken at %0.3f ns, READ offered at %0.3f ns and taken at %0.3f ns, %0d entries in use before its lookup, READ answered %s",
+               status_name(0, wb.rsp[3:0]), wb.t_rsp, rd.t_offered, rd.t_taken, seen, status_name(0, rd.rsp[3:0]));
+    if (!reached)
+      fail($sformatf("retry_offered_before_taken: timing not reached: READ A must wait on the port while the RETRY of WRITEBACK A alone is taken, with 46 entries in use (STATUS %0d, %0d other answers sent)",
+                     seen, answered));
+    else if (rd.rsp_seen && rd.rsp[3:0] != S_RETRY)
+      fail($sformatf("retry_offered_before_taken: READ offered before the RETRY of its line was taken answered %s",
+                     describe_rsp(0, rd.rsp)));
+    bt.wait_quiet();
+
+    // both sent again: WB_DONE, then a HIT
+    key = line_key(line);
+    if (!sb.effective.exists(key) || sb.effective[key].size() < 2) begin
+      fail("retry_offered_before_taken: the WRITEBACK and READ never took effect");
+    end else begin
+      op_t last;
+      op_t prior;
+      last = sb.effective[key][sb.effective[key].size() - 1];
+      prior = sb.effective[key][sb.effective[key].size() - 2];
+      if (prior.code != OP_WRITEBACK || prior.rsp[3:0] != S_WB_DONE || last.code != OP_READ ||
+          last.rsp[3:0] != S_HIT || last.t_rsp <= prior.t_rsp)
+        fail($sformatf("retry_offered_before_taken: the line ended with %s after %s", describe_rsp(0, last.rsp),
+                       describe_rsp(0, prior.rsp)));
+    end
     release_entries(holders);
     bt.wait_quiet();
   endtask

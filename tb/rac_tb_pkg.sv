@@ -218,9 +218,10 @@ package rac_tb_pkg;
     string label;
     longint not_before;
     longint first_seq;
-    bit forced;
     bit resent;
 
+    bit offered;
+    realtime t_offered;
     bit taken;
     realtime t_taken;
     longint c_taken;
@@ -297,6 +298,8 @@ package rac_tb_pkg;
         t = {t, " sent again"};
       if (taken)
         t = {t, $sformatf(" taken at %0.3f ns", t_taken)};
+      if (taken && offered && t_offered < t_taken)
+        t = {t, $sformatf(" (offered at %0.3f ns)", t_offered)};
       if (label != "")
         t = {t, " [", label, "]"};
       return t;
@@ -531,6 +534,7 @@ package rac_tb_pkg;
     int n_err2;
     int n_deferred;
     int n_line_refused;
+    int n_offered_refused;
     longint n_retired;
     real clk_period;
 
@@ -562,6 +566,7 @@ package rac_tb_pkg;
       n_err2 = 0;
       n_deferred = 0;
       n_line_refused = 0;
+      n_offered_refused = 0;
     endfunction
 
     function void fail(string text);
@@ -595,8 +600,16 @@ package rac_tb_pkg;
     endfunction
 
     // request handshakes
+    function void offered(op_t op, realtime t);
+      if (op.offered)
+        return;
+      op.offered = 1;
+      op.t_offered = t;
+    endfunction
+
     function void taken(op_t op, realtime t);
       set_log_t sl;
+      offered(op, t);
       op.taken = 1;
       op.t_taken = t;
       op.c_taken = cycle;
@@ -625,20 +638,19 @@ package rac_tb_pkg;
       return retry_free || outstanding() >= ENTRIES - 4;
     endfunction
 
-    // an earlier request to the line answered RETRY that the home agent had not taken when it sent op
+    // An earlier request to the line answered RETRY that the home agent had not taken when it sent
+    // op. A request is sent at the first edge at which its valid is high, however long it then waits.
     function op_t refusal_of(op_t op);
       op_t earlier [$];
       if (!refused.exists(line_key(op.line)))
         return null;
       earlier = refused[line_key(op.line)];
       foreach (earlier[i])
-        if (earlier[i] != op && earlier[i].t_taken < op.t_taken && op.t_taken <= earlier[i].t_rsp)
+        if (earlier[i] != op && earlier[i].t_taken < op.t_taken && op.t_offered <= earlier[i].t_rsp)
           return earlier[i];
       return null;
     endfunction
 
-    // A request that the home agent offered before it took a RETRY of its line, and that was taken
-    // after it (forced), may overtake the refused one. Ports cannot withdraw an offer.
     function void check_line_order(op_t op);
       bit [38:0] key;
       op_t done [$];
@@ -646,7 +658,7 @@ package rac_tb_pkg;
       if (effective.exists(key))
         done = effective[key];
       foreach (done[i])
-        if (done[i].t_taken < op.t_taken && done[i].first_seq > op.first_seq && !done[i].forced)
+        if (done[i].t_taken < op.t_taken && done[i].first_seq > op.first_seq)
           fail($sformatf("%s took effect after %s, which the home agent first sent after it", op.text(), done[i].text()));
       effective[key].push_back(op);
       if (effective[key].size() > 6)
@@ -706,12 +718,14 @@ package rac_tb_pkg;
           op.retried = retry_allowed() || earlier != null;
           if (earlier != null)
             n_line_refused++;
+          if (earlier != null && op.t_taken > earlier.t_rsp)
+            n_offered_refused++;
           refused[key].push_back(op);
           if (refused[key].size() > 8)
             void'(refused[key].pop_front());
         end else if (earlier != null && !op.err1_ok) begin
-          fail($sformatf("%s answered %s, not RETRY: the earlier %s was answered RETRY at %0.3f ns, after this one was sent",
-                         op.text(), describe_rsp(0, d), earlier.text(), earlier.t_rsp));
+          fail($sformatf("%s answered %s, not RETRY: the earlier %s was answered RETRY at %0.3f ns, after this one was sent at %0.3f ns",
+                         op.text(), describe_rsp(0, d), earlier.text(), earlier.t_rsp, op.t_offered));
         end else if (d[3:0] == S_HIT || d[3:0] == S_MISS || d[3:0] == S_WB_DONE) begin
           check_line_order(op);
         end
@@ -1468,7 +1482,6 @@ package rac_tb_pkg;
     bit hold [bit [38:0]];
     op_t refused [bit [38:0]][$];
     op_t again [$];
-    int forced;
 
     int pool_sets [$];
     int pool_tags;
@@ -1500,7 +1513,6 @@ package rac_tb_pkg;
       auto_retry = 0;
       send_seq = 0;
       presented = null;
-      forced = 0;
       fill_delay_min = 40;
       fill_delay_max = 40;
     endfunction
@@ -1587,11 +1599,6 @@ package rac_tb_pkg;
       if (!read_or_writeback(op))
         return;
       key = line_key(op.line);
-      if (hold.exists(key)) begin
-        op.forced = 1;
-        forced++;
-        $display("%0.3f ns note: %s was offered before the RETRY of its line and taken after it", $realtime, op.text());
-      end
       rw_by_id[int'(op.id)] = op;
       rw_open[key] = rw_open.exists(key) ? rw_open[key] + 1 : 1;
     endfunction
