@@ -245,7 +245,9 @@ Transactions
 ------------
 
 A lookup enters the pipeline once per cycle at most. Every request and probe
-retires when its last response is sent, and at most one response is sent for it.
+retires when its last response is queued for its port, and at most one response
+is sent for it. Responses leave each port in the order in which they were
+queued, so the entries in use (``STATUS``) can fall before the answers leave.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +363,11 @@ stage on, these rules hold:
   waits in its queue instead. FILLs never get RETRY. A RETRY keeps the order of
   its line, as given below.
 - A lookup enters only when its response queue has room, so a home agent or
-  link layer that holds its ready low stops its own requests, and nothing else.
+  link layer that holds its ready low stops its own requests. A DRAM completion
+  is taken only when both response queues have room, because its port is known
+  only after the table is read, so a held ready also delays the completions of
+  the other port's requests (a probe's PRB_DIRTY behind a held ``ha_rsp_ready``,
+  say) and the entries that they free.
 - A probe that waited in the deferred queue is answered only after every
   home-agent response queued before it, so the link-layer response can wait on
   the home-agent port.
