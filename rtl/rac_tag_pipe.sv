@@ -630,8 +630,10 @@ module rac_tag_pipe
     sweeping |-> !grant_lookup && !grant_write);
   read_compare_then_command: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     hit_command_valid |-> $past(stage_hold[2], 1) && $past(stage_hold[1], 2));
+  // disable iff reads the reset's current value, which a one-cycle reset has
+  // already dropped at the edge that clears P4, so the sampled reset is checked too
   command_then_update: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    hit_command_valid |=> p4_update && p4_command);
+    hit_command_valid && !rst |=> p4_update && p4_command);
   one_hit_per_set: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     p3_check && !uncorrectable |-> $onehot0(hit_vector));
   victim_not_reserved: assert property (@(posedge clk) disable iff (rst !== 1'b0)
