@@ -37,6 +37,27 @@ foreach net $held {
   $net setDoNotTouch 0
 }
 
+# timing repair may have wired a port straight into a gate, and every port
+# must meet a buffer, so such a port gets one of its own here
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk dfi_clk pclk}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB|TIE)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+}
+utl::info FLW 952 "$port_buffers ports buffered again"
+
 # only new and resized cells are legalized, so the clock tree stays in place
 set locked {}
 foreach inst [$block getInsts] {
