@@ -14,7 +14,12 @@ Testbench
 ``tb/rac_slice_tb.sv`` drives the home agent, the link layer and the APB port,
 models the DRAM controller with a settable ``dfi_clk`` phase and any completion
 order, and checks every response and command against its own model of tags,
-tree PLRU and reserved frames. Port assertions hold the access order: a DIRTY
+tree PLRU and reserved frames. Its home agent follows the RETRY rule of
+:doc:`interface`: after taking a RETRY it holds that line back until every
+request to it is answered, then sends the refused ones again in first-sent
+order. The scoreboard requires RETRY for each request offered no later than
+the edge at which an earlier RETRY of its line was taken, and checks that the
+requests to each line take effect in first-sent order. Port assertions hold the access order: a DIRTY
 victim's READ comes before any WRITE to its frame, a probe to a line with a fill
 pending is answered only after that FILL_DONE, a HIT only after its READ's
 completion, and each request gets one response. Each port group is judged only
@@ -36,21 +41,33 @@ after its domain's reset has been low for eight edges.
        set with fills released in reverse order, request and probe together,
        full intake and response queues
    * - ``test=tables_full``
-     - 60 READs back to back, fills 200 cycles after each miss, probe floods
+     - 60 READs back to back, fills 200 cycles after each miss, probe floods;
+       replays behind an INVALIDATE and behind a DIRTY victim with every entry
+       in use; WRITEBACK A refused and READ A one cycle later, with the freed
+       entry swept over ten cycles; a waiter behind an owner refused at the
+       victim choice; a READ offered on the port across the take of its
+       line's RETRY
    * - ``test=dirty_victim``
-     - probes 2 to 60 cycles after a DIRTY eviction, victim entries
+     - probes 2 to 60 cycles after a DIRTY eviction, victim entries; a DIRTY
+       line kept while its READ hit is in flight and the tree points back at
+       it
    * - ``test=defer_replay``
      - a deferral and a replay in one cycle at several offsets
    * - ``test=errors``
      - single and double check-bit errors by ``INJECT`` in every way, DRAM
-       completion errors
+       completion errors; a fill's tag write released -3 to 8 cycles around a
+       lookup of its set while the reserved frame's old tag has a single-bit
+       error, and the same without the error
    * - ``test=reset_core``, ``test=reset_dram``, ``test=reset_apb``
      - each reset alone in mid-traffic, with an access in the first cycle
-       after it ends, and each reset in test mode
+       after it ends, and each reset in test mode; the carve-out base kept
+       across a core reset, and the request ports closed while ``pclk`` is
+       stopped or ``presetn`` is held after it
    * - ``test=latency``
      - idle hit latency over ``dfi_clk`` phases from 0 to 1,250 ps in 50 ps
-       steps, a miss one cycle ahead of a hit, hits behind a stream of probes;
-       prints ``hit_command_cycles``
+       steps, a miss one cycle ahead of a hit, and at every phase hits behind a
+       stream of probes and hits timed onto a tag write, each of which loses
+       the lookup stage once; prints ``hit_command_cycles``
 
 Results
 -------
@@ -101,7 +118,20 @@ The bench does not reach a PLRU parity error from the ports, the wrap of the
 (errors are injected on READ-hit completions only). From a random start in
 RTL simulation, two of the design's own assertions (``write_queue_bound`` in
 ``rac_tag_pipe`` and ``replay_never_overflows`` in ``rac_intake``) fire before
-reset has acted; sign-off's gate-level runs carry no assertions and pass.
+reset has acted; sign-off's gate-level runs carry no assertions and pass. In
+the four-state simulator the assertion ``command_then_update`` in
+``rac_tag_pipe`` fires in two ``r5_core_reset_one_edge`` cases of
+``test=reset_core``, at a core reset one edge long; the run fails for that
+alone, its cause is not yet found, and it failed the same way before the
+changes of R10 to R15. The Verilator runs of sign-off do not report it.
+
+The random runs never took a request after the RETRY of its line, so the line
+refusal is exercised by the directed cases alone. Two counterexamples of the
+pipeline model have no bench case yet: a probe that would take the entry of a
+DIRTY victim still in P2 (the RTL counts it, see :doc:`models`), and a refused
+lookup that frees its set before its RETRY is queued.
 
 The hit latency meets its goal with no margin at the worst ``dfi_clk`` phase,
-where the plan estimated 7.3 cycles.
+for a hit that lost the lookup stage once. The bench's clocks have no flight
+time between the write pointer's flop and the first synchronizer stage, so in
+silicon that time adds to the figure at the phases just past the worst one.
