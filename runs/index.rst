@@ -91,3 +91,44 @@ beside this page.
      - 0
      - 10,878
      - :doc:`closure`
+   * - place-4
+     - ``35b36bf``, RTL of the second review
+     - placement
+     - -33.2 (``clk``), -122.5 (``dfi_clk``)
+     - -252.2, -2,411.9
+     - -12.7 before the tree
+     -
+     -
+     -
+     - :doc:`review`
+   * - place-5
+     - ``895a0cc``
+     - global route
+     - -78.7 (place), +43.3 (tree)
+     - -668.0 (place), 0
+     - +10.0 after the tree
+     - 1 edge, one track over
+     -
+     -
+     - :doc:`review`
+   * - layers
+     - ``2ef447e`` with the clock trunk step
+     - partial sign-off (slack, electrical, clocks), pass
+     - +53.5
+     - 0
+     - +8.3
+     - 0
+     - 0
+     -
+     - :doc:`review`
+   * - check3
+     - ``875dd08``
+     - partial sign-off, electrical fails (port buffers)
+     - +64.9
+     - 0
+     - +8.0
+     -
+     - 0
+     -
+     - :doc:`review`
+
