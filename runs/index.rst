@@ -131,4 +131,13 @@ beside this page.
      - 0
      -
      - :doc:`review`
-
+   * - review2
+     - ``3a1ccb8``, clean checkout
+     - sign-off, SIGNOFF PASS, every own check passes
+     - +33.1
+     - 0
+     - +8.4
+     - 0 after detailed routing
+     - 0
+     - 10,847
+     - :doc:`review`

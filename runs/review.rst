@@ -94,3 +94,62 @@ timed on the routed layout of ``a0227f8`` at SS: 117 ps from the clock pin of
 the pointer flop to the data pin of the first stage, against a bound of
 1,250 ps. With the stage's setup this is about 0.11 of a cycle, which is the
 time that silicon adds to the bench's figure near the worst phase.
+
+Whole run
+---------
+
+The whole run ``review2`` (``make signoff SIGNOFF_FLAGS=--record``) was made
+on a clean checkout of ``3a1ccb8`` and rebuilt every stage from the RTL. It
+gave SIGNOFF PASS with 28 checks passed, and every own check passed after it
+(``runs/excerpts/signoff_review2.txt``)::
+
+   SIGNOFF PASS rac_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   CHECK clock-layers: PASS 404 trunk nets, 16772.1 um on M5-M7, 59.6 um of pin access below, 8277 generated limits no looser than the kit's
+   CHECK insertion-delay: PASS register mean 221.4 ps, worst register 246.2 ps, worst sink 246.2 ps; target 300 ps (met), cap 350 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - final (``38a5dd2``)
+     - review2 (``3a1ccb8``)
+   * - setup, func SS / FF (ps)
+     - +32.6 / +259
+     - +33.1 / +249.5
+   * - setup, shift SS (ps)
+     - +516
+     - +524.2
+   * - hold, SS / FF (ps)
+     - +26.6 / +8.0
+     - +28.9 / +8.4
+   * - clock mean arrival, ``clk`` SS (ps)
+     - 327
+     - 272
+   * - clock-layer findings
+     - 36
+     - 0
+   * - static drop, worst rail (%)
+     - 1.49
+     - 1.42
+   * - synthesized cells
+     - 52,129
+     - 53,290
+   * - ``retired_per_kcycle``
+     - 628
+     - 632
+   * - ``hit_command_cycles``
+     - 8.00 (idle hits only)
+     - 8.00 (one lost arbitration included; idle 6.04 to 7.00)
+   * - mutants caught, all / control
+     - 28 of 30 / 14 of 20
+     - 28 of 30 / 15 of 20
+   * - power, workload at TT (mW)
+     - 76.4
+     - 76.5
+
+The clock's mean arrival fell from 327 to 272 ps. Run ``layers``, on the old
+RTL with the trunk step, still read 328 ps, so the change comes with the new
+netlist's placement and tree and not with the trunk layers; the tree settings
+did not change. The run took 62 minutes of sign-off on 8
+jobs after 9 minutes of synthesis and layout.
+

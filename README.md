@@ -14,41 +14,43 @@ The block is one flat level on ASAP7 at 800 MHz, with 12 SRAM macros and about
 
 ## Status
 
-The whole sign-off passes: run `final` (`make signoff SIGNOFF_FLAGS=--record`
-on commit `38a5dd2`, RTL frozen at `1496b06`) gave **SIGNOFF PASS** with 28
-checks passed in both modes at every corner, and its figures are recorded in
-`runs/signoff.csv`. The design is **not yet signed off**, because one of the
-project's own checks fails: 36 places where clock wiring above the final
-buffer level runs below M5 (`signoff/pending`). The other own checks pass. The
-runs and their records are in [runs/](runs/index.rst), a report excerpt in
-[runs/excerpts/signoff_final.txt](runs/excerpts/signoff_final.txt), and the
-verification results in [doc/verification.rst](doc/verification.rst).
+The slice is signed off. Run `review2` (`make signoff SIGNOFF_FLAGS=--record`
+on a clean checkout of commit `3a1ccb8`) gave **SIGNOFF PASS** with 28 checks
+passed in both modes at every corner, and every own check passed after it.
+Its figures are recorded in `runs/signoff.csv` and an excerpt of the run is in
+[runs/excerpts/signoff_review2.txt](runs/excerpts/signoff_review2.txt). The RTL
+changed after the first sign-off for a second review of the plan (R10 to R15
+in [doc/design_review.rst](doc/design_review.rst)), and the clock trunks now
+keep to M5 to M7. The runs and their records are in [runs/](runs/index.rst),
+and the verification results in [doc/verification.rst](doc/verification.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS with OCV and aging | >= 0 | +32.6 ps | final |
-| Setup, func, FF / shift, SS | >= 0 | +259 ps / +516 ps | final |
-| Hold, slow and fast corners | >= 0 | +26.6 ps (SS), +8.0 ps (FF) | final |
-| Core clock insertion delay, SS with aging | <= 350 ps (target 300) | 327 ps mean arrival (sign-off); 242 ps mean, 274 ps worst register (own check, OCV and aging on clock cells) | final |
-| Clock skew | | 34 ps | final |
-| Clock slew | <= 60 ps | 28.7 ps | final |
-| Data transition | <= 100 ps | met | final |
-| Clock nets above the final buffer level on M5 to M7 | all | 36 findings below M5 | final, own check |
-| SLVT share | <= 25% | 6.6% (flops and clock cells LVT) | final, own check |
-| Static IR drop | <= 2% per rail | 1.49% | final |
-| DRC, LVS, routing | clean | 0 violations, LVS pass | final |
-| Scan flush, 8 chains | pass | pass | final, own check |
-| Retired requests per kcycle | >= 600 | 628 | final, bench workload |
-| Hit to DRAM command | <= 8 cycles | 8.00 | final, bench latency |
-| Mutants caught | 26 of 30, 14 of 20 | pass | final |
-| Gate-level runs | all pass | 24 of 24 | final |
-| Cells (synthesis) | about 48,000 | 52,129 | final |
-| Outline | 52%, 1.3:1 | 51.6%, 1.308 | final, own check |
-| Power (workload, TT) | | 76.4 mW | final |
+| Setup, func, SS with OCV and aging | >= 0 | +33.1 ps | review2 |
+| Setup, func, FF / shift, SS | >= 0 | +249.5 ps / +524.2 ps | review2 |
+| Hold, slow and fast corners | >= 0 | +28.9 ps (SS), +8.4 ps (FF) | review2 |
+| Core clock insertion delay, SS with aging | <= 350 ps (target 300) | 272 ps mean arrival (sign-off); 221 ps mean, 246 ps worst register (own check, OCV and aging on clock cells) | review2 |
+| Clock skew | | 31 ps | review2 |
+| Clock slew | <= 60 ps | 29.7 ps | review2 |
+| Data transition | <= 100 ps | met | review2 |
+| Clock nets above the final buffer level on M5 to M7 | all | all 404, 59.6 um of pin access below M5 | review2, own check |
+| SLVT share | <= 25% | 6.1% (flops and clock cells LVT) | review2, own check |
+| Static IR drop | <= 2% per rail | 1.33% VDD, 1.42% VSS | review2 |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | review2 |
+| Scan flush, 8 chains | pass | pass | review2, own check |
+| Retired requests per kcycle | >= 600 | 632 | review2, bench workload |
+| Hit to DRAM command, one lost arbitration included | <= 8 cycles | 8.00 (idle hits 6.04 to 7.00) | review2, bench latency |
+| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | review2 |
+| Gate-level runs | all pass | 24 of 24 | review2 |
+| Cells (synthesis) | about 48,000 | 53,290 | review2 |
+| Outline | 52%, 1.3:1 | 51.7%, 1.306 | review2, own check |
+| Power (workload, TT) | | 76.5 mW | review2 |
 
-The placed setup slack before the clock tree regressed to -175 ps when the
-reset bypass became a kept cell (`runs/place.rst`); the layout closes after
-the tree.
+The hit bound is met in simulation with no margin at the worst `dfi_clk`
+phase, and in silicon the Gray pointer's flight to its first synchronizer
+stage (117 ps at SS) adds to the figure at the phases just past the worst
+one (see [runs/review.rst](runs/review.rst)). The SRAM timing views are
+typical only, so paths through the macros are estimates.
 
 ## Building
 
