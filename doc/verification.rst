@@ -72,8 +72,9 @@ after its domain's reset has been low for eight edges.
 Results
 -------
 
-The figures below come from the sign-off run ``full2`` (``runs/``) and the
-bench runs of commit ``cc5b288``.
+The figures below come from the whole sign-off run ``review2`` on commit
+``3a1ccb8`` (``runs/review.rst``) and from the four-state runs of the same
+commit.
 
 .. list-table::
    :header-rows: 1
@@ -81,22 +82,27 @@ bench runs of commit ``cc5b288``.
    * - Item
      - Result
    * - bench, RTL, twelve runs
-     - pass, about 7 s of simulation together
+     - pass, 10.5 s of simulation together
    * - bench in the four-state simulator
-     - pass (``make bench-four-state``)
+     - 12 of 12 pass (``make bench-four-state``)
    * - gate-level runs, synthesized and final netlists
      - 24 of 24 pass, from three random starts and from all ones
    * - ``retired_per_kcycle``
-     - 628 (goal at least 600)
+     - 632 (goal at least 600)
    * - ``hit_command_cycles``
-     - 8.00 (goal at most 8); the idle hit takes 7.04 to 7.96 cycles, and
-       8.00 at phases of 0 and 1,250 ps, where the edges coincide
+     - 8.00 (goal at most 8), at phases of 0 and 1,250 ps for hits that lost
+       the lookup stage once; idle hits take 6.04 to 7.00 cycles
    * - coverage
-     - pass (99.6% of lines and 96.6% of branches in the bench author's run)
+     - pass, 99.6% of lines and 96.7% of branches
    * - mutants
-     - 28 of 30 caught, 14 of 20 in control logic
+     - 28 of 30 caught, 15 of 20 in control logic
    * - equivalence, synthesized and placed netlists against the RTL
      - proved by the equivalence checker (registers free, scan_en held at 0)
+   * - reference model self-test
+     - pass (``model/rac_ref.py --selftest``)
+   * - protocol models
+     - pass, and both fail on the order property with the line refusal
+       switched off (:doc:`models`)
 
 Known weaknesses
 ----------------
@@ -108,10 +114,11 @@ specification fixes:
   ready logic, and ``home_lost`` set more often than needed. The second only
   lets home-agent requests win earlier, which the specification leaves free.
 - ``rac_pending``: ``victim_vector[14]`` stuck at 0 for the victim tag field,
-  ``c0_valid`` clearing one cycle into reset, and the ``was_clean`` and
-  ``phase`` fields of an entry, which are written at allocation before any read.
-- ``rac_apb_regs``: ``core_select`` and ``core_read``, which are latched again
-  at the start of every access.
+  ``victim_vector[26]`` for the ``was_clean`` field, ``c0_valid`` clearing one
+  cycle into reset, and the ``phase`` reset, whose fields are written at
+  allocation before any read.
+- ``rac_apb_regs``: ``core_select``, which is latched again at the start of
+  every access.
 
 The bench does not reach a PLRU parity error from the ports, the wrap of the
 32-bit counters, or DRAM errors on FILL, WRITEBACK, probe and victim reads
@@ -120,10 +127,13 @@ RTL simulation, two of the design's own assertions (``write_queue_bound`` in
 ``rac_tag_pipe`` and ``replay_never_overflows`` in ``rac_intake``) fire before
 reset has acted; sign-off's gate-level runs carry no assertions and pass. In
 the four-state simulator the assertion ``command_then_update`` in
-``rac_tag_pipe`` fires in two ``r5_core_reset_one_edge`` cases of
-``test=reset_core``, at a core reset one edge long; the run fails for that
-alone, its cause is not yet found, and it failed the same way before the
-changes of R10 to R15. The Verilator runs of sign-off do not report it.
+``rac_tag_pipe`` fired in two one-edge core reset cases of
+``test=reset_core``, because ``disable iff`` reads the reset's current value,
+which such a reset has already dropped at the edge that clears P4. The
+assertion now also requires the sampled reset low (``81b8565``). The same
+four-state run of ``2ef447e`` also sent a DRAM command with unwritten data
+after a core reset; it has not recurred since the DFI command port changed
+(``35b36bf``), and its cause in the old port register was not traced.
 
 The random runs never took a request after the RETRY of its line, so the line
 refusal is exercised by the directed cases alone. Two counterexamples of the
