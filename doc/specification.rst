@@ -407,4 +407,5 @@ The RTL was frozen at commit ``1496b06``, the last change that a sign-off report
 asked for (the reset bypass cell, from the crossing check). From that commit on,
 CI also runs coverage, and an RTL change needs a reason from a report, a review
 or a failing test. The second review of the plan (R10 to R15 in
-:doc:`design_review`) changed it at ``057334b`` and ``35b36bf``.
+:doc:`design_review`) changed it at ``35b36bf``, ``057334b``, ``895a0cc`` and
+``33cc324``, and a four-state run changed one assertion at ``81b8565``.
