@@ -114,3 +114,9 @@ min = 600
 [[goal]]
 figure = "bench_hit_command_cycles"
 max = 8
+
+# outline at RTL freeze: 52% starting utilization, 1.3 times as tall as wide
+[[goal]]
+figure = "die_area_um2"
+min = 70000
+max = 74500
