@@ -1,6 +1,7 @@
 module rac_async_fifo #(
-  parameter int WIDTH      = 8,
-  parameter int DEPTH_LOG2 = 3
+  parameter int WIDTH                  = 8,
+  parameter int DEPTH_LOG2             = 3,
+  parameter int WRITE_POINTER_DELAY_PS = 0
 ) (
   input  logic             write_clk,
   input  logic             write_rst,
@@ -15,6 +16,9 @@ module rac_async_fifo #(
   output logic [WIDTH-1:0] read_data,
   output logic [WIDTH-1:0] read_data_next
 );
+
+  timeunit 1ns;
+  timeprecision 1ps;
 
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int POINTER_WIDTH = DEPTH_LOG2 + 1;
@@ -33,6 +37,7 @@ module rac_async_fifo #(
   logic [POINTER_WIDTH-1:0] write_binary;
   logic [POINTER_WIDTH-1:0] write_binary_next;
   logic [POINTER_WIDTH-1:0] write_gray;
+  logic [POINTER_WIDTH-1:0] write_gray_arrived;
   logic [POINTER_WIDTH-1:0] write_gray_synced;
   logic                     write_push;
 
@@ -87,11 +92,20 @@ module rac_async_fifo #(
     end
   end
 
+  // Simulation delays the write pointer into the first stage by its flight
+  // time and the stage's setup, which it would otherwise leave out. Synthesis
+  // ignores the delay.
+  if (WRITE_POINTER_DELAY_PS > 0) begin : g_pointer_flight
+    assign #(WRITE_POINTER_DELAY_PS * 1ps) write_gray_arrived = write_gray;
+  end else begin : g_pointer_direct
+    assign write_gray_arrived = write_gray;
+  end
+
   rac_sync #(
     .WIDTH(POINTER_WIDTH)
   ) u_write_pointer_sync (
     .clk(read_clk),
-    .d  (write_gray),
+    .d  (write_gray_arrived),
     .q  (write_gray_synced)
   );
 

@@ -34,6 +34,7 @@ module rac_intake
   input  logic                   home_credit,
   input  logic                   link_credit,
   input  logic                   probe_resources,
+  input  logic                   command_starved,
 
   output logic                   grant_write,
   output logic                   grant_lookup,
@@ -56,7 +57,10 @@ module rac_intake
   request_t               head [3];
   logic [ENTRY_WIDTH-1:0] owner [DEPTH];
   logic [2:0]             eligible;
-  logic                   home_lost;
+  logic                   others_lost;
+  logic                   turn_start;
+  logic [2:0]             turn_countdown;
+  logic                   turn;
   logic                   storage_clk [3];
   logic                   home_ready;
   logic                   probe_ready;
@@ -79,13 +83,16 @@ module rac_intake
   assign replay_count = count[REPLAY];
 
   // Ready comes from a register, so it follows the enable a cycle late. A
-  // request taken in that cycle waits in its queue.
+  // request taken in that cycle waits in its queue. Home-agent ready also
+  // falls after another source lost P0, so that the home queue drains, and
+  // before a command-queue turn, so that the turn never delays a fresh head.
   always_ff @(posedge clk) begin
     if (rst) begin
       home_ready <= 1'b0;
       probe_ready <= 1'b0;
     end else begin
-      home_ready <= accept_enable & (count[HOME] + 3'(push[HOME]) - 3'(pop[HOME]) != 3'(DEPTH));
+      home_ready <= accept_enable & (count[HOME] + 3'(push[HOME]) - 3'(pop[HOME]) != 3'(DEPTH))
+                  & ~others_lost & ~turn_start;
       probe_ready <= accept_enable & (count[PROBE] + 3'(push[PROBE]) - 3'(pop[PROBE]) != 3'(DEPTH));
     end
   end
@@ -187,30 +194,39 @@ module rac_intake
   assign eligible[REPLAY] = head_valid[REPLAY] & ~set_hazard[REPLAY] & write_queue_credit
                           & (head[REPLAY].port == PORT_LINK ? link_credit : home_credit);
 
-  // Tag writes go first, but a home-agent request that lost once wins the
-  // next cycle in which it is eligible, so the write queue cannot hold it off.
+  // An eligible home-agent head always wins, so a hit is never held off by
+  // tag writes, replays or probes. The command-queue turn leaves P0 without a
+  // lookup, so that P3 has no hit command three cycles later.
   always_comb begin
     pop[HOME] = 1'b0;
     pop[PROBE] = 1'b0;
     pop[REPLAY] = 1'b0;
     grant_write = 1'b0;
-    if (home_lost && eligible[HOME])
+    if (eligible[HOME] && !turn)
       pop[HOME] = 1'b1;
     else if (write_queue_pending)
       grant_write = 1'b1;
-    else if (eligible[REPLAY])
+    else if (eligible[REPLAY] && !turn)
       pop[REPLAY] = 1'b1;
-    else if (eligible[PROBE])
+    else if (eligible[PROBE] && !turn)
       pop[PROBE] = 1'b1;
-    else if (eligible[HOME])
-      pop[HOME] = 1'b1;
   end
+
+  assign others_lost = pop[HOME] & (write_queue_pending | eligible[REPLAY] | eligible[PROBE]);
+
+  // command-queue turn
+  // Ready is low in the cycle after the start and P0 is empty in the one after
+  // that. The countdown keeps the next start until the freed P3 slot has passed.
+  assign turn_start = command_starved & (turn_countdown == 3'd0);
+  assign turn = (turn_countdown == 3'd4);
 
   always_ff @(posedge clk) begin
     if (rst)
-      home_lost <= 1'b0;
-    else
-      home_lost <= (home_lost | eligible[HOME]) & ~pop[HOME];
+      turn_countdown <= '0;
+    else if (turn_start)
+      turn_countdown <= 3'd5;
+    else if (turn_countdown != 3'd0)
+      turn_countdown <= turn_countdown - 3'd1;
   end
 
   assign grant_lookup = pop[HOME] | pop[PROBE] | pop[REPLAY];
@@ -228,5 +244,11 @@ module rac_intake
 
   one_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0({grant_write, pop[HOME], pop[PROBE], pop[REPLAY]}));
+  home_head_granted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    eligible[HOME] && !turn |-> pop[HOME]);
+  fresh_home_head_granted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    push[HOME] && tail[HOME] == 3'd0 |=> !eligible[HOME] || pop[HOME]);
+  no_lookup_in_turn: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    turn |-> !grant_lookup);
 
 endmodule

@@ -28,6 +28,7 @@ module rac_merge
   output logic                   cmd_valid,
   input  logic                   cmd_ready,
   output logic [71:0]            cmd_data,
+  output logic                   command_starved,
 
   // responses
   input  logic                   p4_response_valid,
@@ -65,6 +66,7 @@ module rac_merge
   output logic                   event_probe
 );
 
+  localparam int COMMAND_PATIENCE = 4;
   localparam int COMMAND_DEPTH = 2;
   localparam int RESPONSE_DEPTH = 8;
   localparam int HOME = 0;
@@ -86,7 +88,8 @@ module rac_merge
   logic [1:0] command_count;
   logic       command_push;
   logic       command_pop;
-  logic       command_lost;
+  logic       command_overtaken;
+  logic [2:0] command_wait;
   logic       command_open;
   logic       select_queue;
   logic       command_queue_clk;
@@ -116,10 +119,10 @@ module rac_merge
   logic [3:0]                home_after;
   logic                      barrier_first;
 
-  // DRAM commands: a read hit goes first, unless the queue lost last cycle
+  // DRAM commands: a P3 hit command always goes first
   assign command_open = dram_ready & ~dram_lost;
   assign command_head = command_queue[command_read_pointer];
-  assign select_queue = (command_count != 2'd0) & (command_lost | ~hit_command_valid);
+  assign select_queue = (command_count != 2'd0) & ~hit_command_valid;
   assign command_selected = select_queue ? command_head
                           : '{op: hit_command_op, entry: hit_command_entry, set: hit_command_set, way: hit_command_way};
 
@@ -149,16 +152,30 @@ module rac_merge
       command_count <= '0;
       command_read_pointer <= 1'b0;
       command_write_pointer <= 1'b0;
-      command_lost <= 1'b0;
     end else begin
       command_count <= command_count + 2'(command_push) - 2'(command_pop);
       if (command_push)
         command_write_pointer <= ~command_write_pointer;
       if (command_pop)
         command_read_pointer <= ~command_read_pointer;
-      command_lost <= (command_count != 2'd0) & ~command_pop & hit_command_valid;
     end
   end
+
+  // A head that has lost the crossing to hit commands in four cycles asks the
+  // arbiter for a turn, a P0 cycle without a lookup. The count saturates, so
+  // a turn whose slot finds the crossing full is asked for again.
+  assign command_overtaken = (command_count != 2'd0) & hit_command_valid & command_open & cmd_ready;
+  assign command_starved = (command_wait == 3'(COMMAND_PATIENCE));
+
+  always_ff @(posedge clk) begin
+    if (rst || dram_lost || command_pop)
+      command_wait <= '0;
+    else if (command_overtaken && !command_starved)
+      command_wait <= command_wait + 3'd1;
+  end
+
+  hit_command_first: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    hit_command_valid && command_open && cmd_ready |-> hit_command_taken);
 
   // response queues, P4 first and the completion second in one cycle
   assign push_first[HOME] = (p4_response_valid & (p4_response_port == PORT_HOME))

@@ -180,6 +180,7 @@ module rac_slice
   logic                   cmd_valid;
   logic                   cmd_ready;
   logic [71:0]            cmd_data;
+  logic                   command_starved;
   logic                   cpl_valid;
   logic                   cpl_ready;
   logic [31:0]            cpl_data;
@@ -261,6 +262,7 @@ module rac_slice
     .home_credit        (home_credit),
     .link_credit        (link_credit),
     .probe_resources    (probe_resources),
+    .command_starved    (command_starved),
     .grant_write        (grant_write),
     .grant_lookup       (grant_lookup),
     .grant_replay       (grant_replay),
@@ -502,6 +504,7 @@ module rac_slice
     .cmd_valid                  (cmd_valid),
     .cmd_ready                  (cmd_ready),
     .cmd_data                   (cmd_data),
+    .command_starved            (command_starved),
     .p4_response_valid          (p4_response_valid),
     .p4_response_port           (p4_response_port),
     .p4_response_barrier        (p4_response_barrier),
