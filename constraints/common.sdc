@@ -119,6 +119,14 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks dfi_clk] -
 set_false_path -hold -from [get_clocks clk] -to [get_clocks dfi_clk]
 set_false_path -hold -from [get_clocks dfi_clk] -to [get_clocks clk]
 
+# command write pointer
+set pointer_flops [get_cells {u_dfi_bridge.u_command_fifo.write_gray*}]
+set pointer_first_stage [get_cells {u_dfi_bridge.u_command_fifo.u_write_pointer_sync.first_stage*}]
+# a READ hit's latency bound counts this pointer's flight to the first stage,
+# so the flight gets 250 ps in place of a period (117 ps routed at SS), and the
+# simulation delays the pointer by this bound plus the stage's setup
+set_max_delay -ignore_clock_latency 250 -from $pointer_flops -to $pointer_first_stage
+
 # clk and pclk are asynchronous: the APB access, the configuration copy, the
 # counter snapshot and the error log move under synchronized request and
 # acknowledge levels, with their data held stable meanwhile
