@@ -47,3 +47,7 @@ foreach entry $plain {
   $inst setPlacementStatus $status
 }
 utl::info FLW 913 "swapped [llength $plain] registers to SDFH"
+
+# Timing exceptions that name a register lose it when its cell is rebuilt, and
+# the flow would drop them until the clock tree, so the constraints are read again.
+source $::env(FUNC_SDC)
