@@ -21,6 +21,10 @@ HA, LL = "ha", "ll"
 SET_BITS = 11
 WAYS = 8
 
+# probes between their lookup and their response, and deferred slots that READs
+# and WRITEBACKs leave for them
+PROBE_LIMIT = 8
+
 
 class Entry:
     def __init__(self, line):
@@ -31,6 +35,7 @@ class Entry:
         self.victim = None
         self.waiters = collections.deque()
         self.refuse_waiters = False
+        self.owed = {}
 
 
 class Slice:
@@ -38,6 +43,9 @@ class Slice:
 
     Every method returns the events it caused as tuples:
     ("response", port, fields), ("command", op, tag, address), ("tag_write", set, way).
+
+    A port in held has no room in its response queue. Its requests wait, and a
+    completion's response to it is owed by the entry until release().
     """
 
     def __init__(self, entries=48, deferred=128, sets=1 << SET_BITS, carve_base=0):
@@ -51,6 +59,8 @@ class Slice:
         self.deferred_used = 0
         self.replays = collections.deque()
         self.untaken = []
+        self.held = set()
+        self.probes = 0
 
     # A core reset clears the tables and takes the configuration again from
     # the APB registers, which keep what software wrote.
@@ -131,25 +141,76 @@ class Slice:
     def command(self, op, number, frame):
         return ("command", op, number, self.frame_address(*frame))
 
+    # An entry passes to its head waiter unless it owes that waiter's port a
+    # response or the port has no room; it is freed once it has no waiters and
+    # owes nothing.
     def retire(self, number, refused=False):
         entry = self.pending[number]
         entry.refuse_waiters = entry.refuse_waiters or refused
+        entry.last_job = entry.job
+        entry.job = "retired"
+        self.advance(number)
+
+    def advance(self, number):
+        entry = self.pending[number]
+        if entry.job != "retired":
+            return
         if entry.waiters:
+            port = entry.waiters[0]["port"]
+            if port in entry.owed or port in self.held:
+                return
             entry.owner = entry.waiters.popleft()
             self.deferred_used -= 1
             if entry.frame is not None:
                 set_index, way = entry.frame
-                if entry.job == "victim_read" or self.tags[set_index][way][1] == INVALID:
+                if entry.last_job == "victim_read" or self.tags[set_index][way][1] == INVALID:
                     entry.frame = None
             entry.job = "replay"
             entry.victim = None
             self.replays.append(number)
-        else:
+        elif not entry.owed:
             del self.pending[number]
+
+    # responses to a held port that a completion produced stay in the entry
+    def settle(self, number, events):
+        kept = []
+        for event in events:
+            if event[0] == "response" and event[1] in self.held and number is not None:
+                self.pending[number].owed[event[1]] = event
+            else:
+                kept.append(event)
+        return kept
+
+    # probes are counted from their lookup to their response
+    def count(self, events):
+        self.probes -= sum(1 for event in events if event[0] == "response" and event[1] == LL)
+        return events
+
+    def hold(self, port):
+        self.held.add(port)
+
+    def release(self, port):
+        self.held.discard(port)
+        events = []
+        for number in sorted(self.pending):
+            entry = self.pending[number]
+            if port in entry.owed:
+                events.append(entry.owed.pop(port))
+        for number in sorted(self.pending):
+            self.advance(number)
+        return self.count(events)
 
     # arrival at the lookup stage; returns None when a probe must wait in its queue
     # (sent_early: sent before the home agent took a RETRY that is now taken)
     def request(self, op, line, ident=0, port=HA, sent_early=False):
+        if port in self.held or (port == LL and self.probes >= PROBE_LIMIT):
+            return None
+        events = self.lookup_request(op, line, ident, port, sent_early)
+        if events is not None and port == LL:
+            self.probes += 1
+        return self.count(events) if events is not None else None
+
+    def lookup_request(self, op, line, ident, port, sent_early):
         request = {"op": op, "line": line, "id": ident, "port": port}
         number = self.entry_of(line)
 
@@ -173,10 +234,14 @@ class Slice:
             return [self.response(LL, request, ERROR, cause=2)]
 
         if number is not None:
-            if self.deferred_used == self.deferred_count:
-                return self.refuse(request) if port == HA else None
+            free_slots = self.deferred_count - self.deferred_used
+            if port == HA and free_slots <= PROBE_LIMIT:
+                return self.refuse(request)
+            if free_slots == 0:
+                return None
             self.pending[number].waiters.append(request)
             self.deferred_used += 1
+            self.advance(number)
             return []
 
         if port == HA and self.free_entries() < 2:
@@ -191,7 +256,9 @@ class Slice:
     def replay(self):
         if not self.replays:
             return []
-        number = self.replays.popleft()
+        return self.count(self.replay_lookup(self.replays.popleft()))
+
+    def replay_lookup(self, number):
         entry = self.pending[number]
         request = entry.owner
         # a waiting READ or WRITEBACK needs a free entry for a possible DIRTY
@@ -284,6 +351,9 @@ class Slice:
 
     # DRAM completion with the command's tag
     def complete(self, number, error=False):
+        return self.count(self.completion(number, error))
+
+    def completion(self, number, error):
         entry = self.pending[number]
         request = entry.owner
         set_index, tag = self.split(entry.line)
@@ -296,6 +366,7 @@ class Slice:
                 events.append(self.response(port, request, ERROR, cause=1))
             entry.frame = None if job != "victim_read" else entry.frame
             self.release_victim(number, events)
+            events = self.settle(number, events)
             self.retire(number)
             return events
 
@@ -323,6 +394,7 @@ class Slice:
             events.append(self.response(HA, request["fill"], FILL_DONE, way=entry.frame[1]))
         else:
             raise RuntimeError("completion for entry %d in state %s" % (number, job))
+        events = self.settle(number, events)
         self.retire(number)
         return events
 
@@ -401,10 +473,68 @@ def selftest():
     model.request(READ, (0x1 << SET_BITS) | 1, 1)
     check("one free entry gives RETRY", responses(model.request(READ, (0x2 << SET_BITS) | 2, 2))[0]["status"] == RETRY)
     check("probe takes the last entry", responses(model.request(SHARE, (0x3 << SET_BITS) | 2, 3, LL))[0]["status"] == PRB_MISS)
-    model.request(READ, (0x1 << SET_BITS) | 1, 4)
-    check("full deferred queue gives RETRY",
+    check("READ refused with the probes' deferred slots alone free",
           responses(model.request(READ, (0x1 << SET_BITS) | 1, 5))[0]["status"] == RETRY)
-    check("probe waits on a full deferred queue", model.request(SHARE, (0x1 << SET_BITS) | 1, 6, LL) is None)
+    check("probe waits on a full deferred queue", model.request(SHARE, (0x1 << SET_BITS) | 1, 6, LL) == [])
+    check("probe waits on a full deferred queue", model.request(SHARE, (0x1 << SET_BITS) | 1, 7, LL) is None)
+
+    # probes are limited, READs keep the probes' deferred slots
+    model = Slice(entries=48, deferred=PROBE_LIMIT + 1, sets=8)
+    for n in range(PROBE_LIMIT):
+        model.tags[n % 8][n // 8] = (0x500 + n, DIRTY)
+        check("probe of a DIRTY line reads it",
+              commands(model.request(SHARE, ((0x500 + n) << SET_BITS) | (n % 8), n, LL))[0][0] == DRAM_READ)
+    check("probe beyond the limit waits", model.request(SHARE, (0x600 << SET_BITS) | 1, 9, LL) is None)
+    model.request(READ, (0x700 << SET_BITS) | 2, 10)
+    check("READ defers with more than the probes' slots free", model.request(READ, (0x700 << SET_BITS) | 2, 11) == [])
+    check("READ refused with the probes' slots alone free",
+          responses(model.request(READ, (0x700 << SET_BITS) | 2, 12))[0]["status"] == RETRY)
+
+    # home agent holds its responses: the probe behind a fill is answered, the
+    # FILL_DONE waits for the port
+    model = Slice(sets=8)
+    line_a = (0x51 << SET_BITS) | 3
+    entry = responses(model.request(READ, line_a, 1))[0]["entry"]
+    check("probe behind the fill waits", model.request(SHARE, line_a, 2, LL) == [])
+    model.request(FILL, line_a, 3)
+    model.hold(HA)
+    check("FILL_DONE owed while the home agent holds", responses(model.complete(entry)) == [])
+    events = model.replay()
+    check("probe answered while the home agent holds", [r["status"] for r in responses(events)] == [PRB_CLEAN])
+    check("entry kept while it owes", model.entry_of(line_a) is not None)
+    check("home request waits while the home agent holds", model.request(READ, line_a, 4) is None)
+    events = model.release(HA)
+    check("FILL_DONE queued at the release", [r["status"] for r in responses(events)] == [FILL_DONE])
+    check("tables drain after the release", not model.pending and model.deferred_used == 0)
+
+    # link layer holds its responses: the READ behind a DIRTY probe read is answered
+    model = Slice(sets=8)
+    line_b = (0x52 << SET_BITS) | 4
+    model.tags[4][1] = (0x52, DIRTY)
+    probe = commands(model.request(SHARE, line_b, 1, LL))[0][1]
+    check("READ behind the probe read waits", model.request(READ, line_b, 2) == [])
+    model.hold(LL)
+    check("PRB_DIRTY owed while the link layer holds", responses(model.complete(probe)) == [])
+    check("READ hits while the link layer holds", commands(model.replay())[0][0] == DRAM_READ)
+    check("HIT while the link layer holds", [r["status"] for r in responses(model.complete(probe))] == [HIT])
+    check("probe waits while the link layer holds", model.request(SHARE, (0x53 << SET_BITS) | 4, 3, LL) is None)
+    events = model.release(LL)
+    check("PRB_DIRTY queued at the release", [r["status"] for r in responses(events)] == [PRB_DIRTY])
+    check("entry freed after the release", not model.pending)
+
+    # a waiter of the held port waits for the owed response, in order
+    model = Slice(sets=8)
+    line_c = (0x54 << SET_BITS) | 5
+    model.tags[5][2] = (0x54, CLEAN)
+    hit = commands(model.request(READ, line_c, 1))[0][1]
+    check("WRITEBACK behind the hit waits", model.request(WRITEBACK, line_c, 2) == [])
+    model.hold(HA)
+    check("HIT owed", responses(model.complete(hit)) == [])
+    check("same-port waiter not handed over", not model.replays)
+    events = model.release(HA)
+    check("HIT first", [r["status"] for r in responses(events)] == [HIT])
+    check("WRITEBACK after the HIT", commands(model.replay())[0][0] == DRAM_WRITE)
+    check("WB_DONE", [r["status"] for r in responses(model.complete(hit))] == [WB_DONE])
 
     # a RETRY keeps the order of its line: WRITEBACK A refused for want of
     # entries, READ A sent before the RETRY was taken is refused too, other
