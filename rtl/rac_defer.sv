@@ -21,6 +21,7 @@ module rac_defer
   output logic [ENTRY_WIDTH-1:0] replay_entry,
 
   output logic [ENTRIES-1:0]     list_nonempty,
+  output logic [ENTRIES-1:0]     head_port,
   output logic [7:0]             free_slots
 );
 
@@ -38,6 +39,7 @@ module rac_defer
   logic [SLOT_WIDTH-1:0] pop_slot;
   logic                  pop;
   logic [SLOT_WIDTH-1:0] next_slot [SLOTS];
+  logic [SLOTS-1:0]      next_port;
   logic [SLOT_WIDTH-1:0] head [ENTRIES];
   logic [SLOT_WIDTH-1:0] tail [ENTRIES];
   logic [63:0]           low_write;
@@ -108,9 +110,13 @@ module rac_defer
     .gated_clk  (links_clk)
   );
 
+  // each link also keeps the port of the request it points to, so the
+  // pending table knows the port of every list head without an SRAM read
   always_ff @(posedge links_clk) begin
-    if (list_nonempty[bounded(append_entry)])
+    if (list_nonempty[bounded(append_entry)]) begin
       next_slot[tail[bounded(append_entry)]] <= append_slot;
+      next_port[tail[bounded(append_entry)]] <= append_request.port;
+    end
   end
 
   // list ends
@@ -124,11 +130,15 @@ module rac_defer
   always_ff @(posedge ends_clk) begin
     if (append_valid) begin
       tail[index_t'(append_entry)] <= append_slot;
-      if (!list_nonempty[bounded(append_entry)])
+      if (!list_nonempty[bounded(append_entry)]) begin
         head[index_t'(append_entry)] <= append_slot;
+        head_port[index_t'(append_entry)] <= append_request.port;
+      end
     end
-    if (pop)
+    if (pop) begin
       head[index_t'(pop_entry)] <= next_slot[pop_slot];
+      head_port[index_t'(pop_entry)] <= next_port[pop_slot];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -184,8 +184,9 @@ module rac_intake
 
   assign eligible[HOME] = head_valid[HOME] & ~set_hazard[HOME] & home_credit & write_queue_credit;
   assign eligible[PROBE] = head_valid[PROBE] & ~set_hazard[PROBE] & link_credit & write_queue_credit & probe_resources;
-  assign eligible[REPLAY] = head_valid[REPLAY] & ~set_hazard[REPLAY] & write_queue_credit
-                          & (head[REPLAY].port == PORT_LINK ? link_credit : home_credit);
+  // A replay's response slot was held for it when its entry was handed over,
+  // so a held port cannot stop the replays of the other port behind it.
+  assign eligible[REPLAY] = head_valid[REPLAY] & ~set_hazard[REPLAY] & write_queue_credit;
 
   // Tag writes go first, but a home-agent request that lost once wins the
   // next cycle in which it is eligible, so the write queue cannot hold it off.

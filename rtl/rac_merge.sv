@@ -32,11 +32,9 @@ module rac_merge
   // responses
   input  logic                   p4_response_valid,
   input  logic                   p4_response_port,
-  input  logic                   p4_response_barrier,
   input  logic [95:0]            p4_response,
   input  logic                   completion_response_valid,
   input  logic                   completion_response_port,
-  input  logic                   completion_response_barrier,
   input  logic [95:0]            completion_response,
 
   // response slots
@@ -44,10 +42,10 @@ module rac_merge
   input  logic                   link_inflight_first,
   input  logic [1:0]             home_inflight_later,
   input  logic [1:0]             link_inflight_later,
-  input  logic [1:0]             completion_inflight_next,
+  input  logic [3:0]             home_held_next,
+  input  logic [3:0]             link_held_next,
   output logic                   home_credit,
   output logic                   link_credit,
-  output logic                   response_room,
 
   output logic                   ha_rsp_valid,
   input  logic                   ha_rsp_ready,
@@ -100,21 +98,13 @@ module rac_merge
   logic [95:0] first_word [2];
   logic [1:0]  push_count [2];
   logic        response_pop [2];
-  logic [4:0]  space_next [2];
+  logic [5:0]  space_next [2];
   logic [3:2]  space_at_least [2];
   logic        response_clk [2];
   logic [95:0] head_word [2];
   logic [RESPONSE_DEPTH-1:0] retry_match;
   logic        home_valid;
   logic        link_valid;
-
-  // probe answers held behind older home-agent responses
-  logic [RESPONSE_DEPTH-1:0] barrier;
-  logic [RESPONSE_DEPTH-1:0] barrier_next;
-  logic [3:0]                ahead [RESPONSE_DEPTH];
-  logic [3:0]                ahead_next [RESPONSE_DEPTH];
-  logic [3:0]                home_after;
-  logic                      barrier_first;
 
   // DRAM commands: a read hit goes first, unless the queue lost last cycle
   assign command_open = dram_ready & ~dram_lost;
@@ -226,70 +216,36 @@ module rac_merge
   assign retry_delivered = response_pop[HOME] & (head_word[HOME][3:0] == STATUS_RETRY);
   assign retry_line = head_word[HOME][53:15];
 
-  // Each lookup in P1 to P4 and each completion in flight holds a slot, so the
-  // P4 and completion pushes never find a queue full. The space is compared
-  // a cycle ahead, less the lookup that is in P1 by then.
-  assign space_next[HOME] = 5'(RESPONSE_DEPTH) - 5'(response_count_next[HOME]) - 5'(home_inflight_later)
-                          - 5'(completion_inflight_next);
-  assign space_next[LINK] = 5'(RESPONSE_DEPTH) - 5'(response_count_next[LINK]) - 5'(link_inflight_later)
-                          - 5'(completion_inflight_next);
+  // Each lookup in P1 to P4, each replay handed over and each owed response on
+  // its way holds a slot. Credit asks for one slot more than the lookup needs,
+  // which covers a completion's response pushed in the same cycle. The space
+  // is compared a cycle ahead, less the lookup that is in P1 by then.
+  assign space_next[HOME] = 6'(RESPONSE_DEPTH) - 6'(response_count_next[HOME]) - 6'(home_inflight_later)
+                          - 6'(home_held_next);
+  assign space_next[LINK] = 6'(RESPONSE_DEPTH) - 6'(response_count_next[LINK]) - 6'(link_inflight_later)
+                          - 6'(link_held_next);
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < 2; q++) begin
       if (rst) begin
         space_at_least[q] <= '1;
       end else begin
-        space_at_least[q][2] <= ~space_next[q][4] & (space_next[q] >= 5'd2);
-        space_at_least[q][3] <= ~space_next[q][4] & (space_next[q] >= 5'd3);
+        space_at_least[q][2] <= ~space_next[q][5] & (space_next[q] >= 6'd2);
+        space_at_least[q][3] <= ~space_next[q][5] & (space_next[q] >= 6'd3);
       end
     end
   end
 
   assign home_credit = home_inflight_first ? space_at_least[HOME][3] : space_at_least[HOME][2];
   assign link_credit = link_inflight_first ? space_at_least[LINK][3] : space_at_least[LINK][2];
-  assign response_room = home_credit & link_credit;
-
-  // A probe that waited behind another request on its line leaves only after
-  // every home-agent response queued before it, so it never overtakes the
-  // FILL_DONE of the fill it waited for.
-  assign home_after = response_count_next[HOME];
-  assign barrier_first = (p4_response_valid & (p4_response_port == PORT_LINK)) ? p4_response_barrier
-                       : completion_response_barrier;
-
-  always_comb begin
-    for (int i = 0; i < RESPONSE_DEPTH; i++) begin
-      if (push_first[LINK] && response_tail[LINK] == 4'(i)) begin
-        barrier_next[i] = barrier_first;
-        ahead_next[i] = home_after;
-      end else if (push_second[LINK] && response_tail[LINK] + 4'd1 == 4'(i)) begin
-        barrier_next[i] = completion_response_barrier;
-        ahead_next[i] = home_after;
-      end else begin
-        barrier_next[i] = barrier[i];
-        ahead_next[i] = ahead[i];
-        if (response_pop[LINK] && i < RESPONSE_DEPTH - 1) begin
-          barrier_next[i] = barrier[i+1];
-          ahead_next[i] = ahead[i+1];
-        end
-        if (response_pop[HOME] && ahead_next[i] != 4'd0)
-          ahead_next[i] = ahead_next[i] - 4'd1;
-      end
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      barrier <= '0;
-      for (int i = 0; i < RESPONSE_DEPTH; i++)
-        ahead[i] <= '0;
       home_valid <= 1'b0;
       link_valid <= 1'b0;
     end else begin
-      barrier <= barrier_next;
-      for (int i = 0; i < RESPONSE_DEPTH; i++)
-        ahead[i] <= ahead_next[i];
       home_valid <= (response_count_next[HOME] != 4'd0);
-      link_valid <= (response_count_next[LINK] != 4'd0) & (~barrier_next[0] | (ahead_next[0] == 4'd0));
+      link_valid <= (response_count_next[LINK] != 4'd0);
     end
   end
 
@@ -300,8 +256,6 @@ module rac_merge
   assign ll_rsp_data = head_word[LINK];
   assign event_probe = response_pop[LINK];
 
-  probe_after_fill: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    response_pop[LINK] && barrier[0] |-> ahead[0] == 4'd0);
   valid_with_data: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (!home_valid || response_count[HOME] != 4'd0) && (!link_valid || response_count[LINK] != 4'd0));
   command_queue_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -60,6 +60,8 @@ module rac_pending
   input  logic                   p4_victim_dirty,
   input  logic [TAG_WIDTH-1:0]   p4_victim_tag,
   input  logic                   p4_victim_allocate,
+  input  logic                   p4_response_valid,
+  input  logic                   p4_response_port,
 
   // tag write done for an entry
   input  logic                   release_valid,
@@ -79,14 +81,18 @@ module rac_pending
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]            cpl_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                   completion_space,
+  input  logic                   write_queue_credit,
   output logic [1:0]             completion_inflight_next,
   input  logic                   dram_lost,
 
+  // completion responses, and owed ones queued later
   output logic                   completion_response_valid,
   output logic                   completion_response_port,
-  output logic                   completion_response_barrier,
   output logic [95:0]            completion_response,
+  input  logic                   home_credit,
+  input  logic                   link_credit,
+  output logic [3:0]             home_held_next,
+  output logic [3:0]             link_held_next,
 
   output logic                   completion_write_valid,
   output logic [SET_WIDTH-1:0]   completion_write_set,
@@ -97,6 +103,7 @@ module rac_pending
 
   // deferred lists
   input  logic [ENTRIES-1:0]     list_nonempty,
+  input  logic [ENTRIES-1:0]     list_head_port,
   input  logic [7:0]             defer_free_slots,
   output logic                   pop_valid,
   output logic [ENTRY_WIDTH-1:0] pop_entry,
@@ -111,8 +118,18 @@ module rac_pending
 
   localparam int COUNT_WIDTH = 7;
   localparam int INDEX_WIDTH = $clog2(ENTRIES);
+  localparam int PROBE_LIMIT = 8;
 
   typedef logic [INDEX_WIDTH-1:0] index_t;
+
+  // what an owed response needs that a later owner of the entry may overwrite
+  typedef struct packed {
+    logic [2:0] status;
+    logic       clean_after;
+    logic [7:0] id;
+    logic [2:0] way;
+    logic [2:0] slice;
+  } owed_t;
 
   // reads with an index from outside the table
   function automatic index_t bounded(input logic [ENTRY_WIDTH-1:0] index);
@@ -135,7 +152,6 @@ module rac_pending
   logic [LINE_WIDTH-1:0]  line [ENTRIES];
   logic [7:0]             id [ENTRIES];
   logic [2:0]             kind [ENTRIES];
-  logic [ENTRIES-1:0]     replayed;
 
   // entry outcome fields
   logic [2:0]             way [ENTRIES];
@@ -149,6 +165,17 @@ module rac_pending
 
   logic [ENTRIES-1:0]     waiting_fill;
   logic [ENTRIES-1:0]     reserved;
+
+  // responses owed to a port that had no room at the completion
+  logic [ENTRIES-1:0]     owed_home;
+  logic [ENTRIES-1:0]     owed_link;
+  logic [ENTRIES-1:0]     owes;
+  owed_t                  owed_home_record [ENTRIES];
+  owed_t                  owed_link_record [ENTRIES];
+  logic [ENTRIES-1:0]     owe_home_vector;
+  logic [ENTRIES-1:0]     owe_link_vector;
+  logic [ENTRIES-1:0]     queued_home_vector;
+  logic [ENTRIES-1:0]     queued_link_vector;
 
   // decoded events
   logic [ENTRIES-1:0]     p1_write_vector;
@@ -180,16 +207,22 @@ module rac_pending
   logic [ENTRY_WIDTH-1:0] lowest_free;
   logic [ENTRY_WIDTH-1:0] highest_free;
   logic [COUNT_WIDTH-1:0] free_count;
-  logic [1:0]             freed;
-  logic [1:0]             freed_late;
+  logic [2:0]             freed;
+  logic [2:0]             freed_late;
   logic [COUNT_WIDTH-1:0] reservations;
   logic [COUNT_WIDTH-1:0] free_count_next;
   logic [COUNT_WIDTH-1:0] spare_next;
   logic [4:1]             spare_at_least;
   logic [1:0]             p1_claims;
   logic [7:0]             slots_next;
-  logic [2:1]             slots_at_least;
+  logic [PROBE_LIMIT+2:1] slots_at_least;
   logic                   defer_available;
+  logic                   home_defer_available;
+  logic [3:0]             probes_in_flight;
+  logic [3:0]             probes_next;
+  logic                   probe_granted;
+  logic [1:0]             probe_answered;
+  logic                   probe_room;
   logic                   new_request_room;
   logic                   replay_room;
   logic                   is_home;
@@ -203,8 +236,34 @@ module rac_pending
   logic [ENTRIES-1:0]     issue_candidates;
   logic [ENTRY_WIDTH-1:0] issue_pick;
   logic                   issue_load;
+  logic [ENTRIES-1:0]     handover_candidates;
   logic [ENTRY_WIDTH-1:0] handover_pick;
+  logic                   handover_port;
+  logic                   handover_home;
+  logic                   handover_link;
+  logic                   handover_wants_home;
+  logic                   handover_wants_link;
   logic                   pop_load;
+  logic [2:0]             replay_held_home;
+  logic [2:0]             replay_held_link;
+  logic [2:0]             replay_held_home_next;
+  logic [2:0]             replay_held_link_next;
+  logic                   replay_entered_home;
+  logic                   replay_entered_link;
+
+  // owed responses taken again through the completion stages
+  logic                   c1_claim_home;
+  logic                   c1_claim_link;
+  logic [ENTRIES-1:0]     reissue_home_candidates;
+  logic [ENTRIES-1:0]     reissue_link_candidates;
+  logic                   reissue_home_ready;
+  logic                   reissue_link_ready;
+  logic                   reissue_port;
+  logic                   reissue_prefer_link;
+  logic [ENTRY_WIDTH-1:0] reissue_pick;
+  logic                   take_reissue;
+  logic [1:0]             reissue_home_next;
+  logic [1:0]             reissue_link_next;
 
   // completion stages
   logic                   take_completion;
@@ -214,7 +273,12 @@ module rac_pending
   logic [ENTRY_WIDTH-1:0] c0_entry;
   logic                   c0_error;
   logic                   c0_scrub;
+  logic                   c0_reissue;
+  logic                   c0_port;
   logic                   c1_valid;
+  logic                   c1_reissue;
+  logic                   c1_port;
+  owed_t                  c1_record;
   logic [ENTRY_WIDTH-1:0] c1_entry;
   logic                   c1_error;
   logic                   c1_scrub;
@@ -229,10 +293,16 @@ module rac_pending
   logic                   c1_victim_dirty;
   logic [TAG_WIDTH-1:0]   c1_victim_tag;
   logic [ENTRY_WIDTH-1:0] c1_partner;
-  logic                   c1_replayed;
   logic                   c1_retire;
   logic                   c1_partner_done;
   logic [3:0]             c1_write_state;
+  logic                   c1_answer_valid;
+  logic                   c1_answer_port;
+  logic [2:0]             c1_answer_status;
+  logic                   c1_answer_room;
+  logic                   c1_owe;
+  owed_t                  c1_answer;
+  owed_t                  answer_fields;
 
   function automatic logic [ENTRIES-1:0] decode(input logic enable, input logic [ENTRY_WIDTH-1:0] index);
     decode = '0;
@@ -258,19 +328,45 @@ module rac_pending
       kind_of = KIND_READ;
   endfunction
 
+  function automatic logic [95:0] answer_word(
+    input logic                  port,
+    input owed_t                 fields,
+    input logic [LINE_WIDTH-1:3] line_key,
+    input logic                  hit,
+    input logic                  old_valid,
+    input logic                  old_dirty,
+    input logic [TAG_WIDTH-1:0]  old_tag
+  );
+    logic [LINE_WIDTH-1:0] address;
+    address = {line_key, fields.slice};
+    if (fields.status == STATUS_ERROR[2:0])
+      answer_word = response_word(STATUS_ERROR, fields.id, address, 3'd0, 1'b0, 1'b0, 1'b0, '0, '0, CAUSE_DRAM);
+    else if (port == PORT_LINK)
+      answer_word = probe_word({1'b0, fields.status}, fields.id, address, fields.way,
+                               fields.clean_after ? STATE_CLEAN : STATE_INVALID);
+    else if (fields.status == STATUS_WB_DONE[2:0])
+      answer_word = response_word(STATUS_WB_DONE, fields.id, address, fields.way, hit, old_valid & ~hit,
+                                  old_dirty & ~hit, hit ? '0 : old_tag, '0, 2'd0);
+    else
+      answer_word = response_word({1'b0, fields.status}, fields.id, address, fields.way, 1'b0, 1'b0, 1'b0,
+                                  '0, '0, 2'd0);
+  endfunction
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_flags
     assign waiting_fill[e] = valid[e] & (phase[e] == PHASE_WAIT_FILL);
     assign reserved[e] = valid[e] & frame_valid[e];
   end
 
-  // retirement: an entry with waiters passes to the head waiter
+  // retirement: an entry with waiters passes to the head waiter, and one
+  // that owes a response stays until the response is queued
   assign retire_vector = decode(p4_update & p4_retire, p4_entry)
                        | decode(c1_retire, c1_entry)
                        | decode(release_valid, release_entry);
   assign p1_append_vector = decode(p1_defer, p1_entry);
   assign keep_vector = list_nonempty | p1_append_vector;
-  assign free_now = retire_vector & ~keep_vector;
-  assign handover_now = retire_vector & keep_vector;
+  assign owes = owed_home | owed_link;
+  assign free_now = (retire_vector | handover_wanted) & ~keep_vector & ~owes & ~owe_home_vector & ~owe_link_vector;
+  assign handover_now = retire_vector & ~free_now;
 
   // An entry freed this cycle is hidden from the check, so a request to its
   // line allocates afresh instead of joining a list that nobody will replay.
@@ -323,15 +419,35 @@ module rac_pending
     end else begin
       for (int k = 1; k <= 4; k++)
         spare_at_least[k] <= (spare_next >= COUNT_WIDTH'(k));
-      for (int k = 1; k <= 2; k++)
+      for (int k = 1; k <= PROBE_LIMIT + 2; k++)
         slots_at_least[k] <= (slots_next >= 8'(k));
     end
   end
 
+  // A new READ or WRITEBACK leaves PROBE_LIMIT deferred slots for probes, and
+  // at most PROBE_LIMIT probes are in the table, so neither port can take all
+  // that the other needs while its own responses are held.
   assign new_request_room = spare_at_least[2 + 32'(p1_claims)];
   assign replay_room = spare_at_least[1 + 32'(p1_claims)];
   assign defer_available = p1_defer ? slots_at_least[2] : slots_at_least[1];
-  assign probe_resources = replay_room & defer_available;
+  assign home_defer_available = p1_defer ? slots_at_least[PROBE_LIMIT + 2] : slots_at_least[PROBE_LIMIT + 1];
+  assign probe_resources = replay_room & defer_available & probe_room;
+
+  // probes from their lookup to their response in the queue
+  assign probe_granted = p0_lookup & ~p0_replay & (p0_request.port == PORT_LINK);
+  assign probe_answered = 2'(p4_response_valid & (p4_response_port == PORT_LINK))
+                        + 2'(completion_response_valid & (completion_response_port == PORT_LINK));
+  assign probes_next = probes_in_flight + 4'(probe_granted) - 4'(probe_answered);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      probes_in_flight <= '0;
+      probe_room <= 1'b1;
+    end else begin
+      probes_in_flight <= probes_next;
+      probe_room <= (probes_next < 4'(PROBE_LIMIT));
+    end
+  end
 
   // p0 decision
   assign is_home = (p0_request.port == PORT_HOME);
@@ -361,7 +477,7 @@ module rac_pending
         p0_protocol_error = ~fill_match;
         p0_entry = match_entry;
       end else if (is_read_or_writeback) begin
-        if (line_refused || !new_request_room || (any_match && !defer_available)) begin
+        if (line_refused || !new_request_room || (any_match && !home_defer_available)) begin
           p0_retry = 1'b1;
         end else if (any_match) begin
           p0_defer = 1'b1;
@@ -478,6 +594,7 @@ module rac_pending
         if (free_now[e]) begin
           valid[e] <= 1'b0;
           frame_valid[e] <= 1'b0;
+          handover_wanted[e] <= 1'b0;
         end
 
         if (handover_now[e]) begin
@@ -515,7 +632,6 @@ module rac_pending
     logic [LINE_WIDTH-1:0]  line_field;
     logic [7:0]             id_field;
     logic [2:0]             kind_field;
-    logic                   replayed_field;
 
     rac_clock_gate u_request_gate (
       .clk        (clk),
@@ -528,19 +644,16 @@ module rac_pending
       if (victim_vector[e]) begin
         line_field <= {p4_victim_tag, set_of(p4_line), p4_line[2:0]};
         kind_field <= KIND_VICTIM;
-        replayed_field <= 1'b0;
       end else begin
         line_field <= p1_request.line;
         id_field <= p1_request.id;
         kind_field <= kind_of(p1_request.port, p1_request.op);
-        replayed_field <= p1_replay;
       end
     end
 
     assign line[e] = line_field;
     assign id[e] = id_field;
     assign kind[e] = kind_field;
-    assign replayed[e] = replayed_field;
 
     // outcome fields
     logic [2:0]             way_field;
@@ -568,11 +681,14 @@ module rac_pending
         if (p4_frame_valid)
           way_field <= p4_way;
         command_op_field <= p4_command_op;
-        writeback_hit_field <= p4_writeback_hit;
         was_clean_field <= p4_was_clean;
-        victim_valid_field <= p4_victim_valid;
-        victim_dirty_field <= p4_victim_dirty;
-        victim_tag_field <= p4_victim_tag;
+        // a probe that owns the entry meanwhile keeps the fields of an owed WB_DONE
+        if (!owed_home[e]) begin
+          writeback_hit_field <= p4_writeback_hit;
+          victim_valid_field <= p4_victim_valid;
+          victim_dirty_field <= p4_victim_dirty;
+          victim_tag_field <= p4_victim_tag;
+        end
       end
     end
 
@@ -584,13 +700,55 @@ module rac_pending
     assign victim_dirty[e] = victim_dirty_field;
     assign victim_tag[e] = victim_tag_field;
     assign partner[e] = partner_field;
+
+    // owed responses
+    logic owed_home_clk;
+    logic owed_link_clk;
+
+    rac_clock_gate u_owed_home_gate (
+      .clk        (clk),
+      .enable     (owe_home_vector[e]),
+      .test_enable(scan_en),
+      .gated_clk  (owed_home_clk)
+    );
+
+    rac_clock_gate u_owed_link_gate (
+      .clk        (clk),
+      .enable     (owe_link_vector[e]),
+      .test_enable(scan_en),
+      .gated_clk  (owed_link_clk)
+    );
+
+    owed_t owed_home_field;
+    owed_t owed_link_field;
+
+    always_ff @(posedge owed_home_clk) begin
+      owed_home_field <= c1_answer;
+    end
+
+    always_ff @(posedge owed_link_clk) begin
+      owed_link_field <= c1_answer;
+    end
+
+    assign owed_home_record[e] = owed_home_field;
+    assign owed_link_record[e] = owed_link_field;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      owed_home <= '0;
+      owed_link <= '0;
+    end else begin
+      owed_home <= (owed_home | owe_home_vector) & ~queued_home_vector;
+      owed_link <= (owed_link | owe_link_vector) & ~queued_link_vector;
+    end
   end
 
   // free count, from registered events only
   always_comb begin
     freed = '0;
     for (int i = 0; i < ENTRIES; i++)
-      freed = freed + 2'(free_now[i]);
+      freed = freed + 3'(free_now[i]);
   end
 
   // Freed entries are counted a cycle late, which only makes the admission
@@ -628,22 +786,53 @@ module rac_pending
   assign issue_set = set_of(line[index_t'(issue_pick)]);
   assign issue_way = way[index_t'(issue_pick)];
 
-  // hand-over: one list head read per cycle
+  // hand-over: one list head read per cycle. A head waiter of a port that the
+  // entry still owes a response waits, so one port's responses to a line stay
+  // in order, while a waiter of the other port goes ahead. The replay gets its
+  // response slot here, so that a held port cannot stop the replay queue.
+  assign handover_candidates = handover_wanted & list_nonempty
+                             & ((list_head_port & ~owed_link & {ENTRIES{link_credit & ~c1_claim_link}})
+                              | (~list_head_port & ~owed_home & {ENTRIES{home_credit & ~c1_claim_home}}));
+
   always_comb begin
     handover_pick = '0;
     for (int i = ENTRIES - 1; i >= 0; i--)
-      if (handover_wanted[i])
+      if (handover_candidates[i])
         handover_pick = ENTRY_WIDTH'(i);
   end
 
-  assign pop_load = (|handover_wanted) & (~pop_valid | pop_ready);
+  assign pop_load = (|handover_candidates) & (~pop_valid | pop_ready);
+  assign handover_port = list_head_port[index_t'(handover_pick)];
+  assign handover_home = pop_load & (handover_port == PORT_HOME);
+  assign handover_link = pop_load & (handover_port == PORT_LINK);
+  assign handover_wants_home = (|(handover_candidates & ~list_head_port)) & (~pop_valid | pop_ready);
+  assign handover_wants_link = (|(handover_candidates & list_head_port)) & (~pop_valid | pop_ready);
 
   always_ff @(posedge clk) begin
     if (rst)
       pop_valid <= 1'b0;
     else if (!pop_valid || pop_ready)
-      pop_valid <= |handover_wanted;
+      pop_valid <= |handover_candidates;
   end
+
+  // replays hold their slot until they reach P1, where the lookup holds it
+  assign replay_entered_home = p1_hold_entry & p1_replay & (p1_request.port == PORT_HOME);
+  assign replay_entered_link = p1_hold_entry & p1_replay & (p1_request.port == PORT_LINK);
+  assign replay_held_home_next = replay_held_home + 3'(handover_home) - 3'(replay_entered_home);
+  assign replay_held_link_next = replay_held_link + 3'(handover_link) - 3'(replay_entered_link);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      replay_held_home <= '0;
+      replay_held_link <= '0;
+    end else begin
+      replay_held_home <= replay_held_home_next;
+      replay_held_link <= replay_held_link_next;
+    end
+  end
+
+  assign home_held_next = 4'(replay_held_home_next) + 4'(reissue_home_next);
+  assign link_held_next = 4'(replay_held_link_next) + 4'(reissue_link_next);
 
   always_ff @(posedge clk) begin
     if (pop_load)
@@ -658,18 +847,53 @@ module rac_pending
         repair_pick = ENTRY_WIDTH'(i);
   end
 
-  assign cpl_ready = completion_space & ~dram_lost;
+  // Completions are taken whenever the tag write queue has room, whatever the
+  // response queues hold, so a held port never stops the completion crossing.
+  assign cpl_ready = write_queue_credit & ~dram_lost;
   assign take_completion = cpl_valid & cpl_ready;
-  assign take_repair = ~take_completion & completion_space & ~dram_lost & (|(lost | scrub));
+  assign take_repair = ~take_completion & write_queue_credit & ~dram_lost & (|(lost | scrub));
   assign completion_inflight_next = 2'(take_completion | take_repair) + 2'(c0_valid);
+
+  // owed responses: lowest entry first, the ports in turn, only under credit
+  // and never in a cycle in which the completion in c1 or a hand-over claims
+  // the same port
+  assign reissue_home_candidates = owed_home & ~decode(c0_reissue & (c0_port == PORT_HOME), c0_entry)
+                                 & ~queued_home_vector;
+  assign reissue_link_candidates = owed_link & ~decode(c0_reissue & (c0_port == PORT_LINK), c0_entry)
+                                 & ~queued_link_vector;
+  assign reissue_home_ready = home_credit & ~c1_claim_home & ~handover_wants_home & (|reissue_home_candidates);
+  assign reissue_link_ready = link_credit & ~c1_claim_link & ~handover_wants_link & (|reissue_link_candidates);
+  assign reissue_port = reissue_link_ready & (~reissue_home_ready | reissue_prefer_link);
+  assign take_reissue = (reissue_home_ready | reissue_link_ready) & ~take_completion & ~take_repair;
+
+  always_comb begin
+    reissue_pick = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--)
+      if (reissue_port ? reissue_link_candidates[i] : reissue_home_candidates[i])
+        reissue_pick = ENTRY_WIDTH'(i);
+  end
+
+  assign reissue_home_next = 2'(take_reissue & (reissue_port == PORT_HOME)) + 2'(c0_reissue & (c0_port == PORT_HOME));
+  assign reissue_link_next = 2'(take_reissue & (reissue_port == PORT_LINK)) + 2'(c0_reissue & (c0_port == PORT_LINK));
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      reissue_prefer_link <= 1'b0;
+    else if (take_reissue)
+      reissue_prefer_link <= (reissue_port == PORT_HOME);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       c0_valid <= 1'b0;
       c1_valid <= 1'b0;
+      c0_reissue <= 1'b0;
+      c1_reissue <= 1'b0;
     end else begin
       c0_valid <= (take_completion & (32'(cpl_data[ENTRY_WIDTH-1:0]) < ENTRIES)) | take_repair;
       c1_valid <= c0_valid;
+      c0_reissue <= take_reissue;
+      c1_reissue <= c0_reissue;
     end
   end
 
@@ -682,15 +906,20 @@ module rac_pending
       c0_entry <= repair_pick;
       c0_error <= 1'b1;
       c0_scrub <= ~lost[index_t'(repair_pick)];
+    end else if (take_reissue) begin
+      c0_entry <= reissue_pick;
+      c0_port <= reissue_port;
     end
   end
 
   // c1: entry fields of the completed command
   always_ff @(posedge clk) begin
-    if (c0_valid) begin
+    if (c0_valid || c0_reissue) begin
       c1_entry <= c0_entry;
       c1_error <= c0_error;
       c1_scrub <= c0_scrub;
+      c1_port <= c0_port;
+      c1_record <= (c0_port == PORT_LINK) ? owed_link_record[bounded(c0_entry)] : owed_home_record[bounded(c0_entry)];
       c1_phase <= phase[bounded(c0_entry)];
       c1_kind <= kind[bounded(c0_entry)];
       c1_line <= line[bounded(c0_entry)];
@@ -702,15 +931,14 @@ module rac_pending
       c1_victim_dirty <= victim_dirty[bounded(c0_entry)];
       c1_victim_tag <= victim_tag[bounded(c0_entry)];
       c1_partner <= partner[bounded(c0_entry)];
-      c1_replayed <= replayed[bounded(c0_entry)];
     end
   end
 
   // c1: response, tag write and retirement
   always_comb begin
-    completion_response_valid = 1'b0;
-    completion_response_port = PORT_HOME;
-    completion_response = '0;
+    c1_answer_valid = 1'b0;
+    c1_answer_port = PORT_HOME;
+    c1_answer_status = STATUS_ERROR[2:0];
     completion_write_valid = 1'b0;
     c1_write_state = STATE_INVALID;
     c1_partner_done = 1'b0;
@@ -724,38 +952,27 @@ module rac_pending
       event_dram_error = c1_error;
       case (c1_kind)
         KIND_READ: begin
-          completion_response_valid = 1'b1;
-          completion_response = c1_error
-            ? response_word(STATUS_ERROR, c1_id, c1_line, 3'd0, 1'b0, 1'b0, 1'b0, '0, '0, CAUSE_DRAM)
-            : response_word(STATUS_HIT, c1_id, c1_line, c1_way, 1'b0, 1'b0, 1'b0, '0, '0, 2'd0);
+          c1_answer_valid = 1'b1;
+          c1_answer_status = c1_error ? STATUS_ERROR[2:0] : STATUS_HIT[2:0];
         end
         KIND_WRITEBACK: begin
-          completion_response_valid = 1'b1;
-          completion_response = c1_error
-            ? response_word(STATUS_ERROR, c1_id, c1_line, 3'd0, 1'b0, 1'b0, 1'b0, '0, '0, CAUSE_DRAM)
-            : response_word(STATUS_WB_DONE, c1_id, c1_line, c1_way, c1_writeback_hit,
-                            c1_victim_valid & ~c1_writeback_hit, c1_victim_dirty & ~c1_writeback_hit,
-                            c1_writeback_hit ? '0 : c1_victim_tag, '0, 2'd0);
+          c1_answer_valid = 1'b1;
+          c1_answer_status = c1_error ? STATUS_ERROR[2:0] : STATUS_WB_DONE[2:0];
           completion_write_valid = c1_error | ~c1_writeback_hit | c1_was_clean;
           c1_write_state = c1_error ? STATE_INVALID : STATE_DIRTY;
           event_writeback = ~c1_error;
         end
         KIND_FILL: begin
-          completion_response_valid = 1'b1;
-          completion_response = c1_error
-            ? response_word(STATUS_ERROR, c1_id, c1_line, 3'd0, 1'b0, 1'b0, 1'b0, '0, '0, CAUSE_DRAM)
-            : response_word(STATUS_FILL_DONE, c1_id, c1_line, c1_way, 1'b0, 1'b0, 1'b0, '0, '0, 2'd0);
+          c1_answer_valid = 1'b1;
+          c1_answer_status = c1_error ? STATUS_ERROR[2:0] : STATUS_FILL_DONE[2:0];
           completion_write_valid = 1'b1;
           c1_write_state = c1_error ? STATE_INVALID : STATE_CLEAN;
           event_fill = ~c1_error;
         end
         KIND_INVALIDATE, KIND_SHARE: begin
-          completion_response_valid = 1'b1;
-          completion_response_port = PORT_LINK;
-          completion_response = c1_error
-            ? response_word(STATUS_ERROR, c1_id, c1_line, 3'd0, 1'b0, 1'b0, 1'b0, '0, '0, CAUSE_DRAM)
-            : probe_word(STATUS_PRB_DIRTY, c1_id, c1_line, c1_way,
-                         (c1_kind == KIND_SHARE) ? STATE_CLEAN : STATE_INVALID);
+          c1_answer_valid = 1'b1;
+          c1_answer_port = PORT_LINK;
+          c1_answer_status = c1_error ? STATUS_ERROR[2:0] : STATUS_PRB_DIRTY[2:0];
           completion_write_valid = ~c1_error;
           c1_write_state = (c1_kind == KIND_SHARE) ? STATE_CLEAN : STATE_INVALID;
         end
@@ -767,7 +984,25 @@ module rac_pending
     end
   end
 
-  assign completion_response_barrier = c1_replayed;
+  // The response goes to its queue when the port has credit. Otherwise the
+  // entry owes it and the completion's other work goes on.
+  assign c1_answer = '{status: c1_answer_status, clean_after: (c1_kind == KIND_SHARE), id: c1_id,
+                       way: c1_way, slice: c1_line[2:0]};
+  assign c1_answer_room = (c1_answer_port == PORT_LINK) ? link_credit : home_credit;
+  assign c1_owe = c1_answer_valid & ~c1_answer_room;
+  assign c1_claim_home = c1_answer_valid & (c1_answer_port == PORT_HOME);
+  assign c1_claim_link = c1_answer_valid & (c1_answer_port == PORT_LINK);
+  assign owe_home_vector = decode(c1_owe & (c1_answer_port == PORT_HOME), c1_entry);
+  assign owe_link_vector = decode(c1_owe & (c1_answer_port == PORT_LINK), c1_entry);
+  assign queued_home_vector = decode(c1_reissue & (c1_port == PORT_HOME), c1_entry);
+  assign queued_link_vector = decode(c1_reissue & (c1_port == PORT_LINK), c1_entry);
+
+  assign answer_fields = c1_reissue ? c1_record : c1_answer;
+  assign completion_response_valid = c1_reissue | (c1_answer_valid & c1_answer_room);
+  assign completion_response_port = c1_reissue ? c1_port : c1_answer_port;
+  assign completion_response = answer_word(completion_response_port, answer_fields, c1_line[LINE_WIDTH-1:3], c1_writeback_hit,
+                                           c1_victim_valid, c1_victim_dirty, c1_victim_tag);
+
   assign c1_retire = c1_valid & ~c1_scrub & ~completion_write_valid;
   assign completion_write_set = set_of(c1_line);
   assign completion_write_way = c1_way;
@@ -784,7 +1019,24 @@ module rac_pending
     new_request_room == (free_count - reservations >= COUNT_WIDTH'(2))
     && replay_room == (free_count - reservations >= COUNT_WIDTH'(1))
     && $countones(~valid) >= 32'(free_count) + 32'(freed_late)
-    && defer_available == (defer_free_slots > 8'(p1_defer)));
+    && defer_available == (defer_free_slots > 8'(p1_defer))
+    && home_defer_available == (defer_free_slots > 8'(PROBE_LIMIT) + 8'(p1_defer))
+    && probe_room == (probes_in_flight < 4'(PROBE_LIMIT)));
+  probes_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    probes_in_flight <= 4'(PROBE_LIMIT));
+  completion_taken_without_response_room: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    write_queue_credit && !dram_lost |-> cpl_ready);
+  owing_entry_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (free_now & (owes | owe_home_vector | owe_link_vector)) == '0
+    && !(p1_allocate && owes[index_t'(p1_entry)])
+    && !(p4_victim_allocate && owes[index_t'(highest_free)]));
+  owed_port_waiter_waits: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    p0_lookup && p0_replay |-> !((p0_request.port == PORT_LINK) ? owed_link[bounded(p0_owner)]
+                                                                   : owed_home[bounded(p0_owner)]));
+  replay_slot_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (!replay_entered_home || replay_held_home != 3'd0) && (!replay_entered_link || replay_held_link != 3'd0));
+  one_owed_answer_per_port: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ((owed_home & owe_home_vector) == '0) && ((owed_link & owe_link_vector) == '0));
   allocated_entry_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     p0_allocate |-> !valid[index_t'(p0_entry)]);
   victim_entry_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)

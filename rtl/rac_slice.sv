@@ -76,7 +76,6 @@ module rac_slice
   logic                   write_queue_credit;
   logic                   home_credit;
   logic                   link_credit;
-  logic                   response_room;
   logic                   probe_resources;
   logic                   grant_write;
   logic                   grant_lookup;
@@ -147,7 +146,6 @@ module rac_slice
   logic                   p4_victim_allocate;
   logic                   p4_response_valid;
   logic                   p4_response_port;
-  logic                   p4_response_barrier;
   logic [95:0]            p4_response;
   logic                   home_inflight_first;
   logic                   link_inflight_first;
@@ -155,12 +153,12 @@ module rac_slice
   logic [1:0]             link_inflight_later;
 
   // completions and tag writes
-  logic                   completion_space;
   logic [1:0]             completion_inflight_next;
   logic                   completion_response_valid;
   logic                   completion_response_port;
-  logic                   completion_response_barrier;
   logic [95:0]            completion_response;
+  logic [3:0]             home_held_next;
+  logic [3:0]             link_held_next;
   logic                   completion_write_valid;
   logic [SET_WIDTH-1:0]   completion_write_set;
   logic [2:0]             completion_write_way;
@@ -186,6 +184,7 @@ module rac_slice
 
   // deferred lists
   logic [PENDING_ENTRIES-1:0] list_nonempty;
+  logic [PENDING_ENTRIES-1:0] list_head_port;
   logic [7:0]                 defer_free_slots;
   logic                       pop_valid;
   logic [ENTRY_WIDTH-1:0]     pop_entry;
@@ -318,6 +317,8 @@ module rac_slice
     .p4_victim_dirty            (p4_victim_dirty),
     .p4_victim_tag              (p4_victim_tag),
     .p4_victim_allocate         (p4_victim_allocate),
+    .p4_response_valid          (p4_response_valid),
+    .p4_response_port           (p4_response_port),
     .release_valid              (release_valid),
     .release_entry              (release_entry),
     .issue_valid                (issue_valid),
@@ -329,13 +330,16 @@ module rac_slice
     .cpl_valid                  (cpl_valid),
     .cpl_ready                  (cpl_ready),
     .cpl_data                   (cpl_data),
-    .completion_space           (completion_space),
+    .write_queue_credit         (write_queue_credit),
     .completion_inflight_next   (completion_inflight_next),
     .dram_lost                  (dram_lost),
     .completion_response_valid  (completion_response_valid),
     .completion_response_port   (completion_response_port),
-    .completion_response_barrier(completion_response_barrier),
     .completion_response        (completion_response),
+    .home_credit                (home_credit),
+    .link_credit                (link_credit),
+    .home_held_next             (home_held_next),
+    .link_held_next             (link_held_next),
     .completion_write_valid     (completion_write_valid),
     .completion_write_set       (completion_write_set),
     .completion_write_way       (completion_write_way),
@@ -343,6 +347,7 @@ module rac_slice
     .completion_write_release   (completion_write_release),
     .completion_write_entry     (completion_write_entry),
     .list_nonempty              (list_nonempty),
+    .list_head_port             (list_head_port),
     .defer_free_slots           (defer_free_slots),
     .pop_valid                  (pop_valid),
     .pop_entry                  (pop_entry),
@@ -353,8 +358,6 @@ module rac_slice
     .event_dram_error           (event_dram_error),
     .entries_used               (entries_used)
   );
-
-  assign completion_space = response_room & write_queue_credit;
 
   rac_defer #(
     .ENTRIES(PENDING_ENTRIES)
@@ -373,6 +376,7 @@ module rac_slice
     .replay_request(replay_request),
     .replay_entry  (replay_entry),
     .list_nonempty (list_nonempty),
+    .head_port     (list_head_port),
     .free_slots    (defer_free_slots)
   );
 
@@ -443,7 +447,6 @@ module rac_slice
     .p4_victim_allocate      (p4_victim_allocate),
     .p4_response_valid       (p4_response_valid),
     .p4_response_port        (p4_response_port),
-    .p4_response_barrier     (p4_response_barrier),
     .p4_response             (p4_response),
     .home_inflight_first     (home_inflight_first),
     .link_inflight_first     (link_inflight_first),
@@ -504,20 +507,18 @@ module rac_slice
     .cmd_data                   (cmd_data),
     .p4_response_valid          (p4_response_valid),
     .p4_response_port           (p4_response_port),
-    .p4_response_barrier        (p4_response_barrier),
     .p4_response                (p4_response),
     .completion_response_valid  (completion_response_valid),
     .completion_response_port   (completion_response_port),
-    .completion_response_barrier(completion_response_barrier),
     .completion_response        (completion_response),
     .home_inflight_first        (home_inflight_first),
     .link_inflight_first        (link_inflight_first),
     .home_inflight_later        (home_inflight_later),
     .link_inflight_later        (link_inflight_later),
-    .completion_inflight_next   (completion_inflight_next),
+    .home_held_next             (home_held_next),
+    .link_held_next             (link_held_next),
     .home_credit                (home_credit),
     .link_credit                (link_credit),
-    .response_room              (response_room),
     .ha_rsp_valid               (ha_rsp_valid),
     .ha_rsp_ready               (ha_rsp_ready),
     .ha_rsp_data                (ha_rsp_data),

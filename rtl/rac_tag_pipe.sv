@@ -82,7 +82,6 @@ module rac_tag_pipe
 
   output logic                   p4_response_valid,
   output logic                   p4_response_port,
-  output logic                   p4_response_barrier,
   output logic [95:0]            p4_response,
   output logic                   home_inflight_first,
   output logic                   link_inflight_first,
@@ -196,7 +195,6 @@ module rac_tag_pipe
   logic                   invalidate_probe;
 
   // p4 registers
-  logic                   p4_replay;
   /* verilator lint_off UNUSEDSIGNAL */
   request_t               p4_request;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -441,7 +439,6 @@ module rac_tag_pipe
 
   // p4 outcome fields
   always_ff @(posedge clk) begin
-    p4_replay <= stage_replay[3];
     p4_request <= stage_request[3];
     p4_entry <= stage_entry[3];
     p4_command_sent <= hit_command_taken;
@@ -506,7 +503,6 @@ module rac_tag_pipe
   // p4 response
   assign p4_response_valid = p4_respond;
   assign p4_response_port = p4_request.port;
-  assign p4_response_barrier = p4_replay & (p4_request.port == PORT_LINK);
 
   always_comb begin
     if (p4_probe_response && !stage_retry[4])
