@@ -191,8 +191,9 @@ module rac_intake
 
   assign eligible[HOME] = head_valid[HOME] & ~set_hazard[HOME] & home_credit & write_queue_credit;
   assign eligible[PROBE] = head_valid[PROBE] & ~set_hazard[PROBE] & link_credit & write_queue_credit & probe_resources;
-  assign eligible[REPLAY] = head_valid[REPLAY] & ~set_hazard[REPLAY] & write_queue_credit
-                          & (head[REPLAY].port == PORT_LINK ? link_credit : home_credit);
+  // A replay's response slot was held for it when its entry was handed over,
+  // so a held port cannot stop the replays of the other port behind it.
+  assign eligible[REPLAY] = head_valid[REPLAY] & ~set_hazard[REPLAY] & write_queue_credit;
 
   // An eligible home-agent head always wins, so a hit is never held off by
   // tag writes, replays or probes. The command-queue turn leaves P0 without a
