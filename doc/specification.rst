@@ -316,6 +316,26 @@ nearest the planned 48,000 cells, but the workload then retires only 530
 requests per thousand cycles, so the table keeps 48 entries
 (``runs/sizing.rst``).
 
+Owed responses (see Held response ports) take 904 flops. The probe answers are
+pooled, because at most eight can be owed at once, and a home-agent response
+keeps only what a probe that takes over its entry can overwrite.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Storage
+     - Flops
+   * - owed bits, one per entry and port
+     - 96
+   * - home-agent records, 13 bits per entry
+     - 624
+   * - probe records, eight of 22 bits with their used bits
+     - 184
+
+A record of 18 bits per entry and port took 1,824 flops. Synthesis of
+``922b821`` gave 58,550 cells (13,948 flops, 8,726 um2) with those records, and
+56,790 cells (13,031 flops, 8,323 um2) with the pool.
+
 Floorplan
 ---------
 
@@ -397,14 +417,29 @@ led to the first four (:doc:`models`).
   slot to spare. Completions hold their ready low only when the tag write queue
   lacks room or the DRAM side is in reset.
 - A completion's response is pushed in the second completion stage when its
-  port has credit. Otherwise
-  the entry owes it, and keeps the status, id, way, state after the probe and
-  the slice bits of the line (18 bits per port). A WB_DONE's victim fields stay
-  in the entry, where a probe that owns it meanwhile does not write them. Owed
-  responses are queued later through the two completion stages, lowest entry
-  first and the ports in turn, in cycles with no completion or repair, when
-  their port has credit that neither the completion in the second stage nor a
-  hand-over claims. Each holds its slot from then on.
+  port has credit. Otherwise the entry owes it. Owed responses are queued later
+  through the two completion stages, lowest entry first and the ports in turn,
+  in cycles with no completion or repair, when their port has credit that
+  neither the completion in the second stage nor a hand-over claims. Each holds
+  its slot from then on.
+- An owed home-agent response keeps its status, id and the slice bits of its
+  line in the entry (13 bits). The four statuses that can be owed (HIT,
+  WB_DONE, FILL_DONE and ERROR) differ in their low two bits. The way and a
+  WB_DONE's victim fields are not copied. The entry passes only to a probe,
+  which never writes the victim fields, and whose lookup either hits the frame
+  that the entry reserves or leaves the way as it is. An assertion checks the
+  way.
+- An owed probe answer takes the lowest free of eight records, which holds the
+  entry number, an error bit, the state after the probe, the id, the way and the
+  slice bits (22 bits). The way is kept because a home-agent request that takes
+  over the entry after an INVALIDATE misses and may choose another victim. Every
+  probe counts against ``PROBE_LIMIT`` until its answer is queued, so a record is
+  always free. Eight are needed, because eight DIRTY probes can complete while
+  ``ll_rsp_ready`` is low and the link-layer queue is full. The entry keeps an
+  owed bit per port, which orders the owed answers and blocks the hand-over,
+  and the record is found by its entry number when the answer is queued.
+  Assertions check that the pool never overflows and that no two records hold
+  one entry.
 - An entry that owes a response is not freed. It passes to its head waiter only
   if that waiter is for the other port, or once the owed response is queued.
   The deferred queue keeps the port of every list head in flops for this.

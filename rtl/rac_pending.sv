@@ -119,6 +119,8 @@ module rac_pending
   localparam int COUNT_WIDTH = 7;
   localparam int INDEX_WIDTH = $clog2(ENTRIES);
   localparam int PROBE_LIMIT = 8;
+  localparam int RECORDS = PROBE_LIMIT;
+  localparam int RECORD_WIDTH = $clog2(RECORDS);
 
   typedef logic [INDEX_WIDTH-1:0] index_t;
 
@@ -130,6 +132,25 @@ module rac_pending
     logic [2:0] way;
     logic [2:0] slice;
   } owed_t;
+
+  // An entry that owes a home-agent response passes only to a probe, which
+  // hits the entry's reserved frame or leaves the way alone, so the way stays
+  // in the entry. HIT, WB_DONE, FILL_DONE and ERROR differ in their low two
+  // status bits.
+  typedef struct packed {
+    logic [1:0] status;
+    logic [7:0] id;
+    logic [2:0] slice;
+  } home_owed_t;
+
+  // A probe answer is PRB_DIRTY or ERROR.
+  typedef struct packed {
+    logic       error;
+    logic       clean_after;
+    logic [7:0] id;
+    logic [2:0] way;
+    logic [2:0] slice;
+  } link_owed_t;
 
   // reads with an index from outside the table
   function automatic index_t bounded(input logic [ENTRY_WIDTH-1:0] index);
@@ -170,12 +191,22 @@ module rac_pending
   logic [ENTRIES-1:0]     owed_home;
   logic [ENTRIES-1:0]     owed_link;
   logic [ENTRIES-1:0]     owes;
-  owed_t                  owed_home_record [ENTRIES];
-  owed_t                  owed_link_record [ENTRIES];
+  home_owed_t             owed_home_record [ENTRIES];
   logic [ENTRIES-1:0]     owe_home_vector;
   logic [ENTRIES-1:0]     owe_link_vector;
   logic [ENTRIES-1:0]     queued_home_vector;
   logic [ENTRIES-1:0]     queued_link_vector;
+
+  // link-layer records, one per probe that can be in the slice
+  logic [RECORDS-1:0]     record_used;
+  logic [ENTRY_WIDTH-1:0] record_entry [RECORDS];
+  link_owed_t             record_fields [RECORDS];
+  logic [RECORDS-1:0]     record_allocate;
+  logic [RECORDS-1:0]     record_release;
+  logic [RECORD_WIDTH-1:0] record_free;
+  logic [RECORDS-1:0]     c0_record_match;
+  link_owed_t             c0_link_fields;
+  logic [RECORD_WIDTH-1:0] c1_record_index;
 
   // decoded events
   logic [ENTRIES-1:0]     p1_write_vector;
@@ -315,6 +346,22 @@ module rac_pending
     encode = '0;
     for (int i = 0; i < ENTRIES; i++)
       encode = encode | (vector[i] ? ENTRY_WIDTH'(i) : '0);
+  endfunction
+
+  function automatic logic [RECORD_WIDTH-1:0] encode_record(input logic [RECORDS-1:0] vector);
+    encode_record = '0;
+    for (int r = 0; r < RECORDS; r++)
+      encode_record = encode_record | (vector[r] ? RECORD_WIDTH'(r) : '0);
+  endfunction
+
+  function automatic owed_t home_answer(input home_owed_t record, input logic [2:0] entry_way);
+    home_answer = '{status: (record.status == STATUS_ERROR[1:0]) ? STATUS_ERROR[2:0] : {1'b0, record.status},
+                    clean_after: 1'b0, id: record.id, way: entry_way, slice: record.slice};
+  endfunction
+
+  function automatic owed_t link_answer(input link_owed_t record);
+    link_answer = '{status: record.error ? STATUS_ERROR[2:0] : STATUS_PRB_DIRTY[2:0], clean_after: record.clean_after,
+                    id: record.id, way: record.way, slice: record.slice};
   endfunction
 
   function automatic logic [2:0] kind_of(input logic port, input logic [3:0] op);
@@ -701,9 +748,9 @@ module rac_pending
     assign victim_tag[e] = victim_tag_field;
     assign partner[e] = partner_field;
 
-    // owed responses
-    logic owed_home_clk;
-    logic owed_link_clk;
+    // owed home-agent response
+    logic       owed_home_clk;
+    home_owed_t owed_home_field;
 
     rac_clock_gate u_owed_home_gate (
       .clk        (clk),
@@ -712,26 +759,69 @@ module rac_pending
       .gated_clk  (owed_home_clk)
     );
 
-    rac_clock_gate u_owed_link_gate (
-      .clk        (clk),
-      .enable     (owe_link_vector[e]),
-      .test_enable(scan_en),
-      .gated_clk  (owed_link_clk)
-    );
-
-    owed_t owed_home_field;
-    owed_t owed_link_field;
-
     always_ff @(posedge owed_home_clk) begin
-      owed_home_field <= c1_answer;
-    end
-
-    always_ff @(posedge owed_link_clk) begin
-      owed_link_field <= c1_answer;
+      owed_home_field <= '{status: c1_answer.status[1:0], id: c1_answer.id, slice: c1_answer.slice};
     end
 
     assign owed_home_record[e] = owed_home_field;
-    assign owed_link_record[e] = owed_link_field;
+  end
+
+  // Owed probe answers take a record from a pool. Every probe counts against
+  // PROBE_LIMIT until its answer is queued, so a probe that owes its answer
+  // always finds one of the RECORDS records free.
+  always_comb begin
+    record_free = '0;
+    for (int r = RECORDS - 1; r >= 0; r--)
+      if (!record_used[r])
+        record_free = RECORD_WIDTH'(r);
+  end
+
+  for (genvar r = 0; r < RECORDS; r++) begin : g_record
+    logic                   record_clk;
+    logic [ENTRY_WIDTH-1:0] entry_field;
+    link_owed_t             answer_field;
+
+    assign record_allocate[r] = c1_owe && c1_answer_port == PORT_LINK && record_free == RECORD_WIDTH'(r);
+    assign record_release[r] = c1_reissue && c1_port == PORT_LINK && c1_record_index == RECORD_WIDTH'(r);
+    assign c0_record_match[r] = record_used[r] & (record_entry[r] == c0_entry);
+
+    rac_clock_gate u_record_gate (
+      .clk        (clk),
+      .enable     (record_allocate[r]),
+      .test_enable(scan_en),
+      .gated_clk  (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      entry_field <= c1_entry;
+      answer_field <= '{error: (c1_answer.status == STATUS_ERROR[2:0]), clean_after: c1_answer.clean_after,
+                        id: c1_answer.id, way: c1_answer.way, slice: c1_answer.slice};
+    end
+
+    assign record_entry[r] = entry_field;
+    assign record_fields[r] = answer_field;
+
+    record_owner_owes: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      record_used[r] |-> owed_link[bounded(record_entry[r])]);
+
+    for (genvar other = r + 1; other < RECORDS; other++) begin : g_other
+      record_unshared: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+        !(record_used[r] && record_used[other] && record_entry[r] == record_entry[other]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      record_used <= '0;
+    else
+      record_used <= (record_used | record_allocate) & ~record_release;
+  end
+
+  always_comb begin
+    c0_link_fields = '0;
+    for (int r = 0; r < RECORDS; r++)
+      if (c0_record_match[r])
+        c0_link_fields = c0_link_fields | record_fields[r];
   end
 
   always_ff @(posedge clk) begin
@@ -919,7 +1009,9 @@ module rac_pending
       c1_error <= c0_error;
       c1_scrub <= c0_scrub;
       c1_port <= c0_port;
-      c1_record <= (c0_port == PORT_LINK) ? owed_link_record[bounded(c0_entry)] : owed_home_record[bounded(c0_entry)];
+      c1_record <= (c0_port == PORT_LINK) ? link_answer(c0_link_fields)
+                                          : home_answer(owed_home_record[bounded(c0_entry)], way[bounded(c0_entry)]);
+      c1_record_index <= encode_record(c0_record_match);
       c1_phase <= phase[bounded(c0_entry)];
       c1_kind <= kind[bounded(c0_entry)];
       c1_line <= line[bounded(c0_entry)];
@@ -1037,6 +1129,15 @@ module rac_pending
     (!replay_entered_home || replay_held_home != 3'd0) && (!replay_entered_link || replay_held_link != 3'd0));
   one_owed_answer_per_port: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ((owed_home & owe_home_vector) == '0) && ((owed_link & owe_link_vector) == '0));
+  record_pool_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (!(c1_owe && c1_answer_port == PORT_LINK) || record_used != '1)
+    && $countones(record_used) <= 32'(probes_in_flight));
+  record_per_owed_answer: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $countones(record_used) == $countones(owed_link)
+    && (!(c0_reissue && c0_port == PORT_LINK) || $onehot(c0_record_match)));
+  owed_home_way_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    p4_update && p4_frame_valid && !p4_frame_keep && owed_home[bounded(p4_entry)]
+    && owed_home_record[bounded(p4_entry)].status != STATUS_ERROR[1:0] |-> p4_way == way[bounded(p4_entry)]);
   allocated_entry_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     p0_allocate |-> !valid[index_t'(p0_entry)]);
   victim_entry_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
