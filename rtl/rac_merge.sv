@@ -98,6 +98,7 @@ module rac_merge
   logic [95:0] first_word [2];
   logic [1:0]  push_count [2];
   logic        response_pop [2];
+  logic [4:0]  occupied_next [2];
   logic [5:0]  space_next [2];
   logic [3:2]  space_at_least [2];
   logic        response_clk [2];
@@ -220,9 +221,15 @@ module rac_merge
   // its way holds a slot. Credit asks for one slot more than the lookup needs,
   // which covers a completion's response pushed in the same cycle. The space
   // is compared a cycle ahead, less the lookup that is in P1 by then.
-  assign space_next[HOME] = 6'(RESPONSE_DEPTH) - 6'(response_count_next[HOME]) - 6'(home_inflight_later)
+  // The space is compared without this cycle's pop, and the pop only chooses
+  // between two compares, so that the port's ready stays off the subtraction.
+  for (genvar q = 0; q < 2; q++) begin : g_occupied
+    assign occupied_next[q] = 5'(response_count[q]) + 5'(push_count[q]);
+  end
+
+  assign space_next[HOME] = 6'(RESPONSE_DEPTH) - 6'(occupied_next[HOME]) - 6'(home_inflight_later)
                           - 6'(home_held_next);
-  assign space_next[LINK] = 6'(RESPONSE_DEPTH) - 6'(response_count_next[LINK]) - 6'(link_inflight_later)
+  assign space_next[LINK] = 6'(RESPONSE_DEPTH) - 6'(occupied_next[LINK]) - 6'(link_inflight_later)
                           - 6'(link_held_next);
 
   always_ff @(posedge clk) begin
@@ -230,8 +237,8 @@ module rac_merge
       if (rst) begin
         space_at_least[q] <= '1;
       end else begin
-        space_at_least[q][2] <= ~space_next[q][5] & (space_next[q] >= 6'd2);
-        space_at_least[q][3] <= ~space_next[q][5] & (space_next[q] >= 6'd3);
+        space_at_least[q][2] <= ~space_next[q][5] & (response_pop[q] ? (space_next[q] >= 6'd1) : (space_next[q] >= 6'd2));
+        space_at_least[q][3] <= ~space_next[q][5] & (response_pop[q] ? (space_next[q] >= 6'd2) : (space_next[q] >= 6'd3));
       end
     end
   end
