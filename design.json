@@ -68,6 +68,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2 +dfi_phase_ps=600",
+      "+test=random +seed=4 +offer_across_retry",
       "+test=collisions",
       "+test=tables_full",
       "+test=dirty_victim",

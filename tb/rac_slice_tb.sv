@@ -349,7 +349,7 @@ module rac_slice_tb;
         end
       end
     end
-    ha_rsp_ready <= rng == null ? 1'b1 : (ha_rsp_pct >= 100 || rng.chance(ha_rsp_pct));
+    ha_rsp_ready <= rng == null ? 1'b1 : retry_peek_take || (!retry_peek_hold && (ha_rsp_pct >= 100 || rng.chance(ha_rsp_pct)));
   end
 
   always @(posedge clk) begin
@@ -872,6 +872,64 @@ module rac_slice_tb;
     bt.check_counters("workload");
   endtask
 
+  // With offer_across_retry the home agent reads a RETRY waiting on its response port, may send
+  // another request to that line, and takes the RETRY one cycle before, at, or one or two cycles
+  // after the first edge at which that request is offered. Such a request must be refused whatever
+  // the state of its set, so it skips the generator's set rules. One not yet offered when the RETRY
+  // is taken is withdrawn, since the line is then held. The plan is made at the falling edge, so
+  // the ready register sees it at the next rising edge.
+  bit retry_peek_hold = 0;
+  bit retry_peek_take = 0;
+  longint retry_peek_take_at = -1;
+  bit [95:0] retry_peek_data = '0;
+  op_t retry_peek_op;
+  int retry_peek_sent = 0;
+  int retry_peek_withdrawn = 0;
+
+  always @(negedge clk) begin
+    op_t op;
+    bit [41:0] line;
+    bit queued;
+    int at;
+    if (retry_peek_op != null && retry_peek_op.taken)
+      retry_peek_op = null;
+    if (retry_peek_op != null && !retry_peek_op.offered && bt.hold.exists(line_key(retry_peek_op.line))) begin
+      foreach (bt.ha_fifo[i])
+        if (bt.ha_fifo[i] == retry_peek_op) begin
+          bt.ha_fifo.delete(i);
+          bt.queued_set[retry_peek_op.set]--;
+          bt.ha_id_busy[retry_peek_op.id] = 0;
+          retry_peek_withdrawn++;
+          break;
+        end
+      retry_peek_op = null;
+    end
+    if (bt != null && bt.offer_across_retry && core_checks_on && retry_peek_op == null && cycle >= retry_peek_take_at &&
+        ha_rsp_valid === 1'b1 && ha_rsp_ready !== 1'b1 && ha_rsp_data[3:0] == S_RETRY && ha_rsp_data !== retry_peek_data) begin
+      retry_peek_data = ha_rsp_data;
+      line = ha_rsp_data[53:12];
+      queued = 0;
+      foreach (bt.ha_fifo[i])
+        if (line_key(bt.ha_fifo[i].line) == line_key(line))
+          queued = 1;
+      if (!queued && !bt.hold.exists(line_key(line)) && rng.chance(70)) begin
+        op = bt.ha(rng.chance(60) ? OP_READ : OP_WRITEBACK, line, "sent before the RETRY was taken");
+        void'(bt.ha_fifo.pop_back());
+        at = 0;
+        foreach (bt.ha_fifo[i])
+          if (bt.ha_fifo[i] == bt.presented)
+            at = i + 1;
+        bt.ha_fifo.insert(at, op);
+        op.not_before = cycle + rng.range(1, 3);
+        retry_peek_take_at = op.not_before + 1 + rng.range(-1, 2);
+        retry_peek_op = op;
+        retry_peek_sent++;
+      end
+    end
+    retry_peek_hold = cycle < retry_peek_take_at - 1;
+    retry_peek_take = cycle == retry_peek_take_at - 1;
+  end
+
   // random mixes with back-pressure
   task automatic test_random();
     int cycles;
@@ -894,6 +952,7 @@ module rac_slice_tb;
     bt.mix_probe = 12;
     bt.mix_chain = 25;
     bt.pool_tags = 14;
+    bt.offer_across_retry = $test$plusargs("offer_across_retry");
     for (int i = 0; i < 6; i++)
       bt.pool_sets.push_back(rng.below(2048));
     for (int i = 0; i < 40; i++)
@@ -909,12 +968,26 @@ module rac_slice_tb;
       bt.pool_tags = (rng.chance(60)) ? 14 : 3;
       if (c % 800 == 400)
         dram_fail_hits = 1;
+
+      // Home-agent answers stop for a while now and then, so the intake fills and a request to a
+      // line can wait on the port across the take of that line's RETRY.
+      if (bt.offer_across_retry && c % 300 == 0)
+        ha_rsp_pct = 0;
+      if (bt.offer_across_retry && c % 300 == 40)
+        ha_rsp_pct = seed % 2 == 0 ? 45 : 70;
       bt.random_step(85);
     end
+    ha_rsp_pct = seed % 2 == 0 ? 45 : 70;
     apb_background = 0;
     bt.wait_quiet();
     $display("random mix: %0d answers, %0d RETRY (%0d behind a refused request of the line, %0d of them taken after that RETRY), %0d ERROR (%0d tag, %0d DRAM, %0d protocol)",
              sb.n_retired, sb.n_retry, sb.n_line_refused, sb.n_offered_refused, sb.n_err_ha, sb.n_err0, sb.n_err1, sb.n_err2);
+    $display("case random: %0d requests sent to a line while its RETRY waited on the port, %0d withdrawn before offered",
+             retry_peek_sent, retry_peek_withdrawn);
+    $display("case random: %0d requests offered across their line's RETRY, %0d of them taken after it", sb.n_offered_across,
+             sb.n_offered_refused);
+    if (bt.offer_across_retry && sb.n_offered_across == 0)
+      fail("random: no request was offered across the take of its line's RETRY");
     ha_rsp_pct = 100;
     ll_rsp_pct = 100;
     cmd_ready_pct = 100;

@@ -535,6 +535,7 @@ package rac_tb_pkg;
     int n_deferred;
     int n_line_refused;
     int n_offered_refused;
+    int n_offered_across;
     longint n_retired;
     real clk_period;
 
@@ -567,6 +568,7 @@ package rac_tb_pkg;
       n_deferred = 0;
       n_line_refused = 0;
       n_offered_refused = 0;
+      n_offered_across = 0;
     endfunction
 
     function void fail(string text);
@@ -714,6 +716,8 @@ package rac_tb_pkg;
         bit [38:0] key;
         key = line_key(op.line);
         earlier = refusal_of(op);
+        if (earlier != null && op.t_taken >= earlier.t_rsp)
+          n_offered_across++;
         if (d[3:0] == S_RETRY) begin
           op.retried = retry_allowed() || earlier != null;
           if (earlier != null)
@@ -1490,6 +1494,8 @@ package rac_tb_pkg;
     int mix_probe;
     int mix_bad;
     int mix_chain;
+    bit offer_across_retry;
+    bit [41:0] recent_lines [$];
 
     apb_req_t apb_q [$];
     bit core_in_reset;
@@ -1515,6 +1521,7 @@ package rac_tb_pkg;
       presented = null;
       fill_delay_min = 40;
       fill_delay_max = 40;
+      offer_across_retry = 0;
     endfunction
 
   // Random generators keep lookup order within a set predictable. A set sees one line's chain of
@@ -1805,6 +1812,14 @@ package rac_tb_pkg;
       int t;
       bit probe;
       bit [3:0] code;
+      // a line sent to a few requests earlier, so that a request can wait on the port while an
+      // earlier one to its line is answered RETRY
+      if (offer_across_retry && ha_fifo.size() < 2 && recent_lines.size() != 0 && rng.chance(30)) begin
+        line = recent_lines[rng.below(recent_lines.size())];
+        code = rng.chance(60) ? OP_READ : OP_WRITEBACK;
+        if (!hold.exists(line_key(line)) && may_send(0, code, line))
+          void'(ha(code, line));
+      end
       if (ha_fifo.size() < 2 && rng.chance(load_pct)) begin
         for (int attempt = 0; attempt < 6; attempt++) begin
           s = pool_sets[rng.below(pool_sets.size())];
@@ -1822,6 +1837,11 @@ package rac_tb_pkg;
             continue;
           if (may_send(0, code, line)) begin
             void'(ha(code, line));
+            if (code == OP_READ || code == OP_WRITEBACK) begin
+              recent_lines.push_back(line);
+              if (recent_lines.size() > 6)
+                void'(recent_lines.pop_front());
+            end
             if (code == OP_READ && rng.chance(mix_chain) && may_send(0, OP_READ, line))
               void'(ha(rng.chance(70) ? OP_READ : OP_WRITEBACK, line));
             break;
