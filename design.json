@@ -77,7 +77,8 @@
       "+test=reset_core",
       "+test=reset_dram",
       "+test=reset_apb",
-      "+test=latency"
+      "+test=latency",
+      "+test=held_ready"
     ],
     "timescale": "1ns/1ps"
   },

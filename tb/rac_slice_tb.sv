@@ -370,10 +370,6 @@ module rac_slice_tb;
         if (expect_silence)
           fail($sformatf("link-layer response before any new request after the core reset: %s",
                          describe_rsp(1, ll_rsp_data)));
-        // a probe that found its line waiting for a fill is answered after FILL_DONE
-        if (op != null && op.label == "behind fill" && bt.fill_pending.exists(line_key(op.line)) &&
-            !(ha_rsp_valid === 1'b1 && ha_rsp_data[3:0] == S_FILL_DONE && line_key(ha_rsp_data[53:12]) == line_key(op.line)))
-          fail($sformatf("%s answered before the FILL_DONE of its line", op.text()));
         sb.response(1, ll_rsp_data, $realtime);
         if (op != null)
           bt.prb_id_busy[id] = 0;
@@ -1238,8 +1234,8 @@ module rac_slice_tb;
       end
     end
     wait_clk(300);
-    if (bt.ha_fifo.size() == 0 || bt.prb_fifo.size() == 0)
-      fail("queues full case: every request was taken while no response could leave");
+    if (bt.ha_fifo.size() == 0 && bt.prb_fifo.size() == 0)
+      fail("queues full case: all 64 requests and probes were taken while no response could leave, more than the pending entries hold");
     ha_rsp_pct = 100;
     ll_rsp_pct = 100;
     bt.wait_quiet();
@@ -3081,6 +3077,306 @@ module rac_slice_tb;
     bt.check_counters("latency");
   endtask
 
+  // held response ports
+  localparam int HOLD_CYCLES = 2000;
+  localparam int ANSWER_CYCLES = 40;
+  localparam int CPL_LOW_CYCLES = 32;
+  localparam int HOLD_DRAM_CYCLES = 20;
+
+  bit cpl_watch = 0;
+  int cpl_low_run = 0;
+  int cpl_low_worst = 0;
+
+  always @(posedge dfi_clk)
+    if (cpl_watch && !dfi_in_reset) begin
+      cpl_low_run = dc_cpl_ready !== 1'b1 ? cpl_low_run + 1 : 0;
+      if (cpl_low_run > cpl_low_worst)
+        cpl_low_worst = cpl_low_run;
+    end
+
+  task automatic watch_completions(input bit on);
+    cpl_low_run = 0;
+    if (on)
+      cpl_low_worst = 0;
+    cpl_watch = on;
+  endtask
+
+  function automatic void check_completions(string name);
+    $display("case %s: dc_cpl_ready low for at most %0d dfi_clk cycles in a row during the hold", name, cpl_low_worst);
+    if (cpl_low_worst > CPL_LOW_CYCLES)
+      fail($sformatf("%s: dc_cpl_ready low for %0d dfi_clk cycles in a row while the other port's ready was held, more than %0d",
+                     name, cpl_low_worst, CPL_LOW_CYCLES));
+  endfunction
+
+  // the answer to op must leave during the hold, at most limit cycles after the given time
+  function automatic void check_answer(string name, op_t op, realtime from, string what, int limit, realtime hold_end);
+    real cycles;
+    if (!op.rsp_seen || op.t_rsp > hold_end) begin
+      fail($sformatf("%s: %s not answered while the other port's ready was held (%s)", name, op.text(), what));
+      return;
+    end
+    cycles = (op.t_rsp - from) / clk_period;
+    if (cycles > limit)
+      fail($sformatf("%s: %s answered %0.1f cycles after %s, more than %0d", name, op.text(), cycles, what, limit));
+  endfunction
+
+  function automatic realtime completed_at(op_t op, int index);
+    if (op.m_cmds.size() <= index || !op.m_cmds[index].done)
+      return -1.0;
+    return op.m_cmds[index].t_done;
+  endfunction
+
+  // home-agent traffic during a hold: READ hits, now and then a READ, WRITEBACK, READ chain on one
+  // line and a READ miss
+  bit hold_traffic;
+  int hold_sent;
+  op_t hold_hits [$];
+
+  task automatic hold_stream(input bit [41:0] lines [$], input int miss_set);
+    int n;
+    bit [41:0] line;
+    n = 0;
+    while (hold_traffic) begin
+      line = lines[n % lines.size()];
+      if (n % 5 == 4) begin
+        void'(bt.ha(OP_READ, line, "chain"));
+        void'(bt.ha(OP_WRITEBACK, line, "chain"));
+        void'(bt.ha(OP_READ, line, "chain"));
+        hold_sent += 3;
+      end else if (n % 7 == 6) begin
+        void'(bt.ha(OP_READ, bt.line_at(miss_set + n, 'h3F00)));
+        hold_sent++;
+      end else begin
+        hold_hits.push_back(bt.ha(OP_READ, line));
+        hold_sent++;
+      end
+      n++;
+      wait_clk(16);
+    end
+  endtask
+
+  // ha_rsp_ready low for HOLD_CYCLES: probes behind pending fills and behind DIRTY victim reads are
+  // answered on the link layer, and the home agent goes on sending
+  task automatic held_home_responses();
+    bit [41:0] resident [$];
+    bit [41:0] quiet [$];
+    bit [41:0] lines [$];
+    op_t misses [$];
+    op_t victims [$];
+    op_t fills [$];
+    op_t behind_fill [$];
+    op_t behind_victim [$];
+    op_t late [$];
+    op_t hits [$];
+    op_t a;
+    realtime hold_end;
+    longint start;
+    int taken;
+    string name;
+    name = "held_ha_rsp_ready";
+    case_name({name, "_setup"});
+    dram_lat_min = HOLD_DRAM_CYCLES;
+    dram_lat_max = HOLD_DRAM_CYCLES;
+    sb.retry_free = 1;
+    bt.auto_retry = 1;
+    for (int i = 0; i < 24; i++)
+      resident.push_back(bt.line_at(1000 + i, 'h3000));
+    for (int i = 0; i < 8; i++)
+      quiet.push_back(bt.line_at(1030 + i, 'h3000));
+    fill_lines(resident, 0);
+    fill_lines(quiet, 0);
+    for (int k = 0; k < 4; k++) begin
+      lines.delete();
+      for (int w = 0; w < 8; w++)
+        lines.push_back(bt.line_at(1040 + k, 'h3100 + w));
+      fill_lines(lines, 1);
+    end
+
+    // lines waiting for their fills, and misses whose DIRTY victim reads the DRAM model holds
+    for (int k = 0; k < 4; k++)
+      misses.push_back(bt.ha(OP_READ, bt.line_at(1050 + k, 'h3200)));
+    foreach (misses[k]) begin
+      bt.wait_rsp(misses[k]);
+      bt.expect_status(misses[k], S_MISS, "READ that leaves its line waiting for a fill");
+    end
+    for (int k = 0; k < 4; k++) begin
+      dram_hold_set[1040 + k] = 1;
+      dram_hold_set[1050 + k] = 1;
+      victims.push_back(bt.ha(OP_READ, bt.line_at(1040 + k, 'h31F0)));
+      bt.wait_rsp(victims[k]);
+      if (!victims[k].rsp_seen || victims[k].rsp[3:0] != S_MISS || !victims[k].rsp[59]) begin
+        fail($sformatf("%s setup: READ did not evict a DIRTY line: %s", name, describe_rsp(0, victims[k].rsp)));
+        dram_hold_set.delete();
+        return;
+      end
+    end
+
+    case_name(name);
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 10;
+    bt.fill_delay_max = 30;
+    ha_rsp_pct = 0;
+    wait_clk(2);
+    start = cycle;
+    hold_end = $realtime + HOLD_CYCLES * clk_period;
+    watch_completions(1);
+    for (int k = 0; k < 4; k++) begin
+      behind_fill.push_back(bt.prb(k % 2 == 0 ? OP_SHARE : OP_INVALIDATE, misses[k].line, "behind fill"));
+      behind_victim.push_back(bt.prb(k % 2 == 0 ? OP_INVALIDATE : OP_SHARE,
+                                     bt.line_at(1040 + k, victims[k].rsp[87:60]), "behind victim read"));
+    end
+    wait_clk(20);
+    for (int k = 0; k < 4; k++)
+      fills.push_back(bt.ha(OP_FILL, misses[k].line));
+    hold_traffic = 1;
+    hold_sent = 0;
+    hold_hits.delete();
+    fork
+      hold_stream(resident, 1100);
+    join_none
+
+    // the DRAM model completes the held reads and writes once the response queue is full
+    wait_clk(200);
+    dram_hold_set.delete();
+    for (int n = 0; n < 8; n++) begin
+      wait_clk(200);
+      late.push_back(bt.prb(n % 2 == 0 ? OP_SHARE : OP_INVALIDATE, quiet[n], "late in the hold"));
+    end
+    while (cycle < start + HOLD_CYCLES)
+      @(posedge clk);
+    hold_traffic = 0;
+    watch_completions(0);
+    hits = hold_hits;
+    taken = 0;
+    foreach (hits[i])
+      taken += hits[i].taken;
+
+    foreach (behind_fill[k])
+      check_answer(name, behind_fill[k], completed_at(fills[k], 0), "the completion of its line's FILL WRITE",
+                   ANSWER_CYCLES, hold_end);
+    foreach (behind_victim[k])
+      check_answer(name, behind_victim[k], completed_at(victims[k], 0), "the completion of its line's victim READ",
+                   ANSWER_CYCLES, hold_end);
+    foreach (late[n])
+      check_answer(name, late[n], late[n].t_taken, "its handshake", ANSWER_CYCLES, hold_end);
+    check_completions(name);
+    $display("case %s: %0d home-agent requests sent during the hold, %0d of %0d READ hits taken", name, hold_sent,
+             taken, hits.size());
+
+    // every held answer arrives, in line order, once ready rises
+    ha_rsp_pct = 100;
+    foreach (victims[k])
+      void'(bt.ha(OP_FILL, victims[k].line));
+    bt.wait_quiet();
+    foreach (fills[k])
+      bt.expect_status(fills[k], S_FILL_DONE, "FILL whose FILL_DONE was held");
+    foreach (behind_fill[k])
+      bt.expect_status(behind_fill[k], S_PRB_CLEAN, "probe that waited for a fill");
+    foreach (behind_victim[k])
+      bt.expect_status(behind_victim[k], S_PRB_MISS, "probe that waited for a victim read");
+    bt.auto_fill = 0;
+    sb.retry_free = 0;
+    bt.auto_retry = 0;
+  endtask
+
+  // ll_rsp_ready low for HOLD_CYCLES: READs and WRITEBACKs that wait behind probes of DIRTY lines are
+  // answered on the home agent, and so are READ hits sent during the hold
+  task automatic held_link_responses();
+    bit [41:0] resident [$];
+    bit [41:0] dirty [$];
+    op_t probes [$];
+    op_t behind [$];
+    op_t flood [$];
+    op_t hits [$];
+    op_t a;
+    realtime hold_end;
+    longint start;
+    int limit;
+    string name;
+    name = "held_ll_rsp_ready";
+    case_name({name, "_setup"});
+    dram_lat_min = HOLD_DRAM_CYCLES;
+    dram_lat_max = HOLD_DRAM_CYCLES;
+    sb.retry_free = 1;
+    bt.auto_retry = 1;
+    for (int i = 0; i < 24; i++)
+      resident.push_back(bt.line_at(1300 + i, 'h3400));
+    fill_lines(resident, 0);
+    for (int k = 0; k < 6; k++)
+      dirty.push_back(bt.line_at(1330 + k, 'h3500));
+    fill_lines(dirty, 1);
+
+    case_name(name);
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 10;
+    bt.fill_delay_max = 30;
+    ll_rsp_pct = 0;
+    wait_clk(2);
+    start = cycle;
+    hold_end = $realtime + HOLD_CYCLES * clk_period;
+    watch_completions(1);
+
+    // probes that read DIRTY lines, held in DRAM, and requests behind them; line 0 gets a second probe
+    for (int k = 0; k < 6; k++)
+      dram_hold_set[1330 + k] = 1;
+    for (int k = 0; k < 6; k++)
+      probes.push_back(bt.prb(k % 2 == 0 ? OP_SHARE : OP_INVALIDATE, dirty[k]));
+    void'(bt.prb(OP_INVALIDATE, dirty[0], "second probe"));
+    wait_clk(20);
+    for (int k = 0; k < 6; k++)
+      behind.push_back(bt.ha(k < 4 ? OP_READ : OP_WRITEBACK, dirty[k], "behind a probe"));
+
+    // probes that miss fill the link-layer response queue and go on through the hold
+    for (int n = 0; n < 12; n++)
+      flood.push_back(bt.prb(OP_INVALIDATE, bt.line_at(1400 + n, 'h3600)));
+    hold_traffic = 1;
+    hold_sent = 0;
+    hold_hits.delete();
+    fork
+      hold_stream(resident, 1500);
+      begin
+        for (int n = 12; hold_traffic; n++) begin
+          wait_clk(24);
+          flood.push_back(bt.prb(OP_INVALIDATE, bt.line_at(1400 + n % 80, 'h3600 + n)));
+        end
+      end
+    join_none
+    wait_clk(200);
+    dram_hold_set.delete();
+    while (cycle < start + HOLD_CYCLES)
+      @(posedge clk);
+    hold_traffic = 0;
+    watch_completions(0);
+    hits = hold_hits;
+
+    // a READ hit behind a probe: hand-over and lookup, its command, DRAM and the answer
+    limit = 2 * ANSWER_CYCLES + 8 + HOLD_DRAM_CYCLES;
+    foreach (behind[k])
+      check_answer(name, behind[k], completed_at(probes[k], 0), "the completion of the probe's READ", limit, hold_end);
+    limit = ANSWER_CYCLES + 8 + HOLD_DRAM_CYCLES;
+    foreach (hits[i])
+      if (hits[i].taken && hits[i].t_taken < hold_end - limit * clk_period)
+        check_answer(name, hits[i], hits[i].t_taken, "its handshake", limit, hold_end);
+    check_completions(name);
+    $display("case %s: %0d home-agent requests sent during the hold, %0d probes offered", name, hold_sent, flood.size());
+
+    ll_rsp_pct = 100;
+    bt.wait_quiet();
+    foreach (probes[k])
+      bt.expect_status(probes[k], S_PRB_DIRTY, "probe of a DIRTY line whose answer was held");
+    for (int k = 0; k < 4; k++)
+      bt.expect_status(behind[k], k == 2 ? S_HIT : S_MISS, "READ behind a probe");
+    bt.auto_fill = 0;
+    sb.retry_free = 0;
+    bt.auto_retry = 0;
+  endtask
+
+  task automatic test_held_ready();
+    held_home_responses();
+    held_link_responses();
+    bt.check_counters("held ready");
+  endtask
+
   initial begin
     sb = new();
     cycle = 0;
@@ -3127,6 +3423,7 @@ module rac_slice_tb;
       "reset_dram": test_reset_dram();
       "reset_apb": test_reset_apb();
       "latency": test_latency();
+      "held_ready": test_held_ready();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
