@@ -2949,131 +2949,308 @@ module rac_slice_tb;
     bt.wait_quiet();
   endtask
 
-  // READ hit to DRAM command latency over dfi_clk phases: idle, behind a probe stream and behind the
-  // tag write of a FILL or a WRITEBACK hit to a CLEAN line
-  task automatic test_latency();
-    bit [41:0] lines [$];
-    bit [41:0] filled [$];
-    op_t a;
-    op_t m;
+  // READ hit to DRAM command latency over dfi_clk phases, for every kind of hit that the bound covers
+  localparam real HIT_COMMAND_LIMIT = 8.0;
+  localparam int HIT_KINDS = 7;
+
+  string hit_kind_name [HIT_KINDS] = '{"idle", "behind a probe stream", "behind a tag write", "behind an owner replay",
+                                      "with miss commands waiting", "corrected in its own way", "corrected in another way"};
+  real hit_kind_worst [HIT_KINDS];
+  int hit_kind_count [HIT_KINDS];
+  int hit_kind_delayed [HIT_KINDS];
+  real hit_worst;
+  int hit_worst_ps;
+  real phase_idle;
+
+  function automatic void hit_latency(int kind, int ps, op_t a);
     real lat;
-    real idle;
-    real worst;
-    real worst_probe;
-    real worst_write;
-    int worst_ps;
-    int delayed_probe;
-    int delayed_write;
-    int k;
-    int index;
-    for (int i = 0; i < 30; i++)
-      lines.push_back(bt.line_at(1300 + i, 'h1100));
-    fill_lines(lines, 0);
-    dram_lat_min = 8;
-    dram_lat_max = 8;
-    worst = 0;
-    worst_ps = 0;
-    delayed_probe = 0;
-    delayed_write = 0;
-    probes_sent = 0;
-    k = 0;
-    index = 0;
-    for (int ps = 0; ps <= 1250; ps += 50) begin
-      real phase_worst;
-      dfi_phase = ps / 1000.0;
-      wait_clk(30);
+    if (!a.rsp_seen || a.rsp[3:0] != S_HIT || a.m_cmds.size() == 0) begin
+      fail($sformatf("r6: READ %s at phase %0d ps was not a hit with a DRAM command: %s", hit_kind_name[kind], ps,
+                     a.rsp_seen ? describe_rsp(0, a.rsp) : "no answer"));
+      return;
+    end
+    lat = command_latency(a);
+    hit_kind_count[kind]++;
+    if (lat > hit_kind_worst[kind])
+      hit_kind_worst[kind] = lat;
+    if (kind != 0 && lat > phase_idle + 0.5)
+      hit_kind_delayed[kind]++;
+    if (lat > hit_worst) begin
+      hit_worst = lat;
+      hit_worst_ps = ps;
+    end
+    if (lat > HIT_COMMAND_LIMIT)
+      fail($sformatf("r6: READ hit %s at phase %0d ps raised dc_cmd_valid %0.2f cycles after its handshake, more than %0.1f",
+                     hit_kind_name[kind], ps, lat, HIT_COMMAND_LIMIT));
+  endfunction
+
+  // A READ hit waits in the deferred queue behind a READ hit whose completion is held, and the
+  // measured hit is offered offset cycles after the release, so that the waiter's replay reaches the
+  // lookup stage around it.
+  task automatic hit_behind_replay(input bit [41:0] line, input bit [41:0] hit_line, input int offset, output op_t h);
+    op_t first;
+    op_t waiter;
+    cmd_t c;
+    int set;
+    int way;
+    set = line_set(line);
+    way = sb.tail_of(set).hit_way(line_tag(line));
+    h = null;
+    if (way < 0) begin
+      fail($sformatf("hit behind a replay: %h is not present", line));
+      return;
+    end
+    dram_hold_frame[8 * set + way] = 1;
+    first = bt.ha(OP_READ, line);
+    waiter = bt.ha(OP_READ, line);
+    wait_command(set, way, 0, c);
+    bt.wait_taken(waiter);
+    wait_clk(dram_lat_max + 4);
+    @(posedge clk);
+    h = bt.ha(OP_READ, hit_line);
+    h.not_before = cycle + offset;
+    dram_hold_frame.delete(8 * set + way);
+    bt.wait_rsp(h);
+    bt.wait_rsp(waiter);
+    bt.expect_status(waiter, S_HIT, "replayed READ");
+    bt.wait_quiet();
+  endtask
+
+  // Two WRITEBACK misses into sets of DIRTY lines, each taken one cycle after the other, then
+  // gap - 1 cycles later three READ hits back to back. Each miss sends a victim READ and then a WRITE
+  // through the command queue, so miss commands wait for the crossing as the hits' commands arrive.
+  task automatic hits_behind_miss_commands(input int ps, input int round, ref bit [41:0] lines [$], ref int k,
+                                           inout int dirty_victims, inout int back_to_back);
+    op_t m [2];
+    op_t h [3];
+    op_t prior;
+    int n;
+    for (int gap = 1; gap <= 4; gap++) begin
+      n = 8 * round + 2 * (gap - 1);
+      for (int i = 0; i < 2; i++)
+        m[i] = bt.ha(OP_WRITEBACK, bt.line_at(1450 + (n + i) % 24, 'h2000 + n + i));
+      for (int i = 0; i < 3; i++) begin
+        h[i] = bt.ha(OP_READ, lines[k % 30]);
+        k++;
+      end
+      h[0].not_before = cycle + gap + 1;
+      bt.wait_quiet();
+      foreach (m[i])
+        if (m[i].rsp_seen && m[i].rsp[3:0] == S_WB_DONE && m[i].rsp[59])
+          dirty_victims++;
+      prior = m[1];
+      for (int i = 0; i < 3; i++) begin
+        hit_latency(4, ps, h[i]);
+        if (command_latency(h[i]) > phase_idle + 0.5)
+          $display("case r6_hit_with_miss_commands_waiting_phase_%0d_ps: hit %0d of 3, %0d cycles after the second miss, %0.2f cycles",
+                   ps, i + 1, gap + i, command_latency(h[i]));
+        if (prior.taken && h[i].c_taken == prior.c_taken + (i == 0 ? gap : 1))
+          back_to_back++;
+        prior = h[i];
+      end
+    end
+  endtask
+
+  // one of each kind of hit at the current phase
+  task automatic latency_round(input int ps, input int round, ref bit [41:0] lines [$], ref bit [41:0] replay_lines [$],
+                               ref int k, inout int dirty_victims, inout int back_to_back);
+    op_t a;
+    op_t h;
+    bit [41:0] filled [$];
+    real lat;
+    dfi_phase = ps / 1000.0;
+    wait_clk(30);
+    a = bt.ha(OP_READ, lines[k % 30]);
+    k++;
+    bt.wait_rsp(a);
+    phase_idle = command_latency(a);
+    hit_latency(0, ps, a);
+
+    // Probes that miss need no DRAM access and write no tag, and arrive every cycle.
+    case_name($sformatf("r6_hit_behind_probe_stream_phase_%0d_ps", ps));
+    probe_stream = 1;
+    fork
+      probe_flood();
+    join_none
+    wait_clk(20);
+    for (int i = 0; i < 3; i++) begin
       a = bt.ha(OP_READ, lines[k % 30]);
       k++;
       bt.wait_rsp(a);
-      bt.expect_status(a, S_HIT, "idle READ hit");
-      idle = command_latency(a);
-      $display("case r6_idle_hit_latency phase %0d ps: %0.2f cycles", ps, idle);
-      if (idle > worst) begin
-        worst = idle;
-        worst_ps = ps;
-      end
+      hit_latency(1, ps, a);
+      wait_clk(1 + i);
+    end
+    probe_stream = 0;
+    bt.wait_quiet();
 
-      // Probes that miss need no DRAM access and write no tag, so each one wins the lookup stage
-      // ahead of a home-agent request that has not lost yet. The hit may lose once and no more.
-      case_name($sformatf("r6_hit_behind_probe_stream_phase_%0d_ps", ps));
-      worst_probe = 0;
-      probe_stream = 1;
-      fork
-        probe_flood();
-      join_none
-      wait_clk(20);
-      for (int i = 0; i < 3; i++) begin
-        a = bt.ha(OP_READ, lines[k % 30]);
+    // one new line per FILL, the same line again for a WRITEBACK hit while it is CLEAN
+    case_name($sformatf("r6_hit_behind_tag_write_phase_%0d_ps", ps));
+    for (int i = 0; i < 8; i++)
+      filled.push_back(bt.line_at(1900 + round, 'h1400 + i));
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 2; offset < 10; offset++) begin
+        hit_behind_tag_write(filled[offset - 2], lines[k % 30], kind == 1, offset, lat);
         k++;
-        bt.wait_rsp(a);
-        bt.expect_status(a, S_HIT, "READ hit behind a probe stream");
-        lat = command_latency(a);
-        if (lat > idle + 0.5)
-          delayed_probe++;
-        if (lat > idle + 1.05)
-          fail($sformatf("r6: READ hit behind a probe stream at phase %0d ps raised dc_cmd_valid after %0.2f cycles, %0.2f idle: lost the lookup stage more than once",
-                         ps, lat, idle));
-        if (lat > worst_probe)
-          worst_probe = lat;
-        wait_clk(1 + i);
-      end
-      probe_stream = 0;
-      bt.wait_quiet();
-
-      // one new line per FILL, the same line again for a WRITEBACK hit while it is CLEAN
-      case_name($sformatf("r6_hit_behind_tag_write_phase_%0d_ps", ps));
-      worst_write = 0;
-      filled.delete();
-      for (int i = 0; i < 8; i++)
-        filled.push_back(bt.line_at(1900 + index, 'h1400 + i));
-      for (int kind = 0; kind < 2; kind++)
-        for (int offset = 2; offset < 10; offset++) begin
-          hit_behind_tag_write(filled[offset - 2], lines[k % 30], kind == 1, offset, lat);
-          k++;
-          if (lat > idle + 0.5) begin
-            delayed_write++;
-            $display("case r6_hit_behind_tag_write_phase_%0d_ps: %s completion, READ offered %0d cycles after its release, %0.2f cycles",
-                     ps, kind == 1 ? "WRITEBACK" : "FILL", offset, lat);
-          end
-          if (lat > idle + 1.05)
-            fail($sformatf("r6: READ hit behind the tag write of a %s at phase %0d ps raised dc_cmd_valid after %0.2f cycles, %0.2f idle: lost the lookup stage more than once",
-                           kind == 1 ? "WRITEBACK" : "FILL", ps, lat, idle));
-          if (lat > worst_write)
-            worst_write = lat;
+        if (lat > HIT_COMMAND_LIMIT || lat > phase_idle + 0.5)
+          $display("case r6_hit_behind_tag_write_phase_%0d_ps: %s completion, READ offered %0d cycles after its release, %0.2f cycles",
+                   ps, kind == 1 ? "WRITEBACK" : "FILL", offset, lat);
+        if (lat > hit_kind_worst[2])
+          hit_kind_worst[2] = lat;
+        hit_kind_count[2]++;
+        if (lat > phase_idle + 0.5)
+          hit_kind_delayed[2]++;
+        if (lat > hit_worst) begin
+          hit_worst = lat;
+          hit_worst_ps = ps;
         end
-      index++;
-      $display("case r6_hit_latency phase %0d ps: idle %0.2f, behind probes %0.2f, behind a tag write %0.2f cycles", ps,
-               idle, worst_probe, worst_write);
-      phase_worst = worst_probe > worst_write ? worst_probe : worst_write;
-      if (phase_worst > worst) begin
-        worst = phase_worst;
-        worst_ps = ps;
+        if (lat > HIT_COMMAND_LIMIT)
+          fail($sformatf("r6: READ hit behind the tag write of a %s at phase %0d ps raised dc_cmd_valid %0.2f cycles after its handshake, more than %0.1f",
+                         kind == 1 ? "WRITEBACK" : "FILL", ps, lat, HIT_COMMAND_LIMIT));
+      end
+
+    case_name($sformatf("r6_hit_behind_owner_replay_phase_%0d_ps", ps));
+    for (int offset = 2; offset < 13; offset++) begin
+      hit_behind_replay(replay_lines[offset % replay_lines.size()], lines[k % 30], offset, h);
+      k++;
+      if (h != null) begin
+        hit_latency(3, ps, h);
+        if (command_latency(h) > phase_idle + 0.5)
+          $display("case r6_hit_behind_owner_replay_phase_%0d_ps: READ offered %0d cycles after the release, %0.2f cycles",
+                   ps, offset, command_latency(h));
       end
     end
-    $display("case r6_hit_latency: %0d hits behind probes and %0d behind a tag write took one cycle more than idle",
-             delayed_probe, delayed_write);
+
+    case_name($sformatf("r6_hit_with_miss_commands_waiting_phase_%0d_ps", ps));
+    hits_behind_miss_commands(ps, round, lines, k, dirty_victims, back_to_back);
+
+    // single-bit errors written by INJECT before the sweep: one in the hit way, one in another way
+    case_name($sformatf("r6_corrected_hit_phase_%0d_ps", ps));
+    a = bt.ha(OP_READ, bt.line_at(1480 + 2 * round, 'h1600));
+    bt.wait_rsp(a);
+    hit_latency(5, ps, a);
+    wait_clk(10);
+    a = bt.ha(OP_READ, bt.line_at(1481 + 2 * round, 'h1600));
+    bt.wait_rsp(a);
+    hit_latency(6, ps, a);
+    bt.wait_quiet();
+    $display("case r6_hit_latency phase %0d ps: idle %0.2f cycles", ps, phase_idle);
+  endtask
+
+  task automatic test_latency();
+    bit [41:0] lines [$];
+    bit [41:0] replay_lines [$];
+    bit [41:0] setup [$];
+    bit [31:0] corrected0;
+    bit [31:0] corrected1;
+    op_t a;
+    op_t m;
+    real lat;
+    int phases [$];
+    int k;
+    int round;
+    int dirty_victims;
+    int back_to_back;
+    int coarse_ps;
+    for (int i = 0; i < 30; i++)
+      lines.push_back(bt.line_at(1300 + i, 'h1100));
+    fill_lines(lines, 0);
+    for (int i = 0; i < 10; i++)
+      replay_lines.push_back(bt.line_at(1340 + i, 'h1500));
+    fill_lines(replay_lines, 0);
+    for (int s = 0; s < 24; s++) begin
+      setup.delete();
+      for (int w = 0; w < 8; w++)
+        setup.push_back(bt.line_at(1450 + s, 'h1A00 + w));
+      fill_lines(setup, 1);
+    end
+
+    // Corrected hits read two CLEAN lines per set, after a WRITEBACK hit has written one bit
+    // inverted into the read line in even sets and into the other line in odd sets. Batches of 16
+    // keep clear of the pending-entry limit.
+    for (int b = 0; b < 6; b++) begin
+      setup.delete();
+      for (int r = 16 * b; r < 16 * b + 16; r++) begin
+        setup.push_back(bt.line_at(1480 + r, 'h1600));
+        setup.push_back(bt.line_at(1480 + r, 'h1601));
+      end
+      fill_lines(setup, 0);
+    end
+    bt.set_inject(1, 7'b0001000);
+    for (int b = 0; b < 6; b++) begin
+      for (int r = 8 * b; r < 8 * b + 8; r++) begin
+        void'(bt.ha(OP_WRITEBACK, bt.line_at(1480 + 2 * r, 'h1600)));
+        void'(bt.ha(OP_WRITEBACK, bt.line_at(1481 + 2 * r, 'h1601)));
+      end
+      bt.wait_quiet();
+    end
+    bt.set_inject(0, 0);
+    bt.apb_read(A_CORRECTED, corrected0);
+
+    dram_lat_min = 8;
+    dram_lat_max = 8;
+    hit_worst = 0;
+    hit_worst_ps = 0;
+    for (int i = 0; i < HIT_KINDS; i++) begin
+      hit_kind_worst[i] = 0;
+      hit_kind_count[i] = 0;
+      hit_kind_delayed[i] = 0;
+    end
+    probes_sent = 0;
+    k = 0;
+    dirty_victims = 0;
+    back_to_back = 0;
+
+    // 50 ps steps over the period, then 5 ps steps within 50 ps of the worst
+    for (int ps = 0; ps <= 1250; ps += 50)
+      phases.push_back(ps);
+    round = 0;
+    foreach (phases[i]) begin
+      case_name($sformatf("r6_idle_hit_latency_phase_%0d_ps", phases[i]));
+      latency_round(phases[i], round, lines, replay_lines, k, dirty_victims, back_to_back);
+      round++;
+    end
+    coarse_ps = hit_worst_ps;
+    for (int d = -45; d <= 45; d += 5)
+      if (d != 0) begin
+        int ps;
+        ps = (coarse_ps + d + 1250) % 1250;
+        case_name($sformatf("r6_fine_phase_%0d_ps", ps));
+        latency_round(ps, round, lines, replay_lines, k, dirty_victims, back_to_back);
+        round++;
+      end
+    bt.apb_read(A_CORRECTED, corrected1);
+    for (int i = 0; i < HIT_KINDS; i++)
+      $display("case r6_hit_latency: %0d hits %s, worst %0.2f cycles, %0d of them one cycle or more over the idle hit at their phase",
+               hit_kind_count[i], hit_kind_name[i], hit_kind_worst[i], hit_kind_delayed[i]);
+    $display("case r6_hit_latency: %0d WRITEBACK misses evicted a DIRTY line, %0d hits taken as timed behind them, CORRECTED rose by %0d",
+             dirty_victims, back_to_back, corrected1 - corrected0);
     if (probes_sent < 100)
       fail("r6: the probe stream stalled");
+    if (dirty_victims == 0 || back_to_back == 0)
+      fail("r6: no hit was timed behind WRITEBACK misses with DIRTY victims");
+    if (corrected1 - corrected0 < hit_kind_count[5] + hit_kind_count[6])
+      fail($sformatf("r6: CORRECTED rose by %0d over %0d hits with a single-bit error", corrected1 - corrected0,
+                     hit_kind_count[5] + hit_kind_count[6]));
 
-    case_name($sformatf("r6_miss_ahead_of_hit_phase_%0d_ps", worst_ps));
-    dfi_phase = worst_ps / 1000.0;
+    case_name($sformatf("r6_miss_ahead_of_hit_phase_%0d_ps", hit_worst_ps));
+    dfi_phase = hit_worst_ps / 1000.0;
     wait_clk(30);
     m = bt.ha(OP_READ, bt.line_at(1400, 'h1200));
     a = bt.ha(OP_READ, lines[3]);
     bt.wait_rsp(a);
     bt.wait_rsp(m);
-    bt.expect_status(a, S_HIT, "READ hit behind a miss");
     if (a.m_cmds.size() != 0 && m.taken && a.c_taken == m.c_taken + 1) begin
-      lat = command_latency(a);
-      $display("case r6_miss_ahead_of_hit: %0.2f cycles", lat);
-      if (lat > worst)
-        worst = lat;
+      $display("case r6_miss_ahead_of_hit: %0.2f cycles", command_latency(a));
+      hit_latency(4, hit_worst_ps, a);
     end else begin
       fail("r6: the miss and the hit were not taken in consecutive cycles");
     end
     void'(bt.ha(OP_FILL, bt.line_at(1400, 'h1200)));
     bt.wait_quiet();
-    $display("FIGURE hit_command_cycles %0.2f", worst);
+    $display("FIGURE hit_command_cycles %0.2f", hit_worst);
+    if (hit_worst > HIT_COMMAND_LIMIT)
+      fail($sformatf("r6: hit_command_cycles %0.2f at phase %0d ps, more than %0.1f", hit_worst, hit_worst_ps,
+                     HIT_COMMAND_LIMIT));
     bt.check_counters("latency");
   endtask
 
