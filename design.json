@@ -78,7 +78,8 @@
       "+test=reset_dram",
       "+test=reset_apb",
       "+test=latency",
-      "+test=held_ready"
+      "+test=held_ready",
+      "+test=counterexamples"
     ],
     "timescale": "1ns/1ps"
   },

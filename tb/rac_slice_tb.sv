@@ -3554,6 +3554,176 @@ module rac_slice_tb;
     bt.check_counters("held ready");
   endtask
 
+  // A READ miss whose victim is DIRTY is admitted with two entries free, and a probe of another set
+  // reaches the lookup stage while the READ is in P1 to P3. The probe must not take the entry that
+  // the victim read needs: it waits until an entry is freed, here the victim's own.
+  task automatic probe_behind_dirty_victim_miss();
+    op_t holders [$];
+    op_t miss;
+    op_t probe;
+    bit [41:0] lines [$];
+    bit [41:0] probe_line;
+    bit [31:0] status;
+    realtime victim_done;
+    int seen;
+    int reached;
+    string name;
+    case_name("probe_behind_dirty_victim_miss_setup");
+    for (int k = 0; k < 6; k++) begin
+      lines.delete();
+      for (int w = 0; w < 8; w++)
+        lines.push_back(bt.line_at(1600 + k, 'h2100 + w));
+      fill_lines(lines, 1);
+    end
+    lines.delete();
+    for (int k = 0; k < 6; k++)
+      lines.push_back(bt.line_at(1610 + k, 'h2180));
+    fill_lines(lines, 0);
+    hold_entries(1700, 40, 'h2200, holders);
+    top_up_entries(46, 1760, 'h2200, holders);
+    wait_status_entries(46, seen);
+    if (seen != 46)
+      fail($sformatf("probe_behind_dirty_victim_miss setup: STATUS shows %0d entries in use, 46 expected", seen));
+
+    reached = 0;
+    for (int k = 0; k < 6; k++) begin
+      int offset;
+      offset = k - 1;
+      name = $sformatf("probe_behind_dirty_victim_miss_offset_%0d", offset);
+      case_name(name);
+      probe_line = bt.line_at(1610 + k, 'h2180);
+      dram_hold_set[1600 + k] = 1;
+      miss = bt.ha(OP_READ, bt.line_at(1600 + k, 'h21F0));
+      probe = bt.prb(OP_SHARE, probe_line);
+      if (offset > 0)
+        probe.not_before = cycle + offset;
+      else
+        miss.not_before = cycle - offset;
+      bt.wait_rsp(miss);
+      wait_clk(100);
+      if (miss.rsp_seen && miss.rsp[3:0] == S_MISS && miss.rsp[59]) begin
+        bt.apb_read(A_STATUS, status);
+        if (probe.taken && probe.c_taken >= miss.c_taken && probe.c_taken <= miss.c_taken + 3)
+          reached++;
+        if (status[13:8] != ENTRIES)
+          fail($sformatf("%s: STATUS shows %0d entries in use with the victim read held, %0d expected", name,
+                         status[13:8], ENTRIES));
+        if (probe.rsp_seen)
+          fail($sformatf("%s: %s answered while the only free entry belonged to the DIRTY victim's read", name,
+                         probe.text()));
+        dram_hold_set.delete(1600 + k);
+        bt.wait_rsp(probe);
+        victim_done = completed_at(miss, 0);
+        if (victim_done < 0)
+          fail($sformatf("%s: the DIRTY victim's READ never completed", name));
+        else if (probe.rsp_seen && probe.t_rsp <= victim_done)
+          fail($sformatf("%s: %s answered before the victim READ that frees its entry completed", name, probe.text()));
+        $display("case %s: MISS with a DIRTY victim, probe taken %0d cycles after the READ and answered %0.1f cycles after the victim READ completed",
+                 name, probe.c_taken - miss.c_taken, (probe.t_rsp - victim_done) / clk_period);
+      end else begin
+        dram_hold_set.delete(1600 + k);
+        bt.wait_rsp(probe);
+        $display("case %s: READ answered %s, probe taken %0d cycles after it", name,
+                 miss.rsp_seen ? status_name(0, miss.rsp[3:0]) : "nothing", probe.c_taken - miss.c_taken);
+        if (miss.rsp_seen && miss.rsp[3:0] == S_MISS)
+          fail($sformatf("%s setup: READ did not evict a DIRTY line: %s", name, describe_rsp(0, miss.rsp)));
+      end
+      bt.expect_status(probe, S_PRB_CLEAN, "SHARE of a CLEAN line");
+      if (miss.rsp_seen && miss.rsp[3:0] == S_MISS) begin
+        void'(bt.ha(OP_FILL, miss.line));
+        wait_clk(300);
+      end
+    end
+    $display("case probe_behind_dirty_victim_miss: the probe reached the lookup stage behind the admitted READ at %0d of 6 offsets",
+             reached);
+    if (reached == 0)
+      fail("probe_behind_dirty_victim_miss: the probe never followed the admitted READ into the pipeline");
+    release_entries(holders);
+    bt.wait_quiet();
+  endtask
+
+  // Every way of the set is reserved and READ A is refused at its victim choice. A second request of
+  // the set follows gap cycles later, while the FILL that frees a way completes around the first
+  // one's lookup. A second READ A sent before the RETRY is taken must be refused, and the two are
+  // sent again in order. A READ B of the set is judged by the scoreboard and not sent again.
+  task automatic refused_lookup_holds_set(input int set, input int gap, input int offset, input bit other_line,
+                                         inout int reached);
+    op_t misses [$];
+    op_t fill;
+    op_t first;
+    op_t second;
+    cmd_t c;
+    int way;
+    string name;
+    name = $sformatf("refused_at_victim_choice_%s_%0d_cycles_behind_release_%0d", other_line ? "read_b" : "read_a",
+                     gap, offset);
+    case_name(name);
+    bt.auto_fill = 0;
+    for (int i = 0; i < 8; i++)
+      misses.push_back(bt.ha(OP_READ, bt.line_at(set, 'h2400 + i)));
+    foreach (misses[i])
+      bt.wait_rsp(misses[i]);
+    way = misses[0].rsp[56:54];
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 20;
+    bt.fill_delay_max = 20;
+    dram_hold_frame[8 * set + way] = 1;
+    fill = bt.ha(OP_FILL, misses[0].line);
+    wait_command(set, way, 1, c);
+    wait_clk(dram_lat_max + 10);
+    @(posedge clk);
+    first = bt.ha(OP_READ, bt.line_at(set, 'h24F0));
+    second = bt.ha(OP_READ, bt.line_at(set, other_line ? 'h24F1 : 'h24F0));
+    first.not_before = cycle + (offset > 0 ? offset : 0);
+    second.not_before = first.not_before + gap;
+    if (offset < 0)
+      wait_clk(-offset);
+    dram_hold_frame.delete(8 * set + way);
+    bt.wait_rsp(first);
+    bt.wait_rsp(second);
+    if (first.rsp_seen && second.rsp_seen)
+      $display("case %s: first READ %s, second READ %s taken %0d cycles later, FILL completion %0.1f cycles before it",
+               name, status_name(0, first.rsp[3:0]), status_name(0, second.rsp[3:0]), second.c_taken - first.c_taken,
+               (second.t_taken - c.t_done) / clk_period);
+    if (first.rsp_seen && first.rsp[3:0] == S_RETRY && second.taken && c.done && c.t_done < second.t_taken &&
+        second.t_offered <= first.t_rsp)
+      reached++;
+    if (!other_line && first.rsp_seen && first.rsp[3:0] == S_RETRY && second.rsp_seen && second.t_offered <= first.t_rsp &&
+        second.rsp[3:0] != S_RETRY)
+      fail($sformatf("%s: READ A sent before the RETRY of the first was taken answered %s", name,
+                     describe_rsp(0, second.rsp)));
+
+    // The READ A pair goes again before the other fills land, because a victim choice while several
+    // fills complete at once can take more than one way, which the scoreboard does not follow.
+    wait_clk(300);
+    for (int i = 1; i < 8; i++)
+      void'(bt.ha(OP_FILL, misses[i].line));
+    bt.wait_quiet();
+    bt.auto_fill = 0;
+  endtask
+
+  task automatic test_counterexamples();
+    int reached;
+    int set;
+    probe_behind_dirty_victim_miss();
+    bt.auto_retry = 1;
+    reached = 0;
+    set = 1620;
+    for (int other = 0; other < 2; other++)
+      for (int gap = 2; gap <= 5; gap++)
+        for (int offset = -2; offset <= 4; offset++) begin
+          bt.auto_retry = other == 0;
+          refused_lookup_holds_set(set, gap, offset, other == 1, reached);
+          set++;
+        end
+    $display("case refused_at_victim_choice: %0d of 56 second requests taken after the way was freed and before the first RETRY was taken",
+             reached);
+    if (reached == 0)
+      fail("refused_at_victim_choice: no second request followed a refused READ after its way was freed");
+    bt.auto_retry = 0;
+    bt.check_counters("counterexamples");
+  endtask
+
   initial begin
     sb = new();
     cycle = 0;
@@ -3601,6 +3771,7 @@ module rac_slice_tb;
       "reset_apb": test_reset_apb();
       "latency": test_latency();
       "held_ready": test_held_ready();
+      "counterexamples": test_counterexamples();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
