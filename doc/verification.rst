@@ -20,8 +20,7 @@ request to it is answered, then sends the refused ones again in first-sent
 order. The scoreboard requires RETRY for each request offered no later than
 the edge at which an earlier RETRY of its line was taken, and checks that the
 requests to each line take effect in first-sent order. Port assertions hold the access order: a DIRTY
-victim's READ comes before any WRITE to its frame, a probe to a line with a fill
-pending is answered only after that FILL_DONE, a HIT only after its READ's
+victim's READ comes before any WRITE to its frame, a HIT only after its READ's
 completion, and each request gets one response. Each port group is judged only
 after its domain's reset has been low for eight edges.
 
@@ -33,9 +32,14 @@ after its domain's reset has been low for eight edges.
    * - ``test=workload``
      - sustained workload of the performance section; prints
        ``retired_per_kcycle``
-   * - ``test=random``, two seeds
+   * - ``test=random``, three seeds
      - random mixes with back-pressure on every output, the second at a
-       ``dfi_clk`` phase of 600 ps
+       ``dfi_clk`` phase of 600 ps; the third (``+offer_across_retry``) also
+       sends a request to a line whose RETRY waits on the response port and
+       takes that RETRY one cycle before, at, or up to two cycles after the
+       request is first offered, and stops home-agent answers for 40 of every
+       300 cycles, so requests are offered across the take of their line's
+       RETRY (counted, and none is a failure)
    * - ``test=collisions``
      - same line and same set, READ miss, FILL, READ hit, nine misses to one
        set with fills released in reverse order, request and probe together,
@@ -64,10 +68,119 @@ after its domain's reset has been low for eight edges.
        across a core reset, and the request ports closed while ``pclk`` is
        stopped or ``presetn`` is held after it
    * - ``test=latency``
-     - idle hit latency over ``dfi_clk`` phases from 0 to 1,250 ps in 50 ps
-       steps, a miss one cycle ahead of a hit, and at every phase hits behind a
-       stream of probes and hits timed onto a tag write, each of which loses
-       the lookup stage once; prints ``hit_command_cycles``
+     - READ hit command latency of every kind below, at ``dfi_clk`` phases
+       from 0 to 1,250 ps in 50 ps steps and then in 5 ps steps within 50 ps
+       of the worst; prints ``hit_command_cycles`` and fails above 8.0
+   * - ``test=held_ready``
+     - ``ha_rsp_ready``, then ``ll_rsp_ready``, held low for 2,000 cycles
+       while the other port must go on answering (see below)
+   * - ``test=counterexamples``
+     - the two pipeline-model counterexamples that had no case (see below)
+
+Held ports, hit latency and model cases
+---------------------------------------
+
+These cases follow the response and hit-latency rules of :doc:`interface` in
+their revised form. An answer on one port never waits for the other port's
+ready, a DRAM completion is taken whatever the response queues hold, and the
+order of answers is kept per line and port but is free across the two ports.
+Every READ hit that meets no hazard raises ``dc_cmd_valid`` at most 8.0 cycles
+after its handshake, whatever it meets on the way to the crossing.
+
+The held-ready cases derive their bounds as follows. A probe that waits for a
+completion (the FILL WRITE of its line, or the READ of its line as a DIRTY
+victim) is answered at most 40 cycles after that completion. The path is about
+33 cycles: 3 through the completion crossing, 1 to update the entry, up to 8
+tag writes ahead in the lookup slot, 3 for the replay read and queue, up to 4
+of set hold, 5 through P0 to P4, up to 8 answers ahead in the response queue,
+and 1 to the port. A READ or WRITEBACK behind a probe is answered at most
+2 x 40 + 8 + L cycles after the probe's READ completes, where L (20 cycles in
+these cases) is the DRAM latency, because it needs the hand-over and its own
+lookup, its command and its own completion. A READ hit sent during a hold is
+answered at most 40 + 8 + L cycles after its handshake. ``dc_cpl_ready`` may
+fall only while the tag write queue is full. A full queue empties within 16
+cycles (8 writes, up to 4 home-agent lookups ahead of them and 4 cycles of set
+hold), and the completion crossing adds 3 synchronizer cycles each way, so the
+bench fails a hold in which ``dc_cpl_ready`` is low for more than 32
+``dfi_clk`` cycles in a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - ``held_ha_rsp_ready``
+     - Four probes behind pending fills and four behind DIRTY victim reads are
+       answered within 40 cycles of the completion that frees their line, and
+       eight probes sent through the hold within 40 cycles of their
+       handshake. The home agent sends a READ hit every 16 cycles, a READ,
+       WRITEBACK and READ chain on one line every fifth time and a miss every
+       seventh. Once ready rises every held answer arrives, in line order.
+   * - ``held_ll_rsp_ready``
+     - Six probes read DIRTY lines (one line has a second probe), READs and
+       WRITEBACKs wait behind them, and probes that miss keep arriving. The
+       waiting requests and the home agent's READ hits are answered within
+       the bounds above, and the held probe answers arrive in line order
+       once ready rises.
+   * - ``probe_behind_dirty_victim_miss``
+     - With 46 entries in use, a READ that evicts a DIRTY line is admitted
+       and a probe of another set follows it 1 cycle earlier to 4 cycles
+       later. When the READ misses, the held victim read holds the 48th
+       entry and the probe waits until that read completes.
+   * - ``refused_at_victim_choice``
+     - READ A is refused at its victim choice with every way reserved, and a
+       second READ A, or a READ B of the set, follows 2 to 5 cycles later
+       while the fill that frees a way completes -2 to 4 cycles around the
+       first. A second READ A sent before the first RETRY was taken is
+       refused, and both go again in first-sent order.
+
+The bench no longer checks that a probe behind a pending fill is answered
+after that FILL_DONE, because the order across the ports is free. The
+full-queues case of ``test=collisions`` used to fail when either port took
+every request while no response could leave. It now fails only when all 64
+requests and probes are taken, which the 48 entries cannot hold, because a
+response may wait in its pending entry. The latency test no longer accepts a
+hit that loses the lookup stage once, and judges every hit against the 8.0
+cycle bound instead.
+
+The table gives each case on the RTL of commit ``81b8565``, the last RTL
+change, which predates the revised rules. The bench of commit ``fe1f357`` was
+built by Verilator for these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - ``held_ha_rsp_ready``
+     - fails: no completion is taken while the home-agent queue is full, so
+       all eight waiting probes are answered only after ready rises, and
+       ``dc_cpl_ready`` stays low for 1,771 cycles
+   * - ``held_ll_rsp_ready``
+     - fails: the six requests behind probes and 79 READ hits are answered
+       only after ready rises, and ``dc_cpl_ready`` stays low for 1,823 cycles
+   * - ``test=latency``
+     - fails: ``hit_command_cycles`` 10.00, from 132 hits behind WRITEBACK
+       misses whose victim reads and writes win the crossing (9.0 to 10.0
+       cycles); hits behind probes, tag writes and replays take 8.00 at worst
+       and the other kinds 7.00
+   * - ``probe_behind_dirty_victim_miss``
+     - passes; the probe followed the admitted READ into the pipeline at 3
+       of 6 offsets, the READ was refused at the 2 offsets where the probe
+       came first, and at the sixth the probe came after the READ's victim
+       choice
+   * - ``refused_at_victim_choice``
+     - passes; 54 of 56 second requests were taken after the fill completed
+       and before the first RETRY was taken
+   * - ``test=random +seed=4 +offer_across_retry``
+     - passes; 22 requests offered across their line's RETRY, 9 of them taken
+       after it
+
+In the four-state simulator (``make bench-four-state``, 11.5 s for all 15
+runs) the same 13 runs pass and the same two fail, with the same
+``hit_command_cycles`` of 10.00. There the third random run counts 19 requests
+offered across their line's RETRY, 7 of them taken after it, because the two
+simulators order some events of one edge differently.
 
 Results
 -------
@@ -135,13 +248,14 @@ four-state run of ``2ef447e`` also sent a DRAM command with unwritten data
 after a core reset; it has not recurred since the DFI command port changed
 (``35b36bf``), and its cause in the old port register was not traced.
 
-The random runs never took a request after the RETRY of its line, so the line
-refusal is exercised by the directed cases alone. Two counterexamples of the
-pipeline model have no bench case yet: a probe that would take the entry of a
-DIRTY victim still in P2 (the RTL counts it, see :doc:`models`), and a refused
-lookup that frees its set before its RETRY is queued.
+The scoreboard follows a victim choice while frames are being freed only at
+its two extremes, every recently freed frame still reserved or none. A miss
+that meets several fills completing within a few cycles can take a way between
+the two, which the scoreboard reports as a mismatch. ``refused_at_victim_choice``
+therefore sends the other fills only after the refused requests have gone
+again, and does not send READ B again.
 
-The hit latency meets its goal with no margin at the worst ``dfi_clk`` phase,
-for a hit that lost the lookup stage once. The bench's clocks have no flight
-time between the write pointer's flop and the first synchronizer stage, so in
-silicon that time adds to the figure at the phases just past the worst one.
+The bench measures hit latency from its own clock edges. The flight time of
+the write pointer to the first ``dfi_clk`` synchronizer stage is part of the
+figure only where the RTL delays that pointer in simulation, which the RTL at
+``81b8565`` does not.
