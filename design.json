@@ -68,6 +68,7 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=random +seed=2 +dfi_phase_ps=600",
+      "+test=random +seed=4 +offer_across_retry",
       "+test=collisions",
       "+test=tables_full",
       "+test=dirty_victim",
@@ -76,7 +77,9 @@
       "+test=reset_core",
       "+test=reset_dram",
       "+test=reset_apb",
-      "+test=latency"
+      "+test=latency",
+      "+test=held_ready",
+      "+test=counterexamples"
     ],
     "timescale": "1ns/1ps"
   },

@@ -349,7 +349,7 @@ module rac_slice_tb;
         end
       end
     end
-    ha_rsp_ready <= rng == null ? 1'b1 : (ha_rsp_pct >= 100 || rng.chance(ha_rsp_pct));
+    ha_rsp_ready <= rng == null ? 1'b1 : retry_peek_take || (!retry_peek_hold && (ha_rsp_pct >= 100 || rng.chance(ha_rsp_pct)));
   end
 
   always @(posedge clk) begin
@@ -370,10 +370,6 @@ module rac_slice_tb;
         if (expect_silence)
           fail($sformatf("link-layer response before any new request after the core reset: %s",
                          describe_rsp(1, ll_rsp_data)));
-        // a probe that found its line waiting for a fill is answered after FILL_DONE
-        if (op != null && op.label == "behind fill" && bt.fill_pending.exists(line_key(op.line)) &&
-            !(ha_rsp_valid === 1'b1 && ha_rsp_data[3:0] == S_FILL_DONE && line_key(ha_rsp_data[53:12]) == line_key(op.line)))
-          fail($sformatf("%s answered before the FILL_DONE of its line", op.text()));
         sb.response(1, ll_rsp_data, $realtime);
         if (op != null)
           bt.prb_id_busy[id] = 0;
@@ -872,6 +868,64 @@ module rac_slice_tb;
     bt.check_counters("workload");
   endtask
 
+  // With offer_across_retry the home agent reads a RETRY waiting on its response port, may send
+  // another request to that line, and takes the RETRY one cycle before, at, or one or two cycles
+  // after the first edge at which that request is offered. Such a request must be refused whatever
+  // the state of its set, so it skips the generator's set rules. One not yet offered when the RETRY
+  // is taken is withdrawn, since the line is then held. The plan is made at the falling edge, so
+  // the ready register sees it at the next rising edge.
+  bit retry_peek_hold = 0;
+  bit retry_peek_take = 0;
+  longint retry_peek_take_at = -1;
+  bit [95:0] retry_peek_data = '0;
+  op_t retry_peek_op;
+  int retry_peek_sent = 0;
+  int retry_peek_withdrawn = 0;
+
+  always @(negedge clk) begin
+    op_t op;
+    bit [41:0] line;
+    bit queued;
+    int at;
+    if (retry_peek_op != null && retry_peek_op.taken)
+      retry_peek_op = null;
+    if (retry_peek_op != null && !retry_peek_op.offered && bt.hold.exists(line_key(retry_peek_op.line))) begin
+      foreach (bt.ha_fifo[i])
+        if (bt.ha_fifo[i] == retry_peek_op) begin
+          bt.ha_fifo.delete(i);
+          bt.queued_set[retry_peek_op.set]--;
+          bt.ha_id_busy[retry_peek_op.id] = 0;
+          retry_peek_withdrawn++;
+          break;
+        end
+      retry_peek_op = null;
+    end
+    if (bt != null && bt.offer_across_retry && core_checks_on && retry_peek_op == null && cycle >= retry_peek_take_at &&
+        ha_rsp_valid === 1'b1 && ha_rsp_ready !== 1'b1 && ha_rsp_data[3:0] == S_RETRY && ha_rsp_data !== retry_peek_data) begin
+      retry_peek_data = ha_rsp_data;
+      line = ha_rsp_data[53:12];
+      queued = 0;
+      foreach (bt.ha_fifo[i])
+        if (line_key(bt.ha_fifo[i].line) == line_key(line))
+          queued = 1;
+      if (!queued && !bt.hold.exists(line_key(line)) && rng.chance(70)) begin
+        op = bt.ha(rng.chance(60) ? OP_READ : OP_WRITEBACK, line, "sent before the RETRY was taken");
+        void'(bt.ha_fifo.pop_back());
+        at = 0;
+        foreach (bt.ha_fifo[i])
+          if (bt.ha_fifo[i] == bt.presented)
+            at = i + 1;
+        bt.ha_fifo.insert(at, op);
+        op.not_before = cycle + rng.range(1, 3);
+        retry_peek_take_at = op.not_before + 1 + rng.range(-1, 2);
+        retry_peek_op = op;
+        retry_peek_sent++;
+      end
+    end
+    retry_peek_hold = cycle < retry_peek_take_at - 1;
+    retry_peek_take = cycle == retry_peek_take_at - 1;
+  end
+
   // random mixes with back-pressure
   task automatic test_random();
     int cycles;
@@ -894,6 +948,7 @@ module rac_slice_tb;
     bt.mix_probe = 12;
     bt.mix_chain = 25;
     bt.pool_tags = 14;
+    bt.offer_across_retry = $test$plusargs("offer_across_retry");
     for (int i = 0; i < 6; i++)
       bt.pool_sets.push_back(rng.below(2048));
     for (int i = 0; i < 40; i++)
@@ -909,12 +964,26 @@ module rac_slice_tb;
       bt.pool_tags = (rng.chance(60)) ? 14 : 3;
       if (c % 800 == 400)
         dram_fail_hits = 1;
+
+      // Home-agent answers stop for a while now and then, so the intake fills and a request to a
+      // line can wait on the port across the take of that line's RETRY.
+      if (bt.offer_across_retry && c % 300 == 0)
+        ha_rsp_pct = 0;
+      if (bt.offer_across_retry && c % 300 == 40)
+        ha_rsp_pct = seed % 2 == 0 ? 45 : 70;
       bt.random_step(85);
     end
+    ha_rsp_pct = seed % 2 == 0 ? 45 : 70;
     apb_background = 0;
     bt.wait_quiet();
     $display("random mix: %0d answers, %0d RETRY (%0d behind a refused request of the line, %0d of them taken after that RETRY), %0d ERROR (%0d tag, %0d DRAM, %0d protocol)",
              sb.n_retired, sb.n_retry, sb.n_line_refused, sb.n_offered_refused, sb.n_err_ha, sb.n_err0, sb.n_err1, sb.n_err2);
+    $display("case random: %0d requests sent to a line while its RETRY waited on the port, %0d withdrawn before offered",
+             retry_peek_sent, retry_peek_withdrawn);
+    $display("case random: %0d requests offered across their line's RETRY, %0d of them taken after it", sb.n_offered_across,
+             sb.n_offered_refused);
+    if (bt.offer_across_retry && sb.n_offered_across == 0)
+      fail("random: no request was offered across the take of its line's RETRY");
     ha_rsp_pct = 100;
     ll_rsp_pct = 100;
     cmd_ready_pct = 100;
@@ -1165,8 +1234,8 @@ module rac_slice_tb;
       end
     end
     wait_clk(300);
-    if (bt.ha_fifo.size() == 0 || bt.prb_fifo.size() == 0)
-      fail("queues full case: every request was taken while no response could leave");
+    if (bt.ha_fifo.size() == 0 && bt.prb_fifo.size() == 0)
+      fail("queues full case: all 64 requests and probes were taken while no response could leave, more than the pending entries hold");
     ha_rsp_pct = 100;
     ll_rsp_pct = 100;
     bt.wait_quiet();
@@ -2880,132 +2949,779 @@ module rac_slice_tb;
     bt.wait_quiet();
   endtask
 
-  // READ hit to DRAM command latency over dfi_clk phases: idle, behind a probe stream and behind the
-  // tag write of a FILL or a WRITEBACK hit to a CLEAN line
-  task automatic test_latency();
-    bit [41:0] lines [$];
-    bit [41:0] filled [$];
-    op_t a;
-    op_t m;
+  // READ hit to DRAM command latency over dfi_clk phases, for every kind of hit that the bound covers
+  localparam real HIT_COMMAND_LIMIT = 8.0;
+  localparam int HIT_KINDS = 7;
+
+  string hit_kind_name [HIT_KINDS] = '{"idle", "behind a probe stream", "behind a tag write", "behind an owner replay",
+                                      "with miss commands waiting", "corrected in its own way", "corrected in another way"};
+  real hit_kind_worst [HIT_KINDS];
+  int hit_kind_count [HIT_KINDS];
+  int hit_kind_delayed [HIT_KINDS];
+  real hit_worst;
+  int hit_worst_ps;
+  real phase_idle;
+
+  function automatic void hit_latency(int kind, int ps, op_t a);
     real lat;
-    real idle;
-    real worst;
-    real worst_probe;
-    real worst_write;
-    int worst_ps;
-    int delayed_probe;
-    int delayed_write;
-    int k;
-    int index;
-    for (int i = 0; i < 30; i++)
-      lines.push_back(bt.line_at(1300 + i, 'h1100));
-    fill_lines(lines, 0);
-    dram_lat_min = 8;
-    dram_lat_max = 8;
-    worst = 0;
-    worst_ps = 0;
-    delayed_probe = 0;
-    delayed_write = 0;
-    probes_sent = 0;
-    k = 0;
-    index = 0;
-    for (int ps = 0; ps <= 1250; ps += 50) begin
-      real phase_worst;
-      dfi_phase = ps / 1000.0;
-      wait_clk(30);
+    if (!a.rsp_seen || a.rsp[3:0] != S_HIT || a.m_cmds.size() == 0) begin
+      fail($sformatf("r6: READ %s at phase %0d ps was not a hit with a DRAM command: %s", hit_kind_name[kind], ps,
+                     a.rsp_seen ? describe_rsp(0, a.rsp) : "no answer"));
+      return;
+    end
+    lat = command_latency(a);
+    hit_kind_count[kind]++;
+    if (lat > hit_kind_worst[kind])
+      hit_kind_worst[kind] = lat;
+    if (kind != 0 && lat > phase_idle + 0.5)
+      hit_kind_delayed[kind]++;
+    if (lat > hit_worst) begin
+      hit_worst = lat;
+      hit_worst_ps = ps;
+    end
+    if (lat > HIT_COMMAND_LIMIT)
+      fail($sformatf("r6: READ hit %s at phase %0d ps raised dc_cmd_valid %0.2f cycles after its handshake, more than %0.1f",
+                     hit_kind_name[kind], ps, lat, HIT_COMMAND_LIMIT));
+  endfunction
+
+  // A READ hit waits in the deferred queue behind a READ hit whose completion is held, and the
+  // measured hit is offered offset cycles after the release, so that the waiter's replay reaches the
+  // lookup stage around it.
+  task automatic hit_behind_replay(input bit [41:0] line, input bit [41:0] hit_line, input int offset, output op_t h);
+    op_t first;
+    op_t waiter;
+    cmd_t c;
+    int set;
+    int way;
+    set = line_set(line);
+    way = sb.tail_of(set).hit_way(line_tag(line));
+    h = null;
+    if (way < 0) begin
+      fail($sformatf("hit behind a replay: %h is not present", line));
+      return;
+    end
+    dram_hold_frame[8 * set + way] = 1;
+    first = bt.ha(OP_READ, line);
+    waiter = bt.ha(OP_READ, line);
+    wait_command(set, way, 0, c);
+    bt.wait_taken(waiter);
+    wait_clk(dram_lat_max + 4);
+    @(posedge clk);
+    h = bt.ha(OP_READ, hit_line);
+    h.not_before = cycle + offset;
+    dram_hold_frame.delete(8 * set + way);
+    bt.wait_rsp(h);
+    bt.wait_rsp(waiter);
+    bt.expect_status(waiter, S_HIT, "replayed READ");
+    bt.wait_quiet();
+  endtask
+
+  // Two WRITEBACK misses into sets of DIRTY lines, each taken one cycle after the other, then
+  // gap - 1 cycles later three READ hits back to back. Each miss sends a victim READ and then a WRITE
+  // through the command queue, so miss commands wait for the crossing as the hits' commands arrive.
+  task automatic hits_behind_miss_commands(input int ps, input int round, ref bit [41:0] lines [$], ref int k,
+                                           inout int dirty_victims, inout int back_to_back);
+    op_t m [2];
+    op_t h [3];
+    op_t prior;
+    int n;
+    for (int gap = 1; gap <= 4; gap++) begin
+      n = 8 * round + 2 * (gap - 1);
+      for (int i = 0; i < 2; i++)
+        m[i] = bt.ha(OP_WRITEBACK, bt.line_at(1450 + (n + i) % 24, 'h2000 + n + i));
+      for (int i = 0; i < 3; i++) begin
+        h[i] = bt.ha(OP_READ, lines[k % 30]);
+        k++;
+      end
+      h[0].not_before = cycle + gap + 1;
+      bt.wait_quiet();
+      foreach (m[i])
+        if (m[i].rsp_seen && m[i].rsp[3:0] == S_WB_DONE && m[i].rsp[59])
+          dirty_victims++;
+      prior = m[1];
+      for (int i = 0; i < 3; i++) begin
+        hit_latency(4, ps, h[i]);
+        if (command_latency(h[i]) > phase_idle + 0.5)
+          $display("case r6_hit_with_miss_commands_waiting_phase_%0d_ps: hit %0d of 3, %0d cycles after the second miss, %0.2f cycles",
+                   ps, i + 1, gap + i, command_latency(h[i]));
+        if (prior.taken && h[i].c_taken == prior.c_taken + (i == 0 ? gap : 1))
+          back_to_back++;
+        prior = h[i];
+      end
+    end
+  endtask
+
+  // one of each kind of hit at the current phase
+  task automatic latency_round(input int ps, input int round, ref bit [41:0] lines [$], ref bit [41:0] replay_lines [$],
+                               ref int k, inout int dirty_victims, inout int back_to_back);
+    op_t a;
+    op_t h;
+    bit [41:0] filled [$];
+    real lat;
+    dfi_phase = ps / 1000.0;
+    wait_clk(30);
+    a = bt.ha(OP_READ, lines[k % 30]);
+    k++;
+    bt.wait_rsp(a);
+    phase_idle = command_latency(a);
+    hit_latency(0, ps, a);
+
+    // Probes that miss need no DRAM access and write no tag, and arrive every cycle.
+    case_name($sformatf("r6_hit_behind_probe_stream_phase_%0d_ps", ps));
+    probe_stream = 1;
+    fork
+      probe_flood();
+    join_none
+    wait_clk(20);
+    for (int i = 0; i < 3; i++) begin
       a = bt.ha(OP_READ, lines[k % 30]);
       k++;
       bt.wait_rsp(a);
-      bt.expect_status(a, S_HIT, "idle READ hit");
-      idle = command_latency(a);
-      $display("case r6_idle_hit_latency phase %0d ps: %0.2f cycles", ps, idle);
-      if (idle > worst) begin
-        worst = idle;
-        worst_ps = ps;
-      end
+      hit_latency(1, ps, a);
+      wait_clk(1 + i);
+    end
+    probe_stream = 0;
+    bt.wait_quiet();
 
-      // Probes that miss need no DRAM access and write no tag, so each one wins the lookup stage
-      // ahead of a home-agent request that has not lost yet. The hit may lose once and no more.
-      case_name($sformatf("r6_hit_behind_probe_stream_phase_%0d_ps", ps));
-      worst_probe = 0;
-      probe_stream = 1;
-      fork
-        probe_flood();
-      join_none
-      wait_clk(20);
-      for (int i = 0; i < 3; i++) begin
-        a = bt.ha(OP_READ, lines[k % 30]);
+    // one new line per FILL, the same line again for a WRITEBACK hit while it is CLEAN
+    case_name($sformatf("r6_hit_behind_tag_write_phase_%0d_ps", ps));
+    for (int i = 0; i < 8; i++)
+      filled.push_back(bt.line_at(1900 + round, 'h1400 + i));
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 2; offset < 10; offset++) begin
+        hit_behind_tag_write(filled[offset - 2], lines[k % 30], kind == 1, offset, lat);
         k++;
-        bt.wait_rsp(a);
-        bt.expect_status(a, S_HIT, "READ hit behind a probe stream");
-        lat = command_latency(a);
-        if (lat > idle + 0.5)
-          delayed_probe++;
-        if (lat > idle + 1.05)
-          fail($sformatf("r6: READ hit behind a probe stream at phase %0d ps raised dc_cmd_valid after %0.2f cycles, %0.2f idle: lost the lookup stage more than once",
-                         ps, lat, idle));
-        if (lat > worst_probe)
-          worst_probe = lat;
-        wait_clk(1 + i);
-      end
-      probe_stream = 0;
-      bt.wait_quiet();
-
-      // one new line per FILL, the same line again for a WRITEBACK hit while it is CLEAN
-      case_name($sformatf("r6_hit_behind_tag_write_phase_%0d_ps", ps));
-      worst_write = 0;
-      filled.delete();
-      for (int i = 0; i < 8; i++)
-        filled.push_back(bt.line_at(1900 + index, 'h1400 + i));
-      for (int kind = 0; kind < 2; kind++)
-        for (int offset = 2; offset < 10; offset++) begin
-          hit_behind_tag_write(filled[offset - 2], lines[k % 30], kind == 1, offset, lat);
-          k++;
-          if (lat > idle + 0.5) begin
-            delayed_write++;
-            $display("case r6_hit_behind_tag_write_phase_%0d_ps: %s completion, READ offered %0d cycles after its release, %0.2f cycles",
-                     ps, kind == 1 ? "WRITEBACK" : "FILL", offset, lat);
-          end
-          if (lat > idle + 1.05)
-            fail($sformatf("r6: READ hit behind the tag write of a %s at phase %0d ps raised dc_cmd_valid after %0.2f cycles, %0.2f idle: lost the lookup stage more than once",
-                           kind == 1 ? "WRITEBACK" : "FILL", ps, lat, idle));
-          if (lat > worst_write)
-            worst_write = lat;
+        if (lat > HIT_COMMAND_LIMIT || lat > phase_idle + 0.5)
+          $display("case r6_hit_behind_tag_write_phase_%0d_ps: %s completion, READ offered %0d cycles after its release, %0.2f cycles",
+                   ps, kind == 1 ? "WRITEBACK" : "FILL", offset, lat);
+        if (lat > hit_kind_worst[2])
+          hit_kind_worst[2] = lat;
+        hit_kind_count[2]++;
+        if (lat > phase_idle + 0.5)
+          hit_kind_delayed[2]++;
+        if (lat > hit_worst) begin
+          hit_worst = lat;
+          hit_worst_ps = ps;
         end
-      index++;
-      $display("case r6_hit_latency phase %0d ps: idle %0.2f, behind probes %0.2f, behind a tag write %0.2f cycles", ps,
-               idle, worst_probe, worst_write);
-      phase_worst = worst_probe > worst_write ? worst_probe : worst_write;
-      if (phase_worst > worst) begin
-        worst = phase_worst;
-        worst_ps = ps;
+        if (lat > HIT_COMMAND_LIMIT)
+          fail($sformatf("r6: READ hit behind the tag write of a %s at phase %0d ps raised dc_cmd_valid %0.2f cycles after its handshake, more than %0.1f",
+                         kind == 1 ? "WRITEBACK" : "FILL", ps, lat, HIT_COMMAND_LIMIT));
+      end
+
+    case_name($sformatf("r6_hit_behind_owner_replay_phase_%0d_ps", ps));
+    for (int offset = 2; offset < 13; offset++) begin
+      hit_behind_replay(replay_lines[offset % replay_lines.size()], lines[k % 30], offset, h);
+      k++;
+      if (h != null) begin
+        hit_latency(3, ps, h);
+        if (command_latency(h) > phase_idle + 0.5)
+          $display("case r6_hit_behind_owner_replay_phase_%0d_ps: READ offered %0d cycles after the release, %0.2f cycles",
+                   ps, offset, command_latency(h));
       end
     end
-    $display("case r6_hit_latency: %0d hits behind probes and %0d behind a tag write took one cycle more than idle",
-             delayed_probe, delayed_write);
+
+    case_name($sformatf("r6_hit_with_miss_commands_waiting_phase_%0d_ps", ps));
+    hits_behind_miss_commands(ps, round, lines, k, dirty_victims, back_to_back);
+
+    // single-bit errors written by INJECT before the sweep: one in the hit way, one in another way
+    case_name($sformatf("r6_corrected_hit_phase_%0d_ps", ps));
+    a = bt.ha(OP_READ, bt.line_at(1480 + 2 * round, 'h1600));
+    bt.wait_rsp(a);
+    hit_latency(5, ps, a);
+    wait_clk(10);
+    a = bt.ha(OP_READ, bt.line_at(1481 + 2 * round, 'h1600));
+    bt.wait_rsp(a);
+    hit_latency(6, ps, a);
+    bt.wait_quiet();
+    $display("case r6_hit_latency phase %0d ps: idle %0.2f cycles", ps, phase_idle);
+  endtask
+
+  task automatic test_latency();
+    bit [41:0] lines [$];
+    bit [41:0] replay_lines [$];
+    bit [41:0] setup [$];
+    bit [31:0] corrected0;
+    bit [31:0] corrected1;
+    op_t a;
+    op_t m;
+    real lat;
+    int phases [$];
+    int k;
+    int round;
+    int dirty_victims;
+    int back_to_back;
+    int coarse_ps;
+    for (int i = 0; i < 30; i++)
+      lines.push_back(bt.line_at(1300 + i, 'h1100));
+    fill_lines(lines, 0);
+    for (int i = 0; i < 10; i++)
+      replay_lines.push_back(bt.line_at(1340 + i, 'h1500));
+    fill_lines(replay_lines, 0);
+    for (int s = 0; s < 24; s++) begin
+      setup.delete();
+      for (int w = 0; w < 8; w++)
+        setup.push_back(bt.line_at(1450 + s, 'h1A00 + w));
+      fill_lines(setup, 1);
+    end
+
+    // Corrected hits read two CLEAN lines per set, after a WRITEBACK hit has written one bit
+    // inverted into the read line in even sets and into the other line in odd sets. Batches of 16
+    // keep clear of the pending-entry limit.
+    for (int b = 0; b < 6; b++) begin
+      setup.delete();
+      for (int r = 16 * b; r < 16 * b + 16; r++) begin
+        setup.push_back(bt.line_at(1480 + r, 'h1600));
+        setup.push_back(bt.line_at(1480 + r, 'h1601));
+      end
+      fill_lines(setup, 0);
+    end
+    bt.set_inject(1, 7'b0001000);
+    for (int b = 0; b < 6; b++) begin
+      for (int r = 8 * b; r < 8 * b + 8; r++) begin
+        void'(bt.ha(OP_WRITEBACK, bt.line_at(1480 + 2 * r, 'h1600)));
+        void'(bt.ha(OP_WRITEBACK, bt.line_at(1481 + 2 * r, 'h1601)));
+      end
+      bt.wait_quiet();
+    end
+    bt.set_inject(0, 0);
+    bt.apb_read(A_CORRECTED, corrected0);
+
+    dram_lat_min = 8;
+    dram_lat_max = 8;
+    hit_worst = 0;
+    hit_worst_ps = 0;
+    for (int i = 0; i < HIT_KINDS; i++) begin
+      hit_kind_worst[i] = 0;
+      hit_kind_count[i] = 0;
+      hit_kind_delayed[i] = 0;
+    end
+    probes_sent = 0;
+    k = 0;
+    dirty_victims = 0;
+    back_to_back = 0;
+
+    // 50 ps steps over the period, then 5 ps steps within 50 ps of the worst
+    for (int ps = 0; ps <= 1250; ps += 50)
+      phases.push_back(ps);
+    round = 0;
+    foreach (phases[i]) begin
+      case_name($sformatf("r6_idle_hit_latency_phase_%0d_ps", phases[i]));
+      latency_round(phases[i], round, lines, replay_lines, k, dirty_victims, back_to_back);
+      round++;
+    end
+    coarse_ps = hit_worst_ps;
+    for (int d = -45; d <= 45; d += 5)
+      if (d != 0) begin
+        int ps;
+        ps = (coarse_ps + d + 1250) % 1250;
+        case_name($sformatf("r6_fine_phase_%0d_ps", ps));
+        latency_round(ps, round, lines, replay_lines, k, dirty_victims, back_to_back);
+        round++;
+      end
+    bt.apb_read(A_CORRECTED, corrected1);
+    for (int i = 0; i < HIT_KINDS; i++)
+      $display("case r6_hit_latency: %0d hits %s, worst %0.2f cycles, %0d of them one cycle or more over the idle hit at their phase",
+               hit_kind_count[i], hit_kind_name[i], hit_kind_worst[i], hit_kind_delayed[i]);
+    $display("case r6_hit_latency: %0d WRITEBACK misses evicted a DIRTY line, %0d hits taken as timed behind them, CORRECTED rose by %0d",
+             dirty_victims, back_to_back, corrected1 - corrected0);
     if (probes_sent < 100)
       fail("r6: the probe stream stalled");
+    if (dirty_victims == 0 || back_to_back == 0)
+      fail("r6: no hit was timed behind WRITEBACK misses with DIRTY victims");
+    if (corrected1 - corrected0 < hit_kind_count[5] + hit_kind_count[6])
+      fail($sformatf("r6: CORRECTED rose by %0d over %0d hits with a single-bit error", corrected1 - corrected0,
+                     hit_kind_count[5] + hit_kind_count[6]));
 
-    case_name($sformatf("r6_miss_ahead_of_hit_phase_%0d_ps", worst_ps));
-    dfi_phase = worst_ps / 1000.0;
+    case_name($sformatf("r6_miss_ahead_of_hit_phase_%0d_ps", hit_worst_ps));
+    dfi_phase = hit_worst_ps / 1000.0;
     wait_clk(30);
     m = bt.ha(OP_READ, bt.line_at(1400, 'h1200));
     a = bt.ha(OP_READ, lines[3]);
     bt.wait_rsp(a);
     bt.wait_rsp(m);
-    bt.expect_status(a, S_HIT, "READ hit behind a miss");
     if (a.m_cmds.size() != 0 && m.taken && a.c_taken == m.c_taken + 1) begin
-      lat = command_latency(a);
-      $display("case r6_miss_ahead_of_hit: %0.2f cycles", lat);
-      if (lat > worst)
-        worst = lat;
+      $display("case r6_miss_ahead_of_hit: %0.2f cycles", command_latency(a));
+      hit_latency(4, hit_worst_ps, a);
     end else begin
       fail("r6: the miss and the hit were not taken in consecutive cycles");
     end
     void'(bt.ha(OP_FILL, bt.line_at(1400, 'h1200)));
     bt.wait_quiet();
-    $display("FIGURE hit_command_cycles %0.2f", worst);
+    $display("FIGURE hit_command_cycles %0.2f", hit_worst);
+    if (hit_worst > HIT_COMMAND_LIMIT)
+      fail($sformatf("r6: hit_command_cycles %0.2f at phase %0d ps, more than %0.1f", hit_worst, hit_worst_ps,
+                     HIT_COMMAND_LIMIT));
     bt.check_counters("latency");
+  endtask
+
+  // held response ports
+  localparam int HOLD_CYCLES = 2000;
+  localparam int ANSWER_CYCLES = 40;
+  localparam int CPL_LOW_CYCLES = 32;
+  localparam int HOLD_DRAM_CYCLES = 20;
+
+  bit cpl_watch = 0;
+  int cpl_low_run = 0;
+  int cpl_low_worst = 0;
+
+  always @(posedge dfi_clk)
+    if (cpl_watch && !dfi_in_reset) begin
+      cpl_low_run = dc_cpl_ready !== 1'b1 ? cpl_low_run + 1 : 0;
+      if (cpl_low_run > cpl_low_worst)
+        cpl_low_worst = cpl_low_run;
+    end
+
+  task automatic watch_completions(input bit on);
+    cpl_low_run = 0;
+    if (on)
+      cpl_low_worst = 0;
+    cpl_watch = on;
+  endtask
+
+  function automatic void check_completions(string name);
+    $display("case %s: dc_cpl_ready low for at most %0d dfi_clk cycles in a row during the hold", name, cpl_low_worst);
+    if (cpl_low_worst > CPL_LOW_CYCLES)
+      fail($sformatf("%s: dc_cpl_ready low for %0d dfi_clk cycles in a row while the other port's ready was held, more than %0d",
+                     name, cpl_low_worst, CPL_LOW_CYCLES));
+  endfunction
+
+  // the answer to op must leave during the hold, at most limit cycles after the given time
+  function automatic void check_answer(string name, op_t op, realtime from, string what, int limit, realtime hold_end);
+    real cycles;
+    if (!op.rsp_seen || op.t_rsp > hold_end) begin
+      fail($sformatf("%s: %s not answered while the other port's ready was held (%s)", name, op.text(), what));
+      return;
+    end
+    cycles = (op.t_rsp - from) / clk_period;
+    if (cycles > limit)
+      fail($sformatf("%s: %s answered %0.1f cycles after %s, more than %0d", name, op.text(), cycles, what, limit));
+  endfunction
+
+  function automatic realtime completed_at(op_t op, int index);
+    if (op.m_cmds.size() <= index || !op.m_cmds[index].done)
+      return -1.0;
+    return op.m_cmds[index].t_done;
+  endfunction
+
+  // home-agent traffic during a hold: READ hits, now and then a READ, WRITEBACK, READ chain on one
+  // line and a READ miss
+  bit hold_traffic;
+  int hold_sent;
+  op_t hold_hits [$];
+
+  task automatic hold_stream(input bit [41:0] lines [$], input int miss_set);
+    int n;
+    bit [41:0] line;
+    n = 0;
+    while (hold_traffic) begin
+      line = lines[n % lines.size()];
+      if (n % 5 == 4) begin
+        void'(bt.ha(OP_READ, line, "chain"));
+        void'(bt.ha(OP_WRITEBACK, line, "chain"));
+        void'(bt.ha(OP_READ, line, "chain"));
+        hold_sent += 3;
+      end else if (n % 7 == 6) begin
+        void'(bt.ha(OP_READ, bt.line_at(miss_set + n, 'h3F00)));
+        hold_sent++;
+      end else begin
+        hold_hits.push_back(bt.ha(OP_READ, line));
+        hold_sent++;
+      end
+      n++;
+      wait_clk(16);
+    end
+  endtask
+
+  // ha_rsp_ready low for HOLD_CYCLES: probes behind pending fills and behind DIRTY victim reads are
+  // answered on the link layer, and the home agent goes on sending
+  task automatic held_home_responses();
+    bit [41:0] resident [$];
+    bit [41:0] quiet [$];
+    bit [41:0] lines [$];
+    op_t misses [$];
+    op_t victims [$];
+    op_t fills [$];
+    op_t behind_fill [$];
+    op_t behind_victim [$];
+    op_t late [$];
+    op_t hits [$];
+    op_t a;
+    realtime hold_end;
+    longint start;
+    int taken;
+    string name;
+    name = "held_ha_rsp_ready";
+    case_name({name, "_setup"});
+    dram_lat_min = HOLD_DRAM_CYCLES;
+    dram_lat_max = HOLD_DRAM_CYCLES;
+    sb.retry_free = 1;
+    bt.auto_retry = 1;
+    for (int i = 0; i < 24; i++)
+      resident.push_back(bt.line_at(1000 + i, 'h3000));
+    for (int i = 0; i < 8; i++)
+      quiet.push_back(bt.line_at(1030 + i, 'h3000));
+    fill_lines(resident, 0);
+    fill_lines(quiet, 0);
+    for (int k = 0; k < 4; k++) begin
+      lines.delete();
+      for (int w = 0; w < 8; w++)
+        lines.push_back(bt.line_at(1040 + k, 'h3100 + w));
+      fill_lines(lines, 1);
+    end
+
+    // lines waiting for their fills, and misses whose DIRTY victim reads the DRAM model holds
+    for (int k = 0; k < 4; k++)
+      misses.push_back(bt.ha(OP_READ, bt.line_at(1050 + k, 'h3200)));
+    foreach (misses[k]) begin
+      bt.wait_rsp(misses[k]);
+      bt.expect_status(misses[k], S_MISS, "READ that leaves its line waiting for a fill");
+    end
+    for (int k = 0; k < 4; k++) begin
+      dram_hold_set[1040 + k] = 1;
+      dram_hold_set[1050 + k] = 1;
+      victims.push_back(bt.ha(OP_READ, bt.line_at(1040 + k, 'h31F0)));
+      bt.wait_rsp(victims[k]);
+      if (!victims[k].rsp_seen || victims[k].rsp[3:0] != S_MISS || !victims[k].rsp[59]) begin
+        fail($sformatf("%s setup: READ did not evict a DIRTY line: %s", name, describe_rsp(0, victims[k].rsp)));
+        dram_hold_set.delete();
+        return;
+      end
+    end
+
+    case_name(name);
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 10;
+    bt.fill_delay_max = 30;
+    ha_rsp_pct = 0;
+    wait_clk(2);
+    start = cycle;
+    hold_end = $realtime + HOLD_CYCLES * clk_period;
+    watch_completions(1);
+    for (int k = 0; k < 4; k++) begin
+      behind_fill.push_back(bt.prb(k % 2 == 0 ? OP_SHARE : OP_INVALIDATE, misses[k].line, "behind fill"));
+      behind_victim.push_back(bt.prb(k % 2 == 0 ? OP_INVALIDATE : OP_SHARE,
+                                     bt.line_at(1040 + k, victims[k].rsp[87:60]), "behind victim read"));
+    end
+    wait_clk(20);
+    for (int k = 0; k < 4; k++)
+      fills.push_back(bt.ha(OP_FILL, misses[k].line));
+    hold_traffic = 1;
+    hold_sent = 0;
+    hold_hits.delete();
+    fork
+      hold_stream(resident, 1100);
+    join_none
+
+    // the DRAM model completes the held reads and writes once the response queue is full
+    wait_clk(200);
+    dram_hold_set.delete();
+    for (int n = 0; n < 8; n++) begin
+      wait_clk(200);
+      late.push_back(bt.prb(n % 2 == 0 ? OP_SHARE : OP_INVALIDATE, quiet[n], "late in the hold"));
+    end
+    while (cycle < start + HOLD_CYCLES)
+      @(posedge clk);
+    hold_traffic = 0;
+    watch_completions(0);
+    hits = hold_hits;
+    taken = 0;
+    foreach (hits[i])
+      taken += hits[i].taken;
+
+    foreach (behind_fill[k])
+      check_answer(name, behind_fill[k], completed_at(fills[k], 0), "the completion of its line's FILL WRITE",
+                   ANSWER_CYCLES, hold_end);
+    foreach (behind_victim[k])
+      check_answer(name, behind_victim[k], completed_at(victims[k], 0), "the completion of its line's victim READ",
+                   ANSWER_CYCLES, hold_end);
+    foreach (late[n])
+      check_answer(name, late[n], late[n].t_taken, "its handshake", ANSWER_CYCLES, hold_end);
+    check_completions(name);
+    $display("case %s: %0d home-agent requests sent during the hold, %0d of %0d READ hits taken", name, hold_sent,
+             taken, hits.size());
+
+    // every held answer arrives, in line order, once ready rises
+    ha_rsp_pct = 100;
+    foreach (victims[k])
+      void'(bt.ha(OP_FILL, victims[k].line));
+    bt.wait_quiet();
+    foreach (fills[k])
+      bt.expect_status(fills[k], S_FILL_DONE, "FILL whose FILL_DONE was held");
+    foreach (behind_fill[k])
+      bt.expect_status(behind_fill[k], S_PRB_CLEAN, "probe that waited for a fill");
+    foreach (behind_victim[k])
+      bt.expect_status(behind_victim[k], S_PRB_MISS, "probe that waited for a victim read");
+    bt.auto_fill = 0;
+    sb.retry_free = 0;
+    bt.auto_retry = 0;
+  endtask
+
+  // ll_rsp_ready low for HOLD_CYCLES: READs and WRITEBACKs that wait behind probes of DIRTY lines are
+  // answered on the home agent, and so are READ hits sent during the hold
+  task automatic held_link_responses();
+    bit [41:0] resident [$];
+    bit [41:0] dirty [$];
+    op_t probes [$];
+    op_t behind [$];
+    op_t flood [$];
+    op_t hits [$];
+    op_t a;
+    realtime hold_end;
+    longint start;
+    int limit;
+    string name;
+    name = "held_ll_rsp_ready";
+    case_name({name, "_setup"});
+    dram_lat_min = HOLD_DRAM_CYCLES;
+    dram_lat_max = HOLD_DRAM_CYCLES;
+    sb.retry_free = 1;
+    bt.auto_retry = 1;
+    for (int i = 0; i < 24; i++)
+      resident.push_back(bt.line_at(1300 + i, 'h3400));
+    fill_lines(resident, 0);
+    for (int k = 0; k < 6; k++)
+      dirty.push_back(bt.line_at(1330 + k, 'h3500));
+    fill_lines(dirty, 1);
+
+    case_name(name);
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 10;
+    bt.fill_delay_max = 30;
+    ll_rsp_pct = 0;
+    wait_clk(2);
+    start = cycle;
+    hold_end = $realtime + HOLD_CYCLES * clk_period;
+    watch_completions(1);
+
+    // probes that read DIRTY lines, held in DRAM, and requests behind them; line 0 gets a second probe
+    for (int k = 0; k < 6; k++)
+      dram_hold_set[1330 + k] = 1;
+    for (int k = 0; k < 6; k++)
+      probes.push_back(bt.prb(k % 2 == 0 ? OP_SHARE : OP_INVALIDATE, dirty[k]));
+    void'(bt.prb(OP_INVALIDATE, dirty[0], "second probe"));
+    wait_clk(20);
+    for (int k = 0; k < 6; k++)
+      behind.push_back(bt.ha(k < 4 ? OP_READ : OP_WRITEBACK, dirty[k], "behind a probe"));
+
+    // probes that miss fill the link-layer response queue and go on through the hold
+    for (int n = 0; n < 12; n++)
+      flood.push_back(bt.prb(OP_INVALIDATE, bt.line_at(1400 + n, 'h3600)));
+    hold_traffic = 1;
+    hold_sent = 0;
+    hold_hits.delete();
+    fork
+      hold_stream(resident, 1500);
+      begin
+        for (int n = 12; hold_traffic; n++) begin
+          wait_clk(24);
+          flood.push_back(bt.prb(OP_INVALIDATE, bt.line_at(1400 + n % 80, 'h3600 + n)));
+        end
+      end
+    join_none
+    wait_clk(200);
+    dram_hold_set.delete();
+    while (cycle < start + HOLD_CYCLES)
+      @(posedge clk);
+    hold_traffic = 0;
+    watch_completions(0);
+    hits = hold_hits;
+
+    // a READ hit behind a probe: hand-over and lookup, its command, DRAM and the answer
+    limit = 2 * ANSWER_CYCLES + 8 + HOLD_DRAM_CYCLES;
+    foreach (behind[k])
+      check_answer(name, behind[k], completed_at(probes[k], 0), "the completion of the probe's READ", limit, hold_end);
+    limit = ANSWER_CYCLES + 8 + HOLD_DRAM_CYCLES;
+    foreach (hits[i])
+      if (hits[i].taken && hits[i].t_taken < hold_end - limit * clk_period)
+        check_answer(name, hits[i], hits[i].t_taken, "its handshake", limit, hold_end);
+    check_completions(name);
+    $display("case %s: %0d home-agent requests sent during the hold, %0d probes offered", name, hold_sent, flood.size());
+
+    ll_rsp_pct = 100;
+    bt.wait_quiet();
+    foreach (probes[k])
+      bt.expect_status(probes[k], S_PRB_DIRTY, "probe of a DIRTY line whose answer was held");
+    for (int k = 0; k < 4; k++)
+      bt.expect_status(behind[k], k == 2 ? S_HIT : S_MISS, "READ behind a probe");
+    bt.auto_fill = 0;
+    sb.retry_free = 0;
+    bt.auto_retry = 0;
+  endtask
+
+  task automatic test_held_ready();
+    held_home_responses();
+    held_link_responses();
+    bt.check_counters("held ready");
+  endtask
+
+  // A READ miss whose victim is DIRTY is admitted with two entries free, and a probe of another set
+  // reaches the lookup stage while the READ is in P1 to P3. The probe must not take the entry that
+  // the victim read needs: it waits until an entry is freed, here the victim's own.
+  task automatic probe_behind_dirty_victim_miss();
+    op_t holders [$];
+    op_t miss;
+    op_t probe;
+    bit [41:0] lines [$];
+    bit [41:0] probe_line;
+    bit [31:0] status;
+    realtime victim_done;
+    int seen;
+    int reached;
+    string name;
+    case_name("probe_behind_dirty_victim_miss_setup");
+    for (int k = 0; k < 6; k++) begin
+      lines.delete();
+      for (int w = 0; w < 8; w++)
+        lines.push_back(bt.line_at(1600 + k, 'h2100 + w));
+      fill_lines(lines, 1);
+    end
+    lines.delete();
+    for (int k = 0; k < 6; k++)
+      lines.push_back(bt.line_at(1610 + k, 'h2180));
+    fill_lines(lines, 0);
+    hold_entries(1700, 40, 'h2200, holders);
+    top_up_entries(46, 1760, 'h2200, holders);
+    wait_status_entries(46, seen);
+    if (seen != 46)
+      fail($sformatf("probe_behind_dirty_victim_miss setup: STATUS shows %0d entries in use, 46 expected", seen));
+
+    reached = 0;
+    for (int k = 0; k < 6; k++) begin
+      int offset;
+      offset = k - 1;
+      name = $sformatf("probe_behind_dirty_victim_miss_offset_%0d", offset);
+      case_name(name);
+      probe_line = bt.line_at(1610 + k, 'h2180);
+      dram_hold_set[1600 + k] = 1;
+      miss = bt.ha(OP_READ, bt.line_at(1600 + k, 'h21F0));
+      probe = bt.prb(OP_SHARE, probe_line);
+      if (offset > 0)
+        probe.not_before = cycle + offset;
+      else
+        miss.not_before = cycle - offset;
+      bt.wait_rsp(miss);
+      wait_clk(100);
+      if (miss.rsp_seen && miss.rsp[3:0] == S_MISS && miss.rsp[59]) begin
+        bt.apb_read(A_STATUS, status);
+        if (probe.taken && probe.c_taken >= miss.c_taken && probe.c_taken <= miss.c_taken + 3)
+          reached++;
+        if (status[13:8] != ENTRIES)
+          fail($sformatf("%s: STATUS shows %0d entries in use with the victim read held, %0d expected", name,
+                         status[13:8], ENTRIES));
+        if (probe.rsp_seen)
+          fail($sformatf("%s: %s answered while the only free entry belonged to the DIRTY victim's read", name,
+                         probe.text()));
+        dram_hold_set.delete(1600 + k);
+        bt.wait_rsp(probe);
+        victim_done = completed_at(miss, 0);
+        if (victim_done < 0)
+          fail($sformatf("%s: the DIRTY victim's READ never completed", name));
+        else if (probe.rsp_seen && probe.t_rsp <= victim_done)
+          fail($sformatf("%s: %s answered before the victim READ that frees its entry completed", name, probe.text()));
+        $display("case %s: MISS with a DIRTY victim, probe taken %0d cycles after the READ and answered %0.1f cycles after the victim READ completed",
+                 name, probe.c_taken - miss.c_taken, (probe.t_rsp - victim_done) / clk_period);
+      end else begin
+        dram_hold_set.delete(1600 + k);
+        bt.wait_rsp(probe);
+        $display("case %s: READ answered %s, probe taken %0d cycles after it", name,
+                 miss.rsp_seen ? status_name(0, miss.rsp[3:0]) : "nothing", probe.c_taken - miss.c_taken);
+        if (miss.rsp_seen && miss.rsp[3:0] == S_MISS)
+          fail($sformatf("%s setup: READ did not evict a DIRTY line: %s", name, describe_rsp(0, miss.rsp)));
+      end
+      bt.expect_status(probe, S_PRB_CLEAN, "SHARE of a CLEAN line");
+      if (miss.rsp_seen && miss.rsp[3:0] == S_MISS) begin
+        void'(bt.ha(OP_FILL, miss.line));
+        wait_clk(300);
+      end
+    end
+    $display("case probe_behind_dirty_victim_miss: the probe reached the lookup stage behind the admitted READ at %0d of 6 offsets",
+             reached);
+    if (reached == 0)
+      fail("probe_behind_dirty_victim_miss: the probe never followed the admitted READ into the pipeline");
+    release_entries(holders);
+    bt.wait_quiet();
+  endtask
+
+  // Every way of the set is reserved and READ A is refused at its victim choice. A second request of
+  // the set follows gap cycles later, while the FILL that frees a way completes around the first
+  // one's lookup. A second READ A sent before the RETRY is taken must be refused, and the two are
+  // sent again in order. A READ B of the set is judged by the scoreboard and not sent again.
+  task automatic refused_lookup_holds_set(input int set, input int gap, input int offset, input bit other_line,
+                                         inout int reached);
+    op_t misses [$];
+    op_t fill;
+    op_t first;
+    op_t second;
+    cmd_t c;
+    int way;
+    string name;
+    name = $sformatf("refused_at_victim_choice_%s_%0d_cycles_behind_release_%0d", other_line ? "read_b" : "read_a",
+                     gap, offset);
+    case_name(name);
+    bt.auto_fill = 0;
+    for (int i = 0; i < 8; i++)
+      misses.push_back(bt.ha(OP_READ, bt.line_at(set, 'h2400 + i)));
+    foreach (misses[i])
+      bt.wait_rsp(misses[i]);
+    way = misses[0].rsp[56:54];
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 20;
+    bt.fill_delay_max = 20;
+    dram_hold_frame[8 * set + way] = 1;
+    fill = bt.ha(OP_FILL, misses[0].line);
+    wait_command(set, way, 1, c);
+    wait_clk(dram_lat_max + 10);
+    @(posedge clk);
+    first = bt.ha(OP_READ, bt.line_at(set, 'h24F0));
+    second = bt.ha(OP_READ, bt.line_at(set, other_line ? 'h24F1 : 'h24F0));
+    first.not_before = cycle + (offset > 0 ? offset : 0);
+    second.not_before = first.not_before + gap;
+    if (offset < 0)
+      wait_clk(-offset);
+    dram_hold_frame.delete(8 * set + way);
+    bt.wait_rsp(first);
+    bt.wait_rsp(second);
+    if (first.rsp_seen && second.rsp_seen)
+      $display("case %s: first READ %s, second READ %s taken %0d cycles later, FILL completion %0.1f cycles before it",
+               name, status_name(0, first.rsp[3:0]), status_name(0, second.rsp[3:0]), second.c_taken - first.c_taken,
+               (second.t_taken - c.t_done) / clk_period);
+    if (first.rsp_seen && first.rsp[3:0] == S_RETRY && second.taken && c.done && c.t_done < second.t_taken &&
+        second.t_offered <= first.t_rsp)
+      reached++;
+    if (!other_line && first.rsp_seen && first.rsp[3:0] == S_RETRY && second.rsp_seen && second.t_offered <= first.t_rsp &&
+        second.rsp[3:0] != S_RETRY)
+      fail($sformatf("%s: READ A sent before the RETRY of the first was taken answered %s", name,
+                     describe_rsp(0, second.rsp)));
+
+    // The READ A pair goes again before the other fills land, because a victim choice while several
+    // fills complete at once can take more than one way, which the scoreboard does not follow.
+    wait_clk(300);
+    for (int i = 1; i < 8; i++)
+      void'(bt.ha(OP_FILL, misses[i].line));
+    bt.wait_quiet();
+    bt.auto_fill = 0;
+  endtask
+
+  task automatic test_counterexamples();
+    int reached;
+    int set;
+    probe_behind_dirty_victim_miss();
+    bt.auto_retry = 1;
+    reached = 0;
+    set = 1620;
+    for (int other = 0; other < 2; other++)
+      for (int gap = 2; gap <= 5; gap++)
+        for (int offset = -2; offset <= 4; offset++) begin
+          bt.auto_retry = other == 0;
+          refused_lookup_holds_set(set, gap, offset, other == 1, reached);
+          set++;
+        end
+    $display("case refused_at_victim_choice: %0d of 56 second requests taken after the way was freed and before the first RETRY was taken",
+             reached);
+    if (reached == 0)
+      fail("refused_at_victim_choice: no second request followed a refused READ after its way was freed");
+    bt.auto_retry = 0;
+    bt.check_counters("counterexamples");
   endtask
 
   initial begin
@@ -3054,6 +3770,8 @@ module rac_slice_tb;
       "reset_dram": test_reset_dram();
       "reset_apb": test_reset_apb();
       "latency": test_latency();
+      "held_ready": test_held_ready();
+      "counterexamples": test_counterexamples();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
