@@ -141,7 +141,7 @@ module rac_dfi_bridge (
   rac_async_fifo #(
     .WIDTH                 (COMMAND_BITS),
     .DEPTH_LOG2            (3),
-    .WRITE_POINTER_DELAY_PS(291)
+    .WRITE_POINTER_DELAY_PS(331)
   ) u_command_fifo (
     .write_clk  (clk),
     .write_rst  (core_half_rst),

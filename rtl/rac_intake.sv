@@ -34,6 +34,7 @@ module rac_intake
   input  logic                   home_credit,
   input  logic                   link_credit,
   input  logic                   probe_resources,
+  input  logic                   fill_room,
   input  logic                   command_starved,
 
   output logic                   grant_write,
@@ -47,6 +48,7 @@ module rac_intake
   localparam int HOME = 0;
   localparam int PROBE = 1;
   localparam int REPLAY = 2;
+  localparam int AGE_LIMIT = 8;
 
   logic                   push [3];
   logic                   pop [3];
@@ -57,7 +59,12 @@ module rac_intake
   request_t               head [3];
   logic [ENTRY_WIDTH-1:0] owner [DEPTH];
   logic [2:0]             eligible;
+  logic                   home_fill;
   logic                   others_lost;
+  logic                   others_eligible;
+  logic                   others_granted;
+  logic [3:0]             others_age;
+  logic                   age_turn;
   logic                   turn_start;
   logic [2:0]             turn_countdown;
   logic                   turn;
@@ -189,10 +196,15 @@ module rac_intake
   assign probe_set = set_of(head[PROBE].line);
   assign replay_set = set_of(head[REPLAY].line);
 
-  assign eligible[HOME] = head_valid[HOME] & ~set_hazard[HOME] & home_credit & write_queue_credit;
+  // A FILL takes no response slot. Its FILL_DONE can be owed like any
+  // completion's answer, and an unexpected FILL's ERROR waits in a register of
+  // its own, so a held ha_rsp_ready never keeps a FILL from its entry.
+  assign home_fill = head[HOME].op == OP_FILL;
+  assign eligible[HOME] = head_valid[HOME] & ~set_hazard[HOME] & write_queue_credit
+                        & (home_fill ? fill_room : home_credit);
   assign eligible[PROBE] = head_valid[PROBE] & ~set_hazard[PROBE] & link_credit & write_queue_credit & probe_resources;
-  // A replay's response slot was held for it when its entry was handed over,
-  // so a held port cannot stop the replays of the other port behind it.
+  // A replay needs no response slot. Its answer is queued or owed at P4, so a
+  // held port cannot stop the replays of the other port behind it.
   assign eligible[REPLAY] = head_valid[REPLAY] & ~set_hazard[REPLAY] & write_queue_credit;
 
   // An eligible home-agent head always wins, so a hit is never held off by
@@ -205,7 +217,7 @@ module rac_intake
     grant_write = 1'b0;
     if (eligible[HOME] && !turn)
       pop[HOME] = 1'b1;
-    else if (write_queue_pending)
+    else if (write_queue_pending && !(age_turn && others_eligible && !turn))
       grant_write = 1'b1;
     else if (eligible[REPLAY] && !turn)
       pop[REPLAY] = 1'b1;
@@ -213,7 +225,23 @@ module rac_intake
       pop[PROBE] = 1'b1;
   end
 
-  assign others_lost = pop[HOME] & (write_queue_pending | eligible[REPLAY] | eligible[PROBE]);
+  // Only a source that could have taken P0 counts as having lost it.
+  assign others_lost = pop[HOME] & (write_queue_pending | others_eligible);
+
+  // age turn
+  // A replay or probe that has lost P0 in eight cycles in a row while eligible
+  // goes ahead of the tag write queue. The write queue still drains, because
+  // home-agent heads are not eligible while it lacks room.
+  assign others_eligible = eligible[REPLAY] | eligible[PROBE];
+  assign others_granted = pop[REPLAY] | pop[PROBE];
+  assign age_turn = (others_age >= 4'(AGE_LIMIT));
+
+  always_ff @(posedge clk) begin
+    if (rst || others_granted || !others_eligible)
+      others_age <= '0;
+    else if (others_age != 4'd15)
+      others_age <= others_age + 4'd1;
+  end
 
   // command-queue turn
   // Ready is low in the cycle after the start and P0 is empty in the one after
@@ -251,5 +279,12 @@ module rac_intake
     push[HOME] && tail[HOME] == 3'd0 |=> !eligible[HOME] || pop[HOME]);
   no_lookup_in_turn: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     turn |-> !grant_lookup);
+  fill_granted_without_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    head_valid[HOME] && home_fill && !set_hazard[HOME] && write_queue_credit && fill_room && !turn |-> pop[HOME]);
+  age_turn_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    age_turn && others_eligible && !eligible[HOME] && !turn |-> others_granted);
+  // eight cycles to the age turn, then at most five home-agent grants and a command-queue turn
+  others_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    others_age <= 4'(AGE_LIMIT + 6));
 
 endmodule

@@ -62,6 +62,14 @@ module rac_pending
   input  logic                   p4_victim_allocate,
   input  logic                   p4_response_valid,
   input  logic                   p4_response_port,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [95:0]            p4_response,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                   p4_replay,
+  output logic                   p4_response_queued,
+  input  logic                   p4_fill_error,
+  input  logic                   fill_error_inflight,
+  output logic                   fill_room,
 
   // tag write done for an entry
   input  logic                   release_valid,
@@ -122,6 +130,9 @@ module rac_pending
   localparam int RECORDS = PROBE_LIMIT;
   localparam int RECORD_WIDTH = $clog2(RECORDS);
 
+  // status code of an owed ERROR with cause 0; code 5 is ERROR with cause 1
+  localparam logic [2:0] CODE_TAG_ERROR = 3'd6;
+
   typedef logic [INDEX_WIDTH-1:0] index_t;
 
   // what an owed response needs that a later owner of the entry may overwrite
@@ -133,24 +144,16 @@ module rac_pending
     logic [2:0] slice;
   } owed_t;
 
-  // An entry that owes a home-agent response passes only to a probe, which
-  // hits the entry's reserved frame or leaves the way alone, so the way stays
-  // in the entry. HIT, WB_DONE, FILL_DONE and ERROR differ in their low two
-  // status bits.
+  // A MISS or WB_DONE takes its victim fields from the entry, which passes
+  // only to a probe while it owes them, and probes never write those fields.
   typedef struct packed {
-    logic [1:0] status;
-    logic [7:0] id;
-    logic [2:0] slice;
-  } home_owed_t;
-
-  // A probe answer is PRB_DIRTY or ERROR.
-  typedef struct packed {
-    logic       error;
-    logic       clean_after;
+    logic [2:0] status;
     logic [7:0] id;
     logic [2:0] way;
     logic [2:0] slice;
-  } link_owed_t;
+  } home_owed_t;
+
+  typedef owed_t link_owed_t;
 
   // reads with an index from outside the table
   function automatic index_t bounded(input logic [ENTRY_WIDTH-1:0] index);
@@ -204,6 +207,7 @@ module rac_pending
   logic [RECORDS-1:0]     record_allocate;
   logic [RECORDS-1:0]     record_release;
   logic [RECORD_WIDTH-1:0] record_free;
+  logic [RECORD_WIDTH-1:0] record_free_high;
   logic [RECORDS-1:0]     c0_record_match;
   link_owed_t             c0_link_fields;
   logic [RECORD_WIDTH-1:0] c1_record_index;
@@ -269,18 +273,25 @@ module rac_pending
   logic                   issue_load;
   logic [ENTRIES-1:0]     handover_candidates;
   logic [ENTRY_WIDTH-1:0] handover_pick;
-  logic                   handover_port;
-  logic                   handover_home;
-  logic                   handover_link;
-  logic                   handover_wants_home;
-  logic                   handover_wants_link;
   logic                   pop_load;
-  logic [2:0]             replay_held_home;
-  logic [2:0]             replay_held_link;
-  logic [2:0]             replay_held_home_next;
-  logic [2:0]             replay_held_link_next;
-  logic                   replay_entered_home;
-  logic                   replay_entered_link;
+
+  // replay answers at P4
+  owed_t                  p4_answer;
+  logic                   p4_owe;
+  logic                   p4_owe_home;
+  logic                   p4_owe_link;
+  logic                   p4_claim_home;
+  logic                   p4_claim_link;
+  logic [ENTRIES-1:0]     p4_owe_home_vector;
+  logic                   c1_owe_link;
+
+  // ERROR of an unexpected FILL
+  logic                   fill_error_valid;
+  logic [7:0]             fill_error_id;
+  logic [LINE_WIDTH-1:0]  fill_error_line;
+  logic                   fill_error_waiting;
+  logic                   c0_fill_error;
+  logic                   c1_fill_error;
 
   // owed responses taken again through the completion stages
   logic                   c1_claim_home;
@@ -354,15 +365,15 @@ module rac_pending
       encode_record = encode_record | (vector[r] ? RECORD_WIDTH'(r) : '0);
   endfunction
 
-  function automatic owed_t home_answer(input home_owed_t record, input logic [2:0] entry_way);
-    home_answer = '{status: (record.status == STATUS_ERROR[1:0]) ? STATUS_ERROR[2:0] : {1'b0, record.status},
-                    clean_after: 1'b0, id: record.id, way: entry_way, slice: record.slice};
+  function automatic owed_t home_answer(input home_owed_t record);
+    home_answer = '{status: record.status, clean_after: 1'b0, id: record.id, way: record.way, slice: record.slice};
   endfunction
 
-  function automatic owed_t link_answer(input link_owed_t record);
-    link_answer = '{status: record.error ? STATUS_ERROR[2:0] : STATUS_PRB_DIRTY[2:0], clean_after: record.clean_after,
-                    id: record.id, way: record.way, slice: record.slice};
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic home_owed_t home_record(input owed_t answer);
+    home_record = '{status: answer.status, id: answer.id, way: answer.way, slice: answer.slice};
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [2:0] kind_of(input logic port, input logic [3:0] op);
     if (port == PORT_LINK)
@@ -382,11 +393,14 @@ module rac_pending
     input logic                  hit,
     input logic                  old_valid,
     input logic                  old_dirty,
-    input logic [TAG_WIDTH-1:0]  old_tag
+    input logic [TAG_WIDTH-1:0]  old_tag,
+    input logic [5:0]            entry
   );
     logic [LINE_WIDTH-1:0] address;
     address = {line_key, fields.slice};
-    if (fields.status == STATUS_ERROR[2:0])
+    if (fields.status == CODE_TAG_ERROR)
+      answer_word = response_word(STATUS_ERROR, fields.id, address, fields.way, 1'b0, 1'b0, 1'b0, '0, '0, CAUSE_TAG);
+    else if (fields.status == STATUS_ERROR[2:0])
       answer_word = response_word(STATUS_ERROR, fields.id, address, 3'd0, 1'b0, 1'b0, 1'b0, '0, '0, CAUSE_DRAM);
     else if (port == PORT_LINK)
       answer_word = probe_word({1'b0, fields.status}, fields.id, address, fields.way,
@@ -394,6 +408,9 @@ module rac_pending
     else if (fields.status == STATUS_WB_DONE[2:0])
       answer_word = response_word(STATUS_WB_DONE, fields.id, address, fields.way, hit, old_valid & ~hit,
                                   old_dirty & ~hit, hit ? '0 : old_tag, '0, 2'd0);
+    else if (fields.status == STATUS_MISS[2:0])
+      answer_word = response_word(STATUS_MISS, fields.id, address, fields.way, 1'b0, old_valid, old_dirty,
+                                  old_valid ? old_tag : '0, entry, 2'd0);
     else
       answer_word = response_word({1'b0, fields.status}, fields.id, address, fields.way, 1'b0, 1'b0, 1'b0,
                                   '0, '0, 2'd0);
@@ -482,7 +499,7 @@ module rac_pending
 
   // probes from their lookup to their response in the queue
   assign probe_granted = p0_lookup & ~p0_replay & (p0_request.port == PORT_LINK);
-  assign probe_answered = 2'(p4_response_valid & (p4_response_port == PORT_LINK))
+  assign probe_answered = 2'(p4_response_queued & (p4_response_port == PORT_LINK))
                         + 2'(completion_response_valid & (completion_response_port == PORT_LINK));
   assign probes_next = probes_in_flight + 4'(probe_granted) - 4'(probe_answered);
 
@@ -760,7 +777,7 @@ module rac_pending
     );
 
     always_ff @(posedge owed_home_clk) begin
-      owed_home_field <= '{status: c1_answer.status[1:0], id: c1_answer.id, slice: c1_answer.slice};
+      owed_home_field <= p4_owe_home_vector[e] ? home_record(p4_answer) : home_record(c1_answer);
     end
 
     assign owed_home_record[e] = owed_home_field;
@@ -776,12 +793,23 @@ module rac_pending
         record_free = RECORD_WIDTH'(r);
   end
 
+  // a replay's answer at P4 and a completion's in c1 can be owed in one cycle
+  always_comb begin
+    record_free_high = '0;
+    for (int r = 0; r < RECORDS; r++)
+      if (!record_used[r])
+        record_free_high = RECORD_WIDTH'(r);
+  end
+
   for (genvar r = 0; r < RECORDS; r++) begin : g_record
     logic                   record_clk;
     logic [ENTRY_WIDTH-1:0] entry_field;
     link_owed_t             answer_field;
 
-    assign record_allocate[r] = c1_owe && c1_answer_port == PORT_LINK && record_free == RECORD_WIDTH'(r);
+    logic p4_allocate;
+
+    assign p4_allocate = p4_owe_link && record_free_high == RECORD_WIDTH'(r);
+    assign record_allocate[r] = (c1_owe_link && record_free == RECORD_WIDTH'(r)) || p4_allocate;
     assign record_release[r] = c1_reissue && c1_port == PORT_LINK && c1_record_index == RECORD_WIDTH'(r);
     assign c0_record_match[r] = record_used[r] & (record_entry[r] == c0_entry);
 
@@ -793,9 +821,8 @@ module rac_pending
     );
 
     always_ff @(posedge record_clk) begin
-      entry_field <= c1_entry;
-      answer_field <= '{error: (c1_answer.status == STATUS_ERROR[2:0]), clean_after: c1_answer.clean_after,
-                        id: c1_answer.id, way: c1_answer.way, slice: c1_answer.slice};
+      entry_field <= p4_allocate ? p4_entry : c1_entry;
+      answer_field <= p4_allocate ? p4_answer : c1_answer;
     end
 
     assign record_entry[r] = entry_field;
@@ -878,11 +905,10 @@ module rac_pending
 
   // hand-over: one list head read per cycle. A head waiter of a port that the
   // entry still owes a response waits, so one port's responses to a line stay
-  // in order, while a waiter of the other port goes ahead. The replay gets its
-  // response slot here, so that a held port cannot stop the replay queue.
+  // in order, while a waiter of the other port goes ahead. No response credit
+  // is asked for, because the replay's answer can be owed at P4.
   assign handover_candidates = handover_wanted & list_nonempty
-                             & ((list_head_port & ~owed_link & {ENTRIES{link_credit & ~c1_claim_link}})
-                              | (~list_head_port & ~owed_home & {ENTRIES{home_credit & ~c1_claim_home}}));
+                             & ((list_head_port & ~owed_link) | (~list_head_port & ~owed_home));
 
   always_comb begin
     handover_pick = '0;
@@ -892,11 +918,6 @@ module rac_pending
   end
 
   assign pop_load = (|handover_candidates) & (~pop_valid | pop_ready);
-  assign handover_port = list_head_port[index_t'(handover_pick)];
-  assign handover_home = pop_load & (handover_port == PORT_HOME);
-  assign handover_link = pop_load & (handover_port == PORT_LINK);
-  assign handover_wants_home = (|(handover_candidates & ~list_head_port)) & (~pop_valid | pop_ready);
-  assign handover_wants_link = (|(handover_candidates & list_head_port)) & (~pop_valid | pop_ready);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -905,24 +926,43 @@ module rac_pending
       pop_valid <= |handover_candidates;
   end
 
-  // replays hold their slot until they reach P1, where the lookup holds it
-  assign replay_entered_home = p1_hold_entry & p1_replay & (p1_request.port == PORT_HOME);
-  assign replay_entered_link = p1_hold_entry & p1_replay & (p1_request.port == PORT_LINK);
-  assign replay_held_home_next = replay_held_home + 3'(handover_home) - 3'(replay_entered_home);
-  assign replay_held_link_next = replay_held_link + 3'(handover_link) - 3'(replay_entered_link);
+  assign home_held_next = 4'(reissue_home_next);
+  assign link_held_next = 4'(reissue_link_next);
+
+  // A replay holds no response slot. Its answer at P4 is queued when its port
+  // has credit that the completion in c1 does not claim, and is owed in the
+  // entry otherwise, which owes nothing on that port by the hand-over rule.
+  assign p4_answer = '{status: (p4_response[3:0] != STATUS_ERROR) ? p4_response[2:0]
+                             : (p4_response[95:94] == CAUSE_TAG) ? CODE_TAG_ERROR : STATUS_ERROR[2:0],
+                       clean_after: (p4_response[60:57] == STATE_CLEAN), id: p4_response[11:4],
+                       way: p4_response[56:54], slice: p4_response[14:12]};
+  assign p4_claim_home = p4_response_valid & p4_replay & (p4_response_port == PORT_HOME);
+  assign p4_claim_link = p4_response_valid & p4_replay & (p4_response_port == PORT_LINK);
+  assign p4_owe_home = p4_claim_home & (~home_credit | c1_claim_home);
+  assign p4_owe_link = p4_claim_link & (~link_credit | c1_claim_link);
+  assign p4_owe = p4_owe_home | p4_owe_link;
+  assign p4_response_queued = p4_response_valid & ~p4_owe;
+  assign p4_owe_home_vector = decode(p4_owe_home, p4_entry);
+
+  // ERROR of an unexpected FILL, queued through the completion stages
+  assign fill_room = ~fill_error_valid & ~fill_error_inflight;
+  assign fill_error_waiting = fill_error_valid & ~c0_fill_error & ~c1_fill_error;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      replay_held_home <= '0;
-      replay_held_link <= '0;
-    end else begin
-      replay_held_home <= replay_held_home_next;
-      replay_held_link <= replay_held_link_next;
-    end
+    if (rst)
+      fill_error_valid <= 1'b0;
+    else if (p4_fill_error)
+      fill_error_valid <= 1'b1;
+    else if (c1_fill_error)
+      fill_error_valid <= 1'b0;
   end
 
-  assign home_held_next = 4'(replay_held_home_next) + 4'(reissue_home_next);
-  assign link_held_next = 4'(replay_held_link_next) + 4'(reissue_link_next);
+  always_ff @(posedge clk) begin
+    if (p4_fill_error) begin
+      fill_error_id <= p4_response[11:4];
+      fill_error_line <= p4_line;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (pop_load)
@@ -944,15 +984,16 @@ module rac_pending
   assign take_repair = ~take_completion & write_queue_credit & ~dram_lost & (|(lost | scrub));
   assign completion_inflight_next = 2'(take_completion | take_repair) + 2'(c0_valid);
 
-  // owed responses: lowest entry first, the ports in turn, only under credit
-  // and never in a cycle in which the completion in c1 or a hand-over claims
-  // the same port
-  assign reissue_home_candidates = owed_home & ~decode(c0_reissue & (c0_port == PORT_HOME), c0_entry)
+  // owed responses: the FILL error first, then lowest entry first, the ports
+  // in turn, only under credit and never in a cycle in which the completion in
+  // c1 or a replay at P4 claims the same port
+  assign reissue_home_candidates = owed_home & ~decode(c0_reissue & ~c0_fill_error & (c0_port == PORT_HOME), c0_entry)
                                  & ~queued_home_vector;
   assign reissue_link_candidates = owed_link & ~decode(c0_reissue & (c0_port == PORT_LINK), c0_entry)
                                  & ~queued_link_vector;
-  assign reissue_home_ready = home_credit & ~c1_claim_home & ~handover_wants_home & (|reissue_home_candidates);
-  assign reissue_link_ready = link_credit & ~c1_claim_link & ~handover_wants_link & (|reissue_link_candidates);
+  assign reissue_home_ready = home_credit & ~c1_claim_home & ~p4_claim_home
+                            & ((|reissue_home_candidates) | fill_error_waiting);
+  assign reissue_link_ready = link_credit & ~c1_claim_link & ~p4_claim_link & (|reissue_link_candidates);
   assign reissue_port = reissue_link_ready & (~reissue_home_ready | reissue_prefer_link);
   assign take_reissue = (reissue_home_ready | reissue_link_ready) & ~take_completion & ~take_repair;
 
@@ -979,11 +1020,15 @@ module rac_pending
       c1_valid <= 1'b0;
       c0_reissue <= 1'b0;
       c1_reissue <= 1'b0;
+      c0_fill_error <= 1'b0;
+      c1_fill_error <= 1'b0;
     end else begin
       c0_valid <= (take_completion & (32'(cpl_data[ENTRY_WIDTH-1:0]) < ENTRIES)) | take_repair;
       c1_valid <= c0_valid;
       c0_reissue <= take_reissue;
       c1_reissue <= c0_reissue;
+      c0_fill_error <= take_reissue & (reissue_port == PORT_HOME) & fill_error_waiting;
+      c1_fill_error <= c0_fill_error;
     end
   end
 
@@ -1009,8 +1054,7 @@ module rac_pending
       c1_error <= c0_error;
       c1_scrub <= c0_scrub;
       c1_port <= c0_port;
-      c1_record <= (c0_port == PORT_LINK) ? link_answer(c0_link_fields)
-                                          : home_answer(owed_home_record[bounded(c0_entry)], way[bounded(c0_entry)]);
+      c1_record <= (c0_port == PORT_LINK) ? c0_link_fields : home_answer(owed_home_record[bounded(c0_entry)]);
       c1_record_index <= encode_record(c0_record_match);
       c1_phase <= phase[bounded(c0_entry)];
       c1_kind <= kind[bounded(c0_entry)];
@@ -1084,16 +1128,20 @@ module rac_pending
   assign c1_owe = c1_answer_valid & ~c1_answer_room;
   assign c1_claim_home = c1_answer_valid & (c1_answer_port == PORT_HOME);
   assign c1_claim_link = c1_answer_valid & (c1_answer_port == PORT_LINK);
-  assign owe_home_vector = decode(c1_owe & (c1_answer_port == PORT_HOME), c1_entry);
-  assign owe_link_vector = decode(c1_owe & (c1_answer_port == PORT_LINK), c1_entry);
-  assign queued_home_vector = decode(c1_reissue & (c1_port == PORT_HOME), c1_entry);
+  assign c1_owe_link = c1_owe & (c1_answer_port == PORT_LINK);
+  assign owe_home_vector = decode(c1_owe & (c1_answer_port == PORT_HOME), c1_entry) | p4_owe_home_vector;
+  assign owe_link_vector = decode(c1_owe_link, c1_entry) | decode(p4_owe_link, p4_entry);
+  assign queued_home_vector = decode(c1_reissue & ~c1_fill_error & (c1_port == PORT_HOME), c1_entry);
   assign queued_link_vector = decode(c1_reissue & (c1_port == PORT_LINK), c1_entry);
 
   assign answer_fields = c1_reissue ? c1_record : c1_answer;
   assign completion_response_valid = c1_reissue | (c1_answer_valid & c1_answer_room);
   assign completion_response_port = c1_reissue ? c1_port : c1_answer_port;
-  assign completion_response = answer_word(completion_response_port, answer_fields, c1_line[LINE_WIDTH-1:3], c1_writeback_hit,
-                                           c1_victim_valid, c1_victim_dirty, c1_victim_tag);
+  assign completion_response = c1_fill_error
+                             ? response_word(STATUS_ERROR, fill_error_id, fill_error_line, 3'd0, 1'b0, 1'b0, 1'b0, '0, '0,
+                                             CAUSE_PROTOCOL)
+                             : answer_word(completion_response_port, answer_fields, c1_line[LINE_WIDTH-1:3],
+                                           c1_writeback_hit, c1_victim_valid, c1_victim_dirty, c1_victim_tag, c1_entry);
 
   assign c1_retire = c1_valid & ~c1_scrub & ~completion_write_valid;
   assign completion_write_set = set_of(c1_line);
@@ -1125,19 +1173,24 @@ module rac_pending
   owed_port_waiter_waits: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     p0_lookup && p0_replay |-> !((p0_request.port == PORT_LINK) ? owed_link[bounded(p0_owner)]
                                                                    : owed_home[bounded(p0_owner)]));
-  replay_slot_held: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (!replay_entered_home || replay_held_home != 3'd0) && (!replay_entered_link || replay_held_link != 3'd0));
+  handover_without_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (|(handover_wanted & list_nonempty & ((list_head_port & ~owed_link) | (~list_head_port & ~owed_home))))
+    && (!pop_valid || pop_ready) |-> pop_load);
+  replay_answer_owed_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    p4_owe |-> !(p4_owe_home ? owed_home[bounded(p4_entry)] : owed_link[bounded(p4_entry)]) && p4_update);
+  fill_error_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    p4_fill_error |-> !fill_error_valid);
   one_owed_answer_per_port: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     ((owed_home & owe_home_vector) == '0) && ((owed_link & owe_link_vector) == '0));
   record_pool_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (!(c1_owe && c1_answer_port == PORT_LINK) || record_used != '1)
+    (!(c1_owe_link || p4_owe_link) || record_used != '1)
+    && (!(c1_owe_link && p4_owe_link) || record_free != record_free_high)
     && $countones(record_used) <= 32'(probes_in_flight));
   record_per_owed_answer: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $countones(record_used) == $countones(owed_link)
     && (!(c0_reissue && c0_port == PORT_LINK) || $onehot(c0_record_match)));
-  owed_home_way_kept: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    p4_update && p4_frame_valid && !p4_frame_keep && owed_home[bounded(p4_entry)]
-    && owed_home_record[bounded(p4_entry)].status != STATUS_ERROR[1:0] |-> p4_way == way[bounded(p4_entry)]);
+  owed_home_passes_to_probe: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    p0_lookup && p0_replay && owed_home[bounded(p0_owner)] |-> p0_request.port == PORT_LINK);
   allocated_entry_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     p0_allocate |-> !valid[index_t'(p0_entry)]);
   victim_entry_free: assert property (@(posedge clk) disable iff (rst !== 1'b0)

@@ -147,6 +147,11 @@ module rac_slice
   logic                   p4_response_valid;
   logic                   p4_response_port;
   logic [95:0]            p4_response;
+  logic                   p4_replay;
+  logic                   p4_response_queued;
+  logic                   p4_fill_error;
+  logic                   fill_error_inflight;
+  logic                   fill_room;
   logic                   home_inflight_first;
   logic                   link_inflight_first;
   logic [1:0]             home_inflight_later;
@@ -261,6 +266,7 @@ module rac_slice
     .home_credit        (home_credit),
     .link_credit        (link_credit),
     .probe_resources    (probe_resources),
+    .fill_room          (fill_room),
     .command_starved    (command_starved),
     .grant_write        (grant_write),
     .grant_lookup       (grant_lookup),
@@ -321,6 +327,12 @@ module rac_slice
     .p4_victim_allocate         (p4_victim_allocate),
     .p4_response_valid          (p4_response_valid),
     .p4_response_port           (p4_response_port),
+    .p4_response                (p4_response),
+    .p4_replay                  (p4_replay),
+    .p4_response_queued         (p4_response_queued),
+    .p4_fill_error              (p4_fill_error),
+    .fill_error_inflight        (fill_error_inflight),
+    .fill_room                  (fill_room),
     .release_valid              (release_valid),
     .release_entry              (release_entry),
     .issue_valid                (issue_valid),
@@ -450,6 +462,9 @@ module rac_slice
     .p4_response_valid       (p4_response_valid),
     .p4_response_port        (p4_response_port),
     .p4_response             (p4_response),
+    .p4_replay               (p4_replay),
+    .p4_fill_error           (p4_fill_error),
+    .fill_error_inflight     (fill_error_inflight),
     .home_inflight_first     (home_inflight_first),
     .link_inflight_first     (link_inflight_first),
     .home_inflight_later     (home_inflight_later),
@@ -508,7 +523,7 @@ module rac_slice
     .cmd_ready                  (cmd_ready),
     .cmd_data                   (cmd_data),
     .command_starved            (command_starved),
-    .p4_response_valid          (p4_response_valid),
+    .p4_response_valid          (p4_response_queued),
     .p4_response_port           (p4_response_port),
     .p4_response                (p4_response),
     .completion_response_valid  (completion_response_valid),

@@ -83,6 +83,9 @@ module rac_tag_pipe
   output logic                   p4_response_valid,
   output logic                   p4_response_port,
   output logic [95:0]            p4_response,
+  output logic                   p4_replay,
+  output logic                   p4_fill_error,
+  output logic                   fill_error_inflight,
   output logic                   home_inflight_first,
   output logic                   link_inflight_first,
   output logic [1:0]             home_inflight_later,
@@ -129,6 +132,7 @@ module rac_tag_pipe
   logic                   stage_replay [1:4];
   logic [ENTRY_WIDTH-1:0] stage_entry [1:4];
   request_t               stage_request [1:4];
+  logic                   stage_fill [1:3];
   logic                   stage_allocate;
   logic                   stage_defer;
   logic [WAYS-1:0]        p2_reserved;
@@ -215,6 +219,7 @@ module rac_tag_pipe
   logic                   p4_count_corrected;
   logic                   p4_count_uncorrectable;
   logic                   p4_error_dirty;
+  logic                   grant_fill;
 
   function automatic logic [2:0] lowest(input logic [WAYS-1:0] vector);
     lowest = '0;
@@ -287,6 +292,10 @@ module rac_tag_pipe
     end
   end
 
+  // Replays and FILLs hold no response slot: a replay's answer is queued or
+  // owed at P4, and an unexpected FILL's ERROR goes to the error register.
+  assign grant_fill = (grant_request.port == PORT_HOME) & (grant_request.op == OP_FILL);
+
   // pipeline registers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -300,7 +309,7 @@ module rac_tag_pipe
       stage_allocate <= 1'b0;
       stage_defer <= 1'b0;
     end else begin
-      stage_valid[1] <= grant_lookup & (p0_hold_entry | p0_retry | p0_protocol_error);
+      stage_valid[1] <= grant_lookup & ~grant_replay & ~grant_fill & (p0_hold_entry | p0_retry | p0_protocol_error);
       stage_hold[1] <= grant_lookup & p0_hold_entry;
       stage_retry[1] <= grant_lookup & p0_retry;
       stage_error[1] <= grant_lookup & p0_protocol_error;
@@ -319,6 +328,7 @@ module rac_tag_pipe
 
   always_ff @(posedge clk) begin
     stage_replay[1] <= grant_replay;
+    stage_fill[1] <= grant_fill;
     stage_entry[1] <= p0_entry;
     stage_request[1] <= grant_request;
     for (int k = 2; k <= 4; k++) begin
@@ -326,6 +336,8 @@ module rac_tag_pipe
       stage_entry[k] <= stage_entry[k-1];
       stage_request[k] <= stage_request[k-1];
     end
+    stage_fill[2] <= stage_fill[1];
+    stage_fill[3] <= stage_fill[2];
     p2_reserved <= p1_reserved;
     p3_reserved <= p2_reserved;
   end
@@ -402,9 +414,11 @@ module rac_tag_pipe
       p4_count_corrected <= 1'b0;
       p4_count_uncorrectable <= 1'b0;
       p4_victim_allocate <= 1'b0;
+      p4_fill_error <= 1'b0;
     end else begin
       p4_update <= stage_hold[3];
       p4_respond <= 1'b0;
+      p4_fill_error <= 1'b0;
       p4_write <= 1'b0;
       p4_touch <= 1'b0;
       p4_count_hit <= 1'b0;
@@ -413,7 +427,8 @@ module rac_tag_pipe
       p4_count_uncorrectable <= 1'b0;
       p4_victim_allocate <= 1'b0;
       if (stage_error[3]) begin
-        p4_respond <= 1'b1;
+        p4_respond <= ~p3_fill;
+        p4_fill_error <= p3_fill;
       end else if (retry) begin
         p4_respond <= 1'b1;
       end else if (p3_check && uncorrectable) begin
@@ -503,6 +518,9 @@ module rac_tag_pipe
   // p4 response
   assign p4_response_valid = p4_respond;
   assign p4_response_port = p4_request.port;
+  assign p4_replay = stage_replay[4];
+  assign fill_error_inflight = (stage_error[1] & stage_fill[1]) | (stage_error[2] & stage_fill[2])
+                             | (stage_error[3] & stage_fill[3]) | p4_fill_error;
 
   always_comb begin
     if (p4_probe_response && !stage_retry[4])
