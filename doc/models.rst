@@ -424,10 +424,12 @@ responses and the DRAM commands, with the rules above. A response port can be
 held, so that the completions' responses to it are owed by their entries until
 it is released. ``python3 model/rac_ref.py --selftest`` runs its own cases (R1,
 R3, R4, the resource RETRYs, the probe limit, an unexpected FILL, the tree, and
-each port held while the other port's answers go on). ``python3 model/rac_ref.py --workload``
-counts lookup slots on the workload of the interface (70% READ hits, FILLs 40
-cycles after each MISS, 5% probes, DRAM 60 cycles), with one lookup per cycle,
-the set hazard, and tag writes in the lookup slot.
+each port held while the other port's answers go on, a FILL and a hand-over
+among them). ``python3 model/rac_ref.py --workload`` counts lookup slots on the
+workload of the interface (70% READ hits, FILLs 40 cycles after each MISS, 5%
+probes, DRAM 60 cycles), with one lookup per cycle, the set hazard, tag writes
+in the lookup slot, the age turn, and ``ha_req_ready`` that recovers a cycle
+after a tag write.
 
 .. list-table::
    :header-rows: 1
@@ -435,11 +437,11 @@ the set hazard, and tag writes in the lookup slot.
    * - Figure
      - Value
    * - Budget without probes
-     - 16 slots for 13 retired requests, 0.81 per cycle
+     - 19 slots for 13 retired requests, 0.68 per cycle
    * - Slots per retired request, saturated, 48 entries
-     - 1.37 (includes probes and RETRYs)
+     - 1.33 (includes probes and RETRYs)
    * - Retired per 1,000 cycles, saturated, 48 entries
-     - 728
+     - 719
    * - Entries needed at 0.6 retired per cycle
      - 34.8 + 0.138 T
 
@@ -455,21 +457,21 @@ cycle, with the table unbounded:
      - 99.9th percentile
    * - 20
      - 37.6
-     - 35.5
-     - 47
+     - 31.3
+     - 42
    * - 40
      - 40.3
-     - 38.3
-     - 51
+     - 33.7
+     - 44
    * - 80
      - 45.9
-     - 44.0
-     - 58
+     - 38.6
+     - 51
    * - 160
      - 57.0
-     - 55.0
-     - 71
+     - 48.4
+     - 63
 
-At T = 40 the mean need is well inside 48 entries, but the 99.9th percentile is
-51, so some READs are answered RETRY at the target rate. These figures use fixed
+At T = 40 both the mean need and the 99.9th percentile (44) are inside 48
+entries. From T = 80 on, some READs are answered RETRY at the target rate. These figures use fixed
 entry hold times (73 cycles for a hit, 81 + T for a miss) and are estimates.

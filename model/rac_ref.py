@@ -61,6 +61,8 @@ class Slice:
         self.untaken = []
         self.held = set()
         self.probes = 0
+        self.fill_error = None
+        self.replaying = False
 
     # A core reset clears the tables and takes the configuration again from
     # the APB registers, which keep what software wrote.
@@ -142,14 +144,14 @@ class Slice:
         return ("command", op, number, self.frame_address(*frame))
 
     # An entry passes to its head waiter unless it owes that waiter's port a
-    # response or the port has no room; it is freed once it has no waiters and
-    # owes nothing.
+    # response; it is freed once it has no waiters and owes nothing.
     def retire(self, number, refused=False):
         entry = self.pending[number]
         entry.refuse_waiters = entry.refuse_waiters or refused
         entry.last_job = entry.job
         entry.job = "retired"
-        self.advance(number)
+        if not self.replaying:
+            self.advance(number)
 
     def advance(self, number):
         entry = self.pending[number]
@@ -157,7 +159,7 @@ class Slice:
             return
         if entry.waiters:
             port = entry.waiters[0]["port"]
-            if port in entry.owed or port in self.held:
+            if port in entry.owed:
                 return
             entry.owner = entry.waiters.popleft()
             self.deferred_used -= 1
@@ -192,6 +194,9 @@ class Slice:
     def release(self, port):
         self.held.discard(port)
         events = []
+        if port == HA and self.fill_error is not None:
+            events.append(self.fill_error)
+            self.fill_error = None
         for number in sorted(self.pending):
             entry = self.pending[number]
             if port in entry.owed:
@@ -202,8 +207,15 @@ class Slice:
 
     # arrival at the lookup stage; returns None when a probe must wait in its queue
     # (sent_early: sent before the home agent took a RETRY that is now taken)
+    # A FILL needs no response room, only a free error register, which holds
+    # the ERROR of an unexpected FILL until the home agent takes responses.
     def request(self, op, line, ident=0, port=HA, sent_early=False):
-        if port in self.held or (port == LL and self.probes >= PROBE_LIMIT):
+        fill = port == HA and op == FILL
+        if port in self.held and not fill:
+            return None
+        if fill and self.fill_error is not None:
+            return None
+        if port == LL and self.probes >= PROBE_LIMIT:
             return None
         events = self.lookup_request(op, line, ident, port, sent_early)
         if events is not None and port == LL:
@@ -219,6 +231,9 @@ class Slice:
 
         if port == HA and op == FILL:
             if number is None or self.pending[number].job != "fill_wait":
+                if HA in self.held:
+                    self.fill_error = self.response(HA, request, ERROR, cause=2)
+                    return []
                 return [self.response(HA, request, ERROR, cause=2)]
             entry = self.pending[number]
             entry.owner = dict(entry.owner, fill=request)
@@ -253,10 +268,19 @@ class Slice:
         self.pending[number].owner = request
         return self.lookup(number)
 
+    # A hand-over needs no response room: the replay's own answer to a held
+    # port is owed by the entry, which owes nothing on that port yet.
     def replay(self):
         if not self.replays:
             return []
-        return self.count(self.replay_lookup(self.replays.popleft()))
+        number = self.replays.popleft()
+        self.replaying = True
+        events = self.replay_lookup(number)
+        self.replaying = False
+        events = self.settle(number, events)
+        if number in self.pending:
+            self.advance(number)
+        return self.count(events)
 
     def replay_lookup(self, number):
         entry = self.pending[number]
@@ -536,6 +560,39 @@ def selftest():
     check("WRITEBACK after the HIT", commands(model.replay())[0][0] == DRAM_WRITE)
     check("WB_DONE", [r["status"] for r in responses(model.complete(hit))] == [WB_DONE])
 
+    # a FILL needs no response room: it reaches its entry while the home agent
+    # holds its responses for the probe behind that fill
+    model = Slice(sets=8)
+    line_a = (0x55 << SET_BITS) | 6
+    entry = responses(model.request(READ, line_a, 1))[0]["entry"]
+    check("probe waits for the fill", model.request(SHARE, line_a, 2, LL) == [])
+    model.hold(HA)
+    check("FILL taken while the home agent holds", commands(model.request(FILL, line_a, 3))[0][0] == DRAM_WRITE)
+    check("READ waits while the home agent holds", model.request(READ, (0x56 << SET_BITS) | 6, 4) is None)
+    check("FILL_DONE owed", responses(model.complete(entry)) == [])
+    check("probe answered behind the FILL", [r["status"] for r in responses(model.replay())] == [PRB_CLEAN])
+    check("unexpected FILL kept while the home agent holds", model.request(FILL, (0x57 << SET_BITS) | 1, 5) == [])
+    check("next FILL waits for the error register", model.request(FILL, (0x58 << SET_BITS) | 1, 6) is None)
+    statuses = [r["status"] for r in responses(model.release(HA))]
+    check("ERROR and FILL_DONE at the release", sorted(statuses) == [FILL_DONE, ERROR])
+
+    # a hand-over needs no response room: the probe behind a hit is handed
+    # over while the link layer holds, its answer is owed, and the READ behind
+    # it is answered
+    model = Slice(sets=8)
+    line_d = (0x59 << SET_BITS) | 7
+    model.tags[7][3] = (0x59, CLEAN)
+    hit = commands(model.request(READ, line_d, 1))[0][1]
+    check("probe behind the hit waits", model.request(SHARE, line_d, 2, LL) == [])
+    check("READ behind the probe waits", model.request(READ, line_d, 3) == [])
+    model.hold(LL)
+    check("HIT queued", [r["status"] for r in responses(model.complete(hit))] == [HIT])
+    check("probe replayed, its answer owed", responses(model.replay()) == [])
+    check("READ hits while the link layer holds", commands(model.replay())[0][0] == DRAM_READ)
+    check("HIT while the link layer holds", [r["status"] for r in responses(model.complete(hit))] == [HIT])
+    check("owed PRB_CLEAN at the release", [r["status"] for r in responses(model.release(LL))] == [PRB_CLEAN])
+    check("entry freed after the owed answer", not model.pending)
+
     # a RETRY keeps the order of its line: WRITEBACK A refused for want of
     # entries, READ A sent before the RETRY was taken is refused too, other
     # lines go on, and both are sent again in order
@@ -617,6 +674,8 @@ class Workload:
         self.offered = offered
         self.cycle = 0
         self.ha_queue = collections.deque()
+        self.arriving = []
+        self.others_age = 0
         self.ll_queue = collections.deque()
         self.tag_writes = collections.deque()
         self.timed = collections.defaultdict(list)
@@ -645,8 +704,9 @@ class Workload:
         self.next_tag += 1
         return (tag << SET_BITS) | self.random.randrange(self.model.sets)
 
+    # a request taken at the port reaches the queue head in the next cycle
     def offer(self):
-        if len(self.ha_queue) >= 4 or self.home_held:
+        if len(self.ha_queue) + len(self.arriving) >= 4 or self.home_held:
             return
         if self.offered is not None and self.random.random() >= self.offered:
             return
@@ -656,9 +716,9 @@ class Workload:
                 self.ll_queue.append((op, self.random.choice(self.resident)))
             return
         if self.random.random() < HIT_SHARE:
-            self.ha_queue.append((READ, self.random.choice(self.resident)))
+            self.arriving.append((READ, self.random.choice(self.resident)))
         else:
-            self.ha_queue.append((READ, self.fresh_line()))
+            self.arriving.append((READ, self.fresh_line()))
 
     def handle(self, events, read_stage):
         for kind, *rest in events:
@@ -686,6 +746,8 @@ class Workload:
                 self.ha_queue.appendleft((FILL, value))
             else:
                 self.handle(self.model.complete(value), COMMAND_STAGE)
+        self.ha_queue.extend(self.arriving)
+        self.arriving = []
         self.offer()
 
         busy = set(s for s in self.busy_sets if s is not None) | set(self.tag_writes)
@@ -693,7 +755,11 @@ class Workload:
         others_waiting = False
         home_eligible = bool(self.ha_queue) and self.model.split(self.ha_queue[0][1])[0] not in busy
 
-        # an eligible home-agent head goes first, and the others take a cycle without one
+        # an eligible home-agent head goes first, and the others take a cycle
+        # without one; a replay or probe that lost eight cycles in a row goes
+        # ahead of the tag writes
+        others = bool(self.ll_queue) or bool(self.model.replays)
+        others_won = False
         if home_eligible:
             op, line = self.ha_queue.popleft()
             set_index = self.model.split(line)[0]
@@ -707,7 +773,7 @@ class Workload:
                         self.evict(victim, line)
             self.handle(events, HIT_COMMAND_STAGE)
             others_waiting = bool(self.tag_writes) or bool(self.ll_queue) or bool(self.model.replays)
-        elif self.tag_writes:
+        elif self.tag_writes and not (others and self.others_age >= 8):
             granted = self.tag_writes.popleft()
             self.writes += 1
         else:
@@ -717,6 +783,7 @@ class Workload:
                 if set_index not in busy:
                     self.lookups += 1
                     granted = set_index
+                    others_won = True
                     self.handle(self.model.replay(), HIT_COMMAND_STAGE)
             if granted is None and self.ll_queue:
                 op, line = self.ll_queue[0]
@@ -724,6 +791,7 @@ class Workload:
                 if set_index not in busy:
                     events = self.model.request(op, line, 0, LL)
                     granted = set_index
+                    others_won = True
                     self.lookups += 1
                     if events is not None:
                         self.ll_queue.popleft()
@@ -731,6 +799,7 @@ class Workload:
 
         # ready is low in the next cycle when another source lost to the home agent
         self.home_held = others_waiting
+        self.others_age = self.others_age + 1 if others and not others_won else 0
 
         self.busy_sets.append(granted)
         self.busy_sets.popleft()
@@ -760,7 +829,8 @@ def workload(args):
     reads = 10
     hits = round(reads * HIT_SHARE)
     misses = reads - hits
-    budget_slots = hits + misses + misses + misses
+    # each tag write leaves one more slot empty while ha_req_ready recovers
+    budget_slots = hits + misses + misses + misses + misses
     budget_retired = reads + misses
     print("budget without probes: %d slots for %d retired requests, ceiling %.2f per cycle"
           % (budget_slots, budget_retired, budget_retired / budget_slots))
