@@ -13,8 +13,10 @@ Ports
 
 Every transfer is valid/ready. A transfer takes place on a rising clock edge at
 which both valid and ready are high. A sender holds valid and its data steady
-until the transfer takes place. The slice never makes valid wait for ready, and
-its ready outputs may fall at any edge.
+until the transfer takes place, with one exception: after a core reset the
+slice can drop a command that it offered on ``dc_cmd_valid`` and that the DRAM
+controller has not taken (see Resets). The slice never makes valid wait for
+ready, and its ready outputs may fall at any edge.
 
 .. list-table::
    :header-rows: 1
@@ -341,21 +343,27 @@ Order and hazards
 
 The home-agent queue and the probe queue are each served in order. The order
 between a request and a probe that arrive together is free, with these bounds.
-A home-agent request at the head of its queue that is held by no hazard takes
-the lookup stage ahead of probes, replays and tag writes, so it is never
-delayed by them. After a probe, replay or tag write has lost the stage to a
-home-agent request, ``ha_req_ready`` is low in the next cycle. A probe held by
-no hazard, with no tag write or replay waiting ahead of it, is therefore looked
-up at most five cycles after it first lost the stage, or six when the DRAM
-command queue takes its turn. That turn holds ``ha_req_ready`` low for one
+A home-agent request at the head of its queue that is held by no hazard, and
+has room for its response, takes the lookup stage ahead of probes, replays and
+tag writes, so it is never delayed by them. A FILL needs no response room. A
+probe or replay counts as waiting only while it is held by no hazard and, for
+a probe, has room for its response and a free pending entry and deferred slot.
+A queued tag write always counts. ``ha_req_ready`` is low in the cycle after a
+home-agent request took the stage while one of them was waiting, and for that
+reason at no other time but the command-queue turn below. A probe or replay
+that keeps waiting goes ahead of the tag writes after it has lost the stage in
+eight cycles in a row, and is looked up at most 14 cycles after it first lost
+the stage. The DRAM command queue's turn holds ``ha_req_ready`` low for one
 cycle and leaves the lookup stage empty in the next.
 From the lookup stage on, these rules hold:
 
 - Requests and probes to one line are looked up and given DRAM commands in the
   order in which they reached the lookup stage, and are answered in that order
-  on each port (see below for the order between the ports). One that finds
-  the line pending waits in the deferred queue and is looked up again, in its
-  order, when the entry before it retires.
+  on each port (see below for the order between the ports). RETRY and ERROR
+  with cause 2 are exempt: a request refused or rejected at its lookup is
+  answered at once and can leave ahead of the answers of earlier requests to
+  its line. One that finds the line pending waits in the deferred queue and is
+  looked up again, in its order, when the entry before it retires.
 - A probe to a line whose fill is pending is answered from the state that the
   FILL leaves.
 - A DIRTY victim's frame is read from DRAM before any WRITE to that frame.
@@ -365,19 +373,26 @@ From the lookup stage on, these rules hold:
   are free, or when every way of its set is reserved. One that waited in the
   deferred queue is answered RETRY if no pending entry is free when it is looked
   up again, because its miss could need one for a DIRTY victim, and the line
-  passes to the next waiter. A probe in the same position waits in its queue
-  instead. FILLs never get RETRY. A RETRY keeps the order of its line, as given
-  below.
+  passes to the next waiter. A probe looked up again needs no free entry, since
+  it can have no victim, and is looked up at once. FILLs never get RETRY. A
+  RETRY keeps the order of its line, as given below.
 - At most eight probes are in the slice between their lookup and the queuing of
   their response. A further probe waits in its queue, as does one that finds no
   free pending entry or deferred slot.
-- A lookup enters only when its response queue has room, so a home agent or
-  link layer that holds its ready low stops its own new requests. DRAM
-  completions are taken whatever the response queues hold. A completion whose
-  response finds no room in its queue still writes its tag and frees what it
-  holds, and its response is queued once the port has room. Its pending entry
-  stays in use until then, and a request of the same port that waits on the
-  line is looked up only after that response is queued.
+- A new READ, WRITEBACK or probe enters only when its response queue has room,
+  so a home agent or link layer that holds its ready low stops its own new
+  requests. FILLs and requests looked up again from the deferred queue need no
+  room. DRAM completions are taken whatever the response queues hold. A
+  completion whose response finds no room in its queue still writes its tag
+  and ends its DRAM work, and its response is queued once the port has room.
+  Its pending entry stays in use until then and keeps its frame reserved, so
+  no miss can choose that frame. A request of the same port that waits on the
+  line is looked up only after that response is queued, and a request of the
+  other port is looked up meanwhile. The answer of a request looked up again
+  is likewise kept by its entry when its port has no room.
+- A FILL that finds no entry waiting for it is answered ERROR with cause 2
+  from a one-response register. Until that answer is queued, further FILLs
+  wait in the home-agent queue.
 - A lookup ignores the frames that other entries reserve: such a frame is
   never a hit or a victim, and its check bits are neither corrected nor
   reported (see Errors).
@@ -401,13 +416,24 @@ It can hold a probe's answer only while the probe waits behind a home-agent
 request to its line that itself waits behind an owed home-agent response to
 the same line, which takes two unanswered READs or WRITEBACKs to that line. A
 probe that waits for a FILL is answered after the FILL arrives, and the home
-agent sends the FILL only after it has taken the MISS. A home agent that holds
-``ha_rsp_ready`` low until a probe is answered therefore must have taken the
-MISS of any READ whose FILL that probe waits for, and must have at most one READ
-or WRITEBACK to the probe's line unanswered. A link layer that holds
-``ll_rsp_ready`` low until a home-agent request is answered must have at most
-one probe to that request's line unanswered. Under these conditions neither
-held ready can deadlock the slice.
+agent sends the FILL only after it has taken the MISS. The FILL needs no room
+in the home-agent response queue, but the READs and WRITEBACKs ahead of it in
+the home-agent queue each need a free slot of the eight, and the slice grants
+one only while two are free.
+
+A home agent that holds ``ha_rsp_ready`` low until a probe is answered
+therefore must meet all of these conditions:
+
+- it has taken the MISS of any READ whose FILL that probe waits for;
+- it sends that FILL before any further request;
+- when it sends that FILL while a READ or WRITEBACK that it sent earlier is
+  still unanswered, at most seven of its requests other than the FILL are
+  unanswered;
+- at most one READ or WRITEBACK to the probe's line is unanswered.
+
+A link layer that holds ``ll_rsp_ready`` low until a home-agent request is
+answered must have at most one probe to that request's line unanswered. Under
+these conditions neither held ready can deadlock the slice.
 
 RETRY and order
 ---------------
@@ -425,9 +451,10 @@ that was answered RETRY after its lookup had begun (a victim choice with every
 way reserved, or a waiting request looked up again without a free entry),
 because those were sent after it. Probes and FILLs are never refused.
 
-Once the home agent takes a RETRY for a line, it sends no more READs or
-WRITEBACKs to that line until every READ and WRITEBACK to the line that it has
-sent is answered. It then sends the refused ones again, unchanged and in the
+A RETRY can reach the home agent before the answer of an earlier request to its
+line, which the rule below allows for. Once the home agent takes a RETRY for a
+line, it sends no more READs or WRITEBACKs to that line until every READ and
+WRITEBACK to the line that it has sent is answered. It then sends the refused ones again, unchanged and in the
 order in which it first sent them. Other lines are not held up.
 
 .. list-table:: Requests that meet
@@ -497,7 +524,8 @@ entry is written back corrected (the lowest corrected way, when no other tag
 write of that lookup comes first), and ``CORRECTED`` counts the lookup once. A double-bit error in
 any way of the set answers the request ERROR with cause 0 and ``way`` set, writes
 that way INVALID (one such write per lookup, the lowest failing way first), logs the set and the way in ``ERR_LOG``, sets
-``ERR_STATUS.uncorrectable`` and raises ``apb_irq`` if enabled. If the stored
+``ERR_STATUS.uncorrectable`` and raises ``apb_irq`` if enabled. Such a READ
+sends no DRAM command, even when another way of the set hits. If the stored
 state read DIRTY, ``ERR_STATUS.data_loss`` is set as well. A completion with
 ``error`` set answers its request ERROR with cause 1 and ``way`` 0. A failed
 WRITE leaves its frame INVALID, and a failed READ changes no tag. This holds
@@ -536,18 +564,23 @@ command is never sent out of reset logic.
        A sweep then writes every tag INVALID and every tree zero (2,048 cycles).
        ``ha_req_ready`` and ``ll_prb_ready`` stay low until the sweep ends and the
        DRAM side reports no command outstanding. Both crossings are reset. The
-       DRAM side drops commands that it has not sent (one already offered on
-       ``dc_cmd_valid`` can still be taken up to seven ``dfi_clk`` cycles after
-       ``rst_n`` falls, and counts as sent), keeps ``dc_cpl_ready`` high
-       for the completions of those it has sent, and discards them. The
+       core writes commands until the reset has passed its synchronizer, two
+       ``clk`` edges after ``rst_n`` falls. The DRAM side can offer and send
+       such commands, and those already offered, up to seven ``dfi_clk`` cycles
+       after ``rst_n`` falls, and then drops the commands that it has not sent,
+       with ``dc_cmd_valid`` falling even where a command was offered. It keeps
+       ``dc_cpl_ready`` high for the completions of those it has sent, and
+       discards them. The
        counters return to zero, and the core's copy of the configuration is
        loaded again from the APB registers. The request ports also wait for
        that copy, which needs ``pclk`` running and ``presetn`` high.
    * - ``dfi_rst_n``
      - Both crossings are reset, and each side holds its port idle until both
-       are out of reset. Commands sent before the reset are taken as lost. Every
-       entry waiting for a completion retires, answering its request ERROR with
-       cause 1. A lost read of a DIRTY victim sets ``ERR_STATUS.data_loss``.
+       are out of reset. From the cycle in which the core sees the DRAM side's
+       reset request, it writes no more commands, and a read hit keeps its
+       command for later. Commands that entered the crossing or the DRAM command
+       queue before that cycle are taken as lost, and every entry waiting for
+       one of them retires, answering its request ERROR with cause 1. A lost read of a DIRTY victim sets ``ERR_STATUS.data_loss``.
        Frames reserved for fills are written INVALID, and their entries go on
        waiting for their FILLs. The request ports stay not ready until the DRAM
        side is out of reset.
@@ -690,9 +723,10 @@ every response except RETRY.
 A READ hit raises ``dc_cmd_valid`` for its command at most eight ``clk`` cycles
 after its handshake, at every phase of ``dfi_clk``, when all of these hold:
 every earlier request has left the home-agent queue at the handshake, no set
-or line hazard holds it, its response queue and the tag write queue have room
-for it, and the command crossing has room (``dc_cmd_ready`` has not held it
-full). Probes, replays and tag writes that arrive meanwhile do not delay it,
+or line hazard holds it, no way of its set has an uncorrectable error, its
+response queue and the tag write queue have room for it, and either
+``dc_cmd_ready`` stays high from the handshake until the command is taken or no
+earlier command waits for ``dc_cmd_ready``. Probes, replays and tag writes that arrive meanwhile do not delay it,
 and hits with a corrected tag error are included. The latency is measured in
 ``clk`` periods from the handshake edge to the first ``dfi_clk`` edge with
 ``dc_cmd_valid`` high for that command (``bench_hit_command_cycles``, the

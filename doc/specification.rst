@@ -94,7 +94,8 @@ write queue.
    * - 4
      - P3 decide
      - hit way, victim, dirty victim, uncorrectable error; a READ hit's
-       command is written into the command crossing
+       command is written into the command crossing, unless a checked way of
+       the set is uncorrectable
    * - 5
      - P4 retire
      - other DRAM commands, tag write queued, PLRU write, response queued,
@@ -114,14 +115,24 @@ The pipeline has these stalls and bypasses and no others:
    to P4, one answered RETRY included, or of an entry in the tag write queue. Two misses never choose one
    frame, and tag data is never forwarded.
 #. Tag port. Tag writes use the lookup slot. The head of the home-agent queue
-   wins P0 whenever it is eligible, that is, held by no set hazard and with
-   room for its response and its tag writes. The tag write queue, then owner
+   wins P0 whenever it is eligible, that is, held by no set hazard, with room
+   for its tag writes, and with room for its response (a FILL needs a free
+   error register instead, see Resources). The tag write queue, then owner
    replays, then probes take P0 in a cycle without an eligible home-agent
-   request. In the cycle after one of them has lost P0 to a home-agent request,
-   ``ha_req_ready`` is low, so the home-agent queue drains. Because the queue
-   holds four requests, the first of the others in that order takes P0 at most
-   five cycles after it first lost it, or six when a command-queue turn (below)
-   falls in between, as long as it stays eligible.
+   request. A replay or probe counts as waiting only while it is eligible
+   (held by no set hazard and, for a probe, with credit and resources), and a
+   queued tag write always is. ``ha_req_ready`` is low in the cycle after a
+   home-agent grant at which one of them was waiting, and only then, so the
+   home-agent queue drains. Because the queue holds four requests, a waiter
+   that only home-agent requests beat takes P0 at most five cycles after it
+   first lost it, or six when a command-queue turn (below) falls in between.
+#. Age turn. A replay or probe that has been eligible and lost P0 in eight
+   cycles in a row goes ahead of the tag write queue until it is granted. A
+   replay or probe that stays eligible therefore takes P0 at most 14 cycles
+   after it first lost it: eight lost cycles, then at most five home-agent
+   grants and one command-queue turn. The tag write queue still drains,
+   because home-agent heads are not eligible while it lacks room, and it loses
+   at most one cycle in nine.
 #. Owner hand-over. An entry that retires with waiters passes to the head
    waiter, which re-enters P0 from the replay queue as owner. New requests to
    its line meet the line hazard and wait behind it. The entry is freed when its
@@ -133,19 +144,28 @@ The pipeline has these stalls and bypasses and no others:
    lookup for one cycle (a tag write may still take it). Three cycles later P3
    holds no hit command and the head enters the crossing. The head therefore
    loses the crossing in at most nine cycles while the crossing has room.
+   P3 writes no command for a lookup that finds an uncorrectable way, even
+   when another way hits. From the cycle in which the core sees a reset
+   request of the DRAM side, the crossing reads as full, so a P3 hit command
+   sets its entry's wanted bit instead.
 #. Deferred-queue port. Links and the free list are flops, and the SRAMs hold
    only the waiting requests. A deferral write has the SRAM port, and a replay
    read waits for the next cycle without one.
-#. Resources. A new lookup needs a slot in its response queue. A READ or
-   WRITEBACK enters only with two spare entries (free ones that no READ or
-   WRITEBACK in P1 to P4 may still take for a DIRTY victim) and, if it must
-   wait, more than ``PROBE_LIMIT`` (8) free deferred slots. Otherwise, or if P3
-   finds every way of its set reserved, it is answered RETRY and frees what it
-   took. A probe enters only with a spare entry, a free deferred slot and fewer
-   than eight probes between their lookup and their response, and otherwise
-   waits in its queue. FILLs, tag writes and owner replays need no entry or
-   slot, and a replay's response slot is taken when its entry passes to it, so
-   a full table never blocks the work that drains it.
+#. Resources. A new READ, WRITEBACK or probe needs a slot in its response
+   queue. A READ or WRITEBACK enters only with two spare entries (free ones
+   that no READ or WRITEBACK in P1 to P4 may still take for a DIRTY victim)
+   and, if it must wait, more than ``PROBE_LIMIT`` (8) free deferred slots.
+   Otherwise, or if P3 finds every way of its set reserved, it is answered
+   RETRY and frees what it took. A probe enters only with a spare entry, a
+   free deferred slot and fewer than eight probes between their lookup and
+   their response, and otherwise waits in its queue. Tag writes and owner
+   replays need no entry, deferred slot or response slot, and neither do FILLs,
+   so a full table and a held response port never block the work that drains
+   them. A FILL that owns its entry answers only at its completion, whose
+   FILL_DONE can be owed like any completion's response. A FILL that finds no
+   entry waiting for it is answered ERROR with cause 2 from a one-record error
+   register, which is queued like an owed response. A FILL enters only while
+   that register is empty and no such FILL is in P1 to P4.
 #. Line refusal. A RETRY keeps the order of its line. P0 refuses a new READ or
    WRITEBACK whose line has a RETRY in the home-agent response queue, or that
    was already in the intake queue when the home agent took a RETRY for its
@@ -156,12 +176,16 @@ The pipeline has these stalls and bypasses and no others:
 Held response ports
 -------------------
 
-A response never waits for the other port's ready. Completions depend on the
-tag write queue alone, which drains through P0 grants that need no response
-room, and a completion whose port lacks credit leaves its response in the entry.
-The response queues are otherwise independent, and the replay queue holds no
-replay that lacks a response slot, so neither port's ready can stop the other
-port's answers through a shared queue.
+A response waits for the other port's ready only through the lookup order of
+its line (see below). Completions depend on the tag write queue alone, which
+drains through P0 grants that need no response room, and a completion whose
+port lacks credit leaves its response in the entry. FILLs and owner replays
+need no response credit. An entry passes to its head waiter without credit,
+and the replay's own answer at P4 (MISS, RETRY, ERROR, PRB_MISS or PRB_CLEAN)
+is queued when its port has room and is owed by the entry otherwise. The
+hand-over rule means that the entry owes nothing on that port yet. The
+response queues are otherwise independent, so neither port's ready can stop
+the other port's answers through a shared queue.
 
 The shared tables are bounded as follows. At most ``PROBE_LIMIT`` (8) probes are
 between their lookup and their response, and each holds at most one pending
@@ -186,14 +210,27 @@ which needs two unanswered READs or WRITEBACKs to that line. The interface asks
 a home agent that holds ``ha_rsp_ready`` for a probe's answer to have at most one,
 and the link layer likewise in the mirror case.
 
+A probe that waits for a FILL also needs the FILL to reach P0. The FILL itself
+needs no response room, but the home-agent queue is served in order, and a
+READ or WRITEBACK ahead of the FILL needs a response slot. It has one while
+the home agent has at most seven other requests unanswered, because each
+unanswered request holds at most one of the eight slots and credit asks for
+two. The interface therefore asks a home agent that holds ``ha_rsp_ready``
+for such a probe to send the FILL before any further request, and to have at
+most seven other requests unanswered when it sends the FILL if any READ or
+WRITEBACK that it sent earlier is still unanswered.
+
 Slot budget and entry count
 ---------------------------
 
 On the workload of :doc:`interface` (READs with 70% hits), ten READs bring three
 FILLs, so 13 retired requests take 7 hit lookups, 3 miss lookups, 3 FILL
-lookups and 3 tag writes. That is 16 lookup slots for 13 requests, a ceiling of
-0.81 requests per cycle against the goal of 0.6, before probes and set holds.
-Probes at 5% add about one slot in twenty.
+lookups and 3 tag writes. A tag write takes P0 only after the home-agent queue
+has drained, and ``ha_req_ready``, a register, rises again a cycle later, so
+each tag write also leaves one P0 slot empty. That is 19 slots for 13
+requests, a ceiling of 0.68 requests per cycle against the goal of 0.6, before
+probes and set holds. Probes at 5% take a slot and leave one empty in the same
+way, which brings the ceiling to about 0.67.
 
 A hit holds its entry from P0 to its response: 4 cycles to the crossing, 4 in
 the command crossing and DFI register, 60 in DRAM, 3 in the completion crossing
@@ -216,22 +253,27 @@ command-queue turn leaves P0 empty only after a cycle with ``ha_req_ready``
 low, so it never delays such a hit. The hit writes its command into the crossing at the end of P3, four cycles after the
 handshake, together with the Gray write pointer. The pointer then travels from
 its flop in the spine to the first ``dfi_clk`` synchronizer stage in the south
-strip. The constraints bound that path to 250 ps, and the stage (``SDFHx1``
-after scan insertion) needs at most 41 ps of setup at SS with data transitions
-up to 100 ps and clock transitions up to 60 ps. The first stage therefore takes
-the pointer at the first ``dfi_clk`` edge that comes at least 291 ps
-(0.23 cycles) after the write, and the second stage one edge later.
-``dc_cmd_valid`` follows the second stage through the pointer compare, with no
-register of its own, and the DRAM controller samples it at the edge after that.
-The command word comes from a register that loads the head of the crossing at
-every edge but while a command waits for ready, so it holds the word from the
-edge at which its pointer shows.
+strip. The constraints bound that path to 250 ps, the stage (``SDFHx1`` after
+scan insertion) needs at most 41 ps of setup at SS with data transitions up to
+100 ps and clock transitions up to 60 ps, and the ``dfi_clk`` edge may come
+40 ps early (its setup uncertainty). The first stage therefore takes the
+pointer at the first ``dfi_clk`` edge that comes at least 331 ps (0.26 cycles)
+after the write, and the second stage one edge later. ``dc_cmd_valid`` follows
+the second stage through the pointer compare, with no register of its own, and
+the DRAM controller samples it at the edge after that.
 
-Over all phases of ``dfi_clk`` the command is thus seen 6.23 to 7.23 cycles
-after the handshake, which leaves 0.77 cycles (960 ps) of the eight-cycle
+The command word comes from a register on ``dfi_clk``. At every edge at which
+no command waits for ready, it loads the word that will head the crossing
+after that edge, which is the next entry when the head is taken at that edge
+and the present head otherwise. It therefore holds the right word at the edge
+at which a pointer shows, and after a transfer it holds the next command, so
+two commands written back to back leave one per edge without a repeat.
+
+Over all phases of ``dfi_clk`` the command is thus seen 6.26 to 7.26 cycles
+after the handshake, which leaves 0.74 cycles (920 ps) of the eight-cycle
 bound. On the routed layout the flight is 117 ps, so the range in silicon lies
 below this one. The simulation delays the pointer into the first stage by the
-full 291 ps, so the bench measures the bounded case.
+full 331 ps, so the bench measures the bounded case.
 
 The bound covers every READ hit, corrected hits included, for which all of the
 following hold:
@@ -241,8 +283,11 @@ following hold:
   deferred;
 - its response queue and the tag write queue have room for it in the cycle
   after the handshake;
-- the crossing has room for its command at the end of P3, that is, the DRAM
-  controller has not held ``dc_cmd_ready`` low long enough to fill it.
+- no checked way of its set is uncorrectable;
+- ``dc_cmd_ready`` is high from the handshake until the command is taken, or
+  no earlier command in the crossing waits for ``dc_cmd_ready``. A command
+  that waits for ready keeps the one behind it from the port, so a hit written
+  behind such a command is seen at least an edge later.
 
 A request that the home agent offers while ``ha_req_ready`` is low is not taken
 yet, and its latency counts from the handshake. Hits that miss any of these
@@ -446,44 +491,51 @@ led to the first four (:doc:`models`).
   late, which only makes admission more cautious.
 - A FILL or WRITEBACK-miss WRITE waits in its entry until its DIRTY victim's
   read has completed.
-- A lookup is granted P0 only with credit in its response queue, which is
-  free space less a slot for every lookup in P1 to P4, every replay handed over
-  and not yet in P1, and every owed response on its way to the queue, with one
-  slot to spare. Completions hold their ready low only when the tag write queue
-  lacks room or the DRAM side is in reset.
-- A completion's response is pushed in the second completion stage when its
-  port has credit. Otherwise the entry owes it. Owed responses are queued later
-  through the two completion stages, lowest entry first and the ports in turn,
-  in cycles with no completion or repair, when their port has credit that
-  neither the completion in the second stage nor a hand-over claims. Each holds
-  its slot from then on.
-- An owed home-agent response keeps its status, id and the slice bits of its
-  line in the entry (13 bits). The four statuses that can be owed (HIT,
-  WB_DONE, FILL_DONE and ERROR) differ in their low two bits. The way and a
-  WB_DONE's victim fields are not copied. The entry passes only to a probe,
-  which never writes the victim fields, and whose lookup either hits the frame
-  that the entry reserves or leaves the way as it is. An assertion checks the
-  way.
-- An owed probe answer takes the lowest free of eight records, which holds the
-  entry number, an error bit, the state after the probe, the id, the way and the
-  slice bits (22 bits). The way is kept because a home-agent request that takes
-  over the entry after an INVALIDATE misses and may choose another victim. Every
-  probe counts against ``PROBE_LIMIT`` until its answer is queued, so a record is
-  always free. Eight are needed, because eight DIRTY probes can complete while
-  ``ll_rsp_ready`` is low and the link-layer queue is full. The entry keeps an
-  owed bit per port, which orders the owed answers and blocks the hand-over,
-  and the record is found by its entry number when the answer is queued.
-  Assertions check that the pool never overflows and that no two records hold
-  one entry.
-- An entry that owes a response is not freed. It passes to its head waiter only
-  if that waiter is for the other port, or once the owed response is queued.
-  The deferred queue keeps the port of every list head in flops for this.
+- A new READ, WRITEBACK or probe is granted P0 only with credit in its response
+  queue, which is free space less a slot for every such lookup in P1 to P4 and
+  every owed response on its way to the queue, with one slot to spare. FILLs
+  and replays hold no slot. Completions hold their ready low only when the tag
+  write queue lacks room or the DRAM side is in reset.
+- In one cycle at most one of the following takes the spare slot of a port,
+  in this order: the completion's response in the second completion stage, a
+  replay's answer at P4, and an owed response that is sent again. A
+  completion's response or a replay's answer that finds no credit, or finds
+  the slot taken, is owed by its entry. Owed responses are queued later
+  through the two completion stages, the FILL error register first, then the
+  lowest entry, the ports in turn, in cycles with no completion or repair.
+  Each holds its slot from then on. A repair is the pass of an entry left over
+  from a DRAM-side reset through those stages: a lost command is answered
+  ERROR with cause 1, and a frame reserved for a fill is written INVALID.
+- An owed home-agent response keeps a status code (the status, with code 6
+  for ERROR with cause 0), the id, the way and the slice bits of its line in
+  the entry (17 bits). A MISS and a WB_DONE take their victim fields and entry
+  number from the entry. While it owes them the entry passes only to a probe,
+  which never writes the victim fields.
+- An owed probe answer takes a free record of eight, the lowest for a
+  completion and the highest for a replay at P4, since both can owe in one
+  cycle. A record holds the entry number, the status code, the state after the
+  probe, the id, the way and the slice bits (24 bits). Every probe counts
+  against ``PROBE_LIMIT`` until its answer is queued, so a record is always
+  free, and two are free when two are needed. Eight are needed, because eight
+  DIRTY probes can complete while ``ll_rsp_ready`` is low and the link-layer
+  queue is full. The entry keeps an owed bit per port, which orders the owed
+  answers and blocks the hand-over, and the record is found by its entry
+  number when the answer is queued. Assertions check that the pool never
+  overflows and that no two records hold one entry.
+- An entry that owes a response is not freed, and it keeps its frame
+  reservation, so that no miss can take that frame and open a second entry
+  for the line. It passes to its head waiter only if that waiter is for the
+  other port, or once the owed response is queued. The deferred queue keeps
+  the port of every list head in flops for this.
 - Hit commands (READ hit, WRITEBACK hit write, DIRTY probe read) enter the
   crossing from P3 and never lose it while it has room. A hit command that
   finds the crossing full sets its entry's wanted bit instead. All other
   commands come from a wanted bit per entry, lowest entry first, through a
   two-entry queue that writes the crossing in cycles without a hit command and
-  gets a turn of its own after losing four cycles.
+  gets a turn of its own after losing four cycles. An entry waits for its
+  completion from the edge at which its command enters the crossing or the
+  queue, and a DRAM-side reset answers exactly those entries ERROR with
+  cause 1.
 - A lookup leaves out the ways that other entries reserve when it checks for
   errors, because the owner's tag write may already be queued behind it. A
   completion's tag write always goes to its own entry's reserved frame, so the
@@ -536,4 +588,7 @@ lookup arbitration, the command queue's access to the crossing and the
 pointer's timing bound were changed to give it one.
 Completions and answers were later made independent of the other response
 port, because a held ready on one response port could stall the other port's
-answers and deadlock the system.
+answers and deadlock the system. A review of both changes then took FILLs and
+hand-overs off the response credit, because a held ready could still keep a
+FILL or a replay from the lookup stage, and added the age turn, because a tag
+write queue that never empties could hold probes and replays off P0.
