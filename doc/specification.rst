@@ -396,9 +396,10 @@ nearest the planned 48,000 cells, but the workload then retires only 530
 requests per thousand cycles, so the table keeps 48 entries
 (``runs/sizing.rst``).
 
-Owed responses (see Held response ports) take 904 flops. The probe answers are
-pooled, because at most eight can be owed at once, and a home-agent response
-keeps only what a probe that takes over its entry can overwrite.
+Owed responses (see Held response ports) take 1,112 flops, and the FILL error
+register 51 more. The probe answers are pooled, because at most eight can be
+owed at once, and a home-agent response keeps only what a probe that takes
+over its entry can overwrite.
 
 .. list-table::
    :header-rows: 1
@@ -407,14 +408,16 @@ keeps only what a probe that takes over its entry can overwrite.
      - Flops
    * - owed bits, one per entry and port
      - 96
-   * - home-agent records, 13 bits per entry
-     - 624
-   * - probe records, eight of 22 bits with their used bits
-     - 184
+   * - home-agent records, 17 bits per entry
+     - 816
+   * - probe records, eight of 24 bits with their used bits
+     - 200
 
 A record of 18 bits per entry and port took 1,824 flops. Synthesis of
 ``922b821`` gave 58,550 cells (13,948 flops, 8,726 um2) with those records, and
-56,790 cells (13,031 flops, 8,323 um2) with the pool.
+56,790 cells (13,031 flops, 8,323 um2) with the pool. Synthesis of ``f6c347e``,
+with replay answers owed at P4 and the FILL error register, gave 59,079 cells
+(13,301 flops, 8,675 um2) and a die of 238.5 by 308.9 um (73,657 um2).
 
 Floorplan
 ---------
