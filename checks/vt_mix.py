@@ -10,8 +10,14 @@ SLVT_SHARE = 25.0
 CLOCK_PORTS = ("clk", "dfi_clk", "pclk")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+# logic cells are every standard cell with a logic function: gates, flops,
+# clock gates, and the buffers and inverters of repair and of the clock tree.
+# Left out are macros, which have no threshold voltage, physical cells (taps,
+# fill and decap, which have no signal pins) and tie cells, which only hold a
+# constant
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|FILL)")
 MACRO = re.compile(r"^fake(ram|regfile)")
+TIE = re.compile(r"^TIE(HI|LO)")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -52,9 +58,17 @@ def main():
     try:
         netlist = Netlist(args.netlist)
         counts = Counter()
+        left_out = Counter()
         wrong = []
-        for name, (master, _) in netlist.cells.items():
-            if PHYSICAL.match(master) or MACRO.match(master):
+        for name, (master, connections) in netlist.cells.items():
+            if MACRO.match(master):
+                left_out["macros"] += 1
+                continue
+            if PHYSICAL.match(master) or not connections:
+                left_out["physical"] += 1
+                continue
+            if TIE.match(master):
+                left_out["ties"] += 1
                 continue
             match = VT_SUFFIX.search(master)
             if not match:
@@ -72,16 +86,21 @@ def main():
         return 1
 
     total = sum(counts.values())
+    if total == 0:
+        print(f"CHECK vt-mix: FAIL {args.netlist} has no logic cells")
+        return 1
     shares = {vt: 100.0 * counts[vt] / total for vt in ("LVT", "RVT", "SLVT")}
     figures = ", ".join(f"{vt} {counts[vt]} ({shares[vt]:.1f}%)" for vt in shares)
-    print(f"{total} cells without taps, fill and macros: {figures}")
+    print(f"{total} logic cells: {figures}")
+    print(f"left out: {left_out['macros']} macros, {left_out['physical']} taps, fill and decap, {left_out['ties']} tie cells")
+    print(f"SLVT share: {counts['SLVT']} / {total} = {shares['SLVT']:.2f}%, at most {SLVT_SHARE:.0f}%")
     print(f"{len(clock)} clock buffers, inverters and clock gates")
     for line in wrong[:SHOWN]:
         print(line)
 
     failures = []
     if shares["SLVT"] > SLVT_SHARE:
-        failures.append(f"SLVT {shares['SLVT']:.1f}% of cells, above {SLVT_SHARE:.0f}%")
+        failures.append(f"SLVT {counts['SLVT']} of {total} logic cells, {shares['SLVT']:.1f}%, above {SLVT_SHARE:.0f}%")
     flops = sum(1 for line in wrong if line.startswith("flop"))
     if flops:
         failures.append(f"{flops} flops not LVT")
@@ -90,7 +109,7 @@ def main():
     if failures:
         print(f"CHECK vt-mix: FAIL {'; '.join(failures)} ({figures})")
         return 1
-    print(f"CHECK vt-mix: PASS {figures}, flops and {len(clock)} clock cells LVT")
+    print(f"CHECK vt-mix: PASS SLVT {counts['SLVT']} of {total} logic cells ({shares['SLVT']:.1f}%); {figures}; flops and {len(clock)} clock cells LVT")
     return 0
 
 

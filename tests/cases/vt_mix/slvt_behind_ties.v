@@ -1,0 +1,28 @@
+module rac_slice (clk, a, b, y);
+ input clk;
+ input a;
+ input b;
+ output y;
+ wire n1;
+ wire n2;
+ wire n3;
+ wire n4;
+ wire n5;
+ wire n6;
+ wire n7;
+ wire zero;
+ NAND2xp5_ASAP7_75t_SL g1 (.A(a), .B(b), .Y(n1));
+ NOR2xp33_ASAP7_75t_SL g2 (.A(n1), .B(b), .Y(n2));
+ INVx1_ASAP7_75t_SL g3 (.A(n2), .Y(n3));
+ INVx1_ASAP7_75t_L g4 (.A(n3), .Y(n4));
+ AND2x2_ASAP7_75t_R g5 (.A(n4), .B(zero), .Y(n5));
+ BUFx2_ASAP7_75t_L g6 (.A(n5), .Y(n6));
+ INVx1_ASAP7_75t_R g7 (.A(n6), .Y(n7));
+ DFFHQNx1_ASAP7_75t_L r1 (.CLK(clk), .D(n7), .QN(y));
+ TIELOx1_ASAP7_75t_L t1 (.L(zero));
+ TIELOx1_ASAP7_75t_L t2 (.L());
+ TIELOx1_ASAP7_75t_L t3 (.L());
+ TIELOx1_ASAP7_75t_L t4 (.L());
+ TAPCELL_ASAP7_75t_L tap1 ();
+ FILLERxp5_ASAP7_75t_L fill1 ();
+endmodule
