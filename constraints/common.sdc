@@ -33,13 +33,15 @@ set_timing_derate -early -cell_delay 0.90 $typical_only
 set_timing_derate -late -cell_delay 1.10 $typical_only
 
 # aging at the slow corner
-# ten years of aging slow every cell and macro by a further 5%; it goes on late
-# data delays alone, which hold never uses, so hold stays unaged, and the flow,
-# which runs without SIGNOFF_ROLE, repairs setup aged
+# ten years of aging slow every cell and macro by a further 5%, clock cells as
+# well as data cells, so that a launch branch below the common point is aged.
+# A late clock derate also delays the capture clock of a hold check, so hold at
+# SS carries that pessimism, while FF hold stays unaged. The flow runs without
+# SIGNOFF_ROLE and so repairs with aging at both corners.
 set aging 1.05
 if {![info exists ::env(SIGNOFF_ROLE)] || $::env(SIGNOFF_ROLE) eq "slow"} {
-    set_timing_derate -late -data -cell_delay [expr {$ocv_late * $aging}]
-    set_timing_derate -late -data -cell_delay [expr {1.10 * $aging}] $typical_only
+    set_timing_derate -late -cell_delay [expr {$ocv_late * $aging}]
+    set_timing_derate -late -cell_delay [expr {1.10 * $aging}] $typical_only
 }
 
 # port budgets, counted from the mean clock arrival at the registers

@@ -225,8 +225,11 @@ Technology change
 The kit is tightened at build time by the scripts in ``tech/``, which work on a
 copy and never loosen a limit:
 
-- aging, as a further 5% late derate on cells and macros for setup at the slow
-  corner, with hold timed unaged;
+- aging, as a further 5% late derate on cells and macros at the slow corner,
+  clock cells included, so that a launch clock is aged as well as its data.
+  Hold at FF is timed unaged. The same late derate delays the capture clock of
+  a hold check, so hold at SS carries aging on that clock, which can only make
+  it more pessimistic;
 - a maximum transition of 100 ps on data nets and 60 ps on clock nets;
 - clock nets above the final buffer level routed on M5 to M7.
 
@@ -234,8 +237,9 @@ Timing targets
 --------------
 
 Setup is timed at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only
-macros and the aging derate. Hold is timed at the slow and fast corners. Port
-budgets count from the mean clock arrival at the registers.
+macros and the aging derate on clock and data cells. Hold is timed at the slow
+and fast corners, at FF unaged and at SS with the aged late clock. Port budgets
+count from the mean clock arrival at the registers.
 
 .. list-table::
    :header-rows: 1
