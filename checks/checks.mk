@@ -71,6 +71,8 @@ insertion-delay-cases:
 	@mkdir -p $(INSERTION_DIR)/cases
 	@python3 checks/refuse.py --check insertion-delay --case over_cap --reason 'over the cap' \
 		--log $(INSERTION_DIR)/cases/over_cap.log -- python3 checks/insertion_delay.py --report tests/cases/insertion_delay/over_cap.txt
+	@python3 checks/refuse.py --check insertion-delay --case macro_over_cap --reason 'worst sink 351.2 ps' \
+		--log $(INSERTION_DIR)/cases/macro_over_cap.log -- python3 checks/insertion_delay.py --report tests/cases/insertion_delay/macro_over_cap.txt
 	@python3 checks/refuse.py --check insertion-delay --case cut_short --reason 'cut short' \
 		--log $(INSERTION_DIR)/cases/cut_short.log -- python3 checks/insertion_delay.py --report tests/cases/insertion_delay/cut_short.txt
 	@python3 checks/refuse.py --check insertion-delay --case unclocked_sink --reason 'cannot read' \

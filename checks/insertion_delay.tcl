@@ -6,19 +6,22 @@ foreach lib $::env(INSERTION_LIBS) {
 }
 read_def $::env(INSERTION_DEF)
 
-# the slow corner with aging
+# the slow corner, with OCV and aging from the constraints
 set ::env(SIGNOFF_ROLE) slow
 read_sdc $::env(INSERTION_SDC)
 set_propagated_clock [all_clocks]
-
-# the constraints age data cells only, so the clock path gets its aging here
-set_timing_derate -late -clock -cell_delay [expr {1.05 * 1.05}]
 
 # parasitics
 source $::env(INSERTION_RC)
 if {$::env(INSERTION_PARASITICS) eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(INSERTION_RC_RULES)
+
+    # timed straight from the extractor, the tree read up to 90 ps earlier
+    # than from the same parasitics read back as SPEF, as sign-off reads them
+    set spef [file join [file dirname $::env(INSERTION_REPORT)] parasitics.spef]
+    write_spef $spef
+    read_spef $spef
 } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement

@@ -262,8 +262,32 @@ count from the mean clock arrival at the registers.
 
 The core clock's insertion delay is at most 350 ps at the slow corner with aging,
 with a target of 300 ps, so that it balances with the home agent and the link
-layer, which share the clock without synchronizers. SLVT cells are at most 25% of
-all cells. Signals use M1 to M7, and M8 and M9 carry power.
+layer, which share the clock without synchronizers. The limit binds the latest
+clock sink. Two figures of the clock are reported, and they count differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sinks
+     - Arrival
+   * - insertion delay (``checks/insertion_delay.py``), held to 350 ps
+     - every register clock pin on ``clk`` and the clock pins of the SRAMs and
+       register files on ``clk``; clock gates are not sinks
+     - late arrival of the rising edge, with OCV and aging on cells and OCV on
+       nets; worst and mean are reported
+   * - mean clock arrival (sign-off, and the port budgets)
+     - rising-edge register clock pins on ``clk``; clock gates and macros are
+       left out
+     - mean of the early and late arrival of each pin, so half the derates
+
+Both start at the ``clk`` port edge and include the port's driving cell
+(``BUFx2``, about 7 ps), and both time extracted parasitics read as SPEF at SS.
+
+SLVT cells are at most 25% of the logic cells. Logic cells are every standard
+cell with a logic function, buffers, inverters and clock cells included, and
+exclude macros, taps, fill, decap and tie cells. Signals use M1 to M7, and M8
+and M9 carry power.
 
 Power
 -----
