@@ -4,6 +4,7 @@ FLOW_BUILD := $(PNR_PROJECT)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= $(shell command -v laypnr)
 PYTHON ?= python3
+NUM_CORES ?= 8
 
 NETLIST ?= $(PNR_PROJECT)/build/synth/rac_slice.v
 SDC ?= $(PNR_PROJECT)/constraints/func.sdc
@@ -18,7 +19,7 @@ PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PNR_PROJECT)/flow/config.mk \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(FLOW_BUILD) FLOW_BUILD=$(FLOW_BUILD) \
-  OPENROAD_EXE=$(LAYPNR) NUM_CORES=8 \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST_FILES=$(NETLIST) SDC_FILE=$(SDC) \
   PRE_GLOBAL_ROUTE_TCL=$(PNR_PROJECT)/tools/clock_trunk_layers.tcl CLOCK_TRUNK_LAYERS=$(TECH_CLOCK_LAYERS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL'
@@ -31,24 +32,27 @@ CTS_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,cts.mk cts_setup.tcl cts_repair.tc
 GRT_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,route.mk test_nets_route.tcl test_trees.tcl clock_trunks.tcl) \
 	$(PNR_PROJECT)/tools/clock_trunk_layers.tcl
 ROUTE_INPUTS = $(GRT_INPUTS)
+ECO_INPUTS = $(PNR_PROJECT)/flow/eco.tcl $(PNR_PROJECT)/constraints/shift.sdc
 FINAL_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,final_setup.tcl layout_picture.tcl)
 
 # a message that a constraint matched nothing, or that a list came out empty
 SDC_MISSES = STA-036[0-9]|STA-0471|STA-0457
 
-.PHONY: floorplan place cts grt route final layout-picture floorplan-cases FORCE
+.PHONY: floorplan place cts grt route eco final layout-picture floorplan-cases FORCE
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
-# stamps change only when the content of a stage's inputs changes
+# stamps change only when the content of a stage's inputs changes; names are
+# kept relative, so a build copied from another checkout is reused
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
 	@for f in $($(shell echo $* | tr a-z A-Z)_INPUTS); do test -f $$f || { echo "missing input $$f"; exit 1; }; done
-	@sha256sum $($(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@cd $(PNR_PROJECT) && sha256sum $(patsubst $(PNR_PROJECT)/%,%,$($(shell echo $* | tr a-z A-Z)_INPUTS)) > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
@@ -88,8 +92,16 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.hash
 	/usr/bin/time -f 'route %e s' $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# repair on the routed database; it always starts from the router's output
+# (5_3_fillcell.odb) and writes 5_route.odb, a plain copy when nothing fails
+$(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
+	/usr/bin/time -f 'eco %e s' $(ORFS) run RUN_SCRIPT=$(PNR_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@grep -E 'FLW-097[0-9]' $(PNR_LOGS)/5_4_eco.log
+	cp $(FLOW_BUILD)/reports/asap7/rac_slice/base/5_4_eco.rpt $(FLOW_BUILD)/results/eco.txt
+	touch $@
+
 # the final DEF is written before extraction, and the GDS merged from it
-$(STAMPS)/final.done: $(STAMPS)/route.done $(STAMPS)/final.hash
+$(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.hash
 	/usr/bin/time -f 'final %e s' $(ORFS) do-finish do-gds
 	cp $(PNR_RESULTS)/6_final.def $(FLOW_BUILD)/results/final.def
 	cp $(PNR_RESULTS)/6_final.gds $(FLOW_BUILD)/results/final.gds
