@@ -60,7 +60,7 @@ scan-flush-cases utilization-cases: place
 
 # the flow starts from the synthesized netlist, and the placed netlist comes from the flow
 $(STAMPS)/synth.hash: $(SYNTH_NETLIST)
-$(addprefix $(STAMPS)/,$(addsuffix .hash,floorplan place cts grt route final)): $(TECH_DONE)
+$(addprefix $(STAMPS)/,$(addsuffix .hash,floorplan place cts grt route eco final)): $(TECH_DONE)
 eq-placed: place
 
 # the flow and the bench run side by side; each half stops at its first failure
