@@ -96,7 +96,7 @@ $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.hash
 # (5_3_fillcell.odb) and writes 5_route.odb, a plain copy when nothing fails
 $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	/usr/bin/time -f 'eco %e s' $(ORFS) run RUN_SCRIPT=$(PNR_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	@grep -E 'FLW-097[0-9]' $(PNR_LOGS)/5_4_eco.log
+	@grep -E 'FLW-098[0-9]' $(PNR_LOGS)/5_4_eco.log
 	cp $(FLOW_BUILD)/reports/asap7/rac_slice/base/5_4_eco.rpt $(FLOW_BUILD)/results/eco.txt
 	touch $@
 
