@@ -35,7 +35,7 @@ proc worst_slack {corner delay} {
 }
 
 proc violations {} {
-  with_output_to_variable text report_check_types -max_slew -max_capacitance -max_fanout -violators
+  with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   return [regexp -all -line {\(VIOLATED\)} $text]
 }
 
@@ -106,7 +106,7 @@ if {[llength $misses] == 0} {
   puts $report "nothing fails, so nothing was repaired and the routed database passes through unchanged"
   close $report
   file copy -force $routed $result
-  utl::info FLW 970 "ECO: nothing fails; $result is a copy of the routed database"
+  utl::info FLW 980 "ECO: nothing fails; $result is a copy of the routed database"
   exit
 }
 puts $report "failing: [join [lmap miss $misses {join $miss /}] {, }]"
@@ -215,7 +215,7 @@ global_route -end_incremental
 set route_args [list -or_seed 1 -droute_end_iter 64 -verbose 1 \
   -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 if {[catch {detailed_route {*}$route_args} message]} {
-  utl::warn FLW 971 "ECO detailed routing stopped ($message); rerouting every signal net"
+  utl::warn FLW 981 "ECO detailed routing stopped ($message); rerouting every signal net"
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -256,6 +256,6 @@ close $report
 write_db $result
 set remaining [failing $after]
 if {[llength $remaining] > 0} {
-  utl::warn FLW 972 "ECO left [join [lmap miss $remaining {join $miss /}] {, }] failing"
+  utl::warn FLW 982 "ECO left [join [lmap miss $remaining {join $miss /}] {, }] failing"
 }
-utl::info FLW 973 "ECO: [llength $added] cells added, [llength $resized] resized, [llength $rerouted] nets rerouted; report in $::env(REPORTS_DIR)/5_4_eco.rpt"
+utl::info FLW 983 "ECO: [llength $added] cells added, [llength $resized] resized, [llength $rerouted] nets rerouted; report in $::env(REPORTS_DIR)/5_4_eco.rpt"
