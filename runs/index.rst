@@ -5,8 +5,9 @@ Each row is one run of the flow or of the whole sign-off that decided
 something. Slack is the worst at SS with OCV, aging and uncertainty, in ps, on
 ``clk`` unless noted; hold is the worst over the slow and fast corners.
 Overflow is in global-route gcell edges. Area is the standard-cell area without
-macros, in um2. Records of the runs that changed the design or the flow are
-beside this page.
+macros, in um2. From run ``aged-sdc`` on, aging covers clock cells as well as
+data cells. Records of the runs that changed the design or the flow are beside
+this page.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +142,43 @@ beside this page.
      - 0
      - 10,847
      - :doc:`review`
+   * - aged-sdc
+     - layout of ``review2``, constraints of ``2d8092b``
+     - partial sign-off (slack, electrical), pass
+     - +20.4
+     - 0
+     - +8.4
+     -
+     -
+     - 10,847
+     - :doc:`aging`
+   * - final-rebuild
+     - ``38a5dd2`` in a scratch checkout
+     - final stage; own insertion-delay check fails (386.9 ps)
+     - +32.6 (own STA)
+     - 0
+     - +26.6 at SS (own STA)
+     - 1 edge, one track over; detailed routing clean
+     - 0
+     - 10,878
+     - :doc:`aging`
+   * - aging
+     - ``39efb9e``
+     - partial sign-off (slack, electrical), pass; the ECO stage changed nothing
+     - +34.6
+     - 0
+     - +9.8
+     - 1 edge, one track over; detailed routing clean
+     - 0
+     - 10,966
+     - :doc:`aging`, :doc:`eco`
+   * - eco-test
+     - routed database of ``aging``, func hold counted as failing
+     - ECO stage alone
+     - +26.2 (flow timing)
+     - 0
+     - +10.9 at FF (flow timing)
+     -
+     - 0
+     -
+     - :doc:`eco`

@@ -14,27 +14,31 @@ The block is one flat level on ASAP7 at 800 MHz, with 12 SRAM macros and about
 
 ## Status
 
-The slice is signed off. Run `review2` (`make signoff SIGNOFF_FLAGS=--record`
-on a clean checkout of commit `3a1ccb8`) gave **SIGNOFF PASS** with 28 checks
-passed in both modes at every corner, and every own check passed after it.
-Its figures are recorded in `runs/signoff.csv` and an excerpt of the run is in
+Run `review2` (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit `3a1ccb8`) gave **SIGNOFF PASS** with 28 checks passed in both modes at
+every corner, and every own check passed after it. Its figures are recorded in
+`runs/signoff.csv` and an excerpt of the run is in
 [runs/excerpts/signoff_review2.txt](runs/excerpts/signoff_review2.txt). The RTL
-changed after the first sign-off for a second review of the plan (R10 to R15
-in [doc/design_review.rst](doc/design_review.rst)), and the clock trunks now
-keep to M5 to M7. The runs and their records are in [runs/](runs/index.rst),
-and the verification results in [doc/verification.rst](doc/verification.rst).
+changed after the first sign-off for a second review of the plan (R10 to R15 in
+[doc/design_review.rst](doc/design_review.rst)), and the clock trunks now keep
+to M5 to M7. Since then the constraints age clock cells as well as data cells at
+SS, and the flow ends with a post-route ECO stage. Run `aging` rebuilt every
+stage under the new constraints and passes slack and electrical at sign-off
+([runs/aging.rst](runs/aging.rst)). The whole sign-off has not been run on it.
+The runs and their records are in [runs/](runs/index.rst), and the verification
+results in [doc/verification.rst](doc/verification.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS with OCV and aging | >= 0 | +33.1 ps | review2 |
-| Setup, func, FF / shift, SS | >= 0 | +249.5 ps / +524.2 ps | review2 |
-| Hold, slow and fast corners | >= 0 | +28.9 ps (SS), +8.4 ps (FF) | review2 |
-| Core clock insertion delay, SS with aging | <= 350 ps (target 300) | 272 ps mean arrival (sign-off); 221 ps mean, 246 ps worst register (own check, OCV and aging on clock cells) | review2 |
+| Setup, func, SS with OCV and aging on clock and data cells | >= 0 | +34.6 ps | aging |
+| Setup, func, FF / shift, SS | >= 0 | +260.1 ps / +469.6 ps | aging |
+| Hold, slow and fast corners | >= 0 | +28.8 ps (SS, aged capture clock), +9.8 ps (FF) | aging |
+| Core clock insertion delay, worst sink at SS with OCV and aging | <= 350 ps (target 300) | 324.8 ps worst, 309.4 ps register mean (own check); 281.7 ps mean arrival (sign-off method) | aging |
 | Clock skew | | 31 ps | review2 |
 | Clock slew | <= 60 ps | 29.7 ps | review2 |
 | Data transition | <= 100 ps | met | review2 |
-| Clock nets above the final buffer level on M5 to M7 | all | all 404, 59.6 um of pin access below M5 | review2, own check |
-| SLVT share | <= 25% | 6.1% (flops and clock cells LVT) | review2, own check |
+| Clock nets above the final buffer level on M5 to M7 | all | all 404, 50.8 um of pin access below M5 | aging, own check |
+| SLVT share of logic cells | <= 25% | 4.6%, 3,697 of 79,601 (flops and clock cells LVT) | aging, own check |
 | Static IR drop | <= 2% per rail | 1.33% VDD, 1.42% VSS | review2 |
 | DRC, LVS, routing | clean | 0 violations, LVS pass | review2 |
 | Scan flush, 8 chains | pass | pass | review2, own check |
@@ -63,7 +67,7 @@ platform, Verilator, Yosys and OpenROAD.
 |---|---|
 | `make ci` | the test command of every landing: the bench with mutants under sign-off, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check, and every own check on its bad inputs |
 | `make place` | synthesis and the flow through placement |
-| `make final` | the flow to the routed database, DEF and GDS |
+| `make final` | the flow to the routed database, the ECO stage, DEF and GDS (`NUM_CORES=N` sets the threads) |
 | `make signoff` | every stage from a clean checkout to GDS, the whole sign-off and the own checks |
 | `make model` | the Murphi models of the protocol and the pipeline (needs rumur) |
 | `make bench-four-state` | every bench run in the four-state simulator |
