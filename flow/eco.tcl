@@ -29,7 +29,7 @@ proc use_mode {mode} {
 proc worst_slack {corner delay} {
   set paths [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
-    return ""
+    utl::error FLW 984 "ECO: no $delay path is timed at the $corner corner"
   }
   return [get_property [lindex $paths 0] slack]
 }
@@ -65,7 +65,7 @@ proc failing {found} {
         continue
       }
       dict for {check slack} $checks {
-        if {$slack ne "" && $slack < 0} {
+        if {$slack < 0} {
           lappend misses [list $mode $check]
         }
       }
@@ -83,8 +83,7 @@ proc figure_lines {found} {
         continue
       }
       dict for {check slack} $checks {
-        set shown [expr {$slack eq "" ? "untimed" : [format "%.1f ps" $slack]}]
-        lappend lines [format "%-6s %-6s %-10s %s" $mode $corner $check $shown]
+        lappend lines [format "%-6s %-6s %-10s %.1f ps" $mode $corner $check $slack]
       }
     }
   }
