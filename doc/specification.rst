@@ -229,7 +229,7 @@ copy and never loosen a limit:
   clock cells included, so that a launch clock is aged as well as its data.
   Hold at FF is timed unaged. The same late derate delays the capture clock of
   a hold check, so hold at SS carries aging on that clock, which can only make
-  it more pessimistic;
+  it more pessimistic. This derate stands in ``constraints/common.sdc``;
 - a maximum transition of 100 ps on data nets and 60 ps on clock nets;
 - clock nets above the final buffer level routed on M5 to M7.
 
@@ -279,7 +279,8 @@ clock sink. Two figures of the clock are reported, and they count differently:
    * - mean clock arrival (sign-off, and the port budgets)
      - rising-edge register clock pins on ``clk``; clock gates and macros are
        left out
-     - mean of the early and late arrival of each pin, so half the derates
+     - midway between the early and late arrival of each pin, averaged over
+       the pins
 
 Both start at the ``clk`` port edge and include the port's driving cell
 (``BUFx2``, about 7 ps), and both time extracted parasitics read as SPEF at SS.
