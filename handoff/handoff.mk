@@ -1,0 +1,105 @@
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_TOP := rac_slice
+
+# inputs, the flow's final results unless given
+HANDOFF_ODB ?= $(PNR_RESULTS)/6_final.odb
+HANDOFF_DEF ?= build/flow/results/final.def
+HANDOFF_GDS ?= build/flow/results/final.gds
+HANDOFF_NETLIST ?= build/flow/results/final.v
+
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+handoff_role = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
+handoff_libs = $(abspath $(TECH_$(1)_LIBS) $(TECH_MACRO_LIBS))
+HANDOFF_LEFS = $(TECH_LEF) $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# the kit has one set of extraction rules, which serves every corner
+HANDOFF_RC_RULES ?= $(TECH_KIT)/rcx_patterns.rules
+HANDOFF_THREADS ?= 1
+
+HANDOFF_GDS_VIEW := $(HANDOFF_DIR)/$(HANDOFF_TOP).gds
+HANDOFF_DEF_VIEW := $(HANDOFF_DIR)/$(HANDOFF_TOP).def
+HANDOFF_LEF_VIEW := $(HANDOFF_DIR)/$(HANDOFF_TOP).lef
+HANDOFF_NETLIST_VIEW := $(HANDOFF_DIR)/$(HANDOFF_TOP).v
+HANDOFF_PHYSICAL_VIEW := $(HANDOFF_DIR)/$(HANDOFF_TOP)_physical.v
+HANDOFF_LIB_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_$(corner).lib)
+HANDOFF_SPEF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_$(corner).spef)
+HANDOFF_SDC_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(HANDOFF_TOP)_$(mode)_$(corner).sdc))
+HANDOFF_TECH_REPORT := $(HANDOFF_DIR)/tech_report.txt
+HANDOFF_VIEWS = $(HANDOFF_GDS_VIEW) $(HANDOFF_DEF_VIEW) $(HANDOFF_LEF_VIEW) $(HANDOFF_NETLIST_VIEW) $(HANDOFF_PHYSICAL_VIEW) \
+	$(HANDOFF_LIB_VIEWS) $(HANDOFF_SPEF_VIEWS) $(HANDOFF_SDC_VIEWS) $(HANDOFF_TECH_REPORT)
+
+.PHONY: handoff handoff-views check-views check-views-cases
+
+# the views follow the routed database, so the flow is brought up to date first
+handoff: final
+	@$(MAKE) --no-print-directory handoff-views
+
+handoff-views: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS) | awk '{printf "%12d %s\n", $$5, $$9}'
+
+# layout and netlist as the flow left them; the flow's GDS holds the kit's cells already
+$(HANDOFF_GDS_VIEW): $(HANDOFF_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DEF_VIEW): $(HANDOFF_DEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_NETLIST_VIEW): $(HANDOFF_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# abstract: M1 to M7 blocked, M8 and M9 blocked only under the straps
+$(HANDOFF_LEF_VIEW): $(HANDOFF_WORK)/abstract_raw.lef $(HANDOFF_WORK)/straps.txt handoff/abstract_lef.py
+	python3 handoff/abstract_lef.py --raw $(HANDOFF_WORK)/abstract_raw.lef --straps $(HANDOFF_WORK)/straps.txt \
+		--blocked M1 M2 M3 M4 M5 M6 M7 --open M8 M9 --pin-layer M9 --out $@
+
+# parasitics at each corner by OpenRCX, as sign-off extracts them
+$(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_%.spef: $(HANDOFF_DEF) handoff/extract.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_CORNER=$* HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) \
+	HANDOFF_SPEF=$@.part openroad -no_init -threads $(HANDOFF_THREADS) -exit handoff/extract.tcl \
+		> $(HANDOFF_WORK)/extract_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/extract_$*.log; exit 1; }
+	mv $@.part $@
+
+# constraints for the timing views, without the driving cells
+HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/constraints/func.sdc
+
+$(HANDOFF_VIEW_SDC): $(wildcard constraints/*.sdc) handoff/view_sdc.py
+	python3 handoff/view_sdc.py --out $(@D) $(wildcard constraints/*.sdc)
+
+# clock trunk wiring by layer and every generated limit against the kit's
+$(HANDOFF_TECH_REPORT): $(HANDOFF_DEF) $(TECH_DONE) checks/clock_layers.py
+	@mkdir -p $(@D)
+	python3 checks/clock_layers.py --def $(HANDOFF_DEF) --lef $(LAYERS_LEFS) --tech-report $(TECH_REPORT) --out $@.part
+	mv $@.part $@
+
+# ports, pins, parasitics and the GDS top cell of the views against each other
+check-views: handoff
+	@$(HANDOFF_PYTHON) checks/handoff_views.py --lef $(HANDOFF_LEF_VIEW) --cell-lef $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS) \
+		--lib $(HANDOFF_LIB_VIEWS) --netlist $(HANDOFF_NETLIST_VIEW) --physical-netlist $(HANDOFF_PHYSICAL_VIEW) \
+		--def $(HANDOFF_DEF_VIEW) --spef $(HANDOFF_SPEF_VIEWS) --gds $(HANDOFF_GDS_VIEW)
+
+VIEWS_CASES := tests/cases/handoff_views
+VIEWS_CASE_DIR := $(CHECKS_DIR)/handoff_views/cases
+VIEWS_CASE_ARGS = --lef $(VIEWS_CASES)/tiny.lef --cell-lef $(VIEWS_CASES)/cells.lef \
+	--netlist $(VIEWS_CASES)/tiny.v --physical-netlist $(VIEWS_CASES)/tiny_physical.v \
+	--def $(VIEWS_CASES)/tiny.def --gds $(VIEWS_CASE_DIR)/tiny.gds
+
+check-views-cases:
+	@mkdir -p $(VIEWS_CASE_DIR)
+	@$(HANDOFF_PYTHON) $(VIEWS_CASES)/tiny_gds.py --def $(VIEWS_CASES)/tiny.def --out $(VIEWS_CASE_DIR)/tiny.gds
+	@$(HANDOFF_PYTHON) checks/handoff_views.py $(VIEWS_CASE_ARGS) --lib $(VIEWS_CASES)/tiny.lib \
+		--spef $(VIEWS_CASES)/tiny.spef > $(VIEWS_CASE_DIR)/good.log \
+		|| { cat $(VIEWS_CASE_DIR)/good.log; echo "check-views case good: refused, but must pass"; exit 1; }
+	@echo "check-views case good: passed as expected"
+	@python3 checks/refuse.py --check handoff-views --case narrow_bus --reason 'ports differ: data is 4 bits' \
+		--log $(VIEWS_CASE_DIR)/narrow_bus.log -- $(HANDOFF_PYTHON) checks/handoff_views.py $(VIEWS_CASE_ARGS) \
+		--lib $(VIEWS_CASES)/tiny.lib $(VIEWS_CASES)/narrow_bus.lib --spef $(VIEWS_CASES)/tiny.spef
+	@python3 checks/refuse.py --check handoff-views --case unannotated --reason 'not annotated, such as sum\[1\]' \
+		--log $(VIEWS_CASE_DIR)/unannotated.log -- $(HANDOFF_PYTHON) checks/handoff_views.py $(VIEWS_CASE_ARGS) \
+		--lib $(VIEWS_CASES)/tiny.lib --spef $(VIEWS_CASES)/tiny.spef $(VIEWS_CASES)/unannotated.spef
