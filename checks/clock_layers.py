@@ -289,7 +289,7 @@ def main():
         table.append((net, clock, loads, lengths, vias, sum(stray.values())))
 
     with open(args.out, "w") as report:
-        report.write(f"Clock trunk nets of {args.defn}\n\n")
+        report.write(f"Clock trunk nets and generated limits of {args.defn}, written by checks/clock_layers.py\n\n")
         report.write("Every net of clk, dfi_clk and pclk whose loads are only buffers, inverters and clock gates, "
                      "with its wire length per layer in um. Wiring on M1 to M4 counts as pin access when both ends "
                      f"lie within {STUB_UM} um of a cell on the net.\n\n")
