@@ -1,0 +1,36 @@
+# hand-off views that laypnr writes from the routed database; handoff/handoff.mk sets the names
+HANDOFF_LOG = $(abspath $(HANDOFF_WORK))/$(1).log
+handoff_fail = { tail -5 $(call HANDOFF_LOG,$(1)); exit 1; }
+handoff_word = $(word $(1),$(subst _, ,$(2)))
+
+# the abstract before its obstructions are cut back, the supply straps and the netlist with fill
+$(HANDOFF_PHYSICAL_VIEW) $(HANDOFF_WORK)/abstract_raw.lef $(HANDOFF_WORK)/straps.txt &: $(HANDOFF_ODB) handoff/layout_views.tcl
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_RAW_LEF=$(HANDOFF_WORK)/abstract_raw.lef HANDOFF_STRAPS=$(HANDOFF_WORK)/straps.txt \
+	HANDOFF_OPEN_LAYERS="M8 M9" HANDOFF_NETLIST_PHYSICAL=$(HANDOFF_PHYSICAL_VIEW) \
+	$(LAYPNR) -threads $(HANDOFF_THREADS) -exit handoff/layout_views.tcl > $(call HANDOFF_LOG,layout_views) 2>&1 \
+		|| $(call handoff_fail,layout_views)
+
+# one session a corner, from the constraints without driving cells; the session runs in the
+# work folder, so that the constraints' second place to look is the copy as well
+$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_%.lib: $(HANDOFF_ODB) $(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_%.spef $(HANDOFF_VIEW_SDC) \
+		handoff/timing_model.tcl $(TECH_DONE)
+	@mkdir -p $(@D)
+	cd $(HANDOFF_WORK) && HANDOFF_LIBS="$(call handoff_libs,$*)" HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) \
+	HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_$*.spef) HANDOFF_SDC=$(abspath $(HANDOFF_VIEW_SDC)) \
+	HANDOFF_CORNER=$* HANDOFF_ROLE=$(call handoff_role,$*) HANDOFF_LIB=$(abspath $@).part \
+	$(LAYPNR) -threads $(HANDOFF_THREADS) -exit $(abspath handoff/timing_model.tcl) > $(call HANDOFF_LOG,timing_model_$*) 2>&1 \
+		|| $(call handoff_fail,timing_model_$*)
+	mv $@.part $@
+
+# the committed constraints of each mode and corner, read from the project's root as sign-off reads them
+$(HANDOFF_DIR)/sdc/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF_VIEWS) $(wildcard constraints/*.sdc) \
+		handoff/mode_sdc.tcl $(TECH_DONE)
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	HANDOFF_LIBS="$(call handoff_libs,$(call handoff_word,2,$*))" HANDOFF_ODB=$(HANDOFF_ODB) \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_$(call handoff_word,2,$*).spef \
+	HANDOFF_MODE=$(call handoff_word,1,$*) HANDOFF_MODE_SDC=constraints/$(call handoff_word,1,$*).sdc \
+	HANDOFF_CORNER=$(call handoff_word,2,$*) HANDOFF_ROLE=$(call handoff_role,$(call handoff_word,2,$*)) HANDOFF_SDC_OUT=$@.part \
+	$(LAYPNR) -threads $(HANDOFF_THREADS) -exit handoff/mode_sdc.tcl > $(call HANDOFF_LOG,sdc_$*) 2>&1 \
+		|| $(call handoff_fail,sdc_$*)
+	mv $@.part $@
