@@ -14,6 +14,8 @@ include tools/pnr.mk
 include tools/sim.mk
 include model/model.mk
 include checks/checks.mk
+include handoff/handoff.mk
+include tools/handoff.mk
 
 .PHONY: help ci ci-function ci-flow bench function early check-floorplan check-cases signoff
 
@@ -22,6 +24,7 @@ help:
 	@echo "make bench       the testbench under sign-off, with mutants"
 	@echo "make place       synthesis and the flow through placement"
 	@echo "make signoff     every level to GDS and the whole sign-off"
+	@echo "make handoff     the views for chip integration, in build/handoff"
 	@echo "make model       the protocol models (outside CI)"
 
 # testbench, coverage and mutants, judged by sign-off
@@ -39,13 +42,14 @@ check-floorplan: place
 	python3 checks/floorplan_check.py --def build/flow/results/place.def --netlist build/synth/rac_slice.v \
 		--config flow/config.mk --lef $(FLOORPLAN_CHECK_LEFS)
 
-# the whole sign-off on the final layout, then the own checks
+# the whole sign-off on the final layout, then the own checks, the hand-off views and their check
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rac_slice || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
 # the picture in the README, reduced from the flow's
@@ -53,7 +57,7 @@ doc/layout.png: layout-picture
 	convert build/flow/results/layout.png -resize 480x -colors 64 PNG8:$@
 
 # every own check must refuse its bad inputs
-check-cases: tech-cases floorplan-cases checks-cases
+check-cases: tech-cases floorplan-cases checks-cases check-views-cases
 
 # the scan and utilization cases start from the placed design
 scan-flush-cases utilization-cases: place
