@@ -529,7 +529,7 @@ def main():
     if faults:
         print(f"CHECK handoff-views: FAIL {len(faults)} findings, first: {faults[0]}")
         return 1
-    print(f"CHECK handoff-views: PASS {len(reference)} port bits in the LEF, {len(args.lib)} Liberty models "
+    print(f"CHECK handoff-views: PASS {len(reference)} port bits alike in the LEF, {len(args.lib)} Liberty models "
           f"({', '.join(str(count) for count in timed.values())} ports with arcs; insertion delay on {', '.join(clocks)}) "
           f"and both netlists ({added} physical-only cells); {len(design['pins'])} LEF pins match the DEF; "
           f"{len(wanted)} nets annotated in each of {len(args.spef)} SPEF files; GDS top cell {top} on the die")
