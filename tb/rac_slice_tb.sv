@@ -434,6 +434,8 @@ module rac_slice_tb;
           error = 1;
           dram_fail_hits--;
         end
+        if (planned_failure(c))
+          error = 1;
         lat = rng.range(dram_lat_min, dram_lat_max);
         dram_q.push_back(c);
         dram_due.push_back(dcycle + lat);
@@ -2173,6 +2175,7 @@ module rac_slice_tb;
       if (covered == 0)
         fail("fill race: no READ of the old line was taken within one cycle of the FILL's completion");
     end
+    dram_errors_on_every_access();
     bt.apb_write(A_ERR_STATUS, 32'hF);
     bt.check_counters("errors");
   endtask
@@ -2286,6 +2289,164 @@ module rac_slice_tb;
                  corrected_after_fill - corrected_before_fill);
     end
     bt.wait_quiet();
+  endtask
+
+  // planned DRAM failures, keyed by 2 * set + write: the next such command completes with error set
+  bit dram_fail_next [int];
+
+  function automatic bit planned_failure(cmd_t c);
+    int key;
+    key = 2 * c.set + int'(c.write);
+    if (!dram_fail_next.exists(key))
+      return 0;
+    dram_fail_next.delete(key);
+    return 1;
+  endfunction
+
+  task automatic expect_error_status(input bit [3:0] bits, input bit [31:0] corrected0, input bit [31:0] uncorrectable0,
+                                     input string name);
+    bit [31:0] status;
+    repeat (30)
+      @(posedge pclk);
+    bt.apb_read(A_ERR_STATUS, status);
+    if ((status[3:0] & bits) != bits)
+      fail($sformatf("%s: ERR_STATUS %h, expected bits %h set", name, status, bits));
+    if (status[1:0] != 0)
+      fail($sformatf("%s: ERR_STATUS %h reports a tag error after a DRAM error", name, status));
+    $display("case %s: ERR_STATUS %h", name, status[3:0]);
+    bt.apb_expect(A_ERR_LOG, 0, 32'h8000_0000, {name, ": ERR_LOG stays empty"});
+    bt.apb_expect(A_CORRECTED, corrected0, '1, {name, ": CORRECTED"});
+    bt.apb_expect(A_UNCORRECTABLE, uncorrectable0, '1, {name, ": UNCORRECTABLE"});
+    if (apb_irq !== 1'b0)
+      fail($sformatf("%s: apb_irq raised by a DRAM error", name));
+    bt.apb_write(A_ERR_STATUS, 32'hF);
+  endtask
+
+  function automatic void expect_dram_error(op_t op, string name);
+    if (!op.rsp_seen || op.rsp[3:0] != S_ERROR || op.rsp[95:94] != 1 || op.rsp[56:54] != 0)
+      fail($sformatf("%s: %s answered %s, expected ERROR cause 1 way 0", name, op.text(),
+                     op.rsp_seen ? describe_rsp(op.probe, op.rsp) : "nothing"));
+  endfunction
+
+  // A completion with error set on each kind of access: the FILL's and the WRITEBACK's WRITE, the
+  // READ of a probe to a DIRTY line, and the READ of a DIRTY victim under a READ and a WRITEBACK miss.
+  task automatic dram_errors_on_every_access();
+    op_t a;
+    op_t b;
+    op_t fill;
+    bit [41:0] line;
+    bit [41:0] lines [$];
+    bit [31:0] corrected0;
+    bit [31:0] uncorrectable0;
+
+    bt.apb_write(A_ERR_STATUS, 32'hF);
+    bt.apb_write(A_CTRL, 1);
+    bt.apb_read(A_CORRECTED, corrected0);
+    bt.apb_read(A_UNCORRECTABLE, uncorrectable0);
+
+    case_name("dram_error_fill_write");
+    line = bt.line_at(1930, 'h1E00);
+    a = bt.ha(OP_READ, line);
+    b = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_MISS, "READ before a failing FILL");
+    dram_fail_next[2 * 1930 + 1] = 1;
+    fill = bt.ha(OP_FILL, line);
+    bt.wait_rsp(fill);
+    expect_dram_error(fill, "FILL whose WRITE failed");
+    bt.wait_rsp(b);
+    bt.expect_status(b, S_MISS, "READ that waited behind a failed FILL");
+    expect_error_status(4'b1000, corrected0, uncorrectable0, "dram_error_fill_write");
+    void'(bt.ha(OP_FILL, line));
+    a = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_HIT, "READ after the FILL was sent again");
+    bt.wait_quiet();
+
+    case_name("dram_error_writeback_hit_write");
+    line = bt.line_at(1931, 'h1E10);
+    a = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    void'(bt.ha(OP_FILL, line));
+    bt.wait_quiet();
+    dram_fail_next[2 * 1931 + 1] = 1;
+    a = bt.ha(OP_WRITEBACK, line);
+    bt.wait_rsp(a);
+    expect_dram_error(a, "WRITEBACK hit whose WRITE failed");
+    b = bt.ha(OP_READ, line);
+    bt.wait_rsp(b);
+    bt.expect_status(b, S_MISS, "READ of the frame that the failed WRITE left INVALID");
+    expect_error_status(4'b1000, corrected0, uncorrectable0, "dram_error_writeback_hit_write");
+    void'(bt.ha(OP_FILL, line));
+    bt.wait_quiet();
+
+    case_name("dram_error_writeback_miss_write");
+    line = bt.line_at(1932, 'h1E20);
+    dram_fail_next[2 * 1932 + 1] = 1;
+    a = bt.ha(OP_WRITEBACK, line);
+    bt.wait_rsp(a);
+    expect_dram_error(a, "WRITEBACK miss whose WRITE failed");
+    b = bt.prb(OP_SHARE, line);
+    bt.wait_rsp(b);
+    bt.expect_status(b, S_PRB_MISS, "SHARE of the line whose WRITEBACK failed");
+    expect_error_status(4'b1000, corrected0, uncorrectable0, "dram_error_writeback_miss_write");
+    bt.wait_quiet();
+
+    // a failed READ changes no tag, so the line stays DIRTY
+    for (int k = 0; k < 2; k++) begin
+      case_name(k == 0 ? "dram_error_share_read" : "dram_error_invalidate_read");
+      line = bt.line_at(1933 + k, 'h1E30);
+      a = bt.ha(OP_WRITEBACK, line);
+      bt.wait_rsp(a);
+      bt.expect_status(a, S_WB_DONE, "WRITEBACK that makes the line DIRTY");
+      bt.wait_quiet();
+      dram_fail_next[2 * (1933 + k)] = 1;
+      b = bt.prb(k == 0 ? OP_SHARE : OP_INVALIDATE, line);
+      bt.wait_rsp(b);
+      expect_dram_error(b, "probe whose READ failed");
+      b = bt.prb(OP_SHARE, line);
+      bt.wait_rsp(b);
+      bt.expect_status(b, S_PRB_DIRTY, "SHARE after the failed probe READ");
+      expect_error_status(4'b1000, corrected0, uncorrectable0, k == 0 ? "dram_error_share_read" :
+                          "dram_error_invalidate_read");
+      a = bt.ha(OP_READ, line);
+      bt.wait_rsp(a);
+      bt.expect_status(a, S_HIT, "READ of the line after the probes");
+      bt.wait_quiet();
+    end
+
+    // the victim's data is lost, while the request that evicted it goes on
+    for (int k = 0; k < 2; k++) begin
+      string name;
+      name = k == 0 ? "dram_error_victim_read_under_read" : "dram_error_victim_read_under_writeback";
+      case_name(name);
+      lines.delete();
+      for (int w = 0; w < 8; w++)
+        lines.push_back(bt.line_at(1935 + k, 'h1E40 + w));
+      fill_lines(lines, 1);
+      line = bt.line_at(1935 + k, 'h1E50);
+      dram_fail_next[2 * (1935 + k)] = 1;
+      a = bt.ha(k == 0 ? OP_READ : OP_WRITEBACK, line);
+      bt.wait_rsp(a);
+      bt.expect_status(a, k == 0 ? S_MISS : S_WB_DONE, "request whose DIRTY victim's READ failed");
+      if (a.rsp_seen && !a.rsp[59])
+        fail($sformatf("%s: the victim was not DIRTY: %s", name, describe_rsp(0, a.rsp)));
+      if (k == 0) begin
+        fill = bt.ha(OP_FILL, line);
+        bt.wait_rsp(fill);
+        bt.expect_status(fill, S_FILL_DONE, "FILL after the failed victim READ");
+      end
+      bt.wait_quiet();
+      b = bt.prb(OP_SHARE, bt.line_at(1935 + k, int'(a.rsp[87:60])));
+      bt.wait_rsp(b);
+      bt.expect_status(b, S_PRB_MISS, "SHARE of the victim whose READ failed");
+      a = bt.ha(OP_READ, line);
+      bt.wait_rsp(a);
+      bt.expect_status(a, S_HIT, "READ of the line that took the frame");
+      expect_error_status(4'b1100, corrected0, uncorrectable0, name);
+      bt.wait_quiet();
+    end
+    bt.apb_write(A_CTRL, 0);
   endtask
 
   // requests in flight are dropped without a response

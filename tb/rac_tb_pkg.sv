@@ -284,9 +284,28 @@ package rac_tb_pkg;
       return rsp_seen && rsp[3:0] == S_ERROR && rsp[95:94] == 2'd1;
     endfunction
 
+    // the READ of a DIRTY victim belongs to the victim's own entry, which has no request to answer
     function bit cmd_error();
       foreach (m_cmds[i])
-        if (m_cmds[i].error)
+        if (m_cmds[i].error && !victim_read(i))
+          return 1;
+      return 0;
+    endfunction
+
+    function bit victim_read(int i);
+      return e_vdirty && (e_kind == K_MISS || e_kind == K_WB_MISS) && !m_cmds[i].write;
+    endfunction
+
+    function bit write_failed();
+      foreach (m_cmds[i])
+        if (m_cmds[i].write && m_cmds[i].error)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit read_failed();
+      foreach (m_cmds[i])
+        if (!m_cmds[i].write && m_cmds[i].error && !victim_read(i))
           return 1;
       return 0;
     endfunction
@@ -846,7 +865,7 @@ package rac_tb_pkg;
         op.e_after_read = st.resv_read[v];
         op.expect_cmd(1, v);
         ev_order.push_back(op);
-        st.put(v, op.tag, CLEAN, op.inject);
+        st.put(v, op.tag, op.write_failed() ? INVALID : CLEAN, op.inject);
         st.resv[v] = 0;
         st.resv_read[v] = null;
         st.resv_entry[v] = -1;
@@ -917,7 +936,8 @@ package rac_tb_pkg;
           end else begin
             op.e_kind = K_PRB_DIRTY;
             op.expect_cmd(0, w);
-            st.put(w, op.tag, op.e_after, op.inject);
+            if (!op.read_failed())
+              st.put(w, op.tag, op.e_after, op.inject);
             st.reader[w] = op;
           end
         end
@@ -937,6 +957,8 @@ package rac_tb_pkg;
           op.expect_cmd(1, w);
           if (st.state[w] == CLEAN)
             st.put(w, op.tag, DIRTY, op.inject);
+          if (op.write_failed())
+            st.put(w, op.tag, INVALID, op.inject);
         end
         ev_order.push_back(op);
         return;
@@ -987,7 +1009,7 @@ package rac_tb_pkg;
       end else begin
         op.e_kind = K_WB_MISS;
         op.expect_cmd(1, v);
-        st.put(v, op.tag, DIRTY, op.inject);
+        st.put(v, op.tag, op.write_failed() ? INVALID : DIRTY, op.inject);
       end
       ev_order.push_back(op);
     endfunction
