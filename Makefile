@@ -12,6 +12,7 @@ include tech/tech.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tb/tb.mk
 include model/model.mk
 include checks/checks.mk
 
@@ -20,6 +21,7 @@ include checks/checks.mk
 help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make bench       the testbench under sign-off, with mutants"
+	@echo "make bench-force the bench runs that force RTL signals"
 	@echo "make place       synthesis and the flow through placement"
 	@echo "make signoff     every level to GDS and the whole sign-off"
 	@echo "make model       the protocol models (outside CI)"
@@ -67,7 +69,7 @@ eq-placed: place
 ci:
 	$(MAKE) --no-print-directory -j2 -O ci-function ci-flow
 
-ci-function: function
+ci-function: function bench-force
 
 ci-flow: check-cases
 	$(MAKE) --no-print-directory eq-placed

@@ -2449,6 +2449,196 @@ module rac_slice_tb;
     bt.apb_write(A_CTRL, 0);
   endtask
 
+  // Bench-side corruption, for what the ports and registers cannot reach: rac_slice_force_tb
+  // instantiates this bench, sets force_agent and serves these requests.
+  bit force_agent;
+  int plru_flip_set = -1;
+  int plru_flip_bit;
+  bit counter_preload_request;
+  bit counter_preload_done;
+  bit [31:0] counter_preload;
+
+  task automatic need_force_agent();
+    if (!force_agent) begin
+      fail({"test ", test, " needs the force wrapper rac_slice_force_tb"});
+      finish_run();
+    end
+  endtask
+
+  // a full set whose tree points away from way 0
+  task automatic plru_setup(input int set, input int tag);
+    bit [41:0] lines [$];
+    op_t a;
+    for (int w = 0; w < 8; w++)
+      lines.push_back(bt.line_at(set, tag + w));
+    fill_lines(lines, 0);
+    a = bt.ha(OP_READ, line_in_way(set, 0));
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_HIT, "READ of way 0 before the parity case");
+    bt.wait_quiet();
+  endtask
+
+  // The tree byte of set reads with one bit inverted, so its parity fails and it reads as zero: a
+  // miss takes way 0. A neighbour in the same row and bank keeps its tree.
+  task automatic plru_parity_case(input int set, input int flip_bit);
+    int neighbour;
+    op_t miss;
+    op_t other;
+    set_t st;
+    string name;
+    name = $sformatf("plru_parity_set_%0d_bit_%0d", set, flip_bit);
+    case_name(name);
+    neighbour = set ^ 2;
+    plru_setup(set, 'h1F00);
+    plru_setup(neighbour, 'h1F10);
+    st = sb.tail_of(set);
+    if (st.victims()[0])
+      fail($sformatf("%s setup: the tree may still point at way 0: %s", name, st.text()));
+    wait_clk(20);
+
+    plru_flip_bit = flip_bit;
+    plru_flip_set = set;
+    sb.log_of(set).base.plru = 128'd1;
+    sb.log_of(set).tail.plru = 128'd1;
+    miss = bt.ha(OP_READ, bt.line_at(set, 'h1F20));
+    bt.wait_rsp(miss);
+    other = bt.ha(OP_READ, bt.line_at(neighbour, 'h1F20));
+    bt.wait_rsp(other);
+    wait_clk(10);
+    plru_flip_set = -1;
+    bt.expect_status(miss, S_MISS, "miss in a set whose tree fails its parity");
+    if (miss.rsp_seen && miss.rsp[56:54] != 0)
+      fail($sformatf("%s: the miss chose way %0d; a tree that fails its parity reads as zero", name, miss.rsp[56:54]));
+    bt.expect_status(other, S_MISS, "miss in the neighbouring set");
+    if (other.rsp_seen && other.rsp[56:54] == 0)
+      fail($sformatf("%s: the neighbouring set's miss chose way 0", name));
+    void'(bt.ha(OP_FILL, miss.line));
+    void'(bt.ha(OP_FILL, other.line));
+    bt.wait_quiet();
+
+    // the tree written after the miss is sound again
+    miss = bt.ha(OP_READ, bt.line_at(set, 'h1F21));
+    bt.wait_rsp(miss);
+    bt.expect_status(miss, S_MISS, "second miss in the set");
+    if (miss.rsp_seen)
+      void'(bt.ha(OP_FILL, miss.line));
+    bt.wait_quiet();
+  endtask
+
+  task automatic test_plru_parity();
+    bit [31:0] corrected0;
+    bit [31:0] uncorrectable0;
+    need_force_agent();
+    bt.apb_write(A_CTRL, 1);
+    bt.apb_read(A_CORRECTED, corrected0);
+    bt.apb_read(A_UNCORRECTABLE, uncorrectable0);
+    plru_parity_case(1600, 2);
+    plru_parity_case(1617, 7);
+    plru_parity_case(1634, 0);
+    plru_parity_case(1651, 6);
+    repeat (30)
+      @(posedge pclk);
+    bt.apb_expect(A_ERR_STATUS, 0, '1, "ERR_STATUS after PLRU parity errors");
+    bt.apb_expect(A_ERR_LOG, 0, '1, "ERR_LOG after PLRU parity errors");
+    bt.apb_expect(A_CORRECTED, corrected0, '1, "CORRECTED after PLRU parity errors");
+    bt.apb_expect(A_UNCORRECTABLE, uncorrectable0, '1, "UNCORRECTABLE after PLRU parity errors");
+    if (apb_irq !== 1'b0)
+      fail("apb_irq raised by a PLRU parity error");
+    bt.apb_write(A_CTRL, 0);
+    bt.check_counters("plru parity");
+  endtask
+
+  // Every counter is preloaded to 2^32 - 1 by a force on its flops, since no register writes it,
+  // and then counts the events of a directed sequence, so each wraps through zero.
+  task automatic test_counter_wrap();
+    bit [31:0] value;
+    int counts0 [6];
+    bit [31:0] expected [9];
+    int deferrals;
+    op_t a;
+    op_t b;
+    op_t nine [$];
+    bit [41:0] line;
+    need_force_agent();
+    case_name("counter_wrap");
+    bt.wait_quiet();
+    wait_clk(20);
+    counter_preload = 32'hFFFF_FFFF;
+    counter_preload_request = 1;
+    wait (counter_preload_done);
+    counter_preload_request = 0;
+    for (int i = 0; i < 9; i++)
+      bt.apb_expect(A_READ_HITS + 4 * i, 32'hFFFF_FFFF, '1, "counter after the preload");
+    counts0 = '{sb.n_hit, sb.n_miss, sb.n_wb, sb.n_fill, sb.n_probe, sb.n_retry};
+
+    // miss, deferral, fill, hit, writeback and probe on one line
+    line = bt.line_at(1500, 'h1A00);
+    a = bt.ha(OP_READ, line);
+    b = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    wait_clk(20);
+    void'(bt.ha(OP_FILL, line));
+    bt.wait_rsp(b);
+    bt.expect_status(b, S_HIT, "READ that waited for the FILL");
+    bt.wait_quiet();
+    wait_clk(20);
+    a = bt.ha(OP_WRITEBACK, line);
+    bt.wait_rsp(a);
+    bt.wait_quiet();
+    wait_clk(20);
+    a = bt.prb(OP_SHARE, line);
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_PRB_DIRTY, "SHARE of the written-back line");
+    bt.wait_quiet();
+    wait_clk(20);
+
+    // nine misses to one set, the ninth refused
+    for (int i = 0; i < 9; i++)
+      nine.push_back(bt.ha(OP_READ, bt.line_at(1501, 'h1A10 + i)));
+    foreach (nine[i])
+      bt.wait_rsp(nine[i]);
+    bt.expect_status(nine[8], S_RETRY, "ninth miss to one set");
+    for (int i = 0; i < 8; i++)
+      void'(bt.ha(OP_FILL, nine[i].line));
+    bt.wait_quiet();
+    wait_clk(20);
+
+    // one corrected and one uncorrectable tag error
+    for (int k = 0; k < 2; k++) begin
+      line = bt.line_at(1502 + k, 'h1A20);
+      a = bt.ha(OP_READ, line);
+      bt.wait_rsp(a);
+      bt.set_inject(1, k == 0 ? 7'b0000100 : 7'b0010010);
+      a = bt.ha(OP_FILL, line);
+      bt.wait_rsp(a);
+      wait_clk(50);
+      bt.set_inject(0, 0);
+      a = bt.ha(OP_READ, line);
+      bt.wait_rsp(a);
+      bt.expect_status(a, k == 0 ? S_HIT : S_ERROR, "READ of a line with inverted check bits");
+      bt.wait_quiet();
+      wait_clk(20);
+    end
+
+    deferrals = 1;
+    expected = '{32'hFFFF_FFFF + 32'(sb.n_hit - counts0[0]), 32'hFFFF_FFFF + 32'(sb.n_miss - counts0[1]),
+                 32'hFFFF_FFFF + 32'(sb.n_wb - counts0[2]), 32'hFFFF_FFFF + 32'(sb.n_fill - counts0[3]),
+                 32'hFFFF_FFFF + 32'(sb.n_probe - counts0[4]), 32'hFFFF_FFFF + 32'(sb.n_retry - counts0[5]),
+                 32'hFFFF_FFFF + 32'(deferrals), 32'd0, 32'd0};
+    repeat (30)
+      @(posedge pclk);
+    for (int i = 0; i < 9; i++) begin
+      bt.apb_read(A_READ_HITS + 4 * i, value);
+      if (value != expected[i])
+        fail($sformatf("counter at %h reads %h after wrapping, expected %h", A_READ_HITS + 4 * i, value, expected[i]));
+      if (value >= 32'h10)
+        fail($sformatf("counter at %h reads %h: it did not wrap through zero", A_READ_HITS + 4 * i, value));
+    end
+    bt.apb_expect(A_ERR_STATUS, 32'h3, '1, "ERR_STATUS after the wrap: the two tag errors alone");
+    bt.apb_expect(A_STATUS, 32'h3, '1, "STATUS at rest after the wrap");
+    bt.apb_write(A_ERR_STATUS, 32'hF);
+  endtask
+
   // requests in flight are dropped without a response
   task automatic enter_core_reset();
     @(posedge clk);
@@ -3215,6 +3405,8 @@ module rac_slice_tb;
       "reset_dram": test_reset_dram();
       "reset_apb": test_reset_apb();
       "latency": test_latency();
+      "plru_parity": test_plru_parity();
+      "counter_wrap": test_counter_wrap();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
