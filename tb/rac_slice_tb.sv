@@ -2639,6 +2639,11 @@ module rac_slice_tb;
     bt.apb_write(A_ERR_STATUS, 32'hF);
   endtask
 
+  // command word known whenever it is offered; only the four-state simulator can see an unknown bit
+  always @(posedge dfi_clk)
+    if (dfi_checks_on && dc_cmd_valid === 1'b1 && $isunknown(dc_cmd_data))
+      fail($sformatf("dc_cmd_data has unknown bits while dc_cmd_valid is high: %h", dc_cmd_data));
+
   // requests in flight are dropped without a response
   task automatic enter_core_reset();
     @(posedge clk);
