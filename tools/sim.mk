@@ -3,7 +3,7 @@ POPPY_DIR := build/poppy
 POPPY_THREADS ?= 4
 POPPY_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 
-.PHONY: bench-four-state
+.PHONY: bench-four-state bench-four-state-cases
 
 bench-four-state:
 	@mkdir -p $(POPPY_DIR)
@@ -19,3 +19,15 @@ bench-four-state:
 			echo "poppy $$run: FAIL ($$log)"; failed=1; \
 		fi; \
 	done; exit $$failed
+
+# the bench's own four-state check must refuse its bad input
+bench-four-state-cases:
+	@mkdir -p $(POPPY_DIR)/cases
+	@log=$(POPPY_DIR)/cases/command_word_x.log; \
+	poppy sim -f tb/files.f tests/cases/bench/command_word_x.sv --top rac_slice_tb --top command_word_x --seed 1 \
+		--timescale 1ns/1ps --threads $(POPPY_THREADS) --cache $(POPPY_DIR)/cache +test=collisions +period_ns=1.25 > $$log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q 'dc_cmd_data has unknown bits' $$log && grep -q 'BENCH FAIL 1 errors' $$log; then \
+		echo "poppy case command_word_x: refused as expected"; \
+	else \
+		echo "poppy case command_word_x: not refused ($$log)"; exit 1; \
+	fi
