@@ -3047,7 +3047,71 @@ module rac_slice_tb;
       bt.random_step(50);
     end
     bt.wait_quiet();
+    one_edge_core_reset_during_repairs(12);
+    one_edge_core_reset_during_repairs(24);
     bt.check_counters("dram reset");
+  endtask
+
+  // A one-edge core reset while the entries lost with the DRAM side still retire one per cycle, so
+  // that the core may take a repair at that edge. Nothing of the dropped requests may leave after it,
+  // and the entry count must come back to zero.
+  task automatic one_edge_core_reset_during_repairs(input int offset);
+    bit [41:0] lines [$];
+    int n;
+    case_name($sformatf("one_edge_core_reset_%0d_cycles_into_dram_reset", offset));
+    for (int i = 0; i < 32; i++)
+      lines.push_back(bt.line_at(1500 + i, 'h1C00 + offset));
+    fill_lines(lines, 0);
+    dram_hold = 1;
+    foreach (lines[i])
+      void'(bt.ha(OP_READ, lines[i]));
+    n = 0;
+    while (dram_q.size() < 32 && n < 4000) begin
+      @(posedge clk);
+      n++;
+    end
+    if (dram_q.size() < 32)
+      fail($sformatf("one-edge core reset case: %0d of 32 READs reached the DRAM controller", dram_q.size()));
+
+    @(posedge dfi_clk);
+    dfi_rst_n <= 0;
+    dfi_in_reset = 1;
+    dfi_reset_at = cycle;
+    dfi_reset_dat = dcycle;
+    sb.dram_reset();
+    dram_hold = 0;
+    test_mode <= 1;
+    flush_requests = 1;
+    wait_clk(offset - 2);
+    ha_rsp_pct = 0;
+    ll_rsp_pct = 0;
+    wait_clk(2);
+    rst_n <= 0;
+    #0.01;
+    bt.core_in_reset = 1;
+    core_reset_at = cycle;
+    bt.auto_fill = 0;
+    bt.drop_all();
+    sb.core_reset();
+    sb.quiet_after_reset = 1;
+    expect_silence = 1;
+    @(posedge clk);
+    rst_n <= 1;
+    wait_clk(12);
+    flush_requests = 0;
+    ha_rsp_pct = 100;
+    ll_rsp_pct = 100;
+    wait_clk(40);
+    test_mode <= 0;
+    repeat (8)
+      @(posedge dfi_clk);
+    dfi_rst_n <= 1;
+    dfi_in_reset = 0;
+    wait_clk(2);
+    enter_core_reset();
+    wait_clk(20);
+    leave_core_reset(1540 + offset);
+    bt.wait_quiet();
   endtask
 
   // APB reset alone, register map
