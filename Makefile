@@ -55,7 +55,7 @@ doc/layout.png: layout-picture
 	convert build/flow/results/layout.png -resize 480x -colors 64 PNG8:$@
 
 # every own check must refuse its bad inputs
-check-cases: tech-cases floorplan-cases checks-cases bench-four-state-cases
+check-cases: tech-cases floorplan-cases checks-cases bench-four-state-cases mutant-proofs-cases
 
 # the scan and utilization cases start from the placed design
 scan-flush-cases utilization-cases: place
@@ -69,7 +69,7 @@ eq-placed: place
 ci:
 	$(MAKE) --no-print-directory -j2 -O ci-function ci-flow
 
-ci-function: function bench-force
+ci-function: function bench-force mutant-proofs
 
 ci-flow: check-cases
 	$(MAKE) --no-print-directory eq-placed

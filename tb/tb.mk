@@ -22,3 +22,30 @@ bench-force: $(FORCE_DIR)/obj/bench
 			echo "bench-force $$test: FAIL ($$log)"; failed=1; \
 		fi; \
 	done; exit $$failed
+
+# proof that the surviving mutant of the home-agent ready count changes no output of rac_intake
+FORMAL_DIR := build/formal
+FORMAL_INTAKE = mkdir -p $(1) && cp rtl/rac_pkg.sv tb/formal/rac_clock_gate_open.sv tb/formal/intake_miter.sv \
+	tb/formal/intake_ready.sby $(1)/ && python3 tb/formal/prepare.py rtl/rac_intake.sv $(1)/rac_intake.sv && \
+	python3 tb/formal/prepare.py rtl/rac_intake.sv $(1)/rac_intake_mutant.sv --rename rac_intake_mutant --edit $(2) && \
+	( cd $(1) && timeout 1200 sby -f intake_ready.sby > sby.log 2>&1 )
+
+.PHONY: mutant-proofs mutant-proofs-cases
+
+mutant-proofs:
+	@rm -rf $(FORMAL_DIR)/intake_sum_bit0
+	@if $(call FORMAL_INTAKE,$(FORMAL_DIR)/intake_sum_bit0,tb/formal/intake_sum_bit0.edit); then \
+		echo "mutant proof intake_sum_bit0: no output changes"; \
+	else \
+		echo "mutant proof intake_sum_bit0: FAIL ($(FORMAL_DIR)/intake_sum_bit0/sby.log)"; exit 1; \
+	fi
+
+# a mutant that overfills the queue must be told apart
+mutant-proofs-cases:
+	@rm -rf $(FORMAL_DIR)/intake_sum_bit2
+	@$(call FORMAL_INTAKE,$(FORMAL_DIR)/intake_sum_bit2,tests/cases/formal/intake_sum_bit2.edit); \
+	if grep -q 'DONE (FAIL' $(FORMAL_DIR)/intake_sum_bit2/sby.log; then \
+		echo "mutant proof case intake_sum_bit2: told apart as expected"; \
+	else \
+		echo "mutant proof case intake_sum_bit2: not told apart ($(FORMAL_DIR)/intake_sum_bit2/sby.log)"; exit 1; \
+	fi
