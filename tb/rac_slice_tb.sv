@@ -3047,9 +3047,10 @@ module rac_slice_tb;
       bt.random_step(50);
     end
     bt.wait_quiet();
+    bt.check_counters("dram reset");
     one_edge_core_reset_during_repairs(12);
     one_edge_core_reset_during_repairs(24);
-    bt.check_counters("dram reset");
+    bt.check_counters("one-edge core reset");
   endtask
 
   // A one-edge core reset while the entries lost with the DRAM side still retire one per cycle, so
