@@ -57,17 +57,63 @@ after its domain's reset has been low for eight edges.
      - single and double check-bit errors by ``INJECT`` in every way, DRAM
        completion errors; a fill's tag write released -3 to 8 cycles around a
        lookup of its set while the reserved frame's old tag has a single-bit
-       error, and the same without the error
+       error, and the same without the error; a failed completion of a FILL's
+       WRITE (with a READ waiting behind it), of a WRITEBACK's WRITE on a hit
+       and on a miss, of the READ of a SHARE and of an INVALIDATE to a DIRTY
+       line, and of a DIRTY victim's READ under a READ miss and under a
+       WRITEBACK miss
    * - ``test=reset_core``, ``test=reset_dram``, ``test=reset_apb``
      - each reset alone in mid-traffic, with an access in the first cycle
        after it ends, and each reset in test mode; the carve-out base kept
        across a core reset, and the request ports closed while ``pclk`` is
-       stopped or ``presetn`` is held after it
+       stopped or ``presetn`` is held after it; in ``test=reset_dram``, a
+       one-edge core reset 12 and 24 cycles after ``dfi_rst_n`` falls, while
+       the 32 entries lost with the DRAM side still retire
    * - ``test=latency``
      - idle hit latency over ``dfi_clk`` phases from 0 to 1,250 ps in 50 ps
        steps, a miss one cycle ahead of a hit, and at every phase hits behind a
        stream of probes and hits timed onto a tag write, each of which loses
        the lookup stage once; prints ``hit_command_cycles``
+
+Every run also checks that no bit of ``dc_cmd_data`` is unknown at a
+``dfi_clk`` edge at which ``dc_cmd_valid`` is high. Only the four-state
+simulator can see such a bit. The case ``tests/cases/bench/command_word_x.sv``
+forces one bit unknown under an offered command, and the run must fail on that
+check alone (``make bench-four-state-cases``).
+
+Runs with a bench-side force
+----------------------------
+
+A PLRU byte cannot be corrupted and a counter cannot be preloaded from the ports
+or registers, since ``INJECT`` acts on tag check bits alone and the counters are
+read-only. ``tb/rac_slice_force_tb.sv`` therefore instantiates the testbench and
+serves its requests for a force, and ``make bench-force`` runs these two tests
+with it. They stay out of ``design.json``, whose bench may not reach inside the
+design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Contents
+   * - ``test=plru_parity``
+     - one bit of the tree byte (tree bits 0, 2 and 6, and the parity bit)
+       inverted in the register file's read data for one lookup, in sets of
+       both banks whose tree points away from way 0; the miss must take way 0,
+       a set in the same row keeps its own tree, the next miss follows the tree
+       written after the first, and ``ERR_STATUS``, ``ERR_LOG``, ``CORRECTED``,
+       ``UNCORRECTABLE`` and ``apb_irq`` stay clear
+   * - ``test=counter_wrap``
+     - every counter held at 2^32 - 1 for one cycle, then a directed sequence
+       with at least one event of each kind; each counter must read the number
+       of its events minus one, and ``STATUS`` and ``ERR_STATUS`` show nothing
+       but the two tag errors of the sequence
+
+The interface gives no status for a counter that wraps, and nothing is counted
+or logged for a PLRU parity error, so the runs check that nothing is. The PLRU
+bit is written into the read data of the register file's model after its read
+edge, a deposit that the next read replaces, because a force on that port would
+also hold the model's own output.
 
 Results
 -------
@@ -104,25 +150,118 @@ commit.
      - pass, and both fail on the order property with the line refusal
        switched off (:doc:`models`)
 
+Error, force and reset cases
+----------------------------
+
+Each new case was seen to fail on a copy of the RTL with the fault below made by
+hand, in the four-state simulator, and to pass on the RTL as it stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault made by hand
+     - Run
+     - First failure
+   * - parity check of the tree byte removed in ``rac_plru``
+     - ``test=plru_parity``
+     - the miss chose way 6
+   * - counters stop at 2^32 - 1
+     - ``test=counter_wrap``
+     - ``READ_HITS`` reads 0xFFFFFFFF, expected 1
+   * - failed FILL WRITE writes the tag CLEAN
+     - ``test=errors``
+     - the READ waiting behind the FILL is answered HIT
+   * - failed WRITEBACK WRITE writes the tag DIRTY
+     - ``test=errors``
+     - READ of the frame answered HIT
+   * - failed probe READ writes the probe's state
+     - ``test=errors``
+     - SHARE after the failed READ answered PRB_CLEAN
+   * - failed victim READ sets no ``data_loss``
+     - ``test=errors``
+     - ``ERR_STATUS`` reads 0x8, expected 0xC
+   * - ``c0_valid`` not cleared by the reset
+     - ``test=reset_dram``
+     - ``ha_rsp_valid`` during the core reset
+   * - one bit of ``dc_cmd_data`` forced unknown
+       (``tests/cases/bench/command_word_x.sv``)
+     - ``test=collisions``
+     - ``dc_cmd_data`` has unknown bits while ``dc_cmd_valid`` is high
+
+Mutants
+-------
+
+The sign-off draw (default seed) left seven mutants alive against the bench of
+commit ``798ae76`` (run ``tb_b_mutants``, ``--only lock,design,bench,mutants``):
+28 of 30 caught, 15 of 20 in control logic. Each was answered as below. With
+the bench of ``05533f8`` the same run (``tb_b_mutants3``) catches 28 of 30 and
+16 of 20, and the survivors are those of the table but the one on
+``c0_valid``. A run in between showed that the one-edge cases of
+``test=reset_dram`` had hidden mutant 19 (``outstanding`` reset to 1), whose
+wrong entry count they cleared with their core resets, so the run now checks
+``STATUS`` and the counters before them as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+   * - ``rac_intake``: bit 0 of ``count[HOME] + push[HOME]`` stuck at 0 in
+       ``home_ready``
+     - No output of ``rac_intake`` changes. The ready logic compares the sum
+       with a full queue only, and an odd sum of 5 needs a push into a full
+       queue, which the ready flag never allows. ``make mutant-proofs`` proves
+       the module and the mutant equal at every output in every cycle from a
+       start of zeros, and tells apart the mutant with bit 2 stuck
+       (``tests/cases/formal/intake_sum_bit2.edit``).
+   * - ``rac_pending``: ``c0_valid`` not cleared by the reset
+     - Caught by ``test=reset_dram``. A one-edge core reset while lost entries
+       still retire lets the mutant carry a repair through the reset, answer a
+       dropped request and count one free entry too many.
+   * - ``rac_pending``: ``victim_vector[14]`` stuck at 0 for
+       ``victim_tag_field``, and ``victim_vector[26]`` for
+       ``was_clean_field``
+     - No port-visible effect. The mutant also writes the field when the entry
+       is taken for a DIRTY victim, which sets its kind to VICTIM. Both fields
+       are read only in the completion stage of a WRITEBACK, and an entry
+       becomes a WRITEBACK only by a new allocation in P1, whose P4 update
+       writes both fields before the entry's command can complete. A miss's
+       WRITE is issued from the table after P4, and a hit's WRITE leaves from
+       P3 one cycle before P4, while its completion needs four synchronizer
+       stages. A repair after a DRAM-side reset answers ERROR, which uses
+       neither field. This is an argument from the RTL. At the module's own
+       ports a completion may name the entry at any time, so a proof on
+       ``rac_pending`` alone would fail, and none was made on the slice.
+   * - ``rac_pending``: ``phase`` reset to 1 (wait for fill) instead of 0
+     - No port-visible effect, by the same kind of argument. ``phase`` is read
+       through ``waiting_fill``, which needs ``valid``, and through
+       ``c1_phase``, which is used only for a repair of a ``scrub`` entry.
+       Both ``valid`` and ``scrub`` are cleared by the reset, ``valid`` is set
+       only by a P1 allocation or a victim allocation, both of which write
+       ``phase``, and ``scrub`` is set only for an entry that waits for its
+       fill. The reset value is therefore never read. No proof was run.
+   * - ``rac_apb_regs``: ``core_select`` loaded in every idle cycle instead
+       of at the start of an access
+     - No port-visible effect. The core reads ``core_select`` only when it
+       takes a request for a snapshot. A request is raised only after an
+       access start, which loads the same value in both, or after a
+       configuration reload, which takes no snapshot. A request that is still
+       in the synchronizer when an APB reset drops it can be taken after the
+       reset, but within three ``clk`` cycles of the edge that cleared
+       ``core_select``, before the next ``pclk`` edge could load it. The last
+       step rests on the clock ratio, so no proof with free clocks was run.
+   * - ``rac_intake``: ``home_lost`` set whenever the home-agent queue is not
+       served
+     - Not pursued, because the lookup arbitration is being reworked and the
+       flag goes with it. The mutant only lets home-agent requests win the
+       lookup stage earlier, an order that the interface leaves free.
+
 Known weaknesses
 ----------------
 
-These mutants survive, and no test found a port-visible effect that the
-specification fixes:
-
-- ``rac_intake``: bit 0 of the home-agent queue count stuck at 0 in the
-  ready logic, and ``home_lost`` set more often than needed. The second only
-  lets home-agent requests win earlier, which the specification leaves free.
-- ``rac_pending``: ``victim_vector[14]`` stuck at 0 for the victim tag field,
-  ``victim_vector[26]`` for the ``was_clean`` field, ``c0_valid`` clearing one
-  cycle into reset, and the ``phase`` reset, whose fields are written at
-  allocation before any read.
-- ``rac_apb_regs``: ``core_select``, which is latched again at the start of
-  every access.
-
-The bench does not reach a PLRU parity error from the ports, the wrap of the
-32-bit counters, or DRAM errors on FILL, WRITEBACK, probe and victim reads
-(errors are injected on READ-hit completions only). From a random start in
+A PLRU parity error and the wrap of the counters are reached only through a
+bench-side force (``make bench-force``), because no port or register reaches
+them. From a random start in
 RTL simulation, two of the design's own assertions (``write_queue_bound`` in
 ``rac_tag_pipe`` and ``replay_never_overflows`` in ``rac_intake``) fire before
 reset has acted; sign-off's gate-level runs carry no assertions and pass. In
@@ -130,10 +269,50 @@ the four-state simulator the assertion ``command_then_update`` in
 ``rac_tag_pipe`` fired in two one-edge core reset cases of
 ``test=reset_core``, because ``disable iff`` reads the reset's current value,
 which such a reset has already dropped at the edge that clears P4. The
-assertion now also requires the sampled reset low (``81b8565``). The same
-four-state run of ``2ef447e`` also sent a DRAM command with unwritten data
-after a core reset; it has not recurred since the DFI command port changed
-(``35b36bf``), and its cause in the old port register was not traced.
+assertion now also requires the sampled reset low (``81b8565``).
+
+The interface gives ``data_loss`` for a lost DIRTY line and a failed victim
+read only. A failed WRITE of a FILL or WRITEBACK, or a failed probe READ, sets
+``dram_error`` alone in the RTL (``ERR_STATUS`` reads 0x8 in ``test=errors``),
+and the bench checks no more than the interface states.
+
+The four-state run of ``test=reset_core`` at ``2ef447e`` was repeated on a
+separate checkout of that commit (seed 1, as ``make bench-four-state`` runs
+it). It fails, but on a command with known data: a READ of set 900 way 0, tag
+4, is taken at 10,937.2 ns, 5.3 ns after ``rst_n`` fell, and the scoreboard,
+already reset, matches it to no request. No ``dfi_clk`` edge with
+``dc_cmd_valid`` high and an unknown bit of ``dc_cmd_data`` was seen after the
+first reset in 20 runs at that commit (seeds 1 to 4, ``dfi_clk`` phases 0 to
+1,200 ps), so the unknown data of the earlier report was not reproduced. The
+command comes from the old port register of ``rac_dfi_bridge``:
+``command_load`` (``dfi_active & ~draining & command_available & (~command_valid
+| dc_cmd_ready)``) kept moving words from the crossing into the register, and
+``dc_cmd_valid`` followed ``command_valid``, until ``core_request_seen`` took
+the DRAM side into reset. That happens two ``dfi_clk`` stages after
+``core_request``, which is set one ``clk`` edge after the synchronized core
+reset, so a command that was still in the crossing when ``rst_n`` fell was
+offered and taken about four ``dfi_clk`` cycles later.
+
+The current RTL can still do it. ``dc_cmd_valid`` is ``command_available &
+dfi_active & ~draining``, and the read half of the command crossing leaves the
+port only when ``core_request_seen`` resets it. With ``+test=reset_core
++seed=1 +dfi_phase_ps=0`` in the four-state simulator, and ``+test=reset_core
++seed=2 +dfi_phase_ps=0`` in Verilator, the run fails with ``DRAM command
+before any new request after the core reset``: the core wrote a command in
+its last cycle before ``core_rst``, its write pointer returned to zero at the
+next edge, and the DRAM side saw the advanced pointer for one edge before its
+own reset, offered the word and had it taken 6.3 ns after ``rst_n`` fell. The
+interface lets only a command already offered when ``rst_n`` falls be taken
+later. Two changes are needed. The interface must let any command offered up
+to seven ``dfi_clk`` cycles after ``rst_n`` falls count as sent, since the DRAM
+side cannot learn of the reset sooner, and the bench must then accept it. The
+bridge must also stop resetting the write pointer of the command crossing
+while the read half still runs: the pointer then steps back by more than one
+Gray code, and in silicon its synchronizer and that of ``core_request`` can
+resolve on different edges, so the read half can offer a word behind its read
+pointer, a command already sent or storage not written since power-up. The
+write half should instead hold its pointer, with writes blocked, until
+``core_request_echo`` shows the read half in reset. The RTL was not changed.
 
 The random runs never took a request after the RETRY of its line, so the line
 refusal is exercised by the directed cases alone. Two counterexamples of the
