@@ -12,6 +12,7 @@ include tech/tech.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tb/tb.mk
 include model/model.mk
 include checks/checks.mk
 include handoff/handoff.mk
@@ -22,6 +23,7 @@ include tools/handoff.mk
 help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make bench       the testbench under sign-off, with mutants"
+	@echo "make bench-force the bench runs that force RTL signals"
 	@echo "make place       synthesis and the flow through placement"
 	@echo "make signoff     every level to GDS and the whole sign-off"
 	@echo "make handoff     the views for chip integration, in build/handoff"
@@ -57,7 +59,7 @@ doc/layout.png: layout-picture
 	convert build/flow/results/layout.png -resize 480x -colors 64 PNG8:$@
 
 # every own check must refuse its bad inputs
-check-cases: tech-cases floorplan-cases checks-cases check-views-cases
+check-cases: tech-cases floorplan-cases checks-cases check-views-cases bench-four-state-cases mutant-proofs-cases
 
 # the scan and utilization cases start from the placed design
 scan-flush-cases utilization-cases: place
@@ -71,7 +73,7 @@ eq-placed: place
 ci:
 	$(MAKE) --no-print-directory -j2 -O ci-function ci-flow
 
-ci-function: function
+ci-function: function bench-force mutant-proofs
 
 ci-flow: check-cases
 	$(MAKE) --no-print-directory eq-placed
