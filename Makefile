@@ -12,16 +12,21 @@ include tech/tech.mk
 include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
+include tb/tb.mk
 include model/model.mk
 include checks/checks.mk
+include handoff/handoff.mk
+include tools/handoff.mk
 
 .PHONY: help ci ci-function ci-flow bench function early check-floorplan check-cases signoff
 
 help:
 	@echo "make ci          the checks that run on every landing"
 	@echo "make bench       the testbench under sign-off, with mutants"
+	@echo "make bench-force the bench runs that force RTL signals"
 	@echo "make place       synthesis and the flow through placement"
 	@echo "make signoff     every level to GDS and the whole sign-off"
+	@echo "make handoff     the views for chip integration, in build/handoff"
 	@echo "make model       the protocol models (outside CI)"
 
 # testbench, coverage and mutants, judged by sign-off
@@ -39,13 +44,14 @@ check-floorplan: place
 	python3 checks/floorplan_check.py --def build/flow/results/place.def --netlist build/synth/rac_slice.v \
 		--config flow/config.mk --lef $(FLOORPLAN_CHECK_LEFS)
 
-# the whole sign-off on the final layout, then the own checks
+# the whole sign-off on the final layout, then the own checks, the hand-off views and their check
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rac_slice || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
 # the picture in the README, reduced from the flow's
@@ -53,21 +59,21 @@ doc/layout.png: layout-picture
 	convert build/flow/results/layout.png -resize 480x -colors 64 PNG8:$@
 
 # every own check must refuse its bad inputs
-check-cases: tech-cases floorplan-cases checks-cases
+check-cases: tech-cases floorplan-cases checks-cases check-views-cases bench-four-state-cases mutant-proofs-cases
 
 # the scan and utilization cases start from the placed design
 scan-flush-cases utilization-cases: place
 
 # the flow starts from the synthesized netlist, and the placed netlist comes from the flow
 $(STAMPS)/synth.hash: $(SYNTH_NETLIST)
-$(addprefix $(STAMPS)/,$(addsuffix .hash,floorplan place cts grt route final)): $(TECH_DONE)
+$(addprefix $(STAMPS)/,$(addsuffix .hash,floorplan place cts grt route eco final)): $(TECH_DONE)
 eq-placed: place
 
 # the flow and the bench run side by side; each half stops at its first failure
 ci:
 	$(MAKE) --no-print-directory -j2 -O ci-function ci-flow
 
-ci-function: function
+ci-function: function bench-force mutant-proofs
 
 ci-flow: check-cases
 	$(MAKE) --no-print-directory eq-placed

@@ -71,6 +71,8 @@ insertion-delay-cases:
 	@mkdir -p $(INSERTION_DIR)/cases
 	@python3 checks/refuse.py --check insertion-delay --case over_cap --reason 'over the cap' \
 		--log $(INSERTION_DIR)/cases/over_cap.log -- python3 checks/insertion_delay.py --report tests/cases/insertion_delay/over_cap.txt
+	@python3 checks/refuse.py --check insertion-delay --case macro_over_cap --reason 'worst sink 351.2 ps' \
+		--log $(INSERTION_DIR)/cases/macro_over_cap.log -- python3 checks/insertion_delay.py --report tests/cases/insertion_delay/macro_over_cap.txt
 	@python3 checks/refuse.py --check insertion-delay --case cut_short --reason 'cut short' \
 		--log $(INSERTION_DIR)/cases/cut_short.log -- python3 checks/insertion_delay.py --report tests/cases/insertion_delay/cut_short.txt
 	@python3 checks/refuse.py --check insertion-delay --case unclocked_sink --reason 'cannot read' \
@@ -108,6 +110,8 @@ vt-mix-cases:
 	@mkdir -p $(VT_DIR)/cases
 	@python3 checks/refuse.py --check vt-mix --case slvt_heavy --reason 'SLVT .* above 25%' \
 		--log $(VT_DIR)/cases/slvt_heavy.log -- python3 checks/vt_mix.py --netlist tests/cases/vt_mix/slvt_heavy.v
+	@python3 checks/refuse.py --check vt-mix --case slvt_behind_ties --reason 'SLVT 3 of 8 logic cells' \
+		--log $(VT_DIR)/cases/slvt_behind_ties.log -- python3 checks/vt_mix.py --netlist tests/cases/vt_mix/slvt_behind_ties.v
 	@python3 checks/refuse.py --check vt-mix --case rvt_clock_buffer --reason 'clock cells not LVT' \
 		--log $(VT_DIR)/cases/rvt_clock_buffer.log -- python3 checks/vt_mix.py --netlist tests/cases/vt_mix/rvt_clock_buffer.v
 

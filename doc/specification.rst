@@ -341,8 +341,11 @@ Technology change
 The kit is tightened at build time by the scripts in ``tech/``, which work on a
 copy and never loosen a limit:
 
-- aging, as a further 5% late derate on cells and macros for setup at the slow
-  corner, with hold timed unaged;
+- aging, as a further 5% late derate on cells and macros at the slow corner,
+  clock cells included, so that a launch clock is aged as well as its data.
+  Hold at FF is timed unaged. The same late derate delays the capture clock of
+  a hold check, so hold at SS carries aging on that clock, which can only make
+  it more pessimistic. This derate stands in ``constraints/common.sdc``;
 - a maximum transition of 100 ps on data nets and 60 ps on clock nets;
 - clock nets above the final buffer level routed on M5 to M7.
 
@@ -350,8 +353,9 @@ Timing targets
 --------------
 
 Setup is timed at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only
-macros and the aging derate. Hold is timed at the slow and fast corners. Port
-budgets count from the mean clock arrival at the registers.
+macros and the aging derate on clock and data cells. Hold is timed at the slow
+and fast corners, at FF unaged and at SS with the aged late clock. Port budgets
+count from the mean clock arrival at the registers.
 
 .. list-table::
    :header-rows: 1
@@ -374,8 +378,33 @@ budgets count from the mean clock arrival at the registers.
 
 The core clock's insertion delay is at most 350 ps at the slow corner with aging,
 with a target of 300 ps, so that it balances with the home agent and the link
-layer, which share the clock without synchronizers. SLVT cells are at most 25% of
-all cells. Signals use M1 to M7, and M8 and M9 carry power.
+layer, which share the clock without synchronizers. The limit binds the latest
+clock sink. Two figures of the clock are reported, and they count differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sinks
+     - Arrival
+   * - insertion delay (``checks/insertion_delay.py``), held to 350 ps
+     - every register clock pin on ``clk`` and the clock pins of the SRAMs and
+       register files on ``clk``; clock gates are not sinks
+     - late arrival of the rising edge, with OCV and aging on cells and OCV on
+       nets; worst and mean are reported
+   * - mean clock arrival (sign-off, and the port budgets)
+     - rising-edge register clock pins on ``clk``; clock gates and macros are
+       left out
+     - midway between the early and late arrival of each pin, averaged over
+       the pins
+
+Both start at the ``clk`` port edge and include the port's driving cell
+(``BUFx2``, about 7 ps), and both time extracted parasitics read as SPEF at SS.
+
+SLVT cells are at most 25% of the logic cells. Logic cells are every standard
+cell with a logic function, buffers, inverters and clock cells included, and
+exclude macros, taps, fill, decap and tie cells. Signals use M1 to M7, and M8
+and M9 carry power.
 
 Power
 -----

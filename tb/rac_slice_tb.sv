@@ -430,6 +430,8 @@ module rac_slice_tb;
           error = 1;
           dram_fail_hits--;
         end
+        if (planned_failure(c))
+          error = 1;
         lat = rng.range(dram_lat_min, dram_lat_max);
         dram_q.push_back(c);
         dram_due.push_back(dcycle + lat);
@@ -2242,6 +2244,7 @@ module rac_slice_tb;
       if (covered == 0)
         fail("fill race: no READ of the old line was taken within one cycle of the FILL's completion");
     end
+    dram_errors_on_every_access();
     bt.apb_write(A_ERR_STATUS, 32'hF);
     bt.check_counters("errors");
   endtask
@@ -2356,6 +2359,359 @@ module rac_slice_tb;
     end
     bt.wait_quiet();
   endtask
+
+  // planned DRAM failures, keyed by 2 * set + write: the next such command completes with error set
+  bit dram_fail_next [int];
+
+  function automatic bit planned_failure(cmd_t c);
+    int key;
+    key = 2 * c.set + int'(c.write);
+    if (!dram_fail_next.exists(key))
+      return 0;
+    dram_fail_next.delete(key);
+    return 1;
+  endfunction
+
+  task automatic expect_error_status(input bit [3:0] bits, input bit [31:0] corrected0, input bit [31:0] uncorrectable0,
+                                     input string name);
+    bit [31:0] status;
+    repeat (30)
+      @(posedge pclk);
+    bt.apb_read(A_ERR_STATUS, status);
+    if ((status[3:0] & bits) != bits)
+      fail($sformatf("%s: ERR_STATUS %h, expected bits %h set", name, status, bits));
+    if (status[1:0] != 0)
+      fail($sformatf("%s: ERR_STATUS %h reports a tag error after a DRAM error", name, status));
+    $display("case %s: ERR_STATUS %h", name, status[3:0]);
+    bt.apb_expect(A_ERR_LOG, 0, 32'h8000_0000, {name, ": ERR_LOG stays empty"});
+    bt.apb_expect(A_CORRECTED, corrected0, '1, {name, ": CORRECTED"});
+    bt.apb_expect(A_UNCORRECTABLE, uncorrectable0, '1, {name, ": UNCORRECTABLE"});
+    if (apb_irq !== 1'b0)
+      fail($sformatf("%s: apb_irq raised by a DRAM error", name));
+    bt.apb_write(A_ERR_STATUS, 32'hF);
+  endtask
+
+  function automatic void expect_dram_error(op_t op, string name);
+    if (!op.rsp_seen || op.rsp[3:0] != S_ERROR || op.rsp[95:94] != 1 || op.rsp[56:54] != 0)
+      fail($sformatf("%s: %s answered %s, expected ERROR cause 1 way 0", name, op.text(),
+                     op.rsp_seen ? describe_rsp(op.probe, op.rsp) : "nothing"));
+  endfunction
+
+  // A completion with error set on each kind of access: the FILL's and the WRITEBACK's WRITE, the
+  // READ of a probe to a DIRTY line, and the READ of a DIRTY victim under a READ and a WRITEBACK miss.
+  task automatic dram_errors_on_every_access();
+    op_t a;
+    op_t b;
+    op_t fill;
+    bit [41:0] line;
+    bit [41:0] lines [$];
+    bit [31:0] corrected0;
+    bit [31:0] uncorrectable0;
+
+    bt.apb_write(A_ERR_STATUS, 32'hF);
+    bt.apb_write(A_CTRL, 1);
+    bt.apb_read(A_CORRECTED, corrected0);
+    bt.apb_read(A_UNCORRECTABLE, uncorrectable0);
+
+    case_name("dram_error_fill_write");
+    line = bt.line_at(1930, 'h1E00);
+    a = bt.ha(OP_READ, line);
+    b = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_MISS, "READ before a failing FILL");
+    dram_fail_next[2 * 1930 + 1] = 1;
+    fill = bt.ha(OP_FILL, line);
+    bt.wait_rsp(fill);
+    expect_dram_error(fill, "FILL whose WRITE failed");
+    bt.wait_rsp(b);
+    bt.expect_status(b, S_MISS, "READ that waited behind a failed FILL");
+    expect_error_status(4'b1000, corrected0, uncorrectable0, "dram_error_fill_write");
+    void'(bt.ha(OP_FILL, line));
+    a = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_HIT, "READ after the FILL was sent again");
+    bt.wait_quiet();
+
+    case_name("dram_error_writeback_hit_write");
+    line = bt.line_at(1931, 'h1E10);
+    a = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    void'(bt.ha(OP_FILL, line));
+    bt.wait_quiet();
+    dram_fail_next[2 * 1931 + 1] = 1;
+    a = bt.ha(OP_WRITEBACK, line);
+    bt.wait_rsp(a);
+    expect_dram_error(a, "WRITEBACK hit whose WRITE failed");
+    b = bt.ha(OP_READ, line);
+    bt.wait_rsp(b);
+    bt.expect_status(b, S_MISS, "READ of the frame that the failed WRITE left INVALID");
+    expect_error_status(4'b1000, corrected0, uncorrectable0, "dram_error_writeback_hit_write");
+    void'(bt.ha(OP_FILL, line));
+    bt.wait_quiet();
+
+    case_name("dram_error_writeback_miss_write");
+    line = bt.line_at(1932, 'h1E20);
+    dram_fail_next[2 * 1932 + 1] = 1;
+    a = bt.ha(OP_WRITEBACK, line);
+    bt.wait_rsp(a);
+    expect_dram_error(a, "WRITEBACK miss whose WRITE failed");
+    b = bt.prb(OP_SHARE, line);
+    bt.wait_rsp(b);
+    bt.expect_status(b, S_PRB_MISS, "SHARE of the line whose WRITEBACK failed");
+    expect_error_status(4'b1000, corrected0, uncorrectable0, "dram_error_writeback_miss_write");
+    bt.wait_quiet();
+
+    // a failed READ changes no tag, so the line stays DIRTY
+    for (int k = 0; k < 2; k++) begin
+      case_name(k == 0 ? "dram_error_share_read" : "dram_error_invalidate_read");
+      line = bt.line_at(1933 + k, 'h1E30);
+      a = bt.ha(OP_WRITEBACK, line);
+      bt.wait_rsp(a);
+      bt.expect_status(a, S_WB_DONE, "WRITEBACK that makes the line DIRTY");
+      bt.wait_quiet();
+      dram_fail_next[2 * (1933 + k)] = 1;
+      b = bt.prb(k == 0 ? OP_SHARE : OP_INVALIDATE, line);
+      bt.wait_rsp(b);
+      expect_dram_error(b, "probe whose READ failed");
+      b = bt.prb(OP_SHARE, line);
+      bt.wait_rsp(b);
+      bt.expect_status(b, S_PRB_DIRTY, "SHARE after the failed probe READ");
+      expect_error_status(4'b1000, corrected0, uncorrectable0, k == 0 ? "dram_error_share_read" :
+                          "dram_error_invalidate_read");
+      a = bt.ha(OP_READ, line);
+      bt.wait_rsp(a);
+      bt.expect_status(a, S_HIT, "READ of the line after the probes");
+      bt.wait_quiet();
+    end
+
+    // the victim's data is lost, while the request that evicted it goes on
+    for (int k = 0; k < 2; k++) begin
+      string name;
+      name = k == 0 ? "dram_error_victim_read_under_read" : "dram_error_victim_read_under_writeback";
+      case_name(name);
+      lines.delete();
+      for (int w = 0; w < 8; w++)
+        lines.push_back(bt.line_at(1935 + k, 'h1E40 + w));
+      fill_lines(lines, 1);
+      line = bt.line_at(1935 + k, 'h1E50);
+      dram_fail_next[2 * (1935 + k)] = 1;
+      a = bt.ha(k == 0 ? OP_READ : OP_WRITEBACK, line);
+      bt.wait_rsp(a);
+      bt.expect_status(a, k == 0 ? S_MISS : S_WB_DONE, "request whose DIRTY victim's READ failed");
+      if (a.rsp_seen && !a.rsp[59])
+        fail($sformatf("%s: the victim was not DIRTY: %s", name, describe_rsp(0, a.rsp)));
+      if (k == 0) begin
+        fill = bt.ha(OP_FILL, line);
+        bt.wait_rsp(fill);
+        bt.expect_status(fill, S_FILL_DONE, "FILL after the failed victim READ");
+      end
+      bt.wait_quiet();
+      b = bt.prb(OP_SHARE, bt.line_at(1935 + k, int'(a.rsp[87:60])));
+      bt.wait_rsp(b);
+      bt.expect_status(b, S_PRB_MISS, "SHARE of the victim whose READ failed");
+      a = bt.ha(OP_READ, line);
+      bt.wait_rsp(a);
+      bt.expect_status(a, S_HIT, "READ of the line that took the frame");
+      expect_error_status(4'b1100, corrected0, uncorrectable0, name);
+      bt.wait_quiet();
+    end
+    bt.apb_write(A_CTRL, 0);
+  endtask
+
+  // Bench-side corruption, for what the ports and registers cannot reach: rac_slice_force_tb
+  // instantiates this bench, sets force_agent and serves these requests.
+  bit force_agent;
+  int plru_flip_set = -1;
+  int plru_flip_bit;
+  bit counter_preload_request;
+  bit counter_preload_done;
+  bit [31:0] counter_preload;
+
+  task automatic need_force_agent();
+    if (!force_agent) begin
+      fail({"test ", test, " needs the force wrapper rac_slice_force_tb"});
+      finish_run();
+    end
+  endtask
+
+  // a full set whose tree points away from way 0
+  task automatic plru_setup(input int set, input int tag);
+    bit [41:0] lines [$];
+    op_t a;
+    for (int w = 0; w < 8; w++)
+      lines.push_back(bt.line_at(set, tag + w));
+    fill_lines(lines, 0);
+    a = bt.ha(OP_READ, line_in_way(set, 0));
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_HIT, "READ of way 0 before the parity case");
+    bt.wait_quiet();
+  endtask
+
+  // The tree byte of set reads with one bit inverted, so its parity fails and it reads as zero: a
+  // miss takes way 0. A neighbour in the same row and bank keeps its tree.
+  task automatic plru_parity_case(input int set, input int flip_bit);
+    int neighbour;
+    op_t miss;
+    op_t other;
+    set_t st;
+    string name;
+    name = $sformatf("plru_parity_set_%0d_bit_%0d", set, flip_bit);
+    case_name(name);
+    neighbour = set ^ 2;
+    plru_setup(set, 'h1F00);
+    plru_setup(neighbour, 'h1F10);
+    st = sb.tail_of(set);
+    if (st.victims()[0])
+      fail($sformatf("%s setup: the tree may still point at way 0: %s", name, st.text()));
+    wait_clk(20);
+
+    plru_flip_bit = flip_bit;
+    plru_flip_set = set;
+    sb.log_of(set).base.plru = 128'd1;
+    sb.log_of(set).tail.plru = 128'd1;
+    miss = bt.ha(OP_READ, bt.line_at(set, 'h1F20));
+    bt.wait_rsp(miss);
+    other = bt.ha(OP_READ, bt.line_at(neighbour, 'h1F20));
+    bt.wait_rsp(other);
+    wait_clk(10);
+    plru_flip_set = -1;
+    bt.expect_status(miss, S_MISS, "miss in a set whose tree fails its parity");
+    if (miss.rsp_seen && miss.rsp[56:54] != 0)
+      fail($sformatf("%s: the miss chose way %0d; a tree that fails its parity reads as zero", name, miss.rsp[56:54]));
+    bt.expect_status(other, S_MISS, "miss in the neighbouring set");
+    if (other.rsp_seen && other.rsp[56:54] == 0)
+      fail($sformatf("%s: the neighbouring set's miss chose way 0", name));
+    void'(bt.ha(OP_FILL, miss.line));
+    void'(bt.ha(OP_FILL, other.line));
+    bt.wait_quiet();
+
+    // the tree written after the miss is sound again
+    miss = bt.ha(OP_READ, bt.line_at(set, 'h1F21));
+    bt.wait_rsp(miss);
+    bt.expect_status(miss, S_MISS, "second miss in the set");
+    if (miss.rsp_seen)
+      void'(bt.ha(OP_FILL, miss.line));
+    bt.wait_quiet();
+  endtask
+
+  task automatic test_plru_parity();
+    bit [31:0] corrected0;
+    bit [31:0] uncorrectable0;
+    need_force_agent();
+    bt.apb_write(A_CTRL, 1);
+    bt.apb_read(A_CORRECTED, corrected0);
+    bt.apb_read(A_UNCORRECTABLE, uncorrectable0);
+    plru_parity_case(1600, 2);
+    plru_parity_case(1617, 7);
+    plru_parity_case(1634, 0);
+    plru_parity_case(1651, 6);
+    repeat (30)
+      @(posedge pclk);
+    bt.apb_expect(A_ERR_STATUS, 0, '1, "ERR_STATUS after PLRU parity errors");
+    bt.apb_expect(A_ERR_LOG, 0, '1, "ERR_LOG after PLRU parity errors");
+    bt.apb_expect(A_CORRECTED, corrected0, '1, "CORRECTED after PLRU parity errors");
+    bt.apb_expect(A_UNCORRECTABLE, uncorrectable0, '1, "UNCORRECTABLE after PLRU parity errors");
+    if (apb_irq !== 1'b0)
+      fail("apb_irq raised by a PLRU parity error");
+    bt.apb_write(A_CTRL, 0);
+    bt.check_counters("plru parity");
+  endtask
+
+  // Every counter is preloaded to 2^32 - 1 by a force on its flops, since no register writes it,
+  // and then counts the events of a directed sequence, so each wraps through zero.
+  task automatic test_counter_wrap();
+    bit [31:0] value;
+    int counts0 [6];
+    bit [31:0] expected [9];
+    int deferrals;
+    op_t a;
+    op_t b;
+    op_t nine [$];
+    bit [41:0] line;
+    need_force_agent();
+    case_name("counter_wrap");
+    bt.wait_quiet();
+    wait_clk(20);
+    counter_preload = 32'hFFFF_FFFF;
+    counter_preload_request = 1;
+    wait (counter_preload_done);
+    counter_preload_request = 0;
+    for (int i = 0; i < 9; i++)
+      bt.apb_expect(A_READ_HITS + 4 * i, 32'hFFFF_FFFF, '1, "counter after the preload");
+    counts0 = '{sb.n_hit, sb.n_miss, sb.n_wb, sb.n_fill, sb.n_probe, sb.n_retry};
+
+    // miss, deferral, fill, hit, writeback and probe on one line
+    line = bt.line_at(1500, 'h1A00);
+    a = bt.ha(OP_READ, line);
+    b = bt.ha(OP_READ, line);
+    bt.wait_rsp(a);
+    wait_clk(20);
+    void'(bt.ha(OP_FILL, line));
+    bt.wait_rsp(b);
+    bt.expect_status(b, S_HIT, "READ that waited for the FILL");
+    bt.wait_quiet();
+    wait_clk(20);
+    a = bt.ha(OP_WRITEBACK, line);
+    bt.wait_rsp(a);
+    bt.wait_quiet();
+    wait_clk(20);
+    a = bt.prb(OP_SHARE, line);
+    bt.wait_rsp(a);
+    bt.expect_status(a, S_PRB_DIRTY, "SHARE of the written-back line");
+    bt.wait_quiet();
+    wait_clk(20);
+
+    // nine misses to one set, the ninth refused
+    for (int i = 0; i < 9; i++)
+      nine.push_back(bt.ha(OP_READ, bt.line_at(1501, 'h1A10 + i)));
+    foreach (nine[i])
+      bt.wait_rsp(nine[i]);
+    bt.expect_status(nine[8], S_RETRY, "ninth miss to one set");
+    for (int i = 0; i < 8; i++)
+      void'(bt.ha(OP_FILL, nine[i].line));
+    bt.wait_quiet();
+    wait_clk(20);
+
+    // one corrected and one uncorrectable tag error
+    for (int k = 0; k < 2; k++) begin
+      line = bt.line_at(1502 + k, 'h1A20);
+      a = bt.ha(OP_READ, line);
+      bt.wait_rsp(a);
+      bt.set_inject(1, k == 0 ? 7'b0000100 : 7'b0010010);
+      a = bt.ha(OP_FILL, line);
+      bt.wait_rsp(a);
+      wait_clk(50);
+      bt.set_inject(0, 0);
+      a = bt.ha(OP_READ, line);
+      bt.wait_rsp(a);
+      bt.expect_status(a, k == 0 ? S_HIT : S_ERROR, "READ of a line with inverted check bits");
+      bt.wait_quiet();
+      wait_clk(20);
+    end
+
+    deferrals = 1;
+    expected = '{32'hFFFF_FFFF + 32'(sb.n_hit - counts0[0]), 32'hFFFF_FFFF + 32'(sb.n_miss - counts0[1]),
+                 32'hFFFF_FFFF + 32'(sb.n_wb - counts0[2]), 32'hFFFF_FFFF + 32'(sb.n_fill - counts0[3]),
+                 32'hFFFF_FFFF + 32'(sb.n_probe - counts0[4]), 32'hFFFF_FFFF + 32'(sb.n_retry - counts0[5]),
+                 32'hFFFF_FFFF + 32'(deferrals), 32'd0, 32'd0};
+    repeat (30)
+      @(posedge pclk);
+    for (int i = 0; i < 9; i++) begin
+      bt.apb_read(A_READ_HITS + 4 * i, value);
+      if (value != expected[i])
+        fail($sformatf("counter at %h reads %h after wrapping, expected %h", A_READ_HITS + 4 * i, value, expected[i]));
+      if (value >= 32'h10)
+        fail($sformatf("counter at %h reads %h: it did not wrap through zero", A_READ_HITS + 4 * i, value));
+    end
+    bt.apb_expect(A_ERR_STATUS, 32'h3, '1, "ERR_STATUS after the wrap: the two tag errors alone");
+    bt.apb_expect(A_STATUS, 32'h3, '1, "STATUS at rest after the wrap");
+    bt.apb_write(A_ERR_STATUS, 32'hF);
+  endtask
+
+  // command word known whenever it is offered; only the four-state simulator can see an unknown bit
+  always @(posedge dfi_clk)
+    if (dfi_checks_on && dc_cmd_valid === 1'b1 && $isunknown(dc_cmd_data))
+      fail($sformatf("dc_cmd_data has unknown bits while dc_cmd_valid is high: %h", dc_cmd_data));
 
   // requests in flight are dropped without a response
   task automatic enter_core_reset();
@@ -2761,6 +3117,71 @@ module rac_slice_tb;
     end
     bt.wait_quiet();
     bt.check_counters("dram reset");
+    one_edge_core_reset_during_repairs(12);
+    one_edge_core_reset_during_repairs(24);
+    bt.check_counters("one-edge core reset");
+  endtask
+
+  // A one-edge core reset while the entries lost with the DRAM side still retire one per cycle, so
+  // that the core may take a repair at that edge. Nothing of the dropped requests may leave after it,
+  // and the entry count must come back to zero.
+  task automatic one_edge_core_reset_during_repairs(input int offset);
+    bit [41:0] lines [$];
+    int n;
+    case_name($sformatf("one_edge_core_reset_%0d_cycles_into_dram_reset", offset));
+    for (int i = 0; i < 32; i++)
+      lines.push_back(bt.line_at(1500 + i, 'h1C00 + offset));
+    fill_lines(lines, 0);
+    dram_hold = 1;
+    foreach (lines[i])
+      void'(bt.ha(OP_READ, lines[i]));
+    n = 0;
+    while (dram_q.size() < 32 && n < 4000) begin
+      @(posedge clk);
+      n++;
+    end
+    if (dram_q.size() < 32)
+      fail($sformatf("one-edge core reset case: %0d of 32 READs reached the DRAM controller", dram_q.size()));
+
+    @(posedge dfi_clk);
+    dfi_rst_n <= 0;
+    dfi_in_reset = 1;
+    dfi_reset_at = cycle;
+    dfi_reset_dat = dcycle;
+    sb.dram_reset();
+    dram_hold = 0;
+    test_mode <= 1;
+    flush_requests = 1;
+    wait_clk(offset - 2);
+    ha_rsp_pct = 0;
+    ll_rsp_pct = 0;
+    wait_clk(2);
+    rst_n <= 0;
+    #0.01;
+    bt.core_in_reset = 1;
+    core_reset_at = cycle;
+    bt.auto_fill = 0;
+    bt.drop_all();
+    sb.core_reset();
+    sb.quiet_after_reset = 1;
+    expect_silence = 1;
+    @(posedge clk);
+    rst_n <= 1;
+    wait_clk(12);
+    flush_requests = 0;
+    ha_rsp_pct = 100;
+    ll_rsp_pct = 100;
+    wait_clk(40);
+    test_mode <= 0;
+    repeat (8)
+      @(posedge dfi_clk);
+    dfi_rst_n <= 1;
+    dfi_in_reset = 0;
+    wait_clk(2);
+    enter_core_reset();
+    wait_clk(20);
+    leave_core_reset(1540 + offset);
+    bt.wait_quiet();
   endtask
 
   // APB reset alone, register map
@@ -3772,6 +4193,8 @@ module rac_slice_tb;
       "latency": test_latency();
       "held_ready": test_held_ready();
       "counterexamples": test_counterexamples();
+      "plru_parity": test_plru_parity();
+      "counter_wrap": test_counter_wrap();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
