@@ -67,8 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2 +dfi_phase_ps=600",
-      "+test=random +seed=4 +offer_across_retry",
+      "+test=random +seed=2 +dfi_phase_ps=600 +offer_across_retry",
       "+test=collisions",
       "+test=tables_full",
       "+test=dirty_victim",
@@ -77,9 +76,7 @@
       "+test=reset_core",
       "+test=reset_dram",
       "+test=reset_apb",
-      "+test=latency",
-      "+test=held_ready",
-      "+test=counterexamples"
+      "+test=latency"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1319,6 +1319,8 @@ module rac_slice_tb;
     bt.expect_status(a, S_MISS, "READ after reserved ops");
     void'(bt.ha(OP_FILL, bt.line_at(61, 'h801)));
     bt.wait_quiet();
+    held_home_responses();
+    held_link_responses();
     bt.check_counters("collisions");
   endtask
 
@@ -1406,6 +1408,7 @@ module rac_slice_tb;
     replay_with_table_full(0);
     replay_with_table_full(1);
     retry_offered_before_taken();
+    model_counterexamples();
     bt.auto_retry = 0;
     bt.check_counters("tables full");
   endtask
@@ -3548,12 +3551,6 @@ module rac_slice_tb;
     bt.auto_retry = 0;
   endtask
 
-  task automatic test_held_ready();
-    held_home_responses();
-    held_link_responses();
-    bt.check_counters("held ready");
-  endtask
-
   // A READ miss whose victim is DIRTY is admitted with two entries free, and a probe of another set
   // reaches the lookup stage while the READ is in P1 to P3. The probe must not take the entry that
   // the victim read needs: it waits until an entry is freed, here the victim's own.
@@ -3569,6 +3566,7 @@ module rac_slice_tb;
     int reached;
     string name;
     case_name("probe_behind_dirty_victim_miss_setup");
+    bt.auto_retry = 0;
     for (int k = 0; k < 6; k++) begin
       lines.delete();
       for (int w = 0; w < 8; w++)
@@ -3579,8 +3577,8 @@ module rac_slice_tb;
     for (int k = 0; k < 6; k++)
       lines.push_back(bt.line_at(1610 + k, 'h2180));
     fill_lines(lines, 0);
-    hold_entries(1700, 40, 'h2200, holders);
-    top_up_entries(46, 1760, 'h2200, holders);
+    hold_entries(1000, 40, 'h2200, holders);
+    top_up_entries(46, 1050, 'h2200, holders);
     wait_status_entries(46, seen);
     if (seen != 46)
       fail($sformatf("probe_behind_dirty_victim_miss setup: STATUS shows %0d entries in use, 46 expected", seen));
@@ -3702,7 +3700,7 @@ module rac_slice_tb;
     bt.auto_fill = 0;
   endtask
 
-  task automatic test_counterexamples();
+  task automatic model_counterexamples();
     int reached;
     int set;
     probe_behind_dirty_victim_miss();
@@ -3721,7 +3719,6 @@ module rac_slice_tb;
     if (reached == 0)
       fail("refused_at_victim_choice: no second request followed a refused READ after its way was freed");
     bt.auto_retry = 0;
-    bt.check_counters("counterexamples");
   endtask
 
   initial begin
@@ -3770,8 +3767,6 @@ module rac_slice_tb;
       "reset_dram": test_reset_dram();
       "reset_apb": test_reset_apb();
       "latency": test_latency();
-      "held_ready": test_held_ready();
-      "counterexamples": test_counterexamples();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
