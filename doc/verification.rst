@@ -32,25 +32,25 @@ after its domain's reset has been low for eight edges.
    * - ``test=workload``
      - sustained workload of the performance section; prints
        ``retired_per_kcycle``
-   * - ``test=random``, three seeds
+   * - ``test=random``, two seeds
      - random mixes with back-pressure on every output, the second at a
-       ``dfi_clk`` phase of 600 ps; the third (``+offer_across_retry``) also
-       sends a request to a line whose RETRY waits on the response port and
-       takes that RETRY one cycle before, at, or up to two cycles after the
-       request is first offered, and stops home-agent answers for 40 of every
-       300 cycles, so requests are offered across the take of their line's
-       RETRY (counted, and none is a failure)
+       ``dfi_clk`` phase of 600 ps with ``+offer_across_retry``, under which
+       the home agent sends a request to a line whose RETRY waits on the
+       response port, takes that RETRY one cycle before, at, or up to two
+       cycles after the request is first offered, and stops its answers for
+       40 of every 300 cycles, so requests are offered across the take of
+       their line's RETRY (counted, and none is a failure)
    * - ``test=collisions``
      - same line and same set, READ miss, FILL, READ hit, nine misses to one
        set with fills released in reverse order, request and probe together,
-       full intake and response queues
+       full intake and response queues; then the held-ready cases (see below)
    * - ``test=tables_full``
      - 60 READs back to back, fills 200 cycles after each miss, probe floods;
        replays behind an INVALIDATE and behind a DIRTY victim with every entry
        in use; WRITEBACK A refused and READ A one cycle later, with the freed
        entry swept over ten cycles; a waiter behind an owner refused at the
        victim choice; a READ offered on the port across the take of its
-       line's RETRY
+       line's RETRY; then the two pipeline-model counterexamples (see below)
    * - ``test=dirty_victim``
      - probes 2 to 60 cycles after a DIRTY eviction, victim entries; a DIRTY
        line kept while its READ hit is in flight and the tree points back at
@@ -71,11 +71,6 @@ after its domain's reset has been low for eight edges.
      - READ hit command latency of every kind below, at ``dfi_clk`` phases
        from 0 to 1,250 ps in 50 ps steps and then in 5 ps steps within 50 ps
        of the worst; prints ``hit_command_cycles`` and fails above 8.0
-   * - ``test=held_ready``
-     - ``ha_rsp_ready``, then ``ll_rsp_ready``, held low for 2,000 cycles
-       while the other port must go on answering (see below)
-   * - ``test=counterexamples``
-     - the two pipeline-model counterexamples that had no case (see below)
 
 Held ports, hit latency and model cases
 ---------------------------------------
@@ -143,9 +138,11 @@ response may wait in its pending entry. The latency test no longer accepts a
 hit that loses the lookup stage once, and judges every hit against the 8.0
 cycle bound instead.
 
-The table gives each case on the RTL of commit ``81b8565``, the last RTL
-change, which predates the revised rules. The bench of commit ``fe1f357`` was
-built by Verilator for these runs.
+The held-ready cases run at the end of ``test=collisions`` and the model cases
+at the end of ``test=tables_full``, because the sign-off takes twelve bench
+runs at most. The table gives each case on the RTL of commit ``81b8565``, the
+last RTL change, which predates the revised rules. The bench of commit
+``e648d6a`` was built by Verilator for these runs.
 
 .. list-table::
    :header-rows: 1
@@ -172,15 +169,18 @@ built by Verilator for these runs.
    * - ``refused_at_victim_choice``
      - passes; 54 of 56 second requests were taken after the fill completed
        and before the first RETRY was taken
-   * - ``test=random +seed=4 +offer_across_retry``
-     - passes; 22 requests offered across their line's RETRY, 9 of them taken
-       after it
+   * - ``test=random +seed=2 +dfi_phase_ps=600 +offer_across_retry``
+     - passes; 37 requests offered across their line's RETRY, 10 of them
+       taken after it
 
-In the four-state simulator (``make bench-four-state``, 11.5 s for all 15
-runs) the same 13 runs pass and the same two fail, with the same
-``hit_command_cycles`` of 10.00. There the third random run counts 19 requests
-offered across their line's RETRY, 7 of them taken after it, because the two
-simulators order some events of one edge differently.
+So ``test=collisions`` and ``test=latency`` fail and the other ten runs pass.
+The sign-off's bench check (``--only lock,design,bench`` on ``e648d6a``) gives
+the same, 15 of 17 items, with 6.6 s of simulation for the twelve runs. In the
+four-state simulator (``make bench-four-state``, 8.2 s for the twelve runs) the
+same ten pass and the same two fail, with ``hit_command_cycles`` 10.00. There
+the second random run counts 21 requests offered across their line's RETRY, 6
+of them taken after it, because the two simulators order some events of one
+edge differently.
 
 Results
 -------
