@@ -68,9 +68,9 @@ after its domain's reset has been low for eight edges.
        across a core reset, and the request ports closed while ``pclk`` is
        stopped or ``presetn`` is held after it
    * - ``test=latency``
-     - READ hit command latency of every kind below, at ``dfi_clk`` phases
-       from 0 to 1,250 ps in 50 ps steps and then in 5 ps steps within 50 ps
-       of the worst; prints ``hit_command_cycles`` and fails above 8.0
+     - READ hit command latency of every kind listed below, at ``dfi_clk``
+       phases from 0 to 1,250 ps in 50 ps steps and then in 5 ps steps within
+       50 ps of the worst; prints ``hit_command_cycles`` and fails above 8.0
 
 Held ports, hit latency and model cases
 ---------------------------------------
@@ -117,6 +117,17 @@ bench fails a hold in which ``dc_cpl_ready`` is low for more than 32
        waiting requests and the home agent's READ hits are answered within
        the bounds above, and the held probe answers arrive in line order
        once ready rises.
+   * - ``test=latency``
+     - At each phase, hits with nothing ahead of them, three hits behind a
+       stream of probes, 16 hits offered 2 to 9 cycles after the release of a
+       held FILL or WRITEBACK completion whose tag write needs the lookup
+       slot, 11 hits offered 2 to 12 cycles after the release of a READ hit
+       with a waiter that then replays, three hits back to back 1 to 4 cycles
+       behind two WRITEBACK misses with DIRTY victims, and two hits that
+       correct a single-bit error written by ``INJECT``, in the hit way and in
+       another way of the set (``CORRECTED`` must count each). Every hit must
+       raise ``dc_cmd_valid`` within 8.0 cycles of its handshake, and the
+       longest over all kinds and phases is ``hit_command_cycles``.
    * - ``probe_behind_dirty_victim_miss``
      - With 46 entries in use, a READ that evicts a DIRTY line is admitted
        and a probe of another set follows it 1 cycle earlier to 4 cycles
