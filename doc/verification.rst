@@ -266,6 +266,12 @@ the two, which the scoreboard reports as a mismatch. ``refused_at_victim_choice`
 therefore sends the other fills only after the refused requests have gone
 again, and does not send READ B again.
 
+Several processes of the bench draw from one random generator at the same
+clock edge, so the traffic of a random run depends on the order in which the
+simulator runs them. Adding a process can change it (``test=random +seed=1``
+went from 8,500 to 8,563 answers when the held-ready monitor was added), and
+the two simulators give different traffic for one seed.
+
 The bench measures hit latency from its own clock edges. The flight time of
 the write pointer to the first ``dfi_clk`` synchronizer stage is part of the
 figure only where the RTL delays that pointer in simulation, which the RTL at
