@@ -32,25 +32,25 @@ after its domain's reset has been low for eight edges.
    * - ``test=workload``
      - sustained workload of the performance section; prints
        ``retired_per_kcycle``
-   * - ``test=random``, three seeds
+   * - ``test=random``, two seeds
      - random mixes with back-pressure on every output, the second at a
-       ``dfi_clk`` phase of 600 ps; the third (``+offer_across_retry``) also
-       sends a request to a line whose RETRY waits on the response port and
-       takes that RETRY one cycle before, at, or up to two cycles after the
-       request is first offered, and stops home-agent answers for 40 of every
-       300 cycles, so requests are offered across the take of their line's
-       RETRY (counted, and none is a failure)
+       ``dfi_clk`` phase of 600 ps with ``+offer_across_retry``, under which
+       the home agent sends a request to a line whose RETRY waits on the
+       response port, takes that RETRY one cycle before, at, or up to two
+       cycles after the request is first offered, and stops its answers for
+       40 of every 300 cycles, so requests are offered across the take of
+       their line's RETRY (counted, and none is a failure)
    * - ``test=collisions``
      - same line and same set, READ miss, FILL, READ hit, nine misses to one
        set with fills released in reverse order, request and probe together,
-       full intake and response queues
+       full intake and response queues; then the held-ready cases (see below)
    * - ``test=tables_full``
      - 60 READs back to back, fills 200 cycles after each miss, probe floods;
        replays behind an INVALIDATE and behind a DIRTY victim with every entry
        in use; WRITEBACK A refused and READ A one cycle later, with the freed
        entry swept over ten cycles; a waiter behind an owner refused at the
        victim choice; a READ offered on the port across the take of its
-       line's RETRY
+       line's RETRY; then the two pipeline-model counterexamples (see below)
    * - ``test=dirty_victim``
      - probes 2 to 60 cycles after a DIRTY eviction, victim entries; a DIRTY
        line kept while its READ hit is in flight and the tree points back at
@@ -74,14 +74,9 @@ after its domain's reset has been low for eight edges.
        one-edge core reset 12 and 24 cycles after ``dfi_rst_n`` falls, while
        the 32 entries lost with the DRAM side still retire
    * - ``test=latency``
-     - READ hit command latency of every kind below, at ``dfi_clk`` phases
-       from 0 to 1,250 ps in 50 ps steps and then in 5 ps steps within 50 ps
-       of the worst; prints ``hit_command_cycles`` and fails above 8.0
-   * - ``test=held_ready``
-     - ``ha_rsp_ready``, then ``ll_rsp_ready``, held low for 2,000 cycles
-       while the other port must go on answering (see below)
-   * - ``test=counterexamples``
-     - the two pipeline-model counterexamples that had no case (see below)
+     - READ hit command latency of every kind listed below, at ``dfi_clk``
+       phases from 0 to 1,250 ps in 50 ps steps and then in 5 ps steps within
+       50 ps of the worst; prints ``hit_command_cycles`` and fails above 8.0
 
 Held ports, hit latency and model cases
 ---------------------------------------
@@ -128,6 +123,17 @@ bench fails a hold in which ``dc_cpl_ready`` is low for more than 32
        waiting requests and the home agent's READ hits are answered within
        the bounds above, and the held probe answers arrive in line order
        once ready rises.
+   * - ``test=latency``
+     - At each phase, hits with nothing ahead of them, three hits behind a
+       stream of probes, 16 hits offered 2 to 9 cycles after the release of a
+       held FILL or WRITEBACK completion whose tag write needs the lookup
+       slot, 11 hits offered 2 to 12 cycles after the release of a READ hit
+       with a waiter that then replays, three hits back to back 1 to 4 cycles
+       behind two WRITEBACK misses with DIRTY victims, and two hits that
+       correct a single-bit error written by ``INJECT``, in the hit way and in
+       another way of the set (``CORRECTED`` must count each). Every hit must
+       raise ``dc_cmd_valid`` within 8.0 cycles of its handshake, and the
+       longest over all kinds and phases is ``hit_command_cycles``.
    * - ``probe_behind_dirty_victim_miss``
      - With 46 entries in use, a READ that evicts a DIRTY line is admitted
        and a probe of another set follows it 1 cycle earlier to 4 cycles
@@ -149,9 +155,11 @@ response may wait in its pending entry. The latency test no longer accepts a
 hit that loses the lookup stage once, and judges every hit against the 8.0
 cycle bound instead.
 
-The table gives each case on the RTL of commit ``81b8565``, the last RTL
-change, which predates the revised rules. The bench of commit ``fe1f357`` was
-built by Verilator for these runs.
+The held-ready cases run at the end of ``test=collisions`` and the model cases
+at the end of ``test=tables_full``, because the sign-off takes twelve bench
+runs at most. The table gives each case on the RTL of commit ``81b8565``, the
+last RTL change, which predates the revised rules. The bench of commit
+``e648d6a`` was built by Verilator for these runs.
 
 .. list-table::
    :header-rows: 1
@@ -178,15 +186,18 @@ built by Verilator for these runs.
    * - ``refused_at_victim_choice``
      - passes; 54 of 56 second requests were taken after the fill completed
        and before the first RETRY was taken
-   * - ``test=random +seed=4 +offer_across_retry``
-     - passes; 22 requests offered across their line's RETRY, 9 of them taken
-       after it
+   * - ``test=random +seed=2 +dfi_phase_ps=600 +offer_across_retry``
+     - passes; 37 requests offered across their line's RETRY, 10 of them
+       taken after it
 
-In the four-state simulator (``make bench-four-state``, 11.5 s for all 15
-runs) the same 13 runs pass and the same two fail, with the same
-``hit_command_cycles`` of 10.00. There the third random run counts 19 requests
-offered across their line's RETRY, 7 of them taken after it, because the two
-simulators order some events of one edge differently.
+So ``test=collisions`` and ``test=latency`` fail and the other ten runs pass.
+The sign-off's bench check (``--only lock,design,bench`` on ``e648d6a``) gives
+the same, 15 of 17 items, with 6.6 s of simulation for the twelve runs. In the
+four-state simulator (``make bench-four-state``, 8.2 s for the twelve runs) the
+same ten pass and the same two fail, with ``hit_command_cycles`` 10.00. There
+the second random run counts 21 requests offered across their line's RETRY, 6
+of them taken after it, because the two simulators order some events of one
+edge differently.
 
 Every run also checks that no bit of ``dc_cmd_data`` is unknown at a
 ``dfi_clk`` edge at which ``dc_cmd_valid`` is high. Only the four-state
@@ -433,6 +444,12 @@ that meets several fills completing within a few cycles can take a way between
 the two, which the scoreboard reports as a mismatch. ``refused_at_victim_choice``
 therefore sends the other fills only after the refused requests have gone
 again, and does not send READ B again.
+
+Several processes of the bench draw from one random generator at the same
+clock edge, so the traffic of a random run depends on the order in which the
+simulator runs them. Adding a process can change it (``test=random +seed=1``
+went from 8,500 to 8,563 answers when the held-ready monitor was added), and
+the two simulators give different traffic for one seed.
 
 The bench measures hit latency from its own clock edges. The flight time of
 the write pointer to the first ``dfi_clk`` synchronizer stage is part of the
