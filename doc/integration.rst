@@ -1,0 +1,356 @@
+Integration
+===========
+
+``rac_slice`` is one flat hardened block on ASAP7, 235.872 um wide and
+306.72 um tall, with 12 SRAM macros and about 53,000 standard cells. It is
+timed at 800 MHz on ``clk`` and ``dfi_clk`` and 100 MHz on ``pclk``, and it
+was signed off as a single level (run ``review2``). What is seen at its ports
+and registers is given in :doc:`interface`, and its plan in
+:doc:`specification`. This page gives what the chip level needs to place,
+connect, clock, power and test the block.
+
+The figures on this page come from run ``handoff1`` (commit ``425db4d``,
+recorded in :doc:`../runs/handoff`) unless another run is named. That run
+rebuilt the layout from the flow inputs of the signed-off database and gave
+the same layout figures. Every figure here is to be refreshed by the release
+run.
+
+Outline and pins
+----------------
+
+The die is a rectangle with its origin at (0, 0). Signal pins lie on the die
+edge, on M4 on the west and east edges and on M5 on the north and south edges.
+Port budgets are input and output delays that count from the mean clock
+arrival at the block's registers, and the same budgets are held in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Span (um)
+     - Bits in, out
+     - Clock
+     - Budget
+   * - ``ha_req_*``, ``ha_rsp_*`` (home agent)
+     - west
+     - M4
+     - y 0.8 to 305.9
+     - 98, 98
+     - ``clk``
+     - 500 ps
+   * - ``ll_prb_*``, ``ll_rsp_*`` (link layer)
+     - east
+     - M4
+     - y 0.8 to 305.9
+     - 98, 98
+     - ``clk``
+     - 680 ps
+   * - ``dc_cmd_*``, ``dc_cpl_*`` (DRAM controller)
+     - south
+     - M5
+     - x 57.8 to 177.7
+     - 34, 74
+     - ``dfi_clk``
+     - 560 ps
+   * - ``dfi_clk``, ``dfi_rst_n``, ``scan_in[6]``, ``scan_out[6]``
+     - south
+     - M5
+     - x 89.0 to 129.4
+     - 3, 1
+     -
+     -
+   * - ``apb_*`` (APB)
+     - north
+     - M5
+     - x 0.8 to 85.9
+     - 47, 35
+     - ``pclk``
+     - 5 ns
+   * - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``scan_en``, ``test_mode``,
+       other ``scan_in`` and ``scan_out``
+     - north
+     - M5
+     - x 85.3 to 202.3
+     - 13, 7
+     -
+     -
+
+Each scan port has a fifth of its chain's clock period as its budget. The
+three resets are asynchronous and get a bound of 1.25 ns in place of a budget.
+The unused request, probe, completion and write-data bits and the constant
+command bits 71 to 48 have no timing arcs in the timing models, and neither
+have ``scan_en`` and ``test_mode``, which are held constant in each mode.
+
+The abstract blocks M1 to M7 over the whole die. On M8 and M9 it blocks only
+the supply straps, each 2 um wide, one strap of each rail every 12.5 um, so
+4.25 um between neighbouring straps is left free. M8 straps run east to west
+across the core, the first VSS strap at y = 3.16 um and the first VDD strap at
+y = 9.41 um. M9 straps run south to north from y = 2.151 um, the first VSS
+strap at x = 3.16 um and the first VDD strap at x = 9.41 um. The M9 straps are
+the ``VDD`` and ``VSS`` pins (``USE POWER`` and ``USE GROUND``), 18 of VDD and
+19 of VSS. Chip-level routes over the block must keep to the free M8 and M9
+tracks between the straps.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Tree
+     - Insertion SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 1.25 ns
+     - logic region and channel tops, trunks on M5 to M7
+     - 231.8 to 276.4
+     - 173.5 to 205.8
+     - 140.6 to 166.4
+   * - ``dfi_clk``
+     - 1.25 ns
+     - local, south strip
+     - 80.8 to 98.0
+     - 59.8 to 70.8
+     - 47.4 to 55.2
+   * - ``pclk``
+     - 10 ns
+     - local, APB area
+     - 64.0 to 77.9
+     - 47.3 to 56.3
+     - 37.7 to 45.2
+
+Insertion delays are the timing models' shortest and longest clock tree paths
+from the pin to a register, for a rising edge with an ideal transition at the
+pin (the models give them against the transition). The SS model carries the
+5% on-chip variation. Sign-off measured a mean arrival of ``clk`` at the
+registers of 272 ps in run ``handoff1`` (``clock_latency_ns``), against the
+specification's cap of 350 ps, with 31 ps of skew.
+
+The home agent and the link layer share ``clk`` with the slice without
+synchronizers. The chip-level tree must therefore deliver ``clk`` to the
+slice's pin early by the slice's insertion delay, so that the slice's
+registers are clocked with the home agent's and the link layer's. Skew left
+between them comes out of the 500 ps and 680 ps budgets. ``dfi_clk`` and
+``pclk`` are asynchronous to ``clk`` and have their own short trees inside the
+block. ``dfi_clk`` must be balanced against the DRAM controller's registers in
+the same way.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, synchronized by two flops in
+the block and used synchronously, so its clock must run while it is asserted.
+No port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``rst_n``
+     - Core state is cleared and requests in flight are dropped without a
+       response. A sweep then writes every tag INVALID and every tree zero
+       (2,048 ``clk`` cycles). Both crossings are reset. The DRAM side drops
+       the commands that it has not sent, and keeps ``dc_cpl_ready`` high for
+       the completions of those that it has sent, which it discards. A command
+       already offered on ``dc_cmd_valid`` can still be taken up to seven
+       ``dfi_clk`` cycles after ``rst_n`` falls. The core then reloads its copy
+       of the configuration from the APB registers. The request ports stay not
+       ready until the sweep has ended, the DRAM side reports no command
+       outstanding and the copy has arrived.
+   * - ``dfi_rst_n``
+     - Both crossings are reset. Commands sent before the reset are taken as
+       lost, and every request that waits for one is answered ERROR with
+       cause 1. The request ports stay not ready until the DRAM side is out
+       of reset.
+   * - ``presetn``
+     - The APB registers return to their defaults and a transfer in progress
+       is dropped. Traffic goes on with the core's copy of the configuration.
+
+At power-up, all three clocks must run before any reset is released, and each
+reset must be held low for at least two edges of its own clock, which its
+synchronizer needs to pass it on. The request ports open only once all three
+resets are high, because the core needs its sweep, the DRAM side must be out of
+reset, and the configuration reload after a core reset needs ``pclk`` running
+and ``presetn`` high. A configuration write completes only when the core has
+taken it, so a write made while ``rst_n`` is low holds ``apb_pready`` low until
+the core has left reset. Software writes ``CARVE_BASE`` and ``CTRL`` once
+``STATUS.sweep_done`` and ``STATUS.dram_ready`` read 1. The request ports do
+not wait for that write, so the home agent must not send a request until
+software has written the configuration. After ``presetn`` alone, software
+writes the configuration again.
+
+With ``test_mode`` high each reset bypasses its synchronizer, and the domain is
+in reset at every clock edge at which its pin is low.
+
+Neighbours
+----------
+
+Requests, responses, commands and completions are valid/ready transfers. The
+sender holds valid and its data until the transfer, and the slice may drop a
+ready output at any edge.
+
+The home agent must:
+
+- send exactly one FILL for each MISS;
+- once it takes a RETRY for a line, send no further READ or WRITEBACK to that
+  line until every READ and WRITEBACK to it that it has sent is answered, and
+  then send the refused ones again, unchanged and in the order in which it
+  first sent them;
+- expect one response for each request, RETRY included, except for the
+  requests that a core reset drops.
+
+The link layer gets one response for each probe, with the same exception.
+Probes are never refused.
+
+A lookup enters only when its response queue has room, so a home agent or
+link layer that holds its response ready low stops its own requests. A DRAM
+completion is taken only when both response queues have room, so a held ready
+on one port can also delay the completions of the other port's requests. This
+rule is being changed so that an answer on one port never waits for the other
+port's ready, and the change will be given in :doc:`interface`.
+
+The DRAM controller must return exactly one completion for each command, in
+any order, with the command's ``tag``, also for commands taken before a core
+reset. At most 48 commands are outstanding.
+It must hold ``dc_cpl_valid`` and its data until ``dc_cpl_ready`` is high,
+which the slice lowers when its response queues or its tag write queue lack
+room.
+
+Test
+----
+
+Full scan uses eight chains, stitched by location. In shift mode the tester
+drives all three clock pins at 100 MHz with ``scan_en`` and ``test_mode``
+high, and holds the three resets high. In functional operation ``scan_en`` and
+``test_mode`` must be tied low. The scan flops have only an inverting output,
+so each flop inverts the data that it passes on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 5
+     - ``clk``
+     - 1,955, 1,956, 1,956, 1,955, 1,956, 1,956
+     - ``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[5]``, north
+   * - 6
+     - ``dfi_clk``
+     - 162
+     - ``scan_in[6]``, ``scan_out[6]``, south
+   * - 7
+     - ``pclk``
+     - 107
+     - ``scan_in[7]``, ``scan_out[7]``, north
+
+The longest chain takes 1,956 shift cycles, 19.6 us at 100 MHz.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, reached only through the
+M9 straps. Sign-off fed the grid at 30 points a rail on the M9 straps, 50 um
+apart, each where an M9 strap crosses an M8 strap of its rail. These stand for
+the assumed package bump pattern and are listed under ``[power]`` in
+``signoff/rac_slice.toml``. The drop below was computed with these points held
+at the supply, so the chip grid's own drop down to them adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Static drop
+     - Budget
+     - Run
+   * - ``VDD``
+     - 1.33% (9.3 mV)
+     - 2%
+     - ``handoff1``
+   * - ``VSS``
+     - 1.42% (9.9 mV)
+     - 2%
+     - ``handoff1``
+
+The drop was computed at the workload's power at the typical corner
+(76.5 mW), with 4 mW added for each 2048x39 SRAM and 1 mW for each other
+macro, so it is an estimate. In a hierarchy the drops of the levels add, so
+the 2% budget is shared between the chip grid down to the feed points and the
+block. The block leaves 0.58% of the supply on VSS and 0.67% on VDD to the
+levels above it.
+
+Views
+-----
+
+``make handoff`` builds every view into ``build/handoff/`` from the routed
+database, after bringing the flow up to date, and ``make signoff`` builds
+them too and checks them with ``checks/handoff_views.py`` (``make
+check-views``). The inputs are the flow's final results, each named by one
+make variable (``HANDOFF_ODB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and
+``HANDOFF_NETLIST``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Size in ``handoff1``
+   * - ``rac_slice.gds``
+     - layout merged with the kit's cells
+     - 108.6 MB
+   * - ``rac_slice.def``
+     - routed layout
+     - 100.7 MB
+   * - ``rac_slice.lef``
+     - abstract: outline, pins, M9 supply pins, obstructions
+     - 0.1 MB
+   * - ``rac_slice.v``, ``rac_slice_physical.v``
+     - netlist without and with fill, decap and tap cells
+     - 9.6 MB, 16.4 MB
+   * - ``lib/rac_slice_{SS,TT,FF}.lib``
+     - timing models of mode ``func``, one session a corner
+     - 1.3 MB each
+   * - ``spef/rac_slice_{SS,TT,FF}.spef``
+     - parasitics at each corner
+     - 117.4 MB each
+   * - ``sdc/rac_slice_{func,shift}_{SS,TT,FF}.sdc``
+     - constraints of each mode as sign-off reads them, port budgets included
+     - 0.27 MB each
+   * - ``tech_report.txt``
+     - every clock net above the final buffer level with its wiring per
+       layer, and every generated limit against the kit's
+     - 1.1 MB
+
+The parasitics are extracted by OpenRCX with the kit's rules, as sign-off
+extracts them, and their total capacitance equals sign-off's (90.62 pF over
+79,750 nets). The kit has one set of rules, so the three files hold the same
+values. The timing models are written from the committed constraints without
+their ``set_driving_cell`` lines, with the variables that sign-off sets for
+the corner. The SS model therefore includes the 5% on-chip variation and the
+aging derate on data cells, and the FF model has the fast corner's
+clock-to-output times. The chip level adds its own drivers.
+
+The SRAM and register-file views are typical only, and every corner times
+them with a 10% derate, so paths through the macros inside the block, the
+block's own slack and its minimum periods in the models are estimates. The
+GDS holds the macros as empty cells, so their layouts must be added at the
+chip level.
+
+Open points
+-----------
+
+- The views of run ``handoff1`` come from a rebuild of the signed-off flow
+  inputs. A whole ``make signoff`` was not run on that build. Only slack,
+  clocks, power and drop were judged on it.
+- The timing models cover mode ``func`` only. Shift timing at the scan ports
+  is given by the ``shift`` constraints alone.
+- The timing model writer leaves out path exceptions with ``-through`` or
+  ``-to``, so the models can be tighter than the block.
+- The rule on a held response ready is being changed, as noted above.
