@@ -141,3 +141,14 @@ beside this page.
      - 0
      - 10,847
      - :doc:`review`
+   * - handoff1
+     - ``425db4d``, flow inputs of ``review2``
+     - hand-off views, view check passes; partial sign-off (slack, clocks,
+       power, drop), pass
+     - +33.1
+     - 0
+     - +8.4
+     - 1 edge, one track over
+     -
+     -
+     - :doc:`handoff`
