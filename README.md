@@ -64,7 +64,8 @@ platform, Verilator, Yosys and OpenROAD.
 | `make ci` | the test command of every landing: the bench with mutants under sign-off, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check, and every own check on its bad inputs |
 | `make place` | synthesis and the flow through placement |
 | `make final` | the flow to the routed database, DEF and GDS |
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off and the own checks |
+| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off, the own checks, and the hand-off views with their check |
+| `make handoff` | the views for chip integration (GDS, DEF, LEF, Liberty, netlists, SPEF, SDC and the technology report) in `build/handoff/`; see [doc/integration.rst](doc/integration.rst) |
 | `make model` | the Murphi models of the protocol and the pipeline (needs rumur) |
 | `make bench-four-state` | every bench run in the four-state simulator |
 
