@@ -112,7 +112,7 @@ vt-mix-cases:
 		--log $(VT_DIR)/cases/slvt_heavy.log -- python3 checks/vt_mix.py --netlist tests/cases/vt_mix/slvt_heavy.v
 	@python3 checks/refuse.py --check vt-mix --case slvt_behind_ties --reason 'SLVT 3 of 8 logic cells' \
 		--log $(VT_DIR)/cases/slvt_behind_ties.log -- python3 checks/vt_mix.py --netlist tests/cases/vt_mix/slvt_behind_ties.v
-	@python3 checks/refuse.py --check vt-mix --case rvt_clock_buffer --reason 'clock cells not LVT' \
+	@python3 checks/refuse.py --check vt-mix --case rvt_clock_buffer --reason 'clock cells in RVT' \
 		--log $(VT_DIR)/cases/rvt_clock_buffer.log -- python3 checks/vt_mix.py --netlist tests/cases/vt_mix/rvt_clock_buffer.v
 
 # starting utilization and aspect, measured by the floorplan check

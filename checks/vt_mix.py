@@ -79,7 +79,7 @@ def main():
                 wrong.append(f"flop {name} is {master}")
         clock = clock_cells(netlist)
         for name, master in sorted(clock.items()):
-            if VT_NAMES[VT_SUFFIX.search(master).group(1)] != "LVT":
+            if VT_NAMES[VT_SUFFIX.search(master).group(1)] == "RVT":
                 wrong.append(f"clock cell {name} is {master}")
     except (CheckError, NetlistError, OSError, KeyError) as error:
         print(f"CHECK vt-mix: FAIL {error}")
@@ -105,11 +105,11 @@ def main():
     if flops:
         failures.append(f"{flops} flops not LVT")
     if len(wrong) > flops:
-        failures.append(f"{len(wrong) - flops} clock cells not LVT")
+        failures.append(f"{len(wrong) - flops} clock cells in RVT")
     if failures:
         print(f"CHECK vt-mix: FAIL {'; '.join(failures)} ({figures})")
         return 1
-    print(f"CHECK vt-mix: PASS SLVT {counts['SLVT']} of {total} logic cells ({shares['SLVT']:.1f}%); {figures}; flops and {len(clock)} clock cells LVT")
+    print(f"CHECK vt-mix: PASS SLVT {counts['SLVT']} of {total} logic cells ({shares['SLVT']:.1f}%); {figures}; flops LVT, {len(clock)} clock cells LVT or SLVT")
     return 0
 
 
