@@ -4,13 +4,15 @@ module rac_async_fifo #(
   parameter int WRITE_POINTER_DELAY_PS = 0
 ) (
   input  logic             write_clk,
-  input  logic             write_rst,
+  input  logic             write_hold,
+  input  logic             write_clear,
   input  logic             write_valid,
   output logic             write_ready,
   input  logic [WIDTH-1:0] write_data,
 
   input  logic             read_clk,
-  input  logic             read_rst,
+  input  logic             read_hold,
+  input  logic             read_clear,
   output logic             read_valid,
   input  logic             read_ready,
   output logic [WIDTH-1:0] read_data,
@@ -48,12 +50,15 @@ module rac_async_fifo #(
   logic                     read_pop;
 
   // write side
-  assign write_ready = ~write_rst & (write_gray != (read_gray_synced ^ WRAP_BITS));
+  // A held side keeps its pointer, so the other side never samples a reset in
+  // progress. The clear returns it to zero in one edge and must come only while
+  // the other side is held too and stays held until its synchronizer has settled.
+  assign write_ready = ~write_hold & (write_gray != (read_gray_synced ^ WRAP_BITS));
   assign write_push = write_valid & write_ready;
   assign write_binary_next = write_binary + 1'b1;
 
   always_ff @(posedge write_clk) begin
-    if (write_rst) begin
+    if (write_clear) begin
       write_binary <= '0;
       write_gray <= '0;
     end else if (write_push) begin
@@ -76,14 +81,14 @@ module rac_async_fifo #(
   );
 
   // read side
-  assign read_valid = ~read_rst & (read_gray != write_gray_synced);
+  assign read_valid = ~read_hold & (read_gray != write_gray_synced);
   assign read_pop = read_valid & read_ready;
   assign read_binary_next = read_binary + 1'b1;
   assign read_data = storage[read_binary[DEPTH_LOG2-1:0]];
   assign read_data_next = read_pop ? storage[read_binary_next[DEPTH_LOG2-1:0]] : read_data;
 
   always_ff @(posedge read_clk) begin
-    if (read_rst) begin
+    if (read_clear) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (read_pop) begin
@@ -110,13 +115,19 @@ module rac_async_fifo #(
   );
 
   // pointer checks
-  write_gray_one_bit: assert property (@(posedge write_clk) disable iff (write_rst !== 1'b0)
-    $onehot0(write_gray ^ $past(write_gray)));
-  read_gray_one_bit: assert property (@(posedge read_clk) disable iff (read_rst !== 1'b0)
-    $onehot0(read_gray ^ $past(read_gray)));
-  no_overflow: assert property (@(posedge write_clk) disable iff (write_rst !== 1'b0)
+  // Every edge is checked, the clear included. A pointer moves by one Gray step
+  // at most, or returns to zero while the side that samples it is held.
+  write_gray_step: assert property (@(posedge write_clk)
+    !$isunknown($past(write_gray)) |->
+      $onehot0(write_gray ^ $past(write_gray)) || (write_gray == '0 && $past(read_hold) === 1'b1));
+  read_gray_step: assert property (@(posedge read_clk)
+    !$isunknown($past(read_gray)) |->
+      $onehot0(read_gray ^ $past(read_gray)) || (read_gray == '0 && $past(write_hold) === 1'b1));
+  write_clear_held: assert property (@(posedge write_clk) write_clear === 1'b1 |-> write_hold === 1'b1);
+  read_clear_held: assert property (@(posedge read_clk) read_clear === 1'b1 |-> read_hold === 1'b1);
+  no_overflow: assert property (@(posedge write_clk) disable iff (write_hold !== 1'b0)
     (write_binary - gray_to_binary(read_gray_synced)) <= POINTER_WIDTH'(DEPTH));
-  no_underflow: assert property (@(posedge read_clk) disable iff (read_rst !== 1'b0)
+  no_underflow: assert property (@(posedge read_clk) disable iff (read_hold !== 1'b0)
     read_pop |-> (gray_to_binary(write_gray_synced) - read_binary) != '0);
 
 endmodule

@@ -33,6 +33,7 @@ module rac_dfi_bridge (
   logic core_request_echo;
   logic core_hold;
   logic core_half_rst;
+  logic core_pointer_clear;
   logic dfi_request_seen;
   logic dfi_request_previous;
   logic dfi_clear_seen;
@@ -40,6 +41,7 @@ module rac_dfi_bridge (
   logic dfi_request;
   logic dfi_request_echo;
   logic dfi_half_rst;
+  logic dfi_pointer_clear;
   logic dfi_active;
   logic dfi_clear;
   logic core_request_seen;
@@ -47,8 +49,8 @@ module rac_dfi_bridge (
 
   // reset handshake, core side
   // Each side keeps a request raised from its own reset until the other side
-  // has echoed it, and holds its half of both crossings in reset until the
-  // echo has fallen. The other side resets its half while it sees the request.
+  // has echoed it, and keeps its port closed until the echo has fallen. The
+  // other side closes its port while it sees the request.
   always_ff @(posedge clk) begin
     if (core_rst)
       core_request <= 1'b1;
@@ -57,6 +59,12 @@ module rac_dfi_bridge (
   end
 
   assign core_half_rst = core_rst | core_request | core_request_echo | dfi_request_seen;
+
+  // A reset would otherwise move the crossing pointers by several bits while
+  // the DRAM side still reads them. The core halves therefore hold their
+  // pointers until the echo or the DRAM side's request shows that side closed,
+  // and only then clear them.
+  assign core_pointer_clear = core_request_echo | dfi_request_seen;
 
   always_ff @(posedge clk) begin
     core_hold <= core_half_rst;
@@ -83,6 +91,7 @@ module rac_dfi_bridge (
   end
 
   assign dfi_half_rst = dfi_rst | dfi_request | dfi_request_echo | core_request_seen;
+  assign dfi_pointer_clear = dfi_request_echo | core_request_seen;
   assign dfi_active = ~dfi_half_rst & ~core_hold_seen;
 
   rac_sync #(
@@ -131,7 +140,7 @@ module rac_dfi_bridge (
   logic [COMMAND_BITS-1:0] command_data;
   logic                    command_take;
 
-  assign cmd_ready = dram_ready & command_space;
+  assign cmd_ready = command_space;
 
   // Simulation delays the write pointer by 291 ps, so that the bench times hits
   // as the worst silicon would: the constraints' 250 ps bound on its path and
@@ -144,12 +153,14 @@ module rac_dfi_bridge (
     .WRITE_POINTER_DELAY_PS(331)
   ) u_command_fifo (
     .write_clk  (clk),
-    .write_rst  (core_half_rst),
-    .write_valid(cmd_valid & dram_ready),
+    .write_hold (~dram_ready),
+    .write_clear(core_pointer_clear),
+    .write_valid(cmd_valid),
     .write_ready(command_space),
     .write_data (cmd_data[COMMAND_BITS-1:0]),
     .read_clk   (dfi_clk),
-    .read_rst   (dfi_half_rst),
+    .read_hold  (~dfi_active),
+    .read_clear (dfi_pointer_clear),
     .read_valid    (command_available),
     .read_ready    (command_take),
     /* verilator lint_off PINCONNECTEMPTY */
@@ -164,7 +175,7 @@ module rac_dfi_bridge (
   // the head at every edge but while a command waits for ready, so it holds the
   // word from the edge at which its pointer shows, a cycle after the first
   // stage took it. Loads while the crossing is empty are never used.
-  assign dc_cmd_valid = command_available & dfi_active & ~draining;
+  assign dc_cmd_valid = command_available & ~draining;
   assign command_take = dc_cmd_valid & dc_cmd_ready;
 
   always_ff @(posedge dfi_clk) begin
@@ -212,12 +223,14 @@ module rac_dfi_bridge (
     .DEPTH_LOG2(3)
   ) u_completion_fifo (
     .write_clk  (dfi_clk),
-    .write_rst  (dfi_half_rst),
-    .write_valid(capture_valid & dfi_active),
+    .write_hold (~dfi_active),
+    .write_clear(dfi_pointer_clear),
+    .write_valid(capture_valid),
     .write_ready(completion_space),
     .write_data (capture_data),
     .read_clk   (clk),
-    .read_rst   (core_half_rst),
+    .read_hold  (~dram_ready),
+    .read_clear (core_pointer_clear),
     .read_valid    (completion_available),
     .read_ready    (cpl_ready),
     .read_data     (completion_head),
