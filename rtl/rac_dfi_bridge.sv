@@ -142,11 +142,12 @@ module rac_dfi_bridge (
 
   assign cmd_ready = command_space;
 
-  // Simulation delays the write pointer by 291 ps, so that the bench times hits
-  // as the worst silicon would: the constraints' 250 ps bound on its path and
+  // Simulation delays the write pointer by 331 ps, so that the bench times hits
+  // as the worst silicon would: the constraints' 250 ps bound on its path,
   // 41 ps of setup for the first stage (SDFHx1_ASAP7_75t_L after scan insertion,
   // the worst in the tightened kit's SS SEQ LVT Liberty for data transitions up
-  // to 100 ps and clock transitions up to 60 ps).
+  // to 100 ps and clock transitions up to 60 ps) and the 40 ps setup uncertainty
+  // of dfi_clk.
   rac_async_fifo #(
     .WIDTH                 (COMMAND_BITS),
     .DEPTH_LOG2            (3),
