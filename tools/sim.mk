@@ -20,7 +20,7 @@ bench-four-state:
 		fi; \
 	done; exit $$failed
 
-# the bench's own four-state check must refuse its bad input
+# the bench's own four-state check and the crossing pointer check must refuse their bad inputs
 bench-four-state-cases:
 	@mkdir -p $(POPPY_DIR)/cases
 	@log=$(POPPY_DIR)/cases/command_word_x.log; \
@@ -30,4 +30,12 @@ bench-four-state-cases:
 		echo "poppy case command_word_x: refused as expected"; \
 	else \
 		echo "poppy case command_word_x: not refused ($$log)"; exit 1; \
+	fi
+	@log=$(POPPY_DIR)/cases/pointer_clear_early.log; \
+	poppy sim -f tb/files.f tests/cases/bench/pointer_clear_early.sv --top rac_slice_tb --top pointer_clear_early --seed 1 \
+		--timescale 1ns/1ps --threads $(POPPY_THREADS) --cache $(POPPY_DIR)/cache +test=reset_core +period_ns=1.25 > $$log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q 'u_command_fifo.write_gray_step' $$log; then \
+		echo "poppy case pointer_clear_early: refused as expected"; \
+	else \
+		echo "poppy case pointer_clear_early: not refused ($$log)"; exit 1; \
 	fi
