@@ -63,7 +63,8 @@ last column names the bench run and case, model or flow run that covers it.
        DFI half runs on. The DFI side then issues stale commands, and stale
        completions reach the cleared pending table.
      - serious
-     - A reset of either side resets both crossings as a whole. The DFI side
+     - A reset of either side empties both crossings, each side keeping its
+       Gray pointers until the other side is closed. The DFI side
        drops unissued commands, keeps its count of issued ones and discards
        their completions. Requests are accepted only after it reports none
        outstanding.

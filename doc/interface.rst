@@ -581,6 +581,9 @@ command is never sent out of reset logic.
        command for later. Commands that entered the crossing or the DRAM command
        queue before that cycle are taken as lost, and every entry waiting for
        one of them retires, answering its request ERROR with cause 1. A lost read of a DIRTY victim sets ``ERR_STATUS.data_loss``.
+       A completion that the DRAM controller handed over shortly before
+       ``dfi_rst_n`` fell can complete its command normally, if the core takes
+       it before that cycle, or be lost with it.
        Frames reserved for fills are written INVALID, and their entries go on
        waiting for their FILLs. The request ports stay not ready until the DRAM
        side is out of reset.

@@ -589,10 +589,29 @@ led to the first four (:doc:`models`).
 - The reset synchronizer is two plain flops on the pin, so both edges of a
   reset take two clock edges. Its test-mode bypass is one instantiated AO22, so
   that test_mode low blocks the pin in every netlist.
-- A reset of either side of the DRAM crossing raises a request that holds both
-  halves in reset until the other side's echo falls. A port opens only when the
-  other side's hold is seen low. The outstanding-command counter (7 bits) is
-  cleared by ``dfi_rst_n`` alone.
+- A reset of either side of the DRAM crossing raises a request level that
+  stays up until the other side echoes it. A side closes its port while its own
+  request or echo is up or while it sees the other side's request, and opens it
+  only once it also sees the other side's hold low. The outstanding-command
+  counter (7 bits) is cleared by ``dfi_rst_n`` alone.
+- A side in reset blocks its writes and reads of both crossings and keeps their
+  Gray pointers. It clears them only while its echo, or the other side's
+  request, shows the other side closed, so a pointer never moves by more than
+  one bit while the other side can still act on it. The side that sees the
+  request clears at once, because the requesting side stays closed at least
+  until its echo has fallen again. After the requesting side clears, the other
+  side stays closed while its copy of the request falls (two stages), the echo
+  falls (two stages), and the requesting side's hold register and its copy
+  follow (one edge and two stages). That is at least four of its own edges and
+  three of the other clock's, against the three edges that its pointer
+  synchronizer needs to settle.
+- A core reset leaves the DRAM side reading the command crossing until it sees
+  ``core_request``, so commands written before ``core_rst`` can still be sent.
+  ``core_request`` is set at most three ``clk`` periods after ``rst_n`` falls,
+  or four where the first synchronizer stage resolves late, and the DRAM side
+  sees it two or three ``dfi_clk`` edges later. The last command can thus be
+  taken 8.75 ns (seven ``dfi_clk`` cycles) after ``rst_n`` falls, the window
+  that the interface gives.
 - Only command bits 47 to 0 and completion bits 6 to 0 cross the clock domains.
 - Counters, status and the configuration copy move between ``pclk`` and
   ``clk`` under request and acknowledge levels through ``rac_sync``, with the
@@ -624,3 +643,7 @@ answers and deadlock the system. A review of both changes then took FILLs and
 hand-overs off the response credit, because a held ready could still keep a
 FILL or a replay from the lookup stage, and added the age turn, because a tag
 write queue that never empties could hold probes and replays off P0.
+A four-state run of ``2ef447e`` with a core reset showed that a reset cleared
+its side's crossing pointers at once, a change of several bits while the other
+side still sampled them, so each side now keeps its pointers until the other
+side is closed.

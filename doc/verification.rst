@@ -417,26 +417,41 @@ the DRAM side into reset. That happens two ``dfi_clk`` stages after
 reset, so a command that was still in the crossing when ``rst_n`` fell was
 offered and taken about four ``dfi_clk`` cycles later.
 
-The current RTL can still do it. ``dc_cmd_valid`` is ``command_available &
-dfi_active & ~draining``, and the read half of the command crossing leaves the
-port only when ``core_request_seen`` resets it. With ``+test=reset_core
-+seed=1 +dfi_phase_ps=0`` in the four-state simulator, and ``+test=reset_core
-+seed=2 +dfi_phase_ps=0`` in Verilator, the run fails with ``DRAM command
-before any new request after the core reset``: the core wrote a command in
-its last cycle before ``core_rst``, its write pointer returned to zero at the
-next edge, and the DRAM side saw the advanced pointer for one edge before its
-own reset, offered the word and had it taken 6.3 ns after ``rst_n`` fell. The
-interface lets only a command already offered when ``rst_n`` falls be taken
-later. Two changes are needed. The interface must let any command offered up
-to seven ``dfi_clk`` cycles after ``rst_n`` falls count as sent, since the DRAM
-side cannot learn of the reset sooner, and the bench must then accept it. The
-bridge must also stop resetting the write pointer of the command crossing
-while the read half still runs: the pointer then steps back by more than one
-Gray code, and in silicon its synchronizer and that of ``core_request`` can
-resolve on different edges, so the read half can offer a word behind its read
-pointer, a command already sent or storage not written since power-up. The
-write half should instead hold its pointer, with writes blocked, until
-``core_request_echo`` shows the read half in reset. The RTL was not changed.
+The RTL at ``da248be`` could still do it. ``dc_cmd_valid`` was
+``command_available & dfi_active & ~draining``, and the read half of the
+command crossing left the port only when ``core_request_seen`` reset it. With
+``+test=reset_core +seed=1 +dfi_phase_ps=0`` in the four-state simulator, and
+``+test=reset_core +seed=2 +dfi_phase_ps=0`` in Verilator on older RTL, the run
+failed with ``DRAM command before any new request after the core reset``: the
+core wrote a command in its last cycle before ``core_rst``, its write pointer
+returned to zero at the next edge, and the DRAM side saw the advanced pointer
+for one edge before its own reset, offered the word and had it taken 6.3 ns
+after ``rst_n`` fell. The interface now lets any command offered up to seven
+``dfi_clk`` cycles after ``rst_n`` falls count as sent, since the DRAM side
+cannot learn of the reset sooner, and the bench must accept it.
+
+The bridge also reset the write pointer of the command crossing while the
+read half still ran. The pointer then stepped back by more than one Gray code,
+and in silicon its synchronizer and that of ``core_request`` can resolve on
+different edges, so the read half could offer a word behind its read pointer,
+a command already sent or storage not written since power-up. The completion
+crossing had the same fault on a DRAM-side reset. Each side of both crossings
+now keeps its pointers, with writes and reads blocked, until the other side is
+seen closed, and ``rac_async_fifo`` asserts at every edge, reset included, that
+a pointer changes by at most one bit or returns to zero while the side that
+samples it is held. ``tests/cases/bench/pointer_clear_early.sv`` clears the
+command write pointer as soon as the core side closes, and the four-state run
+of ``test=reset_core`` then fails that assertion at six core resets.
+
+After that change the four-state run of ``test=reset_core`` (seed 1) still
+fails on a command with known data that the core wrote before ``rst_n`` fell
+and the DRAM controller took 5.3 ns after it, inside the seven ``dfi_clk``
+cycles that the interface allows. The bench reports commands from four ``clk``
+cycles after ``rst_n`` falls, so the run fails on that window alone. Verilator
+runs of ``test=reset_core`` at ``dfi_clk`` phase 0 with seeds 4 to 6 fail the
+same way (5.0 ns after ``rst_n`` fell), and fail alike on the RTL before the
+change. Seed 5 also reports a MISS that names an entry still waiting for
+another fill, on both RTLs, which has not been explained.
 
 The scoreboard follows a victim choice while frames are being freed only at
 its two extremes, every recently freed frame still reserved or none. A miss
