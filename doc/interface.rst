@@ -340,11 +340,16 @@ Order and hazards
 -----------------
 
 The home-agent queue and the probe queue are each served in order. The order
-between a request and a probe that arrive together is free, with one bound: a
-home-agent request that loses the lookup stage once, and is held by no hazard,
-wins it in the next cycle, so a stream of probes or replays delays it by one
-cycle at most. From the lookup
-stage on, these rules hold:
+between a request and a probe that arrive together is free, with these bounds.
+A home-agent request at the head of its queue that is held by no hazard takes
+the lookup stage ahead of probes, replays and tag writes, so it is never
+delayed by them. After a probe, replay or tag write has lost the stage to a
+home-agent request, ``ha_req_ready`` is low in the next cycle. A probe held by
+no hazard, with no tag write or replay waiting ahead of it, is therefore looked
+up at most five cycles after it first lost the stage, or six when the DRAM
+command queue takes its turn. That turn holds ``ha_req_ready`` low for one
+cycle and leaves the lookup stage empty in the next.
+From the lookup stage on, these rules hold:
 
 - Requests and probes to one line are looked up, answered and given DRAM
   commands in the order in which they reached the lookup stage. One that finds
@@ -640,13 +645,18 @@ Performance
 
 The slice takes one lookup per cycle. On the workload below it retires at least
 600 requests per thousand ``clk`` cycles (``bench_retired_per_kcycle``), counting
-every response except RETRY. A READ hit that waits for no hazard raises
-``dc_cmd_valid`` for its command at most eight ``clk`` cycles after the
-handshake, whether it wins the lookup stage at once or loses it once to a tag
-write, a replay or a probe (``bench_hit_command_cycles``, the longest over both
-kinds of hit and every phase of ``dfi_clk``, measured in ``clk`` periods from
-the handshake edge to the first ``dfi_clk`` edge with ``dc_cmd_valid`` high for
-that command).
+every response except RETRY.
+
+A READ hit raises ``dc_cmd_valid`` for its command at most eight ``clk`` cycles
+after its handshake, at every phase of ``dfi_clk``, when all of these hold:
+every earlier request has left the home-agent queue at the handshake, no set
+or line hazard holds it, its response queue and the tag write queue have room
+for it, and the command crossing has room (``dc_cmd_ready`` has not held it
+full). Probes, replays and tag writes that arrive meanwhile do not delay it,
+and hits with a corrected tag error are included. The latency is measured in
+``clk`` periods from the handshake edge to the first ``dfi_clk`` edge with
+``dc_cmd_valid`` high for that command (``bench_hit_command_cycles``, the
+longest over the bench's hit cases and every phase of ``dfi_clk``).
 
 The workload is READs of which 70% hit, FILLs sent 40 cycles after each MISS
 (the fill delay T), probes at 5% of requests, and a DRAM controller that

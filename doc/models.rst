@@ -141,10 +141,13 @@ bypasses are those of the specification and no others:
    cycle before. A FILL that finds its miss waiting proceeds as owner.
 #. Set hazard against P1 to P4 and the tag write queue. A lookup refused at P0
    goes on to P4, where its RETRY is queued, and holds its set until then.
-#. Tag writes take the lookup slot and win it, except that a home-agent request
-   that lost P0 once wins the next cycle.
-#. Owner hand-over through a replay read and the replay queue, ahead of probes
-   and new requests.
+#. Tag writes take the lookup slot. A home-agent request wins it, then the tag
+   write queue, then replays, then probes. With a tag write queue of one entry,
+   the room rule grants a lookup only while that queue is empty. After a replay
+   or probe has lost the slot to the home agent, the home agent offers nothing
+   until the next cycle.
+#. Owner hand-over through a replay read and the replay queue, ahead of
+   probes.
 #. The deferral write has the deferred-queue port, and a replay read waits.
 #. RETRY for a READ or WRITEBACK without two spare entries, without a deferred
    slot when it must wait, or without an eligible victim. A spare entry is a
@@ -240,6 +243,8 @@ What the models leave out
   otherwise never defer one.
 - Queue depths of the RTL. Input queues hold one request, the tag write queue
   one write.
+- The DRAM command queue's turn at the crossing, a cycle in which P0 grants no
+  lookup. In the models a DRAM command is outstanding as soon as it is sent.
 - Eight-way tree pseudo-LRU. The pipeline model has one tree bit per set.
 - Fairness. The liveness property asks that the tables can drain, not that every
   request is served, so a request that is answered RETRY again and again is not
@@ -277,7 +282,7 @@ specification. Traces of the failing runs are kept under ``build/model/``.
        frame unless the line left it (a victim read or an INVALIDATE).
      - Counterexamples 4 and 5.
    * - A P0 candidate held by the set hazard is skipped by the arbiter, also when
-       it is a home-agent request that lost P0 once.
+       it is the home-agent request, which otherwise wins P0.
      - Counterexample 7.
    * - A DRAM completion that needs a tag write waits while the tag write queue
        is full. A tag write from P4 has priority.

@@ -81,9 +81,9 @@ write queue.
      - handshake; the request is written into its input queue
    * - 1
      - P0 check
-     - arbitration (tag write queue, owner replays, probes, home-agent
-       requests), pending CAM, hazard checks, entry allocation; tag and PLRU
-       read addresses reach the macros
+     - arbitration (home-agent requests, then the tag write queue, owner
+       replays and probes), pending CAM, hazard checks, entry allocation; tag
+       and PLRU read addresses reach the macros
    * - 2
      - P1 read
      - tag SRAMs and PLRU read; read data captured in ``rac_tag_way`` flops;
@@ -113,12 +113,26 @@ The pipeline has these stalls and bypasses and no others:
 #. Set hazard. P0 holds a lookup whose set equals that of an older lookup in P1
    to P4, one answered RETRY included, or of an entry in the tag write queue. Two misses never choose one
    frame, and tag data is never forwarded.
-#. Tag port. Tag writes use the lookup slot, and the arbiter grants the tag
-   write queue when it is not empty. A home-agent request that has lost P0 once
-   wins it in the next cycle.
+#. Tag port. Tag writes use the lookup slot. The head of the home-agent queue
+   wins P0 whenever it is eligible, that is, held by no set hazard and with
+   room for its response and its tag writes. The tag write queue, then owner
+   replays, then probes take P0 in a cycle without an eligible home-agent
+   request. In the cycle after one of them has lost P0 to a home-agent request,
+   ``ha_req_ready`` is low, so the home-agent queue drains. Because the queue
+   holds four requests, the first of the others in that order takes P0 at most
+   five cycles after it first lost it, or six when a command-queue turn (below)
+   falls in between, as long as it stays eligible.
 #. Owner hand-over. An entry that retires with waiters passes to the head
-   waiter, which re-enters P0 as owner ahead of new requests. The entry is freed
-   when its list is empty.
+   waiter, which re-enters P0 from the replay queue as owner. New requests to
+   its line meet the line hazard and wait behind it. The entry is freed when its
+   list is empty.
+#. Command-queue turn. A P3 hit command always takes the crossing when the
+   crossing has room, and the command queue writes it only in cycles without
+   one. After the queue's head has lost the crossing to hit commands in four
+   cycles, ``ha_req_ready`` is held low for one cycle and P0 then grants no
+   lookup for one cycle (a tag write may still take it). Three cycles later P3
+   holds no hit command and the head enters the crossing. The head therefore
+   loses the crossing in at most nine cycles while the crossing has room.
 #. Deferred-queue port. Links and the free list are flops, and the SRAMs hold
    only the waiting requests. A deferral write has the SRAM port, and a replay
    read waits for the next cycle without one.
@@ -159,23 +173,44 @@ throughput.
 Hit latency
 -----------
 
-A READ hit that wins P0 in the cycle after its handshake writes its command into
-the crossing at the end of P3, four cycles after the handshake, together with
-the Gray write pointer. The first ``dfi_clk`` synchronizer stage takes the
-pointer at the next ``dfi_clk`` edge after it arrives, and the second stage one
-edge later. ``dc_cmd_valid`` follows the second stage through the pointer
-compare, with no register of its own, and the DRAM controller samples it at the
-edge after that. The command word comes from a register that loads the head of
-the crossing at every edge but while a command waits for ready, so it holds the
-word from the edge at which its pointer shows. Over all phases of ``dfi_clk`` the command is seen 6.0 to 7.0 cycles
-after the handshake, plus the pointer's flight time from its flop in the spine
-to the first stage in the south strip. A home-agent request that has lost P0
-once wins it in the next cycle, which adds one cycle, so such a hit is seen 7.0
-to 8.0 cycles after the handshake plus the flight time. The bound of eight
-cycles is therefore met at every phase in simulation, and in silicon at every
-phase but those within the flight time of the worst one, for a hit that lost
-P0 once. The bench prints ``hit_command_cycles`` as the longest latency of
-idle hits and of hits that lost P0 once, over ``dfi_clk`` phases.
+A READ hit becomes the head of the home-agent queue at its handshake when
+every earlier request has left the queue by that edge. Because an eligible
+home-agent request always wins P0, it is looked up in the next cycle. The
+command-queue turn leaves P0 empty only after a cycle with ``ha_req_ready``
+low, so it never delays such a hit. The hit writes its command into the crossing at the end of P3, four cycles after the
+handshake, together with the Gray write pointer. The pointer then travels from
+its flop in the spine to the first ``dfi_clk`` synchronizer stage in the south
+strip. The constraints bound that path to 250 ps, and the stage (``SDFHx1``
+after scan insertion) needs at most 41 ps of setup at SS with data transitions
+up to 100 ps and clock transitions up to 60 ps. The first stage therefore takes
+the pointer at the first ``dfi_clk`` edge that comes at least 291 ps
+(0.23 cycles) after the write, and the second stage one edge later.
+``dc_cmd_valid`` follows the second stage through the pointer compare, with no
+register of its own, and the DRAM controller samples it at the edge after that.
+The command word comes from a register that loads the head of the crossing at
+every edge but while a command waits for ready, so it holds the word from the
+edge at which its pointer shows.
+
+Over all phases of ``dfi_clk`` the command is thus seen 6.23 to 7.23 cycles
+after the handshake, which leaves 0.77 cycles (960 ps) of the eight-cycle
+bound. On the routed layout the flight is 117 ps, so the range in silicon lies
+below this one. The simulation delays the pointer into the first stage by the
+full 291 ps, so the bench measures the bounded case.
+
+The bound covers every READ hit, corrected hits included, for which all of the
+following hold:
+
+- every earlier request has left the home-agent queue at its handshake;
+- its set and line are free of hazards, so it is neither held in P0 nor
+  deferred;
+- its response queue and the tag write queue have room for it in the cycle
+  after the handshake;
+- the crossing has room for its command at the end of P3, that is, the DRAM
+  controller has not held ``dc_cmd_ready`` low long enough to fill it.
+
+A request that the home agent offers while ``ha_req_ready`` is low is not taken
+yet, and its latency counts from the handshake. Hits that miss any of these
+conditions wait for the condition and are not bounded.
 
 Clocks, resets and modes
 ------------------------
@@ -359,9 +394,11 @@ led to the first four (:doc:`models`).
   hold their ready low when a response queue or the tag write queue lacks
   room.
 - Hit commands (READ hit, WRITEBACK hit write, DIRTY probe read) enter the
-  crossing from P3. All other commands come from a wanted bit per entry, lowest
-  entry first, through a two-entry queue that wins the crossing after losing to
-  a hit once.
+  crossing from P3 and never lose it while it has room. A hit command that
+  finds the crossing full sets its entry's wanted bit instead. All other
+  commands come from a wanted bit per entry, lowest entry first, through a
+  two-entry queue that writes the crossing in cycles without a hit command and
+  gets a turn of its own after losing four cycles.
 - A lookup leaves out the ways that other entries reserve when it checks for
   errors, because the owner's tag write may already be queued behind it. A
   completion's tag write always goes to its own entry's reserved frame, so the
@@ -408,4 +445,7 @@ asked for (the reset bypass cell, from the crossing check). From that commit on,
 CI also runs coverage, and an RTL change needs a reason from a report, a review
 or a failing test. The second review of the plan (R10 to R15 in
 :doc:`design_review`) changed it at ``35b36bf``, ``057334b``, ``895a0cc`` and
-``33cc324``, and a four-state run changed one assertion at ``81b8565``.
+``33cc324``, and a four-state run changed one assertion at ``81b8565``. The
+hit bound had no margin once the Gray pointer's flight time was counted, so the
+lookup arbitration, the command queue's access to the crossing and the
+pointer's timing bound were changed to give it one.
