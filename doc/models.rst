@@ -167,9 +167,10 @@ requests, in which two lookups to different sets are in flight at once.
 Runs
 ----
 
-Figures from ``make model`` on four threads. Each time is the whole run of the
-verifier, of which the liveness proof takes most (the base pipeline size is
-explored in 19 s). ``make model`` took 7 min in all, compilation included.
+Figures from ``make model MODEL_THREADS=3``, with the home-agent-first
+arbitration. Each time is the whole run of the verifier, of which the liveness
+proof takes most (the base pipeline size is explored in 20 s). ``make model``
+took 6 min in all, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -182,31 +183,31 @@ explored in 19 s). ``make model`` took 7 min in all, compilation included.
    * - messages
      - 1,543,893
      - 5,207,365
-     - 54 s
+     - 52 s
      - pass
    * - pipeline
-     - 2,667,131
-     - 6,364,605
-     - 98 s
+     - 2,415,129
+     - 5,946,699
+     - 76 s
      - pass
    * - pipeline, three entries
-     - 4,201,447
-     - 8,893,373
-     - 162 s
+     - 3,913,634
+     - 8,477,255
+     - 134 s
      - pass
    * - pipeline, two sets
-     - 502,077
-     - 1,050,214
-     - 16 s
+     - 472,973
+     - 1,008,814
+     - 12 s
      - pass
    * - messages, no line refusal
-     - 3,128
-     - 6,259
+     - 11,106
+     - 23,377
      - 0 s
      - order error, as required
    * - pipeline, no line refusal
-     - 30,368
-     - 61,175
+     - 15,772
+     - 30,100
      - 0 s
      - order error, as required
 

@@ -103,7 +103,7 @@ var
 
   ha_valid: boolean;
   ha_req: Request;
-  ha_lost: boolean;
+  ha_held: boolean;
   ll_valid: boolean;
   ll_req: Request;
   replay_valid: boolean;
@@ -715,7 +715,7 @@ begin
   undefine twq_state;
   ha_valid := false;
   undefine ha_req;
-  ha_lost := false;
+  ha_held := false;
   ll_valid := false;
   undefine ll_req;
   replay_valid := false;
@@ -759,7 +759,7 @@ end;
 
 ruleset l: Line; op: Op do
   rule "home agent offers READ or WRITEBACK"
-    (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & !ha_valid &
+    (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & !ha_valid & !ha_held &
     !held[l] & to_resend(l) = REQUESTS
   ==>
   begin
@@ -788,14 +788,14 @@ end;
 -- refused requests go again in the order first sent, once every request to the line is answered
 ruleset l: Line do
   rule "home agent offers a refused request again"
-    !held[l] & to_resend(l) != REQUESTS & !ha_valid
+    !held[l] & to_resend(l) != REQUESTS & !ha_valid & !ha_held
   ==>
   begin
     send(to_resend(l));
   end;
 
   rule "home agent offers FILL"
-    fill_owed[l] & !ha_valid
+    fill_owed[l] & !ha_valid & !ha_held
   ==>
   begin
     fill_owed[l] := false;
@@ -884,64 +884,61 @@ begin
   if !stage_valid[3] then undefine stage[3]; endif;
   if !stage_valid[2] then undefine stage[2]; endif;
 
-  -- P0 arbitration: tag write queue, replays, probes, home agent, except that a home-agent
-  -- request that lost once goes first; a request on a busy set is not a candidate
-  ha_ok := ha_valid;
+  -- P0 arbitration: the home agent first, then the tag write queue, replays and probes. A request
+  -- on a busy set is not a candidate, and with a one-entry tag write queue the room rule admits a
+  -- lookup only while that queue is empty. The home agent's ready falls after another source lost.
+  ha_ok := ha_valid & !twq_valid;
   if ha_ok then ha_ok := !set_busy(set_of(ha_req.line)); endif;
-  ll_ok := ll_valid;
+  ll_ok := ll_valid & !twq_valid;
   if ll_ok then ll_ok := !set_busy(set_of(ll_req.line)); endif;
-  rp_ok := replay_valid;
+  rp_ok := replay_valid & !twq_valid;
   if rp_ok then rp_ok := !set_busy(set_of(pend[replay_entry].line)); endif;
 
-  if ha_ok & ha_lost then
+  ha_held := false;
+  if ha_ok then
     r := ha_req;
     granted := enter(r, x, port);
     if granted then
       ha_valid := false;
       undefine ha_req;
-      ha_lost := false;
-    endif;
-  elsif twq_valid then
-    tag_line[twq_frame] := twq_line;
-    tag_state[twq_frame] := twq_state;
-    twq_valid := false;
-    undefine twq_frame;
-    undefine twq_line;
-    undefine twq_state;
-    granted := true;
-  elsif rp_ok then
-    e := replay_entry;
-    pend[e].job := LOOKUP;
-    x.line := pend[e].line;
-    x.entry := e;
-    x.refused := false;
-    -- a replayed READ or WRITEBACK needs a spare entry for a possible dirty victim, and is refused
-    -- behind a refused owner
-    if pend[e].owner.op = READ | pend[e].owner.op = WRITEBACK then
-      if (LINE_REFUSAL & pend[e].refusing) | spare_entries() < 1 then
-        cover "waiter refused behind a refused owner" pend[e].refusing;
-        x.refused := true;
-      endif;
-    endif;
-    replay_valid := false;
-    undefine replay_entry;
-    granted := true;
-  elsif ll_ok then
-    r := ll_req;
-    if enter(r, x, port) then
-      ll_valid := false;
-      undefine ll_req;
-    endif;
-    granted := true;
-  elsif ha_ok then
-    r := ha_req;
-    granted := enter(r, x, port);
-    if granted then
-      ha_valid := false;
-      undefine ha_req;
+      ha_held := twq_valid | rp_ok | ll_ok;
     endif;
   endif;
-  if ha_valid & ha_ok & granted then ha_lost := true; endif;
+  if !granted then
+    if twq_valid then
+      tag_line[twq_frame] := twq_line;
+      tag_state[twq_frame] := twq_state;
+      twq_valid := false;
+      undefine twq_frame;
+      undefine twq_line;
+      undefine twq_state;
+      granted := true;
+    elsif rp_ok then
+      e := replay_entry;
+      pend[e].job := LOOKUP;
+      x.line := pend[e].line;
+      x.entry := e;
+      x.refused := false;
+      -- a replayed READ or WRITEBACK needs a spare entry for a possible dirty victim, and is
+      -- refused behind a refused owner
+      if pend[e].owner.op = READ | pend[e].owner.op = WRITEBACK then
+        if (LINE_REFUSAL & pend[e].refusing) | spare_entries() < 1 then
+          cover "waiter refused behind a refused owner" pend[e].refusing;
+          x.refused := true;
+        endif;
+      endif;
+      replay_valid := false;
+      undefine replay_entry;
+      granted := true;
+    elsif ll_ok then
+      r := ll_req;
+      if enter(r, x, port) then
+        ll_valid := false;
+        undefine ll_req;
+      endif;
+      granted := true;
+    endif;
+  endif;
 
   if !isundefined(x.line) then
     stage_valid[1] := true;

@@ -491,6 +491,7 @@ class Workload:
         self.tag_writes = collections.deque()
         self.timed = collections.defaultdict(list)
         self.busy_sets = collections.deque([None] * 4)
+        self.home_held = False
         self.resident = []
         self.next_tag = 1
         self.lookups = 0
@@ -515,7 +516,7 @@ class Workload:
         return (tag << SET_BITS) | self.random.randrange(self.model.sets)
 
     def offer(self):
-        if len(self.ha_queue) >= 4:
+        if len(self.ha_queue) >= 4 or self.home_held:
             return
         if self.offered is not None and self.random.random() >= self.offered:
             return
@@ -559,40 +560,47 @@ class Workload:
 
         busy = set(s for s in self.busy_sets if s is not None) | set(self.tag_writes)
         granted = None
-        if self.tag_writes:
+        others_waiting = False
+        home_eligible = bool(self.ha_queue) and self.model.split(self.ha_queue[0][1])[0] not in busy
+
+        # an eligible home-agent head goes first, and the others take a cycle without one
+        if home_eligible:
+            op, line = self.ha_queue.popleft()
+            set_index = self.model.split(line)[0]
+            granted = set_index
+            self.lookups += 1
+            events = self.model.request(op, line, 0, HA)
+            if op == READ:
+                for body in responses(events):
+                    if body["status"] == MISS and body.get("victim_valid"):
+                        victim = (body["victim_tag"] << SET_BITS) | (line & (self.model.sets - 1))
+                        self.evict(victim, line)
+            self.handle(events, HIT_COMMAND_STAGE)
+            others_waiting = bool(self.tag_writes) or bool(self.ll_queue) or bool(self.model.replays)
+        elif self.tag_writes:
             granted = self.tag_writes.popleft()
             self.writes += 1
-        elif self.model.replays:
-            number = self.model.replays[0]
-            set_index = self.model.split(self.model.pending[number].line)[0]
-            if set_index not in busy:
-                self.lookups += 1
-                granted = set_index
-                self.handle(self.model.replay(), HIT_COMMAND_STAGE)
-        if granted is None and self.ll_queue:
-            op, line = self.ll_queue[0]
-            set_index = self.model.split(line)[0]
-            if set_index not in busy:
-                events = self.model.request(op, line, 0, LL)
-                granted = set_index
-                self.lookups += 1
-                if events is not None:
-                    self.ll_queue.popleft()
-                    self.handle(events, HIT_COMMAND_STAGE)
-        if granted is None and self.ha_queue:
-            op, line = self.ha_queue[0]
-            set_index = self.model.split(line)[0]
-            if set_index not in busy:
-                self.ha_queue.popleft()
-                granted = set_index
-                self.lookups += 1
-                events = self.model.request(op, line, 0, HA)
-                if op == READ:
-                    for body in responses(events):
-                        if body["status"] == MISS and body.get("victim_valid"):
-                            victim = (body["victim_tag"] << SET_BITS) | (line & (self.model.sets - 1))
-                            self.evict(victim, line)
-                self.handle(events, HIT_COMMAND_STAGE)
+        else:
+            if self.model.replays:
+                number = self.model.replays[0]
+                set_index = self.model.split(self.model.pending[number].line)[0]
+                if set_index not in busy:
+                    self.lookups += 1
+                    granted = set_index
+                    self.handle(self.model.replay(), HIT_COMMAND_STAGE)
+            if granted is None and self.ll_queue:
+                op, line = self.ll_queue[0]
+                set_index = self.model.split(line)[0]
+                if set_index not in busy:
+                    events = self.model.request(op, line, 0, LL)
+                    granted = set_index
+                    self.lookups += 1
+                    if events is not None:
+                        self.ll_queue.popleft()
+                        self.handle(events, HIT_COMMAND_STAGE)
+
+        # ready is low in the next cycle when another source lost to the home agent
+        self.home_held = others_waiting
 
         self.busy_sets.append(granted)
         self.busy_sets.popleft()
