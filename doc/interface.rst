@@ -351,8 +351,9 @@ command queue takes its turn. That turn holds ``ha_req_ready`` low for one
 cycle and leaves the lookup stage empty in the next.
 From the lookup stage on, these rules hold:
 
-- Requests and probes to one line are looked up, answered and given DRAM
-  commands in the order in which they reached the lookup stage. One that finds
+- Requests and probes to one line are looked up and given DRAM commands in the
+  order in which they reached the lookup stage, and are answered in that order
+  on each port (see below for the order between the ports). One that finds
   the line pending waits in the deferred queue and is looked up again, in its
   order, when the entry before it retires.
 - A probe to a line whose fill is pending is answered from the state that the
@@ -360,25 +361,53 @@ From the lookup stage on, these rules hold:
 - A DIRTY victim's frame is read from DRAM before any WRITE to that frame.
 - Two lookups to one set never overlap, so two misses never choose one frame.
 - A READ or WRITEBACK is answered RETRY, and changes nothing, when fewer than two
-  pending entries are free, when it must wait and the deferred queue is full, or
-  when every way of its set is reserved. One that waited in the deferred queue
-  is answered RETRY if no pending entry is free when it is looked up again,
-  because its miss could need one for a DIRTY victim, and the line passes to
-  the next waiter. A probe in the same position
-  waits in its queue instead. FILLs never get RETRY. A RETRY keeps the order of
-  its line, as given below.
+  pending entries are free, when it must wait and eight or fewer deferred slots
+  are free, or when every way of its set is reserved. One that waited in the
+  deferred queue is answered RETRY if no pending entry is free when it is looked
+  up again, because its miss could need one for a DIRTY victim, and the line
+  passes to the next waiter. A probe in the same position waits in its queue
+  instead. FILLs never get RETRY. A RETRY keeps the order of its line, as given
+  below.
+- At most eight probes are in the slice between their lookup and the queuing of
+  their response. A further probe waits in its queue, as does one that finds no
+  free pending entry or deferred slot.
 - A lookup enters only when its response queue has room, so a home agent or
-  link layer that holds its ready low stops its own requests. A DRAM completion
-  is taken only when both response queues have room, because its port is known
-  only after the table is read, so a held ready also delays the completions of
-  the other port's requests (a probe's PRB_DIRTY behind a held ``ha_rsp_ready``,
-  say) and the entries that they free.
-- A probe that waited in the deferred queue is answered only after every
-  home-agent response queued before it, so the link-layer response can wait on
-  the home-agent port.
+  link layer that holds its ready low stops its own new requests. DRAM
+  completions are taken whatever the response queues hold. A completion whose
+  response finds no room in its queue still writes its tag and frees what it
+  holds, and its response is queued once the port has room. Its pending entry
+  stays in use until then, and a request of the same port that waits on the
+  line is looked up only after that response is queued.
 - A lookup ignores the frames that other entries reserve: such a frame is
   never a hit or a victim, and its check bits are neither corrected nor
   reported (see Errors).
+
+Between the two ports the order of responses is free. A probe that
+waited behind a fill is answered from the state that the FILL left, and its
+answer may reach the link layer before the FILL_DONE reaches the home agent. The
+FILL_DONE may wait for ``ha_rsp_ready`` while the home agent waits for that very
+probe, so holding the probe's answer behind it could deadlock the system. The
+same holds with the ports swapped, for a PRB_DIRTY and the answer to a home-agent
+request that waited behind it.
+
+A held ``ha_rsp_ready`` delays the home-agent responses, new home-agent requests
+and the home-agent requests that wait on a line whose entry still owes a
+home-agent response. It does not delay DRAM completions, tag writes, probes or
+their answers, except a probe that waits on its line behind such a delayed
+request. A held ``ll_rsp_ready`` does the same with the ports swapped.
+
+The one order between the ports that is kept is the lookup order of one line.
+It can hold a probe's answer only while the probe waits behind a home-agent
+request to its line that itself waits behind an owed home-agent response to
+the same line, which takes two unanswered READs or WRITEBACKs to that line. A
+probe that waits for a FILL is answered after the FILL arrives, and the home
+agent sends the FILL only after it has taken the MISS. A home agent that holds
+``ha_rsp_ready`` low until a probe is answered therefore must have taken the
+MISS of any READ whose FILL that probe waits for, and must have at most one READ
+or WRITEBACK to the probe's line unanswered. A link layer that holds
+``ll_rsp_ready`` low until a home-agent request is answered must have at most
+one probe to that request's line unanswered. Under these conditions neither
+held ready can deadlock the slice.
 
 RETRY and order
 ---------------
@@ -422,7 +451,18 @@ order in which it first sent them. Other lines are not held up.
      - the probe waits for A's victim read and is then answered PRB_MISS
    * - probe to a line whose READ miss waits for its FILL
      - the probe waits and is answered from the state the FILL leaves
-       (PRB_CLEAN)
+       (PRB_CLEAN), possibly before the FILL_DONE leaves
+   * - FILL A completes while ``ha_rsp_ready`` is held low, SHARE or
+       INVALIDATE A waiting
+     - the FILL_DONE is kept until the home-agent queue has room; the probe is
+       looked up meanwhile and answered PRB_CLEAN
+   * - SHARE A reads DIRTY A while ``ll_rsp_ready`` is held low, READ A
+       waiting
+     - the PRB_DIRTY is kept until the link-layer queue has room; the READ is
+       looked up meanwhile and answered HIT
+   * - READ A hit completes while ``ha_rsp_ready`` is held low, WRITEBACK A
+       waiting
+     - the WRITEBACK waits until the HIT is queued; WB_DONE follows HIT
    * - WRITEBACK A during a READ A hit in flight
      - the WRITEBACK waits; WB_DONE follows HIT
    * - deferral and a replay in one cycle

@@ -233,9 +233,10 @@ What the models leave out
 - Tag check bits, correctable and uncorrectable errors, and DRAM completions with
   an error.
 - Resets, the reset sweep, the DFI crossings and their latency, and APB.
-- Response back-pressure and response credits. Responses leave at once, except
-  that a RETRY waits until the home agent takes it, and RETRYs may be taken in
-  any order rather than that of the response queue.
+- Response back-pressure and response credits, and with them the owed
+  responses of a held port and the hand-over rule that they bring. Responses
+  leave at once, except that a RETRY waits until the home agent takes it, and
+  RETRYs may be taken in any order rather than that of the response queue.
 - A request written into the intake queue in the cycle in which the home agent
   takes a RETRY of its line. Steps are atomic, so a request is either queued
   before the take or sent after it.
@@ -419,9 +420,11 @@ Reference model
 
 ``model/rac_ref.py`` (standard library only) holds the tag array with its states
 and tree pseudo-LRU, the pending entries, deferral and owner hand-over, the
-responses and the DRAM commands, with the rules above. ``python3
-model/rac_ref.py --selftest`` runs its own cases (R1, R3, R4, the resource
-RETRYs, an unexpected FILL, the tree). ``python3 model/rac_ref.py --workload``
+responses and the DRAM commands, with the rules above. A response port can be
+held, so that the completions' responses to it are owed by their entries until
+it is released. ``python3 model/rac_ref.py --selftest`` runs its own cases (R1,
+R3, R4, the resource RETRYs, the probe limit, an unexpected FILL, the tree, and
+each port held while the other port's answers go on). ``python3 model/rac_ref.py --workload``
 counts lookup slots on the workload of the interface (70% READ hits, FILLs 40
 cycles after each MISS, 5% probes, DRAM 60 cycles), with one lookup per cycle,
 the set hazard, and tag writes in the lookup slot.

@@ -136,19 +136,55 @@ The pipeline has these stalls and bypasses and no others:
 #. Deferred-queue port. Links and the free list are flops, and the SRAMs hold
    only the waiting requests. A deferral write has the SRAM port, and a replay
    read waits for the next cycle without one.
-#. Resources. A READ or WRITEBACK enters only with two free entries, a free
-   deferred slot if it must wait, and a response slot. Otherwise, or if P3 finds
-   every way of its set reserved, it is answered RETRY and frees what it took. A
-   probe that lacks a spare entry (a free one that no READ or WRITEBACK in P1 to
-   P4 may still take for a DIRTY victim) or a deferred slot waits in its queue.
-   FILLs, tag writes and owner replays need neither, so a full table never
-   blocks the work that drains it.
+#. Resources. A new lookup needs a slot in its response queue. A READ or
+   WRITEBACK enters only with two spare entries (free ones that no READ or
+   WRITEBACK in P1 to P4 may still take for a DIRTY victim) and, if it must
+   wait, more than ``PROBE_LIMIT`` (8) free deferred slots. Otherwise, or if P3
+   finds every way of its set reserved, it is answered RETRY and frees what it
+   took. A probe enters only with a spare entry, a free deferred slot and fewer
+   than eight probes between their lookup and their response, and otherwise
+   waits in its queue. FILLs, tag writes and owner replays need no entry or
+   slot, and a replay's response slot is taken when its entry passes to it, so
+   a full table never blocks the work that drains it.
 #. Line refusal. A RETRY keeps the order of its line. P0 refuses a new READ or
    WRITEBACK whose line has a RETRY in the home-agent response queue, or that
    was already in the intake queue when the home agent took a RETRY for its
    line. An owner refused after its lookup began (at P3, or a replay without a
    free entry) marks its entry, and the READs and WRITEBACKs waiting behind it
    are refused as they replay, until the entry is freed.
+
+Held response ports
+-------------------
+
+A response never waits for the other port's ready. Completions depend on the
+tag write queue alone, which drains through P0 grants that need no response
+room, and a completion whose port lacks credit leaves its response in the entry.
+The response queues are otherwise independent, and the replay queue holds no
+replay that lacks a response slot, so neither port's ready can stop the other
+port's answers through a shared queue.
+
+The shared tables are bounded as follows. At most ``PROBE_LIMIT`` (8) probes are
+between their lookup and their response, and each holds at most one pending
+entry (its own, or the one that owes its answer) and one deferred slot. While
+``ll_rsp_ready`` is held, the link side therefore holds at most 8 of the 48
+entries and 8 of the 128 slots, and the other 40 entries and 120 slots remain
+for home-agent requests and their victims. A new READ or WRITEBACK needs two
+spare entries, one for itself and one for a DIRTY victim. The victim's entry is
+freed by its read, which waits for DRAM alone, so once the lookups and victim
+reads in flight have ended, home-agent requests leave at least one spare entry
+for a probe. A home READ or WRITEBACK defers only while more than 8 slots are
+free, so the 8 probes always find a slot. While ``ha_rsp_ready`` is held, a new
+probe thus finds a spare entry and a slot once the probes before it and the
+victim reads in flight have finished, none of which needs the home agent.
+
+The only order between the ports that is kept is the lookup order of one line.
+A waiter passes over an entry that owes the other port, so a probe behind a
+FILL or a WRITEBACK is looked up while the FILL_DONE or WB_DONE waits for
+``ha_rsp_ready``. A probe waits for the home-agent port only behind a home-agent
+request of its line that waits for an owed home-agent response of the same line,
+which needs two unanswered READs or WRITEBACKs to that line. The interface asks
+a home agent that holds ``ha_rsp_ready`` for a probe's answer to have at most one,
+and the link layer likewise in the mirror case.
 
 Slot budget and entry count
 ---------------------------
@@ -390,9 +426,23 @@ led to the first four (:doc:`models`).
   late, which only makes admission more cautious.
 - A FILL or WRITEBACK-miss WRITE waits in its entry until its DIRTY victim's
   read has completed.
-- A lookup is granted P0 only with room in its response queue. Completions
-  hold their ready low when a response queue or the tag write queue lacks
-  room.
+- A lookup is granted P0 only with credit in its response queue, which is
+  free space less a slot for every lookup in P1 to P4, every replay handed over
+  and not yet in P1, and every owed response on its way to the queue, with one
+  slot to spare. Completions hold their ready low only when the tag write queue
+  lacks room or the DRAM side is in reset.
+- A completion's response is pushed in the second completion stage when its
+  port has credit. Otherwise
+  the entry owes it, and keeps the status, id, way, state after the probe and
+  the slice bits of the line (18 bits per port). A WB_DONE's victim fields stay
+  in the entry, where a probe that owns it meanwhile does not write them. Owed
+  responses are queued later through the two completion stages, lowest entry
+  first and the ports in turn, in cycles with no completion or repair, when
+  their port has credit that neither the completion in the second stage nor a
+  hand-over claims. Each holds its slot from then on.
+- An entry that owes a response is not freed. It passes to its head waiter only
+  if that waiter is for the other port, or once the owed response is queued.
+  The deferred queue keeps the port of every list head in flops for this.
 - Hit commands (READ hit, WRITEBACK hit write, DIRTY probe read) enter the
   crossing from P3 and never lose it while it has room. A hit command that
   finds the crossing full sets its entry's wanted bit instead. All other
@@ -449,3 +499,6 @@ or a failing test. The second review of the plan (R10 to R15 in
 hit bound had no margin once the Gray pointer's flight time was counted, so the
 lookup arbitration, the command queue's access to the crossing and the
 pointer's timing bound were changed to give it one.
+Completions and answers were later made independent of the other response
+port, because a held ready on one response port could stall the other port's
+answers and deadlock the system.
