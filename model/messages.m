@@ -5,10 +5,17 @@ const
   ENTRIES: 2;
   SLOTS: 2;
   HA_DEPTH: 2;
+  HA_RSP_DEPTH: 2;
+  LL_RSP_DEPTH: 1;
+  PROBE_LIMIT: 1;
   REQUESTS: 4;
   PROBES: 2;
   SEQS: 4;
   LINE_REFUSAL: true;
+  OWED_RESPONSES: true;
+  FILL_NEEDS_CREDIT: false;
+  HOME_HOLDS: true;
+  LINK_HOLDS: false;
 
 type
   Line: 0..LINES-1;
@@ -18,13 +25,20 @@ type
   Version: 0..REQUESTS;
   Seq: 0..SEQS;
   Index: 0..REQUESTS-1;
+  Probe: 0..PROBES-1;
+  Count: 0..HA_RSP_DEPTH;
   Op: enum {READ, WRITEBACK, FILL, INVALIDATE, SHARE};
+  Port: enum {HOME, LINK};
   TagState: enum {INVALID, CLEAN, DIRTY};
-  Job: enum {HIT_READ, MISS_WAIT, FILL_WRITE, WB_WRITE, VICTIM_READ, PROBE_READ, REPLAY};
-  Command: enum {NO_CMD, DRAM_RD, DRAM_WR};
-  Progress: enum {IN_FLIGHT, APPLIED, RETRY_QUEUED, TO_RESEND};
 
-  -- seq orders a request among the arrivals at its line, index among the home agent's first sendings
+  -- OWING: the owner is done, and the entry keeps a response that its port had no room for
+  Job: enum {HIT_READ, MISS_WAIT, FILL_WRITE, WB_WRITE, VICTIM_READ, PROBE_READ, REPLAY, OWING};
+  Command: enum {NO_CMD, DRAM_RD, DRAM_WR};
+  Progress: enum {IN_FLIGHT, APPLIED, RETRY_QUEUED, TO_RESEND, ANSWERED, MISSED};
+  ProbeProgress: enum {PROBE_OPEN, PROBE_ANSWERED};
+
+  -- seq orders a request among the arrivals at its line on its port, index among the home agent's
+  -- first sendings or the link layer's probes
   Request: record
     op: Op;
     line: Line;
@@ -53,6 +67,7 @@ type
     refusing: boolean;
     count: 0..SLOTS;
     waiters: array[Slot] of Request;
+    owed: array[Port] of Request;
   end;
 
 var
@@ -83,8 +98,26 @@ var
   current: array[Line] of Version;
   home: array[Line] of Version;
 
-  -- accepted requests of each line not yet answered
-  next_seq: array[Line] of Seq;
+  -- accepted requests of each line and port not yet answered
+  next_seq: array[Port] of array[Line] of Seq;
+
+  -- response queues, taken in any order. A FILL_DONE is known by its count alone.
+  queued: array[Port] of Count;
+  fill_done_queued: Count;
+  probe_progress: array[Probe] of ProbeProgress;
+  probe_line: array[Probe] of Line;
+
+  -- a home agent that takes no response until a given probe is answered, or the mirror
+  ha_hold: boolean;
+  hold_probe: Probe;
+  ll_hold: boolean;
+  hold_request: Index;
+
+function port_of(op: Op): Port;
+begin
+  if op = INVALIDATE | op = SHARE then return LINK; endif;
+  return HOME;
+end;
 
 -- pending table
 function free_entries(): 0..ENTRIES;
@@ -134,30 +167,53 @@ begin
 end;
 
 procedure accept(var r: Request);
+var p: Port;
 begin
-  r.seq := next_seq[r.line];
-  next_seq[r.line] := next_seq[r.line] + 1;
+  p := port_of(r.op);
+  r.seq := next_seq[p][r.line];
+  next_seq[p][r.line] := next_seq[p][r.line] + 1;
   undefine r.early;
 end;
 
--- responses leave in arrival order per line. The line's numbers then move down by one, which keeps
--- them bounded while refused requests come back.
+function credit(p: Port): Count;
+begin
+  if p = HOME then return HA_RSP_DEPTH - queued[HOME]; endif;
+  return LL_RSP_DEPTH - queued[LINK];
+end;
+
+procedure push(p: Port);
+begin
+  assert credit(p) > 0 "response queue overflow";
+  queued[p] := queued[p] + 1;
+end;
+
+procedure step_down(var r: Request; p: Port);
+begin
+  if !isundefined(r.seq) then
+    if port_of(r.op) = p & r.seq > 0 then r.seq := r.seq - 1; endif;
+  endif;
+end;
+
+-- responses of one port leave in arrival order per line. The numbers of the line and port then move
+-- down by one, which keeps them bounded while refused requests come back.
 procedure answer(r: Request);
-var l: Line;
+var
+  l: Line;
+  p: Port;
 begin
   l := r.line;
-  assert r.seq = 0 "response out of arrival order";
+  p := port_of(r.op);
+  assert r.seq = 0 "response out of arrival order on its port";
   for e: Entry do
     if used[e] & pend[e].line = l then
-      if !isundefined(pend[e].owner.seq) then
-        if pend[e].owner.seq > 0 then pend[e].owner.seq := pend[e].owner.seq - 1; endif;
-      endif;
+      step_down(pend[e].owner, p);
       for s: Slot do
-        if s < pend[e].count then pend[e].waiters[s].seq := pend[e].waiters[s].seq - 1; endif;
+        if s < pend[e].count then step_down(pend[e].waiters[s], p); endif;
       endfor;
+      for q: Port do step_down(pend[e].owed[q], p); endfor;
     endif;
   endfor;
-  next_seq[l] := next_seq[l] - 1;
+  next_seq[p][l] := next_seq[p][l] - 1;
 end;
 
 -- home agent view
@@ -183,35 +239,134 @@ begin
   return false;
 end;
 
+function read_in_flight(l: Line): boolean;
+begin
+  for i: Index do
+    if !isundefined(ha_log[i].progress) then
+      if ha_log[i].line = l & ha_log[i].op = READ & ha_log[i].progress != TO_RESEND then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function miss_untaken(l: Line): boolean;
+begin
+  for i: Index do
+    if !isundefined(ha_log[i].progress) then
+      if ha_log[i].line = l & ha_log[i].progress = MISSED then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- probes between their lookup and the queuing of their answer
+function probes_inside(): 0..PROBES;
+var n: 0..PROBES;
+begin
+  n := 0;
+  for p: Probe do
+    if !isundefined(probe_progress[p]) then
+      if probe_progress[p] = PROBE_OPEN & !(ll_full & ll_queue.index = p) then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function open_probes(l: Line): 0..PROBES;
+var n: 0..PROBES;
+begin
+  n := 0;
+  for p: Probe do
+    if !isundefined(probe_line[p]) then
+      if probe_line[p] = l then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function answered(p: Progress): boolean;
+begin
+  return p = ANSWERED | p = MISSED;
+end;
+
 -- a READ or WRITEBACK takes effect, and is answered other than RETRY, after every one sent earlier to its line
 procedure apply(r: Request);
 begin
   for i: Index do
     if i < r.index & !isundefined(ha_log[i].progress) then
-      assert ha_log[i].line != r.line | ha_log[i].progress = APPLIED "request takes effect before one sent earlier to its line";
+      assert ha_log[i].line != r.line | ha_log[i].progress = APPLIED | answered(ha_log[i].progress)
+        "request takes effect before one sent earlier to its line";
     endif;
   endfor;
   ha_log[r.index].progress := APPLIED;
 end;
 
-procedure respond(r: Request);
+procedure respond(r: Request; p: Progress);
 begin
   for i: Index do
     if i < r.index & !isundefined(ha_log[i].progress) then
-      assert ha_log[i].line != r.line "request answered before one sent earlier to its line";
+      assert ha_log[i].line != r.line | answered(ha_log[i].progress) "request answered before one sent earlier to its line";
     endif;
   endfor;
-  undefine ha_log[r.index];
-  if in_flight(r.line) = 0 then held[r.line] := false; endif;
+  ha_log[r.index].progress := p;
 end;
 
 procedure refuse(r: Request);
 begin
   assert ha_log[r.index].progress = IN_FLIGHT "RETRY for a request that took effect";
   ha_log[r.index].progress := RETRY_QUEUED;
+  push(HOME);
 end;
 
-procedure answer_probe(r: Request; with_data: boolean; data: Version);
+-- the home agent and the link layer take a response
+procedure take_home(i: Index);
+var l: Line;
+begin
+  l := ha_log[i].line;
+  queued[HOME] := queued[HOME] - 1;
+  if ll_hold & hold_request = i then
+    ll_hold := false;
+    undefine hold_request;
+  endif;
+  if ha_log[i].progress = MISSED then fill_owed[l] := true; endif;
+  undefine ha_log[i];
+  if in_flight(l) = 0 then held[l] := false; endif;
+end;
+
+procedure take_link(p: Probe);
+begin
+  queued[LINK] := queued[LINK] - 1;
+  undefine probe_progress[p];
+  undefine probe_line[p];
+  if ha_hold & hold_probe = p then
+    ha_hold := false;
+    undefine hold_probe;
+  endif;
+end;
+
+-- a response enters its queue. A port that is not held takes it at once, except a RETRY.
+procedure send_response(r: Request);
+begin
+  answer(r);
+  if port_of(r.op) = LINK then
+    probe_progress[r.index] := PROBE_ANSWERED;
+    push(LINK);
+    if !ll_hold then take_link(r.index); endif;
+  elsif r.op = FILL then
+    push(HOME);
+    if ha_hold then
+      fill_done_queued := fill_done_queued + 1;
+    else
+      queued[HOME] := queued[HOME] - 1;
+    endif;
+  else
+    respond(r, ANSWERED);
+    push(HOME);
+    if !ha_hold then take_home(r.index); endif;
+  endif;
+end;
+
+procedure check_probe(r: Request; with_data: boolean; data: Version);
 begin
   if with_data then
     assert data = current[r.line] "probe answered with stale data";
@@ -219,13 +374,45 @@ begin
   else
     assert home[r.line] = current[r.line] "probe answered without data while the slice holds the newest copy";
   endif;
-  answer(r);
 end;
 
-procedure miss_response(l: Line);
+procedure miss_response(r: Request);
 begin
-  assert !fill_owed[l] "second miss response for one line";
-  fill_owed[l] := true;
+  assert !fill_owed[r.line] & !miss_untaken(r.line) "second miss response for one line";
+  respond(r, MISSED);
+  push(HOME);
+  if !ha_hold then take_home(r.index); endif;
+end;
+
+function owes(e: Entry; p: Port): boolean;
+begin
+  return !isundefined(pend[e].owed[p].op);
+end;
+
+-- the head waiter takes the entry unless the entry still owes a response on the waiter's port
+procedure release(e: Entry);
+begin
+  if pend[e].count > 0 then
+    if !owes(e, port_of(pend[e].waiters[0].op)) then
+      pend[e].owner := pend[e].waiters[0];
+      for s: Slot do
+        if s < SLOTS - 1 then
+          pend[e].waiters[s] := pend[e].waiters[s + 1];
+        endif;
+      endfor;
+      undefine pend[e].waiters[SLOTS - 1];
+      pend[e].count := pend[e].count - 1;
+      slots_used := slots_used - 1;
+      pend[e].job := REPLAY;
+      return;
+    endif;
+  elsif !owes(e, HOME) & !owes(e, LINK) then
+    used[e] := false;
+    undefine pend[e];
+    return;
+  endif;
+  pend[e].job := OWING;
+  undefine pend[e].owner;
 end;
 
 procedure retire(e: Entry);
@@ -237,25 +424,24 @@ begin
   if keep & !isundefined(pend[e].owner.op) then
     keep := pend[e].owner.op != INVALIDATE;
   endif;
-  if pend[e].count > 0 then
-    pend[e].owner := pend[e].waiters[0];
-    for s: Slot do
-      if s < SLOTS - 1 then
-        pend[e].waiters[s] := pend[e].waiters[s + 1];
-      endif;
-    endfor;
-    undefine pend[e].waiters[SLOTS - 1];
-    pend[e].count := pend[e].count - 1;
-    slots_used := slots_used - 1;
-    if !keep then undefine pend[e].frame; endif;
-    pend[e].job := REPLAY;
-    undefine pend[e].command;
-    undefine pend[e].expect;
-    undefine pend[e].victim;
-    pend[e].missed := false;
+  if !keep then undefine pend[e].frame; endif;
+  undefine pend[e].command;
+  undefine pend[e].expect;
+  undefine pend[e].victim;
+  pend[e].missed := false;
+  release(e);
+end;
+
+-- a completion's response, kept in the entry when its port has no room
+procedure deliver(e: Entry; r: Request);
+var p: Port;
+begin
+  p := port_of(r.op);
+  if credit(p) > 0 then
+    send_response(r);
   else
-    used[e] := false;
-    undefine pend[e];
+    assert OWED_RESPONSES "completion taken without room for its response";
+    pend[e].owed[p] := r;
   endif;
 end;
 
@@ -324,7 +510,8 @@ begin
 
   case INVALIDATE, SHARE:
     if f = FRAMES then
-      answer_probe(r, false, 0);
+      check_probe(r, false, 0);
+      send_response(r);
       retire(e);
     elsif tag_state[f] = DIRTY then
       pend[e].job := PROBE_READ;
@@ -333,7 +520,8 @@ begin
       pend[e].expect := current[r.line];
     else
       if r.op = INVALIDATE then tag_state[f] := INVALID; endif;
-      answer_probe(r, false, 0);
+      check_probe(r, false, 0);
+      send_response(r);
       retire(e);
     endif;
     return;
@@ -368,8 +556,7 @@ begin
 
   if r.op = READ then
     pend[e].job := MISS_WAIT;
-    miss_response(r.line);
-    respond(r);
+    miss_response(r);
   else
     -- the write waits for the victim read because the DRAM controller may reorder them
     pend[e].job := WB_WRITE;
@@ -403,6 +590,7 @@ begin
     else
       pend[e].command := NO_CMD;
     endif;
+    pend[e].owner.op := FILL;
     pend[e].owner.version := r.version;
     return true;
   endif;
@@ -417,15 +605,15 @@ begin
     return true;
   endif;
 
+  -- a READ or WRITEBACK leaves a deferred slot for each probe that may be in the slice
   if e != ENTRIES then
-    if slots_used = SLOTS then
-      if r.op = READ | r.op = WRITEBACK then refuse(r); return true; endif;
-      return false;
-    endif;
+    if (r.op = READ | r.op = WRITEBACK) & SLOTS - slots_used <= PROBE_LIMIT then refuse(r); return true; endif;
+    if slots_used = SLOTS then return false; endif;
     accept(r);
     pend[e].waiters[pend[e].count] := r;
     pend[e].count := pend[e].count + 1;
     slots_used := slots_used + 1;
+    if pend[e].job = OWING then release(e); endif;
     return true;
   endif;
 
@@ -457,8 +645,7 @@ begin
   switch pend[e].job
   case HIT_READ:
     assert dram_line[f] = l & dram_version[f] = pend[e].expect "READ hit returned stale data";
-    answer(r);
-    respond(r);
+    deliver(e, r);
     retire(e);
 
   case VICTIM_READ:
@@ -475,7 +662,8 @@ begin
   case PROBE_READ:
     assert dram_line[f] = l "probe read another line";
     if r.op = INVALIDATE then tag_state[f] := INVALID; else tag_state[f] := CLEAN; endif;
-    answer_probe(r, true, dram_version[f]);
+    check_probe(r, true, dram_version[f]);
+    deliver(e, r);
     retire(e);
 
   case WB_WRITE:
@@ -483,8 +671,7 @@ begin
     dram_version[f] := r.version;
     tag_line[f] := l;
     tag_state[f] := DIRTY;
-    answer(r);
-    respond(r);
+    deliver(e, r);
     retire(e);
 
   case FILL_WRITE:
@@ -492,7 +679,7 @@ begin
     dram_version[f] := r.version;
     tag_line[f] := l;
     tag_state[f] := CLEAN;
-    answer(r);
+    deliver(e, r);
     retire(e);
 
   else
@@ -526,8 +713,16 @@ begin
     held[l] := false;
     current[l] := 0;
     home[l] := 0;
-    next_seq[l] := 0;
+    for p: Port do next_seq[p][l] := 0; endfor;
   endfor;
+  for p: Port do queued[p] := 0; endfor;
+  fill_done_queued := 0;
+  undefine probe_progress;
+  undefine probe_line;
+  ha_hold := false;
+  undefine hold_probe;
+  ll_hold := false;
+  undefine hold_request;
 end;
 
 -- home agent
@@ -553,10 +748,67 @@ begin
   ha_log[i].progress := IN_FLIGHT;
 end;
 
+-- a home agent that waits for a probe sends no READ or WRITEBACK to the probe's line meanwhile
+function ha_blocked(l: Line): boolean;
+begin
+  if ha_hold then return probe_line[hold_probe] = l; endif;
+  return false;
+end;
+
+function ll_blocked(l: Line): boolean;
+begin
+  if ll_hold then return ha_log[hold_request].line = l; endif;
+  return false;
+end;
+
+-- at most one unanswered READ or WRITEBACK to the line, already answered or owning the line's entry
+-- with its DRAM access under way, so that it waits for no response room of its own
+function home_settled(l: Line): boolean;
+var e: 0..ENTRIES;
+begin
+  if in_flight(l) = 0 then return true; endif;
+  if in_flight(l) > 1 then return false; endif;
+  for i: Index do
+    if !isundefined(ha_log[i].progress) then
+      if ha_log[i].line = l & ha_log[i].progress = ANSWERED then return true; endif;
+    endif;
+  endfor;
+  e := entry_of(l);
+  if e = ENTRIES then return false; endif;
+  return pend[e].job = HIT_READ | pend[e].job = WB_WRITE;
+end;
+
+-- the same for the link layer's probes
+function link_settled(l: Line): boolean;
+var e: 0..ENTRIES;
+begin
+  if open_probes(l) = 0 then return true; endif;
+  if open_probes(l) > 1 then return false; endif;
+  for q: Probe do
+    if !isundefined(probe_progress[q]) then
+      if probe_line[q] = l & probe_progress[q] = PROBE_ANSWERED then return true; endif;
+    endif;
+  endfor;
+  e := entry_of(l);
+  if e = ENTRIES then return false; endif;
+  return owes(e, LINK) | pend[e].job = PROBE_READ;
+end;
+
+-- probes queue and count in order, so a held probe waits for every probe ahead of it
+function probe_lines_settled(): boolean;
+begin
+  for q: Probe do
+    if !isundefined(probe_progress[q]) then
+      if probe_progress[q] = PROBE_OPEN & !home_settled(probe_line[q]) then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
 ruleset l: Line; op: Op do
   rule "home agent sends READ or WRITEBACK"
     (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & ha_count < HA_DEPTH &
-    !held[l] & to_resend(l) = REQUESTS
+    !held[l] & to_resend(l) = REQUESTS & !ha_blocked(l)
   ==>
   begin
     ha_log[requests_sent].op := op;
@@ -573,7 +825,7 @@ end;
 -- refused requests go again in the order first sent, once every request to the line is answered
 ruleset l: Line do
   rule "home agent sends a refused request again"
-    !held[l] & to_resend(l) != REQUESTS & ha_count < HA_DEPTH
+    !held[l] & to_resend(l) != REQUESTS & ha_count < HA_DEPTH & !ha_blocked(l)
   ==>
   begin
     send(to_resend(l));
@@ -582,11 +834,16 @@ end;
 
 ruleset i: Index do
   rule "home agent takes a RETRY"
-    !isundefined(ha_log[i].progress) & ha_log[i].progress = RETRY_QUEUED
+    !ha_hold & !isundefined(ha_log[i].progress) & ha_log[i].progress = RETRY_QUEUED
   ==>
   var l: Line;
   begin
     l := ha_log[i].line;
+    queued[HOME] := queued[HOME] - 1;
+    if ll_hold & hold_request = i then
+      ll_hold := false;
+      undefine hold_request;
+    endif;
     ha_log[i].progress := TO_RESEND;
     held[l] := in_flight(l) > 0;
     if LINE_REFUSAL then
@@ -596,6 +853,64 @@ ruleset i: Index do
         endif;
       endfor;
     endif;
+  end;
+
+  rule "home agent takes a response"
+    !ha_hold & !isundefined(ha_log[i].progress) & answered(ha_log[i].progress)
+  ==>
+  begin
+    take_home(i);
+  end;
+
+  rule "link layer holds its response ready until a request is answered"
+    LINK_HOLDS & !ha_hold & !ll_hold & !isundefined(ha_log[i].progress) &
+    (ha_log[i].progress = IN_FLIGHT | ha_log[i].progress = APPLIED) &
+    link_settled(ha_log[i].line)
+  ==>
+  begin
+    ll_hold := true;
+    hold_request := i;
+  end;
+end;
+
+rule "home agent takes a FILL_DONE"
+  !ha_hold & fill_done_queued > 0
+==>
+begin
+  queued[HOME] := queued[HOME] - 1;
+  fill_done_queued := fill_done_queued - 1;
+end;
+
+-- every FILL already looked up, so that none waits behind a held response queue
+function fills_inside(): boolean;
+begin
+  for l: Line do
+    if fill_owed[l] | miss_untaken(l) then return false; endif;
+  endfor;
+  for q: 0..HA_DEPTH-1 do
+    if q < ha_count then
+      if ha_queue[q].op = FILL then return false; endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- only while the lines of the probes not yet answered are settled, and every FILL is looked up
+ruleset p: Probe do
+  rule "home agent holds its response ready until a probe is answered"
+    HOME_HOLDS & !ha_hold & !ll_hold & !isundefined(probe_progress[p]) & probe_progress[p] = PROBE_OPEN &
+    probe_lines_settled() & fills_inside()
+  ==>
+  begin
+    ha_hold := true;
+    hold_probe := p;
+  end;
+
+  rule "link layer takes a probe answer"
+    !ll_hold & !isundefined(probe_progress[p]) & probe_progress[p] = PROBE_ANSWERED
+  ==>
+  begin
+    take_link(p);
   end;
 end;
 
@@ -616,20 +931,24 @@ end;
 -- link layer
 ruleset l: Line; op: Op do
   rule "link layer sends a probe"
-    (op = INVALIDATE | op = SHARE) & probes_sent < PROBES & !ll_full
+    (op = INVALIDATE | op = SHARE) & probes_sent < PROBES & !ll_full & !ll_blocked(l)
   ==>
   begin
-    probes_sent := probes_sent + 1;
     undefine ll_queue;
     ll_queue.op := op;
     ll_queue.line := l;
+    ll_queue.index := probes_sent;
     ll_full := true;
+    probe_progress[probes_sent] := PROBE_OPEN;
+    probe_line[probes_sent] := l;
+    probes_sent := probes_sent + 1;
   end;
 end;
 
 -- slice
+-- a FILL that finds its miss needs no room, because its FILL_DONE can be owed like any completion's
 rule "home-agent request enters the pipeline"
-  ha_count > 0
+  ha_count > 0 & (credit(HOME) > 0 | (ha_queue[0].op = FILL & !FILL_NEEDS_CREDIT))
 ==>
 var
   r: Request;
@@ -645,7 +964,7 @@ begin
 end;
 
 rule "probe enters the pipeline"
-  ll_full
+  ll_full & credit(LINK) > 0 & probes_inside() < PROBE_LIMIT
 ==>
 var r: Request;
 begin
@@ -660,7 +979,7 @@ ruleset e: Entry do
   -- a replayed READ or WRITEBACK needs a free entry for a possible dirty victim, and is refused
   -- behind a refused owner
   rule "owner replays"
-    used[e] & pend[e].job = REPLAY
+    used[e] & pend[e].job = REPLAY & credit(port_of(pend[e].owner.op)) > 0
   ==>
   var r: Request;
   begin
@@ -676,11 +995,27 @@ ruleset e: Entry do
     endif;
   end;
 
+  -- without owed responses a completion waits for room in both queues, since its port is known
+  -- only after the table is read
   rule "DRAM controller completes a command"
-    used[e] & !isundefined(pend[e].command) & pend[e].command != NO_CMD
+    used[e] & !isundefined(pend[e].command) & pend[e].command != NO_CMD &
+    (OWED_RESPONSES | (credit(HOME) > 0 & credit(LINK) > 0))
   ==>
   begin
     complete(e);
+  end;
+end;
+
+ruleset e: Entry; p: Port do
+  rule "slice queues an owed response"
+    used[e] & owes(e, p) & credit(p) > 0
+  ==>
+  var r: Request;
+  begin
+    r := pend[e].owed[p];
+    undefine pend[e].owed[p];
+    send_response(r);
+    if pend[e].job = OWING then release(e); endif;
   end;
 end;
 
@@ -703,7 +1038,8 @@ invariant "deferred slot count matches the lists"
 function drained(): boolean;
 begin
   return ha_count = 0 & !ll_full & slots_used = 0 & (forall e: Entry do !used[e] endforall) &
-         (forall i: Index do isundefined(ha_log[i].progress) endforall);
+         (forall i: Index do isundefined(ha_log[i].progress) endforall) &
+         queued[HOME] = 0 & queued[LINK] = 0 & !ha_hold & !ll_hold;
 end;
 
 rule "quiet"
