@@ -5,10 +5,16 @@ const
   LINES: 3;
   ENTRIES: 2;
   SLOTS: 2;
+  HA_RSP_DEPTH: 2;
+  LL_RSP_DEPTH: 1;
+  PROBE_LIMIT: 1;
   REQUESTS: 4;
   PROBES: 1;
   SEQS: 4;
   LINE_REFUSAL: true;
+  OWED_RESPONSES: true;
+  FILL_NEEDS_CREDIT: false;
+  HOME_HOLDS: true;
 
 type
   Set: 0..SETS-1;
@@ -21,15 +27,21 @@ type
   Version: 0..REQUESTS;
   Seq: 0..SEQS;
   Index: 0..REQUESTS-1;
+  Probe: 0..PROBES-1;
+  Count: 0..HA_RSP_DEPTH;
   Op: enum {READ, WRITEBACK, FILL, INVALIDATE, SHARE};
+  Port: enum {HOME, LINK};
   TagState: enum {INVALID, CLEAN, DIRTY};
-  Progress: enum {IN_FLIGHT, APPLIED, RETRY_QUEUED, TO_RESEND};
+  Progress: enum {IN_FLIGHT, APPLIED, RETRY_QUEUED, TO_RESEND, ANSWERED, MISSED};
+  ProbeProgress: enum {PROBE_OPEN, PROBE_ANSWERED};
 
-  -- HANDOVER waits for the replay read, QUEUED waits in the replay queue, LOOKUP is in P1 to P4
+  -- HANDOVER waits for the replay read, QUEUED waits in the replay queue, LOOKUP is in P1 to P4,
+  -- OWING has no owner and no waiter and keeps a response that its port had no room for
   Job: enum {LOOKUP, HIT_READ, MISS_WAIT, FILL_WRITE, FILL_VICTIM, WB_WRITE, WB_VICTIM,
-             VICTIM_READ, PROBE_READ, HANDOVER, QUEUED};
+             VICTIM_READ, PROBE_READ, HANDOVER, QUEUED, OWING};
 
-  -- seq orders a request among the arrivals at its line, index among the home agent's first sendings
+  -- seq orders a request among the arrivals at its line on its port, index among the home agent's
+  -- first sendings or the link layer's probes
   Request: record
     op: Op;
     line: Line;
@@ -59,6 +71,7 @@ type
     head: Slot;
     tail: Slot;
     count: 0..SLOTS;
+    owed: array[Port] of Request;
   end;
 
   -- a refused lookup goes on to P4, where its RETRY is queued. A new request refused at P0 has no entry.
@@ -121,7 +134,23 @@ var
 
   current: array[Line] of Version;
   home: array[Line] of Version;
-  next_seq: array[Line] of Seq;
+  next_seq: array[Port] of array[Line] of Seq;
+
+  -- response queues, taken in any order. A FILL_DONE is known by its count alone.
+  queued: array[Port] of Count;
+  fill_done_queued: Count;
+  probe_progress: array[Probe] of ProbeProgress;
+  probe_line: array[Probe] of Line;
+
+  -- a home agent that takes no response until a given probe is answered
+  ha_hold: boolean;
+  hold_probe: Probe;
+
+function port_of(op: Op): Port;
+begin
+  if op = INVALIDATE | op = SHARE then return LINK; endif;
+  return HOME;
+end;
 
 function set_of(l: Line): Set;
 begin
@@ -194,30 +223,39 @@ begin
 end;
 
 procedure accept(var r: Request);
+var p: Port;
 begin
-  r.seq := next_seq[r.line];
-  next_seq[r.line] := next_seq[r.line] + 1;
+  p := port_of(r.op);
+  r.seq := next_seq[p][r.line];
+  next_seq[p][r.line] := next_seq[p][r.line] + 1;
   undefine r.early;
 end;
 
--- responses leave in arrival order per line. The line's numbers then move down by one, which keeps
--- them bounded while refused requests come back.
+procedure step_down(var r: Request; l: Line; p: Port);
+begin
+  if !isundefined(r.seq) then
+    if r.line = l & port_of(r.op) = p & r.seq > 0 then r.seq := r.seq - 1; endif;
+  endif;
+end;
+
+-- responses of one port leave in arrival order per line. The numbers of the line and port then move
+-- down by one, which keeps them bounded while refused requests come back.
 procedure answer(r: Request);
-var l: Line;
+var
+  l: Line;
+  p: Port;
 begin
   l := r.line;
-  assert r.seq = 0 "response out of arrival order";
+  p := port_of(r.op);
+  assert r.seq = 0 "response out of arrival order on its port";
   for e: Entry do
-    if used[e] & pend[e].line = l & !isundefined(pend[e].owner.seq) then
-      if pend[e].owner.seq > 0 then pend[e].owner.seq := pend[e].owner.seq - 1; endif;
+    if used[e] & pend[e].line = l then
+      step_down(pend[e].owner, l, p);
+      for q: Port do step_down(pend[e].owed[q], l, p); endfor;
     endif;
   endfor;
-  for s: Slot do
-    if !isundefined(payload[s].seq) then
-      if payload[s].line = l then payload[s].seq := payload[s].seq - 1; endif;
-    endif;
-  endfor;
-  next_seq[l] := next_seq[l] - 1;
+  for s: Slot do step_down(payload[s], l, p); endfor;
+  next_seq[p][l] := next_seq[p][l] - 1;
 end;
 
 -- home agent view
@@ -243,35 +281,139 @@ begin
   return false;
 end;
 
+function miss_untaken(l: Line): boolean;
+begin
+  for i: Index do
+    if !isundefined(ha_log[i].progress) then
+      if ha_log[i].line = l & ha_log[i].progress = MISSED then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function answered(p: Progress): boolean;
+begin
+  return p = ANSWERED | p = MISSED;
+end;
+
 -- a READ or WRITEBACK takes effect, and is answered other than RETRY, after every one sent earlier to its line
 procedure apply(r: Request);
 begin
   for i: Index do
     if i < r.index & !isundefined(ha_log[i].progress) then
-      assert ha_log[i].line != r.line | ha_log[i].progress = APPLIED "request takes effect before one sent earlier to its line";
+      assert ha_log[i].line != r.line | ha_log[i].progress = APPLIED | answered(ha_log[i].progress)
+        "request takes effect before one sent earlier to its line";
     endif;
   endfor;
   ha_log[r.index].progress := APPLIED;
 end;
 
-procedure respond(r: Request);
+procedure respond(r: Request; p: Progress);
 begin
   for i: Index do
     if i < r.index & !isundefined(ha_log[i].progress) then
-      assert ha_log[i].line != r.line "request answered before one sent earlier to its line";
+      assert ha_log[i].line != r.line | answered(ha_log[i].progress) "request answered before one sent earlier to its line";
     endif;
   endfor;
-  undefine ha_log[r.index];
-  if in_flight(r.line) = 0 then held[r.line] := false; endif;
+  ha_log[r.index].progress := p;
+end;
+
+-- response queues and their credit: room less a slot for every lookup in P1 to P4 and the queued
+-- replay. A matched FILL takes none, as it answers only after its completion.
+function depth(p: Port): Count;
+begin
+  if p = HOME then return HA_RSP_DEPTH; endif;
+  return LL_RSP_DEPTH;
+end;
+
+function claims(p: Port): 0..5;
+var
+  n: 0..5;
+  op: Op;
+begin
+  n := 0;
+  for i: Stage do
+    if stage_valid[i] then
+      if stage[i].refused then
+        if p = HOME then n := n + 1; endif;
+      else
+        op := pend[stage[i].entry].owner.op;
+        if port_of(op) = p & (op != FILL | FILL_NEEDS_CREDIT) then n := n + 1; endif;
+      endif;
+    endif;
+  endfor;
+  if replay_valid then
+    if port_of(pend[replay_entry].owner.op) = p then n := n + 1; endif;
+  endif;
+  return n;
+end;
+
+function credit(p: Port): Count;
+var n: -5..HA_RSP_DEPTH;
+begin
+  n := depth(p) - queued[p] - claims(p);
+  assert n >= 0 "more responses claimed than the queue holds";
+  return n;
+end;
+
+procedure push(p: Port);
+begin
+  assert queued[p] < depth(p) "response queue overflow";
+  queued[p] := queued[p] + 1;
+end;
+
+-- the home agent and the link layer take a response
+procedure take_home(i: Index);
+var l: Line;
+begin
+  l := ha_log[i].line;
+  queued[HOME] := queued[HOME] - 1;
+  if ha_log[i].progress = MISSED then fill_owed[l] := true; endif;
+  undefine ha_log[i];
+  if in_flight(l) = 0 then held[l] := false; endif;
+end;
+
+procedure take_link(p: Probe);
+begin
+  queued[LINK] := queued[LINK] - 1;
+  undefine probe_progress[p];
+  undefine probe_line[p];
+  if ha_hold & hold_probe = p then
+    ha_hold := false;
+    undefine hold_probe;
+  endif;
 end;
 
 procedure refuse(r: Request);
 begin
   assert ha_log[r.index].progress = IN_FLIGHT "RETRY for a request that took effect";
   ha_log[r.index].progress := RETRY_QUEUED;
+  push(HOME);
 end;
 
-procedure answer_probe(r: Request; with_data: boolean; data: Version);
+-- a response enters its queue. A port that is not held takes it at once, except a RETRY.
+procedure send_response(r: Request);
+begin
+  answer(r);
+  if port_of(r.op) = LINK then
+    probe_progress[r.index] := PROBE_ANSWERED;
+    push(LINK);
+    take_link(r.index);
+  elsif r.op = FILL then
+    push(HOME);
+    if ha_hold then
+      fill_done_queued := fill_done_queued + 1;
+    else
+      queued[HOME] := queued[HOME] - 1;
+    endif;
+  else
+    respond(r, ANSWERED);
+    push(HOME);
+    if !ha_hold then take_home(r.index); endif;
+  endif;
+end;
+
+procedure check_probe(r: Request; with_data: boolean; data: Version);
 begin
   if with_data then
     assert data = current[r.line] "probe answered with stale data";
@@ -279,13 +421,14 @@ begin
   else
     assert home[r.line] = current[r.line] "probe answered without data while the slice holds the newest copy";
   endif;
-  answer(r);
 end;
 
-procedure miss_response(l: Line);
+procedure miss_response(r: Request);
 begin
-  assert !fill_owed[l] "second miss response for one line";
-  fill_owed[l] := true;
+  assert !fill_owed[r.line] & !miss_untaken(r.line) "second miss response for one line";
+  respond(r, MISSED);
+  push(HOME);
+  if !ha_hold then take_home(r.index); endif;
 end;
 
 procedure push_tag_write(f: Frame; l: Line; t: TagState);
@@ -303,7 +446,12 @@ begin
   pend[e].done := false;
 end;
 
--- entry retire: free it, or hand it to the head waiter
+function owes(e: Entry; p: Port): boolean;
+begin
+  return !isundefined(pend[e].owed[p].op);
+end;
+
+-- entry retire: hand it to the head waiter, keep it for an owed response, or free it
 procedure retire(e: Entry);
 var keep: boolean;
 begin
@@ -313,9 +461,9 @@ begin
   if keep & !isundefined(pend[e].owner.op) then
     keep := pend[e].owner.op != INVALIDATE;
   endif;
-  if pend[e].count > 0 then
+  if pend[e].count > 0 | owes(e, HOME) | owes(e, LINK) then
     if !keep then undefine pend[e].frame; endif;
-    pend[e].job := HANDOVER;
+    if pend[e].count > 0 then pend[e].job := HANDOVER; else pend[e].job := OWING; endif;
     undefine pend[e].owner;
     undefine pend[e].expect;
     undefine pend[e].victim;
@@ -324,6 +472,19 @@ begin
   else
     used[e] := false;
     undefine pend[e];
+  endif;
+end;
+
+-- a completion's response, kept in the entry when its port has no credit
+procedure deliver(e: Entry; r: Request);
+var p: Port;
+begin
+  p := port_of(r.op);
+  if credit(p) > 0 then
+    send_response(r);
+  else
+    assert OWED_RESPONSES "completion taken without room for its response";
+    pend[e].owed[p] := r;
   endif;
 end;
 
@@ -456,7 +617,8 @@ begin
 
   case INVALIDATE, SHARE:
     if !x.hit then
-      answer_probe(r, false, 0);
+      check_probe(r, false, 0);
+      send_response(r);
       retire(e);
       return;
     endif;
@@ -468,7 +630,8 @@ begin
       send_command(e);
     else
       if r.op = INVALIDATE then push_tag_write(f, r.line, INVALID); endif;
-      answer_probe(r, false, 0);
+      check_probe(r, false, 0);
+      send_response(r);
       retire(e);
     endif;
     return;
@@ -499,8 +662,7 @@ begin
 
   if r.op = READ then
     pend[e].job := MISS_WAIT;
-    miss_response(r.line);
-    respond(r);
+    miss_response(r);
   else
     current[r.line] := r.version;
     if x.dirty then
@@ -528,8 +690,7 @@ begin
   switch pend[e].job
   case HIT_READ:
     assert dram_line[f] = l & dram_version[f] = pend[e].expect "READ hit returned stale data";
-    answer(r);
-    respond(r);
+    deliver(e, r);
     retire(e);
 
   case VICTIM_READ:
@@ -556,18 +717,18 @@ begin
     else
       push_tag_write(f, l, CLEAN);
     endif;
-    answer_probe(r, true, dram_version[f]);
+    check_probe(r, true, dram_version[f]);
+    deliver(e, r);
     retire(e);
 
   case WB_WRITE:
     push_tag_write(f, l, DIRTY);
-    answer(r);
-    respond(r);
+    deliver(e, r);
     retire(e);
 
   case FILL_WRITE:
     push_tag_write(f, l, CLEAN);
-    answer(r);
+    deliver(e, r);
     retire(e);
 
   else
@@ -635,12 +796,11 @@ begin
     return true;
   endif;
 
-  -- line hazard: defer behind the entry, the write has the SRAM port
+  -- line hazard: defer behind the entry, the write has the SRAM port. A READ or WRITEBACK leaves a
+  -- slot for each probe that may be in the slice.
   if e != ENTRIES then
-    if free_count = 0 then
-      if r.op = READ | r.op = WRITEBACK then refuse_at_p0(r, x); return true; endif;
-      return false;
-    endif;
+    if (r.op = READ | r.op = WRITEBACK) & free_count <= PROBE_LIMIT then refuse_at_p0(r, x); return true; endif;
+    if free_count = 0 then return false; endif;
     accept(r);
     s := free_head;
     free_count := free_count - 1;
@@ -654,6 +814,7 @@ begin
     endif;
     pend[e].tail := s;
     pend[e].count := pend[e].count + 1;
+    if pend[e].job = OWING then pend[e].job := HANDOVER; endif;
     port := true;
     return true;
   endif;
@@ -673,6 +834,26 @@ begin
   x.entry := n;
   x.refused := false;
   return true;
+end;
+
+function ready_to_replay(h: Entry): boolean;
+var p: Port;
+begin
+  p := port_of(payload[pend[h].head].op);
+  return !owes(h, p) & credit(p) > 0;
+end;
+
+-- probes between their lookup and the queuing of their answer
+function probes_inside(): 0..PROBES;
+var n: 0..PROBES;
+begin
+  n := 0;
+  for p: Probe do
+    if !isundefined(probe_progress[p]) then
+      if probe_progress[p] = PROBE_OPEN & !(ll_valid & ll_req.index = p) then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
 end;
 
 procedure clear_lookup(var x: Lookup);
@@ -730,8 +911,14 @@ begin
     held[l] := false;
     current[l] := 0;
     home[l] := 0;
-    next_seq[l] := 0;
+    for p: Port do next_seq[p][l] := 0; endfor;
   endfor;
+  for p: Port do queued[p] := 0; endfor;
+  fill_done_queued := 0;
+  undefine probe_progress;
+  undefine probe_line;
+  ha_hold := false;
+  undefine hold_probe;
 end;
 
 -- home agent and link layer, between clock edges
@@ -757,10 +944,46 @@ begin
   ha_log[i].progress := IN_FLIGHT;
 end;
 
+-- a home agent that waits for a probe sends no READ or WRITEBACK to the probe's line meanwhile
+function ha_blocked(l: Line): boolean;
+begin
+  if ha_hold then return probe_line[hold_probe] = l; endif;
+  return false;
+end;
+
+-- at most one unanswered READ or WRITEBACK to the line, already answered or owning the line's entry
+-- with its DRAM access under way, so that it waits for no response room of its own
+function home_settled(l: Line): boolean;
+var e: 0..ENTRIES;
+begin
+  if in_flight(l) = 0 then return true; endif;
+  if in_flight(l) > 1 then return false; endif;
+  for i: Index do
+    if !isundefined(ha_log[i].progress) then
+      if ha_log[i].line = l & ha_log[i].progress = ANSWERED then return true; endif;
+    endif;
+  endfor;
+  e := entry_of(l);
+  if e = ENTRIES then return false; endif;
+  return pend[e].job = HIT_READ | pend[e].job = WB_WRITE;
+end;
+
+-- every FILL already past P0, so that none waits behind a held response queue
+function fills_inside(): boolean;
+begin
+  for l: Line do
+    if fill_owed[l] | miss_untaken(l) then return false; endif;
+  endfor;
+  if ha_valid then
+    if ha_req.op = FILL then return false; endif;
+  endif;
+  return true;
+end;
+
 ruleset l: Line; op: Op do
   rule "home agent offers READ or WRITEBACK"
     (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & !ha_valid & !ha_held &
-    !held[l] & to_resend(l) = REQUESTS
+    !held[l] & to_resend(l) = REQUESTS & !ha_blocked(l)
   ==>
   begin
     ha_log[requests_sent].op := op;
@@ -777,18 +1000,21 @@ ruleset l: Line; op: Op do
     (op = INVALIDATE | op = SHARE) & probes_sent < PROBES & !ll_valid
   ==>
   begin
-    probes_sent := probes_sent + 1;
     ll_valid := true;
     undefine ll_req;
     ll_req.op := op;
     ll_req.line := l;
+    ll_req.index := probes_sent;
+    probe_progress[probes_sent] := PROBE_OPEN;
+    probe_line[probes_sent] := l;
+    probes_sent := probes_sent + 1;
   end;
 end;
 
 -- refused requests go again in the order first sent, once every request to the line is answered
 ruleset l: Line do
   rule "home agent offers a refused request again"
-    !held[l] & to_resend(l) != REQUESTS & !ha_valid & !ha_held
+    !held[l] & to_resend(l) != REQUESTS & !ha_valid & !ha_held & !ha_blocked(l)
   ==>
   begin
     send(to_resend(l));
@@ -809,16 +1035,44 @@ end;
 
 ruleset i: Index do
   rule "home agent takes a RETRY"
-    !isundefined(ha_log[i].progress) & ha_log[i].progress = RETRY_QUEUED
+    !ha_hold & !isundefined(ha_log[i].progress) & ha_log[i].progress = RETRY_QUEUED
   ==>
   var l: Line;
   begin
     l := ha_log[i].line;
+    queued[HOME] := queued[HOME] - 1;
     ha_log[i].progress := TO_RESEND;
     held[l] := in_flight(l) > 0;
     if LINE_REFUSAL & ha_valid then
       if ha_req.line = l & ha_req.op != FILL then ha_req.early := true; endif;
     endif;
+  end;
+
+  rule "home agent takes a response"
+    !ha_hold & !isundefined(ha_log[i].progress) & answered(ha_log[i].progress)
+  ==>
+  begin
+    take_home(i);
+  end;
+end;
+
+rule "home agent takes a FILL_DONE"
+  !ha_hold & fill_done_queued > 0
+==>
+begin
+  queued[HOME] := queued[HOME] - 1;
+  fill_done_queued := fill_done_queued - 1;
+end;
+
+-- only while the probe's line is settled and every FILL is past P0
+ruleset p: Probe do
+  rule "home agent holds its response ready until a probe is answered"
+    HOME_HOLDS & !ha_hold & !isundefined(probe_progress[p]) & probe_progress[p] = PROBE_OPEN &
+    home_settled(probe_line[p]) & fills_inside()
+  ==>
+  begin
+    ha_hold := true;
+    hold_probe := p;
   end;
 end;
 
@@ -857,19 +1111,42 @@ begin
   granted := false;
   clear_lookup(x);
 
-  -- P4 and P3 use state from before this edge
-  if stage_valid[4] then finish(stage[4]); endif;
+  -- P4 and P3 use state from before this edge. P4's response now counts in its queue.
+  if stage_valid[4] then
+    finish(stage[4]);
+    stage_valid[4] := false;
+  endif;
   if stage_valid[3] then decide(stage[3]); endif;
 
-  -- one completion per cycle, lowest entry first
+  -- one completion per cycle, lowest entry first. Without owed responses a completion also waits
+  -- for credit on both ports, since its port is known only after the table is read.
   moved := false;
   for c: Entry do
     if !moved & used[c] & pend[c].command & pend[c].done then
-      if pend[c].job = HIT_READ | pend[c].job = VICTIM_READ | !twq_valid then
+      if (pend[c].job = HIT_READ | pend[c].job = VICTIM_READ | !twq_valid) &
+         (OWED_RESPONSES | (credit(HOME) > 0 & credit(LINK) > 0)) then
         complete(c);
         moved := true;
       endif;
     endif;
+  endfor;
+
+  -- in a cycle without a completion, one owed response is queued, lowest entry first
+  for c: Entry do
+    for q: Port do
+      if !moved & used[c] then
+        if owes(c, q) & credit(q) > 0 then
+          r := pend[c].owed[q];
+          undefine pend[c].owed[q];
+          send_response(r);
+          if pend[c].job = OWING & !owes(c, HOME) & !owes(c, LINK) then
+            used[c] := false;
+            undefine pend[c];
+          endif;
+          moved := true;
+        endif;
+      endif;
+    endfor;
   endfor;
 
   stage[4] := stage[3];
@@ -888,9 +1165,11 @@ begin
   -- on a busy set is not a candidate, and with a one-entry tag write queue the room rule admits a
   -- lookup only while that queue is empty. The home agent's ready falls after another source lost.
   ha_ok := ha_valid & !twq_valid;
-  if ha_ok then ha_ok := !set_busy(set_of(ha_req.line)); endif;
+  if ha_ok then
+    ha_ok := !set_busy(set_of(ha_req.line)) & (credit(HOME) > 0 | (ha_req.op = FILL & !FILL_NEEDS_CREDIT));
+  endif;
   ll_ok := ll_valid & !twq_valid;
-  if ll_ok then ll_ok := !set_busy(set_of(ll_req.line)); endif;
+  if ll_ok then ll_ok := !set_busy(set_of(ll_req.line)) & credit(LINK) > 0 & probes_inside() < PROBE_LIMIT; endif;
   rp_ok := replay_valid & !twq_valid;
   if rp_ok then rp_ok := !set_busy(set_of(pend[replay_entry].line)); endif;
 
@@ -946,12 +1225,13 @@ begin
     if !x.refused then read_tags(stage[1]); endif;
   endif;
 
-  -- replay read for one handed-over entry, unless a deferral took the SRAM port
+  -- replay read for one handed-over entry, unless a deferral took the SRAM port. The head waiter
+  -- takes the entry only with credit on its port and nothing owed there.
   replay_held := port & !replay_valid & exists h: Entry do used[h] & pend[h].job = HANDOVER endexists;
   if !port & !replay_valid then
     moved := false;
     for h: Entry do
-      if !moved & used[h] & pend[h].job = HANDOVER then
+      if !moved & used[h] & pend[h].job = HANDOVER & ready_to_replay(h) then
         s := pend[h].head;
         pend[h].owner := payload[s];
         undefine payload[s];
@@ -1019,6 +1299,7 @@ invariant "every deferred slot is free or on exactly one list"
 function drained(): boolean;
 begin
   return !ha_valid & !ll_valid & !replay_valid & !twq_valid & free_count = SLOTS &
+         queued[HOME] = 0 & queued[LINK] = 0 & !ha_hold &
          (forall i: Stage do !stage_valid[i] endforall) &
          (forall e: Entry do !used[e] endforall) &
          (forall l: Line do !fill_owed[l] endforall) &
