@@ -4,9 +4,16 @@ MODEL_TIMEOUT ?= 300
 RUMUR_FLAGS := --deadlock-detection stuck --threads $(MODEL_THREADS)
 MODEL_CFLAGS := -O2 -mcx16
 
-# pipeline sizes beyond the file's own: three entries, and two sets of one way with three requests
-MODEL_RUNS := messages pipeline pipeline_three_entries pipeline_two_sets
-MODEL_BAD_RUNS := messages_no_refusal pipeline_no_refusal
+# the messages model once more with the link layer holding its ready instead of the home agent, and
+# pipeline sizes beyond the file's own: three entries without the hold, and two sets of one way with
+# three requests
+MODEL_RUNS := messages messages_link_holds pipeline pipeline_three_entries pipeline_two_sets
+
+# each run that must fail, and the error that it must stop on
+MODEL_BAD_RUNS := messages_no_refusal pipeline_no_refusal messages_completions_wait
+messages_no_refusal_ERROR := sent earlier to its line
+pipeline_no_refusal_ERROR := sent earlier to its line
+messages_completions_wait_ERROR := ^[[:space:]]*deadlock$$
 
 .PHONY: model
 model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_RUNS)) $(addsuffix .fail,$(MODEL_BAD_RUNS)))
@@ -19,10 +26,21 @@ $(MODEL_DIR)/pipeline.m: model/pipeline.m
 	@mkdir -p $(MODEL_DIR)
 	cp $< $@
 
+$(MODEL_DIR)/messages_link_holds.m: model/messages.m
+	@mkdir -p $(MODEL_DIR)
+	sed -e 's/^  HOME_HOLDS: true;/  HOME_HOLDS: false;/' -e 's/^  LINK_HOLDS: false;/  LINK_HOLDS: true;/' $< > $@
+	grep -q '^  HOME_HOLDS: false;' $@ && grep -q '^  LINK_HOLDS: true;' $@
+
+# completions wait for room in both response queues, as before responses could be owed
+$(MODEL_DIR)/messages_completions_wait.m: model/messages.m
+	@mkdir -p $(MODEL_DIR)
+	sed -e 's/^  OWED_RESPONSES: true;/  OWED_RESPONSES: false;/' $< > $@
+	grep -q '^  OWED_RESPONSES: false;' $@
+
 $(MODEL_DIR)/pipeline_three_entries.m: model/pipeline.m
 	@mkdir -p $(MODEL_DIR)
-	sed -e 's/^  ENTRIES: 2;/  ENTRIES: 3;/' $< > $@
-	grep -q '^  ENTRIES: 3;' $@
+	sed -e 's/^  ENTRIES: 2;/  ENTRIES: 3;/' -e 's/^  HOME_HOLDS: true;/  HOME_HOLDS: false;/' $< > $@
+	grep -q '^  ENTRIES: 3;' $@ && grep -q '^  HOME_HOLDS: false;' $@
 
 $(MODEL_DIR)/pipeline_two_sets.m: model/pipeline.m
 	@mkdir -p $(MODEL_DIR)
@@ -48,12 +66,14 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.verifier
 	! grep -q 'not hit' $(MODEL_DIR)/$*.log || { echo "model $*: FAIL"; exit 1; }
 	grep 'rules fired in' $(MODEL_DIR)/$*.log | tail -1 | sed 's/^[[:space:]]*/model $*: PASS, /' | tee $@
 
-# without the line refusal the verifier must stop on the order of first sending
+# a run that must fail passes only when the verifier stops on its own error
 $(MODEL_DIR)/%.fail: $(MODEL_DIR)/%.verifier
 	@rm -f $@
+	test -n '$($*_ERROR)' || { echo "model $*: FAIL, no expected error given"; exit 1; }
 	! timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1 || { echo "model $*: FAIL, no error found"; exit 1; }
-	grep -q 'sent earlier to its line' $(MODEL_DIR)/$*.log || { tail -40 $(MODEL_DIR)/$*.log; echo "model $*: FAIL, not an order error"; exit 1; }
-	grep 'rules fired in' $(MODEL_DIR)/$*.log | tail -1 | sed 's/^[[:space:]]*/model $*: order error found as expected, /' | tee $@
+	grep -q 'error trace for the error' $(MODEL_DIR)/$*.log || { tail -40 $(MODEL_DIR)/$*.log; echo "model $*: FAIL, no error trace"; exit 1; }
+	grep -q '$($*_ERROR)' $(MODEL_DIR)/$*.log || { tail -40 $(MODEL_DIR)/$*.log; echo "model $*: FAIL, not the expected error"; exit 1; }
+	grep 'rules fired in' $(MODEL_DIR)/$*.log | tail -1 | sed 's/^[[:space:]]*/model $*: expected error found, /' | tee $@
 
 # the runner must reject a model that breaks a rule (here a FILL deferred behind its own miss)
 .PHONY: model-bad-case
