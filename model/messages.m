@@ -13,7 +13,7 @@ const
   SEQS: 4;
   LINE_REFUSAL: true;
   OWED_RESPONSES: true;
-  FILL_NEEDS_CREDIT: false;
+  FILL_NEEDS_CREDIT: true;
   HOME_HOLDS: true;
   LINK_HOLDS: false;
 
@@ -234,16 +234,6 @@ begin
   for i: Index do
     if !isundefined(ha_log[i].progress) then
       if ha_log[i].line = l & ha_log[i].progress = RETRY_QUEUED then return true; endif;
-    endif;
-  endfor;
-  return false;
-end;
-
-function read_in_flight(l: Line): boolean;
-begin
-  for i: Index do
-    if !isundefined(ha_log[i].progress) then
-      if ha_log[i].line = l & ha_log[i].op = READ & ha_log[i].progress != TO_RESEND then return true; endif;
     endif;
   endfor;
   return false;
@@ -946,7 +936,7 @@ ruleset l: Line; op: Op do
 end;
 
 -- slice
--- a FILL that finds its miss needs no room, because its FILL_DONE can be owed like any completion's
+-- without FILL_NEEDS_CREDIT a FILL needs no room, because its FILL_DONE can be owed like any completion's
 rule "home-agent request enters the pipeline"
   ha_count > 0 & (credit(HOME) > 0 | (ha_queue[0].op = FILL & !FILL_NEEDS_CREDIT))
 ==>

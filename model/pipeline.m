@@ -13,7 +13,7 @@ const
   SEQS: 4;
   LINE_REFUSAL: true;
   OWED_RESPONSES: true;
-  FILL_NEEDS_CREDIT: false;
+  FILL_NEEDS_CREDIT: true;
   HOME_HOLDS: true;
 
 type
@@ -319,7 +319,7 @@ begin
 end;
 
 -- response queues and their credit: room less a slot for every lookup in P1 to P4 and the queued
--- replay. A matched FILL takes none, as it answers only after its completion.
+-- replay. Without FILL_NEEDS_CREDIT a FILL takes none, as it answers only after its completion.
 function depth(p: Port): Count;
 begin
   if p = HOME then return HA_RSP_DEPTH; endif;
