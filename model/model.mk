@@ -4,9 +4,10 @@ MODEL_TIMEOUT ?= 300
 RUMUR_FLAGS := --deadlock-detection stuck --threads $(MODEL_THREADS)
 MODEL_CFLAGS := -O2 -mcx16
 
-# the messages model once more with the link layer holding its ready instead of the home agent, and
-# pipeline sizes beyond the file's own: three entries without the hold, and two sets of one way with
-# three requests
+# the messages model once more with the link layer holding its ready instead of the home agent, with
+# two probes and four deferred slots so that a request can wait behind a waiting probe, and pipeline
+# sizes beyond the file's own: three entries without the hold, and two sets of one way with three
+# requests
 MODEL_RUNS := messages messages_link_holds pipeline pipeline_three_entries pipeline_two_sets
 
 # each run that must fail, and the error that it must stop on
@@ -26,28 +27,30 @@ $(MODEL_DIR)/pipeline.m: model/pipeline.m
 	@mkdir -p $(MODEL_DIR)
 	cp $< $@
 
-$(MODEL_DIR)/messages_link_holds.m: model/messages.m
+$(MODEL_DIR)/messages_link_holds.m: model/messages.m model/model.mk
 	@mkdir -p $(MODEL_DIR)
-	sed -e 's/^  HOME_HOLDS: true;/  HOME_HOLDS: false;/' -e 's/^  LINK_HOLDS: false;/  LINK_HOLDS: true;/' $< > $@
+	sed -e 's/^  HOME_HOLDS: true;/  HOME_HOLDS: false;/' -e 's/^  LINK_HOLDS: false;/  LINK_HOLDS: true;/' \
+	  -e 's/^  SLOTS: 2;/  SLOTS: 4;/' -e 's/^  PROBE_LIMIT: 1;/  PROBE_LIMIT: 2;/' $< > $@
 	grep -q '^  HOME_HOLDS: false;' $@ && grep -q '^  LINK_HOLDS: true;' $@
+	grep -q '^  SLOTS: 4;' $@ && grep -q '^  PROBE_LIMIT: 2;' $@
 
 # completions wait for room in both response queues, as before responses could be owed
-$(MODEL_DIR)/messages_completions_wait.m: model/messages.m
+$(MODEL_DIR)/messages_completions_wait.m: model/messages.m model/model.mk
 	@mkdir -p $(MODEL_DIR)
 	sed -e 's/^  OWED_RESPONSES: true;/  OWED_RESPONSES: false;/' $< > $@
 	grep -q '^  OWED_RESPONSES: false;' $@
 
-$(MODEL_DIR)/pipeline_three_entries.m: model/pipeline.m
+$(MODEL_DIR)/pipeline_three_entries.m: model/pipeline.m model/model.mk
 	@mkdir -p $(MODEL_DIR)
 	sed -e 's/^  ENTRIES: 2;/  ENTRIES: 3;/' -e 's/^  HOME_HOLDS: true;/  HOME_HOLDS: false;/' $< > $@
 	grep -q '^  ENTRIES: 3;' $@ && grep -q '^  HOME_HOLDS: false;' $@
 
-$(MODEL_DIR)/pipeline_two_sets.m: model/pipeline.m
+$(MODEL_DIR)/pipeline_two_sets.m: model/pipeline.m model/model.mk
 	@mkdir -p $(MODEL_DIR)
 	sed -e 's/^  SETS: 1;/  SETS: 2;/' -e 's/^  WAYS: 2;/  WAYS: 1;/' -e 's/^  REQUESTS: 4;/  REQUESTS: 3;/' $< > $@
 	grep -q '^  SETS: 2;' $@ && grep -q '^  WAYS: 1;' $@ && grep -q '^  REQUESTS: 3;' $@
 
-$(MODEL_DIR)/%_no_refusal.m: model/%.m
+$(MODEL_DIR)/%_no_refusal.m: model/%.m model/model.mk
 	@mkdir -p $(MODEL_DIR)
 	sed -e 's/^  LINE_REFUSAL: true;/  LINE_REFUSAL: false;/' $< > $@
 	grep -q '^  LINE_REFUSAL: false;' $@
