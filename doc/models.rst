@@ -10,7 +10,9 @@ tables that they read and write. ``make model`` generates, compiles (``-O2
 -mcx16``) and runs both on four threads, and fails when a run reports an error,
 leaves a cover point unreached or passes the five-minute limit. It also runs
 both models with the line refusal switched off (``LINE_REFUSAL`` false), and
-fails unless each of them stops on the order of first sending. Rumur itself is
+fails unless each of them stops on the order of first sending, and the messages
+model with completions that wait for room in both response queues
+(``OWED_RESPONSES`` false), which must stop on a deadlock. Rumur itself is
 installed by the top level. ``model/rac_ref.py`` is the transaction-level
 reference model that the testbench scores against.
 
@@ -20,13 +22,55 @@ of its own, so more requests can reach the line between a refusal and its take.
 From the take on it sends no READ or WRITEBACK to that line until every one it
 has sent there is answered. It then sends the refused ones again, unchanged and
 in the order in which it first sent them, ahead of any new request to the line.
-FILLs go on meanwhile. Answers other than RETRY reach the home agent at once.
-The link layer sends a bounded
+FILLs go on meanwhile. The link layer sends a bounded
 number of INVALIDATE and SHARE probes. The DRAM controller completes the
 outstanding commands in any order, and a command takes effect on the frame when
 it completes. Each WRITEBACK carries a new data version, so every copy of a line
 can be compared with the newest one. Fields that no state uses are undefined, so
 idle tables add no states.
+
+Every response takes a slot in the response queue of its port, which holds two
+home-agent responses and one link-layer response. A port that is not held takes
+each response at once, except that the home agent takes each RETRY in a step of
+its own, in any order. The home agent sends a FILL only after it has taken the
+MISS. The slice side of the response path follows the specification:
+
+- A lookup is granted P0 (in the messages model, enters) only with credit in its
+  response queue, which is the free space less a slot for every lookup in P1 to
+  P4 and for the queued replay. A FILL needs credit like any other lookup,
+  although its FILL_DONE follows its completion (``FILL_NEEDS_CREDIT``).
+- DRAM completions are taken whatever the response queues hold. A completion
+  whose port has no credit leaves its response in the entry, which then owes it.
+  An entry owes at most one response per port. An entry that owes a response is
+  not freed.
+- An owed response is queued when its port has credit. The pipeline model does
+  this in a cycle without a completion, lowest entry first, and the home-agent
+  port first within an entry.
+- An entry passes to its head waiter only when it owes nothing on the waiter's
+  port and that port has credit, which the replay then claims until P1.
+- At most ``PROBE_LIMIT`` probes are between their lookup and the queuing of
+  their answer, and a READ or WRITEBACK defers only while more than
+  ``PROBE_LIMIT`` deferred slots are free. ``PROBE_LIMIT`` is 1 in both models,
+  and 2 in the link-layer run.
+
+The agents may hold their response ready low. In the messages model the home
+agent may hold ``ha_rsp_ready`` until the link layer has taken the answer to a
+given probe, and in a second run the link layer may hold ``ll_rsp_ready`` until
+the home agent has taken the response to a given READ or WRITEBACK. The
+pipeline model has the home-agent hold only. One hold is in force at a time.
+While it lasts the holding agent takes nothing from its queue, which therefore
+fills, and sends nothing more to the line that it waits for. An agent starts a
+hold only under these conditions, which are stronger than those of the
+interface (counterexamples 10 to 15):
+
+- The home agent holds only while every MISS has been taken and every FILL has
+  been looked up, and while the line of every probe not yet answered has at most
+  one READ or WRITEBACK unanswered. That one must have been answered already
+  (its response waits in the queue) or must own the line's entry with its DRAM
+  access under way (a READ hit or a WRITEBACK's write).
+- The link layer holds only while the request's line has at most one probe
+  unanswered. That one must have been answered already, be owed by the line's
+  entry, or own the entry with its DRAM read under way.
 
 Properties
 ----------
@@ -53,14 +97,16 @@ every state, and the liveness property in every state reached.
    * - Order
      - READs and WRITEBACKs to one line take effect, and are answered other
        than RETRY, in the order in which the home agent first sent them.
-       Responses to one line leave in the order in which the requests reached
-       the lookup stage. A FILL arrives only for an entry waiting for it, and a
-       second MISS for a line with a FILL owed is an error.
+       Responses to one line are queued on each port in the order in which the
+       requests reached the lookup stage. The order between the two ports is
+       free. A FILL arrives only for an entry waiting for it, and a second MISS
+       for a line with a FILL owed is an error.
    * - Deadlock
-     - From every state a state can be reached in which all queues, entries and
-       deferred slots are empty and every READ and WRITEBACK, refused ones
-       included, has been answered other than RETRY (Rumur ``liveness``). A
-       state with no enabled rule is an error.
+     - From every state, a held port included, a state can be reached in which
+       all queues, entries, deferred slots and response queues are empty, no
+       hold is in force and every READ and WRITEBACK, refused ones included, has
+       been answered other than RETRY (Rumur ``liveness``). A state with no
+       enabled rule is an error.
 
 Cover points confirm that the review cases are reached: a FILL that finds a READ
 deferred behind its miss (R1), a SHARE deferred behind a DIRTY victim read (R4)
@@ -96,6 +142,8 @@ other line has one, and a replay can find none.
      - 2, 2
    * - Home-agent queue
      - 2
+   * - Response queues (home agent, link layer)
+     - 2, 1
    * - READs and WRITEBACKs, probes
      - 4, 2
 
@@ -127,6 +175,8 @@ of the base size by about six.
      - 2, 2 (R2)
    * - Input queues, replay queue, tag write queue
      - 1 entry each
+   * - Response queues (home agent, link layer)
+     - 2, 1
    * - READs and WRITEBACKs, probes
      - 4, 1
    * - Replacement
@@ -147,13 +197,18 @@ bypasses are those of the specification and no others:
    or probe has lost the slot to the home agent, the home agent offers nothing
    until the next cycle.
 #. Owner hand-over through a replay read and the replay queue, ahead of
-   probes.
+   probes. The replay read waits for credit on the waiter's port and for the
+   entry to owe nothing there.
 #. The deferral write has the deferred-queue port, and a replay read waits.
-#. RETRY for a READ or WRITEBACK without two spare entries, without a deferred
-   slot when it must wait, or without an eligible victim. A spare entry is a
-   free one that no READ or WRITEBACK in P1 to P4 may still take for a DIRTY
-   victim. A replayed READ or WRITEBACK needs one spare entry. A probe needs
-   one too, else it waits in its queue.
+#. Response credit. The home-agent request and a probe are granted P0 only
+   with credit in their response queue. A replay holds the slot that its replay
+   read claimed.
+#. RETRY for a READ or WRITEBACK without two spare entries, without more than
+   ``PROBE_LIMIT`` free deferred slots when it must wait, or without an
+   eligible victim. A spare entry is a free one that no READ or WRITEBACK in P1
+   to P4 may still take for a DIRTY victim. A replayed READ or WRITEBACK needs
+   one spare entry. A probe needs one too, a free deferred slot if it must wait,
+   and room under the probe limit, else it waits in its queue.
 #. Line refusal. P0 refuses a new READ or WRITEBACK whose line has a RETRY that
    the home agent has not taken, or that was in the intake queue when the home
    agent took a RETRY for its line. An owner refused at P3 or at its replay
@@ -161,16 +216,17 @@ bypasses are those of the specification and no others:
    replay, until the entry is freed.
 
 ``make model`` also runs two further sizes of the same file, generated by
-``sed``: three pending entries, and two sets of one way each with three
-requests, in which two lookups to different sets are in flight at once.
+``sed``: three pending entries without the hold, and two sets of one way each
+with three requests, in which two lookups to different sets are in flight at
+once.
 
 Runs
 ----
 
-Figures from ``make model MODEL_THREADS=3``, with the home-agent-first
-arbitration. Each time is the whole run of the verifier, of which the liveness
-proof takes most (the base pipeline size is explored in 20 s). ``make model``
-took 6 min in all, compilation included.
+Figures from ``make model`` on four threads, with held response ports and owed
+responses. Each time is the whole run of the verifier, of which the liveness
+proof takes most (the base pipeline size is explored in 35 s). ``make model``
+took 14 min in all, compilation included.
 
 .. list-table::
    :header-rows: 1
@@ -180,48 +236,83 @@ took 6 min in all, compilation included.
      - Rules fired
      - Time
      - Result
-   * - messages
-     - 1,543,893
-     - 5,207,365
-     - 52 s
+   * - messages (home agent holds)
+     - 3,626,737
+     - 11,992,625
+     - 135 s
      - pass
-   * - pipeline
-     - 2,415,129
-     - 5,946,699
-     - 76 s
+   * - messages, link layer holds, two probes, four slots
+     - 5,552,463
+     - 19,395,897
+     - 195 s
      - pass
-   * - pipeline, three entries
-     - 3,913,634
-     - 8,477,255
-     - 134 s
+   * - pipeline (home agent holds)
+     - 4,846,088
+     - 11,674,843
+     - 176 s
+     - pass
+   * - pipeline, three entries, no hold
+     - 5,032,872
+     - 11,359,649
+     - 191 s
      - pass
    * - pipeline, two sets
-     - 472,973
-     - 1,008,814
-     - 12 s
+     - 900,085
+     - 1,953,073
+     - 30 s
      - pass
    * - messages, no line refusal
-     - 11,106
-     - 23,377
+     - 1,712
+     - 3,333
      - 0 s
      - order error, as required
    * - pipeline, no line refusal
-     - 15,772
-     - 30,100
+     - 22,068
+     - 44,499
      - 0 s
      - order error, as required
+   * - messages, completions wait for both queues
+     - 186,044
+     - 471,853
+     - 0 s
+     - deadlock, as required
 
-The runs without the line refusal stop at the first error, and the number of
-states explored before it varies with the threads from one run to the next.
+The runs that must fail stop at the first error, and the number of states
+explored before it varies with the threads from one run to the next.
+
+In ``messages_completions_wait`` WRITEBACK B misses an empty frame and its
+write is sent. The link layer sends INVALIDATE B, and the home agent holds
+``ha_rsp_ready`` until it is answered, with the WRITEBACK as the one request to
+B unanswered, as the interface allows. Two READs of A are answered RETRY, the
+first for want of two free entries and the second by the line refusal, and the
+two RETRYs fill the home-agent queue. INVALIDATE B waits behind B's entry. The
+write completes in DRAM, but the completion waits for room in the home-agent
+queue, which the hold keeps full, so the probe is never answered.
+
+The pipeline model with ``OWED_RESPONSES`` false, in a version in which a FILL
+needed no credit, violated the liveness property when run by hand on four
+threads (4,108,914 states, 200 s). It is left out of ``make model`` because its
+clock rule always fires, so the fault shows only in the liveness proof at the
+end of the run.
+
+The messages model runs each hold alone. With one probe the link-layer hold
+cannot build the case in which a READ waits behind a waiting probe, because the
+READ then finds no deferred slot beyond the probe's reserve, so that run has two
+probes and four slots. With the interface's condition in place of the one above,
+that size finds counterexample 15.
 
 With three entries, three requests never reach the line refusal, because a READ
 or WRITEBACK refused for want of entries needs two other entries in use. That
-size therefore runs with four requests. The two-set size is cut to three
-requests. With four it explored 11.5 million states in 88 s before its liveness
-proof, which takes four to five times the exploration at the other sizes. The
-cut leaves out the two-set cases that need four READs and WRITEBACKs, such as a
-refused request with two more to its line behind it while a lookup of the other
-set is in flight. Every cover point is still reached at that size.
+size therefore runs with four requests, and without the hold, which the base
+size covers. With the hold it explored about ten million states in 95 s, and
+its liveness proof was not finished at the five-minute limit (run by hand on
+four threads, in a version in which a FILL needed no credit). The two-set size is cut to three
+requests. Before the response ports were modelled, four requests explored 11.5
+million states in 88 s before the liveness proof, which takes four to five
+times the exploration at the other sizes. The cut leaves out the two-set cases
+that need four READs and WRITEBACKs, such as a refused request with two more to
+its line behind it while a lookup of the other set is in flight. Every cover
+point is still reached at every size.
 
 ``make model-bad-case`` runs ``tests/cases/model/pipeline_fill_deferred.m``, a
 copy of the pipeline model in which a FILL is deferred behind its own miss. The
@@ -233,10 +324,19 @@ What the models leave out
 - Tag check bits, correctable and uncorrectable errors, and DRAM completions with
   an error.
 - Resets, the reset sweep, the DFI crossings and their latency, and APB.
-- Response back-pressure and response credits, and with them the owed
-  responses of a held port and the hand-over rule that they bring. Responses
-  leave at once, except that a RETRY waits until the home agent takes it, and
-  RETRYs may be taken in any order rather than that of the response queue.
+- The order in which an agent takes its responses. Both queues are taken in
+  any order, of which the order of the queue is one. An agent that holds no
+  ready takes every response at once except a RETRY, so a ready held low at
+  random is covered only by the RETRYs that wait in the queue and by the holds
+  above.
+- The spare slot of the credit rule, the two completion stages through which an
+  owed response is queued, and the ports in turn. Credit is counted exactly, an
+  owed response is queued in one step, and the pipeline model serves the
+  home-agent port first within an entry.
+- Eight probes and eight reserved deferred slots. The models allow one of each,
+  and the link-layer run of the messages model two.
+- A held link-layer port in the pipeline model, where the single probe cannot
+  fill the link-layer queue, and any hold at the three-entry size.
 - A request written into the intake queue in the cycle in which the home agent
   takes a RETRY of its line. Steps are atomic, so a request is either queued
   before the take or sent after it.
@@ -251,8 +351,9 @@ What the models leave out
 - Fairness. The liveness property asks that the tables can drain, not that every
   request is served, so a request that is answered RETRY again and again is not
   found. The eight-cycle hit latency is not checked.
-- Order between the home-agent and link-layer responses as seen outside the
-  slice. Only the order of answers per line inside the slice is checked.
+- Order between the home-agent and link-layer responses. It is free, and only
+  the order of one line's responses on each port is checked, when they are
+  queued.
 
 Rules found
 -----------
@@ -312,6 +413,26 @@ specification. Traces of the failing runs are kept under ``build/model/``.
        models).
    * - The home agent sends exactly one FILL for each MISS.
      - An entry waiting for a FILL that never comes is never freed.
+   * - DRAM completions are taken whatever the response queues hold, and a
+       completion without credit leaves its response in its entry.
+     - The run ``messages_completions_wait`` below. With completions that wait
+       for room in both queues, a held ``ha_rsp_ready`` stops the FILL that a
+       probe waits for.
+   * - A home agent or link layer that holds its response ready until an answer
+       of the other port must meet the conditions given above, which are
+       stronger than those of the interface.
+     - Counterexamples 10 to 15.
+   * - An entry that owes a response and has no waiter is kept until the
+       response is queued. A request that finds it waits behind it, and takes it
+       over by the hand-over rule.
+     - An entry that owes a response is not freed, and the line must keep one
+       entry.
+   * - A replay read claims credit on its waiter's port, and waits for it.
+     - The replay's response slot is taken when the entry passes to it.
+   * - A response is checked for order when it is queued, and a probe's data when
+       its completion or lookup reads it.
+     - The order is that of the queue, and the data is that of the tag and DRAM
+       state at the read.
 
 Counterexamples
 ---------------
@@ -351,6 +472,63 @@ Counterexamples
    want of two free entries, and the home agent sends another READ A before it
    takes that RETRY. The write completes and frees the entry, and the second
    READ A is admitted and takes effect while the first waits to be sent again.
+
+The next six come from the held ports. Each is a deadlock that a variant of
+the messages model finds when an agent holds its ready under the conditions of
+the interface, with one of the conditions given above left out. The traces are
+kept under ``build/model/dev/``. The model allows
+one or two probes in the slice and two home-agent responses in the queue. The
+slice allows eight probes and queues eight responses per port, so there the
+same cases need up to eight probes or eight held responses. The conditions of
+the interface are therefore not sufficient.
+
+10. A FILL behind a request without credit. READ B misses, and the home agent
+    takes the MISS. READ A is answered RETRY for want of two free entries, and
+    a second READ A by the line refusal. The home agent leaves both RETRYs in
+    its queue, which is then full, and sends a third READ A and then FILL B.
+    INVALIDATE B is looked up and waits behind B's entry. The home agent holds
+    ``ha_rsp_ready`` until INVALIDATE B is answered, with no READ or WRITEBACK
+    to B unanswered and the MISS taken. READ A heads the intake queue and needs
+    a home-agent slot, FILL B waits behind it, and the probe waits for FILL B.
+    The same happens when FILL B needs no credit itself (``FILL_NEEDS_CREDIT``
+    false).
+11. A FILL without credit. READ A misses, and the home agent takes the MISS
+    and sends FILL A. A FILL_DONE of an earlier FILL and a RETRY of WRITEBACK B
+    wait in the home-agent queue, which is then full. INVALIDATE A is looked up
+    and waits behind A's entry. The home agent holds ``ha_rsp_ready`` until
+    INVALIDATE A is answered, with nothing to A unanswered and the MISS taken.
+    FILL A heads the intake queue, but needs a home-agent slot and is never
+    granted P0.
+12. The probe limit. READ A misses and its MISS waits in the home-agent queue.
+    INVALIDATE A is looked up and waits behind A's entry for the FILL. The link
+    layer sends INVALIDATE B, and the home agent holds ``ha_rsp_ready`` until it
+    is answered, with nothing to B unanswered. INVALIDATE B waits for the probe
+    limit, which INVALIDATE A holds until FILL A, which the home agent sends
+    only once it has taken the MISS.
+13. One WRITEBACK waiting ahead of the probe. READ A misses, the home agent
+    takes the MISS, and FILL A is looked up. WRITEBACK A is looked up and waits
+    behind A's entry, and INVALIDATE A waits behind the WRITEBACK. A RETRY of a
+    READ B waits in the home-agent queue. The home agent holds ``ha_rsp_ready``
+    until INVALIDATE A is answered, with one WRITEBACK to A unanswered, as the
+    interface allows. The FILL completes and its FILL_DONE takes the last slot.
+    The entry passes to the WRITEBACK, whose replay needs a home-agent slot, and
+    the probe waits behind it.
+14. A probe ahead of the held one. READ A misses, the home agent takes the
+    MISS, and FILL A is looked up. A second READ A is looked up and waits behind
+    A's entry, and INVALIDATE A waits behind that READ. A third READ A is
+    answered RETRY, which stays in the home-agent queue. The link layer sends
+    INVALIDATE B, and the home agent holds ``ha_rsp_ready`` until it is
+    answered, with nothing to B unanswered. The FILL completes and its
+    FILL_DONE takes the last slot. The waiting READ A needs a slot for its
+    replay, INVALIDATE A waits behind it and holds the probe limit, and
+    INVALIDATE B waits for the limit.
+15. The mirror of 13 (messages model, two probes, four slots, the link layer
+    holding with one probe to the line unanswered). WRITEBACK B is looked up and
+    writes. INVALIDATE B waits behind B's entry, and READ B waits behind the
+    probe. The link layer holds ``ll_rsp_ready`` until READ B is answered.
+    INVALIDATE A is answered PRB_MISS, which fills the link-layer queue. The
+    write completes and WB_DONE is queued, and the entry passes to INVALIDATE
+    B, whose replay needs a link-layer slot. READ B waits behind it.
 
 The design review cases were also checked by breaking the rule that each one
 added and seeing the model fail:

@@ -185,6 +185,8 @@ request of its line that waits for an owed home-agent response of the same line,
 which needs two unanswered READs or WRITEBACKs to that line. The interface asks
 a home agent that holds ``ha_rsp_ready`` for a probe's answer to have at most one,
 and the link layer likewise in the mirror case.
+The protocol models found cases in which these conditions do not prevent a
+deadlock, and give the stronger ones under which they pass (:doc:`models`).
 
 Slot budget and entry count
 ---------------------------
