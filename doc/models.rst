@@ -415,9 +415,9 @@ specification. Traces of the failing runs are kept under ``build/model/``.
      - An entry waiting for a FILL that never comes is never freed.
    * - DRAM completions are taken whatever the response queues hold, and a
        completion without credit leaves its response in its entry.
-     - The run ``messages_completions_wait`` below. With completions that wait
-       for room in both queues, a held ``ha_rsp_ready`` stops the FILL that a
-       probe waits for.
+     - The run ``messages_completions_wait`` (see Runs). With completions that
+       wait for room in both queues, a held ``ha_rsp_ready`` stops the
+       completion that a probe waits for.
    * - A home agent or link layer that holds its response ready until an answer
        of the other port must meet the conditions given above, which are
        stronger than those of the interface.
