@@ -401,6 +401,11 @@ clock sink. Two figures of the clock are reported, and they count differently:
 Both start at the ``clk`` port edge and include the port's driving cell
 (``BUFx2``, about 7 ps), and both time extracted parasitics read as SPEF at SS.
 
+The clock trees are built of SLVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``),
+and the flops are LVT. With LVT buffers of the same sizes the latest ``clk``
+sink arrived at 365 ps with aging, over the cap, and with SLVT buffers at 255 ps
+(``runs/tree.rst``).
+
 SLVT cells are at most 25% of the logic cells. Logic cells are every standard
 cell with a logic function, buffers, inverters and clock cells included, and
 exclude macros, taps, fill, decap and tie cells. Signals use M1 to M7, and M8

@@ -193,3 +193,23 @@ this page.
      -
      -
      - :doc:`handoff`
+   * - merged-lvt
+     - ``da248be``
+     - partial sign-off (slack, electrical), pass; own insertion-delay check fails (365.0 ps)
+     - +27.2
+     -
+     - +9.9
+     -
+     -
+     -
+     - :doc:`tree`
+   * - merged-slvt
+     - ``71abd79``
+     - partial sign-off (slack, electrical, clocks), pass; insertion delay 255.4 ps
+     - +62.7
+     - 0
+     - +9.7
+     - 1 edge, one track over
+     - 0
+     - 12,473
+     - :doc:`tree`
