@@ -19,7 +19,9 @@ module intake_miter
   input logic write_queue_credit,
   input logic home_credit,
   input logic link_credit,
-  input logic probe_resources
+  input logic probe_resources,
+  input logic fill_room,
+  input logic command_starved
 );
 
   logic ha_req_ready_gold;
@@ -77,6 +79,8 @@ module intake_miter
     .home_credit(home_credit),
     .link_credit(link_credit),
     .probe_resources(probe_resources),
+    .fill_room(fill_room),
+    .command_starved(command_starved),
     .grant_write(grant_write_gold),
     .grant_lookup(grant_lookup_gold),
     .grant_replay(grant_replay_gold),
@@ -112,6 +116,8 @@ module intake_miter
     .home_credit(home_credit),
     .link_credit(link_credit),
     .probe_resources(probe_resources),
+    .fill_room(fill_room),
+    .command_starved(command_starved),
     .grant_write(grant_write_mutant),
     .grant_lookup(grant_lookup_mutant),
     .grant_replay(grant_replay_mutant),

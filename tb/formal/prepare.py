@@ -14,7 +14,8 @@ def main():
     text = open(args.source).read()
 
     # the formal front end reads no concurrent assertions, and sign-off's mutants carry none
-    text = re.sub(r"\n\s*\w+:\s*assert property\s*\(.*?\);\n", "\n", text, flags=re.S)
+    # the newline after each one stays, so that back-to-back assertions all match
+    text = re.sub(r"\n\s*\w+:\s*assert property\s*\(.*?\);(?=\n)", "", text, flags=re.S)
 
     if args.rename:
         text = re.sub(r"^module \w+", f"module {args.rename}", text, count=1, flags=re.M)
