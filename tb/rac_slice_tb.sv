@@ -125,6 +125,19 @@ module rac_slice_tb;
   bit expect_silence = 0;
   bit flush_requests = 0;
 
+  // The DRAM side may still offer and send commands for this many dfi_clk cycles after rst_n falls,
+  // and must then drop the rest. Commands sent in the window count as sent and match no request.
+  localparam int CORE_RESET_COMMAND_CYCLES = 7;
+  realtime core_reset_fall = 0.0;
+  int window_commands = 0;
+
+  always @(negedge rst_n)
+    core_reset_fall = $realtime;
+
+  function automatic bit in_core_reset_window();
+    return $realtime <= core_reset_fall + CORE_RESET_COMMAND_CYCLES * dfi_period + 0.001;
+  endfunction
+
   // A port group is judged only once its reset has been low for RESET_EDGES edges of its own clock,
   // because the flops keep their power-up state until the reset has passed its synchronizer. The
   // DRAM port also waits for rst_n, which clears the command crossing, and eight edges cover the
@@ -403,8 +416,9 @@ module rac_slice_tb;
         fail("dc_cmd_valid or dc_cmd_data changed before the transfer");
       if (dc_cmd_valid === 1'b1 && dfi_in_reset && dcycle > dfi_reset_dat + 6)
         fail("dc_cmd_valid while the DRAM side is in reset");
-      if (dc_cmd_valid === 1'b1 && bt.core_in_reset && cycle > core_reset_at + 12)
-        fail("dc_cmd_valid held through the core reset: commands not sent must be dropped");
+      if (dc_cmd_valid === 1'b1 && (bt.core_in_reset || expect_silence) && !in_core_reset_window())
+        fail($sformatf("dc_cmd_valid %0.2f ns after rst_n fell, past the %0d dfi_clk cycles in which a command may still be offered",
+                       $realtime - core_reset_fall, CORE_RESET_COMMAND_CYCLES));
       if (dc_cpl_ready === 1'b1 && dfi_in_reset && dcycle > dfi_reset_dat + 6)
         fail("dc_cpl_ready while the DRAM side is in reset");
       if (dc_cmd_valid !== 1'b0 && dc_cmd_valid !== 1'b1 && !dfi_in_reset && !bt.core_in_reset && dcycle > 4)
@@ -413,11 +427,25 @@ module rac_slice_tb;
       if (dc_cmd_valid === 1'b1 && !cmd_stalled)
         cmd_first = $realtime;
       if (dc_cmd_valid === 1'b1 && dc_cmd_ready === 1'b1) begin
-        if (expect_silence)
+        if (expect_silence && !in_core_reset_window())
           fail($sformatf("DRAM command before any new request after the core reset: %h", dc_cmd_data));
         if (dc_cmd_data[0] && reads_out.exists(dc_cmd_data[47:8]) && reads_out[dc_cmd_data[47:8]] > 0)
           fail($sformatf("WRITE to frame %h while a READ of that frame is outstanding", dc_cmd_data[47:8]));
-        c = sb.command(dc_cmd_data, cmd_first, $realtime);
+
+        // the scoreboard was already cleared by the reset, so a command sent in the window is kept apart
+        if (expect_silence) begin
+          c = new();
+          c.write = dc_cmd_data[0];
+          c.tag = int'(dc_cmd_data[7:2]);
+          c.address = dc_cmd_data[47:8];
+          c.set = int'(c.address[13:3]);
+          c.way = int'(c.address[2:0]);
+          c.stale = 1;
+          window_commands++;
+          $display("%0.3f ns command %s sent %0.2f ns after rst_n fell", $realtime, c.text(), $realtime - core_reset_fall);
+        end else begin
+          c = sb.command(dc_cmd_data, cmd_first, $realtime);
+        end
         if (c.write)
           frame_writes[8 * c.set + c.way] = frame_writes.exists(8 * c.set + c.way) ? frame_writes[8 * c.set + c.way] + 1 : 1;
         if (!c.write) begin
@@ -1323,6 +1351,7 @@ module rac_slice_tb;
     bt.wait_quiet();
     held_home_responses();
     held_link_responses();
+    held_link_second_probe();
     bt.check_counters("collisions");
   endtask
 
@@ -2915,6 +2944,8 @@ module rac_slice_tb;
       bt.random_step(60);
     end
     bt.wait_quiet();
+    $display("case r5_core_reset: %0d commands sent within %0d dfi_clk cycles after rst_n fell", window_commands,
+             CORE_RESET_COMMAND_CYCLES);
     bt.check_counters("core reset");
   endtask
 
@@ -3560,6 +3591,7 @@ module rac_slice_tb;
     $display("case r6_hit_latency phase %0d ps: idle %0.2f cycles", ps, phase_idle);
   endtask
 
+
   task automatic test_latency();
     bit [41:0] lines [$];
     bit [41:0] replay_lines [$];
@@ -3670,6 +3702,8 @@ module rac_slice_tb;
     end
     void'(bt.ha(OP_FILL, bt.line_at(1400, 'h1200)));
     bt.wait_quiet();
+
+
     $display("FIGURE hit_command_cycles %0.2f", hit_worst);
     if (hit_worst > HIT_COMMAND_LIMIT)
       fail($sformatf("r6: hit_command_cycles %0.2f at phase %0d ps, more than %0.1f", hit_worst, hit_worst_ps,
@@ -3682,6 +3716,7 @@ module rac_slice_tb;
   localparam int ANSWER_CYCLES = 40;
   localparam int CPL_LOW_CYCLES = 32;
   localparam int HOLD_DRAM_CYCLES = 20;
+  localparam int SHORT_HOLD_CYCLES = 600;
 
   bit cpl_watch = 0;
   int cpl_low_run = 0;
@@ -3914,12 +3949,11 @@ module rac_slice_tb;
     hold_end = $realtime + HOLD_CYCLES * clk_period;
     watch_completions(1);
 
-    // probes that read DIRTY lines, held in DRAM, and requests behind them; line 0 gets a second probe
+    // probes that read DIRTY lines, held in DRAM, and one request behind each
     for (int k = 0; k < 6; k++)
       dram_hold_set[1330 + k] = 1;
     for (int k = 0; k < 6; k++)
       probes.push_back(bt.prb(k % 2 == 0 ? OP_SHARE : OP_INVALIDATE, dirty[k]));
-    void'(bt.prb(OP_INVALIDATE, dirty[0], "second probe"));
     wait_clk(20);
     for (int k = 0; k < 6; k++)
       behind.push_back(bt.ha(k < 4 ? OP_READ : OP_WRITEBACK, dirty[k], "behind a probe"));
@@ -3963,11 +3997,87 @@ module rac_slice_tb;
     foreach (probes[k])
       bt.expect_status(probes[k], S_PRB_DIRTY, "probe of a DIRTY line whose answer was held");
     for (int k = 0; k < 4; k++)
-      bt.expect_status(behind[k], k == 2 ? S_HIT : S_MISS, "READ behind a probe");
+      bt.expect_status(behind[k], k % 2 == 0 ? S_HIT : S_MISS, "READ behind a probe");
     bt.auto_fill = 0;
     sb.retry_free = 0;
     bt.auto_retry = 0;
   endtask
+
+  // Two probes to one DIRTY line and a READ behind them while ll_rsp_ready is held, which is more
+  // than a link layer that waits for that READ may have. Only the other lines' answers are due
+  // during the hold, and the three answers of the line follow once ready rises.
+  task automatic held_link_second_probe();
+    bit [41:0] resident [$];
+    bit [41:0] dirty [$];
+    op_t first;
+    op_t second;
+    op_t read;
+    op_t flood [$];
+    op_t hits [$];
+    realtime hold_end;
+    longint start;
+    int limit;
+    string name;
+    name = "held_ll_rsp_ready_second_probe";
+    case_name({name, "_setup"});
+    dram_lat_min = HOLD_DRAM_CYCLES;
+    dram_lat_max = HOLD_DRAM_CYCLES;
+    for (int i = 0; i < 16; i++)
+      resident.push_back(bt.line_at(1340 + i, 'h3700));
+    fill_lines(resident, 0);
+    dirty.push_back(bt.line_at(1360, 'h3800));
+    fill_lines(dirty, 1);
+
+    case_name(name);
+    sb.retry_free = 1;
+    bt.auto_retry = 1;
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 10;
+    bt.fill_delay_max = 30;
+    ll_rsp_pct = 0;
+    wait_clk(2);
+    start = cycle;
+    hold_end = $realtime + SHORT_HOLD_CYCLES * clk_period;
+    dram_hold_set[1360] = 1;
+    first = bt.prb(OP_SHARE, dirty[0], "first probe");
+    second = bt.prb(OP_INVALIDATE, dirty[0], "second probe");
+    wait_clk(10);
+    read = bt.ha(OP_READ, dirty[0], "behind two probes");
+    for (int n = 0; n < 12; n++)
+      flood.push_back(bt.prb(OP_INVALIDATE, bt.line_at(1370 + n, 'h3900)));
+    hold_traffic = 1;
+    hold_sent = 0;
+    hold_hits.delete();
+    fork
+      hold_stream(resident, 1390);
+    join_none
+    wait_clk(100);
+    dram_hold_set.delete();
+    while (cycle < start + SHORT_HOLD_CYCLES)
+      @(posedge clk);
+    hold_traffic = 0;
+    hits = hold_hits;
+    limit = ANSWER_CYCLES + 8 + HOLD_DRAM_CYCLES;
+    foreach (hits[i])
+      if (hits[i].taken && hits[i].t_taken < hold_end - limit * clk_period)
+        check_answer(name, hits[i], hits[i].t_taken, "its handshake", limit, hold_end);
+    $display("case %s: the READ behind both probes was %0s during the hold", name,
+             read.rsp_seen && read.t_rsp <= hold_end ? "answered" : "not answered");
+
+    ll_rsp_pct = 100;
+    bt.wait_quiet();
+    bt.expect_status(first, S_PRB_DIRTY, "first probe of a DIRTY line");
+    bt.expect_status(second, S_PRB_CLEAN, "second probe of the line");
+    bt.expect_status(read, S_MISS, "READ behind two probes");
+    if (first.rsp_seen && second.rsp_seen && second.t_rsp <= first.t_rsp)
+      fail($sformatf("%s: the second probe was answered before the first", name));
+    foreach (flood[n])
+      bt.expect_status(flood[n], S_PRB_MISS, "probe that misses");
+    bt.auto_fill = 0;
+    sb.retry_free = 0;
+    bt.auto_retry = 0;
+  endtask
+
 
   // A READ miss whose victim is DIRTY is admitted with two entries free, and a probe of another set
   // reaches the lookup stage while the READ is in P1 to P3. The probe must not take the entry that
