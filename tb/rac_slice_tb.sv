@@ -1352,6 +1352,8 @@ module rac_slice_tb;
     held_home_responses();
     held_link_responses();
     held_link_second_probe();
+    held_home_fills();
+    handover_without_room();
     bt.check_counters("collisions");
   endtask
 
@@ -3406,10 +3408,11 @@ module rac_slice_tb;
 
   // READ hit to DRAM command latency over dfi_clk phases, for every kind of hit that the bound covers
   localparam real HIT_COMMAND_LIMIT = 8.0;
-  localparam int HIT_KINDS = 7;
+  localparam int HIT_KINDS = 8;
 
   string hit_kind_name [HIT_KINDS] = '{"idle", "behind a probe stream", "behind a tag write", "behind an owner replay",
-                                      "with miss commands waiting", "corrected in its own way", "corrected in another way"};
+                                      "with miss commands waiting", "corrected in its own way", "corrected in another way",
+                                      "behind a command that waited for ready"};
   real hit_kind_worst [HIT_KINDS];
   int hit_kind_count [HIT_KINDS];
   int hit_kind_delayed [HIT_KINDS];
@@ -3591,6 +3594,117 @@ module rac_slice_tb;
     $display("case r6_hit_latency phase %0d ps: idle %0.2f cycles", ps, phase_idle);
   endtask
 
+  // A stream of WRITEBACK misses keeps tag writes queued, and INJECT makes every written tag need a
+  // correction at its next lookup. Probes to other sets, one at a time, must each be answered no
+  // more than AGE_TURN_CYCLES later than an idle probe.
+  localparam int AGE_TURN_CYCLES = 14;
+
+  bit age_stream;
+  int age_sent;
+
+  task automatic writeback_stream();
+    while (age_stream) begin
+      if (bt.ha_fifo.size() < 2 && sb.outstanding() < 24) begin
+        void'(bt.ha(OP_WRITEBACK, bt.line_at(1700 + age_sent % 128, 'h4000 + age_sent / 128)));
+        age_sent++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic probes_behind_tag_writes();
+    op_t p;
+    real idle;
+    real lat;
+    real worst;
+    int late;
+    string name;
+    name = "age_turn_probe_bound";
+    case_name(name);
+    dram_lat_min = 8;
+    dram_lat_max = 8;
+    sb.retry_free = 1;
+    bt.auto_retry = 1;
+    p = bt.prb(OP_SHARE, bt.line_at(1900, 'h4100));
+    bt.wait_rsp(p);
+    idle = (p.t_rsp - p.t_taken) / clk_period;
+    bt.set_inject(1, 7'b0000100);
+    age_stream = 1;
+    age_sent = 0;
+    fork
+      writeback_stream();
+    join_none
+    wait_clk(100);
+    worst = 0.0;
+    late = 0;
+    for (int n = 1; n < 120; n++) begin
+      p = bt.prb(n % 2 == 0 ? OP_SHARE : OP_INVALIDATE, bt.line_at(1900 + n % 64, 'h4100 + n));
+      bt.wait_rsp(p, 400);
+      if (!p.rsp_seen)
+        break;
+      lat = (p.t_rsp - p.t_taken) / clk_period;
+      if (lat > worst)
+        worst = lat;
+      if (lat > idle + 0.5)
+        late++;
+      if (lat > idle + AGE_TURN_CYCLES + 0.01)
+        fail($sformatf("%s: %s answered %0.1f cycles after its handshake, more than %0.1f (idle %0.1f plus %0d)", name,
+                       p.text(), lat, idle + AGE_TURN_CYCLES, idle, AGE_TURN_CYCLES));
+      wait_clk(3);
+    end
+    age_stream = 0;
+    bt.wait_quiet();
+    bt.set_inject(0, 0);
+    $display("case %s: idle probe %0.1f cycles, worst %0.1f over 119 probes, %0d of them delayed, %0d WRITEBACKs sent",
+             name, idle, worst, late, age_sent);
+    if (late == 0)
+      fail($sformatf("%s: no probe was delayed by the tag writes, so the age turn was not reached", name));
+    sb.retry_free = 0;
+    bt.auto_retry = 0;
+  endtask
+
+  // A READ hit written behind a command that waits for dc_cmd_ready. With ready high from some
+  // cycles before its handshake the hit is covered by the bound. With ready rising only after the
+  // handshake it is not, and it stays out of hit_command_cycles.
+  task automatic hit_behind_waiting_command(input int ps, ref bit [41:0] lines [$], ref int k);
+    op_t first;
+    op_t h;
+    dfi_phase = ps / 1000.0;
+    wait_clk(30);
+    for (int gap = -4; gap <= 6; gap++) begin
+      if (gap >= -1 && gap <= 0)
+        continue;
+      cmd_ready_low = 1;
+      wait_clk(4);
+      first = bt.ha(OP_READ, lines[k % lines.size()]);
+      k++;
+      for (int n = 0; n < 20 && dc_cmd_valid !== 1'b1; n++)
+        @(posedge clk);
+      if (dc_cmd_valid !== 1'b1)
+        fail("r6: no command waited for dc_cmd_ready");
+      wait_clk(4);
+      if (gap < 0) begin
+        cmd_ready_low = 0;
+        wait_clk(-gap - 1);
+        h = bt.ha(OP_READ, lines[k % lines.size()]);
+        k++;
+        bt.wait_rsp(h);
+        hit_latency(7, ps, h);
+      end else begin
+        h = bt.ha(OP_READ, lines[k % lines.size()]);
+        k++;
+        bt.wait_taken(h);
+        wait_clk(gap);
+        cmd_ready_low = 0;
+        bt.wait_rsp(h);
+        bt.expect_status(h, S_HIT, "READ hit behind a command that waited");
+        $display("case r6_hit_behind_waiting_command: ready rose %0d cycles after the handshake at %0d ps, command after %0.2f cycles, not bounded",
+                 gap, ps, command_latency(h));
+      end
+      bt.wait_rsp(first);
+      bt.wait_quiet();
+    end
+  endtask
 
   task automatic test_latency();
     bit [41:0] lines [$];
@@ -3601,6 +3715,7 @@ module rac_slice_tb;
     op_t a;
     op_t m;
     int phases [$];
+    int waiting_phases [3];
     int k;
     int round;
     int dirty_victims;
@@ -3703,6 +3818,14 @@ module rac_slice_tb;
     void'(bt.ha(OP_FILL, bt.line_at(1400, 'h1200)));
     bt.wait_quiet();
 
+    waiting_phases = '{0, 600, hit_worst_ps};
+    foreach (waiting_phases[i]) begin
+      case_name($sformatf("r6_hit_behind_waiting_command_phase_%0d_ps", waiting_phases[i]));
+      hit_behind_waiting_command(waiting_phases[i], lines, k);
+    end
+    $display("case r6_hit_latency: %0d hits %s, worst %0.2f cycles", hit_kind_count[7], hit_kind_name[7],
+             hit_kind_worst[7]);
+    probes_behind_tag_writes();
 
     $display("FIGURE hit_command_cycles %0.2f", hit_worst);
     if (hit_worst > HIT_COMMAND_LIMIT)
@@ -4078,6 +4201,204 @@ module rac_slice_tb;
     bt.auto_retry = 0;
   endtask
 
+  // wait up to limit cycles for the first DRAM command of op
+  task automatic wait_first_command(input op_t op, input int limit);
+    for (int n = 0; n < limit && op.m_cmds.size() == 0; n++)
+      @(posedge clk);
+  endtask
+
+  // wait up to limit cycles for the first DRAM command of every op to complete
+  task automatic wait_completed(input op_t ops [$], input int limit);
+    bit done;
+    for (int n = 0; n < limit; n++) begin
+      done = 1;
+      foreach (ops[i])
+        if (completed_at(ops[i], 0) < 0)
+          done = 0;
+      if (done)
+        return;
+      @(posedge clk);
+    end
+    fail($sformatf("%0d READ hits sent during a hold did not complete in %0d cycles", ops.size(), limit));
+  endtask
+
+  // ha_rsp_ready held after nine READ hits have gone to DRAM, so that eight HITs fill the home-agent
+  // response queue and the ninth is kept by its entry. FILL A is looked up all the same and the
+  // SHARE behind it is answered. Then two FILLs that find no waiting entry, and a valid FILL B
+  // behind them, which must wait until the first ERROR can be queued.
+  task automatic held_home_fills();
+    bit [41:0] resident [$];
+    op_t miss_a;
+    op_t miss_b;
+    op_t share_a;
+    op_t fill_a;
+    op_t fill_b;
+    op_t hits [$];
+    op_t stray [$];
+    realtime hold_end;
+    longint start;
+    string name;
+    name = "fill_under_held_ha_rsp_ready";
+    case_name({name, "_setup"});
+    dram_lat_min = HOLD_DRAM_CYCLES;
+    dram_lat_max = HOLD_DRAM_CYCLES;
+    for (int i = 0; i < 9; i++)
+      resident.push_back(bt.line_at(1600 + i, 'h3A00));
+    fill_lines(resident, 0);
+    miss_a = bt.ha(OP_READ, bt.line_at(1620, 'h3B00));
+    miss_b = bt.ha(OP_READ, bt.line_at(1621, 'h3B00));
+    bt.wait_rsp(miss_a);
+    bt.wait_rsp(miss_b);
+    bt.expect_status(miss_a, S_MISS, "READ A before the hold");
+    bt.expect_status(miss_b, S_MISS, "READ B before the hold");
+    share_a = bt.prb(OP_SHARE, miss_a.line, "behind fill");
+    wait_clk(10);
+
+    case_name(name);
+    ha_rsp_pct = 0;
+    wait_clk(2);
+    start = cycle;
+    hold_end = $realtime + SHORT_HOLD_CYCLES * clk_period;
+    foreach (resident[i])
+      hits.push_back(bt.ha(OP_READ, resident[i]));
+    wait_completed(hits, 300);
+    wait_clk(20);
+    fill_a = bt.ha(OP_FILL, miss_a.line);
+    wait_first_command(fill_a, ANSWER_CYCLES);
+    if (fill_a.m_cmds.size() == 0)
+      fail($sformatf("%s: FILL A sent no WRITE within %0d cycles while the home-agent response queue was full", name,
+                     ANSWER_CYCLES));
+    for (int n = 0; n < 2 * ANSWER_CYCLES && !share_a.rsp_seen; n++)
+      @(posedge clk);
+    check_answer(name, share_a, completed_at(fill_a, 0), "the completion of its line's FILL WRITE", ANSWER_CYCLES,
+                 hold_end);
+    if (fill_a.rsp_seen)
+      fail($sformatf("%s: FILL_DONE left while ha_rsp_ready was low", name));
+
+    case_name("fill_error_register");
+    stray.push_back(bt.ha(OP_FILL, bt.line_at(1630, 'h3C00), "no waiting entry"));
+    stray.push_back(bt.ha(OP_FILL, bt.line_at(1631, 'h3C00), "no waiting entry"));
+    fill_b = bt.ha(OP_FILL, miss_b.line);
+    while (cycle < start + SHORT_HOLD_CYCLES)
+      @(posedge clk);
+    if (fill_b.m_cmds.size() != 0)
+      fail("fill_error_register: FILL B was looked up while the first unexpected FILL's ERROR could not be queued");
+    if (!stray[1].taken)
+      fail("fill_error_register: the second unexpected FILL was not taken at the port during the hold");
+
+    ha_rsp_pct = 100;
+    bt.wait_quiet();
+    foreach (hits[i])
+      bt.expect_status(hits[i], S_HIT, "READ hit whose HIT was held");
+    bt.expect_status(fill_a, S_FILL_DONE, "FILL A whose FILL_DONE was held");
+    bt.expect_status(share_a, S_PRB_CLEAN, "SHARE behind FILL A");
+    bt.expect_status(fill_b, S_FILL_DONE, "FILL B behind the unexpected FILLs");
+    foreach (stray[i]) begin
+      bt.expect_status(stray[i], S_ERROR, "FILL with no waiting entry");
+      if (stray[i].rsp_seen && stray[i].rsp[95:94] != 2'd2)
+        fail($sformatf("fill_error_register: ERROR with cause %0d, expected 2", stray[i].rsp[95:94]));
+    end
+    if (stray[0].rsp_seen && stray[1].rsp_seen && stray[1].t_rsp <= stray[0].t_rsp)
+      fail("fill_error_register: the second unexpected FILL was answered before the first");
+    if (fill_b.m_cmds.size() != 0 && fill_b.m_cmds[0].t_valid <= hold_end)
+      fail("fill_error_register: FILL B's WRITE was offered during the hold");
+  endtask
+
+  // An entry passes to a waiter of its own port while that port's response queue is full. R1's HIT
+  // takes the last free slot, R2 is looked up without one and its HIT is kept by the entry, which
+  // then passes to the SHARE behind it. The mirror case does the same with two probes and a READ.
+  task automatic handover_without_room();
+    bit [41:0] resident [$];
+    bit [41:0] line;
+    op_t first;
+    op_t second;
+    op_t other;
+    op_t ahead [$];
+    realtime hold_end;
+    longint start;
+    int limit;
+    string name;
+    name = "handover_without_home_room";
+    case_name({name, "_setup"});
+    dram_lat_min = HOLD_DRAM_CYCLES;
+    dram_lat_max = HOLD_DRAM_CYCLES;
+    for (int i = 0; i < 7; i++)
+      resident.push_back(bt.line_at(1640 + i, 'h3D00));
+    line = bt.line_at(1660, 'h3E00);
+    resident.push_back(line);
+    fill_lines(resident, 0);
+    void'(resident.pop_back());
+
+    case_name(name);
+    ha_rsp_pct = 0;
+    wait_clk(2);
+    start = cycle;
+    hold_end = $realtime + SHORT_HOLD_CYCLES * clk_period;
+    dram_hold_set[1660] = 1;
+    first = bt.ha(OP_READ, line, "first READ");
+    second = bt.ha(OP_READ, line, "second READ");
+    wait_clk(6);
+    other = bt.prb(OP_SHARE, line, "behind two READs");
+    foreach (resident[i])
+      ahead.push_back(bt.ha(OP_READ, resident[i]));
+    wait_completed(ahead, 300);
+    wait_clk(20);
+    dram_hold_set.delete();
+    wait_first_command(second, 2 * ANSWER_CYCLES);
+    if (second.m_cmds.size() == 0)
+      fail($sformatf("%s: the second READ was not looked up while the home-agent response queue was full", name));
+    for (int n = 0; n < 2 * ANSWER_CYCLES + HOLD_DRAM_CYCLES && !other.rsp_seen; n++)
+      @(posedge clk);
+    check_answer(name, other, completed_at(second, 0), "the completion of the second READ", ANSWER_CYCLES, hold_end);
+    while (cycle < start + SHORT_HOLD_CYCLES)
+      @(posedge clk);
+    ha_rsp_pct = 100;
+    bt.wait_quiet();
+    bt.expect_status(first, S_HIT, "first READ");
+    bt.expect_status(second, S_HIT, "second READ, looked up without a response slot");
+    bt.expect_status(other, S_PRB_CLEAN, "SHARE behind the two READs");
+    foreach (ahead[i])
+      bt.expect_status(ahead[i], S_HIT, "READ hit whose HIT was held");
+
+    name = "handover_without_link_room";
+    case_name({name, "_setup"});
+    resident.delete();
+    ahead.delete();
+    line = bt.line_at(1670, 'h3E10);
+    resident.push_back(line);
+    fill_lines(resident, 1);
+
+    case_name(name);
+    ll_rsp_pct = 0;
+    wait_clk(2);
+    start = cycle;
+    hold_end = $realtime + SHORT_HOLD_CYCLES * clk_period;
+    dram_hold_set[1670] = 1;
+    first = bt.prb(OP_SHARE, line, "first probe");
+    second = bt.prb(OP_SHARE, line, "second probe");
+    wait_clk(10);
+    other = bt.ha(OP_READ, line, "behind two probes");
+    for (int n = 0; n < 7; n++)
+      ahead.push_back(bt.prb(OP_INVALIDATE, bt.line_at(1680 + n, 'h3F10)));
+    for (int n = 0; n < 100 && !ahead[6].taken; n++)
+      @(posedge clk);
+    wait_clk(20);
+    dram_hold_set.delete();
+    wait_first_command(first, 2 * ANSWER_CYCLES);
+    for (int n = 0; n < 3 * ANSWER_CYCLES + HOLD_DRAM_CYCLES && !other.rsp_seen; n++)
+      @(posedge clk);
+    limit = 2 * ANSWER_CYCLES + 8 + HOLD_DRAM_CYCLES;
+    check_answer(name, other, completed_at(first, 0), "the completion of the first probe's READ", limit, hold_end);
+    while (cycle < start + SHORT_HOLD_CYCLES)
+      @(posedge clk);
+    ll_rsp_pct = 100;
+    bt.wait_quiet();
+    bt.expect_status(first, S_PRB_DIRTY, "first probe of a DIRTY line");
+    bt.expect_status(second, S_PRB_CLEAN, "second probe, looked up without a response slot");
+    bt.expect_status(other, S_HIT, "READ behind the two probes");
+    foreach (ahead[i])
+      bt.expect_status(ahead[i], S_PRB_MISS, "probe that misses");
+  endtask
 
   // A READ miss whose victim is DIRTY is admitted with two entries free, and a probe of another set
   // reaches the lookup stage while the READ is in P1 to P3. The probe must not take the entry that
