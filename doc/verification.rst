@@ -43,7 +43,8 @@ after its domain's reset has been low for eight edges.
    * - ``test=collisions``
      - same line and same set, READ miss, FILL, READ hit, nine misses to one
        set with fills released in reverse order, request and probe together,
-       full intake and response queues; then the held-ready cases (see below)
+       full intake and response queues; then the held-ready, FILL and
+       hand-over cases (see below)
    * - ``test=tables_full``
      - 60 READs back to back, fills 200 cycles after each miss, probe floods;
        replays behind an INVALIDATE and behind a DIRTY victim with every entry
@@ -76,7 +77,9 @@ after its domain's reset has been low for eight edges.
    * - ``test=latency``
      - READ hit command latency of every kind listed below, at ``dfi_clk``
        phases from 0 to 1,250 ps in 50 ps steps and then in 5 ps steps within
-       50 ps of the worst; prints ``hit_command_cycles`` and fails above 8.0
+       50 ps of the worst; prints ``hit_command_cycles`` and fails above 8.0;
+       then hits behind a command that waits for ``dc_cmd_ready`` and the
+       age-turn case
 
 Held ports, hit latency and model cases
 ---------------------------------------
@@ -118,11 +121,61 @@ bench fails a hold in which ``dc_cpl_ready`` is low for more than 32
        WRITEBACK and READ chain on one line every fifth time and a miss every
        seventh. Once ready rises every held answer arrives, in line order.
    * - ``held_ll_rsp_ready``
-     - Six probes read DIRTY lines (one line has a second probe), READs and
-       WRITEBACKs wait behind them, and probes that miss keep arriving. The
-       waiting requests and the home agent's READ hits are answered within
-       the bounds above, and the held probe answers arrive in line order
-       once ready rises.
+     - Six probes read DIRTY lines, one probe per line, READs and WRITEBACKs
+       wait behind them, and probes that miss keep arriving. The waiting
+       requests and the home agent's READ hits are answered within the bounds
+       above, and the held probe answers arrive in line order once ready
+       rises.
+   * - ``held_ll_rsp_ready_second_probe``
+     - Two probes to one DIRTY line and a READ behind them during a hold of
+       600 cycles. That is one probe more than a link layer that waits for
+       the READ may have, so the READ is not required during the hold. The
+       home agent's READ hits to other lines must be answered within the
+       bound above, and after the hold the line must answer PRB_DIRTY,
+       PRB_CLEAN and MISS, the probes in order.
+   * - ``fill_under_held_ha_rsp_ready``
+     - READ A and READ B miss and their MISSes are taken, and a SHARE of A
+       waits for A's fill. ``ha_rsp_ready`` is then held while nine READ hits
+       complete, which fills the eight-slot queue and leaves one HIT in its
+       entry. FILL A must send its WRITE within 40 cycles and the SHARE must
+       be answered PRB_CLEAN within 40 cycles of that WRITE's completion, with
+       no FILL_DONE leaving during the hold. This exceeds the seven
+       unanswered requests of the home agent's conditions, but no request
+       waits ahead of the FILL, and a FILL needs no response room.
+   * - ``fill_error_register``
+     - In the same hold, two FILLs that find no waiting entry and then FILL B.
+       The first ERROR cannot be queued, so the second FILL and FILL B must
+       wait. FILL B's WRITE must not be offered during the hold. Afterwards
+       both are answered ERROR with cause 2, in order, and FILL B FILL_DONE.
+   * - ``handover_without_home_room``
+     - With ``ha_rsp_ready`` held, R1 (READ A hit, its completion held), R2
+       (READ A) and a SHARE of A wait, and seven READ hits to other lines fill
+       seven of the eight slots. R1's completion is then released, so its HIT
+       takes the last slot and R1 retires. R2 must be looked up and send its
+       READ during the hold, and the SHARE must be answered within 40 cycles
+       of R2's completion, because R2's HIT is then owed by the entry.
+   * - ``handover_without_link_room``
+     - The mirror: with ``ll_rsp_ready`` held, P1 (SHARE of DIRTY A, its READ
+       held), P2 (SHARE A) and READ A wait, and seven probes that miss fill
+       seven link-layer slots. After P1's completion P2 is answered PRB_CLEAN
+       at its lookup, which is owed, and READ A must be answered HIT within
+       2 x 40 + 8 + L cycles of P1's completion.
+   * - ``r6_hit_behind_waiting_command``
+     - At ``dfi_clk`` phases of 0 and 600 ps and at the worst phase, a READ
+       hit's command waits with ``dc_cmd_ready`` low and a second READ hit
+       follows. With ready high from 1 to 3 cycles before the second hit's
+       handshake, the hit is covered and must meet 8.0 cycles. With ready
+       rising 1 to 6 cycles after the handshake it is not covered. It must
+       still be answered HIT, its latency is printed, and it stays out of
+       ``hit_command_cycles``.
+   * - ``age_turn_probe_bound``
+     - ``INJECT`` inverts one check bit of every tag written, and WRITEBACK
+       misses stream to 128 sets with at most 24 requests open, so that tag
+       writes and their corrections keep coming. 119 probes to other sets go
+       one at a time. Each must be answered at most 14 cycles later than an
+       idle probe measured just before (6 cycles), since the probe is looked
+       up at most 14 cycles after it first lost the lookup stage, and at
+       least one must be delayed at all.
    * - ``test=latency``
      - At each phase, hits with nothing ahead of them, three hits behind a
        stream of probes, 16 hits offered 2 to 9 cycles after the release of a
@@ -204,6 +257,74 @@ Every run also checks that no bit of ``dc_cmd_data`` is unknown at a
 simulator can see such a bit. The case ``tests/cases/bench/command_word_x.sv``
 forces one bit unknown under an offered command, and the run must fail on that
 check alone (``make bench-four-state-cases``).
+
+Checks brought back to the interface
+------------------------------------
+
+Two checks asked for more than :doc:`interface` promises, and now follow its
+text.
+
+``held_ll_rsp_ready`` sent a second probe to one DIRTY line during the hold and
+required the READ behind both to be answered before ready rose. A link layer
+that holds ``ll_rsp_ready`` low until a home-agent request is answered must have
+at most one probe to that request's line unanswered, so the case now sends one
+probe per line. The two-probe stimulus moved to
+``held_ll_rsp_ready_second_probe``, which checks only the other lines' answers
+during the hold and the line's own answers after it. In the run below its READ
+was not answered during the hold, which the interface allows.
+
+``test=reset_core`` failed any DRAM command taken from four ``clk`` cycles after
+``rst_n`` fell. The interface lets the DRAM side offer and send commands up to
+seven ``dfi_clk`` cycles after ``rst_n`` falls and then requires
+``dc_cmd_valid`` to fall. The bench now takes that window from one constant,
+``CORE_RESET_COMMAND_CYCLES`` (7), measured in ``dfi_clk`` periods from the fall
+of ``rst_n``. A command sent in the window counts as sent and is kept apart from
+the scoreboard, which the reset has cleared. A ``dc_cmd_valid`` seen after the
+window, while the core is in reset or before the first new request, fails the
+run. This replaces the earlier limit of twelve ``clk`` cycles for a held
+``dc_cmd_valid``, which was looser than the interface. In the runs below no
+command fell in the window.
+
+Results of the revised bench
+----------------------------
+
+The bench of commit ``5d10a16`` was built by Verilator on the RTL of
+``38d3cf1`` and run with the twelve plusargs of ``design.json``. The bench of
+``67116c9``, with the two corrected checks but without the new cases, passes
+all twelve runs (``retired_per_kcycle`` 626, ``hit_command_cycles`` 7.26).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result at ``5d10a16``
+   * - ``held_ha_rsp_ready``, ``held_ll_rsp_ready``
+     - pass; ``dc_cpl_ready`` was never low during either hold
+   * - ``held_ll_rsp_ready_second_probe``
+     - pass; the READ behind the two probes was answered after the hold
+   * - ``fill_under_held_ha_rsp_ready``, ``fill_error_register``
+     - pass
+   * - ``handover_without_home_room``
+     - fails: ``the second READ was not looked up while the home-agent
+       response queue was full``, then the SHARE is not answered during the
+       hold. Seven HITs were queued and R1's completion arrived with one slot
+       free, but its HIT stayed in the entry, so R2 waited for the port
+   * - ``handover_without_link_room``
+     - fails in the same way: ``READ ... [behind two probes] not answered
+       while the other port's ready was held``
+   * - ``r6_hit_behind_waiting_command``
+     - pass; 9 covered hits, worst 7.26 cycles. The 18 uncovered hits took
+       6.48 to 8.48 cycles and are not in ``hit_command_cycles`` (7.26)
+   * - ``age_turn_probe_bound``
+     - fails: ``no response in 400 cycles to INVALIDATE ... (set 1901 ...)``.
+       The first probe behind the stream was answered only after the stream
+       stopped
+   * - ``test=reset_core``
+     - pass; no command was sent within the seven-cycle window
+
+So ``test=collisions`` and ``test=latency`` fail at ``5d10a16`` and the other
+ten runs pass. Both failures are listed as misses of the RTL (see Known
+weaknesses), and the cases stay in.
 
 Runs with a bench-side force
 ----------------------------
@@ -337,7 +458,13 @@ wrong entry count they cleared with their core resets, so the run now checks
        queue, which the ready flag never allows. ``make mutant-proofs`` proves
        the module and the mutant equal at every output in every cycle from a
        start of zeros, and tells apart the mutant with bit 2 stuck
-       (``tests/cases/formal/intake_sum_bit2.edit``).
+       (``tests/cases/formal/intake_sum_bit2.edit``). The ready line gained
+       the terms ``~others_lost & ~turn_start`` on a second line and the module
+       two inputs (``fill_room``, ``command_starved``), so the edits now name
+       the first line alone and the miter drives both inputs freely. The
+       site is still there and its compare is still with a full queue alone.
+       Both ``make mutant-proofs`` and ``make mutant-proofs-cases`` pass on
+       ``38d3cf1``.
    * - ``rac_pending``: ``c0_valid`` not cleared by the reset
      - Caught by ``test=reset_dram``. A one-edge core reset while lost entries
        still retire lets the mutant carry a repair through the reset, answer a
@@ -383,6 +510,45 @@ wrong entry count they cleared with their core resets, so the run now checks
 Known weaknesses
 ----------------
 
+Two misses of the RTL against :doc:`interface` stand at ``5d10a16``.
+
+The response queue's last free slot is not given to a completion's answer. The
+interface states that "a completion whose response finds no room in its queue
+still writes its tag and ends its DRAM work, and its response is queued once
+the port has room", and that a request of the same port that waits on the line
+"is looked up only after that response is queued". In
+``handover_without_home_room`` seven of the eight home-agent slots were in use
+when R1 completed, and its HIT stayed in the entry, so R2 was not looked up
+until ready rose. The specification gives the spare slot to the completion's
+response first, so either the RTL or the interface's use of "room" (one free
+slot, or two) must change. The link-layer mirror fails in the same way.
+
+A probe that loses tag-write-queue room every other cycle never reaches the age
+turn. The interface states that "a probe or replay that keeps waiting goes ahead
+of the tag writes after it has lost the stage in eight cycles in a row, and is
+looked up at most 14 cycles after it first lost the stage", and counts a probe
+as waiting while it has no hazard, response room, a free entry and a free
+deferred slot. Under the WRITEBACK stream of ``age_turn_probe_bound`` the tag
+write queue was full in every second cycle. A home-agent WRITEBACK took the
+lookup stage in one cycle and the tag write queue in the next, and the probe
+went unanswered for more than 400 cycles. The interface does not list
+tag-write-queue room among the conditions of a waiting probe.
+
+Three places of the interface were hard to test as written. The home agent's
+condition of at most seven unanswered requests when it sends a FILL counts
+answers that wait in the response queue, so a queue full of HITs breaks it even
+with nothing ahead of the FILL. ``fill_under_held_ha_rsp_ready`` therefore rests
+on the rules that a FILL needs no response room and that a held
+``ha_rsp_ready`` does not delay probes. A hand-over to a waiter of a port with
+no free slot cannot follow a taken answer of the first request, because an
+entry retires when its answer is queued, not when it is taken. The hand-over
+cases therefore keep R1's HIT (or P1's PRB_DIRTY) in the queue, which leaves
+two unanswered requests of one port on the line, more than the held-ready
+conditions allow, so they check only the rules that the interface states
+without those conditions. The hit bound's condition on ``dc_cmd_ready`` names
+no ``dfi_clk`` edge, so the bench counts a hit as covered only when ready was
+high from a ``clk`` cycle before its handshake.
+
 A PLRU parity error and the wrap of the counters are reached only through a
 bench-side force (``make bench-force``), because no port or register reaches
 them. From a random start in
@@ -426,17 +592,13 @@ before any new request after the core reset``: the core wrote a command in
 its last cycle before ``core_rst``, its write pointer returned to zero at the
 next edge, and the DRAM side saw the advanced pointer for one edge before its
 own reset, offered the word and had it taken 6.3 ns after ``rst_n`` fell. The
-interface lets only a command already offered when ``rst_n`` falls be taken
-later. Two changes are needed. The interface must let any command offered up
-to seven ``dfi_clk`` cycles after ``rst_n`` falls count as sent, since the DRAM
-side cannot learn of the reset sooner, and the bench must then accept it. The
-bridge must also stop resetting the write pointer of the command crossing
-while the read half still runs: the pointer then steps back by more than one
-Gray code, and in silicon its synchronizer and that of ``core_request`` can
-resolve on different edges, so the read half can offer a word behind its read
-pointer, a command already sent or storage not written since power-up. The
-write half should instead hold its pointer, with writes blocked, until
-``core_request_echo`` shows the read half in reset. The RTL was not changed.
+interface now lets such a command be offered and sent up to seven ``dfi_clk``
+cycles after ``rst_n`` falls, and the bench accepts it (see Checks brought back
+to the interface). The write pointer of the command crossing still steps back
+by more than one Gray code when the core reset clears it while the read half
+runs, which in silicon can let the read half offer a word behind its read
+pointer. That is a matter of the RTL, which no bench run in a single simulator
+can show.
 
 The scoreboard follows a victim choice while frames are being freed only at
 its two extremes, every recently freed frame still reserved or none. A miss
