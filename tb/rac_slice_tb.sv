@@ -917,19 +917,22 @@ module rac_slice_tb;
     bit [41:0] line;
     bit queued;
     int at;
-    if (retry_peek_op != null && retry_peek_op.taken)
-      retry_peek_op = null;
-    if (retry_peek_op != null && !retry_peek_op.offered && bt.hold.exists(line_key(retry_peek_op.line))) begin
-      foreach (bt.ha_fifo[i])
-        if (bt.ha_fifo[i] == retry_peek_op) begin
-          bt.ha_fifo.delete(i);
-          bt.queued_set[retry_peek_op.set]--;
-          bt.ha_id_busy[retry_peek_op.id] = 0;
-          retry_peek_withdrawn++;
-          break;
-        end
-      retry_peek_op = null;
-    end
+    // nested tests, because an optimized build may evaluate every operand of && before the first
+    if (retry_peek_op != null)
+      if (retry_peek_op.taken)
+        retry_peek_op = null;
+    if (retry_peek_op != null && bt != null)
+      if (!retry_peek_op.offered && bt.hold.exists(line_key(retry_peek_op.line))) begin
+        foreach (bt.ha_fifo[i])
+          if (bt.ha_fifo[i] == retry_peek_op) begin
+            bt.ha_fifo.delete(i);
+            bt.queued_set[retry_peek_op.set]--;
+            bt.ha_id_busy[retry_peek_op.id] = 0;
+            retry_peek_withdrawn++;
+            break;
+          end
+        retry_peek_op = null;
+      end
     if (bt != null && bt.offer_across_retry && core_checks_on && retry_peek_op == null && cycle >= retry_peek_take_at &&
         ha_rsp_valid === 1'b1 && ha_rsp_ready !== 1'b1 && ha_rsp_data[3:0] == S_RETRY && ha_rsp_data !== retry_peek_data) begin
       retry_peek_data = ha_rsp_data;
