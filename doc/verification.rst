@@ -326,6 +326,17 @@ So ``test=collisions`` and ``test=latency`` fail at ``5d10a16`` and the other
 ten runs pass. Both failures are listed as misses of the RTL (see Known
 weaknesses), and the cases stay in.
 
+In the four-state simulator (``make bench-four-state`` with four threads, bench
+of ``594f72b``) the same two runs fail with the same first failures, and
+``test=random +seed=2 +dfi_phase_ps=600 +offer_across_retry`` fails as well:
+``DRAM WRITE tag=10 set=533 way=3 taken at 5613.726 ns matches no request of
+set 533``, and later the traffic does not drain. The bench of ``38d3cf1`` fails
+that run in the same way on the same RTL, so the fault came with the RTL of
+``f6c347e`` or with the bench before this change. It was not diagnosed. The
+other nine runs pass, and in ``test=reset_core`` one command was sent within the
+seven-cycle window. ``make bench-force`` passes both of its runs at
+``594f72b``.
+
 Runs with a bench-side force
 ----------------------------
 
@@ -435,6 +446,37 @@ hand, in the four-state simulator, and to pass on the RTL as it stands.
 
 Mutants
 -------
+
+The run ``tb_c_mutants`` (``--only lock,design,bench,mutants``, default seed)
+on commit ``67116c9`` with the null-handle fix of ``594f72b``, which is the
+bench without the new cases, catches 27 of 30 mutants and 15 of 20 in control
+logic, seven of them by a hang. The survivors are those of the table below
+and three more. Bit 0 of the home-agent sum in ``rac_intake`` and
+``victim_vector[14]`` are answered in the table. ``reissue_link_candidates[41]``
+stuck at 0 in ``reissue_pick`` (drawn over all modules) would leave an owed
+link-layer answer of entry 41 unsent, which only a hold with 42 entries in use
+reaches, and no test was written for it. The two new control survivors are
+these:
+
+- ``rac_merge``: the condition ``push_first[q] && response_tail[q] == i`` of
+  one slot of the link-layer response queue stuck at 0. The first push is a
+  lookup's answer or an owed answer sent again. The report does not name the
+  slot. If it is the last one, the mutant shows only when such an answer takes
+  the last free slot, which the RTL never gives it (see Known weaknesses).
+  ``handover_without_link_room`` asks for exactly that and fails on the RTL as
+  it stands, so it cannot yet tell the mutant apart. This was not run on the
+  mutant.
+- ``rac_pending``: ``~reissue_home_ready`` stuck at 1 in ``reissue_port``, so
+  the link layer always wins when both ports have owed answers to send again.
+  The home-agent answer is then sent again a cycle later for each link-layer
+  answer ahead of it, at most eight, because every owed link-layer answer holds
+  one of eight probe records. The interface leaves the order between the ports
+  free and gives no bound for an owed answer, so no port-visible rule changes.
+  This is an argument from the RTL, and no proof was run.
+
+The remaining control survivors (``core_select``, ``victim_vector[26]`` and the
+reset of ``phase``) are answered in the table below, which comes from an
+earlier bench.
 
 The sign-off draw (default seed) left seven mutants alive against the bench of
 commit ``798ae76`` (run ``tb_b_mutants``, ``--only lock,design,bench,mutants``):
