@@ -125,6 +125,19 @@ module rac_slice_tb;
   bit expect_silence = 0;
   bit flush_requests = 0;
 
+  // The DRAM side may still offer and send commands for this many dfi_clk cycles after rst_n falls,
+  // and must then drop the rest. Commands sent in the window count as sent and match no request.
+  localparam int CORE_RESET_COMMAND_CYCLES = 7;
+  realtime core_reset_fall = 0.0;
+  int window_commands = 0;
+
+  always @(negedge rst_n)
+    core_reset_fall = $realtime;
+
+  function automatic bit in_core_reset_window();
+    return $realtime <= core_reset_fall + CORE_RESET_COMMAND_CYCLES * dfi_period + 0.001;
+  endfunction
+
   // A port group is judged only once its reset has been low for RESET_EDGES edges of its own clock,
   // because the flops keep their power-up state until the reset has passed its synchronizer. The
   // DRAM port also waits for rst_n, which clears the command crossing, and eight edges cover the
@@ -403,8 +416,9 @@ module rac_slice_tb;
         fail("dc_cmd_valid or dc_cmd_data changed before the transfer");
       if (dc_cmd_valid === 1'b1 && dfi_in_reset && dcycle > dfi_reset_dat + 6)
         fail("dc_cmd_valid while the DRAM side is in reset");
-      if (dc_cmd_valid === 1'b1 && bt.core_in_reset && cycle > core_reset_at + 12)
-        fail("dc_cmd_valid held through the core reset: commands not sent must be dropped");
+      if (dc_cmd_valid === 1'b1 && (bt.core_in_reset || expect_silence) && !in_core_reset_window())
+        fail($sformatf("dc_cmd_valid %0.2f ns after rst_n fell, past the %0d dfi_clk cycles in which a command may still be offered",
+                       $realtime - core_reset_fall, CORE_RESET_COMMAND_CYCLES));
       if (dc_cpl_ready === 1'b1 && dfi_in_reset && dcycle > dfi_reset_dat + 6)
         fail("dc_cpl_ready while the DRAM side is in reset");
       if (dc_cmd_valid !== 1'b0 && dc_cmd_valid !== 1'b1 && !dfi_in_reset && !bt.core_in_reset && dcycle > 4)
@@ -413,11 +427,25 @@ module rac_slice_tb;
       if (dc_cmd_valid === 1'b1 && !cmd_stalled)
         cmd_first = $realtime;
       if (dc_cmd_valid === 1'b1 && dc_cmd_ready === 1'b1) begin
-        if (expect_silence)
+        if (expect_silence && !in_core_reset_window())
           fail($sformatf("DRAM command before any new request after the core reset: %h", dc_cmd_data));
         if (dc_cmd_data[0] && reads_out.exists(dc_cmd_data[47:8]) && reads_out[dc_cmd_data[47:8]] > 0)
           fail($sformatf("WRITE to frame %h while a READ of that frame is outstanding", dc_cmd_data[47:8]));
-        c = sb.command(dc_cmd_data, cmd_first, $realtime);
+
+        // the scoreboard was already cleared by the reset, so a command sent in the window is kept apart
+        if (expect_silence) begin
+          c = new();
+          c.write = dc_cmd_data[0];
+          c.tag = int'(dc_cmd_data[7:2]);
+          c.address = dc_cmd_data[47:8];
+          c.set = int'(c.address[13:3]);
+          c.way = int'(c.address[2:0]);
+          c.stale = 1;
+          window_commands++;
+          $display("%0.3f ns command %s sent %0.2f ns after rst_n fell", $realtime, c.text(), $realtime - core_reset_fall);
+        end else begin
+          c = sb.command(dc_cmd_data, cmd_first, $realtime);
+        end
         if (c.write)
           frame_writes[8 * c.set + c.way] = frame_writes.exists(8 * c.set + c.way) ? frame_writes[8 * c.set + c.way] + 1 : 1;
         if (!c.write) begin
@@ -889,19 +917,22 @@ module rac_slice_tb;
     bit [41:0] line;
     bit queued;
     int at;
-    if (retry_peek_op != null && retry_peek_op.taken)
-      retry_peek_op = null;
-    if (retry_peek_op != null && !retry_peek_op.offered && bt.hold.exists(line_key(retry_peek_op.line))) begin
-      foreach (bt.ha_fifo[i])
-        if (bt.ha_fifo[i] == retry_peek_op) begin
-          bt.ha_fifo.delete(i);
-          bt.queued_set[retry_peek_op.set]--;
-          bt.ha_id_busy[retry_peek_op.id] = 0;
-          retry_peek_withdrawn++;
-          break;
-        end
-      retry_peek_op = null;
-    end
+    // nested tests, because an optimized build may evaluate every operand of && before the first
+    if (retry_peek_op != null)
+      if (retry_peek_op.taken)
+        retry_peek_op = null;
+    if (retry_peek_op != null && bt != null)
+      if (!retry_peek_op.offered && bt.hold.exists(line_key(retry_peek_op.line))) begin
+        foreach (bt.ha_fifo[i])
+          if (bt.ha_fifo[i] == retry_peek_op) begin
+            bt.ha_fifo.delete(i);
+            bt.queued_set[retry_peek_op.set]--;
+            bt.ha_id_busy[retry_peek_op.id] = 0;
+            retry_peek_withdrawn++;
+            break;
+          end
+        retry_peek_op = null;
+      end
     if (bt != null && bt.offer_across_retry && core_checks_on && retry_peek_op == null && cycle >= retry_peek_take_at &&
         ha_rsp_valid === 1'b1 && ha_rsp_ready !== 1'b1 && ha_rsp_data[3:0] == S_RETRY && ha_rsp_data !== retry_peek_data) begin
       retry_peek_data = ha_rsp_data;
@@ -1323,6 +1354,9 @@ module rac_slice_tb;
     bt.wait_quiet();
     held_home_responses();
     held_link_responses();
+    held_link_second_probe();
+    held_home_fills();
+    handover_without_room();
     bt.check_counters("collisions");
   endtask
 
@@ -2915,6 +2949,8 @@ module rac_slice_tb;
       bt.random_step(60);
     end
     bt.wait_quiet();
+    $display("case r5_core_reset: %0d commands sent within %0d dfi_clk cycles after rst_n fell", window_commands,
+             CORE_RESET_COMMAND_CYCLES);
     bt.check_counters("core reset");
   endtask
 
@@ -3375,10 +3411,11 @@ module rac_slice_tb;
 
   // READ hit to DRAM command latency over dfi_clk phases, for every kind of hit that the bound covers
   localparam real HIT_COMMAND_LIMIT = 8.0;
-  localparam int HIT_KINDS = 7;
+  localparam int HIT_KINDS = 8;
 
   string hit_kind_name [HIT_KINDS] = '{"idle", "behind a probe stream", "behind a tag write", "behind an owner replay",
-                                      "with miss commands waiting", "corrected in its own way", "corrected in another way"};
+                                      "with miss commands waiting", "corrected in its own way", "corrected in another way",
+                                      "behind a command that waited for ready"};
   real hit_kind_worst [HIT_KINDS];
   int hit_kind_count [HIT_KINDS];
   int hit_kind_delayed [HIT_KINDS];
@@ -3560,6 +3597,118 @@ module rac_slice_tb;
     $display("case r6_hit_latency phase %0d ps: idle %0.2f cycles", ps, phase_idle);
   endtask
 
+  // A stream of WRITEBACK misses keeps tag writes queued, and INJECT makes every written tag need a
+  // correction at its next lookup. Probes to other sets, one at a time, must each be answered no
+  // more than AGE_TURN_CYCLES later than an idle probe.
+  localparam int AGE_TURN_CYCLES = 14;
+
+  bit age_stream;
+  int age_sent;
+
+  task automatic writeback_stream();
+    while (age_stream) begin
+      if (bt.ha_fifo.size() < 2 && sb.outstanding() < 24) begin
+        void'(bt.ha(OP_WRITEBACK, bt.line_at(1700 + age_sent % 128, 'h4000 + age_sent / 128)));
+        age_sent++;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic probes_behind_tag_writes();
+    op_t p;
+    real idle;
+    real lat;
+    real worst;
+    int late;
+    string name;
+    name = "age_turn_probe_bound";
+    case_name(name);
+    dram_lat_min = 8;
+    dram_lat_max = 8;
+    sb.retry_free = 1;
+    bt.auto_retry = 1;
+    p = bt.prb(OP_SHARE, bt.line_at(1900, 'h4100));
+    bt.wait_rsp(p);
+    idle = (p.t_rsp - p.t_taken) / clk_period;
+    bt.set_inject(1, 7'b0000100);
+    age_stream = 1;
+    age_sent = 0;
+    fork
+      writeback_stream();
+    join_none
+    wait_clk(100);
+    worst = 0.0;
+    late = 0;
+    for (int n = 1; n < 120; n++) begin
+      p = bt.prb(n % 2 == 0 ? OP_SHARE : OP_INVALIDATE, bt.line_at(1900 + n % 64, 'h4100 + n));
+      bt.wait_rsp(p, 400);
+      if (!p.rsp_seen)
+        break;
+      lat = (p.t_rsp - p.t_taken) / clk_period;
+      if (lat > worst)
+        worst = lat;
+      if (lat > idle + 0.5)
+        late++;
+      if (lat > idle + AGE_TURN_CYCLES + 0.01)
+        fail($sformatf("%s: %s answered %0.1f cycles after its handshake, more than %0.1f (idle %0.1f plus %0d)", name,
+                       p.text(), lat, idle + AGE_TURN_CYCLES, idle, AGE_TURN_CYCLES));
+      wait_clk(3);
+    end
+    age_stream = 0;
+    bt.wait_quiet();
+    bt.set_inject(0, 0);
+    $display("case %s: idle probe %0.1f cycles, worst %0.1f over 119 probes, %0d of them delayed, %0d WRITEBACKs sent",
+             name, idle, worst, late, age_sent);
+    if (late == 0)
+      fail($sformatf("%s: no probe was delayed by the tag writes, so the age turn was not reached", name));
+    sb.retry_free = 0;
+    bt.auto_retry = 0;
+  endtask
+
+  // A READ hit written behind a command that waits for dc_cmd_ready. With ready high from some
+  // cycles before its handshake the hit is covered by the bound. With ready rising only after the
+  // handshake it is not, and it stays out of hit_command_cycles.
+  task automatic hit_behind_waiting_command(input int ps, ref bit [41:0] lines [$], ref int k);
+    op_t first;
+    op_t h;
+    dfi_phase = ps / 1000.0;
+    wait_clk(30);
+    for (int gap = -4; gap <= 6; gap++) begin
+      if (gap >= -1 && gap <= 0)
+        continue;
+      cmd_ready_low = 1;
+      wait_clk(4);
+      first = bt.ha(OP_READ, lines[k % lines.size()]);
+      k++;
+      for (int n = 0; n < 20 && dc_cmd_valid !== 1'b1; n++)
+        @(posedge clk);
+      if (dc_cmd_valid !== 1'b1)
+        fail("r6: no command waited for dc_cmd_ready");
+      wait_clk(4);
+      if (gap < 0) begin
+        cmd_ready_low = 0;
+        wait_clk(-gap - 1);
+        h = bt.ha(OP_READ, lines[k % lines.size()]);
+        k++;
+        bt.wait_rsp(h);
+        hit_latency(7, ps, h);
+      end else begin
+        h = bt.ha(OP_READ, lines[k % lines.size()]);
+        k++;
+        bt.wait_taken(h);
+        wait_clk(gap);
+        cmd_ready_low = 0;
+        bt.wait_rsp(h);
+        bt.expect_status(h, S_HIT, "READ hit behind a command that waited");
+        $display("case r6_hit_behind_waiting_command: ready rose %0d cycles after the handshake at %0d ps, command after %0.2f cycles, not bounded",
+                 gap, ps, command_latency(h));
+      end
+      bt.wait_rsp(first);
+      bt.wait_quiet();
+    end
+  endtask
+
   task automatic test_latency();
     bit [41:0] lines [$];
     bit [41:0] replay_lines [$];
@@ -3569,6 +3718,7 @@ module rac_slice_tb;
     op_t a;
     op_t m;
     int phases [$];
+    int waiting_phases [3];
     int k;
     int round;
     int dirty_victims;
@@ -3670,6 +3820,16 @@ module rac_slice_tb;
     end
     void'(bt.ha(OP_FILL, bt.line_at(1400, 'h1200)));
     bt.wait_quiet();
+
+    waiting_phases = '{0, 600, hit_worst_ps};
+    foreach (waiting_phases[i]) begin
+      case_name($sformatf("r6_hit_behind_waiting_command_phase_%0d_ps", waiting_phases[i]));
+      hit_behind_waiting_command(waiting_phases[i], lines, k);
+    end
+    $display("case r6_hit_latency: %0d hits %s, worst %0.2f cycles", hit_kind_count[7], hit_kind_name[7],
+             hit_kind_worst[7]);
+    probes_behind_tag_writes();
+
     $display("FIGURE hit_command_cycles %0.2f", hit_worst);
     if (hit_worst > HIT_COMMAND_LIMIT)
       fail($sformatf("r6: hit_command_cycles %0.2f at phase %0d ps, more than %0.1f", hit_worst, hit_worst_ps,
@@ -3682,6 +3842,7 @@ module rac_slice_tb;
   localparam int ANSWER_CYCLES = 40;
   localparam int CPL_LOW_CYCLES = 32;
   localparam int HOLD_DRAM_CYCLES = 20;
+  localparam int SHORT_HOLD_CYCLES = 600;
 
   bit cpl_watch = 0;
   int cpl_low_run = 0;
@@ -3914,12 +4075,11 @@ module rac_slice_tb;
     hold_end = $realtime + HOLD_CYCLES * clk_period;
     watch_completions(1);
 
-    // probes that read DIRTY lines, held in DRAM, and requests behind them; line 0 gets a second probe
+    // probes that read DIRTY lines, held in DRAM, and one request behind each
     for (int k = 0; k < 6; k++)
       dram_hold_set[1330 + k] = 1;
     for (int k = 0; k < 6; k++)
       probes.push_back(bt.prb(k % 2 == 0 ? OP_SHARE : OP_INVALIDATE, dirty[k]));
-    void'(bt.prb(OP_INVALIDATE, dirty[0], "second probe"));
     wait_clk(20);
     for (int k = 0; k < 6; k++)
       behind.push_back(bt.ha(k < 4 ? OP_READ : OP_WRITEBACK, dirty[k], "behind a probe"));
@@ -3963,10 +4123,284 @@ module rac_slice_tb;
     foreach (probes[k])
       bt.expect_status(probes[k], S_PRB_DIRTY, "probe of a DIRTY line whose answer was held");
     for (int k = 0; k < 4; k++)
-      bt.expect_status(behind[k], k == 2 ? S_HIT : S_MISS, "READ behind a probe");
+      bt.expect_status(behind[k], k % 2 == 0 ? S_HIT : S_MISS, "READ behind a probe");
     bt.auto_fill = 0;
     sb.retry_free = 0;
     bt.auto_retry = 0;
+  endtask
+
+  // Two probes to one DIRTY line and a READ behind them while ll_rsp_ready is held, which is more
+  // than a link layer that waits for that READ may have. Only the other lines' answers are due
+  // during the hold, and the three answers of the line follow once ready rises.
+  task automatic held_link_second_probe();
+    bit [41:0] resident [$];
+    bit [41:0] dirty [$];
+    op_t first;
+    op_t second;
+    op_t read;
+    op_t flood [$];
+    op_t hits [$];
+    realtime hold_end;
+    longint start;
+    int limit;
+    string name;
+    name = "held_ll_rsp_ready_second_probe";
+    case_name({name, "_setup"});
+    dram_lat_min = HOLD_DRAM_CYCLES;
+    dram_lat_max = HOLD_DRAM_CYCLES;
+    for (int i = 0; i < 16; i++)
+      resident.push_back(bt.line_at(1340 + i, 'h3700));
+    fill_lines(resident, 0);
+    dirty.push_back(bt.line_at(1360, 'h3800));
+    fill_lines(dirty, 1);
+
+    case_name(name);
+    sb.retry_free = 1;
+    bt.auto_retry = 1;
+    bt.auto_fill = 1;
+    bt.fill_delay_min = 10;
+    bt.fill_delay_max = 30;
+    ll_rsp_pct = 0;
+    wait_clk(2);
+    start = cycle;
+    hold_end = $realtime + SHORT_HOLD_CYCLES * clk_period;
+    dram_hold_set[1360] = 1;
+    first = bt.prb(OP_SHARE, dirty[0], "first probe");
+    second = bt.prb(OP_INVALIDATE, dirty[0], "second probe");
+    wait_clk(10);
+    read = bt.ha(OP_READ, dirty[0], "behind two probes");
+    for (int n = 0; n < 12; n++)
+      flood.push_back(bt.prb(OP_INVALIDATE, bt.line_at(1370 + n, 'h3900)));
+    hold_traffic = 1;
+    hold_sent = 0;
+    hold_hits.delete();
+    fork
+      hold_stream(resident, 1390);
+    join_none
+    wait_clk(100);
+    dram_hold_set.delete();
+    while (cycle < start + SHORT_HOLD_CYCLES)
+      @(posedge clk);
+    hold_traffic = 0;
+    hits = hold_hits;
+    limit = ANSWER_CYCLES + 8 + HOLD_DRAM_CYCLES;
+    foreach (hits[i])
+      if (hits[i].taken && hits[i].t_taken < hold_end - limit * clk_period)
+        check_answer(name, hits[i], hits[i].t_taken, "its handshake", limit, hold_end);
+    $display("case %s: the READ behind both probes was %0s during the hold", name,
+             read.rsp_seen && read.t_rsp <= hold_end ? "answered" : "not answered");
+
+    ll_rsp_pct = 100;
+    bt.wait_quiet();
+    bt.expect_status(first, S_PRB_DIRTY, "first probe of a DIRTY line");
+    bt.expect_status(second, S_PRB_CLEAN, "second probe of the line");
+    bt.expect_status(read, S_MISS, "READ behind two probes");
+    if (first.rsp_seen && second.rsp_seen && second.t_rsp <= first.t_rsp)
+      fail($sformatf("%s: the second probe was answered before the first", name));
+    foreach (flood[n])
+      bt.expect_status(flood[n], S_PRB_MISS, "probe that misses");
+    bt.auto_fill = 0;
+    sb.retry_free = 0;
+    bt.auto_retry = 0;
+  endtask
+
+  // wait up to limit cycles for the first DRAM command of op
+  task automatic wait_first_command(input op_t op, input int limit);
+    for (int n = 0; n < limit && op.m_cmds.size() == 0; n++)
+      @(posedge clk);
+  endtask
+
+  // wait up to limit cycles for the first DRAM command of every op to complete
+  task automatic wait_completed(input op_t ops [$], input int limit);
+    bit done;
+    for (int n = 0; n < limit; n++) begin
+      done = 1;
+      foreach (ops[i])
+        if (completed_at(ops[i], 0) < 0)
+          done = 0;
+      if (done)
+        return;
+      @(posedge clk);
+    end
+    fail($sformatf("%0d READ hits sent during a hold did not complete in %0d cycles", ops.size(), limit));
+  endtask
+
+  // ha_rsp_ready held after nine READ hits have gone to DRAM, so that eight HITs fill the home-agent
+  // response queue and the ninth is kept by its entry. FILL A is looked up all the same and the
+  // SHARE behind it is answered. Then two FILLs that find no waiting entry, and a valid FILL B
+  // behind them, which must wait until the first ERROR can be queued.
+  task automatic held_home_fills();
+    bit [41:0] resident [$];
+    op_t miss_a;
+    op_t miss_b;
+    op_t share_a;
+    op_t fill_a;
+    op_t fill_b;
+    op_t hits [$];
+    op_t stray [$];
+    realtime hold_end;
+    longint start;
+    string name;
+    name = "fill_under_held_ha_rsp_ready";
+    case_name({name, "_setup"});
+    dram_lat_min = HOLD_DRAM_CYCLES;
+    dram_lat_max = HOLD_DRAM_CYCLES;
+    for (int i = 0; i < 9; i++)
+      resident.push_back(bt.line_at(1600 + i, 'h3A00));
+    fill_lines(resident, 0);
+    miss_a = bt.ha(OP_READ, bt.line_at(1620, 'h3B00));
+    miss_b = bt.ha(OP_READ, bt.line_at(1621, 'h3B00));
+    bt.wait_rsp(miss_a);
+    bt.wait_rsp(miss_b);
+    bt.expect_status(miss_a, S_MISS, "READ A before the hold");
+    bt.expect_status(miss_b, S_MISS, "READ B before the hold");
+    share_a = bt.prb(OP_SHARE, miss_a.line, "behind fill");
+    wait_clk(10);
+
+    case_name(name);
+    ha_rsp_pct = 0;
+    wait_clk(2);
+    start = cycle;
+    hold_end = $realtime + SHORT_HOLD_CYCLES * clk_period;
+    foreach (resident[i])
+      hits.push_back(bt.ha(OP_READ, resident[i]));
+    wait_completed(hits, 300);
+    wait_clk(20);
+    fill_a = bt.ha(OP_FILL, miss_a.line);
+    wait_first_command(fill_a, ANSWER_CYCLES);
+    if (fill_a.m_cmds.size() == 0)
+      fail($sformatf("%s: FILL A sent no WRITE within %0d cycles while the home-agent response queue was full", name,
+                     ANSWER_CYCLES));
+    for (int n = 0; n < 2 * ANSWER_CYCLES && !share_a.rsp_seen; n++)
+      @(posedge clk);
+    check_answer(name, share_a, completed_at(fill_a, 0), "the completion of its line's FILL WRITE", ANSWER_CYCLES,
+                 hold_end);
+    if (fill_a.rsp_seen)
+      fail($sformatf("%s: FILL_DONE left while ha_rsp_ready was low", name));
+
+    case_name("fill_error_register");
+    stray.push_back(bt.ha(OP_FILL, bt.line_at(1630, 'h3C00), "no waiting entry"));
+    stray.push_back(bt.ha(OP_FILL, bt.line_at(1631, 'h3C00), "no waiting entry"));
+    fill_b = bt.ha(OP_FILL, miss_b.line);
+    while (cycle < start + SHORT_HOLD_CYCLES)
+      @(posedge clk);
+    if (fill_b.m_cmds.size() != 0)
+      fail("fill_error_register: FILL B was looked up while the first unexpected FILL's ERROR could not be queued");
+    if (!stray[1].taken)
+      fail("fill_error_register: the second unexpected FILL was not taken at the port during the hold");
+
+    ha_rsp_pct = 100;
+    bt.wait_quiet();
+    foreach (hits[i])
+      bt.expect_status(hits[i], S_HIT, "READ hit whose HIT was held");
+    bt.expect_status(fill_a, S_FILL_DONE, "FILL A whose FILL_DONE was held");
+    bt.expect_status(share_a, S_PRB_CLEAN, "SHARE behind FILL A");
+    bt.expect_status(fill_b, S_FILL_DONE, "FILL B behind the unexpected FILLs");
+    foreach (stray[i]) begin
+      bt.expect_status(stray[i], S_ERROR, "FILL with no waiting entry");
+      if (stray[i].rsp_seen && stray[i].rsp[95:94] != 2'd2)
+        fail($sformatf("fill_error_register: ERROR with cause %0d, expected 2", stray[i].rsp[95:94]));
+    end
+    if (stray[0].rsp_seen && stray[1].rsp_seen && stray[1].t_rsp <= stray[0].t_rsp)
+      fail("fill_error_register: the second unexpected FILL was answered before the first");
+    if (fill_b.m_cmds.size() != 0 && fill_b.m_cmds[0].t_valid <= hold_end)
+      fail("fill_error_register: FILL B's WRITE was offered during the hold");
+  endtask
+
+  // An entry passes to a waiter of its own port while that port's response queue is full. R1's HIT
+  // takes the last free slot, R2 is looked up without one and its HIT is kept by the entry, which
+  // then passes to the SHARE behind it. The mirror case does the same with two probes and a READ.
+  task automatic handover_without_room();
+    bit [41:0] resident [$];
+    bit [41:0] line;
+    op_t first;
+    op_t second;
+    op_t other;
+    op_t ahead [$];
+    realtime hold_end;
+    longint start;
+    int limit;
+    string name;
+    name = "handover_without_home_room";
+    case_name({name, "_setup"});
+    dram_lat_min = HOLD_DRAM_CYCLES;
+    dram_lat_max = HOLD_DRAM_CYCLES;
+    for (int i = 0; i < 7; i++)
+      resident.push_back(bt.line_at(1640 + i, 'h3D00));
+    line = bt.line_at(1660, 'h3E00);
+    resident.push_back(line);
+    fill_lines(resident, 0);
+    void'(resident.pop_back());
+
+    case_name(name);
+    ha_rsp_pct = 0;
+    wait_clk(2);
+    start = cycle;
+    hold_end = $realtime + SHORT_HOLD_CYCLES * clk_period;
+    dram_hold_set[1660] = 1;
+    first = bt.ha(OP_READ, line, "first READ");
+    second = bt.ha(OP_READ, line, "second READ");
+    wait_clk(6);
+    other = bt.prb(OP_SHARE, line, "behind two READs");
+    foreach (resident[i])
+      ahead.push_back(bt.ha(OP_READ, resident[i]));
+    wait_completed(ahead, 300);
+    wait_clk(20);
+    dram_hold_set.delete();
+    wait_first_command(second, 2 * ANSWER_CYCLES);
+    if (second.m_cmds.size() == 0)
+      fail($sformatf("%s: the second READ was not looked up while the home-agent response queue was full", name));
+    for (int n = 0; n < 2 * ANSWER_CYCLES + HOLD_DRAM_CYCLES && !other.rsp_seen; n++)
+      @(posedge clk);
+    check_answer(name, other, completed_at(second, 0), "the completion of the second READ", ANSWER_CYCLES, hold_end);
+    while (cycle < start + SHORT_HOLD_CYCLES)
+      @(posedge clk);
+    ha_rsp_pct = 100;
+    bt.wait_quiet();
+    bt.expect_status(first, S_HIT, "first READ");
+    bt.expect_status(second, S_HIT, "second READ, looked up without a response slot");
+    bt.expect_status(other, S_PRB_CLEAN, "SHARE behind the two READs");
+    foreach (ahead[i])
+      bt.expect_status(ahead[i], S_HIT, "READ hit whose HIT was held");
+
+    name = "handover_without_link_room";
+    case_name({name, "_setup"});
+    resident.delete();
+    ahead.delete();
+    line = bt.line_at(1670, 'h3E10);
+    resident.push_back(line);
+    fill_lines(resident, 1);
+
+    case_name(name);
+    ll_rsp_pct = 0;
+    wait_clk(2);
+    start = cycle;
+    hold_end = $realtime + SHORT_HOLD_CYCLES * clk_period;
+    dram_hold_set[1670] = 1;
+    first = bt.prb(OP_SHARE, line, "first probe");
+    second = bt.prb(OP_SHARE, line, "second probe");
+    wait_clk(10);
+    other = bt.ha(OP_READ, line, "behind two probes");
+    for (int n = 0; n < 7; n++)
+      ahead.push_back(bt.prb(OP_INVALIDATE, bt.line_at(1680 + n, 'h3F10)));
+    for (int n = 0; n < 100 && !ahead[6].taken; n++)
+      @(posedge clk);
+    wait_clk(20);
+    dram_hold_set.delete();
+    wait_first_command(first, 2 * ANSWER_CYCLES);
+    for (int n = 0; n < 3 * ANSWER_CYCLES + HOLD_DRAM_CYCLES && !other.rsp_seen; n++)
+      @(posedge clk);
+    limit = 2 * ANSWER_CYCLES + 8 + HOLD_DRAM_CYCLES;
+    check_answer(name, other, completed_at(first, 0), "the completion of the first probe's READ", limit, hold_end);
+    while (cycle < start + SHORT_HOLD_CYCLES)
+      @(posedge clk);
+    ll_rsp_pct = 100;
+    bt.wait_quiet();
+    bt.expect_status(first, S_PRB_DIRTY, "first probe of a DIRTY line");
+    bt.expect_status(second, S_PRB_CLEAN, "second probe, looked up without a response slot");
+    bt.expect_status(other, S_HIT, "READ behind the two probes");
+    foreach (ahead[i])
+      bt.expect_status(ahead[i], S_PRB_MISS, "probe that misses");
   endtask
 
   // A READ miss whose victim is DIRTY is admitted with two entries free, and a probe of another set
