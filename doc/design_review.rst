@@ -4,9 +4,10 @@ Design review
 The plan was checked before design work against the requirements alone, by
 working concrete cases through it. Each finding below could be shown with a
 failing case. Rows R1 to R9 come from the first check, before the RTL, and rows
-R10 to R15 from a second one, made on the plan after the first sign-off. The
-fix is in the plan and in :doc:`specification` or :doc:`interface`, and the
-last column names the bench run and case, model or flow run that covers it.
+R10 to R15 from a second one, made on the plan after the first sign-off, and
+rows R16 to R27 from a third, made on the changes of the hit bound and the
+response ports. The fix is in the plan and in :doc:`specification` or
+:doc:`interface`, and the last column names the bench run and case, model or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -194,3 +195,117 @@ last column names the bench run and case, model or flow run that covers it.
        ``r6_hit_behind_tag_write_phase_N_ps`` (N from 0 to 1,250 ps), which
        give ``hit_command_cycles``
 
+   * - R16
+     - READ A misses and SHARE A waits behind its entry. The home agent holds
+       ``ha_rsp_ready`` until SHARE A is answered, with its response queue full
+       of HITs, and sends FILL A. Every lookup needed response credit, so FILL
+       A never enters P0 and SHARE A is never answered.
+     - serious
+     - A FILL that owns a waiting entry needs no response credit; its
+       FILL_DONE is owed if the port is full. An unexpected FILL's ERROR goes
+       to a one-record error register. The interface asks a home agent that
+       holds its ready for a probe to send the FILL before further requests.
+     - bench run ``test=collisions``, cases ``fill_under_held_ha_rsp_ready``
+       and ``fill_error_register``; reference model self-test; both Murphi
+       models
+   * - R17
+     - READ A hits (R1), and READ A (R2) and SHARE A wait behind it. R1's HIT
+       is queued and taken, but the hand-over to R2 needs a home-agent slot,
+       which another completion takes. The home agent then holds its ready
+       until SHARE A is answered, and SHARE A waits behind R2. The mirror
+       holds on the link layer.
+     - serious
+     - A hand-over never waits for response credit. The replay's own answer
+       is queued if its port has room, else owed by the entry.
+     - bench run ``test=collisions``, cases ``handover_without_home_room`` and
+       ``handover_without_link_room``; both Murphi models
+   * - R18
+     - A probe that heads its queue without credit counts as losing P0, so
+       ``ha_req_ready`` stays low and a link layer that waits for a home-agent
+       answer deadlocks.
+     - serious
+     - ``ha_req_ready`` is held low only for a source that is eligible and
+       lost P0, which the RTL already did. The documents say so.
+     - RTL assertion ``home_head_granted``; bench run ``test=collisions``,
+       case ``held_ll_rsp_ready``
+   * - R19
+     - With ``INJECT`` set, every tag write brings another, and a stream of
+       WRITEBACK misses keeps the tag write queue from emptying. It outranks
+       probes, so a probe waits for the whole stream.
+     - serious
+     - An age turn: a probe or replay that has waited and lost P0 for eight
+       cycles goes ahead of the tag write queue.
+     - bench run ``test=latency``, case ``age_turn_probe_bound``; RTL
+       assertion ``others_bounded``
+   * - R20
+     - The hit bound asked only for room in the crossing. A hit written just
+       after a command that waits for ``dc_cmd_ready`` is offered an edge later
+       and takes up to 8.23 cycles.
+     - minor
+     - The bound holds while ``dc_cmd_ready`` stays high from the handshake
+       until the command is taken.
+     - bench run ``test=latency``, cases
+       ``r6_hit_behind_waiting_command_phase_N_ps``
+   * - R21
+     - The plan said the command word register loads the crossing's head at
+       every edge but while a command waits, which for two commands written
+       back to back sends the first twice and loses the second.
+     - minor
+     - None in the RTL, which loads the next entry when the head is taken.
+       The documents describe it exactly.
+     - every bench run, by the scoreboard's one-command-per-request check
+   * - R22
+     - R2's RETRY at its P4 leaves before R1's HIT from its completion, which
+       breaks the stated rule that one line's answers leave in order on each
+       port. An unexpected FILL's ERROR does the same.
+     - minor
+     - RETRY and ERROR cause 2 are exempt from the per-line order of answers,
+       which the RETRY rule allows for.
+     - bench run ``test=random``, seed 2, with the scoreboard's per-line
+       order check
+   * - R23
+     - A READ hits way 2 while way 5 has an uncorrectable error. The plan
+       wrote the hit's command at P3 but answered ERROR, so the entry could be
+       freed with a DRAM read outstanding.
+     - minor
+     - None in the RTL, where P3 writes no command when any checked way is
+       uncorrectable. The documents say so.
+     - bench run ``test=errors``, double-bit cases
+   * - R24
+     - A command offered just before a core reset may still be taken after
+       ``rst_n`` falls, against the rule that a sender holds valid until the
+       transfer. A DRAM-side reset in the cycle of a P3 hit command left the
+       command's fate open.
+     - minor
+     - The Ports section gives the window of seven ``dfi_clk`` cycles after
+       ``rst_n`` falls. The core side reads the crossing as full from the
+       cycle its reset request is seen, so a hit sets its wanted bit instead.
+     - bench runs ``test=reset_core`` (window constant
+       ``CORE_RESET_COMMAND_CYCLES``) and ``test=reset_dram``
+   * - R25
+     - A WRITEBACK miss completes while ``ha_rsp_ready`` is held and its entry
+       owes WB_DONE. If the entry freed its frame, a later miss could pick the
+       frame and put two entries for one line in the CAM.
+     - minor
+     - None in the RTL. An entry that owes an answer keeps its frame
+       reservation, and the documents say so.
+     - RTL assertion ``one_line_one_entry``; bench run ``test=collisions``,
+       case ``held_ha_rsp_ready``
+   * - R26
+     - A replayed probe without a free entry waited in its queue in the
+       interface but needed no entry in the specification.
+     - minor
+     - The specification's rule, which the RTL follows, is stated once.
+     - bench run ``test=tables_full``, case
+       ``replay_behind_invalidate_with_table_full``
+   * - R27
+     - ``ha_req_ready`` rises a cycle after the home-agent queue drains, so
+       each episode of other sources leaves a P0 slot empty, and the plan's
+       ceiling of 0.81 requests per cycle was too high. The pointer's timing
+       left out the 40 ps setup uncertainty of ``dfi_clk``.
+     - minor
+     - The slot budget is 19 slots for 13 requests (0.68 per cycle), and the
+       simulated pointer delay is 331 ps, giving 6.26 to 7.26 cycles.
+     - bench runs ``test=workload`` (``retired_per_kcycle``) and
+       ``test=latency`` (``hit_command_cycles``); ``model/rac_ref.py
+       --workload``
