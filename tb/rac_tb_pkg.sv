@@ -219,6 +219,7 @@ package rac_tb_pkg;
     longint not_before;
     longint first_seq;
     bit resent;
+    bit behind;
 
     bit offered;
     realtime t_offered;
@@ -533,6 +534,7 @@ package rac_tb_pkg;
     bit retry_free;
     op_t refused [bit [38:0]][$];
     op_t effective [bit [38:0]][$];
+    realtime line_answered [bit [38:0]];
     longint cycle;
     int errors;
     int reports;
@@ -645,10 +647,28 @@ package rac_tb_pkg;
         ha_by_id[int'(op.id)] = op;
       end
       sl = log_of(op.set);
+      if (!op.is_fill())
+        op.behind = line_recent(op.line, t);
       sl.ops.push_back(op);
       if (op.set == trace_set)
         $display("%0.3f ns trace taken %s inject %0d", t, op.text(), op.inject);
       recheck(sl);
+    endfunction
+
+    // An entry can hold its line for a few cycles after its answer leaves, for a tag write or a
+    // hand-over. A request that finds the line pending is looked up again only when that entry
+    // retires, and home-agent requests to other lines of the set can take the lookup stage first.
+    function bit line_recent(bit [41:0] line, realtime t);
+      bit [38:0] key;
+      key = line_key(line);
+      if (line_answered.exists(key) && t < line_answered[key] + 40.0 * clk_period)
+        return 1;
+      if (!logs.exists(line_set(line)))
+        return 0;
+      foreach (logs[line_set(line)].ops[i])
+        if (logs[line_set(line)].ops[i].tag == line_tag(line))
+          return 1;
+      return 0;
     endfunction
 
     function int outstanding();
@@ -708,6 +728,7 @@ package rac_tb_pkg;
       op.rsp_seen = 1;
       op.rsp = d;
       op.t_rsp = t;
+      line_answered[line_key(op.line)] = t;
       if (op.set == trace_set)
         $display("%0.3f ns trace answer %s", t, describe_rsp(probe, d));
       if (d[3:0] != S_RETRY || probe)
@@ -1447,6 +1468,7 @@ package rac_tb_pkg;
       suspects.delete();
       refused.delete();
       effective.delete();
+      line_answered.delete();
       carve_core = carve_apb;
       inject_bits = inject_apb;
       clear_counts();
@@ -1802,6 +1824,10 @@ package rac_tb_pkg;
         if (open[i].tag == t)
           same++;
         if (!open[i].is_fill() && base.fill_way(open[i].tag) >= 0)
+          chained = 1;
+        // a request that waits on its line is looked up at its replay, after later requests
+        if (!open[i].is_fill() && !open[i].rsp_seen &&
+            (open[i].taken ? open[i].behind : sb.line_recent(open[i].line, $realtime)))
           chained = 1;
         foreach (open[j])
           if (j != i && open[j].tag == open[i].tag)
