@@ -210,17 +210,17 @@ Probes are never refused.
 
 A lookup enters only when its response queue has room, so a home agent or
 link layer that holds its response ready low stops its own requests. A DRAM
-completion is taken only when both response queues have room, so a held ready
-on one port can also delay the completions of the other port's requests. This
-rule is being changed so that an answer on one port never waits for the other
-port's ready, and the change will be given in :doc:`interface`.
+completion is taken whatever the response queues hold, and a response that
+finds no room is kept by its entry until the port has room, so an answer on
+one port never waits for the other port's ready. :doc:`interface` gives the
+exact rules.
 
 The DRAM controller must return exactly one completion for each command, in
 any order, with the command's ``tag``, also for commands taken before a core
 reset. At most 48 commands are outstanding.
 It must hold ``dc_cpl_valid`` and its data until ``dc_cpl_ready`` is high,
-which the slice lowers when its response queues or its tag write queue lack
-room.
+which the slice lowers when its tag write queue lacks room or its DRAM side is
+in reset.
 
 Test
 ----

@@ -379,10 +379,19 @@ From the lookup stage on, these rules hold:
 - At most eight probes are in the slice between their lookup and the queuing of
   their response. A further probe waits in its queue, as does one that finds no
   free pending entry or deferred slot.
-- A new READ, WRITEBACK or probe enters only when its response queue has room,
-  so a home agent or link layer that holds its ready low stops its own new
-  requests. FILLs and requests looked up again from the deferred queue need no
-  room. DRAM completions are taken whatever the response queues hold. A
+- A response queue's slot is held by every new READ, WRITEBACK or probe that
+  does not wait in the deferred queue, for the four cycles after it takes the
+  lookup stage, and by every kept response (below) in the two cycles before it
+  is queued. A new
+  READ, WRITEBACK or probe enters only when two of the eight slots of its
+  response queue are free and not held, so a home agent or link layer that
+  holds its ready low stops its own new requests. FILLs and requests looked up
+  again from the deferred queue hold no slot. A response that holds no slot
+  (that of a completion, or the answer of a request looked up again) has room
+  when one slot of its queue is free and not held. At most one such response
+  per port is queued in a cycle, a completion's first, and a kept response is
+  taken again only in a cycle in which neither claims its port.
+- DRAM completions are taken whatever the response queues hold. A
   completion whose response finds no room in its queue still writes its tag
   and ends its DRAM work, and its response is queued once the port has room.
   Its pending entry stays in use until then and keeps its frame reserved, so
@@ -419,7 +428,7 @@ probe that waits for a FILL is answered after the FILL arrives, and the home
 agent sends the FILL only after it has taken the MISS. The FILL needs no room
 in the home-agent response queue, but the READs and WRITEBACKs ahead of it in
 the home-agent queue each need a free slot of the eight, and the slice grants
-one only while two are free.
+one only while two are free and not held.
 
 A home agent that holds ``ha_rsp_ready`` low until a probe is answered
 therefore must meet all of these conditions:

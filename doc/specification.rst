@@ -179,7 +179,7 @@ Held response ports
 A response waits for the other port's ready only through the lookup order of
 its line (see below). Completions depend on the tag write queue alone, which
 drains through P0 grants that need no response room, and a completion whose
-port lacks credit leaves its response in the entry. FILLs and owner replays
+port lacks room leaves its response in the entry. FILLs and owner replays
 need no response credit. An entry passes to its head waiter without credit,
 and the replay's own answer at P4 (MISS, RETRY, ERROR, PRB_MISS or PRB_CLEAN)
 is queued when its port has room and is owed by the entry otherwise. The
@@ -528,16 +528,21 @@ led to the first four (:doc:`models`).
   late, which only makes admission more cautious.
 - A FILL or WRITEBACK-miss WRITE waits in its entry until its DIRTY victim's
   read has completed.
-- A new READ, WRITEBACK or probe is granted P0 only with credit in its response
-  queue, which is free space less a slot for every such lookup in P1 to P4 and
-  every owed response on its way to the queue, with one slot to spare. FILLs
+- Each response queue keeps its free space less a slot for every new READ,
+  WRITEBACK or probe in P1 to P4 and every owed response in c0 or c1. A new
+  READ, WRITEBACK or probe is granted P0 only with credit, two such slots, and
+  the other answers need room, one such slot. The second slot of the credit
+  exists because the completion's response in c1, a replay's answer at P4 and
+  an owed response taken into c0 hold no slot before the cycle in which they
+  claim one, and they read the same registered space as the P0 grant. FILLs
   and replays hold no slot. Completions hold their ready low only when the tag
   write queue lacks room or the DRAM side is in reset.
-- In one cycle at most one of the following takes the spare slot of a port,
-  in this order: the completion's response in the second completion stage, a
-  replay's answer at P4, and an owed response that is sent again. A
-  completion's response or a replay's answer that finds no credit, or finds
-  the slot taken, is owed by its entry. Owed responses are queued later
+- In one cycle at most one of the following claims a port's room, in this
+  order: the completion's response in c1, a replay's answer at P4, and an owed
+  response taken again. With the P0 grant that is at most two claims on the
+  two slots of the credit, or one on the last slot. A completion's response or
+  a replay's answer that finds no room, or finds it claimed, is owed by its
+  entry. Owed responses are queued later
   through the two completion stages, the FILL error register first, then the
   lowest entry, the ports in turn, in cycles with no completion or repair.
   Each holds its slot from then on. A repair is the pass of an entry left over

@@ -47,6 +47,8 @@ module rac_merge
   input  logic [3:0]             link_held_next,
   output logic                   home_credit,
   output logic                   link_credit,
+  output logic                   home_room,
+  output logic                   link_room,
 
   output logic                   ha_rsp_valid,
   input  logic                   ha_rsp_ready,
@@ -103,7 +105,8 @@ module rac_merge
   logic        response_pop [2];
   logic [4:0]  occupied_next [2];
   logic [5:0]  space_next [2];
-  logic [3:2]  space_at_least [2];
+  logic [5:0]  space_now [2];
+  logic [3:1]  space_at_least [2];
   logic        response_clk [2];
   logic [95:0] head_word [2];
   logic [RESPONSE_DEPTH-1:0] retry_match;
@@ -234,10 +237,12 @@ module rac_merge
   assign retry_delivered = response_pop[HOME] & (head_word[HOME][3:0] == STATUS_RETRY);
   assign retry_line = head_word[HOME][53:15];
 
-  // Each lookup in P1 to P4, each replay handed over and each owed response on
-  // its way holds a slot. Credit asks for one slot more than the lookup needs,
-  // which covers a completion's response pushed in the same cycle. The space
-  // is compared a cycle ahead, less the lookup that is in P1 by then.
+  // Each lookup in P1 to P4 and each owed response on its way holds a slot.
+  // A lookup is granted with two free slots that nothing holds, because a
+  // completion's response, a replay's answer or an owed response taken again
+  // may claim the last one in the same cycle without holding it first. Those
+  // need one such slot (room), and at most one of them claims it per cycle.
+  // The space is compared a cycle ahead, less the lookup that is in P1 by then.
   // The space is compared without this cycle's pop, and the pop only chooses
   // between two compares, so that the port's ready stays off the subtraction.
   for (genvar q = 0; q < 2; q++) begin : g_occupied
@@ -254,6 +259,7 @@ module rac_merge
       if (rst) begin
         space_at_least[q] <= '1;
       end else begin
+        space_at_least[q][1] <= ~space_next[q][5] & (response_pop[q] | (space_next[q] >= 6'd1));
         space_at_least[q][2] <= ~space_next[q][5] & (response_pop[q] ? (space_next[q] >= 6'd1) : (space_next[q] >= 6'd2));
         space_at_least[q][3] <= ~space_next[q][5] & (response_pop[q] ? (space_next[q] >= 6'd2) : (space_next[q] >= 6'd3));
       end
@@ -262,6 +268,8 @@ module rac_merge
 
   assign home_credit = home_inflight_first ? space_at_least[HOME][3] : space_at_least[HOME][2];
   assign link_credit = link_inflight_first ? space_at_least[LINK][3] : space_at_least[LINK][2];
+  assign home_room = home_inflight_first ? space_at_least[HOME][2] : space_at_least[HOME][1];
+  assign link_room = link_inflight_first ? space_at_least[LINK][2] : space_at_least[LINK][1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -279,6 +287,14 @@ module rac_merge
   assign ll_rsp_valid = link_valid;
   assign ll_rsp_data = head_word[LINK];
   assign event_probe = response_pop[LINK];
+
+  // the held slots never exceed the free space
+  for (genvar q = 0; q < 2; q++) begin : g_space_now
+    assign space_now[q] = space_next[q] + 6'(response_pop[q]);
+
+    slots_held_within_space: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !space_now[q][5]);
+  end
 
   valid_with_data: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (!home_valid || response_count[HOME] != 4'd0) && (!link_valid || response_count[LINK] != 4'd0));

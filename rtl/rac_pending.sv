@@ -97,8 +97,8 @@ module rac_pending
   output logic                   completion_response_valid,
   output logic                   completion_response_port,
   output logic [95:0]            completion_response,
-  input  logic                   home_credit,
-  input  logic                   link_credit,
+  input  logic                   home_room,
+  input  logic                   link_room,
   output logic [3:0]             home_held_next,
   output logic [3:0]             link_held_next,
 
@@ -930,7 +930,7 @@ module rac_pending
   assign link_held_next = 4'(reissue_link_next);
 
   // A replay holds no response slot. Its answer at P4 is queued when its port
-  // has credit that the completion in c1 does not claim, and is owed in the
+  // has room that the completion in c1 does not claim, and is owed in the
   // entry otherwise, which owes nothing on that port by the hand-over rule.
   assign p4_answer = '{status: (p4_response[3:0] != STATUS_ERROR) ? p4_response[2:0]
                              : (p4_response[95:94] == CAUSE_TAG) ? CODE_TAG_ERROR : STATUS_ERROR[2:0],
@@ -938,8 +938,8 @@ module rac_pending
                        way: p4_response[56:54], slice: p4_response[14:12]};
   assign p4_claim_home = p4_response_valid & p4_replay & (p4_response_port == PORT_HOME);
   assign p4_claim_link = p4_response_valid & p4_replay & (p4_response_port == PORT_LINK);
-  assign p4_owe_home = p4_claim_home & (~home_credit | c1_claim_home);
-  assign p4_owe_link = p4_claim_link & (~link_credit | c1_claim_link);
+  assign p4_owe_home = p4_claim_home & (~home_room | c1_claim_home);
+  assign p4_owe_link = p4_claim_link & (~link_room | c1_claim_link);
   assign p4_owe = p4_owe_home | p4_owe_link;
   assign p4_response_queued = p4_response_valid & ~p4_owe;
   assign p4_owe_home_vector = decode(p4_owe_home, p4_entry);
@@ -985,15 +985,15 @@ module rac_pending
   assign completion_inflight_next = 2'(take_completion | take_repair) + 2'(c0_valid);
 
   // owed responses: the FILL error first, then lowest entry first, the ports
-  // in turn, only under credit and never in a cycle in which the completion in
+  // in turn, only with room and never in a cycle in which the completion in
   // c1 or a replay at P4 claims the same port
   assign reissue_home_candidates = owed_home & ~decode(c0_reissue & ~c0_fill_error & (c0_port == PORT_HOME), c0_entry)
                                  & ~queued_home_vector;
   assign reissue_link_candidates = owed_link & ~decode(c0_reissue & (c0_port == PORT_LINK), c0_entry)
                                  & ~queued_link_vector;
-  assign reissue_home_ready = home_credit & ~c1_claim_home & ~p4_claim_home
+  assign reissue_home_ready = home_room & ~c1_claim_home & ~p4_claim_home
                             & ((|reissue_home_candidates) | fill_error_waiting);
-  assign reissue_link_ready = link_credit & ~c1_claim_link & ~p4_claim_link & (|reissue_link_candidates);
+  assign reissue_link_ready = link_room & ~c1_claim_link & ~p4_claim_link & (|reissue_link_candidates);
   assign reissue_port = reissue_link_ready & (~reissue_home_ready | reissue_prefer_link);
   assign take_reissue = (reissue_home_ready | reissue_link_ready) & ~take_completion & ~take_repair;
 
@@ -1120,11 +1120,11 @@ module rac_pending
     end
   end
 
-  // The response goes to its queue when the port has credit. Otherwise the
+  // The response goes to its queue when the port has room. Otherwise the
   // entry owes it and the completion's other work goes on.
   assign c1_answer = '{status: c1_answer_status, clean_after: (c1_kind == KIND_SHARE), id: c1_id,
                        way: c1_way, slice: c1_line[2:0]};
-  assign c1_answer_room = (c1_answer_port == PORT_LINK) ? link_credit : home_credit;
+  assign c1_answer_room = (c1_answer_port == PORT_LINK) ? link_room : home_room;
   assign c1_owe = c1_answer_valid & ~c1_answer_room;
   assign c1_claim_home = c1_answer_valid & (c1_answer_port == PORT_HOME);
   assign c1_claim_link = c1_answer_valid & (c1_answer_port == PORT_LINK);

@@ -76,6 +76,8 @@ module rac_slice
   logic                   write_queue_credit;
   logic                   home_credit;
   logic                   link_credit;
+  logic                   home_room;
+  logic                   link_room;
   logic                   probe_resources;
   logic                   grant_write;
   logic                   grant_lookup;
@@ -350,8 +352,8 @@ module rac_slice
     .completion_response_valid  (completion_response_valid),
     .completion_response_port   (completion_response_port),
     .completion_response        (completion_response),
-    .home_credit                (home_credit),
-    .link_credit                (link_credit),
+    .home_room                  (home_room),
+    .link_room                  (link_room),
     .home_held_next             (home_held_next),
     .link_held_next             (link_held_next),
     .completion_write_valid     (completion_write_valid),
@@ -537,6 +539,8 @@ module rac_slice
     .link_held_next             (link_held_next),
     .home_credit                (home_credit),
     .link_credit                (link_credit),
+    .home_room                  (home_room),
+    .link_room                  (link_room),
     .ha_rsp_valid               (ha_rsp_valid),
     .ha_rsp_ready               (ha_rsp_ready),
     .ha_rsp_data                (ha_rsp_data),
