@@ -345,16 +345,24 @@ The home-agent queue and the probe queue are each served in order. The order
 between a request and a probe that arrive together is free, with these bounds.
 A home-agent request at the head of its queue that is held by no hazard, and
 has room for its response, takes the lookup stage ahead of probes, replays and
-tag writes, so it is never delayed by them. A FILL needs no response room. A
+tag writes, except in an age turn (below). A FILL needs no response room. A
 probe or replay counts as waiting only while it is held by no hazard and, for
 a probe, has room for its response and a free pending entry and deferred slot.
-A queued tag write always counts. ``ha_req_ready`` is low in the cycle after a
+It also counts while the tag write queue lacks room for its lookup. A queued
+tag write always counts. ``ha_req_ready`` is low in the cycle after a
 home-agent request took the stage while one of them was waiting, and for that
-reason at no other time but the command-queue turn below. A probe or replay
-that keeps waiting goes ahead of the tag writes after it has lost the stage in
-eight cycles in a row, and is looked up at most 14 cycles after it first lost
-the stage. The DRAM command queue's turn holds ``ha_req_ready`` low for one
-cycle and leaves the lookup stage empty in the next.
+reason at no other time but the command-queue turn below.
+
+A probe or replay that has waited and lost the stage in eight cycles in a row
+has an age turn. Home-agent requests then wait, tag writes take the stage only
+until the tag write queue has room for the probe or replay, and the probe or
+replay is looked up next. It is therefore looked up at most 11 cycles after it
+first lost the stage: eight lost cycles, at most two tag writes and one cycle
+of the command-queue turn. A cycle in which a replay is looked up ahead of a
+waiting probe starts the probe's count afresh. The DRAM command queue's turn
+holds ``ha_req_ready`` low for one cycle and leaves the lookup stage empty in
+the next.
+
 From the lookup stage on, these rules hold:
 
 - Requests and probes to one line are looked up and given DRAM commands in the
@@ -738,8 +746,10 @@ every earlier request has left the home-agent queue at the handshake, no set
 or line hazard holds it, no way of its set has an uncorrectable error, its
 response queue and the tag write queue have room for it, and either
 ``dc_cmd_ready`` stays high from the handshake until the command is taken or no
-earlier command waits for ``dc_cmd_ready``. Probes, replays and tag writes that arrive meanwhile do not delay it,
-and hits with a corrected tag error are included. The latency is measured in
+earlier command waits for ``dc_cmd_ready``, and no probe or replay has an age
+turn in the cycle after the handshake. Probes, replays and tag writes that
+arrive meanwhile do not delay it, and hits with a corrected tag error are
+included. The latency is measured in
 ``clk`` periods from the handshake edge to the first ``dfi_clk`` edge with
 ``dc_cmd_valid`` high for that command (``bench_hit_command_cycles``, the
 longest over the bench's hit cases and every phase of ``dfi_clk``).

@@ -603,7 +603,8 @@ held, so that the completions' responses to it are owed by their entries until
 it is released. ``python3 model/rac_ref.py --selftest`` runs its own cases (R1,
 R3, R4, the resource RETRYs, the probe limit, an unexpected FILL, the tree, and
 each port held while the other port's answers go on, a FILL and a hand-over
-among them). ``python3 model/rac_ref.py --workload`` counts lookup slots on the
+among them, and a probe that takes its age turn after eight lost cycles).
+``python3 model/rac_ref.py --workload`` counts lookup slots on the
 workload of the interface (70% READ hits, FILLs 40 cycles after each MISS, 5%
 probes, DRAM 60 cycles), with one lookup per cycle, the set hazard, tag writes
 in the lookup slot, the age turn, and ``ha_req_ready`` that recovers a cycle
@@ -619,7 +620,7 @@ after a tag write.
    * - Slots per retired request, saturated, 48 entries
      - 1.33 (includes probes and RETRYs)
    * - Retired per 1,000 cycles, saturated, 48 entries
-     - 719
+     - 720
    * - Entries needed at 0.6 retired per cycle
      - 34.8 + 0.138 T
 

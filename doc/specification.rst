@@ -114,25 +114,33 @@ The pipeline has these stalls and bypasses and no others:
 #. Set hazard. P0 holds a lookup whose set equals that of an older lookup in P1
    to P4, one answered RETRY included, or of an entry in the tag write queue. Two misses never choose one
    frame, and tag data is never forwarded.
-#. Tag port. Tag writes use the lookup slot. The head of the home-agent queue
-   wins P0 whenever it is eligible, that is, held by no set hazard, with room
-   for its tag writes, and with room for its response (a FILL needs a free
-   error register instead, see Resources). The tag write queue, then owner
-   replays, then probes take P0 in a cycle without an eligible home-agent
-   request. A replay or probe counts as waiting only while it is eligible
-   (held by no set hazard and, for a probe, with credit and resources), and a
-   queued tag write always is. ``ha_req_ready`` is low in the cycle after a
+#. Tag port. Tag writes use the lookup slot. Outside an age turn the head of
+   the home-agent queue wins P0 whenever it is eligible, that is, held by no
+   set hazard, with room for its tag writes, and with room for its response (a
+   FILL needs a free error register instead, see Resources). The tag write
+   queue, then owner replays, then probes take P0 in a cycle without an
+   eligible home-agent request. A replay or probe counts as waiting while it is
+   held by no set hazard and, for a probe, has credit and resources, whether or
+   not the tag write queue has room for it, and a queued tag write always
+   counts. ``ha_req_ready`` is low in the cycle after a
    home-agent grant at which one of them was waiting, and only then, so the
    home-agent queue drains. Because the queue holds four requests, a waiter
    that only home-agent requests beat takes P0 at most five cycles after it
    first lost it, or six when a command-queue turn (below) falls in between.
-#. Age turn. A replay or probe that has been eligible and lost P0 in eight
-   cycles in a row goes ahead of the tag write queue until it is granted. A
-   replay or probe that stays eligible therefore takes P0 at most 14 cycles
-   after it first lost it: eight lost cycles, then at most five home-agent
-   grants and one command-queue turn. The tag write queue still drains,
-   because home-agent heads are not eligible while it lacks room, and it loses
-   at most one cycle in nine.
+#. Age turn. The age counts the cycles in which a replay or probe waits and
+   neither is granted, a cycle held only by tag write room included, and
+   restarts when either is granted or none waits. From eight, home-agent heads
+   are not granted, because each would take the room that the waiter needs.
+   The tag write queue takes P0 while the waiter lacks that room, and the
+   waiter is granted in the first cycle with room outside a command-queue
+   turn. Write room, free space less the writes that lookups in P1 to P4 and
+   completions in c0 and c1 may still push, never falls below zero and rises
+   by one with every tag write while no lookup or completion is taken, and the
+   credit asks for two. A replay or probe that keeps waiting therefore takes
+   P0 at most 11 cycles after it first lost it: eight lost cycles, at most two
+   tag writes and one command-queue turn. An assertion holds the age to 11.
+   Home-agent heads lose at most three cycles to a turn, which can come once
+   in nine.
 #. Owner hand-over. An entry that retires with waiters passes to the head
    waiter, which re-enters P0 from the replay queue as owner. New requests to
    its line meet the line hazard and wait behind it. The entry is freed when its
@@ -248,7 +256,8 @@ Hit latency
 
 A READ hit becomes the head of the home-agent queue at its handshake when
 every earlier request has left the queue by that edge. Because an eligible
-home-agent request always wins P0, it is looked up in the next cycle. The
+home-agent request wins P0 outside an age turn, it is looked up in the next
+cycle. The
 command-queue turn leaves P0 empty only after a cycle with ``ha_req_ready``
 low, so it never delays such a hit. The hit writes its command into the crossing at the end of P3, four cycles after the
 handshake, together with the Gray write pointer. The pointer then travels from
@@ -284,6 +293,7 @@ following hold:
 - its response queue and the tag write queue have room for it in the cycle
   after the handshake;
 - no checked way of its set is uncorrectable;
+- no replay or probe has its age turn in the cycle after the handshake;
 - ``dc_cmd_ready`` is high from the handshake until the command is taken, or
   no earlier command in the crossing waits for ``dc_cmd_ready``. A command
   that waits for ready keeps the one behind it from the port, so a hit written

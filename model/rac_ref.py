@@ -645,6 +645,19 @@ def selftest():
         model.plru_touch(0, way)
     check("tree visits every way", sorted(order) == list(range(WAYS)))
 
+    # age turn: a probe that loses to home-agent requests and tag writes in
+    # every cycle goes ahead of both after eight cycles
+    run = Workload(FILL_DELAY, entries=48, offered=0.0, seed=1)
+    run.ll_queue.append((SHARE, run.resident[WAYS * 100]))
+    waited = 0
+    while run.ll_queue and waited < 20:
+        run.ha_queue.extend((READ, run.resident[WAYS * (200 + waited * 4 + n)]) for n in range(4 - len(run.ha_queue)))
+        run.tag_writes.append(300 + waited)
+        run.home_held = False
+        run.step()
+        waited += 1
+    check("probe looked up in its ninth cycle of waiting", not run.ll_queue and waited == 9)
+
     for name in failures:
         print("FAIL %s" % name)
     print("selftest %s: %d checks failed" % ("FAIL" if failures else "PASS", len(failures)))
@@ -757,10 +770,11 @@ class Workload:
 
         # an eligible home-agent head goes first, and the others take a cycle
         # without one; a replay or probe that lost eight cycles in a row goes
-        # ahead of the tag writes
+        # ahead of the home-agent requests and the tag writes
         others = bool(self.ll_queue) or bool(self.model.replays)
+        aged = others and self.others_age >= 8
         others_won = False
-        if home_eligible:
+        if home_eligible and not aged:
             op, line = self.ha_queue.popleft()
             set_index = self.model.split(line)[0]
             granted = set_index
@@ -773,7 +787,7 @@ class Workload:
                         self.evict(victim, line)
             self.handle(events, HIT_COMMAND_STAGE)
             others_waiting = bool(self.tag_writes) or bool(self.ll_queue) or bool(self.model.replays)
-        elif self.tag_writes and not (others and self.others_age >= 8):
+        elif self.tag_writes and not aged:
             granted = self.tag_writes.popleft()
             self.writes += 1
         else:

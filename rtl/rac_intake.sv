@@ -59,8 +59,10 @@ module rac_intake
   request_t               head [3];
   logic [ENTRY_WIDTH-1:0] owner [DEPTH];
   logic [2:0]             eligible;
+  logic [2:1]             waiting;
   logic                   home_fill;
   logic                   others_lost;
+  logic                   others_waiting;
   logic                   others_eligible;
   logic                   others_granted;
   logic [3:0]             others_age;
@@ -202,20 +204,22 @@ module rac_intake
   assign home_fill = head[HOME].op == OP_FILL;
   assign eligible[HOME] = head_valid[HOME] & ~set_hazard[HOME] & write_queue_credit
                         & (home_fill ? fill_room : home_credit);
-  assign eligible[PROBE] = head_valid[PROBE] & ~set_hazard[PROBE] & link_credit & write_queue_credit & probe_resources;
   // A replay needs no response slot. Its answer is queued or owed at P4, so a
   // held port cannot stop the replays of the other port behind it.
-  assign eligible[REPLAY] = head_valid[REPLAY] & ~set_hazard[REPLAY] & write_queue_credit;
+  assign waiting[PROBE] = head_valid[PROBE] & ~set_hazard[PROBE] & link_credit & probe_resources;
+  assign waiting[REPLAY] = head_valid[REPLAY] & ~set_hazard[REPLAY];
+  assign eligible[PROBE] = waiting[PROBE] & write_queue_credit;
+  assign eligible[REPLAY] = waiting[REPLAY] & write_queue_credit;
 
-  // An eligible home-agent head always wins, so a hit is never held off by
-  // tag writes, replays or probes. The command-queue turn leaves P0 without a
-  // lookup, so that P3 has no hit command three cycles later.
+  // An eligible home-agent head wins outside an age turn, so a hit is held
+  // off by tag writes, replays or probes only then. The command-queue turn
+  // leaves P0 without a lookup, so that P3 has no hit command three cycles later.
   always_comb begin
     pop[HOME] = 1'b0;
     pop[PROBE] = 1'b0;
     pop[REPLAY] = 1'b0;
     grant_write = 1'b0;
-    if (eligible[HOME] && !turn)
+    if (eligible[HOME] && !turn && !age_turn)
       pop[HOME] = 1'b1;
     else if (write_queue_pending && !(age_turn && others_eligible && !turn))
       grant_write = 1'b1;
@@ -226,18 +230,20 @@ module rac_intake
   end
 
   // Only a source that could have taken P0 counts as having lost it.
-  assign others_lost = pop[HOME] & (write_queue_pending | others_eligible);
+  assign others_lost = pop[HOME] & (write_queue_pending | others_waiting);
 
   // age turn
-  // A replay or probe that has lost P0 in eight cycles in a row while eligible
-  // goes ahead of the tag write queue. The write queue still drains, because
-  // home-agent heads are not eligible while it lacks room.
+  // A replay or probe counts as waiting without tag-write room, so a write
+  // queue that is full every other cycle cannot restart its age. After eight
+  // lost cycles home-agent heads wait, since each would take the room, and the
+  // write queue drains only until the replay or probe has room.
+  assign others_waiting = waiting[REPLAY] | waiting[PROBE];
   assign others_eligible = eligible[REPLAY] | eligible[PROBE];
   assign others_granted = pop[REPLAY] | pop[PROBE];
-  assign age_turn = (others_age >= 4'(AGE_LIMIT));
+  assign age_turn = (others_age >= 4'(AGE_LIMIT)) & others_waiting;
 
   always_ff @(posedge clk) begin
-    if (rst || others_granted || !others_eligible)
+    if (rst || others_granted || !others_waiting)
       others_age <= '0;
     else if (others_age != 4'd15)
       others_age <= others_age + 4'd1;
@@ -274,17 +280,20 @@ module rac_intake
   one_grant: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0({grant_write, pop[HOME], pop[PROBE], pop[REPLAY]}));
   home_head_granted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    eligible[HOME] && !turn |-> pop[HOME]);
+    eligible[HOME] && !turn && !age_turn |-> pop[HOME]);
   fresh_home_head_granted: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    push[HOME] && tail[HOME] == 3'd0 |=> !eligible[HOME] || pop[HOME]);
+    push[HOME] && tail[HOME] == 3'd0 |=> !eligible[HOME] || age_turn || pop[HOME]);
   no_lookup_in_turn: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     turn |-> !grant_lookup);
   fill_granted_without_credit: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    head_valid[HOME] && home_fill && !set_hazard[HOME] && write_queue_credit && fill_room && !turn |-> pop[HOME]);
+    head_valid[HOME] && home_fill && !set_hazard[HOME] && write_queue_credit && fill_room && !turn && !age_turn
+    |-> pop[HOME]);
   age_turn_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    age_turn && others_eligible && !eligible[HOME] && !turn |-> others_granted);
-  // eight cycles to the age turn, then at most five home-agent grants and a command-queue turn
+    age_turn && others_eligible && !turn |-> others_granted);
+  age_turn_drains: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    age_turn && !others_eligible && write_queue_pending |-> grant_write);
+  // eight lost cycles, then at most two tag writes to make room and a command-queue turn
   others_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    others_age <= 4'(AGE_LIMIT + 6));
+    others_age <= 4'(AGE_LIMIT + 3));
 
 endmodule
