@@ -173,9 +173,9 @@ bench fails a hold in which ``dc_cpl_ready`` is low for more than 32
        misses stream to 128 sets with at most 24 requests open, so that tag
        writes and their corrections keep coming. 119 probes to other sets go
        one at a time. Each must be answered at most 14 cycles later than an
-       idle probe measured just before (6 cycles), since the probe is looked
-       up at most 14 cycles after it first lost the lookup stage, and at
-       least one must be delayed at all.
+       idle probe measured just before (6 cycles), and at least one must be
+       delayed at all. The interface now bounds the wait at 11 cycles, so
+       this check is three cycles looser than the interface.
    * - ``test=latency``
      - At each phase, hits with nothing ahead of them, three hits behind a
        stream of probes, 16 hits offered 2 to 9 cycles after the release of a
@@ -323,8 +323,17 @@ all twelve runs (``retired_per_kcycle`` 626, ``hit_command_cycles`` 7.26).
      - pass; no command was sent within the seven-cycle window
 
 So ``test=collisions`` and ``test=latency`` fail at ``5d10a16`` and the other
-ten runs pass. Both failures are listed as misses of the RTL (see Known
-weaknesses), and the cases stay in.
+ten runs pass.
+
+Both were faults of the RTL. A completion's answer now takes the last free
+response slot that nothing holds, and a probe or replay counts as waiting
+without tag-write room and gets an age turn in which home-agent requests wait
+(commits ``a38ad6c`` and ``3162d87``). With that RTL all twelve runs pass in
+Verilator (``retired_per_kcycle`` 632, ``hit_command_cycles`` 7.26), and
+``age_turn_probe_bound`` reports an idle probe of 6.0 cycles and a worst of
+16.0 over 119 probes, all of them delayed. All twelve runs also pass in the
+four-state simulator (``make bench-four-state`` with four threads), the run of
+``test=random +seed=2`` below included (``retired_per_kcycle`` 628 there).
 
 In the four-state simulator (``make bench-four-state`` with four threads, bench
 of ``594f72b``) the same two runs fail with the same first failures, and
@@ -462,10 +471,9 @@ these:
   one slot of the link-layer response queue stuck at 0. The first push is a
   lookup's answer or an owed answer sent again. The report does not name the
   slot. If it is the last one, the mutant shows only when such an answer takes
-  the last free slot, which the RTL never gives it (see Known weaknesses).
-  ``handover_without_link_room`` asks for exactly that and fails on the RTL as
-  it stands, so it cannot yet tell the mutant apart. This was not run on the
-  mutant.
+  the last free slot, which the RTL of ``5d10a16`` never gave it.
+  ``handover_without_link_room`` asks for exactly that and passes since
+  ``a38ad6c``. The mutant run was not repeated on that RTL.
 - ``rac_pending``: ``~reissue_home_ready`` stuck at 1 in ``reissue_port``, so
   the link layer always wins when both ports have owed answers to send again.
   The home-agent answer is then sent again a cycle later for each link-layer
@@ -552,29 +560,12 @@ wrong entry count they cleared with their core resets, so the run now checks
 Known weaknesses
 ----------------
 
-Two misses of the RTL against :doc:`interface` stand at ``5d10a16``.
-
-The response queue's last free slot is not given to a completion's answer. The
-interface states that "a completion whose response finds no room in its queue
-still writes its tag and ends its DRAM work, and its response is queued once
-the port has room", and that a request of the same port that waits on the line
-"is looked up only after that response is queued". In
-``handover_without_home_room`` seven of the eight home-agent slots were in use
-when R1 completed, and its HIT stayed in the entry, so R2 was not looked up
-until ready rose. The specification gives the spare slot to the completion's
-response first, so either the RTL or the interface's use of "room" (one free
-slot, or two) must change. The link-layer mirror fails in the same way.
-
-A probe that loses tag-write-queue room every other cycle never reaches the age
-turn. The interface states that "a probe or replay that keeps waiting goes ahead
-of the tag writes after it has lost the stage in eight cycles in a row, and is
-looked up at most 14 cycles after it first lost the stage", and counts a probe
-as waiting while it has no hazard, response room, a free entry and a free
-deferred slot. Under the WRITEBACK stream of ``age_turn_probe_bound`` the tag
-write queue was full in every second cycle. A home-agent WRITEBACK took the
-lookup stage in one cycle and the tag write queue in the next, and the probe
-went unanswered for more than 400 cycles. The interface does not list
-tag-write-queue room among the conditions of a waiting probe.
+Two misses of the RTL against :doc:`interface` stood at ``5d10a16``. The last
+free response slot was not given to a completion's answer
+(``handover_without_home_room`` and its link-layer mirror), and a probe that
+lost tag-write-queue room every other cycle never reached the age turn
+(``age_turn_probe_bound``). Commits ``a38ad6c`` and ``3162d87`` mended both in
+the RTL and stated the rules exactly in the interface.
 
 Three places of the interface were hard to test as written. The home agent's
 condition of at most seven unanswered requests when it sends a FILL counts
