@@ -345,16 +345,24 @@ The home-agent queue and the probe queue are each served in order. The order
 between a request and a probe that arrive together is free, with these bounds.
 A home-agent request at the head of its queue that is held by no hazard, and
 has room for its response, takes the lookup stage ahead of probes, replays and
-tag writes, so it is never delayed by them. A FILL needs no response room. A
+tag writes, except in an age turn (below). A FILL needs no response room. A
 probe or replay counts as waiting only while it is held by no hazard and, for
 a probe, has room for its response and a free pending entry and deferred slot.
-A queued tag write always counts. ``ha_req_ready`` is low in the cycle after a
+It also counts while the tag write queue lacks room for its lookup. A queued
+tag write always counts. ``ha_req_ready`` is low in the cycle after a
 home-agent request took the stage while one of them was waiting, and for that
-reason at no other time but the command-queue turn below. A probe or replay
-that keeps waiting goes ahead of the tag writes after it has lost the stage in
-eight cycles in a row, and is looked up at most 14 cycles after it first lost
-the stage. The DRAM command queue's turn holds ``ha_req_ready`` low for one
-cycle and leaves the lookup stage empty in the next.
+reason at no other time but the command-queue turn below.
+
+A probe or replay that has waited and lost the stage in eight cycles in a row
+has an age turn. Home-agent requests then wait, tag writes take the stage only
+until the tag write queue has room for the probe or replay, and the probe or
+replay is looked up next. It is therefore looked up at most 11 cycles after it
+first lost the stage: eight lost cycles, at most two tag writes and one cycle
+of the command-queue turn. A cycle in which a replay is looked up ahead of a
+waiting probe starts the probe's count afresh. The DRAM command queue's turn
+holds ``ha_req_ready`` low for one cycle and leaves the lookup stage empty in
+the next.
+
 From the lookup stage on, these rules hold:
 
 - Requests and probes to one line are looked up and given DRAM commands in the
@@ -379,10 +387,19 @@ From the lookup stage on, these rules hold:
 - At most eight probes are in the slice between their lookup and the queuing of
   their response. A further probe waits in its queue, as does one that finds no
   free pending entry or deferred slot.
-- A new READ, WRITEBACK or probe enters only when its response queue has room,
-  so a home agent or link layer that holds its ready low stops its own new
-  requests. FILLs and requests looked up again from the deferred queue need no
-  room. DRAM completions are taken whatever the response queues hold. A
+- A response queue's slot is held by every new READ, WRITEBACK or probe that
+  does not wait in the deferred queue, for the four cycles after it takes the
+  lookup stage, and by every kept response (below) in the two cycles before it
+  is queued. A new
+  READ, WRITEBACK or probe enters only when two of the eight slots of its
+  response queue are free and not held, so a home agent or link layer that
+  holds its ready low stops its own new requests. FILLs and requests looked up
+  again from the deferred queue hold no slot. A response that holds no slot
+  (that of a completion, or the answer of a request looked up again) has room
+  when one slot of its queue is free and not held. At most one such response
+  per port is queued in a cycle, a completion's first, and a kept response is
+  taken again only in a cycle in which neither claims its port.
+- DRAM completions are taken whatever the response queues hold. A
   completion whose response finds no room in its queue still writes its tag
   and ends its DRAM work, and its response is queued once the port has room.
   Its pending entry stays in use until then and keeps its frame reserved, so
@@ -419,7 +436,7 @@ probe that waits for a FILL is answered after the FILL arrives, and the home
 agent sends the FILL only after it has taken the MISS. The FILL needs no room
 in the home-agent response queue, but the READs and WRITEBACKs ahead of it in
 the home-agent queue each need a free slot of the eight, and the slice grants
-one only while two are free.
+one only while two are free and not held.
 
 A home agent that holds ``ha_rsp_ready`` low until a probe is answered
 therefore must meet all of these conditions:
@@ -729,8 +746,10 @@ every earlier request has left the home-agent queue at the handshake, no set
 or line hazard holds it, no way of its set has an uncorrectable error, its
 response queue and the tag write queue have room for it, and either
 ``dc_cmd_ready`` stays high from the handshake until the command is taken or no
-earlier command waits for ``dc_cmd_ready``. Probes, replays and tag writes that arrive meanwhile do not delay it,
-and hits with a corrected tag error are included. The latency is measured in
+earlier command waits for ``dc_cmd_ready``, and no probe or replay has an age
+turn in the cycle after the handshake. Probes, replays and tag writes that
+arrive meanwhile do not delay it, and hits with a corrected tag error are
+included. The latency is measured in
 ``clk`` periods from the handshake edge to the first ``dfi_clk`` edge with
 ``dc_cmd_valid`` high for that command (``bench_hit_command_cycles``, the
 longest over the bench's hit cases and every phase of ``dfi_clk``).
