@@ -13,8 +13,9 @@ const
   SEQS: 4;
   LINE_REFUSAL: true;
   OWED_RESPONSES: true;
-  FILL_NEEDS_CREDIT: true;
   HOME_HOLDS: true;
+  EARLIER_PROBES: false;
+  FILL_COUNTS: false;
   LINK_HOLDS: false;
 
 type
@@ -68,6 +69,7 @@ type
     count: 0..SLOTS;
     waiters: array[Slot] of Request;
     owed: array[Port] of Request;
+    owed_status: Progress;
   end;
 
 var
@@ -106,6 +108,9 @@ var
   fill_done_queued: Count;
   probe_progress: array[Probe] of ProbeProgress;
   probe_line: array[Probe] of Line;
+
+  -- a FILL sent with more requests unanswered than the credit rule allows for
+  late_fill: array[Line] of boolean;
 
   -- a home agent that takes no response until a given probe is answered, or the mirror
   ha_hold: boolean;
@@ -422,16 +427,30 @@ begin
   release(e);
 end;
 
--- a completion's response, kept in the entry when its port has no room
-procedure deliver(e: Entry; r: Request);
+procedure emit(r: Request; status: Progress);
+begin
+  switch status
+  case MISSED:
+    miss_response(r);
+  case RETRY_QUEUED:
+    answer(r);
+    refuse(r);
+  else
+    send_response(r);
+  endswitch;
+end;
+
+-- a completion's or replay's response, kept in the entry when its port has no room
+procedure reply(e: Entry; r: Request; status: Progress);
 var p: Port;
 begin
   p := port_of(r.op);
   if credit(p) > 0 then
-    send_response(r);
+    emit(r, status);
   else
-    assert OWED_RESPONSES "completion taken without room for its response";
+    assert OWED_RESPONSES "response without room in its queue";
     pend[e].owed[p] := r;
+    if p = HOME then pend[e].owed_status := status; endif;
   endif;
 end;
 
@@ -501,7 +520,7 @@ begin
   case INVALIDATE, SHARE:
     if f = FRAMES then
       check_probe(r, false, 0);
-      send_response(r);
+      reply(e, r, ANSWERED);
       retire(e);
     elsif tag_state[f] = DIRTY then
       pend[e].job := PROBE_READ;
@@ -511,7 +530,7 @@ begin
     else
       if r.op = INVALIDATE then tag_state[f] := INVALID; endif;
       check_probe(r, false, 0);
-      send_response(r);
+      reply(e, r, ANSWERED);
       retire(e);
     endif;
     return;
@@ -523,8 +542,7 @@ begin
   -- miss of a READ or WRITEBACK, answered RETRY without an eligible victim
   f := victim_frame(e);
   if f = FRAMES then
-    answer(r);
-    refuse(r);
+    reply(e, r, RETRY_QUEUED);
     if LINE_REFUSAL then pend[e].refusing := true; endif;
     retire(e);
     return;
@@ -546,7 +564,7 @@ begin
 
   if r.op = READ then
     pend[e].job := MISS_WAIT;
-    miss_response(r);
+    reply(e, r, MISSED);
   else
     -- the write waits for the victim read because the DRAM controller may reorder them
     pend[e].job := WB_WRITE;
@@ -582,6 +600,7 @@ begin
     endif;
     pend[e].owner.op := FILL;
     pend[e].owner.version := r.version;
+    undefine late_fill[r.line];
     return true;
   endif;
 
@@ -635,7 +654,7 @@ begin
   switch pend[e].job
   case HIT_READ:
     assert dram_line[f] = l & dram_version[f] = pend[e].expect "READ hit returned stale data";
-    deliver(e, r);
+    reply(e, r, ANSWERED);
     retire(e);
 
   case VICTIM_READ:
@@ -653,7 +672,7 @@ begin
     assert dram_line[f] = l "probe read another line";
     if r.op = INVALIDATE then tag_state[f] := INVALID; else tag_state[f] := CLEAN; endif;
     check_probe(r, true, dram_version[f]);
-    deliver(e, r);
+    reply(e, r, ANSWERED);
     retire(e);
 
   case WB_WRITE:
@@ -661,7 +680,7 @@ begin
     dram_version[f] := r.version;
     tag_line[f] := l;
     tag_state[f] := DIRTY;
-    deliver(e, r);
+    reply(e, r, ANSWERED);
     retire(e);
 
   case FILL_WRITE:
@@ -669,7 +688,7 @@ begin
     dram_version[f] := r.version;
     tag_line[f] := l;
     tag_state[f] := CLEAN;
-    deliver(e, r);
+    reply(e, r, ANSWERED);
     retire(e);
 
   else
@@ -709,6 +728,7 @@ begin
   fill_done_queued := 0;
   undefine probe_progress;
   undefine probe_line;
+  undefine late_fill;
   ha_hold := false;
   undefine hold_probe;
   ll_hold := false;
@@ -738,67 +758,137 @@ begin
   ha_log[i].progress := IN_FLIGHT;
 end;
 
--- a home agent that waits for a probe sends no READ or WRITEBACK to the probe's line meanwhile
-function ha_blocked(l: Line): boolean;
+-- requests that the home agent has sent and whose response it has not taken
+function reads_unanswered(): 0..REQUESTS;
+var n: 0..REQUESTS;
 begin
-  if ha_hold then return probe_line[hold_probe] = l; endif;
-  return false;
-end;
-
-function ll_blocked(l: Line): boolean;
-begin
-  if ll_hold then return ha_log[hold_request].line = l; endif;
-  return false;
-end;
-
--- at most one unanswered READ or WRITEBACK to the line, already answered or owning the line's entry
--- with its DRAM access under way, so that it waits for no response room of its own
-function home_settled(l: Line): boolean;
-var e: 0..ENTRIES;
-begin
-  if in_flight(l) = 0 then return true; endif;
-  if in_flight(l) > 1 then return false; endif;
+  n := 0;
   for i: Index do
     if !isundefined(ha_log[i].progress) then
-      if ha_log[i].line = l & ha_log[i].progress = ANSWERED then return true; endif;
+      if ha_log[i].progress != TO_RESEND then n := n + 1; endif;
     endif;
   endfor;
-  e := entry_of(l);
-  if e = ENTRIES then return false; endif;
-  return pend[e].job = HIT_READ | pend[e].job = WB_WRITE;
+  return n;
 end;
 
--- the same for the link layer's probes
-function link_settled(l: Line): boolean;
+function fills_unanswered(): 0..LINES+HA_RSP_DEPTH;
+var n: 0..LINES+HA_RSP_DEPTH;
+begin
+  n := fill_done_queued;
+  for q: 0..HA_DEPTH-1 do
+    if q < ha_count then
+      if ha_queue[q].op = FILL then n := n + 1; endif;
+    endif;
+  endfor;
+  for e: Entry do
+    if used[e] then
+      if !isundefined(pend[e].owner.op) then
+        if pend[e].owner.op = FILL then n := n + 1; endif;
+      endif;
+      if owes(e, HOME) then
+        if pend[e].owed[HOME].op = FILL then n := n + 1; endif;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- With exact credit a READ ahead of the FILL finds a slot while at most HA_RSP_DEPTH requests,
+-- itself included, are unanswered. This is the model's form of the interface's seven of eight.
+function fill_late(): boolean;
+begin
+  return reads_unanswered() > 0 & reads_unanswered() + fills_unanswered() > HA_RSP_DEPTH;
+end;
+
+function fill_queued(l: Line): boolean;
+begin
+  for q: 0..HA_DEPTH-1 do
+    if q < ha_count then
+      if ha_queue[q].op = FILL & ha_queue[q].line = l then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- the probe is queued or deferred behind an entry that waits for its FILL
+function waits_for_fill(p: Probe): boolean;
 var e: 0..ENTRIES;
 begin
-  if open_probes(l) = 0 then return true; endif;
-  if open_probes(l) > 1 then return false; endif;
-  for q: Probe do
-    if !isundefined(probe_progress[q]) then
-      if probe_line[q] = l & probe_progress[q] = PROBE_ANSWERED then return true; endif;
-    endif;
-  endfor;
-  e := entry_of(l);
+  e := entry_of(probe_line[p]);
   if e = ENTRIES then return false; endif;
-  return owes(e, LINK) | pend[e].job = PROBE_READ;
+  if pend[e].job != MISS_WAIT then return false; endif;
+  if owes(e, LINK) then return pend[e].owed[LINK].index != p; endif;
+  return true;
 end;
 
--- probes queue and count in order, so a held probe waits for every probe ahead of it
-function probe_lines_settled(): boolean;
+-- with FILL_COUNTS a FILL to the line counts as unanswered until its FILL_DONE is queued
+function line_unanswered(l: Line): 0..REQUESTS+1;
+var e: 0..ENTRIES;
 begin
+  e := entry_of(l);
+  if FILL_COUNTS & e != ENTRIES then
+    if !isundefined(pend[e].owner.op) then
+      if pend[e].owner.op = FILL then return in_flight(l) + 1; endif;
+    endif;
+    if owes(e, HOME) then
+      if pend[e].owed[HOME].op = FILL then return in_flight(l) + 1; endif;
+    endif;
+  endif;
+  if FILL_COUNTS & fill_queued(l) then return in_flight(l) + 1; endif;
+  return in_flight(l);
+end;
+
+-- the interface's conditions on a home agent that holds its responses until probe p is answered
+function probe_kept(p: Probe): boolean;
+var l: Line;
+begin
+  l := probe_line[p];
+  if line_unanswered(l) > 1 then return false; endif;
+  if !waits_for_fill(p) then return true; endif;
+  if fill_owed[l] then return !fill_late(); endif;
+  if fill_queued(l) then return !late_fill[l]; endif;
+  return false;
+end;
+
+-- with EARLIER_PROBES they also hold for every probe sent before it and not yet answered, since
+-- probes are looked up in order and count against the probe limit
+function counts_for(q: Probe; p: Probe): boolean;
+begin
+  if isundefined(probe_progress[q]) then return false; endif;
+  return q = p | (EARLIER_PROBES & q < p & probe_progress[q] = PROBE_OPEN);
+end;
+
+function hold_kept(p: Probe): boolean;
+begin
+  return forall q: Probe do counts_for(q, p) -> probe_kept(q) endforall;
+end;
+
+-- while holding, the FILL that the probe waits for goes first, and the probe's line gets a READ or
+-- WRITEBACK only when it has none unanswered
+function ha_may_send(l: Line; fill: boolean): boolean;
+var h: Line;
+begin
+  if !ha_hold then return true; endif;
   for q: Probe do
-    if !isundefined(probe_progress[q]) then
-      if probe_progress[q] = PROBE_OPEN & !home_settled(probe_line[q]) then return false; endif;
+    if counts_for(q, hold_probe) then
+      h := probe_line[q];
+      if waits_for_fill(q) & fill_owed[h] then return fill & l = h; endif;
+      if !fill & l = h & line_unanswered(l) > 0 then return false; endif;
     endif;
   endfor;
   return true;
 end;
 
+function ll_may_send(l: Line): boolean;
+begin
+  if !ll_hold then return true; endif;
+  return ha_log[hold_request].line != l | open_probes(l) = 0;
+end;
+
 ruleset l: Line; op: Op do
   rule "home agent sends READ or WRITEBACK"
     (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & ha_count < HA_DEPTH &
-    !held[l] & to_resend(l) = REQUESTS & !ha_blocked(l)
+    !held[l] & to_resend(l) = REQUESTS & ha_may_send(l, false)
   ==>
   begin
     ha_log[requests_sent].op := op;
@@ -815,7 +905,7 @@ end;
 -- refused requests go again in the order first sent, once every request to the line is answered
 ruleset l: Line do
   rule "home agent sends a refused request again"
-    !held[l] & to_resend(l) != REQUESTS & ha_count < HA_DEPTH & !ha_blocked(l)
+    !held[l] & to_resend(l) != REQUESTS & ha_count < HA_DEPTH & ha_may_send(l, false)
   ==>
   begin
     send(to_resend(l));
@@ -855,7 +945,7 @@ ruleset i: Index do
   rule "link layer holds its response ready until a request is answered"
     LINK_HOLDS & !ha_hold & !ll_hold & !isundefined(ha_log[i].progress) &
     (ha_log[i].progress = IN_FLIGHT | ha_log[i].progress = APPLIED) &
-    link_settled(ha_log[i].line)
+    open_probes(ha_log[i].line) <= 1
   ==>
   begin
     ll_hold := true;
@@ -871,25 +961,10 @@ begin
   fill_done_queued := fill_done_queued - 1;
 end;
 
--- every FILL already looked up, so that none waits behind a held response queue
-function fills_inside(): boolean;
-begin
-  for l: Line do
-    if fill_owed[l] | miss_untaken(l) then return false; endif;
-  endfor;
-  for q: 0..HA_DEPTH-1 do
-    if q < ha_count then
-      if ha_queue[q].op = FILL then return false; endif;
-    endif;
-  endfor;
-  return true;
-end;
-
--- only while the lines of the probes not yet answered are settled, and every FILL is looked up
 ruleset p: Probe do
   rule "home agent holds its response ready until a probe is answered"
     HOME_HOLDS & !ha_hold & !ll_hold & !isundefined(probe_progress[p]) & probe_progress[p] = PROBE_OPEN &
-    probe_lines_settled() & fills_inside()
+    hold_kept(p)
   ==>
   begin
     ha_hold := true;
@@ -906,9 +981,10 @@ end;
 
 ruleset l: Line do
   rule "home agent sends FILL"
-    fill_owed[l] & ha_count < HA_DEPTH
+    fill_owed[l] & ha_count < HA_DEPTH & ha_may_send(l, true)
   ==>
   begin
+    late_fill[l] := fill_late();
     fill_owed[l] := false;
     undefine ha_queue[ha_count];
     ha_queue[ha_count].op := FILL;
@@ -918,10 +994,20 @@ ruleset l: Line do
   end;
 end;
 
+-- a hold ends once a lookup or a late FILL breaks its conditions, which leave the slice free to
+-- stall it from then on
+rule "home agent ends a hold that no longer meets its conditions"
+  ha_hold & !hold_kept(hold_probe)
+==>
+begin
+  ha_hold := false;
+  undefine hold_probe;
+end;
+
 -- link layer
 ruleset l: Line; op: Op do
   rule "link layer sends a probe"
-    (op = INVALIDATE | op = SHARE) & probes_sent < PROBES & !ll_full & !ll_blocked(l)
+    (op = INVALIDATE | op = SHARE) & probes_sent < PROBES & !ll_full & ll_may_send(l)
   ==>
   begin
     undefine ll_queue;
@@ -936,9 +1022,10 @@ ruleset l: Line; op: Op do
 end;
 
 -- slice
--- without FILL_NEEDS_CREDIT a FILL needs no room, because its FILL_DONE can be owed like any completion's
+-- a FILL needs no room, because its FILL_DONE can be owed like any completion's. The home agent
+-- sends no unexpected FILL, so the error register stays empty.
 rule "home-agent request enters the pipeline"
-  ha_count > 0 & (credit(HOME) > 0 | (ha_queue[0].op = FILL & !FILL_NEEDS_CREDIT))
+  ha_count > 0 & (credit(HOME) > 0 | ha_queue[0].op = FILL)
 ==>
 var
   r: Request;
@@ -967,17 +1054,16 @@ end;
 
 ruleset e: Entry do
   -- a replayed READ or WRITEBACK needs a free entry for a possible dirty victim, and is refused
-  -- behind a refused owner
+  -- behind a refused owner. Without owed responses a replay waits for room like a completion.
   rule "owner replays"
-    used[e] & pend[e].job = REPLAY & credit(port_of(pend[e].owner.op)) > 0
+    used[e] & pend[e].job = REPLAY & (OWED_RESPONSES | credit(port_of(pend[e].owner.op)) > 0)
   ==>
   var r: Request;
   begin
     r := pend[e].owner;
     if (r.op = READ | r.op = WRITEBACK) & ((LINE_REFUSAL & pend[e].refusing) | free_entries() = 0) then
       cover "waiter refused behind a refused owner" pend[e].refusing;
-      answer(r);
-      refuse(r);
+      reply(e, r, RETRY_QUEUED);
       if LINE_REFUSAL then pend[e].refusing := true; endif;
       retire(e);
     else
@@ -1000,11 +1086,16 @@ ruleset e: Entry; p: Port do
   rule "slice queues an owed response"
     used[e] & owes(e, p) & credit(p) > 0
   ==>
-  var r: Request;
+  var
+    r: Request;
+    status: Progress;
   begin
     r := pend[e].owed[p];
+    status := ANSWERED;
+    if p = HOME then status := pend[e].owed_status; endif;
     undefine pend[e].owed[p];
-    send_response(r);
+    if p = HOME then undefine pend[e].owed_status; endif;
+    emit(r, status);
     if pend[e].job = OWING then release(e); endif;
   end;
 end;
