@@ -13,8 +13,8 @@ const
   SEQS: 4;
   LINE_REFUSAL: true;
   OWED_RESPONSES: true;
-  FILL_NEEDS_CREDIT: true;
   HOME_HOLDS: true;
+  FILL_COUNTS: false;
 
 type
   Set: 0..SETS-1;
@@ -72,12 +72,14 @@ type
     tail: Slot;
     count: 0..SLOTS;
     owed: array[Port] of Request;
+    owed_status: Progress;
   end;
 
   -- a refused lookup goes on to P4, where its RETRY is queued. A new request refused at P0 has no entry.
   Lookup: record
     line: Line;
     entry: Entry;
+    replay: boolean;
     refused: boolean;
     request: Request;
     hit: boolean;
@@ -141,6 +143,9 @@ var
   fill_done_queued: Count;
   probe_progress: array[Probe] of ProbeProgress;
   probe_line: array[Probe] of Line;
+
+  -- a FILL sent with more requests unanswered than the credit rule allows for
+  late_fill: array[Line] of boolean;
 
   -- a home agent that takes no response until a given probe is answered
   ha_hold: boolean;
@@ -318,8 +323,8 @@ begin
   ha_log[r.index].progress := p;
 end;
 
--- response queues and their credit: room less a slot for every lookup in P1 to P4 and the queued
--- replay. Without FILL_NEEDS_CREDIT a FILL takes none, as it answers only after its completion.
+-- response queues and their credit: room less a slot for every new READ, WRITEBACK or probe in P1
+-- to P4. A FILL answers only after its completion, and a replay's answer can be owed.
 function depth(p: Port): Count;
 begin
   if p = HOME then return HA_RSP_DEPTH; endif;
@@ -334,17 +339,16 @@ begin
   n := 0;
   for i: Stage do
     if stage_valid[i] then
-      if stage[i].refused then
-        if p = HOME then n := n + 1; endif;
-      else
-        op := pend[stage[i].entry].owner.op;
-        if port_of(op) = p & (op != FILL | FILL_NEEDS_CREDIT) then n := n + 1; endif;
+      if !stage[i].replay then
+        if stage[i].refused then
+          if p = HOME then n := n + 1; endif;
+        else
+          op := pend[stage[i].entry].owner.op;
+          if port_of(op) = p & op != FILL then n := n + 1; endif;
+        endif;
       endif;
     endif;
   endfor;
-  if replay_valid then
-    if port_of(pend[replay_entry].owner.op) = p then n := n + 1; endif;
-  endif;
   return n;
 end;
 
@@ -475,16 +479,31 @@ begin
   endif;
 end;
 
--- a completion's response, kept in the entry when its port has no credit
-procedure deliver(e: Entry; r: Request);
+procedure emit(r: Request; status: Progress);
+begin
+  switch status
+  case MISSED:
+    miss_response(r);
+  case RETRY_QUEUED:
+    answer(r);
+    refuse(r);
+  else
+    send_response(r);
+  endswitch;
+end;
+
+-- a new lookup's answer has its slot. A completion's or replay's answer is kept in the entry when its
+-- port has no credit.
+procedure reply(e: Entry; r: Request; status: Progress; claimed: boolean);
 var p: Port;
 begin
   p := port_of(r.op);
-  if credit(p) > 0 then
-    send_response(r);
+  if claimed | credit(p) > 0 then
+    emit(r, status);
   else
-    assert OWED_RESPONSES "completion taken without room for its response";
+    assert OWED_RESPONSES "response without room in its queue";
     pend[e].owed[p] := r;
+    if p = HOME then pend[e].owed_status := status; endif;
   endif;
 end;
 
@@ -574,8 +593,7 @@ begin
     else
       e := x.entry;
       r := pend[e].owner;
-      answer(r);
-      refuse(r);
+      reply(e, r, RETRY_QUEUED, false);
       if LINE_REFUSAL then pend[e].refusing := true; endif;
       retire(e);
     endif;
@@ -618,7 +636,7 @@ begin
   case INVALIDATE, SHARE:
     if !x.hit then
       check_probe(r, false, 0);
-      send_response(r);
+      reply(e, r, ANSWERED, !x.replay);
       retire(e);
       return;
     endif;
@@ -631,7 +649,7 @@ begin
     else
       if r.op = INVALIDATE then push_tag_write(f, r.line, INVALID); endif;
       check_probe(r, false, 0);
-      send_response(r);
+      reply(e, r, ANSWERED, !x.replay);
       retire(e);
     endif;
     return;
@@ -639,8 +657,7 @@ begin
 
   -- miss of a READ or WRITEBACK, answered RETRY without an eligible victim
   if !x.found then
-    answer(r);
-    refuse(r);
+    reply(e, r, RETRY_QUEUED, !x.replay);
     if LINE_REFUSAL then pend[e].refusing := true; endif;
     retire(e);
     return;
@@ -662,7 +679,7 @@ begin
 
   if r.op = READ then
     pend[e].job := MISS_WAIT;
-    miss_response(r);
+    reply(e, r, MISSED, !x.replay);
   else
     current[r.line] := r.version;
     if x.dirty then
@@ -690,7 +707,7 @@ begin
   switch pend[e].job
   case HIT_READ:
     assert dram_line[f] = l & dram_version[f] = pend[e].expect "READ hit returned stale data";
-    deliver(e, r);
+    reply(e, r, ANSWERED, false);
     retire(e);
 
   case VICTIM_READ:
@@ -718,17 +735,17 @@ begin
       push_tag_write(f, l, CLEAN);
     endif;
     check_probe(r, true, dram_version[f]);
-    deliver(e, r);
+    reply(e, r, ANSWERED, false);
     retire(e);
 
   case WB_WRITE:
     push_tag_write(f, l, DIRTY);
-    deliver(e, r);
+    reply(e, r, ANSWERED, false);
     retire(e);
 
   case FILL_WRITE:
     push_tag_write(f, l, CLEAN);
-    deliver(e, r);
+    reply(e, r, ANSWERED, false);
     retire(e);
 
   else
@@ -760,6 +777,7 @@ end;
 procedure refuse_at_p0(r: Request; var x: Lookup);
 begin
   x.line := r.line;
+  x.replay := false;
   x.refused := true;
   x.request := r;
 end;
@@ -780,8 +798,10 @@ begin
     pend[e].owner.op := FILL;
     pend[e].owner.version := r.version;
     pend[e].job := LOOKUP;
+    undefine late_fill[r.line];
     x.line := r.line;
     x.entry := e;
+    x.replay := false;
     x.refused := false;
     return true;
   endif;
@@ -832,15 +852,14 @@ begin
   pend[n].job := LOOKUP;
   x.line := r.line;
   x.entry := n;
+  x.replay := false;
   x.refused := false;
   return true;
 end;
 
 function ready_to_replay(h: Entry): boolean;
-var p: Port;
 begin
-  p := port_of(payload[pend[h].head].op);
-  return !owes(h, p) & credit(p) > 0;
+  return !owes(h, port_of(payload[pend[h].head].op));
 end;
 
 -- probes between their lookup and the queuing of their answer
@@ -917,6 +936,7 @@ begin
   fill_done_queued := 0;
   undefine probe_progress;
   undefine probe_line;
+  undefine late_fill;
   ha_hold := false;
   undefine hold_probe;
 end;
@@ -944,46 +964,109 @@ begin
   ha_log[i].progress := IN_FLIGHT;
 end;
 
--- a home agent that waits for a probe sends no READ or WRITEBACK to the probe's line meanwhile
-function ha_blocked(l: Line): boolean;
+-- requests that the home agent has sent and whose response it has not taken
+function reads_unanswered(): 0..REQUESTS;
+var n: 0..REQUESTS;
 begin
-  if ha_hold then return probe_line[hold_probe] = l; endif;
+  n := 0;
+  for i: Index do
+    if !isundefined(ha_log[i].progress) then
+      if ha_log[i].progress != TO_RESEND then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+function fills_unanswered(): 0..LINES+HA_RSP_DEPTH+1;
+var n: 0..LINES+HA_RSP_DEPTH+1;
+begin
+  n := fill_done_queued;
+  if ha_valid then
+    if ha_req.op = FILL then n := n + 1; endif;
+  endif;
+  for e: Entry do
+    if used[e] then
+      if !isundefined(pend[e].owner.op) then
+        if pend[e].owner.op = FILL then n := n + 1; endif;
+      endif;
+      if owes(e, HOME) then
+        if pend[e].owed[HOME].op = FILL then n := n + 1; endif;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- With exact credit a READ ahead of the FILL finds a slot while at most HA_RSP_DEPTH requests,
+-- itself included, are unanswered. This is the model's form of the interface's seven of eight.
+function fill_late(): boolean;
+begin
+  return reads_unanswered() > 0 & reads_unanswered() + fills_unanswered() > HA_RSP_DEPTH;
+end;
+
+function fill_queued(l: Line): boolean;
+begin
+  if ha_valid then
+    return ha_req.op = FILL & ha_req.line = l;
+  endif;
   return false;
 end;
 
--- at most one unanswered READ or WRITEBACK to the line, already answered or owning the line's entry
--- with its DRAM access under way, so that it waits for no response room of its own
-function home_settled(l: Line): boolean;
+-- with FILL_COUNTS a FILL to the line counts as unanswered until its FILL_DONE is queued
+function line_unanswered(l: Line): 0..REQUESTS+1;
 var e: 0..ENTRIES;
 begin
-  if in_flight(l) = 0 then return true; endif;
-  if in_flight(l) > 1 then return false; endif;
-  for i: Index do
-    if !isundefined(ha_log[i].progress) then
-      if ha_log[i].line = l & ha_log[i].progress = ANSWERED then return true; endif;
-    endif;
-  endfor;
   e := entry_of(l);
-  if e = ENTRIES then return false; endif;
-  return pend[e].job = HIT_READ | pend[e].job = WB_WRITE;
+  if FILL_COUNTS & e != ENTRIES then
+    if !isundefined(pend[e].owner.op) then
+      if pend[e].owner.op = FILL then return in_flight(l) + 1; endif;
+    endif;
+    if owes(e, HOME) then
+      if pend[e].owed[HOME].op = FILL then return in_flight(l) + 1; endif;
+    endif;
+  endif;
+  if FILL_COUNTS & fill_queued(l) then return in_flight(l) + 1; endif;
+  return in_flight(l);
 end;
 
--- every FILL already past P0, so that none waits behind a held response queue
-function fills_inside(): boolean;
+-- the probe is offered or deferred behind an entry that waits for its FILL
+function waits_for_fill(p: Probe): boolean;
+var e: 0..ENTRIES;
 begin
-  for l: Line do
-    if fill_owed[l] | miss_untaken(l) then return false; endif;
-  endfor;
-  if ha_valid then
-    if ha_req.op = FILL then return false; endif;
-  endif;
+  e := entry_of(probe_line[p]);
+  if e = ENTRIES then return false; endif;
+  if pend[e].job != MISS_WAIT then return false; endif;
+  if owes(e, LINK) then return pend[e].owed[LINK].index != p; endif;
   return true;
+end;
+
+-- the interface's conditions on a home agent that holds its responses until probe p is answered
+function hold_kept(p: Probe): boolean;
+var l: Line;
+begin
+  l := probe_line[p];
+  if line_unanswered(l) > 1 then return false; endif;
+  if !waits_for_fill(p) then return true; endif;
+  if fill_owed[l] then return !fill_late(); endif;
+  if fill_queued(l) then return !late_fill[l]; endif;
+  return false;
+end;
+
+-- while holding, the FILL that the probe waits for goes first, and the probe's line gets a READ or
+-- WRITEBACK only when it has none unanswered
+function ha_may_send(l: Line; fill: boolean): boolean;
+var h: Line;
+begin
+  if !ha_hold then return true; endif;
+  h := probe_line[hold_probe];
+  if waits_for_fill(hold_probe) & fill_owed[h] then return fill & l = h; endif;
+  return fill | l != h | line_unanswered(l) = 0;
 end;
 
 ruleset l: Line; op: Op do
   rule "home agent offers READ or WRITEBACK"
     (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & !ha_valid & !ha_held &
-    !held[l] & to_resend(l) = REQUESTS & !ha_blocked(l)
+    !held[l] & to_resend(l) = REQUESTS & ha_may_send(l, false)
   ==>
   begin
     ha_log[requests_sent].op := op;
@@ -1014,16 +1097,17 @@ end;
 -- refused requests go again in the order first sent, once every request to the line is answered
 ruleset l: Line do
   rule "home agent offers a refused request again"
-    !held[l] & to_resend(l) != REQUESTS & !ha_valid & !ha_held & !ha_blocked(l)
+    !held[l] & to_resend(l) != REQUESTS & !ha_valid & !ha_held & ha_may_send(l, false)
   ==>
   begin
     send(to_resend(l));
   end;
 
   rule "home agent offers FILL"
-    fill_owed[l] & !ha_valid & !ha_held
+    fill_owed[l] & !ha_valid & !ha_held & ha_may_send(l, true)
   ==>
   begin
+    late_fill[l] := fill_late();
     fill_owed[l] := false;
     ha_valid := true;
     undefine ha_req;
@@ -1064,16 +1148,25 @@ begin
   fill_done_queued := fill_done_queued - 1;
 end;
 
--- only while the probe's line is settled and every FILL is past P0
 ruleset p: Probe do
   rule "home agent holds its response ready until a probe is answered"
     HOME_HOLDS & !ha_hold & !isundefined(probe_progress[p]) & probe_progress[p] = PROBE_OPEN &
-    home_settled(probe_line[p]) & fills_inside()
+    hold_kept(p)
   ==>
   begin
     ha_hold := true;
     hold_probe := p;
   end;
+end;
+
+-- a hold ends once a lookup or a late FILL breaks its conditions, which leave the slice free to
+-- stall it from then on
+rule "home agent ends a hold that no longer meets its conditions"
+  ha_hold & !hold_kept(hold_probe)
+==>
+begin
+  ha_hold := false;
+  undefine hold_probe;
 end;
 
 -- DRAM controller executes any outstanding command, in any order
@@ -1106,6 +1199,7 @@ var
   ha_ok: boolean;
   ll_ok: boolean;
   rp_ok: boolean;
+  status: Progress;
 begin
   port := false;
   granted := false;
@@ -1137,8 +1231,11 @@ begin
       if !moved & used[c] then
         if owes(c, q) & credit(q) > 0 then
           r := pend[c].owed[q];
+          status := ANSWERED;
+          if q = HOME then status := pend[c].owed_status; endif;
           undefine pend[c].owed[q];
-          send_response(r);
+          if q = HOME then undefine pend[c].owed_status; endif;
+          emit(r, status);
           if pend[c].job = OWING & !owes(c, HOME) & !owes(c, LINK) then
             used[c] := false;
             undefine pend[c];
@@ -1163,13 +1260,19 @@ begin
 
   -- P0 arbitration: the home agent first, then the tag write queue, replays and probes. A request
   -- on a busy set is not a candidate, and with a one-entry tag write queue the room rule admits a
-  -- lookup only while that queue is empty. The home agent's ready falls after another source lost.
+  -- lookup only while that queue is empty. The home agent's ready falls after an eligible replay or
+  -- probe lost.
   ha_ok := ha_valid & !twq_valid;
   if ha_ok then
-    ha_ok := !set_busy(set_of(ha_req.line)) & (credit(HOME) > 0 | (ha_req.op = FILL & !FILL_NEEDS_CREDIT));
+    ha_ok := !set_busy(set_of(ha_req.line)) & (credit(HOME) > 0 | ha_req.op = FILL);
   endif;
   ll_ok := ll_valid & !twq_valid;
-  if ll_ok then ll_ok := !set_busy(set_of(ll_req.line)) & credit(LINK) > 0 & probes_inside() < PROBE_LIMIT; endif;
+  if ll_ok then
+    ll_ok := !set_busy(set_of(ll_req.line)) & credit(LINK) > 0 & probes_inside() < PROBE_LIMIT;
+  endif;
+  if ll_ok then
+    if entry_of(ll_req.line) = ENTRIES then ll_ok := spare_entries() >= 1; else ll_ok := free_count >= 1; endif;
+  endif;
   rp_ok := replay_valid & !twq_valid;
   if rp_ok then rp_ok := !set_busy(set_of(pend[replay_entry].line)); endif;
 
@@ -1180,7 +1283,7 @@ begin
     if granted then
       ha_valid := false;
       undefine ha_req;
-      ha_held := twq_valid | rp_ok | ll_ok;
+      ha_held := rp_ok | ll_ok;
     endif;
   endif;
   if !granted then
@@ -1197,6 +1300,7 @@ begin
       pend[e].job := LOOKUP;
       x.line := pend[e].line;
       x.entry := e;
+      x.replay := true;
       x.refused := false;
       -- a replayed READ or WRITEBACK needs a spare entry for a possible dirty victim, and is
       -- refused behind a refused owner
@@ -1211,11 +1315,10 @@ begin
       granted := true;
     elsif ll_ok then
       r := ll_req;
-      if enter(r, x, port) then
-        ll_valid := false;
-        undefine ll_req;
-      endif;
-      granted := true;
+      granted := enter(r, x, port);
+      assert granted "eligible probe without resources";
+      ll_valid := false;
+      undefine ll_req;
     endif;
   endif;
 
@@ -1226,7 +1329,7 @@ begin
   endif;
 
   -- replay read for one handed-over entry, unless a deferral took the SRAM port. The head waiter
-  -- takes the entry only with credit on its port and nothing owed there.
+  -- takes the entry only with nothing owed on its port.
   replay_held := port & !replay_valid & exists h: Entry do used[h] & pend[h].job = HANDOVER endexists;
   if !port & !replay_valid then
     moved := false;
