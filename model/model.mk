@@ -4,11 +4,13 @@ MODEL_TIMEOUT ?= 300
 RUMUR_FLAGS := --deadlock-detection stuck --threads $(MODEL_THREADS)
 MODEL_CFLAGS := -O2 -mcx16
 
-# the messages model once more with the link layer holding its ready instead of the home agent, with
-# two probes and four deferred slots so that a request can wait behind a waiting probe, and pipeline
+# both models once more with the two hold conditions that counterexamples 16 and 17 call for, the
+# messages model with the link layer holding its ready instead of the home agent (two probes, four
+# deferred slots and three requests, so that a request can wait behind a waiting probe), and pipeline
 # sizes beyond the file's own: three entries without the hold, and two sets of one way with three
 # requests
-MODEL_RUNS := messages messages_link_holds pipeline pipeline_three_entries pipeline_two_sets
+MODEL_RUNS := messages messages_hold_rules messages_link_holds pipeline pipeline_hold_rules \
+  pipeline_three_entries pipeline_two_sets
 
 # each run that must fail, and the error that it must stop on
 MODEL_BAD_RUNS := messages_no_refusal pipeline_no_refusal messages_completions_wait
@@ -30,9 +32,19 @@ $(MODEL_DIR)/pipeline.m: model/pipeline.m
 $(MODEL_DIR)/messages_link_holds.m: model/messages.m model/model.mk
 	@mkdir -p $(MODEL_DIR)
 	sed -e 's/^  HOME_HOLDS: true;/  HOME_HOLDS: false;/' -e 's/^  LINK_HOLDS: false;/  LINK_HOLDS: true;/' \
-	  -e 's/^  SLOTS: 2;/  SLOTS: 4;/' -e 's/^  PROBE_LIMIT: 1;/  PROBE_LIMIT: 2;/' $< > $@
+	  -e 's/^  SLOTS: 2;/  SLOTS: 4;/' -e 's/^  PROBE_LIMIT: 1;/  PROBE_LIMIT: 2;/' -e 's/^  REQUESTS: 4;/  REQUESTS: 3;/' $< > $@
 	grep -q '^  HOME_HOLDS: false;' $@ && grep -q '^  LINK_HOLDS: true;' $@
-	grep -q '^  SLOTS: 4;' $@ && grep -q '^  PROBE_LIMIT: 2;' $@
+	grep -q '^  SLOTS: 4;' $@ && grep -q '^  PROBE_LIMIT: 2;' $@ && grep -q '^  REQUESTS: 3;' $@
+
+$(MODEL_DIR)/messages_hold_rules.m: model/messages.m model/model.mk
+	@mkdir -p $(MODEL_DIR)
+	sed -e 's/^  EARLIER_PROBES: false;/  EARLIER_PROBES: true;/' -e 's/^  FILL_COUNTS: false;/  FILL_COUNTS: true;/' $< > $@
+	grep -q '^  EARLIER_PROBES: true;' $@ && grep -q '^  FILL_COUNTS: true;' $@
+
+$(MODEL_DIR)/pipeline_hold_rules.m: model/pipeline.m model/model.mk
+	@mkdir -p $(MODEL_DIR)
+	sed -e 's/^  FILL_COUNTS: false;/  FILL_COUNTS: true;/' $< > $@
+	grep -q '^  FILL_COUNTS: true;' $@
 
 # completions wait for room in both response queues, as before responses could be owed
 $(MODEL_DIR)/messages_completions_wait.m: model/messages.m model/model.mk
