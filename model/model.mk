@@ -62,10 +62,12 @@ $(MODEL_DIR)/pipeline_two_sets.m: model/pipeline.m model/model.mk
 	sed -e 's/^  SETS: 1;/  SETS: 2;/' -e 's/^  WAYS: 2;/  WAYS: 1;/' -e 's/^  REQUESTS: 4;/  REQUESTS: 3;/' $< > $@
 	grep -q '^  SETS: 2;' $@ && grep -q '^  WAYS: 1;' $@ && grep -q '^  REQUESTS: 3;' $@
 
+# with the hold conditions of counterexamples 16 and 17, so that the order error is the only one
 $(MODEL_DIR)/%_no_refusal.m: model/%.m model/model.mk
 	@mkdir -p $(MODEL_DIR)
-	sed -e 's/^  LINE_REFUSAL: true;/  LINE_REFUSAL: false;/' $< > $@
-	grep -q '^  LINE_REFUSAL: false;' $@
+	sed -e 's/^  LINE_REFUSAL: true;/  LINE_REFUSAL: false;/' -e 's/^  EARLIER_PROBES: false;/  EARLIER_PROBES: true;/' \
+	  -e 's/^  FILL_COUNTS: false;/  FILL_COUNTS: true;/' $< > $@
+	grep -q '^  LINE_REFUSAL: false;' $@ && grep -q '^  FILL_COUNTS: true;' $@
 
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
