@@ -8,7 +8,10 @@ between the home agent, the link layer, the slice and the DRAM controller. The
 pipeline model steps the lookup stages P0 to P4 one clock at a time, with the
 tables that they read and write. ``make model`` generates, compiles (``-O2
 -mcx16``) and runs both on four threads, and fails when a run reports an error,
-leaves a cover point unreached or passes the five-minute limit. It also runs
+leaves a cover point unreached or passes the five-minute limit. The base runs
+hold the agents to the conditions of the interface as they stand, and a second
+run of each adds the hold conditions that counterexamples 16 and 17 call for
+(``EARLIER_PROBES`` and ``FILL_COUNTS``). It also runs
 both models with the line refusal switched off (``LINE_REFUSAL`` false), and
 fails unless each of them stops on the order of first sending, and the messages
 model with completions that wait for room in both response queues
@@ -35,19 +38,22 @@ each response at once, except that the home agent takes each RETRY in a step of
 its own, in any order. The home agent sends a FILL only after it has taken the
 MISS. The slice side of the response path follows the specification:
 
-- A lookup is granted P0 (in the messages model, enters) only with credit in its
-  response queue, which is the free space less a slot for every lookup in P1 to
-  P4 and for the queued replay. A FILL needs credit like any other lookup,
-  although its FILL_DONE follows its completion (``FILL_NEEDS_CREDIT``).
+- A new READ, WRITEBACK or probe is granted P0 (in the messages model, enters)
+  only with credit in its response queue, which is the free space less a slot
+  for every new READ, WRITEBACK or probe in P1 to P4. FILLs and replays need no
+  credit and hold none. The home agent sends no unexpected FILL (one would be an
+  error of the model), so the FILL error register stays empty and is left out.
 - DRAM completions are taken whatever the response queues hold. A completion
   whose port has no credit leaves its response in the entry, which then owes it.
   An entry owes at most one response per port. An entry that owes a response is
   not freed.
+- An entry passes to its head waiter when it owes nothing on the waiter's port,
+  whatever the credit. The replay's own answer (RETRY, MISS, PRB_MISS or
+  PRB_CLEAN) is queued when its port has credit and is owed by the entry
+  otherwise.
 - An owed response is queued when its port has credit. The pipeline model does
   this in a cycle without a completion, lowest entry first, and the home-agent
   port first within an entry.
-- An entry passes to its head waiter only when it owes nothing on the waiter's
-  port and that port has credit, which the replay then claims until P1.
 - At most ``PROBE_LIMIT`` probes are between their lookup and the queuing of
   their answer, and a READ or WRITEBACK defers only while more than
   ``PROBE_LIMIT`` deferred slots are free. ``PROBE_LIMIT`` is 1 in both models,
@@ -58,19 +64,33 @@ agent may hold ``ha_rsp_ready`` until the link layer has taken the answer to a
 given probe, and in a second run the link layer may hold ``ll_rsp_ready`` until
 the home agent has taken the response to a given READ or WRITEBACK. The
 pipeline model has the home-agent hold only. One hold is in force at a time.
-While it lasts the holding agent takes nothing from its queue, which therefore
-fills, and sends nothing more to the line that it waits for. An agent starts a
-hold only under these conditions, which are stronger than those of the
-interface (counterexamples 10 to 15):
+While it lasts the holding agent takes nothing from its queue. The home agent
+holds only while the conditions of the interface are met, in this form:
 
-- The home agent holds only while every MISS has been taken and every FILL has
-  been looked up, and while the line of every probe not yet answered has at most
-  one READ or WRITEBACK unanswered. That one must have been answered already
-  (its response waits in the queue) or must own the line's entry with its DRAM
-  access under way (a READ hit or a WRITEBACK's write).
-- The link layer holds only while the request's line has at most one probe
-  unanswered. That one must have been answered already, be owed by the line's
-  entry, or own the entry with its DRAM read under way.
+- The probe's line has at most one READ or WRITEBACK unanswered, counting one
+  whose response waits in the queue. While the hold lasts the home agent sends
+  that line a READ or WRITEBACK only when it has none unanswered.
+- If the probe is queued or deferred behind an entry that waits for its FILL,
+  the home agent has taken that MISS, and sends the FILL before any other
+  request.
+- A FILL sent while a READ or WRITEBACK is unanswered is late if more than
+  ``HA_RSP_DEPTH`` of the home agent's requests other than the FILL are then
+  unanswered, FILLs whose FILL_DONE it has not taken included. The probe may not
+  wait for a late FILL. The interface allows seven of eight, because the slice
+  grants a slot only while two are free, and the models count credit exactly,
+  so their equivalent is the full depth (2).
+
+A lookup can break the first two conditions after the hold began, for example a
+READ of the probe's line that misses ahead of the probe. The hold then ends at
+once, because the interface promises nothing beyond that point and an agent
+that kept holding could stall the slice for a reason of its own. The link layer
+holds only while the request's line has at most one probe unanswered, and sends
+that line a probe meanwhile only when it has none unanswered.
+
+With ``EARLIER_PROBES`` the home agent meets the conditions also for every
+probe sent before the held one and not yet answered, and with ``FILL_COUNTS``
+a FILL to the probe's line counts as one of its unanswered requests until its
+FILL_DONE is queued. The interface asks for neither (counterexamples 16 and 17).
 
 Properties
 ----------
@@ -193,16 +213,18 @@ bypasses are those of the specification and no others:
    goes on to P4, where its RETRY is queued, and holds its set until then.
 #. Tag writes take the lookup slot. A home-agent request wins it, then the tag
    write queue, then replays, then probes. With a tag write queue of one entry,
-   the room rule grants a lookup only while that queue is empty. After a replay
-   or probe has lost the slot to the home agent, the home agent offers nothing
-   until the next cycle.
+   the room rule grants a lookup only while that queue is empty. After an
+   eligible replay or probe has lost the slot to the home agent, the home agent
+   offers nothing until the next cycle. A probe is eligible only with credit,
+   room under the probe limit, and a spare entry or, if it must wait, a free
+   deferred slot.
 #. Owner hand-over through a replay read and the replay queue, ahead of
-   probes. The replay read waits for credit on the waiter's port and for the
-   entry to owe nothing there.
+   probes. The replay read waits only for the entry to owe nothing on the
+   waiter's port.
 #. The deferral write has the deferred-queue port, and a replay read waits.
-#. Response credit. The home-agent request and a probe are granted P0 only
-   with credit in their response queue. A replay holds the slot that its replay
-   read claimed.
+#. Response credit. A new READ, WRITEBACK or probe is granted P0 only with
+   credit in its response queue. A FILL needs none, and a replay's answer at P4
+   is owed when its port has no credit.
 #. RETRY for a READ or WRITEBACK without two spare entries, without more than
    ``PROBE_LIMIT`` free deferred slots when it must wait, or without an
    eligible victim. A spare entry is a free one that no READ or WRITEBACK in P1
@@ -215,6 +237,10 @@ bypasses are those of the specification and no others:
    marks its entry, and the READs and WRITEBACKs behind it are refused as they
    replay, until the entry is freed.
 
+The age turn is not modelled. With a one-entry tag write queue a replay or
+probe is not eligible while a tag write waits, so it never loses P0 to the tag
+write queue, and it loses to the home agent for at most one cycle.
+
 ``make model`` also runs two further sizes of the same file, generated by
 ``sed``: three pending entries without the hold, and two sets of one way each
 with three requests, in which two lookups to different sets are in flight at
@@ -223,10 +249,14 @@ once.
 Runs
 ----
 
-Figures from ``make model`` on four threads, with held response ports and owed
-responses. Each time is the whole run of the verifier, of which the liveness
-proof takes most (the base pipeline size is explored in 35 s). ``make model``
-took 14 min in all, compilation included.
+Figures from ``make -k model`` on four threads at ``afbc59a``, with the reviewed
+rules. Each time is the whole run of the verifier, of which the liveness proof
+takes most. The run took 21 min in all, compilation included. The two base runs
+are misses until the interface takes the conditions of counterexamples 16 and
+17. ``messages_no_refusal`` stopped on counterexample 16 in that run, so its
+variant now carries both conditions, and the figure given is of its run alone
+after that change. The two ``hold_rules`` runs pass with under 25 s to spare,
+so a slower machine can take them past the limit.
 
 .. list-table::
    :header-rows: 1
@@ -237,44 +267,54 @@ took 14 min in all, compilation included.
      - Time
      - Result
    * - messages (home agent holds)
-     - 3,626,737
-     - 11,992,625
-     - 135 s
+     - 211,704
+     - 526,563
+     - 1 s
+     - deadlock, counterexample 16 (a miss)
+   * - messages, with both hold conditions
+     - 6,264,891
+     - 20,840,389
+     - 280 s
      - pass
-   * - messages, link layer holds, two probes, four slots
-     - 5,552,463
-     - 19,395,897
-     - 195 s
+   * - messages, link layer holds, two probes, four slots, three requests
+     - 427,941
+     - 1,411,967
+     - 13 s
      - pass
    * - pipeline (home agent holds)
-     - 4,846,088
-     - 11,674,843
-     - 176 s
+     - 6,502,586
+     - 15,896,780
+     - 278 s
+     - liveness violated, counterexample 17 (a miss)
+   * - pipeline, with ``FILL_COUNTS``
+     - 6,418,336
+     - 15,669,302
+     - 291 s
      - pass
    * - pipeline, three entries, no hold
-     - 5,032,872
-     - 11,359,649
-     - 191 s
+     - 5,132,700
+     - 11,585,417
+     - 199 s
      - pass
    * - pipeline, two sets
-     - 900,085
-     - 1,953,073
-     - 30 s
+     - 1,178,222
+     - 2,631,320
+     - 35 s
      - pass
    * - messages, no line refusal
-     - 1,712
-     - 3,333
+     - 1,215
+     - 2,321
      - 0 s
      - order error, as required
    * - pipeline, no line refusal
-     - 22,068
-     - 44,499
+     - 34,851
+     - 70,064
      - 0 s
      - order error, as required
    * - messages, completions wait for both queues
-     - 186,044
-     - 471,853
-     - 0 s
+     - 142,580
+     - 343,074
+     - 1 s
      - deadlock, as required
 
 The runs that must fail stop at the first error, and the number of states
@@ -298,8 +338,10 @@ end of the run.
 The messages model runs each hold alone. With one probe the link-layer hold
 cannot build the case in which a READ waits behind a waiting probe, because the
 READ then finds no deferred slot beyond the probe's reserve, so that run has two
-probes and four slots. With the interface's condition in place of the one above,
-that size finds counterexample 15.
+probes and four slots. It also has three requests, which still build
+counterexample 15. With four requests and the interface's condition, the
+exploration reached 8.7 million states in 68 s and the liveness proof was not
+finished at the five-minute limit (run by hand on four threads).
 
 With three entries, three requests never reach the line refusal, because a READ
 or WRITEBACK refused for want of entries needs two other entries in use. That
@@ -335,6 +377,11 @@ What the models leave out
   home-agent port first within an entry.
 - Eight probes and eight reserved deferred slots. The models allow one of each,
   and the link-layer run of the messages model two.
+- The FILL error register and unexpected FILLs, which the home agent never
+  sends. The age turn, which a one-entry tag write queue never needs.
+- The interface's conditions on a held port in their exact form. A condition
+  that a lookup breaks ends the hold at that step, and the bound on late FILLs
+  is scaled to the model's exact credit, as described above.
 - A held link-layer port in the pipeline model, where the single probe cannot
   fill the link-layer queue, and any hold at the three-entry size.
 - A request written into the intake queue in the cycle in which the home agent
@@ -418,17 +465,22 @@ specification. Traces of the failing runs are kept under ``build/model/``.
      - The run ``messages_completions_wait`` (see Runs). With completions that
        wait for room in both queues, a held ``ha_rsp_ready`` stops the
        completion that a probe waits for.
-   * - A home agent or link layer that holds its response ready until an answer
-       of the other port must meet the conditions given above, which are
-       stronger than those of the interface.
-     - Counterexamples 10 to 15.
+   * - A FILL needs no response credit, an entry passes to its head waiter
+       without credit, and a replay's answer is owed when its port has none.
+     - Counterexamples 11, 13, 14 and 15.
+   * - A probe may not wait for a FILL sent while more requests are unanswered
+       than the credit rule leaves a slot for.
+     - Counterexample 10.
+   * - A home agent that holds its response ready for a probe meets its
+       conditions for every earlier probe still unanswered, and counts a FILL
+       to the probe's line as an unanswered request. Neither is yet in the
+       interface.
+     - Counterexamples 16 and 17.
    * - An entry that owes a response and has no waiter is kept until the
        response is queued. A request that finds it waits behind it, and takes it
        over by the hand-over rule.
      - An entry that owes a response is not freed, and the line must keep one
        entry.
-   * - A replay read claims credit on its waiter's port, and waits for it.
-     - The replay's response slot is taken when the entry passes to it.
    * - A response is checked for order when it is queued, and a probe's data when
        its completion or lookup reads it.
      - The order is that of the queue, and the data is that of the tag and DRAM
@@ -474,61 +526,106 @@ Counterexamples
    READ A is admitted and takes effect while the first waits to be sent again.
 
 The next six come from the held ports. Each is a deadlock that a variant of
-the messages model finds when an agent holds its ready under the conditions of
-the interface, with one of the conditions given above left out. The traces are
-kept under ``build/model/dev/``. The model allows
-one or two probes in the slice and two home-agent responses in the queue. The
-slice allows eight probes and queues eight responses per port, so there the
-same cases need up to eight probes or eight held responses. The conditions of
-the interface are therefore not sufficient.
+the messages model found, before the review of the plan, when an agent held its
+ready under the conditions of the interface with one of the stronger
+conditions then in the models left out. They were run again against the
+reviewed rules, with the agents held to the interface's conditions as they now
+stand (runs ``messages``, ``messages_link_holds`` and ``pipeline``).
 
 10. A FILL behind a request without credit. READ B misses, and the home agent
     takes the MISS. READ A is answered RETRY for want of two free entries, and
     a second READ A by the line refusal. The home agent leaves both RETRYs in
     its queue, which is then full, and sends a third READ A and then FILL B.
     INVALIDATE B is looked up and waits behind B's entry. The home agent holds
-    ``ha_rsp_ready`` until INVALIDATE B is answered, with no READ or WRITEBACK
-    to B unanswered and the MISS taken. READ A heads the intake queue and needs
-    a home-agent slot, FILL B waits behind it, and the probe waits for FILL B.
-    The same happens when FILL B needs no credit itself (``FILL_NEEDS_CREDIT``
-    false).
+    ``ha_rsp_ready`` until INVALIDATE B is answered. READ A heads the intake
+    queue and needs a home-agent slot, FILL B waits behind it, and the probe
+    waits for FILL B. Gone: FILL B is late, since it was sent with three READs
+    unanswered, and the interface no longer lets the probe wait for a late
+    FILL.
 11. A FILL without credit. READ A misses, and the home agent takes the MISS
     and sends FILL A. A FILL_DONE of an earlier FILL and a RETRY of WRITEBACK B
     wait in the home-agent queue, which is then full. INVALIDATE A is looked up
     and waits behind A's entry. The home agent holds ``ha_rsp_ready`` until
-    INVALIDATE A is answered, with nothing to A unanswered and the MISS taken.
-    FILL A heads the intake queue, but needs a home-agent slot and is never
-    granted P0.
+    INVALIDATE A is answered. FILL A heads the intake queue, but needs a
+    home-agent slot. Gone: a FILL needs no credit.
 12. The probe limit. READ A misses and its MISS waits in the home-agent queue.
     INVALIDATE A is looked up and waits behind A's entry for the FILL. The link
     layer sends INVALIDATE B, and the home agent holds ``ha_rsp_ready`` until it
     is answered, with nothing to B unanswered. INVALIDATE B waits for the probe
     limit, which INVALIDATE A holds until FILL A, which the home agent sends
-    only once it has taken the MISS.
+    only once it has taken the MISS. Still there, because the interface's
+    conditions cover the held probe alone. See counterexample 16.
 13. One WRITEBACK waiting ahead of the probe. READ A misses, the home agent
     takes the MISS, and FILL A is looked up. WRITEBACK A is looked up and waits
     behind A's entry, and INVALIDATE A waits behind the WRITEBACK. A RETRY of a
     READ B waits in the home-agent queue. The home agent holds ``ha_rsp_ready``
-    until INVALIDATE A is answered, with one WRITEBACK to A unanswered, as the
-    interface allows. The FILL completes and its FILL_DONE takes the last slot.
-    The entry passes to the WRITEBACK, whose replay needs a home-agent slot, and
-    the probe waits behind it.
+    until INVALIDATE A is answered. The FILL completes and its FILL_DONE takes
+    the last slot. The entry passes to the WRITEBACK, whose replay needed a
+    home-agent slot. Gone as it stands: the hand-over needs no credit, and the
+    WB_DONE is owed while INVALIDATE A takes the entry. When the queue is
+    already full at the completion, the FILL_DONE is owed instead and the same
+    case remains (counterexample 17).
 14. A probe ahead of the held one. READ A misses, the home agent takes the
     MISS, and FILL A is looked up. A second READ A is looked up and waits behind
     A's entry, and INVALIDATE A waits behind that READ. A third READ A is
     answered RETRY, which stays in the home-agent queue. The link layer sends
     INVALIDATE B, and the home agent holds ``ha_rsp_ready`` until it is
-    answered, with nothing to B unanswered. The FILL completes and its
-    FILL_DONE takes the last slot. The waiting READ A needs a slot for its
-    replay, INVALIDATE A waits behind it and holds the probe limit, and
-    INVALIDATE B waits for the limit.
+    answered. The FILL completes and its FILL_DONE takes the last slot. The
+    waiting READ A needed a slot for its replay, while INVALIDATE A held the
+    probe limit. Gone: READ A replays without credit, its HIT is owed, and
+    INVALIDATE A takes the entry. With the FILL_DONE owed it combines 16 and 17.
 15. The mirror of 13 (messages model, two probes, four slots, the link layer
     holding with one probe to the line unanswered). WRITEBACK B is looked up and
     writes. INVALIDATE B waits behind B's entry, and READ B waits behind the
     probe. The link layer holds ``ll_rsp_ready`` until READ B is answered.
     INVALIDATE A is answered PRB_MISS, which fills the link-layer queue. The
     write completes and WB_DONE is queued, and the entry passes to INVALIDATE
-    B, whose replay needs a link-layer slot. READ B waits behind it.
+    B, whose replay needed a link-layer slot. Gone: the probe's answer is owed
+    by the entry and READ B takes it over. The run ``messages_link_holds``
+    passes with the interface's condition alone.
+
+Two deadlocks remain under the interface's conditions. Both are found by the
+base runs and are absent from the ``hold_rules`` runs, which add one condition
+each. The models hold at most two home-agent responses and one probe in the
+slice, so in the RTL the same cases need eight held responses and eight probes.
+
+16. Probes sent before the held one (messages model). READ A misses and the
+    home agent takes the MISS. SHARE A is looked up and waits behind A's entry
+    for FILL A, and holds the probe limit. The home agent sends WRITEBACK B and
+    a second READ A, and the link layer sends INVALIDATE B. The home agent
+    holds ``ha_rsp_ready`` until INVALIDATE B is answered, with one request to B
+    unanswered and B without an entry, as the interface allows. WRITEBACK B is
+    answered RETRY for want of two free entries and the second READ A because
+    it would take the last deferred slot. The home agent sends a third READ A
+    and then FILL A. The two RETRYs fill the home-agent queue. INVALIDATE B
+    waits for the probe limit, SHARE A for FILL A, FILL A behind the third
+    READ A, and that READ for a home-agent slot. With the MISS of READ A left
+    in the queue the same stall is counterexample 12. The interface must ask
+    the home agent to meet its four conditions for the held probe and for every
+    probe that the link layer sent before it and that is still unanswered,
+    because probes are looked up in order and count against the probe limit
+    until their answer is queued. ``EARLIER_PROBES`` adds this condition.
+17. A FILL_DONE owed ahead of the probe (both models). The home agent sends
+    READ B and WRITEBACK A. READ B misses and the home agent takes the MISS.
+    The link layer sends INVALIDATE B and the home agent a second READ B. The home agent holds ``ha_rsp_ready`` until INVALIDATE B is
+    answered, with one READ B unanswered, and sends FILL B next, within the
+    bound. WRITEBACK A is answered RETRY for want of two free entries, the
+    second READ B waits behind B's entry, and a READ A is answered RETRY by the
+    line refusal, so the home-agent queue is full. FILL B is looked up and INVALIDATE B waits
+    behind the second READ B. The FILL's write completes and its FILL_DONE is
+    owed. The entry owes the home-agent port, so it cannot pass to READ B, and
+    INVALIDATE B waits behind READ B. The pipeline model finds the same case
+    with a WRITEBACK to B in place of the second READ B. The interface counts
+    only READs and WRITEBACKs to the probe's line, but a FILL also owes a
+    home-agent response. It must ask for at most one READ, WRITEBACK or FILL
+    to the probe's line unanswered, a FILL counting until its FILL_DONE is
+    taken. ``FILL_COUNTS`` models a weaker form of this condition, in which the
+    FILL counts only until its FILL_DONE is queued, so the rule as stated
+    passes as well.
+
+No change of the slice removes either case short of dropping the order of one
+line's answers on the home-agent port or the bound on probe answer records, so
+both changes are to the conditions of the interface.
 
 The design review cases were also checked by breaking the rule that each one
 added and seeing the model fail:
