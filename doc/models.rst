@@ -564,7 +564,9 @@ stand (runs ``messages``, ``messages_link_holds`` and ``pipeline``).
     home-agent slot. Gone as it stands: the hand-over needs no credit, and the
     WB_DONE is owed while INVALIDATE A takes the entry. When the queue is
     already full at the completion, the FILL_DONE is owed instead and the same
-    case remains (counterexample 17).
+    case remains (counterexample 17). With ``FILL_COUNTS`` this hold is not
+    allowed, so no passing run shows the first form gone, which rests on the
+    hand-over rule alone.
 14. A probe ahead of the held one. READ A misses, the home agent takes the
     MISS, and FILL A is looked up. A second READ A is looked up and waits behind
     A's entry, and INVALIDATE A waits behind that READ. A third READ A is
@@ -574,6 +576,8 @@ stand (runs ``messages``, ``messages_link_holds`` and ``pipeline``).
     waiting READ A needed a slot for its replay, while INVALIDATE A held the
     probe limit. Gone: READ A replays without credit, its HIT is owed, and
     INVALIDATE A takes the entry. With the FILL_DONE owed it combines 16 and 17.
+    As for 13, the ``hold_rules`` run does not allow this hold, so the first
+    form was not run on its own.
 15. The mirror of 13 (messages model, two probes, four slots, the link layer
     holding with one probe to the line unanswered). WRITEBACK B is looked up and
     writes. INVALIDATE B waits behind B's entry, and READ B waits behind the
