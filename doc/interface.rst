@@ -422,14 +422,18 @@ the home-agent queue each need a free slot of the eight, and the slice grants
 one only while two are free.
 
 A home agent that holds ``ha_rsp_ready`` low until a probe is answered
-therefore must meet all of these conditions:
+therefore must meet all of these conditions, for that probe and for every
+probe that the link layer sent before it and that is still unanswered, because
+such a probe can hold the probe limit that the awaited one needs:
 
 - it has taken the MISS of any READ whose FILL that probe waits for;
 - it sends that FILL before any further request;
 - when it sends that FILL while a READ or WRITEBACK that it sent earlier is
   still unanswered, at most seven of its requests other than the FILL are
   unanswered;
-- at most one READ or WRITEBACK to the probe's line is unanswered.
+- at most one READ, WRITEBACK or FILL to the probe's line is unanswered, where
+  a FILL counts until its FILL_DONE is taken, because an owed FILL_DONE keeps
+  the line's entry from a home-agent request that waits behind it.
 
 A link layer that holds ``ll_rsp_ready`` low until a home-agent request is
 answered must have at most one probe to that request's line unanswered. Under

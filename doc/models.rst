@@ -9,9 +9,10 @@ pipeline model steps the lookup stages P0 to P4 one clock at a time, with the
 tables that they read and write. ``make model`` generates, compiles (``-O2
 -mcx16``) and runs both on four threads, and fails when a run reports an error,
 leaves a cover point unreached or passes the five-minute limit. The base runs
-hold the agents to the conditions of the interface as they stand, and a second
-run of each adds the hold conditions that counterexamples 16 and 17 call for
-(``EARLIER_PROBES`` and ``FILL_COUNTS``). It also runs
+hold the agents to the conditions of the interface, the two that
+counterexamples 16 and 17 called for included (``EARLIER_PROBES`` and
+``FILL_COUNTS``), and a second run of each without those two must stop on its
+deadlock. It also runs
 both models with the line refusal switched off (``LINE_REFUSAL`` false), and
 fails unless each of them stops on the order of first sending, and the messages
 model with completions that wait for room in both response queues
@@ -90,7 +91,8 @@ that line a probe meanwhile only when it has none unanswered.
 With ``EARLIER_PROBES`` the home agent meets the conditions also for every
 probe sent before the held one and not yet answered, and with ``FILL_COUNTS``
 a FILL to the probe's line counts as one of its unanswered requests until its
-FILL_DONE is queued. The interface asks for neither (counterexamples 16 and 17).
+FILL_DONE is queued. The interface asks for both (counterexamples 16 and 17),
+and both constants are true in the committed models.
 
 Properties
 ----------
@@ -249,14 +251,11 @@ once.
 Runs
 ----
 
-Figures from ``make -k model`` on four threads at ``afbc59a``, with the reviewed
-rules. Each time is the whole run of the verifier, of which the liveness proof
-takes most. The run took 21 min in all, compilation included. The two base runs
-are misses until the interface takes the conditions of counterexamples 16 and
-17. ``messages_no_refusal`` stopped on counterexample 16 in that run, so its
-variant now carries both conditions, and the figure given is of its run alone
-after that change. The two ``hold_rules`` runs pass with under 25 s to spare,
-so a slower machine can take them past the limit.
+Figures from ``make model`` on four threads, with the reviewed rules and the
+interface's hold conditions, counterexamples 16 and 17 included. Each time is
+the whole run of the verifier, of which the liveness proof takes most. The
+base runs of both models pass with about 40 s to spare, so a slower or busier
+machine can take them past the limit.
 
 .. list-table::
    :header-rows: 1
@@ -267,55 +266,55 @@ so a slower machine can take them past the limit.
      - Time
      - Result
    * - messages (home agent holds)
-     - 211,704
-     - 526,563
-     - 1 s
-     - deadlock, counterexample 16 (a miss)
-   * - messages, with both hold conditions
      - 6,264,891
      - 20,840,389
-     - 280 s
+     - 260 s
      - pass
    * - messages, link layer holds, two probes, four slots, three requests
      - 427,941
      - 1,411,967
-     - 13 s
+     - 12 s
      - pass
    * - pipeline (home agent holds)
-     - 6,502,586
-     - 15,896,780
-     - 278 s
-     - liveness violated, counterexample 17 (a miss)
-   * - pipeline, with ``FILL_COUNTS``
      - 6,418,336
      - 15,669,302
-     - 291 s
+     - 259 s
      - pass
    * - pipeline, three entries, no hold
      - 5,132,700
      - 11,585,417
-     - 199 s
+     - 194 s
      - pass
    * - pipeline, two sets
-     - 1,178,222
-     - 2,631,320
-     - 35 s
+     - 1,166,198
+     - 2,599,586
+     - 43 s
      - pass
    * - messages, no line refusal
-     - 1,215
-     - 2,321
+     - 4,314
+     - 8,610
      - 0 s
      - order error, as required
    * - pipeline, no line refusal
-     - 34,851
-     - 70,064
+     - 24,408
+     - 49,528
      - 0 s
      - order error, as required
    * - messages, completions wait for both queues
-     - 142,580
-     - 343,074
-     - 1 s
+     - 15,716
+     - 34,373
+     - 0 s
      - deadlock, as required
+   * - messages, without the conditions of counterexamples 16 and 17
+     - 379,762
+     - 975,281
+     - 2 s
+     - deadlock, as required
+   * - pipeline, without the condition of counterexample 17
+     - 6,502,586
+     - 15,896,780
+     - 244 s
+     - liveness violated, as required
 
 The runs that must fail stop at the first error, and the number of states
 explored before it varies with the threads from one run to the next.
@@ -576,7 +575,7 @@ stand (runs ``messages``, ``messages_link_holds`` and ``pipeline``).
     waiting READ A needed a slot for its replay, while INVALIDATE A held the
     probe limit. Gone: READ A replays without credit, its HIT is owed, and
     INVALIDATE A takes the entry. With the FILL_DONE owed it combines 16 and 17.
-    As for 13, the ``hold_rules`` run does not allow this hold, so the first
+    As for 13, the base run does not allow this hold, so the first
     form was not run on its own.
 15. The mirror of 13 (messages model, two probes, four slots, the link layer
     holding with one probe to the line unanswered). WRITEBACK B is looked up and
@@ -588,9 +587,10 @@ stand (runs ``messages``, ``messages_link_holds`` and ``pipeline``).
     by the entry and READ B takes it over. The run ``messages_link_holds``
     passes with the interface's condition alone.
 
-Two deadlocks remain under the interface's conditions. Both are found by the
-base runs and are absent from the ``hold_rules`` runs, which add one condition
-each. The models hold at most two home-agent responses and one probe in the
+Two deadlocks remained under the interface's conditions as they stood after
+the review. The interface now asks for the condition that removes each, the
+base runs carry both, and the runs ``messages_hold_as_before`` and
+``pipeline_hold_as_before`` leave them out and must stop on these deadlocks. The models hold at most two home-agent responses and one probe in the
 slice, so in the RTL the same cases need eight held responses and eight probes.
 
 16. Probes sent before the held one (messages model). READ A misses and the
@@ -629,7 +629,7 @@ slice, so in the RTL the same cases need eight held responses and eight probes.
 
 No change of the slice removes either case short of dropping the order of one
 line's answers on the home-agent port or the bound on probe answer records, so
-both changes are to the conditions of the interface.
+both changes are to the conditions of the interface, which now states them.
 
 The design review cases were also checked by breaking the rule that each one
 added and seeing the model fail:

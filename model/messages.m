@@ -14,8 +14,8 @@ const
   LINE_REFUSAL: true;
   OWED_RESPONSES: true;
   HOME_HOLDS: true;
-  EARLIER_PROBES: false;
-  FILL_COUNTS: false;
+  EARLIER_PROBES: true;
+  FILL_COUNTS: true;
   LINK_HOLDS: false;
 
 type

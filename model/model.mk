@@ -4,19 +4,21 @@ MODEL_TIMEOUT ?= 300
 RUMUR_FLAGS := --deadlock-detection stuck --threads $(MODEL_THREADS)
 MODEL_CFLAGS := -O2 -mcx16
 
-# both models once more with the two hold conditions that counterexamples 16 and 17 call for, the
-# messages model with the link layer holding its ready instead of the home agent (two probes, four
+# the messages model with the link layer holding its ready instead of the home agent (two probes, four
 # deferred slots and three requests, so that a request can wait behind a waiting probe), and pipeline
 # sizes beyond the file's own: three entries without the hold, and two sets of one way with three
 # requests
-MODEL_RUNS := messages messages_hold_rules messages_link_holds pipeline pipeline_hold_rules \
-  pipeline_three_entries pipeline_two_sets
+MODEL_RUNS := messages messages_link_holds pipeline pipeline_three_entries pipeline_two_sets
 
-# each run that must fail, and the error that it must stop on
-MODEL_BAD_RUNS := messages_no_refusal pipeline_no_refusal messages_completions_wait
+# each run that must fail, and the error that it must stop on; the two hold runs drop the hold
+# conditions that counterexamples 16 and 17 call for
+MODEL_BAD_RUNS := messages_no_refusal pipeline_no_refusal messages_completions_wait \
+  messages_hold_as_before pipeline_hold_as_before
 messages_no_refusal_ERROR := sent earlier to its line
 pipeline_no_refusal_ERROR := sent earlier to its line
 messages_completions_wait_ERROR := ^[[:space:]]*deadlock$$
+messages_hold_as_before_ERROR := ^[[:space:]]*deadlock$$
+pipeline_hold_as_before_ERROR := liveness property .every table drains. violated
 
 .PHONY: model
 model: $(addprefix $(MODEL_DIR)/,$(addsuffix .pass,$(MODEL_RUNS)) $(addsuffix .fail,$(MODEL_BAD_RUNS)))
@@ -36,15 +38,15 @@ $(MODEL_DIR)/messages_link_holds.m: model/messages.m model/model.mk
 	grep -q '^  HOME_HOLDS: false;' $@ && grep -q '^  LINK_HOLDS: true;' $@
 	grep -q '^  SLOTS: 4;' $@ && grep -q '^  PROBE_LIMIT: 2;' $@ && grep -q '^  REQUESTS: 3;' $@
 
-$(MODEL_DIR)/messages_hold_rules.m: model/messages.m model/model.mk
+$(MODEL_DIR)/messages_hold_as_before.m: model/messages.m model/model.mk
 	@mkdir -p $(MODEL_DIR)
-	sed -e 's/^  EARLIER_PROBES: false;/  EARLIER_PROBES: true;/' -e 's/^  FILL_COUNTS: false;/  FILL_COUNTS: true;/' $< > $@
-	grep -q '^  EARLIER_PROBES: true;' $@ && grep -q '^  FILL_COUNTS: true;' $@
+	sed -e 's/^  EARLIER_PROBES: true;/  EARLIER_PROBES: false;/' -e 's/^  FILL_COUNTS: true;/  FILL_COUNTS: false;/' $< > $@
+	grep -q '^  EARLIER_PROBES: false;' $@ && grep -q '^  FILL_COUNTS: false;' $@
 
-$(MODEL_DIR)/pipeline_hold_rules.m: model/pipeline.m model/model.mk
+$(MODEL_DIR)/pipeline_hold_as_before.m: model/pipeline.m model/model.mk
 	@mkdir -p $(MODEL_DIR)
-	sed -e 's/^  FILL_COUNTS: false;/  FILL_COUNTS: true;/' $< > $@
-	grep -q '^  FILL_COUNTS: true;' $@
+	sed -e 's/^  FILL_COUNTS: true;/  FILL_COUNTS: false;/' $< > $@
+	grep -q '^  FILL_COUNTS: false;' $@
 
 # completions wait for room in both response queues, as before responses could be owed
 $(MODEL_DIR)/messages_completions_wait.m: model/messages.m model/model.mk
@@ -62,12 +64,10 @@ $(MODEL_DIR)/pipeline_two_sets.m: model/pipeline.m model/model.mk
 	sed -e 's/^  SETS: 1;/  SETS: 2;/' -e 's/^  WAYS: 2;/  WAYS: 1;/' -e 's/^  REQUESTS: 4;/  REQUESTS: 3;/' $< > $@
 	grep -q '^  SETS: 2;' $@ && grep -q '^  WAYS: 1;' $@ && grep -q '^  REQUESTS: 3;' $@
 
-# with the hold conditions of counterexamples 16 and 17, so that the order error is the only one
 $(MODEL_DIR)/%_no_refusal.m: model/%.m model/model.mk
 	@mkdir -p $(MODEL_DIR)
-	sed -e 's/^  LINE_REFUSAL: true;/  LINE_REFUSAL: false;/' -e 's/^  EARLIER_PROBES: false;/  EARLIER_PROBES: true;/' \
-	  -e 's/^  FILL_COUNTS: false;/  FILL_COUNTS: true;/' $< > $@
-	grep -q '^  LINE_REFUSAL: false;' $@ && grep -q '^  FILL_COUNTS: true;' $@
+	sed -e 's/^  LINE_REFUSAL: true;/  LINE_REFUSAL: false;/' $< > $@
+	grep -q '^  LINE_REFUSAL: false;' $@
 
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	rumur $(RUMUR_FLAGS) --output $@ $<
@@ -88,7 +88,7 @@ $(MODEL_DIR)/%.fail: $(MODEL_DIR)/%.verifier
 	@rm -f $@
 	test -n '$($*_ERROR)' || { echo "model $*: FAIL, no expected error given"; exit 1; }
 	! timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1 || { echo "model $*: FAIL, no error found"; exit 1; }
-	grep -q 'error trace for the error' $(MODEL_DIR)/$*.log || { tail -40 $(MODEL_DIR)/$*.log; echo "model $*: FAIL, no error trace"; exit 1; }
+	grep -q 'error trace for the error\|liveness property .* violated:' $(MODEL_DIR)/$*.log || { tail -40 $(MODEL_DIR)/$*.log; echo "model $*: FAIL, no error trace"; exit 1; }
 	grep -q '$($*_ERROR)' $(MODEL_DIR)/$*.log || { tail -40 $(MODEL_DIR)/$*.log; echo "model $*: FAIL, not the expected error"; exit 1; }
 	grep 'rules fired in' $(MODEL_DIR)/$*.log | tail -1 | sed 's/^[[:space:]]*/model $*: expected error found, /' | tee $@
 

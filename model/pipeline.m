@@ -14,7 +14,7 @@ const
   LINE_REFUSAL: true;
   OWED_RESPONSES: true;
   HOME_HOLDS: true;
-  FILL_COUNTS: false;
+  FILL_COUNTS: true;
 
 type
   Set: 0..SETS-1;
