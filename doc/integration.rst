@@ -212,8 +212,13 @@ A lookup enters only when its response queue has room, so a home agent or
 link layer that holds its response ready low stops its own requests. A DRAM
 completion is taken whatever the response queues hold, and a response that
 finds no room is kept by its entry until the port has room, so an answer on
-one port never waits for the other port's ready. :doc:`interface` gives the
-exact rules.
+one port never waits for the other port's ready. A home agent that holds
+``ha_rsp_ready`` low until a probe is answered, or a link layer that holds
+``ll_rsp_ready`` low until a home-agent request is answered, must meet the
+conditions that :doc:`interface` gives under Order and hazards (for the home
+agent, among others, at most one READ, WRITEBACK or FILL unanswered to the
+probe's line, for that probe and every earlier unanswered one). Under those
+conditions neither held ready can deadlock the slice.
 
 The DRAM controller must return exactly one completion for each command, in
 any order, with the command's ``tag``, also for commands taken before a core
@@ -353,4 +358,3 @@ Open points
   is given by the ``shift`` constraints alone.
 - The timing model writer leaves out path exceptions with ``-through`` or
   ``-to``, so the models can be tighter than the block.
-- The rule on a held response ready is being changed, as noted above.
