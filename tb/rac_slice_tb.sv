@@ -2860,7 +2860,10 @@ module rac_slice_tb;
     wait_clk(20);
     for (int k = 0; k < 3; k++)
       hits.push_back(bt.ha(OP_READ, lines[k]));
-    while (bt.ha_fifo.size() != 0)
+
+    // A line held after its RETRY waits for answers that the blocked DRAM port
+    // withholds, so the queue may never drain before the reset drops it.
+    for (int waited = 0; waited < 300 && bt.ha_fifo.size() != 0; waited++)
       @(posedge clk);
     wait_clk(30);
     if (dc_cmd_valid !== 1'b1)
