@@ -462,13 +462,18 @@ A record of 18 bits per entry and port took 1,824 flops. Synthesis of
 56,790 cells (13,031 flops, 8,323 um2) with the pool. Synthesis of ``f6c347e``,
 with replay answers owed at P4 and the FILL error register, gave 59,079 cells
 (13,301 flops, 8,675 um2) and a die of 238.5 by 308.9 um (73,657 um2).
+The signed-off RTL (run ``signoff-3``) synthesizes to 59,313 cells with the
+same die, inside the outline goal of 70,000 to 74,500 um2. That is 24% over the
+planned 48,000 cells: 48 entries where 40 would come nearest the plan, and the
+owed-response storage.
 
 Floorplan
 ---------
 
 The outline is derived by ``flow/floorplan.py`` from the synthesized cell area
 and the 28,380 um2 of macros at 52% utilization, 1.3 times as tall as wide. With
-7,810 um2 of cells this gives a core of 231.6 by 302.4 um.
+the 8,667 um2 of cells of the signed-off RTL this gives a core of 234.1 by
+304.6 um (7,810 um2 at the first sign-off gave 231.6 by 302.4 um).
 
 .. list-table::
    :header-rows: 1
