@@ -340,8 +340,14 @@ of ``594f72b``) the same two runs fail with the same first failures, and
 ``test=random +seed=2 +dfi_phase_ps=600 +offer_across_retry`` fails as well:
 ``DRAM WRITE tag=10 set=533 way=3 taken at 5613.726 ns matches no request of
 set 533``, and later the traffic does not drain. The bench of ``38d3cf1`` fails
-that run in the same way on the same RTL, so the fault came with the RTL of
-``f6c347e`` or with the bench before this change. It was not diagnosed. The
+that run in the same way on the same RTL. The fault was in the bench's model
+(``f38bb86``): its random home agent kept other lines out of a set only until
+the first of two requests to one line was answered, while the second could
+still wait to be looked up again. Under the home-agent-first arbitration a
+request to another line was then looked up ahead of that replay and moved the
+set's tree, which the model, stepping requests in the order it took them, did
+not follow. The generator now keeps the set to one line until the waiting
+request is answered. The
 other nine runs pass, and in ``test=reset_core`` one command was sent within the
 seven-cycle window. ``make bench-force`` passes both of its runs at
 ``594f72b``.
