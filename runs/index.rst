@@ -213,3 +213,23 @@ this page.
      - 0
      - 12,473
      - :doc:`tree`
+   * - signoff-3
+     - ``8238902``, clean checkout
+     - whole sign-off, fail (gate-level and mutant runs stall in the bench); own checks pass
+     - +56.5
+     - 0
+     - +8.3
+     - 5 edges, one track each
+     - 0
+     - 11,934
+     - :doc:`release`
+   * - release-1.0
+     - ``e0b18bc``, clean checkout
+     - @STAGE@
+     - @SETUPI@
+     - 0
+     - @HOLDI@
+     - 5 edges, one track each
+     - 0
+     - @AREAI@
+     - :doc:`release`

@@ -6,7 +6,7 @@ carve-out of local DRAM; each of eight address-interleaved slices holds tag, sta
 and tree pseudo-LRU for 2,048 sets of eight ways in SRAM, looks up one request
 per cycle, and sends the DRAM controller the frame reads and writes that follow.
 The block is one flat level on ASAP7 at 800 MHz, with 12 SRAM macros and about
-53,000 standard cells, for a ten-year long-life grade. Its interface is in
+59,000 standard cells, for a ten-year long-life grade. Its interface is in
 [doc/interface.rst](doc/interface.rst) and its plan in
 [doc/specification.rst](doc/specification.rst).
 
@@ -14,54 +14,61 @@ The block is one flat level on ASAP7 at 800 MHz, with 12 SRAM macros and about
 
 ## Status
 
-Run `review2` (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit `3a1ccb8`) gave **SIGNOFF PASS** with 28 checks passed in both modes at
-every corner, and every own check passed after it. Its figures are recorded in
-`runs/signoff.csv` and an excerpt of the run is in
-[runs/excerpts/signoff_review2.txt](runs/excerpts/signoff_review2.txt). The RTL
-changed after the first sign-off for a second review of the plan (R10 to R15 in
-[doc/design_review.rst](doc/design_review.rst)), and the clock trunks now keep
-to M5 to M7. Since then the constraints age clock cells as well as data cells at
-SS, and the flow ends with a post-route ECO stage. Run `aging` rebuilt every
-stage under the new constraints and passes slack and electrical at sign-off
-([runs/aging.rst](runs/aging.rst)). The whole sign-off has not been run on it.
-The runs and their records are in [runs/](runs/index.rst), and the verification
-results in [doc/verification.rst](doc/verification.rst).
+This is release 1.0 of the slice. Run `release-1.0` (`make signoff
+SIGNOFF_FLAGS=--release` on a clean checkout of commit `e0b18bc`) gave
+**@VERDICT@**, and every own check and the check of the hand-off views passed
+after it. Its figures agree with run `signoff-3`, which recorded them in
+`runs/signoff.csv`, and an excerpt is in
+[runs/excerpts/signoff_release-1.0.txt](runs/excerpts/signoff_release-1.0.txt).
+Since the second sign-off the RTL was changed so that a hit never loses the
+lookup stage or the command crossing (the hit bound now has margin with the
+Gray pointer's flight time counted), and so that an answer on one response
+port never waits for the other port's ready. Both changes were reviewed
+(R16 to R27 in [doc/design_review.rst](doc/design_review.rst)) and
+model-checked ([doc/models.rst](doc/models.rst)). The constraints now age clock
+cells as well as data cells, the clock tree is built of SLVT buffers, and the
+flow ends with a post-route ECO stage, which had nothing to repair. The runs
+and their records are in [runs/](runs/index.rst), the verification results in
+[doc/verification.rst](doc/verification.rst), and the notes for chip
+integration in [doc/integration.rst](doc/integration.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS with OCV and aging on clock and data cells | >= 0 | +34.6 ps | aging |
-| Setup, func, FF / shift, SS | >= 0 | +260.1 ps / +469.6 ps | aging |
-| Hold, slow and fast corners | >= 0 | +28.8 ps (SS, aged capture clock), +9.8 ps (FF) | aging |
-| Core clock insertion delay, worst sink at SS with OCV and aging | <= 350 ps (target 300) | 324.8 ps worst, 309.4 ps register mean (own check); 281.7 ps mean arrival (sign-off method) | aging |
-| Clock skew | | 31 ps | review2 |
-| Clock slew | <= 60 ps | 29.7 ps | review2 |
-| Data transition | <= 100 ps | met | review2 |
-| Clock nets above the final buffer level on M5 to M7 | all | all 404, 50.8 um of pin access below M5 | aging, own check |
-| SLVT share of logic cells | <= 25% | 4.6%, 3,697 of 79,601 (flops and clock cells LVT) | aging, own check |
-| Static IR drop | <= 2% per rail | 1.33% VDD, 1.42% VSS | review2 |
-| DRC, LVS, routing | clean | 0 violations, LVS pass | review2 |
-| Scan flush, 8 chains | pass | pass | review2, own check |
-| Retired requests per kcycle | >= 600 | 632 | review2, bench workload |
-| Hit to DRAM command, one lost arbitration included | <= 8 cycles | 8.00 (idle hits 6.04 to 7.00) | review2, bench latency |
-| Mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 15 of 20 | review2 |
-| Gate-level runs | all pass | 24 of 24 | review2 |
-| Cells (synthesis) | about 48,000 | 53,290 | review2 |
-| Outline | 52%, 1.3:1 | 51.7%, 1.306 | review2, own check |
-| Power (workload, TT) | | 76.5 mW | review2 |
+| Setup, func, SS with OCV and aging on clock and data cells | >= 0 | +56.5 ps | signoff-3 |
+| Setup, func, FF / shift, SS | >= 0 | +193.6 ps / +136.4 ps | signoff-3 |
+| Hold, slow and fast corners | >= 0 | +26.6 ps (SS, aged capture clock), +8.3 ps (FF) | signoff-3 |
+| Core clock insertion delay, worst sink at SS with OCV and aging | <= 350 ps (target 300) | 286.3 ps worst, 264.5 ps register mean (own check); 240.8 ps mean arrival (sign-off method) | signoff-3 |
+| Clock skew / port-register skew | | 37.4 ps / 10.6 ps | signoff-3 |
+| Clock slew | <= 60 ps | 31.0 ps | signoff-3 |
+| Data transition | <= 100 ps | met | signoff-3 |
+| Clock nets above the final buffer level on M5 to M7 | all | all 417, 63.6 um of pin access below M5 | signoff-3, own check |
+| SLVT share of logic cells | <= 25% | 7.4%, 6,397 of 86,837 (flops LVT, clock trees SLVT) | signoff-3, own check |
+| Static IR drop | <= 2% per rail | 1.50% (worst rail) | signoff-3 |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | signoff-3 |
+| Scan flush, 8 chains | pass | pass | signoff-3, own check |
+| Retired requests per kcycle | >= 600 | 624 | signoff-3, bench workload |
+| Hit to DRAM command, every covered hit, pointer flight and setup included | <= 8 cycles | 7.26 | signoff-3, bench latency |
+| Mutants caught | 85% of 30, 70% of 20 in control | @MUTANTS@ | release-1.0 |
+| Gate-level runs | all pass | @GATESIM@ | release-1.0 |
+| Cells (synthesis) | about 48,000 | 59,313 | signoff-3 |
+| Outline | 70,000 to 74,500 um2, 52%, 1.3:1 | 73,657 um2, 51.95%, 1.301 | signoff-3, own check |
+| Power (workload, TT) | | 76.9 mW | signoff-3 |
 
-The hit bound is met in simulation with no margin at the worst `dfi_clk`
-phase, and in silicon the Gray pointer's flight to its first synchronizer
-stage (117 ps at SS) adds to the figure at the phases just past the worst
-one (see [runs/review.rst](runs/review.rst)). The SRAM timing views are
-typical only, so paths through the macros are estimates.
+What stays open: the cell count is 24% over the plan's 48,000 (48 pending
+entries and the owed-response storage), and a home agent or link layer that
+holds its response ready while it waits for the other port must meet the
+conditions that [doc/interface.rst](doc/interface.rst) gives. The SRAM timing
+views are typical only, so paths through the macros, power and IR drop are
+estimates.
 
 ## Building
 
 The tools that the project needs are the sign-off command `signoff`, the
 synthesis, place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with its ASAP7
-platform, Verilator, Yosys and OpenROAD.
+platform, Verilator, Yosys with SymbiYosys (for the mutant proof in
+`tb/formal`), OpenROAD and KLayout's Python module; `make model` also needs
+rumur.
 
 | Command | What it does |
 |---|---|
@@ -72,5 +79,6 @@ platform, Verilator, Yosys and OpenROAD.
 | `make handoff` | the views for chip integration (GDS, DEF, LEF, Liberty, netlists, SPEF, SDC and the technology report) in `build/handoff/`; see [doc/integration.rst](doc/integration.rst) |
 | `make model` | the Murphi models of the protocol and the pipeline (needs rumur) |
 | `make bench-four-state` | every bench run in the four-state simulator |
+| `make bench-force` | the bench runs that force a register file read or a counter inside the design |
 
 `build/` holds every output; it may be a link to a cache folder.
