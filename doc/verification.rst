@@ -352,6 +352,18 @@ other nine runs pass, and in ``test=reset_core`` one command was sent within the
 seven-cycle window. ``make bench-force`` passes both of its runs at
 ``594f72b``.
 
+The whole sign-off of ``8238902`` (run ``signoff-3``) failed its gate-level
+runs of ``test=reset_core`` from every start, and the mutant runs' reference
+simulation of the same test, on the watchdog. In
+``r5_core_reset_with_three_commands_waiting`` the random traffic before the
+case had left a line held after its RETRY, and the bench waited for its whole
+home-agent queue to drain while the case kept the DRAM port blocked, so the
+held line was never released. The case now waits only for its three READs to
+leave the queue. A first fix that bounded the wait for the whole queue let the
+earlier commands complete before the reset in one simulator, and then failed
+the case's check that a completion arrives during the reset, so it was
+replaced.
+
 Runs with a bench-side force
 ----------------------------
 

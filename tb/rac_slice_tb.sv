@@ -2861,10 +2861,19 @@ module rac_slice_tb;
     for (int k = 0; k < 3; k++)
       hits.push_back(bt.ha(OP_READ, lines[k]));
 
-    // A line held after its RETRY waits for answers that the blocked DRAM port
-    // withholds, so the queue may never drain before the reset drops it.
-    for (int waited = 0; waited < 300 && bt.ha_fifo.size() != 0; waited++)
+    // A line of the random traffic held after its RETRY waits for answers that
+    // the blocked DRAM port withholds, so only the three READs are waited for.
+    for (int waited = 0; waited < 300; waited++) begin
+      bit queued;
+      queued = 0;
+      foreach (bt.ha_fifo[i])
+        foreach (hits[k])
+          if (bt.ha_fifo[i] == hits[k])
+            queued = 1;
+      if (!queued)
+        break;
       @(posedge clk);
+    end
     wait_clk(30);
     if (dc_cmd_valid !== 1'b1)
       fail("r5: no command waiting at the DRAM port before the reset");
