@@ -1,27 +1,32 @@
 Integration
 ===========
 
-``rac_slice`` is one flat hardened block on ASAP7, 235.872 um wide and
-306.72 um tall, with 12 SRAM macros and about 53,000 standard cells. It is
+``rac_slice`` is one flat hardened block on ASAP7, 238.464 um wide and
+308.88 um tall, with 12 SRAM macros and 59,313 cells after synthesis. It is
 timed at 800 MHz on ``clk`` and ``dfi_clk`` and 100 MHz on ``pclk``, and it
-was signed off as a single level (run ``review2``). What is seen at its ports
-and registers is given in :doc:`interface`, and its plan in
-:doc:`specification`. This page gives what the chip level needs to place,
+is checked as a single level. It is not yet signed off (see Open points). What
+is seen at its ports and registers is given in :doc:`interface`, and its plan
+in :doc:`specification`. This page gives what the chip level needs to place,
 connect, clock, power and test the block.
 
-The figures on this page come from run ``handoff1`` (commit ``425db4d``,
-recorded in :doc:`../runs/handoff`) unless another run is named. That run
-rebuilt the layout from the flow inputs of the signed-off database and gave
-the same layout figures. Every figure here is to be refreshed by the release
-run.
+The figures on this page come from run ``signoff-3`` (commit ``8238902``,
+recorded in :doc:`../runs/release`) unless another run is named. That run was
+the whole sign-off on a clean checkout, and the views were built from its
+routed database. Run ``release-1.0`` (commit ``e0b18bc``) ran the flow again
+from synthesis. Its synthesized netlist, routed DEF and final netlist are
+identical to those of ``signoff-3``, and its GDS differs only in the time
+stamps, so the outline, pins, supply straps and cell count are those of both
+runs. Its sign-off was terminated before it had finished, and no other figure
+on this page was reproduced by it.
 
 Outline and pins
 ----------------
 
-The die is a rectangle with its origin at (0, 0). Signal pins lie on the die
-edge, on M4 on the west and east edges and on M5 on the north and south edges.
-Port budgets are input and output delays that count from the mean clock
-arrival at the block's registers, and the same budgets are held in both modes.
+The die is a rectangle with its origin at (0, 0). The 606 signal pins lie on
+the die edge, on M4 on the west and east edges and on M5 on the north and
+south edges. Port budgets are input and output delays that count from the mean
+clock arrival at the block's registers, and the same budgets are held in both
+modes.
 
 .. list-table::
    :header-rows: 1
@@ -36,35 +41,35 @@ arrival at the block's registers, and the same budgets are held in both modes.
    * - ``ha_req_*``, ``ha_rsp_*`` (home agent)
      - west
      - M4
-     - y 0.8 to 305.9
+     - y 0.8 to 308.1
      - 98, 98
      - ``clk``
      - 500 ps
    * - ``ll_prb_*``, ``ll_rsp_*`` (link layer)
      - east
      - M4
-     - y 0.8 to 305.9
+     - y 0.8 to 308.1
      - 98, 98
      - ``clk``
      - 680 ps
    * - ``dc_cmd_*``, ``dc_cpl_*`` (DRAM controller)
      - south
      - M5
-     - x 57.8 to 177.7
+     - x 59.1 to 179.0
      - 34, 74
      - ``dfi_clk``
      - 560 ps
    * - ``dfi_clk``, ``dfi_rst_n``, ``scan_in[6]``, ``scan_out[6]``
      - south
      - M5
-     - x 89.0 to 129.4
+     - x 61.3 to 150.2
      - 3, 1
      -
      -
    * - ``apb_*`` (APB)
      - north
      - M5
-     - x 0.8 to 85.9
+     - x 0.8 to 117.1
      - 47, 35
      - ``pclk``
      - 5 ns
@@ -72,7 +77,7 @@ arrival at the block's registers, and the same budgets are held in both modes.
        other ``scan_in`` and ``scan_out``
      - north
      - M5
-     - x 85.3 to 202.3
+     - x 69.9 to 200.5
      - 13, 7
      -
      -
@@ -89,9 +94,9 @@ the supply straps, each 2 um wide, one strap of each rail every 12.5 um, so
 across the core, the first VSS strap at y = 3.16 um and the first VDD strap at
 y = 9.41 um. M9 straps run south to north from y = 2.151 um, the first VSS
 strap at x = 3.16 um and the first VDD strap at x = 9.41 um. The M9 straps are
-the ``VDD`` and ``VSS`` pins (``USE POWER`` and ``USE GROUND``), 18 of VDD and
-19 of VSS. Chip-level routes over the block must keep to the free M8 and M9
-tracks between the straps.
+the ``VDD`` and ``VSS`` pins (``USE POWER`` and ``USE GROUND``), 19 of each.
+Chip-level routes over the block must keep to the free M8 and M9 tracks
+between the straps.
 
 Clocks
 ------
@@ -108,32 +113,66 @@ Clocks
    * - ``clk``
      - 1.25 ns
      - logic region and channel tops, trunks on M5 to M7
-     - 231.8 to 276.4
-     - 173.5 to 205.8
-     - 140.6 to 166.4
+     - 196.0 to 242.4
+     - 149.5 to 185.6
+     - 123.8 to 160.2
    * - ``dfi_clk``
      - 1.25 ns
      - local, south strip
-     - 80.8 to 98.0
-     - 59.8 to 70.8
-     - 47.4 to 55.2
+     - 57.9 to 73.5
+     - 44.4 to 54.9
+     - 36.9 to 44.9
    * - ``pclk``
      - 10 ns
      - local, APB area
-     - 64.0 to 77.9
-     - 47.3 to 56.3
-     - 37.7 to 45.2
+     - 90.2 to 101.0
+     - 68.7 to 76.6
+     - 56.6 to 64.1
 
 Insertion delays are the timing models' shortest and longest clock tree paths
 from the pin to a register, for a rising edge with an ideal transition at the
-pin (the models give them against the transition). The SS model carries the
-5% on-chip variation. Sign-off measured a mean arrival of ``clk`` at the
-registers of 272 ps in run ``handoff1`` (``clock_latency_ns``), against the
-specification's cap of 350 ps, with 31 ps of skew.
+pin (the models give them against the transition). These paths carry no
+derate. Static timing of the views of run ``signoff-3`` with the SS
+constraints, without their ``set_driving_cell`` lines, gives 186.2 to 266.3 ps
+for ``clk``, 55.0 to 80.7 ps for ``dfi_clk`` and 85.7 to 110.9 ps for
+``pclk``, which is about the model's range with the early derate of 0.95 and
+the aged late derate (1.1025 on cells, 1.05 on nets) applied.
+
+The port budgets count from the mean clock arrival at the registers, which
+sign-off reports for each clock and corner (``clock_arrival_clk_func_SS_ns``
+and the like). It is taken midway between the early and late arrival of each
+rising-edge register clock pin and averaged over the pins, with the port's
+driving cell (``BUFx2``) at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 240.8
+     - 179.9
+     - 149.8
+   * - ``dfi_clk``
+     - 84.3
+     - 62.3
+     - 51.0
+   * - ``pclk``
+     - 108.6
+     - 80.7
+     - 66.9
+
+The specification's cap of 350 ps binds the latest ``clk`` sink, which the
+insertion-delay check (``checks/insertion_delay.py``) puts at 286.3 ps at SS
+with aging, and 264.5 ps on average over its 13,060 sinks. Sign-off measured
+37.4 ps of clock skew (``clock_skew_ns``), and the 2,014 ``clk`` port registers
+lie within 10.6 ps of the mean arrival at SS.
 
 The home agent and the link layer share ``clk`` with the slice without
 synchronizers. The chip-level tree must therefore deliver ``clk`` to the
-slice's pin early by the slice's insertion delay, so that the slice's
+slice's pin early by the slice's mean clock arrival, so that the slice's
 registers are clocked with the home agent's and the link layer's. Skew left
 between them comes out of the 500 ps and 680 ps budgets. ``dfi_clk`` and
 ``pclk`` are asynchronous to ``clk`` and have their own short trees inside the
@@ -234,7 +273,9 @@ Full scan uses eight chains, stitched by location. In shift mode the tester
 drives all three clock pins at 100 MHz with ``scan_en`` and ``test_mode``
 high, and holds the three resets high. In functional operation ``scan_en`` and
 ``test_mode`` must be tied low. The scan flops have only an inverting output,
-so each flop inverts the data that it passes on.
+and some links of a chain pass through inverters as well. The table gives the
+inversions from ``scan_in`` to ``scan_out``. Their number is odd on chains 2, 5
+and 7, whose data therefore leaves inverted.
 
 .. list-table::
    :header-rows: 1
@@ -242,21 +283,25 @@ so each flop inverts the data that it passes on.
    * - Chain
      - Clock
      - Flops
+     - Inversions
      - Ports
    * - 0 to 5
      - ``clk``
-     - 1,955, 1,956, 1,956, 1,955, 1,956, 1,956
+     - 2,172, 2,172, 2,173, 2,172, 2,172, 2,173
+     - 2,462, 2,364, 2,473, 3,008, 2,620, 2,601
      - ``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[5]``, north
    * - 6
      - ``dfi_clk``
      - 162
+     - 174
      - ``scan_in[6]``, ``scan_out[6]``, south
    * - 7
      - ``pclk``
      - 107
+     - 117
      - ``scan_in[7]``, ``scan_out[7]``, north
 
-The longest chain takes 1,956 shift cycles, 19.6 us at 100 MHz.
+The longest chain takes 2,173 shift cycles, 21.7 us at 100 MHz.
 
 Power
 -----
@@ -276,20 +321,21 @@ at the supply, so the chip grid's own drop down to them adds to it.
      - Budget
      - Run
    * - ``VDD``
-     - 1.33% (9.3 mV)
+     - 1.50% (10.5 mV)
      - 2%
-     - ``handoff1``
+     - ``signoff-3``
    * - ``VSS``
-     - 1.42% (9.9 mV)
+     - 1.49% (10.4 mV)
      - 2%
-     - ``handoff1``
+     - ``signoff-3``
 
 The drop was computed at the workload's power at the typical corner
-(76.5 mW), with 4 mW added for each 2048x39 SRAM and 1 mW for each other
-macro, so it is an estimate. In a hierarchy the drops of the levels add, so
-the 2% budget is shared between the chip grid down to the feed points and the
-block. The block leaves 0.58% of the supply on VSS and 0.67% on VDD to the
-levels above it.
+(76.9 mW), with 4 mW added for each 2048x39 SRAM and 1 mW for each other
+macro, so it is an estimate. The specification gives the whole 2% to the
+block, because the slice is a single level. In a chip hierarchy
+the drops of the levels add, so the chip grid's drop down to the feed points
+must fit in the 0.50% of the supply that the block leaves on VDD and the 0.51%
+that it leaves on VSS.
 
 Views
 -----
@@ -306,41 +352,42 @@ make variable (``HANDOFF_ODB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and
 
    * - File
      - Contents
-     - Size in ``handoff1``
+     - Size in ``signoff-3``
    * - ``rac_slice.gds``
      - layout merged with the kit's cells
-     - 108.6 MB
+     - 116.8 MB
    * - ``rac_slice.def``
      - routed layout
-     - 100.7 MB
+     - 108.2 MB
    * - ``rac_slice.lef``
      - abstract: outline, pins, M9 supply pins, obstructions
      - 0.1 MB
    * - ``rac_slice.v``, ``rac_slice_physical.v``
      - netlist without and with fill, decap and tap cells
-     - 9.6 MB, 16.4 MB
+     - 10.6 MB, 17.7 MB
    * - ``lib/rac_slice_{SS,TT,FF}.lib``
      - timing models of mode ``func``, one session a corner
      - 1.3 MB each
    * - ``spef/rac_slice_{SS,TT,FF}.spef``
      - parasitics at each corner
-     - 117.4 MB each
+     - 127.7 MB each
    * - ``sdc/rac_slice_{func,shift}_{SS,TT,FF}.sdc``
      - constraints of each mode as sign-off reads them, port budgets included
-     - 0.27 MB each
+     - 0.26 to 0.27 MB each
    * - ``tech_report.txt``
      - every clock net above the final buffer level with its wiring per
        layer, and every generated limit against the kit's
      - 1.1 MB
 
 The parasitics are extracted by OpenRCX with the kit's rules, as sign-off
-extracts them, and their total capacitance equals sign-off's (90.62 pF over
-79,750 nets). The kit has one set of rules, so the three files hold the same
+extracts them, and their total capacitance equals sign-off's (94.55 pF over
+87,696 nets). The kit has one set of rules, so the three files hold the same
 values. The timing models are written from the committed constraints without
 their ``set_driving_cell`` lines, with the variables that sign-off sets for
-the corner. The SS model therefore includes the 5% on-chip variation and the
-aging derate on data cells, and the FF model has the fast corner's
-clock-to-output times. The chip level adds its own drivers.
+the corner. The SS model is therefore written with the 5% on-chip variation
+and the aging derate on every cell, clock cells included, and the FF model has
+the fast corner's clock-to-output times. Their clock tree paths carry no
+derate, however (see Clocks). The chip level adds its own drivers.
 
 The SRAM and register-file views are typical only, and every corner times
 them with a 10% derate, so paths through the macros inside the block, the
@@ -351,10 +398,19 @@ chip level.
 Open points
 -----------
 
-- The views of run ``handoff1`` come from a rebuild of the signed-off flow
-  inputs. A whole ``make signoff`` was not run on that build. Only slack,
-  clocks, power and drop were judged on it.
+- No whole sign-off has passed on this layout. Run ``signoff-3`` failed only
+  in the gate-level and mutant runs of the testbench, which stalled in the
+  bench's own home agent (:doc:`../runs/release`). The bench was changed for
+  this in ``54788de``, and no whole run has confirmed the change yet. Run
+  ``release-1.0`` was terminated during its sign-off (make status 143). Its
+  power, drop, clock, constraint and routing-rule checks ended in errors, and
+  its gate-level, mutant, RTL equivalence and DRC checks gave no result. It
+  wrote no report, and its own checks and the views were not run.
 - The timing models cover mode ``func`` only. Shift timing at the scan ports
   is given by the ``shift`` constraints alone.
 - The timing model writer leaves out path exceptions with ``-through`` or
   ``-to``, so the models can be tighter than the block.
+- The models' clock tree paths carry no derate, so a chip-level check that
+  takes the block's clock insertion from the SS model sees the latest ``clk``
+  register 24 ps early and the earliest 10 ps late. Why the writer leaves the
+  derates out was not traced.
