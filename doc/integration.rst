@@ -4,20 +4,18 @@ Integration
 ``rac_slice`` is one flat hardened block on ASAP7, 238.464 um wide and
 308.88 um tall, with 12 SRAM macros and 59,313 cells after synthesis. It is
 timed at 800 MHz on ``clk`` and ``dfi_clk`` and 100 MHz on ``pclk``, and it
-is checked as a single level. It is not yet signed off (see Open points). What
+is checked as a single level. It is signed off in release 1.0. What
 is seen at its ports and registers is given in :doc:`interface`, and its plan
 in :doc:`specification`. This page gives what the chip level needs to place,
 connect, clock, power and test the block.
 
-The figures on this page come from run ``signoff-3`` (commit ``8238902``,
-recorded in :doc:`../runs/release`) unless another run is named. That run was
-the whole sign-off on a clean checkout, and the views were built from its
-routed database. Run ``release-1.0`` (commit ``e0b18bc``) ran the flow again
-from synthesis. Its synthesized netlist, routed DEF and final netlist are
-identical to those of ``signoff-3``, and its GDS differs only in the time
-stamps, so the outline, pins, supply straps and cell count are those of both
-runs. Its sign-off was terminated before it had finished, and no other figure
-on this page was reproduced by it.
+The figures on this page come from run ``release-1.0`` (``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``333a24f``, recorded in
+:doc:`../runs/release`), which gave SIGNOFF PASS, and whose views were built
+from its routed database, unless another run is named. Run ``signoff-3``
+(commit ``8238902``) built the same layout: its synthesized netlist, routed DEF
+and final netlist are identical, and every figure that both runs report is the
+same.
 
 Outline and pins
 ----------------
@@ -132,7 +130,7 @@ Clocks
 Insertion delays are the timing models' shortest and longest clock tree paths
 from the pin to a register, for a rising edge with an ideal transition at the
 pin (the models give them against the transition). These paths carry no
-derate. Static timing of the views of run ``signoff-3`` with the SS
+derate. Static timing of the views of run ``release-1.0`` with the SS
 constraints, without their ``set_driving_cell`` lines, gives 186.2 to 266.3 ps
 for ``clk``, 55.0 to 80.7 ps for ``dfi_clk`` and 85.7 to 110.9 ps for
 ``pclk``, which is about the model's range with the early derate of 0.95 and
@@ -323,11 +321,11 @@ at the supply, so the chip grid's own drop down to them adds to it.
    * - ``VDD``
      - 1.50% (10.5 mV)
      - 2%
-     - ``signoff-3``
+     - ``release-1.0``
    * - ``VSS``
      - 1.49% (10.4 mV)
      - 2%
-     - ``signoff-3``
+     - ``release-1.0``
 
 The drop was computed at the workload's power at the typical corner
 (76.9 mW), with 4 mW added for each 2048x39 SRAM and 1 mW for each other
@@ -352,7 +350,7 @@ make variable (``HANDOFF_ODB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and
 
    * - File
      - Contents
-     - Size in ``signoff-3``
+     - Size in ``release-1.0``
    * - ``rac_slice.gds``
      - layout merged with the kit's cells
      - 116.8 MB
@@ -379,6 +377,11 @@ make variable (``HANDOFF_ODB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and
        layer, and every generated limit against the kit's
      - 1.1 MB
 
+The technology report of run ``release-1.0`` is kept in the repository as
+``doc/technology_report.txt``, as ``checks/clock_layers.py`` wrote it. Every
+clock net above the final buffer level is on M5 to M7 outside pin access, and
+every one of the 8,277 generated limits is no looser than the kit's.
+
 The parasitics are extracted by OpenRCX with the kit's rules, as sign-off
 extracts them, and their total capacitance equals sign-off's (94.55 pF over
 87,696 nets). The kit has one set of rules, so the three files hold the same
@@ -398,14 +401,6 @@ chip level.
 Open points
 -----------
 
-- No whole sign-off has passed on this layout. Run ``signoff-3`` failed only
-  in the gate-level and mutant runs of the testbench, which stalled in the
-  bench's own home agent (:doc:`../runs/release`). The bench was changed for
-  this in ``54788de``, and no whole run has confirmed the change yet. Run
-  ``release-1.0`` was terminated during its sign-off (make status 143). Its
-  power, drop, clock, constraint and routing-rule checks ended in errors, and
-  its gate-level, mutant, RTL equivalence and DRC checks gave no result. It
-  wrote no report, and its own checks and the views were not run.
 - The timing models cover mode ``func`` only. Shift timing at the scan ports
   is given by the ``shift`` constraints alone.
 - The timing model writer leaves out path exceptions with ``-through`` or

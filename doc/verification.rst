@@ -401,9 +401,10 @@ also hold the model's own output.
 Results
 -------
 
-The figures below come from the whole sign-off run ``review2`` on commit
-``3a1ccb8`` (``runs/review.rst``) and from the four-state runs of the same
-commit.
+The figures below come from the whole sign-off run ``release-1.0`` on commit
+``333a24f`` (``runs/release.rst``), which reproduced the recorded figures of
+run ``signoff-3``, and from the four-state, force and model runs of the same
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -411,27 +412,30 @@ commit.
    * - Item
      - Result
    * - bench, RTL, twelve runs
-     - pass, 10.5 s of simulation together
+     - pass, 17 of 17 items
    * - bench in the four-state simulator
      - 12 of 12 pass (``make bench-four-state``)
+   * - bench runs with a force (``make bench-force``)
+     - 2 of 2 pass
    * - gate-level runs, synthesized and final netlists
      - 24 of 24 pass, from three random starts and from all ones
    * - ``retired_per_kcycle``
-     - 632 (goal at least 600)
+     - 624 (goal at least 600)
    * - ``hit_command_cycles``
-     - 8.00 (goal at most 8), at phases of 0 and 1,250 ps for hits that lost
-       the lookup stage once; idle hits take 6.04 to 7.00 cycles
+     - 7.26 (goal at most 8), every covered hit with the pointer's flight and
+       the first stage's setup in the simulation
    * - coverage
-     - pass, 99.6% of lines and 96.7% of branches
+     - pass, 99.2% of lines and 96.8% of branches
    * - mutants
-     - 28 of 30 caught, 15 of 20 in control logic
+     - 27 of 30 caught, 16 of 20 in control logic
    * - equivalence, synthesized and placed netlists against the RTL
      - proved by the equivalence checker (registers free, scan_en held at 0)
    * - reference model self-test
      - pass (``model/rac_ref.py --selftest``)
    * - protocol models
-     - pass, and both fail on the order property with the line refusal
-       switched off (:doc:`models`)
+     - pass, and the runs without the line refusal, without owed responses and
+       without the hold conditions of counterexamples 16 and 17 stop on their
+       errors (:doc:`models`)
 
 Error, force and reset cases
 ----------------------------
@@ -661,14 +665,14 @@ command write pointer as soon as the core side closes, and the four-state run
 of ``test=reset_core`` then fails that assertion at six core resets.
 
 After that change the four-state run of ``test=reset_core`` (seed 1) still
-fails on a command with known data that the core wrote before ``rst_n`` fell
+failed on a command with known data that the core wrote before ``rst_n`` fell
 and the DRAM controller took 5.3 ns after it, inside the seven ``dfi_clk``
-cycles that the interface allows. The bench reports commands from four ``clk``
-cycles after ``rst_n`` falls, so the run fails on that window alone. Verilator
-runs of ``test=reset_core`` at ``dfi_clk`` phase 0 with seeds 4 to 6 fail the
-same way (5.0 ns after ``rst_n`` fell), and fail alike on the RTL before the
-change. Seed 5 also reports a MISS that names an entry still waiting for
-another fill, on both RTLs, which has not been explained.
+cycles that the interface allows, because the bench then reported commands
+from four ``clk`` cycles after ``rst_n`` fell. The bench now checks the
+interface's window (``CORE_RESET_COMMAND_CYCLES``), and the run passes. Seed 5
+of a Verilator sweep at phase 0 once reported a MISS that names an entry still
+waiting for another fill, before the fix of the bench's random generator
+(``f38bb86``); the sweep was not repeated after it.
 
 The scoreboard follows a victim choice while frames are being freed only at
 its two extremes, every recently freed frame still reserved or none. A miss
@@ -683,7 +687,10 @@ simulator runs them. Adding a process can change it (``test=random +seed=1``
 went from 8,500 to 8,563 answers when the held-ready monitor was added), and
 the two simulators give different traffic for one seed.
 
-The bench measures hit latency from its own clock edges. The flight time of
-the write pointer to the first ``dfi_clk`` synchronizer stage is part of the
-figure only where the RTL delays that pointer in simulation, which the RTL at
-``81b8565`` does not.
+The bench measures hit latency from its own clock edges. The RTL delays the
+command crossing's write pointer into its first ``dfi_clk`` stage by 331 ps in
+simulation (the 250 ps bound of the constraints, 40 ps of uncertainty and
+41 ps of setup), so the figure includes the pointer's flight. The age-turn case
+allows 14 cycles where the interface now gives 11, so it would not catch a
+turn that came up to three cycles late. Only ``test=collisions`` fills the pool
+of owed probe answers, with at most six of its eight records in use.

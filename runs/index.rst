@@ -224,12 +224,12 @@ this page.
      - 11,934
      - :doc:`release`
    * - release-1.0
-     - ``e0b18bc``, clean checkout
-     - @STAGE@
-     - @SETUPI@
+     - ``333a24f``, clean checkout
+     - whole sign-off with the release bars, SIGNOFF PASS; own checks and view check pass
+     - +56.5
      - 0
-     - @HOLDI@
+     - +8.3
      - 5 edges, one track each
      - 0
-     - @AREAI@
+     - 11,934
      - :doc:`release`

@@ -23,9 +23,22 @@ queue (``54788de``) and still requires a command waiting at the DRAM port
 before the reset. The run wrote ``runs/signoff.csv``, and its own checks all
 passed (``runs/excerpts/signoff_signoff-3.txt``).
 
+A first release run on ``e0b18bc``, with that fix as a 300-cycle bound on the
+wait for the whole queue, was stopped after sixteen checks had passed, because
+a CI run of the same commit failed the mutant runs' reference simulation in
+the same case: the bounded wait let the earlier commands complete before the
+reset, and the case's check that a completion arrives during the reset failed.
+The case now waits only for its own three READs (``10c13d5``), and
+``signoff run signoff/rac_slice.toml --only lock,design,bench,mutants,gatesim``
+then passed (gate-level 24 of 24, mutants 27 of 30 and 16 of 20 in control).
+
 Run ``release-1.0`` was ``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of ``e0b18bc``, which holds that record, with a new build folder, so
-the flow ran again from synthesis. @RELEASE@
+checkout of ``333a24f``, which holds the record of ``signoff-3``, with a new
+build folder, so the flow ran again from synthesis. It gave SIGNOFF PASS with 29 checks
+passed and the record check within its bounds, and every own check and the
+check of the hand-off views passed after it (``runs/excerpts/signoff_release-1.0.txt``).
+Its synthesized netlist, DEF and final netlist are byte for byte those of
+``signoff-3``.
 
 .. list-table::
    :header-rows: 1
@@ -37,43 +50,43 @@ the flow ran again from synthesis. @RELEASE@
    * - setup, func SS (ps)
      - +33.1
      - +56.5
-     - @SETUP@
+     - +56.5
    * - hold, SS / FF (ps)
      - +28.9 / +8.4
      - +26.6 / +8.3
-     - @HOLD@
+     - +26.6 / +8.3
    * - mean ``clk`` arrival at SS (ps)
      - 272
      - 241
-     - @ARRIVAL@
+     - 241
    * - insertion delay, worst sink, own check (ps)
      - 246.2 (read low, see ``aging``)
      - 286.3
-     - @INSERTION@
+     - 286.3
    * - static IR drop, worst rail
      - 1.42%
      - 1.50%
-     - @IR@
+     - 1.50%
    * - synthesized cells
      - 53,290
      - 59,313
-     - @CELLS@
+     - 59,313
    * - die area (um2)
      - 72,347
      - 73,657
-     - @DIE@
+     - 73,657
    * - ``retired_per_kcycle``
      - 632
      - 624
-     - @RETIRED@
+     - 624
    * - ``hit_command_cycles``
      - 8.00 (no flight time)
      - 7.26 (flight and setup included)
-     - @HIT@
+     - 7.26
    * - power, workload at TT (mW)
      - 76.45
      - 76.89
-     - @POWER@
+     - 76.89
 
 Not run in either: ``make model`` (run on ``c4239e1``, all pass, see
 :doc:`../doc/models`) and the CI of the release commit, which ran separately.

@@ -15,10 +15,10 @@ The block is one flat level on ASAP7 at 800 MHz, with 12 SRAM macros and about
 ## Status
 
 This is release 1.0 of the slice. Run `release-1.0` (`make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit `e0b18bc`) gave
-**@VERDICT@**, and every own check and the check of the hand-off views passed
-after it. Its figures agree with run `signoff-3`, which recorded them in
-`runs/signoff.csv`, and an excerpt is in
+SIGNOFF_FLAGS=--release` on a clean checkout of commit `333a24f`) gave
+**SIGNOFF PASS** with 29 checks under the release bars, and every own check and
+the check of the hand-off views passed after it. Its figures equal those of run
+`signoff-3`, which recorded them in `runs/signoff.csv`, and an excerpt is in
 [runs/excerpts/signoff_release-1.0.txt](runs/excerpts/signoff_release-1.0.txt).
 Since the second sign-off the RTL was changed so that a hit never loses the
 lookup stage or the command crossing (the hit bound now has margin with the
@@ -30,29 +30,33 @@ cells as well as data cells, the clock tree is built of SLVT buffers, and the
 flow ends with a post-route ECO stage, which had nothing to repair. The runs
 and their records are in [runs/](runs/index.rst), the verification results in
 [doc/verification.rst](doc/verification.rst), and the notes for chip
-integration in [doc/integration.rst](doc/integration.rst).
+integration in [doc/integration.rst](doc/integration.rst). The technology
+report of the release run, with every clock trunk's wiring per layer and every
+generated limit against the kit's, is
+[doc/technology_report.txt](doc/technology_report.txt), written by
+`checks/clock_layers.py`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, func, SS with OCV and aging on clock and data cells | >= 0 | +56.5 ps | signoff-3 |
-| Setup, func, FF / shift, SS | >= 0 | +193.6 ps / +136.4 ps | signoff-3 |
-| Hold, slow and fast corners | >= 0 | +26.6 ps (SS, aged capture clock), +8.3 ps (FF) | signoff-3 |
-| Core clock insertion delay, worst sink at SS with OCV and aging | <= 350 ps (target 300) | 286.3 ps worst, 264.5 ps register mean (own check); 240.8 ps mean arrival (sign-off method) | signoff-3 |
-| Clock skew / port-register skew | | 37.4 ps / 10.6 ps | signoff-3 |
-| Clock slew | <= 60 ps | 31.0 ps | signoff-3 |
-| Data transition | <= 100 ps | met | signoff-3 |
-| Clock nets above the final buffer level on M5 to M7 | all | all 417, 63.6 um of pin access below M5 | signoff-3, own check |
-| SLVT share of logic cells | <= 25% | 7.4%, 6,397 of 86,837 (flops LVT, clock trees SLVT) | signoff-3, own check |
-| Static IR drop | <= 2% per rail | 1.50% (worst rail) | signoff-3 |
-| DRC, LVS, routing | clean | 0 violations, LVS pass | signoff-3 |
-| Scan flush, 8 chains | pass | pass | signoff-3, own check |
-| Retired requests per kcycle | >= 600 | 624 | signoff-3, bench workload |
-| Hit to DRAM command, every covered hit, pointer flight and setup included | <= 8 cycles | 7.26 | signoff-3, bench latency |
-| Mutants caught | 85% of 30, 70% of 20 in control | @MUTANTS@ | release-1.0 |
-| Gate-level runs | all pass | @GATESIM@ | release-1.0 |
-| Cells (synthesis) | about 48,000 | 59,313 | signoff-3 |
-| Outline | 70,000 to 74,500 um2, 52%, 1.3:1 | 73,657 um2, 51.95%, 1.301 | signoff-3, own check |
-| Power (workload, TT) | | 76.9 mW | signoff-3 |
+| Setup, func, SS with OCV and aging on clock and data cells | >= 0 | +56.5 ps | release-1.0 |
+| Setup, func, FF / shift, SS | >= 0 | +193.6 ps / +136.4 ps | release-1.0 |
+| Hold, slow and fast corners | >= 0 | +26.6 ps (SS, aged capture clock), +8.3 ps (FF) | release-1.0 |
+| Core clock insertion delay, worst sink at SS with OCV and aging | <= 350 ps (target 300) | 286.3 ps worst, 264.5 ps register mean (own check); 240.8 ps mean arrival (sign-off method) | release-1.0 |
+| Clock skew / port-register skew | | 37.4 ps / 10.6 ps | release-1.0 |
+| Clock slew | <= 60 ps | 31.0 ps | release-1.0 |
+| Data transition | <= 100 ps | met | release-1.0 |
+| Clock nets above the final buffer level on M5 to M7 | all | all 417, 63.6 um of pin access below M5 | release-1.0, own check |
+| SLVT share of logic cells | <= 25% | 7.4%, 6,397 of 86,837 (flops LVT, clock trees SLVT) | release-1.0, own check |
+| Static IR drop | <= 2% per rail | 1.50% (worst rail) | release-1.0 |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | release-1.0 |
+| Scan flush, 8 chains | pass | pass | release-1.0, own check |
+| Retired requests per kcycle | >= 600 | 624 | release-1.0, bench workload |
+| Hit to DRAM command, every covered hit, pointer flight and setup included | <= 8 cycles | 7.26 | release-1.0, bench latency |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | release-1.0 |
+| Gate-level runs | all pass | 24 of 24 | release-1.0 |
+| Cells (synthesis) | about 48,000 | 59,313 | release-1.0 |
+| Outline | 70,000 to 74,500 um2, 52%, 1.3:1 | 73,657 um2, 51.95%, 1.301 | release-1.0, own check |
+| Power (workload, TT) | | 76.9 mW | release-1.0 |
 
 What stays open: the cell count is 24% over the plan's 48,000 (48 pending
 entries and the owed-response storage), and a home agent or link layer that
