@@ -19,7 +19,7 @@ The first timing model was written from the router's own extraction, with the
 kit's rules. Against sign-off's extraction of the same layout it read 9.4% more
 capacitance::
 
-   laypnr    [INFO RCX-0045] Extract 79864 nets, 915600 pieces of metal, 457943 ccs
+   router    [INFO RCX-0045] Extract 79864 nets, 915600 pieces of metal, 457943 ccs
              79,864 D_NET, 99.1756 pF
    openroad  [INFO RCX-0045] Extract 80188 nets, 570505 rsegs, 570505 caps, 974063 ccs
              79,750 D_NET, 90.6184 pF (sign-off's parasitics/SS.spef: 79,750, 90.6184 pF)
