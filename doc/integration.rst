@@ -199,7 +199,8 @@ No port accepts a transfer while the logic behind it is in reset.
        ``dfi_clk`` cycles after ``rst_n`` falls. The core then reloads its copy
        of the configuration from the APB registers. The request ports stay not
        ready until the sweep has ended, the DRAM side reports no command
-       outstanding and the copy has arrived.
+       outstanding and the copy has arrived, and ``ha_req_ready`` also until
+       the copy's enable is set.
    * - ``dfi_rst_n``
      - Both crossings are reset. Commands sent before the reset are taken as
        lost, and every request that waits for one is answered ERROR with
@@ -207,7 +208,8 @@ No port accepts a transfer while the logic behind it is in reset.
        of reset.
    * - ``presetn``
      - The APB registers return to their defaults and a transfer in progress
-       is dropped. Traffic goes on with the core's copy of the configuration.
+       is dropped, and ``CTRL.enable`` reads 0. Traffic goes on with the core's
+       copy of the configuration.
 
 At power-up, all three clocks must run before any reset is released, and each
 reset must be held low for at least two edges of its own clock, which its
@@ -216,11 +218,23 @@ resets are high, because the core needs its sweep, the DRAM side must be out of
 reset, and the configuration reload after a core reset needs ``pclk`` running
 and ``presetn`` high. A configuration write completes only when the core has
 taken it, so a write made while ``rst_n`` is low holds ``apb_pready`` low until
-the core has left reset. Software writes ``CARVE_BASE`` and ``CTRL`` once
-``STATUS.sweep_done`` and ``STATUS.dram_ready`` read 1. The request ports do
-not wait for that write, so the home agent must not send a request until
-software has written the configuration. After ``presetn`` alone, software
-writes the configuration again.
+the core has left reset.
+
+The power-up order is then:
+
+#. Release the three resets with all clocks running.
+#. Wait until ``STATUS.sweep_done`` and ``STATUS.dram_ready`` read 1.
+#. Write ``CARVE_BASE``, and ``INJECT`` if it is used.
+#. Write ``CTRL`` with ``enable`` set (and ``irq_enable`` as wanted).
+
+The link layer may send probes from the first step on, and the home agent may
+offer requests at any time. ``ha_req_ready`` stays low until the write of
+``CTRL`` has reached the core. After ``presetn`` alone the slice goes on with
+its copy, and software writes ``CARVE_BASE`` and ``CTRL`` again so that a later
+core reset reloads them. After ``presetn`` and then ``rst_n`` without that
+write, the home-agent port stays closed until it is made. To move the
+carve-out, software clears the enable, resets the core and writes the new
+``CARVE_BASE`` before setting the enable again.
 
 With ``test_mode`` high each reset bypasses its synchronizer, and the domain is
 in reset at every clock edge at which its pin is low.

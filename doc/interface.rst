@@ -376,7 +376,8 @@ From the lookup stage on, these rules hold:
   FILL leaves.
 - A DIRTY victim's frame is read from DRAM before any WRITE to that frame.
 - Two lookups to one set never overlap, so two misses never choose one frame.
-- A READ or WRITEBACK is answered RETRY, and changes nothing, when fewer than two
+- A READ or WRITEBACK is answered RETRY, and changes nothing, when it was
+  taken while the slice was disabled (see Enable), when fewer than two
   pending entries are free, when it must wait and eight or fewer deferred slots
   are free, or when every way of its set is reserved. One that waited in the
   deferred queue is answered RETRY if no pending entry is free when it is looked
@@ -593,8 +594,9 @@ command is never sent out of reset logic.
        ``dc_cpl_ready`` high for the completions of those it has sent, and
        discards them. The
        counters return to zero, and the core's copy of the configuration is
-       loaded again from the APB registers. The request ports also wait for
-       that copy, which needs ``pclk`` running and ``presetn`` high.
+       loaded again from the APB registers, ``CTRL.enable`` included. The
+       request ports also wait for that copy, which needs ``pclk`` running and
+       ``presetn`` high, and ``ha_req_ready`` then waits for its enable.
    * - ``dfi_rst_n``
      - Both crossings are reset, and each side holds its port idle until both
        are out of reset. From the cycle in which the core sees the DRAM side's
@@ -609,16 +611,19 @@ command is never sent out of reset logic.
        waiting for their FILLs. The request ports stay not ready until the DRAM
        side is out of reset.
    * - ``presetn``
-     - The APB registers return to their defaults and a transfer in progress is
-       dropped. The core keeps its copy of the configuration and its counters,
-       so traffic goes on undisturbed.
+     - The APB registers return to their defaults, ``CTRL.enable`` 0 included,
+       and a transfer in progress is dropped. The core keeps its copy of the
+       configuration and its counters, so traffic goes on undisturbed. A later
+       core reset loads the cleared enable, and the home-agent port then stays
+       closed until software writes ``CTRL`` again.
 
 With ``test_mode`` high each reset bypasses its synchronizer, so the tester
 controls it directly: the domain is in reset at every clock edge at which its
 pin is low.
 
 A request presented in the first cycle after ``rst_n`` rises is held, because
-``ha_req_ready`` is low, and taken once the sweep ends. An APB transfer that
+``ha_req_ready`` is low, and taken once the sweep has ended, the DRAM side is
+ready and the copy of the configuration, with its enable set, has arrived. An APB transfer that
 starts before the APB reset has left its synchronizer waits with
 ``apb_pready`` low.
 
@@ -632,9 +637,11 @@ states (``apb_pready`` low) until the core side answers, at most 16 ``pclk``
 cycles when ``clk`` runs and the core is out of reset. Writes to read-only
 registers are ignored without an error. The whole 12-bit address is decoded.
 Registers held in the APB domain answer without wait states, and bits that the
-table leaves out read zero. Configuration registers
-are written in the APB domain and copied to the core domain. The write completes
-when the copy has arrived.
+table leaves out read zero. The configuration registers (``CTRL``,
+``CARVE_BASE`` and ``INJECT``) are written in the APB domain and copied to the
+core domain, and a write completes when the copy has arrived. A write made
+while the core is in reset therefore completes only after the core has left
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -653,7 +660,7 @@ when the copy has arrived.
      - ``CTRL``
      - RW
      - 0
-     - [0] ``irq_enable``
+     - [0] ``irq_enable``, [1] ``enable``
    * - 0x008
      - ``CARVE_BASE``
      - RW
@@ -736,6 +743,69 @@ configuration registers read their defaults while the core goes on with its
 copy, so software writes the configuration again after an APB reset. After
 ``rst_n`` alone the core takes the configuration again from the APB
 registers before its request ports open, so the two agree.
+
+Enable
+------
+
+The slice takes home-agent requests only while the core's copy of
+``CTRL.enable`` is 1. The bit and its copy reset to 0, so after power-up the
+home-agent port stays closed until software has written ``CARVE_BASE`` and then
+``CTRL`` with ``enable`` set. Probes are taken and answered whatever the enable
+holds, so the link layer always gets its answers.
+
+- While the copy is 0 and no pending entry is in use, ``ha_req_ready`` is low.
+  While an entry is in use, ``ha_req_ready`` follows its usual rules, so that
+  the FILLs of misses in flight can still be taken and a probe that waits for
+  one of them is answered.
+- A READ or WRITEBACK taken in a cycle in which the copy is 0 is answered RETRY
+  at its lookup and changes nothing. It is refused like any other RETRY, so the
+  rules of RETRY and order hold for its line. FILLs and requests with a
+  reserved ``op`` are handled as usual.
+- Requests taken while the copy was 1 go on to their DRAM commands and
+  responses when the enable is cleared. Clearing the enable thus stops new
+  work without dropping any, and ``ha_req_ready`` stays low once the last
+  pending entry has retired.
+- ``ha_req_ready`` comes from a register and follows the copy one cycle late.
+  A READ or WRITEBACK taken in the cycle after the copy falls is answered
+  RETRY, and the port opens one cycle after the copy rises at the earliest.
+- The core loads its copy before the write of ``CTRL`` completes on the APB
+  port. Once that write has completed, the next request is taken with the
+  new value.
+
+With the enable clear, a DRAM command can come only from a request taken while
+it was set, or from a probe that finds a DIRTY line. After a core reset every
+way is INVALID, so until the enable has been set no request or probe reaches
+DRAM. The DRAM address of a frame uses the core's copy of ``CARVE_BASE`` when
+its command is formed. Software therefore writes ``CARVE_BASE`` only while the
+enable is 0 and no line is present, which after power-up and after a core
+reset is the case until the enable is set. A new base with lines present
+would send their later commands to frames of the new carve-out that do not
+hold their data.
+
+.. list-table:: Enable and resets
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - READ offered before software sets the enable
+     - not taken until the copy with the enable set has arrived; no DRAM
+       command before then
+   * - enable cleared with misses waiting for FILLs and requests in the
+       deferred queue
+     - the FILLs are taken and complete; the waiting requests are looked up
+       in their order and complete; new READs and WRITEBACKs are answered
+       RETRY; the port closes when the last entry retires
+   * - probe while disabled
+     - taken and answered as usual
+   * - ``rst_n`` alone with the enable set
+     - the core reloads the enable, and the home-agent port opens after the
+       sweep as after power-up
+   * - ``presetn`` alone, then ``rst_n`` alone
+     - the core reloads the cleared enable and the default ``CARVE_BASE``; the
+       home-agent port stays closed until software writes the configuration
+   * - write of ``CTRL`` while ``rst_n`` is low
+     - ``apb_pready`` stays low until the core has left reset and loaded the
+       copy
 
 Performance
 -----------

@@ -647,6 +647,16 @@ led to the first four (:doc:`models`).
   answers it between accesses with an internal copy that uses the same
   handshake as a configuration write, and the request ports stay closed until
   the copy has arrived.
+- ``CTRL.enable`` is copied with the rest of the configuration, so a write of
+  ``CTRL`` takes the core handshake like one of ``CARVE_BASE``. In the core the
+  copy acts at two points only, both in ``rac_intake``. The register behind
+  ``ha_req_ready`` stays low while the copy is 0 and ``STATUS``'s count of
+  pending entries in use is zero. A request pushed into the home-agent queue
+  while the copy is 0 gets the queue's refusal mark, the same one that a
+  request sent before its line's RETRY was taken gets, and the existing P0
+  logic answers a marked READ or WRITEBACK RETRY and ignores the mark on other
+  ops. The pipeline, the pending table and the response paths are therefore
+  unchanged, and so are their timing paths.
 - The register file's write enable, read enable and write mask are taken as
   active high (mask 1 writes the bit); its Liberty file states no polarity.
 
@@ -672,3 +682,8 @@ A four-state run of ``2ef447e`` with a core reset showed that a reset cleared
 its side's crossing pointers at once, a change of several bits while the other
 side still sampled them, so each side now keeps its pointers until the other
 side is closed.
+
+Release 1.1 adds ``CTRL.enable`` (see :doc:`interface`), because the home agent
+cannot see whether software has written ``CARVE_BASE``. It is an ECO on the
+routed database of release 1.0. ``rtl/`` stays the RTL of release 1.0, and
+``eco/rtl.patch`` holds the change, which the build applies to a copy.
