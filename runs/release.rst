@@ -90,3 +90,29 @@ Its synthesized netlist, DEF and final netlist are byte for byte those of
 
 Not run in either: ``make model`` (run on ``c4239e1``, all pass, see
 :doc:`../doc/models`) and the CI of the release commit, which ran separately.
+
+Database of release 1.0
+-----------------------
+
+The ECO of release 1.1 starts from this database, so its files are identified
+by content. ``make final NUM_CORES=8`` on a clean checkout of ``35b9c47``,
+whose flow inputs are those of ``333a24f``, with an empty build folder, gave
+these files (build ``rebuild-1.0``, 2.5 minutes from synthesis to GDS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256
+   * - ``build/synth/rac_slice.v`` (synthesized netlist)
+     - ``b339fb0828c106c0baad2a5eb235222b59cd4296224deeb8d65a8c45a305a026``
+   * - ``build/flow/results/final.v`` (final netlist)
+     - ``40fea9ee2424c11ab053b5f05637af61b8c25c0312c80c4cd56d8e4394445406``
+   * - ``build/flow/results/final.def``
+     - ``a05bb443e16f38f9051e18b6a8b2700e0c6c95fcc589f9887d7b23d0bc7cedd1``
+   * - ``build/flow/results/final.gds``
+     - ``6905b2bce56974ec045b35c3625620e020d4e16365df96c9c9600faa2a8616b3``
+
+The build folder of run ``release-1.0`` was not kept, so these sums were not
+compared with that run's files. The flow had given byte-identical netlists and
+DEF in ``signoff-3`` and ``release-1.0``.
