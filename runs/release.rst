@@ -95,7 +95,7 @@ Database of release 1.0
 -----------------------
 
 The ECO of release 1.1 starts from this database, so its files are identified
-by content. ``make final NUM_CORES=8`` on a clean checkout of ``35b9c47``,
+by content. ``make final NUM_CORES=8`` in a checkout of ``5cf4269``,
 whose flow inputs are those of ``333a24f``, with an empty build folder, gave
 these files (build ``rebuild-1.0``, 2.5 minutes from synthesis to GDS):
 
