@@ -6,7 +6,8 @@ working concrete cases through it. Each finding below could be shown with a
 failing case. Rows R1 to R9 come from the first check, before the RTL, and rows
 R10 to R15 from a second one, made on the plan after the first sign-off, and
 rows R16 to R27 from a third, made on the changes of the hit bound and the
-response ports. The fix is in the plan and in :doc:`specification` or
+response ports, and rows R28 to R35 from a fourth, made on the ``CTRL.enable``
+change of release 1.1 before its RTL. The fix is in the plan and in :doc:`specification` or
 :doc:`interface`, and the last column names the bench run and case, model or flow run that covers it.
 
 .. list-table::
@@ -309,3 +310,78 @@ response ports. The fix is in the plan and in :doc:`specification` or
      - bench runs ``test=workload`` (``retired_per_kcycle``) and
        ``test=latency`` (``hit_command_cycles``); ``model/rac_ref.py
        --workload``
+   * - R28
+     - After ``presetn`` alone the APB registers read 0 while the core runs on
+       base B. Software writes ``CTRL`` first, and the whole-configuration
+       copy carries base 0 into the running core, so the FILL of a waiting
+       miss writes a frame at DRAM line ``{26'd0, set, way}``. If software
+       writes only ``CTRL``, a later ``rst_n`` reloads base 0 with the enable
+       set.
+     - serious
+     - The core's enable is ``CTRL.enable`` and-ed with a flag that a write of
+       ``CARVE_BASE`` sets and ``presetn`` clears, and the core locks its base
+       from its first enable until its next reset. ``STATUS.enabled`` shows
+       the copy.
+     - bench run ``test=reset_apb``, cases ``apb_reset_then_ctrl_first`` and
+       ``apb_reset_then_core_reset``
+   * - R29
+     - The slice is disabled with no FILL owed. The link layer holds
+       ``ll_rsp_ready`` low until the home agent's READ X is answered, and
+       READ X is not taken, so both wait until software sets the enable.
+     - major
+     - None in the RTL: a port that took requests while disabled would take
+       them before the enable, which the change is there to prevent. The
+       interface says that the hold conditions hold for an enabled slice, and
+       that the wait ends when the enable is set.
+     - bench run ``test=collisions``, case ``link_hold_while_disabled``
+   * - R30
+     - A home agent that keeps one order per line holds FILL A behind READ A2,
+       which the disabled slice answers RETRY every time it is sent again, so
+       the miss never completes and a probe waiting for the FILL is never
+       answered.
+     - serious
+     - FILLs stand outside the RETRY order, and the home agent sends the FILL
+       of each MISS without waiting for later requests to its line. The
+       interface and the integration notes say so.
+     - bench run ``test=collisions``, case ``fill_after_refusal_while_disabled``
+   * - R31
+     - The port was gated on the count of pending entries in use, so a probe
+       after power-up opened it and READs were taken and refused before the
+       enable, and a stream of refused READs could keep the count above zero.
+     - major
+     - The port is gated on an entry waiting for its FILL, from the entries'
+       live state.
+     - bench run ``test=reset_core``, cases ``probe_before_enable`` and
+       ``enable_cleared_in_traffic``
+   * - R32
+     - A READ taken while a write of ``CTRL`` is in flight had no defined
+       outcome, since the copy changes many ``clk`` cycles before the write
+       completes.
+     - minor
+     - Between the start and the completion of the write either value may be
+       seen, and once a request sees the new one every later one does.
+     - bench run ``test=reset_core``, case ``enable_write_race``
+   * - R33
+     - ``presetn`` during a configuration write, or during the reload after a
+       core reset, clears the registers that the core is sampling, so the core
+       can load a mix of old and reset bits.
+     - major
+     - None in release 1.1. The integration notes forbid ``presetn`` in those
+       windows. The same hazard stood for ``CARVE_BASE`` in release 1.0.
+     - not tested, because the outcome depends on metastable sampling
+   * - R34
+     - The plan still said that ``ha_req_ready`` falls only after a lost P0
+       slot, and the hit bound did not exclude a hit taken while disabled.
+       The 16-cycle bound on wait states was not given for configuration
+       writes.
+     - minor
+     - The documents state each case.
+     - bench runs ``test=latency`` and ``test=reset_apb``
+   * - R35
+     - The plan claimed that the timing paths of the pipeline do not change,
+       while the ECO adds loads on routed nets, and named no sign-off for the
+       ECO layout.
+     - minor
+     - The ECO layout is signed off under its own configuration with a
+       ``[frozen]`` table and goals of its own.
+     - the ECO's sign-off run

@@ -228,13 +228,23 @@ The power-up order is then:
 #. Write ``CTRL`` with ``enable`` set (and ``irq_enable`` as wanted).
 
 The link layer may send probes from the first step on, and the home agent may
-offer requests at any time. ``ha_req_ready`` stays low until the write of
-``CTRL`` has reached the core. After ``presetn`` alone the slice goes on with
-its copy, and software writes ``CARVE_BASE`` and ``CTRL`` again so that a later
-core reset reloads them. After ``presetn`` and then ``rst_n`` without that
-write, the home-agent port stays closed until it is made. To move the
-carve-out, software clears the enable, resets the core and writes the new
-``CARVE_BASE`` before setting the enable again.
+offer requests at any time. ``ha_req_ready`` stays low until both writes have
+reached the core. After ``presetn`` alone the slice goes on with its copy, and
+software writes ``CARVE_BASE`` (the base in use) and ``CTRL`` again. New READs
+and WRITEBACKs wait or are answered RETRY between the two writes. After
+``presetn`` and then ``rst_n`` without those writes, the home-agent port stays
+closed until they are made. To move the carve-out, software clears the
+enable, resets the core and writes the new ``CARVE_BASE`` before setting the
+enable again, because the core keeps its base from the first enable until its
+next reset.
+
+``presetn`` must not be asserted while a configuration write waits for the
+core (``apb_pready`` low after the setup phase of a write to ``CTRL``,
+``CARVE_BASE`` or ``INJECT``), nor during the reload that follows a core reset
+(``STATUS`` cannot show its end, so keep ``presetn`` high for 64 ``pclk``
+cycles after ``rst_n`` rises). The core samples the APB registers across the
+clock domains while the request is up, and an APB reset in that window can
+give it a mix of old and reset bits.
 
 With ``test_mode`` high each reset bypasses its synchronizer, and the domain is
 in reset at every clock edge at which its pin is low.
@@ -248,7 +258,9 @@ ready output at any edge.
 
 The home agent must:
 
-- send exactly one FILL for each MISS;
+- send exactly one FILL for each MISS, without waiting for any later READ or
+  WRITEBACK to its line to be accepted, since such requests are answered RETRY
+  for as long as the slice is disabled;
 - once it takes a RETRY for a line, send no further READ or WRITEBACK to that
   line until every READ and WRITEBACK to it that it has sent is answered, and
   then send the refused ones again, unchanged and in the order in which it

@@ -351,7 +351,9 @@ a probe, has room for its response and a free pending entry and deferred slot.
 It also counts while the tag write queue lacks room for its lookup. A queued
 tag write always counts. ``ha_req_ready`` is low in the cycle after a
 home-agent request took the stage while one of them was waiting, and for that
-reason at no other time but the command-queue turn below.
+reason at no other time but the command-queue turn below. It is also low while
+its queue is full, in and after a reset as given in Resets, and while the slice
+is disabled (see Enable).
 
 A probe or replay that has waited and lost the stage in eight cycles in a row
 has an age turn. Home-agent requests then wait, tag writes take the stage only
@@ -460,8 +462,11 @@ these conditions neither held ready can deadlock the slice.
 RETRY and order
 ---------------
 
-Requests to one line take effect in the order in which the home agent first
-sent them, RETRY or not. The slice and the home agent share this duty.
+READs and WRITEBACKs to one line take effect in the order in which the home
+agent first sent them, RETRY or not. The slice and the home agent share this
+duty. A FILL stands outside that order: it completes its MISS, a READ or
+WRITEBACK that the home agent sent after the MISS waits for it, and the home
+agent sends it whether or not later requests to its line were refused.
 
 The slice answers RETRY to a READ or WRITEBACK, besides the cases above, when
 an earlier READ or WRITEBACK to the same line was answered RETRY and the home
@@ -634,7 +639,8 @@ APB3 at 32 bits. Addresses are byte addresses. An access to an address not in
 the table completes with ``apb_pslverr`` high, and reads return zero. Registers
 marked core are held in the core domain, and an access to them inserts wait
 states (``apb_pready`` low) until the core side answers, at most 16 ``pclk``
-cycles when ``clk`` runs and the core is out of reset. Writes to read-only
+cycles when ``clk`` runs and the core is out of reset. The same bound holds
+for a write of a configuration register. Writes to read-only
 registers are ignored without an error. The whole 12-bit address is decoded.
 Registers held in the APB domain answer without wait states, and bits that the
 table leaves out read zero. The configuration registers (``CTRL``,
@@ -660,7 +666,7 @@ reset.
      - ``CTRL``
      - RW
      - 0
-     - [0] ``irq_enable``, [1] ``enable``
+     - [0] ``irq_enable``, [1] ``enable`` (release 1.1)
    * - 0x008
      - ``CARVE_BASE``
      - RW
@@ -675,7 +681,8 @@ reset.
      - ``STATUS``
      - RO, core
      - 0
-     - [0] ``sweep_done``, [1] ``dram_ready``, [13:8] pending entries in use,
+     - [0] ``sweep_done``, [1] ``dram_ready``, [2] ``enabled`` (release 1.1),
+       [13:8] pending entries in use,
        [23:16] deferred-queue slots in use
    * - 0x014
      - ``ERR_STATUS``
@@ -747,40 +754,59 @@ registers before its request ports open, so the two agree.
 Enable
 ------
 
-The slice takes home-agent requests only while the core's copy of
-``CTRL.enable`` is 1. The bit and its copy reset to 0, so after power-up the
-home-agent port stays closed until software has written ``CARVE_BASE`` and then
-``CTRL`` with ``enable`` set. Probes are taken and answered whatever the enable
-holds, so the link layer always gets its answers.
+Release 1.1 adds ``CTRL.enable``. The slice takes home-agent READs and
+WRITEBACKs into the pipeline only while the core's copy of the enable is 1,
+and that copy is 1 only when ``CTRL.enable`` is set and ``CARVE_BASE`` has been
+written since the last APB reset. Both reset to 0, so after power-up the
+home-agent port stays closed until software has written ``CARVE_BASE`` and
+``CTRL`` with ``enable`` set, in either order. ``STATUS.enabled`` shows the
+copy. Probes are taken and answered whatever the copy holds, so the link layer
+always gets its answers.
 
-- While the copy is 0 and no pending entry is in use, ``ha_req_ready`` is low.
-  While an entry is in use, ``ha_req_ready`` follows its usual rules, so that
-  the FILLs of misses in flight can still be taken and a probe that waits for
-  one of them is answered.
-- A READ or WRITEBACK taken in a cycle in which the copy is 0 is answered RETRY
-  at its lookup and changes nothing. It is refused like any other RETRY, so the
-  rules of RETRY and order hold for its line. FILLs and requests with a
+- While the copy is 0 and no pending entry waits for its FILL, ``ha_req_ready``
+  is low. While an entry waits for its FILL, ``ha_req_ready`` follows its usual
+  rules, so that the FILLs of misses in flight can be taken and a probe that
+  waits for one of them is answered.
+- A READ or WRITEBACK taken at an edge before which the copy is 0 is answered
+  RETRY at its lookup and changes nothing. It is refused like any other RETRY,
+  so the rules of RETRY and order hold for its line. FILLs and requests with a
   reserved ``op`` are handled as usual.
 - Requests taken while the copy was 1 go on to their DRAM commands and
-  responses when the enable is cleared. Clearing the enable thus stops new
-  work without dropping any, and ``ha_req_ready`` stays low once the last
-  pending entry has retired.
+  responses after the enable is cleared. Clearing the enable thus stops new
+  work without dropping any, and ``ha_req_ready`` stays low once no entry
+  waits for a FILL.
 - ``ha_req_ready`` comes from a register and follows the copy one cycle late.
   A READ or WRITEBACK taken in the cycle after the copy falls is answered
   RETRY, and the port opens one cycle after the copy rises at the earliest.
-- The core loads its copy before the write of ``CTRL`` completes on the APB
-  port. Once that write has completed, the next request is taken with the
-  new value.
+- The core loads its copy before the write that changes it completes on the
+  APB port. A READ or WRITEBACK taken between the start of that write and its
+  completion may see the old or the new value, and once one has seen the new
+  value every later one does. After the completion every request sees the new
+  value.
 
-With the enable clear, a DRAM command can come only from a request taken while
-it was set, or from a probe that finds a DIRTY line. After a core reset every
-way is INVALID, so until the enable has been set no request or probe reaches
-DRAM. The DRAM address of a frame uses the core's copy of ``CARVE_BASE`` when
-its command is formed. Software therefore writes ``CARVE_BASE`` only while the
-enable is 0 and no line is present, which after power-up and after a core
-reset is the case until the enable is set. A new base with lines present
-would send their later commands to frames of the new carve-out that do not
-hold their data.
+The core takes ``CARVE_BASE`` into its copy only until its enable is first
+set after a core reset. From then on it keeps that base until its next reset,
+because its lines and waiting fills were placed with it, and a write of
+``CARVE_BASE`` changes only the APB register. To move the carve-out, software
+clears the enable, resets the core, and writes the new ``CARVE_BASE`` before
+setting the enable again. With the enable clear, a DRAM command can come only
+from a request taken while it was set, from the FILL of such a request, or
+from a probe that finds a DIRTY line, and each uses the base under which its
+line was placed. After a core reset every way is INVALID and no FILL is owed,
+so until the enable is set no request or probe reaches DRAM.
+
+After ``presetn`` alone the APB registers read their defaults while the core
+goes on with its copy. A write of ``CTRL`` or ``CARVE_BASE`` then sends the
+whole configuration again, and the copy's enable stays 0 until both have been
+written, so new READs and WRITEBACKs wait or are answered RETRY from the
+first of the two writes to the second. The base is locked meanwhile. If a core
+reset follows before both are written, the core reloads an enable of 0 and
+the home-agent port stays closed.
+
+While the slice is disabled, a home-agent request waits at the port. A link
+layer that holds ``ll_rsp_ready`` low until a home-agent request is answered
+therefore waits until software sets the enable, and the hold conditions of
+Order and hazards hold for an enabled slice only.
 
 .. list-table:: Enable and resets
    :header-rows: 1
@@ -793,16 +819,22 @@ hold their data.
    * - enable cleared with misses waiting for FILLs and requests in the
        deferred queue
      - the FILLs are taken and complete; the waiting requests are looked up
-       in their order and complete; new READs and WRITEBACKs are answered
-       RETRY; the port closes when the last entry retires
+       in their order and complete; READs and WRITEBACKs taken meanwhile are
+       answered RETRY; the port closes once no entry waits for a FILL
    * - probe while disabled
      - taken and answered as usual
    * - ``rst_n`` alone with the enable set
-     - the core reloads the enable, and the home-agent port opens after the
-       sweep as after power-up
+     - the core reloads the enable and its base, and the home-agent port
+       opens once the sweep has ended, the DRAM side is ready and the copy
+       has arrived
+   * - ``rst_n`` alone with the enable clear
+     - the home-agent port stays closed; probes are answered PRB_MISS
    * - ``presetn`` alone, then ``rst_n`` alone
-     - the core reloads the cleared enable and the default ``CARVE_BASE``; the
-       home-agent port stays closed until software writes the configuration
+     - the core reloads an enable of 0; the home-agent port stays closed
+       until software writes ``CARVE_BASE`` and ``CTRL``
+   * - ``presetn`` alone, then a write of ``CTRL`` with the enable set
+     - the copy's enable falls to 0 and the base stays; the slice is
+       enabled again once ``CARVE_BASE`` is written
    * - write of ``CTRL`` while ``rst_n`` is low
      - ``apb_pready`` stays low until the core has left reset and loaded the
        copy
@@ -816,7 +848,7 @@ every response except RETRY.
 
 A READ hit raises ``dc_cmd_valid`` for its command at most eight ``clk`` cycles
 after its handshake, at every phase of ``dfi_clk``, when all of these hold:
-every earlier request has left the home-agent queue at the handshake, no set
+it was taken while the slice was enabled, every earlier request has left the home-agent queue at the handshake, no set
 or line hazard holds it, no way of its set has an uncorrectable error, its
 response queue and the tag write queue have room for it, and either
 ``dc_cmd_ready`` stays high from the handshake until the command is taken or no

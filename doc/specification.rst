@@ -123,8 +123,9 @@ The pipeline has these stalls and bypasses and no others:
    held by no set hazard and, for a probe, has credit and resources, whether or
    not the tag write queue has room for it, and a queued tag write always
    counts. ``ha_req_ready`` is low in the cycle after a
-   home-agent grant at which one of them was waiting, and only then, so the
-   home-agent queue drains. Because the queue holds four requests, a waiter
+   home-agent grant at which one of them was waiting, so the home-agent queue
+   drains. It is low for no other reason but a full queue, the command-queue
+   turn, a reset and a disabled slice. Because the queue holds four requests, a waiter
    that only home-agent requests beat takes P0 at most five cycles after it
    first lost it, or six when a command-queue turn (below) falls in between.
 #. Age turn. The age counts the cycles in which a replay or probe waits and
@@ -290,6 +291,7 @@ following hold:
 - every earlier request has left the home-agent queue at its handshake;
 - its set and line are free of hazards, so it is neither held in P0 nor
   deferred;
+- it was taken while the slice was enabled;
 - its response queue and the tag write queue have room for it in the cycle
   after the handshake;
 - no checked way of its set is uncorrectable;
@@ -648,15 +650,19 @@ led to the first four (:doc:`models`).
   handshake as a configuration write, and the request ports stay closed until
   the copy has arrived.
 - ``CTRL.enable`` is copied with the rest of the configuration, so a write of
-  ``CTRL`` takes the core handshake like one of ``CARVE_BASE``. In the core the
-  copy acts at two points only, both in ``rac_intake``. The register behind
-  ``ha_req_ready`` stays low while the copy is 0 and ``STATUS``'s count of
-  pending entries in use is zero. A request pushed into the home-agent queue
-  while the copy is 0 gets the queue's refusal mark, the same one that a
-  request sent before its line's RETRY was taken gets, and the existing P0
-  logic answers a marked READ or WRITEBACK RETRY and ignores the mark on other
-  ops. The pipeline, the pending table and the response paths are therefore
-  unchanged, and so are their timing paths.
+  ``CTRL`` takes the core handshake like one of ``CARVE_BASE``. The copy is the
+  enable and-ed with a flag that a write of ``CARVE_BASE`` sets and the APB
+  reset clears. A core register locks the copy of ``CARVE_BASE`` from the first
+  cycle with the enable set until the next core reset. In the core the enable
+  acts at two points, both in ``rac_intake``. The register behind
+  ``ha_req_ready`` stays low while the copy is 0 and no pending entry waits for
+  its FILL (an OR of the entries' live state). A request pushed into the
+  home-agent queue while the copy is 0 gets the queue's refusal mark, the one
+  that a request sent before its line's RETRY was taken gets, and the existing
+  P0 logic answers a marked READ or WRITEBACK RETRY and ignores the mark on
+  other ops. The pipeline, the pending table and the response paths keep their
+  logic. Their wiring and placement change where the ECO adds loads, so the
+  ECO database is signed off again under its own configuration.
 - The register file's write enable, read enable and write mask are taken as
   active high (mask 1 writes the bit); its Liberty file states no polarity.
 
@@ -686,4 +692,8 @@ side is closed.
 Release 1.1 adds ``CTRL.enable`` (see :doc:`interface`), because the home agent
 cannot see whether software has written ``CARVE_BASE``. It is an ECO on the
 routed database of release 1.0. ``rtl/`` stays the RTL of release 1.0, and
-``eco/rtl.patch`` holds the change, which the build applies to a copy.
+``eco/rtl.patch`` holds the change, which the build applies to a copy. The ECO
+layout has its own sign-off configuration in ``signoff/``, with the same
+limits, a ``[frozen]`` table that holds it to the 1.0 database, and goals of
+its own. R28 to R35 in :doc:`design_review` come from the review of this
+change.
