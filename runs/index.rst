@@ -233,3 +233,13 @@ this page.
      - 0
      - 11,934
      - :doc:`release`
+   * - cells
+     - build of ``release-1.0``, copied and read, nothing run again
+     - every stage's database counted by master, name and cause
+     - +50.6 (flow's own timing, final SPEF)
+     - 0
+     -
+     -
+     -
+     - 11,934
+     - :doc:`cells`
