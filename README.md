@@ -54,13 +54,15 @@ generated limit against the kit's, is
 | Hit to DRAM command, every covered hit, pointer flight and setup included | <= 8 cycles | 7.26 | release-1.0, bench latency |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | release-1.0 |
 | Gate-level runs | all pass | 24 of 24 | release-1.0 |
-| Cells (synthesis) | about 48,000 | 59,313 | release-1.0 |
+| Cells, synthesized / routed | about 48,000 synthesized | 59,313 / 86,948 standard cells, with 12 SRAM macros (86,960 instances in the routed netlist) | release-1.0; routed count read from a copy of its build, see [runs/cells.rst](runs/cells.rst) |
 | Outline | 70,000 to 74,500 um2, 52%, 1.3:1 | 73,657 um2, 51.95%, 1.301 | release-1.0, own check |
 | Power (workload, TT) | | 76.9 mW | release-1.0 |
 
 What stays open: the cell count is 24% over the plan's 48,000 (48 pending
-entries and the owed-response storage), and a home agent or link layer that
-holds its response ready while it waits for the other port must meet the
+entries and the owed-response storage), and the flow adds 27,635 cells to it,
+mostly buffers of timing-driven placement and hold buffers on the scan chains
+([runs/cells.rst](runs/cells.rst)). A home agent or link layer that holds
+its response ready while it waits for the other port must meet the
 conditions that [doc/interface.rst](doc/interface.rst) gives. The SRAM timing
 views are typical only, so paths through the macros, power and IR drop are
 estimates.
