@@ -23,32 +23,32 @@ same corner.
 Where the cells come from
 -------------------------
 
-Most of the growth comes from timing-driven global placement. That stage
-starts from 72,196 instances, not from the floorplan's 59,467, because the tap
-step adds 12,737 taps and endcaps and the scan stitch removes the 8
-placeholder buffers on ``scan_out``. It ends with 90,266, so placement itself
-adds 18,070 instances. It first removes all 1,055 buffers left by synthesis
-and by the floorplan's repair (RSZ-0026), buffers the ports (RSZ-0027 and
-RSZ-0028, 463 cells), and then buffers and resizes twice while it spreads the
-cells (GPL-0107, 804.7 and 594.3 um2, GPL-1013 +14.66%). These two passes
-insert 19,423 ``rebuffer`` cells (10,074 inverters and 9,349 buffers) and take
-out 611 inverters and 150 of the new port buffers. The log gives their area
-only, so a comparison placement was made from the same database without
-timing-driven mode, followed by one ``repair_design``. It inserted 9,014
-buffers for 3,739 slew and 102 capacitance violations and left setup at
--733.4 ps under ideal clocks, where the flow's placement reported +27.4 ps
-at its last timing-driven iteration (GPL-0106). About half of the placement's buffers therefore answer the 100 ps
-transition limit and the rest setup. Neither Liberty nor the constraints set
-a fanout limit, so no cell was added for fanout.
+Most of the growth comes from timing-driven global placement. That stage starts
+from 72,196 instances, not from the floorplan's 59,467, because the tap step
+adds 12,737 taps and endcaps and the scan stitch removes the 8 placeholder
+buffers on ``scan_out``. It ends with 90,266, so placement itself adds 18,070
+instances. It first removes all 1,055 buffers left by synthesis and by the
+floorplan's repair (RSZ-0026), buffers the ports (RSZ-0027 and RSZ-0028, 463
+cells), and then buffers and resizes twice while it spreads the cells
+(GPL-0107, 804.7 and 594.3 um2, GPL-1013 +14.66%). These two passes insert
+19,423 ``rebuffer`` cells (10,074 inverters and 9,349 buffers) and take out 611
+inverters and 150 of the new port buffers. The log gives their area only, so a
+comparison placement was made from the same database without timing-driven
+mode, followed by one ``repair_design``. It inserted 9,014 buffers for 3,739
+slew and 102 capacitance violations and left setup at -733.4 ps under ideal
+clocks, where the flow's placement reported +27.4 ps at its last timing-driven
+iteration (GPL-0106). About half of the placement's buffers therefore answer
+the 100 ps transition limit and the rest setup. Neither Liberty nor the
+constraints set a fanout limit, so no cell was added for fanout.
 
 The same passes build most of the scan-enable trees. ``scan_en`` and
 ``test_mode`` reach the ``SE`` pins of every flop and clock gate (13,482) and
-six logic pins, and 1,364 of the 1,635 buffers in their trees
-are ``rebuffer`` cells from global placement. ``flow/test_nets.tcl`` adds 231
-at the resize step and ``flow/test_nets_route.tcl`` 39 at global routing.
+six logic pins, and 1,364 of the 1,635 buffers in their trees are ``rebuffer``
+cells from global placement. ``flow/test_nets.tcl`` adds 231 at the resize step
+and ``flow/test_nets_route.tcl`` 39 at global routing.
 
-Hold repair adds 7,729 buffers. Of these, 7,520 lie between a flop's ``QN``
-and the ``SI`` pin of the next flop in its chain, so they serve shift mode. They
+Hold repair adds 7,729 buffers. Of these, 7,520 lie between a flop's output and
+the ``SI`` pin of the next flop in its chain, so they serve shift mode. They
 hold up 5,845 ``SI`` pins (44% of the 13,303 flops), and 1,695 of them drive
 another hold buffer, in strings of up to four. The remaining 209 sit in front
 of ``D`` pins, SRAM inputs and logic. All but 10 were inserted under the func
