@@ -281,7 +281,7 @@ two commands written back to back leave one per edge without a repeat.
 
 Over all phases of ``dfi_clk`` the command is thus seen 6.26 to 7.26 cycles
 after the handshake, which leaves 0.74 cycles (920 ps) of the eight-cycle
-bound. On the routed layout of release 1.0 the longest flight is 86.8 ps at SS
+bound. On the routed layout of release 1.0 the worst path reported has a flight of 86.8 ps at SS
 (build ``rebuild-1.0``, :doc:`../runs/cells`), so the range in silicon lies
 below this one. The simulation delays the pointer into the first stage by the
 full 331 ps, so the bench measures the bounded case.
