@@ -172,10 +172,13 @@ bench fails a hold in which ``dc_cpl_ready`` is low for more than 32
      - ``INJECT`` inverts one check bit of every tag written, and WRITEBACK
        misses stream to 128 sets with at most 24 requests open, so that tag
        writes and their corrections keep coming. 119 probes to other sets go
-       one at a time. Each must be answered at most 14 cycles later than an
-       idle probe measured just before (6 cycles), and at least one must be
-       delayed at all. The interface now bounds the wait at 11 cycles, so
-       this check is three cycles looser than the interface.
+       one at a time, and each has its response room, a free entry and a
+       deferred slot from its first cycle at the head of the probe queue.
+       Its answer time less that of an idle probe measured just before
+       (6 cycles) is then the time from its first lost cycle to its lookup,
+       which must be at most 11 cycles, and at least one probe must be
+       delayed at all. The stream writes at most eight lines into each of its
+       128 sets, so no miss takes an entry for a victim.
    * - ``test=latency``
      - At each phase, hits with nothing ahead of them, three hits behind a
        stream of probes, 16 hits offered 2 to 9 cycles after the release of a
@@ -690,7 +693,6 @@ the two simulators give different traffic for one seed.
 The bench measures hit latency from its own clock edges. The RTL delays the
 command crossing's write pointer into its first ``dfi_clk`` stage by 331 ps in
 simulation (the 250 ps bound of the constraints, 40 ps of uncertainty and
-41 ps of setup), so the figure includes the pointer's flight. The age-turn case
-allows 14 cycles where the interface now gives 11, so it would not catch a
-turn that came up to three cycles late. Only ``test=collisions`` fills the pool
-of owed probe answers, with at most six of its eight records in use.
+41 ps of setup), so the figure includes the pointer's flight. Only
+``test=collisions`` fills the pool of owed probe answers, with at most six of
+its eight records in use.

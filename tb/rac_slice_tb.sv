@@ -3610,17 +3610,22 @@ module rac_slice_tb;
   endtask
 
   // A stream of WRITEBACK misses keeps tag writes queued, and INJECT makes every written tag need a
-  // correction at its next lookup. Probes to other sets, one at a time, must each be answered no
-  // more than AGE_TURN_CYCLES later than an idle probe.
-  localparam int AGE_TURN_CYCLES = 14;
+  // correction at its next lookup. A probe to another set, sent alone, has its response room, a free
+  // entry and a deferred slot from its first cycle at the head of its queue, so it counts as waiting
+  // from then on. Its answer therefore comes later than an idle probe's by exactly the cycles from
+  // the first cycle in which it lost the lookup stage to its lookup, which must not exceed
+  // AGE_TURN_CYCLES. The stream writes at most eight lines into each of its sets, so no miss takes a
+  // second entry for a victim, and at most 24 requests, 8 queued tag writes and the probe hold entries.
+  localparam int AGE_TURN_CYCLES = 11;
+  localparam int AGE_SETS = 128;
 
   bit age_stream;
   int age_sent;
 
   task automatic writeback_stream();
-    while (age_stream) begin
+    while (age_stream && age_sent < 8 * AGE_SETS) begin
       if (bt.ha_fifo.size() < 2 && sb.outstanding() < 24) begin
-        void'(bt.ha(OP_WRITEBACK, bt.line_at(1700 + age_sent % 128, 'h4000 + age_sent / 128)));
+        void'(bt.ha(OP_WRITEBACK, bt.line_at(1700 + age_sent % AGE_SETS, 'h4000 + age_sent / AGE_SETS)));
         age_sent++;
       end
       @(posedge clk);
