@@ -39,3 +39,22 @@ bench-four-state-cases:
 	else \
 		echo "poppy case pointer_clear_early: not refused ($$log)"; exit 1; \
 	fi
+
+# one bench test over several seeds in the four-state simulator
+SWEEP_TEST ?= reset_core
+SWEEP_SEEDS ?= $(shell seq 1 20)
+
+.PHONY: bench-four-state-sweep
+
+bench-four-state-sweep:
+	@mkdir -p $(POPPY_DIR)/sweep
+	@failed=0; for seed in $(SWEEP_SEEDS); do \
+		log=$(POPPY_DIR)/sweep/$(SWEEP_TEST)_$$seed.log; \
+		poppy sim -f tb/files.f --top rac_slice_tb --seed $$seed --timescale 1ns/1ps \
+			--threads $(POPPY_THREADS) --cache $(POPPY_DIR)/cache +test=$(SWEEP_TEST) +seed=$$seed +period_ns=1.25 > $$log 2>&1; \
+		if [ $$? -eq 0 ] && [ "$$(tail -n 20 $$log | grep -c 'BENCH PASS')" -ge 1 ] && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "poppy $(SWEEP_TEST) seed $$seed: pass"; \
+		else \
+			echo "poppy $(SWEEP_TEST) seed $$seed: FAIL ($$log)"; failed=1; \
+		fi; \
+	done; exit $$failed
