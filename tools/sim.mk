@@ -58,3 +58,25 @@ bench-four-state-sweep:
 			echo "poppy $(SWEEP_TEST) seed $$seed: FAIL ($$log)"; failed=1; \
 		fi; \
 	done; exit $$failed
+
+# each RTL assertion of the arbitration, owed-response and crossing-reset changes must fire on its broken copy
+ASSERTION_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/assertions/*.edit))))
+
+.PHONY: bench-assertion-cases
+
+bench-assertion-cases:
+	@failed=0; for case in $(ASSERTION_CASES); do \
+		dir=$(POPPY_DIR)/assertions/$$case; \
+		rm -rf $$dir; mkdir -p $$dir; \
+		if ! python3 tb/rtl_edit.py tests/cases/assertions/$$case.edit $$dir > $$dir/edit.log 2>&1; then \
+			echo "poppy assertion case $$case: edit not applied ($$dir/edit.log)"; failed=1; continue; \
+		fi; \
+		poppy sim -f $$dir/files.f --top rac_slice_tb --seed 1 --timescale 1ns/1ps --threads $(POPPY_THREADS) \
+			--cache $(POPPY_DIR)/cache $$(cat $$dir/plusargs) +period_ns=1.25 > $$dir/sim.log 2>&1; \
+		status=$$?; \
+		if [ $$status -ne 0 ] && grep -q "ProcAssertFail" $$dir/sim.log && grep -Eq "Scope: .*\.$$case\s*$$" $$dir/sim.log; then \
+			echo "poppy assertion case $$case: fired as expected"; \
+		else \
+			echo "poppy assertion case $$case: did not fire ($$dir/sim.log)"; failed=1; \
+		fi; \
+	done; exit $$failed
