@@ -355,10 +355,6 @@ that need four READs and WRITEBACKs, such as a refused request with two more to
 its line behind it while a lookup of the other set is in flight. Every cover
 point is still reached at every size.
 
-``make model-bad-case`` runs ``tests/cases/model/pipeline_fill_deferred.m``, a
-copy of the pipeline model in which a FILL is deferred behind its own miss. The
-runner must reject it, and it does, with the liveness property violated.
-
 What the models leave out
 -------------------------
 

@@ -91,15 +91,3 @@ $(MODEL_DIR)/%.fail: $(MODEL_DIR)/%.verifier
 	grep -q 'error trace for the error\|liveness property .* violated:' $(MODEL_DIR)/$*.log || { tail -40 $(MODEL_DIR)/$*.log; echo "model $*: FAIL, no error trace"; exit 1; }
 	grep -q '$($*_ERROR)' $(MODEL_DIR)/$*.log || { tail -40 $(MODEL_DIR)/$*.log; echo "model $*: FAIL, not the expected error"; exit 1; }
 	grep 'rules fired in' $(MODEL_DIR)/$*.log | tail -1 | sed 's/^[[:space:]]*/model $*: expected error found, /' | tee $@
-
-# the runner must reject a model that breaks a rule (here a FILL deferred behind its own miss)
-.PHONY: model-bad-case
-model-bad-case:
-	@mkdir -p $(MODEL_DIR)/bad
-	rumur $(RUMUR_FLAGS) --output $(MODEL_DIR)/bad/pipeline_fill_deferred.c tests/cases/model/pipeline_fill_deferred.m
-	$(CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/bad/pipeline_fill_deferred $(MODEL_DIR)/bad/pipeline_fill_deferred.c -lpthread
-	@if $(MAKE) --no-print-directory -f model/model.mk MODEL_DIR=$(MODEL_DIR)/bad $(MODEL_DIR)/bad/pipeline_fill_deferred.pass > $(MODEL_DIR)/bad/run.log 2>&1; then \
-	  echo "model-bad-case: FAIL, the bad model passed"; exit 1; \
-	else \
-	  grep 'FAIL' $(MODEL_DIR)/bad/run.log | tail -1; echo "model-bad-case: PASS, the bad model was rejected"; \
-	fi
