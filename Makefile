@@ -59,7 +59,7 @@ doc/layout.png: layout-picture
 	convert build/flow/results/layout.png -resize 480x -colors 64 PNG8:$@
 
 # every own check must refuse its bad inputs
-check-cases: tech-cases floorplan-cases checks-cases check-views-cases bench-four-state-cases mutant-proofs-cases
+check-cases: tech-cases floorplan-cases checks-cases check-views-cases bench-four-state-cases bench-assertion-cases mutant-proofs-cases
 
 # the scan and utilization cases start from the placed design
 scan-flush-cases utilization-cases: place

@@ -582,6 +582,123 @@ wrong entry count they cleared with their core resets, so the run now checks
        flag goes with it. The mutant only lets home-agent requests win the
        lookup stage earlier, an order that the interface leaves free.
 
+RTL assertions seen to fail
+---------------------------
+
+The concurrent assertions that the hit-bound and arbitration changes, the owed
+responses and response ports, and the crossing pointers held through reset
+added to the RTL are each seen to fail on a copy of the RTL with one fault
+made by an edit. ``tests/cases/assertions/NAME.edit`` holds the edit of the
+assertion ``NAME``, which ``tb/rtl_edit.py`` applies to a copy of its file.
+``make bench-assertion-cases`` (part of ``make check-cases``) runs the named
+bench test on each copy in the four-state simulator and passes only when the
+run fails on that assertion. The crossing assertions of ``rac_async_fifo``
+are edited in the bridge where the fault lies in its connections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Fault made by the edit
+     - Run
+   * - ``age_turn_drains`` (rac_intake)
+     - No tag write takes the stage in an age turn, even when the probe or replay lacks tag-write room
+     - ``test=latency``
+   * - ``age_turn_taken`` (rac_intake)
+     - A pending tag write takes the stage in an age turn even when the probe or replay is eligible
+     - ``test=latency``
+   * - ``fill_granted_without_credit`` (rac_intake)
+     - A FILL asks for home-agent response credit like a READ
+     - ``test=collisions``
+   * - ``fresh_home_head_granted`` (rac_intake)
+     - Ready no longer falls before a command-queue turn, so a fresh head can arrive in the turn
+     - ``test=random,seed=1``
+   * - ``home_head_granted`` (rac_intake)
+     - A pending tag write takes the lookup stage ahead of an eligible home-agent head
+     - ``test=collisions``
+   * - ``no_lookup_in_turn`` (rac_intake)
+     - Home-agent heads are granted in the command-queue turn
+     - ``test=workload``
+   * - ``others_bounded`` (rac_intake)
+     - The age turn starts after twelve lost cycles instead of eight
+     - ``test=latency``
+   * - ``hit_command_first`` (rac_merge)
+     - A queued miss command goes to the crossing ahead of a hit command
+     - ``test=latency``
+   * - ``slots_held_within_space`` (rac_merge)
+     - A home-agent lookup is granted with one free slot instead of two
+     - ``test=random,seed=1``
+   * - ``completion_taken_without_response_room`` (rac_pending)
+     - Completions wait for room in the home-agent response queue
+     - ``test=collisions``
+   * - ``fill_error_kept`` (rac_pending)
+     - A FILL is looked up while the ERROR of an earlier unexpected FILL still waits in its register
+     - ``test=collisions``
+   * - ``handover_without_credit`` (rac_pending)
+     - A hand-over waits for room in the home-agent response queue
+     - ``test=collisions``
+   * - ``one_owed_answer_per_port`` (rac_pending)
+     - A home-agent waiter is handed the line while its entry owes a home-agent answer, and its own answer is owed again at P4
+     - ``test=collisions``
+   * - ``owed_home_passes_to_probe`` (rac_pending)
+     - A home-agent waiter is handed the line while its entry owes a home-agent answer
+     - ``test=collisions``
+   * - ``owed_port_waiter_waits`` (rac_pending)
+     - A home-agent waiter is handed the line while its entry owes a home-agent answer
+     - ``test=collisions``
+   * - ``owing_entry_kept`` (rac_pending)
+     - An entry that owes a response is freed when it retires
+     - ``test=collisions``
+   * - ``probes_bounded`` (rac_pending)
+     - Ten probes may be in the slice instead of eight
+     - ``test=tables_full``
+   * - ``record_owner_owes`` (rac_pending)
+     - A record taken by a replay's owed answer at P4 names the entry of the completion stage
+     - ``test=collisions``
+   * - ``record_per_owed_answer`` (rac_pending)
+     - A record is never released when its answer is sent again
+     - ``test=collisions``
+   * - ``record_pool_bounded`` (rac_pending)
+     - A probe's completion answer counts as queued when it is owed
+     - ``test=collisions``
+   * - ``record_unshared`` (rac_pending)
+     - An owed completion answer takes every free record
+     - ``test=collisions``
+   * - ``replay_answer_owed_alone`` (rac_pending)
+     - The P4 answer of a new request is owed like a replay's when a completion claims its port
+     - ``test=workload``
+   * - ``no_overflow`` (rac_async_fifo)
+     - A writer ignores the synchronized read pointer and writes into a full crossing
+     - ``test=latency``
+   * - ``no_underflow`` (rac_async_fifo)
+     - A reader ignores the synchronized write pointer and reads an empty crossing
+     - ``test=reset_apb``
+   * - ``read_clear_held`` (rac_async_fifo)
+     - The DRAM side of the command crossing is never held, so its clear comes while it runs
+     - ``test=reset_dram``
+   * - ``read_gray_step`` (rac_async_fifo)
+     - The core side clears the completion read pointer as soon as it closes, while the DRAM side still samples it
+     - ``test=reset_core``
+   * - ``write_clear_held`` (rac_async_fifo)
+     - The DRAM side of the completion crossing is never held, so its clear comes while it runs
+     - ``test=reset_dram``
+   * - ``write_gray_step`` (rac_async_fifo)
+     - The core side clears the command write pointer as soon as it closes, while the DRAM side still samples it
+     - ``test=reset_core``
+
+``write_gray_step`` is also refused by
+``tests/cases/bench/pointer_clear_early.sv``. All 28 cases fail as required (``make bench-assertion-cases`` on the RTL of
+release 1.0, 80 s with four threads). No edit was found for
+``replay_answer_owed_alone`` through a replay, because a replayed READ that
+hits is answered at its completion, so its case makes the P4 answer of a new
+request owable. The four cases of the hand-over rule share one edit, which
+hands an entry to a home-agent waiter while the entry still owes a home-agent
+answer. No bench case reached that state before, so ``handover_without_home_room``
+now sends a third READ behind the SHARE. It must not send its READ during the
+hold and must be answered HIT after the second READ, and on the edited copy
+the bench fails both checks as well.
+
+
 Known weaknesses
 ----------------
 

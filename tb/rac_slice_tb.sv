@@ -4328,13 +4328,16 @@ module rac_slice_tb;
 
   // An entry passes to a waiter of its own port while that port's response queue is full. R1's HIT
   // takes the last free slot, R2 is looked up without one and its HIT is kept by the entry, which
-  // then passes to the SHARE behind it. The mirror case does the same with two probes and a READ.
+  // then passes to the SHARE behind it. R3 waits behind the SHARE and, being of the port that the
+  // entry owes, is looked up only once R2's HIT is queued after the hold. The mirror case does the
+  // same with two probes and a READ.
   task automatic handover_without_room();
     bit [41:0] resident [$];
     bit [41:0] line;
     op_t first;
     op_t second;
     op_t other;
+    op_t third;
     op_t ahead [$];
     realtime hold_end;
     longint start;
@@ -4361,6 +4364,8 @@ module rac_slice_tb;
     second = bt.ha(OP_READ, line, "second READ");
     wait_clk(6);
     other = bt.prb(OP_SHARE, line, "behind two READs");
+    wait_clk(6);
+    third = bt.ha(OP_READ, line, "third READ");
     foreach (resident[i])
       ahead.push_back(bt.ha(OP_READ, resident[i]));
     wait_completed(ahead, 300);
@@ -4374,11 +4379,14 @@ module rac_slice_tb;
     check_answer(name, other, completed_at(second, 0), "the completion of the second READ", ANSWER_CYCLES, hold_end);
     while (cycle < start + SHORT_HOLD_CYCLES)
       @(posedge clk);
+    if (third.m_cmds.size() != 0)
+      fail($sformatf("%s: the third READ was looked up while the entry still owed the second READ's HIT", name));
     ha_rsp_pct = 100;
     bt.wait_quiet();
     bt.expect_status(first, S_HIT, "first READ");
     bt.expect_status(second, S_HIT, "second READ, looked up without a response slot");
     bt.expect_status(other, S_PRB_CLEAN, "SHARE behind the two READs");
+    bt.expect_status(third, S_HIT, "third READ, behind the owed HIT");
     foreach (ahead[i])
       bt.expect_status(ahead[i], S_HIT, "READ hit whose HIT was held");
 
