@@ -1357,6 +1357,7 @@ module rac_slice_tb;
     held_link_second_probe();
     held_home_fills();
     handover_without_room();
+    owed_answer_in_high_entry();
     bt.check_counters("collisions");
   endtask
 
@@ -4426,6 +4427,65 @@ module rac_slice_tb;
     bt.expect_status(first, S_PRB_DIRTY, "first probe of a DIRTY line");
     bt.expect_status(second, S_PRB_CLEAN, "second probe, looked up without a response slot");
     bt.expect_status(other, S_HIT, "READ behind the two probes");
+    foreach (ahead[i])
+      bt.expect_status(ahead[i], S_PRB_MISS, "probe that misses");
+  endtask
+
+  // An owed probe answer in a high entry. Forty READ misses wait for their FILLs in entries 0 to 39,
+  // and two SHAREs of DIRTY lines take entries 40 and 41 with their READs held while ll_rsp_ready
+  // is low. Seven probes that miss fill seven link-layer slots, the first READ's answer takes the
+  // last one, and entry 41 owes the second. It must be sent once ready rises.
+  task automatic owed_answer_in_high_entry();
+    bit [41:0] dirty_lines [$];
+    op_t misses [$];
+    op_t shares [$];
+    op_t ahead [$];
+    string name;
+    name = "owed_answer_in_high_entry";
+    case_name({name, "_setup"});
+    dram_lat_min = HOLD_DRAM_CYCLES;
+    dram_lat_max = HOLD_DRAM_CYCLES;
+    dirty_lines.push_back(bt.line_at(1690, 'h3E20));
+    dirty_lines.push_back(bt.line_at(1691, 'h3E20));
+    fill_lines(dirty_lines, 1);
+    for (int i = 0; i < 40; i++)
+      misses.push_back(bt.ha(OP_READ, bt.line_at(1000 + i, 'h3E30)));
+    foreach (misses[i]) begin
+      bt.wait_rsp(misses[i]);
+      bt.expect_status(misses[i], S_MISS, "READ that holds an entry");
+      if (misses[i].rsp_seen && misses[i].rsp[93:88] != 6'(i))
+        fail($sformatf("%s: the READ miss %0d named entry %0d", name, i, misses[i].rsp[93:88]));
+    end
+
+    case_name(name);
+    ll_rsp_pct = 0;
+    wait_clk(2);
+    dram_hold_set[1690] = 1;
+    dram_hold_set[1691] = 1;
+    foreach (dirty_lines[i]) begin
+      shares.push_back(bt.prb(OP_SHARE, dirty_lines[i], "DIRTY line"));
+      wait_clk(6);
+    end
+    for (int n = 0; n < 7; n++)
+      ahead.push_back(bt.prb(OP_INVALIDATE, bt.line_at(1692 + n, 'h3F20)));
+    for (int n = 0; n < 100 && !ahead[6].taken; n++)
+      @(posedge clk);
+    wait_clk(20);
+    dram_hold_set.delete(1690);
+    wait_clk(2 * HOLD_DRAM_CYCLES);
+    dram_hold_set.delete(1691);
+    wait_clk(2 * HOLD_DRAM_CYCLES);
+    if (shares[1].rsp_seen)
+      fail($sformatf("%s: the second SHARE was answered while ll_rsp_ready was low", name));
+    ll_rsp_pct = 100;
+    bt.wait_rsp(shares[1], 4 * ANSWER_CYCLES);
+    if (!shares[1].rsp_seen)
+      fail($sformatf("%s: the owed answer of the second SHARE was not sent after ll_rsp_ready rose", name));
+    foreach (misses[i])
+      void'(bt.ha(OP_FILL, misses[i].line));
+    bt.wait_quiet();
+    foreach (shares[i])
+      bt.expect_status(shares[i], S_PRB_DIRTY, "SHARE of a DIRTY line");
     foreach (ahead[i])
       bt.expect_status(ahead[i], S_PRB_MISS, "probe that misses");
   endtask
