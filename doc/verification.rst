@@ -334,7 +334,13 @@ without tag-write room and gets an age turn in which home-agent requests wait
 (commits ``a38ad6c`` and ``3162d87``). With that RTL all twelve runs pass in
 Verilator (``retired_per_kcycle`` 632, ``hit_command_cycles`` 7.26), and
 ``age_turn_probe_bound`` reports an idle probe of 6.0 cycles and a worst of
-16.0 over 119 probes, all of them delayed. All twelve runs also pass in the
+16.0 over 119 probes, all of them delayed. With the interface's bound of 11
+cycles (``163ddd2``) the case passes with the same figures, so the longest wait
+from the first lost cycle to the lookup is 10 cycles. A scratch build with a
+monitor on the arbiter confirmed that for every probe the delay over the idle
+probe equals the cycles from its first lost cycle to its grant (8 to 10), that
+every probe counted as waiting from its first cycle at the head, and that at
+least 25 entries stayed free. All twelve runs also pass in the
 four-state simulator (``make bench-four-state`` with four threads), the run of
 ``test=random +seed=2`` below included (``retired_per_kcycle`` 628 there).
 
@@ -792,7 +798,19 @@ from four ``clk`` cycles after ``rst_n`` fell. The bench now checks the
 interface's window (``CORE_RESET_COMMAND_CYCLES``), and the run passes. Seed 5
 of a Verilator sweep at phase 0 once reported a MISS that names an entry still
 waiting for another fill, before the fix of the bench's random generator
-(``f38bb86``); the sweep was not repeated after it.
+(``f38bb86``).
+
+The four-state sweep was repeated after that fix with ``make
+bench-four-state-sweep`` (``test=reset_core`` with ``+seed=1`` to ``+seed=20``
+and the simulator seeded alike, four threads), on the bench and RTL of commit
+``8c53f0c``. All 20 runs pass, and four of them (seeds 4, 8, 9 and 15) sent one
+command within the seven-cycle window. A Verilator sweep of the same seeds at
+``+dfi_phase_ps=0`` then failed every seed with ``dc_cmd_valid 3718.75 ns
+after rst_n fell``. The bench raised its core-reset flag at the edge at which
+it drove ``rst_n`` low, and with ``dfi_clk`` in phase the DRAM port check could
+run between the two and judge a command offered before the reset against the
+window of the previous one. The flag is now raised 10 ps after the edge, as the
+other reset cases already did (``a17bfb0``), and seeds 1 to 5 pass at phase 0.
 
 The scoreboard follows a victim choice while frames are being freed only at
 its two extremes, every recently freed frame still reserved or none. A miss
