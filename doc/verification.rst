@@ -487,45 +487,16 @@ hand, in the four-state simulator, and to pass on the RTL as it stands.
 Mutants
 -------
 
-The run ``tb_c_mutants`` (``--only lock,design,bench,mutants``, default seed)
-on commit ``67116c9`` with the null-handle fix of ``594f72b``, which is the
-bench without the new cases, catches 27 of 30 mutants and 15 of 20 in control
-logic, seven of them by a hang. The survivors are those of the table below
-and three more. Bit 0 of the home-agent sum in ``rac_intake`` and
-``victim_vector[14]`` are answered in the table. ``reissue_link_candidates[41]``
-stuck at 0 in ``reissue_pick`` (drawn over all modules) would leave an owed
-link-layer answer of entry 41 unsent, which only a hold with 42 entries in use
-reaches, and no test was written for it. The two new control survivors are
-these:
-
-- ``rac_merge``: the condition ``push_first[q] && response_tail[q] == i`` of
-  one slot of the link-layer response queue stuck at 0. The first push is a
-  lookup's answer or an owed answer sent again. The report does not name the
-  slot. If it is the last one, the mutant shows only when such an answer takes
-  the last free slot, which the RTL of ``5d10a16`` never gave it.
-  ``handover_without_link_room`` asks for exactly that and passes since
-  ``a38ad6c``. The mutant run was not repeated on that RTL.
-- ``rac_pending``: ``~reissue_home_ready`` stuck at 1 in ``reissue_port``, so
-  the link layer always wins when both ports have owed answers to send again.
-  The home-agent answer is then sent again a cycle later for each link-layer
-  answer ahead of it, at most eight, because every owed link-layer answer holds
-  one of eight probe records. The interface leaves the order between the ports
-  free and gives no bound for an owed answer, so no port-visible rule changes.
-  This is an argument from the RTL, and no proof was run.
-
-The remaining control survivors (``core_select``, ``victim_vector[26]`` and the
-reset of ``phase``) are answered in the table below, which comes from an
-earlier bench.
-
-The sign-off draw (default seed) left seven mutants alive against the bench of
-commit ``798ae76`` (run ``tb_b_mutants``, ``--only lock,design,bench,mutants``):
-28 of 30 caught, 15 of 20 in control logic. Each was answered as below. With
-the bench of ``05533f8`` the same run (``tb_b_mutants3``) catches 28 of 30 and
-16 of 20, and the survivors are those of the table but the one on
-``c0_valid``. A run in between showed that the one-edge cases of
-``test=reset_dram`` had hidden mutant 19 (``outstanding`` reset to 1), whose
-wrong entry count they cleared with their core resets, so the run now checks
-``STATUS`` and the counters before them as well.
+The run ``verif_mutants`` (``--only lock,design,bench,mutants``, default seed,
+four jobs) on commit ``2764463`` catches 28 of 30 mutants drawn over all
+modules and 16 of 20 in control logic, eleven of them by a hang, and the bench
+passes all twelve runs with no mutant (17 of 17 items). One mutant was replaced
+as proved equivalent. ``reissue_link_candidates[41]`` stuck at 0 in
+``reissue_pick`` survived the earlier bench and is now caught by
+``test=collisions``, whose case ``owed_answer_in_high_entry`` makes entry 41
+owe a probe answer while ``ll_rsp_ready`` is held. The same case fails on that
+mutant in the four-state simulator (``no response in 160 cycles`` to the second
+SHARE). The six survivors of this draw are these.
 
 .. list-table::
    :header-rows: 1
@@ -533,60 +504,56 @@ wrong entry count they cleared with their core resets, so the run now checks
    * - Mutant
      - Outcome
    * - ``rac_intake``: bit 0 of ``count[HOME] + push[HOME]`` stuck at 0 in
-       ``home_ready``
-     - No output of ``rac_intake`` changes. The ready logic compares the sum
-       with a full queue only, and an odd sum of 5 needs a push into a full
-       queue, which the ready flag never allows. ``make mutant-proofs`` proves
-       the module and the mutant equal at every output in every cycle from a
-       start of zeros, and tells apart the mutant with bit 2 stuck
-       (``tests/cases/formal/intake_sum_bit2.edit``). The ready line gained
-       the terms ``~others_lost & ~turn_start`` on a second line and the module
-       two inputs (``fill_room``, ``command_starved``), so the edits now name
-       the first line alone and the miter drives both inputs freely. The
-       site is still there and its compare is still with a full queue alone.
-       Both ``make mutant-proofs`` and ``make mutant-proofs-cases`` pass on
-       ``38d3cf1``.
-   * - ``rac_pending``: ``c0_valid`` not cleared by the reset
-     - Caught by ``test=reset_dram``. A one-edge core reset while lost entries
-       still retire lets the mutant carry a repair through the reset, answer a
-       dropped request and count one free entry too many.
+       ``home_ready`` (all)
+     - Proved harmless. The ready logic compares the sum with a full queue
+       only, and an odd sum of 5 needs a push into a full queue, which the
+       ready flag never allows. ``make mutant-proofs`` proves the module and
+       the mutant equal at every output in every cycle from a start of zeros,
+       and ``make mutant-proofs-cases`` tells apart the mutant with bit 2 stuck
+       (``tests/cases/formal/intake_sum_bit2.edit``).
    * - ``rac_pending``: ``victim_vector[14]`` stuck at 0 for
-       ``victim_tag_field``, and ``victim_vector[26]`` for
-       ``was_clean_field``
-     - No port-visible effect. The mutant also writes the field when the entry
-       is taken for a DIRTY victim, which sets its kind to VICTIM. Both fields
-       are read only in the completion stage of a WRITEBACK, and an entry
-       becomes a WRITEBACK only by a new allocation in P1, whose P4 update
-       writes both fields before the entry's command can complete. A miss's
-       WRITE is issued from the table after P4, and a hit's WRITE leaves from
-       P3 one cycle before P4, while its completion needs four synchronizer
-       stages. A repair after a DRAM-side reset answers ERROR, which uses
-       neither field. This is an argument from the RTL. At the module's own
-       ports a completion may name the entry at any time, so a proof on
-       ``rac_pending`` alone would fail, and none was made on the slice.
+       ``victim_tag_field`` (all), and ``victim_vector[26]`` for
+       ``was_clean_field`` (control)
+     - Open, with an argument from the RTL only. The mutant also writes the
+       field when the entry is taken for a DIRTY victim. Both fields are read
+       only in the completion stage of a WRITEBACK, and an entry becomes a
+       WRITEBACK only by a new allocation in P1, whose P4 update writes both
+       fields before the entry's command can complete. A miss's WRITE is issued
+       from the table after P4, and a hit's WRITE leaves from P3 one cycle
+       before P4, while its completion needs four synchronizer stages. A proof
+       on ``rac_pending`` alone fails, because a completion may name any entry
+       at the module's ports, and no proof on the slice was made.
    * - ``rac_pending``: ``phase`` reset to 1 (wait for fill) instead of 0
-     - No port-visible effect, by the same kind of argument. ``phase`` is read
-       through ``waiting_fill``, which needs ``valid``, and through
-       ``c1_phase``, which is used only for a repair of a ``scrub`` entry.
-       Both ``valid`` and ``scrub`` are cleared by the reset, ``valid`` is set
-       only by a P1 allocation or a victim allocation, both of which write
-       ``phase``, and ``scrub`` is set only for an entry that waits for its
-       fill. The reset value is therefore never read. No proof was run.
-   * - ``rac_apb_regs``: ``core_select`` loaded in every idle cycle instead
-       of at the start of an access
-     - No port-visible effect. The core reads ``core_select`` only when it
-       takes a request for a snapshot. A request is raised only after an
-       access start, which loads the same value in both, or after a
-       configuration reload, which takes no snapshot. A request that is still
-       in the synchronizer when an APB reset drops it can be taken after the
-       reset, but within three ``clk`` cycles of the edge that cleared
-       ``core_select``, before the next ``pclk`` edge could load it. The last
-       step rests on the clock ratio, so no proof with free clocks was run.
-   * - ``rac_intake``: ``home_lost`` set whenever the home-agent queue is not
-       served
-     - Not pursued, because the lookup arbitration is being reworked and the
-       flag goes with it. The mutant only lets home-agent requests win the
-       lookup stage earlier, an order that the interface leaves free.
+       (control)
+     - Open, with an argument from the RTL only. ``phase`` is read through
+       ``waiting_fill``, which needs ``valid``, and through ``c1_phase``, which
+       is used only for a repair of a ``scrub`` entry. Both ``valid`` and
+       ``scrub`` are cleared by the reset, ``valid`` is set only by a P1
+       allocation or a victim allocation, both of which write ``phase``, and
+       ``scrub`` is set only for an entry that waits for its fill. The reset
+       value is therefore never read. The argument needs nothing outside the
+       module, so a miter of ``rac_pending`` against the mutant could settle
+       it, but none was run.
+   * - ``rac_apb_regs``: ``access_start`` stuck at 1 for ``core_select``, which
+       is then loaded in every idle cycle (control)
+     - Open, with an argument from the RTL only. The core reads
+       ``core_select`` only when it takes a read request for a snapshot, and
+       the APB side leaves IDLE in the cycle in which both designs load it, so
+       the two differ only after an APB reset drops a request still in the
+       synchronizer. The core takes such a request within three ``clk``
+       cycles of the reset edge, before the next ``pclk`` edge can load the
+       mutant's ``core_select``. The argument rests on the clock ratio of the
+       interface, so a proof needs two clocks with that ratio assumed, and none
+       was made.
+   * - ``rac_pending``: ``~reissue_home_ready`` stuck at 1 in
+       ``reissue_port`` (control)
+     - Open, and no test can catch it. When both ports have owed answers to
+       send again, the link layer always wins, and the home-agent answer is
+       sent up to eight cycles later (one for each owed link-layer answer, each
+       of which holds one of the eight probe records). The interface leaves the
+       order between the ports free and gives no bound for an owed answer that
+       the ports could show, so the responses stay correct, and no proof of
+       equality is possible because the timing differs.
 
 RTL assertions seen to fail
 ---------------------------
