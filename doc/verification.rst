@@ -153,13 +153,21 @@ bench fails a hold in which ``dc_cpl_ready`` is low for more than 32
        seven of the eight slots. R1's completion is then released, so its HIT
        takes the last slot and R1 retires. R2 must be looked up and send its
        READ during the hold, and the SHARE must be answered within 40 cycles
-       of R2's completion, because R2's HIT is then owed by the entry.
+       of R2's completion, because R2's HIT is then owed by the entry. R3
+       (READ A), sent behind the SHARE, must send no READ during the hold and
+       is answered HIT after R2.
    * - ``handover_without_link_room``
      - The mirror: with ``ll_rsp_ready`` held, P1 (SHARE of DIRTY A, its READ
        held), P2 (SHARE A) and READ A wait, and seven probes that miss fill
        seven link-layer slots. After P1's completion P2 is answered PRB_CLEAN
        at its lookup, which is owed, and READ A must be answered HIT within
        2 x 40 + 8 + L cycles of P1's completion.
+   * - ``owed_answer_in_high_entry``
+     - Forty READ misses hold entries 0 to 39, two SHAREs of DIRTY lines take
+       entries 40 and 41 with their READs held, and seven probes that miss
+       fill seven link-layer slots while ``ll_rsp_ready`` is held. The second
+       SHARE's PRB_DIRTY is then owed by entry 41 and must arrive within 160
+       cycles of ready rising.
    * - ``r6_hit_behind_waiting_command``
      - At ``dfi_clk`` phases of 0 and 600 ps and at the worst phase, a READ
        hit's command waits with ``dc_cmd_ready`` low and a second READ hit
