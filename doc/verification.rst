@@ -153,13 +153,21 @@ bench fails a hold in which ``dc_cpl_ready`` is low for more than 32
        seven of the eight slots. R1's completion is then released, so its HIT
        takes the last slot and R1 retires. R2 must be looked up and send its
        READ during the hold, and the SHARE must be answered within 40 cycles
-       of R2's completion, because R2's HIT is then owed by the entry.
+       of R2's completion, because R2's HIT is then owed by the entry. R3
+       (READ A), sent behind the SHARE, must send no READ during the hold and
+       is answered HIT after R2.
    * - ``handover_without_link_room``
      - The mirror: with ``ll_rsp_ready`` held, P1 (SHARE of DIRTY A, its READ
        held), P2 (SHARE A) and READ A wait, and seven probes that miss fill
        seven link-layer slots. After P1's completion P2 is answered PRB_CLEAN
        at its lookup, which is owed, and READ A must be answered HIT within
        2 x 40 + 8 + L cycles of P1's completion.
+   * - ``owed_answer_in_high_entry``
+     - Forty READ misses hold entries 0 to 39, two SHAREs of DIRTY lines take
+       entries 40 and 41 with their READs held, and seven probes that miss
+       fill seven link-layer slots while ``ll_rsp_ready`` is held. The second
+       SHARE's PRB_DIRTY is then owed by entry 41 and must arrive within 160
+       cycles of ready rising.
    * - ``r6_hit_behind_waiting_command``
      - At ``dfi_clk`` phases of 0 and 600 ps and at the worst phase, a READ
        hit's command waits with ``dc_cmd_ready`` low and a second READ hit
@@ -172,10 +180,13 @@ bench fails a hold in which ``dc_cpl_ready`` is low for more than 32
      - ``INJECT`` inverts one check bit of every tag written, and WRITEBACK
        misses stream to 128 sets with at most 24 requests open, so that tag
        writes and their corrections keep coming. 119 probes to other sets go
-       one at a time. Each must be answered at most 14 cycles later than an
-       idle probe measured just before (6 cycles), and at least one must be
-       delayed at all. The interface now bounds the wait at 11 cycles, so
-       this check is three cycles looser than the interface.
+       one at a time, and each has its response room, a free entry and a
+       deferred slot from its first cycle at the head of the probe queue.
+       Its answer time less that of an idle probe measured just before
+       (6 cycles) is then the time from its first lost cycle to its lookup,
+       which must be at most 11 cycles, and at least one probe must be
+       delayed at all. The stream writes at most eight lines into each of its
+       128 sets, so no miss takes an entry for a victim.
    * - ``test=latency``
      - At each phase, hits with nothing ahead of them, three hits behind a
        stream of probes, 16 hits offered 2 to 9 cycles after the release of a
@@ -331,7 +342,13 @@ without tag-write room and gets an age turn in which home-agent requests wait
 (commits ``a38ad6c`` and ``3162d87``). With that RTL all twelve runs pass in
 Verilator (``retired_per_kcycle`` 632, ``hit_command_cycles`` 7.26), and
 ``age_turn_probe_bound`` reports an idle probe of 6.0 cycles and a worst of
-16.0 over 119 probes, all of them delayed. All twelve runs also pass in the
+16.0 over 119 probes, all of them delayed. With the interface's bound of 11
+cycles (``163ddd2``) the case passes with the same figures, so the longest wait
+from the first lost cycle to the lookup is 10 cycles. A scratch build with a
+monitor on the arbiter confirmed that for every probe the delay over the idle
+probe equals the cycles from its first lost cycle to its grant (8 to 10), that
+every probe counted as waiting from its first cycle at the head, and that at
+least 25 entries stayed free. All twelve runs also pass in the
 four-state simulator (``make bench-four-state`` with four threads), the run of
 ``test=random +seed=2`` below included (``retired_per_kcycle`` 628 there).
 
@@ -478,45 +495,16 @@ hand, in the four-state simulator, and to pass on the RTL as it stands.
 Mutants
 -------
 
-The run ``tb_c_mutants`` (``--only lock,design,bench,mutants``, default seed)
-on commit ``67116c9`` with the null-handle fix of ``594f72b``, which is the
-bench without the new cases, catches 27 of 30 mutants and 15 of 20 in control
-logic, seven of them by a hang. The survivors are those of the table below
-and three more. Bit 0 of the home-agent sum in ``rac_intake`` and
-``victim_vector[14]`` are answered in the table. ``reissue_link_candidates[41]``
-stuck at 0 in ``reissue_pick`` (drawn over all modules) would leave an owed
-link-layer answer of entry 41 unsent, which only a hold with 42 entries in use
-reaches, and no test was written for it. The two new control survivors are
-these:
-
-- ``rac_merge``: the condition ``push_first[q] && response_tail[q] == i`` of
-  one slot of the link-layer response queue stuck at 0. The first push is a
-  lookup's answer or an owed answer sent again. The report does not name the
-  slot. If it is the last one, the mutant shows only when such an answer takes
-  the last free slot, which the RTL of ``5d10a16`` never gave it.
-  ``handover_without_link_room`` asks for exactly that and passes since
-  ``a38ad6c``. The mutant run was not repeated on that RTL.
-- ``rac_pending``: ``~reissue_home_ready`` stuck at 1 in ``reissue_port``, so
-  the link layer always wins when both ports have owed answers to send again.
-  The home-agent answer is then sent again a cycle later for each link-layer
-  answer ahead of it, at most eight, because every owed link-layer answer holds
-  one of eight probe records. The interface leaves the order between the ports
-  free and gives no bound for an owed answer, so no port-visible rule changes.
-  This is an argument from the RTL, and no proof was run.
-
-The remaining control survivors (``core_select``, ``victim_vector[26]`` and the
-reset of ``phase``) are answered in the table below, which comes from an
-earlier bench.
-
-The sign-off draw (default seed) left seven mutants alive against the bench of
-commit ``798ae76`` (run ``tb_b_mutants``, ``--only lock,design,bench,mutants``):
-28 of 30 caught, 15 of 20 in control logic. Each was answered as below. With
-the bench of ``05533f8`` the same run (``tb_b_mutants3``) catches 28 of 30 and
-16 of 20, and the survivors are those of the table but the one on
-``c0_valid``. A run in between showed that the one-edge cases of
-``test=reset_dram`` had hidden mutant 19 (``outstanding`` reset to 1), whose
-wrong entry count they cleared with their core resets, so the run now checks
-``STATUS`` and the counters before them as well.
+The run ``verif_mutants`` (``--only lock,design,bench,mutants``, default seed,
+four jobs) on commit ``2764463`` catches 28 of 30 mutants drawn over all
+modules and 16 of 20 in control logic, eleven of them by a hang, and the bench
+passes all twelve runs with no mutant (17 of 17 items). One mutant was replaced
+as proved equivalent. ``reissue_link_candidates[41]`` stuck at 0 in
+``reissue_pick`` survived the earlier bench and is now caught by
+``test=collisions``, whose case ``owed_answer_in_high_entry`` makes entry 41
+owe a probe answer while ``ll_rsp_ready`` is held. The same case fails on that
+mutant in the four-state simulator (``no response in 160 cycles`` to the second
+SHARE). The six survivors of this draw are these.
 
 .. list-table::
    :header-rows: 1
@@ -524,60 +512,173 @@ wrong entry count they cleared with their core resets, so the run now checks
    * - Mutant
      - Outcome
    * - ``rac_intake``: bit 0 of ``count[HOME] + push[HOME]`` stuck at 0 in
-       ``home_ready``
-     - No output of ``rac_intake`` changes. The ready logic compares the sum
-       with a full queue only, and an odd sum of 5 needs a push into a full
-       queue, which the ready flag never allows. ``make mutant-proofs`` proves
-       the module and the mutant equal at every output in every cycle from a
-       start of zeros, and tells apart the mutant with bit 2 stuck
-       (``tests/cases/formal/intake_sum_bit2.edit``). The ready line gained
-       the terms ``~others_lost & ~turn_start`` on a second line and the module
-       two inputs (``fill_room``, ``command_starved``), so the edits now name
-       the first line alone and the miter drives both inputs freely. The
-       site is still there and its compare is still with a full queue alone.
-       Both ``make mutant-proofs`` and ``make mutant-proofs-cases`` pass on
-       ``38d3cf1``.
-   * - ``rac_pending``: ``c0_valid`` not cleared by the reset
-     - Caught by ``test=reset_dram``. A one-edge core reset while lost entries
-       still retire lets the mutant carry a repair through the reset, answer a
-       dropped request and count one free entry too many.
+       ``home_ready`` (all)
+     - Proved harmless. The ready logic compares the sum with a full queue
+       only, and an odd sum of 5 needs a push into a full queue, which the
+       ready flag never allows. ``make mutant-proofs`` proves the module and
+       the mutant equal at every output in every cycle from a start of zeros,
+       and ``make mutant-proofs-cases`` tells apart the mutant with bit 2 stuck
+       (``tests/cases/formal/intake_sum_bit2.edit``).
    * - ``rac_pending``: ``victim_vector[14]`` stuck at 0 for
-       ``victim_tag_field``, and ``victim_vector[26]`` for
-       ``was_clean_field``
-     - No port-visible effect. The mutant also writes the field when the entry
-       is taken for a DIRTY victim, which sets its kind to VICTIM. Both fields
-       are read only in the completion stage of a WRITEBACK, and an entry
-       becomes a WRITEBACK only by a new allocation in P1, whose P4 update
-       writes both fields before the entry's command can complete. A miss's
-       WRITE is issued from the table after P4, and a hit's WRITE leaves from
-       P3 one cycle before P4, while its completion needs four synchronizer
-       stages. A repair after a DRAM-side reset answers ERROR, which uses
-       neither field. This is an argument from the RTL. At the module's own
-       ports a completion may name the entry at any time, so a proof on
-       ``rac_pending`` alone would fail, and none was made on the slice.
+       ``victim_tag_field`` (all), and ``victim_vector[26]`` for
+       ``was_clean_field`` (control)
+     - Open, with an argument from the RTL only. The mutant also writes the
+       field when the entry is taken for a DIRTY victim. Both fields are read
+       only in the completion stage of a WRITEBACK, and an entry becomes a
+       WRITEBACK only by a new allocation in P1, whose P4 update writes both
+       fields before the entry's command can complete. A miss's WRITE is issued
+       from the table after P4, and a hit's WRITE leaves from P3 one cycle
+       before P4, while its completion needs four synchronizer stages. A proof
+       on ``rac_pending`` alone fails, because a completion may name any entry
+       at the module's ports, and no proof on the slice was made.
    * - ``rac_pending``: ``phase`` reset to 1 (wait for fill) instead of 0
-     - No port-visible effect, by the same kind of argument. ``phase`` is read
-       through ``waiting_fill``, which needs ``valid``, and through
-       ``c1_phase``, which is used only for a repair of a ``scrub`` entry.
-       Both ``valid`` and ``scrub`` are cleared by the reset, ``valid`` is set
-       only by a P1 allocation or a victim allocation, both of which write
-       ``phase``, and ``scrub`` is set only for an entry that waits for its
-       fill. The reset value is therefore never read. No proof was run.
-   * - ``rac_apb_regs``: ``core_select`` loaded in every idle cycle instead
-       of at the start of an access
-     - No port-visible effect. The core reads ``core_select`` only when it
-       takes a request for a snapshot. A request is raised only after an
-       access start, which loads the same value in both, or after a
-       configuration reload, which takes no snapshot. A request that is still
-       in the synchronizer when an APB reset drops it can be taken after the
-       reset, but within three ``clk`` cycles of the edge that cleared
-       ``core_select``, before the next ``pclk`` edge could load it. The last
-       step rests on the clock ratio, so no proof with free clocks was run.
-   * - ``rac_intake``: ``home_lost`` set whenever the home-agent queue is not
-       served
-     - Not pursued, because the lookup arbitration is being reworked and the
-       flag goes with it. The mutant only lets home-agent requests win the
-       lookup stage earlier, an order that the interface leaves free.
+       (control)
+     - Open, with an argument from the RTL only. ``phase`` is read through
+       ``waiting_fill``, which needs ``valid``, and through ``c1_phase``, which
+       is used only for a repair of a ``scrub`` entry. Both ``valid`` and
+       ``scrub`` are cleared by the reset, ``valid`` is set only by a P1
+       allocation or a victim allocation, both of which write ``phase``, and
+       ``scrub`` is set only for an entry that waits for its fill. The reset
+       value is therefore never read. The argument needs nothing outside the
+       module, so a miter of ``rac_pending`` against the mutant could settle
+       it, but none was run.
+   * - ``rac_apb_regs``: ``access_start`` stuck at 1 for ``core_select``, which
+       is then loaded in every idle cycle (control)
+     - Open, with an argument from the RTL only. The core reads
+       ``core_select`` only when it takes a read request for a snapshot, and
+       the APB side leaves IDLE in the cycle in which both designs load it, so
+       the two differ only after an APB reset drops a request still in the
+       synchronizer. The core takes such a request within three ``clk``
+       cycles of the reset edge, before the next ``pclk`` edge can load the
+       mutant's ``core_select``. The argument rests on the clock ratio of the
+       interface, so a proof needs two clocks with that ratio assumed, and none
+       was made.
+   * - ``rac_pending``: ``~reissue_home_ready`` stuck at 1 in
+       ``reissue_port`` (control)
+     - Open, and no test can catch it. When both ports have owed answers to
+       send again, the link layer always wins, and the home-agent answer is
+       sent up to eight cycles later (one for each owed link-layer answer, each
+       of which holds one of the eight probe records). The interface leaves the
+       order between the ports free and gives no bound for an owed answer that
+       the ports could show, so the responses stay correct, and no proof of
+       equality is possible because the timing differs.
+
+RTL assertions seen to fail
+---------------------------
+
+The concurrent assertions that the hit-bound and arbitration changes, the owed
+responses and response ports, and the crossing pointers held through reset
+added to the RTL are each seen to fail on a copy of the RTL with one fault
+made by an edit. ``tests/cases/assertions/NAME.edit`` holds the edit of the
+assertion ``NAME``, which ``tb/rtl_edit.py`` applies to a copy of its file.
+``make bench-assertion-cases`` (part of ``make check-cases``) runs the named
+bench test on each copy in the four-state simulator and passes only when the
+run fails on that assertion. The crossing assertions of ``rac_async_fifo``
+are edited in the bridge where the fault lies in its connections.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Fault made by the edit
+     - Run
+   * - ``age_turn_drains`` (rac_intake)
+     - No tag write takes the stage in an age turn, even when the probe or replay lacks tag-write room
+     - ``test=latency``
+   * - ``age_turn_taken`` (rac_intake)
+     - A pending tag write takes the stage in an age turn even when the probe or replay is eligible
+     - ``test=latency``
+   * - ``fill_granted_without_credit`` (rac_intake)
+     - A FILL asks for home-agent response credit like a READ
+     - ``test=collisions``
+   * - ``fresh_home_head_granted`` (rac_intake)
+     - Ready no longer falls before a command-queue turn, so a fresh head can arrive in the turn
+     - ``test=random,seed=1``
+   * - ``home_head_granted`` (rac_intake)
+     - A pending tag write takes the lookup stage ahead of an eligible home-agent head
+     - ``test=collisions``
+   * - ``no_lookup_in_turn`` (rac_intake)
+     - Home-agent heads are granted in the command-queue turn
+     - ``test=workload``
+   * - ``others_bounded`` (rac_intake)
+     - The age turn starts after twelve lost cycles instead of eight
+     - ``test=latency``
+   * - ``hit_command_first`` (rac_merge)
+     - A queued miss command goes to the crossing ahead of a hit command
+     - ``test=latency``
+   * - ``slots_held_within_space`` (rac_merge)
+     - A home-agent lookup is granted with one free slot instead of two
+     - ``test=random,seed=1``
+   * - ``completion_taken_without_response_room`` (rac_pending)
+     - Completions wait for room in the home-agent response queue
+     - ``test=collisions``
+   * - ``fill_error_kept`` (rac_pending)
+     - A FILL is looked up while the ERROR of an earlier unexpected FILL still waits in its register
+     - ``test=collisions``
+   * - ``handover_without_credit`` (rac_pending)
+     - A hand-over waits for room in the home-agent response queue
+     - ``test=collisions``
+   * - ``one_owed_answer_per_port`` (rac_pending)
+     - A home-agent waiter is handed the line while its entry owes a home-agent answer, and its own answer is owed again at P4
+     - ``test=collisions``
+   * - ``owed_home_passes_to_probe`` (rac_pending)
+     - A home-agent waiter is handed the line while its entry owes a home-agent answer
+     - ``test=collisions``
+   * - ``owed_port_waiter_waits`` (rac_pending)
+     - A home-agent waiter is handed the line while its entry owes a home-agent answer
+     - ``test=collisions``
+   * - ``owing_entry_kept`` (rac_pending)
+     - An entry that owes a response is freed when it retires
+     - ``test=collisions``
+   * - ``probes_bounded`` (rac_pending)
+     - Ten probes may be in the slice instead of eight
+     - ``test=tables_full``
+   * - ``record_owner_owes`` (rac_pending)
+     - A record taken by a replay's owed answer at P4 names the entry of the completion stage
+     - ``test=collisions``
+   * - ``record_per_owed_answer`` (rac_pending)
+     - A record is never released when its answer is sent again
+     - ``test=collisions``
+   * - ``record_pool_bounded`` (rac_pending)
+     - A probe's completion answer counts as queued when it is owed
+     - ``test=collisions``
+   * - ``record_unshared`` (rac_pending)
+     - An owed completion answer takes every free record
+     - ``test=collisions``
+   * - ``replay_answer_owed_alone`` (rac_pending)
+     - The P4 answer of a new request is owed like a replay's when a completion claims its port
+     - ``test=workload``
+   * - ``no_overflow`` (rac_async_fifo)
+     - A writer ignores the synchronized read pointer and writes into a full crossing
+     - ``test=latency``
+   * - ``no_underflow`` (rac_async_fifo)
+     - A reader ignores the synchronized write pointer and reads an empty crossing
+     - ``test=reset_apb``
+   * - ``read_clear_held`` (rac_async_fifo)
+     - The DRAM side of the command crossing is never held, so its clear comes while it runs
+     - ``test=reset_dram``
+   * - ``read_gray_step`` (rac_async_fifo)
+     - The core side clears the completion read pointer as soon as it closes, while the DRAM side still samples it
+     - ``test=reset_core``
+   * - ``write_clear_held`` (rac_async_fifo)
+     - The DRAM side of the completion crossing is never held, so its clear comes while it runs
+     - ``test=reset_dram``
+   * - ``write_gray_step`` (rac_async_fifo)
+     - The core side clears the command write pointer as soon as it closes, while the DRAM side still samples it
+     - ``test=reset_core``
+
+``write_gray_step`` is also refused by
+``tests/cases/bench/pointer_clear_early.sv``. All 28 cases fail as required (``make bench-assertion-cases`` on the RTL of
+release 1.0, 80 s with four threads). No edit was found for
+``replay_answer_owed_alone`` through a replay, because a replayed READ that
+hits is answered at its completion, so its case makes the P4 answer of a new
+request owable. The four cases of the hand-over rule share one edit, which
+hands an entry to a home-agent waiter while the entry still owes a home-agent
+answer. No bench case reached that state before, so ``handover_without_home_room``
+now sends a third READ behind the SHARE. It must not send its READ during the
+hold and must be answered HIT after the second READ, and on the edited copy
+the bench fails both checks as well.
+
 
 Known weaknesses
 ----------------
@@ -672,7 +773,19 @@ from four ``clk`` cycles after ``rst_n`` fell. The bench now checks the
 interface's window (``CORE_RESET_COMMAND_CYCLES``), and the run passes. Seed 5
 of a Verilator sweep at phase 0 once reported a MISS that names an entry still
 waiting for another fill, before the fix of the bench's random generator
-(``f38bb86``); the sweep was not repeated after it.
+(``f38bb86``).
+
+The four-state sweep was repeated after that fix with ``make
+bench-four-state-sweep`` (``test=reset_core`` with ``+seed=1`` to ``+seed=20``
+and the simulator seeded alike, four threads), on the bench and RTL of commit
+``8c53f0c``. All 20 runs pass, and four of them (seeds 4, 8, 9 and 15) sent one
+command within the seven-cycle window. A Verilator sweep of the same seeds at
+``+dfi_phase_ps=0`` then failed every seed with ``dc_cmd_valid 3718.75 ns
+after rst_n fell``. The bench raised its core-reset flag at the edge at which
+it drove ``rst_n`` low, and with ``dfi_clk`` in phase the DRAM port check could
+run between the two and judge a command offered before the reset against the
+window of the previous one. The flag is now raised 10 ps after the edge, as the
+other reset cases already did (``a17bfb0``), and seeds 1 to 5 pass at phase 0.
 
 The scoreboard follows a victim choice while frames are being freed only at
 its two extremes, every recently freed frame still reserved or none. A miss
@@ -690,7 +803,6 @@ the two simulators give different traffic for one seed.
 The bench measures hit latency from its own clock edges. The RTL delays the
 command crossing's write pointer into its first ``dfi_clk`` stage by 331 ps in
 simulation (the 250 ps bound of the constraints, 40 ps of uncertainty and
-41 ps of setup), so the figure includes the pointer's flight. The age-turn case
-allows 14 cycles where the interface now gives 11, so it would not catch a
-turn that came up to three cycles late. Only ``test=collisions`` fills the pool
-of owed probe answers, with at most six of its eight records in use.
+41 ps of setup), so the figure includes the pointer's flight. Only
+``test=collisions`` fills the pool of owed probe answers, with at most six of
+its eight records in use.

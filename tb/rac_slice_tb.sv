@@ -1357,6 +1357,7 @@ module rac_slice_tb;
     held_link_second_probe();
     held_home_fills();
     handover_without_room();
+    owed_answer_in_high_entry();
     bt.check_counters("collisions");
   endtask
 
@@ -2754,6 +2755,7 @@ module rac_slice_tb;
   task automatic enter_core_reset();
     @(posedge clk);
     rst_n <= 0;
+    #0.01;
     bt.core_in_reset = 1;
     core_reset_at = cycle;
     bt.auto_fill = 0;
@@ -2805,6 +2807,7 @@ module rac_slice_tb;
     test_mode <= 1;
     wait_clk(4);
     rst_n <= 0;
+    #0.01;
     bt.core_in_reset = 1;
     core_reset_at = cycle;
     bt.auto_fill = 0;
@@ -3610,17 +3613,22 @@ module rac_slice_tb;
   endtask
 
   // A stream of WRITEBACK misses keeps tag writes queued, and INJECT makes every written tag need a
-  // correction at its next lookup. Probes to other sets, one at a time, must each be answered no
-  // more than AGE_TURN_CYCLES later than an idle probe.
-  localparam int AGE_TURN_CYCLES = 14;
+  // correction at its next lookup. A probe to another set, sent alone, has its response room, a free
+  // entry and a deferred slot from its first cycle at the head of its queue, so it counts as waiting
+  // from then on. Its answer therefore comes later than an idle probe's by exactly the cycles from
+  // the first cycle in which it lost the lookup stage to its lookup, which must not exceed
+  // AGE_TURN_CYCLES. The stream writes at most eight lines into each of its sets, so no miss takes a
+  // second entry for a victim, and at most 24 requests, 8 queued tag writes and the probe hold entries.
+  localparam int AGE_TURN_CYCLES = 11;
+  localparam int AGE_SETS = 128;
 
   bit age_stream;
   int age_sent;
 
   task automatic writeback_stream();
-    while (age_stream) begin
+    while (age_stream && age_sent < 8 * AGE_SETS) begin
       if (bt.ha_fifo.size() < 2 && sb.outstanding() < 24) begin
-        void'(bt.ha(OP_WRITEBACK, bt.line_at(1700 + age_sent % 128, 'h4000 + age_sent / 128)));
+        void'(bt.ha(OP_WRITEBACK, bt.line_at(1700 + age_sent % AGE_SETS, 'h4000 + age_sent / AGE_SETS)));
         age_sent++;
       end
       @(posedge clk);
@@ -4321,13 +4329,16 @@ module rac_slice_tb;
 
   // An entry passes to a waiter of its own port while that port's response queue is full. R1's HIT
   // takes the last free slot, R2 is looked up without one and its HIT is kept by the entry, which
-  // then passes to the SHARE behind it. The mirror case does the same with two probes and a READ.
+  // then passes to the SHARE behind it. R3 waits behind the SHARE and, being of the port that the
+  // entry owes, is looked up only once R2's HIT is queued after the hold. The mirror case does the
+  // same with two probes and a READ.
   task automatic handover_without_room();
     bit [41:0] resident [$];
     bit [41:0] line;
     op_t first;
     op_t second;
     op_t other;
+    op_t third;
     op_t ahead [$];
     realtime hold_end;
     longint start;
@@ -4354,6 +4365,8 @@ module rac_slice_tb;
     second = bt.ha(OP_READ, line, "second READ");
     wait_clk(6);
     other = bt.prb(OP_SHARE, line, "behind two READs");
+    wait_clk(6);
+    third = bt.ha(OP_READ, line, "third READ");
     foreach (resident[i])
       ahead.push_back(bt.ha(OP_READ, resident[i]));
     wait_completed(ahead, 300);
@@ -4367,11 +4380,14 @@ module rac_slice_tb;
     check_answer(name, other, completed_at(second, 0), "the completion of the second READ", ANSWER_CYCLES, hold_end);
     while (cycle < start + SHORT_HOLD_CYCLES)
       @(posedge clk);
+    if (third.m_cmds.size() != 0)
+      fail($sformatf("%s: the third READ was looked up while the entry still owed the second READ's HIT", name));
     ha_rsp_pct = 100;
     bt.wait_quiet();
     bt.expect_status(first, S_HIT, "first READ");
     bt.expect_status(second, S_HIT, "second READ, looked up without a response slot");
     bt.expect_status(other, S_PRB_CLEAN, "SHARE behind the two READs");
+    bt.expect_status(third, S_HIT, "third READ, behind the owed HIT");
     foreach (ahead[i])
       bt.expect_status(ahead[i], S_HIT, "READ hit whose HIT was held");
 
@@ -4411,6 +4427,65 @@ module rac_slice_tb;
     bt.expect_status(first, S_PRB_DIRTY, "first probe of a DIRTY line");
     bt.expect_status(second, S_PRB_CLEAN, "second probe, looked up without a response slot");
     bt.expect_status(other, S_HIT, "READ behind the two probes");
+    foreach (ahead[i])
+      bt.expect_status(ahead[i], S_PRB_MISS, "probe that misses");
+  endtask
+
+  // An owed probe answer in a high entry. Forty READ misses wait for their FILLs in entries 0 to 39,
+  // and two SHAREs of DIRTY lines take entries 40 and 41 with their READs held while ll_rsp_ready
+  // is low. Seven probes that miss fill seven link-layer slots, the first READ's answer takes the
+  // last one, and entry 41 owes the second. It must be sent once ready rises.
+  task automatic owed_answer_in_high_entry();
+    bit [41:0] dirty_lines [$];
+    op_t misses [$];
+    op_t shares [$];
+    op_t ahead [$];
+    string name;
+    name = "owed_answer_in_high_entry";
+    case_name({name, "_setup"});
+    dram_lat_min = HOLD_DRAM_CYCLES;
+    dram_lat_max = HOLD_DRAM_CYCLES;
+    dirty_lines.push_back(bt.line_at(1690, 'h3E20));
+    dirty_lines.push_back(bt.line_at(1691, 'h3E20));
+    fill_lines(dirty_lines, 1);
+    for (int i = 0; i < 40; i++)
+      misses.push_back(bt.ha(OP_READ, bt.line_at(1000 + i, 'h3E30)));
+    foreach (misses[i]) begin
+      bt.wait_rsp(misses[i]);
+      bt.expect_status(misses[i], S_MISS, "READ that holds an entry");
+      if (misses[i].rsp_seen && misses[i].rsp[93:88] != 6'(i))
+        fail($sformatf("%s: the READ miss %0d named entry %0d", name, i, misses[i].rsp[93:88]));
+    end
+
+    case_name(name);
+    ll_rsp_pct = 0;
+    wait_clk(2);
+    dram_hold_set[1690] = 1;
+    dram_hold_set[1691] = 1;
+    foreach (dirty_lines[i]) begin
+      shares.push_back(bt.prb(OP_SHARE, dirty_lines[i], "DIRTY line"));
+      wait_clk(6);
+    end
+    for (int n = 0; n < 7; n++)
+      ahead.push_back(bt.prb(OP_INVALIDATE, bt.line_at(1692 + n, 'h3F20)));
+    for (int n = 0; n < 100 && !ahead[6].taken; n++)
+      @(posedge clk);
+    wait_clk(20);
+    dram_hold_set.delete(1690);
+    wait_clk(2 * HOLD_DRAM_CYCLES);
+    dram_hold_set.delete(1691);
+    wait_clk(2 * HOLD_DRAM_CYCLES);
+    if (shares[1].rsp_seen)
+      fail($sformatf("%s: the second SHARE was answered while ll_rsp_ready was low", name));
+    ll_rsp_pct = 100;
+    bt.wait_rsp(shares[1], 4 * ANSWER_CYCLES);
+    if (!shares[1].rsp_seen)
+      fail($sformatf("%s: the owed answer of the second SHARE was not sent after ll_rsp_ready rose", name));
+    foreach (misses[i])
+      void'(bt.ha(OP_FILL, misses[i].line));
+    bt.wait_quiet();
+    foreach (shares[i])
+      bt.expect_status(shares[i], S_PRB_DIRTY, "SHARE of a DIRTY line");
     foreach (ahead[i])
       bt.expect_status(ahead[i], S_PRB_MISS, "probe that misses");
   endtask
