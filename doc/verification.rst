@@ -44,7 +44,9 @@ after its domain's reset has been low for eight edges.
      - same line and same set, READ miss, FILL, READ hit, nine misses to one
        set with fills released in reverse order, request and probe together,
        full intake and response queues; then the held-ready, FILL and
-       hand-over cases (see below)
+       hand-over cases (see below); in release 1.1 also the held link layer
+       and the FILL after a refusal with the slice disabled (see Release 1.1
+       cases)
    * - ``test=tables_full``
      - 60 READs back to back, fills 200 cycles after each miss, probe floods;
        replays behind an INVALIDATE and behind a DIRTY victim with every entry
@@ -73,7 +75,10 @@ after its domain's reset has been low for eight edges.
        across a core reset, and the request ports closed while ``pclk`` is
        stopped or ``presetn`` is held after it; in ``test=reset_dram``, a
        one-edge core reset 12 and 24 cycles after ``dfi_rst_n`` falls, while
-       the 32 entries lost with the DRAM side still retire
+       the 32 entries lost with the DRAM side still retire; in release 1.1
+       also the enable at power-up, cleared in traffic and raced by requests,
+       each reset alone with the enable clear, and the APB reset followed by
+       a write of ``CTRL`` alone or by a core reset (see Release 1.1 cases)
    * - ``test=latency``
      - READ hit command latency of every kind listed below, at ``dfi_clk``
        phases from 0 to 1,250 ps in 50 ps steps and then in 5 ps steps within
@@ -475,6 +480,256 @@ hand, in the four-state simulator, and to pass on the RTL as it stands.
      - ``test=collisions``
      - ``dc_cmd_data`` has unknown bits while ``dc_cmd_valid`` is high
 
+Release 1.1 cases
+-----------------
+
+Release 1.1 adds ``CTRL.enable`` (see :doc:`interface`, Enable). ``tb/`` stays
+the testbench of release 1.0, and ``eco/bench.patch`` holds the testbench of
+release 1.1. The build applies it to a copy of the project together with
+``eco/rtl.patch``, and the patched testbench runs on the patched RTL only. The
+run list of ``design.json`` is unchanged, so the new cases are folded into the
+twelve runs.
+
+The patched testbench enables the slice in the power-up order of
+:doc:`integration`. It releases the three resets, waits for
+``STATUS.sweep_done`` and ``STATUS.dram_ready``, checks that ``CTRL`` and
+``STATUS.enabled`` read 0, writes ``CARVE_BASE`` and then ``CTRL`` with
+``enable`` set, and checks that ``STATUS.enabled`` reads 1. ``test=reset_core``
+stops before the ``CTRL`` write, because its first case needs the slice
+disabled. Every later write of ``CTRL`` keeps ``enable`` set unless the case
+clears it, and after an APB reset a case writes ``CARVE_BASE`` (the base in
+use) and ``CTRL`` again.
+
+The model follows the core's copy of the configuration. A write of ``CTRL``,
+``CARVE_BASE`` or ``INJECT`` sends all three to the core, and the copy's
+enable is ``CTRL.enable`` with ``CARVE_BASE`` written since the last APB reset.
+The copy's base follows ``CARVE_BASE`` only until the first enable after a
+core reset. A READ or WRITEBACK taken while the copy is 0 must be answered
+RETRY and gets no DRAM command, and it refuses later requests to its line like
+any other RETRY. A request taken between the ``pclk`` edge that samples the
+setup phase of a write that changes the enable and the edge that completes it
+may see either value. A write of a configuration register must complete within
+16 wait states while the core is out of reset.
+
+``ha_req_ready`` is checked low in every cycle in which the copy is 0, no MISS
+waits for its FILL, no FILL is unanswered and no READ that could still miss is
+unanswered. The check starts four ``clk`` cycles into each such stretch,
+because the ready register follows the copy a cycle late and the model learns
+of an answer at the edge at which it is taken. A run prints the number of
+cycles checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - What is checked
+   * - ``probe_before_enable``
+     - ``test=reset_core``
+     - After power-up with ``CARVE_BASE`` written and the enable clear, eight
+       probes are answered PRB_MISS, a READ offered throughout is not taken
+       and ``ha_req_ready`` stays low for 400 cycles across a write of
+       ``INJECT``, ``STATUS`` shows ``sweep_done`` and ``dram_ready`` without
+       ``enabled``, and no DRAM command appears. The READ must then be taken
+       by the second cycle after the ``CTRL`` write completes, and is
+       answered MISS.
+   * - ``enable_cleared_in_traffic``
+     - ``test=reset_core``
+     - Six READ misses wait for their FILLs, seven READs and WRITEBACKs wait
+       behind five of them in the deferred queue and a SHARE waits for the
+       sixth, when the enable is cleared. For 200 cycles probes, READs and
+       WRITEBACKs to new lines and a FILL every 45 cycles follow. Every FILL
+       completes, the waiting requests are answered HIT and WB_DONE in their
+       order, every request taken meanwhile is answered RETRY, and once no
+       FILL is owed a new READ is not taken until the enable is set again.
+   * - ``enable_write_race``
+     - ``test=reset_core``
+     - 64 READs and WRITEBACKs to resident lines are offered back to back while
+       a write of ``CTRL`` clears the enable, and 64 more while another sets
+       it, with a FILL owed so that the port stays open. A request taken
+       before the write starts must see the old value, one taken after it
+       completes the new value, and once one request has seen the new value
+       every later one must. The case fails unless requests are taken both
+       during and after the write.
+   * - ``core_reset_while_disabled``
+     - ``test=reset_core``
+     - ``rst_n`` alone after 150 cycles of the traffic above, with four
+       misses owing FILLs. A READ and an INVALIDATE are offered from the first
+       cycle after ``rst_n`` rises. The probe is answered PRB_MISS, the READ
+       is not taken for 300 cycles and no DRAM command appears, and the READ
+       is taken by the second cycle after the enable's write completes.
+   * - ``dram_reset_while_disabled``
+     - ``test=reset_dram``
+     - ``dfi_rst_n`` alone after 100 cycles of the same traffic. A READ offered
+       in the first cycle after the reset is taken, because entries still
+       wait for their FILLs, and answered RETRY. The FILLs sent after the
+       reset complete, and the port then stays closed until the enable is
+       set. ``dc_cmd_ready`` is held low for the four ``dfi_clk`` cycles
+       before the reset, so that no command is transferred at its edge.
+   * - ``apb_reset_while_disabled``
+     - ``test=reset_apb``
+     - ``presetn`` alone after 100 cycles of the same traffic. An ``ID`` read
+       in the first ``pclk`` cycle after the reset is answered, ``CTRL`` reads
+       0 and ``STATUS.enabled`` stays 0. The traffic goes on and its FILLs
+       complete, and a READ then waits on the closed port across a write of
+       ``CARVE_BASE`` and is taken once ``CTRL.enable`` is written.
+   * - ``apb_reset_then_ctrl_first``
+     - ``test=reset_apb``
+     - ``presetn`` alone in random traffic with four misses owing FILLs, after
+       which ``STATUS.enabled`` still reads 1. ``CTRL`` is then written with
+       the enable before ``CARVE_BASE``. ``STATUS.enabled`` must read 0, four
+       READs are answered RETRY, and the four FILLs complete with their WRITEs
+       inside the carve-out in use. Once ``CARVE_BASE`` is written,
+       ``STATUS.enabled`` reads 1, and a READ miss and its FILL use the same
+       base.
+   * - ``apb_reset_then_core_reset``
+     - ``test=reset_apb``
+     - ``presetn`` alone, then ``rst_n`` alone 70 ``pclk`` cycles later, with
+       no configuration write between them. A READ and an INVALIDATE are
+       offered from the first cycle after ``rst_n`` rises. The probe is
+       answered PRB_MISS, and the READ is not taken and no DRAM command
+       appears, for 300 cycles and for 100 more after ``CARVE_BASE`` is written
+       with a new base. After the ``CTRL`` write the READ is taken by its
+       second cycle, and its FILL writes under the new base.
+   * - ``link_hold_while_disabled``
+     - ``test=collisions``
+     - R29. With the enable clear and no FILL owed, the link layer holds
+       ``ll_rsp_ready`` low with a SHARE answer waiting, and a READ of a
+       resident line waits on the closed port for 300 cycles. Once the enable
+       is set the READ must be taken by the second cycle after the write
+       completes and answered HIT within 40 + 8 + L cycles of its handshake
+       (L is 60 ``dfi_clk`` cycles in this run) while the hold goes on. The
+       SHARE answer leaves when the hold ends.
+   * - ``fill_after_refusal_while_disabled``
+     - ``test=collisions``
+     - R30. READ A misses and a SHARE of A waits for its FILL when the enable
+       is cleared. A second READ A is taken, since a FILL is owed, and
+       answered RETRY. FILL A, sent after that RETRY, is answered FILL_DONE
+       and the SHARE PRB_CLEAN. READ A sent again is not taken until the
+       enable is set, and is then answered HIT.
+
+Four cases of release 1.0 changed with the patch. ``apb_register_map``
+expects ``CTRL`` to read 0x2 after power-up and 0x3 after a write of
+0xFFFF_FFFF. ``apb_reset_test_mode`` and ``apb_reset_during_traffic`` also
+check that ``STATUS.enabled`` stays 1 over the APB reset, and the second
+writes ``CARVE_BASE`` and ``CTRL`` again before its traffic.
+``core_reset_ports_wait_for_presetn`` holds ``presetn`` low across a core
+reset, so the core reloads an enable of 0. The case now checks that the probe
+port opens while ``ha_req_ready`` stays low, then writes ``CARVE_BASE`` and
+``CTRL``, after which the WRITEBACK is taken and writes under the new base.
+In the core reset cases of release 1.0, a ``CARVE_BASE`` written while the
+slice is enabled now changes only the APB register, and the model expects
+the locked base until the next core reset.
+
+One fault of the model showed up in ``dram_reset_while_disabled``. A FILL
+whose WRITE was lost with the DRAM side is answered ERROR with cause 1 and
+leaves its frame INVALID, so the SHARE behind it was answered PRB_MISS, while
+the model expected PRB_CLEAN and kept the FILL's entry as waiting. The model
+now takes a FILL answered ERROR with cause 1 as a failed WRITE.
+
+Each check of the new cases was seen to fail on a copy of the patched RTL
+with one of the faults below, kept as patches in ``tests/cases/eco/`` that
+apply after ``eco/rtl.patch``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault made by hand
+     - Case patch
+     - First failure
+   * - core base follows ``CARVE_BASE`` after the first enable
+     - ``base_not_locked.patch``
+     - ``test=reset_apb``, ``apb_reset_then_ctrl_first``: ``DRAM command
+       address 0000002581 outside the carve-out 1cbc3f2``, a command under
+       base 0 between the writes of ``CTRL`` and ``CARVE_BASE``
+   * - copy's enable without the ``CARVE_BASE`` flag
+     - ``enable_without_carve_base.patch``
+     - ``test=reset_apb``, ``apb_reset_then_ctrl_first``: ``STATUS.enabled``
+       reads 1 after ``CTRL`` alone, and a READ is answered MISS, not RETRY
+   * - request taken while disabled not marked for RETRY
+     - ``disabled_request_not_refused.patch``
+     - ``test=collisions``, ``fill_after_refusal_while_disabled``: the READ
+       taken while disabled is not refused and waits for the FILL
+   * - ``ha_req_ready`` ignores an owed FILL
+     - ``port_ignores_owed_fill.patch``
+     - ``test=collisions``, ``fill_after_refusal_while_disabled``: the READ
+       and then FILL A are never taken
+   * - ``ha_req_ready`` gated on entries in use (R31)
+     - ``port_gated_on_entries_in_use.patch``
+     - ``test=reset_core``, ``probe_before_enable``: a probe opens the port
+       and the READ is taken before the enable
+
+These runs used the four-state simulator, one test at a time, and the same
+four runs (``test=reset_core``, ``test=reset_apb``, ``test=collisions`` and
+``test=reset_dram``) were made for each fault. Every fault failed three or
+four of them, except ``enable_without_carve_base.patch``, which only
+``test=reset_apb`` reaches, because only an APB reset followed by a write of
+``CTRL`` alone tells the flag apart.
+
+The table gives the twelve runs of the patched testbench on the patched RTL,
+built by Verilator 5.046 from commit ``55ff84a`` with both patches applied
+(``verilator --binary --timing --assert``, three runs at a time, wall time of
+each run on a shared machine). All twelve pass, in 17.8 s together, with
+``retired_per_kcycle`` 624 and ``hit_command_cycles`` 7.26. The testbench of
+release 1.0 on the RTL of release 1.0 from the same commit also passes all
+twelve (16.3 s), so ``tb/`` holds no change of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator
+     - Four-state simulator
+   * - ``test=workload``
+     - pass, 0.95 s
+     - pass, 0.62 s
+   * - ``test=random +seed=1``
+     - pass, 1.73 s
+     - pass, 0.72 s
+   * - ``test=random +seed=2 +dfi_phase_ps=600 +offer_across_retry``
+     - pass, 1.57 s
+     - pass, 0.65 s
+   * - ``test=collisions``
+     - pass, 0.81 s
+     - pass, 0.44 s
+   * - ``test=tables_full``
+     - pass, 2.46 s
+     - pass, 1.24 s
+   * - ``test=dirty_victim``
+     - pass, 0.34 s
+     - pass, 0.40 s
+   * - ``test=defer_replay``
+     - pass, 0.18 s
+     - pass, 0.25 s
+   * - ``test=errors``
+     - pass, 1.28 s
+     - pass, 0.73 s
+   * - ``test=reset_core``
+     - pass, 1.62 s
+     - pass, 0.70 s
+   * - ``test=reset_dram``
+     - pass, 0.54 s
+     - pass, 0.24 s
+   * - ``test=reset_apb``
+     - pass, 0.72 s
+     - pass, 0.33 s
+   * - ``test=latency``
+     - pass, 5.57 s
+     - pass, 1.85 s
+
+The four-state runs were made as ``make bench-four-state`` makes them, one
+thread each, on the same copy. The runs with a force (``test=plru_parity`` and
+``test=counter_wrap``) pass there as well. In ``enable_write_race`` the write
+that clears the enable saw 21 requests taken before it, 22 during it (19 of
+them refused) and 21 after it, and the write that sets it 20, 28 (25 of them
+taken normally) and 16. Every READ that waited on the closed port was taken
+27.8 cycles before its ``CTRL`` write completed. The sign-off's bench check was
+not run on the patched copy.
+
+The case of R33 (``presetn`` during a configuration write or the reload after
+a core reset) stays untested, as the review recorded. The closed-port check
+begins four cycles into each stretch, so a port that stays open up to three
+cycles too long is not caught.
 Mutants
 -------
 
