@@ -1,8 +1,6 @@
-diff --git a/tb/rac_slice_tb.sv b/tb/rac_slice_tb.sv
-index b1ea86d..4eec536 100644
 --- a/tb/rac_slice_tb.sv
 +++ b/tb/rac_slice_tb.sv
-@@ -529,6 +529,30 @@ module rac_slice_tb;
+@@ -529,6 +529,30 @@
      end
    end
  
@@ -33,7 +31,7 @@ index b1ea86d..4eec536 100644
    // APB requester: one process serves a queue of transfers
    apb_req_t apb_cur;
    int apb_phase;
-@@ -547,6 +571,7 @@ module rac_slice_tb;
+@@ -547,6 +571,7 @@
        if (apb_pready === 1'b1) begin
          apb_cur.rdata = apb_prdata;
          apb_cur.slverr = apb_pslverr === 1'b1;
@@ -41,7 +39,7 @@ index b1ea86d..4eec536 100644
          apb_cur.done = 1;
          apb_cur = null;
          apb_psel <= 0;
-@@ -564,6 +589,8 @@ module rac_slice_tb;
+@@ -564,6 +589,8 @@
          end
        end
      end else if (apb_phase == 1) begin
@@ -50,7 +48,7 @@ index b1ea86d..4eec536 100644
        apb_penable <= 1;
        apb_phase = 2;
      end else if (bt.apb_q.size() == 0) begin
-@@ -618,6 +645,8 @@ module rac_slice_tb;
+@@ -618,6 +645,8 @@
    task automatic finish_run();
      apb_background = 0;
      sb.sweep_suspects(1);
@@ -59,7 +57,7 @@ index b1ea86d..4eec536 100644
      if (sb.errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -672,15 +701,25 @@ module rac_slice_tb;
+@@ -672,15 +701,25 @@
        fail($sformatf("STATUS %h: sweep_done or dram_ready not set after the reset", status));
    endtask
  
@@ -86,16 +84,16 @@ index b1ea86d..4eec536 100644
    endtask
  
    task automatic fill_lines(input bit [41:0] lines [$], input bit dirty);
-@@ -1357,6 +1396,8 @@ module rac_slice_tb;
-     held_link_second_probe();
+@@ -1358,6 +1397,8 @@
      held_home_fills();
      handover_without_room();
+     owed_answer_in_high_entry();
 +    link_hold_while_disabled();
 +    fill_after_refusal_while_disabled();
      bt.check_counters("collisions");
    endtask
  
-@@ -2097,8 +2138,8 @@ module rac_slice_tb;
+@@ -2098,8 +2139,8 @@
      int way;
      bit [41:0] line;
  
@@ -106,7 +104,7 @@ index b1ea86d..4eec536 100644
      bt.apb_read(A_CORRECTED, corrected0);
      bt.apb_read(A_UNCORRECTABLE, uncorrectable0);
  
-@@ -2147,12 +2188,12 @@ module rac_slice_tb;
+@@ -2148,12 +2189,12 @@
      bt.apb_expect(A_UNCORRECTABLE, uncorrectable0 + 1, '1, "UNCORRECTABLE");
      if (apb_irq !== 1'b1)
        fail("apb_irq low after an uncorrectable error with irq_enable set");
@@ -121,7 +119,7 @@ index b1ea86d..4eec536 100644
      repeat (4)
        @(posedge pclk);
      if (apb_irq !== 1'b1)
-@@ -2267,7 +2308,7 @@ module rac_slice_tb;
+@@ -2268,7 +2309,7 @@
        @(posedge pclk);
      bt.apb_expect(A_ERR_STATUS, 32'h8, 32'h8, "ERR_STATUS dram_error");
      bt.apb_write(A_ERR_STATUS, 32'hF);
@@ -130,7 +128,7 @@ index b1ea86d..4eec536 100644
      bt.wait_quiet();
  
      begin
-@@ -2446,7 +2487,7 @@ module rac_slice_tb;
+@@ -2447,7 +2488,7 @@
      bit [31:0] uncorrectable0;
  
      bt.apb_write(A_ERR_STATUS, 32'hF);
@@ -139,7 +137,7 @@ index b1ea86d..4eec536 100644
      bt.apb_read(A_CORRECTED, corrected0);
      bt.apb_read(A_UNCORRECTABLE, uncorrectable0);
  
-@@ -2552,7 +2593,7 @@ module rac_slice_tb;
+@@ -2553,7 +2594,7 @@
        expect_error_status(4'b1100, corrected0, uncorrectable0, name);
        bt.wait_quiet();
      end
@@ -148,7 +146,7 @@ index b1ea86d..4eec536 100644
    endtask
  
    // Bench-side corruption, for what the ports and registers cannot reach: rac_slice_force_tb
-@@ -2635,7 +2676,7 @@ module rac_slice_tb;
+@@ -2636,7 +2677,7 @@
      bit [31:0] corrected0;
      bit [31:0] uncorrectable0;
      need_force_agent();
@@ -157,7 +155,7 @@ index b1ea86d..4eec536 100644
      bt.apb_read(A_CORRECTED, corrected0);
      bt.apb_read(A_UNCORRECTABLE, uncorrectable0);
      plru_parity_case(1600, 2);
-@@ -2650,7 +2691,7 @@ module rac_slice_tb;
+@@ -2651,7 +2692,7 @@
      bt.apb_expect(A_UNCORRECTABLE, uncorrectable0, '1, "UNCORRECTABLE after PLRU parity errors");
      if (apb_irq !== 1'b0)
        fail("apb_irq raised by a PLRU parity error");
@@ -166,7 +164,7 @@ index b1ea86d..4eec536 100644
      bt.check_counters("plru parity");
    endtask
  
-@@ -2741,7 +2782,7 @@ module rac_slice_tb;
+@@ -2742,7 +2783,7 @@
          fail($sformatf("counter at %h reads %h: it did not wrap through zero", A_READ_HITS + 4 * i, value));
      end
      bt.apb_expect(A_ERR_STATUS, 32'h3, '1, "ERR_STATUS after the wrap: the two tag errors alone");
@@ -175,7 +173,7 @@ index b1ea86d..4eec536 100644
      bt.apb_write(A_ERR_STATUS, 32'hF);
    endtask
  
-@@ -2750,6 +2791,575 @@ module rac_slice_tb;
+@@ -2751,6 +2792,575 @@
      if (dfi_checks_on && dc_cmd_valid === 1'b1 && $isunknown(dc_cmd_data))
        fail($sformatf("dc_cmd_data has unknown bits while dc_cmd_valid is high: %h", dc_cmd_data));
  
@@ -751,7 +749,7 @@ index b1ea86d..4eec536 100644
    // requests in flight are dropped without a response
    task automatic enter_core_reset();
      @(posedge clk);
-@@ -2829,6 +3439,7 @@ module rac_slice_tb;
+@@ -2832,6 +3442,7 @@
    task automatic test_reset_core();
      bit [41:0] lines [$];
      op_t hits [$];
@@ -759,7 +757,7 @@ index b1ea86d..4eec536 100644
      test_mode_core_reset();
      for (int k = 0; k < 6; k++)
        lines.push_back(bt.line_at(800 + k, 'hE00));
-@@ -2954,6 +3565,9 @@ module rac_slice_tb;
+@@ -2957,6 +3568,9 @@
      core_reset_keeps_configuration(0);
      core_reset_keeps_configuration(1);
      core_reset_keeps_configuration(2);
@@ -769,7 +767,7 @@ index b1ea86d..4eec536 100644
  
      bt.auto_fill = 1;
      repeat (300) begin
-@@ -2968,7 +3582,8 @@ module rac_slice_tb;
+@@ -2971,7 +3585,8 @@
  
    // rst_n alone after CARVE_BASE was written: the core takes the register again, and its request
    // ports open only once it has, so they stay shut while pclk is stopped (hold 1) or presetn is low
@@ -779,7 +777,7 @@ index b1ea86d..4eec536 100644
    task automatic core_reset_keeps_configuration(input int hold);
      bit [25:0] base;
      bit [41:0] line;
-@@ -2993,8 +3608,7 @@ module rac_slice_tb;
+@@ -2996,8 +3611,7 @@
        @(posedge pclk);
        presetn <= 0;
        apb_in_reset = 1;
@@ -789,7 +787,7 @@ index b1ea86d..4eec536 100644
        repeat (4)
          @(posedge pclk);
      end
-@@ -3023,11 +3637,22 @@ module rac_slice_tb;
+@@ -3026,11 +3640,22 @@
        end
        if (wb.taken)
          fail($sformatf("%s: WRITEBACK taken before the configuration could be copied", name));
@@ -814,7 +812,7 @@ index b1ea86d..4eec536 100644
        end
      end
      bt.wait_rsp(wb, 6000);
-@@ -3041,8 +3666,6 @@ module rac_slice_tb;
+@@ -3044,8 +3669,6 @@
        fail($sformatf("%s: the READ hit's command did not use CARVE_BASE %h", name, sb.carve_apb));
      bt.apb_expect(A_CARVE_BASE, {6'd0, sb.carve_apb}, '1, {name, ": CARVE_BASE after the core reset"});
      bt.wait_quiet();
@@ -823,7 +821,7 @@ index b1ea86d..4eec536 100644
    endtask
  
    task automatic test_mode_dram_reset();
-@@ -3167,6 +3790,7 @@ module rac_slice_tb;
+@@ -3170,6 +3793,7 @@
        bt.random_step(50);
      end
      bt.wait_quiet();
@@ -831,7 +829,7 @@ index b1ea86d..4eec536 100644
      bt.check_counters("dram reset");
      one_edge_core_reset_during_repairs(12);
      one_edge_core_reset_during_repairs(24);
-@@ -3243,13 +3867,13 @@ module rac_slice_tb;
+@@ -3246,13 +3870,13 @@
      bit slverr;
      int waits;
      case_name("apb_register_map");
@@ -848,7 +846,7 @@ index b1ea86d..4eec536 100644
      bt.apb_write(A_INJECT, 32'h7FFF_FF80);
      bt.apb_expect(A_INJECT, 0, '1, "INJECT unused bits");
      bt.apb_write(A_INJECT, 0);
-@@ -3266,7 +3890,7 @@ module rac_slice_tb;
+@@ -3269,7 +3893,7 @@
      case_name("apb_reset_test_mode");
      begin
        apb_req_t r;
@@ -857,7 +855,7 @@ index b1ea86d..4eec536 100644
        @(posedge pclk);
        test_mode <= 1;
        repeat (2)
-@@ -3280,8 +3904,7 @@ module rac_slice_tb;
+@@ -3283,8 +3907,7 @@
        end while (apb_phase != 2);
        presetn <= 0;
        apb_in_reset = 1;
@@ -867,7 +865,7 @@ index b1ea86d..4eec536 100644
        @(posedge pclk);
        if (apb_pready !== 1'b0)
          fail("test-mode APB reset: apb_pready high at the first pclk edge with presetn low");
-@@ -3302,6 +3925,7 @@ module rac_slice_tb;
+@@ -3305,6 +3928,7 @@
          fail($sformatf("APB read after the test-mode APB reset: data %h pslverr %0d", data, slverr));
        bt.apb_expect(A_CTRL, 0, '1, "CTRL after the test-mode APB reset");
        bt.apb_expect(A_CARVE_BASE, 0, '1, "CARVE_BASE after the test-mode APB reset");
@@ -875,7 +873,7 @@ index b1ea86d..4eec536 100644
      end
  
      case_name("apb_reset_during_traffic");
-@@ -3315,7 +3939,8 @@ module rac_slice_tb;
+@@ -3318,7 +3942,8 @@
      bt.mix_bad = 0;
      bt.mix_probe = 10;
      bt.mix_chain = 10;
@@ -885,7 +883,7 @@ index b1ea86d..4eec536 100644
      fork
        repeat (1500) begin
          @(posedge clk);
-@@ -3335,8 +3960,7 @@ module rac_slice_tb;
+@@ -3338,8 +3963,7 @@
          @(posedge pclk);
        presetn <= 0;
        apb_in_reset = 1;
@@ -895,7 +893,7 @@ index b1ea86d..4eec536 100644
        repeat (4)
          @(posedge pclk);
        presetn <= 1;
-@@ -3349,12 +3973,16 @@ module rac_slice_tb;
+@@ -3352,12 +3976,16 @@
        fail($sformatf("APB read in the first cycle after the APB reset: data %h pslverr %0d", data, slverr));
      bt.apb_expect(A_CTRL, 0, '1, "CTRL after the APB reset");
      bt.apb_expect(A_CARVE_BASE, 0, '1, "CARVE_BASE after the APB reset");
@@ -912,7 +910,7 @@ index b1ea86d..4eec536 100644
      bt.check_counters("apb reset");
    endtask
  
-@@ -4617,7 +5245,7 @@ module rac_slice_tb;
+@@ -4692,7 +5320,7 @@
      sb.trace_set = trace_set;
      $display("rac_slice_tb test %s seed %0d clk %0.3f ns dfi_clk %0.3f ns phase %0.3f ns pclk %0.1f ns", test, seed,
               clk_period, dfi_period, dfi_phase, pclk_period);
@@ -921,11 +919,9 @@ index b1ea86d..4eec536 100644
      service_on = 1;
      case (test)
        "workload": test_workload();
-diff --git a/tb/rac_tb_pkg.sv b/tb/rac_tb_pkg.sv
-index d29c4e3..a86a241 100644
 --- a/tb/rac_tb_pkg.sv
 +++ b/tb/rac_tb_pkg.sv
-@@ -24,6 +24,14 @@ package rac_tb_pkg;
+@@ -24,6 +24,14 @@
    localparam bit [11:0] A_CORRECTED = 12'h03C;
    localparam bit [11:0] A_UNCORRECTABLE = 12'h040;
    localparam bit [31:0] ID_VALUE = 32'h5241_4301;
@@ -940,7 +936,7 @@ index d29c4e3..a86a241 100644
  
    localparam bit [3:0] OP_READ = 4'd0;
    localparam bit [3:0] OP_WRITEBACK = 4'd1;
-@@ -178,6 +186,9 @@ package rac_tb_pkg;
+@@ -178,6 +186,9 @@
      int waits;
      bit done;
      bit dropped;
@@ -950,7 +946,7 @@ index d29c4e3..a86a241 100644
    endclass
  
    typedef class op_t;
-@@ -220,6 +231,7 @@ package rac_tb_pkg;
+@@ -220,6 +231,7 @@
      longint first_seq;
      bit resent;
      bit behind;
@@ -958,7 +954,7 @@ index d29c4e3..a86a241 100644
  
      bit offered;
      realtime t_offered;
-@@ -531,6 +543,18 @@ package rac_tb_pkg;
+@@ -531,6 +543,18 @@
      bit [25:0] carve_apb;
      int inject_bits;
      int inject_apb;
@@ -977,7 +973,7 @@ index d29c4e3..a86a241 100644
      bit retry_free;
      op_t refused [bit [38:0]][$];
      op_t effective [bit [38:0]][$];
-@@ -565,6 +589,14 @@ package rac_tb_pkg;
+@@ -565,6 +589,14 @@
        carve_apb = 0;
        inject_bits = 0;
        inject_apb = 0;
@@ -992,7 +988,7 @@ index d29c4e3..a86a241 100644
        retry_free = 0;
        errors = 0;
        reports = 0;
-@@ -637,6 +669,11 @@ package rac_tb_pkg;
+@@ -637,6 +669,11 @@
        op.t_taken = t;
        op.c_taken = cycle;
        op.inject = inject_bits;
@@ -1004,7 +1000,7 @@ index d29c4e3..a86a241 100644
        if (op.probe) begin
          if (prb_by_id.exists(int'(op.id)))
            fail($sformatf("bench reused probe id %0d", op.id));
-@@ -706,6 +743,73 @@ package rac_tb_pkg;
+@@ -706,6 +743,73 @@
          void'(effective[key].pop_front());
      endfunction
  
@@ -1078,7 +1074,7 @@ index d29c4e3..a86a241 100644
      function void response(bit probe, bit [95:0] d, realtime t);
        op_t op;
        int id;
-@@ -759,7 +863,7 @@ package rac_tb_pkg;
+@@ -759,7 +863,7 @@
          if (earlier != null && op.t_taken >= earlier.t_rsp)
            n_offered_across++;
          if (d[3:0] == S_RETRY) begin
@@ -1087,7 +1083,7 @@ index d29c4e3..a86a241 100644
            if (earlier != null)
              n_line_refused++;
            if (earlier != null && op.t_taken > earlier.t_rsp)
-@@ -767,6 +871,9 @@ package rac_tb_pkg;
+@@ -767,6 +871,9 @@
            refused[key].push_back(op);
            if (refused[key].size() > 8)
              void'(refused[key].pop_front());
@@ -1097,7 +1093,7 @@ index d29c4e3..a86a241 100644
          end else if (earlier != null && !op.err1_ok) begin
            fail($sformatf("%s answered %s, not RETRY: the earlier %s was answered RETRY at %0.3f ns, after this one was sent at %0.3f ns",
                           op.text(), describe_rsp(0, d), earlier.text(), earlier.t_rsp, op.t_offered));
-@@ -774,6 +881,8 @@ package rac_tb_pkg;
+@@ -774,6 +881,8 @@
            check_line_order(op);
          end
        end
@@ -1106,7 +1102,7 @@ index d29c4e3..a86a241 100644
        if (!probe && d[3:0] == S_MISS) begin
          if (d[93:88] >= ENTRIES)
            fail($sformatf("MISS names entry %0d, beyond %0d entries: %s", d[93:88], ENTRIES, op.text()));
-@@ -781,6 +890,7 @@ package rac_tb_pkg;
+@@ -781,6 +890,7 @@
            fail($sformatf("MISS names entry %0d, which already waits for another fill: %s", d[93:88], op.text()));
          else
            fill_entries[int'(d[93:88])] = 1;
@@ -1114,7 +1110,7 @@ index d29c4e3..a86a241 100644
        end
        recheck(log_of(op.set));
      endfunction
-@@ -890,7 +1000,8 @@ package rac_tb_pkg;
+@@ -890,7 +1000,8 @@
          op.e_after_read = st.resv_read[v];
          op.expect_cmd(1, v);
          ev_order.push_back(op);
@@ -1124,7 +1120,7 @@ index d29c4e3..a86a241 100644
          st.resv[v] = 0;
          st.resv_read[v] = null;
          st.resv_entry[v] = -1;
-@@ -1469,8 +1580,9 @@ package rac_tb_pkg;
+@@ -1469,8 +1580,9 @@
        refused.delete();
        effective.delete();
        line_answered.delete();
@@ -1136,7 +1132,7 @@ index d29c4e3..a86a241 100644
        clear_counts();
      endfunction
  
-@@ -1947,6 +2059,10 @@ package rac_tb_pkg;
+@@ -1947,6 +2059,10 @@
        return addr == A_STATUS || (addr >= A_READ_HITS && addr <= A_UNCORRECTABLE);
      endfunction
  
@@ -1147,7 +1143,7 @@ index d29c4e3..a86a241 100644
    // waits, polled at the clock period
      task apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                                output bit [31:0] rdata, output bit slverr, output int waits);
-@@ -1955,9 +2071,16 @@ package rac_tb_pkg;
+@@ -1955,9 +2071,16 @@
        r.write = write;
        r.addr = addr;
        r.wdata = wdata;
@@ -1164,7 +1160,7 @@ index d29c4e3..a86a241 100644
        rdata = r.rdata;
        slverr = r.slverr;
        waits = r.waits;
-@@ -1999,14 +2122,10 @@ package rac_tb_pkg;
+@@ -1999,14 +2122,10 @@
  
      task set_carve(input bit [25:0] base);
        apb_write(A_CARVE_BASE, {6'd0, base});
