@@ -10,6 +10,7 @@ HANDOFF_NETLIST ?= build/flow/results/final.v
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
+HANDOFF_SHIFT_CORNERS := SS FF
 handoff_role = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 handoff_libs = $(abspath $(TECH_$(1)_LIBS) $(TECH_MACRO_LIBS))
 HANDOFF_LEFS = $(TECH_LEF) $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)
@@ -25,11 +26,12 @@ HANDOFF_LEF_VIEW := $(HANDOFF_DIR)/$(HANDOFF_TOP).lef
 HANDOFF_NETLIST_VIEW := $(HANDOFF_DIR)/$(HANDOFF_TOP).v
 HANDOFF_PHYSICAL_VIEW := $(HANDOFF_DIR)/$(HANDOFF_TOP)_physical.v
 HANDOFF_LIB_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_$(corner).lib)
+HANDOFF_SHIFT_LIB_VIEWS := $(foreach corner,$(HANDOFF_SHIFT_CORNERS),$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_shift_$(corner).lib)
 HANDOFF_SPEF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_$(corner).spef)
 HANDOFF_SDC_VIEWS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/sdc/$(HANDOFF_TOP)_$(mode)_$(corner).sdc))
 HANDOFF_TECH_REPORT := $(HANDOFF_DIR)/tech_report.txt
 HANDOFF_VIEWS = $(HANDOFF_GDS_VIEW) $(HANDOFF_DEF_VIEW) $(HANDOFF_LEF_VIEW) $(HANDOFF_NETLIST_VIEW) $(HANDOFF_PHYSICAL_VIEW) \
-	$(HANDOFF_LIB_VIEWS) $(HANDOFF_SPEF_VIEWS) $(HANDOFF_SDC_VIEWS) $(HANDOFF_TECH_REPORT)
+	$(HANDOFF_LIB_VIEWS) $(HANDOFF_SHIFT_LIB_VIEWS) $(HANDOFF_SPEF_VIEWS) $(HANDOFF_SDC_VIEWS) $(HANDOFF_TECH_REPORT)
 
 .PHONY: handoff handoff-views check-views check-views-cases
 
@@ -66,7 +68,7 @@ $(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_%.spef: $(HANDOFF_DEF) handoff/extract.tcl
 		> $(HANDOFF_WORK)/extract_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/extract_$*.log; exit 1; }
 	mv $@.part $@
 
-# constraints for the timing views, without the driving cells
+# constraints for the timing views, without the driving cells; one call writes the copy of every mode
 HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/constraints/func.sdc
 
 $(HANDOFF_VIEW_SDC): $(wildcard constraints/*.sdc) handoff/view_sdc.py
@@ -81,7 +83,7 @@ $(HANDOFF_TECH_REPORT): $(HANDOFF_DEF) $(TECH_DONE) checks/clock_layers.py
 # ports, pins, parasitics and the GDS top cell of the views against each other
 check-views: handoff
 	@$(HANDOFF_PYTHON) checks/handoff_views.py --lef $(HANDOFF_LEF_VIEW) --cell-lef $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS) \
-		--lib $(HANDOFF_LIB_VIEWS) --netlist $(HANDOFF_NETLIST_VIEW) --physical-netlist $(HANDOFF_PHYSICAL_VIEW) \
+		--lib $(HANDOFF_LIB_VIEWS) $(HANDOFF_SHIFT_LIB_VIEWS) --netlist $(HANDOFF_NETLIST_VIEW) --physical-netlist $(HANDOFF_PHYSICAL_VIEW) \
 		--def $(HANDOFF_DEF_VIEW) --spef $(HANDOFF_SPEF_VIEWS) --gds $(HANDOFF_GDS_VIEW)
 
 VIEWS_CASES := tests/cases/handoff_views
