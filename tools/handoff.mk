@@ -11,26 +11,28 @@ $(HANDOFF_PHYSICAL_VIEW) $(HANDOFF_WORK)/abstract_raw.lef $(HANDOFF_WORK)/straps
 	$(LAYPNR) -threads $(HANDOFF_THREADS) -exit handoff/layout_views.tcl > $(call HANDOFF_LOG,layout_views) 2>&1 \
 		|| $(call handoff_fail,layout_views)
 
-# one session a mode and corner, from the constraints without driving cells; the session runs in
-# the work folder, so that the constraints' second place to look is the copy as well
+# one session a mode and corner, from the constraints without driving cells, which also writes the
+# clock figures for the view check; the session runs in the work folder, so that the constraints'
+# second place to look is the copy as well
 handoff_model = cd $(HANDOFF_WORK) && HANDOFF_LIBS="$(call handoff_libs,$(2))" HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) \
 	HANDOFF_SPEF=$(abspath $(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_$(2).spef) HANDOFF_SDC=$(abspath $(HANDOFF_WORK)/constraints/$(1).sdc) \
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_ROLE=$(call handoff_role,$(2)) \
 	HANDOFF_LIBRARY=$(basename $(notdir $(3))) HANDOFF_LIB=$(abspath $(3)).part \
+	HANDOFF_CLOCKS=$(abspath $(HANDOFF_WORK))/clocks_$(basename $(notdir $(3))).txt \
 	$(LAYPNR) -threads $(HANDOFF_THREADS) -exit $(abspath handoff/timing_model.tcl) > $(call HANDOFF_LOG,timing_model_$(1)_$(2)) 2>&1 \
 		|| $(call handoff_fail,timing_model_$(1)_$(2))
 
 HANDOFF_MODEL_INPUTS = $(HANDOFF_ODB) $(HANDOFF_VIEW_SDC) handoff/timing_model.tcl $(TECH_DONE)
 
-$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_shift_%.lib: $(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_%.spef $(HANDOFF_MODEL_INPUTS)
-	@mkdir -p $(@D)
-	$(call handoff_model,shift,$*,$@)
-	mv $@.part $@
+$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_shift_%.lib $(HANDOFF_WORK)/clocks_$(HANDOFF_TOP)_shift_%.txt &: $(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_%.spef $(HANDOFF_MODEL_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)/lib
+	$(call handoff_model,shift,$*,$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_shift_$*.lib)
+	mv $(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_shift_$*.lib.part $(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_shift_$*.lib
 
-$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_%.lib: $(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_%.spef $(HANDOFF_MODEL_INPUTS)
-	@mkdir -p $(@D)
-	$(call handoff_model,func,$*,$@)
-	mv $@.part $@
+$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_%.lib $(HANDOFF_WORK)/clocks_$(HANDOFF_TOP)_%.txt &: $(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_%.spef $(HANDOFF_MODEL_INPUTS)
+	@mkdir -p $(HANDOFF_DIR)/lib
+	$(call handoff_model,func,$*,$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_$*.lib)
+	mv $(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_$*.lib.part $(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_$*.lib
 
 # the committed constraints of each mode and corner, read from the project's root as sign-off reads them
 $(HANDOFF_DIR)/sdc/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF_VIEWS) $(wildcard constraints/*.sdc) \
