@@ -16,8 +16,10 @@ handoff_libs = $(abspath $(TECH_$(1)_LIBS) $(TECH_MACRO_LIBS))
 HANDOFF_LEFS = $(TECH_LEF) $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-# the kit has one set of extraction rules, which serves every corner
+# the kit has one set of extraction rules, which serves every corner, and its via
+# resistances stand in the platform's wire settings
 HANDOFF_RC_RULES ?= $(TECH_KIT)/rcx_patterns.rules
+HANDOFF_RC ?= $(TECH_KIT)/setRC.tcl
 HANDOFF_THREADS ?= 1
 
 HANDOFF_GDS_VIEW := $(HANDOFF_DIR)/$(HANDOFF_TOP).gds
@@ -63,7 +65,7 @@ $(HANDOFF_LEF_VIEW): $(HANDOFF_WORK)/abstract_raw.lef $(HANDOFF_WORK)/straps.txt
 # parasitics at each corner by OpenRCX, as sign-off extracts them
 $(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_%.spef: $(HANDOFF_DEF) handoff/extract.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)
-	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_CORNER=$* HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) \
+	HANDOFF_LEFS="$(HANDOFF_LEFS)" HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_CORNER=$* HANDOFF_RC_RULES=$(HANDOFF_RC_RULES) HANDOFF_RC=$(HANDOFF_RC) \
 	HANDOFF_SPEF=$@.part openroad -no_init -threads $(HANDOFF_THREADS) -exit handoff/extract.tcl \
 		> $(HANDOFF_WORK)/extract_$*.log 2>&1 || { tail -5 $(HANDOFF_WORK)/extract_$*.log; exit 1; }
 	mv $@.part $@
