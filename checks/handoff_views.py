@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 from collections import defaultdict
@@ -9,6 +10,7 @@ PHYSICAL_CLASSES = {("CORE", "SPACER"), ("CORE", "WELLTAP"), ("ENDCAP", None), (
 SUPPLY_USES = {"POWER", "GROUND"}
 DIRECTIONS = {"input": "input", "output": "output", "inout": "inout"}
 TOLERANCE_UM = 0.001
+INSERTION_TOLERANCE_PS = 1.0
 
 
 class CheckError(Exception):
@@ -246,6 +248,7 @@ def read_liberty(path):
     if index != len(words):
         raise CheckError(f"{path}: text after the library group")
     types = {name: group for kind, name, group, _ in children if kind == "type"}
+    templates = {name: group for kind, name, group, _ in children if kind == "lu_table_template"}
     cells = [(name, cell_children) for kind, name, _, cell_children in children if kind == "cell"]
     if len(cells) != 1:
         raise CheckError(f"{path}: {len(cells)} cells, not one")
@@ -266,13 +269,74 @@ def read_liberty(path):
                 member_group, member_children = inner.get(bit, (group, members))
                 ports[bit] = member_group.get("direction", group.get("direction"))
                 timing[bit] = (member_group, member_children)
-    return cell, ports, timing
+    return cell, ports, timing, templates
 
 
 def clock_tree_paths(timing, name):
     group, members = timing[name]
     kinds = {member_group.get("timing_type") for kind, _, member_group, _ in members if kind == "timing"}
     return {"min_clock_tree_path", "max_clock_tree_path"} <= kinds
+
+
+def ideal_edge(timing, templates, name, path, kind, edge="cell_rise"):
+    """value of a clock tree table at its least transition, which must be an ideal edge"""
+    group, members = timing[name]
+    for member_kind, _, member_group, tables in members:
+        if member_kind != "timing" or member_group.get("timing_type") != kind:
+            continue
+        for table_kind, template, table_group, _ in tables:
+            if table_kind != edge:
+                continue
+            values = [float(value) for value in ",".join(table_group.get("values", [])).split(",") if value.strip()]
+            if template == "scalar":
+                index = [0.0]
+            elif template in templates:
+                index = [float(value) for value in ",".join(templates[template].get("index_1", [])).split(",")]
+            else:
+                raise CheckError(f"{path}: {name} {kind} names no known template {template}")
+            if not values or len(values) != len(index):
+                raise CheckError(f"{path}: {name} {kind} has {len(values)} values for {len(index)} transitions")
+            if index[0] != 0.0:
+                raise CheckError(f"{path}: {name} {kind} starts at a transition of {index[0]}, not at an ideal edge")
+            return values[0]
+    raise CheckError(f"{path}: {name} has no {kind} {edge} table")
+
+
+# clock figures of the model session
+
+def read_clocks(path):
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("clock figures of ") or not lines[0].endswith("units ps"):
+        raise CheckError(f"{path}: no clock figures header")
+    if lines[-1] != "end":
+        raise CheckError(f"{path} is cut short (no end line)")
+    clocks = {}
+    for number, line in enumerate(lines[1:-1], start=2):
+        words = line.split()
+        if len(words) != 13 or [words[0], words[2], words[4], words[6], words[9], words[11]] \
+                != ["clock", "earliest", "latest", "driven", "mean", "registers"]:
+            raise CheckError(f"{path}:{number}: cannot read '{line}'")
+        try:
+            clocks[words[1]] = {"earliest": float(words[3]), "latest": float(words[5]), "mean": float(words[10]),
+                                "registers": int(words[12])}
+        except ValueError:
+            raise CheckError(f"{path}:{number}: cannot read '{line}'")
+        if clocks[words[1]]["registers"] <= 0:
+            raise CheckError(f"{path}:{number}: no registers on {words[1]}")
+    if not clocks:
+        raise CheckError(f"{path} gives no clock")
+    return clocks
+
+
+def read_signoff(path):
+    try:
+        report = json.loads(Path(path).read_text())
+    except json.JSONDecodeError as error:
+        raise CheckError(f"{path}: {error}")
+    figures = report.get("figures")
+    if not isinstance(figures, dict):
+        raise CheckError(f"{path}: no figures")
+    return figures
 
 
 def arcs(timing, name):
@@ -388,7 +452,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True, help="abstract of the block")
     parser.add_argument("--cell-lef", nargs="+", required=True, help="LEF of every cell and macro in the netlists")
-    parser.add_argument("--lib", nargs="+", required=True, help="timing model at each corner")
+    parser.add_argument("--model", nargs=4, action="append", required=True, metavar=("MODE", "CORNER", "LIB", "CLOCKS"),
+                        help="timing model of a mode and corner, with the clock figures of its session")
+    parser.add_argument("--signoff", required=True, help="sign-off's report.json of the same layout")
     parser.add_argument("--netlist", required=True, help="netlist without physical-only cells")
     parser.add_argument("--physical-netlist", required=True, help="netlist with them")
     parser.add_argument("--def", dest="defn", required=True)
@@ -413,12 +479,14 @@ def main():
         views[args.lef] = {pin: entry["direction"] for pin, entry in block["pins"].items()
                            if entry["use"] not in SUPPLY_USES}
         models = {}
-        for path in args.lib:
-            cell, ports, timing = read_liberty(path)
+        tables = {}
+        for _, _, path, _ in args.model:
+            cell, ports, timing, templates = read_liberty(path)
             if cell != top:
                 faults.append(f"{path}: cell {cell}, not {top}")
             views[path] = ports
             models[path] = timing
+            tables[path] = templates
         netlists = {}
         for path in (args.netlist, args.physical_netlist):
             module, ports, instances = read_verilog(path)
@@ -447,13 +515,39 @@ def main():
         # clock pins with their insertion delays, and how many ports carry arcs
         clocks = [name for name, (group, _) in next(iter(models.values())).items() if group.get("clock") == "true"]
         if not clocks:
-            faults.append(f"{args.lib[0]}: no clock pin")
+            faults.append(f"{args.model[0][2]}: no clock pin")
         timed = {}
         for path, timing in models.items():
             for clock in clocks:
                 if clock not in timing or not clock_tree_paths(timing, clock):
                     faults.append(f"{path}: clock pin {clock} has no insertion delay")
             timed[path] = sum(1 for name in timing if arcs(timing, name) > 0)
+
+        # insertion of each clock against the model session's sinks, and that
+        # session's mean arrival against sign-off's
+        signoff = read_signoff(args.signoff)
+        insertions = []
+        for mode, corner, path, figures_path in args.model:
+            figures = read_clocks(figures_path)
+            for clock in clocks:
+                if clock not in figures:
+                    faults.append(f"{figures_path}: no figures of clock {clock}")
+                    continue
+                key = f"clock_arrival_{clock}_{mode}_{corner}_ns"
+                if not isinstance(signoff.get(key), (int, float)):
+                    faults.append(f"{args.signoff}: no figure {key}")
+                    continue
+                latest = ideal_edge(models[path], tables[path], clock, path, "max_clock_tree_path")
+                earliest = ideal_edge(models[path], tables[path], clock, path, "min_clock_tree_path")
+                mean = signoff[key] * 1000.0
+                for name, found, wanted, source in (
+                        ("latest", latest, figures[clock]["latest"], figures_path),
+                        ("earliest", earliest, figures[clock]["earliest"], figures_path),
+                        ("mean", figures[clock]["mean"], mean, f"sign-off's {key}")):
+                    if abs(found - wanted) > INSERTION_TOLERANCE_PS:
+                        faults.append(f"insertion differs: {clock} {name} {mode} {corner} is {found:.2f} ps in "
+                                      f"{path if name != 'mean' else figures_path}, {wanted:.2f} ps in {source}")
+                insertions.append(f"{clock} {mode} {corner} {earliest:.1f} to {latest:.1f} ps, mean {mean:.1f} ps")
 
         # abstract against the layout
         die = design["die"]
@@ -529,8 +623,11 @@ def main():
     if faults:
         print(f"CHECK handoff-views: FAIL {len(faults)} findings, first: {faults[0]}")
         return 1
-    print(f"CHECK handoff-views: PASS {len(reference)} port bits alike in the LEF, {len(args.lib)} Liberty models "
-          f"({', '.join(str(count) for count in timed.values())} ports with arcs; insertion delay on {', '.join(clocks)}) "
+    for line in insertions:
+        print(f"insertion {line}")
+    print(f"CHECK handoff-views: PASS {len(reference)} port bits alike in the LEF, {len(args.model)} Liberty models "
+          f"({', '.join(str(count) for count in timed.values())} ports with arcs; insertion on {', '.join(clocks)} "
+          f"within {INSERTION_TOLERANCE_PS:.0f} ps of the sinks and sign-off's mean arrival) "
           f"and both netlists ({added} physical-only cells); {len(design['pins'])} LEF pins match the DEF; "
           f"{len(wanted)} nets annotated in each of {len(args.spef)} SPEF files; GDS top cell {top} on the die")
     return 0

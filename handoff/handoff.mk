@@ -82,28 +82,48 @@ $(HANDOFF_TECH_REPORT): $(HANDOFF_DEF) $(TECH_DONE) checks/clock_layers.py
 	python3 checks/clock_layers.py --def $(HANDOFF_DEF) --lef $(LAYERS_LEFS) --tech-report $(TECH_REPORT) --out $@.part
 	mv $@.part $@
 
-# ports, pins, parasitics and the GDS top cell of the views against each other
+# sign-off's report of the same layout, whose mean clock arrivals the models are held to; a later
+# layout is handed off with the report of its own sign-off run
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/rac_slice/report.json
+handoff_clocks = $(HANDOFF_WORK)/clocks_$(HANDOFF_TOP)_$(1).txt
+HANDOFF_MODEL_ARGS = $(foreach corner,$(HANDOFF_CORNERS),--model func $(corner) \
+		$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_$(corner).lib $(call handoff_clocks,$(corner))) \
+	$(foreach corner,$(HANDOFF_SHIFT_CORNERS),--model shift $(corner) \
+		$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_shift_$(corner).lib $(call handoff_clocks,shift_$(corner)))
+
+# ports, pins, parasitics and the GDS top cell of the views against each other, and the
+# models' clock insertion against sign-off
 check-views: handoff
 	@$(HANDOFF_PYTHON) checks/handoff_views.py --lef $(HANDOFF_LEF_VIEW) --cell-lef $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS) \
-		--lib $(HANDOFF_LIB_VIEWS) $(HANDOFF_SHIFT_LIB_VIEWS) --netlist $(HANDOFF_NETLIST_VIEW) --physical-netlist $(HANDOFF_PHYSICAL_VIEW) \
-		--def $(HANDOFF_DEF_VIEW) --spef $(HANDOFF_SPEF_VIEWS) --gds $(HANDOFF_GDS_VIEW)
+		$(HANDOFF_MODEL_ARGS) --signoff $(HANDOFF_SIGNOFF_REPORT) --netlist $(HANDOFF_NETLIST_VIEW) \
+		--physical-netlist $(HANDOFF_PHYSICAL_VIEW) --def $(HANDOFF_DEF_VIEW) --spef $(HANDOFF_SPEF_VIEWS) --gds $(HANDOFF_GDS_VIEW)
 
 VIEWS_CASES := tests/cases/handoff_views
 VIEWS_CASE_DIR := $(CHECKS_DIR)/handoff_views/cases
 VIEWS_CASE_ARGS = --lef $(VIEWS_CASES)/tiny.lef --cell-lef $(VIEWS_CASES)/cells.lef \
 	--netlist $(VIEWS_CASES)/tiny.v --physical-netlist $(VIEWS_CASES)/tiny_physical.v \
-	--def $(VIEWS_CASES)/tiny.def --gds $(VIEWS_CASE_DIR)/tiny.gds
+	--def $(VIEWS_CASES)/tiny.def --gds $(VIEWS_CASE_DIR)/tiny.gds --signoff $(VIEWS_CASES)/tiny_report.json
+VIEWS_CASE_MODEL = --model func SS $(VIEWS_CASES)/tiny.lib $(VIEWS_CASES)/tiny_clocks.txt
 
 check-views-cases:
 	@mkdir -p $(VIEWS_CASE_DIR)
 	@$(HANDOFF_PYTHON) $(VIEWS_CASES)/tiny_gds.py --def $(VIEWS_CASES)/tiny.def --out $(VIEWS_CASE_DIR)/tiny.gds
-	@$(HANDOFF_PYTHON) checks/handoff_views.py $(VIEWS_CASE_ARGS) --lib $(VIEWS_CASES)/tiny.lib \
+	@$(HANDOFF_PYTHON) checks/handoff_views.py $(VIEWS_CASE_ARGS) $(VIEWS_CASE_MODEL) \
 		--spef $(VIEWS_CASES)/tiny.spef > $(VIEWS_CASE_DIR)/good.log \
 		|| { cat $(VIEWS_CASE_DIR)/good.log; echo "check-views case good: refused, but must pass"; exit 1; }
 	@echo "check-views case good: passed as expected"
 	@python3 checks/refuse.py --check handoff-views --case narrow_bus --reason 'ports differ: data is 4 bits' \
 		--log $(VIEWS_CASE_DIR)/narrow_bus.log -- $(HANDOFF_PYTHON) checks/handoff_views.py $(VIEWS_CASE_ARGS) \
-		--lib $(VIEWS_CASES)/tiny.lib $(VIEWS_CASES)/narrow_bus.lib --spef $(VIEWS_CASES)/tiny.spef
+		$(VIEWS_CASE_MODEL) --model func FF $(VIEWS_CASES)/narrow_bus.lib $(VIEWS_CASES)/tiny_clocks.txt \
+		--spef $(VIEWS_CASES)/tiny.spef
 	@python3 checks/refuse.py --check handoff-views --case unannotated --reason 'not annotated, such as sum\[1\]' \
 		--log $(VIEWS_CASE_DIR)/unannotated.log -- $(HANDOFF_PYTHON) checks/handoff_views.py $(VIEWS_CASE_ARGS) \
-		--lib $(VIEWS_CASES)/tiny.lib --spef $(VIEWS_CASES)/tiny.spef $(VIEWS_CASES)/unannotated.spef
+		$(VIEWS_CASE_MODEL) --spef $(VIEWS_CASES)/tiny.spef $(VIEWS_CASES)/unannotated.spef
+	@python3 checks/refuse.py --check handoff-views --case underated_tree --reason 'insertion differs: clk latest func FF' \
+		--log $(VIEWS_CASE_DIR)/underated_tree.log -- $(HANDOFF_PYTHON) checks/handoff_views.py $(VIEWS_CASE_ARGS) \
+		$(VIEWS_CASE_MODEL) --model func FF $(VIEWS_CASES)/underated_tree.lib $(VIEWS_CASES)/tiny_clocks.txt \
+		--spef $(VIEWS_CASES)/tiny.spef
+	@python3 checks/refuse.py --check handoff-views --case missing_figure --reason 'no figure clock_arrival_clk_shift_SS_ns' \
+		--log $(VIEWS_CASE_DIR)/missing_figure.log -- $(HANDOFF_PYTHON) checks/handoff_views.py $(VIEWS_CASE_ARGS) \
+		$(VIEWS_CASE_MODEL) --model shift SS $(VIEWS_CASES)/tiny.lib $(VIEWS_CASES)/tiny_clocks.txt \
+		--spef $(VIEWS_CASES)/tiny.spef

@@ -73,7 +73,6 @@ foreach transition $transitions {
     }
   }
 }
-set_input_transition 0 [get_ports [dict keys $clocks]]
 
 set model [open $::env(HANDOFF_LIB) w]
 set pin ""
@@ -99,3 +98,32 @@ foreach line $lines {
 }
 close $model
 file delete $raw
+
+# clock figures
+# The model leaves the port drivers out, because the chip level adds its own,
+# while sign-off times the clocks with the constraints' driving cell. The file
+# gives the sinks at an ideal edge, which the model must hold, and the mean
+# arrival with the driving cell, which must be sign-off's.
+read_sdc [file join [file dirname $::env(HANDOFF_SDC)] drivers.sdc]
+read_spef $::env(HANDOFF_SPEF)
+
+set figures [open $::env(HANDOFF_CLOCKS) w]
+puts $figures "clock figures of $::env(HANDOFF_LIBRARY), mode $::env(HANDOFF_MODE), corner $::env(HANDOFF_CORNER), units ps"
+foreach clock [all_clocks] {
+  set port [get_full_name [get_property $clock sources]]
+  if {![dict exists $clocks $port]} {
+    continue
+  }
+  set sinks [all_registers -rise_clock $clock -edge_triggered -clock_pins]
+  set early [lmap sink $sinks {get_property $sink arrival_min_rise}]
+  set late [lmap sink $sinks {get_property $sink arrival_max_rise}]
+  set total 0.0
+  foreach first $early second $late {
+    set total [expr {$total + ($first + $second) / 2.0}]
+  }
+  puts $figures [format "clock %s earliest %.3f latest %.3f driven %.3f %.3f mean %.3f registers %d" $port \
+    [dict get $timed $port min rise 0.0] [dict get $timed $port max rise 0.0] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late] [expr {$total / [llength $sinks]}] [llength $sinks]]
+}
+puts $figures "end"
+close $figures

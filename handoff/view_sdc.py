@@ -32,6 +32,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     total = 0
+    drivers = []
     for name in args.sdc:
         source = Path(name)
         try:
@@ -41,11 +42,15 @@ def main():
             return 1
         (out / source.name).write_text(text)
         total += len(removed)
+        drivers += removed
         for line in removed:
             print(f"view_sdc: {source}: dropped '{line.strip()}'")
     if total == 0:
         print("view_sdc: no set_driving_cell line found in " + " ".join(args.sdc), file=sys.stderr)
         return 1
+
+    # the dropped lines, so that the model session can time the clocks as sign-off does
+    (out / "drivers.sdc").write_text("\n".join(drivers) + "\n")
     return 0
 
 
