@@ -111,30 +111,30 @@ Clocks
    * - ``clk``
      - 1.25 ns
      - logic region and channel tops, trunks on M5 to M7
-     - 196.0 to 242.4
-     - 149.5 to 185.6
-     - 123.8 to 160.2
+     - 193.2 to 273.7
+     - 148.3 to 203.5
+     - 124.5 to 177.4
    * - ``dfi_clk``
      - 1.25 ns
      - local, south strip
-     - 57.9 to 73.5
-     - 44.4 to 54.9
-     - 36.9 to 44.9
+     - 56.5 to 82.7
+     - 43.7 to 59.4
+     - 36.6 to 49.7
    * - ``pclk``
      - 10 ns
      - local, APB area
-     - 90.2 to 101.0
-     - 68.7 to 76.6
-     - 56.6 to 64.1
+     - 87.3 to 113.6
+     - 66.9 to 83.2
+     - 55.5 to 70.0
 
 Insertion delays are the timing models' shortest and longest clock tree paths
-from the pin to a register, for a rising edge with an ideal transition at the
-pin (the models give them against the transition). These paths carry no
-derate. Static timing of the views of run ``release-1.0`` with the SS
-constraints, without their ``set_driving_cell`` lines, gives 186.2 to 266.3 ps
-for ``clk``, 55.0 to 80.7 ps for ``dfi_clk`` and 85.7 to 110.9 ps for
-``pclk``, which is about the model's range with the early derate of 0.95 and
-the aged late derate (1.1025 on cells, 1.05 on nets) applied.
+from the pin to a rising-edge register, for a rising edge with an ideal
+transition at the pin (the models give them against the transition). They
+carry the derates of the constraints at each corner: 0.95 on early delays, 1.05
+on late delays, and at SS the aged 1.1025 on late cell delays. They come from
+the views of run ``views`` (:doc:`../runs/views`), built from the routed
+database of release 1.0, and the shift models give the same figures as the
+functional ones at SS and FF.
 
 The port budgets count from the mean clock arrival at the registers, which
 sign-off reports for each clock and corner (``clock_arrival_clk_func_SS_ns``
@@ -168,14 +168,37 @@ with aging, and 264.5 ps on average over its 13,060 sinks. Sign-off measured
 37.4 ps of clock skew (``clock_skew_ns``), and the 2,014 ``clk`` port registers
 lie within 10.6 ps of the mean arrival at SS.
 
+Each timing model is held to two figures at its own mode and corner, both
+within 1 ps:
+
+- its latest and earliest clock tree paths must equal the latest and earliest
+  rising-edge register sink of flat timing with the same parasitics and
+  derates, for an ideal edge at the pin;
+- the mean arrival of that flat timing, with the port's driving cell added,
+  must equal sign-off's mean arrival (``clock_arrival_clk_func_SS_ns`` and
+  the like).
+
+The latest sink is what the cap binds and what a chip-level tool reads from
+the model. Sign-off reports only the mean, and a Liberty model has no place
+for it, so the second figure ties the timing that wrote the model to
+sign-off's parasitics, derates and variables. The tolerance lies well below
+the 31 ps by which the SS model of release 1.0 put the latest ``clk`` sink
+early (24 ps from the missing derates and 7 ps from the missing via
+resistance), and well above the 0.05 ps by which run ``views`` differed from
+sign-off (the tables are written to 0.01 ps). ``dfi_clk`` and ``pclk`` meet
+the same tolerance in every model, and the view check holds them to it as
+well.
+
 The home agent and the link layer share ``clk`` with the slice without
 synchronizers. The chip-level tree must therefore deliver ``clk`` to the
 slice's pin early by the slice's mean clock arrival, so that the slice's
-registers are clocked with the home agent's and the link layer's. Skew left
-between them comes out of the 500 ps and 680 ps budgets. ``dfi_clk`` and
-``pclk`` are asynchronous to ``clk`` and have their own short trees inside the
-block. ``dfi_clk`` must be balanced against the DRAM controller's registers in
-the same way.
+registers are clocked with the home agent's and the link layer's. A tool that
+balances on the model's longest path must be given the mean in its place,
+because the latest sink lies 45.5 ps after the mean at SS, both with the
+port's driving cell. Skew left between them comes out of the 500 ps and
+680 ps budgets. ``dfi_clk`` and ``pclk`` are asynchronous to ``clk`` and have
+their own short trees inside the block. ``dfi_clk`` must be balanced against
+the DRAM controller's registers in the same way.
 
 Resets
 ------
@@ -357,14 +380,18 @@ database, after bringing the flow up to date, and ``make signoff`` builds
 them too and checks them with ``checks/handoff_views.py`` (``make
 check-views``). The inputs are the flow's final results, each named by one
 make variable (``HANDOFF_ODB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and
-``HANDOFF_NETLIST``).
+``HANDOFF_NETLIST``). The check holds the models' clock insertion to the
+sign-off report named by ``HANDOFF_SIGNOFF_REPORT``, by default
+``build/signoff/rac_slice/report.json``, which ``make signoff`` writes. A
+layout handed off after an ECO is checked against the report of its own
+sign-off run.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-     - Size in ``release-1.0``
+     - Size in run ``views``
    * - ``rac_slice.gds``
      - layout merged with the kit's cells
      - 116.8 MB
@@ -380,9 +407,12 @@ make variable (``HANDOFF_ODB``, ``HANDOFF_DEF``, ``HANDOFF_GDS`` and
    * - ``lib/rac_slice_{SS,TT,FF}.lib``
      - timing models of mode ``func``, one session a corner
      - 1.3 MB each
+   * - ``lib/rac_slice_shift_{SS,FF}.lib``
+     - timing models of mode ``shift``, one session a corner
+     - 1.3 MB each
    * - ``spef/rac_slice_{SS,TT,FF}.spef``
      - parasitics at each corner
-     - 127.7 MB each
+     - 137.1 MB each
    * - ``sdc/rac_slice_{func,shift}_{SS,TT,FF}.sdc``
      - constraints of each mode as sign-off reads them, port budgets included
      - 0.26 to 0.27 MB each
@@ -396,15 +426,22 @@ The technology report of run ``release-1.0`` is kept in the repository as
 clock net above the final buffer level is on M5 to M7 outside pin access, and
 every one of the 8,277 generated limits is no looser than the kit's.
 
-The parasitics are extracted by OpenRCX with the kit's rules, as sign-off
-extracts them, and their total capacitance equals sign-off's (94.55 pF over
-87,696 nets). The kit has one set of rules, so the three files hold the same
-values. The timing models are written from the committed constraints without
-their ``set_driving_cell`` lines, with the variables that sign-off sets for
-the corner. The SS model is therefore written with the 5% on-chip variation
-and the aging derate on every cell, clock cells included, and the FF model has
-the fast corner's clock-to-output times. Their clock tree paths carry no
-derate, however (see Clocks). The chip level adds its own drivers.
+The parasitics are extracted by OpenRCX with the kit's rules and with each via
+given the resistance of the platform's wire settings, as sign-off extracts
+them. The SS file of run ``views`` equals sign-off's apart from its date line.
+The kit has one set of rules, so the three files hold the same values.
+
+The timing models are written from the committed constraints without their
+``set_driving_cell`` lines, with the variables that sign-off sets for the mode
+and corner. The SS models therefore carry the 5% on-chip variation and the
+aging derate on every cell, clock cells included, and the FF models the fast
+corner's clock-to-output times. The model writer leaves the derates out of the
+clock tree paths alone, so these tables are timed again with the derates in
+the same session and written over the writer's values. The chip level adds
+its own drivers. The shift models are written in the same way from the
+``shift`` constraints, with ``scan_en`` and ``test_mode`` high and the resets
+held inactive, and give the scan ports' checks and clock-to-output times at
+the tester's 100 MHz. No shift model is written at TT.
 
 The SRAM and register-file views are typical only, and every corner times
 them with a 10% derate, so paths through the macros inside the block, the
@@ -415,11 +452,7 @@ chip level.
 Open points
 -----------
 
-- The timing models cover mode ``func`` only. Shift timing at the scan ports
-  is given by the ``shift`` constraints alone.
 - The timing model writer leaves out path exceptions with ``-through`` or
   ``-to``, so the models can be tighter than the block.
-- The models' clock tree paths carry no derate, so a chip-level check that
-  takes the block's clock insertion from the SS model sees the latest ``clk``
-  register 24 ps early and the earliest 10 ps late. Why the writer leaves the
-  derates out was not traced.
+- The models have not been read by a chip-level flow, so which of the longest
+  and shortest clock tree paths a chip tool balances on was not tried.

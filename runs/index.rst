@@ -233,3 +233,15 @@ this page.
      - 0
      - 11,934
      - :doc:`release`
+   * - views
+     - hand-off views of ``2c36f21`` on the routed database of
+       ``release-1.0``
+     - hand-off views with shift models, view check passes; partial sign-off
+       (clocks), pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`views`
