@@ -28,7 +28,7 @@ register sinks equal the writer's tables at every transition of the template
 
 The hand-off parasitics also differed from sign-off's. The technology LEF
 gives the cuts no resistance, so OpenRCX took every via as a short. The total
-capacitance matched sign-off's, which the earlier view check compared, but the
+capacitance matched sign-off's (94.55 pF in release 1.0), but the
 clock trees read 7 ps early. The model session's mean ``clk`` arrival, with
 the port's driving cell, came to 233.8 ps against sign-off's 240.8 ps. With
 sign-off's SPEF it came to 240.7 ps.
