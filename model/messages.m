@@ -17,6 +17,10 @@ const
   EARLIER_PROBES: true;
   FILL_COUNTS: true;
   LINK_HOLDS: false;
+  ENABLE_CHANGES: 0;
+  DISABLED_RETRY: true;
+  FILL_OPENS_PORT: true;
+  FILL_BEHIND_RETRY: false;
 
 type
   Line: 0..LINES-1;
@@ -47,6 +51,7 @@ type
     seq: Seq;
     index: Index;
     early: boolean;
+    disabled: boolean;
   end;
 
   Sent: record
@@ -118,10 +123,20 @@ var
   ll_hold: boolean;
   hold_request: Index;
 
+  -- the core's copy of CTRL.enable, and how often software has changed it
+  enabled: boolean;
+  enable_changes: 0..ENABLE_CHANGES;
+
 function port_of(op: Op): Port;
 begin
   if op = INVALIDATE | op = SHARE then return LINK; endif;
   return HOME;
+end;
+
+function taken_disabled(r: Request): boolean;
+begin
+  if isundefined(r.disabled) then return false; endif;
+  return r.disabled;
 end;
 
 -- pending table
@@ -614,6 +629,12 @@ begin
     return true;
   endif;
 
+  -- taken while disabled
+  if DISABLED_RETRY & (r.op = READ | r.op = WRITEBACK) & r.disabled then
+    refuse(r);
+    return true;
+  endif;
+
   -- a READ or WRITEBACK leaves a deferred slot for each probe that may be in the slice
   if e != ENTRIES then
     if (r.op = READ | r.op = WRITEBACK) & SLOTS - slots_used <= PROBE_LIMIT then refuse(r); return true; endif;
@@ -696,6 +717,8 @@ begin
   endswitch;
 end;
 
+-- the enable starts at either value when software can change it, and set when it cannot
+ruleset start_enabled: boolean do
 startstate "reset"
 begin
   for f: Frame do
@@ -733,6 +756,9 @@ begin
   undefine hold_probe;
   ll_hold := false;
   undefine hold_request;
+  enabled := start_enabled | ENABLE_CHANGES = 0;
+  enable_changes := 0;
+end;
 end;
 
 -- home agent
@@ -754,6 +780,7 @@ begin
   if ha_log[i].op = WRITEBACK then ha_queue[ha_count].version := ha_log[i].version; endif;
   ha_queue[ha_count].index := i;
   ha_queue[ha_count].early := false;
+  ha_queue[ha_count].disabled := !enabled;
   ha_count := ha_count + 1;
   ha_log[i].progress := IN_FLIGHT;
 end;
@@ -879,6 +906,13 @@ begin
   return true;
 end;
 
+-- ha_req_ready while the slice is disabled, open only for the FILLs that entries wait for
+function port_open(): boolean;
+begin
+  if enabled then return true; endif;
+  return FILL_OPENS_PORT & exists e: Entry do used[e] & pend[e].job = MISS_WAIT endexists;
+end;
+
 function ll_may_send(l: Line): boolean;
 begin
   if !ll_hold then return true; endif;
@@ -887,7 +921,7 @@ end;
 
 ruleset l: Line; op: Op do
   rule "home agent sends READ or WRITEBACK"
-    (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & ha_count < HA_DEPTH &
+    (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & ha_count < HA_DEPTH & port_open() &
     !held[l] & to_resend(l) = REQUESTS & ha_may_send(l, false)
   ==>
   begin
@@ -905,7 +939,7 @@ end;
 -- refused requests go again in the order first sent, once every request to the line is answered
 ruleset l: Line do
   rule "home agent sends a refused request again"
-    !held[l] & to_resend(l) != REQUESTS & ha_count < HA_DEPTH & ha_may_send(l, false)
+    !held[l] & to_resend(l) != REQUESTS & ha_count < HA_DEPTH & port_open() & ha_may_send(l, false)
   ==>
   begin
     send(to_resend(l));
@@ -980,8 +1014,10 @@ ruleset p: Probe do
 end;
 
 ruleset l: Line do
+  -- with FILL_BEHIND_RETRY the home agent keeps one order per line, FILLs included
   rule "home agent sends FILL"
-    fill_owed[l] & ha_count < HA_DEPTH & ha_may_send(l, true)
+    fill_owed[l] & ha_count < HA_DEPTH & port_open() & ha_may_send(l, true) &
+    (!FILL_BEHIND_RETRY | to_resend(l) = REQUESTS)
   ==>
   begin
     late_fill[l] := fill_late();
@@ -1002,6 +1038,23 @@ rule "home agent ends a hold that no longer meets its conditions"
 begin
   ha_hold := false;
   undefine hold_probe;
+end;
+
+-- software
+rule "software sets the enable"
+  !enabled & enable_changes < ENABLE_CHANGES
+==>
+begin
+  enabled := true;
+  enable_changes := enable_changes + 1;
+end;
+
+rule "software clears the enable"
+  enabled & enable_changes < ENABLE_CHANGES
+==>
+begin
+  enabled := false;
+  enable_changes := enable_changes + 1;
 end;
 
 -- link layer
@@ -1115,11 +1168,34 @@ invariant "a frame reserved by at most one miss"
 invariant "deferred slot count matches the lists"
   slots_used = waiting();
 
--- deadlock
+-- the owner's request, or for a victim read that of the miss that chose the victim
+function serves_disabled(e: Entry): boolean;
+begin
+  if taken_disabled(pend[e].owner) then return true; endif;
+  for m: Entry do
+    if used[m] & !isundefined(pend[m].victim) then
+      if pend[m].victim = e & taken_disabled(pend[m].owner) then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+invariant "no DRAM command for a request taken while disabled"
+  forall e: Entry do
+    (used[e] & !isundefined(pend[e].command)) -> (pend[e].command = NO_CMD | !serves_disabled(e))
+  endforall;
+
+-- deadlock. While the slice is disabled the home agent keeps its refused requests.
+function settled(i: Index): boolean;
+begin
+  if isundefined(ha_log[i].progress) then return true; endif;
+  return !enabled & ha_log[i].progress = TO_RESEND;
+end;
+
 function drained(): boolean;
 begin
   return ha_count = 0 & !ll_full & slots_used = 0 & (forall e: Entry do !used[e] endforall) &
-         (forall i: Index do isundefined(ha_log[i].progress) endforall) &
+         (forall i: Index do settled(i) endforall) &
          queued[HOME] = 0 & queued[LINK] = 0 & !ha_hold & !ll_hold;
 end;
 
