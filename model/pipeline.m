@@ -15,6 +15,9 @@ const
   OWED_RESPONSES: true;
   HOME_HOLDS: true;
   FILL_COUNTS: true;
+  ENABLE_CHANGES: 0;
+  DISABLED_RETRY: true;
+  FILL_OPENS_PORT: true;
 
 type
   Set: 0..SETS-1;
@@ -49,6 +52,7 @@ type
     seq: Seq;
     index: Index;
     early: boolean;
+    disabled: boolean;
   end;
 
   Sent: record
@@ -151,10 +155,20 @@ var
   ha_hold: boolean;
   hold_probe: Probe;
 
+  -- the core's copy of CTRL.enable, and how often software has changed it
+  enabled: boolean;
+  enable_changes: 0..ENABLE_CHANGES;
+
 function port_of(op: Op): Port;
 begin
   if op = INVALIDATE | op = SHARE then return LINK; endif;
   return HOME;
+end;
+
+function taken_disabled(r: Request): boolean;
+begin
+  if isundefined(r.disabled) then return false; endif;
+  return r.disabled;
 end;
 
 function set_of(l: Line): Set;
@@ -816,6 +830,12 @@ begin
     return true;
   endif;
 
+  -- taken while disabled
+  if DISABLED_RETRY & (r.op = READ | r.op = WRITEBACK) & r.disabled then
+    refuse_at_p0(r, x);
+    return true;
+  endif;
+
   -- line hazard: defer behind the entry, the write has the SRAM port. A READ or WRITEBACK leaves a
   -- slot for each probe that may be in the slice.
   if e != ENTRIES then
@@ -880,6 +900,8 @@ begin
   undefine x;
 end;
 
+-- the enable starts at either value when software can change it, and set when it cannot
+ruleset start_enabled: boolean do
 startstate "reset"
 var n: 0..LINES;
 begin
@@ -939,6 +961,9 @@ begin
   undefine late_fill;
   ha_hold := false;
   undefine hold_probe;
+  enabled := start_enabled | ENABLE_CHANGES = 0;
+  enable_changes := 0;
+end;
 end;
 
 -- home agent and link layer, between clock edges
@@ -961,6 +986,7 @@ begin
   if ha_log[i].op = WRITEBACK then ha_req.version := ha_log[i].version; endif;
   ha_req.index := i;
   ha_req.early := false;
+  ha_req.disabled := !enabled;
   ha_log[i].progress := IN_FLIGHT;
 end;
 
@@ -1063,9 +1089,16 @@ begin
   return fill | l != h | line_unanswered(l) = 0;
 end;
 
+-- ha_req_ready while the slice is disabled, open only for the FILLs that entries wait for
+function port_open(): boolean;
+begin
+  if enabled then return true; endif;
+  return FILL_OPENS_PORT & exists e: Entry do used[e] & pend[e].job = MISS_WAIT endexists;
+end;
+
 ruleset l: Line; op: Op do
   rule "home agent offers READ or WRITEBACK"
-    (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & !ha_valid & !ha_held &
+    (op = READ | op = WRITEBACK) & requests_sent < REQUESTS & !ha_valid & !ha_held & port_open() &
     !held[l] & to_resend(l) = REQUESTS & ha_may_send(l, false)
   ==>
   begin
@@ -1097,14 +1130,14 @@ end;
 -- refused requests go again in the order first sent, once every request to the line is answered
 ruleset l: Line do
   rule "home agent offers a refused request again"
-    !held[l] & to_resend(l) != REQUESTS & !ha_valid & !ha_held & ha_may_send(l, false)
+    !held[l] & to_resend(l) != REQUESTS & !ha_valid & !ha_held & port_open() & ha_may_send(l, false)
   ==>
   begin
     send(to_resend(l));
   end;
 
   rule "home agent offers FILL"
-    fill_owed[l] & !ha_valid & !ha_held & ha_may_send(l, true)
+    fill_owed[l] & !ha_valid & !ha_held & port_open() & ha_may_send(l, true)
   ==>
   begin
     late_fill[l] := fill_late();
@@ -1167,6 +1200,23 @@ rule "home agent ends a hold that no longer meets its conditions"
 begin
   ha_hold := false;
   undefine hold_probe;
+end;
+
+-- software
+rule "software sets the enable"
+  !enabled & enable_changes < ENABLE_CHANGES
+==>
+begin
+  enabled := true;
+  enable_changes := enable_changes + 1;
+end;
+
+rule "software clears the enable"
+  enabled & enable_changes < ENABLE_CHANGES
+==>
+begin
+  enabled := false;
+  enable_changes := enable_changes + 1;
 end;
 
 -- DRAM controller executes any outstanding command, in any order
@@ -1398,7 +1448,30 @@ end;
 invariant "every deferred slot is free or on exactly one list"
   listed() + free_count = SLOTS;
 
--- deadlock
+-- the owner's request, or for a victim read that of the miss that chose the victim
+function serves_disabled(e: Entry): boolean;
+begin
+  if taken_disabled(pend[e].owner) then return true; endif;
+  for m: Entry do
+    if used[m] & !isundefined(pend[m].victim) then
+      if pend[m].victim = e & taken_disabled(pend[m].owner) then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+invariant "no DRAM command for a request taken while disabled"
+  forall e: Entry do
+    (used[e] & pend[e].command) -> !serves_disabled(e)
+  endforall;
+
+-- deadlock. While the slice is disabled the home agent keeps its refused requests.
+function settled(i: Index): boolean;
+begin
+  if isundefined(ha_log[i].progress) then return true; endif;
+  return !enabled & ha_log[i].progress = TO_RESEND;
+end;
+
 function drained(): boolean;
 begin
   return !ha_valid & !ll_valid & !replay_valid & !twq_valid & free_count = SLOTS &
@@ -1406,7 +1479,7 @@ begin
          (forall i: Stage do !stage_valid[i] endforall) &
          (forall e: Entry do !used[e] endforall) &
          (forall l: Line do !fill_owed[l] endforall) &
-         (forall i: Index do isundefined(ha_log[i].progress) endforall);
+         (forall i: Index do settled(i) endforall);
 end;
 
 liveness "every table drains"
