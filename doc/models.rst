@@ -16,9 +16,11 @@ deadlock. It also runs
 both models with the line refusal switched off (``LINE_REFUSAL`` false), and
 fails unless each of them stops on the order of first sending, and the messages
 model with completions that wait for room in both response queues
-(``OWED_RESPONSES`` false), which must stop on a deadlock. Rumur itself is
-installed by the top level. ``model/rac_ref.py`` is the transaction-level
-reference model that the testbench scores against.
+(``OWED_RESPONSES`` false), which must stop on a deadlock. Both models also run
+with the enable of release 1.1 that software can change, and three runs of the
+messages model with one rule of the enable left out must stop on their errors
+(see Enable). Rumur itself is installed by the top level. ``model/rac_ref.py``
+is the transaction-level reference model that the testbench scores against.
 
 Both models use the same environment. The home agent sends a bounded number of
 READs and WRITEBACKs and one FILL after each MISS. It takes each RETRY in a step
@@ -94,10 +96,56 @@ a FILL to the probe's line counts as one of its unanswered requests until its
 FILL_DONE is queued. The interface asks for both (counterexamples 16 and 17),
 and both constants are true in the committed models.
 
+Enable
+------
+
+Both models hold the core's copy of ``CTRL.enable``, which software can change
+``ENABLE_CHANGES`` times. While the copy is 0 the home agent can send a request
+only while some pending entry waits for its FILL, which is ``ha_req_ready`` as
+the interface gives it. A READ or WRITEBACK sent while the copy is 0 is marked
+in the home-agent queue, as the RTL marks it, and is answered RETRY at its
+lookup without changing anything. That RETRY is taken and the request sent again
+like any other, so the line refusal and the home agent's duties hold for its
+line. FILLs and probes are handled as usual, and requests sent while the copy
+was 1 go on to their commands and answers after it falls.
+
+The writer had to decide these points:
+
+- The copy starts at 0 or at 1 and changes at most twice. From 0 it can rise
+  and fall again, so a slice disabled for good after traffic is among the
+  cases. From 1 it can fall and rise, so the requests refused meanwhile are
+  sent again and take effect. A bound that always allowed one more rise would
+  hide every deadlock of a disabled slice, because the liveness property asks
+  only that the tables can drain. The base runs have ``ENABLE_CHANGES`` 0, and
+  the copy then stays 1.
+- While the copy is 0 the tables count as drained with READs and WRITEBACKs
+  still refused and kept by the home agent, which has no way to send them.
+  Every entry, queue and deferred slot must still empty and every probe be
+  answered.
+- A request is marked when it is sent, which is the edge at which the RTL
+  takes it into its queue. ``ha_req_ready`` follows the copy and the waiting
+  entries at once in the models, one cycle late in the RTL. The request that
+  the RTL can take in that cycle is marked and refused like any other taken
+  while the copy is 0.
+- The home agent may hold ``ha_rsp_ready`` while the slice is disabled, under
+  the same conditions as before. The link layer holds only for a request that
+  the slice has taken, and that request is answered whatever the copy holds,
+  with RETRY if need be. A hold for a request that waits at the closed port
+  (R29) is left out, since the interface gives the hold conditions for an
+  enabled slice only.
+
+Three constants switch a rule off for the runs that must fail.
+``FILL_OPENS_PORT`` false closes the port while the copy is 0 even when an
+entry waits for its FILL. ``FILL_BEHIND_RETRY`` true lets the home agent send
+a FILL only while no refused request of its line waits to be sent again, which
+is a home agent that keeps one order per line, FILLs included.
+``DISABLED_RETRY`` false looks up a request taken while the copy is 0 as if it
+had been taken while it was 1.
+
 Properties
 ----------
 
-Each model checks the same four groups. Invariants and assertions are checked in
+Each model checks the same five groups. Invariants and assertions are checked in
 every state, and the liveness property in every state reached.
 
 .. list-table::
@@ -127,8 +175,13 @@ every state, and the liveness property in every state reached.
      - From every state, a held port included, a state can be reached in which
        all queues, entries, deferred slots and response queues are empty, no
        hold is in force and every READ and WRITEBACK, refused ones included, has
-       been answered other than RETRY (Rumur ``liveness``). A state with no
-       enabled rule is an error.
+       been answered other than RETRY (Rumur ``liveness``). While the copy of
+       the enable is 0, a request that the home agent keeps to send again
+       counts as answered. A state with no enabled rule is an error.
+   * - Enable
+     - No pending entry has a DRAM command outstanding for a READ or WRITEBACK
+       that was taken while the copy of the enable was 0, nor for the victim
+       read or FILL of its miss.
 
 Cover points confirm that the review cases are reached: a FILL that finds a READ
 deferred behind its miss (R1), a SHARE deferred behind a DIRTY victim read (R4)
@@ -251,11 +304,16 @@ once.
 Runs
 ----
 
-Figures from ``make model`` on four threads, with the reviewed rules and the
-interface's hold conditions, counterexamples 16 and 17 included. Each time is
-the whole run of the verifier, of which the liveness proof takes most. The
-base runs of both models pass with about 40 s to spare, so a slower or busier
-machine can take them past the limit.
+Figures from ``make model`` on four threads at commit ``0eb7b5e``, with the
+reviewed rules and the interface's hold conditions, counterexamples 16 and 17
+included. Each time is the whole run of the verifier, of which the liveness
+proof takes most. The whole target took 28 minutes, compilation included,
+while other jobs kept the machine's load average between 5 and 13. An earlier
+attempt at the same commit stopped at its first run, the messages base run,
+when it passed the five-minute limit under a load average of about 13. The base
+runs of both models and the pipeline run without the condition of
+counterexample 17 take 259 s to 279 s, so a slower or busier machine can take
+them past the limit, and such a run fails.
 
 .. list-table::
    :header-rows: 1
@@ -268,12 +326,12 @@ machine can take them past the limit.
    * - messages (home agent holds)
      - 6,264,891
      - 20,840,389
-     - 260 s
+     - 268 s
      - pass
    * - messages, link layer holds, two probes, four slots, three requests
      - 427,941
      - 1,411,967
-     - 12 s
+     - 14 s
      - pass
    * - pipeline (home agent holds)
      - 6,418,336
@@ -283,38 +341,89 @@ machine can take them past the limit.
    * - pipeline, three entries, no hold
      - 5,132,700
      - 11,585,417
-     - 194 s
+     - 210 s
      - pass
    * - pipeline, two sets
      - 1,166,198
      - 2,599,586
-     - 43 s
+     - 46 s
+     - pass
+   * - messages, enable, three requests
+     - 2,394,216
+     - 8,436,436
+     - 80 s
+     - pass
+   * - messages, link layer holds, enable
+     - 2,768,314
+     - 10,444,714
+     - 83 s
+     - pass
+   * - pipeline, enable, three requests
+     - 1,689,803
+     - 4,633,244
+     - 48 s
      - pass
    * - messages, no line refusal
-     - 4,314
-     - 8,610
+     - 729
+     - 1,253
      - 0 s
      - order error, as required
    * - pipeline, no line refusal
-     - 24,408
-     - 49,528
+     - 33,022
+     - 66,239
      - 0 s
      - order error, as required
    * - messages, completions wait for both queues
-     - 15,716
-     - 34,373
+     - 157,489
+     - 383,996
      - 0 s
      - deadlock, as required
    * - messages, without the conditions of counterexamples 16 and 17
-     - 379,762
-     - 975,281
-     - 2 s
+     - 110,163
+     - 265,761
+     - 0 s
      - deadlock, as required
    * - pipeline, without the condition of counterexample 17
      - 6,502,586
      - 15,896,780
-     - 244 s
+     - 279 s
      - liveness violated, as required
+   * - messages, enable, port closed with a FILL owed
+     - 1,097
+     - 2,094
+     - 0 s
+     - deadlock, as required
+   * - messages, enable, FILL kept behind a refused request
+     - 262,693
+     - 680,395
+     - 1 s
+     - deadlock, as required
+   * - messages, enable, no RETRY for requests taken while disabled
+     - 49,261
+     - 114,301
+     - 0 s
+     - DRAM invariant failed, as required
+
+The summary that ``make model`` printed:
+
+.. code-block:: text
+
+   model messages: PASS, 6264891 states, 20840389 rules fired in 268s.
+   model messages_link_holds: PASS, 427941 states, 1411967 rules fired in 14s.
+   model pipeline: PASS, 6418336 states, 15669302 rules fired in 259s.
+   model pipeline_three_entries: PASS, 5132700 states, 11585417 rules fired in 210s.
+   model pipeline_two_sets: PASS, 1166198 states, 2599586 rules fired in 46s.
+   model messages_enable: PASS, 2394216 states, 8436436 rules fired in 80s.
+   model messages_link_holds_enable: PASS, 2768314 states, 10444714 rules fired in 83s.
+   model pipeline_enable: PASS, 1689803 states, 4633244 rules fired in 48s.
+   model messages_no_refusal: expected error found, 729 states, 1253 rules fired in 0s.
+   model pipeline_no_refusal: expected error found, 33022 states, 66239 rules fired in 0s.
+   model messages_completions_wait: expected error found, 157489 states, 383996 rules fired in 0s.
+   model messages_hold_as_before: expected error found, 110163 states, 265761 rules fired in 0s.
+   model pipeline_hold_as_before: expected error found, 6502586 states, 15896780 rules fired in 279s.
+   model messages_enable_port_closed: expected error found, 1097 states, 2094 rules fired in 0s.
+   model messages_enable_fill_behind_retry: expected error found, 262693 states, 680395 rules fired in 1s.
+   model messages_enable_no_retry: expected error found, 49261 states, 114301 rules fired in 0s.
 
 The runs that must fail stop at the first error, and the number of states
 explored before it varies with the threads from one run to the next.
@@ -353,7 +462,16 @@ million states in 88 s before the liveness proof, which takes four to five
 times the exploration at the other sizes. The cut leaves out the two-set cases
 that need four READs and WRITEBACKs, such as a refused request with two more to
 its line behind it while a lookup of the other set is in flight. Every cover
-point is still reached at every size.
+point is still reached at every size without the enable.
+
+The enable runs have three requests, and the link-layer one the size of
+``messages_link_holds``. With software changing the enable once, the messages
+model at three requests explored 1,349,286 states in 42 s, and with two changes
+2,394,216, against 420,091 without the enable (run by hand on four threads).
+The pipeline model at three requests does not reach the cover point of a
+waiter refused behind a refused owner, so ``pipeline_enable`` is generated
+without it and reaches every other one. The messages model reaches all of its
+cover points with the enable.
 
 ``make model-bad-case`` runs ``tests/cases/model/pipeline_fill_deferred.m``, a
 copy of the pipeline model in which a FILL is deferred behind its own miss. The
@@ -400,6 +518,21 @@ What the models leave out
 - Order between the home-agent and link-layer responses. It is free, and only
   the order of one line's responses on each port is checked, when they are
   queued.
+- The APB side of the enable: ``CARVE_BASE`` and the flag that its write sets,
+  the lock on the core's base, the copy's way from the APB registers, and a
+  request taken while a write of ``CTRL`` is in flight (R28, R32 and R33). The
+  models change the core's copy directly.
+- The one-cycle lag of ``ha_req_ready`` behind the copy of the enable and
+  behind the last entry that waits for a FILL.
+- A link-layer hold for a request that waits at the closed port (R29), which
+  lasts until the enable is set.
+- More than two changes of the enable, and the enable at four requests, at
+  three entries and with two sets. With the enable the messages model at three
+  requests has 5.7 times the states that it has without it (2,394,216 against
+  420,091, run by hand). By the same ratio four requests would need about 36
+  million states, far past the five-minute limit, so they were not run. The pipeline enable run at three requests
+  cannot reach the cover of a waiter refused behind a refused owner, and the
+  generated file leaves it out.
 
 Rules found
 -----------
@@ -484,6 +617,16 @@ specification. Traces of the failing runs are kept under ``build/model/``.
        its completion or lookup reads it.
      - The order is that of the queue, and the data is that of the tag and DRAM
        state at the read.
+   * - While the copy of the enable is 0, ``ha_req_ready`` follows its usual
+       rules as long as an entry waits for its FILL.
+     - Counterexample 18.
+   * - The home agent sends the FILL of each MISS without waiting for the
+       refused requests of its line to be sent again or answered.
+     - Counterexample 19, with the enable set or clear.
+   * - Every READ and WRITEBACK taken while the copy of the enable is 0 is
+       answered RETRY at its lookup, also when a waiting FILL holds the port
+       open.
+     - Counterexample 20.
 
 Counterexamples
 ---------------
@@ -631,6 +774,54 @@ No change of the slice removes either case short of dropping the order of one
 line's answers on the home-agent port or the bound on probe answer records, so
 both changes are to the conditions of the interface, which now states them.
 
+The last three come from the enable. Each is the first error of a run that
+must fail, which is ``messages_enable`` with one rule of the enable left out,
+and the interface states each rule. The traces are those of the ``make model``
+run under Runs; on other threads a run can stop on another trace of the same
+error.
+
+18. The port closed with a FILL owed (``messages_enable_port_closed``). READ A
+    and WRITEBACK A are sent, and software clears the enable. READ A misses,
+    and the home agent takes the MISS. WRITEBACK A waits behind A's entry for
+    FILL A, which the home agent cannot send because ``ha_req_ready`` is low.
+    Two INVALIDATEs of B are answered PRB_MISS, and no rule can fire. The
+    WRITEBACK was taken while the slice was enabled and never completes, and a
+    probe of A would wait for FILL A in the same way. The pipeline model, run
+    by hand at the size of ``pipeline_enable`` with the same rule left out,
+    violated the liveness property after 1,502,777 states (53 s on four
+    threads). The interface keeps ``ha_req_ready`` to its usual rules while an
+    entry waits for its FILL.
+19. A FILL kept behind a refused READ of its line
+    (``messages_enable_fill_behind_retry``). READ A and a second READ A are
+    sent, and software clears the enable. The link layer sends INVALIDATE A.
+    The first READ A misses and the home agent takes the MISS. INVALIDATE A is
+    looked up and waits behind A's entry for FILL A, and a second INVALIDATE A
+    waits in its queue for the probe limit. The second READ A is answered
+    RETRY because it would take the last deferred slot. The home agent takes
+    the RETRY and holds ``ha_rsp_ready`` until the first INVALIDATE A is
+    answered, as its conditions allow. It must then send FILL A before any
+    other request, but keeps it behind the refused READ, so nothing moves.
+    While the slice is disabled the same READ is answered RETRY however often
+    it is sent again (R30). The case does not need the enable, though. The
+    messages model at three requests with the enable fixed at 1 and
+    ``FILL_BEHIND_RETRY`` also stops on a deadlock (7,294 states), and so it
+    does without the hold (14,691 states, both run by hand): READ A misses, a
+    second READ A waits behind A's entry, and a third is answered RETRY for the
+    deferred-slot reserve. The home agent then holds the line until the second
+    READ is answered, which waits for FILL A, which the home agent keeps behind
+    the third. The rule that R30 added is therefore needed for an enabled
+    slice as well. The interface states it for every FILL under RETRY and
+    order, so nothing in it changes.
+20. A request taken while disabled and looked up (``messages_enable_no_retry``).
+    READ B and WRITEBACK B are sent, and software clears the enable. READ B
+    misses, the home agent takes the MISS and sends FILL B, and WRITEBACK B
+    waits behind B's entry. The port stays open because B's entry waits for
+    its FILL, and the home agent sends READ A. The FILL completes, and the
+    WRITEBACK replays, hits and leaves B DIRTY. READ A then misses and chooses
+    B's frame, whose victim read the invariant stops. A port that is open for
+    FILLs takes any request, so the RETRY must cover every READ and WRITEBACK
+    taken while the copy is 0, as the interface asks.
+
 The design review cases were also checked by breaking the rule that each one
 added and seeing the model fail:
 
@@ -678,6 +869,9 @@ added and seeing the model fail:
      - a refused lookup does not hold its set
      - a second READ A wins P0 before the first one's RETRY is queued, and
        takes effect first (pipeline)
+   * - R30
+     - the home agent sends a FILL whatever the refused requests of its line
+     - deadlock, counterexample 19, also with the enable set (messages)
 
 R8 is held by construction: the deferred-queue port is one resource per cycle,
 and the cover point shows a replay read waiting for a deferral write.
