@@ -338,7 +338,9 @@ change of release 1.1 before its RTL. The fix is in the plan and in :doc:`specif
      - A home agent that keeps one order per line holds FILL A behind READ A2,
        which the disabled slice answers RETRY every time it is sent again, so
        the miss never completes and a probe waiting for the FILL is never
-       answered.
+       answered. The model showed the same with the slice enabled, when READ
+       A2 waits behind the miss and READ A3 is refused for the deferred-slot
+       reserve.
      - serious
      - FILLs stand outside the RETRY order, and the home agent sends the FILL
        of each MISS without waiting for later requests to its line. The

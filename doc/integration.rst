@@ -282,8 +282,11 @@ ready output at any edge.
 The home agent must:
 
 - send exactly one FILL for each MISS, without waiting for any later READ or
-  WRITEBACK to its line to be accepted, since such requests are answered RETRY
-  for as long as the slice is disabled;
+  WRITEBACK to its line to be accepted. A later request can wait behind the
+  miss's entry or be refused for as long as the FILL is held back, and while
+  the slice is disabled it is answered RETRY every time, so a home agent that
+  keeps its FILL behind it never completes the miss. The rule holds for
+  release 1.0 too, which did not state it;
 - once it takes a RETRY for a line, send no further READ or WRITEBACK to that
   line until every READ and WRITEBACK to it that it has sent is answered, and
   then send the refused ones again, unchanged and in the order in which it
