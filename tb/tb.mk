@@ -30,6 +30,14 @@ FORMAL_INTAKE = mkdir -p $(1) && cp rtl/rac_pkg.sv tb/formal/rac_clock_gate_open
 	python3 tb/formal/prepare.py rtl/rac_intake.sv $(1)/rac_intake_mutant.sv --rename rac_intake_mutant --edit $(2) && \
 	( cd $(1) && timeout 1200 sby -f intake_ready.sby > sby.log 2>&1 )
 
+# proofs that surviving mutants of rac_pending change no output, at ENTRIES = 8 because the
+# 48-entry miter is beyond the prover
+FORMAL_PENDING = mkdir -p $(1) && cp rtl/rac_pkg.sv tb/formal/rac_clock_gate_open.sv tb/formal/pending.sby $(1)/ && \
+	python3 tb/formal/prepare.py rtl/rac_pending.sv $(1)/rac_pending.sv --gate-enables && \
+	python3 tb/formal/prepare.py rtl/rac_pending.sv $(1)/rac_pending_mutant.sv --rename rac_pending_mutant \
+		--edit $(2) --gate-enables && \
+	( cd $(1) && timeout 300 sby -f pending.sby > sby.log 2>&1 )
+
 .PHONY: mutant-proofs mutant-proofs-cases
 
 mutant-proofs:
@@ -39,8 +47,14 @@ mutant-proofs:
 	else \
 		echo "mutant proof intake_sum_bit0: FAIL ($(FORMAL_DIR)/intake_sum_bit0/sby.log)"; exit 1; \
 	fi
+	@rm -rf $(FORMAL_DIR)/pending_phase_reset
+	@if $(call FORMAL_PENDING,$(FORMAL_DIR)/pending_phase_reset,tb/formal/pending_phase_reset.edit); then \
+		echo "mutant proof pending_phase_reset: no output changes"; \
+	else \
+		echo "mutant proof pending_phase_reset: FAIL ($(FORMAL_DIR)/pending_phase_reset/sby.log)"; exit 1; \
+	fi
 
-# a mutant that overfills the queue must be told apart
+# a mutant that overfills the queue, and one that allocates an entry waiting for its fill, must be told apart
 mutant-proofs-cases:
 	@rm -rf $(FORMAL_DIR)/intake_sum_bit2
 	@$(call FORMAL_INTAKE,$(FORMAL_DIR)/intake_sum_bit2,tests/cases/formal/intake_sum_bit2.edit); \
@@ -48,4 +62,11 @@ mutant-proofs-cases:
 		echo "mutant proof case intake_sum_bit2: told apart as expected"; \
 	else \
 		echo "mutant proof case intake_sum_bit2: not told apart ($(FORMAL_DIR)/intake_sum_bit2/sby.log)"; exit 1; \
+	fi
+	@rm -rf $(FORMAL_DIR)/pending_phase_allocate
+	@$(call FORMAL_PENDING,$(FORMAL_DIR)/pending_phase_allocate,tests/cases/formal/pending_phase_allocate.edit); \
+	if grep -q 'DONE (FAIL' $(FORMAL_DIR)/pending_phase_allocate/sby.log; then \
+		echo "mutant proof case pending_phase_allocate: told apart as expected"; \
+	else \
+		echo "mutant proof case pending_phase_allocate: not told apart ($(FORMAL_DIR)/pending_phase_allocate/sby.log)"; exit 1; \
 	fi

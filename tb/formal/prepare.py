@@ -8,7 +8,8 @@ def main():
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--rename", help="new module name")
-    parser.add_argument("--edit", help="file whose first line is replaced by its second, once")
+    parser.add_argument("--edit", help="file whose first line is replaced by its second, once, matched from the start of a line")
+    parser.add_argument("--gate-enables", action="store_true", help="load gated flops from the free clock under the gate's enable")
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -21,9 +22,24 @@ def main():
         text = re.sub(r"^module \w+", f"module {args.rename}", text, count=1, flags=re.M)
     if args.edit:
         old, new = open(args.edit).read().splitlines()[:2]
-        if text.count(old) != 1:
-            raise SystemExit(f"{args.edit}: the line to replace occurs {text.count(old)} times in {args.source}")
-        text = text.replace(old, new)
+        places = [m.start() for m in re.finditer("^" + re.escape(old), text, flags=re.M)]
+        if len(places) != 1:
+            raise SystemExit(f"{args.edit}: the line to replace occurs {len(places)} times in {args.source}")
+        text = text[:places[0]] + new + text[places[0] + len(old):]
+
+    # A flop on a gated clock loads at a clock edge exactly when the gate's
+    # enable or test enable was high before it, so it is written as a flop on
+    # the free clock with that enable. The gate itself is left with no load.
+    if args.gate_enables:
+        gate = re.compile(r"rac_clock_gate \w+ \(\s*\.clk\s*\((\w+)\),\s*\.enable\s*\((.*?)\),"
+                          r"\s*\.test_enable\s*\((.*?)\),\s*\.gated_clk\s*\((\w+)\)\s*\);", flags=re.S)
+        for clock, enable, test_enable, gated in gate.findall(text):
+            flop = f"always_ff @(posedge {gated}) begin"
+            if text.count(flop) == 0:
+                raise SystemExit(f"{args.source}: no flop block on {gated}")
+            text = text.replace(flop, f"always_ff @(posedge {clock}) if (({enable}) | {test_enable}) begin")
+            if re.search(rf"posedge {gated}\b", text):
+                raise SystemExit(f"{args.source}: {gated} clocks a block of another form")
     open(args.output, "w").write(text)
 
 

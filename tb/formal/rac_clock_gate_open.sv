@@ -1,5 +1,6 @@
-// Every flop behind a gate in rac_intake loads only under that gate's enable, so for the proof the
-// gate passes the clock unchanged.
+// Every flop behind a gate in rac_intake loads only under that gate's enable,
+// and prepare.py --gate-enables moves the enable onto the flops of the other
+// modules, so for the proofs the gate passes the clock unchanged.
 module rac_clock_gate (
   input  logic clk,
   input  logic enable,
