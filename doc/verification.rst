@@ -528,20 +528,28 @@ SHARE). The six survivors of this draw are these.
        WRITEBACK only by a new allocation in P1, whose P4 update writes both
        fields before the entry's command can complete. A miss's WRITE is issued
        from the table after P4, and a hit's WRITE leaves from P3 one cycle
-       before P4, while its completion needs four synchronizer stages. A proof
-       on ``rac_pending`` alone fails, because a completion may name any entry
-       at the module's ports, and no proof on the slice was made.
-   * - ``rac_pending``: ``phase`` reset to 1 (wait for fill) instead of 0
-       (control)
-     - Open, with an argument from the RTL only. ``phase`` is read through
-       ``waiting_fill``, which needs ``valid``, and through ``c1_phase``, which
-       is used only for a repair of a ``scrub`` entry. Both ``valid`` and
-       ``scrub`` are cleared by the reset, ``valid`` is set only by a P1
-       allocation or a victim allocation, both of which write ``phase``, and
-       ``scrub`` is set only for an entry that waits for its fill. The reset
-       value is therefore never read. The argument needs nothing outside the
-       module, so a miter of ``rac_pending`` against the mutant could settle
-       it, but none was run.
+       before P4, while its completion needs four synchronizer stages. The
+       miter of ``rac_pending`` alone at ``ENTRIES = 8`` was run with
+       ``was_clean_field`` of entry 5 written at a victim allocation. It
+       fails in five cycles, because a replay's P1 write and a completion at
+       the ports name the victim entry with no P4 update between them. A
+       proof needs the tag pipeline's rules between P1, P3 and P4 and the DRAM
+       side's rule of one completion per command as assumptions. These are
+       checked only by assertions in simulation, so no proof was made.
+   * - ``rac_pending``: ``phase`` of entry 33 reset to 2 (PHASE_COMMAND)
+       instead of 0, because the enable of the victim allocation's write is
+       inverted in reset (control)
+     - Proved harmless at ``ENTRIES = 8``, with the mutant on entry 5.
+       ``phase`` is read through ``waiting_fill``, which needs ``valid``, and
+       through ``c1_phase``, which is used only for a repair of a ``scrub``
+       entry. Both ``valid`` and ``scrub`` are cleared by the reset, and
+       every write that sets ``valid`` also writes ``phase``.
+       ``make mutant-proofs`` proves ``rac_pending`` and the mutant equal at
+       every output in every cycle from a start of zeros, with ``rst`` and
+       every other input free, in 94 s. The 48-entry miter was run and did
+       not finish in 15 minutes. ``make mutant-proofs-cases`` tells apart
+       the copy whose entry 5 is allocated in P1 waiting for its fill
+       (``tests/cases/formal/pending_phase_allocate.edit``).
    * - ``rac_apb_regs``: ``access_start`` stuck at 1 for ``core_select``, which
        is then loaded in every idle cycle (control)
      - Open, with an argument from the RTL only. The core reads
@@ -562,6 +570,15 @@ SHARE). The six survivors of this draw are these.
        order between the ports free and gives no bound for an owed answer that
        the ports could show, so the responses stay correct, and no proof of
        equality is possible because the timing differs.
+
+The mutant proofs are run by SymbiYosys with the PDR engine of ABC, and
+each fails at its time limit (300 s for ``rac_pending``) or on any verdict
+other than a pass. A mutant copy is made by ``tb/formal/prepare.py`` from
+one edited line. For ``rac_pending`` the flops behind a clock gate are
+written as flops on ``clk`` that load under the gate's enable or
+``scan_en``, which is what the gate cell passes, and the miter is made by
+Yosys's ``miter -equiv`` over every output. Such a proof holds for the
+entry count given in ``tb/formal/pending.sby`` only.
 
 RTL assertions seen to fail
 ---------------------------
