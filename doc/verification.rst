@@ -558,9 +558,11 @@ SHARE). The six survivors of this draw are these.
        the two differ only after an APB reset drops a request still in the
        synchronizer. The core takes such a request within three ``clk``
        cycles of the reset edge, before the next ``pclk`` edge can load the
-       mutant's ``core_select``. The argument rests on the clock ratio of the
-       interface, so a proof needs two clocks with that ratio assumed, and none
-       was made.
+       mutant's ``core_select``. A two-clock miter was tried in which
+       ``clk`` toggles in every step, ``pclk`` holds each level for at least
+       seven steps and ``scan_en`` is held at 0. The PDR engine settled seven
+       of its eight output comparisons, but the last was still undecided
+       after 17 minutes, so the mutant stays open.
    * - ``rac_pending``: ``~reissue_home_ready`` stuck at 1 in
        ``reissue_port`` (control)
      - Open, and no test can catch it. When both ports have owed answers to

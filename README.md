@@ -72,7 +72,7 @@ estimates.
 The tools that the project needs are the sign-off command `signoff`, the
 synthesis, place-and-route, simulation and equivalence tools named in
 [tools/README.rst](tools/README.rst), OpenROAD-flow-scripts with its ASAP7
-platform, Verilator, Yosys with SymbiYosys (for the mutant proof in
+platform, Verilator, Yosys with SymbiYosys (for the mutant proofs in
 `tb/formal`), OpenROAD and KLayout's Python module; `make model` also needs
 rumur.
 
