@@ -4639,6 +4639,128 @@ module rac_slice_tb;
     bt.auto_fill = 0;
   endtask
 
+  task automatic wait_status_deferred(input int slots, output bit [31:0] status);
+    int n;
+    n = 0;
+    do begin
+      bt.apb_read(A_STATUS, status);
+      n++;
+    end while (status[23:16] != slots && n < 40);
+  endtask
+
+  // READ A misses, a second READ A waits behind its entry with the deferred queue filled up to its
+  // reserve, and a third READ A is refused for that reserve alone. The home agent sends FILL A while
+  // it still holds line A for the refused READ, and sends that READ again after the second is answered.
+  task automatic fill_ahead_of_refused_read();
+    op_t owners [$];
+    op_t waiters [$];
+    op_t first;
+    op_t second;
+    op_t third;
+    op_t fill;
+    op_t resent;
+    bit [41:0] line;
+    bit [38:0] key;
+    bit [31:0] status;
+    bit [31:0] retries0;
+    bit [31:0] defers0;
+    bit [31:0] retries1;
+    bit [31:0] defers1;
+    int used;
+    int waiting;
+    int ways_free;
+    bit held;
+    bit second_waits;
+    string name;
+    name = "fill_ahead_of_refused_read";
+    case_name({name, "_setup"});
+    bt.auto_retry = 0;
+    bt.auto_fill = 0;
+    line = bt.line_at(520, 'h2510);
+    key = line_key(line);
+    bt.apb_read(A_RETRIES, retries0);
+    bt.apb_read(A_DEFERRALS, defers0);
+
+    // fifteen misses whose fills are held, and 119 READs that wait behind them
+    for (int k = 0; k < 15; k++)
+      owners.push_back(bt.ha(OP_READ, bt.line_at(500 + k, 'h2500)));
+    first = bt.ha(OP_READ, line);
+    foreach (owners[k])
+      bt.wait_rsp(owners[k]);
+    bt.wait_rsp(first);
+    foreach (owners[k])
+      bt.expect_status(owners[k], S_MISS, {name, " setup"});
+    bt.expect_status(first, S_MISS, {name, " first READ A"});
+    for (int i = 0; i < DEFER_SLOTS - PROBE_LIMIT - 1; i++)
+      waiters.push_back(bt.ha(OP_READ, owners[i % 15].line));
+    foreach (waiters[i])
+      bt.wait_taken(waiters[i]);
+    wait_status_deferred(DEFER_SLOTS - PROBE_LIMIT - 1, status);
+
+    case_name(name);
+    second = bt.ha(OP_READ, line);
+    bt.wait_taken(second);
+    wait_status_deferred(DEFER_SLOTS - PROBE_LIMIT, status);
+    used = status[13:8];
+    waiting = status[23:16];
+    ways_free = 0;
+    for (int w = 0; w < 8; w++)
+      ways_free += !sb.tail_of(520).resv[w];
+    bt.auto_retry = 1;
+    third = bt.ha(OP_READ, line);
+    bt.wait_rsp(third);
+    second_waits = !second.rsp_seen;
+
+    // FILL A goes as soon as the RETRY is taken, while line A is still held for the refused READ
+    fill = bt.ha(OP_FILL, line);
+    bt.wait_taken(fill);
+    held = bt.hold.exists(key) || bt.refused.exists(key);
+    bt.apb_read(A_RETRIES, retries1);
+    bt.apb_read(A_DEFERRALS, defers1);
+    $display("case %s: third READ A answered %s with %0d entries and %0d of %0d deferred slots in use, %0d ways of set 520 free, %0d deferrals and %0d RETRY since the setup began",
+             name, third.rsp_seen ? status_name(0, third.rsp[3:0]) : "nothing", used, waiting, DEFER_SLOTS, ways_free,
+             defers1 - defers0, retries1 - retries0);
+    if (waiting != DEFER_SLOTS - PROBE_LIMIT || used > ENTRIES - 2 || ways_free == 0 ||
+        defers1 - defers0 != DEFER_SLOTS - PROBE_LIMIT || retries1 - retries0 != 1 || !second_waits)
+      fail($sformatf("%s: state not reached: the third READ must meet exactly %0d free deferred slots, with entries and ways to spare and the second READ waiting",
+                     name, PROBE_LIMIT));
+    bt.expect_status(third, S_RETRY, {name, " third READ A"});
+    bt.wait_rsp(fill);
+    bt.wait_rsp(second);
+    bt.expect_status(fill, S_FILL_DONE, {name, " FILL A"});
+    bt.expect_status(second, S_HIT, {name, " second READ A"});
+    if (!held)
+      fail($sformatf("%s: FILL A was taken after the home agent released line A", name));
+
+    resent = null;
+    for (int n = 0; n < 2000 && resent == null; n++) begin
+      @(posedge clk);
+      if (sb.effective.exists(key))
+        foreach (sb.effective[key][i])
+          if (sb.effective[key][i].resent && sb.effective[key][i].first_seq == third.first_seq)
+            resent = sb.effective[key][i];
+    end
+    if (resent == null) begin
+      fail($sformatf("%s: the refused READ A, sent again, never took effect", name));
+    end else begin
+      $display("case %s: FILL A taken %0.1f cycles after the RETRY, second READ A answered HIT %0.1f cycles after the FILL_DONE, third READ A taken again %0.1f cycles after that HIT and answered %s",
+               name, (fill.t_taken - third.t_rsp) / clk_period, (second.t_rsp - fill.t_rsp) / clk_period,
+               (resent.t_taken - second.t_rsp) / clk_period, status_name(0, resent.rsp[3:0]));
+      if (resent.rsp[3:0] != S_HIT || resent.t_taken < second.t_rsp || resent.t_taken < fill.t_taken)
+        fail($sformatf("%s: the refused READ A, sent again, was answered %s", name, describe_rsp(0, resent.rsp)));
+    end
+
+    // the held fills go, and every waiter hits
+    foreach (owners[k])
+      void'(bt.ha(OP_FILL, owners[k].line));
+    bt.wait_quiet();
+    foreach (waiters[i])
+      bt.expect_status(waiters[i], S_HIT, {name, " waiter"});
+    wait_clk(40);
+    bt.apb_expect(A_STATUS, 0, 32'h00FF_3F00, {name, ": STATUS entries and deferred slots after the tables drained"});
+    bt.auto_retry = 0;
+  endtask
+
   task automatic model_counterexamples();
     int reached;
     int set;
@@ -4657,6 +4779,7 @@ module rac_slice_tb;
              reached);
     if (reached == 0)
       fail("refused_at_victim_choice: no second request followed a refused READ after its way was freed");
+    fill_ahead_of_refused_read();
     bt.auto_retry = 0;
   endtask
 

@@ -3,6 +3,8 @@
 package rac_tb_pkg;
 
   localparam int ENTRIES = 48;
+  localparam int DEFER_SLOTS = 128;
+  localparam int PROBE_LIMIT = 8;
   localparam int GRACE_CYCLES = 1500;
   localparam int MAX_REPORTS = 12;
 
