@@ -910,7 +910,7 @@
      bt.check_counters("apb reset");
    endtask
  
-@@ -4692,7 +5320,7 @@
+@@ -4815,7 +5443,7 @@
      sb.trace_set = trace_set;
      $display("rac_slice_tb test %s seed %0d clk %0.3f ns dfi_clk %0.3f ns phase %0.3f ns pclk %0.1f ns", test, seed,
               clk_period, dfi_period, dfi_phase, pclk_period);
@@ -921,7 +921,7 @@
        "workload": test_workload();
 --- a/tb/rac_tb_pkg.sv
 +++ b/tb/rac_tb_pkg.sv
-@@ -24,6 +24,14 @@
+@@ -26,6 +26,14 @@
    localparam bit [11:0] A_CORRECTED = 12'h03C;
    localparam bit [11:0] A_UNCORRECTABLE = 12'h040;
    localparam bit [31:0] ID_VALUE = 32'h5241_4301;
@@ -936,7 +936,7 @@
  
    localparam bit [3:0] OP_READ = 4'd0;
    localparam bit [3:0] OP_WRITEBACK = 4'd1;
-@@ -178,6 +186,9 @@
+@@ -180,6 +188,9 @@
      int waits;
      bit done;
      bit dropped;
@@ -946,7 +946,7 @@
    endclass
  
    typedef class op_t;
-@@ -220,6 +231,7 @@
+@@ -222,6 +233,7 @@
      longint first_seq;
      bit resent;
      bit behind;
@@ -954,7 +954,7 @@
  
      bit offered;
      realtime t_offered;
-@@ -531,6 +543,18 @@
+@@ -533,6 +545,18 @@
      bit [25:0] carve_apb;
      int inject_bits;
      int inject_apb;
@@ -973,7 +973,7 @@
      bit retry_free;
      op_t refused [bit [38:0]][$];
      op_t effective [bit [38:0]][$];
-@@ -565,6 +589,14 @@
+@@ -567,6 +591,14 @@
        carve_apb = 0;
        inject_bits = 0;
        inject_apb = 0;
@@ -988,7 +988,7 @@
        retry_free = 0;
        errors = 0;
        reports = 0;
-@@ -637,6 +669,11 @@
+@@ -639,6 +671,11 @@
        op.t_taken = t;
        op.c_taken = cycle;
        op.inject = inject_bits;
@@ -1000,7 +1000,7 @@
        if (op.probe) begin
          if (prb_by_id.exists(int'(op.id)))
            fail($sformatf("bench reused probe id %0d", op.id));
-@@ -706,6 +743,73 @@
+@@ -708,6 +745,73 @@
          void'(effective[key].pop_front());
      endfunction
  
@@ -1074,7 +1074,7 @@
      function void response(bit probe, bit [95:0] d, realtime t);
        op_t op;
        int id;
-@@ -759,7 +863,7 @@
+@@ -761,7 +865,7 @@
          if (earlier != null && op.t_taken >= earlier.t_rsp)
            n_offered_across++;
          if (d[3:0] == S_RETRY) begin
@@ -1083,7 +1083,7 @@
            if (earlier != null)
              n_line_refused++;
            if (earlier != null && op.t_taken > earlier.t_rsp)
-@@ -767,6 +871,9 @@
+@@ -769,6 +873,9 @@
            refused[key].push_back(op);
            if (refused[key].size() > 8)
              void'(refused[key].pop_front());
@@ -1093,7 +1093,7 @@
          end else if (earlier != null && !op.err1_ok) begin
            fail($sformatf("%s answered %s, not RETRY: the earlier %s was answered RETRY at %0.3f ns, after this one was sent at %0.3f ns",
                           op.text(), describe_rsp(0, d), earlier.text(), earlier.t_rsp, op.t_offered));
-@@ -774,6 +881,8 @@
+@@ -776,6 +883,8 @@
            check_line_order(op);
          end
        end
@@ -1102,7 +1102,7 @@
        if (!probe && d[3:0] == S_MISS) begin
          if (d[93:88] >= ENTRIES)
            fail($sformatf("MISS names entry %0d, beyond %0d entries: %s", d[93:88], ENTRIES, op.text()));
-@@ -781,6 +890,7 @@
+@@ -783,6 +892,7 @@
            fail($sformatf("MISS names entry %0d, which already waits for another fill: %s", d[93:88], op.text()));
          else
            fill_entries[int'(d[93:88])] = 1;
@@ -1110,7 +1110,7 @@
        end
        recheck(log_of(op.set));
      endfunction
-@@ -890,7 +1000,8 @@
+@@ -892,7 +1002,8 @@
          op.e_after_read = st.resv_read[v];
          op.expect_cmd(1, v);
          ev_order.push_back(op);
@@ -1120,7 +1120,7 @@
          st.resv[v] = 0;
          st.resv_read[v] = null;
          st.resv_entry[v] = -1;
-@@ -1469,8 +1580,9 @@
+@@ -1471,8 +1582,9 @@
        refused.delete();
        effective.delete();
        line_answered.delete();
@@ -1132,7 +1132,7 @@
        clear_counts();
      endfunction
  
-@@ -1947,6 +2059,10 @@
+@@ -1949,6 +2061,10 @@
        return addr == A_STATUS || (addr >= A_READ_HITS && addr <= A_UNCORRECTABLE);
      endfunction
  
@@ -1143,7 +1143,7 @@
    // waits, polled at the clock period
      task apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                                output bit [31:0] rdata, output bit slverr, output int waits);
-@@ -1955,9 +2071,16 @@
+@@ -1957,9 +2073,16 @@
        r.write = write;
        r.addr = addr;
        r.wdata = wdata;
@@ -1160,7 +1160,7 @@
        rdata = r.rdata;
        slverr = r.slverr;
        waits = r.waits;
-@@ -1999,14 +2122,10 @@
+@@ -2001,14 +2124,10 @@
  
      task set_carve(input bit [25:0] base);
        apb_write(A_CARVE_BASE, {6'd0, base});
