@@ -345,8 +345,10 @@ change of release 1.1 before its RTL. The fix is in the plan and in :doc:`specif
      - FILLs stand outside the RETRY order, and the home agent sends the FILL
        of each MISS without waiting for later requests to its line. The
        interface and the integration notes say so.
-     - bench run ``test=collisions``, case ``fill_after_refusal_while_disabled``;
-       model run ``messages_enable_fill_behind_retry`` (counterexample 19 of
+     - bench runs ``test=collisions``, case
+       ``fill_after_refusal_while_disabled``, and ``test=tables_full``, case
+       ``fill_ahead_of_refused_read`` (the slice enabled); model run
+       ``messages_enable_fill_behind_retry`` (counterexample 19 of
        :doc:`models`, which also stops with the enable set)
    * - R31
      - The port was gated on the count of pending entries in use, so a probe

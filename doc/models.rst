@@ -807,7 +807,9 @@ error.
     READ is answered, which waits for FILL A, which the home agent keeps behind
     the third. The rule that R30 added is therefore needed for an enabled
     slice as well. The interface states it for every FILL under RETRY and
-    order, so nothing in it changes.
+    order, so nothing in it changes. The bench case
+    ``fill_ahead_of_refused_read`` of ``test=tables_full`` covers the enabled
+    form, and ``fill_after_refusal_while_disabled`` the disabled one.
 20. A request taken while disabled and looked up (``messages_enable_no_retry``).
     READ B and WRITEBACK B are sent, and software clears the enable. READ B
     misses, the home agent takes the MISS and sends FILL B, and WRITEBACK B

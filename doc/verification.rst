@@ -53,7 +53,8 @@ after its domain's reset has been low for eight edges.
        in use; WRITEBACK A refused and READ A one cycle later, with the freed
        entry swept over ten cycles; a waiter behind an owner refused at the
        victim choice; a READ offered on the port across the take of its
-       line's RETRY; then the two pipeline-model counterexamples (see below)
+       line's RETRY; then the two pipeline-model counterexamples and
+       counterexample 19 of the messages model (see below)
    * - ``test=dirty_victim``
      - probes 2 to 60 cycles after a DIRTY eviction, victim entries; a DIRTY
        line kept while its READ hit is in flight and the tree points back at
@@ -214,6 +215,28 @@ bench fails a hold in which ``dc_cpl_ready`` is low for more than 32
        while the fill that frees a way completes -2 to 4 cycles around the
        first. A second READ A sent before the first RETRY was taken is
        refused, and both go again in first-sent order.
+   * - ``fill_ahead_of_refused_read``
+     - Counterexample 19 of :doc:`models` with the slice enabled. READ A
+       misses, 119 READs wait behind fifteen other misses whose FILLs are
+       held, and a second READ A takes the 120th deferred slot. A third READ A
+       must be answered RETRY. Before it ``STATUS`` shows 120 deferred slots
+       and 16 entries in use, seven ways of its set are free, and after its
+       answer ``DEFERRALS`` has risen by 120 and ``RETRIES`` by 1 since the
+       setup began, so the reserve of eight slots is the only cause. The home agent sends FILL A
+       as soon as it takes that RETRY, while it still holds line A. FILL A
+       must be answered FILL_DONE and the second READ A HIT, and the third,
+       sent again after that HIT, HIT. The held FILLs then go, every waiter
+       is answered HIT, and ``STATUS`` shows no entry or deferred slot in use.
+
+``fill_ahead_of_refused_read`` was added after the results below. The
+testbench of commit ``0feffc6`` passes all twelve runs on the RTL of release
+1.0 (17.4 s together, ``test=tables_full`` 2.75 s against 2.48 s without the
+case), and so does its patched testbench on the patched RTL (18.0 s,
+``test=tables_full`` 2.59 s, with the slice enabled). These are Verilator
+5.046 runs, three at a time, as in Release 1.1 cases. In both the third READ
+met 120 slots in use, FILL A was taken 2 cycles after the RETRY, and the third
+READ was taken again 30 cycles after the second one's HIT. The four-state
+simulator was not run on the case.
 
 The bench no longer checks that a probe behind a pending fill is answered
 after that FILL_DONE, because the order across the ports is free. The
