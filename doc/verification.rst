@@ -235,7 +235,10 @@ case), and so does its patched testbench on the patched RTL (18.0 s,
 ``test=tables_full`` 2.59 s, with the slice enabled). These are Verilator
 5.046 runs, three at a time, as in Release 1.1 cases. In both the third READ
 met 120 slots in use, FILL A was taken 2 cycles after the RETRY, and the third
-READ was taken again 30 cycles after the second one's HIT. The four-state
+READ was taken again 30 cycles after the second one's HIT. On a copy of the
+RTL of release 1.0 with the reserve cut to seven slots, the run stops at the
+second READ A's lookup on the RTL assertion ``room_flags_exact``, so the
+bench's own check of the reserve was not seen to fail alone. The four-state
 simulator was not run on the case.
 
 The bench no longer checks that a probe behind a pending fill is answered
