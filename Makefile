@@ -16,7 +16,9 @@ include tb/tb.mk
 include model/model.mk
 include checks/checks.mk
 include handoff/handoff.mk
+include eco/eco.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 .PHONY: help ci ci-function ci-flow bench function early check-floorplan check-cases signoff
 

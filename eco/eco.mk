@@ -1,0 +1,40 @@
+# release 1.1 as a functional ECO on the routed database of release 1.0; the
+# RTL and bench changes are patches, applied to a copy under build/eco/src
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_STAMPS := $(ECO_DIR)/stamps
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/rac_slice.v
+ECO_BENCH_PATCH := $(wildcard eco/bench.patch)
+
+ECO_INPUTS.src = design.json eco/design_copy.py eco/rtl.patch $(ECO_BENCH_PATCH) $(sort $(shell find rtl tb -type f))
+
+.PHONY: eco-src eco-synth eco-bench-patch
+
+# stamps change only with the content of a stage's inputs, as in the flow
+$(ECO_STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@for f in $(ECO_INPUTS.$*); do test -f $$f || { echo "missing input $$f"; exit 1; }; done
+	@{ echo "$(ECO_SETTINGS.$*)"; sha256sum $(ECO_INPUTS.$*); } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+
+# the bench patch is added by the verification side; until it lands the copy
+# keeps the bench of release 1.0
+eco-bench-patch:
+	@test -n "$(ECO_BENCH_PATCH)" || echo "eco-src: eco/bench.patch is absent, so the copy keeps the testbench of release 1.0"
+
+eco-src: eco-bench-patch $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_STAMPS)/src.hash
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/eco/rtl.patch
+	$(if $(ECO_BENCH_PATCH),patch -p1 --batch --forward --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$(ECO_BENCH_PATCH))
+	python3 eco/design_copy.py --design design.json --root $(ECO_SRC) --out $@
+
+# the project's own synthesis, on the copy
+eco-synth: eco-src
+	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
