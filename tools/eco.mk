@@ -55,10 +55,10 @@ eco-layout: eco-cones
 
 $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.hash
 	@mkdir -p $(ECO_OUT) $(ECO_LOGS)
-	rm -f $(ECO_OUT)/final.* $(ECO_OUT)/eco.txt
+	rm -f $(ECO_OUT)/final.* $(ECO_OUT)/eco.txt $(ECO_OUT)/frozen.toml
 	sha256sum $(ECO_START_FILES) $(ECO_START_ODB) | tee $(ECO_OUT)/start.sha256
 	ECO_START_ODB=$(abspath $(ECO_START_ODB)) ECO_START_SDC=$(abspath $(ECO_START_SDC)) ECO_CONES=$(abspath $(ECO_CONES)) \
-	ECO_REPORT=$(abspath $(ECO_OUT)/eco.txt) \
+	ECO_REPORT=$(abspath $(ECO_OUT)/eco.txt) ECO_FROZEN=$(abspath $(ECO_OUT)/frozen.toml) \
 		/usr/bin/time -f 'eco layout %e s' $(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) \
 		run RUN_SCRIPT=$(PNR_PROJECT)/flow/functional_eco.tcl RUN_LOG_NAME_STEM=eco_2_layout
 	@grep -E 'FLW-10(19|20)' $(ECO_LOGS)/eco_2_layout.log
@@ -68,3 +68,19 @@ $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.hash
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/final.gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_OUT)/final.v
 	touch $@
+
+# the register finder must refuse a patch that it cannot carry into the layout
+.PHONY: eco-cases
+
+eco-cases: $(TECH_DONE)
+	@mkdir -p $(ECO_DIR)/cases
+	@if python3 tools/eqcheck/changed_registers.py --released tests/cases/eco/released.v \
+		--patched tests/cases/eco/removed_register.v --top rac_slice --clocks clk --libs $(ECO_LIBS) \
+		--out $(ECO_DIR)/cases/removed_register --list $(ECO_DIR)/cases/removed_register.txt \
+		> $(ECO_DIR)/cases/removed_register.log 2>&1; then \
+		echo "eco-cases: removed_register was accepted"; exit 1; \
+	elif grep -q 'removes registers.*u_intake.second_q' $(ECO_DIR)/cases/removed_register.log; then \
+		echo "eco-cases: removed_register refused as expected"; \
+	else \
+		echo "eco-cases: removed_register refused for another reason, see $(ECO_DIR)/cases/removed_register.log"; exit 1; \
+	fi
