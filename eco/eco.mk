@@ -38,3 +38,13 @@ $(ECO_DESIGN): $(ECO_STAMPS)/src.hash
 # the project's own synthesis, on the copy
 eco-synth: eco-src
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# the project's own checks, run on the ECO's layout by their input variables
+ECO_CHECKS = CHECKS_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_DIR)/results/final.v CHECK_DEF=$(ECO_DIR)/results/final.def \
+	UTILIZATION_DEF=$(ECO_DIR)/results/final.def UTILIZATION_NETLIST=$(ECO_SYNTH_NETLIST)
+
+.PHONY: eco-checks
+
+eco-checks:
+	@test -f $(ECO_DIR)/results/final.def || { echo "eco-checks: no ECO layout, run make eco-layout"; exit 1; }
+	@$(MAKE) --no-print-directory -k checks $(ECO_CHECKS)

@@ -304,7 +304,18 @@ foreach inst $added {
   $inst setPlacementStatus PLACED
 }
 
-# only new cells are legalized; every other cell is locked in place
+proc count_moved {step} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start_places $name] && [dict get $::start_places $name] ne [$inst getLocation]} {
+      incr moved
+    }
+  }
+  utl::info FLW 1022 "$moved cells of the release moved after $step"
+}
+
+# only new cells are legalized; every other cell is held in place
 proc legalize {} {
   set held {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -321,6 +332,7 @@ proc legalize {} {
   }
 }
 legalize
+count_moved "the first legalization"
 
 # a new register takes clock and scan enable from the nearest register on
 # its clock net in the patched netlist, and enters the chain just ahead of
@@ -397,7 +409,9 @@ proc rewire {} {
 }
 
 # the repairs may change only what the patch touched: every other net and
-# every cell of the release are kept for their duration
+# every cell of the release are kept for their duration. With dont_touch
+# alone, repair_design still shifted 24 cells of the release by a site or two
+# to make room for its buffers, so placed cells are held FIRM as well.
 proc keep_release {} {
   set ::kept {}
   set block [ord::get_db_block]
@@ -411,10 +425,18 @@ proc keep_release {} {
       lappend ::kept $net
     }
   }
+  set ::held {}
   foreach inst [$block getInsts] {
-    if {[dict exists $::start_masters [$inst getName]] && ![$inst isDoNotTouch]} {
+    if {![dict exists $::start_masters [$inst getName]]} {
+      continue
+    }
+    if {![$inst isDoNotTouch]} {
       $inst setDoNotTouch 1
       lappend ::kept $inst
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      lappend ::held $inst
     }
   }
 }
@@ -423,7 +445,11 @@ proc free_release {} {
   foreach object $::kept {
     $object setDoNotTouch 0
   }
+  foreach inst $::held {
+    $inst setPlacementStatus PLACED
+  }
   set ::kept {}
+  set ::held {}
 }
 
 set route_args [list -droute_end_iter 64 -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_functional_drc.rpt]
@@ -435,6 +461,7 @@ proc route {} {
 }
 
 set rerouted [route]
+count_moved "routing"
 read_parasitics eco_patched
 set patched [figures]
 print_figures "patched and routed, before repair" $patched
@@ -501,8 +528,11 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   use_mode func
   free_release
+  count_moved "repair round $round"
   legalize
+  count_moved "legalization in round $round"
   set rerouted [lsort -unique [concat $rerouted [route]]]
+  count_moved "routing in round $round"
   read_parasitics eco_round_$round
   set after [figures]
   print_figures "after repair round $round" $after
@@ -510,6 +540,7 @@ for {set round 1} {$round <= 3} {incr round} {
 
 # fill and supplies as the flow leaves them
 filler_placement $::env(FILL_CELLS)
+count_moved "fill"
 global_connect
 check_placement -verbose
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -545,6 +576,23 @@ foreach {title items} [list stitched $stitched added $added_cells removed $remov
   }
 }
 close $report
+
+# the frozen check's exceptions: new clock-tree sinks and removed gates
+set channel [open $::env(ECO_FROZEN) w]
+puts $channel "# written by flow/functional_eco.tcl"
+puts $channel "\[frozen\]"
+puts $channel "except = \["
+foreach endpoint $eco_endpoints {
+  lassign $endpoint kind name
+  if {$kind eq "new"} {
+    puts $channel "    \"[string map {\\ {}} $name]\","
+  }
+}
+foreach item $removed_cells {
+  puts $channel "    \"[string map {\\ {}} [lindex $item 0]]\","
+}
+puts $channel "\]"
+close $channel
 
 set misses {}
 foreach mode {func shift} {

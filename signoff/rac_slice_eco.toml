@@ -1,0 +1,37 @@
+include = ["signoff/rac_slice.limits.toml", "signoff/rac_slice.common.toml", "build/eco/results/frozen.toml"]
+name = "rac_slice-eco"
+design = "build/eco/src/design.json"
+
+[files]
+synth = "build/eco/synth/rac_slice.v"
+def = "build/eco/results/final.def"
+gds = "build/eco/results/final.gds"
+
+# the routed database of release 1.0
+[frozen]
+start = "build/flow/results/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# The new registers are sinks that the clock tree did not have, and the
+# release's gates that drove only the replaced next-state logic are removed
+# once nothing reads them. The layout step lists both in the included
+# build/eco/results/frozen.toml.
+reason = "release 1.1 adds registers to the clock tree and removes the release's gates that drove only the replaced next-state logic"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_apb_regs.slice_enable"]
+reason = "CTRL.enable, taken into the core with the rest of the configuration, only behind the synchronized request and held until it is acknowledged"
+
+# bounds derived in runs/eco_functional.rst from the cones of the patch
+[[goal]]
+figure = "cells_added"
+max = 1936
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3000
+
