@@ -10,9 +10,13 @@ ECO_RESULTS := $(FLOW_BUILD)/results/asap7/rac_slice/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_BUILD)/logs/asap7/rac_slice/$(ECO_VARIANT)
 ECO_REPORTS := $(FLOW_BUILD)/reports/asap7/rac_slice/$(ECO_VARIANT)
 
-ECO_INPUTS.registers = $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) tools/eqcheck/changed_registers.py checks/netlist.py tools/eco.mk
-ECO_SETTINGS.registers = $(ECO_THREADS) $(ECO_WALL_S)
-ECO_INPUTS.cones = $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS) flow/eco_cones.tcl tools/eco.mk
+ECO_CLOCKS := clk dfi_clk pclk
+
+# each step's own options go into its stamp, so that other edits of this file rerun nothing
+ECO_INPUTS.registers = $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) tools/eqcheck/changed_registers.py checks/netlist.py
+ECO_SETTINGS.registers = registers: $(ECO_CLOCKS) $(ECO_THREADS) $(ECO_WALL_S)
+ECO_INPUTS.cones = $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS) flow/eco_cones.tcl
+ECO_SETTINGS.cones = cones: $(ECO_VARIANT) $(ECO_THREADS)
 
 .PHONY: eco-registers eco-cones
 
@@ -23,7 +27,7 @@ eco-registers: eco-synth
 $(ECO_REGISTERS): $(ECO_STAMPS)/registers.hash
 	@mkdir -p $(@D)
 	python3 tools/eqcheck/changed_registers.py --released $(SYNTH_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
-		--top $(SYNTH_TOP) --clocks clk dfi_clk pclk --libs $(ECO_LIBS) --out $(ECO_DIR)/registers/eq \
+		--top $(SYNTH_TOP) --clocks $(ECO_CLOCKS) --libs $(ECO_LIBS) --out $(ECO_DIR)/registers/eq \
 		--list $@.new --threads $(ECO_THREADS) --wall $(ECO_WALL_S)
 	mv $@.new $@
 
@@ -45,8 +49,8 @@ ECO_START_SDC := $(PNR_RESULTS)/6_final.sdc
 ECO_START_FILES := $(SYNTH_NETLIST) build/flow/results/final.v build/flow/results/final.def
 ECO_OUT := $(ECO_DIR)/results
 ECO_INPUTS.layout = $(ECO_CONES) $(ECO_START_FILES) $(ECO_START_ODB) $(ECO_START_SDC) flow/functional_eco.tcl \
-	flow/config.mk flow/cts.mk flow/route.mk flow/final_setup.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc tools/eco.mk
-ECO_SETTINGS.layout = $(ECO_THREADS)
+	flow/config.mk flow/cts.mk flow/route.mk flow/final_setup.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+ECO_SETTINGS.layout = layout: $(ECO_VARIANT) $(ECO_THREADS)
 
 .PHONY: eco-layout
 
@@ -84,3 +88,12 @@ eco-cases: $(TECH_DONE)
 	else \
 		echo "eco-cases: removed_register refused for another reason, see $(ECO_DIR)/cases/removed_register.log"; exit 1; \
 	fi
+
+# the ECO's final netlist against the patched RTL, as make eq proves the release
+.PHONY: eco-eq
+
+eco-eq: eco-synth
+	@test -f $(ECO_OUT)/final.v || { echo "eco-eq: no ECO layout, run make eco-layout"; exit 1; }
+	python3 tools/eqcheck/run.py --name final --netlist $(ECO_OUT)/final.v --top $(SYNTH_TOP) \
+		--files $(ECO_SYNTH_DIR)/files.txt --stages $(ECO_SYNTH_DIR)/stages --out $(ECO_DIR)/eq \
+		--threads $(EQ_THREADS) --wall $(EQ_WALL_S) --libs $(TECH_SS_LIBS) $(TECH_MACRO_LIBS)
