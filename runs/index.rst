@@ -233,3 +233,15 @@ this page.
      - 0
      - 11,934
      - :doc:`release`
+   * - eco_2
+     - ``164f165``, functional ECO of release 1.1 on the routed database of
+       release 1.0
+     - partial sign-off, fail (equiv undecided on two untouched registers,
+       which eqcheck proves; power and drop wait for the bench patch)
+     - +56.4
+     - 0
+     - +9.7
+     -
+     - 0
+     - 12,064
+     - :doc:`eco_functional`

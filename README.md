@@ -84,5 +84,7 @@ rumur.
 | `make model` | the Murphi models of the protocol and the pipeline (needs rumur) |
 | `make bench-four-state` | every bench run in the four-state simulator |
 | `make bench-force` | the bench runs that force a register file read or a counter inside the design |
+| `make eco-layout` | release 1.1 as a functional ECO: the patched copy of the sources in `build/eco/src`, its synthesis, the changed registers and the patch on the routed database of release 1.0; see [runs/eco_functional.rst](runs/eco_functional.rst) |
+| `make eco-checks`, `make eco-eq` | the own checks on the ECO's layout, and its final netlist proved equal to the patched RTL |
 
 `build/` holds every output; it may be a link to a cache folder.
