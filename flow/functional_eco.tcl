@@ -252,7 +252,9 @@ while {[llength $released] > 0} {
 }
 
 # first places at the mean of the connected pins, repeated so that cells
-# reached only through other new cells follow them
+# reached only through other new cells follow them; nets of more than 24 pins
+# (clocks, scan enable, wide selects) would pull every cell to the middle of
+# the die, so they are left out
 set places [dict create]
 proc centre {inst} {
   set box [$inst getBBox]
