@@ -385,6 +385,31 @@ frozen check's exceptions, which the layout step writes to
 ``eco_1`` was stopped after the frozen check, because the layout had to be
 built again.
 
+Decks and goals
+---------------
+
+Run ``eco_3`` (``signoff run signoff/rac_slice_eco.toml --only
+lock,frozen,goals,drc,lvs --out build/signoff/eco_3 -j 2``, excerpt in
+``runs/excerpts/signoff_eco_3.txt``) judged the same layout with the decks
+and the goals. DRC (149 of 744 windows, as for release 1.0) and LVS passed,
+``cells_added`` and ``cells_moved`` met their bounds, and ``nets_rerouted``
+failed under its pending row::
+
+   PASS  drc          3 of 3 items passed, 3899 s
+   PASS  lvs          7 of 7 items passed, 381 s
+   ERROR goals        2 of 6 items passed, 0 s
+           fail nets_rerouted: 3412 (at most 3000) [open: ...]
+
+The other three goals of the limits file (retired requests, hit latency and
+die area) are measured by the bench and the placement check, which that run
+left out, so they read as errors there. The die area is unchanged, since the
+outline is frozen.
+
+Built again with ``make eco-layout`` after its stamps were keyed on each
+step's own options, the layout step gave a DEF and a netlist byte for byte
+equal to the ones judged. The GDS has the same size, and its header holds the
+time it was written.
+
 Not checked
 -----------
 

@@ -245,3 +245,14 @@ this page.
      - 0
      - 12,064
      - :doc:`eco_functional`
+   * - eco_3
+     - layout of ``eco_2``
+     - frozen, goals and decks; DRC and LVS pass, ``nets_rerouted`` over
+       its bound (pending)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - :doc:`eco_functional`
