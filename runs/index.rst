@@ -237,7 +237,8 @@ this page.
      - ``164f165``, functional ECO of release 1.1 on the routed database of
        release 1.0
      - partial sign-off, fail (equiv undecided on two untouched registers,
-       which eqcheck proves; power and drop wait for the bench patch)
+       which the equivalence checker proves; power and drop wait for the
+       bench patch)
      - +56.4
      - 0
      - +9.7
