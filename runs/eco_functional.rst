@@ -43,7 +43,7 @@ Steps
      - the own checks of ``checks/checks.mk`` on ``results/``
      - ``checks/``
 
-Every step is content-keyed like the flow's stages. The ECO's sign-off
+The steps up to the layout are content-keyed like the flow's stages. The ECO's sign-off
 configuration is ``signoff/rac_slice_eco.toml``.
 
 Start
@@ -78,8 +78,8 @@ and 13,303 for release 1.0. Registers are paired by instance name. The two
 that only the patched netlist has get a stand-in in a copy of the released
 netlist (data pin low, clock from the same port or clock gate), so that the
 points that read them can be compared. The equivalence checker then compares
-every register's next-state function with ``registers: paired`` and
-``search: points``. It proved all other points equal and listed these 13 as
+every register's next-state function, register by register, in one sweep of
+all points. It proved all other points equal and listed these 13 as
 different:
 
 .. list-table::
@@ -285,11 +285,9 @@ ECO does not touch. Synthesis of the patched RTL rebuilt the whole netlist,
 so the ECO's netlist, which keeps release 1.0's logic there, is compared with
 a netlist of another structure. The comparison, which starts both from
 matching register states, decided neither point. Release 1.0's rtl check
-already rested these points on random cycles. eqcheck, which compares from
-power-up and so follows the states that are reached, proves the ECO's final
-netlist equal to the patched RTL (``make eco-eq``, 33 s)::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; ...
+already rested these points on random cycles. The equivalence checker, which
+compares from power-up and so follows the states that are reached, proves the
+ECO's final netlist equal to the patched RTL (``make eco-eq``, 33 s, exit 0).
 
 Power and IR drop take their activity from the workload run of the
 testbench, which is release 1.0's until ``eco/bench.patch`` lands. It never
@@ -384,6 +382,31 @@ frozen check's exceptions, which the layout step writes to
 ``build/eco/results/frozen.toml`` and the configuration includes. Run
 ``eco_1`` was stopped after the frozen check, because the layout had to be
 built again.
+
+Decks and goals
+---------------
+
+Run ``eco_3`` (``signoff run signoff/rac_slice_eco.toml --only
+lock,frozen,goals,drc,lvs --out build/signoff/eco_3 -j 2``, excerpt in
+``runs/excerpts/signoff_eco_3.txt``) judged the same layout with the decks
+and the goals. DRC (149 of 744 windows, as for release 1.0) and LVS passed,
+``cells_added`` and ``cells_moved`` met their bounds, and ``nets_rerouted``
+failed under its pending row::
+
+   PASS  drc          3 of 3 items passed, 3899 s
+   PASS  lvs          7 of 7 items passed, 381 s
+   ERROR goals        2 of 6 items passed, 0 s
+           fail nets_rerouted: 3412 (at most 3000) [open: ...]
+
+The other three goals of the limits file (retired requests, hit latency and
+die area) are measured by the bench and the placement check, which that run
+left out, so they read as errors there. The die area is unchanged, since the
+outline is frozen.
+
+Built again with ``make eco-layout`` after its stamps were keyed on each
+step's own options, the layout step gave a DEF and a netlist byte for byte
+equal to the ones judged. The GDS has the same size, and its header holds the
+time it was written.
 
 Not checked
 -----------

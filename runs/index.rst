@@ -260,10 +260,23 @@ this page.
        release 1.0
      - partial sign-off, fail (equiv undecided on two untouched registers,
        which eqcheck proves; power and drop wait for the bench patch)
+       which the equivalence checker proves; power and drop wait for the
+       bench patch)
      - +56.4
      - 0
      - +9.7
      -
      - 0
      - 12,064
+     - :doc:`eco_functional`
+   * - eco_3
+     - layout of ``eco_2``
+     - frozen, goals and decks; DRC and LVS pass, ``nets_rerouted`` over
+       its bound (pending)
+     -
+     -
+     -
+     -
+     - 0
+     -
      - :doc:`eco_functional`
