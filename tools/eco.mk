@@ -1,7 +1,7 @@
 # the functional ECO's steps that run eqcheck and laypnr; needs eco/eco.mk,
 # tools/synth.mk and tools/pnr.mk
 ECO_THREADS ?= 6
-ECO_WALL_S ?= 1800
+ECO_WALL_S ?= 600
 ECO_LIBS = $(TECH_SS_LIBS) $(TECH_MACRO_LIBS)
 ECO_REGISTERS := $(ECO_DIR)/registers/registers.txt
 ECO_CONES := $(ECO_DIR)/cones/cones.tcl
@@ -48,6 +48,7 @@ ECO_START_ODB := $(PNR_RESULTS)/6_final.odb
 ECO_START_SDC := $(PNR_RESULTS)/6_final.sdc
 ECO_START_FILES := $(SYNTH_NETLIST) build/flow/results/final.v build/flow/results/final.def
 ECO_OUT := $(ECO_DIR)/results
+ECO_FROZEN_COMMITTED := signoff/rac_slice_eco.frozen.toml
 ECO_INPUTS.layout = $(ECO_CONES) $(ECO_START_FILES) $(ECO_START_ODB) $(ECO_START_SDC) flow/functional_eco.tcl \
 	flow/config.mk flow/cts.mk flow/route.mk flow/final_setup.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 ECO_SETTINGS.layout = layout: $(ECO_VARIANT) $(ECO_THREADS)
@@ -71,6 +72,8 @@ $(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.hash
 	cp $(ECO_RESULTS)/6_final.def $(ECO_OUT)/final.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/final.gds
 	cp $(ECO_RESULTS)/6_final.v $(ECO_OUT)/final.v
+	@cmp -s $(ECO_OUT)/frozen.toml $(ECO_FROZEN_COMMITTED) || { echo "eco-layout: the frozen exceptions differ from \
+		$(ECO_FROZEN_COMMITTED); copy $(ECO_OUT)/frozen.toml there and commit it with the change that moved them"; exit 1; }
 	touch $@
 
 # the register finder must refuse a patch that it cannot carry into the layout

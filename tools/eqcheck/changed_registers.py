@@ -15,7 +15,10 @@ from netlist import Netlist, NetlistError, strip_name  # noqa: E402
 REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 CLOCK_GATE = re.compile(r"^ICG")
 PASS_THROUGH = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
-POINT = re.compile(r"^differs (\S+):data$")
+POINT = re.compile(r"^(differs|open) (\S+):data$")
+# synthesis appends the register's inferred type, which changes when the patch
+# gives a register an enable
+TYPE_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
 
 
 class FinderError(Exception):
@@ -53,9 +56,33 @@ def clock_source(netlist, driven_by, register):
     raise FinderError(f"clock of {register} is more than 64 cells deep")
 
 
-def stand_ins(path, target, source, names, out):
+def rtl_name(name):
+    return TYPE_SUFFIX.sub("", name)
+
+
+def renamed_pairs(old, new):
+    """registers whose RTL name stays while the inferred type in their instance name changes"""
+    old_by_rtl = {}
+    for name in set(old) - set(new):
+        old_by_rtl.setdefault(rtl_name(name), []).append(name)
+    new_by_rtl = {}
+    for name in set(new) - set(old):
+        new_by_rtl.setdefault(rtl_name(name), []).append(name)
+    pairs = {}
+    for key, names in old_by_rtl.items():
+        if len(names) == 1 and len(new_by_rtl.get(key, [])) == 1:
+            pairs[names[0]] = new_by_rtl[key][0]
+    return pairs
+
+
+def stand_ins(path, target, source, names, out, renames):
     """a copy of target with a register for each name that only source has: D low, clock from the same port or gate"""
     text = open(path).read()
+    for old_name, new_name in renames.items():
+        escaped = "\\" + old_name + " "
+        if text.count(escaped) != 1:
+            raise FinderError(f"register {old_name} is not instantiated once in {path}")
+        text = text.replace(escaped, "\\" + new_name + " ")
     source_drivers = drivers(source)
     lines = []
     for index, name in enumerate(sorted(names)):
@@ -90,8 +117,9 @@ def main():
         patched = Netlist(arguments.patched)
         old = registers(released)
         new = registers(patched)
-        added = set(new) - set(old)
-        removed = set(old) - set(new)
+        renames = renamed_pairs(old, new)
+        added = set(new) - set(old) - set(renames.values())
+        removed = set(old) - set(new) - set(renames)
         if removed:
             raise FinderError(f"the patch removes registers, which the layout step does not handle: {sorted(removed)[:8]}")
 
@@ -100,7 +128,7 @@ def main():
         shutil.rmtree(work, ignore_errors=True)
         inputs = os.path.join(work, "in")
         os.makedirs(inputs)
-        stand_ins(arguments.released, released, patched, added, os.path.join(inputs, "released.v"))
+        stand_ins(arguments.released, released, patched, added, os.path.join(inputs, "released.v"), renames)
         shutil.copy(arguments.patched, os.path.join(inputs, "patched.v"))
     except (NetlistError, FinderError, OSError, KeyError) as error:
         print(f"eco-registers: {error}", file=sys.stderr)
@@ -137,15 +165,21 @@ def main():
         objects = reasons[0]["objects"]
         if len(objects) != reasons[0]["objects_count"]:
             raise FinderError("the report lists fewer points than it counts")
+        # a point left undecided is taken as changed, so that its cone comes
+        # from the patched netlist and the layout never keeps logic that no
+        # proof has matched
         differing = set()
+        undecided = set()
         for item in objects:
             found = POINT.match(item)
             if not found:
-                raise FinderError(f"point '{item}' is not a register whose data differs")
-            name = found.group(1)
+                raise FinderError(f"point '{item}' is not a register whose data differs or is undecided")
+            name = found.group(2)
             if name not in new:
                 raise FinderError(f"point '{item}' names no register of the patched netlist")
             differing.add(name)
+            if found.group(1) == "open":
+                undecided.add(name)
     except (OSError, ValueError, KeyError, TypeError, FinderError) as error:
         print(f"eco-registers: {error}", file=sys.stderr)
         return 1
@@ -161,7 +195,12 @@ def main():
             handle.write(f"new {name} {new[name]}\n")
         for name in sorted(changed):
             handle.write(f"changed {name} {new[name]}\n")
-    print(f"eco-registers: {len(added)} new and {len(changed)} changed of {len(new)} registers, listed in {arguments.list}")
+        for old_name, new_name in sorted(renames.items()):
+            handle.write(f"renamed {new_name} {old_name}\n")
+    print(f"eco-registers: {len(added)} new, {len(changed)} changed ({len(undecided)} of them undecided) and "
+          f"{len(renames)} renamed of {len(new)} registers, listed in {arguments.list}")
+    for name in sorted(undecided):
+        print(f"eco-registers: {name} undecided, taken as changed")
     return 0
 
 
