@@ -4,7 +4,15 @@ export FLOW_HOME
 export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/rac_slice.toml
+SIGNOFF_ECO_CONFIG := signoff/rac_slice_eco.toml
 SIGNOFF_OUT := build/signoff
+
+# the views handed off are those of release 1.1, the ECO's layout
+HANDOFF_ODB ?= build/flow/results/asap7/rac_slice/eco/6_final.odb
+HANDOFF_DEF ?= build/eco/results/final.def
+HANDOFF_GDS ?= build/eco/results/final.gds
+HANDOFF_NETLIST ?= build/eco/results/final.v
+HANDOFF_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/rac_slice_eco/report.json
 
 .DEFAULT_GOAL := help
 
@@ -27,8 +35,9 @@ help:
 	@echo "make bench       the testbench under sign-off, with mutants"
 	@echo "make bench-force the bench runs that force RTL signals"
 	@echo "make place       synthesis and the flow through placement"
-	@echo "make signoff     every level to GDS and the whole sign-off"
-	@echo "make handoff     the views for chip integration, in build/handoff"
+	@echo "make signoff     release 1.0 and its ECO (release 1.1) to GDS, and the whole sign-off of both"
+	@echo "make eco-layout  release 1.1: the ECO on the routed database of release 1.0"
+	@echo "make handoff     the views of release 1.1 for chip integration, in build/handoff"
 	@echo "make model       the protocol models (outside CI)"
 
 # testbench, coverage and mutants, judged by sign-off
@@ -38,6 +47,10 @@ bench: tech
 function: tech
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
+# the bench of release 1.1 on the patched copy of the RTL
+eco-bench: tech eco-src
+	signoff run $(SIGNOFF_ECO_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/eco_bench
+
 # constraints and taps on the placed design
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/results/place.def --out $(SIGNOFF_OUT)/early
@@ -46,13 +59,18 @@ check-floorplan: place
 	python3 checks/floorplan_check.py --def build/flow/results/place.def --netlist build/synth/rac_slice.v \
 		--config flow/config.mk --lef $(FLOORPLAN_CHECK_LEFS)
 
-# the whole sign-off on the final layout, then the own checks, the hand-off views and their check
+# the whole sign-off of release 1.0 and of its ECO, then the own checks on both layouts,
+# the hand-off views of the ECO's layout and their check
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-signoff: final
+SIGNOFF_CONFIGS ?= $(SIGNOFF_CONFIG) $(SIGNOFF_ECO_CONFIG)
+signoff: final eco-layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/rac_slice || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$$(basename $$config .toml) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
@@ -61,7 +79,8 @@ doc/layout.png: layout-picture
 	convert build/flow/results/layout.png -resize 480x -colors 64 PNG8:$@
 
 # every own check must refuse its bad inputs
-check-cases: tech-cases floorplan-cases checks-cases check-views-cases bench-four-state-cases bench-assertion-cases mutant-proofs-cases
+check-cases: tech-cases floorplan-cases checks-cases check-views-cases bench-four-state-cases bench-assertion-cases mutant-proofs-cases \
+	eco-cases
 
 # the scan and utilization cases start from the placed design
 scan-flush-cases utilization-cases: place
@@ -75,7 +94,7 @@ eq-placed: place
 ci:
 	$(MAKE) --no-print-directory -j2 -O ci-function ci-flow
 
-ci-function: function bench-force mutant-proofs
+ci-function: function eco-bench bench-force mutant-proofs
 
 ci-flow: check-cases
 	$(MAKE) --no-print-directory eq-placed

@@ -53,13 +53,18 @@ proc describe {net} {
 
 # registers, from the list of the equivalence step
 set registers {}
+set renamed {}
 set channel [open $::env(ECO_REGISTERS)]
 foreach line [split [read $channel] \n] {
   if {$line eq "" || [string match #* $line]} {
     continue
   }
-  if {[llength $line] != 3 || [lindex $line 0] ni {new changed}} {
+  if {[llength $line] != 3 || [lindex $line 0] ni {new changed renamed}} {
     utl::error FLW 1002 "cannot read register line '$line'"
+  }
+  if {[lindex $line 0] eq "renamed"} {
+    lappend renamed [lrange $line 1 2]
+    continue
   }
   lappend registers $line
 }
@@ -135,6 +140,12 @@ while {[llength $pending] > 0} {
 
 # the patch as Tcl data for the layout step
 set channel [open $::env(ECO_CONES) w]
+# registers whose instance name changed with their inferred type: new name, release's name
+puts $channel "set eco_renamed {"
+foreach pair $renamed {
+  puts $channel "  [list $pair]"
+}
+puts $channel "}"
 puts $channel "set eco_endpoints {"
 foreach endpoint $endpoints {
   puts $channel "  [list $endpoint]"

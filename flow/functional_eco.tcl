@@ -75,6 +75,20 @@ read_parasitics eco_before
 set before [figures]
 print_figures "before" $before
 
+# registers take the patched netlist's names, so that the cones find them
+# and equivalence pairs them; the cell and its place stay
+foreach pair $eco_renamed {
+  lassign [string map {\[ [ \] ]} $pair] new_name old_name
+  set new_name [string map {[ \\[ ] \\]} $new_name]
+  set old_name [string map {[ \\[ ] \\]} $old_name]
+  set inst [$block findInst $old_name]
+  if {$inst eq "NULL" || [$block findInst $new_name] ne "NULL"} {
+    utl::error FLW 1030 "cannot rename register $old_name to $new_name"
+  }
+  $inst rename $new_name
+}
+puts $report "[llength $eco_renamed] registers renamed"
+
 # the start, to tell what the ECO added, removed, resized, moved and rewired
 set start_masters [dict create]
 set start_places [dict create]
@@ -328,6 +342,9 @@ proc legalize {} {
       lappend held $inst
     }
   }
+  # new cells keep two free sites on each side, so that the patch spreads
+  # out and leaves tracks for its own wires in the crowded APB corner
+  set_placement_padding -instances [lmap inst $::added {$inst getName}] -left 2 -right 2
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
@@ -592,6 +609,11 @@ foreach endpoint $eco_endpoints {
 }
 foreach item $removed_cells {
   puts $channel "    \"[string map {\\ {}} [lindex $item 0]]\","
+}
+foreach pair $eco_renamed {
+  foreach name $pair {
+    puts $channel "    \"[string map {\\ {}} $name]\","
+  }
 }
 puts $channel "\]"
 close $channel
