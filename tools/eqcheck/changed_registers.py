@@ -165,9 +165,11 @@ def main():
         objects = reasons[0]["objects"]
         if len(objects) != reasons[0]["objects_count"]:
             raise FinderError("the report lists fewer points than it counts")
-        # a point left undecided is taken as changed, so that its cone comes
-        # from the patched netlist and the layout never keeps logic that no
-        # proof has matched
+        # A point left undecided keeps the release's logic. Its cone can be
+        # wide (u_pending.freed_late[2] reads a sum over every entry), and
+        # copied into the routed block it crowded the pending table's area
+        # and missed setup by 197 ps. The final netlist is proved against
+        # the patched RTL afterwards, which covers such points.
         differing = set()
         undecided = set()
         for item in objects:
@@ -177,9 +179,10 @@ def main():
             name = found.group(2)
             if name not in new:
                 raise FinderError(f"point '{item}' names no register of the patched netlist")
-            differing.add(name)
             if found.group(1) == "open":
                 undecided.add(name)
+            else:
+                differing.add(name)
     except (OSError, ValueError, KeyError, TypeError, FinderError) as error:
         print(f"eco-registers: {error}", file=sys.stderr)
         return 1
@@ -197,10 +200,10 @@ def main():
             handle.write(f"changed {name} {new[name]}\n")
         for old_name, new_name in sorted(renames.items()):
             handle.write(f"renamed {new_name} {old_name}\n")
-    print(f"eco-registers: {len(added)} new, {len(changed)} changed ({len(undecided)} of them undecided) and "
+    print(f"eco-registers: {len(added)} new, {len(changed)} changed, {len(undecided)} undecided and "
           f"{len(renames)} renamed of {len(new)} registers, listed in {arguments.list}")
     for name in sorted(undecided):
-        print(f"eco-registers: {name} undecided, taken as changed")
+        print(f"eco-registers: {name} undecided, left as the release has it")
     return 0
 
 
