@@ -342,9 +342,6 @@ proc legalize {} {
       lappend held $inst
     }
   }
-  # new cells keep two free sites on each side, so that the patch spreads
-  # out and leaves tracks for its own wires in the crowded APB corner
-  set_placement_padding -instances [lmap inst $::added {$inst getName}] -left 2 -right 2
   detailed_placement
   foreach inst $held {
     $inst setPlacementStatus PLACED
