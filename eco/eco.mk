@@ -16,7 +16,7 @@ ECO_INPUTS.src = design.json eco/design_copy.py eco/rtl.patch $(ECO_BENCH_PATCH)
 $(ECO_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
 	@for f in $(ECO_INPUTS.$*); do test -f $$f || { echo "missing input $$f"; exit 1; }; done
-	@{ echo "$(ECO_SETTINGS.$*)"; sha256sum $(ECO_INPUTS.$*); } > $@.new
+	@{ echo "$(ECO_SETTINGS.$*)"; sha256sum $(ECO_INPUTS.$*) | sed "s| $(CURDIR)/| |"; } > $@.new
 	@cmp -s $@.new $@ || mv $@.new $@
 	@rm -f $@.new
 
