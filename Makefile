@@ -71,6 +71,7 @@ signoff: final eco-layout
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-eq || status=1; \
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 

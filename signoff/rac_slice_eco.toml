@@ -36,11 +36,3 @@ max = 0
 figure = "nets_rerouted"
 max = 4902
 
-# The ECO keeps release 1.0's logic of every register whose next state the
-# patch leaves alone. Synthesis of the patched RTL built the free-entry sum
-# of the pending table on another invariant, which the register-by-register
-# comparison from matching states cannot decide. The final netlist is proved
-# equal to the patched RTL from reset by make eco-eq.
-[[retimed]]
-registers = ["u_pending.freed_late*"]
-reason = "the ECO keeps release 1.0's logic of the free-entry sum, which the patched synthesis built on another invariant; make eco-eq proves the final netlist equal to the patched RTL from reset"
