@@ -236,7 +236,10 @@ No port accepts a transfer while the logic behind it is in reset.
 
 At power-up, all three clocks must run before any reset is released, and each
 reset must be held low for at least two edges of its own clock, which its
-synchronizer needs to pass it on. The request ports open only once all three
+synchronizer needs to pass it on. ``rst_n`` must also stay low until
+``presetn`` has been low for three rising ``pclk`` edges. Until the APB side is
+in reset its registers hold their power-up values, and a core that leaves reset
+first can take a configuration copy from them, with the enable set. The request ports open only once all three
 resets are high, because the core needs its sweep, the DRAM side must be out of
 reset, and the configuration reload after a core reset needs ``pclk`` running
 and ``presetn`` high. A configuration write completes only when the core has

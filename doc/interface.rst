@@ -622,6 +622,11 @@ command is never sent out of reset logic.
        core reset loads the cleared enable, and the home-agent port then stays
        closed until software writes ``CTRL`` again.
 
+At power-up ``rst_n`` must stay low until ``presetn`` has been low for three
+rising ``pclk`` edges, so that the APB registers are reset before the core
+takes its first configuration copy. A core released earlier can take a copy
+of the registers' power-up values, which may set the enable.
+
 With ``test_mode`` high each reset bypasses its synchronizer, so the tester
 controls it directly: the domain is in reset at every clock edge at which its
 pin is low.

@@ -57,7 +57,21 @@
      if (sb.errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -672,15 +701,25 @@
+@@ -649,8 +678,13 @@
+         apb_in_reset = 0;
+       end
+       begin
++        // the core may leave reset only once the APB side is in reset, or it
++        // can take a configuration copy from registers that still hold their
++        // power-up values
+         repeat (RESET_HOLD)
+           @(posedge clk);
++        repeat (3)
++          @(posedge pclk);
+         rst_n <= 1;
+         bt.core_in_reset = 0;
+         core_release_at = cycle;
+@@ -672,15 +706,25 @@
        fail($sformatf("STATUS %h: sweep_done or dram_ready not set after the reset", status));
    endtask
  
@@ -84,7 +98,7 @@
    endtask
  
    task automatic fill_lines(input bit [41:0] lines [$], input bit dirty);
-@@ -1358,6 +1397,8 @@
+@@ -1358,6 +1402,8 @@
      held_home_fills();
      handover_without_room();
      owed_answer_in_high_entry();
@@ -93,7 +107,7 @@
      bt.check_counters("collisions");
    endtask
  
-@@ -2098,8 +2139,8 @@
+@@ -2098,8 +2144,8 @@
      int way;
      bit [41:0] line;
  
@@ -104,7 +118,7 @@
      bt.apb_read(A_CORRECTED, corrected0);
      bt.apb_read(A_UNCORRECTABLE, uncorrectable0);
  
-@@ -2148,12 +2189,12 @@
+@@ -2148,12 +2194,12 @@
      bt.apb_expect(A_UNCORRECTABLE, uncorrectable0 + 1, '1, "UNCORRECTABLE");
      if (apb_irq !== 1'b1)
        fail("apb_irq low after an uncorrectable error with irq_enable set");
@@ -119,7 +133,7 @@
      repeat (4)
        @(posedge pclk);
      if (apb_irq !== 1'b1)
-@@ -2268,7 +2309,7 @@
+@@ -2268,7 +2314,7 @@
        @(posedge pclk);
      bt.apb_expect(A_ERR_STATUS, 32'h8, 32'h8, "ERR_STATUS dram_error");
      bt.apb_write(A_ERR_STATUS, 32'hF);
@@ -128,7 +142,7 @@
      bt.wait_quiet();
  
      begin
-@@ -2447,7 +2488,7 @@
+@@ -2447,7 +2493,7 @@
      bit [31:0] uncorrectable0;
  
      bt.apb_write(A_ERR_STATUS, 32'hF);
@@ -137,7 +151,7 @@
      bt.apb_read(A_CORRECTED, corrected0);
      bt.apb_read(A_UNCORRECTABLE, uncorrectable0);
  
-@@ -2553,7 +2594,7 @@
+@@ -2553,7 +2599,7 @@
        expect_error_status(4'b1100, corrected0, uncorrectable0, name);
        bt.wait_quiet();
      end
@@ -146,7 +160,7 @@
    endtask
  
    // Bench-side corruption, for what the ports and registers cannot reach: rac_slice_force_tb
-@@ -2636,7 +2677,7 @@
+@@ -2636,7 +2682,7 @@
      bit [31:0] corrected0;
      bit [31:0] uncorrectable0;
      need_force_agent();
@@ -155,7 +169,7 @@
      bt.apb_read(A_CORRECTED, corrected0);
      bt.apb_read(A_UNCORRECTABLE, uncorrectable0);
      plru_parity_case(1600, 2);
-@@ -2651,7 +2692,7 @@
+@@ -2651,7 +2697,7 @@
      bt.apb_expect(A_UNCORRECTABLE, uncorrectable0, '1, "UNCORRECTABLE after PLRU parity errors");
      if (apb_irq !== 1'b0)
        fail("apb_irq raised by a PLRU parity error");
@@ -164,7 +178,7 @@
      bt.check_counters("plru parity");
    endtask
  
-@@ -2742,7 +2783,7 @@
+@@ -2742,7 +2788,7 @@
          fail($sformatf("counter at %h reads %h: it did not wrap through zero", A_READ_HITS + 4 * i, value));
      end
      bt.apb_expect(A_ERR_STATUS, 32'h3, '1, "ERR_STATUS after the wrap: the two tag errors alone");
@@ -173,7 +187,7 @@
      bt.apb_write(A_ERR_STATUS, 32'hF);
    endtask
  
-@@ -2751,6 +2792,575 @@
+@@ -2751,6 +2797,575 @@
      if (dfi_checks_on && dc_cmd_valid === 1'b1 && $isunknown(dc_cmd_data))
        fail($sformatf("dc_cmd_data has unknown bits while dc_cmd_valid is high: %h", dc_cmd_data));
  
@@ -749,7 +763,7 @@
    // requests in flight are dropped without a response
    task automatic enter_core_reset();
      @(posedge clk);
-@@ -2832,6 +3442,7 @@
+@@ -2832,6 +3447,7 @@
    task automatic test_reset_core();
      bit [41:0] lines [$];
      op_t hits [$];
@@ -757,7 +771,7 @@
      test_mode_core_reset();
      for (int k = 0; k < 6; k++)
        lines.push_back(bt.line_at(800 + k, 'hE00));
-@@ -2957,6 +3568,9 @@
+@@ -2957,6 +3573,9 @@
      core_reset_keeps_configuration(0);
      core_reset_keeps_configuration(1);
      core_reset_keeps_configuration(2);
@@ -767,7 +781,7 @@
  
      bt.auto_fill = 1;
      repeat (300) begin
-@@ -2971,7 +3585,8 @@
+@@ -2971,7 +3590,8 @@
  
    // rst_n alone after CARVE_BASE was written: the core takes the register again, and its request
    // ports open only once it has, so they stay shut while pclk is stopped (hold 1) or presetn is low
@@ -777,7 +791,7 @@
    task automatic core_reset_keeps_configuration(input int hold);
      bit [25:0] base;
      bit [41:0] line;
-@@ -2996,8 +3611,7 @@
+@@ -2996,8 +3616,7 @@
        @(posedge pclk);
        presetn <= 0;
        apb_in_reset = 1;
@@ -787,7 +801,7 @@
        repeat (4)
          @(posedge pclk);
      end
-@@ -3026,11 +3640,22 @@
+@@ -3026,11 +3645,22 @@
        end
        if (wb.taken)
          fail($sformatf("%s: WRITEBACK taken before the configuration could be copied", name));
@@ -812,7 +826,7 @@
        end
      end
      bt.wait_rsp(wb, 6000);
-@@ -3044,8 +3669,6 @@
+@@ -3044,8 +3674,6 @@
        fail($sformatf("%s: the READ hit's command did not use CARVE_BASE %h", name, sb.carve_apb));
      bt.apb_expect(A_CARVE_BASE, {6'd0, sb.carve_apb}, '1, {name, ": CARVE_BASE after the core reset"});
      bt.wait_quiet();
@@ -821,7 +835,7 @@
    endtask
  
    task automatic test_mode_dram_reset();
-@@ -3170,6 +3793,7 @@
+@@ -3170,6 +3798,7 @@
        bt.random_step(50);
      end
      bt.wait_quiet();
@@ -829,7 +843,7 @@
      bt.check_counters("dram reset");
      one_edge_core_reset_during_repairs(12);
      one_edge_core_reset_during_repairs(24);
-@@ -3246,13 +3870,13 @@
+@@ -3246,13 +3875,13 @@
      bit slverr;
      int waits;
      case_name("apb_register_map");
@@ -846,7 +860,7 @@
      bt.apb_write(A_INJECT, 32'h7FFF_FF80);
      bt.apb_expect(A_INJECT, 0, '1, "INJECT unused bits");
      bt.apb_write(A_INJECT, 0);
-@@ -3269,7 +3893,7 @@
+@@ -3269,7 +3898,7 @@
      case_name("apb_reset_test_mode");
      begin
        apb_req_t r;
@@ -855,7 +869,7 @@
        @(posedge pclk);
        test_mode <= 1;
        repeat (2)
-@@ -3283,8 +3907,7 @@
+@@ -3283,8 +3912,7 @@
        end while (apb_phase != 2);
        presetn <= 0;
        apb_in_reset = 1;
@@ -865,7 +879,7 @@
        @(posedge pclk);
        if (apb_pready !== 1'b0)
          fail("test-mode APB reset: apb_pready high at the first pclk edge with presetn low");
-@@ -3305,6 +3928,7 @@
+@@ -3305,6 +3933,7 @@
          fail($sformatf("APB read after the test-mode APB reset: data %h pslverr %0d", data, slverr));
        bt.apb_expect(A_CTRL, 0, '1, "CTRL after the test-mode APB reset");
        bt.apb_expect(A_CARVE_BASE, 0, '1, "CARVE_BASE after the test-mode APB reset");
@@ -873,7 +887,7 @@
      end
  
      case_name("apb_reset_during_traffic");
-@@ -3318,7 +3942,8 @@
+@@ -3318,7 +3947,8 @@
      bt.mix_bad = 0;
      bt.mix_probe = 10;
      bt.mix_chain = 10;
@@ -883,7 +897,7 @@
      fork
        repeat (1500) begin
          @(posedge clk);
-@@ -3338,8 +3963,7 @@
+@@ -3338,8 +3968,7 @@
          @(posedge pclk);
        presetn <= 0;
        apb_in_reset = 1;
@@ -893,7 +907,7 @@
        repeat (4)
          @(posedge pclk);
        presetn <= 1;
-@@ -3352,12 +3976,16 @@
+@@ -3352,12 +3981,16 @@
        fail($sformatf("APB read in the first cycle after the APB reset: data %h pslverr %0d", data, slverr));
      bt.apb_expect(A_CTRL, 0, '1, "CTRL after the APB reset");
      bt.apb_expect(A_CARVE_BASE, 0, '1, "CARVE_BASE after the APB reset");
@@ -910,7 +924,7 @@
      bt.check_counters("apb reset");
    endtask
  
-@@ -4815,7 +5443,7 @@
+@@ -4815,7 +5448,7 @@
      sb.trace_set = trace_set;
      $display("rac_slice_tb test %s seed %0d clk %0.3f ns dfi_clk %0.3f ns phase %0.3f ns pclk %0.1f ns", test, seed,
               clk_period, dfi_period, dfi_phase, pclk_period);
