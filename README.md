@@ -14,58 +14,71 @@ The block is one flat level on ASAP7 at 800 MHz, with 12 SRAM macros and about
 
 ## Status
 
-This is release 1.0 of the slice. Run `release-1.0` (`make signoff
-SIGNOFF_FLAGS=--release` on a clean checkout of commit `333a24f`) gave
-**SIGNOFF PASS** with 29 checks under the release bars, and every own check and
-the check of the hand-off views passed after it. Its figures equal those of run
-`signoff-3`, which recorded them in `runs/signoff.csv`, and an excerpt is in
-[runs/excerpts/signoff_release-1.0.txt](runs/excerpts/signoff_release-1.0.txt).
-Since the second sign-off the RTL was changed so that a hit never loses the
-lookup stage or the command crossing (the hit bound now has margin with the
-Gray pointer's flight time counted), and so that an answer on one response
-port never waits for the other port's ready. Both changes were reviewed
-(R16 to R27 in [doc/design_review.rst](doc/design_review.rst)) and
-model-checked ([doc/models.rst](doc/models.rst)). The constraints now age clock
-cells as well as data cells, the clock tree is built of SLVT buffers, and the
-flow ends with a post-route ECO stage, which had nothing to repair. The runs
-and their records are in [runs/](runs/index.rst), the verification results in
-[doc/verification.rst](doc/verification.rst), and the notes for chip
-integration in [doc/integration.rst](doc/integration.rst). The technology
-report of the release run, with every clock trunk's wiring per layer and every
-generated limit against the kit's, is
-[doc/technology_report.txt](doc/technology_report.txt), written by
-`checks/clock_layers.py`.
+This is release 1.1 of the slice: release 1.0 with `CTRL.enable`, which keeps
+the home-agent port closed until software has written `CARVE_BASE` and set the
+enable, added as a functional ECO on the routed database of release 1.0.
+`rtl/` and the flow still build release 1.0 byte for byte, and `eco/` holds the
+RTL and bench patches that `make eco-layout` applies to a copy and carries into
+that database ([runs/eco_functional.rst](runs/eco_functional.rst)). The change
+was reviewed before its RTL (R28 to R35 in
+[doc/design_review.rst](doc/design_review.rst)), model-checked
+([doc/models.rst](doc/models.rst)) and tested by the patched bench
+([doc/verification.rst](doc/verification.rst)).
 
-| Target | Limit | Measured | Run |
+**Release 1.1 is not signed off.** RELEASE_RUN_SENTENCE One item stands
+open in [signoff/pending](signoff/pending), as a fault of the sign-off command's
+method: its register-by-register equivalence leaves the three bits of the
+pending table's free-entry sum (`u_pending.freed_late`) undecided between the
+ECO's netlist, which keeps release 1.0's logic for them, and the patched
+synthesis, which builds the sum on another invariant. `make eco-eq` proves the
+ECO's final netlist equal to the patched RTL from reset and stands in, and the
+sign-off's own RTL check passed. Release 1.0 stays signed off (run
+`release-1.0`, SIGNOFF PASS under the release bars on commit `333a24f`), and
+the same `make signoff` rebuilt its database byte for byte and signed it off
+again. The views for chip integration are those of the ECO's layout
+([doc/integration.rst](doc/integration.rst)). The runs and their records are in
+[runs/](runs/index.rst).
+
+| Target | Limit | Release 1.0 (`release-1.0`) | Release 1.1 (RELEASE_RUN_NAME) |
 |---|---|---|---|
-| Setup, func, SS with OCV and aging on clock and data cells | >= 0 | +56.5 ps | release-1.0 |
-| Setup, func, FF / shift, SS | >= 0 | +193.6 ps / +136.4 ps | release-1.0 |
-| Hold, slow and fast corners | >= 0 | +26.6 ps (SS, aged capture clock), +8.3 ps (FF) | release-1.0 |
-| Core clock insertion delay, worst sink at SS with OCV and aging | <= 350 ps (target 300) | 286.3 ps worst, 264.5 ps register mean (own check); 240.8 ps mean arrival (sign-off method) | release-1.0 |
-| Clock skew / port-register skew | | 37.4 ps / 10.6 ps | release-1.0 |
-| Clock slew | <= 60 ps | 31.0 ps | release-1.0 |
-| Data transition | <= 100 ps | met | release-1.0 |
-| Clock nets above the final buffer level on M5 to M7 | all | all 417, 63.6 um of pin access below M5 | release-1.0, own check |
-| SLVT share of logic cells | <= 25% | 7.4%, 6,397 of 86,837 (flops LVT, clock trees SLVT) | release-1.0, own check |
-| Static IR drop | <= 2% per rail | 1.50% (worst rail) | release-1.0 |
-| DRC, LVS, routing | clean | 0 violations, LVS pass | release-1.0 |
-| Scan flush, 8 chains | pass | pass | release-1.0, own check |
-| Retired requests per kcycle | >= 600 | 624 | release-1.0, bench workload |
-| Hit to DRAM command, every covered hit, pointer flight and setup included | <= 8 cycles | 7.26 | release-1.0, bench latency |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | release-1.0 |
-| Gate-level runs | all pass | 24 of 24 | release-1.0 |
-| Cells, synthesized / routed | about 48,000 synthesized | 59,313 / 86,948 standard cells, with 12 SRAM macros (86,960 instances in the routed netlist) | release-1.0; routed count read from a copy of its build, see [runs/cells.rst](runs/cells.rst) |
-| Outline | 70,000 to 74,500 um2, 52%, 1.3:1 | 73,657 um2, 51.95%, 1.301 | release-1.0, own check |
-| Power (workload, TT) | | 76.9 mW | release-1.0 |
+| Setup, func, SS with OCV and aging on clock and data cells | >= 0 | +56.5 ps | SETUP_SS |
+| Setup, func, FF / shift, SS | >= 0 | +193.6 ps / +136.4 ps | SETUP_OTHER |
+| Hold, SS (aged capture clock) / FF | >= 0 | +26.6 ps / +8.3 ps | HOLD |
+| Core clock insertion delay, worst sink at SS with OCV and aging | <= 350 ps (target 300) | 286.3 ps (own check); 240.8 ps mean arrival | 288.2 ps (own check); ARRIVAL mean arrival |
+| Clock skew / port-register skew | | 37.4 ps / 10.6 ps | SKEW |
+| Clock slew | <= 60 ps | 31.0 ps | SLEW |
+| Clock nets above the final buffer level on M5 to M7 | all | all 417 | all 417 (own check) |
+| SLVT share of logic cells | <= 25% | 7.4% | 7.6%, 6,700 of 88,485 (own check) |
+| Static IR drop | <= 2% per rail | 1.50% | IRDROP |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | DRCLVS |
+| Scan flush, 8 chains | pass | pass | pass, the four new registers in chains 0 and 7 (own check) |
+| Retired requests per kcycle | >= 600 | 624 | RETIRED |
+| Hit to DRAM command, every covered hit | <= 8 cycles | 7.26 | HITCYCLES |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | MUTANTS |
+| Gate-level runs | all pass | 24 of 24 | GATESIM |
+| Equivalence (sign-off) | pass | pass | open: 3 registers undecided (tool item); `make eco-eq` proves the final netlist |
+| Cells, synthesized / routed | about 48,000 synthesized | 59,313 / 86,948 standard cells, with 12 SRAM macros | 58,830 (patched RTL) / 88,596 placed instances with the macros |
+| ECO: cells added, removed, moved / nets rerouted | goals of the ECO (at most 2,491, 0 moved / 4,902) | | ECOFIGS |
+| Outline | 70,000 to 74,500 um2, 52%, 1.3:1 | 73,657 um2, 51.95%, 1.301 | unchanged (frozen); 51.90% for the patched netlist |
+| Power (workload, TT) | | 76.9 mW | POWER |
 
-What stays open: the cell count is 24% over the plan's 48,000 (48 pending
-entries and the owed-response storage), and the flow adds 27,635 cells to it,
-mostly buffers of timing-driven placement and hold buffers on the scan chains
-([runs/cells.rst](runs/cells.rst)). A home agent or link layer that holds
-its response ready while it waits for the other port must meet the
-conditions that [doc/interface.rst](doc/interface.rst) gives. The SRAM timing
-views are typical only, so paths through the macros, power and IR drop are
-estimates.
+Release 1.0's routed cell count is read from a copy of its build
+([runs/cells.rst](runs/cells.rst)), which also gives where the flow's 27,635
+added cells come from. The floorplan log's messages that the Gray pointer's
+250 ps bound was lost when the scan swap replaced the flops (STA-3294,
+STA-3158) were traced there: the swap reads the constraints again as its last
+step, so no stage of the 1.0 flow ran without the bound.
+
+What stays open: the equivalence item above; the cell count is 23% over the
+plan's 48,000 (48 pending entries and the owed-response storage), and the ECO
+copies whole fan-in cones, 1,679 cells for 42 registers, instead of sharing
+logic with the release; four mutant survivors rest on written arguments (one
+more, the `phase` reset value, is proved harmless on an 8-entry table only);
+a home agent or link layer that holds its response ready while it waits for
+the other port must meet the conditions of
+[doc/interface.rst](doc/interface.rst); `presetn` must not be asserted while a
+configuration write or reload is in flight (R33). The SRAM timing views are
+typical only, so paths through the macros, power and IR drop are estimates.
 
 ## Building
 
@@ -78,11 +91,11 @@ rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of every landing: the bench with mutants under sign-off, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check, and every own check on its bad inputs |
+| `make ci` | the test command of every landing: the bench with mutants under sign-off, the bench of release 1.1 on the patched RTL, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check, and every own check on its bad inputs |
 | `make place` | synthesis and the flow through placement |
 | `make final` | the flow to the routed database, the ECO stage, DEF and GDS (`NUM_CORES=N` sets the threads) |
-| `make signoff` | every stage from a clean checkout to GDS, the whole sign-off, the own checks, and the hand-off views with their check |
-| `make handoff` | the views for chip integration (GDS, DEF, LEF, Liberty, netlists, SPEF, SDC and the technology report) in `build/handoff/`; see [doc/integration.rst](doc/integration.rst) |
+| `make signoff` | release 1.0 and its ECO (release 1.1) from a clean checkout to GDS, the whole sign-off of both, the own checks on both layouts, the ECO's proof against the patched RTL, and the hand-off views of the ECO's layout with their check |
+| `make handoff` | the views of the ECO's layout for chip integration (GDS, DEF, LEF, Liberty in both modes, netlists, SPEF, SDC and the technology report) in `build/handoff/`; see [doc/integration.rst](doc/integration.rst) |
 | `make model` | the Murphi models of the protocol and the pipeline (needs rumur) |
 | `make bench-four-state` | every bench run in the four-state simulator |
 | `make bench-force` | the bench runs that force a register file read or a counter inside the design |
