@@ -980,6 +980,28 @@ hold and must be answered HIT after the second READ, and on the edited copy
 the bench fails both checks as well.
 
 
+Power-up order of the resets
+----------------------------
+
+The gate-level runs of sign-off run ``sign-1.1-record`` failed twelve of
+24 items, each on the patched synthesized netlist from random start values
+(seed 3): ``STATUS.enabled`` read 1 after power-up, ``ha_req_ready`` rose
+with the slice disabled, and ``test=reset_core`` saw a WRITE outside the
+carve-out. The bench released ``rst_n`` after 16 ``clk`` cycles, before
+``presetn`` had reset the APB registers, so the core took its first
+configuration copy from their power-up values. The RTL shows the same in
+Verilator with random initial values (``--x-initial unique``,
+``+verilator+rand+reset+2``, assertions off, because the RTL's assertions
+fire on random values before the resets act): seed 6 of ``test=reset_core``
+failed among seeds 1 to 20. Since ``5cbeb5c`` the interface requires
+``rst_n`` to stay low until ``presetn`` has been low for three ``pclk``
+edges, the bench of release 1.1 holds it so, and seeds 1 to 20 pass. The
+same race exists in release 1.0, where it can load power-up values of
+``CARVE_BASE`` and ``INJECT`` until software's first configuration write. Its
+gate-level runs passed from every start, and its bench keeps the old order,
+which was not changed for release 1.0.
+
+
 Known weaknesses
 ----------------
 
