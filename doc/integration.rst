@@ -2,20 +2,29 @@ Integration
 ===========
 
 ``rac_slice`` is one flat hardened block on ASAP7, 238.464 um wide and
-308.88 um tall, with 12 SRAM macros and 59,313 cells after synthesis. It is
-timed at 800 MHz on ``clk`` and ``dfi_clk`` and 100 MHz on ``pclk``, and it
-is checked as a single level. It is signed off in release 1.0. What
-is seen at its ports and registers is given in :doc:`interface`, and its plan
-in :doc:`specification`. This page gives what the chip level needs to place,
+308.88 um tall, with 12 SRAM macros and 58,830 cells after synthesis of the
+release 1.1 RTL. It is timed at 800 MHz on ``clk`` and ``dfi_clk`` and 100 MHz
+on ``pclk``, and it is checked as a single level. What is seen at its ports
+and registers is given in :doc:`interface`, and its plan in
+:doc:`specification`. This page gives what the chip level needs to place,
 connect, clock, power and test the block.
 
-The figures on this page come from run ``release-1.0`` (``make signoff
-SIGNOFF_FLAGS=--release`` on a clean checkout of commit ``333a24f``, recorded in
-:doc:`../runs/release`), which gave SIGNOFF PASS, and whose views were built
-from its routed database, unless another run is named. Run ``signoff-3``
-(commit ``8238902``) built the same layout: its synthesized netlist, routed DEF
-and final netlist are identical, and every figure that both runs report is the
-same.
+The views that ``make handoff`` builds are those of release 1.1, the ECO
+layout on the routed database of release 1.0 (:doc:`../runs/eco_functional`).
+The ECO keeps the outline, the pins, the supply grid, the placement of every
+cell of release 1.0 and the clock tree, so the outline, pin, grid and tree
+figures below hold for both releases. Release 1.1 is not signed off: one
+sign-off item, the equivalence of three registers that the ECO leaves
+unchanged, stands open as a fault of the check's method, and the project's
+own proof stands in (see the README). The figures on this page come from run
+``release-1.0`` (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
+of commit ``333a24f``, recorded in :doc:`../runs/release`), unless another
+run is named. The ECO's sign-off run ``sign-1.1-record`` gave the figures of
+release 1.1 in :doc:`../runs/eco_functional`: setup +51.5 ps and hold +26.0
+and +9.5 ps at SS and FF, a mean ``clk`` arrival of 242.8 ps at SS, and
+288.2 ps at the latest ``clk`` sink in the insertion-delay check. Its views
+passed the view check, with each model's insertion within 1 ps of that run's
+figures.
 
 Outline and pins
 ----------------

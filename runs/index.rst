@@ -256,12 +256,11 @@ this page.
      -
      - :doc:`views`
    * - eco_2
-     - ``164f165``, functional ECO of release 1.1 on the routed database of
-       release 1.0
-     - partial sign-off, fail (equiv undecided on two untouched registers,
-       which eqcheck proves; power and drop wait for the bench patch)
-       which the equivalence checker proves; power and drop wait for the
-       bench patch)
+     - ``164f165``, functional ECO of the draft patch on the routed database
+       of release 1.0
+     - partial sign-off of the draft patch, fail (equiv undecided on two
+       untouched registers, which the equivalence checker proves; power and
+       drop wait for the bench patch)
      - +56.4
      - 0
      - +9.7
@@ -279,4 +278,17 @@ this page.
      -
      - 0
      -
+     - :doc:`eco_functional`
+   * - sign-1.1-record
+     - clean checkout of ``caaebf5`` with a copy of the build, reviewed patch
+     - whole sign-off of the ECO's configuration with ``--record``, fail
+       (gate-level runs on the power-up reset order, fixed in the bench;
+       equivalence undecided on the free-entry sum, tool item); own checks
+       pass
+     - +51.5
+     - 0
+     - +9.5
+     -
+     - 0
+     - 12,083
      - :doc:`eco_functional`
