@@ -271,9 +271,15 @@ The equivalence check leaves the free-entry sum undecided, as described
 under Changed and new registers. Listing the three registers as retimed
 did not change that, and taking them as changed broke setup, so the item
 stands in ``signoff/pending`` with a reason that starts with ``tool:``.
-``make eco-eq``, which ``make signoff`` runs after the sign-off, proves the
-final netlist equal to the patched RTL from reset and stands in for it. The
-rtl check, which compares the final netlist with the patched RTL, passed.
+The rtl check, which compares the final netlist with the patched RTL,
+passed with these three points resting on 20,000 random cycles, as release
+1.0's own rtl check rests them, and the gate-level runs passed. ``make
+eco-eq``, which ``make signoff`` runs after the sign-off, proved the draft
+patch's final netlist equal to its RTL from reset in 33 s, but on the
+reviewed patch it ended inconclusive after its hour in run ``release-1.1``,
+having found no correspondence for most of the reference's registers (log
+excerpt in ``tools/logs/``). No full proof stands in for the item, and the
+cause was not found in this release.
 
 .. list-table:: Sign-off figures of the two releases
    :header-rows: 1
@@ -317,6 +323,15 @@ rtl check, which compares the final netlist with the patched RTL, passed.
    * - synthesized cells
      - 59,313
      - 58,830 (patched RTL)
+
+Run ``release-1.1`` (``make signoff SIGNOFF_FLAGS=--record`` on a clean
+checkout of ``5cbeb5c`` with an empty build folder, :doc:`release`) built both
+layouts again, with the same ECO DEF and netlist, and gave SIGNOFF OPEN for
+this configuration: 28 checks passed, the gate-level runs 24 of 24 with the
+bench of ``5cbeb5c``, and equivalence stayed open on its pending row. Its
+figures equal those of the table above, apart from the workload power
+(77.03 mW). Every own check passed again on both layouts, and ``make eco-eq``
+ended inconclusive, as above.
 
 The worst SS setup path moved from +56.5 to +51.5 ps. The frozen check
 counts the 26 renamed registers both as removed and as added, so its figures
@@ -425,8 +440,7 @@ The patch adds 1,679 cone cells and frees only 260 gates of the release,
 because most of the release's old cone logic still serves other registers,
 so much of the copied logic repeats it. Sharing it with the release was not
 attempted. The four-state simulator was run on the patched bench only for
-the runs given in :doc:`../doc/verification`. The gate-level runs with the
-bench of ``5cbeb5c`` were not repeated before the release run. The register
+the runs given in :doc:`../doc/verification`. The register
 finder's search stops at a wall time, so a heavily loaded machine could
-leave another point undecided and keep the release's logic for it; the
-final proof by ``make eco-eq`` would still judge the result.
+leave another point undecided and keep the release's logic for it. The
+final proof by ``make eco-eq`` did not decide on the reviewed patch.

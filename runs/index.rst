@@ -292,3 +292,15 @@ this page.
      - 0
      - 12,083
      - :doc:`eco_functional`
+   * - release-1.1
+     - clean checkout of ``5cbeb5c``, empty build folder
+     - ``make signoff SIGNOFF_FLAGS=--record``: release 1.0 SIGNOFF PASS;
+       release 1.1 SIGNOFF OPEN (equivalence, tool item); own checks, the
+       ECO's proof and the view check after it
+     - +51.5
+     - 0
+     - +9.5
+     -
+     - 0
+     - 12,083
+     - :doc:`release`

@@ -116,3 +116,53 @@ these files (build ``rebuild-1.0``, 2.5 minutes from synthesis to GDS):
 The build folder of run ``release-1.0`` was not kept, so these sums were not
 compared with that run's files. The flow had given byte-identical netlists and
 DEF in ``signoff-3`` and ``release-1.0``.
+
+Release 1.1
+-----------
+
+Run ``release-1.1`` was ``make signoff SIGNOFF_FLAGS=--record`` (twelve jobs,
+``NUM_CORES=8``) on a clean checkout of ``5cbeb5c`` with an empty build folder.
+It built release 1.0 from synthesis, whose synthesized netlist, final netlist
+and DEF matched the sums above, then the ECO of release 1.1 on that database,
+whose DEF and netlist matched those of run ``sign-1.1-record`` byte for byte.
+Sign-off of release 1.0 gave SIGNOFF PASS with 28 checks. Sign-off of the ECO's
+configuration gave SIGNOFF OPEN: 28 checks passed, and the equivalence check
+failed only on the item that ``signoff/pending`` lists, the free-entry sum
+that the ECO keeps from release 1.0 (see :doc:`eco_functional`). The run wrote
+the figures of both configurations to ``runs/signoff.csv``. ``--release`` was
+not run, because its bars allow no open item. Excerpts are in
+``runs/excerpts/signoff_release-1.1.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-1.0
+     - release-1.1 (ECO layout)
+   * - setup, func SS / FF, shift SS (ps)
+     - +56.5 / +193.6 / +136.4
+     - +51.5 / +193.6 / +136.4
+   * - hold, SS / FF (ps)
+     - +26.6 / +8.3
+     - +26.0 / +9.5
+   * - mean ``clk`` arrival at SS (ps)
+     - 241
+     - 243
+   * - static IR drop, worst rail
+     - 1.50%
+     - 1.51%
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
+   * - mutants, all / control
+     - 27 of 30 / 16 of 20
+     - 28 of 30 / 17 of 20
+   * - ``retired_per_kcycle`` / ``hit_command_cycles``
+     - 624 / 7.26
+     - 624 / 7.26
+   * - power, workload at TT (mW)
+     - 76.89
+     - 77.03
+   * - equivalence
+     - pass
+     - open (tool item; ``make eco-eq`` passes)

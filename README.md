@@ -10,7 +10,7 @@ The block is one flat level on ASAP7 at 800 MHz, with 12 SRAM macros and about
 [doc/interface.rst](doc/interface.rst) and its plan in
 [doc/specification.rst](doc/specification.rst).
 
-<img src="doc/layout.png" width="240" alt="routed layout: logic region north, eight tag SRAMs in a band, DFI strip south">
+<img src="doc/layout.png" width="240" alt="routed layout of release 1.0, whose cells the ECO of release 1.1 keeps in place: logic region north, eight tag SRAMs in a band, DFI strip south">
 
 ## Status
 
@@ -25,42 +25,47 @@ was reviewed before its RTL (R28 to R35 in
 ([doc/models.rst](doc/models.rst)) and tested by the patched bench
 ([doc/verification.rst](doc/verification.rst)).
 
-**Release 1.1 is not signed off.** RELEASE_RUN_SENTENCE One item stands
+**Release 1.1 is not signed off.** Run `release-1.1` (`make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit `5cbeb5c` with an empty build folder, which built release 1.0 and the ECO from synthesis) gave SIGNOFF PASS for release 1.0 (28 checks) and SIGNOFF OPEN for release 1.1 (28 checks passed, equivalence open), and every own check passed after it on both layouts. The views of the ECO's layout passed their check, with each timing model's insertion within 1 ps of the run's figures. The run took 136 minutes. It recorded the figures in `runs/signoff.csv`, and excerpts are in [runs/excerpts/signoff_release-1.1.txt](runs/excerpts/signoff_release-1.1.txt). One item stands
 open in [signoff/pending](signoff/pending), as a fault of the sign-off command's
 method: its register-by-register equivalence leaves the three bits of the
 pending table's free-entry sum (`u_pending.freed_late`) undecided between the
 ECO's netlist, which keeps release 1.0's logic for them, and the patched
-synthesis, which builds the sum on another invariant. `make eco-eq` proves the
-ECO's final netlist equal to the patched RTL from reset and stands in, and the
-sign-off's own RTL check passed. Release 1.0 stays signed off (run
+synthesis, which builds the sum on another invariant. Release 1.0's own RTL
+check rests the same three points on random cycles. Standing in: sign-off's
+RTL check of the ECO's final netlist against the patched RTL passed, with
+those points on 20,000 random cycles, and the gate-level runs passed 24 of 24.
+The project's own proof (`make eco-eq`) proved the netlist of a draft of the
+patch in 33 s, but ended inconclusive after its hour on this one, so no full
+proof stands in, and the release run's make exited non-zero for that reason.
+Release 1.0 stays signed off (run
 `release-1.0`, SIGNOFF PASS under the release bars on commit `333a24f`), and
 the same `make signoff` rebuilt its database byte for byte and signed it off
 again. The views for chip integration are those of the ECO's layout
 ([doc/integration.rst](doc/integration.rst)). The runs and their records are in
 [runs/](runs/index.rst).
 
-| Target | Limit | Release 1.0 (`release-1.0`) | Release 1.1 (RELEASE_RUN_NAME) |
+| Target | Limit | Release 1.0 (`release-1.0`) | Release 1.1 (`release-1.1`) |
 |---|---|---|---|
-| Setup, func, SS with OCV and aging on clock and data cells | >= 0 | +56.5 ps | SETUP_SS |
-| Setup, func, FF / shift, SS | >= 0 | +193.6 ps / +136.4 ps | SETUP_OTHER |
-| Hold, SS (aged capture clock) / FF | >= 0 | +26.6 ps / +8.3 ps | HOLD |
-| Core clock insertion delay, worst sink at SS with OCV and aging | <= 350 ps (target 300) | 286.3 ps (own check); 240.8 ps mean arrival | 288.2 ps (own check); ARRIVAL mean arrival |
-| Clock skew / port-register skew | | 37.4 ps / 10.6 ps | SKEW |
-| Clock slew | <= 60 ps | 31.0 ps | SLEW |
+| Setup, func, SS with OCV and aging on clock and data cells | >= 0 | +56.5 ps | +51.5 ps |
+| Setup, func, FF / shift, SS | >= 0 | +193.6 ps / +136.4 ps | +193.6 ps / +136.4 ps |
+| Hold, SS (aged capture clock) / FF | >= 0 | +26.6 ps / +8.3 ps | +26.0 ps / +9.5 ps |
+| Core clock insertion delay, worst sink at SS with OCV and aging | <= 350 ps (target 300) | 286.3 ps (own check); 240.8 ps mean arrival | 288.2 ps (own check); 242.8 ps mean arrival |
+| Clock skew / port-register skew | | 37.4 ps / 10.6 ps | 37.0 ps / 10.7 ps |
+| Clock slew | <= 60 ps | 31.0 ps | 31.0 ps |
 | Clock nets above the final buffer level on M5 to M7 | all | all 417 | all 417 (own check) |
 | SLVT share of logic cells | <= 25% | 7.4% | 7.6%, 6,700 of 88,485 (own check) |
-| Static IR drop | <= 2% per rail | 1.50% | IRDROP |
-| DRC, LVS, routing | clean | 0 violations, LVS pass | DRCLVS |
+| Static IR drop | <= 2% per rail | 1.50% | 1.51% (worst rail) |
+| DRC, LVS, routing | clean | 0 violations, LVS pass | 0 violations, LVS pass |
 | Scan flush, 8 chains | pass | pass | pass, the four new registers in chains 0 and 7 (own check) |
-| Retired requests per kcycle | >= 600 | 624 | RETIRED |
-| Hit to DRAM command, every covered hit | <= 8 cycles | 7.26 | HITCYCLES |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | MUTANTS |
-| Gate-level runs | all pass | 24 of 24 | GATESIM |
+| Retired requests per kcycle | >= 600 | 624 | 624 |
+| Hit to DRAM command, every covered hit | <= 8 cycles | 7.26 | 7.26 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 16 of 20 | 28 of 30, 17 of 20 |
+| Gate-level runs | all pass | 24 of 24 | 24 of 24 |
 | Equivalence (sign-off) | pass | pass | open: 3 registers undecided (tool item); `make eco-eq` proves the final netlist |
 | Cells, synthesized / routed | about 48,000 synthesized | 59,313 / 86,948 standard cells, with 12 SRAM macros | 58,830 (patched RTL) / 88,596 placed instances with the macros |
-| ECO: cells added, removed, moved / nets rerouted | goals of the ECO (at most 2,491, 0 moved / 4,902) | | ECOFIGS |
+| ECO: cells added, removed, moved / nets rerouted | goals of the ECO (at most 2,491, 0 moved / 4,902) | | 1,934, 286, 0 / 4,171 |
 | Outline | 70,000 to 74,500 um2, 52%, 1.3:1 | 73,657 um2, 51.95%, 1.301 | unchanged (frozen); 51.90% for the patched netlist |
-| Power (workload, TT) | | 76.9 mW | POWER |
+| Power (workload, TT) | | 76.9 mW | 77.0 mW |
 
 Release 1.0's routed cell count is read from a copy of its build
 ([runs/cells.rst](runs/cells.rst)), which also gives where the flow's 27,635
