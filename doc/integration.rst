@@ -15,8 +15,9 @@ The ECO keeps the outline, the pins, the supply grid, the placement of every
 cell of release 1.0 and the clock tree, so the outline, pin, grid and tree
 figures below hold for both releases. Release 1.1 is not signed off: one
 sign-off item, the equivalence of three registers that the ECO leaves
-unchanged, stands open as a fault of the check's method, and the project's
-own proof stands in (see the README). The figures on this page come from run
+unchanged, stands open as a fault of the check's method. The RTL check and
+the gate-level runs of the final netlist passed, and the project's own proof
+ended inconclusive (see the README). The figures on this page come from run
 ``release-1.0`` (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
 of commit ``333a24f``, recorded in :doc:`../runs/release`), unless another
 run is named. The ECO's sign-off run ``sign-1.1-record`` gave the figures of

@@ -165,4 +165,4 @@ not run, because its bars allow no open item. Excerpts are in
      - 77.03
    * - equivalence
      - pass
-     - open (tool item; ``make eco-eq`` passes)
+     - open (tool item); ``make eco-eq`` inconclusive after one hour
