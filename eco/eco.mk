@@ -48,3 +48,22 @@ ECO_CHECKS = CHECKS_DIR=$(ECO_DIR)/checks CHECK_NETLIST=$(ECO_DIR)/results/final
 eco-checks:
 	@test -f $(ECO_DIR)/results/final.def || { echo "eco-checks: no ECO layout, run make eco-layout"; exit 1; }
 	@$(MAKE) --no-print-directory -k checks $(ECO_CHECKS)
+
+# cut points of the registers rebuilt from the patched netlist (eco/rebuild.txt),
+# against the final netlist of release 1.0
+ECO_CUTS := $(ECO_DIR)/cuts/cuts.txt
+ECO_RELEASE_NETLIST := build/flow/results/final.v
+ECO_INPUTS.cuts = $(ECO_SYNTH_NETLIST) $(ECO_RELEASE_NETLIST) eco/rebuild.txt eco/cut_points.py checks/netlist.py $(TECH_SS_LIBS)
+ECO_SETTINGS.cuts = cuts:
+
+.PHONY: eco-cuts
+
+eco-cuts: eco-synth
+	@test -f $(ECO_RELEASE_NETLIST) || { echo "eco-cuts: no layout of release 1.0, run make final"; exit 1; }
+	@$(MAKE) --no-print-directory $(ECO_CUTS)
+
+$(ECO_CUTS): $(ECO_STAMPS)/cuts.hash
+	@mkdir -p $(@D)
+	python3 eco/cut_points.py --release $(ECO_RELEASE_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
+		--rebuild eco/rebuild.txt --libs $(TECH_SS_LIBS) --out $@.new
+	mv $@.new $@

@@ -42,8 +42,42 @@ proc source_of {net} {
   utl::error FLW 1001 "net [$net getName] of the patched netlist has no driver"
 }
 
-# a net inside the cone goes by its name, one at its edge by its source
+# names as the netlist text has them, without escapes
+proc plain_name {net} {
+  string map {\\ {}} [$net getName]
+}
+
+# cut points of the rebuilt registers' cones: nets of the patched netlist that
+# a net of the release computes (eco/cut_points.py)
+set cuts [dict create]
+set rebuilt {}
+if {[info exists ::env(ECO_CUTS)]} {
+  set channel [open $::env(ECO_CUTS)]
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string match #* $line]} {
+      continue
+    }
+    switch [lindex $line 0] {
+      register {
+        lappend rebuilt [lindex $line 1]
+      }
+      cut {
+        dict set cuts [lindex $line 1] [lindex $line 2]
+      }
+      default {
+        utl::error FLW 1008 "cannot read cut line '$line'"
+      }
+    }
+  }
+  close $channel
+}
+
+# a net inside the cone goes by its name, one at its edge by its source, a
+# cut point by the release's net
 proc describe {net} {
+  if {[dict exists $::cuts [plain_name $net]]} {
+    return [list release [dict get $::cuts [plain_name $net]]]
+  }
   set source [source_of $net]
   if {[lindex $source 0] eq "logic"} {
     return [list net [$net getName]]
@@ -69,6 +103,19 @@ foreach line [split [read $channel] \n] {
   lappend registers $line
 }
 close $channel
+# registers rebuilt from the patched netlist, up to the cut points
+foreach name $rebuilt {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 1009 "rebuilt register $name is not in the patched netlist"
+  }
+  foreach entry $registers {
+    if {[lindex $entry 1] eq $name} {
+      utl::error FLW 1040 "register $name is both changed and rebuilt"
+    }
+  }
+  lappend registers [list rebuilt $name [[$inst getMaster] getName]]
+}
 if {[llength $registers] == 0} {
   utl::error FLW 1003 "no registers in $::env(ECO_REGISTERS)"
 }
@@ -117,6 +164,9 @@ foreach entry $registers {
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
+  if {[dict exists $cuts [plain_name $net]]} {
+    continue
+  }
   set source [source_of $net]
   if {[lindex $source 0] ne "logic" || [dict exists $cells [lindex $source 1]]} {
     continue
@@ -157,4 +207,4 @@ dict for {name cell} $cells {
 }
 puts $channel "}"
 close $channel
-utl::info FLW 1007 "[llength $endpoints] registers, [dict size $cells] cells in their cones, written to $::env(ECO_CONES)"
+utl::info FLW 1007 "[llength $endpoints] registers ([llength $rebuilt] rebuilt up to [dict size $cuts] cut points), [dict size $cells] cells in their cones, written to $::env(ECO_CONES)"

@@ -141,7 +141,8 @@ proc signal_loads {net} {
 }
 
 # a net of the patched netlist in the layout: cone nets are new, with the
-# ECO prefix; ports are taken behind their input buffer
+# ECO prefix; ports are taken behind their input buffer; a cut point of a
+# rebuilt register is the release's net of the same value
 proc layout_net {descriptor} {
   lassign $descriptor kind name pin
   set block [ord::get_db_block]
@@ -165,6 +166,16 @@ proc layout_net {descriptor} {
         if {[string match BUF* [[$buffer getMaster] getName]]} {
           set net [[$buffer findITerm Y] getNet]
         }
+      }
+      return $net
+    }
+    release {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\[ \\[ \] \\]} $name]]
+      }
+      if {$net eq "NULL"} {
+        utl::error FLW 1041 "cut point net $name is not in the layout"
       }
       return $net
     }
