@@ -15,7 +15,7 @@ ECO_CLOCKS := clk dfi_clk pclk
 # each step's own options go into its stamp, so that other edits of this file rerun nothing
 ECO_INPUTS.registers = $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) tools/eqcheck/changed_registers.py checks/netlist.py
 ECO_SETTINGS.registers = registers: $(ECO_CLOCKS) $(ECO_THREADS) $(ECO_WALL_S)
-ECO_INPUTS.cones = $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS) flow/eco_cones.tcl
+ECO_INPUTS.cones = $(ECO_SYNTH_NETLIST) $(ECO_REGISTERS) $(ECO_CUTS) flow/eco_cones.tcl
 ECO_SETTINGS.cones = cones: $(ECO_VARIANT) $(ECO_THREADS)
 
 .PHONY: eco-registers eco-cones
@@ -32,12 +32,12 @@ $(ECO_REGISTERS): $(ECO_STAMPS)/registers.hash
 	mv $@.new $@
 
 # fan-in cones of those registers, queried in the patched netlist
-eco-cones: eco-registers
+eco-cones: eco-registers eco-cuts
 	@$(MAKE) --no-print-directory $(ECO_CONES)
 
 $(ECO_CONES): $(ECO_STAMPS)/cones.hash
 	@mkdir -p $(@D) $(ECO_LOGS)
-	ECO_NETLIST=$(abspath $(ECO_SYNTH_NETLIST)) ECO_REGISTERS=$(abspath $(ECO_REGISTERS)) ECO_CONES=$(abspath $@.new) \
+	ECO_NETLIST=$(abspath $(ECO_SYNTH_NETLIST)) ECO_REGISTERS=$(abspath $(ECO_REGISTERS)) ECO_CUTS=$(abspath $(ECO_CUTS)) ECO_CONES=$(abspath $@.new) \
 		$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ECO_THREADS) run RUN_SCRIPT=$(PNR_PROJECT)/flow/eco_cones.tcl \
 		RUN_LOG_NAME_STEM=eco_1_cones > $(ECO_DIR)/cones/cones.log 2>&1 || { tail -20 $(ECO_DIR)/cones/cones.log; exit 1; }
 	@grep 'FLW-1007' $(ECO_DIR)/cones/cones.log
