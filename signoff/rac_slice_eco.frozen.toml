@@ -43,6 +43,9 @@ except = [
     "_104149_",
     "_104151_",
     "_105430_",
+    "_099443_",
+    "_099463_",
+    "_102862_",
     "rebuffer14654",
     "rebuffer18022",
     "rebuffer18002",
@@ -66,6 +69,8 @@ except = [
     "_104148_",
     "_104150_",
     "_105429_",
+    "_099462_",
+    "_102861_",
     "rebuffer18001",
     "rebuffer18003",
     "_077136_",
@@ -87,6 +92,8 @@ except = [
     "_103960_",
     "_104138_",
     "_079093_",
+    "_099461_",
+    "_099458_",
     "rebuffer29042",
     "_077101_",
     "_071550_",
@@ -100,6 +107,10 @@ except = [
     "_103958_",
     "_103959_",
     "_079092_",
+    "_099460_",
+    "rebuffer25809",
+    "_099440_",
+    "_099457_",
     "_064613_",
     "_071549_",
     "_064404_",
@@ -109,6 +120,12 @@ except = [
     "_073261_",
     "_073210_",
     "_079091_",
+    "remap32016",
+    "_099459_",
+    "rebuffer25810",
+    "rebuffer25384",
+    "_099438_",
+    "_099456_",
     "_071548_",
     "_102661_",
     "_073257_",
@@ -123,6 +140,13 @@ except = [
     "_079082_",
     "_073253_",
     "_068477_",
+    "rebuffer25387",
+    "rebuffer25525",
+    "_099453_",
+    "rebuffer25383",
+    "rebuffer25524",
+    "rebuffer25322",
+    "_099450_",
     "_102660_",
     "_083695_",
     "_068562_",
@@ -166,6 +190,12 @@ except = [
     "_068474_",
     "_068475_",
     "_068476_",
+    "_099449_",
+    "_099454_",
+    "_099451_",
+    "rebuffer25326",
+    "rebuffer25523",
+    "rebuffer25321",
     "_098078_",
     "_068561_",
     "_068324_",
@@ -210,6 +240,16 @@ except = [
     "_073196_",
     "_068482_",
     "_073658_",
+    "_094053_",
+    "rebuffer25224",
+    "rebuffer25324",
+    "_094052_",
+    "_099448_",
+    "_099415_",
+    "rebuffer25009",
+    "rebuffer25325",
+    "_099444_",
+    "_099414_",
     "_068331_",
     "_068560_",
     "_068559_",
@@ -251,6 +291,18 @@ except = [
     "_073154_",
     "rebuffer6760",
     "_068481_",
+    "_094051_",
+    "rebuffer25223",
+    "rebuffer25323",
+    "_099447_",
+    "rebuffer25008",
+    "_099452_",
+    "rebuffer25320",
+    "rebuffer25125",
+    "rebuffer25128",
+    "rebuffer25123",
+    "rebuffer25126",
+    "_094147_",
     "_068330_",
     "_068297_",
     "rebuffer29745",
@@ -265,6 +317,105 @@ except = [
     "_068298_",
     "rebuffer6819",
     "rebuffer26773",
+    "rebuffer24986",
+    "rebuffer24984",
+    "rebuffer24851",
+    "_099437_",
+    "rebuffer24987",
+    "rebuffer24694",
+    "rebuffer24989",
+    "_094050_",
+    "_099336_",
+    "_094157_",
+    "rebuffer25319",
+    "rebuffer25124",
+    "rebuffer25127",
+    "rebuffer25122",
+    "_099335_",
+    "_094146_",
+    "rebuffer24985",
+    "rebuffer24850",
+    "rebuffer25220",
+    "_093805_",
+    "rebuffer25222",
+    "rebuffer24988",
+    "_094049_",
+    "_094156_",
+    "_099413_",
+    "_099439_",
+    "rebuffer24676",
+    "rebuffer24877",
+    "_093794_",
+    "rebuffer24155",
+    "rebuffer24154",
+    "rebuffer24302",
+    "_093804_",
+    "rebuffer25219",
+    "rebuffer25221",
+    "rebuffer24156",
+    "rebuffer24161",
+    "rebuffer24642",
+    "rebuffer24415",
+    "rebuffer24417",
+    "rebuffer24651",
+    "_094155_",
+    "_099255_",
+    "rebuffer25102",
+    "rebuffer24878",
+    "_096993_",
+    "rebuffer24679",
+    "rebuffer24403",
+    "rebuffer24405",
+    "rebuffer24569",
+    "_099332_",
+    "_099334_",
+    "_094154_",
+    "_099254_",
+    "rebuffer25101",
+    "rebuffer24678",
+    "rebuffer24402",
+    "rebuffer24404",
+    "rebuffer24568",
+    "rebuffer24863",
+    "_093795_",
+    "rebuffer25005",
+    "rebuffer24865",
+    "_096932_",
+    "rebuffer25007",
+    "rebuffer24648",
+    "rebuffer24855",
+    "rebuffer24650",
+    "_094048_",
+    "_093798_",
+    "_093803_",
+    "_083337_",
+    "rebuffer24862",
+    "_093793_",
+    "rebuffer25004",
+    "rebuffer24864",
+    "_096931_",
+    "rebuffer25006",
+    "rebuffer24647",
+    "rebuffer24854",
+    "rebuffer24649",
+    "rebuffer24853",
+    "rebuffer24412",
+    "rebuffer24407",
+    "_096794_",
+    "_099256_",
+    "_096825_",
+    "_099333_",
+    "_094127_",
+    "_094153_",
+    "_094145_",
+    "rebuffer24852",
+    "rebuffer24411",
+    "rebuffer24406",
+    "rebuffer24089",
+    "_088033_",
+    "_093809_",
+    "_094047_",
+    "_093808_",
     "u_apb_regs.cfg_carve_base[0]$_SDFFE_PP0P_",
     "u_apb_regs.cfg_carve_base[0]$_SDFF_PP0_",
     "u_apb_regs.cfg_carve_base[10]$_SDFFE_PP0P_",

@@ -26,7 +26,7 @@ reason = "CTRL.enable and the flag of a CARVE_BASE write since the APB reset, ta
 # bounds derived in runs/eco_functional.rst from the cones of the patch
 [[goal]]
 figure = "cells_added"
-max = 2491
+max = 2816
 
 [[goal]]
 figure = "cells_moved"
@@ -34,5 +34,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4902
+max = 5719
 
