@@ -165,11 +165,13 @@ def main():
         objects = reasons[0]["objects"]
         if len(objects) != reasons[0]["objects_count"]:
             raise FinderError("the report lists fewer points than it counts")
-        # A point left undecided keeps the release's logic. Its cone can be
-        # wide (u_pending.freed_late[2] reads a sum over every entry), and
-        # copied into the routed block it crowded the pending table's area
-        # and missed setup by 197 ps. The final netlist is proved against
-        # the patched RTL afterwards, which covers such points.
+        # A point left undecided keeps the release's logic here. Its cone can
+        # be wide (u_pending.freed_late[2] reads a sum over every entry), and
+        # copied whole into the routed block it crowded the pending table's
+        # area and missed setup by 197 ps. A register that sign-off's
+        # equivalence check cannot decide in the release's logic is named in
+        # eco/rebuild.txt instead, and the cone step copies only the part of
+        # its cone up to the release's nets of the same value.
         differing = set()
         undecided = set()
         for item in objects:
@@ -203,7 +205,7 @@ def main():
     print(f"eco-registers: {len(added)} new, {len(changed)} changed, {len(undecided)} undecided and "
           f"{len(renames)} renamed of {len(new)} registers, listed in {arguments.list}")
     for name in sorted(undecided):
-        print(f"eco-registers: {name} undecided, left as the release has it")
+        print(f"eco-registers: {name} undecided, left as the release has it unless eco/rebuild.txt names it")
     return 0
 
 
