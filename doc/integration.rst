@@ -13,19 +13,16 @@ The views that ``make handoff`` builds are those of release 1.1, the ECO
 layout on the routed database of release 1.0 (:doc:`../runs/eco_functional`).
 The ECO keeps the outline, the pins, the supply grid, the placement of every
 cell of release 1.0 and the clock tree, so the outline, pin, grid and tree
-figures below hold for both releases. Release 1.1 is not signed off: one
-sign-off item, the equivalence of three registers that the ECO leaves
-unchanged, stands open as a fault of the check's method. The RTL check and
-the gate-level runs of the final netlist passed, and the project's own proof
-ended inconclusive (see the README). The figures on this page come from run
-``release-1.0`` (``make signoff SIGNOFF_FLAGS=--release`` on a clean checkout
-of commit ``333a24f``, recorded in :doc:`../runs/release`), unless another
-run is named. The ECO's sign-off run ``sign-1.1-record`` gave the figures of
-release 1.1 in :doc:`../runs/eco_functional`: setup +51.5 ps and hold +26.0
-and +9.5 ps at SS and FF, a mean ``clk`` arrival of 242.8 ps at SS, and
-288.2 ps at the latest ``clk`` sink in the insertion-delay check. Its views
-passed the view check, with each model's insertion within 1 ps of that run's
-figures.
+figures below hold for both releases. Release 1.1 is signed off (run
+``release-1.1b``, :doc:`../runs/release`). The figures on this page come from
+run ``release-1.0`` (``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of commit ``333a24f``), unless another run is named. The ECO's
+record run ``sign-1.1b-record`` gave the figures of release 1.1 in
+:doc:`../runs/eco_functional`: setup +22.2 ps and hold +26.3 and +8.9 ps at
+SS and FF, a mean ``clk`` arrival of 241.7 ps at SS, and 286.9 ps at the latest
+``clk`` sink in the insertion-delay check. The views built in run
+``release-1.1b`` passed the view check, with each model's insertion within
+1 ps of the sinks and of sign-off's mean arrival.
 
 Outline and pins
 ----------------

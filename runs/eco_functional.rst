@@ -30,9 +30,14 @@ Steps
        synthesized netlists, next-state functions compared by the
        equivalence checker
      - ``registers/registers.txt``
+   * - ``eco-cuts``
+     - cut points of the registers that ``eco/rebuild.txt`` names: nets of
+       their patched cones that a net of release 1.0's final netlist
+       computes (``eco/cut_points.py``)
+     - ``cuts/cuts.txt``
    * - ``eco-cones``
      - fan-in cones of those registers, queried in the patched netlist
-       (``flow/eco_cones.tcl``)
+       (``flow/eco_cones.tcl``), the rebuilt ones up to their cut points
      - ``cones/cones.tcl``
    * - ``eco-layout``
      - the patch on the routed database (``flow/functional_eco.tcl``), then
@@ -111,28 +116,41 @@ It listed these 42 as different and left one undecided:
      - changed
      - ``clk``
    * - ``u_pending.freed_late[2]``
-     - undecided, left as the release has it
+     - undecided; with ``[0]`` and ``[1]`` rebuilt (``eco/rebuild.txt``)
      - ``clk``
 
-``freed_late[2]`` is the free-entry sum of the pending table, which the
-patch leaves alone. Synthesis of the patched RTL built it on another
-invariant of the table, so the two agree only on states that are reached
-from reset. A first layout took it as changed: its cone of about 1,000
-cells crowded the pending table's area and missed setup by 197.5 ps at SS,
-on a path through a chain of 20 repair buffers. The layout therefore keeps
-the release's logic of every undecided register, and ``make eco-eq`` proves
-the final netlist equal to the patched RTL from reset. No output port or
-macro pin changed. A patch that removes a register is refused (``make
+``freed_late`` is the free-entry sum of the pending table, the count of 64
+entries' free flags modulo 8, which the patch leaves alone. Synthesis of the
+patched RTL adds the flags in another order than release 1.0's netlist does.
+An earlier version of this record took the difference for another invariant
+of the table; the miter that sign-off's equivalence check left behind (241
+inputs, 2,529 AND nodes) was never 1 on 1,048,576 random input vectors, so
+the two sums are most likely equal from any state, and what fails is the
+check's SAT search on a parity of 64 inputs built in two orders. A first
+layout took the registers as changed: their whole cone of about 1,000 cells
+crowded the pending table's area and missed setup by 197.5 ps at SS. The
+three registers are now rebuilt: ``eco/rebuild.txt`` names them, and their
+cones stop at cut points, nets that the release already computes (see
+Patch). No output port or macro pin changed. A patch that removes a register is refused (``make
 eco-cases``, with the bad input in ``tests/cases/eco``).
 
 Patch
 -----
 
-The cones of the 42 registers, walked back from their data pins to register
-outputs, ports, macro pins and clock gates, hold 1,679 cells and 1,681 nets
-of the patched netlist. At their edge they read about 760 nets of the
-release: 702 register outputs and 60 input ports, taken behind their input
-buffers. The cones are wide because they are whole fan-in cones:
+The cones of the 42 changed and new registers, walked back from their data
+pins to register outputs, ports, macro pins and clock gates, hold 1,679 cells
+and 1,681 nets of the patched netlist. The three rebuilt registers add 162
+cells: their walk also stops at cut points. ``eco/cut_points.py`` gives every
+net of release 1.0's final netlist and of the patched cones a value on 4,096
+random start states, with registers and input ports matched by name, and
+takes a net of the patched cone as a cut point where a release net has the
+same value, at most 64 registers and ports lie behind both, the value is 0
+and 1 on at least 64 states each, and the release net lies at most one logic
+level deeper (buffers and inverters not counted). The random match only
+chooses the cuts; sign-off's equivalence check judges the result. The 45
+cones hold 1,841 cells and 1,878 nets; at their edge they read 922 nets of
+the release: 717 register outputs, 59 input ports taken behind their input
+buffers, and 146 cut points. The cones are wide because they are whole fan-in cones:
 ``prdata_q[1]`` reads bit 1 of every register in the APB read multiplexer,
 and ``home_ready`` and ``home_slot_refused`` read the queue counts, the
 arbitration and the RETRY line compare (about 1,000 cells each, mostly
@@ -158,7 +176,7 @@ every cell of the release LOCKED. Nets whose pins changed lose their wires and
 are routed again by incremental global routing and detailed routing. The
 script then extracts the layout and times both modes at both corners.
 
-.. list-table:: Changes against release 1.0 (``build/eco/results/eco.txt``)
+.. list-table:: Changes against release 1.0, first layout (``build/eco/results/eco.txt``); the final layout's are under Final layout
    :header-rows: 1
 
    * - Figure
@@ -187,7 +205,7 @@ buffers. Setup and hold margins for the repairs stop at the release's own
 worst slack (0 ps for setup, 5.1 ps for hold in both modes), so that no path
 of the release is repaired. No hold repair was needed.
 
-.. list-table:: Worst slack in ps from the layout step's own timing (extracted, both corners in one session)
+.. list-table:: Worst slack in ps from the layout step's own timing (extracted, both corners in one session), first layout
    :header-rows: 1
 
    * - Mode, corner, check
@@ -234,6 +252,9 @@ of the release is repaired. No hold repair was needed.
 Sign-off
 --------
 
+This section gives the sign-off of the first layout, which kept release 1.0's
+logic for the free-entry sum; the final layout's follows under Final layout.
+
 Run ``sign-1.1-record`` was ``make signoff SIGNOFF_FLAGS=--record
 SIGNOFF_CONFIGS=signoff/rac_slice_eco.toml SIGNOFF_JOBS=12 NUM_CORES=8`` on a
 clean checkout of ``caaebf5`` with a copy of the build folder. The ECO layout
@@ -270,16 +291,17 @@ then pass in Verilator from random values, where seed 6 failed before.
 The equivalence check leaves the free-entry sum undecided, as described
 under Changed and new registers. Listing the three registers as retimed
 did not change that, and taking them as changed broke setup, so the item
-stands in ``signoff/pending`` with a reason that starts with ``tool:``.
+stood in ``signoff/pending`` with a reason that started with ``tool:``, until
+the final layout rebuilt the sum and the check passed.
 The rtl check, which compares the final netlist with the patched RTL,
 passed with these three points resting on 20,000 random cycles, as release
 1.0's own rtl check rests them, and the gate-level runs passed. ``make
 eco-eq``, which ``make signoff`` runs after the sign-off, proved the draft
-patch's final netlist equal to its RTL from reset in 33 s, but on the
+patch's final netlist equal to its RTL in 33 s, but on the
 reviewed patch it ended inconclusive after its hour in run ``release-1.1``,
 having found no correspondence for most of the reference's registers (log
-excerpt in ``tools/logs/``). No full proof stands in for the item, and the
-cause was not found in this release.
+excerpt in ``tools/logs/``). On the final layout, which rebuilds the sum,
+the same proof passed in 17 s.
 
 .. list-table:: Sign-off figures of the two releases
    :header-rows: 1
@@ -337,60 +359,189 @@ The worst SS setup path moved from +56.5 to +51.5 ps. The frozen check
 counts the 26 renamed registers both as removed and as added, so its figures
 exceed the layout step's by 26.
 
+Final layout
+------------
+
+The final layout rebuilds the free-entry sum (``eco/rebuild.txt``) and is
+otherwise the same patch. Its build gave the same DEF and netlist byte for
+byte in two checkouts (``eco_6`` and run ``sign-1.1b-record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File of release 1.1
+     - sha256
+   * - ``build/eco/synth/rac_slice.v``
+     - ``7b92edf2e97ddfb3ad5b0cb68c7cc55f7207e2a0baf13b9aef625227ff25313a``
+   * - ``build/eco/results/final.v``
+     - ``78497219fd529ce3c118111fe3fc364b2b4fe0d8cca3d1a850a458cb42362906``
+   * - ``build/eco/results/final.def``
+     - ``a46cbc6a0d3ecb96920d2a240a9e20cde575186420698e24a36231bc27e9ddbd``
+   * - ``build/eco/results/final.gds``
+     - ``36b91eb90048d2a9b1905622efd1af0f125ba151767705dfeea4e578047d066d``
+
+The layout step added 2,149 cells (1,841 cone cells, 4 registers and 304
+repair buffers), removed 411 gates of the release, resized and moved none,
+and rerouted 3,488 nets. Before repair, electrical limits failed on 1,633
+pins and SS setup by 27.0 ps; two rounds of repair left +20.6 ps setup, +25.2
+and +6.7 ps hold at SS and FF, and no pin over its limits. Shift mode and the
+FF setup figures did not move (+135.3 and +191.2 ps). The four new registers
+entered chains 0 and 7, each ahead of a register on its clock net::
+
+   u_apb_regs.base_locked$_SDFFE_PP0P_ before u_tag_pipe.p4_request\[1\]$_DFF_P_ on clknet_leaf_125_clk, 1.2 um apart
+   u_apb_regs.carve_base_written$_DFFE_PP_ before u_apb_regs.u_sync_to_apb.second_stage\[1\]$_DFF_P_ on clknet_leaf_2_pclk, 33.6 um apart
+   u_apb_regs.cfg_enable$_SDFF_PP0_ before u_apb_regs.cfg_inject_mask\[2\]$_SDFF_PP0_ on clknet_0__013894_, 34.7 um apart
+   u_apb_regs.slice_enable$_SDFFE_PP0P_ before u_apb_regs.irq_enable$_SDFFE_PP0P_ on clknet_leaf_3_pclk, 20.5 um apart
+
+Run ``sign-1.1b-record`` (``signoff run signoff/rac_slice_eco.toml --record
+-j 12`` on a clean checkout of ``cbd79ea``, whose build rebuilt the ECO from
+release 1.0's database) gave SIGNOFF PASS with 29 checks, and wrote the
+ECO's figures to ``runs/signoff.csv`` (``runs/excerpts/signoff_sign-1.1b-record.txt``)::
+
+   PASS  equiv        6 of 6 items passed, 398 s
+   PASS  frozen       7 of 7 items passed, 417 s
+           note: placement: frozen.except allows 437 changes
+           note: clock_tree: frozen.except allows 56 changes
+   PASS  slack        36 of 36 items passed, 418 s
+   PASS  gatesim      24 of 24 items passed, 1374 s
+   PASS  rtl          7 of 7 items passed, 1720 s
+           note: not a full proof: 7 of 41074 compare points rest on 20000 random cycles (u_pending.freed_late[0], u_pending.freed_late[1], u_pending.freed_late[2] and 4 more)
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS rac_slice-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The rtl check compares the final netlist with the patched RTL itself, where
+the sum is written as ``+``, and rests the same points on random cycles as
+release 1.0's own rtl check does.
+
+.. list-table:: Sign-off figures of release 1.0 and of the two layouts of release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (``release-1.0``)
+     - First layout (``sign-1.1-record``)
+     - Final layout (``sign-1.1b-record``)
+   * - setup, func SS / FF, shift SS (ps)
+     - +56.5 / +193.6 / +136.4
+     - +51.5 / +193.6 / +136.4
+     - +22.2 / +193.6 / +136.4
+   * - hold, SS / FF (ps)
+     - +26.6 / +8.3
+     - +26.0 / +9.5
+     - +26.3 / +8.9
+   * - mean ``clk`` arrival at SS (ps)
+     - 240.8
+     - 242.8
+     - 241.7
+   * - clock skew / port-register skew (ps)
+     - 37.4 / 10.6
+     - 37.0 / 10.7
+     - 36.4 / 10.8
+   * - static IR drop, worst rail
+     - 1.50%
+     - 1.51%
+     - 1.51%
+   * - power, workload at TT (mW)
+     - 76.9
+     - 77.0
+     - 77.0
+   * - mutants caught, all / control
+     - 27 of 30 / 16 of 20
+     - 28 of 30 / 17 of 20
+     - 28 of 30 / 17 of 20
+   * - line / branch coverage
+     - 99.2% / 96.8%
+     - 99.2% / 96.9%
+     - 99.2% / 96.9%
+   * - equivalence
+     - pass
+     - open (undecided free-entry sum)
+     - pass
+   * - cells added, removed, resized, moved (frozen check)
+     -
+     - 1,934, 286, 0, 0
+     - 2,175, 437, 0, 0
+   * - nets rerouted (frozen check)
+     -
+     - 4,171
+     - 5,036
+
+The worst SS setup path of the final layout, +22.2 ps, 34 ps below release
+1.0's, runs from the input port ``ha_req_data[16]`` into
+``u_intake.home_slot_refused[3]``, a changed register whose cone is copied
+whole. The rebuilt sum's worst path, into ``freed_late[2]``, has +61.9 ps.
+
+Run ``release-1.1b`` (:doc:`release`), ``make signoff
+SIGNOFF_FLAGS=--release`` for this configuration on a clean checkout of
+``9f101b9``, gave SIGNOFF PASS under the release bars with 30 checks, its
+figures equal to the record's, and ``make signoff`` exited 0: the own checks
+passed, ``make eco-eq`` proved the final netlist equal to the patched RTL in
+17 s (it had never decided on the first layout), and the views passed their
+check.
+
 Own checks
 ----------
 
 ``make eco-checks`` runs ``checks/checks.mk`` with its input variables set to
 the ECO's netlist, DEF and patched synthesized netlist, and its folder to
-``build/eco/checks``. In run ``sign-1.1-record`` every check passed:
+``build/eco/checks``. Every check passed on the first layout in run
+``sign-1.1-record`` and on the final layout in run ``release-1.1b``:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Release 1.0 (run ``release-1.0``)
-     - Release 1.1 (run ``sign-1.1-record``)
+     - First layout (run ``sign-1.1-record``)
+     - Final layout (run ``release-1.1b``)
    * - scan flush, chain lengths
      - 2172/2172/2173/2172/2172/2173/162/107
      - 2174/2172/2173/2172/2172/2173/162/109
+     - 2173/2172/2174/2172/2172/2173/162/109
    * - unknown control outputs after reset
+     - none of 9
      - none of 9
      - none of 9
    * - core clock insertion delay, worst sink / register mean
      - 286.3 / 264.5 ps
      - 288.2 / 266.7 ps
+     - 286.9 / 265.5 ps
    * - clock trunks on M5 to M7
      - 417 nets, 19,179.4 um
      - 417 nets, 19,185.5 um
+     - 417 nets, 19,182.8 um
    * - SLVT share of logic cells
      - 7.4%, 6,397 of 86,837
      - 7.6%, 6,700 of 88,485
+     - 7.6%, 6,761 of 88,575
    * - starting utilization, aspect
      - 51.95%, 1.301
      - 51.90%, 1.301
+     - 51.90%, 1.301
 
-The new ``clk`` registers joined chain 0 and the new ``pclk`` registers chain
-7. The starting utilization is that of the patched synthesized netlist on the
-same core.
+In the final layout the new ``clk`` registers joined chains 0 and 2 and the
+new ``pclk`` registers chain 7. The starting utilization is that of the
+patched synthesized netlist on the same core.
 
 Goals
 -----
 
 The bounds in ``signoff/rac_slice_eco.toml`` come from the cone sizes of the
-patch, counted before the layout was judged:
+patch, counted before the layout was judged. They were first derived for the
+42 cones (2,491 and 4,902) and follow the same rule for the 45 cones with the
+rebuilt free-entry sum:
 
-- ``cells_added`` at most 2,491: the 1,679 cone cells and 4 registers, one
-  repair buffer for each of the about 760 nets of the release that the cones
-  read, and one hold buffer for each of the 42 changed or new data pins and
-  the 4 scan inputs of the new registers.
+- ``cells_added`` at most 2,816: the 1,841 cone cells and 4 registers, one
+  repair buffer for each of the 922 nets of the release that the cones read,
+  and one hold buffer for each of the 45 changed, rebuilt or new data pins
+  and the 4 scan inputs of the new registers.
 - ``cells_moved`` at most 0: every cell of the release is held in place.
-- ``nets_rerouted`` at most 4,902: the 1,681 cone nets, the about 760 nets
-  read at the cones' edge, the 38 data nets that the changed registers
+- ``nets_rerouted`` at most 5,719: the 1,878 cone nets, the 922 nets read at
+  the cones' edge, the 41 data nets that the changed and rebuilt registers
   leave, the clock, scan-enable and scan-input nets of the new registers (12),
-  two nets for each repair or hold buffer allowed above (1,616), the nets of
-  removed gates (262, at the 16% of cone cells that the draft patch freed),
+  two nets for each repair or hold buffer allowed above (1,942), the nets of
+  removed gates (295, at the 16% of cone cells that the draft patch freed),
   and half as many again of the release's touched nets for wires that the
-  detailed router moves without a change of pins (531, the share measured on
+  detailed router moves without a change of pins (629, the share measured on
   the draft patch's layout).
 
 Failures on the way
@@ -433,14 +584,40 @@ The reviewed patch then brought four faults of the script to light:
   could not be read before the layout existed, which CI's bench run needs.
   They are now committed, and the layout step fails when its list differs.
 
+The layout of run ``release-1.1`` then left the equivalence item open (see
+Sign-off). Three further layouts rebuilt the free-entry sum up to cut points
+(``eco/cut_points.py``), each with the rest of the patch unchanged, and were
+judged by the layout step's own timing:
+
+- Cut points with no depth rule put 484 cuts and 99 new cells into the cones,
+  and SS setup fell to -389.3 ps before repair and -297.0 ps after it. The
+  worst path reached a cut point, a release net at 1,031 ps behind a chain of
+  rebuffered logic, and went on through five full adders of the patched tree,
+  which synthesis had built for an input that arrives early.
+- A cut only where the release net lies no deeper than the patched one gave
+  2,177 cone cells and +18.3 ps after two repair rounds.
+- One logic level of slack gave 1,841 cone cells, 2,149 cells added and
+  +20.6 ps after two rounds. This is the committed rule. On that layout
+  sign-off's equivalence check passed all 6 items in 67 s, and its slack
+  check passed at +22.2 ps setup and +8.9 ps hold.
+
+``make eco-eq`` on the first layout's netlist was tried twice more, with
+release 1.0's synthesis stages as a second guide and with ``rst_n``,
+``presetn`` and ``dfi_rst_n`` held low for four cycles at the start. Both
+ended inconclusive at their wall times (3,600 and 2,400 s) with the same
+diagnosis, no relation found between most registers of the two designs
+(``tools/logs/``). On the final layout, whose logic differs from the first
+only in the rebuilt sum, the unchanged job proved the netlist in 17 s.
+
 Not checked
 -----------
 
-The patch adds 1,679 cone cells and frees only 260 gates of the release,
-because most of the release's old cone logic still serves other registers,
-so much of the copied logic repeats it. Sharing it with the release was not
-attempted. The four-state simulator was run on the patched bench only for
-the runs given in :doc:`../doc/verification`. The register
-finder's search stops at a wall time, so a heavily loaded machine could
-leave another point undecided and keep the release's logic for it. The
-final proof by ``make eco-eq`` did not decide on the reviewed patch.
+The changed and new registers' cones are copied whole, 1,679 cells of the
+1,841, although much of their logic repeats logic of the release that still
+serves other registers; the cut points serve only the three rebuilt
+registers, and extending them to the others was not attempted. The cut
+points rest on random values, and only sign-off's equivalence check shows
+that each is equal to its release net. The four-state simulator was run on
+the patched bench only for the runs given in :doc:`../doc/verification`. The
+register finder's search stops at a wall time, so a heavily loaded machine
+could leave another point undecided and keep the release's logic for it.

@@ -304,3 +304,60 @@ this page.
      - 0
      - 12,083
      - :doc:`release`
+   * - eco_4
+     - working tree on ``7d91f97``: free-entry sum rebuilt up to cut points,
+       no depth rule
+     - ECO layout; SS setup -297.0 ps after repair (layout step's timing),
+       not judged further
+     - -297.0
+     -
+     - +6.6
+     -
+     -
+     -
+     - :doc:`eco_functional`
+   * - eco_5
+     - as ``eco_4``, cut only where the release net is no deeper
+     - ECO layout, 2,177 cone cells; +18.3 ps (layout step's timing)
+     - +18.3
+     -
+     - +6.6
+     -
+     -
+     -
+     - :doc:`eco_functional`
+   * - eco_6
+     - as ``eco_4``, one logic level of slack (the rule of ``41ababa``)
+     - ECO layout, 1,841 cone cells; ``--only equiv,slack,electrical``:
+       equivalence 6 of 6 in 67 s, slack and electrical pass
+     - +22.2
+     -
+     - +8.9
+     -
+     -
+     -
+     - :doc:`eco_functional`
+   * - sign-1.1b-record
+     - clean checkout of ``cbd79ea`` with a copy of release 1.0's build; the
+       ECO built again from release 1.0's database
+     - ``signoff run signoff/rac_slice_eco.toml --record``: SIGNOFF PASS, 29
+       checks
+     - +22.2
+     - 0
+     - +8.9
+     -
+     - 0
+     - 12,094
+     - :doc:`eco_functional`
+   * - release-1.1b
+     - clean checkout of ``9f101b9`` with a copy of the record run's build
+     - ``make signoff SIGNOFF_FLAGS=--release`` for the ECO's configuration:
+       SIGNOFF PASS, 30 checks; own checks, the ECO's proof and the view
+       check pass; ``make handoff``
+     - +22.2
+     - 0
+     - +8.9
+     -
+     - 0
+     - 12,094
+     - :doc:`release`

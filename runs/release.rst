@@ -166,3 +166,44 @@ not run, because its bars allow no open item. Excerpts are in
    * - equivalence
      - pass
      - open (tool item); ``make eco-eq`` inconclusive after one hour
+
+Release 1.1, second release run
+-------------------------------
+
+The free-entry sum that run ``release-1.1`` left undecided is rebuilt in the
+final layout of the ECO (:doc:`eco_functional`, Final layout). Its record run,
+``sign-1.1b-record``, was ``signoff run signoff/rac_slice_eco.toml --record
+-j 12`` on a clean checkout of ``cbd79ea`` with a copy of release 1.0's build,
+in which the ECO was built again from release 1.0's database (start sums as
+above): SIGNOFF PASS with 29 checks, the figures written to
+``runs/signoff.csv`` and committed as ``9f101b9``. The sign-off command takes
+``--record`` and ``--release`` only in runs of their own, since a release run
+compares its figures with the record.
+
+Run ``release-1.1b`` was ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_CONFIGS=signoff/rac_slice_eco.toml`` (twelve jobs, ``NUM_CORES=8``),
+then ``make handoff``, on a clean checkout of ``9f101b9`` with a copy of the
+record run's build folder. The registers step ran again, because a comment
+of its script had changed, and gave the same list, so the ECO's layout was
+not built again. Sign-off gave SIGNOFF PASS under the release bars with 30
+checks, the record check comparing 17 figures with ``runs/signoff.csv``
+(``runs/excerpts/signoff_release-1.1b.txt``). After it the own checks passed
+on both layouts, ``make eco-eq`` proved the ECO's final netlist equal to the
+patched RTL in 17 s, and the views of the ECO's layout passed their check.
+``make signoff`` exited 0 after 54 minutes, and ``make handoff`` exited 0.
+The figures of release 1.1 are those of the record run, in
+:doc:`eco_functional` and the README. These are the sums of its files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File of release 1.1
+     - sha256
+   * - ``build/eco/synth/rac_slice.v`` (patched synthesized netlist)
+     - ``7b92edf2e97ddfb3ad5b0cb68c7cc55f7207e2a0baf13b9aef625227ff25313a``
+   * - ``build/eco/results/final.v`` (final netlist)
+     - ``78497219fd529ce3c118111fe3fc364b2b4fe0d8cca3d1a850a458cb42362906``
+   * - ``build/eco/results/final.def``
+     - ``a46cbc6a0d3ecb96920d2a240a9e20cde575186420698e24a36231bc27e9ddbd``
+   * - ``build/eco/results/final.gds``
+     - ``36b91eb90048d2a9b1905622efd1af0f125ba151767705dfeea4e578047d066d``
