@@ -81,7 +81,7 @@ doc/layout.png: layout-picture
 
 # every own check must refuse its bad inputs
 check-cases: tech-cases floorplan-cases checks-cases check-views-cases bench-four-state-cases bench-assertion-cases mutant-proofs-cases \
-	eco-cases
+	eco-cases eco-cuts-cases
 
 # the scan and utilization cases start from the placed design
 scan-flush-cases utilization-cases: place

@@ -67,3 +67,18 @@ $(ECO_CUTS): $(ECO_STAMPS)/cuts.hash
 	python3 eco/cut_points.py --release $(ECO_RELEASE_NETLIST) --patched $(ECO_SYNTH_NETLIST) \
 		--rebuild eco/rebuild.txt --libs $(TECH_SS_LIBS) --out $@.new
 	mv $@.new $@
+
+# the cut-point step must refuse a rebuild list that names no register
+.PHONY: eco-cuts-cases
+
+eco-cuts-cases: $(TECH_DONE)
+	@mkdir -p $(ECO_DIR)/cases
+	@if python3 eco/cut_points.py --release tests/cases/eco/released.v --patched tests/cases/eco/released.v \
+		--rebuild tests/cases/eco/rebuild_unknown.txt --libs $(TECH_SS_LIBS) --out $(ECO_DIR)/cases/rebuild_unknown.txt \
+		> $(ECO_DIR)/cases/rebuild_unknown.log 2>&1; then \
+		echo "eco-cuts-cases: rebuild_unknown was accepted"; exit 1; \
+	elif grep -q 'matches no register' $(ECO_DIR)/cases/rebuild_unknown.log; then \
+		echo "eco-cuts-cases: rebuild_unknown refused as expected"; \
+	else \
+		echo "eco-cuts-cases: rebuild_unknown refused for another reason, see $(ECO_DIR)/cases/rebuild_unknown.log"; exit 1; \
+	fi

@@ -1,0 +1,2 @@
+# deliberate bad input: names a register that the patched netlist lacks
+u_pending.freed_late[*]
