@@ -131,8 +131,10 @@ layout took the registers as changed: their whole cone of about 1,000 cells
 crowded the pending table's area and missed setup by 197.5 ps at SS. The
 three registers are now rebuilt: ``eco/rebuild.txt`` names them, and their
 cones stop at cut points, nets that the release already computes (see
-Patch). No output port or macro pin changed. A patch that removes a register is refused (``make
-eco-cases``, with the bad input in ``tests/cases/eco``).
+Patch). No output port or macro pin changed. A patch that removes a
+register is refused (``make eco-cases``, with the bad input in
+``tests/cases/eco``), and so is a rebuild list that names a register the
+patched netlist lacks (``make eco-cuts-cases``, ``rebuild_unknown.txt``).
 
 Patch
 -----
