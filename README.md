@@ -64,17 +64,21 @@ added cells come from. The floorplan log's messages that the Gray pointer's
 STA-3158) were traced there: the swap reads the constraints again as its last
 step, so no stage of the 1.0 flow ran without the bound.
 
-What stays open: the cell
-count is 23% over the plan's 48,000 (48 pending entries and the owed-response
-storage), and the ECO copies whole fan-in cones, 1,679 cells for its 42
-changed and new registers, instead of sharing logic with the release (only
-the three rebuilt registers stop at cut points); four mutant survivors rest on written arguments (one
-more, the `phase` reset value, is proved harmless on an 8-entry table only);
-a home agent or link layer that holds its response ready while it waits for
-the other port must meet the conditions of
+What stays open: the cell count is 23% over the plan's 48,000 (48 pending
+entries and the owed-response storage); the ECO copies whole fan-in cones,
+1,679 cells for its 42 changed and new registers, instead of sharing logic
+with the release (only the three rebuilt registers stop at cut points), and
+its worst SS setup path, from `ha_req_data[16]` into one of those copied cones,
+has +22.2 ps against release 1.0's +56.5 ps; four mutant survivors rest on
+written arguments (one more, the `phase` reset value, is proved harmless on an
+8-entry table only); a home agent or link layer that holds its response ready
+while it waits for the other port must meet the conditions of
 [doc/interface.rst](doc/interface.rst); `presetn` must not be asserted while a
 configuration write or reload is in flight (R33). The SRAM timing views are
 typical only, so paths through the macros, power and IR drop are estimates.
+The default `make signoff`, which signs off both configurations in one run,
+was last run as `release-1.1` on the first layout; release 1.1's runs signed
+off the ECO's configuration alone, on release 1.0's unchanged build.
 
 ## Building
 
