@@ -38,7 +38,7 @@ HANDOFF_VIEWS = $(HANDOFF_GDS_VIEW) $(HANDOFF_DEF_VIEW) $(HANDOFF_LEF_VIEW) $(HA
 .PHONY: handoff handoff-views check-views check-views-cases
 
 # the views follow the routed database, so the flow is brought up to date first
-handoff: eco-layout
+handoff: final
 	@$(MAKE) --no-print-directory handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)

@@ -19,6 +19,7 @@ module rac_apb_regs (
   output logic        cfg_inject_enable,
   output logic [6:0]  cfg_inject_mask,
   output logic        cfg_loaded,
+  output logic        cfg_enable,
   input  logic        status_sweep_done,
   input  logic        status_dram_ready,
   input  logic [5:0]  status_entries_used,
@@ -95,7 +96,7 @@ module rac_apb_regs (
                 | select_err_status | select_err_log | select_counter;
   // reads of status and counters, and configuration writes, go to the core
   assign core_access = (~apb_pwrite & (select_status | select_counter))
-                     | (apb_pwrite & (select_carve_base | select_inject));
+                     | (apb_pwrite & (select_ctrl | select_carve_base | select_inject));
 
   // access sequence
   access_state_t state;
@@ -201,6 +202,8 @@ module rac_apb_regs (
   // local registers
   logic        write_start;
   logic        irq_enable;
+  logic        slice_enable;
+  logic        carve_base_written;
   logic [25:0] carve_base;
   logic        inject_enable;
   logic [6:0]  inject_mask;
@@ -219,6 +222,23 @@ module rac_apb_regs (
       irq_enable <= 1'b0;
     else if (write_start & select_ctrl)
       irq_enable <= apb_pwdata[0];
+  end
+
+  // The core is enabled only once CARVE_BASE has been written since the last
+  // APB reset, so that a core reset after an APB reset never opens the slice
+  // on the default base.
+  always_ff @(posedge pclk) begin
+    if (apb_rst)
+      slice_enable <= 1'b0;
+    else if (write_start & select_ctrl)
+      slice_enable <= apb_pwdata[1];
+  end
+
+  always_ff @(posedge pclk) begin
+    if (apb_rst)
+      carve_base_written <= 1'b0;
+    else if (write_start & select_carve_base)
+      carve_base_written <= 1'b1;
   end
 
   rac_clock_gate u_carve_base_gate (
@@ -257,7 +277,7 @@ module rac_apb_regs (
     if (select_id)
       local_read_data = ID_VALUE;
     if (select_ctrl)
-      local_read_data[0] = irq_enable;
+      local_read_data[1:0] = {slice_enable, irq_enable};
     if (select_carve_base)
       local_read_data[25:0] = carve_base;
     if (select_inject) begin
@@ -373,6 +393,7 @@ module rac_apb_regs (
     if (core_select == 4'd0) begin
       core_read_data[0] = status_sweep_done;
       core_read_data[1] = status_dram_ready;
+      core_read_data[2] = cfg_enable;
       core_read_data[13:8] = status_entries_used;
       core_read_data[23:16] = status_defer_used;
     end else begin
@@ -403,6 +424,17 @@ module rac_apb_regs (
 
   assign cfg_loaded = ~reload_request;
 
+  // Once the core has been enabled, it keeps its base until its next reset:
+  // lines and waiting fills were placed with that base.
+  logic base_locked;
+
+  always_ff @(posedge clk) begin
+    if (core_rst)
+      base_locked <= 1'b0;
+    else if (cfg_enable)
+      base_locked <= 1'b1;
+  end
+
   rac_clock_gate u_shadow_gate (
     .clk        (clk),
     .enable     ((core_take & ~core_read) | core_rst),
@@ -415,10 +447,13 @@ module rac_apb_regs (
       cfg_carve_base <= '0;
       cfg_inject_enable <= 1'b0;
       cfg_inject_mask <= '0;
+      cfg_enable <= 1'b0;
     end else begin
-      cfg_carve_base <= carve_base;
+      if (!base_locked)
+        cfg_carve_base <= carve_base;
       cfg_inject_enable <= inject_enable;
       cfg_inject_mask <= inject_mask;
+      cfg_enable <= slice_enable & carve_base_written;
     end
   end
 
@@ -503,7 +538,8 @@ module rac_apb_regs (
   // handshake data held steady
   request_held: assert property (@(posedge pclk) disable iff (apb_rst !== 1'b0)
     core_request |=> ~core_request | ($stable(core_select) & $stable(core_read)
-                                      & $stable(carve_base) & $stable(inject_mask) & $stable(inject_enable)));
+                                      & $stable(carve_base) & $stable(inject_mask) & $stable(inject_enable)
+                                      & $stable(slice_enable) & $stable(carve_base_written)));
   snapshot_held: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)
     core_ack |=> ~core_ack | $stable(snapshot));
   errors_held: assert property (@(posedge clk) disable iff (core_rst !== 1'b0)

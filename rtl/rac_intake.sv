@@ -5,6 +5,8 @@ module rac_intake
   input  logic                   rst,
   input  logic                   scan_en,
   input  logic                   accept_enable,
+  input  logic                   home_enable,
+  input  logic                   fill_owed,
 
   input  logic                   ha_req_valid,
   output logic                   ha_req_ready,
@@ -101,7 +103,7 @@ module rac_intake
       probe_ready <= 1'b0;
     end else begin
       home_ready <= accept_enable & (count[HOME] + 3'(push[HOME]) - 3'(pop[HOME]) != 3'(DEPTH))
-                  & ~others_lost & ~turn_start;
+                  & ~others_lost & ~turn_start & (home_enable | fill_owed);
       probe_ready <= accept_enable & (count[PROBE] + 3'(push[PROBE]) - 3'(pop[PROBE]) != 3'(DEPTH));
     end
   end
@@ -147,7 +149,9 @@ module rac_intake
 
   // A request already queued when the home agent takes a RETRY for its line
   // was sent before the home agent knew of the refusal, so it is refused as
-  // well. The mark moves with the request.
+  // well. The mark moves with the request. A request taken while the slice is
+  // disabled is marked too, so that a READ or WRITEBACK gets RETRY and no DRAM
+  // command; P0 ignores the mark on a FILL.
   for (genvar i = 0; i < DEPTH; i++) begin : g_retry_match
     assign retry_line_match[i] = retry_delivered & (home_slot[i].line[LINE_WIDTH-1:3] == retry_line);
   end
@@ -169,7 +173,7 @@ module rac_intake
     end else begin
       for (int i = 0; i < DEPTH; i++) begin
         if (push[HOME] && tail[HOME] == 3'(i))
-          home_slot_refused[i] <= retry_line_incoming | offered_refused;
+          home_slot_refused[i] <= retry_line_incoming | offered_refused | ~home_enable;
         else if (pop[HOME] && i < DEPTH - 1)
           home_slot_refused[i] <= home_slot_refused[i+1] | retry_line_match[i+1];
         else

@@ -121,7 +121,8 @@ module rac_pending
   output logic                   event_fill,
   output logic                   event_data_loss,
   output logic                   event_dram_error,
-  output logic [5:0]             entries_used
+  output logic [5:0]             entries_used,
+  output logic                   fill_owed
 );
 
   localparam int COUNT_WIDTH = 7;
@@ -445,6 +446,7 @@ module rac_pending
   assign any_match = previous_match | (|line_match);
   assign match_entry = previous_match ? p1_entry : encode(line_match);
   assign fill_match = |(line_match & waiting_fill);
+  assign fill_owed = |waiting_fill;
 
   // free entries, lowest for requests, highest for dirty victims
   assign p1_allocate_vector = decode(p1_allocate, p1_entry);

@@ -62,6 +62,7 @@ module rac_slice
   logic        dram_lost;
   logic        sweep_done;
   logic        config_loaded;
+  logic        config_enable;
 
   // intake to pipeline
   logic                   replay_valid;
@@ -215,6 +216,7 @@ module rac_slice
   logic [2:0]             error_way;
   logic                   error_dirty;
   logic [5:0]             entries_used;
+  logic                   fill_owed;
 
   // scan chains are stitched after placement
   assign scan_out = 8'd0;
@@ -245,6 +247,8 @@ module rac_slice
     .rst                (core_rst),
     .scan_en            (scan_en),
     .accept_enable      (sweep_done & dram_ready & config_loaded),
+    .home_enable        (config_enable),
+    .fill_owed          (fill_owed),
     .ha_req_valid       (ha_req_valid),
     .ha_req_ready       (ha_req_ready),
     .ha_req_data        (ha_req_data),
@@ -372,7 +376,8 @@ module rac_slice
     .event_fill                 (event_fill),
     .event_data_loss            (pending_data_loss),
     .event_dram_error           (event_dram_error),
-    .entries_used               (entries_used)
+    .entries_used               (entries_used),
+    .fill_owed                  (fill_owed)
   );
 
   rac_defer #(
@@ -594,6 +599,7 @@ module rac_slice
     .cfg_inject_enable    (inject_enable),
     .cfg_inject_mask      (inject_mask),
     .cfg_loaded           (config_loaded),
+    .cfg_enable           (config_enable),
     .status_sweep_done    (sweep_done),
     .status_dram_ready    (dram_ready),
     .status_entries_used  (entries_used),

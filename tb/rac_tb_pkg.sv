@@ -26,6 +26,14 @@ package rac_tb_pkg;
   localparam bit [11:0] A_CORRECTED = 12'h03C;
   localparam bit [11:0] A_UNCORRECTABLE = 12'h040;
   localparam bit [31:0] ID_VALUE = 32'h5241_4301;
+  localparam bit [31:0] CTRL_IRQ_ENABLE = 32'h1;
+  localparam bit [31:0] CTRL_ENABLE = 32'h2;
+  localparam bit [31:0] STATUS_ENABLED = 32'h4;
+
+  // the core's copy of CTRL.enable as a request saw it when it was taken
+  localparam int ENABLE_OFF = 0;
+  localparam int ENABLE_ON = 1;
+  localparam int ENABLE_EITHER = 2;
 
   localparam bit [3:0] OP_READ = 4'd0;
   localparam bit [3:0] OP_WRITEBACK = 4'd1;
@@ -180,6 +188,9 @@ package rac_tb_pkg;
     int waits;
     bit done;
     bit dropped;
+    bit started;
+    realtime t_start;
+    realtime t_done;
   endclass
 
   typedef class op_t;
@@ -222,6 +233,7 @@ package rac_tb_pkg;
     longint first_seq;
     bit resent;
     bit behind;
+    int enable_seen;
 
     bit offered;
     realtime t_offered;
@@ -533,6 +545,18 @@ package rac_tb_pkg;
     bit [25:0] carve_apb;
     int inject_bits;
     int inject_apb;
+
+    // configuration registers, the core's copy, and a write on its way to the core
+    bit ctrl_enable_apb;
+    bit carve_written_apb;
+    bit enable_core;
+    bit enable_next;
+    bit base_locked;
+    apb_req_t config_request;
+    realtime config_start;
+    realtime config_done;
+    bit owed_fill [bit [38:0]];
+
     bit retry_free;
     op_t refused [bit [38:0]][$];
     op_t effective [bit [38:0]][$];
@@ -567,6 +591,14 @@ package rac_tb_pkg;
       carve_apb = 0;
       inject_bits = 0;
       inject_apb = 0;
+      ctrl_enable_apb = 0;
+      carve_written_apb = 0;
+      enable_core = 0;
+      enable_next = 0;
+      base_locked = 0;
+      config_request = null;
+      config_start = 0;
+      config_done = 0;
       retry_free = 0;
       errors = 0;
       reports = 0;
@@ -639,6 +671,11 @@ package rac_tb_pkg;
       op.t_taken = t;
       op.c_taken = cycle;
       op.inject = inject_bits;
+      op.enable_seen = enable_state();
+      if (!op.probe && (op.code == OP_READ || op.code == OP_WRITEBACK) && op.enable_seen == ENABLE_OFF)
+        op.retried = 1;
+      if (op.is_fill())
+        owed_fill.delete(line_key(op.line));
       if (op.probe) begin
         if (prb_by_id.exists(int'(op.id)))
           fail($sformatf("bench reused probe id %0d", op.id));
@@ -708,6 +745,73 @@ package rac_tb_pkg;
         void'(effective[key].pop_front());
     endfunction
 
+    // A write of CTRL, CARVE_BASE or INJECT sends all three to the core. The copy's enable needs
+    // CARVE_BASE written since the APB reset, and the base is taken only until the first enable
+    // after a core reset.
+    function void config_begin(apb_req_t r, bit [11:0] addr, bit [31:0] data);
+      case (addr)
+        A_CTRL: ctrl_enable_apb = data[1];
+        A_CARVE_BASE: begin
+          carve_apb = data[25:0];
+          carve_written_apb = 1;
+        end
+        A_INJECT: inject_apb = data[31] ? $countones(data[6:0]) : 0;
+        default: ;
+      endcase
+      enable_next = ctrl_enable_apb & carve_written_apb;
+      config_request = r;
+    endfunction
+
+    function void config_end(apb_req_t r);
+      if (config_request == r)
+        config_request = null;
+      if (!r.dropped) begin
+        config_start = r.t_start;
+        config_done = r.t_done;
+        load_config();
+      end
+    endfunction
+
+    function void load_config();
+      if (!base_locked)
+        carve_core = carve_apb;
+      inject_bits = inject_apb;
+      enable_core = ctrl_enable_apb & carve_written_apb;
+      base_locked = base_locked | enable_core;
+    endfunction
+
+    function void apb_reset();
+      carve_apb = 0;
+      inject_apb = 0;
+      ctrl_enable_apb = 0;
+      carve_written_apb = 0;
+    endfunction
+
+    // Between the start of a write that changes the enable and its completion, a request may see
+    // either value.
+    function int enable_state();
+      if (config_request != null && config_request.done && !config_request.dropped)
+        return enable_next ? ENABLE_ON : ENABLE_OFF;
+      if (config_request != null && config_request.started && enable_next != enable_core)
+        return ENABLE_EITHER;
+      return enable_core ? ENABLE_ON : ENABLE_OFF;
+    endfunction
+
+    // A READ not yet answered can still miss and wait for its FILL, and a FILL still unanswered may
+    // not have reached its entry.
+    function bit fill_may_be_owed();
+      if (owed_fill.num() != 0)
+        return 1;
+      foreach (ha_by_id[i])
+        if ((ha_by_id[i].code == OP_READ && !ha_by_id[i].retried) || ha_by_id[i].is_fill())
+          return 1;
+      return 0;
+    endfunction
+
+    function bit home_port_closed();
+      return enable_state() == ENABLE_OFF && !fill_may_be_owed();
+    endfunction
+
     function void response(bit probe, bit [95:0] d, realtime t);
       op_t op;
       int id;
@@ -761,7 +865,7 @@ package rac_tb_pkg;
         if (earlier != null && op.t_taken >= earlier.t_rsp)
           n_offered_across++;
         if (d[3:0] == S_RETRY) begin
-          op.retried = retry_allowed() || earlier != null;
+          op.retried = op.retried || retry_allowed() || earlier != null || op.enable_seen != ENABLE_ON;
           if (earlier != null)
             n_line_refused++;
           if (earlier != null && op.t_taken > earlier.t_rsp)
@@ -769,6 +873,9 @@ package rac_tb_pkg;
           refused[key].push_back(op);
           if (refused[key].size() > 8)
             void'(refused[key].pop_front());
+        end else if (op.enable_seen == ENABLE_OFF) begin
+          fail($sformatf("%s answered %s, not RETRY: it was taken while the slice was disabled", op.text(),
+                         describe_rsp(0, d)));
         end else if (earlier != null && !op.err1_ok) begin
           fail($sformatf("%s answered %s, not RETRY: the earlier %s was answered RETRY at %0.3f ns, after this one was sent at %0.3f ns",
                          op.text(), describe_rsp(0, d), earlier.text(), earlier.t_rsp, op.t_offered));
@@ -776,6 +883,8 @@ package rac_tb_pkg;
           check_line_order(op);
         end
       end
+      if (!probe && op.is_fill() && d[3:0] == S_ERROR && d[95:94] == 2'd1 && op.e_fill_entry >= 0)
+        fill_entries.delete(op.e_fill_entry);
       if (!probe && d[3:0] == S_MISS) begin
         if (d[93:88] >= ENTRIES)
           fail($sformatf("MISS names entry %0d, beyond %0d entries: %s", d[93:88], ENTRIES, op.text()));
@@ -783,6 +892,7 @@ package rac_tb_pkg;
           fail($sformatf("MISS names entry %0d, which already waits for another fill: %s", d[93:88], op.text()));
         else
           fill_entries[int'(d[93:88])] = 1;
+        owed_fill[line_key(op.line)] = 1;
       end
       recheck(log_of(op.set));
     endfunction
@@ -892,7 +1002,8 @@ package rac_tb_pkg;
         op.e_after_read = st.resv_read[v];
         op.expect_cmd(1, v);
         ev_order.push_back(op);
-        st.put(v, op.tag, op.write_failed() ? INVALID : CLEAN, op.inject);
+        // a FILL whose WRITE a DRAM-side reset lost leaves its reserved frame INVALID as well
+        st.put(v, op.tag, op.write_failed() || op.rsp_error1() ? INVALID : CLEAN, op.inject);
         st.resv[v] = 0;
         st.resv_read[v] = null;
         st.resv_entry[v] = -1;
@@ -1471,8 +1582,9 @@ package rac_tb_pkg;
       refused.delete();
       effective.delete();
       line_answered.delete();
-      carve_core = carve_apb;
-      inject_bits = inject_apb;
+      owed_fill.delete();
+      base_locked = 0;
+      load_config();
       clear_counts();
     endfunction
 
@@ -1949,6 +2061,10 @@ package rac_tb_pkg;
       return addr == A_STATUS || (addr >= A_READ_HITS && addr <= A_UNCORRECTABLE);
     endfunction
 
+    function bit config_register(bit [11:0] addr);
+      return addr == A_CTRL || addr == A_CARVE_BASE || addr == A_INJECT;
+    endfunction
+
   // waits, polled at the clock period
     task apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                               output bit [31:0] rdata, output bit slverr, output int waits);
@@ -1957,9 +2073,16 @@ package rac_tb_pkg;
       r.write = write;
       r.addr = addr;
       r.wdata = wdata;
+      if (write && config_register(addr))
+        sb.config_begin(r, addr, wdata);
       apb_q.push_back(r);
       while (!r.done)
         #(pclk_period);
+      if (write && config_register(addr)) begin
+        sb.config_end(r);
+        if (!r.dropped && !core_in_reset && r.waits > 16)
+          sb.fail($sformatf("APB write of configuration register %h took %0d wait states, more than 16", addr, r.waits));
+      end
       rdata = r.rdata;
       slverr = r.slverr;
       waits = r.waits;
@@ -2001,14 +2124,10 @@ package rac_tb_pkg;
 
     task set_carve(input bit [25:0] base);
       apb_write(A_CARVE_BASE, {6'd0, base});
-      sb.carve_core = base;
-      sb.carve_apb = base;
     endtask
 
     task set_inject(input bit enable, input bit [6:0] mask);
       apb_write(A_INJECT, {enable, 24'd0, mask});
-      sb.inject_bits = enable ? $countones(mask) : 0;
-      sb.inject_apb = sb.inject_bits;
     endtask
 
     task wait_rsp(input op_t op, input int limit = 20000);
