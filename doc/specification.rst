@@ -662,8 +662,9 @@ led to the first four (:doc:`models`).
   that a request sent before its line's RETRY was taken gets, and the existing
   P0 logic answers a marked READ or WRITEBACK RETRY and ignores the mark on
   other ops. The pipeline, the pending table and the response paths keep their
-  logic. Their wiring and placement change where the ECO adds loads, so the
-  ECO database is signed off again under its own configuration.
+  logic. Release 1.1 placed these gates by an ECO on the routed database of
+  release 1.0 and signed that layout off under its own configuration; from
+  release 1.2 the slice is built with them from the RTL.
 - The register file's write enable, read enable and write mask are taken as
   active high (mask 1 writes the bit); its Liberty file states no polarity.
 
@@ -691,10 +692,7 @@ side still sampled them, so each side now keeps its pointers until the other
 side is closed.
 
 Release 1.1 adds ``CTRL.enable`` (see :doc:`interface`), because the home agent
-cannot see whether software has written ``CARVE_BASE``. It is an ECO on the
-routed database of release 1.0. ``rtl/`` stays the RTL of release 1.0, and
-``eco/rtl.patch`` holds the change, which the build applies to a copy. The ECO
-layout has its own sign-off configuration in ``signoff/``, with the same
-limits, a ``[frozen]`` table that holds it to the 1.0 database, and goals of
-its own. R28 to R35 in :doc:`design_review` come from the review of this
-change.
+cannot see whether software has written ``CARVE_BASE``. It was built as an ECO
+on the routed database of release 1.0, and release 1.2 holds it in ``rtl/``
+and builds the slice from there. R28 to R35 in :doc:`design_review` come from
+the review of this change.

@@ -526,12 +526,9 @@ hand, in the four-state simulator, and to pass on the RTL as it stands.
 Release 1.1 cases
 -----------------
 
-Release 1.1 adds ``CTRL.enable`` (see :doc:`interface`, Enable). ``tb/`` stays
-the testbench of release 1.0, and ``eco/bench.patch`` holds the testbench of
-release 1.1. The build applies it to a copy of the project together with
-``eco/rtl.patch``, and the patched testbench runs on the patched RTL only. The
-run list of ``design.json`` is unchanged, so the new cases are folded into the
-twelve runs.
+Release 1.1 adds ``CTRL.enable`` (see :doc:`interface`, Enable), and ``tb/``
+holds the testbench with its cases. The run list of ``design.json`` is
+unchanged, so the new cases are folded into the twelve runs.
 
 The patched testbench enables the slice in the power-up order of
 :doc:`integration`. It releases the three resets, waits for
@@ -671,8 +668,8 @@ the model expected PRB_CLEAN and kept the FILL's entry as waiting. The model
 now takes a FILL answered ERROR with cause 1 as a failed WRITE.
 
 Each check of the new cases was seen to fail on a copy of the patched RTL
-with one of the faults below, kept as patches in ``tests/cases/eco/`` that
-apply after ``eco/rtl.patch``.
+with one of the faults below, kept as patches in ``tests/cases/enable/`` that
+apply to ``rtl/``.
 
 .. list-table::
    :header-rows: 1

@@ -14,24 +14,28 @@ The block is one flat level on ASAP7 at 800 MHz, with 12 SRAM macros and about
 
 ## Status
 
-This is release 1.1 of the slice: release 1.0 with `CTRL.enable`, which keeps
-the home-agent port closed until software has written `CARVE_BASE` and set the
-enable, added as a functional ECO on the routed database of release 1.0.
-`rtl/` and the flow still build release 1.0 byte for byte, and `eco/` holds the
-RTL and bench patches that `make eco-layout` applies to a copy and carries into
-that database ([runs/eco_functional.rst](runs/eco_functional.rst)). The change
-was reviewed before its RTL (R28 to R35 in
+`rtl/` and `tb/` hold release 1.1 of the slice: release 1.0 with `CTRL.enable`,
+which keeps the home-agent port closed until software has written
+`CARVE_BASE` and set the enable. Release 1.1 was built as a functional ECO on
+the routed database of release 1.0; the change now lies in the RTL, and the
+flow builds the slice from it. That build is release 1.2, which is being
+re-implemented to recover power and area and is not signed off yet. The change was reviewed before its RTL (R28 to R35 in
 [doc/design_review.rst](doc/design_review.rst)), model-checked
-([doc/models.rst](doc/models.rst)) and tested by the patched bench
+([doc/models.rst](doc/models.rst)) and tested by the bench
 ([doc/verification.rst](doc/verification.rst)).
 
-**Release 1.1 is signed off.** Run `release-1.1b` (`make signoff SIGNOFF_FLAGS=--release SIGNOFF_CONFIGS=signoff/rac_slice_eco.toml`, then `make handoff`, on a clean checkout of commit `9f101b9`) gave SIGNOFF PASS for the ECO's configuration under the release bars (30 checks, its figures equal to the record's); excerpts are in [runs/excerpts/signoff_release-1.1b.txt](runs/excerpts/signoff_release-1.1b.txt). After it every own check passed on both layouts, `make eco-eq` proved the ECO's final netlist equal to the patched RTL, and the views of the ECO's layout passed their check, with each timing model's insertion within 1 ps of the sinks and of sign-off's mean arrival. `make signoff` exited 0 after 54 minutes, and `make handoff` passed after it. Its figures were recorded the run before, `sign-1.1b-record` (`signoff run signoff/rac_slice_eco.toml --record` on a clean checkout of `cbd79ea`: SIGNOFF PASS, 29 checks), and the table's release 1.1 column gives them; excerpts are in [runs/excerpts/signoff_sign-1.1b-record.txt](runs/excerpts/signoff_sign-1.1b-record.txt). The record run's checkout built the ECO from release 1.0's database (its start matched the sums in [runs/release.rst](runs/release.rst)) and gave the same DEF and netlist byte for byte as a build in another checkout (`eco_6`); the release run took that build folder's copy.
-
-The first release run of 1.1 (`release-1.1`, commit `5cbeb5c`) had left sign-off's equivalence check undecided on the three bits of the pending table's free-entry sum (`u_pending.freed_late`), whose logic the ECO then kept from release 1.0: the patched synthesis adds the 64 entries' flags in another order, and the check's SAT search does not decide a parity of 64 inputs built in two orders. The ECO now rebuilds those three registers from the patched netlist up to cut points, nets that the release already computes (`eco/rebuild.txt`, `eco/cut_points.py`), which copies the patched adder tree (162 cells) and not its whole 1,000-cell cone, and the check passes. The project's own proof of the final netlist against the patched RTL (`make eco-eq`), which had never decided on the first layout, proved this one in 17 s.
-
-Release 1.0 stays signed off (run `release-1.0`, SIGNOFF PASS under the release bars on commit `333a24f`), and `make final` rebuilds its database byte for byte (run `release-1.1`). The views for chip integration are those of the ECO's layout
-([doc/integration.rst](doc/integration.rst)). The runs and their records are in
-[runs/](runs/index.rst).
+Releases 1.0 and 1.1 stay signed off at their own commits, and
+[runs/release.rst](runs/release.rst) gives their runs, sums and how to rebuild
+them. **Release 1.1** is commit `9e363f7` (signed off by run `release-1.1b` on
+`9f101b9`, SIGNOFF PASS under the release bars, 30 checks; excerpts in
+[runs/excerpts/signoff_release-1.1b.txt](runs/excerpts/signoff_release-1.1b.txt)),
+and its figures were recorded by run `sign-1.1b-record`
+([runs/excerpts/signoff_sign-1.1b-record.txt](runs/excerpts/signoff_sign-1.1b-record.txt),
+[runs/eco_functional.rst](runs/eco_functional.rst)). **Release 1.0** is commit
+`333a24f` (run `release-1.0`, SIGNOFF PASS under the release bars). The views
+for chip integration are still those of release 1.1's layout
+([doc/integration.rst](doc/integration.rst)), built at its commit. The runs and
+their records are in [runs/](runs/index.rst).
 
 | Target | Limit | Release 1.0 (`release-1.0`) | Release 1.1 (`sign-1.1b-record`) |
 |---|---|---|---|
@@ -91,15 +95,13 @@ rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of every landing: the bench with mutants under sign-off, the bench of release 1.1 on the patched RTL, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check, and every own check on its bad inputs |
+| `make ci` | the test command of every landing: the bench with mutants under sign-off, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check, and every own check on its bad inputs |
 | `make place` | synthesis and the flow through placement |
-| `make final` | the flow to the routed database, the ECO stage, DEF and GDS (`NUM_CORES=N` sets the threads) |
-| `make signoff` | release 1.0 and its ECO (release 1.1) from a clean checkout to GDS, the whole sign-off of both, the own checks on both layouts, the ECO's proof against the patched RTL, and the hand-off views of the ECO's layout with their check |
-| `make handoff` | the views of the ECO's layout for chip integration (GDS, DEF, LEF, Liberty in both modes, netlists, SPEF, SDC and the technology report) in `build/handoff/`; see [doc/integration.rst](doc/integration.rst) |
+| `make final` | the flow to the routed database, the post-route repair stage, DEF and GDS (`NUM_CORES=N` sets the threads) |
+| `make signoff` | the slice from a clean checkout to GDS, the whole sign-off, the own checks on the layout, and the hand-off views with their check |
+| `make handoff` | the views of the routed layout for chip integration (GDS, DEF, LEF, Liberty in both modes, netlists, SPEF, SDC and the technology report) in `build/handoff/`; see [doc/integration.rst](doc/integration.rst) |
 | `make model` | the Murphi models of the protocol and the pipeline (needs rumur) |
 | `make bench-four-state` | every bench run in the four-state simulator |
 | `make bench-force` | the bench runs that force a register file read or a counter inside the design |
-| `make eco-layout` | release 1.1 as a functional ECO: the patched copy of the sources in `build/eco/src`, its synthesis, the changed registers, the cut points of the registers that `eco/rebuild.txt` names, and the patch on the routed database of release 1.0; see [runs/eco_functional.rst](runs/eco_functional.rst) |
-| `make eco-checks`, `make eco-eq` | the own checks on the ECO's layout, and the proof of its final netlist against the patched RTL (passes only on a proof; not decided on release 1.1) |
 
 `build/` holds every output; it may be a link to a cache folder.
