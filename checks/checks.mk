@@ -19,11 +19,12 @@ INSERTION_PARASITICS ?= extract
 TECH_REPORT ?= build/tech/report.txt
 
 .PHONY: checks checks-cases scan-flush scan-flush-cases xcheck xcheck-cases insertion-delay insertion-delay-cases \
-	clock-layers clock-layers-cases vt-mix vt-mix-cases utilization utilization-cases
+	clock-layers clock-layers-cases vt-mix vt-mix-cases utilization utilization-cases census census-cases
 
 checks: scan-flush xcheck insertion-delay clock-layers vt-mix utilization
 
-checks-cases: scan-flush-cases xcheck-cases insertion-delay-cases clock-layers-cases vt-mix-cases utilization-cases
+checks-cases: scan-flush-cases xcheck-cases insertion-delay-cases clock-layers-cases vt-mix-cases utilization-cases \
+	census-cases
 
 # cell models for simulation
 # the clock gate has no function in Liberty, so its model comes from models/
@@ -129,3 +130,26 @@ utilization-cases:
 	@python3 checks/refuse.py --check utilization --case small_netlist --reason 'starting utilization .* is not 52' \
 		--log $(UTILIZATION_DIR)/cases/small_netlist.log -- checks/utilization.sh $(UTILIZATION_DEF) \
 		tests/cases/utilization/small_netlist.v $(UTILIZATION_DIR)/cases/floorplan.log $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)
+
+# cells, area, hold buffers and SS leakage by class and cause
+CENSUS_DIR := $(CHECKS_DIR)/census
+CENSUS_NETLIST ?= $(CHECK_NETLIST)
+include checks/census_limits.mk
+
+census: $(TECH_DONE)
+	@mkdir -p $(CENSUS_DIR)
+	@python3 checks/cell_census.py --netlist $(CENSUS_NETLIST) --liberty $(TECH_SS_LIBS) \
+		--max-cells $(CENSUS_MAX_CELLS) --max-hold $(CENSUS_MAX_HOLD) --max-leakage-mw $(CENSUS_MAX_LEAKAGE_MW) \
+		--report $(CENSUS_DIR)/report.txt --table $(CENSUS_DIR)/cells.tsv
+
+census-cases: $(TECH_DONE)
+	@mkdir -p $(CENSUS_DIR)/cases
+	@python3 checks/refuse.py --check census --case unknown_cell --reason 'no Liberty entry, the first NAND2x9_ASAP7_75t_R' \
+		--log $(CENSUS_DIR)/cases/unknown_cell.log -- python3 checks/cell_census.py \
+		--netlist tests/cases/census/unknown_cell.v --liberty $(TECH_SS_LIBS)
+	@python3 checks/refuse.py --check census --case over_hold --reason 'hold buffers 3 over 2' \
+		--log $(CENSUS_DIR)/cases/over_hold.log -- python3 checks/cell_census.py \
+		--netlist tests/cases/census/small.v --liberty $(TECH_SS_LIBS) --max-cells 20 --max-hold 2
+	@python3 checks/refuse.py --check census --case missing_liberty --reason 'Liberty file .* is missing' \
+		--log $(CENSUS_DIR)/cases/missing_liberty.log -- python3 checks/cell_census.py \
+		--netlist tests/cases/census/small.v --liberty $(CENSUS_DIR)/cases/none.lib
