@@ -19,12 +19,13 @@ INSERTION_PARASITICS ?= extract
 TECH_REPORT ?= build/tech/report.txt
 
 .PHONY: checks checks-cases scan-flush scan-flush-cases xcheck xcheck-cases insertion-delay insertion-delay-cases \
-	clock-layers clock-layers-cases vt-mix vt-mix-cases utilization utilization-cases census census-cases
+	clock-layers clock-layers-cases vt-mix vt-mix-cases utilization utilization-cases census census-cases \
+	power-split power-split-cases
 
 checks: scan-flush xcheck insertion-delay clock-layers vt-mix utilization
 
 checks-cases: scan-flush-cases xcheck-cases insertion-delay-cases clock-layers-cases vt-mix-cases utilization-cases \
-	census-cases
+	census-cases power-split-cases
 
 # cell models for simulation
 # the clock gate has no function in Liberty, so its model comes from models/
@@ -153,3 +154,33 @@ census-cases: $(TECH_DONE)
 	@python3 checks/refuse.py --check census --case missing_liberty --reason 'Liberty file .* is missing' \
 		--log $(CENSUS_DIR)/cases/missing_liberty.log -- python3 checks/cell_census.py \
 		--netlist tests/cases/census/small.v --liberty $(CENSUS_DIR)/cases/none.lib
+
+# power by group at the workload and corner of a sign-off run
+# the run folder must hold layout/final.odb and final.v, parasitics/TT.spef,
+# activity/activity.tcl, power/ports.sdc, power/macro*.lib and report.json
+POWER_RUN ?= build/signoff/rac_slice
+POWER_DIR := $(CHECKS_DIR)/power_split
+POWER_ENV = POWER_LIBS="$(TECH_TT_LIBS) $(sort $(wildcard $(POWER_RUN)/power/macro*.lib))" \
+	POWER_ODB=$(POWER_RUN)/layout/final.odb POWER_SPEF=$(POWER_RUN)/parasitics/TT.spef \
+	POWER_PORTS=$(POWER_RUN)/power/ports.sdc POWER_ACTIVITY=$(POWER_RUN)/activity/activity.tcl \
+	POWER_TABLE=$(POWER_DIR)/instances.tsv
+
+power-split: $(TECH_DONE)
+	@mkdir -p $(POWER_DIR)
+	@rm -f $(POWER_DIR)/instances.tsv
+	@$(POWER_ENV) timeout 3600 openroad -no_splash -no_init -threads 1 -exit checks/power_split.tcl > $(POWER_DIR)/openroad.log 2>&1 \
+		|| { echo "CHECK power-split: FAIL power run stopped, see $(POWER_DIR)/openroad.log"; exit 1; }
+	@python3 checks/power_split.py --netlist $(POWER_RUN)/layout/final.v --table $(POWER_DIR)/instances.tsv \
+		--log $(POWER_DIR)/openroad.log --limits signoff/rac_slice.limits.toml --report-json $(POWER_RUN)/report.json \
+		--out $(POWER_DIR)/report.txt
+
+power-split-cases:
+	@mkdir -p $(POWER_DIR)/cases
+	@python3 checks/refuse.py --check power-split --case unfinished --reason 'did not finish' \
+		--log $(POWER_DIR)/cases/unfinished.log -- python3 checks/power_split.py --netlist tests/cases/census/small.v \
+		--table tests/cases/power_split/instances.tsv --log tests/cases/power_split/unfinished.log \
+		--limits signoff/rac_slice.limits.toml
+	@python3 checks/refuse.py --check power-split --case macro_unpowered --reason 'no power figure, the first u_ram' \
+		--log $(POWER_DIR)/cases/macro_unpowered.log -- python3 checks/power_split.py --netlist tests/cases/census/small.v \
+		--table tests/cases/power_split/instances.tsv --log tests/cases/power_split/finished.log \
+		--limits signoff/rac_slice.limits.toml
