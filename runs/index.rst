@@ -361,3 +361,14 @@ this page.
      - 0
      - 12,094
      - :doc:`release`
+   * - power-area
+     - copy of the build of ``release-1.1b``, read, nothing run again
+     - census of the routed netlists of releases 1.0 and 1.1 and power split
+       of release 1.1 on the sign-off workload (77.041 mW, as sign-off)
+     -
+     -
+     -
+     -
+     -
+     - 12,094
+     - :doc:`power_area`
