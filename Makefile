@@ -59,7 +59,17 @@ doc/layout.png: layout-picture
 	convert build/flow/results/layout.png -resize 480x -colors 64 PNG8:$@
 
 # every own check must refuse its bad inputs
-check-cases: tech-cases floorplan-cases checks-cases check-views-cases bench-four-state-cases bench-assertion-cases mutant-proofs-cases
+check-cases: tech-cases floorplan-cases checks-cases check-views-cases bench-four-state-cases bench-assertion-cases mutant-proofs-cases \
+	gds-digest-cases
+
+# the GDS digest that compares rebuilds must refuse a cut stream
+.PHONY: gds-digest-cases
+gds-digest-cases:
+	@if python3 checks/gds_digest.py tests/cases/gds_digest/no_endlib.gds > /dev/null 2>&1; then \
+		echo "gds-digest case no_endlib: accepted, but must be refused"; exit 1; \
+	else \
+		echo "gds-digest case no_endlib: refused as expected"; \
+	fi
 
 # the scan and utilization cases start from the placed design
 scan-flush-cases utilization-cases: place

@@ -207,3 +207,38 @@ The figures of release 1.1 are those of the record run, in
      - ``a46cbc6a0d3ecb96920d2a240a9e20cde575186420698e24a36231bc27e9ddbd``
    * - ``build/eco/results/final.gds``
      - ``36b91eb90048d2a9b1905622efd1af0f125ba151767705dfeea4e578047d066d``
+
+Rebuilding releases 1.0 and 1.1
+-------------------------------
+
+Release 1.2 folds the enable into ``rtl/`` and builds the slice from there,
+so releases 1.0 and 1.1 are rebuilt from their own commits. Release 1.0 is
+commit ``333a24f``. Release 1.1 is built by the last commit before the fold,
+``9e363f7``, whose flow inputs are those of ``9f101b9`` (run
+``release-1.1b``); its ECO scripts and patches are gone from later commits.
+
+Build ``rebuild-1.1`` was ``make final eco-layout NUM_CORES=4 ECO_THREADS=4``
+on a clean checkout of ``9e363f7`` with an empty build folder (23.5 minutes).
+It built release 1.0 from synthesis and the ECO of release 1.1 on that
+database. Every netlist and DEF equals the sums above byte for byte. The GDS
+files do not, because the stream writer puts the time of writing into each
+library and structure record. ``checks/gds_digest.py`` hashes the streams
+without those dates, and gives the same digest for the rebuilt files and for
+the files of runs ``release-1.1`` (release 1.0) and ``release-1.1b`` (release
+1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Build
+     - GDS digest without dates
+   * - 1.0
+     - ``git checkout 333a24f && make final``
+     - ``c280183eaeb5f74ecad4ecc94bc4ca22380bb800f934debc824e460514a367a2``
+   * - 1.1
+     - ``git checkout 9e363f7 && make final eco-layout``
+     - ``8500a8cea03e14eac22821e067143fb837d8f52280000230bfa8ba51c4373c77``
+
+Sign-off was not run again on the rebuilt files; ``make signoff`` at either
+commit does so.
