@@ -56,10 +56,12 @@
     }
   ],
   "bench": {
-    "top": "rac_slice_tb",
+    "top": "rac_slice_bench",
     "files": [
       "tb/rac_tb_pkg.sv",
-      "tb/rac_slice_tb.sv"
+      "tb/rac_slice_tb.sv",
+      "tb/rac_closed_port_check.sv",
+      "tb/rac_slice_bench.sv"
     ],
     "inc": [],
     "data": [],

@@ -23,3 +23,5 @@ models/fakeram7_2048x39.v
 models/fakeregfile_128x64.v
 tb/rac_tb_pkg.sv
 tb/rac_slice_tb.sv
+tb/rac_closed_port_check.sv
+tb/rac_slice_bench.sv
