@@ -60,7 +60,7 @@ doc/layout.png: layout-picture
 
 # every own check must refuse its bad inputs
 check-cases: tech-cases floorplan-cases checks-cases check-views-cases bench-four-state-cases bench-assertion-cases mutant-proofs-cases \
-	gds-digest-cases
+	gds-digest-cases bench-closed-port-cases
 
 # the GDS digest that compares rebuilds must refuse a cut stream
 .PHONY: gds-digest-cases

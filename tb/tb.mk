@@ -70,3 +70,40 @@ mutant-proofs-cases:
 	else \
 		echo "mutant proof case pending_phase_allocate: not told apart ($(FORMAL_DIR)/pending_phase_allocate/sby.log)"; exit 1; \
 	fi
+
+# the closed-port check must catch a port that closes a few cycles late, which the bench's own
+# four-cycle monitor misses, and must fail where it checks no cycle
+CLOSED_PORT_DIR := build/bench_cases/closed_port
+CLOSED_PORT_THREADS ?= 2
+
+# The cases are built without C++ optimization, which halves the build and costs their short runs little.
+CLOSED_PORT_BUILD = verilator --binary --timing -j $(CLOSED_PORT_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+	-Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -MAKEFLAGS 'OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0' \
+	--top-module $(2) --Mdir $(1)/obj -o bench $(3) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+
+.PHONY: bench-closed-port-cases
+
+bench-closed-port-cases:
+	@rm -rf $(CLOSED_PORT_DIR)
+	@mkdir -p $(CLOSED_PORT_DIR)/port_closes_late $(CLOSED_PORT_DIR)/check_stuck
+	@cp -r rtl tb models $(CLOSED_PORT_DIR)/port_closes_late/
+	@patch -d $(CLOSED_PORT_DIR)/port_closes_late -p1 < tests/cases/enable/port_closes_late.patch \
+		> $(CLOSED_PORT_DIR)/port_closes_late/patch.log
+	@cd $(CLOSED_PORT_DIR)/port_closes_late && $(call CLOSED_PORT_BUILD,.,rac_slice_bench,$$(cat tb/files.f))
+	@dir=$(CLOSED_PORT_DIR)/port_closes_late; \
+	( cd $$dir && timeout 300 obj/bench +test=collisions +period_ns=1.25 ) > $$dir/run.log 2>&1; \
+	if grep -q 'BENCH FAIL' $$dir/run.log && grep -q 'closed-port check: ha_req_ready high' $$dir/run.log && \
+		! grep -q 'ha_req_ready high while the slice is disabled' $$dir/run.log; then \
+		echo "bench case port_closes_late: refused by the closed-port check alone, as expected"; \
+	else \
+		echo "bench case port_closes_late: not refused as expected ($$dir/run.log)"; exit 1; \
+	fi
+	@$(call CLOSED_PORT_BUILD,$(CLOSED_PORT_DIR)/check_stuck,closed_port_check_stuck,\
+		$(shell cat tb/files.f) tests/cases/bench/closed_port_check_stuck.sv)
+	@dir=$(CLOSED_PORT_DIR)/check_stuck; \
+	timeout 300 $$dir/obj/bench +test=defer_replay +period_ns=1.25 > $$dir/run.log 2>&1; \
+	if grep -q 'BENCH FAIL 1 errors' $$dir/run.log && grep -q 'closed_port_check_stuck.closed_port_check checked no cycle' $$dir/run.log; then \
+		echo "bench case closed_port_check_stuck: refused as expected"; \
+	else \
+		echo "bench case closed_port_check_stuck: not refused ($$dir/run.log)"; exit 1; \
+	fi
