@@ -556,7 +556,8 @@ waits for its FILL, no FILL is unanswered and no READ that could still miss is
 unanswered. The check starts four ``clk`` cycles into each such stretch,
 because the ready register follows the copy a cycle late and the model learns
 of an answer at the edge at which it is taken. A run prints the number of
-cycles checked.
+cycles checked. The closed-port check below covers the first cycles of each
+stretch.
 
 .. list-table::
    :header-rows: 1
@@ -767,9 +768,115 @@ taken normally) and 16. Every READ that waited on the closed port was taken
 not run on the patched copy.
 
 The case of R33 (``presetn`` during a configuration write or the reload after
-a core reset) stays untested, as the review recorded. The closed-port check
-begins four cycles into each stretch, so a port that stays open up to three
-cycles too long is not caught.
+a core reset) stays untested, as the review recorded.
+
+Closed-port check
+~~~~~~~~~~~~~~~~~
+
+``tb/rac_closed_port_check.sv`` checks that ``ha_req_ready`` is low from the
+first cycle at which :doc:`interface` (Enable) requires it, as far as the
+bench can tell that cycle from the ports. The sign-off bench top is
+``rac_slice_bench`` (``tb/rac_slice_bench.sv``), which holds ``rac_slice_tb``
+as ``tb`` and the check beside it, and ``rac_slice_force_tb`` holds the check
+in the same way. The check reads the scoreboard by hierarchical names and
+counts its misses in the scoreboard's errors, so a miss ends the run with
+BENCH FAIL. A ``bind`` into ``rac_slice_tb`` was tried first and was refused
+by the sign-off's design check (``bench/inside``), which counts every bind as
+reaching into the design. The four-state runs keep ``rac_slice_tb`` as their
+top and do not include the check.
+
+The first checked cycle follows from three rules of the interface. A READ or
+WRITEBACK taken at an edge sees the copy that stood before that edge, and
+after the write's completion every request sees the new value. The ready
+register follows the copy one cycle late. An entry stops waiting for its FILL
+at the FILL's lookup at the latest, and every answer leaves after its lookup.
+For a ``clk`` edge e, the check therefore requires ``ha_req_ready`` low after
+e when both of these hold:
+
+- ``enable_state()`` reads 0 at e, so the copy before e was 0. It is sampled
+  at the rising edge, where no ``pclk`` edge falls.
+- ``fill_may_be_owed()`` is false once the answers taken at e are counted, so
+  no entry waited for a FILL after e - 1. It is sampled at the falling edge
+  after e, together with ``ha_req_ready``.
+
+The home agent samples that value at e + 1. This is the second ``clk`` edge
+after the completion of the write that clears the enable, and the first edge
+after the handshake of the last answer that could owe a FILL. The bench's own
+monitor starts three or four edges later. Because the bench learns of the copy
+only at the write's completion, a port that closes late by less than the time
+from the copy to the completion cannot be seen. The first case below holds
+the port open 31 cycles after the copy falls and is seen high in two checked
+cycles, so in ``link_hold_while_disabled`` of ``test=collisions`` the
+unchanged ready register falls 29 cycles before the first checked cycle.
+
+A line is printed when a checked stretch ends, with its length, the cycles in
+which ``ha_req_ready`` was high and the count of the run so far. The count is
+not printed at the end of the run, because the sign-off's bench check needs
+BENCH PASS as the last line, so the cycles of a stretch still open at the end
+are checked but not printed. The check fails the run if it has counted no
+cycle once the scoreboard or the bench's own monitor has seen the port closed.
+
+Run ``bench-closed-port`` (``signoff run signoff/rac_slice.toml --only
+lock,design,bench -j 2``, on the working tree of this change with the RTL
+unchanged) passed all twelve runs (17 of 17 items). The check found
+``ha_req_ready`` low in every cycle it checked. The counts below are those of
+the last line that each run printed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Closed stretches printed
+     - Cycles checked
+     - Of them in the first four cycles of a stretch
+     - Cycles checked by the bench's own monitor
+   * - ``test=collisions``
+     - 3
+     - 2835
+     - 12
+     - 2823
+   * - ``test=reset_core``
+     - 4
+     - 8347
+     - 16
+     - 8331
+   * - ``test=reset_apb``
+     - 5
+     - 5183
+     - 20
+     - 5163
+   * - ``test=reset_dram``
+     - 2
+     - 2510
+     - 8
+     - 2502
+   * - the other eight runs
+     - 1
+     - 2296
+     - 4
+     - 2292
+
+``make bench-closed-port-cases`` (in ``make check-cases``) builds two bad
+inputs and passes only if each fails as below. The faulty RTL is a copy of
+``rtl/`` and ``tb/`` under ``build/`` with the patch applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Run
+     - Failure
+   * - ``tests/cases/enable/port_closes_late.patch``, which holds
+       ``ha_req_ready`` open for 31 cycles after the copy falls
+     - ``test=collisions``
+     - In ``link_hold_while_disabled``, ``ha_req_ready`` is high in the first
+       two checked cycles. The case requires this check's message and the
+       absence of the bench's own monitor's message, which stays silent.
+   * - ``tests/cases/bench/closed_port_check_stuck.sv``, a bench top that ties
+       the check's scope input low
+     - ``test=defer_replay``
+     - ``closed_port_check_stuck.closed_port_check checked no cycle`` at
+       51.251 ns, with BENCH FAIL 1 errors
 Mutants
 -------
 
