@@ -141,7 +141,7 @@ carry the derates of the constraints at each corner: 0.95 on early delays, 1.05
 on late delays, and at SS the aged 1.1025 on late cell delays. They come from
 the views of run ``views`` (:doc:`../runs/views`), built from the routed
 database of release 1.0, and the shift models give the same figures as the
-functional ones at SS and FF.
+functional ones at each corner.
 
 The port budgets count from the mean clock arrival at the registers, which
 sign-off reports for each clock and corner (``clock_arrival_clk_func_SS_ns``
@@ -432,7 +432,7 @@ sign-off run.
    * - ``lib/rac_slice_{SS,TT,FF}.lib``
      - timing models of mode ``func``, one session a corner
      - 1.3 MB each
-   * - ``lib/rac_slice_shift_{SS,FF}.lib``
+   * - ``lib/rac_slice_shift_{SS,TT,FF}.lib``
      - timing models of mode ``shift``, one session a corner
      - 1.3 MB each
    * - ``spef/rac_slice_{SS,TT,FF}.spef``
@@ -466,7 +466,8 @@ the same session and written over the writer's values. The chip level adds
 its own drivers. The shift models are written in the same way from the
 ``shift`` constraints, with ``scan_en`` and ``test_mode`` high and the resets
 held inactive, and give the scan ports' checks and clock-to-output times at
-the tester's 100 MHz. No shift model is written at TT.
+the tester's 100 MHz. As for ``func``, there is one shift model for each
+corner.
 
 The SRAM and register-file views are typical only, and every corner times
 them with a 10% derate, so paths through the macros inside the block, the

@@ -10,7 +10,7 @@ HANDOFF_NETLIST ?= build/flow/results/final.v
 
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_SHIFT_CORNERS := SS FF
+HANDOFF_SHIFT_CORNERS := SS TT FF
 handoff_role = $(if $(filter SS,$(1)),slow,$(if $(filter FF,$(1)),fast,typical))
 handoff_libs = $(abspath $(TECH_$(1)_LIBS) $(TECH_MACRO_LIBS))
 HANDOFF_LEFS = $(TECH_LEF) $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)
