@@ -45,3 +45,17 @@ $(HANDOFF_DIR)/sdc/$(HANDOFF_TOP)_%.sdc: $(HANDOFF_ODB) $(HANDOFF_SPEF_VIEWS) $(
 	$(LAYPNR) -threads $(HANDOFF_THREADS) -exit handoff/mode_sdc.tcl > $(call HANDOFF_LOG,sdc_$*) 2>&1 \
 		|| $(call handoff_fail,sdc_$*)
 	mv $@.part $@
+
+# port timing of a mode and corner, with the committed constraints as sign-off reads them,
+# or with the copies that lack the exceptions the model writer leaves out
+$(HANDOFF_WORK)/port_timing_%.txt: $(HANDOFF_ODB) $(HANDOFF_SPEF_VIEWS) $(HANDOFF_EXCEPTIONS) $(wildcard constraints/*.sdc) \
+		handoff/port_timing.tcl $(TECH_DONE)
+	@mkdir -p $(@D)
+	HANDOFF_LIBS="$(call handoff_libs,$(call handoff_word,3,$*))" HANDOFF_ODB=$(HANDOFF_ODB) \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/spef/$(HANDOFF_TOP)_$(call handoff_word,3,$*).spef \
+	HANDOFF_MODE=$(call handoff_word,2,$*) HANDOFF_CORNER=$(call handoff_word,3,$*) \
+	HANDOFF_ROLE=$(call handoff_role,$(call handoff_word,3,$*)) \
+	HANDOFF_SDC=$(if $(filter full,$(call handoff_word,1,$*)),constraints,$(HANDOFF_OPEN_SDC))/$(call handoff_word,2,$*).sdc \
+	HANDOFF_EXCEPTIONS=$(HANDOFF_EXCEPTIONS) HANDOFF_TIMING=$@ \
+	$(LAYPNR) -threads $(HANDOFF_THREADS) -exit handoff/port_timing.tcl > $(call HANDOFF_LOG,port_timing_$*) 2>&1 \
+		|| $(call handoff_fail,port_timing_$*)
