@@ -475,10 +475,97 @@ block's own slack and its minimum periods in the models are estimates. The
 GDS holds the macros as empty cells, so their layouts must be added at the
 chip level.
 
+Exceptions left out of the models
+---------------------------------
+
+The model writer leaves out every path exception with ``-through`` or
+``-to``. The constraints hold nine, all on the crossings between ``clk`` and
+the two clocks that are asynchronous to it, and each of them covers only
+register-to-register paths inside the block. No data port and no path within
+one clock lies on those paths, so every port arc and minimum period of the
+models is the same with or without the nine. The models are therefore neither
+tighter nor looser than the block on any arc, and the SS ``func`` model
+written from constraints without them was identical to the delivered one.
+The paths themselves have no place in a Liberty model. They are timed by the
+block's sign-off, and a flat timing at the chip level gets them from the mode
+constraints in ``sdc/``, which carry all nine.
+
+The table gives each exception with the worst slack of its paths in mode
+``func``, with setup at SS and hold at FF, once with the committed constraints
+and once with the exception left out, as a tool that dropped it would time
+those paths. The figures come from run ``views2`` (:doc:`../runs/views`), in
+sessions that read the constraints as sign-off reads them, with the hand-off
+parasitics. A hold row counts the endpoints that the false path takes out
+of the check, and every count is the same in mode ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Check
+     - Endpoints
+     - With it (ps)
+     - Without it (ps)
+   * - ``set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks dfi_clk]``
+     - setup
+     - 59
+     - +136.3
+     - +662.3
+   * - ``set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks dfi_clk] -to [get_clocks clk]``
+     - setup
+     - 67
+     - +406.8
+     - +489.5
+   * - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks dfi_clk]``
+     - hold
+     - 59
+     - not checked
+     - +118.0
+   * - ``set_false_path -hold -from [get_clocks dfi_clk] -to [get_clocks clk]``
+     - hold
+     - 67
+     - not checked
+     - -101.3
+   * - ``set_max_delay -ignore_clock_latency 250 -from $pointer_flops -to $pointer_first_stage``
+     - setup
+     - 4
+     - +136.3
+     - +907.0
+   * - ``set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks pclk]``
+     - setup
+     - 56
+     - +1,018.8
+     - +660.0
+   * - ``set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks pclk] -to [get_clocks clk]``
+     - setup
+     - 71
+     - +677.8
+     - +726.6
+   * - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]``
+     - hold
+     - 56
+     - not checked
+     - +83.5
+   * - ``set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]``
+     - hold
+     - 71
+     - not checked
+     - -71.0
+
+The command write pointer's own bound of 250 ps binds the worst
+``clk`` to ``dfi_clk`` path, so the first and fifth rows share it. In mode
+``shift`` every clock runs at 100 MHz, and the setup rows read +136.3 to
++1,018.9 ps with the exceptions and +9,239 ps or more without them.
+
+``make check-views`` times every data port and the paths within each clock,
+in each mode and corner, once with the committed constraints and once with
+copies that lack the exceptions with ``-through`` or ``-to``. It fails when a
+setup or hold slack of a port or clock differs by more than 0.01 ps between
+the two, or when such an exception in ``constraints/`` is missing from the
+table above, or the table names one that the constraints do not hold.
+
 Open points
 -----------
 
-- The timing model writer leaves out path exceptions with ``-through`` or
-  ``-to``, so the models can be tighter than the block.
 - The models have not been read by a chip-level flow, so which of the longest
   and shortest clock tree paths a chip tool balances on was not tried.

@@ -76,6 +76,21 @@ HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/constraints/func.sdc
 $(HANDOFF_VIEW_SDC): $(wildcard constraints/*.sdc) handoff/view_sdc.py
 	python3 handoff/view_sdc.py --out $(@D) $(wildcard constraints/*.sdc)
 
+# copies of the constraints without the exceptions that the model writer leaves out,
+# and the list of those exceptions
+HANDOFF_OPEN_SDC := $(HANDOFF_WORK)/open_constraints
+HANDOFF_EXCEPTIONS := $(HANDOFF_OPEN_SDC)/exceptions.txt
+
+$(HANDOFF_EXCEPTIONS): $(wildcard constraints/*.sdc) handoff/dropped_exceptions.py
+	python3 handoff/dropped_exceptions.py --out $(@D) $(wildcard constraints/*.sdc)
+
+# port timing of each mode and corner, with every exception and without those
+handoff_port_timing = $(HANDOFF_WORK)/port_timing_$(1)_$(2)_$(3).txt
+HANDOFF_PORT_TIMING := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(call handoff_port_timing,full,$(mode),$(corner)) $(call handoff_port_timing,open,$(mode),$(corner))))
+HANDOFF_EXCEPTION_ARGS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--timing $(mode) $(corner) \
+	$(call handoff_port_timing,full,$(mode),$(corner)) $(call handoff_port_timing,open,$(mode),$(corner))))
+
 # clock trunk wiring by layer and every generated limit against the kit's
 $(HANDOFF_TECH_REPORT): $(HANDOFF_DEF) $(TECH_DONE) checks/clock_layers.py
 	@mkdir -p $(@D)
@@ -91,12 +106,13 @@ HANDOFF_MODEL_ARGS = $(foreach corner,$(HANDOFF_CORNERS),--model func $(corner) 
 	$(foreach corner,$(HANDOFF_SHIFT_CORNERS),--model shift $(corner) \
 		$(HANDOFF_DIR)/lib/$(HANDOFF_TOP)_shift_$(corner).lib $(call handoff_clocks,shift_$(corner)))
 
-# ports, pins, parasitics and the GDS top cell of the views against each other, and the
-# models' clock insertion against sign-off
-check-views: handoff
+# ports, pins, parasitics and the GDS top cell of the views against each other, the
+# models' clock insertion against sign-off, and the exceptions that the models leave out
+check-views: handoff $(HANDOFF_PORT_TIMING)
 	@$(HANDOFF_PYTHON) checks/handoff_views.py --lef $(HANDOFF_LEF_VIEW) --cell-lef $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS) \
 		$(HANDOFF_MODEL_ARGS) --signoff $(HANDOFF_SIGNOFF_REPORT) --netlist $(HANDOFF_NETLIST_VIEW) \
 		--physical-netlist $(HANDOFF_PHYSICAL_VIEW) --def $(HANDOFF_DEF_VIEW) --spef $(HANDOFF_SPEF_VIEWS) --gds $(HANDOFF_GDS_VIEW)
+	@python3 checks/view_exceptions.py --sdc $(wildcard constraints/*.sdc) --listed doc/integration.rst $(HANDOFF_EXCEPTION_ARGS)
 
 VIEWS_CASES := tests/cases/handoff_views
 VIEWS_CASE_DIR := $(CHECKS_DIR)/handoff_views/cases
@@ -104,6 +120,8 @@ VIEWS_CASE_ARGS = --lef $(VIEWS_CASES)/tiny.lef --cell-lef $(VIEWS_CASES)/cells.
 	--netlist $(VIEWS_CASES)/tiny.v --physical-netlist $(VIEWS_CASES)/tiny_physical.v \
 	--def $(VIEWS_CASES)/tiny.def --gds $(VIEWS_CASE_DIR)/tiny.gds --signoff $(VIEWS_CASES)/tiny_report.json
 VIEWS_CASE_MODEL = --model func SS $(VIEWS_CASES)/tiny.lib $(VIEWS_CASES)/tiny_clocks.txt
+EXCEPTIONS_CASE_ARGS = --sdc $(VIEWS_CASES)/tiny.sdc --listed $(VIEWS_CASES)/listed.rst \
+	--timing func SS $(VIEWS_CASES)/timing_full.txt $(VIEWS_CASES)/timing_open.txt
 
 check-views-cases:
 	@mkdir -p $(VIEWS_CASE_DIR)
@@ -127,3 +145,12 @@ check-views-cases:
 		--log $(VIEWS_CASE_DIR)/missing_figure.log -- $(HANDOFF_PYTHON) checks/handoff_views.py $(VIEWS_CASE_ARGS) \
 		$(VIEWS_CASE_MODEL) --model shift SS $(VIEWS_CASES)/tiny.lib $(VIEWS_CASES)/tiny_clocks.txt \
 		--spef $(VIEWS_CASES)/tiny.spef
+	@python3 checks/view_exceptions.py $(EXCEPTIONS_CASE_ARGS) > $(VIEWS_CASE_DIR)/exceptions_good.log \
+		|| { cat $(VIEWS_CASE_DIR)/exceptions_good.log; echo "view-exceptions case good: refused, but must pass"; exit 1; }
+	@echo "view-exceptions case good: passed as expected"
+	@python3 checks/refuse.py --check view-exceptions --case unlisted --reason 'exception not listed' \
+		--log $(VIEWS_CASE_DIR)/unlisted.log -- python3 checks/view_exceptions.py $(EXCEPTIONS_CASE_ARGS) \
+		--sdc $(VIEWS_CASES)/unlisted.sdc
+	@python3 checks/refuse.py --check view-exceptions --case port_moved --reason 'port sum\[1\] hold slack differs' \
+		--log $(VIEWS_CASE_DIR)/port_moved.log -- python3 checks/view_exceptions.py $(EXCEPTIONS_CASE_ARGS) \
+		--timing func FF $(VIEWS_CASES)/timing_full.txt $(VIEWS_CASES)/timing_port_moved.txt
