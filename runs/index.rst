@@ -255,6 +255,18 @@ this page.
      -
      -
      - :doc:`views`
+   * - views2
+     - hand-off views of ``e727367`` on the routed database of
+       ``release-1.0``
+     - hand-off views with a TT shift model, view check and exception check
+       pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`views`
    * - eco_2
      - ``164f165``, functional ECO of the draft patch on the routed database
        of release 1.0

@@ -154,3 +154,98 @@ The shift models' arcs at the scan ports were not compared with flat timing,
 and no model was read by a chip-level flow. The sizes of the GDS, DEF, LEF and
 netlists did not change. The total capacitance of the new SPEF files was not
 compared again.
+
+Run ``views2``: TT shift model and dropped exceptions
+=====================================================
+
+Run ``views2`` rebuilt the hand-off views of release 1.0 from the same routed
+database with ``make handoff-views`` and checked them with ``make
+check-views``, against sign-off's report of release 1.0. The synthesis inputs
+of the checkout are release 1.1's, so ``make handoff`` would have rebuilt the
+flow. The view targets were therefore run directly, with the flow's last
+stamp held old (``-o build/flow/stamps/final.done``), and no stage of the flow
+ran. With two jobs the views took 2 min 54 s and the port timing sessions
+1 min 16 s.
+
+TT shift model
+--------------
+
+No reason for leaving out the shift model at TT was recorded. Shift models
+came in with the derated clock tree tables, at SS and FF only and for the
+chip's scan timing, and the insertion check that followed took its list of
+models from there. Nothing in the session or the check needed a change for TT. Sign-off times mode ``shift`` at TT as well and
+reports ``clock_arrival_clk_shift_TT_ns``. The TT shift model is now written by
+the same session as the others, and its insertion meets the 1 ps tolerance::
+
+   clock tree path: clk max rise, writer 193.77 ps, with derates 203.46 ps at the least transition
+   clock clk earliest 148.339 latest 203.459 driven 154.994 212.019 mean 179.942 registers 13046
+   clock dfi_clk earliest 43.683 latest 59.419 driven 54.449 72.183 mean 62.330 registers 162
+   clock pclk earliest 66.883 latest 83.150 driven 71.663 88.977 mean 80.698 registers 107
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Shift model at TT (ps)
+     - Session mean (ps)
+     - Sign-off mean (ps)
+   * - ``clk``
+     - 148.3 to 203.5
+     - 179.942
+     - 179.925
+   * - ``dfi_clk``
+     - 43.7 to 59.4
+     - 62.330
+     - 62.329
+   * - ``pclk``
+     - 66.9 to 83.2
+     - 80.698
+     - 80.711
+
+Over all six models the session means lie within 0.052 ps of sign-off's
+(``dfi_clk`` of ``func`` at SS, as in run ``views``).
+
+Dropped exceptions
+------------------
+
+Each model session warns that the writer leaves out exceptions with
+``-through`` or ``-to``. The constraints hold nine, all on the crossings
+between ``clk`` and ``dfi_clk`` or ``pclk``. To find what the models lose, the
+SS ``func`` model was written again from copies of the view constraints
+without the nine. It came out byte for byte the same as the delivered model.
+The ports and the paths within each clock were then timed in each mode and
+corner with the committed constraints and with copies that lack the nine.
+Only the paths of the exceptions themselves moved, and those are register to
+register inside the block. The worst of them without its exception would be
+the ``dfi_clk`` to ``clk`` hold check at -127.5 ps (``func``, SS), which the
+block takes out as a false path. The view check now makes this comparison and
+requires each such exception to be listed in :doc:`../doc/integration`, which
+gives the figures.
+
+Before the list was written the check refused the views::
+
+   CHECK view-exceptions: FAIL 9 findings, first: exception not listed in doc/integration.rst:
+   constraints/common.sdc:119 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks dfi_clk]
+
+With the list in place both checks passed::
+
+   CHECK handoff-views: PASS 606 port bits alike in the LEF, 6 Liberty models (466, 466, 466, 463, 463, 463
+   ports with arcs; insertion on clk, dfi_clk, pclk within 1 ps of the sinks and sign-off's mean arrival)
+   and both netlists (166673 physical-only cells); 608 LEF pins match the DEF; 87696 nets annotated in
+   each of 3 SPEF files; GDS top cell rac_slice on the die
+   CHECK view-exceptions: PASS 9 exceptions with -through or -to, each listed; 603 data ports and every
+   clock's own paths time alike without them in 6 modes and corners
+
+``make check-views-cases`` refuses an exception with ``-through`` that the
+list lacks (``unlisted``) and a port whose hold slack moves without the
+exceptions (``port_moved``), and passes the good set.
+
+Not checked
+-----------
+
+No sign-off command ran on this build, and neither did ``make check-cases``
+beyond the view cases. The exception figures come from the project's own
+sessions with the hand-off parasitics, not from sign-off's reports. Only the
+SS ``func`` model was written again without the exceptions. The views are
+release 1.0's, because the database of release 1.1 was not used here, and no
+model was read by a chip-level flow.
