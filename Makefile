@@ -60,7 +60,7 @@ doc/layout.png: layout-picture
 
 # every own check must refuse its bad inputs
 check-cases: tech-cases floorplan-cases checks-cases check-views-cases bench-four-state-cases bench-assertion-cases mutant-proofs-cases \
-	gds-digest-cases bench-closed-port-cases
+	gds-digest-cases bench-closed-port-cases scan-netlist-cases
 
 # the GDS digest that compares rebuilds must refuse a cut stream
 .PHONY: gds-digest-cases
@@ -69,6 +69,19 @@ gds-digest-cases:
 		echo "gds-digest case no_endlib: accepted, but must be refused"; exit 1; \
 	else \
 		echo "gds-digest case no_endlib: refused as expected"; \
+	fi
+
+# the flow's scan swap must refuse a register without a scan twin
+.PHONY: scan-netlist-cases
+scan-netlist-cases:
+	@mkdir -p build/flow/cases
+	@if python3 flow/scan_netlist.py tests/cases/scan_netlist/latch.v --out build/flow/cases/latch.v \
+		> build/flow/cases/scan_netlist_latch.log 2>&1; then \
+		echo "scan-netlist case latch: accepted, but must be refused"; exit 1; \
+	elif grep -q 'without a scan twin' build/flow/cases/scan_netlist_latch.log; then \
+		echo "scan-netlist case latch: refused as expected"; \
+	else \
+		echo "scan-netlist case latch: refused for another reason (build/flow/cases/scan_netlist_latch.log)"; exit 1; \
 	fi
 
 # the scan and utilization cases start from the placed design

@@ -50,6 +50,8 @@ write_def $results/place.def
 write_verilog $results/place.v
 utl::info FLW 955 "wrote $results/place.def and place.v"
 
+source [file join [file dirname [info script]] pointer_bound.tcl]
+
 # placed timing by clock, and the worst paths
 set ::env(TIMING_STAGE) place
 source [file join [file dirname [info script]] timing_report.tcl]
