@@ -24,10 +24,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PRE_GLOBAL_ROUTE_TCL=$(PNR_PROJECT)/tools/clock_trunk_layers.tcl CLOCK_TRUNK_LAYERS=$(TECH_CLOCK_LAYERS) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL'
 
-SYNTH_INPUTS = $(NETLIST) $(SDC) $(PNR_PROJECT)/constraints/common.sdc $(PNR_PROJECT)/flow/config.mk $(PNR_PROJECT)/tools/pnr.mk
+SYNTH_INPUTS = $(NETLIST) $(SDC) $(PNR_PROJECT)/constraints/common.sdc $(PNR_PROJECT)/flow/config.mk $(PNR_PROJECT)/tools/pnr.mk \
+	$(PNR_PROJECT)/flow/scan_netlist.py
 FLOORPLAN_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,floorplan.py floorplan_setup.tcl scan_swap.tcl channel_taps.tcl pdn.tcl supply_check.tcl fastroute.tcl) \
 	$(PNR_PROJECT)/build/tech/clock_routing.tcl
-PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,dfi_region.tcl scan_stitch.tcl test_nets.tcl test_trees.tcl place_checks.tcl endpoint_check.tcl timing_report.tcl)
+PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,dfi_region.tcl scan_stitch.tcl test_nets.tcl test_trees.tcl place_checks.tcl endpoint_check.tcl \
+	pointer_bound.tcl timing_report.tcl)
 CTS_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,cts.mk cts_setup.tcl cts_repair.tcl) $(PNR_PROJECT)/constraints/shift.sdc
 GRT_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,route.mk test_nets_route.tcl test_trees.tcl clock_trunks.tcl) \
 	$(PNR_PROJECT)/tools/clock_trunk_layers.tcl
@@ -58,7 +60,7 @@ $(STAMPS)/%.hash: FORCE
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	@mkdir -p $(PNR_RESULTS) $(PNR_LOGS)
-	cp $(NETLIST) $(PNR_RESULTS)/1_2_yosys.v
+	$(PYTHON) $(PNR_PROJECT)/flow/scan_netlist.py $(NETLIST) --out $(PNR_RESULTS)/1_2_yosys.v
 	cp $(SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 	/usr/bin/time -f 'synth %e s' $(ORFS) do-1_synth
 	@! grep -E '$(SDC_MISSES)' $(PNR_LOGS)/1_*.log || { echo 'constraints name objects that do not exist'; exit 1; }
@@ -143,3 +145,11 @@ floorplan-cases: $(STAMPS)/place.done
 			echo "floorplan-cases: $$sdc refused as expected"; \
 		fi; \
 	done
+	@log=$(CASE_DIR)/pointer_unbounded.log; \
+	CASE_LIBS="$(TECH_SS_LIBS) $(TECH_MACRO_LIBS)" CASE_ODB=$(PNR_RESULTS)/3_place.odb CASE_SDC=tests/cases/pointer/unbounded.sdc \
+	$(LAYPNR) -exit $(PNR_PROJECT)/flow/pointer_case.tcl > $$log 2>&1; \
+	if grep -q 'FLW-0957' $$log; then \
+		echo "floorplan-cases: pointer bound removed, refused as expected"; \
+	else \
+		echo "floorplan-cases: pointer bound removed, not refused ($$log)"; exit 1; \
+	fi
