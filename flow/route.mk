@@ -8,3 +8,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/test_nets_route.tcl
 
 # M8 and M9 carry no resistance in the platform, which stops the final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
+
+# after the repair on the routed database, logic with setup slack to spare
+# moves to a slower flavor; the margin keeps sign-off's 25 ps at SS in hand
+export VT_SETUP_MARGIN = 30
+export VT_SLACK_STEPS = 120 80 50 30
