@@ -34,7 +34,7 @@ CTS_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,cts.mk cts_setup.tcl cts_repair.tc
 GRT_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,route.mk test_nets_route.tcl test_trees.tcl clock_trunks.tcl) \
 	$(PNR_PROJECT)/tools/clock_trunk_layers.tcl
 ROUTE_INPUTS = $(GRT_INPUTS)
-ECO_INPUTS = $(PNR_PROJECT)/flow/eco.tcl $(PNR_PROJECT)/constraints/shift.sdc
+ECO_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,eco.tcl route_timing.tcl vt_recovery.tcl route.mk) $(PNR_PROJECT)/constraints/shift.sdc
 FINAL_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,final_setup.tcl layout_picture.tcl)
 
 # a message that a constraint matched nothing, or that a list came out empty
@@ -100,6 +100,9 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	/usr/bin/time -f 'eco %e s' $(ORFS) run RUN_SCRIPT=$(PNR_PROJECT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	@grep -E 'FLW-098[0-9]' $(PNR_LOGS)/5_4_eco.log
 	cp $(FLOW_BUILD)/reports/asap7/rac_slice/base/5_4_eco.rpt $(FLOW_BUILD)/results/eco.txt
+	/usr/bin/time -f 'vt %e s' $(ORFS) run RUN_SCRIPT=$(PNR_PROJECT)/flow/vt_recovery.tcl RUN_LOG_NAME_STEM=5_5_vt
+	@grep -E 'FLW-110[0-3]' $(PNR_LOGS)/5_5_vt.log
+	cp $(FLOW_BUILD)/reports/asap7/rac_slice/base/5_5_vt.rpt $(FLOW_BUILD)/results/vt.txt
 	touch $@
 
 # the final DEF is written before extraction, and the GDS merged from it
