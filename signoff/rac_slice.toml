@@ -5,3 +5,14 @@ design = "design.json"
 synth = "build/synth/rac_slice.v"
 def = "build/flow/results/final.def"
 gds = "build/flow/results/final.gds"
+
+# goals of release 1.2 against release 1.1 (run sign-1.1b-record), derived in
+# runs/power_area.rst; the cell count, hold buffers and leakage are own checks
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 7.911
+
+[[goal]]
+figure = "cell_area_um2"
+max = 10900
