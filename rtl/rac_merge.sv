@@ -202,15 +202,30 @@ module rac_merge
       .gated_clk  (response_clk[q])
     );
 
-    always_ff @(posedge response_clk[q]) begin
+    // The port's ready comes late in the cycle, so each slot's next word is
+    // chosen for a cycle with and without a pop, and the pop picks last.
+    logic [95:0] slot_kept [RESPONSE_DEPTH];
+    logic [95:0] slot_popped [RESPONSE_DEPTH];
+
+    always_comb begin
       for (int i = 0; i < RESPONSE_DEPTH; i++) begin
-        if (push_first[q] && response_tail[q] == 4'(i))
-          slot[i] <= first_word[q];
-        else if (push_second[q] && response_tail[q] + 4'd1 == 4'(i))
-          slot[i] <= completion_response;
-        else if (response_pop[q] && i < RESPONSE_DEPTH - 1)
-          slot[i] <= slot[i+1];
+        slot_kept[i] = slot[i];
+        if (push_first[q] && response_count[q] == 4'(i))
+          slot_kept[i] = first_word[q];
+        else if (push_second[q] && response_count[q] + 4'd1 == 4'(i))
+          slot_kept[i] = completion_response;
+
+        slot_popped[i] = (i < RESPONSE_DEPTH - 1) ? slot[(i + 1) % RESPONSE_DEPTH] : slot[i];
+        if (push_first[q] && response_count[q] - 4'd1 == 4'(i))
+          slot_popped[i] = first_word[q];
+        else if (push_second[q] && response_count[q] == 4'(i))
+          slot_popped[i] = completion_response;
       end
+    end
+
+    always_ff @(posedge response_clk[q]) begin
+      for (int i = 0; i < RESPONSE_DEPTH; i++)
+        slot[i] <= response_pop[q] ? slot_popped[i] : slot_kept[i];
     end
 
     always_ff @(posedge clk) begin
