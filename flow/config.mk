@@ -51,7 +51,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/dfi_region.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/test_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.70
 export OR_SEED = 1
 
 # signals on M2 to M7 above the M1 cell pins; M8 and M9 carry power only
