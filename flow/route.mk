@@ -10,6 +10,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/test_nets_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
 
 # after the repair on the routed database, logic with setup slack to spare
-# moves to a slower flavor; the margin keeps sign-off's 25 ps at SS in hand
-export VT_SETUP_MARGIN = 30
+# moves to a slower flavor; the margin keeps the 25 ps of setup at SS that the
+# release must show, with 10 ps for the difference to sign-off's timing
+export VT_SETUP_MARGIN = 35
 export VT_SLACK_STEPS = 120 80 50 30
