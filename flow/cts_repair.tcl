@@ -1,3 +1,6 @@
+# chains ordered down the tree, so that most scan links share a leaf
+source $::env(PROJECT_FLOW_DIR)/scan_order.tcl
+
 # port budgets follow the tree, so the constraints are read again behind it
 set ::clock_tree_built 1
 set_wire_rc -clock -layer M5
@@ -7,8 +10,9 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 
-# shift paths from QN to SI are held at 0 in func, so their hold is repaired
-# under the shift constraints, and func is restored for the steps that follow
+# The SDFH Liberty gives SI a hold check with no condition on SE, so func
+# times the scan links too, on the same edges as shift, and the repair above
+# serves both modes. This pass mends the few ends whose slack differs between them.
 source $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
