@@ -30,7 +30,7 @@ FLOORPLAN_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,floorplan.py floorplan_setup
 	$(PNR_PROJECT)/build/tech/clock_routing.tcl
 PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,dfi_region.tcl scan_stitch.tcl test_nets.tcl test_trees.tcl place_checks.tcl endpoint_check.tcl \
 	pointer_bound.tcl timing_report.tcl)
-CTS_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,cts.mk cts_setup.tcl cts_repair.tcl) $(PNR_PROJECT)/constraints/shift.sdc
+CTS_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,cts.mk cts_setup.tcl cts_repair.tcl scan_order.tcl) $(PNR_PROJECT)/constraints/shift.sdc
 GRT_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,route.mk test_nets_route.tcl test_trees.tcl clock_trunks.tcl) \
 	$(PNR_PROJECT)/tools/clock_trunk_layers.tcl
 ROUTE_INPUTS = $(GRT_INPUTS)
@@ -113,6 +113,18 @@ $(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.hash
 	cp $(PNR_RESULTS)/6_final.v $(FLOW_BUILD)/results/final.v
 	$(MAKE) --no-print-directory layout-picture
 	touch $@
+
+# hold cells by cause, with setup and hold by mode and corner, on one stage's
+# database (4_cts with placement parasitics, 5_1_grt with global routes)
+HOLD_STAGE ?= 4_cts
+HOLD_PARASITICS ?= $(if $(filter 4_cts,$(HOLD_STAGE)),placement,global_routing)
+.PHONY: hold-report
+hold-report:
+	@rm -f $(FLOW_BUILD)/results/hold_$(HOLD_STAGE).txt
+	HOLD_ODB=$(HOLD_STAGE).odb HOLD_SDC=$(HOLD_STAGE).sdc HOLD_PARASITICS=$(HOLD_PARASITICS) \
+	  HOLD_REPORT=$(FLOW_BUILD)/results/hold_$(HOLD_STAGE).txt \
+	  $(ORFS) run RUN_SCRIPT=$(PNR_PROJECT)/flow/hold_report.tcl RUN_LOG_NAME_STEM=hold_report_$(HOLD_STAGE) > /dev/null
+	@cat $(FLOW_BUILD)/results/hold_$(HOLD_STAGE).txt
 
 # a small picture of the layout; openroad draws it, since the router has no viewer
 layout-picture:
