@@ -20,12 +20,13 @@ TECH_REPORT ?= build/tech/report.txt
 
 .PHONY: checks checks-cases scan-flush scan-flush-cases xcheck xcheck-cases insertion-delay insertion-delay-cases \
 	clock-layers clock-layers-cases vt-mix vt-mix-cases utilization utilization-cases census census-cases \
-	power-split power-split-cases
+	power-split power-split-cases \
+	hold-buffers hold-buffers-cases
 
-checks: scan-flush xcheck insertion-delay clock-layers vt-mix utilization
+checks: scan-flush xcheck insertion-delay clock-layers vt-mix utilization hold-buffers census
 
 checks-cases: scan-flush-cases xcheck-cases insertion-delay-cases clock-layers-cases vt-mix-cases utilization-cases \
-	census-cases power-split-cases
+	census-cases power-split-cases hold-buffers-cases
 
 # cell models for simulation
 # the clock gate has no function in Liberty, so its model comes from models/
@@ -184,3 +185,18 @@ power-split-cases:
 		--log $(POWER_DIR)/cases/macro_unpowered.log -- python3 checks/power_split.py --netlist tests/cases/census/small.v \
 		--table tests/cases/power_split/instances.tsv --log tests/cases/power_split/finished.log \
 		--limits signoff/rac_slice.limits.toml
+# hold cells in the routed netlist, counted by name and by what their string ends at
+HOLD_DIR := $(CHECKS_DIR)/hold_buffers
+HOLD_NETLIST ?= $(CHECK_NETLIST)
+HOLD_BUFFER_LIMIT := 1500
+
+hold-buffers:
+	@python3 checks/hold_buffers.py --netlist $(HOLD_NETLIST) --limit $(HOLD_BUFFER_LIMIT)
+
+# the over-limit case is held to a limit of 2, below its own three cells
+hold-buffers-cases:
+	@mkdir -p $(HOLD_DIR)/cases
+	@python3 checks/refuse.py --check hold-buffers --case over_limit --reason '3 hold cells, above 2' \
+		--log $(HOLD_DIR)/cases/over_limit.log -- python3 checks/hold_buffers.py --netlist tests/cases/hold_buffers/over_limit.v --limit 2
+	@python3 checks/refuse.py --check hold-buffers --case dangling --reason 'drives nothing' \
+		--log $(HOLD_DIR)/cases/dangling.log -- python3 checks/hold_buffers.py --netlist tests/cases/hold_buffers/dangling.v --limit $(HOLD_BUFFER_LIMIT)
