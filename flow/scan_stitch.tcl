@@ -180,3 +180,6 @@ puts $file "# chain clock length first last"
 puts $file [join $report \n]
 close $file
 utl::info FLW 926 "stitched [llength $report] chains, listed in $path"
+
+# scan_en and test_mode trees, built by location now that the loads are placed
+source $::env(PROJECT_FLOW_DIR)/test_tree_plan.tcl
