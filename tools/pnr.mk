@@ -28,8 +28,8 @@ SYNTH_INPUTS = $(NETLIST) $(SDC) $(PNR_PROJECT)/constraints/common.sdc $(PNR_PRO
 	$(PNR_PROJECT)/flow/scan_netlist.py
 FLOORPLAN_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,floorplan.py floorplan_setup.tcl scan_swap.tcl channel_taps.tcl pdn.tcl supply_check.tcl fastroute.tcl) \
 	$(PNR_PROJECT)/build/tech/clock_routing.tcl
-PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,dfi_region.tcl scan_stitch.tcl test_nets.tcl test_trees.tcl place_checks.tcl endpoint_check.tcl \
-	pointer_bound.tcl timing_report.tcl)
+PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,dfi_region.tcl scan_stitch.tcl test_tree_plan.tcl test_nets.tcl test_trees.tcl place_checks.tcl \
+	endpoint_check.tcl pointer_bound.tcl timing_report.tcl)
 CTS_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,cts.mk cts_setup.tcl cts_repair.tcl scan_order.tcl) $(PNR_PROJECT)/constraints/shift.sdc
 GRT_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,route.mk test_nets_route.tcl test_trees.tcl clock_trunks.tcl) \
 	$(PNR_PROJECT)/tools/clock_trunk_layers.tcl
