@@ -17,6 +17,9 @@ source $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# shift holds the resets high, and reading func again would leave that in place
+unset_case_analysis [get_ports {rst_n dfi_rst_n presetn}]
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 detailed_placement
