@@ -346,6 +346,8 @@ tester drives all three clock pins at 10 ns with both high. Full scan uses eight
 chains: 0 to 5 on ``clk``, 6 on ``dfi_clk`` and 7 on ``pclk``, so no chain
 changes clock and none ends on a synchronizer's first stage. Flops are swapped to
 scan flops after the floorplan and stitched by location after global placement.
+Once the clock tree is built, each chain keeps its flops and ends and is ordered
+down the tree, so that most links join flops on one leaf.
 The scan ports stand in the RTL with ``scan_out`` tied low.
 
 Technology change

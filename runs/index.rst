@@ -384,3 +384,25 @@ this page.
      -
      - 12,094
      - :doc:`power_area`
+   * - scan-base
+     - copy of ``6cd5825``
+     - routed; the flow's timing and the own hold-cell count only
+     - +49.6 (flow, extracted)
+     - 0
+     - +8.4
+     - 2
+     - 0
+     - 12,216
+     - :doc:`levers_scan`
+   * - scan-final
+     - ``3f07aac``: chains ordered down the tree, planned ``scan_en`` tree
+     - routed; ``--only slack,clocks,electrical,crossings,equiv,routing``:
+       five pass, crossings fails on two unlisted ``u_apb_regs`` crossings;
+       626 hold cells, scan flush passes
+     - +40.5
+     - 0
+     - +9.3
+     - 4
+     - 0
+     - 11,661
+     - :doc:`levers_scan`
