@@ -16,3 +16,8 @@ max = 7.911
 [[goal]]
 figure = "cell_area_um2"
 max = 10900
+
+[[crossing]]
+scheme = "qualified"
+from = ["*u_apb_regs.slice_enable", "*u_apb_regs.carve_base_written"]
+reason = "CTRL.enable and the flag of a CARVE_BASE write since the APB reset, taken into the core with the rest of the configuration, only behind the synchronized request and held until it is acknowledged"
