@@ -316,6 +316,11 @@ The own checks on the routed netlist passed::
    CHECK hold-buffers: PASS 626 hold cells, at most 1500
    CHECK scan-flush: PASS 8 chains (2172/2173/2173/2172/2173/2173/162/109 flops), 4354 shift cycles, 21525 bits compared
 
+On the placed netlist of ``scan-final``, with its planned tree, ``make
+eq-placed`` proved equivalence with ``scan_en`` at 0, and ``make
+scan-flush-cases`` still refused both bad cases (chain 5 breaks, chain 3
+mismatch).
+
 Not checked
 -----------
 
