@@ -96,7 +96,8 @@ module rac_merge
 
   // response queues
   logic [3:0]  response_count [2];
-  logic [3:0]  response_tail [2];
+  logic [3:0]  response_sum [2];
+  logic [3:0]  response_sum_less [2];
   logic [3:0]  response_count_next [2];
   logic        push_first [2];
   logic        push_second [2];
@@ -191,8 +192,9 @@ module rac_merge
     logic [95:0] slot [RESPONSE_DEPTH];
 
     assign push_count[q] = 2'(push_first[q]) + 2'(push_second[q]);
-    assign response_tail[q] = response_count[q] - 4'(response_pop[q]);
-    assign response_count_next[q] = response_tail[q] + 4'(push_count[q]);
+    assign response_sum[q] = response_count[q] + 4'(push_count[q]);
+    assign response_sum_less[q] = response_sum[q] - 4'd1;
+    assign response_count_next[q] = response_pop[q] ? response_sum_less[q] : response_sum[q];
     assign head_word[q] = slot[0];
 
     rac_clock_gate u_response_gate (
@@ -291,8 +293,8 @@ module rac_merge
       home_valid <= 1'b0;
       link_valid <= 1'b0;
     end else begin
-      home_valid <= (response_count_next[HOME] != 4'd0);
-      link_valid <= (response_count_next[LINK] != 4'd0);
+      home_valid <= response_pop[HOME] ? (response_sum[HOME] != 4'd1) : (response_sum[HOME] != 4'd0);
+      link_valid <= response_pop[LINK] ? (response_sum[LINK] != 4'd1) : (response_sum[LINK] != 4'd0);
     end
   end
 
