@@ -12,18 +12,24 @@ flow_source $::env(SYNTH_RC_TCL)
 # cells kept out of the netlist
 # flops are limited to rising-edge LVT DFFHQNx1 to x3, which become SDFHx1 to x3
 # when scan is inserted (same CLK, D and QN); DFFHQx4 has Q and no scan twin, and
-# scan flops and clock gates come only from later steps or from the RTL itself
+# scan flops come only from later steps
 set_dont_use {
     *x1p*_ASAP7* *xp*_ASAP7*
     SDF* ICG*
     DFFHQx4* DFFL* DFFASRHQNx1* DHL* DLL*
     DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL
 }
+unset_dont_use ICGx1_ASAP7_75t_L
 
 # registers as in the RTL, same polarity, so equivalence pairs them by name
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# clock gates for enables of four bits or more, the cell of rac_clock_gate
+# Inferred gates have SE tied low. The flow moves SE onto scan_en after the
+# floorplan, or shift would stop at them.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
 
 # design
 set channel [open $::env(SYNTH_FILE_LIST)]
