@@ -406,3 +406,37 @@ this page.
      - 0
      - 11,661
      - :doc:`levers_scan`
+   * - levers-base
+     - ``6cd5825``, synthesis without inferred clock gates
+     - routed (``make final NUM_CORES=2``); flow's timing after routing
+     - +49.6
+     - 0
+     - +8.4
+     -
+     -
+     - 11,845
+     - :doc:`levers_synthesis`
+   * - cg4
+     - ``3639abf``, clock gates inferred on sets of four bits or more
+     - routed; ``--only equiv,rtl``, ``--only slack,electrical`` and
+       ``--only power`` pass (76.683 mW); own scan flush, Vt mix, clock
+       layers and insertion delay pass
+     - +103.8
+     - 0
+     - +10.0
+     - 4
+     - 0
+     - 11,319
+     - :doc:`levers_synthesis`
+   * - act_p1
+     - as ``cg4``, with the workload's activity and a weight on power in
+       synthesis
+     - routed; flow's timing after routing; ``--only power`` passes
+       (76.122 mW)
+     - +74.4
+     - 0
+     - +8.5
+     -
+     -
+     - 11,502
+     - :doc:`levers_synthesis`
