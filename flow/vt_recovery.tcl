@@ -73,14 +73,24 @@ proc revert_late {swapped margin} {
   foreach mode {func shift} {
     use_mode $mode
     foreach path [find_timing_paths -path_delay max -corner slow -slack_max $margin -group_path_count 2000 -endpoint_path_count 4] {
+      # the cells on the path and the other loads of its nets, whose pin
+      # capacitance changes with the flavor
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        set name [get_full_name [get_property $pin instance]]
-        if {[dict exists $swapped $name]} {
-          set inst [[ord::get_db_block] findInst $name]
-          $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
-          dict unset swapped $name
-          incr reverted
+        set names [list [get_full_name [get_property $pin instance]]]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} {
+          foreach load [get_pins -quiet -of_objects $net] {
+            lappend names [get_full_name [get_property $load instance]]
+          }
+        }
+        foreach name $names {
+          if {[dict exists $swapped $name]} {
+            set inst [[ord::get_db_block] findInst $name]
+            $inst swapMaster [[ord::get_db] findMaster [dict get $swapped $name]]
+            dict unset swapped $name
+            incr reverted
+          }
         }
       }
     }
