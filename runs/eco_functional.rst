@@ -8,6 +8,11 @@ are unchanged, and ``make final`` still rebuilds that database. The RTL change
 is ``eco/rtl.patch`` and the testbench change ``eco/bench.patch``, which
 ``make eco-src`` applies to a copy under ``build/eco/src``.
 
+This record describes commit ``9e363f7``, the last that holds these patches
+and the ECO's scripts. Release 1.2 applied both patches to ``rtl/`` and
+``tb/`` and removed the ECO stage, so the files and targets named below exist
+only at that commit, which rebuilds release 1.1 (:doc:`release`).
+
 Steps
 -----
 
