@@ -418,9 +418,10 @@ this page.
      - :doc:`levers_synthesis`
    * - cg4
      - ``3639abf``, clock gates inferred on sets of four bits or more
-     - routed; ``--only equiv,rtl``, ``--only slack,electrical`` and
-       ``--only power`` pass (76.683 mW); own scan flush, Vt mix, clock
-       layers and insertion delay pass
+     - routed; ``--only equiv,rtl``, ``--only slack,electrical``, clocks,
+       structure and ``--only power`` pass (76.683 mW), crossings fails on
+       two unlisted APB paths; own scan flush, Vt mix, clock layers and
+       insertion delay pass
      - +103.8
      - 0
      - +10.0

@@ -299,12 +299,10 @@ routed layout of run ``cg4``:
    * - slack, electrical
      - ``signoff run signoff/rac_slice.toml --only slack,electrical -j 2``
      - pass, setup +103.8 ps, hold +10.0 ps
-   * - structure, crossings
+   * - clocks, structure, crossings
      - ``signoff run signoff/rac_slice.toml --only clocks,structure,crossings -j 2``
-     - structure passes (7 of 7), crossings fails (8 of 9, below)
-   * - clocks
-     - the same run
-     - not finished after 27 minutes, no result
+     - clocks pass (22 of 22, in 35 minutes), structure passes (7 of 7),
+       crossings fails (8 of 9, below)
    * - Vt mix
      - ``make vt-mix``
      - pass, SLVT 8.1% of logic cells
