@@ -38,7 +38,10 @@ close $channel
 read_rtl -top $top {*}$sources
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -stages $out/stages
+# the workload test's activity, dumped by poppy, weighs power as much as area,
+# so gates and sizes follow what moves on the workload
+read_activity -scope rac_slice_tb/dut -clock clk $::env(SYNTH_ACTIVITY)
+synthesize -power 1 -stages $out/stages
 write_netlist $out/$top.v
 
 # reports
