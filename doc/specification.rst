@@ -337,15 +337,18 @@ Each domain has its own active-low reset pin, synchronized by a
 ``rac_reset_sync`` and then used synchronously. What each reset alone does is
 given in :doc:`interface`.
 
-Clock gates are ``rac_clock_gate`` instances, an ICG with its test enable on
-``scan_en``. They gate the pending-entry storage, the queue storage, the
-deferred-list state and the APB registers.
+The RTL's clock gates are ``rac_clock_gate`` instances, an ICG with its test
+enable on ``scan_en``. They gate the pending-entry storage, the queue storage,
+the deferred-list state and the APB registers. From release 1.2 synthesis adds
+gates of the same cell on register sets that share an enable, chosen by the
+workload's activity, and their test enables are put on ``scan_en`` as well.
 
 In mode ``func``, ``scan_en`` and ``test_mode`` are low. In mode ``shift`` the
 tester drives all three clock pins at 10 ns with both high. Full scan uses eight
 chains: 0 to 5 on ``clk``, 6 on ``dfi_clk`` and 7 on ``pclk``, so no chain
-changes clock and none ends on a synchronizer's first stage. Flops are swapped to
-scan flops after the floorplan and stitched by location after global placement.
+changes clock and none ends on a synchronizer's first stage. The flow's copy of
+the netlist holds scan flops from the start, and they are stitched by location
+after global placement.
 Once the clock tree is built, each chain keeps its flops and ends and is ordered
 down the tree, so that most links join flops on one leaf.
 The scan ports stand in the RTL with ``scan_out`` tied low.
