@@ -81,6 +81,37 @@ above keeps the trunk fast.
 A sink cluster size of 30 in place of the tree builder's own gave the same
 number of leaf buffers and was left out.
 
+The LVT sink buffers were taken back once synthesis gated the clock by the
+workload's activity (:doc:`levers_synthesis`). Large register sets then sit
+behind one gate with a tree of their own, the tree grew to 12 levels, and the
+insertion-delay check read 344.1 ps at the latest ``clk`` sink, 6 ps under
+the 350 ps cap. The tree is now SLVT throughout, with ``BUFx16f`` added to
+its cells, and leakage stays under its goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, gated netlist (clock tree stage)
+     - ``clk`` latency (ps)
+     - Levels / tree cells
+     - Insertion check, worst sink (ps)
+     - Leakage at SS, routed (mW)
+   * - LVT leaves, SLVT trunk
+     - 283.7 to 307.4
+     - 12 / 1,411
+     - 344.1
+     - 0.840
+   * - SLVT throughout
+     - 266.9 to 290.9
+     - 11 / 1,476
+     -
+     -
+   * - SLVT with ``BUFx16f`` (kept)
+     - 247.0 to 278.4
+     - 12 / 1,593
+     - 308.7
+     - 0.983
+
 Placement density
 -----------------
 
