@@ -441,3 +441,61 @@ this page.
      -
      - 11,502
      - :doc:`levers_synthesis`
+   * - levers-1
+     - ``e86c5b9``: LVT tree leaves, density 0.70, response-slot RTL, Vt
+       recovery
+     - routed; flow's timing after routing; ``--only power,goals``
+       (76.616 mW, cells 8.881 mW)
+     - +51.8 (before the Vt recovery)
+     - 0
+     - +8.6
+     -
+     -
+     - 12,023
+     - :doc:`levers_flow`
+   * - levers-cg4
+     - ``0eb5492`` with clock gating at four bits, chains ordered down the
+       tree
+     - routed; own checks pass; ``--only power,goals`` (76.601 mW, cells
+       8.870 mW)
+     - +47.0 (before the Vt recovery)
+     - 0
+     - +8.4
+     -
+     -
+     - 10,570
+     - :doc:`power_area`
+   * - levers-act
+     - ``c5c085c``, synthesis weighted for power on the workload
+     - routed; own checks pass (insertion 344.1 ps); ``--only power,goals``
+       (76.249 mW, cells 8.516 mW)
+     - +96.9 (before the Vt recovery)
+     - 0
+     - +9.0
+     -
+     -
+     - 10,478
+     - :doc:`power_area`
+   * - levers-act-slvt
+     - ``b0c490d``, the SLVT clock tree with ``BUFx16f``
+     - routed; census and insertion (308.7 ps) pass; ``--only power,goals``
+       (76.317 mW, cells 8.585 mW); the build of release 1.2
+     - +32.4 (before the Vt recovery)
+     - 0
+     - +7.1
+     -
+     -
+     - 10,490
+     - :doc:`power_area`
+   * - release-1.2
+     - ``d21c7ce``, clean checkout, build of ``levers-act-slvt``
+     - ``make signoff SIGNOFF_FLAGS=--record``: SIGNOFF OPEN, 27 passed,
+       goals open on the power goal only; own checks, views and
+       ``make handoff`` pass
+     - +52.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 10,490
+     - :doc:`release`

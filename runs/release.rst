@@ -242,3 +242,53 @@ the files of runs ``release-1.1`` (release 1.0) and ``release-1.1b`` (release
 
 Sign-off was not run again on the rebuilt files; ``make signoff`` at either
 commit does so.
+
+Release 1.2
+-----------
+
+Release 1.2 is built from the RTL with the enable of release 1.1 folded in,
+with the levers of :doc:`power_area`. Run ``release-1.2`` was ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10 NUM_CORES=8``, then ``make handoff``,
+on a clean checkout of ``d21c7ce`` with a copy of the build of run
+``levers-act-slvt``, whose flow inputs are those of that commit, so no stage of
+the flow ran again. Sign-off gave SIGNOFF OPEN: 27 checks passed, and the
+goals check failed only on the standard-cell power that ``tb/pending`` lists
+(8.585 mW against 7.911). A run under the release bars cannot pass with a
+pending row, so the run recorded its figures in ``runs/signoff.csv`` instead,
+and ``--release`` was not run. Excerpts are in
+``runs/excerpts/signoff_release-1.2.txt``::
+
+   PASS  slack        36 of 36 items passed, 243 s
+   PASS  gatesim      24 of 24 items passed, 1429 s
+   PASS  mutants      2 of 2 items passed, 1803 s
+   OPEN  goals        5 of 6 items passed, 0 s
+   figures: ... synth_cells=48944 die_area_um2=72479 cell_area_um2=10490 power_mw=76.317 setup_slack_ns=0.052723 hold_slack_ns=0.007597 cell_power_mw=8.585
+   SIGNOFF OPEN rac_slice (not signed off): 27 passed; open: goals
+
+After sign-off the own checks ran. The utilization check stopped because the
+copied build lacked ``build/flow/results/place.def``, which the placement hook
+writes and which a build from synthesis has, so ``make signoff`` exited 2.
+The file was copied from the build in which the copied placement was made
+(its ``3_place.odb`` is equal byte for byte) and ``make -k checks`` was run
+again: the scan flush, the four-state check, the insertion delay (308.7 ps at the latest sink), the clock layers, the Vt mix (SLVT 3.9%), the utilization, the hold-cell count (1,023) and the census (66,864 cells, 0.983 mW at SS) all passed. The views passed their check (six models, insertion within
+1 ps of the sinks and of sign-off's mean arrival, the TT shift model among
+them) and the exception check, and ``make handoff`` exited 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File of release 1.2
+     - sha256
+   * - ``build/synth/rac_slice.v`` (synthesized netlist)
+     - ``0c3203c9582934d73937b51c191cc983c6d8c43a67f534b4f5872b8946f95072``
+   * - ``build/flow/results/final.v`` (final netlist)
+     - ``2062206e939dbcd2d8c208bbe6a3b62cecf2536f4006a640a172934ccec88c2d``
+   * - ``build/flow/results/final.def``
+     - ``a3e5e00d7b493f31e0585a04fcac0bfa6590a302d6dbe6bd23aa1d1a2fab100c``
+   * - ``build/flow/results/final.gds``, digest without dates
+     - ``8375817b72704ca94ed37970a725c80a6ad9f014b89d1d543283992781cc7dd3``
+
+The build was made in steps (the builds of :doc:`power_area`), and release 1.2
+was not built again from an empty build folder, so these sums have not yet
+been shown to repeat. Synthesis now reads the workload test's activity, which
+the simulator writes from the RTL with a fixed seed.

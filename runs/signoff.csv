@@ -1,19 +1,20 @@
 name,figure,value
 rac_slice,bench_hit_command_cycles,7.26
 rac_slice,bench_retired_per_kcycle,624
-rac_slice,cell_area_um2,11933.6
-rac_slice,core_area_um2,71310.9
-rac_slice,die_area_um2,73656.8
-rac_slice,excepted_endpoints,1032
+rac_slice,cell_area_um2,10489.7
+rac_slice,cell_power_mw,8.58496
+rac_slice,core_area_um2,70152
+rac_slice,die_area_um2,72479.2
+rac_slice,excepted_endpoints,1036
 rac_slice,exceptions,13
-rac_slice,hold_slack_ns,0.00832
+rac_slice,hold_slack_ns,0.007597
 rac_slice,max_delays_ns,1.5
 rac_slice,period_ns,1.25
-rac_slice,power_mw,76.8873
-rac_slice,setup_slack_ns,0.056506
-rac_slice,synth_cells,59313
-rac_slice,timed_endpoints,55690
-rac_slice,wire_length_um,603024
+rac_slice,power_mw,76.3167
+rac_slice,setup_slack_ns,0.052723
+rac_slice,synth_cells,48944
+rac_slice,timed_endpoints,56642
+rac_slice,wire_length_um,565206
 rac_slice-eco,bench_hit_command_cycles,7.26
 rac_slice-eco,bench_retired_per_kcycle,624
 rac_slice-eco,cell_area_um2,12093.5
