@@ -1,33 +1,33 @@
 Integration
 ===========
 
-``rac_slice`` is one flat hardened block on ASAP7, 238.464 um wide and
-308.88 um tall, with 12 SRAM macros and 58,830 cells after synthesis of the
-release 1.1 RTL. It is timed at 800 MHz on ``clk`` and ``dfi_clk`` and 100 MHz
+``rac_slice`` is one flat hardened block on ASAP7, 236.304 um wide and
+306.72 um tall, with 12 SRAM macros and 48,944 cells after synthesis of the
+release 1.2 RTL. It is timed at 800 MHz on ``clk`` and ``dfi_clk`` and 100 MHz
 on ``pclk``, and it is checked as a single level. What is seen at its ports
 and registers is given in :doc:`interface`, and its plan in
 :doc:`specification`. This page gives what the chip level needs to place,
 connect, clock, power and test the block.
 
-The views that ``make handoff`` builds are those of release 1.1, the ECO
-layout on the routed database of release 1.0 (:doc:`../runs/eco_functional`).
-The ECO keeps the outline, the pins, the supply grid, the placement of every
-cell of release 1.0 and the clock tree, so the outline, pin, grid and tree
-figures below hold for both releases. Release 1.1 is signed off (run
-``release-1.1b``, :doc:`../runs/release`). The figures on this page come from
-run ``release-1.0`` (``make signoff SIGNOFF_FLAGS=--release`` on a clean
-checkout of commit ``333a24f``), unless another run is named. The ECO's
-record run ``sign-1.1b-record`` gave the figures of release 1.1 in
-:doc:`../runs/eco_functional`: setup +22.2 ps and hold +26.3 and +8.9 ps at
-SS and FF, a mean ``clk`` arrival of 241.7 ps at SS, and 286.9 ps at the latest
-``clk`` sink in the insertion-delay check. The views built in run
-``release-1.1b`` passed the view check, with each model's insertion within
-1 ps of the sinks and of sign-off's mean arrival.
+The views that ``make handoff`` builds are those of release 1.2, implemented
+from the RTL (run ``release-1.2``, :doc:`../runs/release`). The floorplan is
+sized from the netlist, so the outline is smaller than that of releases 1.0
+and 1.1 (72,479 um2 against 73,657 um2). Every pin keeps its side, while the
+order along each side, the pin coordinates and the macros' places are new,
+so the chip level takes the new LEF. The supply pattern and its feed points
+are those of the earlier releases. Figures below that come from an earlier run
+name it; release 1.2's own are given where they differ:
+setup +52.7 ps and hold +26.6 and +7.6 ps at SS and FF, a mean ``clk``
+arrival of 263.1 ps at SS, and 308.7 ps at the latest ``clk`` sink in the
+insertion-delay check. The views of run ``release-1.2`` passed the view check,
+with each model's insertion within 1 ps of the sinks and of sign-off's mean
+arrival, and the TT shift model is written beside SS and FF.
 
 Outline and pins
 ----------------
 
-The die is a rectangle with its origin at (0, 0). The 606 signal pins lie on
+The die is a rectangle with its origin at (0, 0), 236.304 um by 306.72 um in
+release 1.2 (run ``release-1.2``). The 606 signal pins lie on
 the die edge, on M4 on the west and east edges and on M5 on the north and
 south edges. Port budgets are input and output delays that count from the mean
 clock arrival at the block's registers, and the same budgets are held in both
@@ -46,35 +46,35 @@ modes.
    * - ``ha_req_*``, ``ha_rsp_*`` (home agent)
      - west
      - M4
-     - y 0.8 to 308.1
+     - y 0.8 to 305.9
      - 98, 98
      - ``clk``
      - 500 ps
    * - ``ll_prb_*``, ``ll_rsp_*`` (link layer)
      - east
      - M4
-     - y 0.8 to 308.1
+     - y 0.8 to 305.9
      - 98, 98
      - ``clk``
      - 680 ps
    * - ``dc_cmd_*``, ``dc_cpl_*`` (DRAM controller)
      - south
      - M5
-     - x 59.1 to 179.0
+     - x 58.2 to 178.1
      - 34, 74
      - ``dfi_clk``
      - 560 ps
    * - ``dfi_clk``, ``dfi_rst_n``, ``scan_in[6]``, ``scan_out[6]``
      - south
      - M5
-     - x 61.3 to 150.2
+     - x 86.9 to 93.7
      - 3, 1
      -
      -
    * - ``apb_*`` (APB)
      - north
      - M5
-     - x 0.8 to 117.1
+     - x 0.8 to 92.7
      - 47, 35
      - ``pclk``
      - 5 ns
@@ -82,7 +82,7 @@ modes.
        other ``scan_in`` and ``scan_out``
      - north
      - M5
-     - x 69.9 to 200.5
+     - x 90.3 to 170.9
      - 13, 7
      -
      -
@@ -329,13 +329,15 @@ in reset.
 Test
 ----
 
-Full scan uses eight chains, stitched by location. In shift mode the tester
+Full scan uses eight chains, stitched by location and then ordered down the
+clock tree, each keeping its flops and both ends. In shift mode the tester
 drives all three clock pins at 100 MHz with ``scan_en`` and ``test_mode``
 high, and holds the three resets high. In functional operation ``scan_en`` and
 ``test_mode`` must be tied low. The scan flops have only an inverting output,
 and some links of a chain pass through inverters as well. The table gives the
-inversions from ``scan_in`` to ``scan_out``. Their number is odd on chains 2, 5
-and 7, whose data therefore leaves inverted.
+inversions from ``scan_in`` to ``scan_out`` in release 1.2 (``make scan-flush``
+in run ``release-1.2``). Their number is odd on chains 1, 2, 4, 5 and 7, whose
+data therefore leaves inverted.
 
 .. list-table::
    :header-rows: 1
@@ -347,18 +349,18 @@ and 7, whose data therefore leaves inverted.
      - Ports
    * - 0 to 5
      - ``clk``
-     - 2,172, 2,172, 2,173, 2,172, 2,172, 2,173
-     - 2,462, 2,364, 2,473, 3,008, 2,620, 2,601
+     - 2,172, 2,173, 2,173, 2,172, 2,173, 2,173
+     - 2,218, 2,255, 2,443, 2,330, 2,335, 2,211
      - ``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[5]``, north
    * - 6
      - ``dfi_clk``
      - 162
-     - 174
+     - 168
      - ``scan_in[6]``, ``scan_out[6]``, south
    * - 7
      - ``pclk``
-     - 107
-     - 117
+     - 109
+     - 113
      - ``scan_in[7]``, ``scan_out[7]``, north
 
 The longest chain takes 2,173 shift cycles, 21.7 us at 100 MHz.

@@ -1,5 +1,5 @@
-Power and area of release 1.1
-=============================
+Power and area of releases 1.1 and 1.2
+======================================
 
 Release 1.1 of the slice draws 77.04 mW on the sign-off workload at the
 typical corner (TT, 0.7 V, 25 C, 1.25 ns on ``clk`` and ``dfi_clk``). The 12
@@ -45,8 +45,106 @@ cell's Liberty leakage states in the tightened SS libraries of
 ``build/tech/lib``, without state probabilities, summed over the cells, as in
 :doc:`cells`.
 
-Sources
--------
+Release 1.2 against the baseline
+--------------------------------
+
+Release 1.2 is built from the RTL with the enable in it, and each lever was
+judged at the stage it acts on (:doc:`levers_flow`, :doc:`levers_scan`,
+:doc:`levers_synthesis`). The table gives the routed figures of the builds on
+the way, each with the levers above it. Power is sign-off's ``power_mw`` less
+``macro_power_mw`` (``signoff run ... --only power,goals``), and cells, hold
+buffers, area and leakage come from ``make census``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Standard-cell power (mW)
+     - Standard cells
+     - Hold buffers
+     - Cell area (um2)
+     - Leakage at SS (mW)
+     - Insertion, worst sink (ps)
+   * - release 1.1 (baseline)
+     - 9.307
+     - 88,686
+     - 7,729
+     - 12,093.5
+     - 1.363
+     - 286.9
+   * - layout levers: LVT tree leaves, density 0.70, response-slot RTL, Vt
+       recovery
+     - 8.881
+     - 87,784
+     - 7,983
+     - 12,022.6
+     - 0.816
+     -
+   * - and chains ordered down the tree, planned ``scan_en`` tree
+     -
+     - 79,471
+     - 507
+     -
+     - 0.896
+     -
+   * - and clock gating on every enable of four bits or more
+     - 8.870
+     - 67,557
+     - 1,274
+     - 10,570.0
+     - 0.987
+     - 306.8
+   * - and gating and sizing by the workload's activity
+     - 8.516
+     - 66,267
+     - 1,064
+     - 10,477.8
+     - 0.840
+     - 344.1
+   * - and an SLVT tree with ``BUFx16f`` (release 1.2)
+     - 8.585
+     - 66,864
+     - 1,023
+     - 10,489.7
+     - 0.983
+     - 308.7
+
+Cells, hold buffers, area and leakage meet their goals. Standard-cell power
+does not: 8.585 mW is 7.8% below release 1.1, against the 15% asked for, and
+the goal stands in ``tb/pending`` after the three attempts above (the layout
+levers, gating on enables, gating by activity). The best figure, 8.516 mW,
+came with LVT sink buffers, which put the latest ``clk`` sink 6 ps under the
+insertion cap, so release 1.2 keeps the SLVT tree.
+
+The power split of release 1.2 (``make power-split
+POWER_RUN=build/signoff/rac_slice`` on the sign-off folder of run
+``release-1.2``, which it matches to the uW) shows what is left::
+
+   group                           cells  internal switching   leakage     total  share
+   clock network                    2274    1.2620    1.5430    0.0546    2.8596  33.3%
+   registers                       13307    3.2973    0.0571    0.0380    3.3925  39.5%
+   combinational logic             32670    0.5239    0.3982    0.0114    0.9335  10.9%
+   placement buffering             11463    0.2437    0.7875    0.0067    1.0379  12.1%
+   setup repair after the tree      3153    0.0476    0.1564    0.0016    0.2056   2.4%
+   hold                             1023    0.0110    0.0081    0.0001    0.0192   0.2%
+   standard cells                  66864    5.4278    3.0370    0.1202    8.5850 100.0%
+     registers, gated clock        10995    0.9823    0.0214    0.0321    1.0357
+     registers, free clock          2312    2.3150    0.0358    0.0060    2.3567
+
+Against release 1.1 the flops on a free clock went from 2,831 (2.89 mW) to
+2,312 (2.36 mW), the clock network from 1,380 to 2,274 cells and from 2.733
+to 2.860 mW, placement's buffers from 1.173 to 1.038 mW and the hold buffers
+from 0.042 to 0.019 mW.
+
+The 2,312 flops on a free clock draw 1.0 uW each, against 0.09 uW behind a
+gate. They are the pipeline stages of ``u_tag_pipe`` (731), ``u_pending``
+(721), ``u_dfi_bridge`` (578) and ``u_defer`` (185), which the RTL loads on
+every clock, so synthesis has no enable to gate. A fourth attempt would give
+those stages enables in the RTL, which changes the registers that sign-off's
+rtl check pairs and needs the bench and mutants again; it was not made.
+
+Sources of the baseline
+-----------------------
 
 Everything below was read from a copy of the build of run ``release-1.1b``
 (sign-off folder ``build/signoff/rac_slice_eco``, SIGNOFF PASS under the
