@@ -288,7 +288,9 @@ them) and the exception check, and ``make handoff`` exited 0.
    * - ``build/flow/results/final.gds``, digest without dates
      - ``8375817b72704ca94ed37970a725c80a6ad9f014b89d1d543283992781cc7dd3``
 
-The build was made in steps (the builds of :doc:`power_area`), and release 1.2
-was not built again from an empty build folder, so these sums have not yet
-been shown to repeat. Synthesis now reads the workload test's activity, which
-the simulator writes from the RTL with a fixed seed.
+The build of the run was made in steps (the builds of :doc:`power_area`).
+Build ``rebuild-1.2``, ``make final NUM_CORES=8`` on a clean checkout of
+``d21c7ce`` with an empty build folder, gave the same four sums in 5 minutes
+from synthesis to GDS. Synthesis there read the workload test's activity
+that the simulator wrote again from the RTL with its fixed seed, and the dump
+equals the run's byte for byte.
