@@ -26,9 +26,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 SYNTH_INPUTS = $(NETLIST) $(SDC) $(PNR_PROJECT)/constraints/common.sdc $(PNR_PROJECT)/flow/config.mk $(PNR_PROJECT)/tools/pnr.mk \
 	$(PNR_PROJECT)/flow/scan_netlist.py
-FLOORPLAN_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,floorplan.py floorplan_setup.tcl scan_swap.tcl channel_taps.tcl pdn.tcl supply_check.tcl fastroute.tcl) \
+FLOORPLAN_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,floorplan.py frozen/rac_slice_1.2.def floorplan_setup.tcl scan_swap.tcl channel_taps.tcl pdn.tcl supply_check.tcl fastroute.tcl) \
 	$(PNR_PROJECT)/build/tech/clock_routing.tcl
-PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,dfi_region.tcl scan_stitch.tcl test_tree_plan.tcl test_nets.tcl test_trees.tcl place_checks.tcl \
+PLACE_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,dfi_region.tcl scan_stitch.tcl spare_cells.tcl test_tree_plan.tcl test_nets.tcl test_trees.tcl place_checks.tcl \
 	endpoint_check.tcl pointer_bound.tcl timing_report.tcl)
 CTS_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,cts.mk cts_setup.tcl cts_repair.tcl scan_order.tcl) $(PNR_PROJECT)/constraints/shift.sdc
 GRT_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,route.mk test_nets_route.tcl test_trees.tcl clock_trunks.tcl) \
@@ -49,6 +49,38 @@ route: $(STAMPS)/route.done
 eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
+# what each stage leaves for the later ones; its stamp records their sums,
+# so that a build with a file missing or changed is refused by stage-outputs
+SYNTH_OUTPUTS = $(PNR_RESULTS)/1_synth.odb
+FLOORPLAN_OUTPUTS = $(PNR_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/results/bumps.txt
+PLACE_OUTPUTS = $(PNR_RESULTS)/3_place.odb $(addprefix $(FLOW_BUILD)/results/,place.def place.v spares.txt)
+CTS_OUTPUTS = $(PNR_RESULTS)/4_cts.odb
+GRT_OUTPUTS = $(PNR_RESULTS)/5_1_grt.odb
+ROUTE_OUTPUTS = $(PNR_RESULTS)/5_3_fillcell.odb
+ECO_OUTPUTS = $(PNR_RESULTS)/5_route.odb $(addprefix $(FLOW_BUILD)/results/,eco.txt vt.txt)
+FINAL_OUTPUTS = $(PNR_RESULTS)/6_final.odb $(addprefix $(FLOW_BUILD)/results/,final.def final.gds final.v layout.png)
+record_outputs = cd $(PNR_PROJECT) && sha256sum $(patsubst $(PNR_PROJECT)/%,%,$($(1)_OUTPUTS)) > $(2).new && mv $(2).new $(2)
+
+.PHONY: stage-outputs
+stage-outputs:
+	@cd $(PNR_PROJECT) && for stamp in $(patsubst $(PNR_PROJECT)/%,%,$(wildcard $(STAMPS)/*.done)); do \
+	  test -s $$stamp || { echo "$$stamp records no outputs"; exit 1; }; \
+	  sha256sum --check --quiet $$stamp || { echo "outputs of $$stamp are missing or changed; run that stage again"; exit 1; }; \
+	done; echo "stage outputs: $$(ls $(STAMPS)/*.done | wc -l) stages, every recorded file present and unchanged"
+
+# a stamp that names a file the build lacks must be refused
+.PHONY: stage-outputs-cases
+stage-outputs-cases:
+	@rm -rf $(FLOW_BUILD)/cases/stamps && mkdir -p $(FLOW_BUILD)/cases/stamps
+	@echo "0000000000000000000000000000000000000000000000000000000000000000  build/flow/cases/place.def" > $(FLOW_BUILD)/cases/stamps/place.done
+	@if $(MAKE) --no-print-directory stage-outputs STAMPS=$(FLOW_BUILD)/cases/stamps > $(FLOW_BUILD)/cases/stage_outputs.log 2>&1; then \
+	  echo "stage-outputs case missing_file: FAIL, accepted"; exit 1; \
+	elif grep -q 'place.done are missing or changed' $(FLOW_BUILD)/cases/stage_outputs.log; then \
+	  echo "stage-outputs case missing_file: refused as expected"; \
+	else \
+	  echo "stage-outputs case missing_file: FAIL, refused for another reason ($(FLOW_BUILD)/cases/stage_outputs.log)"; exit 1; \
+	fi
+
 # stamps change only when the content of a stage's inputs changes; names are
 # kept relative, so a build copied from another checkout is reused
 $(STAMPS)/%.hash: FORCE
@@ -64,35 +96,36 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	cp $(SDC) $(PNR_RESULTS)/1_2_yosys.sdc
 	/usr/bin/time -f 'synth %e s' $(ORFS) do-1_synth
 	@! grep -E '$(SDC_MISSES)' $(PNR_LOGS)/1_*.log || { echo 'constraints name objects that do not exist'; exit 1; }
-	touch $@
+	$(call record_outputs,SYNTH,$@)
 
 $(STAMPS)/floorplan.done: $(STAMPS)/synth.done $(STAMPS)/floorplan.hash
 	$(PYTHON) $(PNR_PROJECT)/flow/floorplan.py --netlist $(NETLIST) --out $(FLOW_BUILD)/floorplan \
+	  --frozen $(PNR_PROJECT)/flow/frozen/rac_slice_1.2.def \
 	  --lef $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
 	        $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_LEF)/fakeram7_2048x39.lef \
 	        $(PLATFORM_LEF)/fakeram7_128x64.lef $(PLATFORM_LEF)/fakeregfile_128x64.lef
 	/usr/bin/time -f 'floorplan %e s' $(ORFS) do-floorplan
 	@! grep -E '$(SDC_MISSES)' $(PNR_LOGS)/2_*.log || { echo 'constraints name objects that do not exist'; exit 1; }
-	touch $@
+	$(call record_outputs,FLOORPLAN,$@)
 
 $(STAMPS)/place.done: $(STAMPS)/floorplan.done $(STAMPS)/place.hash
 	/usr/bin/time -f 'place %e s' $(ORFS) do-place
 	@! grep -E '$(SDC_MISSES)' $(PNR_LOGS)/3_*.log || { echo 'constraints name objects that do not exist'; exit 1; }
-	touch $@
+	$(call record_outputs,PLACE,$@)
 
 $(STAMPS)/cts.done: $(STAMPS)/place.done $(STAMPS)/cts.hash
 	/usr/bin/time -f 'cts %e s' $(ORFS) do-cts
-	touch $@
+	$(call record_outputs,CTS,$@)
 
 # global routing alone, to judge a change before detailed routing
 $(STAMPS)/grt.done: $(STAMPS)/cts.done $(STAMPS)/grt.hash
 	/usr/bin/time -f 'grt %e s' $(ORFS) do-5_1_grt
 	@grep -E 'GRT-0018|overflow' $(PNR_LOGS)/5_1_grt.log | tail -3
-	touch $@
+	$(call record_outputs,GRT,$@)
 
 $(STAMPS)/route.done: $(STAMPS)/grt.done $(STAMPS)/route.hash
 	/usr/bin/time -f 'route %e s' $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	touch $@
+	$(call record_outputs,ROUTE,$@)
 
 # repair on the routed database; it always starts from the router's output
 # (5_3_fillcell.odb) and writes 5_route.odb, a plain copy when nothing fails
@@ -103,7 +136,7 @@ $(STAMPS)/eco.done: $(STAMPS)/route.done $(STAMPS)/eco.hash
 	/usr/bin/time -f 'vt %e s' $(ORFS) run RUN_SCRIPT=$(PNR_PROJECT)/flow/vt_recovery.tcl RUN_LOG_NAME_STEM=5_5_vt
 	@grep -E 'FLW-110[0-3]' $(PNR_LOGS)/5_5_vt.log
 	cp $(FLOW_BUILD)/reports/asap7/rac_slice/base/5_5_vt.rpt $(FLOW_BUILD)/results/vt.txt
-	touch $@
+	$(call record_outputs,ECO,$@)
 
 # the final DEF is written before extraction, and the GDS merged from it
 $(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.hash
@@ -112,7 +145,7 @@ $(STAMPS)/final.done: $(STAMPS)/eco.done $(STAMPS)/final.hash
 	cp $(PNR_RESULTS)/6_final.gds $(FLOW_BUILD)/results/final.gds
 	cp $(PNR_RESULTS)/6_final.v $(FLOW_BUILD)/results/final.v
 	$(MAKE) --no-print-directory layout-picture
-	touch $@
+	$(call record_outputs,FINAL,$@)
 
 # hold cells by cause, with setup and hold by mode and corner, on one stage's
 # database (4_cts with placement parasitics, 5_1_grt with global routes)

@@ -11,7 +11,7 @@ bench-four-state:
 		args="$$(echo $$run | tr ',' ' ')"; \
 		seed=$$(echo "$$args" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
 		log=$(POPPY_DIR)/$$(echo $$run | tr -c 'a-z0-9_=\n' '_').log; \
-		poppy sim -f tb/files.f --top rac_slice_tb --seed $${seed:-1} --timescale 1ns/1ps \
+		poppy sim -f tb/files.f --top rac_slice_bench --seed $${seed:-1} --timescale 1ns/1ps \
 			--threads $(POPPY_THREADS) --cache $(POPPY_DIR)/cache $$args +period_ns=1.25 > $$log 2>&1; \
 		if [ $$? -eq 0 ] && [ "$$(tail -n 20 $$log | grep -c 'BENCH PASS')" -ge 1 ] && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "poppy $$run: pass"; \
@@ -50,7 +50,7 @@ bench-four-state-sweep:
 	@mkdir -p $(POPPY_DIR)/sweep
 	@failed=0; for seed in $(SWEEP_SEEDS); do \
 		log=$(POPPY_DIR)/sweep/$(SWEEP_TEST)_$$seed.log; \
-		poppy sim -f tb/files.f --top rac_slice_tb --seed $$seed --timescale 1ns/1ps \
+		poppy sim -f tb/files.f --top rac_slice_bench --seed $$seed --timescale 1ns/1ps \
 			--threads $(POPPY_THREADS) --cache $(POPPY_DIR)/cache +test=$(SWEEP_TEST) +seed=$$seed +period_ns=1.25 > $$log 2>&1; \
 		if [ $$? -eq 0 ] && [ "$$(tail -n 20 $$log | grep -c 'BENCH PASS')" -ge 1 ] && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "poppy $(SWEEP_TEST) seed $$seed: pass"; \
