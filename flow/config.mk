@@ -36,10 +36,12 @@ $(error the tightened Liberty copies are missing from $(TECH_LIB_DIR); run the t
 endif
 export GDS_ALLOW_EMPTY = fake.*
 
-# floorplan: outline, macros, keep-outs and pin sides come from floorplan.py
+# floorplan: macros, keep-outs and pin sides come from floorplan.py; the
+# outline and every pin are those of release 1.2, which the chip level holds
 -include $(FLOW_BUILD)/floorplan/floorplan.mk
 export MACRO_PLACEMENT_TCL = $(FLOW_BUILD)/floorplan/macros.tcl
 export IO_CONSTRAINTS = $(FLOW_BUILD)/floorplan/pins.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_BUILD)/floorplan/frozen_pins.tcl
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_setup.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/channel_taps.tcl
@@ -50,8 +52,15 @@ export POST_PDN_TCL = $(FLOW_DIR)/supply_check.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/dfi_region.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/test_nets.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/spare_cells.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 export PLACE_DENSITY = 0.70
+
+# spare groups for metal-only fixes, about 1% of the cells, in the tiles of
+# the core that hold the most logic
+export SPARE_GROUPS = 16
+export SPARE_TILE_COLUMNS = 6
+export SPARE_TILE_ROWS = 8
 export OR_SEED = 1
 
 # signals on M2 to M7 above the M1 cell pins; M8 and M9 carry power only

@@ -153,12 +153,38 @@ def channel_width(nets, cell_area, height):
     return route, place, snap_up(max(route, place) * CHANNEL_MARGIN + 2 * HALO_X, X_GRID)
 
 
+def read_frozen(path):
+    text = Path(path).read_text()
+    dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = tuple(int(v) / dbu for v in re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", text, re.M).groups())
+    rows = re.findall(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;", text, re.M)
+    if not rows:
+        sys.exit(f"floorplan: no rows in {path}")
+    core = (min(int(r[0]) for r in rows) / dbu, min(int(r[1]) for r in rows) / dbu,
+            max(int(r[0]) + int(r[2]) * int(r[3]) for r in rows) / dbu,
+            max(int(r[1]) for r in rows) / dbu + ROW_HEIGHT)
+    pins = []
+    for name, body in re.findall(r"^\s*- (\S+) \+ NET \S+(.*?);\s*$", text, re.S | re.M):
+        if "+ SPECIAL" in body:
+            continue
+        shape = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", body)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ", body + " ")
+        if not shape or not place:
+            sys.exit(f"floorplan: pin {name} in {path} has no shape placed north")
+        layer, x1, y1, x2, y2 = shape.groups()
+        x = (int(place.group(1)) + (int(x1) + int(x2)) / 2) / dbu
+        y = (int(place.group(2)) + (int(y1) + int(y2)) / 2) / dbu
+        pins.append((name, layer, x, y))
+    return {"die": die, "core": tuple(round(v, 3) for v in core), "pins": pins}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="rac_slice")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--frozen", help="DEF whose outline and pins are kept")
     args = parser.parse_args()
 
     macros = read_lef_macros(args.lef)
@@ -183,10 +209,18 @@ def main():
     if sorted(ways) != list(range(TAG_WAYS)):
         sys.exit("floorplan: tag SRAM way indexes are " + " ".join(map(str, sorted(ways))))
 
-    # outline
-    core_area = (cell_area + macro_area) / UTILIZATION
-    width = snap_up(math.sqrt(core_area / ASPECT), X_GRID)
-    height = snap_up(width * ASPECT, Y_GRID)
+    # outline, from the netlist or kept from a release
+    if args.frozen:
+        frozen = read_frozen(args.frozen)
+        width = round(frozen["core"][2] - frozen["core"][0], 3)
+        height = round(frozen["core"][3] - frozen["core"][1], 3)
+        margins = (round(frozen["die"][2] - width, 3), round(frozen["die"][3] - height, 3))
+        if frozen["core"][:2] != (CORE_MARGIN, CORE_MARGIN) or frozen["die"][:2] != (0, 0) or margins != (2 * CORE_MARGIN,) * 2:
+            sys.exit(f"floorplan: {args.frozen} has die {frozen['die']} and core {frozen['core']}, not a core margin of {CORE_MARGIN}")
+    else:
+        core_area = (cell_area + macro_area) / UTILIZATION
+        width = snap_up(math.sqrt(core_area / ASPECT), X_GRID)
+        height = snap_up(width * ASPECT, Y_GRID)
     utilization = (cell_area + macro_area) / (width * height)
 
     # channels
@@ -341,6 +375,13 @@ def main():
         "scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[7]}]",
     ]
     (out / "pins.tcl").write_text("\n".join(pins) + "\n")
+
+    # Kept pins are put back where they stood once the logic has a rough
+    # placement, so that the scan chains are still stitched by location.
+    placed = ["# written by flow/floorplan.py from " + (Path(args.frozen).name if args.frozen else "no kept pins")]
+    for name, layer, x, y in (frozen["pins"] if args.frozen else []):
+        placed.append(f"place_pin -pin_name {{{name}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -force_to_die_boundary")
+    (out / "frozen_pins.tcl").write_text("\n".join(placed) + "\n")
 
     report = [
         f"standard cells        {cell_area:10.1f} um2",

@@ -43,6 +43,34 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 check_placement -verbose
 
+# spare groups stay where detailed placement put them, and their places go
+# to the integration notes
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_\d+)_} [$inst getName] -> group]} {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    if {![dict exists $groups $group]} {
+      dict set groups $group [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] 0]
+    }
+    lassign [dict get $groups $group] x1 y1 x2 y2 cells
+    dict set groups $group [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
+      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}] [expr {$cells + 1}]]
+  }
+}
+if {[dict size $groups] != $::env(SPARE_GROUPS)} {
+  utl::error FLW 1113 "[dict size $groups] spare groups placed, $::env(SPARE_GROUPS) expected"
+}
+set dbu [$block getDbUnitsPerMicron]
+set file [open $::env(WORK_HOME)/results/spares.txt w]
+puts $file "group cells x1 y1 x2 y2 (um)"
+foreach group [lsort [dict keys $groups]] {
+  lassign [dict get $groups $group] x1 y1 x2 y2 cells
+  puts $file [format "%s %d %.3f %.3f %.3f %.3f" $group $cells [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] \
+    [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+}
+close $file
+
 # placed views for the equivalence check and the early sign-off run
 set results $::env(WORK_HOME)/results
 file mkdir $results

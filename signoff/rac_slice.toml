@@ -17,6 +17,12 @@ max = 7.911
 figure = "cell_area_um2"
 max = 10900
 
+# the chip level holds release 1.2's abstract, so its outline and every pin
+# stay; the start is generated from release 1.2's routed DEF by flow/frozen_pins.py
+[frozen]
+start = "flow/frozen/rac_slice_1.2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[crossing]]
 scheme = "qualified"
 from = ["*u_apb_regs.slice_enable", "*u_apb_regs.carve_base_written"]
