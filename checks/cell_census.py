@@ -9,6 +9,8 @@ from netlist import Netlist, NetlistError, strip_name
 
 MACRO = re.compile(r"^fake(ram|regfile)")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP|FILL)")
+# spare groups for metal-only fixes, placed by flow/spare_cells.tcl
+SPARE = re.compile(r"^spare_\d+_")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 VT_NAMES = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 CLASSES = [
@@ -19,7 +21,7 @@ CLASSES = [
     ("clock gate", re.compile(r"^ICG")),
     ("tie", re.compile(r"^TIE(HI|LO)")),
 ]
-CLASS_ORDER = ["inverter", "buffer", "logic", "flop", "clock gate", "tie", "delay cell"]
+CLASS_ORDER = ["inverter", "buffer", "logic", "flop", "clock gate", "tie", "delay cell", "spare"]
 REPEATERS = ("inverter", "buffer", "delay cell")
 TEST_PORTS = ("scan_en", "test_mode")
 NUMBERED = re.compile(r"^(rebuffer|load_slew|hold|remap|split|input|output|port_buffer)(\d+)$")
@@ -41,6 +43,7 @@ CAUSE_ORDER = [
     "hold",
     "slew repair after the tree",
     "ECO",
+    "spare cells",
 ]
 GROUP_ORDER = [
     "clock network",
@@ -59,6 +62,7 @@ GROUP_ORDER = [
     "hold",
     "port buffers",
     "scan-enable trees",
+    "spare cells",
 ]
 HOLD_ENDS = ["SI pin", "D pin", "SRAM input", "other"]
 LIMITS = [
@@ -168,7 +172,9 @@ def causes(netlist, classes, tree):
     for name, cell_kind in classes.items():
         match = NUMBERED.match(name)
         prefix, number = (match.group(1), int(match.group(2))) if match else (None, None)
-        if name in tree:
+        if cell_kind == "spare":
+            cause = "spare cells"
+        elif name in tree:
             cause = "scan-enable trees"
         elif name.startswith("eco_"):
             cause = "ECO"
@@ -202,6 +208,8 @@ def causes(netlist, classes, tree):
 
 
 def power_group(kind, cause):
+    if kind == "spare":
+        return "spare cells"
     if kind == "clock gate" or cause == "clock tree":
         return "clock network"
     if kind == "flop":
@@ -291,7 +299,7 @@ def main():
             elif PHYSICAL.match(master) or not connections:
                 left_out["physical"] += 1
             else:
-                classes[name] = cell_class(master)
+                classes[name] = "spare" if SPARE.match(name) else cell_class(master)
         if not classes:
             raise CensusError(f"{args.netlist} has no standard cells")
         missing = sorted({netlist.cells[name][0] for name in classes if netlist.cells[name][0] not in library})
@@ -351,7 +359,8 @@ def main():
     for key, label in LIMITS:
         if bounds[key] is not None and figures[key] > bounds[key]:
             over.append(f"{label} {figures[key]:g} over {bounds[key]:g}")
-    summary = f"{cells} standard cells, {hold_count} hold buffers, leakage {total_leakage_mw:.3f} mW at SS"
+    spares = sum(1 for kind in classes.values() if kind == "spare")
+    summary = f"{cells} standard cells ({spares} spare), {hold_count} hold buffers, leakage {total_leakage_mw:.3f} mW at SS"
     if over:
         print(f"CHECK census: FAIL {'; '.join(over)} ({summary})")
         return 1

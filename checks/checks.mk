@@ -23,7 +23,7 @@ TECH_REPORT ?= build/tech/report.txt
 	power-split power-split-cases \
 	hold-buffers hold-buffers-cases
 
-checks: scan-flush xcheck insertion-delay clock-layers vt-mix utilization hold-buffers census
+checks: stage-outputs scan-flush xcheck insertion-delay clock-layers vt-mix utilization hold-buffers census
 
 checks-cases: scan-flush-cases xcheck-cases insertion-delay-cases clock-layers-cases vt-mix-cases utilization-cases \
 	census-cases power-split-cases hold-buffers-cases

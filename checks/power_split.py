@@ -7,7 +7,7 @@ import tomllib
 from collections import Counter
 from pathlib import Path
 
-from cell_census import GROUP_ORDER, MACRO, PHYSICAL, CensusError, causes, cell_class, hold_ends, power_group, test_tree
+from cell_census import GROUP_ORDER, MACRO, PHYSICAL, SPARE, CensusError, causes, cell_class, hold_ends, power_group, test_tree
 from netlist import Netlist, NetlistError, strip_name
 
 # largest distance from the sign-off run's own total that still counts as a reproduction
@@ -85,7 +85,7 @@ def main():
             if MACRO.match(master):
                 macros.add(name)
             elif not PHYSICAL.match(master) and connections:
-                classes[name] = cell_class(master)
+                classes[name] = "spare" if SPARE.match(name) else cell_class(master)
         loads = netlist.loads()
         cause_of, _ = causes(netlist, classes, test_tree(netlist, loads, classes))
         ends = hold_ends(netlist, loads, classes, cause_of, macros)

@@ -13,6 +13,9 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|ASYNC)")
 
 
+SPARE = re.compile(r"^spare_\d+_")
+
+
 class CheckError(Exception):
     pass
 
@@ -80,7 +83,9 @@ def trace(netlist):
                 raise CheckError(f"chain {chain}: {name} ({master}) has no Q or QN")
         chains.append({"chain": chain, "members": members, "inversions": inversions})
 
-    scan_flops = [name for name, (master, conn) in netlist.cells.items() if is_scan_flop(master, conn)]
+    # spare flops wait, clock tied off, for a metal-only fix to stitch them
+    scan_flops = [name for name, (master, conn) in netlist.cells.items()
+                  if is_scan_flop(master, conn) and not SPARE.match(name)]
     off_chain = [name for name in scan_flops if name not in on_chain]
     plain = [name for name, (master, _) in netlist.cells.items() if PLAIN_FLOP.match(master)]
     if off_chain:
