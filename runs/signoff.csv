@@ -15,18 +15,3 @@ rac_slice,setup_slack_ns,0.052723
 rac_slice,synth_cells,48944
 rac_slice,timed_endpoints,56642
 rac_slice,wire_length_um,565206
-rac_slice-eco,bench_hit_command_cycles,7.26
-rac_slice-eco,bench_retired_per_kcycle,624
-rac_slice-eco,cell_area_um2,12093.5
-rac_slice-eco,core_area_um2,71310.9
-rac_slice-eco,die_area_um2,73656.8
-rac_slice-eco,excepted_endpoints,1038
-rac_slice-eco,exceptions,13
-rac_slice-eco,hold_slack_ns,0.008934
-rac_slice-eco,max_delays_ns,1.5
-rac_slice-eco,period_ns,1.25
-rac_slice-eco,power_mw,77.0411
-rac_slice-eco,setup_slack_ns,0.02224
-rac_slice-eco,synth_cells,58830
-rac_slice-eco,timed_endpoints,55707
-rac_slice-eco,wire_length_um,631982
