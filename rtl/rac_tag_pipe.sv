@@ -144,6 +144,18 @@ module rac_tag_pipe
   // sweep
   logic [SET_WIDTH:0]     sweep_count;
   logic                   sweeping;
+  logic                   sweep_clk;
+
+  // stage data clocks
+  logic                   p2_load;
+  logic                   p3_load;
+  logic                   p4_load;
+  logic                   p2_clk;
+  logic                   p3_clk;
+  logic                   p4_clk;
+  logic                   p4_outcome_clk;
+  logic                   p4_write_clk;
+  logic                   write_wanted;
 
   // tag write queue
   tag_write_t             write_queue [WRITE_DEPTH];
@@ -232,7 +244,14 @@ module rac_tag_pipe
   assign sweeping = ~sweep_count[SET_WIDTH];
   assign sweep_done = sweep_count[SET_WIDTH];
 
-  always_ff @(posedge clk) begin
+  rac_clock_gate u_sweep_gate (
+    .clk        (clk),
+    .enable     (rst | sweeping),
+    .test_enable(scan_en),
+    .gated_clk  (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
     if (rst)
       sweep_count <= '0;
     else if (sweeping)
@@ -253,6 +272,7 @@ module rac_tag_pipe
     rac_tag_way u_way (
       .clk              (clk),
       .rst              (rst),
+      .scan_en          (scan_en),
       .access_enable    (way_access[w]),
       .write_enable     (way_write[w]),
       .address          (access_set),
@@ -260,6 +280,7 @@ module rac_tag_pipe
       .inject_enable    (inject_enable & ~sweeping),
       .inject_mask      (inject_mask),
       .compare_tag      (tag_of(stage_request[2].line)),
+      .check_enable     (stage_hold[2]),
       .way_hit          (way_hit[w]),
       .way_valid        (way_valid[w]),
       .way_dirty        (way_dirty[w]),
@@ -326,19 +347,47 @@ module rac_tag_pipe
     end
   end
 
+  // P1 loads on every clock because the grant comes too late for a gate.
   always_ff @(posedge clk) begin
     stage_replay[1] <= grant_replay;
     stage_fill[1] <= grant_fill;
     stage_entry[1] <= p0_entry;
     stage_request[1] <= grant_request;
-    for (int k = 2; k <= 4; k++) begin
-      stage_replay[k] <= stage_replay[k-1];
-      stage_entry[k] <= stage_entry[k-1];
-      stage_request[k] <= stage_request[k-1];
-    end
+  end
+
+  // P2 to P4 load only behind a lookup that holds an entry, is refused or
+  // is an error, because no other lookup is read past P1
+  assign p2_load = stage_hold[1] | stage_retry[1] | stage_error[1];
+  assign p3_load = stage_hold[2] | stage_retry[2] | stage_error[2];
+  assign p4_load = stage_hold[3] | stage_retry[3] | stage_error[3];
+
+  rac_clock_gate u_p2_gate (
+    .clk        (clk),
+    .enable     (p2_load),
+    .test_enable(scan_en),
+    .gated_clk  (p2_clk)
+  );
+
+  always_ff @(posedge p2_clk) begin
+    stage_replay[2] <= stage_replay[1];
     stage_fill[2] <= stage_fill[1];
-    stage_fill[3] <= stage_fill[2];
+    stage_entry[2] <= stage_entry[1];
+    stage_request[2] <= stage_request[1];
     p2_reserved <= p1_reserved;
+  end
+
+  rac_clock_gate u_p3_gate (
+    .clk        (clk),
+    .enable     (p3_load),
+    .test_enable(scan_en),
+    .gated_clk  (p3_clk)
+  );
+
+  always_ff @(posedge p3_clk) begin
+    stage_replay[3] <= stage_replay[2];
+    stage_fill[3] <= stage_fill[2];
+    stage_entry[3] <= stage_entry[2];
+    stage_request[3] <= stage_request[2];
     p3_reserved <= p2_reserved;
   end
 
@@ -452,29 +501,20 @@ module rac_tag_pipe
     end
   end
 
-  // p4 outcome fields
-  always_ff @(posedge clk) begin
-    p4_request <= stage_request[3];
-    p4_entry <= stage_entry[3];
-    p4_command_sent <= hit_command_taken;
-    p4_retire <= retry | stage_error[3] | (p3_check & uncorrectable)
-               | (p3_check & p3_probe & ~(hit & hit_dirty));
-    p4_wait_fill <= p3_check & p3_read & ~hit;
-    p4_command <= p3_fill | (p3_check & ((p3_read & hit) | p3_writeback | (p3_probe & hit & hit_dirty)));
-    p4_command_op <= (p3_fill | p3_writeback) ? CMD_WRITE : CMD_READ;
-    p4_frame_valid <= stage_hold[3] & ~p3_fill & ~uncorrectable & hit
-                    | p3_check & ~uncorrectable & ~hit & ~p3_probe & ~retry;
-    p4_frame_keep <= p3_fill;
-    p4_way <= hit ? hit_way : victim_way;
-    p4_writeback_hit <= hit;
-    p4_was_clean <= ~hit_dirty;
-    p4_victim_valid <= ~hit & way_valid[victim_way];
-    p4_victim_dirty <= ~hit & way_valid[victim_way] & way_dirty[victim_way];
-    p4_victim_tag <= way_word[victim_way][TAG_WIDTH-1:0];
-    p4_error_dirty <= way_dirty[uncorrectable_way];
-    p4_tree <= plru_touch(plru_tree, hit ? hit_way : victim_way);
+  // p4 request and response fields, read with a response or the set hazard
+  rac_clock_gate u_p4_gate (
+    .clk        (clk),
+    .enable     (p4_load),
+    .test_enable(scan_en),
+    .gated_clk  (p4_clk)
+  );
 
-    // response
+  always_ff @(posedge p4_clk) begin
+    stage_replay[4] <= stage_replay[3];
+    stage_entry[4] <= stage_entry[3];
+    stage_request[4] <= stage_request[3];
+    p4_request <= stage_request[3];
+
     p4_probe_response <= p3_probe & ~stage_error[3] & ~uncorrectable;
     p4_state_after <= (hit & p3_share) ? STATE_CLEAN : STATE_INVALID;
     if (stage_error[3]) begin
@@ -498,8 +538,50 @@ module rac_tag_pipe
       p4_cause <= 2'd0;
       p4_response_way <= victim_way;
     end
+  end
 
-    // tag write: invalidate a failed way, a probed clean line, or write back a correction
+  // p4 outcome fields, read by the pending table with p4_update only
+  rac_clock_gate u_p4_outcome_gate (
+    .clk        (clk),
+    .enable     (stage_hold[3]),
+    .test_enable(scan_en),
+    .gated_clk  (p4_outcome_clk)
+  );
+
+  always_ff @(posedge p4_outcome_clk) begin
+    p4_entry <= stage_entry[3];
+    p4_command_sent <= hit_command_taken;
+    p4_retire <= retry | stage_error[3] | (p3_check & uncorrectable)
+               | (p3_check & p3_probe & ~(hit & hit_dirty));
+    p4_wait_fill <= p3_check & p3_read & ~hit;
+    p4_command <= p3_fill | (p3_check & ((p3_read & hit) | p3_writeback | (p3_probe & hit & hit_dirty)));
+    p4_command_op <= (p3_fill | p3_writeback) ? CMD_WRITE : CMD_READ;
+    p4_frame_valid <= stage_hold[3] & ~p3_fill & ~uncorrectable & hit
+                    | p3_check & ~uncorrectable & ~hit & ~p3_probe & ~retry;
+    p4_frame_keep <= p3_fill;
+    p4_way <= hit ? hit_way : victim_way;
+    p4_writeback_hit <= hit;
+    p4_was_clean <= ~hit_dirty;
+    p4_victim_valid <= ~hit & way_valid[victim_way];
+    p4_victim_dirty <= ~hit & way_valid[victim_way] & way_dirty[victim_way];
+    p4_victim_tag <= way_word[victim_way][TAG_WIDTH-1:0];
+    p4_error_dirty <= way_dirty[uncorrectable_way];
+    p4_tree <= plru_touch(plru_tree, hit ? hit_way : victim_way);
+  end
+
+  // The tag write fields load only where p4_write can rise. The flags of every
+  // way stand in for the reserved-masked ones to keep this enable short.
+  assign write_wanted = p3_check & (p3_probe | (|way_corrected) | (|way_uncorrectable));
+
+  rac_clock_gate u_p4_write_gate (
+    .clk        (clk),
+    .enable     (write_wanted),
+    .test_enable(scan_en),
+    .gated_clk  (p4_write_clk)
+  );
+
+  // tag write: invalidate a failed way, a probed clean line, or write back a correction
+  always_ff @(posedge p4_write_clk) begin
     if (uncorrectable) begin
       p4_write_way <= uncorrectable_way;
       p4_write_word <= {STATE_INVALID, 28'd0};

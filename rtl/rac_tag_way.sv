@@ -3,6 +3,7 @@ module rac_tag_way
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
 
   input  logic                 access_enable,
   input  logic                 write_enable,
@@ -12,6 +13,7 @@ module rac_tag_way
   input  logic [6:0]           inject_mask,
 
   input  logic [TAG_WIDTH-1:0] compare_tag,
+  input  logic                 check_enable,
 
   output logic                 way_hit,
   output logic                 way_valid,
@@ -32,6 +34,7 @@ module rac_tag_way
   logic        data_bit_error;
   logic        syndrome_zero;
   logic [3:0]  state;
+  logic        check_clk;
 
   // encode, with the error-injection mask on the check bits
   assign write_code[31:0] = write_word;
@@ -73,7 +76,16 @@ module rac_tag_way
   assign corrected_word = captured[31:0] ^ flip;
   assign state = corrected_word[31:28];
 
-  always_ff @(posedge clk) begin
+  // The result is read at P3 only for a lookup that holds an entry, so it
+  // loads only behind one and keeps its last value otherwise.
+  rac_clock_gate u_check_gate (
+    .clk        (clk),
+    .enable     (check_enable),
+    .test_enable(scan_en),
+    .gated_clk  (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
     way_word <= corrected_word;
     way_valid <= (state == STATE_CLEAN) | (state == STATE_DIRTY);
     way_dirty <= (state == STATE_DIRTY);
