@@ -207,6 +207,7 @@ module rac_pending
   link_owed_t             record_fields [RECORDS];
   logic [RECORDS-1:0]     record_allocate;
   logic [RECORDS-1:0]     record_release;
+  logic                   record_used_clk;
   logic [RECORD_WIDTH-1:0] record_free;
   logic [RECORD_WIDTH-1:0] record_free_high;
   logic [RECORDS-1:0]     c0_record_match;
@@ -232,6 +233,7 @@ module rac_pending
   logic [ENTRIES-1:0]     free_now;
   logic [ENTRIES-1:0]     handover_now;
   logic [ENTRIES-1:0]     visible;
+  logic [ENTRIES-1:0]     flag_load;
 
   // p0 signals
   logic [ENTRIES-1:0]     line_match;
@@ -312,6 +314,7 @@ module rac_pending
   logic                   take_completion;
   logic                   take_repair;
   logic [ENTRY_WIDTH-1:0] repair_pick;
+  logic                   c0_clk;
   logic                   c0_valid;
   logic [ENTRY_WIDTH-1:0] c0_entry;
   logic                   c0_error;
@@ -573,6 +576,8 @@ module rac_pending
   assign owner_refused_vector = decode(p0_lookup & p0_replay & p0_retry & is_read_or_writeback, p0_owner)
                               | decode(victim_refused, victim_refused_entry);
 
+  // These flags stay on the free clock, because a refusal is known only late
+  // in P0 and at the victim choice of P3, too late for a gate enable.
   always_ff @(posedge clk) begin
     if (rst)
       refuse_waiters <= '0;
@@ -601,12 +606,28 @@ module rac_pending
   assign c1_vector = decode(c1_valid & ~c1_scrub & ~c1_retire, c1_entry);
   assign partner_vector = decode(c1_partner_done, c1_partner);
 
+  // Each term is an event that writes one of the flags of the entry, so the
+  // gate closes only in cycles in which every flag keeps its value.
+  assign flag_load = {ENTRIES{rst | dram_lost}}
+                   | p1_write_vector | p4_any_vector | victim_vector | c1_vector | partner_vector
+                   | issue_vector | hit_sent_vector | completion_vector | repair_vector | pop_load_vector
+                   | retire_vector | free_now
+                   | owe_home_vector | queued_home_vector | owe_link_vector | queued_link_vector;
+
   // entry storage
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic flag_clk;
     logic request_clk;
     logic outcome_clk;
 
-    always_ff @(posedge clk) begin
+    rac_clock_gate u_flag_gate (
+      .clk        (clk),
+      .enable     (flag_load[e]),
+      .test_enable(scan_en),
+      .gated_clk  (flag_clk)
+    );
+
+    always_ff @(posedge flag_clk) begin
       if (rst) begin
         valid[e] <= 1'b0;
         phase[e] <= PHASE_LOOKUP;
@@ -671,7 +692,7 @@ module rac_pending
     end
 
     // command in flight, and commands lost with the DRAM side
-    always_ff @(posedge clk) begin
+    always_ff @(posedge flag_clk) begin
       if (rst) begin
         outstanding[e] <= 1'b0;
         lost[e] <= 1'b0;
@@ -691,6 +712,17 @@ module rac_pending
           else
             scrub[e] <= 1'b0;
         end
+      end
+    end
+
+    // responses owed by the entry
+    always_ff @(posedge flag_clk) begin
+      if (rst) begin
+        owed_home[e] <= 1'b0;
+        owed_link[e] <= 1'b0;
+      end else begin
+        owed_home[e] <= (owed_home[e] | owe_home_vector[e]) & ~queued_home_vector[e];
+        owed_link[e] <= (owed_link[e] | owe_link_vector[e]) & ~queued_link_vector[e];
       end
     end
 
@@ -839,7 +871,14 @@ module rac_pending
     end
   end
 
-  always_ff @(posedge clk) begin
+  rac_clock_gate u_record_used_gate (
+    .clk        (clk),
+    .enable     (rst | (|record_allocate) | (|record_release)),
+    .test_enable(scan_en),
+    .gated_clk  (record_used_clk)
+  );
+
+  always_ff @(posedge record_used_clk) begin
     if (rst)
       record_used <= '0;
     else
@@ -851,16 +890,6 @@ module rac_pending
     for (int r = 0; r < RECORDS; r++)
       if (c0_record_match[r])
         c0_link_fields = c0_link_fields | record_fields[r];
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      owed_home <= '0;
-      owed_link <= '0;
-    end else begin
-      owed_home <= (owed_home | owe_home_vector) & ~queued_home_vector;
-      owed_link <= (owed_link | owe_link_vector) & ~queued_link_vector;
-    end
   end
 
   // free count, from registered events only
@@ -1034,7 +1063,14 @@ module rac_pending
     end
   end
 
-  always_ff @(posedge clk) begin
+  rac_clock_gate u_c0_gate (
+    .clk        (clk),
+    .enable     (take_completion | take_repair | take_reissue),
+    .test_enable(scan_en),
+    .gated_clk  (c0_clk)
+  );
+
+  always_ff @(posedge c0_clk) begin
     if (take_completion) begin
       c0_entry <= cpl_data[ENTRY_WIDTH-1:0];
       c0_error <= cpl_data[6];
