@@ -16,7 +16,9 @@ module rac_async_fifo #(
   output logic             read_valid,
   input  logic             read_ready,
   output logic [WIDTH-1:0] read_data,
-  output logic [WIDTH-1:0] read_data_next
+  output logic [WIDTH-1:0] read_data_next,
+
+  input  logic             scan_en
 );
 
   timeunit 1ns;
@@ -67,9 +69,25 @@ module rac_async_fifo #(
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write_push)
-      storage[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+  // storage, a clock gate for each word
+  // The read side takes words across the crossing with no register of its own,
+  // so each gate opens exactly at a push into its word.
+  for (genvar w = 0; w < DEPTH; w++) begin : g_word
+    logic word_load;
+    logic word_clk;
+
+    assign word_load = write_push & (write_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(w));
+
+    rac_clock_gate u_word_gate (
+      .clk        (write_clk),
+      .enable     (word_load),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      storage[w] <= write_data;
+    end
   end
 
   rac_sync #(

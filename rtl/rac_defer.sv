@@ -50,6 +50,7 @@ module rac_defer
   /* verilator lint_on UNUSEDSIGNAL */
   logic                  links_clk;
   logic                  ends_clk;
+  logic                  occupancy_clk;
   logic                  sram_enable;
 
   // lowest free slot
@@ -88,8 +89,18 @@ module rac_defer
     .rdata(high_read)
   );
 
-  // free slots
-  always_ff @(posedge clk) begin
+  // free slots and list flags
+  // They change only at a reset, an append or a pop, so one gate takes them
+  // all. A pop that leaves its list non-empty opens it too, and the flags then
+  // keep their values.
+  rac_clock_gate u_occupancy_gate (
+    .clk        (clk),
+    .enable     (rst | append_valid | pop),
+    .test_enable(scan_en),
+    .gated_clk  (occupancy_clk)
+  );
+
+  always_ff @(posedge occupancy_clk) begin
     if (rst) begin
       slot_free <= '1;
       free_slots <= 8'(SLOTS);
@@ -141,7 +152,7 @@ module rac_defer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge occupancy_clk) begin
     if (rst) begin
       list_nonempty <= '0;
     end else begin

@@ -167,7 +167,8 @@ module rac_dfi_bridge (
     /* verilator lint_off PINCONNECTEMPTY */
     .read_data     (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .read_data_next(command_next)
+    .read_data_next(command_next),
+    .scan_en       (scan_en)
   );
 
   // The head of the crossing drives the port without a valid register, which
@@ -176,6 +177,9 @@ module rac_dfi_bridge (
   // the head at every edge but while a command waits for ready, so it holds the
   // word from the edge at which its pointer shows, a cycle after the first
   // stage took it. Loads while the crossing is empty are never used.
+  // The register has no clock gate. Its enable is true in every cycle but a
+  // stall, and only the first synchronizer stage knows a cycle ahead that a
+  // word will show, while that stage must feed nothing but the second.
   assign dc_cmd_valid = command_available & ~draining;
   assign command_take = dc_cmd_valid & dc_cmd_ready;
 
@@ -236,8 +240,9 @@ module rac_dfi_bridge (
     .read_ready    (cpl_ready),
     .read_data     (completion_head),
     /* verilator lint_off PINCONNECTEMPTY */
-    .read_data_next()
+    .read_data_next(),
     /* verilator lint_on PINCONNECTEMPTY */
+    .scan_en       (scan_en)
   );
 
   assign cpl_valid = completion_available;
