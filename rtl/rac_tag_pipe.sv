@@ -356,7 +356,7 @@ module rac_tag_pipe
   end
 
   // P2 to P4 load only behind a lookup that holds an entry, is refused or
-  // is an error, because no other lookup is read past P1
+  // is an error, because no other lookup is read past P1.
   assign p2_load = stage_hold[1] | stage_retry[1] | stage_error[1];
   assign p3_load = stage_hold[2] | stage_retry[2] | stage_error[2];
   assign p4_load = stage_hold[3] | stage_retry[3] | stage_error[3];
