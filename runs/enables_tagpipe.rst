@@ -67,6 +67,28 @@ in about 2%. These shares are what the P2 to P4 gates, the outcome and way
 gates and the write gate are open for. The power itself is measured on the
 integrated netlist and is not given here.
 
+``make synth`` on commit ``ef95277`` (the RTL of ``146165e`` with one comment
+changed) gave 48,627 cells, against 48,944 in run release-1.2. Counted with
+``gated_flops`` of ``checks/power_split.py``, the synthesized netlists hold
+these flops of ``u_tag_pipe``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Free-running
+     - Behind a gate
+   * - run release-1.2, ``build/synth/rac_slice.v``
+     - 731
+     - 742
+   * - commit ``ef95277``, ``build/synth/rac_slice.v``
+     - 113
+     - 1,360
+
+The 113 left are P1 (55 request, 6 entry, 2 flag bits), the valid bits,
+counters and pointers of the stages and the write queue, the P4 event bits and
+``read_issued`` of each way.
+
 Readers
 -------
 
@@ -190,6 +212,9 @@ Bench
    * - twelve runs of ``design.json`` in the four-state simulator
      - not rerun
      - 12 of 12 BENCH PASS
+   * - ``signoff run signoff/rac_slice.toml --only coverage``
+     - PASS, 3 of 3 items
+     - PASS, 3 of 3 items
 
 The four-state runs used the command of ``tools/sim.mk`` with
 ``rac_slice_bench`` as top and seed 1. The four-state check of control
@@ -211,4 +236,4 @@ Not checked
 - The gate cell is modeled by its enable. Setup of the new enables at SS was
   not timed, because the layout flow was not run on this change.
 - ``make mutant-proofs`` was not run, because its proofs cover ``rac_intake``
-  and ``rac_pending`` only.
+  and ``rac_pending`` only. The sign-off's mutants were not run on this change.
