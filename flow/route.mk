@@ -9,6 +9,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/test_nets_route.tcl
 # M8 and M9 carry no resistance in the platform, which stops the final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_setup.tcl
 
+# the post-route timer takes its parasitics from OpenRCX, as sign-off does
+export RCX_EXE ?= openroad
+
 # after the repair on the routed database, logic with setup slack to spare
 # moves to a slower flavor; the margin keeps the 25 ps of setup at SS that the
 # release must show, with 10 ps for the difference to sign-off's timing
