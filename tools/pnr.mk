@@ -34,7 +34,7 @@ CTS_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,cts.mk cts_setup.tcl cts_repair.tc
 GRT_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,route.mk test_nets_route.tcl test_trees.tcl clock_trunks.tcl) \
 	$(PNR_PROJECT)/tools/clock_trunk_layers.tcl
 ROUTE_INPUTS = $(GRT_INPUTS)
-ECO_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,eco.tcl route_timing.tcl vt_recovery.tcl route.mk) $(PNR_PROJECT)/constraints/shift.sdc
+ECO_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,eco.tcl route_timing.tcl extract.tcl vt_recovery.tcl route.mk) $(PNR_PROJECT)/constraints/shift.sdc
 FINAL_INPUTS = $(addprefix $(PNR_PROJECT)/flow/,final_setup.tcl layout_picture.tcl)
 
 # a message that a constraint matched nothing, or that a list came out empty
@@ -134,7 +134,8 @@ layout-picture:
 	  openroad -no_init -exit $(PNR_PROJECT)/flow/layout_picture.tcl > $(FLOW_BUILD)/layout_picture.log 2>&1 \
 	  || { tail -5 $(FLOW_BUILD)/layout_picture.log; exit 1; }
 
-# the floorplan check and the constraint checks must refuse each bad input
+# the floorplan check, the constraint checks and the post-route timer's
+# parasitics check must refuse each bad input
 FLOORPLAN_CHECK_LEFS = $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(addprefix $(PLATFORM_LEF)/,fakeram7_2048x39.lef fakeram7_128x64.lef fakeregfile_128x64.lef)
 CASES := $(PNR_PROJECT)/tests/cases/floorplan
@@ -167,4 +168,12 @@ floorplan-cases: $(STAMPS)/place.done
 		echo "floorplan-cases: pointer bound removed, refused as expected"; \
 	else \
 		echo "floorplan-cases: pointer bound removed, not refused ($$log)"; exit 1; \
+	fi
+	@log=$(CASE_DIR)/parasitics_one_net.log; \
+	CASE_LIBS="$(TECH_SS_LIBS) $(TECH_MACRO_LIBS)" CASE_ODB=$(PNR_RESULTS)/3_place.odb CASE_SPEF=tests/cases/parasitics/one_net.spef \
+	$(LAYPNR) -exit $(PNR_PROJECT)/flow/parasitics_case.tcl > $$log 2>&1; \
+	if grep -q 'FLW-0987' $$log; then \
+		echo "floorplan-cases: parasitics of one net, refused as expected"; \
+	else \
+		echo "floorplan-cases: parasitics of one net, not refused ($$log)"; exit 1; \
 	fi
