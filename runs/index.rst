@@ -499,3 +499,15 @@ this page.
      - 0
      - 10,490
      - :doc:`release`
+   * - flow-timer
+     - ``7aa6bc2``, ECO and final stages on a copy of the build of
+       ``release-1.2``
+     - ``--only slack,electrical`` pass; the flow read +36.5 after the Vt
+       recovery, 3,866 cells swapped
+     - +37.1
+     - 0
+     - +7.6
+     -
+     -
+     - 10,490
+     - :doc:`flow_timer`
