@@ -29,7 +29,11 @@ proc check_annotation {spef} {
     utl::error FLW 986 "cannot read the annotation report for $spef"
   }
   set block [ord::get_db_block]
-  set names [lmap name [split [string trim $names] \n] {string map {\\ {}} [string trim $name]}]
+  set names [lmap name [split $names \n] {
+    set name [string map {\\ {}} [string trim $name]]
+    if {$name eq ""} continue
+    set name
+  }]
   if {[llength $names] != $count} {
     utl::error FLW 986 "the annotation report for $spef counts $count drivers and lists [llength $names]"
   }
