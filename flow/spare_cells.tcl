@@ -87,7 +87,7 @@ for {set group 0} {$group < $spare_groups} {incr group} {
       incr created
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+        if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
           continue
         }
         if {$tie_pins == $spare_tie_load} {
