@@ -342,6 +342,9 @@ enable on ``scan_en``. They gate the pending-entry storage, the queue storage,
 the deferred-list state and the APB registers. From release 1.2 synthesis adds
 gates of the same cell on register sets that share an enable, chosen by the
 workload's activity, and their test enables are put on ``scan_en`` as well.
+Release 1.3 adds RTL gates on the pipeline stages, the pending-entry flags,
+the crossing FIFO words and the deferred queue's occupancy, as given under
+Register loading below.
 
 In mode ``func``, ``scan_en`` and ``test_mode`` are low. In mode ``shift`` the
 tester drives all three clock pins at 10 ns with both high. Full scan uses eight
@@ -352,6 +355,477 @@ after global placement.
 Once the clock tree is built, each chain keeps its flops and ends and is ordered
 down the tree, so that most links join flops on one leaf.
 The scan ports stand in the RTL with ``scan_out`` tied low.
+
+Register loading
+~~~~~~~~~~~~~~~~
+
+In release 1.2, 2,312 flops loaded on every clock edge (power split of run
+``release-1.2``), 2,215 of them in the pipeline stages of ``u_tag_pipe``,
+``u_pending``, ``u_dfi_bridge`` and ``u_defer``. Release 1.3 puts a group
+behind a ``rac_clock_gate`` wherever its value is read only under a condition
+that is known early in the cycle, or wherever its bits already had load
+conditions of their own. The gate's enable is then the stage's valid or the
+OR of those load conditions, the synchronous reset included. A group keeps
+loading where its value is read in every cycle (valid bits, counters,
+pointers and synchronizers), where its only enable arrives too late for a
+gate, or where it has too few bits to pay for one. The synthesized netlist of
+release 1.3 has 429 flops on a free clock. The tables below give every group
+of release 1.2's free flops, with the flop count and the workload power at TT
+of run ``release-1.2``. The proofs that each changed module is equal to its
+release 1.2 version are in :doc:`verification`.
+
+Tag pipeline and tag ways (``u_tag_pipe``)
+""""""""""""""""""""""""""""""""""""""""""
+
+The P2 to P4 stage data load only behind a lookup that holds an entry, is
+refused or is an error, because no other lookup is read past P1. The way
+results load only behind a lookup that holds an entry at P2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 6 10 22 22 22
+
+   * - Register group
+     - Bits
+     - Free flops, power (uW)
+     - Reader
+     - Value used when
+     - Release 1.3
+   * - ``g_way[*].u_way.way_word``
+     - 8 x 32
+     - 256, 261.0
+     - ``p4_victim_tag`` and ``p4_write_word`` at P3
+     - P3 holds an entry (``stage_hold[3]``), because the pending table takes ``p4_victim_tag`` with every ``p4_update``
+     - Gate ``u_check_gate`` in each way, enable ``check_enable`` = ``stage_hold[2]``, shared with the way flags
+   * - ``g_way[*].u_way.way_hit``, ``way_valid``, ``way_dirty``, ``way_corrected``, ``way_uncorrectable``
+     - 8 x 5
+     - 40, 40.8
+     - P3 hit, victim and error decision into the P4 fields, ``hit_command_*``, ``victim_refused``
+     - ``stage_hold[3]`` (every P3 output that depends on them is qualified by ``p3_check``, ``stage_hold[3]`` or a P4 field read under ``p4_update``)
+     - Same gate as ``way_word``
+   * - ``g_way[*].u_way.read_issued``
+     - 8 x 1
+     - 8, 9.6
+     - load enable of ``captured`` in its way
+     - every cycle
+     - Keeps loading, because it is the valid bit of the SRAM read
+   * - ``stage_request[1]``, ``stage_entry[1]``, ``stage_replay[1]``, ``stage_fill[1]``
+     - 55 + 6 + 1 + 1
+     - part of 176, 18, 4 and 3 below
+     - ``p1_request`` and ``p1_entry`` in ``rac_pending`` (P1 reserved frames every cycle, entry write, allocation match) and ``rac_defer`` (append), ``set_hazard``, ``home_inflight_*``
+     - P1 holds any lookup, and ``p1_reserved`` is computed from ``p1_request`` in every cycle
+     - Keep loading, because their only enable is ``grant_lookup`` from the arbiter in ``u_intake``, whose paths into ``u_tag_pipe`` were the worst after the clock tree (+36.9 ps, runs/levers_flow.rst), too late for a gate's enable
+   * - ``stage_request[2]`` to ``[4]``
+     - 55 + 55 + 11 (``[4]`` keeps only the set bits)
+     - 176 with ``[1]``, 211.0
+     - compare tag at P2, P3 decode, ``hit_command_set``, ``p4_request``, ``set_hazard``, ``*_inflight_later``
+     - the stage holds a lookup that holds an entry, is refused or is an error (``stage_hold``, ``stage_retry``, ``stage_error`` of the stage before)
+     - Gates ``u_p2_gate``, ``u_p3_gate``, ``u_p4_gate``, enables ``p2_load``, ``p3_load``, ``p4_load`` = ``stage_hold | stage_retry | stage_error`` of P1, P2 and P3
+   * - ``stage_entry[2]`` to ``[3]``
+     - 6 + 6
+     - 18 with ``[1]``, 23.6
+     - ``victim_refused_entry``, ``hit_command_entry``, ``p4_entry``
+     - as ``stage_request``
+     - Under ``u_p2_gate`` and ``u_p3_gate``
+   * - ``stage_replay[2]`` to ``[4]``, ``stage_fill[2]`` to ``[3]``
+     - 3 + 2
+     - 7 with ``[1]``, 7.7
+     - ``p4_replay`` with ``p4_response_valid``, ``fill_error_inflight`` with ``stage_error``
+     - as ``stage_request``
+     - Under the stage gates
+   * - ``p2_reserved``, ``p3_reserved``
+     - 8 + 8
+     - 16, 16.2
+     - P3 hit and victim choice
+     - ``stage_hold[3]``
+     - Under ``u_p2_gate`` and ``u_p3_gate``
+   * - ``p4_request``
+     - 51
+     - 51, 60.2
+     - ``p4_line`` (pending victim line, fill error log), ``p4_response``, ``p4_response_port``, ``error_set``, ``plru_write_set``
+     - ``p4_update``, ``p4_response_valid`` or ``p4_fill_error``, all behind a P3 lookup that holds, is refused or is an error
+     - Gate ``u_p4_gate``, enable ``p4_load``
+   * - ``p4_status``, ``p4_cause``, ``p4_response_way``, ``p4_state_after``, ``p4_probe_response``
+     - 4 + 2 + 3 + 4 + 1
+     - 14, 14.7
+     - ``p4_response`` in ``rac_merge`` and ``rac_pending``, ``event_retry``, ``error_way``
+     - ``p4_response_valid``, ``p4_fill_error`` or ``event_uncorrectable``
+     - Under ``u_p4_gate``
+   * - ``p4_victim_tag``
+     - 28
+     - 28, 28.1
+     - pending outcome fields and victim line, MISS response
+     - ``p4_update`` (a victim entry and a MISS response need one)
+     - Gate ``u_p4_outcome_gate``, enable ``stage_hold[3]``
+   * - ``p4_entry``, ``p4_tree``, ``p4_way``
+     - 6 + 7 + 3
+     - 16, 18.8
+     - pending entry decode, owed answers, ``plru_write_tree``
+     - ``p4_update`` (owed answers come only from replays, which always hold their entry)
+     - Under ``u_p4_outcome_gate``
+   * - ``p4_retire``, ``p4_wait_fill``, ``p4_command``, ``p4_command_op``, ``p4_command_sent``, ``p4_frame_valid``, ``p4_frame_keep``, ``p4_writeback_hit``, ``p4_was_clean``, ``p4_victim_valid``, ``p4_victim_dirty``, ``p4_error_dirty``
+     - 12 x 1
+     - 12, 14.5
+     - ``rac_pending`` entry update, ``p4_response``, ``event_data_loss`` and ``error_dirty``
+     - ``p4_update`` (``p4_count_uncorrectable`` and a MISS response imply it)
+     - Under ``u_p4_outcome_gate``
+   * - ``p4_write_word``, ``p4_write_way``
+     - 32 + 3
+     - 35, 37.8
+     - tag write queue entry
+     - ``p4_write``
+     - Gate ``u_p4_write_gate``, enable ``write_wanted`` = ``p3_check & (p3_probe | |way_corrected | |way_uncorrectable)``, which covers every cycle that sets ``p4_write``
+   * - ``sweep_count``
+     - 12
+     - 12, 12.4
+     - ``sweeping``, ``sweep_done``, sweep address
+     - every cycle, but it changes only in reset and during the sweep
+     - Gate ``u_sweep_gate``, enable ``rst | sweeping``, exactly its former load condition
+   * - ``stage_valid``, ``stage_hold``, ``stage_retry``, ``stage_error``, ``stage_reserve``, ``stage_allocate``, ``stage_defer``
+     - 3 + 4 + 4 + 3 + 3 + 1 + 1
+     - 19, 23.7
+     - stage enables, ``p1_*``, ``later_victim_reserve``, ``event_defer``, ``set_hazard``
+     - every cycle
+     - Keep loading, because they are the stages' valid bits and carry the enables of the gates above
+   * - ``p4_update``, ``p4_respond``, ``p4_touch``, ``p4_write``, ``p4_count_hit``, ``p4_count_miss``, ``p4_count_corrected``, ``p4_count_uncorrectable``, ``p4_victim_allocate``, ``p4_fill_error``
+     - 10 x 1
+     - 10, 11.9
+     - ``rac_pending``, ``rac_merge``, ``rac_apb_regs``, ``rac_plru``, tag write queue
+     - every cycle
+     - Keep loading, because they are P4 valid bits and events
+   * - ``write_count``, ``write_read_pointer``, ``write_write_pointer``, ``write_room_at_least``, ``release_valid``
+     - 4 + 3 + 3 + 2 + 1
+     - 13, 13.9
+     - write queue head, ``write_queue_pending``, ``write_queue_credit``, ``release_valid``
+     - every cycle
+     - Keep loading, because they are counters, pointers and a valid bit of under 4 bits each
+
+Pending table (``u_pending``)
+"""""""""""""""""""""""""""""
+
+Every gate of the pending table opens exactly when one of its flops would
+load, so each register holds the values of release 1.2 in every cycle.
+
+``u_flag_gate`` is placed once per entry (``g_entry[e]``) and clocks 13 flags
+of that entry. Its enable ``flag_load[e]`` is the OR of ``rst``,
+``dram_lost`` and the entry's bit of ``p1_write_vector``, ``p4_any_vector``,
+``victim_vector``, ``c1_vector``, ``partner_vector``, ``issue_vector``,
+``hit_sent_vector``, ``completion_vector``, ``repair_vector``,
+``pop_load_vector``, ``retire_vector``, ``free_now``, ``owe_home_vector``,
+``queued_home_vector``, ``owe_link_vector`` and ``queued_link_vector``.
+``retire_vector`` covers ``handover_now``, and ``p4_any_vector`` covers
+``p4_update_vector``.
+
+``u_record_used_gate`` clocks ``record_used`` with the enable
+``rst | (|record_allocate) | (|record_release)``.
+
+``u_c0_gate`` clocks ``c0_entry``, ``c0_error``, ``c0_scrub`` and ``c0_port``
+with the enable ``take_completion | take_repair | take_reissue``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Bits
+     - Free flops, power (uW)
+     - Reader
+     - Value used
+     - Release 1.3
+   * - ``phase``
+     - 144
+     - 144, 140.0
+     - ``waiting_fill`` (FILL check at P0, ``fill_owed``), ``c1_phase`` (scrub tag write)
+     - every cycle
+     - ``u_flag_gate``
+   * - ``command_wanted``
+     - 48
+     - 48, 48.6
+     - ``issue_candidates`` (``issue_valid``, ``issue_pick``)
+     - every cycle
+     - ``u_flag_gate``
+   * - ``scrub``
+     - 48
+     - 48, 48.4
+     - ``repair_pick``, ``take_repair`` (c0 load, ``completion_inflight_next``)
+     - every cycle
+     - ``u_flag_gate``
+   * - ``lost``
+     - 48
+     - 48, 48.4
+     - ``repair_pick``, ``take_repair``, ``c0_scrub``
+     - every cycle
+     - ``u_flag_gate``
+   * - ``owed_link``
+     - 48
+     - 48, 48.4
+     - ``owes`` (``free_now``), ``reissue_link_candidates``, ``handover_candidates``
+     - every cycle
+     - ``u_flag_gate``
+   * - ``owed_home``
+     - 48
+     - 48, 48.4
+     - ``owes``, ``reissue_home_candidates``, ``handover_candidates``, outcome fields of ``u_outcome_gate``
+     - every cycle
+     - ``u_flag_gate``
+   * - ``refuse_waiters``
+     - 48
+     - 48, 48.3
+     - ``p0_retry`` of a replay
+     - at P0 with ``p0_replay``
+     - keeps loading, because its set term ``owner_refused_vector`` comes from the refusal at P0 (behind the arbiter and the ``refuse_waiters`` mux) and from ``victim_refused`` at P3, too late for a gate enable
+   * - ``handover_wanted``
+     - 48
+     - 48, 48.3
+     - ``free_now``, ``handover_candidates`` (``pop_valid``, ``pop_entry``)
+     - every cycle
+     - ``u_flag_gate``
+   * - ``victim_busy``
+     - 48
+     - 48, 48.3
+     - ``issue_candidates``
+     - every cycle
+     - ``u_flag_gate``
+   * - ``valid``
+     - 48
+     - 48, 45.3
+     - ``free_vector`` (``p0_entry``, victim entry), ``visible`` (line check at P0), ``waiting_fill``, ``reserved`` (``p1_reserved``)
+     - every cycle
+     - ``u_flag_gate``
+   * - ``outstanding``
+     - 48
+     - 48, 45.3
+     - ``lost`` at a DRAM-side reset
+     - with ``dram_lost``
+     - ``u_flag_gate``
+   * - ``frame_valid``
+     - 48
+     - 48, 45.2
+     - ``reserved`` (``p1_reserved``)
+     - every cycle
+     - ``u_flag_gate``
+   * - ``record_used``
+     - 8
+     - 8, 8.0
+     - ``record_free``, ``record_free_high``, ``c0_record_match`` (``c1_record``)
+     - every cycle
+     - ``u_record_used_gate``
+   * - ``c0_entry``
+     - 6
+     - 6, 7.1
+     - c1 load, ``c0_record_match``, reissue candidate masks
+     - with ``c0_valid`` or ``c0_reissue``
+     - ``u_c0_gate``
+   * - ``c0_error``, ``c0_scrub``, ``c0_port``
+     - 3
+     - 3, 3.0
+     - c1 load, reissue candidate masks (``c0_port``)
+     - with ``c0_valid`` or ``c0_reissue``
+     - ``u_c0_gate``
+   * - ``free_count``
+     - 7
+     - 7, 7.8
+     - ``free_count_next``, ``entries_used``
+     - every cycle
+     - keeps loading, because it is a counter that moves with most allocations
+   * - ``spare_at_least``
+     - 4
+     - 4, 4.4
+     - ``new_request_room``, ``replay_room`` (P0, ``probe_resources``)
+     - every cycle
+     - keeps loading, because it is an admission flag computed afresh each cycle
+   * - ``slots_at_least``
+     - 10
+     - 4, 4.0
+     - ``defer_available``, ``home_defer_available``
+     - every cycle
+     - keeps loading, as an admission flag
+   * - ``probes_in_flight``, ``probe_room``
+     - 5
+     - 5, 5.0
+     - ``probes_next``, ``probe_resources``
+     - every cycle
+     - keeps loading, as a counter and its flag
+   * - ``freed_late``
+     - 3
+     - 3, 3.5
+     - ``free_count_next``
+     - every cycle
+     - keeps loading, because it counts the entries freed in the cycle before
+   * - ``c0_valid``, ``c1_valid``, ``c0_reissue``, ``c1_reissue``, ``c0_fill_error``, ``c1_fill_error``
+     - 6
+     - 6, 6.8
+     - completion stages, ``completion_response_valid``, ``completion_write_valid``
+     - every cycle
+     - keeps loading, as stage valid bits
+   * - ``pop_valid``, ``fill_error_valid``, ``reissue_prefer_link``
+     - 3
+     - 3, 3.0
+     - ``pop_valid`` output, ``fill_room``, ``reissue_port``
+     - every cycle
+     - keeps loading, as single state bits with an enable of their own
+
+DRAM bridge and deferred queue (``u_dfi_bridge``, ``u_defer``)
+""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""
+
+The table lists every register group of ``u_dfi_bridge`` and ``u_defer`` that
+ran on a free clock in release 1.2. Flop counts and workload power at TT are
+those of the power split of run release-1.2. Each FIFO word is read on the
+other clock with no register of its own, so the storage keeps exactly the
+values of release 1.2, and so does every other group. The pointers,
+synchronizers and handshake flops keep loading as they did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 8 20 16 20
+
+   * - Register group
+     - Bits
+     - Free flops in 1.2
+     - Power in 1.2 (uW)
+     - Reader
+     - Value used when
+     - Release 1.3
+   * - ``u_dfi_bridge.u_command_fifo.storage``
+     - 8 x 48
+     - 384
+     - 371.0
+     - ``read_data_next`` of ``rac_async_fifo`` into ``command_data`` on
+       dfi_clk, and so ``dc_cmd_data``
+     - The word at the read pointer, once the synchronized write pointer
+       shows it
+     - One gate for each word on clk (``g_word[w].u_word_gate``), enable
+       ``write_push`` and ``write_binary[2:0] == w``, the RTL's own write
+       enable of that word
+   * - ``u_defer.slot_free``
+     - 128
+     - 128
+     - 129.3
+     - Lowest-free-slot encoder of ``u_defer`` (``append_slot``, which
+       addresses the SRAMs and writes tails, heads and links), assertion
+       ``no_append_when_full``
+     - At every append
+     - ``u_defer.u_occupancy_gate`` on clk, enable ``rst | append_valid |
+       pop``, which is the OR of the load conditions of the 128 bits. Each
+       bit keeps its own condition behind the gate.
+   * - ``u_dfi_bridge.u_completion_fifo.storage``
+     - 8 x 7
+     - 56
+     - 54.1
+     - ``read_data`` into ``cpl_data``, read by ``u_pending``
+       (``c0_entry``, ``c0_error``, ``completion_vector``)
+     - ``cpl_valid`` and ``cpl_ready``
+     - One gate for each word on dfi_clk (``g_word[w].u_word_gate``,
+       test enable on scan_en as for chain 6), enable ``write_push`` and
+       ``write_binary[2:0] == w``
+   * - ``u_dfi_bridge.command_data``
+     - 48
+     - 48
+     - 51.5
+     - ``dc_cmd_data`` at the DRAM controller port, assertion
+       ``command_held``
+     - ``dc_cmd_valid``
+     - Keeps its RTL enable (``!(dc_cmd_valid && !dc_cmd_ready)``) with no
+       gate. The enable is true in every cycle without a stall (no stall in
+       the 9,979 dfi_clk cycles of the workload), and the edge at which a
+       word shows is known a cycle ahead only in the first stage of the
+       write pointer synchronizer, which must feed nothing but the second.
+   * - ``u_defer.list_nonempty``
+     - 48
+     - 48
+     - 48.5
+     - ``u_pending`` (``keep_vector``, ``handover_candidates``), ``u_defer``
+       (link and head writes, the end of a popped list), assertion
+       ``no_pop_of_empty_list``
+     - In every cycle
+     - Under ``u_defer.u_occupancy_gate``. The enable also opens for a pop
+       that leaves its list non-empty, where each bit's own condition holds
+       its value, so the values are exact.
+   * - ``u_defer.free_slots``
+     - 8
+     - 8
+     - 8.0
+     - ``u_pending`` (``slots_next``, ``defer_available``), ``u_apb_regs``
+       (``status_defer_used``)
+     - In every cycle
+     - Under ``u_defer.u_occupancy_gate``. The count changes only at a
+       reset, an append or a pop, so it holds the same values.
+   * - ``u_dfi_bridge.outstanding``
+     - 7
+     - 7
+     - 7.5
+     - ``draining`` (count of zero), assertions ``completion_expected`` and
+       ``outstanding_bound``
+     - In every cycle
+     - Keeps loading. It is a counter read in every cycle, and it moves with
+       ``dc_cmd_ready`` and ``dc_cpl_valid``, which arrive 560 ps into the
+       cycle, too late for a gate.
+   * - ``write_binary``, ``read_binary``, ``write_gray`` and ``read_gray`` of
+       ``u_command_fifo`` and ``u_completion_fifo``
+     - 8 x 4
+     - 32
+     - 35.1
+     - Ready and valid compares, storage addresses, the synchronizers of the
+       other clock
+     - In every cycle
+     - Keep loading. They are pointers, and the Gray pointers cross the
+       clocks.
+   * - ``first_stage`` and ``second_stage`` of ``u_write_pointer_sync`` and
+       ``u_read_pointer_sync`` in both FIFOs, ``u_sync_to_dfi`` and
+       ``u_sync_to_core``
+     - 8 x 4 and 4 x 3
+     - 44
+     - 45.1
+     - Pointer compares and the reset handshake
+     - In every cycle
+     - Keep loading. They are synchronizers.
+   * - ``capture_valid``, ``draining``, ``dfi_clear``, ``dfi_request``,
+       ``dfi_request_previous``, ``core_request``, ``core_hold`` and
+       ``u_defer.replay_valid``
+     - 8 x 1
+     - 8
+     - 8.4
+     - Port readies and valids, the reset handshake, ``u_intake``
+     - In every cycle
+     - Keep loading. They are valid bits and handshake state.
+
+Release 1.3 puts 624 of the 763 free flops of these two units (610.9 of
+758.5 uW in release 1.2) behind 17 gates: eight on clk, eight on dfi_clk and
+one in ``u_defer``. No register of either unit holds a value that differs from
+release 1.2, so no reader can see a held value where it read a fresh one.
+
+Other units
+"""""""""""
+
+The remaining 97 free flops of release 1.2 keep loading in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Free flops, power (uW)
+     - Why it keeps loading
+   * - ``u_intake``: ``count``, ``others_age``, ``home_slot_refused``,
+       ``turn_countdown``, ``home_ready``, ``probe_ready``, ``offered_refused``
+     - 23, 23.5
+     - queue counts, the age turn and the port readies, read in every cycle
+   * - ``u_merge``: ``response_count``, ``space_at_least``, ``command_wait``,
+       ``command_count``, ``home_valid``, ``link_valid``, command queue pointers
+     - 23, 24.6
+     - response and command counts, room flags and valid bits, read in every
+       cycle
+   * - ``u_plru``: ``tree``, ``read_pending``
+     - 8, 8.7
+     - the register file's read word and its valid bit, eight bits in all,
+       too few to pay for a gate
+   * - ``u_apb_regs``: handshake levels, ``error_pending``, ``err_status``,
+       ``core_select``, ``state`` and single state bits, and their
+       synchronizers
+     - 37, 16.7
+     - handshake state and synchronizers, or sets of under four bits with
+       enables of their own
+   * - ``u_core_reset``, ``u_dfi_reset``, ``u_apb_reset``
+     - 6, 4.2
+     - reset synchronizers
 
 Technology change
 -----------------
