@@ -80,3 +80,36 @@ bench-assertion-cases:
 			echo "poppy assertion case $$case: did not fire ($$dir/sim.log)"; failed=1; \
 		fi; \
 	done; exit $$failed
+
+# the bench's slice in lockstep with release 1.2 on every run, and a broken P4 enable that must break the lockstep
+LOCKSTEP_DIR := build/lockstep
+
+.PHONY: bench-lockstep bench-lockstep-case
+
+bench-lockstep:
+	@rm -rf $(LOCKSTEP_DIR)/runs; python3 tb/lockstep_reference.py $(LOCKSTEP_DIR)/runs || exit 1
+	@failed=0; for run in $(POPPY_RUNS); do \
+		args="$$(echo $$run | tr ',' ' ')"; \
+		log=$(LOCKSTEP_DIR)/runs/$$(echo $$run | tr -c 'a-z0-9_=\n' '_').log; \
+		poppy sim -f $(LOCKSTEP_DIR)/runs/files.f --top rac_slice_tb --top lockstep_release_1_2 --seed 1 \
+			--timescale 1ns/1ps --threads $(POPPY_THREADS) --cache $(POPPY_DIR)/cache $$args +period_ns=1.25 > $$log 2>&1; \
+		if [ $$? -eq 0 ] && grep -q 'BENCH PASS' $$log && grep -q 'lockstep: [1-9][0-9]* samples, 0 mismatches' $$log; then \
+			echo "lockstep $$run: $$(grep 'lockstep: [0-9]* samples' $$log)"; \
+		else \
+			echo "lockstep $$run: FAIL ($$log)"; failed=1; \
+		fi; \
+	done; exit $$failed
+
+bench-lockstep-case:
+	@rm -rf $(LOCKSTEP_DIR)/p4_load
+	@python3 tb/rtl_edit.py tests/cases/bench/lockstep_p4_load.edit $(LOCKSTEP_DIR)/p4_load/edit > /dev/null && \
+	python3 tb/lockstep_reference.py $(LOCKSTEP_DIR)/p4_load --files $(LOCKSTEP_DIR)/p4_load/edit/files.f || exit 1
+	@log=$(LOCKSTEP_DIR)/p4_load/sim.log; \
+	poppy sim -f $(LOCKSTEP_DIR)/p4_load/files.f --top rac_slice_tb --top lockstep_release_1_2 --seed 1 \
+		--timescale 1ns/1ps --threads $(POPPY_THREADS) --cache $(POPPY_DIR)/cache \
+		$$(cat $(LOCKSTEP_DIR)/p4_load/edit/plusargs) +period_ns=1.25 > $$log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q 'lockstep: ha_rsp_data is' $$log && grep -q 'lockstep: [0-9]* samples, [1-9][0-9]* mismatches' $$log; then \
+		echo "lockstep case p4_load: told apart as expected"; \
+	else \
+		echo "lockstep case p4_load: not told apart ($$log)"; exit 1; \
+	fi
