@@ -61,7 +61,7 @@ doc/layout.png: layout-picture
 	convert build/flow/results/layout.png -resize 480x -colors 64 PNG8:$@
 
 # every own check must refuse its bad inputs
-check-cases: tech-cases floorplan-cases stage-outputs-cases checks-cases check-views-cases bench-four-state-cases bench-assertion-cases mutant-proofs-cases \
+check-cases: tech-cases floorplan-cases stage-outputs-cases checks-cases check-views-cases bench-four-state-cases bench-lockstep-case bench-assertion-cases mutant-proofs-cases \
 	gds-digest-cases bench-closed-port-cases scan-netlist-cases
 
 # the GDS digest that compares rebuilds must refuse a cut stream

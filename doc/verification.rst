@@ -1106,6 +1106,42 @@ gate-level runs passed from every start, and its bench keeps the old order,
 which was not changed for release 1.0.
 
 
+Lockstep with release 1.2
+-------------------------
+
+The clock gates of release 1.3 are meant to change no output that a reader
+takes. ``make bench-lockstep`` runs the twelve runs of ``design.json`` in the
+four-state simulator with the slice of release 1.2 beside the bench's slice,
+on the same inputs. ``tb/lockstep_reference.py`` takes the changed modules of
+release 1.2 from ``tests/cases/release-1.2/`` under new names, and
+``tests/cases/bench/lockstep_release_1_2.sv`` compares every output 10 ps after
+each rising edge of ``clk``, ``dfi_clk`` and ``pclk``. A response or command
+word is compared while either slice offers it and only counted otherwise,
+because the interface leaves it free while valid is low. A run passes with
+zero mismatches. ``make bench-lockstep-case`` leaves protocol errors out of
+``p4_load`` (``tests/cases/bench/lockstep_p4_load.edit``), and the lockstep
+must then report a stale ERROR response on ``ha_rsp_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command, on ``93964c0``
+     - Result
+   * - ``make bench-lockstep``
+     - 12 of 12 runs with 0 mismatches, 9,388 to 202,636 samples per run
+   * - the same top with ``+test=random``, ``reset_core``, ``reset_dram``
+       and ``collisions`` at seeds 3 to 6
+     - 16 of 16 runs with 0 mismatches
+   * - ``make bench-lockstep-case``
+     - told apart, 27 mismatches in ``test=collisions``
+
+Every run counts 5,178 to 10,392 differences in words not offered, all of
+them on ``dc_cmd_data`` and all in unknown bits. Before the first reset the
+push of the command crossing is unknown, so each word gate opens on an
+unknown enable and the simulator loads the partly known command word into
+words that release 1.2 leaves unknown. The difference lasts until each word is
+first written and never reaches an offered command.
+
 Known weaknesses
 ----------------
 
