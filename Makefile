@@ -15,6 +15,7 @@ include tools/sim.mk
 include tb/tb.mk
 include tb/equiv/tagpipe.mk
 include tb/equiv/pending.mk
+include tb/equiv/crossing.mk
 include model/model.mk
 include checks/checks.mk
 include handoff/handoff.mk
