@@ -13,6 +13,7 @@ include tools/synth.mk
 include tools/pnr.mk
 include tools/sim.mk
 include tb/tb.mk
+include tb/equiv/dfi.mk
 include model/model.mk
 include checks/checks.mk
 include handoff/handoff.mk
