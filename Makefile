@@ -16,6 +16,7 @@ include tb/tb.mk
 include tb/equiv/tagpipe.mk
 include tb/equiv/pending.mk
 include tb/equiv/crossing.mk
+include tb/equiv/dfi.mk
 include model/model.mk
 include checks/checks.mk
 include handoff/handoff.mk
