@@ -36,7 +36,7 @@ module rac_async_fifo #(
     return binary;
   endfunction
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic [POINTER_WIDTH-1:0] write_binary;
   logic [POINTER_WIDTH-1:0] write_binary_next;

@@ -163,7 +163,7 @@ module rac_pending
 
   // entry state
   logic [ENTRIES-1:0]     valid;
-  logic [2:0]             phase [ENTRIES];
+  logic [ENTRIES-1:0][2:0] phase;
   logic [ENTRIES-1:0]     frame_valid;
   logic [ENTRIES-1:0]     command_wanted;
   logic [ENTRIES-1:0]     outstanding;

@@ -129,10 +129,10 @@ module rac_tag_pipe
   logic                   stage_retry [1:4];
   logic                   stage_error [1:4];
   logic                   stage_reserve [1:4];
-  logic                   stage_replay [1:4];
-  logic [ENTRY_WIDTH-1:0] stage_entry [1:4];
-  request_t               stage_request [1:4];
-  logic                   stage_fill [1:3];
+  logic [4:1]             stage_replay;
+  logic [4:1][ENTRY_WIDTH-1:0] stage_entry;
+  request_t [4:1]         stage_request;
+  logic [3:1]             stage_fill;
   logic                   stage_allocate;
   logic                   stage_defer;
   logic [WAYS-1:0]        p2_reserved;

@@ -1,11 +1,12 @@
-# rac_pending against its release 1.2 copy, at the full 48 entries
+# rac_pending against its release 1.2 copy, at the full 48 entries; the copy's
+# phase array is declared packed, as in the RTL, so that its registers pair by name
 EQUIV_PENDING_DIR := build/equiv/pending
 
 # $(1) is the run folder, $(2) optional arguments for the current copy (an edit)
 EQUIV_PENDING = rm -rf $(1) && mkdir -p $(1) && \
 	cp rtl/rac_pkg.sv tb/formal/rac_clock_gate_open.sv tb/equiv/pending.ys $(1)/ && \
 	python3 tb/formal/prepare.py tests/cases/release-1.2/rac_pending.sv $(1)/release.sv \
-		--rename rac_pending_release --gate-enables && \
+		--rename rac_pending_release --gate-enables --edit tb/equiv/pending_release_packed.edit && \
 	python3 tb/formal/prepare.py rtl/rac_pending.sv $(1)/current.sv --gate-enables $(2) && \
 	cd $(1) && timeout 900 yosys -q -l equiv.log pending.ys > /dev/null 2>&1
 
