@@ -6,9 +6,14 @@ working concrete cases through it. Each finding below could be shown with a
 failing case. Rows R1 to R9 come from the first check, before the RTL, and rows
 R10 to R15 from a second one, made on the plan after the first sign-off, and
 rows R16 to R27 from a third, made on the changes of the hit bound and the
-response ports, and rows R28 to R35 from a fourth, made on the ``CTRL.enable``
-change of release 1.1 before its RTL. The fix is in the plan and in :doc:`specification` or
-:doc:`interface`, and the last column names the bench run and case, model or flow run that covers it.
+response ports, rows R28 to R35 from a fourth, made on the ``CTRL.enable``
+change of release 1.1 before its RTL, and rows R36 to R48 from a fifth, made
+on the register enables of release 1.3 after their RTL, by reading the
+requirements, the specification and the list of register groups. In the
+fifth, a row of severity "none" is a suspect that was worked through and found
+harmless, with the run that shows it. The fix is in the plan and in
+:doc:`specification` or :doc:`interface`, and the last column names the bench
+run and case, model or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -391,3 +396,180 @@ change of release 1.1 before its RTL. The fix is in the plan and in :doc:`specif
      - The ECO layout is signed off under its own configuration with a
        ``[frozen]`` table and goals of its own.
      - the ECO's sign-off run
+   * - R36
+     - Suspect: P2 to P4 load only behind ``stage_hold``, ``stage_retry`` or
+       ``stage_error``. A READ refused at P0 (``stage_retry`` alone) and a FILL
+       with no waiting entry (``stage_error`` alone) both load every stage, so
+       the set hazard, ``fill_error_inflight``, ``p4_line``, ``p4_response``
+       and the fill error log read fresh values. A deferred lookup loads no
+       stage and has no reader past P1, because the set hazard needs
+       ``stage_hold`` or ``stage_retry`` and the in-flight counts need
+       ``stage_valid``, which implies one of the three.
+     - none
+     - None needed.
+     - ``make equiv-tagpipe``; ``make bench-lockstep`` (12 runs, 0
+       mismatches); ``make bench-lockstep-case`` (``p4_load`` without
+       ``stage_error[3]`` gives 27 mismatches on ``ha_rsp_data`` in
+       ``test=collisions``); ``p3_load`` without ``stage_retry[2]`` fails 9 of
+       the 12 four-state runs
+   * - R37
+     - Suspect: the way results load only with ``stage_hold[2]``, and the
+       enable of ``u_p4_write_gate`` is made of the held way flags and
+       ``stage_request[3]``. Every reader at P3 is behind ``p3_check``, which
+       needs ``stage_hold[3]``, the same lookup's ``stage_hold[2]`` one edge
+       earlier, so the flags are fresh wherever the enable can be high. A
+       lookup at P3 with ``stage_retry`` alone reaches stale way flags only
+       through ``uncorrectable`` in ``p4_probe_response`` and ``p4_status``,
+       where ``p3_probe`` is low (only READs and WRITEBACKs are refused) and
+       the RETRY branch comes first.
+     - none
+     - None needed.
+     - ``make equiv-tagpipe``; ``make bench-lockstep``; ``write_wanted``
+       without ``p3_probe`` fails 6 of the 12 four-state runs, and without the
+       corrected flags fails ``test=errors`` and ``test=latency``
+   * - R38
+     - Suspect: ``p4_entry`` loads only with ``stage_hold[3]``, but
+       ``rac_pending`` reads it for an owed replay answer under
+       ``p4_response_valid & p4_replay``, which ``stage_error[3]`` or
+       ``stage_retry[3]`` alone would raise. Such a replay cannot occur:
+       ``rac_pending`` sets ``p0_hold_entry`` for every granted replay, and
+       ``grant_replay`` (``pop[REPLAY]``) implies ``grant_lookup`` in
+       ``rac_intake``. The tag pipeline proof takes this as its assumption.
+     - none
+     - None needed. The proof's assumption is checked in the bench only
+       through the lockstep runs; no assertion of ``grant_replay |->
+       p0_hold_entry`` was added.
+     - ``make equiv-tagpipe`` (assumption); ``make bench-lockstep``
+   * - R39
+     - Before the first reset the push of the command crossing is unknown, so
+       each word gate opens on an unknown enable, and the four-state simulator
+       writes the partly known command word (bit 1 is a constant zero) into
+       words that release 1.2 leaves unknown. ``dc_cmd_data`` then differs
+       from release 1.2 in unknown bits while ``dc_cmd_valid`` is low, until
+       each word is first written (up to 6.7 us in ``test=reset_core``).
+     - none
+     - None needed. No word is offered before it is written, and silicon has
+       no unknown state.
+     - ``make bench-lockstep`` (5,178 to 10,392 such samples per run, all on
+       ``dc_cmd_data``, none in known bits)
+   * - R40
+     - The crossing's word blocks have no condition of their own, so with
+       ``scan_en`` high every word of ``rac_async_fifo`` loads ``write_data``
+       at each write edge, where the RTL of release 1.2 loaded only at a push.
+       A comparison with release 1.2 (Yosys ``equiv_simple``, gates modeled by
+       their enables) leaves all 384 storage bits unproven with ``scan_en``
+       free and proves all 554 pairs with ``scan_en`` at 0. A one-cycle
+       ``scan_en`` pulse in ``test=collisions`` changes two offered command
+       words, but it breaks both slices alike. In ``test=workload`` and
+       ``test=collisions`` the bench fails, and ``one_line_one_entry`` or
+       ``room_flags_exact`` fires in the pending table of each slice.
+     - none
+     - None needed, because the integration notes tie ``scan_en`` low in
+       functional operation and a shift loads every flop from its chain. The
+       comment "each gate opens exactly at a push into its word" holds only
+       with ``scan_en`` low, and a proof of the DFI side must hold it at 0, as
+       ``make equiv-crossing`` does.
+     - ``make equiv-crossing`` (words compared with ``scan_en`` low); the
+       lockstep top with a ``scan_en`` pulse was run once and not kept
+   * - R41
+     - Suspect: ``u_occupancy_gate`` of ``rac_defer`` clocks ``slot_free``,
+       ``free_slots`` and ``list_nonempty`` on ``rst | append_valid | pop``.
+       Each of them changes only in those cycles, and a pop that leaves its
+       list non-empty writes the flags' own values.
+     - none
+     - None needed.
+     - ``make equiv-crossing`` (2,499 pairs proven, SRAMs replaced by a
+       function of their pins) and ``make equiv-crossing-cases`` (the enable
+       without ``pop`` is told apart); the same edit fails all 12 four-state
+       runs
+   * - R42
+     - After scan shift every flop holds chain data, and release 1.3 reloads
+       fewer of them at the first functional edge. From a shifted state with
+       ``stage_error[3]``, ``stage_replay[3]`` and not ``stage_hold[3]``,
+       ``p4_entry`` keeps its chain value where release 1.2 took
+       ``stage_entry[3]``. Both values are chain data, and release 1.2 is as
+       undefined there, because its valid bits are chain data too. With a
+       random start in ``rac_slice`` (the simulator's two-state random mode)
+       and the bench's resets, every run passes in both releases.
+     - none
+     - None needed, because ``scan_en`` and ``test_mode`` are tied low in
+       functional operation and the slice starts from its resets. The pending
+       record's phrase that its proof "covers scan shift" means that
+       ``scan_en`` opens the gates in the proof, not that chain data is loaded.
+     - random-start runs of this review, 12 runs at two seeds and
+       ``test=reset_core`` at three, each release
+   * - R43
+     - Suspect: each reset alone, and a core reset while the DRAM side runs,
+       leave the gated registers of P2 to P4, the ways, ``c0`` and the
+       crossing words with old values. Every reader of them is behind a valid
+       bit that the reset clears, and the word gates stay closed while a
+       crossing half is held.
+     - none
+     - None needed.
+     - ``make bench-lockstep`` (``test=reset_core``, ``reset_dram`` and
+       ``reset_apb``) and the lockstep at seeds 3 to 6 of ``reset_core`` and
+       ``reset_dram``, 0 mismatches; four-state sweeps of the three reset
+       tests at seeds 1 to 8 pass
+   * - R44
+     - Suspect: the tag pipeline proof compares ``p4_*``, ``hit_command_*``,
+       ``plru_write_*``, ``victim_refused_entry`` and ``error_*`` only under
+       the conditions in which ``rac_pending``, ``rac_merge``, ``rac_plru``
+       and ``rac_apb_regs`` are said to read them, and no proof spans those
+       modules. Each read was worked through in their RTL, the RTL assertions
+       included (``one_lookup_per_entry``, ``replay_answer_owed_alone``,
+       ``victim_line_has_no_entry``, ``one_command_per_hit``), and each is
+       behind the stated condition.
+     - none
+     - None needed.
+     - ``make bench-lockstep``, which compares every output of the slice with
+       release 1.2
+   * - R45
+     - Not settled: the new enables were not timed. ``flag_load`` takes
+       ``hit_sent_vector`` from the P3 hit through the command merge and the
+       issue, hand-over and repair picks. The word gates of the command
+       crossing take ``cmd_valid``, so the P3 hit now ends at gate enables,
+       whose setup is taken at the gate's clock pin. The crossing bounds use
+       ``-ignore_clock_latency``, so the delay that a word's gate adds to its
+       clock is not counted, although a word's margin over its pointer is only
+       the pointer's own flight (86.8 ps at SS on release 1.0). The gates also
+       sit in the clock paths of ``valid`` and of the stage registers that the
+       one-cycle P0 check and P3 read.
+     - minor
+     - Time the placed and routed layout of release 1.3 at SS, and keep each
+       word's clock arrival no later than that of ``write_gray``. Synthesis
+       already infers a gate on each 48-bit word of release 1.2 with the same
+       enable (``-min_bits 4``), which was not confirmed on its netlist.
+     - not covered; the layout flow was not run
+   * - R46
+     - Verilator warns MULTIDRIVEN on 16 signals, whose elements are now
+       written in blocks on different gated clocks: ten flag vectors of the
+       pending table (``owed_home`` and ``owed_link`` among them), the
+       ``storage`` of both crossings, and ``stage_request``, ``stage_entry``,
+       ``stage_replay`` and ``stage_fill``.
+     - none
+     - None needed. The twelve runs pass in Verilator 5.046 with
+       ``retired_per_kcycle`` 624 and ``hit_command_cycles`` 7.26, as in
+       release 1.2.
+     - the twelve runs of ``design.json`` built with Verilator from the merged
+       RTL
+   * - R47
+     - Suspect: a dropped term of a gate enable would pass the bench. Nine
+       such edits were run in the four-state simulator, and each fails at
+       least one of the twelve runs. The narrowest are ``repair_vector`` in
+       ``flag_load`` (``test=reset_dram`` alone), the corrected flags in
+       ``write_wanted`` (``errors`` and ``latency``), and ``queued_link_vector``
+       and ``record_release`` (the second random run and ``collisions``).
+     - none
+     - None needed.
+     - the twelve runs of ``design.json``; the sign-off's mutants were not
+       run on release 1.3
+   * - R48
+     - The specification still lists the RTL's clock gates of release 1.2
+       (pending-entry storage, queues, deferred lists, APB registers). It
+       names neither the P2 to P4, way, pending flag and crossing-word gates
+       of release 1.3 nor the rule that a gated register is read only while
+       its stage holds a lookup that loaded it.
+     - minor
+     - The specification states both under Clocks, resets and modes
+       (Register loading).
+     - :doc:`specification`
