@@ -64,7 +64,7 @@ doc/layout.png: layout-picture
 
 # every own check must refuse its bad inputs
 check-cases: tech-cases floorplan-cases stage-outputs-cases checks-cases check-views-cases bench-four-state-cases bench-lockstep-case bench-assertion-cases mutant-proofs-cases \
-	gds-digest-cases bench-closed-port-cases scan-netlist-cases
+	gds-digest-cases bench-closed-port-cases scan-netlist-cases equiv-tagpipe-cases equiv-pending-cases equiv-crossing-cases equiv-dfi-cases
 
 # the GDS digest that compares rebuilds must refuse a cut stream
 .PHONY: gds-digest-cases
@@ -100,7 +100,7 @@ eq-placed: place
 ci:
 	$(MAKE) --no-print-directory -j2 -O ci-function ci-flow
 
-ci-function: function bench-force mutant-proofs
+ci-function: function bench-force mutant-proofs equiv-tagpipe equiv-pending equiv-crossing
 
 ci-flow: check-cases
 	$(MAKE) --no-print-directory eq-placed
