@@ -20,13 +20,13 @@ TECH_REPORT ?= build/tech/report.txt
 
 .PHONY: checks checks-cases scan-flush scan-flush-cases xcheck xcheck-cases insertion-delay insertion-delay-cases \
 	clock-layers clock-layers-cases vt-mix vt-mix-cases utilization utilization-cases census census-cases \
-	power-split power-split-cases \
+	power-split power-split-cases power-activity power-activity-cases \
 	hold-buffers hold-buffers-cases
 
 checks: stage-outputs scan-flush xcheck insertion-delay clock-layers vt-mix utilization hold-buffers census
 
 checks-cases: scan-flush-cases xcheck-cases insertion-delay-cases clock-layers-cases vt-mix-cases utilization-cases \
-	census-cases power-split-cases hold-buffers-cases
+	census-cases power-split-cases power-activity-cases hold-buffers-cases
 
 # cell models for simulation
 # the clock gate has no function in Liberty, so its model comes from models/
@@ -185,6 +185,50 @@ power-split-cases:
 		--log $(POWER_DIR)/cases/macro_unpowered.log -- python3 checks/power_split.py --netlist tests/cases/census/small.v \
 		--table tests/cases/power_split/instances.tsv --log tests/cases/power_split/finished.log \
 		--limits signoff/rac_slice.limits.toml
+
+# power by group on one bench test, simulated on the routed netlist of a sign-off run
+# the sign-off run's own total is compared on the workload test alone, whose activity it timed
+# the timer finds no instance whose SAIF name holds an escape, so sed takes the escapes out
+POWER_TEST ?= +test=workload
+POWER_START ?= unknown
+POWER_REFERENCE ?= $(if $(filter +test=workload,$(POWER_TEST)),$(POWER_RUN)/report.json)
+ACTIVITY_DIR := $(CHECKS_DIR)/power_activity/$(notdir $(POWER_RUN))/$(POWER_START)/$(shell printf '%s' '$(POWER_TEST)' | tr -c 'a-z0-9_=\n' '_')
+ACTIVITY_BENCH := $(filter tb/%,$(shell cat tb/files.f))
+
+power-activity: $(TECH_DONE) $(CHECKS_CELLS)
+	@case '$(POWER_START)' in unknown|random) ;; *) echo "CHECK power-activity: FAIL start state '$(POWER_START)' is neither unknown nor random"; exit 1;; esac
+	@mkdir -p $(ACTIVITY_DIR)
+	@rm -f $(ACTIVITY_DIR)/sim.saif $(ACTIVITY_DIR)/activity.saif $(ACTIVITY_DIR)/instances.tsv $(ACTIVITY_DIR)/report.txt
+	@python3 checks/netlist.py --netlist $(POWER_RUN)/layout/final.v --out $(ACTIVITY_DIR)/netlist.v \
+		|| { echo "CHECK power-activity: FAIL no netlist $(POWER_RUN)/layout/final.v"; exit 1; }
+	@$(call ACTIVITY_POPPY,$(ACTIVITY_DIR)/netlist.v $(CHECKS_CELLS) $(CHECKS_MODELS) $(ACTIVITY_BENCH),$(ACTIVITY_DIR)/sim.saif,$(ACTIVITY_DIR)/sim.log)
+	@test -s $(ACTIVITY_DIR)/sim.saif || { echo "CHECK power-activity: FAIL no activity in $(ACTIVITY_DIR)/sim.saif"; exit 1; }
+	@sed '/^(INSTANCE /s/\\//g' $(ACTIVITY_DIR)/sim.saif > $(ACTIVITY_DIR)/activity.saif
+	@$(POWER_ENV) POWER_SAIF=$(ACTIVITY_DIR)/activity.saif POWER_SCOPE=rac_slice_bench/tb/dut \
+		POWER_TABLE=$(ACTIVITY_DIR)/instances.tsv \
+		timeout 3600 openroad -no_splash -no_init -threads 1 -exit checks/power_split.tcl > $(ACTIVITY_DIR)/openroad.log 2>&1 \
+		|| { echo "CHECK power-activity: FAIL power run stopped, see $(ACTIVITY_DIR)/openroad.log"; exit 1; }
+	@python3 checks/power_split.py --check power-activity --label "run $(POWER_RUN), bench $(POWER_TEST), $(POWER_START) start" \
+		--netlist $(POWER_RUN)/layout/final.v --table $(ACTIVITY_DIR)/instances.tsv --log $(ACTIVITY_DIR)/openroad.log \
+		--limits signoff/rac_slice.limits.toml $(if $(POWER_REFERENCE),--report-json $(POWER_REFERENCE)) \
+		--out $(ACTIVITY_DIR)/report.txt
+
+power-activity-cases:
+	@mkdir -p $(CHECKS_DIR)/power_activity/cases
+	@python3 checks/refuse.py --check power-activity --case sim_error --reason 'exited with 1' \
+		--log $(CHECKS_DIR)/power_activity/cases/sim_error.log -- python3 checks/bench_result.py --check power-activity \
+		--log tests/cases/power_activity/sim_error.log --status 1
+	@python3 checks/refuse.py --check power-activity --case timed_out --reason 'timed out' \
+		--log $(CHECKS_DIR)/power_activity/cases/timed_out.log -- python3 checks/bench_result.py --check power-activity \
+		--log tests/cases/power_activity/timed_out.log --status 124
+	@python3 checks/refuse.py --check power-activity --case bench_fail --reason 'did not pass \(BENCH FAIL 2 errors\)' \
+		--log $(CHECKS_DIR)/power_activity/cases/bench_fail.log -- python3 checks/bench_result.py --check power-activity \
+		--log tests/cases/power_activity/bench_fail.log --status 0
+	@python3 checks/refuse.py --check power-activity --case few_pins --reason 'only 30 of 44 pins are annotated' \
+		--log $(CHECKS_DIR)/power_activity/cases/few_pins.log -- python3 checks/power_split.py --check power-activity \
+		--netlist tests/cases/census/small.v --table tests/cases/power_activity/instances.tsv \
+		--log tests/cases/power_activity/few_pins.log --limits signoff/rac_slice.limits.toml
+
 # hold cells in the routed netlist, counted by name and by what their string ends at
 HOLD_DIR := $(CHECKS_DIR)/hold_buffers
 HOLD_NETLIST ?= $(CHECK_NETLIST)

@@ -12,7 +12,7 @@ from netlist import Netlist, NetlistError, strip_name
 
 # largest distance from the sign-off run's own total that still counts as a reproduction
 TOLERANCE_PCT = 2.0
-# least share of annotated pins for the workload's figure to stand
+# least share of annotated pins for a figure to stand
 ANNOTATED_PCT = 95.0
 
 
@@ -58,6 +58,8 @@ def read_table(path):
 def read_log(path):
     for line in Path(path).read_text().splitlines():
         match = re.match(r"POWER pins (\d+) unannotated (\d+)$", line)
+        if match and int(match.group(1)) == 0:
+            raise SplitError(f"{path} counts no pins")
         if match:
             return int(match.group(1)), int(match.group(2))
     raise SplitError(f"{path} has no pin count, so the power run did not finish")
@@ -71,6 +73,8 @@ def main():
     parser.add_argument("--limits", required=True, help="the configuration that gives each macro's own power")
     parser.add_argument("--report-json", help="the sign-off run's figures, to compare totals")
     parser.add_argument("--out")
+    parser.add_argument("--check", default="power-split", help="name on the closing line")
+    parser.add_argument("--label", help="first line of the report, naming the run and test")
     args = parser.parse_args()
 
     try:
@@ -102,7 +106,7 @@ def main():
         if unknown:
             raise SplitError(f"no own macro power is configured for {unknown[0]}")
     except (SplitError, CensusError, NetlistError, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
-        print(f"CHECK power-split: FAIL {error}")
+        print(f"CHECK {args.check}: FAIL {error}")
         return 1
 
     count = Counter()
@@ -127,7 +131,8 @@ def main():
     macro_total = liberty_macro[3] + configured
     total = cells_total[3] + macro_total
 
-    lines = [f"pins annotated: {pins - unannotated} of {pins}"]
+    lines = [args.label] if args.label else []
+    lines.append(f"pins annotated: {pins - unannotated} of {pins} ({100.0 * (pins - unannotated) / pins:.2f}%)")
     lines.append(f"{'group':30s} {'cells':>6s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'total':>9s} {'share':>6s}")
     for group in GROUP_ORDER:
         if count[group]:
@@ -158,18 +163,20 @@ def main():
 
     failures = []
     if 100.0 * (pins - unannotated) / pins < ANNOTATED_PCT:
-        failures.append(f"only {pins - unannotated} of {pins} pins carry the workload's activity")
+        failures.append(f"only {pins - unannotated} of {pins} pins are annotated, below {ANNOTATED_PCT:.0f}%")
     if args.report_json:
         try:
             figures = json.loads(Path(args.report_json).read_text())["figures"]
             signed = figures["power_mw"]
             signed_macro = figures["macro_power_mw"]
         except (OSError, KeyError, ValueError) as error:
-            print(f"CHECK power-split: FAIL cannot read the sign-off figures: {error}")
+            print(f"CHECK {args.check}: FAIL cannot read the sign-off figures: {error}")
             return 1
         lines.append(f"sign-off run: total {signed:.3f} mW, macros {signed_macro:.3f}, standard cells {signed - signed_macro:.3f}")
         gap = 100.0 * (total - signed) / signed
         lines.append(f"difference from the sign-off run's total: {gap:+.2f}%")
+        lines.append("difference from the sign-off run's standard cells: "
+                     f"{100.0 * (cells_total[3] - signed + signed_macro) / (signed - signed_macro):+.2f}%")
         if abs(gap) > TOLERANCE_PCT:
             failures.append(f"total {total:.3f} mW is {gap:+.2f}% from the sign-off run's {signed:.3f} mW")
     text = "\n".join(lines) + "\n"
@@ -177,9 +184,9 @@ def main():
     if args.out:
         Path(args.out).write_text(text)
     if failures:
-        print(f"CHECK power-split: FAIL {'; '.join(failures)}")
+        print(f"CHECK {args.check}: FAIL {'; '.join(failures)}")
         return 1
-    print(f"CHECK power-split: PASS standard cells {cells_total[3]:.3f} mW, macros {macro_total:.3f} mW, total {total:.3f} mW")
+    print(f"CHECK {args.check}: PASS standard cells {cells_total[3]:.3f} mW, macros {macro_total:.3f} mW, total {total:.3f} mW")
     return 0
 
 

@@ -8,8 +8,12 @@ set_cmd_units -time ns -capacitance pF -resistance kOhm
 source $::env(POWER_PORTS)
 
 # the activity file fills an array in ::so, which must exist before it is sourced
-namespace eval ::so {}
-source $::env(POWER_ACTIVITY)
+if {[info exists ::env(POWER_SAIF)]} {
+  read_saif -scope $::env(POWER_SCOPE) $::env(POWER_SAIF)
+} else {
+  namespace eval ::so {}
+  source $::env(POWER_ACTIVITY)
+}
 
 report_power -digits 6
 
@@ -32,7 +36,7 @@ foreach inst [sta::network_leaf_instances] {
       continue
     }
     incr pins
-    if {[lindex [get_property $pin activity] 2] ne "user"} {
+    if {[lindex [get_property $pin activity] 2] ni {user saif}} {
       incr unannotated
     }
   }

@@ -133,6 +133,7 @@ rumur.
 | `make bench-force` | the bench runs that force a register file read or a counter inside the design |
 | `make census` | cells, area, hold buffers and SS leakage of the routed netlist by class and cause, held to the goals of release 1.2 |
 | `make power-split POWER_RUN=build/signoff/rac_slice` | sign-off's workload power split by clock network, registers, logic and inserted-buffer cause |
+| `make power-activity POWER_RUN=DIR POWER_TEST='+test=random +seed=2'` | the same split on the activity of one bench test, simulated on the routed netlist of the sign-off run in `DIR` (`POWER_START=random` for a random start state) |
 | `make hold-report` | hold cells by what their strings end at, with slack by mode and corner |
 
 `build/` holds every output; it may be a link to a cache folder.
