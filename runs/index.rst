@@ -499,3 +499,16 @@ this page.
      - 0
      - 10,490
      - :doc:`release`
+   * - power-random
+     - ``7735bd4``, copies of the sign-off folders of ``release-1.2`` and of
+       release 1.3's ``power13``, read
+     - ``make power-activity`` on the workload and on ``+test=random
+       +seed=2``, from an unknown and a random start: standard cells
+       7.937 mW (release 1.2) and 5.660 mW (release 1.3) on the random test
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`power_random`
