@@ -32,7 +32,7 @@ $(CHECKS_DIR)/%.v: $(PNR_RESULTS)/%.odb
 # a random start runs the slice in two states, so its unknown values toggle as drawn values
 ACTIVITY_SEED = $(or $(patsubst +seed=%,%,$(filter +seed=%,$(POWER_TEST))),1)
 ACTIVITY_START = $(if $(filter random,$(POWER_START)),--two-state=random:$(ACTIVITY_SEED) --two-state-module rac_slice)
-ACTIVITY_POPPY = timeout 3600 poppy sim $(1) --top rac_slice_bench --seed $(ACTIVITY_SEED) --timescale 1ns/1ps -nospecify \
+ACTIVITY_SIM = timeout 3600 poppy sim $(1) --top rac_slice_bench --seed $(ACTIVITY_SEED) --timescale 1ns/1ps -nospecify \
 	--threads $(CHECKS_THREADS) --cache $(ACTIVITY_DIR)/cache $(ACTIVITY_START) $(POWER_TEST) +period_ns=1.25 \
 	--activity $(2) --activity-scope rac_slice_bench.tb.dut > $(3) 2>&1; \
 	python3 checks/bench_result.py --check power-activity --log $(3) --status $$?
