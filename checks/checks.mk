@@ -201,7 +201,7 @@ power-activity: $(TECH_DONE) $(CHECKS_CELLS)
 	@rm -f $(ACTIVITY_DIR)/sim.saif $(ACTIVITY_DIR)/activity.saif $(ACTIVITY_DIR)/instances.tsv $(ACTIVITY_DIR)/report.txt
 	@python3 checks/netlist.py --netlist $(POWER_RUN)/layout/final.v --out $(ACTIVITY_DIR)/netlist.v \
 		|| { echo "CHECK power-activity: FAIL no netlist $(POWER_RUN)/layout/final.v"; exit 1; }
-	@$(call ACTIVITY_POPPY,$(ACTIVITY_DIR)/netlist.v $(CHECKS_CELLS) $(CHECKS_MODELS) $(ACTIVITY_BENCH),$(ACTIVITY_DIR)/sim.saif,$(ACTIVITY_DIR)/sim.log)
+	@$(call ACTIVITY_SIM,$(ACTIVITY_DIR)/netlist.v $(CHECKS_CELLS) $(CHECKS_MODELS) $(ACTIVITY_BENCH),$(ACTIVITY_DIR)/sim.saif,$(ACTIVITY_DIR)/sim.log)
 	@test -s $(ACTIVITY_DIR)/sim.saif || { echo "CHECK power-activity: FAIL no activity in $(ACTIVITY_DIR)/sim.saif"; exit 1; }
 	@sed '/^(INSTANCE /s/\\//g' $(ACTIVITY_DIR)/sim.saif > $(ACTIVITY_DIR)/activity.saif
 	@$(POWER_ENV) POWER_SAIF=$(ACTIVITY_DIR)/activity.saif POWER_SCOPE=rac_slice_bench/tb/dut \
