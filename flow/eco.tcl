@@ -99,23 +99,73 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Clock nets are left alone by repair_design. A clock pin over the slew limit
+# gets a buffer halfway from its driver, which drives every such pin of the net.
+proc clock_slew_pins {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set found [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+      continue
+    }
+    dict lappend found [[$iterm getNet] getName] $iterm
+  }
+  return $found
+}
+
+set clock_buffers 0
 foreach miss $misses {
   lassign $miss mode check
   if {$check eq "electrical"} {
     use_mode $mode
     repair_design
+    dict for {name iterms} [clock_slew_pins] {
+      set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
+      lassign [[$driver getInst] getLocation] x y
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        set sum_x [expr {$sum_x + $sink_x}]
+        set sum_y [expr {$sum_y + $sink_y}]
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      }
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set count [llength $iterms]
+      set location [list [expr {($x + $sum_x / $count) / 2.0 / $dbu}] [expr {($y + $sum_y / $count) / 2.0 / $dbu}]]
+      insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins [get_pins $pins] -location $location \
+        -buffer_name clock_slew -net_name clock_slew
+      utl::info FLW 988 "ECO: a clock buffer at $location drives $count pins of $name over the slew limit"
+      incr clock_buffers
+    }
   }
+}
+
+# A clock buffer delays the clock of the registers behind it, so hold is
+# repaired in both modes after one. Unless hold failed before, only the
+# paths that the buffers broke are repaired, to a margin of their own.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+if {$clock_buffers > 0} {
+  if {{func hold} ni $misses && {shift hold} ni $misses} {
+    set hold_margin $::env(ECO_CLOCK_HOLD_MARGIN)
+  }
+  set misses [lsort -unique [concat $misses {{func hold} {shift hold}}]]
 }
 use_mode func
 if {{func setup} in $misses} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
 if {{func hold} in $misses} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $hold_margin
 }
 if {{shift hold} in $misses} {
   use_mode shift
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $hold_margin
   use_mode func
 }
 

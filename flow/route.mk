@@ -17,3 +17,9 @@ export RCX_EXE ?= openroad
 # release must show, with 10 ps for the difference to sign-off's timing
 export VT_SETUP_MARGIN = 35
 export VT_SLACK_STEPS = 120 80 50 30
+
+# the post-route repair's buffer for a clock net over the slew limit, of the
+# tree's own kind; the hold paths that it breaks are repaired to 6 ps, the
+# 5 ps that the release keeps and 1 ps for the timer's difference at FF
+export ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
+export ECO_CLOCK_HOLD_MARGIN = 6
