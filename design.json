@@ -56,19 +56,20 @@
     }
   ],
   "bench": {
-    "top": "rac_slice_bench",
+    "top": "rac_slice_top",
     "files": [
       "tb/rac_tb_pkg.sv",
       "tb/rac_slice_tb.sv",
       "tb/rac_closed_port_check.sv",
-      "tb/rac_slice_bench.sv"
+      "tb/rac_slice_bench.sv",
+      "tb/rac_slice_top.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
+      "+test=random +seed=1 +link_bursts",
       "+test=random +seed=2 +dfi_phase_ps=600 +offer_across_retry",
       "+test=collisions",
       "+test=tables_full",

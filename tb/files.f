@@ -25,3 +25,4 @@ tb/rac_tb_pkg.sv
 tb/rac_slice_tb.sv
 tb/rac_closed_port_check.sv
 tb/rac_slice_bench.sv
+tb/rac_slice_top.sv

@@ -1,0 +1,18 @@
+`timescale 1ns/1ps
+
+module rac_link_pair_census;
+
+  rac_slice_top top ();
+
+  // cycles in which the link queue takes two answers and gives one out with an even count
+  int reached = 0;
+
+  always @(posedge top.bench.tb.clk)
+    if (top.bench.tb.dut.u_merge.push_second[1] === 1'b1 && top.bench.tb.dut.u_merge.response_pop[1] === 1'b1
+        && top.bench.tb.dut.u_merge.response_count[1][0] === 1'b0)
+      reached++;
+
+  final
+    $display("LINK PAIRS %0d cycles with two answers in, one out and an even count", reached);
+
+endmodule
