@@ -11,7 +11,7 @@ bench-four-state:
 		args="$$(echo $$run | tr ',' ' ')"; \
 		seed=$$(echo "$$args" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
 		log=$(POPPY_DIR)/$$(echo $$run | tr -c 'a-z0-9_=\n' '_').log; \
-		poppy sim -f tb/files.f --top rac_slice_bench --seed $${seed:-1} --timescale 1ns/1ps \
+		poppy sim -f tb/files.f --top rac_slice_top --seed $${seed:-1} --timescale 1ns/1ps \
 			--threads $(POPPY_THREADS) --cache $(POPPY_DIR)/cache $$args +period_ns=1.25 > $$log 2>&1; \
 		if [ $$? -eq 0 ] && [ "$$(tail -n 20 $$log | grep -c 'BENCH PASS')" -ge 1 ] && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "poppy $$run: pass"; \
@@ -50,7 +50,7 @@ bench-four-state-sweep:
 	@mkdir -p $(POPPY_DIR)/sweep
 	@failed=0; for seed in $(SWEEP_SEEDS); do \
 		log=$(POPPY_DIR)/sweep/$(SWEEP_TEST)_$$seed.log; \
-		poppy sim -f tb/files.f --top rac_slice_bench --seed $$seed --timescale 1ns/1ps \
+		poppy sim -f tb/files.f --top rac_slice_top --seed $$seed --timescale 1ns/1ps \
 			--threads $(POPPY_THREADS) --cache $(POPPY_DIR)/cache +test=$(SWEEP_TEST) +seed=$$seed +period_ns=1.25 > $$log 2>&1; \
 		if [ $$? -eq 0 ] && [ "$$(tail -n 20 $$log | grep -c 'BENCH PASS')" -ge 1 ] && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "poppy $(SWEEP_TEST) seed $$seed: pass"; \
@@ -78,5 +78,52 @@ bench-assertion-cases:
 			echo "poppy assertion case $$case: fired as expected"; \
 		else \
 			echo "poppy assertion case $$case: did not fire ($$dir/sim.log)"; failed=1; \
+		fi; \
+	done; exit $$failed
+
+# the cycle of survivor 3 of release 1.2 (two answers into the link queue, one out, an even count) must be reached
+LINK_PAIRS_RUN ?= +test=random +seed=1 +link_bursts
+
+.PHONY: bench-link-pairs bench-link-pairs-cases bench-mutant-cases
+
+bench-link-pairs:
+	@mkdir -p $(POPPY_DIR)/link_pairs
+	@log=$(POPPY_DIR)/link_pairs/$$(echo '$(LINK_PAIRS_RUN)' | tr -c 'a-z0-9_=\n' '_').log; \
+	poppy sim -f tb/files.f tb/rac_link_pair_census.sv --top rac_link_pair_census --seed 1 --timescale 1ns/1ps \
+		--threads $(POPPY_THREADS) --cache $(POPPY_DIR)/cache $(LINK_PAIRS_RUN) +period_ns=1.25 > $$log 2>&1; \
+	status=$$?; \
+	reached=$$(sed -n 's/^LINK PAIRS \([0-9]*\) cycles.*/\1/p' $$log); \
+	if [ $$status -eq 0 ] && grep -q 'BENCH PASS' $$log && [ -n "$$reached" ] && [ "$$reached" -ge 1 ]; then \
+		echo "link pairs: $$reached cycles reached in $(LINK_PAIRS_RUN)"; \
+	else \
+		echo "link pairs: FAIL, $${reached:-no} cycles reached or the run failed ($$log)"; exit 1; \
+	fi
+
+# the plain random run does not reach the cycle, so the census must refuse it
+bench-link-pairs-cases:
+	@if $(MAKE) --no-print-directory bench-link-pairs LINK_PAIRS_RUN='+test=random +seed=1' > $(POPPY_DIR)/link_pairs_case.log 2>&1; then \
+		echo "link pairs case plain random run: accepted, but must be refused"; exit 1; \
+	elif grep -q 'FAIL, 0 cycles reached' $(POPPY_DIR)/link_pairs_case.log; then \
+		echo "link pairs case plain random run: refused as expected"; \
+	else \
+		echo "link pairs case plain random run: refused for another reason ($(POPPY_DIR)/link_pairs_case.log)"; exit 1; \
+	fi
+
+# each survivor that a bench run now catches must make that run fail on its mutant copy
+MUTANT_CASES := $(sort $(basename $(notdir $(wildcard tests/cases/mutants/*.edit))))
+
+bench-mutant-cases:
+	@failed=0; for case in $(MUTANT_CASES); do \
+		dir=$(POPPY_DIR)/mutants/$$case; \
+		rm -rf $$dir; mkdir -p $$dir; \
+		if ! python3 tb/rtl_edit.py tests/cases/mutants/$$case.edit $$dir > $$dir/edit.log 2>&1; then \
+			echo "poppy mutant case $$case: edit not applied ($$dir/edit.log)"; failed=1; continue; \
+		fi; \
+		poppy sim -f $$dir/files.f --top rac_slice_top --seed 1 --timescale 1ns/1ps --threads $(POPPY_THREADS) \
+			--cache $(POPPY_DIR)/cache $$(cat $$dir/plusargs) +period_ns=1.25 > $$dir/sim.log 2>&1; \
+		if [ $$? -ne 0 ] && grep -q 'BENCH FAIL' $$dir/sim.log; then \
+			echo "poppy mutant case $$case: caught, $$(grep -m1 'ERROR' $$dir/sim.log | cut -c1-120)"; \
+		else \
+			echo "poppy mutant case $$case: not caught ($$dir/sim.log)"; failed=1; \
 		fi; \
 	done; exit $$failed
