@@ -60,6 +60,7 @@ doc/layout.png: layout-picture
 
 # every own check must refuse its bad inputs
 check-cases: tech-cases floorplan-cases stage-outputs-cases checks-cases check-views-cases bench-four-state-cases bench-assertion-cases mutant-proofs-cases \
+	bench-mutant-cases bench-link-pairs-cases \
 	gds-digest-cases bench-closed-port-cases scan-netlist-cases
 
 # the GDS digest that compares rebuilds must refuse a cut stream
@@ -96,7 +97,7 @@ eq-placed: place
 ci:
 	$(MAKE) --no-print-directory -j2 -O ci-function ci-flow
 
-ci-function: function bench-force mutant-proofs
+ci-function: function bench-force mutant-proofs bench-link-pairs
 
 ci-flow: check-cases
 	$(MAKE) --no-print-directory eq-placed
