@@ -9,7 +9,7 @@ module rac_slice_top;
   // more answers in a cycle in which it takes a probe's lookup answer and a completion's answer
   // together and gives one out, a cycle that the plain random mix reaches about once a run.
   localparam int BURST_START = 5000;
-  localparam int BURST_PROBE_PCT = 60;
+  localparam int BURST_PROBE_PCT = 90;
   localparam int BURST_HOLD = 12;
   localparam int BURST_TAKE = 4;
 
