@@ -38,6 +38,12 @@ FORMAL_PENDING = mkdir -p $(1) && cp rtl/rac_pkg.sv tb/formal/rac_clock_gate_ope
 		--edit $(2) --gate-enables && \
 	( cd $(1) && timeout 300 sby -f pending.sby > sby.log 2>&1 )
 
+# proof that the surviving mutant of the link queue's slot choice changes no answer that the link layer takes
+FORMAL_MERGE = mkdir -p $(1) && cp rtl/rac_pkg.sv tb/formal/rac_clock_gate_open.sv tb/formal/merge_miter.sv \
+	tb/formal/merge_slot.sby $(1)/ && python3 tb/formal/prepare.py rtl/rac_merge.sv $(1)/rac_merge.sv && \
+	python3 tb/formal/prepare.py rtl/rac_merge.sv $(1)/rac_merge_mutant.sv --rename rac_merge_mutant --edit $(2) && \
+	( cd $(1) && timeout 300 sby -f merge_slot.sby > sby.log 2>&1 )
+
 .PHONY: mutant-proofs mutant-proofs-cases
 
 mutant-proofs:
@@ -53,8 +59,15 @@ mutant-proofs:
 	else \
 		echo "mutant proof pending_phase_reset: FAIL ($(FORMAL_DIR)/pending_phase_reset/sby.log)"; exit 1; \
 	fi
+	@rm -rf $(FORMAL_DIR)/merge_slot3
+	@if $(call FORMAL_MERGE,$(FORMAL_DIR)/merge_slot3,tb/formal/merge_slot3.edit); then \
+		echo "mutant proof merge_slot3: no answer taken by the link layer changes"; \
+	else \
+		echo "mutant proof merge_slot3: FAIL ($(FORMAL_DIR)/merge_slot3/sby.log)"; exit 1; \
+	fi
 
-# a mutant that overfills the queue, and one that allocates an entry waiting for its fill, must be told apart
+# a mutant that overfills the queue, one that allocates an entry waiting for its fill, and one that
+# loses a link answer must be told apart
 mutant-proofs-cases:
 	@rm -rf $(FORMAL_DIR)/intake_sum_bit2
 	@$(call FORMAL_INTAKE,$(FORMAL_DIR)/intake_sum_bit2,tests/cases/formal/intake_sum_bit2.edit); \
@@ -69,6 +82,13 @@ mutant-proofs-cases:
 		echo "mutant proof case pending_phase_allocate: told apart as expected"; \
 	else \
 		echo "mutant proof case pending_phase_allocate: not told apart ($(FORMAL_DIR)/pending_phase_allocate/sby.log)"; exit 1; \
+	fi
+	@rm -rf $(FORMAL_DIR)/merge_slot2
+	@$(call FORMAL_MERGE,$(FORMAL_DIR)/merge_slot2,tests/cases/formal/merge_slot2.edit); \
+	if grep -q 'DONE (FAIL' $(FORMAL_DIR)/merge_slot2/sby.log; then \
+		echo "mutant proof case merge_slot2: told apart as expected"; \
+	else \
+		echo "mutant proof case merge_slot2: not told apart ($(FORMAL_DIR)/merge_slot2/sby.log)"; exit 1; \
 	fi
 
 # the closed-port check must catch a port that closes a few cycles late, which the bench's own
