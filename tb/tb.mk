@@ -44,6 +44,16 @@ FORMAL_MERGE = mkdir -p $(1) && cp rtl/rac_pkg.sv tb/formal/rac_clock_gate_open.
 	python3 tb/formal/prepare.py rtl/rac_merge.sv $(1)/rac_merge_mutant.sv --rename rac_merge_mutant --edit $(2) && \
 	( cd $(1) && timeout 300 sby -f merge_slot.sby > sby.log 2>&1 )
 
+# proof that the surviving mutant of the last stage's valid flag changes no output of rac_tag_pipe, by
+# induction over every register that the two copies share, with one stand-in RAM word for each way
+FORMAL_TAG_PIPE = mkdir -p $(1) && cp rtl/rac_pkg.sv rtl/rac_sram_tag.sv tb/formal/rac_clock_gate_open.sv \
+	tb/formal/rac_tag_ram_word.sv tb/formal/tag_pipe.ys $(1)/ && \
+	python3 tb/formal/prepare.py rtl/rac_tag_way.sv $(1)/rac_tag_way.sv --gate-enables && \
+	python3 tb/formal/prepare.py rtl/rac_tag_pipe.sv $(1)/rac_tag_pipe.sv --gate-enables && \
+	python3 tb/formal/prepare.py rtl/rac_tag_pipe.sv $(1)/rac_tag_pipe_mutant.sv --rename rac_tag_pipe_mutant \
+		--edit $(2) --gate-enables && \
+	( cd $(1) && timeout 600 yosys -q -l yosys.log -s tag_pipe.ys > /dev/null 2>&1 )
+
 .PHONY: mutant-proofs mutant-proofs-cases
 
 mutant-proofs:
@@ -65,9 +75,15 @@ mutant-proofs:
 	else \
 		echo "mutant proof merge_slot3: FAIL ($(FORMAL_DIR)/merge_slot3/sby.log)"; exit 1; \
 	fi
+	@rm -rf $(FORMAL_DIR)/stage_valid4
+	@if $(call FORMAL_TAG_PIPE,$(FORMAL_DIR)/stage_valid4,tb/formal/stage_valid4.edit); then \
+		echo "mutant proof stage_valid4: no output changes"; \
+	else \
+		echo "mutant proof stage_valid4: FAIL ($(FORMAL_DIR)/stage_valid4/yosys.log)"; exit 1; \
+	fi
 
-# a mutant that overfills the queue, one that allocates an entry waiting for its fill, and one that
-# loses a link answer must be told apart
+# a mutant that overfills the queue, one that allocates an entry waiting for its fill, one that
+# loses a link answer and one that miscounts the lookups in flight must be told apart
 mutant-proofs-cases:
 	@rm -rf $(FORMAL_DIR)/intake_sum_bit2
 	@$(call FORMAL_INTAKE,$(FORMAL_DIR)/intake_sum_bit2,tests/cases/formal/intake_sum_bit2.edit); \
@@ -89,6 +105,13 @@ mutant-proofs-cases:
 		echo "mutant proof case merge_slot2: told apart as expected"; \
 	else \
 		echo "mutant proof case merge_slot2: not told apart ($(FORMAL_DIR)/merge_slot2/sby.log)"; exit 1; \
+	fi
+	@rm -rf $(FORMAL_DIR)/stage_valid3
+	@$(call FORMAL_TAG_PIPE,$(FORMAL_DIR)/stage_valid3,tests/cases/formal/stage_valid3.edit); \
+	if grep -q 'Unproven \$$equiv .*stage_valid\[3\]' $(FORMAL_DIR)/stage_valid3/yosys.log; then \
+		echo "mutant proof case stage_valid3: told apart as expected"; \
+	else \
+		echo "mutant proof case stage_valid3: not told apart ($(FORMAL_DIR)/stage_valid3/yosys.log)"; exit 1; \
 	fi
 
 # the closed-port check must catch a port that closes a few cycles late, which the bench's own

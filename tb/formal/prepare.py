@@ -8,7 +8,7 @@ def main():
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--rename", help="new module name")
-    parser.add_argument("--edit", help="file whose first line is replaced by its second, once, matched from the start of a line")
+    parser.add_argument("--edit", help="file of line pairs, each first line replaced by its second, once, matched from the start of a line")
     parser.add_argument("--gate-enables", action="store_true", help="load gated flops from the free clock under the gate's enable")
     args = parser.parse_args()
 
@@ -21,11 +21,14 @@ def main():
     if args.rename:
         text = re.sub(r"^module \w+", f"module {args.rename}", text, count=1, flags=re.M)
     if args.edit:
-        old, new = open(args.edit).read().splitlines()[:2]
-        places = [m.start() for m in re.finditer("^" + re.escape(old), text, flags=re.M)]
-        if len(places) != 1:
-            raise SystemExit(f"{args.edit}: the line to replace occurs {len(places)} times in {args.source}")
-        text = text[:places[0]] + new + text[places[0] + len(old):]
+        lines = open(args.edit).read().splitlines()
+        if not lines or len(lines) % 2:
+            raise SystemExit(f"{args.edit}: no line and replacement pairs")
+        for old, new in zip(lines[0::2], lines[1::2]):
+            places = [m.start() for m in re.finditer("^" + re.escape(old), text, flags=re.M)]
+            if len(places) != 1:
+                raise SystemExit(f"{args.edit}: the line to replace occurs {len(places)} times in {args.source}")
+            text = text[:places[0]] + new + text[places[0] + len(old):]
 
     # A flop on a gated clock loads at a clock edge exactly when the gate's
     # enable or test enable was high before it, so it is written as a flop on
