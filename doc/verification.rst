@@ -775,15 +775,16 @@ Closed-port check
 
 ``tb/rac_closed_port_check.sv`` checks that ``ha_req_ready`` is low from the
 first cycle at which :doc:`interface` (Enable) requires it, as far as the
-bench can tell that cycle from the ports. The sign-off bench top is
-``rac_slice_bench`` (``tb/rac_slice_bench.sv``), which holds ``rac_slice_tb``
-as ``tb`` and the check beside it, and ``rac_slice_force_tb`` holds the check
-in the same way. The check reads the scoreboard by hierarchical names and
+bench can tell that cycle from the ports. ``rac_slice_bench``
+(``tb/rac_slice_bench.sv``) holds ``rac_slice_tb`` as ``tb`` and the check
+beside it, and ``rac_slice_force_tb`` holds the check in the same way. The
+sign-off bench top is ``rac_slice_top``, which holds ``rac_slice_bench`` and
+adds the link bursts of the Mutants section. The check reads the scoreboard by hierarchical names and
 counts its misses in the scoreboard's errors, so a miss ends the run with
 BENCH FAIL. A ``bind`` into ``rac_slice_tb`` was tried first and was refused
 by the sign-off's design check (``bench/inside``), which counts every bind as
-reaching into the design. The four-state runs keep ``rac_slice_tb`` as their
-top and do not include the check.
+reaching into the design. ``make bench-four-state`` runs the sign-off bench
+top.
 
 The first checked cycle follows from three rules of the interface. A READ or
 WRITEBACK taken at an edge sees the copy that stood before that edge, and
@@ -877,36 +878,45 @@ inputs and passes only if each fails as below. The faulty RTL is a copy of
      - ``test=defer_replay``
      - ``closed_port_check_stuck.closed_port_check checked no cycle`` at
        51.251 ns, with BENCH FAIL 1 errors
+
 Mutants
 -------
 
-The run ``verif_mutants`` (``--only lock,design,bench,mutants``, default seed,
-four jobs) on commit ``2764463`` catches 28 of 30 mutants drawn over all
-modules and 16 of 20 in control logic, eleven of them by a hang, and the bench
-passes all twelve runs with no mutant (17 of 17 items). One mutant was replaced
-as proved equivalent. ``reissue_link_candidates[41]`` stuck at 0 in
-``reissue_pick`` survived the earlier bench and is now caught by
-``test=collisions``, whose case ``owed_answer_in_high_entry`` makes entry 41
-owe a probe answer while ``ll_rsp_ready`` is held. The same case fails on that
-mutant in the four-state simulator (``no response in 160 cycles`` to the second
-SHARE). The six survivors of this draw are these.
+Release 1.2's run (``release-1.2``, the whole sign-off of ``d21c7ce`` with
+the default seed) drew 30 mutants over all modules and 20 in control logic.
+Its bench caught 27 of the 30 and 16 of the 20, five of them by a hang, and
+one mutant of ``rac_tag_pipe`` (number 4) was replaced as proved equivalent.
+The seven survivors are given below by their numbers in that run's
+``mutants.csv``. The RTL of ``d21c7ce`` is unchanged since, and the run
+``verif_mutants`` (``--only lock,design,bench,mutants``, default seed, three
+jobs, commit ``12f0df3``) drew the same mutants and left the same seven
+survivors, in 1042 s.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mutant
+   * - Survivor
+     - Mutant
      - Outcome
-   * - ``rac_intake``: bit 0 of ``count[HOME] + push[HOME]`` stuck at 0 in
-       ``home_ready`` (all)
+   * - 1 (all)
+     - ``rac_intake``: bit 0 of ``count[HOME] + push[HOME]`` stuck at 0 in
+       ``home_ready``
      - Proved harmless. The ready logic compares the sum with a full queue
        only, and an odd sum of 5 needs a push into a full queue, which the
        ready flag never allows. ``make mutant-proofs`` proves the module and
        the mutant equal at every output in every cycle from a start of zeros,
        and ``make mutant-proofs-cases`` tells apart the mutant with bit 2 stuck
        (``tests/cases/formal/intake_sum_bit2.edit``).
-   * - ``rac_pending``: ``victim_vector[14]`` stuck at 0 for
-       ``victim_tag_field`` (all), and ``victim_vector[26]`` for
-       ``was_clean_field`` (control)
+   * - 3 (all)
+     - ``rac_merge``: bit 0 of ``response_count[q]`` stuck at 1 in
+       ``response_count[q] == 4'(i)`` of ``slot_popped`` in the link-layer
+       queue (``g_response[1]``), at the comparator of slot 3
+     - Proved to change no answer that the link layer takes. The cycle that
+       the mutant needs is reached by ``test=random +seed=1 +link_bursts``,
+       and the same fault at an even slot is caught there. See below.
+   * - 21 (all), 102 (control)
+     - ``rac_pending``: ``victim_vector[14]`` stuck at 0 for
+       ``victim_tag_field``, and ``victim_vector[26]`` for ``was_clean_field``
      - Open, with an argument from the RTL only. The mutant also writes the
        field when the entry is taken for a DIRTY victim. Both fields are read
        only in the completion stage of a WRITEBACK, and an entry becomes a
@@ -921,22 +931,9 @@ SHARE). The six survivors of this draw are these.
        proof needs the tag pipeline's rules between P1, P3 and P4 and the DRAM
        side's rule of one completion per command as assumptions. These are
        checked only by assertions in simulation, so no proof was made.
-   * - ``rac_pending``: ``phase`` of entry 33 reset to 2 (PHASE_COMMAND)
-       instead of 0, because the enable of the victim allocation's write is
-       inverted in reset (control)
-     - Proved harmless at ``ENTRIES = 8``, with the mutant on entry 5.
-       ``phase`` is read through ``waiting_fill``, which needs ``valid``, and
-       through ``c1_phase``, which is used only for a repair of a ``scrub``
-       entry. Both ``valid`` and ``scrub`` are cleared by the reset, and
-       every write that sets ``valid`` also writes ``phase``.
-       ``make mutant-proofs`` proves ``rac_pending`` and the mutant equal at
-       every output in every cycle from a start of zeros, with ``rst`` and
-       every other input free, in 94 s. The 48-entry miter was run and did
-       not finish in 15 minutes. ``make mutant-proofs-cases`` tells apart
-       the copy whose entry 5 is allocated in P1 waiting for its fill
-       (``tests/cases/formal/pending_phase_allocate.edit``).
-   * - ``rac_apb_regs``: ``access_start`` stuck at 1 for ``core_select``, which
-       is then loaded in every idle cycle (control)
+   * - 101 (control)
+     - ``rac_apb_regs``: ``access_start`` stuck at 1 for ``core_select``,
+       which is then loaded in every idle cycle
      - Open, with an argument from the RTL only. The core reads
        ``core_select`` only when it takes a read request for a snapshot, and
        the APB side leaves IDLE in the cycle in which both designs load it, so
@@ -948,8 +945,24 @@ SHARE). The six survivors of this draw are these.
        seven steps and ``scan_en`` is held at 0. The PDR engine settled seven
        of its eight output comparisons, but the last was still undecided
        after 17 minutes, so the mutant stays open.
-   * - ``rac_pending``: ``~reissue_home_ready`` stuck at 1 in
-       ``reissue_port`` (control)
+   * - 103 (control)
+     - ``rac_pending``: bit 0 of a constant inverted in the reset of
+       ``phase``, so an entry's ``phase`` is reset to 2 (PHASE_COMMAND)
+       instead of 0
+     - Proved harmless at ``ENTRIES = 8``, with the mutant on entry 5.
+       ``phase`` is read through ``waiting_fill``, which needs ``valid``, and
+       through ``c1_phase``, which is used only for a repair of a ``scrub``
+       entry. Both ``valid`` and ``scrub`` are cleared by the reset, and
+       every write that sets ``valid`` also writes ``phase``.
+       ``make mutant-proofs`` proves ``rac_pending`` and the mutant equal at
+       every output in every cycle from a start of zeros, with ``rst`` and
+       every other input free, in 94 s. The 48-entry miter was run and did
+       not finish in 15 minutes. ``make mutant-proofs-cases`` tells apart
+       the copy whose entry 5 is allocated in P1 waiting for its fill
+       (``tests/cases/formal/pending_phase_allocate.edit``).
+   * - 109 (control)
+     - ``rac_pending``: ``~reissue_home_ready`` stuck at 1 in
+       ``reissue_port``
      - Open, and no test can catch it. When both ports have owed answers to
        send again, the link layer always wins, and the home-agent answer is
        sent up to eight cycles later (one for each owed link-layer answer, each
@@ -958,10 +971,163 @@ SHARE). The six survivors of this draw are these.
        the ports could show, so the responses stay correct, and no proof of
        equality is possible because the timing differs.
 
-The mutant proofs are run by SymbiYosys with the PDR engine of ABC, and
-each fails at its time limit (300 s for ``rac_pending``) or on any verdict
-other than a pass. A mutant copy is made by ``tb/formal/prepare.py`` from
-one edited line. For ``rac_pending`` the flops behind a clock gate are
+An earlier draw, run ``verif_mutants`` on commit ``2764463``, was made before
+release 1.1's enable was folded into the RTL and before the response queues
+chose each slot's next word for both outcomes of the pop. It caught 28 of 30
+and 16 of 20, eleven of them by a hang, and its six survivors are survivors 1,
+21, 101, 102, 103 and 109 above. Survivor 3 is new in release 1.2, because
+its comparator came with that change of the queues. In that draw
+``reissue_link_candidates[41]`` stuck at 0 in ``reissue_pick`` had survived
+the bench before it, and it is caught by ``test=collisions``, whose case
+``owed_answer_in_high_entry`` makes entry 41 owe a probe answer while
+``ll_rsp_ready`` is held. The same case fails on that mutant in the
+four-state simulator (``no response in 160 cycles`` to the second SHARE).
+Release 1.2's run drew the same mutant (number 30) and caught it with the
+same run.
+
+Survivor 3 and the link bursts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In a cycle in which a P4 answer and a completion's answer both go to the
+link-layer queue and the link layer takes one answer, the first word is
+placed in slot ``count - 1`` and the second in slot ``count``. The mutant
+makes the comparator of slot 3 also true at a count of 2. Sign-off's
+elaborated netlist shows which of the eight comparators it is (run
+``verif_mutants``, ``{count[3:1], count[0] | on[3]} == 3``, which chooses
+between the completion's answer and ``slot[4]`` for slot 3). At a count of 2
+the mutant therefore writes the completion's answer into slot 3 as well as
+slot 2. Slot 3 is beyond the new count of 3, and every slot is written again
+before the count reaches it, so the queue's answers are unchanged. Only
+``ll_rsp_data`` while ``ll_rsp_valid`` is low can differ, once the queue
+drains and the stale word reaches slot 0. :doc:`interface` defines the data
+only with the valid flag, so no test can catch this mutant.
+
+``make mutant-proofs`` proves ``rac_merge`` and the mutant equal at every
+output in every cycle from a start of zeros, with ``ll_rsp_data`` compared
+only while ``ll_rsp_valid`` is high (``tb/formal/merge_miter.sv``). Every
+input is free, ``rst`` and ``scan_en`` among them. The two queues move whole
+words under control that reads no bit of a link-layer answer, so each bit of
+``ll_rsp_data`` follows its own bit of the two answer words. The miter
+therefore drives one free bit of each answer word and holds the other 95 at
+0, which the PDR engine proves in 3 s. A first run with all 96 bits free had
+not finished after 20 minutes. The same miter with ``ll_rsp_data`` compared in
+every cycle fails at step 6, which is why sign-off keeps the mutant.
+``make mutant-proofs-cases`` tells apart the same fault at the comparator of
+slot 2, which loses the completion's answer
+(``tests/cases/formal/merge_slot2.edit``, failing at step 8).
+
+The cycle itself can occur. A monitor on the queue over the twelve runs of
+the release bench in Verilator found 39 cycles with two answers in, six of
+them with a pop, and all six at a count of 1. The link queue is empty most
+of the time, because fewer than one cycle in ten brings a link-layer answer. The sign-off bench top is therefore ``rac_slice_top``
+(``tb/rac_slice_top.sv``), which holds ``rac_slice_bench`` and, with
+``+link_bursts``, works the bench's own settings from cycle 5000 of a random
+run: probes are sent in 90% of cycles, and ``ll_rsp_ready`` is low for 12
+cycles and high for 4. Only ``test=random +seed=1`` has the plusarg. The
+census ``make bench-link-pairs`` (``tb/rac_link_pair_census.sv``, which
+reads the queue from outside the sign-off bench) requires that run to reach
+the cycle, and ``make bench-link-pairs-cases`` requires the census to refuse
+the same run without the bursts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Four-state run, bench of ``9397641``
+     - Result
+   * - census, ``+test=random +seed=1``
+     - 0 cycles, refused
+   * - census, ``+test=random +seed=1 +link_bursts``
+     - 13 cycles (6 at a count of 2, 5 at 4, 2 at 6), BENCH PASS
+   * - mutant at the comparator of slot 2, 4 or 6
+       (``tests/cases/mutants/link_second_push_slotN.edit``,
+       ``make bench-mutant-cases``)
+     - caught each time: ``link-layer response with no request outstanding``
+       at 10523.126 ns, 11203.126 ns and 15105.626 ns
+   * - ``make bench-four-state``
+     - 12 of 12 pass
+
+Under sign-off the same bench passes all twelve runs in Verilator (run
+``verif_bench90``, ``--only lock,design,bench``, 17 of 17 items,
+``retired_per_kcycle`` 624 and ``hit_command_cycles`` 7.26). The census with
+the bursts and the mutant cases were run in the four-state simulator only.
+Verilator orders the bench's draws from its random generator differently, so
+sign-off's runs see other traffic, and the cycle was not counted there with
+the bursts.
+
+Draw on the RTL with pipeline enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL with enables on the pipeline registers of ``rac_tag_pipe``,
+``rac_pending``, ``rac_dfi_bridge``, ``rac_async_fifo`` and ``rac_defer``
+was drawn with the default seed. Its bench caught 26 of 30 mutants over all
+modules (15 by a hang) and 16 of 20 in control logic (7 by a hang). Run
+``newrtl_mutants`` (``--only design,bench,mutants``, two jobs) on a copy of
+``12f0df3`` with that RTL in ``rtl/`` drew the same mutants, passed all twelve
+bench runs on that RTL (17 of 17 items) and left the same eight survivors.
+They are the seven of release 1.2 at new line numbers and number 4, which
+release 1.2's run had replaced as proved equivalent. The run's notes say
+that no survivor was tried for equivalence, because the design holds a cell
+that the prover cannot model (``$mem_v2``). The proof model keeps the
+command crossing's storage in ``rac_async_fifo`` (eight words of 48 bits) as
+a memory, since each word is now written on its own gated clock.
+
+Each proof below was run with ``make mutant-proofs`` on that RTL in the
+same copy, and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutant
+     - Outcome
+   * - 1 (all)
+     - ``rac_intake.sv:105``, as survivor 1 of release 1.2
+     - Proved harmless. ``rac_intake`` is unchanged, and the proof passes
+       (17 s).
+   * - 3 (all)
+     - ``rac_merge.sv:223``, as survivor 3 of release 1.2
+     - Proved to change no answer that the link layer takes.
+       ``rac_merge`` is unchanged, the run's elaborated netlist puts the
+       mutant in the comparator of slot 3 again, and the proof passes (3 s).
+   * - 4 (all)
+     - ``rac_tag_pipe.sv:341``: the enable of ``stage_valid[k] <=
+       stage_valid[k-1]`` inverted for ``stage_valid[4]``, which then loads
+       ``stage_valid[3]`` only in reset
+     - Proved harmless. The lookups in flight are counted from
+       ``stage_valid[1]`` to ``stage_valid[3]``, and nothing reads
+       ``stage_valid[4]``. Yosys's ``equiv_induct`` proves ``rac_tag_pipe``
+       and the mutant equal at every output and every register they share,
+       with the flops behind clock gates written under their enables and a
+       one-word stand-in for each way's RAM (``tb/formal/tag_pipe.ys``, 45 s
+       on this RTL and 23 s on that of ``d21c7ce``). ``make
+       mutant-proofs-cases`` tells apart the same fault on
+       ``stage_valid[3]`` (``tests/cases/formal/stage_valid3.edit``).
+   * - 21 (all), 102 (control)
+     - ``rac_pending.sv:774``, as survivors 21 and 102 of release 1.2
+     - Open, with the argument given for release 1.2. The gated block that
+       writes both fields is unchanged, and no proof was made.
+   * - 101 (control)
+     - ``rac_apb_regs.sv:140``, as survivor 101 of release 1.2
+     - Open, with the argument given for release 1.2. ``rac_apb_regs`` is
+       unchanged.
+   * - 103 (control)
+     - ``rac_pending.sv:631``, as survivor 103 of release 1.2
+     - Proved harmless at ``ENTRIES = 8``. The flags of each entry are now
+       behind its own clock gate, which the proof writes as an enable, and
+       the proof passes (102 s).
+   * - 109 (control)
+     - ``rac_pending.sv:1028``, as survivor 109 of release 1.2
+     - Open, and no test can catch it, for the reason given for release 1.2.
+
+The mutant proofs of ``rac_intake``, ``rac_merge`` and ``rac_pending`` are
+run by SymbiYosys with the PDR engine of ABC, and each fails at its time
+limit (300 s for ``rac_pending`` and ``rac_merge``) or on any verdict other
+than a pass. The proof of ``rac_tag_pipe`` fails on any unproven signal or
+after 600 s. A mutant copy is made by ``tb/formal/prepare.py`` from pairs of
+an edited line and its replacement. The flops behind the clock
+gates of ``rac_intake`` and ``rac_merge`` hold their values by their own
+logic while the enable is low, so there the gate passes the clock. For
+``rac_pending`` the flops behind a clock gate are
 written as flops on ``clk`` that load under the gate's enable or
 ``scan_en``, which is what the gate cell passes, and the miter is made by
 Yosys's ``miter -equiv`` over every output. Such a proof holds for the

@@ -131,6 +131,7 @@ rumur.
 | `make model` | the Murphi models of the protocol and the pipeline (needs rumur) |
 | `make bench-four-state` | every bench run in the four-state simulator |
 | `make bench-force` | the bench runs that force a register file read or a counter inside the design |
+| `make bench-link-pairs` | the census of the link-queue cycle that the seed-1 random run's link bursts must reach |
 | `make census` | cells, area, hold buffers and SS leakage of the routed netlist by class and cause, held to the goals of release 1.2 |
 | `make power-split POWER_RUN=build/signoff/rac_slice` | sign-off's workload power split by clock network, registers, logic and inserted-buffer cause |
 | `make hold-report` | hold cells by what their strings end at, with slack by mode and corner |
