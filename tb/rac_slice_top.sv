@@ -4,10 +4,10 @@ module rac_slice_top;
 
   rac_slice_bench bench ();
 
-  // With +link_bursts, the second half of a random run sends more probes and the link layer takes
-  // its answers in bursts, through the bench's own knobs. The link queue then often holds two or
-  // more answers in a cycle in which it takes a probe's lookup answer and a completion's answer
-  // together and gives one out, a cycle that the plain random mix reaches about once a run.
+  // With +link_bursts, a random run sends more probes from its cycle 5000 on, and the link layer
+  // takes its answers in bursts, through the bench's own settings. The link queue then often holds
+  // two or more answers in a cycle in which it takes a probe's lookup answer and a completion's
+  // answer together and gives one out, which the plain random mix never showed at an even count.
   localparam int BURST_START = 5000;
   localparam int BURST_PROBE_PCT = 90;
   localparam int BURST_HOLD = 12;
