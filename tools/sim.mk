@@ -99,7 +99,8 @@ bench-link-pairs:
 		echo "link pairs: FAIL, $${reached:-no} cycles reached or the run failed ($$log)"; exit 1; \
 	fi
 
-# the plain random run does not reach the cycle, so the census must refuse it
+# the plain random run does not reach the cycle, so the census must refuse it, and a run that asks
+# for the bursts without random traffic must fail
 bench-link-pairs-cases:
 	@if $(MAKE) --no-print-directory bench-link-pairs LINK_PAIRS_RUN='+test=random +seed=1' > $(POPPY_DIR)/link_pairs_case.log 2>&1; then \
 		echo "link pairs case plain random run: accepted, but must be refused"; exit 1; \
@@ -107,6 +108,14 @@ bench-link-pairs-cases:
 		echo "link pairs case plain random run: refused as expected"; \
 	else \
 		echo "link pairs case plain random run: refused for another reason ($(POPPY_DIR)/link_pairs_case.log)"; exit 1; \
+	fi
+	@log=$(POPPY_DIR)/link_bursts_without_random.log; \
+	poppy sim -f tb/files.f --top rac_slice_top --seed 1 --timescale 1ns/1ps --threads $(POPPY_THREADS) \
+		--cache $(POPPY_DIR)/cache +test=defer_replay +link_bursts +period_ns=1.25 > $$log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q 'link_bursts given, but the random traffic ended' $$log; then \
+		echo "link bursts case without a random run: refused as expected"; \
+	else \
+		echo "link bursts case without a random run: not refused ($$log)"; exit 1; \
 	fi
 
 # each survivor that a bench run now catches must make that run fail on its mutant copy
