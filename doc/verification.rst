@@ -1026,8 +1026,9 @@ run: probes are sent in 90% of cycles, and ``ll_rsp_ready`` is low for 12
 cycles and high for 4. Only ``test=random +seed=1`` has the plusarg. The
 census ``make bench-link-pairs`` (``tb/rac_link_pair_census.sv``, which
 reads the queue from outside the sign-off bench) requires that run to reach
-the cycle, and ``make bench-link-pairs-cases`` requires the census to refuse
-the same run without the bursts.
+the cycle. ``make bench-link-pairs-cases`` requires the census to refuse
+the same run without the bursts, and a run that asks for the bursts in
+another test to fail on the top's own check.
 
 .. list-table::
    :header-rows: 1
@@ -1048,11 +1049,14 @@ the same run without the bursts.
 
 Under sign-off the same bench passes all twelve runs in Verilator (run
 ``verif_bench90``, ``--only lock,design,bench``, 17 of 17 items,
-``retired_per_kcycle`` 624 and ``hit_command_cycles`` 7.26). The census with
-the bursts and the mutant cases were run in the four-state simulator only.
-Verilator orders the bench's draws from its random generator differently, so
-sign-off's runs see other traffic, and the cycle was not counted there with
-the bursts.
+``retired_per_kcycle`` 624 and ``hit_command_cycles`` 7.26). Verilator
+orders the bench's draws from its random generator differently, so its runs
+see other traffic. A scratch Verilator build of the census on the bench of
+``ce41153`` counted 10 cycles (2 at a count of 2, 7 at 4, 1 at 6), and one of
+the sign-off bench top with the slot chosen by a plusarg in a copy of
+``rac_merge`` failed the run at each of slots 2, 4 and 6 (first error at
+15843.126 ns, 10923.126 ns and 18005.626 ns) and passed it with no slot.
+These Verilator builds are not kept as make targets.
 
 Draw on the RTL with pipeline enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
