@@ -1052,9 +1052,9 @@ Under sign-off the same bench passes all twelve runs in Verilator (run
 ``retired_per_kcycle`` 624 and ``hit_command_cycles`` 7.26). Verilator
 orders the bench's draws from its random generator differently, so its runs
 see other traffic. A scratch Verilator build of the census on the bench of
-``ce41153`` counted 10 cycles (2 at a count of 2, 7 at 4, 1 at 6), and one of
-the sign-off bench top with the slot chosen by a plusarg in a copy of
-``rac_merge`` failed the run at each of slots 2, 4 and 6 (first error at
+``9397641`` counted 10 cycles (2 at a count of 2, 7 at 4, 1 at 6), and one of
+the sign-off bench top of ``ce41153`` with the slot chosen by a plusarg in a
+copy of ``rac_merge`` failed the run at each of slots 2, 4 and 6 (first error at
 15843.126 ns, 10923.126 ns and 18005.626 ns) and passed it with no slot.
 These Verilator builds are not kept as make targets.
 
