@@ -4,6 +4,8 @@ import re
 import sys
 from pathlib import Path
 
+SPARE = re.compile(r"^spare_\d+_")
+
 UTILIZATION = 52.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.3
@@ -302,7 +304,10 @@ def check(args):
                         pending.append(output)
         return found
 
-    scan_flops = {n for n, c in design["components"].items() if c["master"].startswith("SDFH")}
+    # spare flops (flow/spare_cells.tcl) wait with their clock tied off for a
+    # metal-only fix to stitch them, so no chain holds them
+    scan_flops = {n for n, c in design["components"].items()
+                  if c["master"].startswith("SDFH") and not SPARE.match(n)}
     chained = set()
     for chain, clock in CHAIN_CLOCKS.items():
         start = f"scan_in[{chain}]"
