@@ -22,7 +22,7 @@ include checks/checks.mk
 include handoff/handoff.mk
 include tools/handoff.mk
 
-.PHONY: help ci ci-function ci-flow bench function early check-floorplan check-cases signoff
+.PHONY: help ci ci-function ci-proofs ci-flow bench function early check-floorplan check-cases signoff
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -97,11 +97,13 @@ $(STAMPS)/synth.hash: $(SYNTH_NETLIST)
 $(addprefix $(STAMPS)/,$(addsuffix .hash,floorplan place cts grt route eco final)): $(TECH_DONE)
 eq-placed: place
 
-# the flow and the bench run side by side; each half stops at its first failure
+# the bench under sign-off, the proofs and the flow run side by side; each stops at its first failure
 ci:
-	$(MAKE) --no-print-directory -j2 -O ci-function ci-flow
+	$(MAKE) --no-print-directory -j3 -O function ci-proofs ci-flow
 
-ci-function: function bench-force mutant-proofs bench-link-pairs equiv-tagpipe equiv-pending equiv-crossing
+ci-function: function ci-proofs
+
+ci-proofs: bench-force mutant-proofs bench-link-pairs equiv-tagpipe equiv-pending equiv-crossing
 
 ci-flow: check-cases
 	$(MAKE) --no-print-directory eq-placed
