@@ -173,7 +173,7 @@ power-split: $(TECH_DONE)
 		|| { echo "CHECK power-split: FAIL power run stopped, see $(POWER_DIR)/openroad.log"; exit 1; }
 	@python3 checks/power_split.py --netlist $(POWER_RUN)/layout/final.v --table $(POWER_DIR)/instances.tsv \
 		--log $(POWER_DIR)/openroad.log --limits signoff/rac_slice.limits.toml --report-json $(POWER_RUN)/report.json \
-		--out $(POWER_DIR)/report.txt
+		--out $(POWER_DIR)/report.txt --groups $(POWER_DIR)/groups.tsv
 
 power-split-cases:
 	@mkdir -p $(POWER_DIR)/cases

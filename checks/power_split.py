@@ -65,6 +65,30 @@ def read_log(path):
     raise SplitError(f"{path} has no pin count, so the power run did not finish")
 
 
+def register_group(name):
+    """a flop's register group: its name without bit indices and the mapper's
+    suffix, with the index of each generate scope replaced by *"""
+    name = re.sub(r"\$_.*$", "", name)
+    parts = name.split(".")
+    scopes = [re.sub(r"\[\d+\]", "[*]", part) for part in parts[:-1]]
+    return ".".join(scopes + [re.sub(r"\[\d+\]", "", parts[-1])])
+
+
+def write_groups(path, classes, gated, power):
+    table = {}
+    for name, kind in classes.items():
+        if kind == "flop" and not SPARE.match(name):
+            row = table.setdefault(register_group(name), [0, 0.0, 0, 0.0])
+            column = 0 if name in gated else 2
+            row[column] += 1
+            row[column + 1] += power[name][1][3] * 1e3
+    lines = ["group\tgated_flops\tgated_uw\tfree_flops\tfree_uw"]
+    for group in sorted(table, key=lambda key: (-(table[key][1] + table[key][3]), key)):
+        gated_count, gated_uw, free_count, free_uw = table[group]
+        lines.append(f"{group}\t{gated_count}\t{gated_uw:.1f}\t{free_count}\t{free_uw:.1f}")
+    Path(path).write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -75,6 +99,7 @@ def main():
     parser.add_argument("--out")
     parser.add_argument("--check", default="power-split", help="name on the closing line")
     parser.add_argument("--label", help="first line of the report, naming the run and test")
+    parser.add_argument("--groups", help="write the flops' power by register group, gated and free, to this file")
     args = parser.parse_args()
 
     try:
@@ -157,6 +182,8 @@ def main():
             unit_power[unit] += power[name][1][3]
     for unit in sorted(units, key=lambda key: (-unit_power[key], key)):
         lines.append(f"{'    free clock, ' + unit:30s} {units[unit]:6d} {'':9s} {'':9s} {'':9s} {unit_power[unit]:9.4f}")
+    if args.groups:
+        write_groups(args.groups, classes, gated, power)
     lines.append(f"{'macros, Liberty':30s} {len(macros):6d} " + " ".join(f"{v:9.4f}" for v in liberty_macro))
     lines.append(f"{'macros, configured':30s} {len(macros):6d} {'':9s} {'':9s} {'':9s} {configured:9.4f}")
     lines.append(f"total {total:.3f} mW: standard cells {cells_total[3]:.3f}, macros {macro_total:.3f} (mW)")
