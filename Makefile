@@ -58,9 +58,17 @@ signoff: final
 	$(MAKE) --no-print-directory check-views || status=1; \
 	exit $$status
 
-# the picture in the README, reduced from the flow's
-doc/layout.png: layout-picture
-	convert build/flow/results/layout.png -resize 480x -colors 64 PNG8:$@
+# the picture in the README: the routed layout over the die, each spare group framed in yellow
+LAYOUT_DIE_PNG = $(FLOW_BUILD)/results/layout_die.png
+doc/layout.png: final
+	cd $(FLOW_BUILD) && QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(FLOW_BUILD)/results/final.def LAYOUT_WIDTH=1920 \
+	  LAYOUT_LEFS="$(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(addprefix $(PLATFORM_LEF)/,fakeram7_2048x39.lef fakeram7_128x64.lef fakeregfile_128x64.lef)" \
+	  LAYOUT_PNG=$(LAYOUT_DIE_PNG) openroad -no_init -exit $(CURDIR)/flow/spare_picture.tcl > $(FLOW_BUILD)/spare_picture.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/spare_picture.log; exit 1; }
+	python3 flow/spare_boxes.py --spares $(FLOW_BUILD)/results/spares.txt --log $(FLOW_BUILD)/spare_picture.log --width 1920 \
+	  > $(FLOW_BUILD)/spare_boxes.txt
+	convert $(LAYOUT_DIE_PNG) -fill none -stroke '#ffe000' -strokewidth 8 -draw "$$(cat $(FLOW_BUILD)/spare_boxes.txt)" \
+	  -resize 480x -colors 64 PNG8:$@
 
 # every own check must refuse its bad inputs
 check-cases: tech-cases floorplan-cases stage-outputs-cases checks-cases check-views-cases bench-four-state-cases bench-lockstep-case bench-assertion-cases mutant-proofs-cases \
