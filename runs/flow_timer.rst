@@ -180,6 +180,16 @@ The flow's last figure is now 0.6 ps under sign-off's. The recovery spent the
 slack on LVT cells, and 34 more SLVT cells kept their flavor than in release
 1.2, so leakage fell by 1.2% only.
 
+On release 1.3
+--------------
+
+Run ``release-1.3-record`` built release 1.3 from the RTL with the corrected
+timer. The flow's Vt recovery (``5_5_vt.rpt``) read +48.6 ps before and
++36.3 ps after, against its margin of 35 ps, and sign-off read +38.6 ps on the
+same layout (``setup_slack_func_SS_ns``), 2.3 ps more. The post-route repair
+before it read +33.0 and +9.5 ps of hold at the slow and fast corners, where
+sign-off read +33.0 and +11.1 ps.
+
 Not checked
 -----------
 

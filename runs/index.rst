@@ -524,3 +524,38 @@ this page.
      -
      -
      - :doc:`power_random`
+   * - release-1.3-record
+     - ``b50e811``, clean clone, empty build folder
+     - ``make signoff SIGNOFF_FLAGS=--record``: flow from synthesis to GDS,
+       28 checks pass, goals fail only to ask for the pending power row's
+       removal (standard cells 6.533 mW); own checks and views pass
+     - +38.6
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 10,639
+     - :doc:`release`
+   * - release-1.3
+     - ``9c5a5b3``, same clone and build
+     - ``make signoff SIGNOFF_FLAGS=--release``, then ``make handoff``;
+       SIGNOFF PASS, 30 passed; own checks, views and ``make handoff`` pass
+     - +38.6
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 10,639
+     - :doc:`release`
+   * - power-random-1.3
+     - ``9c5a5b3``, a copy of the sign-off folder of ``release-1.3-record``
+     - ``make power-activity`` on the workload and on ``+test=random
+       +seed=2``, from an unknown and a random start: standard cells
+       5.654 and 5.804 mW on the random test
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`power_random`

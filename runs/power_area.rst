@@ -1,5 +1,5 @@
-Power and area of releases 1.1 and 1.2
-======================================
+Power and area of releases 1.1, 1.2 and 1.3
+===========================================
 
 Release 1.1 of the slice draws 77.04 mW on the sign-off workload at the
 typical corner (TT, 0.7 V, 25 C, 1.25 ns on ``clk`` and ``dfi_clk``). The 12
@@ -142,6 +142,184 @@ gate. They are the pipeline stages of ``u_tag_pipe`` (731), ``u_pending``
 every clock, so synthesis has no enable to gate. A fourth attempt would give
 those stages enables in the RTL, which changes the registers that sign-off's
 rtl check pairs and needs the bench and mutants again; it was not made.
+
+Release 1.3: enables on the pipeline stages
+-------------------------------------------
+
+Release 1.3 gives the free-running pipeline stages of ``u_tag_pipe``,
+``u_pending``, ``u_dfi_bridge`` and ``u_defer`` enables in the RTL, each
+behind a ``rac_clock_gate`` (the list is in :doc:`../doc/specification`,
+Register loading). The layout keeps release 1.2's outline and pins and adds
+768 spare cells. The figures are those of run ``release-1.3-record`` and the
+census and power split on its sign-off folder; run ``release-1.3`` read the
+same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Standard-cell power (mW)
+     - Standard cells
+     - Hold buffers
+     - Cell area (um2)
+     - Leakage at SS (mW)
+     - Insertion, worst sink (ps)
+   * - release 1.2 (run ``release-1.2``)
+     - 8.585
+     - 66,864
+     - 1,023
+     - 10,489.7
+     - 0.983
+     - 308.7
+   * - release 1.3 (run ``release-1.3-record``), with 768 spare cells
+     - 6.533
+     - 67,658
+     - 1,261
+     - 10,639.2
+     - 1.012
+     - 335.3
+
+Standard-cell power on the workload falls by 2.052 mW (23.9%) and meets the
+goal of 7.911 mW, so ``tb/pending`` no longer lists it. The other four goals
+hold. The power split of the release (``make power-split
+POWER_RUN=build/signoff/rac_slice`` on the sign-off folder of run
+``release-1.3-record``, equal to sign-off's total to the uW)::
+
+   group                           cells  internal switching   leakage     total  share
+   clock network                    2324    1.1589    1.2283    0.0559    2.4431  37.4%
+   registers                       13307    1.7438    0.0513    0.0386    1.8337  28.1%
+   combinational logic             32122    0.5050    0.3760    0.0121    0.8931  13.7%
+   placement buffering             11806    0.2374    0.7490    0.0080    0.9945  15.2%
+   setup repair after the tree      2972    0.0424    0.1525    0.0018    0.1967   3.0%
+   hold                             1261    0.0169    0.0090    0.0002    0.0261   0.4%
+   spare cells                       768    0.0000    0.0000    0.0002    0.0002   0.0%
+   standard cells                  67658    3.7491    2.6589    0.1251    6.5331 100.0%
+     registers, gated clock        12878    1.3184    0.0367    0.0375    1.3926
+     registers, free clock           429    0.4254    0.0146    0.0011    0.4411
+
+Against release 1.2 the registers draw 1.559 mW less (3.393 to 1.834 mW)
+and the clock network 0.417 mW less (2.860 to 2.443 mW): the tree's nets
+below the new gates stop toggling on the cycles that the enables close, and
+the clock network grows from 2,274 to 2,324 cells, gates and tree buffers,
+for less than it saves.
+The flops on a free clock fall from 2,312 (2.357 mW) to 429 (0.441 mW). The
+429 are the groups that the specification keeps loading, with their reasons;
+the largest are ``u_tag_pipe.stage_request[1]`` and the rest of P1 (63 flops,
+75.4 uW), ``u_dfi_bridge.command_data`` (48, 51.0 uW) and
+``u_pending.refuse_waiters`` (48, 48.3 uW).
+
+The cost is in the tree and in hold. The gates add a level to the gated
+branches, so the latest ``clk`` sink moves from 308.7 to 335.3 ps (the cap is
+350 ps and the aim of 300 ps is missed, as it was in release 1.2) and the
+clock skew from 41.2 to 57.9 ps. The hold cells rise from 1,023 to 1,261, of
+which 226 come from the post-route repair that buffers five gated clock nets
+over the slew limit and then repairs the hold paths that those buffers
+break (``flow/eco.tcl``). Cell area grows by 149.5 um2, of which the spare
+cells take 95.6 um2.
+
+Each group's enable and its effect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives every gated group of the four units with its flops and
+workload power at TT in release 1.2 (on a free clock, power split of run
+``release-1.2``, as the specification lists them) and in release 1.3 (the
+same flops behind their gate, from ``groups.tsv`` that ``make power-split``
+writes beside its report, summed over the group's registers). A gated
+flop's power is its own internal power: the gate's and the tree's are in the
+clock network above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 12 12
+
+   * - Register group
+     - Enable (gate)
+     - 1.2, free (flops, uW)
+     - 1.3, gated (flops, uW)
+   * - ``u_tag_pipe`` ``g_way[*].u_way.way_word``
+     - ``stage_hold[2]`` (``u_check_gate`` in each way)
+     - 256, 261.0
+     - 256, 106.1
+   * - ``u_tag_pipe`` way flags (``way_hit``, ``way_valid``, ``way_dirty``,
+       ``way_corrected``, ``way_uncorrectable``)
+     - same gate
+     - 40, 40.8
+     - 40, 16.7
+   * - ``u_tag_pipe`` ``stage_request[2]`` to ``[4]``, ``stage_entry[2]`` to
+       ``[3]``, ``stage_replay``, ``stage_fill``, ``p2_reserved``,
+       ``p3_reserved``
+     - ``p2_load``, ``p3_load``, ``p4_load`` (``u_p2_gate``, ``u_p3_gate``,
+       ``u_p4_gate``)
+     - 154 of the 217 flops with P1, 258.5 uW with P1
+     - 154, 101.5
+   * - ``u_tag_pipe`` ``p4_request``, ``p4_status``, ``p4_cause``,
+       ``p4_response_way``, ``p4_state_after``, ``p4_probe_response``
+     - ``p4_load`` (``u_p4_gate``)
+     - 65, 74.9
+     - 65, 40.0
+   * - ``u_tag_pipe`` ``p4_victim_tag``, ``p4_entry``, ``p4_tree``,
+       ``p4_way`` and the twelve P4 outcome bits
+     - ``stage_hold[3]`` (``u_p4_outcome_gate``)
+     - 56, 61.4
+     - 56, 26.0
+   * - ``u_tag_pipe`` ``p4_write_word``, ``p4_write_way``
+     - ``write_wanted`` (``u_p4_write_gate``)
+     - 35, 37.8
+     - 35, 1.2
+   * - ``u_tag_pipe`` ``sweep_count``
+     - ``rst | sweeping`` (``u_sweep_gate``)
+     - 12, 12.4
+     - 12, 3.2
+   * - ``u_pending`` ``phase``
+     - ``flag_load[e]`` (``u_flag_gate`` in each entry)
+     - 144, 140.0
+     - 144, 7.7
+   * - ``u_pending`` ``command_wanted``, ``scrub``, ``lost``, ``owed_link``,
+       ``owed_home``, ``handover_wanted``, ``victim_busy``, ``valid``,
+       ``outstanding``, ``frame_valid``
+     - same gate
+     - 480, 474.6
+     - 480, 22.9
+   * - ``u_pending`` ``record_used``
+     - ``rst | (|record_allocate) | (|record_release)``
+       (``u_record_used_gate``)
+     - 8, 8.0
+     - 8, 0.1
+   * - ``u_pending`` ``c0_entry``, ``c0_error``, ``c0_scrub``, ``c0_port``
+     - ``take_completion | take_repair | take_reissue`` (``u_c0_gate``)
+     - 9, 10.1
+     - 9, 4.1
+   * - ``u_dfi_bridge.u_command_fifo.storage``
+     - the word's write enable (``g_word[w].u_word_gate``, clk)
+     - 384, 371.0
+     - 384, 31.8
+   * - ``u_dfi_bridge.u_completion_fifo.storage``
+     - the word's write enable (``g_word[w].u_word_gate``, dfi_clk)
+     - 56, 54.1
+     - 56, 5.7
+   * - ``u_defer`` ``slot_free``, ``list_nonempty``, ``free_slots``
+     - ``rst | append_valid | pop`` (``u_occupancy_gate``)
+     - 184, 185.8
+     - 184, 1.5
+
+The stage registers of ``u_tag_pipe`` save least, about half of their power,
+and the pending table's flags, the FIFO words and the defer occupancy save
+95% or more. That fits a stage that holds a lookup in most cycles of the
+workload against an entry, word or list that changes in few; how often each
+enable was open was not counted. The groups of
+release 1.2 that kept their clock gates are unchanged.
+
+Groups that keep loading, 1.3 (flops, uW): ``u_tag_pipe`` P1 stage data
+(63, 75.4), stage and P4 valid bits (29, 35.2), write queue control (13,
+13.8), ``read_issued`` (8, 9.7); ``u_pending`` ``refuse_waiters`` (48,
+48.3), counters, admission flags and stage valid bits (32, 34.4);
+``u_dfi_bridge`` ``command_data`` (48, 51.0), pointers (32, 34.9),
+synchronizers (44, 45.2), ``outstanding`` (7, 7.8), and handshake bits with
+``u_defer.replay_valid`` (8, 8.5).
+
+On a bench run whose activity chose nothing, the random test with seed 2,
+the standard cells of release 1.3 draw 28% less than those of release 1.2
+(:doc:`power_random`).
 
 Sources of the baseline
 -----------------------

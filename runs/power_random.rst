@@ -23,8 +23,8 @@ slice in two states from random values.
 
 The inputs were copies of sign-off's own folders, taken into
 ``build/runs/rel12`` (release 1.2, run ``release-1.2``) and
-``build/runs/rel13`` (release 1.3, the power run ``power13``). Every run was
-made from commit ``7735bd4`` like this one:
+``build/runs/rel13`` (release 1.3, the power run ``power13`` on a trial
+layout). Every run was made from commit ``7735bd4`` like this one:
 
 .. code-block:: sh
 
@@ -32,7 +32,7 @@ made from commit ``7735bd4`` like this one:
        POWER_TEST='+test=random +seed=2 +dfi_phase_ps=600 +offer_across_retry' CHECKS_THREADS=3
 
 Every one of the eight runs passed the bench and annotated every pin (259,222
-pins in release 1.2, 259,422 in release 1.3). The bench's closing counters
+pins in release 1.2, 259,422 in the trial layout of release 1.3). The bench's closing counters
 were the same for both releases in each test. The random test ran for
 22,505.626 ns and the workload for 12,443.126 ns.
 
@@ -124,11 +124,57 @@ mW):
 Combinational logic and placement buffering fell by 0.03 and 0.06 mW. The
 reports are in ``build/checks/power_activity/RUN/START/TEST/report.txt``.
 
+On the layout of the release
+----------------------------
+
+Run ``power-random-1.3`` measured the same four cases on the layout of
+release 1.3 as released, from a copy of the sign-off folder of run
+``release-1.3-record`` (the layout that run ``release-1.3`` signed off), with
+``make power-activity`` at ``9c5a5b3``. Every run passed the bench and
+annotated all 259,314 pins.
+
+.. list-table:: Standard-cell power of release 1.3 as released, at TT (mW)
+   :header-rows: 1
+
+   * - Test and start
+     - Release 1.2
+     - Release 1.3
+     - Change
+   * - workload, sign-off's own run
+     - 8.585
+     - 6.533
+     - -23.9%
+   * - workload, unknown start
+     - 8.375
+     - 6.354 (-2.74% from sign-off's)
+     - -24.1%
+   * - workload, random start
+     - 8.759
+     - 6.720 (+2.86% from sign-off's)
+     - -23.3%
+   * - random test, unknown start
+     - 7.937
+     - 5.654
+     - -28.8%
+   * - random test, random start
+     - 8.066
+     - 5.804
+     - -28.0%
+
+The trial layout's figures above differ from these by 0.1% to 0.9%. The lines
+of the report on the random test from an unknown start:
+
+.. code-block:: text
+
+   clock network                    2324    1.0628    1.0976    0.0567    2.2171
+   registers                       13307    1.4036    0.0480    0.0384    1.4900
+     registers, free clock           429    0.4187    0.0122    0.0011    0.4319
+
 Not checked
 -----------
 
 The runs carry no cell delays, so glitch power is left out, as in sign-off.
 Macro power rests on the abstract SRAM models and is an estimate. Only seed 2
-of the random test was run. The figures of release 1.3 rest on sign-off run
-``power13``, which ran its frozen-item and power checks only, so nothing else
-of that layout was judged here.
+of the random test was run. The figures of the first sections rest on sign-off
+run ``power13``, which ran its frozen-item and power checks only on a trial
+layout; those of the last section rest on the released layout.

@@ -294,3 +294,71 @@ Build ``rebuild-1.2``, ``make final NUM_CORES=8`` on a clean checkout of
 from synthesis to GDS. Synthesis there read the workload test's activity
 that the simulator wrote again from the RTL with its fixed seed, and the dump
 equals the run's byte for byte.
+
+Release 1.3
+-----------
+
+Release 1.3 gives the free-running pipeline stages enables in the RTL
+(:doc:`power_area`), adds spare cells and keeps release 1.2's outline and
+pins. It was built and signed off in one clean clone of the repository with
+an empty build folder:
+
+#. Run ``release-1.3-record``: ``make signoff NUM_CORES=8 SIGNOFF_JOBS=6
+   SIGNOFF_FLAGS=--record`` on ``b50e811``. The flow ran from synthesis to GDS
+   in 22 minutes and sign-off in 91 minutes, beside a CI run on the same
+   machine. 28 checks passed, ``[frozen]`` among them (4 of 4 items), and the
+   goals check failed on one item only: standard-cell power met its goal
+   (6.533 mW against 7.911), so sign-off asked for the pending row of
+   ``tb/pending`` to be removed. The own checks, the stage outputs and the
+   views passed after it, and ``make signoff`` exited 2 because of the goals
+   check alone. The utilization check passed with a note that the floorplan
+   check's census of chains had refused the 64 spare flops as scan registers
+   on no chain; ``f11fe33`` leaves spare flops out of that census, as the
+   scan flush does, and run ``release-1.3`` passed it clean.
+#. Commit ``88c1d7b`` recorded the run's figures in ``runs/signoff.csv`` and
+   emptied ``tb/pending``. The commits after it up to the release commit
+   ``9c5a5b3`` change the floorplan check's census of chains (spare flops), the
+   order of ``make ci``, the power split's group table and the README's
+   picture, none of them an input of the flow.
+#. Run ``release-1.3``: ``make signoff NUM_CORES=8 SIGNOFF_JOBS=8
+   SIGNOFF_FLAGS=--release`` on ``9c5a5b3`` in the same clone and build. The
+   stamps of every stage matched their inputs, so no stage ran again and
+   sign-off read the same layout. It gave SIGNOFF PASS: 30 checks passed,
+   the goals (6 of 6 items) and the record (18 of 18 figures equal to
+   ``runs/signoff.csv``) among them, in 73 minutes, with four not applicable
+   (antenna, rebuilt, levels, faults). The own checks and the stage outputs
+   passed after it.
+#. ``make handoff`` on the same build, which exited 0. The views had passed
+   their check and the exception check at the end of ``make signoff``: six
+   Liberty models with insertion within 1 ps of the sinks and of sign-off's
+   mean arrival, 608 LEF pins equal to the DEF's, and every data port and
+   clock timing alike without the nine exceptions that the models leave
+   out.
+
+Excerpts of both runs are in ``runs/excerpts/signoff_release-1.3.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File of release 1.3
+     - sha256
+   * - ``build/synth/rac_slice.v`` (synthesized netlist)
+     - ``67e4b638e9b599a910c1affd389305be8b053f92c08d0bc74729d8c13001a3e7``
+   * - ``build/flow/results/final.v`` (final netlist)
+     - ``88b418f405635de847078105127d6f84ec9e1cfea4eecb843362d13af51f305b``
+   * - ``build/flow/results/final.def``
+     - ``ef202b5e8bf5a774bfa799ea36ef0b84ac40dea12722221f1623128e5e86a119``
+   * - ``build/flow/results/final.gds``, digest without dates
+     - ``be0ed84498bacdb42b186eeda1a033caeba65f89ac77d1c1cdba353a31109128``
+   * - ``flow/frozen/rac_slice_1.2.def`` (the ``[frozen]`` start, committed)
+     - ``413395590c3eff47f472d7a52ba11b899e84612ff1c60cf819d026d2db89dedc``
+
+The faults of release 1.2's run are mended in this one. The run started from
+an empty build folder, and each stage's stamp now records the sha256 of every
+file it writes that a later step reads (``place.def`` and ``spares.txt`` of the
+placement among them); ``make stage-outputs``, part of ``make checks``, found
+all eight stages' files present and unchanged. ``runs/signoff.csv`` no longer
+holds the rows of the configuration ``rac_slice-eco`` of release 1.1's ECO,
+which is gone from this branch; they stand in the file at ``9e363f7``. Release
+1.2 is rebuilt from ``d21c7ce`` as the section above gives; the release 1.3
+commits do not change that checkout.
