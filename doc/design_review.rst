@@ -539,7 +539,14 @@ run and case, model or flow run that covers it.
        word's clock arrival no later than that of ``write_gray``. Synthesis
        already infers a gate on each 48-bit word of release 1.2 with the same
        enable (``-min_bits 4``), which was not confirmed on its netlist.
-     - not covered; the layout flow was not run
+     - not settled. On the routed layout of release 1.3 (insertion-delay
+       check of run ``release-1.3-record``, SS with OCV and aging), the 384
+       storage flops of the command crossing are clocked at 287.7 to
+       302.8 ps and ``write_gray`` at 289.7 to 289.9 ps, so a word's clock is
+       up to 12.9 ps later than its pointer's and the condition above is not
+       met. Sign-off's crossing bounds and slack pass on those paths; whether
+       the 12.9 ps is within the word's margin over its pointer was not
+       worked out.
    * - R46
      - Verilator warns MULTIDRIVEN on 16 signals, whose elements are now
        written in blocks on different gated clocks: ten flag vectors of the

@@ -2,32 +2,32 @@ Integration
 ===========
 
 ``rac_slice`` is one flat hardened block on ASAP7, 236.304 um wide and
-306.72 um tall, with 12 SRAM macros and 48,944 cells after synthesis of the
-release 1.2 RTL. It is timed at 800 MHz on ``clk`` and ``dfi_clk`` and 100 MHz
+306.72 um tall, with 12 SRAM macros and 48,377 cells after synthesis of the
+release 1.3 RTL. It is timed at 800 MHz on ``clk`` and ``dfi_clk`` and 100 MHz
 on ``pclk``, and it is checked as a single level. What is seen at its ports
 and registers is given in :doc:`interface`, and its plan in
 :doc:`specification`. This page gives what the chip level needs to place,
 connect, clock, power and test the block.
 
-The views that ``make handoff`` builds are those of release 1.2, implemented
-from the RTL (run ``release-1.2``, :doc:`../runs/release`). The floorplan is
-sized from the netlist, so the outline is smaller than that of releases 1.0
-and 1.1 (72,479 um2 against 73,657 um2). Every pin keeps its side, while the
-order along each side, the pin coordinates and the macros' places are new,
-so the chip level takes the new LEF. The supply pattern and its feed points
-are those of the earlier releases. Figures below that come from an earlier run
-name it; release 1.2's own are given where they differ:
-setup +52.7 ps and hold +26.6 and +7.6 ps at SS and FF, a mean ``clk``
-arrival of 263.1 ps at SS, and 308.7 ps at the latest ``clk`` sink in the
-insertion-delay check. The views of run ``release-1.2`` passed the view check,
+The views that ``make handoff`` builds are those of release 1.3, built from
+the RTL in a clean checkout (runs ``release-1.3-record`` and ``release-1.3``,
+:doc:`../runs/release`). Release 1.3 keeps release 1.2's outline and every
+pin's shape, edge and order, which sign-off's ``[frozen]`` check holds against
+``flow/frozen/rac_slice_1.2.def``, so the chip level keeps release 1.2's LEF
+outline and pins; the macros, the cells and the wiring inside are new. The
+supply pattern and its feed points are those of the earlier releases. The
+figures below are release 1.3's unless a row or sentence names an earlier
+run: setup +38.6 ps and hold +33.0 and +11.1 ps at SS and FF, a mean ``clk``
+arrival of 267.3 ps at SS, and 335.3 ps at the latest ``clk`` sink in the
+insertion-delay check. The views of run ``release-1.3`` passed the view check,
 with each model's insertion within 1 ps of the sinks and of sign-off's mean
 arrival, and the TT shift model is written beside SS and FF.
 
 Outline and pins
 ----------------
 
-The die is a rectangle with its origin at (0, 0), 236.304 um by 306.72 um in
-release 1.2 (run ``release-1.2``). The 606 signal pins lie on
+The die is a rectangle with its origin at (0, 0), 236.304 um by 306.72 um,
+set in release 1.2 and kept in release 1.3. The 606 signal pins lie on
 the die edge, on M4 on the west and east edges and on M5 on the north and
 south edges. Port budgets are input and output delays that count from the mean
 clock arrival at the block's registers, and the same budgets are held in both
@@ -118,30 +118,29 @@ Clocks
    * - ``clk``
      - 1.25 ns
      - logic region and channel tops, trunks on M5 to M7
-     - 193.2 to 273.7
-     - 148.3 to 203.5
-     - 124.5 to 177.4
+     - 217.0 to 327.4
+     - 167.7 to 243.0
+     - 139.3 to 204.7
    * - ``dfi_clk``
      - 1.25 ns
      - local, south strip
-     - 56.5 to 82.7
-     - 43.7 to 59.4
-     - 36.6 to 49.7
+     - 61.4 to 90.4
+     - 47.9 to 64.5
+     - 40.1 to 52.5
    * - ``pclk``
      - 10 ns
      - local, APB area
-     - 87.3 to 113.6
-     - 66.9 to 83.2
-     - 55.5 to 70.0
+     - 83.0 to 110.3
+     - 63.4 to 81.7
+     - 53.1 to 69.1
 
 Insertion delays are the timing models' shortest and longest clock tree paths
 from the pin to a rising-edge register, for a rising edge with an ideal
 transition at the pin (the models give them against the transition). They
 carry the derates of the constraints at each corner: 0.95 on early delays, 1.05
 on late delays, and at SS the aged 1.1025 on late cell delays. They come from
-the views of run ``views`` (:doc:`../runs/views`), built from the routed
-database of release 1.0, and the shift models give the same figures as the
-functional ones at each corner.
+the views of run ``release-1.3`` (``make handoff``), and the shift models give
+the same figures as the functional ones at each corner.
 
 The port budgets count from the mean clock arrival at the registers, which
 sign-off reports for each clock and corner (``clock_arrival_clk_func_SS_ns``
@@ -157,23 +156,24 @@ driving cell (``BUFx2``) at the pin.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 240.8
-     - 179.9
-     - 149.8
+     - 267.3
+     - 200.1
+     - 167.1
    * - ``dfi_clk``
-     - 84.3
-     - 62.3
-     - 51.0
+     - 93.0
+     - 67.8
+     - 55.0
    * - ``pclk``
-     - 108.6
-     - 80.7
-     - 66.9
+     - 107.2
+     - 80.0
+     - 66.5
 
 The specification's cap of 350 ps binds the latest ``clk`` sink, which the
-insertion-delay check (``checks/insertion_delay.py``) puts at 286.3 ps at SS
-with aging, and 264.5 ps on average over its 13,060 sinks. Sign-off measured
-37.4 ps of clock skew (``clock_skew_ns``), and the 2,014 ``clk`` port registers
-lie within 10.6 ps of the mean arrival at SS.
+insertion-delay check (``checks/insertion_delay.py``) puts at 335.3 ps at SS
+with aging, and 293.8 ps on average over its 13,048 register sinks (run
+``release-1.3-record``). Sign-off measured 57.9 ps of clock skew
+(``clock_skew_ns``), and the ``clk`` port registers lie within 11.7 ps of the
+mean arrival at SS (``port_skew_ns``).
 
 Each timing model is held to two figures at its own mode and corner, both
 within 1 ps:
@@ -201,7 +201,7 @@ synchronizers. The chip-level tree must therefore deliver ``clk`` to the
 slice's pin early by the slice's mean clock arrival, so that the slice's
 registers are clocked with the home agent's and the link layer's. A tool that
 balances on the model's longest path must be given the mean in its place,
-because the latest sink lies 45.5 ps after the mean at SS, both with the
+because the latest sink lies 68.0 ps after the mean at SS, both with the
 port's driving cell. Skew left between them comes out of the 500 ps and
 680 ps budgets. ``dfi_clk`` and ``pclk`` are asynchronous to ``clk`` and have
 their own short trees inside the block. ``dfi_clk`` must be balanced against
@@ -335,9 +335,9 @@ drives all three clock pins at 100 MHz with ``scan_en`` and ``test_mode``
 high, and holds the three resets high. In functional operation ``scan_en`` and
 ``test_mode`` must be tied low. The scan flops have only an inverting output,
 and some links of a chain pass through inverters as well. The table gives the
-inversions from ``scan_in`` to ``scan_out`` in release 1.2 (``make scan-flush``
-in run ``release-1.2``). Their number is odd on chains 1, 2, 4, 5 and 7, whose
-data therefore leaves inverted.
+inversions from ``scan_in`` to ``scan_out`` in release 1.3 (``make scan-flush``
+in run ``release-1.3-record``). Their number is odd on chains 1, 2, 4, 5 and 7,
+whose data therefore leaves inverted. The 64 spare flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -350,12 +350,12 @@ data therefore leaves inverted.
    * - 0 to 5
      - ``clk``
      - 2,172, 2,173, 2,173, 2,172, 2,173, 2,173
-     - 2,218, 2,255, 2,443, 2,330, 2,335, 2,211
+     - 2,204, 2,393, 2,397, 2,316, 2,303, 2,273
      - ``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[5]``, north
    * - 6
      - ``dfi_clk``
      - 162
-     - 168
+     - 162
      - ``scan_in[6]``, ``scan_out[6]``, south
    * - 7
      - ``pclk``
@@ -364,6 +364,101 @@ data therefore leaves inverted.
      - ``scan_in[7]``, ``scan_out[7]``, north
 
 The longest chain takes 2,173 shift cycles, 21.7 us at 100 MHz.
+
+Spare cells
+-----------
+
+Release 1.3 holds 768 spare cells for a later fix in metal only: 16 groups of
+48, about 1.1% of the 67,658 standard cells. Each group holds four scan flops
+(``SDFHx1``, LVT), four two-way AND-OR cells to serve as multiplexers
+(``AO22x1``), two ``AOI22x1``, four ``NAND2x1``, four ``NOR2x1``, two each of
+``AND2x2``, ``OR2x2``, ``NAND3x1``, ``NOR3x1``, ``AOI21x1``, ``OAI21x1``,
+``XOR2x1`` and ``XNOR2x1``, four ``INVx2``, two ``BUFx2``, two ``BUFx4`` (RVT
+unless named) and the ``TIELOx1`` cells that tie their inputs. Outputs are
+unconnected, and each spare flop's clock pin is tied low as well, so no spare
+loads the clock tree and none is on a scan chain. ``flow/spare_cells.tcl``
+places the groups after global placement, one at the centre of the logic of
+each of the 16 tiles (of 6 by 8 over the core) that hold the most cells;
+detailed placement legalizes them, and every spare but the flops is held
+dont-touch. Their names begin with ``spare_NN_``. The census counts them as a class of their own, and no check of
+sign-off refused them. The table gives each group's bounding box in run
+``release-1.3-record`` (``build/flow/results/spares.txt``, in um from the die's
+origin); the README's layout picture frames them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Lower left (x, y)
+     - Upper right (x, y)
+   * - ``spare_00``
+     - 48
+     - 174.4, 209.8
+     - 182.4, 213.6
+   * - ``spare_01``
+     - 48
+     - 178.5, 247.3
+     - 185.5, 251.1
+   * - ``spare_02``
+     - 48
+     - 133.5, 248.4
+     - 141.5, 251.9
+   * - ``spare_03``
+     - 48
+     - 213.7, 248.1
+     - 221.1, 252.2
+   * - ``spare_04``
+     - 48
+     - 214.2, 210.1
+     - 221.8, 213.8
+   * - ``spare_05``
+     - 48
+     - 141.3, 209.5
+     - 150.0, 213.6
+   * - ``spare_06``
+     - 48
+     - 103.7, 247.3
+     - 111.7, 251.1
+   * - ``spare_07``
+     - 48
+     - 94.9, 211.4
+     - 102.0, 215.5
+   * - ``spare_08``
+     - 48
+     - 176.2, 282.1
+     - 183.9, 285.9
+   * - ``spare_09``
+     - 48
+     - 139.3, 276.8
+     - 146.3, 280.8
+   * - ``spare_10``
+     - 48
+     - 206.8, 275.1
+     - 214.9, 278.9
+   * - ``spare_11``
+     - 48
+     - 91.2, 55.6
+     - 117.5, 61.3
+   * - ``spare_12``
+     - 48
+     - 72.2, 210.6
+     - 79.8, 214.1
+   * - ``spare_13``
+     - 48
+     - 142.9, 59.4
+     - 146.2, 64.5
+   * - ``spare_14``
+     - 48
+     - 90.6, 24.0
+     - 93.0, 30.5
+   * - ``spare_15``
+     - 48
+     - 178.3, 187.4
+     - 186.1, 190.9
+
+Groups 11, 13 and 14 lie in the channels of the macro band and the DFI strip
+in the south, the others in the logic region in the north.
 
 Power
 -----
@@ -383,21 +478,22 @@ at the supply, so the chip grid's own drop down to them adds to it.
      - Budget
      - Run
    * - ``VDD``
-     - 1.50% (10.5 mV)
+     - 1.31% (9.2 mV)
      - 2%
-     - ``release-1.0``
+     - ``release-1.3``
    * - ``VSS``
-     - 1.49% (10.4 mV)
+     - 1.40% (9.8 mV)
      - 2%
-     - ``release-1.0``
+     - ``release-1.3``
 
 The drop was computed at the workload's power at the typical corner
-(76.9 mW), with 4 mW added for each 2048x39 SRAM and 1 mW for each other
+(74.3 mW), with 4 mW added for each 2048x39 SRAM and 1 mW for each other
 macro, so it is an estimate. The specification gives the whole 2% to the
 block, because the slice is a single level. In a chip hierarchy
 the drops of the levels add, so the chip grid's drop down to the feed points
-must fit in the 0.50% of the supply that the block leaves on VDD and the 0.51%
-that it leaves on VSS.
+must fit in the 0.69% of the supply that the block leaves on VDD and the 0.60%
+that it leaves on VSS. Release 1.0 read 1.50% and 1.49% at 76.9 mW (run
+``release-1.0``).
 
 Views
 -----
@@ -418,19 +514,19 @@ sign-off run.
 
    * - File
      - Contents
-     - Size in run ``views``
+     - Size in run ``release-1.3``
    * - ``rac_slice.gds``
      - layout merged with the kit's cells
-     - 116.8 MB
+     - 109.4 MB
    * - ``rac_slice.def``
      - routed layout
-     - 108.2 MB
+     - 99.4 MB
    * - ``rac_slice.lef``
      - abstract: outline, pins, M9 supply pins, obstructions
      - 0.1 MB
    * - ``rac_slice.v``, ``rac_slice_physical.v``
      - netlist without and with fill, decap and tap cells
-     - 10.6 MB, 17.7 MB
+     - 8.7 MB, 15.0 MB
    * - ``lib/rac_slice_{SS,TT,FF}.lib``
      - timing models of mode ``func``, one session a corner
      - 1.3 MB each
@@ -439,14 +535,14 @@ sign-off run.
      - 1.3 MB each
    * - ``spef/rac_slice_{SS,TT,FF}.spef``
      - parasitics at each corner
-     - 137.1 MB each
+     - 129.5 MB each
    * - ``sdc/rac_slice_{func,shift}_{SS,TT,FF}.sdc``
      - constraints of each mode as sign-off reads them, port budgets included
-     - 0.26 to 0.27 MB each
+     - 0.27 to 0.28 MB each
    * - ``tech_report.txt``
      - every clock net above the final buffer level with its wiring per
        layer, and every generated limit against the kit's
-     - 1.1 MB
+     - 1.2 MB
 
 The technology report of run ``release-1.0`` is kept in the repository as
 ``doc/technology_report.txt``, as ``checks/clock_layers.py`` wrote it. Every
@@ -495,7 +591,8 @@ constraints in ``sdc/``, which carry all nine.
 The table gives each exception with the worst slack of its paths in mode
 ``func``, with setup at SS and hold at FF, once with the committed constraints
 and once with the exception left out, as a tool that dropped it would time
-those paths. The figures come from run ``views2`` (:doc:`../runs/views`), in
+those paths. The figures come from run ``views2`` (:doc:`../runs/views`), on
+the routed database of release 1.0, in
 sessions that read the constraints as sign-off reads them, with the hand-off
 parasitics. A hold row counts the endpoints that the false path takes out
 of the check, and every count is the same in mode ``shift``.

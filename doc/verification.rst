@@ -1061,22 +1061,15 @@ These Verilator builds are not kept as make targets.
 Draw on the RTL with pipeline enables
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL with enables on the pipeline registers of ``rac_tag_pipe``,
-``rac_pending``, ``rac_dfi_bridge``, ``rac_async_fifo`` and ``rac_defer``
-was drawn with the default seed. Its bench caught 26 of 30 mutants over all
-modules (15 by a hang) and 16 of 20 in control logic (7 by a hang). Run
-``newrtl_mutants`` (``--only design,bench,mutants``, two jobs) on a copy of
-``12f0df3`` with that RTL in ``rtl/`` drew the same mutants, passed all twelve
-bench runs on that RTL (17 of 17 items) and left the same eight survivors.
-They are the seven of release 1.2 at new line numbers and number 4, which
-release 1.2's run had replaced as proved equivalent. The run's notes say
-that no survivor was tried for equivalence, because the design holds a cell
-that the prover cannot model (``$mem_v2``). The proof model keeps the
-command crossing's storage in ``rac_async_fifo`` (eight words of 48 bits) as
-a memory, since each word is now written on its own gated clock.
-
-Each proof below was run with ``make mutant-proofs`` on that RTL in the
-same copy, and passed.
+Release 1.3 puts enables on the pipeline registers of ``rac_tag_pipe``,
+``rac_pending``, ``rac_dfi_bridge``, ``rac_async_fifo`` and ``rac_defer``,
+so sign-off draws its mutants anew. The release runs (``release-1.3-record``
+on ``b50e811`` and ``release-1.3`` on ``9c5a5b3``, whose RTL is the same)
+drew the same mutants with the default seed. The bench caught 27 of 30
+mutants over all modules (18 by a hang) and 17 of 20 in control logic (9 by a
+hang). Sign-off proved number 4 equivalent and drew another in its place.
+The six survivors are given below by their numbers in the runs'
+``mutants.csv``.
 
 .. list-table::
    :header-rows: 1
@@ -1086,42 +1079,44 @@ same copy, and passed.
      - Outcome
    * - 1 (all)
      - ``rac_intake.sv:105``, as survivor 1 of release 1.2
-     - Proved harmless. ``rac_intake`` is unchanged, and the proof passes
-       (17 s).
+     - Proved harmless. ``rac_intake`` is unchanged, and ``make
+       mutant-proofs`` passes (17 s).
    * - 3 (all)
      - ``rac_merge.sv:223``, as survivor 3 of release 1.2
-     - Proved to change no answer that the link layer takes.
-       ``rac_merge`` is unchanged, the run's elaborated netlist puts the
-       mutant in the comparator of slot 3 again, and the proof passes (3 s).
-   * - 4 (all)
-     - ``rac_tag_pipe.sv:341``: the enable of ``stage_valid[k] <=
-       stage_valid[k-1]`` inverted for ``stage_valid[4]``, which then loads
-       ``stage_valid[3]`` only in reset
-     - Proved harmless. The lookups in flight are counted from
-       ``stage_valid[1]`` to ``stage_valid[3]``, and nothing reads
-       ``stage_valid[4]``. Yosys's ``equiv_induct`` proves ``rac_tag_pipe``
-       and the mutant equal at every output and every register they share,
-       with the flops behind clock gates written under their enables and a
-       one-word stand-in for each way's RAM (``tb/formal/tag_pipe.ys``, 45 s
-       on this RTL and 23 s on that of ``d21c7ce``). ``make
-       mutant-proofs-cases`` tells apart the same fault on
-       ``stage_valid[3]`` (``tests/cases/formal/stage_valid3.edit``).
-   * - 21 (all), 102 (control)
-     - ``rac_pending.sv:774``, as survivors 21 and 102 of release 1.2
+     - Proved to change no answer that the link layer takes. ``rac_merge``
+       is unchanged, and the proof passes (3 s).
+   * - 21 (all), 103 (control)
+     - ``rac_pending.sv:774``: ``victim_vector[14]`` stuck at 0 for
+       ``victim_tag_field`` and ``victim_vector[26]`` for
+       ``was_clean_field``, as survivors 21 and 102 of release 1.2
      - Open, with the argument given for release 1.2. The gated block that
        writes both fields is unchanged, and no proof was made.
-   * - 101 (control)
+   * - 102 (control)
      - ``rac_apb_regs.sv:140``, as survivor 101 of release 1.2
      - Open, with the argument given for release 1.2. ``rac_apb_regs`` is
        unchanged.
-   * - 103 (control)
-     - ``rac_pending.sv:631``, as survivor 103 of release 1.2
-     - Proved harmless at ``ENTRIES = 8``. The flags of each entry are now
-       behind its own clock gate, which the proof writes as an enable, and
-       the proof passes (102 s).
    * - 109 (control)
      - ``rac_pending.sv:1028``, as survivor 109 of release 1.2
      - Open, and no test can catch it, for the reason given for release 1.2.
+
+Number 4 inverts the enable of ``stage_valid[k] <= stage_valid[k-1]`` for
+``stage_valid[4]``, which nothing reads. Release 1.2's run had also proved it
+equivalent. An earlier draw on the enables' RTL, before the crossing storage
+and the pipeline arrays were written as packed vectors (run
+``newrtl_mutants``, ``--only design,bench,mutants`` on a copy of
+``12f0df3``), could not try it, because that design held a memory cell that
+the prover cannot model (``$mem_v2``), and kept it as a survivor. Its
+proof stays in ``make mutant-proofs``: Yosys's ``equiv_induct`` proves
+``rac_tag_pipe`` and the mutant equal at every output and every register
+they share, with the flops behind clock gates written under their enables and
+a one-word stand-in for each way's RAM (``tb/formal/tag_pipe.ys``), and
+``make mutant-proofs-cases`` tells apart the same fault on ``stage_valid[3]``
+(``tests/cases/formal/stage_valid3.edit``).
+
+The reset value of ``phase`` (survivor 103 of release 1.2) was not drawn
+this time; its proof at ``ENTRIES = 8`` also stays in ``make mutant-proofs``,
+with each entry's flags behind its own clock gate written as an enable
+(102 s). Every mutant proof was run on the release RTL by ``make ci``.
 
 The mutant proofs of ``rac_intake``, ``rac_merge`` and ``rac_pending`` are
 run by SymbiYosys with the PDR engine of ABC, and each fails at its time
