@@ -105,15 +105,18 @@ $(STAMPS)/synth.hash: $(SYNTH_NETLIST)
 $(addprefix $(STAMPS)/,$(addsuffix .hash,floorplan place cts grt route eco final)): $(TECH_DONE)
 eq-placed: place
 
-# the bench under sign-off, the proofs and the flow run side by side; each stops at its first failure
+# the bench under sign-off, the proofs and the flow run side by side; each stops at its first failure.
+# The kit's copy comes first, so that no proof holds the slot that the bench and the flow wait for.
 ci:
-	$(MAKE) --no-print-directory -j3 -O function ci-proofs ci-flow
+	$(MAKE) --no-print-directory tech
+	$(MAKE) --no-print-directory -j4 -O function ci-proofs ci-flow
 
 ci-function: function ci-proofs
 
 ci-proofs: bench-force mutant-proofs bench-link-pairs equiv-tagpipe equiv-pending equiv-crossing
 
-ci-flow: check-cases
-	$(MAKE) --no-print-directory eq-placed
-	$(MAKE) --no-print-directory early
+# the placement first, then the cases, the equivalence of the placed netlist and the early sign-off side by side
+ci-flow:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory -j3 -O check-cases eq-placed early
 	$(MAKE) --no-print-directory check-floorplan
