@@ -128,7 +128,7 @@ rumur.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command of every landing: the bench with mutants under sign-off, the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check, and every own check on its bad inputs |
+| `make ci` | the test command of every landing: the bench with mutants under sign-off, the mutant proofs, the forced and link-pair bench runs, the proofs of the modules changed in release 1.3 against release 1.2 (but `rac_dfi_bridge`), the flow through placement, equivalence of the placed netlist, the early sign-off, the floorplan check, and every own check on its bad inputs |
 | `make place` | synthesis and the flow through placement |
 | `make final` | the flow to the routed database, the post-route repair stage, DEF and GDS (`NUM_CORES=N` sets the threads) |
 | `make signoff` | the slice from a clean checkout to GDS, the whole sign-off, the own checks on the layout, and the hand-off views with their check |
