@@ -34,10 +34,11 @@ EQUIV_DEFER = rm -rf $(1) && mkdir -p $(1) && \
 	python3 tb/equiv/cut_macros.py $(1)/prepared_release.sv $(1)/rac_defer_release.sv --macro rtl/rac_sram_defer.sv && \
 	( cd $(1) && timeout $(EQUIV_LIMIT_S) sby -f defer.sby > sby.log 2>&1 )
 
-# PDR did not decide the deferred queue's miter within its time-out, so ABC's sequential equivalence
-# engine, which finds the matching registers by induction, then runs on the same model
-EQUIV_DPROVE = test -f $(1)/defer/model/design_aiger.aig && \
-	timeout $(EQUIV_LIMIT_S) yosys-abc -c "read_aiger $(1)/defer/model/design_aiger.aig; fold; strash; print_stats; dprove" \
+# PDR did not decide the deferred queue's miter within its time-out, nor the bridge's on the packed
+# FIFO of release 1.3, so ABC's sequential equivalence engine, which finds the matching registers by
+# induction, then runs on the same model ($(1) the proof's folder, $(2) its SymbiYosys task)
+EQUIV_DPROVE = test -f $(1)/$(2)/model/design_aiger.aig && \
+	timeout $(EQUIV_LIMIT_S) yosys-abc -c "read_aiger $(1)/$(2)/model/design_aiger.aig; fold; strash; print_stats; dprove" \
 		> $(1)/dprove.log 2>&1 && grep -q '^Networks are equivalent' $(1)/dprove.log
 
 # a proof passes only when every task of it ends in PASS; a time-out or an unknown is a failure
@@ -56,13 +57,21 @@ equiv-dfi:
 	$(call EQUIV_FIFO,$(EQUIV_DFI_DIR)/fifo,,); status=$$?; \
 	$(call EQUIV_VERDICT,$(EQUIV_DFI_DIR)/fifo,$$status,2,rac_async_fifo,48 and 7 bits by 8 words with both clocks free); \
 	$(call EQUIV_BRIDGE,$(EQUIV_DFI_DIR)/bridge); status=$$?; \
-	$(call EQUIV_VERDICT,$(EQUIV_DFI_DIR)/bridge,$$status,1,rac_dfi_bridge,command and completion FIFOs inside with both clocks free); \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(EQUIV_DFI_DIR)/bridge/sby.log; then \
+		echo "equiv rac_dfi_bridge: pass (command and completion FIFOs inside with both clocks free)"; \
+	elif grep -q 'DONE (FAIL' $(EQUIV_DFI_DIR)/bridge/sby.log; then \
+		echo "equiv rac_dfi_bridge: FAIL, the copies differ ($(EQUIV_DFI_DIR)/bridge/sby.log)"; failed=1; \
+	elif $(call EQUIV_DPROVE,$(EQUIV_DFI_DIR)/bridge,bridge); then \
+		echo "equiv rac_dfi_bridge: pass (command and completion FIFOs inside with both clocks free, by dprove after PDR was undecided)"; \
+	else \
+		echo "equiv rac_dfi_bridge: FAIL, not proved ($(EQUIV_DFI_DIR)/bridge/sby.log, $(EQUIV_DFI_DIR)/bridge/dprove.log)"; failed=1; \
+	fi; \
 	$(call EQUIV_DEFER,$(EQUIV_DFI_DIR)/defer); status=$$?; \
 	if [ $$status -eq 0 ] && grep -q 'DONE (PASS' $(EQUIV_DFI_DIR)/defer/sby.log; then \
 		echo "equiv rac_defer: pass (48 entries with the SRAMs cut out)"; \
 	elif grep -q 'DONE (FAIL' $(EQUIV_DFI_DIR)/defer/sby.log; then \
 		echo "equiv rac_defer: FAIL, the copies differ ($(EQUIV_DFI_DIR)/defer/sby.log)"; failed=1; \
-	elif $(call EQUIV_DPROVE,$(EQUIV_DFI_DIR)/defer); then \
+	elif $(call EQUIV_DPROVE,$(EQUIV_DFI_DIR)/defer,defer); then \
 		echo "equiv rac_defer: pass (48 entries with the SRAMs cut out, by dprove after PDR was undecided)"; \
 	else \
 		echo "equiv rac_defer: FAIL, not proved ($(EQUIV_DFI_DIR)/defer/sby.log, $(EQUIV_DFI_DIR)/defer/dprove.log)"; failed=1; \
