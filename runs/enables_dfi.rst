@@ -157,6 +157,21 @@ Bench
    * - ``make equiv-dfi-cases``
      - the bad edit is told apart
 
+On the release RTL
+------------------
+
+``make equiv-dfi`` was run twice on the RTL of release 1.3 (``9c5a5b3``, where
+the crossing storage is a packed vector), both times beside other runs. The
+FIFO proof passed and the deferred queue passed by ``dprove``, but PDR left
+the bridge's miter undecided at its time-out of 1,500 s in both runs, so the
+target failed. ``dprove`` on the model that the second run had written
+reported the networks equivalent in 0.31 s. The bridge now takes the same
+path as the deferred queue: ``dprove`` runs on the same model when PDR is
+undecided, and only its line "Networks are equivalent" passes. That path was
+run on the second run's folder with the recipe's own lines, and it passed,
+and failed on a model file cut short; the whole target was not run again
+after the change.
+
 Not checked
 -----------
 

@@ -105,7 +105,10 @@ two are proved harmless and four rest on written arguments (survivors 21,
 102, 103 and 109 in [doc/verification.rst](doc/verification.rst)); the
 `phase` reset mutant of release 1.2 is proved on an 8-entry table only. The
 proofs of the changed modules start from a state of zeros, and the proof of
-`rac_dfi_bridge` (`make equiv-dfi`, 27 minutes) is not part of `make ci`.
+`rac_dfi_bridge` (`make equiv-dfi`, about 30 minutes) is not part of `make ci`;
+on the release RTL its PDR engine was undecided at 1,500 s, and the bridge
+passed by ABC's `dprove` on the same model, which the target now runs in that
+case ([runs/enables_dfi.rst](runs/enables_dfi.rst)).
 The P1 stage data of `u_tag_pipe`, `u_pending.refuse_waiters` and
 `u_dfi_bridge.command_data` keep loading, for the reasons in the
 specification, and the latency of the gates on the crossing words was not
