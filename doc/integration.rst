@@ -99,7 +99,9 @@ the supply straps, each 2 um wide, one strap of each rail every 12.5 um, so
 across the core, the first VSS strap at y = 3.16 um and the first VDD strap at
 y = 9.41 um. M9 straps run south to north from y = 2.151 um, the first VSS
 strap at x = 3.16 um and the first VDD strap at x = 9.41 um. The M9 straps are
-the ``VDD`` and ``VSS`` pins (``USE POWER`` and ``USE GROUND``), 19 of each.
+the ``VDD`` and ``VSS`` pins (``USE POWER`` and ``USE GROUND``), 18 of ``VDD``
+and 19 of ``VSS``, because the mesh ends at the east edge with a VSS strap
+(x = 228.16 to 230.16 um).
 Chip-level routes over the block must keep to the free M8 and M9 tracks
 between the straps.
 

@@ -145,7 +145,8 @@ out are ignored.
      - ``line``
      - line address (PA[48:7])
 
-Any other ``op`` is answered ERROR with cause 2 and changes nothing.
+Any other ``op`` is answered ERROR with cause 2 at its first lookup, without
+waiting for its line, and changes nothing.
 
 Responses
 ---------
@@ -171,7 +172,8 @@ not use are zero.
      - the request's line address
    * - 56:54
      - ``way``
-     - way that hit, way chosen for the line, or way that failed its check
+     - way that hit, way chosen for the line (FILL_DONE gives the way of its
+       MISS), or way that failed its check
    * - 57
      - ``hit``
      - WB_DONE only: the WRITEBACK hit
@@ -180,11 +182,12 @@ not use are zero.
      - MISS and WB_DONE after a miss: the chosen frame held a valid line
    * - 59
      - ``victim_dirty``
-     - that line was DIRTY; its frame is read from DRAM under an entry of its
-       own before any write to the frame
+     - that line was DIRTY, zero when ``victim_valid`` is 0. Its frame is read
+       from DRAM under an entry of its own before any write to the frame
    * - 87:60
      - ``victim_tag``
-     - tag of that line (its set is the request's)
+     - tag of that line (its set is the request's), zero when
+       ``victim_valid`` is 0
    * - 93:88
      - ``entry``
      - MISS only: pending entry that waits for the line's FILL
@@ -334,7 +337,8 @@ The tree has seven bits per set: ``b0`` chooses between ways 0 to 3 (0) and 4 to
 the way within pairs (0,1), (2,3), (4,5) and (6,7). A READ or WRITEBACK that hits
 way ``w``, or that takes way ``w`` as its victim, sets every bit on the path to
 ``w`` to point away from it: ``b0 = ~w[2]``, ``b[1 + w[2]] = ~w[1]``,
-``b[3 + w[2:1]] = ~w[0]``. Other lookups leave it. After reset every tree is
+``b[3 + w[2:1]] = ~w[0]``. Other lookups leave it. A READ or WRITEBACK
+answered RETRY, or ERROR with cause 0, leaves it too. After reset every tree is
 zero, so it points at way 0. Each tree has a parity bit. A tree whose parity
 fails reads as zero.
 
@@ -551,15 +555,15 @@ entry is written back corrected (the lowest corrected way, when no other tag
 write of that lookup comes first), and ``CORRECTED`` counts the lookup once. A double-bit error in
 any way of the set answers the request ERROR with cause 0 and ``way`` set, writes
 that way INVALID (one such write per lookup, the lowest failing way first), logs the set and the way in ``ERR_LOG``, sets
-``ERR_STATUS.uncorrectable`` and raises ``apb_irq`` if enabled. Such a READ
+``ERR_STATUS.uncorrectable`` and raises ``apb_irq`` if enabled.
+``UNCORRECTABLE`` counts the lookup once. Such a READ
 sends no DRAM command, even when another way of the set hits. If the stored
 state read DIRTY, ``ERR_STATUS.data_loss`` is set as well. A completion with
 ``error`` set answers its request ERROR with cause 1 and ``way`` 0. A failed
 WRITE leaves its frame INVALID, and a failed READ changes no tag. This holds
 for every request: a FILL or WRITEBACK whose WRITE fails and a probe whose READ
 fails are answered ERROR with cause 1. A failed read of a DIRTY victim has no
-request to answer. It sets ``ERR_STATUS.dram_error`` and
-``ERR_STATUS.data_loss``.
+request to answer, and it sets ``ERR_STATUS.data_loss``.
 
 An error in a reserved frame is left alone by every lookup but the owner's
 replay, and a FILL's lookup checks no way at all:
@@ -608,13 +612,18 @@ command is never sent out of reset logic.
        reset request, it writes no more commands, and a read hit keeps its
        command for later. Commands that entered the crossing or the DRAM command
        queue before that cycle are taken as lost, and every entry waiting for
-       one of them retires, answering its request ERROR with cause 1. A lost read of a DIRTY victim sets ``ERR_STATUS.data_loss``.
+       one of them retires as if its completion had failed. Its request is
+       answered ERROR with cause 1, and a lost WRITE leaves its frame INVALID.
+       A lost read of a DIRTY victim sets ``ERR_STATUS.data_loss``.
        A completion that the DRAM controller handed over shortly before
        ``dfi_rst_n`` fell can complete its command normally, if the core takes
        it before that cycle, or be lost with it.
        Frames reserved for fills are written INVALID, and their entries go on
-       waiting for their FILLs. The request ports stay not ready until the DRAM
-       side is out of reset.
+       waiting for their FILLs. A request or probe can still be taken up to
+       the sixth rising ``clk`` edge after ``dfi_rst_n`` falls, at any phase of
+       the two clocks, or the seventh where a synchronizer resolves late. Such
+       a request or probe is answered normally or with ERROR cause 1. The
+       request ports then stay not ready until the DRAM side is out of reset.
    * - ``presetn``
      - The APB registers return to their defaults, ``CTRL.enable`` 0 included,
        and a transfer in progress is dropped. The core keeps its copy of the
@@ -694,7 +703,9 @@ reset.
      - RW1C
      - 0
      - [0] ``corrected``, [1] ``uncorrectable``, [2] ``data_loss``,
-       [3] ``dram_error``
+       [3] ``dram_error``. ``dram_error`` is set by every completion with
+       ``error`` set that the core takes, and by every command lost to a
+       DRAM-side reset.
    * - 0x018
      - ``ERR_LOG``
      - RO
@@ -705,12 +716,13 @@ reset.
      - ``READ_HITS``
      - RO, core
      - 0
-     - READ hits
+     - READ lookups that hit and go on to their DRAM read, counted at the
+       lookup, so a hit whose read fails still counts
    * - 0x024
      - ``READ_MISSES``
      - RO, core
      - 0
-     - READ misses
+     - READ lookups answered MISS
    * - 0x028
      - ``WRITEBACKS``
      - RO, core
@@ -749,8 +761,12 @@ reset.
 
 Counters are 32 bits and wrap. Clearing ``ERR_STATUS.uncorrectable`` clears
 ``ERR_LOG``, and an event in the same cycle as a clear wins. ``apb_irq`` is ``CTRL.irq_enable`` and
-``ERR_STATUS.uncorrectable``. Events reach ``ERR_STATUS`` and ``ERR_LOG`` a few
-``pclk`` cycles after they happen in the core. After ``presetn`` alone the
+``ERR_STATUS.uncorrectable``. An event reaches ``ERR_STATUS`` and ``ERR_LOG``
+by the ninth rising ``pclk`` edge after the ``clk`` edge at which it happens in
+the core, or the tenth where a synchronizer resolves late. The bound is reached
+by an event that just misses the transfer of an earlier one and waits for its
+request and acknowledge handshake. It assumes ``clk`` at 800 MHz, ``pclk`` at
+100 MHz and two-stage synchronizers. After ``presetn`` alone the
 configuration registers read their defaults while the core goes on with its
 copy, so software writes the configuration again after an APB reset. After
 ``rst_n`` alone the core takes the configuration again from the APB
@@ -847,9 +863,11 @@ Order and hazards hold for an enabled slice only.
 Performance
 -----------
 
-The slice takes one lookup per cycle. On the workload below it retires at least
-600 requests per thousand ``clk`` cycles (``bench_retired_per_kcycle``), counting
-every response except RETRY.
+The slice takes one lookup per cycle. With 48 pending entries it retires at
+least 600 requests per thousand ``clk`` cycles on the workload below
+(``bench_retired_per_kcycle``), counting every response except RETRY. Other
+values of ``PENDING_ENTRIES`` are not covered by this figure (see Size in
+:doc:`specification`).
 
 A READ hit raises ``dc_cmd_valid`` for its command at most eight ``clk`` cycles
 after its handshake, at every phase of ``dfi_clk``, when all of these hold:
