@@ -5416,6 +5416,543 @@ module rac_slice_tb;
     bt.auto_retry = 0;
   endtask
 
+  // probes and replays held by lookups of their own set
+  localparam int AGE_LOSSES = 8;
+  localparam int SET_HAZARD_CYCLES = 4;
+  localparam int AGE_WAIT_CYCLES = AGE_LOSSES * (1 + SET_HAZARD_CYCLES) + AGE_TURN_CYCLES;
+  localparam int STARVED_CYCLES = 1000;
+
+  bit set_stream;
+  op_t set_stream_ops [$];
+
+  task automatic set_read_stream(input bit [41:0] lines [$]);
+    while (set_stream) begin
+      if (bt.ha_fifo.size() < 2)
+        set_stream_ops.push_back(bt.ha(OP_READ, lines[set_stream_ops.size() % lines.size()]));
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic int taken_between(op_t ops [$], realtime from, realtime ended);
+    int n;
+    n = 0;
+    foreach (ops[i])
+      if (ops[i].taken && ops[i].t_taken > from && ops[i].t_taken <= ended)
+        n++;
+    return n;
+  endfunction
+
+  // After a mismatch the scoreboard can keep a lookup open for good, so a case that has failed waits
+  // for the ports alone.
+  task automatic settle(input int errors);
+    if (sb.errors == errors) begin
+      bt.wait_quiet();
+      return;
+    end
+    for (int n = 0; n < 20000 && (bt.open_work() != 0 || sb.ha_by_id.num() != 0 || sb.prb_by_id.num() != 0 ||
+                                  dram_q.size() != 0); n++)
+      @(posedge clk);
+  endtask
+
+  // A SHARE of a ninth line of a set whose eight CLEAN lines the home agent reads in turn. Each READ
+  // that takes the lookup stage holds the set for four cycles, and the probe's age must keep its
+  // count through them.
+  task automatic probe_behind_set_reads();
+    bit [41:0] lines [$];
+    op_t p;
+    realtime ended;
+    real idle;
+    real waited;
+    int limit;
+    int during;
+    int errors;
+    int set;
+    string name;
+    name = "probe_behind_set_reads";
+    set = 1230;
+    case_name({name, "_setup"});
+    for (int w = 0; w < 8; w++)
+      lines.push_back(bt.line_at(set, 'h5000 + w));
+    fill_lines(lines, 0);
+    p = bt.prb(OP_SHARE, bt.line_at(set, 'h5010));
+    bt.wait_rsp(p);
+    bt.expect_status(p, S_PRB_MISS, {name, " SHARE alone"});
+    idle = (p.t_rsp - p.t_taken) / clk_period;
+    limit = $rtoi(idle + 0.999) + AGE_WAIT_CYCLES;
+
+    case_name(name);
+    errors = sb.errors;
+    set_stream = 1;
+    set_stream_ops.delete();
+    fork
+      set_read_stream(lines);
+    join_none
+    wait_clk(40);
+    p = bt.prb(OP_SHARE, bt.line_at(set, 'h5011));
+    bt.wait_taken(p, 100);
+    for (int n = 0; n < STARVED_CYCLES && !p.rsp_seen; n++)
+      @(posedge clk);
+    ended = p.rsp_seen ? p.t_rsp : $realtime;
+    during = taken_between(set_stream_ops, p.t_taken, ended);
+    waited = (ended - p.t_taken) / clk_period;
+    wait_clk(20);
+    set_stream = 0;
+    bt.wait_rsp(p);
+    settle(errors);
+
+    if (!p.rsp_seen || p.t_rsp > ended) begin
+      fail($sformatf("%s: SHARE of a ninth line of set %0d not answered in %0d cycles, while %0d READs of the set were taken",
+                     name, set, STARVED_CYCLES, during));
+      $display("case %s: SHARE not answered in %0d cycles (bound %0d), %0d READs of the set taken meanwhile, answered %s %0.1f cycles after its handshake once they stopped",
+               name, STARVED_CYCLES, limit, during, p.rsp_seen ? status_name(1, p.rsp[3:0]) : "nothing",
+               (p.t_rsp - p.t_taken) / clk_period);
+    end else begin
+      $display("case %s: SHARE answered %s %0.1f cycles after its handshake (idle %0.1f, bound %0d), %0d READs of the set taken meanwhile, %0d in all",
+               name, status_name(1, p.rsp[3:0]), waited, idle, limit, during, set_stream_ops.size());
+    end
+    if (p.rsp_seen && p.t_rsp <= ended && waited > limit)
+      fail($sformatf("%s: SHARE answered %0.1f cycles after its handshake, more than %0d (idle %0.1f plus %0d)", name,
+                     waited, limit, idle, AGE_WAIT_CYCLES));
+    if (during == 0 || waited < idle + AGE_LOSSES)
+      fail($sformatf("%s: the SHARE waited %0.1f cycles behind %0d READs of set %0d, so the case was not reached", name,
+                     waited, during, set));
+    bt.expect_status(p, S_PRB_MISS, name);
+  endtask
+
+  // RETRY sent again as soon as it is taken
+  bit pair_resend;
+  op_t pair [2];
+  int pair_refusals [2];
+
+  task automatic resend_pair();
+    while (pair_resend) begin
+      @(negedge clk);
+      for (int i = 0; i < 2; i++)
+        if (pair_resend && pair[i].rsp_seen && pair[i].rsp[3:0] == S_RETRY) begin
+          pair[i] = bt.ha(OP_READ, pair[i].line);
+          pair_refusals[i]++;
+        end
+    end
+  endtask
+
+  // Eight READ hits hold every way of the set with their completions held, and a second READ of each
+  // line waits behind it. READs X and Y of the set are refused and sent again at once, so one of
+  // their lookups holds the set in almost every cycle after the release.
+  task automatic replays_behind_refused_reads();
+    bit [41:0] lines [$];
+    op_t first [8];
+    op_t second [8];
+    op_t fills [2];
+    cmd_t c;
+    realtime released;
+    realtime last;
+    real idle_hit;
+    real latency;
+    int limit;
+    int answered;
+    int errors;
+    int set;
+    string name;
+    name = "replays_behind_refused_reads";
+    set = 1240;
+    case_name({name, "_setup"});
+    for (int w = 0; w < 8; w++)
+      lines.push_back(bt.line_at(set, 'h5100 + w));
+    fill_lines(lines, 0);
+    idle_hit = 0.0;
+    foreach (lines[w]) begin
+      first[w] = bt.ha(OP_READ, lines[w]);
+      bt.wait_rsp(first[w]);
+      bt.expect_status(first[w], S_HIT, {name, " READ hit alone"});
+      latency = (first[w].t_rsp - first[w].t_taken) / clk_period;
+      if (latency > idle_hit)
+        idle_hit = latency;
+    end
+    bt.wait_quiet();
+    limit = AGE_LOSSES * ($rtoi(idle_hit + 0.999) + AGE_WAIT_CYCLES);
+
+    case_name(name);
+    errors = sb.errors;
+    dram_hold_set[set] = 1;
+    foreach (lines[w])
+      first[w] = bt.ha(OP_READ, lines[w]);
+    foreach (lines[w])
+      wait_command(set, w, 0, c);
+    foreach (lines[w])
+      second[w] = bt.ha(OP_READ, lines[w]);
+    foreach (second[w])
+      bt.wait_taken(second[w]);
+    wait_clk(10);
+    pair[0] = bt.ha(OP_READ, bt.line_at(set, 'h5110), "X");
+    pair[1] = bt.ha(OP_READ, bt.line_at(set, 'h5111), "Y");
+    bt.wait_rsp(pair[0]);
+    bt.wait_rsp(pair[1]);
+    bt.expect_status(pair[0], S_RETRY, {name, " READ X with every way reserved"});
+    bt.expect_status(pair[1], S_RETRY, {name, " READ Y with every way reserved"});
+    pair_refusals = '{1, 1};
+    pair_resend = 1;
+    fork
+      resend_pair();
+    join_none
+    wait_clk(20);
+
+    released = $realtime;
+    dram_hold_set.delete(set);
+    answered = 0;
+    for (int n = 0; n < limit && answered < 8; n++) begin
+      @(posedge clk);
+      answered = 0;
+      foreach (second[w])
+        answered += second[w].rsp_seen;
+    end
+    last = released;
+    foreach (second[w])
+      if (second[w].rsp_seen && second[w].t_rsp > last)
+        last = second[w].t_rsp;
+    if (answered < 8) begin
+      fail($sformatf("%s: %0d of 8 READs waiting behind the hits of set %0d answered in %0d cycles after the release, while X and Y were refused %0d and %0d times",
+                     name, answered, set, limit, pair_refusals[0], pair_refusals[1]));
+      $display("case %s: %0d of 8 waiting READs answered in %0d cycles after the release (bound %0d), X and Y refused %0d and %0d times",
+               name, answered, limit, limit, pair_refusals[0], pair_refusals[1]);
+      pair_resend = 0;
+    end
+
+    // X and Y go on until both miss
+    for (int n = 0; n < limit && pair_resend && !(pair[0].rsp_seen && pair[0].rsp[3:0] == S_MISS && pair[1].rsp_seen &&
+                                                  pair[1].rsp[3:0] == S_MISS); n++)
+      @(posedge clk);
+    if (pair_resend && !(pair[0].rsp[3:0] == S_MISS && pair[1].rsp[3:0] == S_MISS))
+      fail($sformatf("%s: X and Y still refused %0d cycles after the waiting READs were answered", name, limit));
+    if (answered == 8 && pair_refusals[0] + pair_refusals[1] - 2 < AGE_LOSSES)
+      fail($sformatf("%s: X and Y were refused only %0d times after the release, so the case was not reached", name,
+                     pair_refusals[0] + pair_refusals[1] - 2));
+    pair_resend = 0;
+    foreach (pair[i])
+      bt.wait_rsp(pair[i]);
+    if (answered == 8)
+      $display("case %s: the 8 waiting READs answered in %0.1f cycles after the release (bound %0d, idle hit %0.1f), X and Y refused %0d and %0d times, then %s way %0d and %s way %0d",
+               name, (last - released) / clk_period, limit, idle_hit, pair_refusals[0], pair_refusals[1],
+               status_name(0, pair[0].rsp[3:0]), pair[0].rsp[56:54], status_name(0, pair[1].rsp[3:0]), pair[1].rsp[56:54]);
+    settle(errors);
+
+    // last refusals sent again
+    foreach (pair[i])
+      if (pair[i].rsp[3:0] == S_RETRY) begin
+        pair[i] = bt.ha(OP_READ, pair[i].line);
+        bt.wait_rsp(pair[i]);
+      end
+    foreach (pair[i]) begin
+      bt.expect_status(pair[i], S_MISS, {name, " READ sent again after the replays"});
+      if (pair[i].rsp[3:0] == S_MISS)
+        fills[i] = bt.ha(OP_FILL, pair[i].line);
+    end
+    settle(errors);
+    foreach (first[w])
+      bt.expect_status(first[w], S_HIT, {name, " READ hit whose completion was held"});
+    foreach (second[w])
+      bt.expect_status(second[w], S_HIT, {name, " READ behind the hit"});
+    foreach (fills[i])
+      if (fills[i] != null)
+        bt.expect_status(fills[i], S_FILL_DONE, {name, " FILL"});
+  endtask
+
+  task automatic test_set_hazard_age();
+    dram_lat_min = 2;
+    dram_lat_max = 6;
+    probe_behind_set_reads();
+    replays_behind_refused_reads();
+    bt.check_counters("set hazard age");
+  endtask
+
+  // READs of one line every cycle, each deferred behind its entry
+  bit defer_stream;
+  op_t defer_stream_ops [$];
+
+  task automatic defer_read_stream(input bit [41:0] line, input int count);
+    while (defer_stream && defer_stream_ops.size() < count) begin
+      if (bt.ha_fifo.size() < 3)
+        defer_stream_ops.push_back(bt.ha(OP_READ, line, "behind the fill"));
+      @(posedge clk);
+    end
+  endtask
+
+  localparam int VICTIM_STREAM_READS = 100;
+
+  // READ A evicts DIRTY V from way 0, READ V waits behind V's victim entry, and FILL A writes way 0
+  // once the victim read is done. Deferrals of READ B every cycle hold the deferred queue's port, so
+  // READ V's replay is late and READ A, sent again after the FILL_DONE, is looked up first.
+  task automatic test_victim_frame();
+    bit [41:0] lines [$];
+    bit [41:0] line_a;
+    bit [41:0] line_b;
+    bit [41:0] line_v;
+    op_t miss_a;
+    op_t miss_b;
+    op_t read_v;
+    op_t fill_a;
+    op_t read_a;
+    op_t fill_b;
+    op_t fill_v;
+    cmd_t c;
+    set_t st;
+    bit early;
+    int errors;
+    int set;
+    int at;
+    string name;
+    name = "victim_frame";
+    set = 797;
+    case_name({name, "_setup"});
+    dram_lat_min = 2;
+    dram_lat_max = 4;
+    for (int w = 0; w < 8; w++)
+      lines.push_back(bt.line_at(set, 'h6000 + w));
+    fill_lines(lines, 1);
+    st = sb.tail_of(set);
+    for (int w = 0; w < 8; w++)
+      if (st.tag[w] != 'h6000 + w || st.state[w] != DIRTY)
+        fail($sformatf("%s setup: way %0d of set %0d holds %h state %0d, not DIRTY %h", name, w, set, st.tag[w],
+                       st.state[w], 'h6000 + w));
+    line_a = bt.line_at(set, 'h6014);
+    line_v = lines[0];
+    line_b = bt.line_at(set + 100, 'h6020);
+    miss_b = bt.ha(OP_READ, line_b);
+    bt.wait_rsp(miss_b);
+    bt.expect_status(miss_b, S_MISS, {name, " READ B"});
+
+    // the victim read of way 0 is held
+    case_name(name);
+    errors = sb.errors;
+    dram_hold_frame[8 * set] = 1;
+    miss_a = bt.ha(OP_READ, line_a);
+    bt.wait_rsp(miss_a);
+    if (!miss_a.rsp_seen || miss_a.rsp[3:0] != S_MISS || miss_a.rsp[56:54] != 0 || !miss_a.rsp[59] ||
+        miss_a.rsp[87:60] != 'h6000) begin
+      fail($sformatf("%s setup: READ A answered %s, not MISS way 0 with DIRTY victim 6000", name,
+                     describe_rsp(0, miss_a.rsp)));
+      dram_hold_frame.delete();
+      return;
+    end
+    wait_command(set, 0, 0, c);
+    read_v = bt.ha(OP_READ, line_v, "victim line");
+    bt.wait_taken(read_v);
+    fill_a = bt.ha(OP_FILL, line_a);
+    bt.wait_taken(fill_a);
+    wait_clk(10);
+
+    defer_stream = 1;
+    defer_stream_ops.delete();
+    fork
+      defer_read_stream(line_b, VICTIM_STREAM_READS);
+    join_none
+    wait_clk(10);
+    dram_hold_frame.delete(8 * set);
+
+    // READ A ahead of B's waiters
+    for (int n = 0; n < 400 && !fill_a.rsp_seen; n++)
+      @(negedge clk);
+    read_a = bt.ha(OP_READ, line_a, "after its FILL_DONE");
+    void'(bt.ha_fifo.pop_back());
+    at = 0;
+    foreach (bt.ha_fifo[i])
+      if (bt.ha_fifo[i] == bt.presented)
+        at = i + 1;
+    bt.ha_fifo.insert(at, read_a);
+    bt.wait_rsp(read_a, 400);
+    early = read_a.taken && !(read_v.rsp_seen && read_v.t_rsp <= read_a.t_taken);
+    if (read_a.m_cmds.size() != 0 && read_v.m_cmds.size() != 0)
+      if (read_v.m_cmds[0].t_valid < read_a.m_cmds[0].t_valid)
+        early = 0;
+    defer_stream = 0;
+    bt.expect_status(fill_a, S_FILL_DONE, {name, " FILL A"});
+    if (fill_a.rsp_seen && fill_a.rsp[56:54] != 0)
+      fail($sformatf("%s: FILL A wrote way %0d, not the victim's way 0", name, fill_a.rsp[56:54]));
+    if (!read_a.rsp_seen || read_a.rsp[3:0] != S_HIT || read_a.rsp[56:54] != 0)
+      fail($sformatf("%s: READ A after its FILL_DONE answered %s, expected HIT way 0", name,
+                     read_a.rsp_seen ? describe_rsp(0, read_a.rsp) : "nothing"));
+    else if (!early)
+      fail($sformatf("%s: READ V was looked up before READ A, so the case was not reached", name));
+
+    // the rest drains
+    fill_b = bt.ha(OP_FILL, line_b);
+    bt.wait_rsp(read_v);
+    fill_v = null;
+    if (read_v.rsp_seen && read_v.rsp[3:0] == S_MISS)
+      fill_v = bt.ha(OP_FILL, line_v);
+    if (read_a.rsp_seen && read_a.rsp[3:0] == S_MISS)
+      void'(bt.ha(OP_FILL, line_a));
+    settle(errors);
+    $display("case %s: FILL A %s way %0d, READ A taken %0.1f cycles after it and answered %s way %0d%s, READ V answered %s way %0d, %0d READs of B deferred behind its fill",
+             name, fill_a.rsp_seen ? status_name(0, fill_a.rsp[3:0]) : "nothing", fill_a.rsp[56:54],
+             (read_a.t_taken - fill_a.t_rsp) / clk_period, read_a.rsp_seen ? status_name(0, read_a.rsp[3:0]) : "nothing",
+             read_a.rsp[56:54], read_a.rsp[59] ? $sformatf(" with DIRTY victim %h", read_a.rsp[87:60]) : "",
+             read_v.rsp_seen ? status_name(0, read_v.rsp[3:0]) : "nothing", read_v.rsp[56:54], defer_stream_ops.size());
+    bt.expect_status(read_v, S_MISS, {name, " READ V behind its victim read"});
+    if (fill_v != null)
+      bt.expect_status(fill_v, S_FILL_DONE, {name, " FILL V"});
+    bt.expect_status(fill_b, S_FILL_DONE, {name, " FILL B"});
+    foreach (defer_stream_ops[i])
+      bt.expect_status(defer_stream_ops[i], S_HIT, {name, " READ B behind the fill"});
+    bt.check_counters(name);
+  endtask
+
+  // READ misses until every pending entry is in use, the last two taken by a miss whose DIRTY
+  // victim read is held in dirty_set
+  task automatic fill_table(input string name, input int first_set, input int tag, input int dirty_set,
+                            ref op_t holders [$], output int seen);
+    op_t miss;
+    hold_entries(first_set, 40, tag, holders);
+    top_up_entries(ENTRIES - 2, first_set + 40, tag, holders);
+    wait_status_entries(ENTRIES - 2, seen);
+    if (seen != ENTRIES - 2)
+      fail($sformatf("%s setup: STATUS shows %0d entries in use, %0d expected", name, seen, ENTRIES - 2));
+    dram_hold_set[dirty_set] = 1;
+    miss = bt.ha(OP_READ, bt.line_at(dirty_set, tag));
+    bt.wait_rsp(miss);
+    holders.push_back(miss);
+    if (!miss.rsp_seen || miss.rsp[3:0] != S_MISS || !miss.rsp[59])
+      fail($sformatf("%s setup: READ did not evict a DIRTY line: %s", name, describe_rsp(0, miss.rsp)));
+    wait_status_entries(ENTRIES, seen);
+    if (seen != ENTRIES)
+      fail($sformatf("%s setup: STATUS shows %0d entries in use, %0d expected", name, seen, ENTRIES));
+  endtask
+
+  // the victim read and every held miss complete
+  task automatic drain_table(input int dirty_set, ref op_t holders [$]);
+    op_t fills [$];
+    dram_hold_set.delete(dirty_set);
+    foreach (holders[i])
+      if (holders[i].rsp_seen && holders[i].rsp[3:0] == S_MISS)
+        fills.push_back(bt.ha(OP_FILL, holders[i].line));
+    foreach (fills[i])
+      bt.wait_rsp(fills[i]);
+    holders.delete();
+  endtask
+
+  // READ R1 hits DIRTY A with its read held, and READ R2 and SHARE P of A wait behind it (with
+  // later set, READ R3 as well). Misses take every entry, so R2 is refused at its replay and P takes
+  // the line with its read held. R2 sent again after the drain waits behind P and must hit, while R3,
+  // sent before the RETRY was taken, must be refused.
+  task automatic refused_read_behind_probe(input int set, input bit later);
+    bit [41:0] line;
+    op_t holders [$];
+    op_t r1;
+    op_t r2;
+    op_t p;
+    op_t r3;
+    op_t again [$];
+    bit [31:0] status;
+    bit [41:0] lines [$];
+    cmd_t c;
+    int dirty_set;
+    int errors;
+    int full;
+    int seen;
+    string name;
+    name = later ? "read_sent_before_retry_behind_probe" : "read_sent_again_behind_probe";
+    case_name({name, "_setup"});
+    line = bt.line_at(set, 'h7000);
+    lines.push_back(line);
+    fill_lines(lines, 1);
+    dirty_set = set + 10;
+    lines.delete();
+    for (int w = 0; w < 8; w++)
+      lines.push_back(bt.line_at(dirty_set, 'h7010 + w));
+    fill_lines(lines, 1);
+    if (sb.tail_of(set).hit_way('h7000) != 0 || sb.tail_of(set).state[0] != DIRTY)
+      fail($sformatf("%s setup: line A is not DIRTY in way 0 of set %0d", name, set));
+
+    case_name(name);
+    errors = sb.errors;
+    dram_hold_frame[8 * set] = 1;
+    r1 = bt.ha(OP_READ, line, "R1");
+    wait_command(set, 0, 0, c);
+    r2 = bt.ha(OP_READ, line, "R2");
+    bt.wait_taken(r2);
+    p = bt.prb(OP_SHARE, line, "P");
+    bt.wait_taken(p);
+    r3 = null;
+    if (later) begin
+      r3 = bt.ha(OP_READ, line, "R3");
+      bt.wait_taken(r3);
+    end
+    wait_clk(10);
+    fill_table(name, set + 20, later ? 'h7200 : 'h7100, dirty_set, holders, full);
+
+    // R1 completes, P's read is held
+    dram_hold_frame.delete(8 * set);
+    for (int n = 0; n < 2000 && queued_command(set, 0, 0) != null; n++)
+      @(posedge clk);
+    dram_hold_frame[8 * set] = 1;
+    bt.wait_rsp(r1);
+    bt.wait_rsp(r2);
+    bt.expect_status(r1, S_HIT, {name, " R1"});
+    bt.expect_status(r2, S_RETRY, {name, " R2 looked up again with every entry in use"});
+    wait_command(set, 0, 0, c);
+    if (p.rsp_seen)
+      fail($sformatf("%s: P answered %s while its read was held", name, describe_rsp(1, p.rsp)));
+    drain_table(dirty_set, holders);
+    wait_clk(40);
+    wait_status_entries(1, seen);
+    if (seen != 1)
+      fail($sformatf("%s: STATUS shows %0d entries in use after the drain, 1 expected (P)", name, seen));
+
+    if (!later) begin
+      again.push_back(bt.ha(OP_READ, line, "R2 sent again"));
+      bt.wait_taken(again[0]);
+      wait_clk(20);
+      bt.apb_read(A_STATUS, status);
+      if (again[0].rsp_seen)
+        fail($sformatf("%s: R2 sent again answered %s before P", name, describe_rsp(0, again[0].rsp)));
+      else if (status[23:16] != 1)
+        fail($sformatf("%s: %0d deferred slots in use while R2 sent again waited, 1 expected", name, status[23:16]));
+    end
+    dram_hold_frame.delete(8 * set);
+    bt.wait_rsp(p);
+    bt.expect_status(p, S_PRB_DIRTY, {name, " P"});
+
+    if (later) begin
+      bt.wait_rsp(r3);
+      if (!r3.rsp_seen || r3.rsp[3:0] != S_RETRY)
+        fail($sformatf("%s: R3, sent before the RETRY of R2 was taken, answered %s, expected RETRY", name,
+                       r3.rsp_seen ? describe_rsp(0, r3.rsp) : "nothing"));
+      else if (r3.t_rsp < p.t_rsp)
+        fail($sformatf("%s: R3 was answered before P, so it did not wait behind P", name));
+      settle(errors);
+      again.push_back(bt.ha(OP_READ, line, "R2 sent again"));
+      again.push_back(bt.ha(OP_READ, line, "R3 sent again"));
+    end
+    foreach (again[i])
+      bt.wait_rsp(again[i]);
+    foreach (again[i])
+      if (!again[i].rsp_seen || again[i].rsp[3:0] != S_HIT || again[i].rsp[56:54] != 0)
+        fail($sformatf("%s: %s answered %s, expected HIT way 0", name, again[i].text(),
+                       again[i].rsp_seen ? describe_rsp(0, again[i].rsp) : "nothing"));
+    if (later && again[0].rsp_seen && again[1].rsp_seen && again[1].t_rsp < again[0].t_rsp)
+      fail($sformatf("%s: R3 sent again was answered before R2 sent again", name));
+    if (later)
+      $display("case %s: R1 %s, R2 %s, P %s, R3 %s %0.1f cycles after P, then R2 and R3 sent again %s and %s", name,
+               status_name(0, r1.rsp[3:0]), status_name(0, r2.rsp[3:0]), status_name(1, p.rsp[3:0]),
+               r3.rsp_seen ? status_name(0, r3.rsp[3:0]) : "nothing", (r3.t_rsp - p.t_rsp) / clk_period,
+               again[0].rsp_seen ? status_name(0, again[0].rsp[3:0]) : "nothing",
+               again[1].rsp_seen ? status_name(0, again[1].rsp[3:0]) : "nothing");
+    else
+      $display("case %s: R1 %s, R2 %s with %0d entries in use, P %s, R2 sent again waited with %0d entry and %0d deferred slot in use and was answered %s way %0d, %0.1f cycles after P",
+               name, status_name(0, r1.rsp[3:0]), status_name(0, r2.rsp[3:0]), full, status_name(1, p.rsp[3:0]),
+               status[13:8], status[23:16], again[0].rsp_seen ? status_name(0, again[0].rsp[3:0]) : "nothing",
+               again[0].rsp[56:54], (again[0].t_rsp - p.t_rsp) / clk_period);
+    settle(errors);
+  endtask
+
+  task automatic test_retry_resend();
+    bt.auto_retry = 0;
+    dram_lat_min = 2;
+    dram_lat_max = 6;
+    refused_read_behind_probe(1106, 1);
+    refused_read_behind_probe(1105, 0);
+    bt.check_counters("retry resend");
+  endtask
+
   initial begin
     sb = new();
     cycle = 0;
@@ -5454,16 +5991,28 @@ module rac_slice_tb;
       "workload": test_workload();
       "random": test_random();
       "collisions": test_collisions();
-      "tables_full": test_tables_full();
-      "dirty_victim": test_dirty_victim();
+      "tables_full": begin
+        test_tables_full();
+        test_retry_resend();
+      end
+      "dirty_victim": begin
+        test_dirty_victim();
+        test_victim_frame();
+      end
       "defer_replay": test_defer_replay();
       "errors": test_errors();
       "reset_core": test_reset_core();
       "reset_dram": test_reset_dram();
       "reset_apb": test_reset_apb();
-      "latency": test_latency();
+      "latency": begin
+        test_latency();
+        test_set_hazard_age();
+      end
       "plru_parity": test_plru_parity();
       "counter_wrap": test_counter_wrap();
+      "set_hazard_age": test_set_hazard_age();
+      "victim_frame": test_victim_frame();
+      "retry_resend": test_retry_resend();
       default: fail({"unknown test ", test});
     endcase
     finish_run();
