@@ -316,13 +316,15 @@ queued, so the entries in use (``STATUS``) can fall before the answers leave.
 Every READ, WRITEBACK and probe holds a pending entry from its lookup until it
 retires, hits included, and the entry reserves the frame that it uses (the hit
 frame or the chosen victim) until it is freed. An entry that passes to a waiter
-keeps its frame. A tag write that follows a completion keeps the entry until the
-write is done. The tag array keeps a victim's old line until the FILL's tag
-write, and every lookup treats a reserved frame as neither a hit nor a victim. A
-DIRTY victim takes a pending entry of its own for its old line until its read
-completes, so requests and probes to that line wait for it. The home agent sends
-exactly one FILL for each MISS. The FILL proceeds as the owner of the waiting
-entry and is never deferred.
+keeps its frame, except a DIRTY victim's entry (below). A tag write that follows
+a completion keeps the entry until the write is done. The tag array keeps a
+victim's old line until the FILL's tag write, and every lookup treats a reserved
+frame as neither a hit nor a victim. A DIRTY victim takes a pending entry of its
+own for its old line until its read completes, so requests and probes to that
+line wait for it. That entry reserves the frame only until the read completes,
+also when it passes to a waiter, because the miss that chose the frame reserves
+it too. The home agent sends exactly one FILL for each MISS. The FILL proceeds
+as the owner of the waiting entry and is never deferred.
 
 Victim choice
 -------------
@@ -359,15 +361,20 @@ reason at no other time but the command-queue turn below. It is also low while
 its queue is full, in and after a reset as given in Resets, and while the slice
 is disabled (see Enable).
 
-A probe or replay that has waited and lost the stage in eight cycles in a row
-has an age turn. Home-agent requests then wait, tag writes take the stage only
-until the tag write queue has room for the probe or replay, and the probe or
-replay is looked up next. It is therefore looked up at most 11 cycles after it
-first lost the stage: eight lost cycles, at most two tag writes and one cycle
-of the command-queue turn. A cycle in which a replay is looked up ahead of a
-waiting probe starts the probe's count afresh. The DRAM command queue's turn
-holds ``ha_req_ready`` low for one cycle and leaves the lookup stage empty in
-the next.
+A probe or replay that has waited and lost the stage in eight cycles has an
+age turn. Home-agent requests then wait, tag writes take the stage only until
+the tag write queue has room for the probe or replay, and the probe or replay
+is looked up next. Cycles in which the set hazard alone holds it (a lookup of
+its set in the four cycles after the lookup stage, or a queued tag write to its
+set) neither add to the count nor start it afresh, because every home-agent
+request of its set that takes the stage raises that hazard. Any other cycle in
+which it does not wait starts the count afresh, and so does a cycle in which a
+replay is looked up ahead of a waiting probe, for the probe. A probe or replay
+is therefore looked up at most 11 cycles after it first lost the stage, not
+counting the cycles in which the set hazard alone holds it: eight lost cycles,
+at most two tag writes and one cycle of the command-queue turn. The DRAM
+command queue's turn holds ``ha_req_ready`` low for one cycle and leaves the
+lookup stage empty in the next.
 
 From the lookup stage on, these rules hold:
 
@@ -479,8 +486,11 @@ sent from the first edge at which its valid is high, so one taken at the edge
 at which the RETRY is taken, or offered then and taken later, is refused. It also answers RETRY
 to every READ and WRITEBACK that waits in the deferred queue behind a request
 that was answered RETRY after its lookup had begun (a victim choice with every
-way reserved, or a waiting request looked up again without a free entry),
-because those were sent after it. Probes and FILLs are never refused.
+way reserved, or a waiting request looked up again without a free entry), if
+the home agent sent it before it took that RETRY, because it was then sent
+after the refused request. A READ or WRITEBACK sent after the home agent took
+the RETRY is not refused for it, even when it waits behind a probe that took
+the line from the refused request. Probes and FILLs are never refused.
 
 A RETRY can reach the home agent before the answer of an earlier request to its
 line, which the rule below allows for. Once the home agent takes a RETRY for a

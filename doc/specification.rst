@@ -130,7 +130,11 @@ The pipeline has these stalls and bypasses and no others:
    first lost it, or six when a command-queue turn (below) falls in between.
 #. Age turn. The age counts the cycles in which a replay or probe waits and
    neither is granted, a cycle held only by tag write room included, and
-   restarts when either is granted or none waits. From eight, home-agent heads
+   restarts when either is granted or none waits. A cycle in which none waits
+   and one is held by the set hazard alone keeps the age as it is, because a
+   home-agent request of the waiter's set that wins P0 raises that hazard for
+   at least four cycles, and a restart there would let a stream of them hold
+   the waiter off for good. From eight, home-agent heads
    are not granted, because each would take the room that the waiter needs.
    The tag write queue takes P0 while the waiter lacks that room, and the
    waiter is granted in the first cycle with room outside a command-queue
@@ -138,8 +142,9 @@ The pipeline has these stalls and bypasses and no others:
    completions in c0 and c1 may still push, never falls below zero and rises
    by one with every tag write while no lookup or completion is taken, and the
    credit asks for two. A replay or probe that keeps waiting therefore takes
-   P0 at most 11 cycles after it first lost it: eight lost cycles, at most two
-   tag writes and one command-queue turn. An assertion holds the age to 11.
+   P0 at most 11 cycles after it first lost it, not counting the cycles in
+   which the set hazard alone holds it: eight lost cycles, at most two tag
+   writes and one command-queue turn. An assertion holds the age to 11.
    Home-agent heads lose at most three cycles to a turn, which can come once
    in nine.
 #. Owner hand-over. An entry that retires with waiters passes to the head
@@ -180,7 +185,12 @@ The pipeline has these stalls and bypasses and no others:
    was already in the intake queue when the home agent took a RETRY for its
    line. An owner refused after its lookup began (at P3, or a replay without a
    free entry) marks its entry, and the READs and WRITEBACKs waiting behind it
-   are refused as they replay, until the entry is freed.
+   are refused as they replay. The mark ends when the entry is freed, or when
+   a READ or WRITEBACK that reached P0 after the owner's RETRY was queued joins
+   the entry's list. Until the home agent takes that RETRY, P0 refuses the
+   line's new READs and WRITEBACKs itself, and after it the home agent sends
+   more only once every earlier one is answered, so such a request was sent
+   after the RETRY was taken and none of the refused ones still waits.
 
 Held response ports
 -------------------
@@ -1015,7 +1025,10 @@ led to the first four (:doc:`models`).
   the highest free entry and new requests get the lowest.
 - An entry reserves its frame (the hit or the victim) from P4 until it is
   freed, through hand-over too, and a replaying owner does not see its own
-  reservation. A tag write after a completion keeps the entry until the write
+  reservation. A DIRTY victim's entry drops its reservation when its read
+  completes or is lost to a DRAM-side reset, also when it passes to a waiter,
+  because the frame then belongs to the READ or WRITEBACK miss that chose it,
+  whose entry reserves it until its tag write. A tag write after a completion keeps the entry until the write
   leaves the tag write queue.
 - A new READ or WRITEBACK needs two free entries, counted after the P1
   allocation and one victim per READ or WRITEBACK in P1 to P4. A replayed one

@@ -54,11 +54,13 @@ after its domain's reset has been low for eight edges.
        entry swept over ten cycles; a waiter behind an owner refused at the
        victim choice; a READ offered on the port across the take of its
        line's RETRY; then the two pipeline-model counterexamples and
-       counterexample 19 of the messages model (see below)
+       counterexample 19 of the messages model (see below); then the READ sent
+       again behind a probe after its RETRY (see Release 1.3.1 cases)
    * - ``test=dirty_victim``
      - probes 2 to 60 cycles after a DIRTY eviction, victim entries; a DIRTY
        line kept while its READ hit is in flight and the tree points back at
-       it
+       it; then a READ of a line filled into a DIRTY victim's frame while a
+       request waits on the victim's entry (see Release 1.3.1 cases)
    * - ``test=defer_replay``
      - a deferral and a replay in one cycle at several offsets
    * - ``test=errors``
@@ -84,8 +86,9 @@ after its domain's reset has been low for eight edges.
      - READ hit command latency of every kind listed below, at ``dfi_clk``
        phases from 0 to 1,250 ps in 50 ps steps and then in 5 ps steps within
        50 ps of the worst; prints ``hit_command_cycles`` and fails above 8.0;
-       then hits behind a command that waits for ``dc_cmd_ready`` and the
-       age-turn case
+       then hits behind a command that waits for ``dc_cmd_ready``, the
+       age-turn case, and a probe and replays held by READs of their own set
+       (see Release 1.3.1 cases)
 
 Held ports, hit latency and model cases
 ---------------------------------------
@@ -1249,6 +1252,80 @@ hold and must be answered HIT after the second READ, and on the edited copy
 the bench fails both checks as well.
 
 
+Release 1.3.1 cases
+-------------------
+
+These cases cover the three faults that release 1.3.1 mends: the age turn
+held off by the set hazard, a DIRTY victim's entry that kept its frame after
+its read, and a line refusal that outlived the RETRY that caused it. They run
+at the end of ``test=latency``, ``test=dirty_victim`` and ``test=tables_full``,
+because sign-off takes twelve runs, and each can also be run alone
+(``+test=set_hazard_age``, ``+test=victim_frame``, ``+test=retry_resend``).
+The bound of the probe case is the idle answer plus 8 x (1 + 4) + 11 cycles:
+eight lost cycles, each followed by at most four cycles of set hazard, and the
+11 cycles of the age turn. The replays are looked up one after another, so the
+eight waiting READs must be answered within 8 x (21 + 51) cycles of the
+release, 21 being the idle hit's answer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What is checked
+   * - ``probe_behind_set_reads``
+     - Set 1230 holds eight CLEAN lines, and the home agent keeps READ hits to
+       them queued. A SHARE of a ninth line of the set is answered PRB_MISS
+       within the bound while the READs go on.
+   * - ``replays_behind_refused_reads``
+     - Set 1240 holds eight READ hits with their completions held and a
+       second READ of each line waiting. READs X and Y of the set are answered
+       RETRY and sent again as soon as each RETRY is taken. After the release
+       the eight waiting READs are answered within the bound, and X and Y then
+       miss and complete.
+   * - ``victim_frame``
+     - READ A of set 797 evicts DIRTY line V into way 0, READ V waits behind
+       V's victim entry, and READs of another line B keep the deferred queue's
+       port busy. After FILL A's FILL_DONE, READ A is answered HIT way 0, and
+       READ V and every READ of B complete afterwards.
+   * - ``read_sent_again_behind_probe``
+     - R1 hits DIRTY line A of set 1105 with its read held, R2 and SHARE P
+       wait, and the table fills. R2 is answered RETRY with 48 entries in use
+       and P takes the entry. R2 sent again once the table has drained waits
+       behind P and is answered HIT way 0.
+   * - ``read_sent_before_retry_behind_probe``
+     - The same on set 1106, with R3 queued behind P before the home agent
+       takes R2's RETRY. R3 is answered RETRY, and R2 and R3 sent again hit in
+       that order.
+
+On the RTL of release 1.3 (``5938f93``) with this testbench, the three runs
+fail in Verilator on these cases alone, two errors each: the SHARE was not
+answered in 1,000 cycles while 200 READs of its set were taken, none of the
+eight waiting READs was answered in 576 cycles while X and Y were refused 61
+times each, READ A was answered MISS way 4 with the DIRTY victim of tag
+0x6004, and R2 sent again was answered RETRY. On the RTL of release 1.3.1 all
+twelve runs pass (12.5 s together), and the cases print::
+
+   case probe_behind_set_reads: SHARE answered PRB_MISS 47.0 cycles after its handshake (idle 6.0, bound 57), 8 READs of the set taken meanwhile, 26 in all
+   case replays_behind_refused_reads: the 8 waiting READs answered in 146.0 cycles after the release (bound 576, idle hit 21.0), X and Y refused 14 and 10 times, then MISS way 1 and MISS way 0
+   case victim_frame: FILL A FILL_DONE way 0, READ A taken 4.0 cycles after it and answered HIT way 0, READ V answered MISS way 4, 50 READs of B deferred behind its fill
+   case read_sent_before_retry_behind_probe: R1 HIT, R2 RETRY, P PRB_DIRTY, R3 RETRY 10.0 cycles after P, then R2 and R3 sent again HIT and HIT
+   case read_sent_again_behind_probe: R1 HIT, R2 RETRY with 48 entries in use, P PRB_DIRTY, R2 sent again waited with 1 entry and 1 deferred slot in use and was answered HIT way 0, 24.0 cycles after P
+
+Each case was also run alone at seeds 2 to 7 and ``dfi_clk`` phases of 0, 300
+and 900 ps: the 54 runs pass on release 1.3.1 and fail on release 1.3. The
+victim case depends on READ A reaching the lookup stage after FILL A's tag
+write and before READ V's replay. It fails as not reached when READ V is
+looked up first, so a change of timing makes it fail rather than pass
+unchecked. R3 of the last case is queued before R2's replay, because a READ
+that reaches the lookup stage while R2's RETRY waits on the port is refused
+there and never waits behind P.
+
+The RTL assertion ``victim_frame_released`` (``rac_pending``) holds that a
+DIRTY victim's entry that passes to a waiter reserves no frame. Its case
+(``tests/cases/assertions/victim_frame_released.edit``) keeps the frame as
+release 1.3 did, and the assertion fires in ``test=dirty_victim``.
+
+
 Power-up order of the resets
 ----------------------------
 
@@ -1278,7 +1355,8 @@ The clock gates of release 1.3 are meant to change no output that a reader
 takes. ``make bench-lockstep`` runs the twelve runs of ``design.json`` in the
 four-state simulator with the slice of release 1.2 beside the bench's slice,
 on the same inputs. ``tb/lockstep_reference.py`` takes the changed modules of
-release 1.2 from ``tests/cases/release-1.2/`` under new names, and
+release 1.2 from ``tests/cases/release-1.2/``, applies the fixes of release
+1.3.1 to ``rac_pending`` (``fixes.patch``), renames them, and
 ``tests/cases/bench/lockstep_release_1_2.sv`` compares every output 10 ps after
 each rising edge of ``clk``, ``dfi_clk`` and ``pclk``. A response or command
 word is compared while either slice offers it and only counted otherwise,
@@ -1299,6 +1377,9 @@ must then report a stale ERROR response on ``ha_rsp_data``.
      - 16 of 16 runs with 0 mismatches
    * - ``make bench-lockstep-case``
      - told apart, 27 mismatches in ``test=collisions``
+   * - ``make bench-lockstep`` on the RTL and testbench of release 1.3.1,
+       against release 1.2 with ``fixes.patch``
+     - 12 of 12 runs with 0 mismatches, 9,388 to 205,235 samples per run
 
 Every run counts 5,178 to 10,392 differences in words not offered, all of
 them on ``dc_cmd_data`` and all in unknown bits. Before the first reset the

@@ -62,9 +62,11 @@ module rac_intake
   logic [ENTRY_WIDTH-1:0] owner [DEPTH];
   logic [2:0]             eligible;
   logic [2:1]             waiting;
+  logic [2:1]             held;
   logic                   home_fill;
   logic                   others_lost;
   logic                   others_waiting;
+  logic                   others_held;
   logic                   others_eligible;
   logic                   others_granted;
   logic [3:0]             others_age;
@@ -212,6 +214,8 @@ module rac_intake
   // held port cannot stop the replays of the other port behind it.
   assign waiting[PROBE] = head_valid[PROBE] & ~set_hazard[PROBE] & link_credit & probe_resources;
   assign waiting[REPLAY] = head_valid[REPLAY] & ~set_hazard[REPLAY];
+  assign held[PROBE] = head_valid[PROBE] & set_hazard[PROBE] & link_credit & probe_resources;
+  assign held[REPLAY] = head_valid[REPLAY] & set_hazard[REPLAY];
   assign eligible[PROBE] = waiting[PROBE] & write_queue_credit;
   assign eligible[REPLAY] = waiting[REPLAY] & write_queue_credit;
 
@@ -241,15 +245,19 @@ module rac_intake
   // queue that is full every other cycle cannot restart its age. After eight
   // lost cycles home-agent heads wait, since each would take the room, and the
   // write queue drains only until the replay or probe has room.
+  // The age holds while only the set hazard stops the replay or probe. Each
+  // home-agent request of its set that wins the stage raises that hazard, and a
+  // restart there would let a stream of such requests keep it out for good.
   assign others_waiting = waiting[REPLAY] | waiting[PROBE];
+  assign others_held = held[REPLAY] | held[PROBE];
   assign others_eligible = eligible[REPLAY] | eligible[PROBE];
   assign others_granted = pop[REPLAY] | pop[PROBE];
   assign age_turn = (others_age >= 4'(AGE_LIMIT)) & others_waiting;
 
   always_ff @(posedge clk) begin
-    if (rst || others_granted || !others_waiting)
+    if (rst || others_granted || !(others_waiting || others_held))
       others_age <= '0;
-    else if (others_age != 4'd15)
+    else if (others_waiting && others_age != 4'd15)
       others_age <= others_age + 4'd1;
   end
 

@@ -172,6 +172,7 @@ module rac_pending
   logic [ENTRIES-1:0]     lost;
   logic [ENTRIES-1:0]     scrub;
   logic [ENTRIES-1:0]     refuse_waiters;
+  logic [ENTRIES-1:0]     retry_queued;
 
   // entry request fields
   logic [LINE_WIDTH-1:0]  line [ENTRIES];
@@ -229,6 +230,7 @@ module rac_pending
   logic [ENTRIES-1:0]     c1_vector;
   logic [ENTRIES-1:0]     partner_vector;
   logic [ENTRIES-1:0]     retire_vector;
+  logic [ENTRIES-1:0]     victim_retire_vector;
   logic [ENTRIES-1:0]     keep_vector;
   logic [ENTRIES-1:0]     free_now;
   logic [ENTRIES-1:0]     handover_now;
@@ -269,6 +271,10 @@ module rac_pending
   logic                   is_probe;
   logic                   line_refused;
   logic [ENTRIES-1:0]     owner_refused_vector;
+  logic [ENTRIES-1:0]     retry_queued_vector;
+  logic [ENTRIES-1:0]     fresh_join_vector;
+  logic                   p1_line_answered;
+  logic                   p1_fresh_join;
 
   // issue and pop picks
   logic [ENTRIES-1:0]     issue_candidates;
@@ -423,6 +429,9 @@ module rac_pending
   for (genvar e = 0; e < ENTRIES; e++) begin : g_flags
     assign waiting_fill[e] = valid[e] & (phase[e] == PHASE_WAIT_FILL);
     assign reserved[e] = valid[e] & frame_valid[e];
+
+    victim_frame_released: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      !(valid[e] && frame_valid[e] && kind[e] == KIND_VICTIM && phase[e] == PHASE_HANDOVER));
   end
 
   // retirement: an entry with waiters passes to the head waiter, and one
@@ -430,6 +439,7 @@ module rac_pending
   assign retire_vector = decode(p4_update & p4_retire, p4_entry)
                        | decode(c1_retire, c1_entry)
                        | decode(release_valid, release_entry);
+  assign victim_retire_vector = decode(c1_retire & (c1_kind == KIND_VICTIM), c1_entry);
   assign p1_append_vector = decode(p1_defer, p1_entry);
   assign keep_vector = list_nonempty | p1_append_vector;
   assign owes = owed_home | owed_link;
@@ -572,17 +582,33 @@ module rac_pending
   assign p0_victim_reserve = p0_hold_entry & ~p0_retry & is_read_or_writeback;
 
   // The waiters behind a refused owner came after it, so they are refused in
-  // turn until the list is empty.
+  // turn.
   assign owner_refused_vector = decode(p0_lookup & p0_replay & p0_retry & is_read_or_writeback, p0_owner)
                               | decode(victim_refused, victim_refused_entry);
+
+  // Once the refused owner's RETRY is queued, P0 refuses the line's new READs
+  // and WRITEBACKs until the home agent takes it, and the home agent sends no
+  // more until every earlier one is answered. A READ or WRITEBACK that joins the
+  // list after that was therefore sent after the RETRY was taken, and ends the
+  // refusal of its list.
+  assign retry_queued_vector = decode(p4_update & p4_response_queued & (p4_response_port == PORT_HOME)
+                                      & (p4_response[3:0] == STATUS_RETRY), p4_entry)
+                             | (queued_home_vector & {ENTRIES{c1_record.status == STATUS_RETRY[2:0]}});
+  assign p1_fresh_join = p1_defer & p1_line_answered & (p1_request.port == PORT_HOME);
+  assign fresh_join_vector = decode(p1_fresh_join, p1_entry);
 
   // These flags stay on the free clock, because a refusal is known only late
   // in P0 and at the victim choice of P3, too late for a gate enable.
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       refuse_waiters <= '0;
-    else
-      refuse_waiters <= (refuse_waiters | owner_refused_vector) & ~free_now;
+      retry_queued <= '0;
+      p1_line_answered <= 1'b0;
+    end else begin
+      refuse_waiters <= (refuse_waiters & ~fresh_join_vector | owner_refused_vector) & ~free_now;
+      retry_queued <= (retry_queued & ~fresh_join_vector & ~owner_refused_vector | retry_queued_vector) & ~free_now;
+      p1_line_answered <= |(line_match & retry_queued);
+    end
   end
 
   // p1: reserved frames of the set being read
@@ -650,6 +676,13 @@ module rac_pending
         // a victim and open a second entry for the line.
         if (p4_any_vector[e] && !p4_frame_keep)
           frame_valid[e] <= p4_frame_valid;
+
+        // A DIRTY victim's frame already belongs to the miss that chose it,
+        // whose own entry reserves it until the FILL or WRITEBACK is written.
+        // The victim's entry gives it up when its read completes, because a
+        // waiter that takes the entry may replay long after that write.
+        if (victim_retire_vector[e])
+          frame_valid[e] <= 1'b0;
 
         if (p4_update_vector[e]) begin
           phase[e] <= p4_wait_fill ? PHASE_WAIT_FILL : PHASE_COMMAND;

@@ -2,10 +2,13 @@
 import argparse
 import os
 import re
+import shutil
+import subprocess
 
 RELEASE_DIR = "tests/cases/release-1.2"
 SUFFIX = "_release_1_2"
 MODULES = ["rac_slice", "rac_pending", "rac_defer", "rac_tag_pipe", "rac_tag_way", "rac_dfi_bridge", "rac_async_fifo"]
+FIXES = os.path.join(RELEASE_DIR, "fixes.patch")
 
 
 def main():
@@ -15,12 +18,20 @@ def main():
     parser.add_argument("--top", default="tests/cases/bench/lockstep_release_1_2.sv")
     args = parser.parse_args()
 
-    # release 1.2 copies under their own module names, beside the modules they share
-    os.makedirs(args.out, exist_ok=True)
+    # release 1.2 with the fixes of release 1.3.1
+    sources = os.path.join(args.out, "release")
+    shutil.rmtree(sources, ignore_errors=True)
+    os.makedirs(sources)
+    for module in MODULES:
+        shutil.copy(os.path.join(RELEASE_DIR, module + ".sv"), sources)
+    with open(FIXES) as fixes:
+        subprocess.run(["patch", "-s", "-d", sources, "-p1"], stdin=fixes, check=True)
+
+    # the copies under their own module names, beside the modules they share
     name = re.compile(r"\b(" + "|".join(MODULES) + r")\b")
     copies = []
     for module in MODULES:
-        source = os.path.join(RELEASE_DIR, module + ".sv")
+        source = os.path.join(sources, module + ".sv")
         text = open(source).read()
         if not re.search(r"^module " + module + r"\b", text, re.M):
             raise SystemExit(f"{source}: no module {module}")
