@@ -101,15 +101,20 @@ global_route -start_incremental
 
 # Clock nets are left alone by repair_design. A clock pin over the slew limit
 # gets a buffer halfway from its driver, which drives every such pin of the net.
-proc clock_slew_pins {} {
+# The pins are picked 2 ps under the constraints' 60 ps, because the reroute
+# around the new cells has raised untouched clock pins by 0.4 ps past it.
+proc clock_slew_pins {mode} {
+  set_max_transition -clock_path 58 [all_clocks]
   with_output_to_variable text {report_check_types -max_slew -violators}
+  use_mode $mode
   set found [dict create]
   foreach line [split $text \n] {
     if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
       continue
     }
     set iterm [[ord::get_db_block] findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"
+        || [$iterm isOutputSignal]} {
       continue
     }
     dict lappend found [[$iterm getNet] getName] $iterm
@@ -123,7 +128,7 @@ foreach miss $misses {
   if {$check eq "electrical"} {
     use_mode $mode
     repair_design
-    dict for {name iterms} [clock_slew_pins] {
+    dict for {name iterms} [clock_slew_pins $mode] {
       set driver [[[ord::get_db_block] findNet $name] getFirstOutput]
       lassign [[$driver getInst] getLocation] x y
       set sum_x 0
