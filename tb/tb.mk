@@ -38,6 +38,12 @@ FORMAL_PENDING = mkdir -p $(1) && cp rtl/rac_pkg.sv tb/formal/rac_clock_gate_ope
 		--edit $(2) --gate-enables && \
 	( cd $(1) && timeout 300 sby -f pending.sby > sby.log 2>&1 )
 
+# ABC's sequential equivalence engine on the model that the PDR run wrote, for a
+# miter that PDR leaves undecided in its time ($(1) the run folder)
+FORMAL_DPROVE = test -f $(1)/pending/model/design_aiger.aig && \
+	timeout 300 yosys-abc -c "read_aiger $(1)/pending/model/design_aiger.aig; fold; strash; print_stats; dprove" \
+		> $(1)/dprove.log 2>&1
+
 # proof that the surviving mutant of the link queue's slot choice changes no answer that the link layer takes
 FORMAL_MERGE = mkdir -p $(1) && cp rtl/rac_pkg.sv tb/formal/rac_clock_gate_open.sv tb/formal/merge_miter.sv \
 	tb/formal/merge_slot.sby $(1)/ && python3 tb/formal/prepare.py rtl/rac_merge.sv $(1)/rac_merge.sv && \
@@ -64,10 +70,15 @@ mutant-proofs:
 		echo "mutant proof intake_sum_bit0: FAIL ($(FORMAL_DIR)/intake_sum_bit0/sby.log)"; exit 1; \
 	fi
 	@rm -rf $(FORMAL_DIR)/pending_phase_reset
-	@if $(call FORMAL_PENDING,$(FORMAL_DIR)/pending_phase_reset,tb/formal/pending_phase_reset.edit); then \
+	@dir=$(FORMAL_DIR)/pending_phase_reset; \
+	if $(call FORMAL_PENDING,$$dir,tb/formal/pending_phase_reset.edit); then \
 		echo "mutant proof pending_phase_reset: no output changes"; \
+	elif grep -q 'DONE (FAIL' $$dir/sby.log; then \
+		echo "mutant proof pending_phase_reset: FAIL, the copies differ ($$dir/sby.log)"; exit 1; \
+	elif $(call FORMAL_DPROVE,$$dir) && grep -q '^Networks are equivalent' $$dir/dprove.log; then \
+		echo "mutant proof pending_phase_reset: no output changes, by dprove after PDR was undecided"; \
 	else \
-		echo "mutant proof pending_phase_reset: FAIL ($(FORMAL_DIR)/pending_phase_reset/sby.log)"; exit 1; \
+		echo "mutant proof pending_phase_reset: FAIL, not proved ($$dir/sby.log, $$dir/dprove.log)"; exit 1; \
 	fi
 	@rm -rf $(FORMAL_DIR)/merge_slot3
 	@if $(call FORMAL_MERGE,$(FORMAL_DIR)/merge_slot3,tb/formal/merge_slot3.edit); then \
@@ -98,6 +109,13 @@ mutant-proofs-cases:
 		echo "mutant proof case pending_phase_allocate: told apart as expected"; \
 	else \
 		echo "mutant proof case pending_phase_allocate: not told apart ($(FORMAL_DIR)/pending_phase_allocate/sby.log)"; exit 1; \
+	fi
+	@dir=$(FORMAL_DIR)/pending_phase_allocate; \
+	$(call FORMAL_DPROVE,$$dir); \
+	if grep -q '^Networks are not equivalent' $$dir/dprove.log; then \
+		echo "mutant proof case pending_phase_allocate by dprove: told apart as expected"; \
+	else \
+		echo "mutant proof case pending_phase_allocate by dprove: not told apart ($$dir/dprove.log)"; exit 1; \
 	fi
 	@rm -rf $(FORMAL_DIR)/merge_slot2
 	@$(call FORMAL_MERGE,$(FORMAL_DIR)/merge_slot2,tests/cases/formal/merge_slot2.edit); \
