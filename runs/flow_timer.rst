@@ -190,6 +190,15 @@ same layout (``setup_slack_func_SS_ns``), 2.3 ps more. The post-route repair
 before it read +33.0 and +9.5 ps of hold at the slow and fast corners, where
 sign-off read +33.0 and +11.1 ps.
 
+On release 1.3.1
+----------------
+
+Run ``release-1.3.1-record`` built release 1.3.1 with the tree of
+:doc:`tree_1_3_1`. The Vt recovery read +61.9 ps before and +35.7 ps after,
+and sign-off read +36.1 ps on the same layout, 0.4 ps more. The post-route
+repair before it read +32.2 and +7.8 ps of hold at the slow and fast corners,
+where sign-off read +32.2 and +10.5 ps.
+
 Not checked
 -----------
 

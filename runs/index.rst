@@ -559,3 +559,48 @@ this page.
      -
      -
      - :doc:`power_random`
+   * - first-1.3.1
+     - ``862ef0f``, flow of release 1.3
+     - GDS; ``--only slack,electrical`` fails on two clock gate pins at
+       60.4 ps; insertion own check 360.7 ps, over the cap
+     - +37.3
+     - 0
+     - +10.9
+     -
+     -
+     -
+     - :doc:`tree_1_3_1`
+   * - tree-1.3.1 trials
+     - ``862ef0f``, the placement of ``first-1.3.1``, ten trials of the
+       tree and the post-route clock repair
+     - GDS each; worst sink 335.1 to 359.4 ps, the kept one 335.1 ps with
+       0.986 mW of leakage at SS
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`tree_1_3_1`
+   * - release-1.3.1-record
+     - ``7342acb``, clean clone, empty build folder
+     - ``make signoff SIGNOFF_FLAGS=--record``: flow from synthesis to GDS,
+       SIGNOFF PASS with 28 checks passed; own checks and views pass
+     - +36.1
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 10,795
+     - :doc:`release`
+   * - release-1.3.1
+     - ``1bc2068``, same clone and build
+     - ``make signoff SIGNOFF_FLAGS=--release``, then ``make handoff``;
+       SIGNOFF PASS, 30 passed; own checks, views and ``make handoff`` pass
+     - +36.1
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 10,795
+     - :doc:`release`

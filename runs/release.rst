@@ -362,3 +362,62 @@ holds the rows of the configuration ``rac_slice-eco`` of release 1.1's ECO,
 which is gone from this branch; they stand in the file at ``9e363f7``. Release
 1.2 is rebuilt from ``d21c7ce`` as the section above gives; the release 1.3
 commits do not change that checkout.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 mends three faults of release 1.3 in ``rac_intake`` and
+``rac_pending`` (commits ``8461310`` and ``862ef0f``, whose messages give each
+fault and its cause), builds the clock tree from larger upper-level buffers
+with LVT cluster drivers (``7342acb``, :doc:`tree_1_3_1`), and lets the
+phase-reset mutant proof fall back to ABC's ``dprove`` (``c92fe0a``). It was
+built and signed off in one clean clone of the repository with an empty build
+folder:
+
+#. Run ``release-1.3.1-record``: ``make signoff NUM_CORES=8 SIGNOFF_JOBS=10
+   SIGNOFF_FLAGS=--record`` on ``7342acb``. A first call with both
+   ``--record`` and ``--release`` built the slice from synthesis to GDS in 14
+   minutes and then stopped at sign-off's start, which refuses to record in a
+   release run; the call with ``--record`` alone used that build, and
+   sign-off took 35 minutes. It gave SIGNOFF PASS: 28 checks passed, with
+   lock (no copy of the locked files beside the clone), antenna, rebuilt,
+   levels, faults and record not applicable. The own checks, the stage
+   outputs and the views passed after it.
+#. Commit ``1bc2068`` recorded the run's figures in ``runs/signoff.csv``.
+#. Run ``release-1.3.1``: ``make signoff NUM_CORES=8 SIGNOFF_JOBS=12
+   SIGNOFF_FLAGS=--release`` on ``1bc2068`` in the same clone and build, with
+   the locked files beside it. No stage ran again, so sign-off read the same
+   layout. It gave SIGNOFF PASS: 30 checks passed, the goals (6 of 6 items)
+   and the record (18 of 18 figures equal to ``runs/signoff.csv``) among
+   them, in 27 minutes, with four not applicable (antenna, rebuilt, levels,
+   faults). The own checks, the stage outputs and the views passed after it.
+#. ``make handoff`` on the same build, which exited 0, and ``make
+   doc/layout.png`` for the README's picture.
+
+Excerpts of both runs are in ``runs/excerpts/signoff_release-1.3.1.txt``.
+The figures that the interface and the README state were measured again on
+this RTL: 624 requests retired per thousand cycles on the workload with 48
+entries (``bench_retired_per_kcycle``), 7.26 cycles from a covered hit's
+handshake to its command (``bench_hit_command_cycles``, bound 8), and at most
+10 cycles between a probe held off by tag writes and an idle one
+(``age_turn_probe_bound``, bound 11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File of release 1.3.1
+     - sha256
+   * - ``build/synth/rac_slice.v`` (synthesized netlist)
+     - ``f61dfffb1dfeeaa481e2d66950603051d734b8eaca7ed4929d6af841bf8295c7``
+   * - ``build/flow/results/final.v`` (final netlist)
+     - ``c39047cb15ea8ed30eb63a0883d85b5d4d7060c6de76e61ef56fd1de948a363a``
+   * - ``build/flow/results/final.def``
+     - ``895ac28bdc92a18374368c6a75b1b5c998958ea0eb2f1baa0c3c3144998fc6ea``
+   * - ``build/flow/results/final.gds``, digest without dates
+     - ``fb4e7aee17c5c847fff756860d7ccdadd6f9ecc399b2dd5f9820d308f7b5ed47``
+
+The kept trial of :doc:`tree_1_3_1`, built in another checkout from
+``862ef0f`` with the same flow settings, gave the same synthesized netlist,
+DEF and final netlist byte for byte. A CI run of ``c92fe0a`` from a clean
+clone with an empty ``HOME`` passed in 12 minutes. Release 1.3 is rebuilt
+from ``9c5a5b3``.
