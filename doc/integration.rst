@@ -2,32 +2,32 @@ Integration
 ===========
 
 ``rac_slice`` is one flat hardened block on ASAP7, 236.304 um wide and
-306.72 um tall, with 12 SRAM macros and 48,377 cells after synthesis of the
-release 1.3 RTL. It is timed at 800 MHz on ``clk`` and ``dfi_clk`` and 100 MHz
-on ``pclk``, and it is checked as a single level. What is seen at its ports
-and registers is given in :doc:`interface`, and its plan in
+306.72 um tall, with 12 SRAM macros and 49,001 cells after synthesis of the
+release 1.3.1 RTL. It is timed at 800 MHz on ``clk`` and ``dfi_clk`` and
+100 MHz on ``pclk``, and it is checked as a single level. What is seen at its
+ports and registers is given in :doc:`interface`, and its plan in
 :doc:`specification`. This page gives what the chip level needs to place,
 connect, clock, power and test the block.
 
-The views that ``make handoff`` builds are those of release 1.3, built from
-the RTL in a clean checkout (runs ``release-1.3-record`` and ``release-1.3``,
-:doc:`../runs/release`). Release 1.3 keeps release 1.2's outline and every
-pin's shape, edge and order, which sign-off's ``[frozen]`` check holds against
-``flow/frozen/rac_slice_1.2.def``, so the chip level keeps release 1.2's LEF
-outline and pins; the macros, the cells and the wiring inside are new. The
-supply pattern and its feed points are those of the earlier releases. The
-figures below are release 1.3's unless a row or sentence names an earlier
-run: setup +38.6 ps and hold +33.0 and +11.1 ps at SS and FF, a mean ``clk``
-arrival of 267.3 ps at SS, and 335.3 ps at the latest ``clk`` sink in the
-insertion-delay check. The views of run ``release-1.3`` passed the view check,
-with each model's insertion within 1 ps of the sinks and of sign-off's mean
-arrival, and the TT shift model is written beside SS and FF.
+The views that ``make handoff`` builds are those of release 1.3.1, built from
+the RTL in a clean checkout (runs ``release-1.3.1-record`` and
+``release-1.3.1``, :doc:`../runs/release`). Release 1.3.1 keeps release 1.2's
+outline and every pin's shape, edge and order, which sign-off's ``[frozen]``
+check holds against ``flow/frozen/rac_slice_1.2.def``, so the chip level keeps
+release 1.2's LEF outline and pins; the macros, the cells and the wiring inside
+are new. The supply pattern and its feed points are those of the earlier
+releases. The figures below are release 1.3.1's unless a row or sentence names
+an earlier run: setup +36.1 ps and hold +32.2 and +10.5 ps at SS and FF, a mean
+``clk`` arrival of 257.0 ps at SS, and 335.1 ps at the latest ``clk`` sink in
+the insertion-delay check. The views of run ``release-1.3.1-record`` passed the
+view check, with each model's insertion within 1 ps of the sinks and of
+sign-off's mean arrival, and the TT shift model is written beside SS and FF.
 
 Outline and pins
 ----------------
 
 The die is a rectangle with its origin at (0, 0), 236.304 um by 306.72 um,
-set in release 1.2 and kept in release 1.3. The 606 signal pins lie on
+set in release 1.2 and kept in release 1.3.1. The 606 signal pins lie on
 the die edge, on M4 on the west and east edges and on M5 on the north and
 south edges. Port budgets are input and output delays that count from the mean
 clock arrival at the block's registers, and the same budgets are held in both
@@ -120,29 +120,29 @@ Clocks
    * - ``clk``
      - 1.25 ns
      - logic region and channel tops, trunks on M5 to M7
-     - 217.0 to 327.4
-     - 167.7 to 243.0
-     - 139.3 to 204.7
+     - 205.7 to 322.3
+     - 159.7 to 239.0
+     - 133.5 to 203.2
    * - ``dfi_clk``
      - 1.25 ns
      - local, south strip
-     - 61.4 to 90.4
-     - 47.9 to 64.5
-     - 40.1 to 52.5
+     - 67.3 to 93.0
+     - 51.6 to 66.2
+     - 42.4 to 54.1
    * - ``pclk``
      - 10 ns
      - local, APB area
-     - 83.0 to 110.3
-     - 63.4 to 81.7
-     - 53.1 to 69.1
+     - 56.2 to 78.0
+     - 42.6 to 56.9
+     - 35.2 to 47.5
 
 Insertion delays are the timing models' shortest and longest clock tree paths
 from the pin to a rising-edge register, for a rising edge with an ideal
 transition at the pin (the models give them against the transition). They
 carry the derates of the constraints at each corner: 0.95 on early delays, 1.05
 on late delays, and at SS the aged 1.1025 on late cell delays. They come from
-the views of run ``release-1.3`` (``make handoff``), and the shift models give
-the same figures as the functional ones at each corner.
+the views of run ``release-1.3.1`` (``make handoff``), and the shift models
+give the same figures as the functional ones at each corner.
 
 The port budgets count from the mean clock arrival at the registers, which
 sign-off reports for each clock and corner (``clock_arrival_clk_func_SS_ns``
@@ -158,23 +158,23 @@ driving cell (``BUFx2``) at the pin.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 267.3
-     - 200.1
-     - 167.1
+     - 257.0
+     - 192.3
+     - 160.5
    * - ``dfi_clk``
-     - 93.0
-     - 67.8
-     - 55.0
+     - 96.3
+     - 69.9
+     - 56.4
    * - ``pclk``
-     - 107.2
-     - 80.0
-     - 66.5
+     - 83.6
+     - 60.9
+     - 49.2
 
 The specification's cap of 350 ps binds the latest ``clk`` sink, which the
-insertion-delay check (``checks/insertion_delay.py``) puts at 335.3 ps at SS
-with aging, and 293.8 ps on average over its 13,048 register sinks (run
-``release-1.3-record``). Sign-off measured 57.9 ps of clock skew
-(``clock_skew_ns``), and the ``clk`` port registers lie within 11.7 ps of the
+insertion-delay check (``checks/insertion_delay.py``) puts at 335.1 ps at SS
+with aging, and 283.6 ps on average over its 13,097 register sinks (run
+``release-1.3.1-record``). Sign-off measured 66.5 ps of clock skew
+(``clock_skew_ns``), and the ``clk`` port registers lie within 15.4 ps of the
 mean arrival at SS (``port_skew_ns``).
 
 Each timing model is held to two figures at its own mode and corner, both
@@ -203,7 +203,7 @@ synchronizers. The chip-level tree must therefore deliver ``clk`` to the
 slice's pin early by the slice's mean clock arrival, so that the slice's
 registers are clocked with the home agent's and the link layer's. A tool that
 balances on the model's longest path must be given the mean in its place,
-because the latest sink lies 68.0 ps after the mean at SS, both with the
+because the latest sink lies 78.1 ps after the mean at SS, both with the
 port's driving cell. Skew left between them comes out of the 500 ps and
 680 ps budgets. ``dfi_clk`` and ``pclk`` are asynchronous to ``clk`` and have
 their own short trees inside the block. ``dfi_clk`` must be balanced against
@@ -337,9 +337,10 @@ drives all three clock pins at 100 MHz with ``scan_en`` and ``test_mode``
 high, and holds the three resets high. In functional operation ``scan_en`` and
 ``test_mode`` must be tied low. The scan flops have only an inverting output,
 and some links of a chain pass through inverters as well. The table gives the
-inversions from ``scan_in`` to ``scan_out`` in release 1.3 (``make scan-flush``
-in run ``release-1.3-record``). Their number is odd on chains 1, 2, 4, 5 and 7,
-whose data therefore leaves inverted. The 64 spare flops are on no chain.
+inversions from ``scan_in`` to ``scan_out`` in release 1.3.1
+(``make scan-flush`` in run ``release-1.3.1-record``). Their number is odd on
+chains 1 to 5 and 7, whose data therefore leaves inverted. The 64 spare flops
+are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +352,8 @@ whose data therefore leaves inverted. The 64 spare flops are on no chain.
      - Ports
    * - 0 to 5
      - ``clk``
-     - 2,172, 2,173, 2,173, 2,172, 2,173, 2,173
-     - 2,204, 2,393, 2,397, 2,316, 2,303, 2,273
+     - 2,180, 2,181, 2,181, 2,181, 2,181, 2,181
+     - 2,254, 2,357, 2,659, 2,415, 2,289, 2,225
      - ``scan_in[0]`` to ``[5]``, ``scan_out[0]`` to ``[5]``, north
    * - 6
      - ``dfi_clk``
@@ -362,16 +363,16 @@ whose data therefore leaves inverted. The 64 spare flops are on no chain.
    * - 7
      - ``pclk``
      - 109
-     - 113
+     - 111
      - ``scan_in[7]``, ``scan_out[7]``, north
 
-The longest chain takes 2,173 shift cycles, 21.7 us at 100 MHz.
+The longest chain takes 2,181 shift cycles, 21.8 us at 100 MHz.
 
 Spare cells
 -----------
 
-Release 1.3 holds 768 spare cells for a later fix in metal only: 16 groups of
-48, about 1.1% of the 67,658 standard cells. Each group holds four scan flops
+Release 1.3.1 holds 768 spare cells for a later fix in metal only: 16 groups of
+48, about 1.1% of the 69,936 standard cells. Each group holds four scan flops
 (``SDFHx1``, LVT), four two-way AND-OR cells to serve as multiplexers
 (``AO22x1``), two ``AOI22x1``, four ``NAND2x1``, four ``NOR2x1``, two each of
 ``AND2x2``, ``OR2x2``, ``NAND3x1``, ``NOR3x1``, ``AOI21x1``, ``OAI21x1``,
@@ -382,10 +383,11 @@ loads the clock tree and none is on a scan chain. ``flow/spare_cells.tcl``
 places the groups after global placement, one at the centre of the logic of
 each of the 16 tiles (of 6 by 8 over the core) that hold the most cells;
 detailed placement legalizes them, and every spare but the flops is held
-dont-touch. Their names begin with ``spare_NN_``. The census counts them as a class of their own, and no check of
-sign-off refused them. The table gives each group's bounding box in run
-``release-1.3-record`` (``build/flow/results/spares.txt``, in um from the die's
-origin); the README's layout picture frames them.
+dont-touch. Their names begin with ``spare_NN_``. The census counts them as a
+class of their own, and no check of sign-off refused them. The table gives each
+group's bounding box in run ``release-1.3.1-record``
+(``build/flow/results/spares.txt``, in um from the die's origin); the README's
+layout picture frames them.
 
 .. list-table::
    :header-rows: 1
@@ -396,70 +398,70 @@ origin); the README's layout picture frames them.
      - Upper right (x, y)
    * - ``spare_00``
      - 48
-     - 174.4, 209.8
-     - 182.4, 213.6
+     - 61.2, 210.6
+     - 69.3, 214.4
    * - ``spare_01``
      - 48
-     - 178.5, 247.3
-     - 185.5, 251.1
+     - 101.7, 247.9
+     - 109.5, 251.9
    * - ``spare_02``
      - 48
-     - 133.5, 248.4
-     - 141.5, 251.9
+     - 174.2, 209.3
+     - 182.6, 213.0
    * - ``spare_03``
      - 48
-     - 213.7, 248.1
-     - 221.1, 252.2
+     - 93.7, 212.8
+     - 101.4, 216.0
    * - ``spare_04``
      - 48
-     - 214.2, 210.1
-     - 221.8, 213.8
+     - 97.6, 281.9
+     - 105.1, 285.7
    * - ``spare_05``
      - 48
-     - 141.3, 209.5
-     - 150.0, 213.6
+     - 140.1, 211.4
+     - 147.3, 215.2
    * - ``spare_06``
      - 48
-     - 103.7, 247.3
-     - 111.7, 251.1
+     - 133.7, 248.1
+     - 140.6, 251.9
    * - ``spare_07``
      - 48
-     - 94.9, 211.4
-     - 102.0, 215.5
+     - 134.7, 282.2
+     - 142.6, 285.9
    * - ``spare_08``
      - 48
-     - 176.2, 282.1
-     - 183.9, 285.9
+     - 54.6, 240.3
+     - 61.8, 244.6
    * - ``spare_09``
      - 48
-     - 139.3, 276.8
-     - 146.3, 280.8
+     - 175.9, 247.1
+     - 184.1, 251.1
    * - ``spare_10``
      - 48
-     - 206.8, 275.1
-     - 214.9, 278.9
+     - 29.9, 243.0
+     - 38.2, 247.1
    * - ``spare_11``
      - 48
-     - 91.2, 55.6
-     - 117.5, 61.3
+     - 30.8, 212.0
+     - 38.1, 216.0
    * - ``spare_12``
      - 48
-     - 72.2, 210.6
-     - 79.8, 214.1
+     - 142.9, 57.2
+     - 147.0, 61.8
    * - ``spare_13``
      - 48
-     - 142.9, 59.4
-     - 146.2, 64.5
+     - 91.0, 24.3
+     - 93.0, 30.8
    * - ``spare_14``
      - 48
-     - 90.6, 24.0
-     - 93.0, 30.5
+     - 91.4, 54.5
+     - 116.3, 61.3
    * - ``spare_15``
      - 48
-     - 178.3, 187.4
-     - 186.1, 190.9
+     - 74.6, 289.4
+     - 82.1, 293.5
 
-Groups 11, 13 and 14 lie in the channels of the macro band and the DFI strip
+Groups 12, 13 and 14 lie in the channels of the macro band and the DFI strip
 in the south, the others in the logic region in the north.
 
 Power
@@ -480,20 +482,20 @@ at the supply, so the chip grid's own drop down to them adds to it.
      - Budget
      - Run
    * - ``VDD``
-     - 1.31% (9.2 mV)
+     - 1.33% (9.3 mV)
      - 2%
-     - ``release-1.3``
+     - ``release-1.3.1``
    * - ``VSS``
-     - 1.40% (9.8 mV)
+     - 1.46% (10.2 mV)
      - 2%
-     - ``release-1.3``
+     - ``release-1.3.1``
 
 The drop was computed at the workload's power at the typical corner
-(74.3 mW), with 4 mW added for each 2048x39 SRAM and 1 mW for each other
+(74.2 mW), with 4 mW added for each 2048x39 SRAM and 1 mW for each other
 macro, so it is an estimate. The specification gives the whole 2% to the
 block, because the slice is a single level. In a chip hierarchy
 the drops of the levels add, so the chip grid's drop down to the feed points
-must fit in the 0.69% of the supply that the block leaves on VDD and the 0.60%
+must fit in the 0.67% of the supply that the block leaves on VDD and the 0.54%
 that it leaves on VSS. Release 1.0 read 1.50% and 1.49% at 76.9 mW (run
 ``release-1.0``).
 
@@ -516,19 +518,19 @@ sign-off run.
 
    * - File
      - Contents
-     - Size in run ``release-1.3``
+     - Size in run ``release-1.3.1``
    * - ``rac_slice.gds``
      - layout merged with the kit's cells
-     - 109.4 MB
+     - 108.9 MB
    * - ``rac_slice.def``
      - routed layout
-     - 99.4 MB
+     - 98.8 MB
    * - ``rac_slice.lef``
      - abstract: outline, pins, M9 supply pins, obstructions
      - 0.1 MB
    * - ``rac_slice.v``, ``rac_slice_physical.v``
      - netlist without and with fill, decap and tap cells
-     - 8.7 MB, 15.0 MB
+     - 8.9 MB, 15.2 MB
    * - ``lib/rac_slice_{SS,TT,FF}.lib``
      - timing models of mode ``func``, one session a corner
      - 1.3 MB each
@@ -537,10 +539,10 @@ sign-off run.
      - 1.3 MB each
    * - ``spef/rac_slice_{SS,TT,FF}.spef``
      - parasitics at each corner
-     - 129.5 MB each
+     - 130.2 MB each
    * - ``sdc/rac_slice_{func,shift}_{SS,TT,FF}.sdc``
      - constraints of each mode as sign-off reads them, port budgets included
-     - 0.27 to 0.28 MB each
+     - 0.26 to 0.28 MB each
    * - ``tech_report.txt``
      - every clock net above the final buffer level with its wiring per
        layer, and every generated limit against the kit's

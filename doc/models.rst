@@ -292,6 +292,11 @@ bypasses are those of the specification and no others:
    marks its entry, and the READs and WRITEBACKs behind it are refused as they
    replay, until the entry is freed.
 
+The RTL of release 1.3.1 ends that refusal earlier, when a READ or WRITEBACK
+that reached P0 after the refused owner's RETRY was queued joins the entry's
+list (specification, Line refusal). Both models keep the rule above, and
+neither was run with the RTL's.
+
 The age turn is not modelled. With a one-entry tag write queue a replay or
 probe is not eligible while a tag write waits, so it never loses P0 to the tag
 write queue, and it loses to the home agent for at most one cycle.

@@ -379,7 +379,10 @@ OR of those load conditions, the synchronous reset included. A group keeps
 loading where its value is read in every cycle (valid bits, counters,
 pointers and synchronizers), where its only enable arrives too late for a
 gate, or where it has too few bits to pay for one. The synthesized netlist of
-release 1.3 has 429 flops on a free clock. The tables below give every group
+release 1.3 has 429 flops on a free clock. Release 1.3.1 adds 49 to
+``u_pending``, ``retry_queued`` (48, 48.3 uW in the power split of run
+``release-1.3.1-record``) and ``p1_line_answered`` (1), which keep loading for
+the reason given for ``refuse_waiters``, so its layout has 478. The tables below give every group
 of release 1.2's free flops, with the flop count and the workload power at TT
 of run ``release-1.2``. The proofs that each changed module is equal to its
 release 1.2 version are in :doc:`verification`.
@@ -903,10 +906,13 @@ clock sink. Two figures of the clock are reported, and they count differently:
 Both start at the ``clk`` port edge and include the port's driving cell
 (``BUFx2``, about 7 ps), and both time extracted parasitics read as SPEF at SS.
 
-The clock trees are built of SLVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``),
-and the flops are LVT. With LVT buffers of the same sizes the latest ``clk``
-sink arrived at 365 ps with aging, over the cap, and with SLVT buffers at 255 ps
-(``runs/tree.rst``).
+The upper levels of the clock trees are SLVT buffers (``BUFx8``, ``BUFx12f``
+and ``BUFx16f``), the buffers that drive the register clusters are LVT
+``BUFx8``, and the flops are LVT. With LVT buffers throughout the latest
+``clk`` sink arrived at 365 ps with aging, over the cap (``runs/tree.rst``).
+With ``BUFx4`` in the upper levels it arrived at 360.7 ps in release 1.3.1,
+and with SLVT cluster drivers the standard cells leaked 0.15 mW more
+(``runs/tree_1_3_1.rst``).
 
 SLVT cells are at most 25% of the logic cells. Logic cells are every standard
 cell with a logic function, buffers, inverters and clock cells included, and

@@ -1071,8 +1071,10 @@ on ``b50e811`` and ``release-1.3`` on ``9c5a5b3``, whose RTL is the same)
 drew the same mutants with the default seed. The bench caught 27 of 30
 mutants over all modules (18 by a hang) and 17 of 20 in control logic (9 by a
 hang). Sign-off proved number 4 equivalent and drew another in its place.
-The six survivors are given below by their numbers in the runs'
-``mutants.csv``.
+The RTL of release 1.3.1 draws the same mutants at the lines that moved, and
+the bench leaves the same six survivors (``make ci`` on ``7342acb``). They
+are given below by their numbers in the runs' ``mutants.csv``, with the lines
+of release 1.3.1.
 
 .. list-table::
    :header-rows: 1
@@ -1081,15 +1083,15 @@ The six survivors are given below by their numbers in the runs'
      - Mutant
      - Outcome
    * - 1 (all)
-     - ``rac_intake.sv:105``, as survivor 1 of release 1.2
-     - Proved harmless. ``rac_intake`` is unchanged, and ``make
-       mutant-proofs`` passes (17 s).
+     - ``rac_intake.sv:107``, as survivor 1 of release 1.2
+     - Proved harmless. ``make mutant-proofs`` passes on the ``rac_intake``
+       of release 1.3.1.
    * - 3 (all)
      - ``rac_merge.sv:223``, as survivor 3 of release 1.2
      - Proved to change no answer that the link layer takes. ``rac_merge``
        is unchanged, and the proof passes (3 s).
    * - 21 (all), 103 (control)
-     - ``rac_pending.sv:774``: ``victim_vector[14]`` stuck at 0 for
+     - ``rac_pending.sv:807``: ``victim_vector[14]`` stuck at 0 for
        ``victim_tag_field`` and ``victim_vector[26]`` for
        ``was_clean_field``, as survivors 21 and 102 of release 1.2
      - Open, with the argument given for release 1.2. The gated block that
@@ -1099,7 +1101,7 @@ The six survivors are given below by their numbers in the runs'
      - Open, with the argument given for release 1.2. ``rac_apb_regs`` is
        unchanged.
    * - 109 (control)
-     - ``rac_pending.sv:1028``, as survivor 109 of release 1.2
+     - ``rac_pending.sv:1061``, as survivor 109 of release 1.2
      - Open, and no test can catch it, for the reason given for release 1.2.
 
 Number 4 inverts the enable of ``stage_valid[k] <= stage_valid[k-1]`` for
@@ -1118,13 +1120,18 @@ a one-word stand-in for each way's RAM (``tb/formal/tag_pipe.ys``), and
 
 The reset value of ``phase`` (survivor 103 of release 1.2) was not drawn
 this time; its proof at ``ENTRIES = 8`` also stays in ``make mutant-proofs``,
-with each entry's flags behind its own clock gate written as an enable
-(102 s). Every mutant proof was run on the release RTL by ``make ci``.
+with each entry's flags behind its own clock gate written as an enable. On
+the RTL of release 1.3.1 PDR leaves that miter undecided at 300 s, and ABC's
+``dprove`` then proves the model that the PDR run wrote equivalent (3 s).
+``make mutant-proofs-cases`` runs the allocation mutant through ``dprove`` as
+well, which tells it apart. Every mutant proof was run on the release RTL by
+``make ci``.
 
 The mutant proofs of ``rac_intake``, ``rac_merge`` and ``rac_pending`` are
 run by SymbiYosys with the PDR engine of ABC, and each fails at its time
 limit (300 s for ``rac_pending`` and ``rac_merge``) or on any verdict other
-than a pass. The proof of ``rac_tag_pipe`` fails on any unproven signal or
+than a pass, except that ``rac_pending``'s falls back to ``dprove`` (300 s)
+when PDR is undecided. The proof of ``rac_tag_pipe`` fails on any unproven signal or
 after 600 s. A mutant copy is made by ``tb/formal/prepare.py`` from pairs of
 an edited line and its replacement. The flops behind the clock
 gates of ``rac_intake`` and ``rac_merge`` hold their values by their own
